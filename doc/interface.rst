@@ -1,0 +1,507 @@
+Starling-RB interface specification
+===================================
+
+Starling-RB presents one SATA disk to a host and stores its data as RAID-5
+over three to five member drives. The member drives sit behind a port
+multiplier. Both sides reach the chip through companion chips that hold the
+SATA PHY and link layer, so the chip sees FISes on two 16-bit link ports and
+starts at the transport layer. Firmware on an outside controller configures
+the chip, serves non-queued commands and handles member errors over SPI.
+
+This document gives what is seen at the pins and registers. It is the
+reference for the testbench. The architecture and floorplan are in the
+design specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``host_rx_data[15:0]``, ``host_rx_frame``
+     - in
+     - lclk
+     - Host port receive lane (frames from the host's companion)
+   * - ``host_tx_data[15:0]``, ``host_tx_frame``
+     - out
+     - lclk
+     - Host port transmit lane
+   * - ``drive_rx_data[15:0]``, ``drive_rx_frame``
+     - in
+     - lclk
+     - Drive port receive lane (frames from the member drives)
+   * - ``drive_tx_data[15:0]``, ``drive_tx_frame``
+     - out
+     - lclk
+     - Drive port transmit lane
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 115 MHz (8.695 ns)
+   * - ``lclk``
+     - in
+     - 
+     - Link clock, 50 MHz (20 ns), shared by both ports and both companions
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - spi_sck
+     - SPI slave, 10 MHz at most
+   * - ``spi_miso``
+     - out
+     - spi_sck
+     - SPI read data
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - Both 0 in use; scan test only
+
+The three clocks are mutually asynchronous. Every output is driven from a
+flip-flop. There are no interrupts, so firmware polls the status registers.
+
+Link lanes
+----------
+
+Each port has a receive lane and a transmit lane, each 16 data bits and a
+frame flag, timed on ``lclk``.
+
+* A word moves in every cycle in which the frame flag is high. Inside a
+  frame there is no flow control in either direction.
+* Frames are separated by at least one cycle with the frame flag low.
+* FIS DWORDs go low half first, so DWORD ``n`` of a FIS is words ``2n``
+  (bits 15:0) and ``2n+1`` (bits 31:16).
+* On a receive lane the companion appends one status word to every frame.
+  ``16'h0001`` means the frame arrived with good CRC. Any other value means
+  bad.
+* The companion returns the result of each frame that the chip transmitted
+  as a one-word frame on the receive lane, ``16'h0001`` for good. A frame of
+  exactly one word is always such a transmit status frame.
+* A port keeps one transmit frame outstanding. It starts the next frame
+  only after the transmit status frame of the previous one.
+* A transmit frame, once started, is never cut short and never pauses. A
+  Data FIS starts only when its data can follow at one word per cycle.
+* The companions throttle SATA Gen1 with HOLD on the serial side, so a lane
+  moves 100 MB/s when busy, and each port can move 100 MB/s each way at once.
+
+A receive frame that is not a transmit status frame is a FIS of ``2n`` words
+plus the status word. A frame with an odd FIS length, a length that is wrong
+for its FIS type, or a bad status word is a bad frame. A bad non-data FIS is
+dropped. The handling of a bad Data FIS is given below for each port.
+
+Host port
+---------
+
+The host port is in the device role. The host sees one NCQ disk with 32
+tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - FIS from the host
+     - Type
+     - Handling
+   * - Register H2D, C=1, READ FPDMA QUEUED (60h) or WRITE FPDMA QUEUED (61h)
+     - 27h
+     - Queued command: tag in count bits 7:3, sector count in features 15:0, 48-bit LBA
+   * - Data
+     - 46h
+     - Write data of the open write data phase
+   * - Any other FIS
+     - 
+     - To the host receive mailbox for firmware
+
+Queued commands run as follows.
+
+1. The chip answers each accepted command with a Register D2H FIS with
+   status 40h (BSY and DRQ clear, ERR clear).
+2. Data moves in data phases, one for each stripe row that the command
+   touches, in ascending LBA order. A read phase is a DMA Setup FIS (tag,
+   direction device to host, DMA buffer offset and transfer count of that
+   row's part in bytes) followed by Data FISes of at most 16 sectors
+   (8 KB) each. A write phase is a DMA Setup FIS with the auto-activate bit
+   set, after which the host sends the phase's data as Data FISes of at most
+   8 KB each. The host must support non-zero DMA buffer offsets.
+3. Data phases of all commands open strictly in the order in which their
+   rows entered the chip (see Ordering). Only one data phase is open at a
+   time.
+4. Completed tags are reported in Set Device Bits FISes (SActive bits of the
+   completed tags, interrupt bit set). A tag that ends in error is reported
+   in a Set Device Bits FIS of its own with ERR set in the status, the
+   error register 04h (ABRT), and that tag's SActive bit.
+
+A write tag completes after the last member write of its last row. A read
+tag completes only after its last member read has ended and the host
+companion has reported good status for its last Data FIS. No Set Device
+Bits FIS ever names a read tag before all of its data has been sent with
+good status.
+
+A tag ends with ERR in these cases:
+
+* any of its rows cannot be rebuilt (two members failed, or the member that
+  must be rebuilt has failed and a second member read fails),
+* the host companion reported bad status for one of its Data FISes, in
+  either direction (SATA does not retransmit Data FISes), in which case the
+  rows of that tag whose data was bad write nothing to the members,
+* the command is malformed: sector count 0 or over 256, or a tag that is
+  still outstanding. The malformed command runs no row operation, and the
+  earlier command of that tag is not affected.
+
+Non-queued commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT and the
+like) and control FISes go to the host receive mailbox and are answered by
+firmware through the host transmit mailbox. IDENTIFY DEVICE data is written
+by firmware into the firmware data slot and sent as a PIO Setup FIS and one
+Data FIS of 512 bytes. A host Data FIS that arrives while
+``CONTROL.host_fw_data`` is set is written to the firmware data slot (its
+first sector) instead of a data phase.
+
+Drive port
+----------
+
+The drive port is in the host role, behind a port multiplier. The member
+index (0 to 4) is the port-multiplier port in FIS byte 1, bits 3:0, in both
+directions.
+
+Member commands are READ and WRITE FPDMA QUEUED with the same field layout
+as host commands. Each member has at most 12 commands outstanding, on drive
+tags 0 to 11. A member command moves at most one chunk part (8 sectors) of
+one row. A member drive is expected to answer as a SATA NCQ device: Register
+D2H on acceptance, DMA Setup FIS (with auto-activate for writes) and Data
+FISes for the data, and Set Device Bits for completion, with completions in
+any order. Frames from different members may interleave at frame
+boundaries.
+
+A member command ends in one of three ways:
+
+* completed, when a Set Device Bits FIS from that member names its tag,
+* failed, when the member reports an error for it (Set Device Bits or
+  Register D2H with ERR),
+* aborted, by firmware through ``MEMBER_ABORT`` (after an NCQ error,
+  firmware reads the drive's log and names each aborted tag), by a drive
+  port reset (every outstanding member command), or by the member timeout.
+
+A failed or aborted read reruns its row as a degraded read. A failed read
+first marks the member failed. A failed write marks the member failed, and
+its row completes without that member. An aborted write keeps its data and
+its row lock and is issued again once the drive port accepts member
+commands again. If the new attempt fails or is aborted, the member is
+marked failed. Only then does the row end.
+
+A timed-out member command keeps its drive tag reserved, and frames that
+still arrive for that tag are discarded, until firmware writes that member
+to ``MEMBER_RESET_DONE`` after resetting it. The row itself goes on as for
+an abort.
+
+After any reset the drive port refuses member frames (they are discarded)
+until firmware has reset the members through the mailbox and set
+``CONTROL.drive_enable``.
+
+Data layout
+-----------
+
+The chunk is 8 sectors. With ``N`` members (``CONFIG.members``, 3 to 5) a
+stripe row holds ``N-1`` data chunks and one parity chunk, with the parity
+rotating left-symmetrically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - host chunk ``c``
+     - ``LBA / 8``
+   * - row ``r``
+     - ``c / (N-1)``
+   * - data index ``d``
+     - ``c mod (N-1)``
+   * - parity member ``p``
+     - ``(N-1) - (r mod N)``
+   * - data member
+     - ``(p + 1 + d) mod N``
+   * - member LBA
+     - ``8r + (LBA mod 8)``
+
+Parity is the XOR of the row's data chunks at each sector offset. A member
+that is marked failed is never read or written. A read of its data is
+rebuilt from the other ``N-1`` members. A write leaves it out, and parity
+is computed so that the missing chunk can be rebuilt.
+
+For each row a write picks its method per sector offset: a full-stripe
+write where every data chunk is written, a read-modify-write (old data, old
+parity, new data) where exactly one data chunk is written, and a
+reconstruct-write (every unwritten data chunk is read) where two or more
+are. No XOR job takes more than four sources.
+
+Ordering
+--------
+
+Commands are cut into row operations in arrival order, every row of one
+command before the next command. Where requests meet on one address or
+resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Two commands touching one stripe row
+     - The later one waits until the earlier one's row operation has ended, writes included. A read therefore returns the data of every write that arrived before it.
+   * - Host data phases of different commands
+     - Open in arrival order of their rows. Commands never overtake in data phases.
+   * - Set Device Bits completions of different tags
+     - Order free; a tag is reported once, in the first Set Device Bits FIS after it completes.
+   * - A new command with a tag that is still outstanding
+     - The new command ends with ERR; the outstanding one is not affected.
+   * - Member completions of one row
+     - Order free; the row ends when all have ended.
+   * - ``MEMBER_ABORT`` and the completion of that member command in the same cycle
+     - Order free; the command ends exactly once, either completed or aborted.
+   * - Firmware transmit and chip transmit on one port
+     - They alternate at frame boundaries.
+   * - Link ports, SPI window and XOR engine on one buffer bank
+     - Host port first, then drive port, then SPI window, then XOR engine. Only the SPI window and the XOR engine ever wait.
+   * - SPI window and row operations on one slot
+     - Order free. Firmware uses only the five reserved slots.
+   * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``
+     - Refused.
+
+Buffer slots
+------------
+
+The stripe buffer holds 96 sectors (slots 0 to 95). Slot ``s`` is bank
+``s / 8``. Slots 0 to 90 serve row operations. The five reserved slots are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Use
+   * - 91
+     - Host receive mailbox
+   * - 92
+     - Host transmit mailbox
+   * - 93
+     - Drive receive mailbox
+   * - 94
+     - Drive transmit mailbox
+   * - 95
+     - Firmware data (IDENTIFY DEVICE data, PIO data)
+
+A mailbox holds one FIS, DWORDs packed two to a 64-bit word with DWORD 0 in
+bits 31:0 of word 0. A receive mailbox stays full until firmware releases
+it. A FIS that arrives at a full mailbox is dropped and sets the overflow
+bit.
+
+A row operation takes at most 40 slots. Forty slots are kept for the
+oldest unfinished row operation, including its degraded rerun, so a rerun
+always finds its slots.
+
+SPI
+---
+
+SPI mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and
+``spi_miso`` changes on the falling edge, most significant bit first.
+``spi_sck`` runs only during a transfer and rests low.
+
+* Byte 0 is ``{read, address[6:0]}``.
+* A write sends 32 data bits after byte 0.
+* A read sends 8 turnaround bits (``spi_miso`` low) and then returns 32 data
+  bits.
+* ``spi_cs_n`` is low for the whole transfer and high for at least 100 ns
+  between transfers. A transfer that does not end with its full bit count
+  has no effect.
+
+Registers
+---------
+
+All registers are 32 bits. Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Addr
+     - Name
+     - Access
+     - Bits
+   * - 00h
+     - ``ID``
+     - RO
+     - ``5352_0001h``
+   * - 01h
+     - ``CONTROL``
+     - RW
+     - [0] host_reset (reset 1), [1] drive_reset (reset 1), [2] datapath_reset, [3] drive_enable, [4] host_fw_data, [5] mbist_start (write 1 starts, reads 0)
+   * - 02h
+     - ``STATUS``
+     - RO
+     - [0] host lanes stopped, [1] drive lanes stopped, [2] datapath reset active, [3] MBIST busy, [4] MBIST done, [5] MBIST pass, [6] window busy, [7] refused (sticky, cleared by any ``CONTROL`` write)
+   * - 03h
+     - ``CONFIG``
+     - RW
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off)
+   * - 04h
+     - ``MBIST_FAIL``
+     - RO
+     - [11:0] stripe buffer banks 0 to 11, [12] host-tag context, [13] member-command context
+   * - 05h
+     - ``WIN_ADDR``
+     - RW
+     - [12:0] ``{slot[6:0], word[5:0]}``; a write starts a read of that word
+   * - 06h
+     - ``WIN_DATA_LO``
+     - RW
+     - Low half of the window word
+   * - 07h
+     - ``WIN_DATA_HI``
+     - RW
+     - High half of the window word
+   * - 08h
+     - ``HOST_MBOX``
+     - RW
+     - Read: [0] full, [1] overflow, [6:4] DWORD count. Write: [0] release, [1] clear overflow
+   * - 09h
+     - ``HOST_TX``
+     - RW
+     - Write: [2:0] DWORD count, [3] with data, [8] go. Read: [16] busy, [17] done, [18] good
+   * - 0Ah
+     - ``DRIVE_MBOX``
+     - RW
+     - As ``HOST_MBOX``, for the drive port
+   * - 0Bh
+     - ``DRIVE_TX``
+     - RW
+     - As ``HOST_TX``, for the drive port
+   * - 0Ch
+     - ``MEMBER_ABORT``
+     - WO
+     - [3:0] drive tag, [6:4] member, [8] go
+   * - 0Dh
+     - ``MEMBER_RESET_DONE``
+     - WO
+     - [4:0] member mask
+   * - 0Eh
+     - ``QUEUE``
+     - RO
+     - [7:0] lock entries in use, [15:8] free slots, [22:16] member commands outstanding
+   * - 0Fh
+     - ``HOST_SACTIVE``
+     - RO
+     - Outstanding host tags
+
+The buffer window reads and writes the stripe buffer one 64-bit word at a
+time. Reading ``WIN_DATA_LO`` and then ``WIN_DATA_HI`` returns the word at
+``WIN_ADDR``. Reading ``WIN_DATA_HI`` advances ``WIN_ADDR`` by one word and
+starts the next read. Writing ``WIN_DATA_LO`` and then ``WIN_DATA_HI``
+writes the word and advances the address. While the datapath reset or
+MBIST is active the window is busy, writes are ignored and reads return 0.
+
+``HOST_TX`` and ``DRIVE_TX`` send the FIS held in the port's transmit
+mailbox slot. With data set, a Data FIS header in the mailbox is followed by
+the firmware data slot as one 512-byte sector.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - What it clears
+     - Minimum length
+   * - ``rst_n`` low
+     - Everything. Asynchronous assertion in every clock domain. Afterwards both port resets are asserted and the drive port is disabled.
+     - 100 ns (5 ``lclk`` cycles), with ``spi_cs_n`` high
+   * - ``spi_cs_n`` high
+     - The SPI shift register only, asynchronously. It leaves reset when ``spi_cs_n`` falls.
+     - 100 ns
+   * - ``CONTROL.host_reset`` or ``drive_reset``
+     - Both halves of that port, and every outstanding command of that port, which ends as aborted. A transmit frame in progress is finished first. After the reset the receive lane takes a frame only after it has seen the frame flag low.
+     - Until ``STATUS`` shows that port's lanes stopped; at most 4,200 ``lclk`` cycles (84 us) after the write that sets it
+   * - ``CONTROL.datapath_reset``
+     - Mapper, lock table, dispatcher, completion unit, slot allocator, crossbar and XOR engine. Memory contents stay.
+     - 16 ``clk`` cycles (any two register writes are longer)
+
+The clock-domain halves behave as follows.
+
+* ``rst_n`` is released to the ``clk`` and ``lclk`` domains through their
+  own two-stage synchronizers, so each domain leaves reset within 3 of its
+  own cycles after ``rst_n`` rises. An SPI transfer may start 200 ns after
+  ``rst_n`` rises.
+* A port reset takes effect in the port's ``clk`` half at once and in its
+  ``lclk`` half within 3 ``lclk`` cycles, or at the end of a transmit frame
+  in progress. ``STATUS`` shows the lanes stopped once both halves are in
+  reset, the transmit lane is idle and the receive lane has seen the frame
+  flag low.
+* The datapath reset and ``CONTROL.mbist_start`` are accepted only while
+  both port resets are set and both ports show their lanes stopped.
+  Otherwise the write is refused and ``STATUS.refused`` is set. While the
+  datapath reset or MBIST is active, writes that clear a port reset are
+  ignored, so no port accepts a transfer while the logic behind it is in
+  reset.
+* No port accepts a transfer while its own logic is in reset. Frames that
+  arrive meanwhile are discarded, and the transmit lane stays idle.
+
+After every reset, an access in the first cycle after the reset ends is
+served normally: a frame whose first word arrives in the first ``lclk``
+cycle after the port reset has ended (and after a cycle with the frame flag
+low) is received, and an SPI transfer that starts right after ``spi_cs_n``
+falls is decoded.
+
+MBIST
+-----
+
+MBIST runs a March test over all 14 macros at the ``clk`` rate. Firmware
+asserts both port resets, waits for both lanes stopped, and writes
+``CONTROL.mbist_start``. ``STATUS`` shows MBIST busy and then done, with pass
+set when no macro failed. ``MBIST_FAIL`` names each failed macro. MBIST
+overwrites the stripe buffer and both context memories, so firmware follows
+it with a datapath reset and reloads the reserved slots. A run takes at
+most 25,000 ``clk`` cycles (0.22 ms).
+
+Throughput and forwarding latency
+---------------------------------
+
+Each lane moves one word per ``lclk`` cycle inside a frame, 100 MB/s.
+The chip must not lose lane cycles when it already holds what a frame
+needs. We define the forwarding latency as follows: once everything a
+frame needs is in the chip and it is that frame's turn (by the ordering
+rules above and the one-outstanding rule), the frame starts on its lane
+within 100 ``lclk`` cycles (2 us), plus 64 ``clk`` cycles for each sector
+that must first pass the XOR engine.
+
+* A host read phase needs the row's member data received with good status.
+* A member write data FIS needs the member's DMA Setup and the row's host
+  data received with good status.
+* A host write phase (its DMA Setup) needs buffer space for the row, which
+  is there once the member writes of enough earlier rows have completed.
+* A member command FIS needs the row operation and a free drive tag.
+
+The figure ``link_mbps`` is measured in the stream run, in which all four
+lanes carry data phases at once. For each lane it is 100 MB/s times the
+share of data-phase cycles that the chip did not lose. A cycle is lost when
+the lane is idle although the interface allowed a word (the idle cycle
+between frames and the wait for the companion's status are allowed) and
+the data or buffer space that the word needed was already in the chip,
+judged from the far end's traffic and the forwarding latency above. On a
+receive lane every dropped word counts as lost. The figure is the lowest
+of the four lanes, and the specification asks for 100.
+
+Scan test
+---------
+
+With ``test_mode`` and ``scan_en`` high, ``clk`` and ``lclk`` shift eight
+scan chains at 20 MHz, and the SPI domain takes ``clk``. Chain ``i``
+(0 to 3) enters on ``host_rx_data[i]`` and leaves on ``host_tx_data[i]``.
+Chains 4 to 7 use ``drive_rx_data[i-4]`` and ``drive_tx_data[i-4]``. In use
+both pins are tied low.

@@ -1,0 +1,118 @@
+// BIST side of an SRAM wrapper: macro BIST pins, access guard and read compare.
+module sram_bist #(
+  parameter int ADDR_WIDTH = 9
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // CONTROLLER SIDE
+  input  logic                  bist_en,
+  input  logic                  bist_write,
+  input  logic                  bist_compare,
+  input  logic [ADDR_WIDTH-1:0] bist_addr,
+  input  logic [1:0]            bist_pattern,
+  input  logic                  bist_clear,
+  output logic                  bist_fail,
+
+  // WRAPPER SIDE
+  input  logic [63:0]           read_data,      // A_DOUT as registered by the wrapper
+  output logic                  bist_active,    // functional accesses must be held off
+  output logic                  clock_enable,
+  output logic                  pin_bist_en,
+  output logic                  pin_men,
+  output logic                  pin_wen,
+  output logic                  pin_ren,
+  output logic [ADDR_WIDTH-1:0] pin_addr,
+  output logic [63:0]           pin_din
+);
+
+  logic        enable_q;
+  logic        steady;
+  logic        data_even_q;
+  logic        data_odd_q;
+  logic        compare_1_q;
+  logic        compare_2_q;
+  logic [1:0]  expect_1_q;
+  logic [1:0]  expect_2_q;
+  logic [31:0] read_even;
+  logic [31:0] read_odd;
+  logic        mismatch;
+
+  // ENABLE SEQUENCE
+  // A_BIST_EN reaches the pin one cycle after enable_q, so a change is seen a
+  // cycle early and both enables stay low on either side of it.
+  assign steady = (bist_en == enable_q) && (enable_q == pin_bist_en);
+  assign bist_active = bist_en || enable_q || pin_bist_en;
+  assign clock_enable = enable_q || pin_bist_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      pin_bist_en <= 1'b0;
+    end else begin
+      enable_q <= bist_en;
+      pin_bist_en <= enable_q;
+    end
+  end
+
+  // PIN REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_men <= 1'b0;
+      pin_wen <= 1'b0;
+      pin_ren <= 1'b0;
+      pin_addr <= '0;
+      data_even_q <= 1'b0;
+      data_odd_q <= 1'b0;
+    end else begin
+      pin_men <= steady && bist_en && (bist_write || bist_compare);
+      pin_wen <= bist_write;
+      pin_ren <= bist_compare && !bist_write;
+      pin_addr <= bist_addr;
+      data_even_q <= bist_pattern[0];
+      data_odd_q <= bist_pattern[0] ^ bist_pattern[1];
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : gen_din
+    assign pin_din[2*i] = data_even_q;
+    assign pin_din[2*i+1] = data_odd_q;
+  end
+
+  // COMPARE PIPELINE
+  // The read data is registered two edges after the macro pins, so the
+  // expected pattern follows it through two stages.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_1_q <= 1'b0;
+      compare_2_q <= 1'b0;
+      expect_1_q <= 2'b00;
+      expect_2_q <= 2'b00;
+    end else begin
+      compare_1_q <= pin_men && pin_ren;
+      compare_2_q <= compare_1_q;
+      expect_1_q <= {data_odd_q, data_even_q};
+      expect_2_q <= expect_1_q;
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : gen_split
+    assign read_even[i] = read_data[2*i];
+    assign read_odd[i] = read_data[2*i+1];
+  end
+
+  // Each half of the word holds one value, so a reduction replaces a full compare.
+  assign mismatch = (expect_2_q[0] ? !(&read_even) : (|read_even))
+                 || (expect_2_q[1] ? !(&read_odd) : (|read_odd));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (compare_2_q && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,244 @@
+// Stripe buffer: twelve bank wrappers behind the requester crossbar, and the slot allocator.
+module stripe_buffer
+  import starling_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,         // datapath reset
+  input  logic                              bist_rst_n,
+
+  // REQUESTERS
+  input  logic [NUM_REQ-1:0]                buf_req_valid,
+  input  logic [NUM_REQ-1:0]                buf_req_write,
+  input  logic [NUM_REQ-1:0][6:0]           buf_req_slot,
+  input  logic [NUM_REQ-1:0][5:0]           buf_req_word,
+  input  logic [NUM_REQ-1:0][63:0]          buf_req_wdata,
+  output logic [NUM_REQ-1:0]                buf_req_grant,
+  output logic [NUM_REQ-1:0]                buf_rsp_valid,
+  output logic [NUM_REQ-1:0][63:0]          buf_rsp_rdata,
+
+  // SLOT ALLOCATOR
+  input  logic                              alloc_valid,
+  input  logic [NUM_BANKS-1:0]              alloc_exclude,
+  input  logic                              alloc_oldest,
+  output logic                              alloc_grant,
+  output logic [6:0]                        alloc_slot,
+  input  logic                              free_valid,
+  input  logic [6:0]                        free_slot,
+  output logic [6:0]                        slots_free,
+
+  // MBIST
+  input  logic                              mbist_busy,
+  input  logic                              mbist_en,
+  input  logic                              mbist_write,
+  input  logic                              mbist_compare,
+  input  logic [8:0]                        mbist_addr,
+  input  logic [1:0]                        mbist_pattern,
+  input  logic                              mbist_clear,
+  output logic [NUM_BANKS-1:0]              mbist_bank_fail
+);
+
+  // Requesters in falling priority at a bank
+  localparam int ORDER [NUM_REQ] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_HOST_RD, REQ_DRIVE_RD,
+                                     REQ_SPI, REQ_XOR_RD0, REQ_XOR_RD0 + 1, REQ_XOR_RD0 + 2,
+                                     REQ_XOR_RD0 + 3, REQ_XOR_WR};
+  localparam int NUM_WRITERS = 4;
+  localparam int WRITERS [NUM_WRITERS] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_SPI, REQ_XOR_WR};
+  localparam int NUM_READERS = 7;
+  localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI, REQ_XOR_RD0,
+                                           REQ_XOR_RD0 + 1, REQ_XOR_RD0 + 2, REQ_XOR_RD0 + 3};
+  localparam int NUM_XOR_READS = 4;
+  localparam int RETURN_STAGES = 3;   // grant to wrapper read register
+
+  logic                             open_q;
+  logic [NUM_REQ-1:0]               is_write;
+  logic [NUM_REQ-1:0][3:0]          req_bank;
+  logic [NUM_REQ-1:0][NUM_BANKS-1:0] target;
+  logic [NUM_REQ-1:0]               free_path;
+  logic                             xor_reads_clear;
+  logic [NUM_BANKS-1:0]             bank_req;
+  logic [NUM_BANKS-1:0]             bank_write;
+  logic [NUM_BANKS-1:0][8:0]        bank_addr;
+  logic [NUM_BANKS-1:0][63:0]       bank_wdata;
+  logic [NUM_BANKS-1:0][63:0]       bank_rdata;
+  logic                             response_valid [NUM_READERS];
+  logic [63:0]                      response_data [NUM_READERS];
+
+  // GRANT ENABLE
+  // Grants start one cycle after the datapath reset ends and stop for the
+  // whole MBIST run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else begin
+      open_q <= 1'b1;
+    end
+  end
+
+  // REQUEST DECODE
+  // Direction is fixed by the requester, except for the SPI window.
+  always_comb begin
+    is_write = '0;
+    for (int w = 0; w < NUM_WRITERS; w++) begin
+      is_write[WRITERS[w]] = 1'b1;
+    end
+    is_write[REQ_SPI] = buf_req_write[REQ_SPI];
+  end
+
+  for (genvar r = 0; r < NUM_REQ; r++) begin : gen_decode
+    assign req_bank[r] = buf_req_slot[r][6:3];
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_target
+      assign target[r][b] = buf_req_valid[r] && (req_bank[r] == 4'(b));
+    end
+  end
+
+  // ARBITRATION
+  // A requester passes when no requester above it targets its bank. Slots
+  // 96 to 127 have no bank, so such a request passes at once and does nothing.
+  always_comb begin
+    logic [NUM_BANKS-1:0] taken;
+    taken = '0;
+    free_path = '0;
+    for (int p = 0; p < NUM_REQ; p++) begin
+      free_path[ORDER[p]] = !(|(target[ORDER[p]] & taken));
+      taken = taken | target[ORDER[p]];
+    end
+  end
+
+  // The XOR engine relies on its source reads being granted together, so
+  // that the words of all sources stay aligned in its pipeline.
+  always_comb begin
+    xor_reads_clear = 1'b1;
+    for (int k = 0; k < NUM_XOR_READS; k++) begin
+      if (buf_req_valid[REQ_XOR_RD0 + k] && !free_path[REQ_XOR_RD0 + k]) begin
+        xor_reads_clear = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      buf_req_grant[r] = open_q && !mbist_busy && buf_req_valid[r] && free_path[r];
+    end
+    for (int k = 0; k < NUM_XOR_READS; k++) begin
+      buf_req_grant[REQ_XOR_RD0 + k] = buf_req_grant[REQ_XOR_RD0 + k] && xor_reads_clear;
+    end
+  end
+
+  // BANK REQUEST MUX
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_req[b] = 1'b0;
+      bank_write[b] = 1'b0;
+      bank_addr[b] = '0;
+      bank_wdata[b] = '0;
+      for (int r = 0; r < NUM_REQ; r++) begin
+        if (buf_req_grant[r] && target[r][b]) begin
+          bank_req[b] = 1'b1;
+          bank_write[b] = is_write[r];
+          bank_addr[b] = bank_addr[b] | {buf_req_slot[r][2:0], buf_req_word[r]};
+        end
+      end
+      for (int w = 0; w < NUM_WRITERS; w++) begin
+        if (buf_req_grant[WRITERS[w]] && target[WRITERS[w]][b]) begin
+          bank_wdata[b] = bank_wdata[b] | buf_req_wdata[WRITERS[w]];
+        end
+      end
+    end
+  end
+
+  // BANKS
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
+    sram_512x64 u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .bist_rst_n   (bist_rst_n),
+      .req          (bank_req[b]),
+      .write        (bank_write[b]),
+      .addr         (bank_addr[b]),
+      .wdata        (bank_wdata[b]),
+      .rdata        (bank_rdata[b]),
+      .bist_en      (mbist_en),
+      .bist_write   (mbist_write),
+      .bist_compare (mbist_compare),
+      .bist_addr    (mbist_addr),
+      .bist_pattern (mbist_pattern),
+      .bist_clear   (mbist_clear),
+      .bist_fail    (mbist_bank_fail[b])
+    );
+  end
+
+  // READ RETURN
+  // Each reader follows its own read through the bank pipeline and takes
+  // the word from that bank's read register into its response register.
+  // Without a read the bank index points past the last bank, so the
+  // response word is zero and needs no load enable.
+  for (genvar i = 0; i < NUM_READERS; i++) begin : gen_return
+    localparam int R = READERS[i];
+
+    logic [RETURN_STAGES-1:0]      stage_valid_q;
+    logic [RETURN_STAGES-1:0][3:0] stage_bank_q;
+    logic [63:0]                   return_word;
+    logic                          valid_q;
+    logic [63:0]                   data_q;
+    logic                          read_now;
+
+    assign read_now = buf_req_grant[R] && !is_write[R];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid_q <= '0;
+        stage_bank_q <= '1;
+      end else begin
+        stage_valid_q <= {stage_valid_q[RETURN_STAGES-2:0], read_now};
+        stage_bank_q <= {stage_bank_q[RETURN_STAGES-2:0], read_now ? req_bank[R] : 4'hf};
+      end
+    end
+
+    always_comb begin
+      return_word = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (stage_bank_q[RETURN_STAGES-1] == 4'(b)) begin
+          return_word = return_word | bank_rdata[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        data_q <= '0;
+      end else begin
+        valid_q <= stage_valid_q[RETURN_STAGES-1];
+        data_q <= return_word;
+      end
+    end
+
+    assign response_valid[i] = valid_q;
+    assign response_data[i] = data_q;
+  end
+
+  // Requesters that only write get no response
+  always_comb begin
+    buf_rsp_valid = '0;
+    buf_rsp_rdata = '0;
+    for (int i = 0; i < NUM_READERS; i++) begin
+      buf_rsp_valid[READERS[i]] = response_valid[i];
+      buf_rsp_rdata[READERS[i]] = response_data[i];
+    end
+  end
+
+  // SLOT ALLOCATOR
+  slot_allocator u_allocator (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .alloc_valid   (alloc_valid),
+    .alloc_exclude (alloc_exclude),
+    .alloc_oldest  (alloc_oldest),
+    .alloc_grant   (alloc_grant),
+    .alloc_slot    (alloc_slot),
+    .free_valid    (free_valid),
+    .free_slot     (free_slot),
+    .slots_free    (slots_free)
+  );
+
+endmodule

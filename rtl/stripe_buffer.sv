@@ -15,6 +15,7 @@ module stripe_buffer
   output logic [NUM_REQ-1:0]                buf_req_grant,
   output logic [NUM_REQ-1:0]                buf_rsp_valid,
   output logic [NUM_REQ-1:0][63:0]          buf_rsp_rdata,
+  output logic [63:0]                       buf_rsp_xor,   // XOR source reads, combined
 
   // SLOT ALLOCATOR
   input  logic                              alloc_valid,
@@ -43,9 +44,8 @@ module stripe_buffer
                                      REQ_XOR_RD0 + 3, REQ_XOR_WR};
   localparam int NUM_WRITERS = 4;
   localparam int WRITERS [NUM_WRITERS] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_SPI, REQ_XOR_WR};
-  localparam int NUM_READERS = 7;
-  localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI, REQ_XOR_RD0,
-                                           REQ_XOR_RD0 + 1, REQ_XOR_RD0 + 2, REQ_XOR_RD0 + 3};
+  localparam int NUM_READERS = 3;
+  localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI};
   localparam int NUM_XOR_READS = 4;
   localparam int RETURN_STAGES = 3;   // grant to wrapper read register
 
@@ -62,6 +62,12 @@ module stripe_buffer
   logic [NUM_BANKS-1:0][63:0]       bank_rdata;
   logic                             response_valid [NUM_READERS];
   logic [63:0]                      response_data [NUM_READERS];
+  logic [NUM_BANKS-1:0]             xor_bank_read;
+  logic [RETURN_STAGES-1:0][NUM_BANKS-1:0] xor_stage_bank_q;
+  logic [RETURN_STAGES-1:0][NUM_XOR_READS-1:0] xor_stage_valid_q;
+  logic [NUM_XOR_READS-1:0]         xor_valid_q;
+  logic [63:0]                      xor_word;
+  logic [63:0]                      xor_data_q;
 
   // GRANT ENABLE
   // Grants start one cycle after the datapath reset ends and stop for the
@@ -217,7 +223,54 @@ module stripe_buffer
     assign response_data[i] = data_q;
   end
 
-  // Requesters that only write get no response
+  // XOR SOURCE RETURN
+  // The sources of one word lie in distinct banks and are granted together,
+  // so their words are combined on the way back and the XOR engine gets a
+  // single word. This saves three of the four 64-bit return muxes.
+  always_comb begin
+    xor_bank_read = '0;
+    for (int k = 0; k < NUM_XOR_READS; k++) begin
+      if (buf_req_grant[REQ_XOR_RD0 + k]) begin
+        xor_bank_read = xor_bank_read | target[REQ_XOR_RD0 + k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xor_stage_bank_q <= '0;
+      xor_stage_valid_q <= '0;
+    end else begin
+      xor_stage_bank_q <= {xor_stage_bank_q[RETURN_STAGES-2:0], xor_bank_read};
+      xor_stage_valid_q <= {xor_stage_valid_q[RETURN_STAGES-2:0],
+                            buf_req_grant[REQ_XOR_RD0 +: NUM_XOR_READS]};
+    end
+  end
+
+  always_comb begin
+    xor_word = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (xor_stage_bank_q[RETURN_STAGES-1][b]) begin
+        xor_word = xor_word ^ bank_rdata[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xor_valid_q <= '0;
+      xor_data_q <= '0;
+    end else begin
+      xor_valid_q <= xor_stage_valid_q[RETURN_STAGES-1];
+      xor_data_q <= xor_word;
+    end
+  end
+
+  assign buf_rsp_xor = xor_data_q;
+
+  // RESPONSE PORTS
+  // Write-only requesters get no response, and the XOR source requesters get
+  // their valid here and their data on buf_rsp_xor.
   always_comb begin
     buf_rsp_valid = '0;
     buf_rsp_rdata = '0;
@@ -225,6 +278,7 @@ module stripe_buffer
       buf_rsp_valid[READERS[i]] = response_valid[i];
       buf_rsp_rdata[READERS[i]] = response_data[i];
     end
+    buf_rsp_valid[REQ_XOR_RD0 +: NUM_XOR_READS] = xor_valid_q;
   end
 
   // SLOT ALLOCATOR

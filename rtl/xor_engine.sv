@@ -19,7 +19,7 @@ module xor_engine (
   output logic [5:0]       rd_word,
   input  logic [3:0]       rd_grant,
   input  logic [3:0]       rd_rsp_valid,
-  input  logic [3:0][63:0] rd_rsp_rdata,
+  input  logic [63:0]      rd_rsp_xor,          // XOR of the source words
 
   // RESULT WRITE
   output logic             wr_valid,
@@ -61,7 +61,6 @@ module xor_engine (
   logic [2:0]  skid_head_q;
   logic [2:0]  skid_tail_q;
   logic [2:0]  skid_count_q;
-  logic [63:0] result;
   logic        result_valid;
 
   // JOB QUEUE
@@ -129,10 +128,8 @@ module xor_engine (
     end
   end
 
-  // XOR STAGE
-  // The buffer returns zero on a lane without a response, so unused sources
-  // need no mask.
-  assign result = rd_rsp_rdata[0] ^ rd_rsp_rdata[1] ^ rd_rsp_rdata[2] ^ rd_rsp_rdata[3];
+  // RESULT
+  // The buffer combines the source words on their way back.
   assign result_valid = |rd_rsp_valid;
 
   // SKID BUFFER
@@ -146,7 +143,7 @@ module xor_engine (
       skid_count_q <= 3'd0;
     end else begin
       if (result_valid) begin
-        skid_q[skid_tail_q] <= result;
+        skid_q[skid_tail_q] <= rd_rsp_xor;
         skid_tail_q <= (skid_tail_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_tail_q + 3'd1;
       end
       if (wr_grant) begin

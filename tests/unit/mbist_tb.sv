@@ -29,6 +29,7 @@ module mbist_tb;
   logic [NUM_REQ-1:0]        grant;
   logic [NUM_REQ-1:0]        rsp_valid;
   logic [NUM_REQ-1:0][63:0]  rsp_rdata;
+  logic [63:0]               rsp_xor;
   logic [6:0]                slots_free;
   logic                      alloc_grant;
   logic [6:0]                alloc_slot;
@@ -65,6 +66,7 @@ module mbist_tb;
     .buf_req_grant   (grant),
     .buf_rsp_valid   (rsp_valid),
     .buf_rsp_rdata   (rsp_rdata),
+    .buf_rsp_xor     (rsp_xor),
     .alloc_valid     (1'b0),
     .alloc_exclude   (12'h000),
     .alloc_oldest    (1'b0),

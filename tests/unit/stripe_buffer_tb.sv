@@ -19,6 +19,7 @@ module stripe_buffer_tb;
   logic [NUM_REQ-1:0]        grant;
   logic [NUM_REQ-1:0]        rsp_valid;
   logic [NUM_REQ-1:0][63:0]  rsp_rdata;
+  logic [63:0]               rsp_xor;
   logic                      alloc_valid = 1'b0;
   logic [11:0]               alloc_exclude = '0;
   logic                      alloc_oldest = 1'b0;
@@ -42,6 +43,7 @@ module stripe_buffer_tb;
     .buf_req_grant   (grant),
     .buf_rsp_valid   (rsp_valid),
     .buf_rsp_rdata   (rsp_rdata),
+    .buf_rsp_xor     (rsp_xor),
     .alloc_valid     (alloc_valid),
     .alloc_exclude   (alloc_exclude),
     .alloc_oldest    (alloc_oldest),
@@ -69,6 +71,8 @@ module stripe_buffer_tb;
   logic [63:0] memory [128 * WORDS_PER_SLOT];
   logic [63:0] expect_data [NUM_REQ][$];
   int          expect_cycle [NUM_REQ][$];
+  logic [63:0] expect_xor [$];
+  int          expect_xor_cycle [$];
 
   function automatic logic writes(input int r);
     return (r == REQ_HOST_WR) || (r == REQ_DRIVE_WR) || (r == REQ_XOR_WR)
@@ -137,18 +141,34 @@ module stripe_buffer_tb;
       end
       if (xor_any && !xor_all) refused_seen++;
 
-      // Reads see every write granted before them
-      for (int r = 0; r < NUM_REQ; r++) begin
-        if (grant[r]) begin
-          int index;
-          index = req_slot[r] * WORDS_PER_SLOT + req_word[r];
-          grants_seen[r]++;
-          if (writes(r)) begin
-            memory[index] = req_wdata[r];
-          end else begin
-            expect_data[r].push_back(memory[index]);
-            expect_cycle[r].push_back(cycle + BUF_RD_LATENCY);
+      // Reads see every write granted before them. The XOR source reads of
+      // one cycle come back as one combined word.
+      begin
+        logic [63:0] combined;
+        logic        any_xor;
+        combined = '0;
+        any_xor = 1'b0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (grant[r]) begin
+            int index;
+            index = req_slot[r] * WORDS_PER_SLOT + req_word[r];
+            grants_seen[r]++;
+            if (writes(r)) begin
+              memory[index] = req_wdata[r];
+            end else begin
+              if (r >= REQ_XOR_RD0 && r < REQ_XOR_WR) begin
+                combined ^= memory[index];
+                any_xor = 1'b1;
+              end else begin
+                expect_data[r].push_back(memory[index]);
+              end
+              expect_cycle[r].push_back(cycle + BUF_RD_LATENCY);
+            end
           end
+        end
+        if (any_xor) begin
+          expect_xor.push_back(combined);
+          expect_xor_cycle.push_back(cycle + BUF_RD_LATENCY);
         end
       end
 
@@ -161,15 +181,34 @@ module stripe_buffer_tb;
           errors++;
         end
         if (due) begin
-          if (rsp_rdata[r] !== expect_data[r][0]) begin
-            $error("cycle %0d: requester %0d read %h, expected %h", cycle, r, rsp_rdata[r], expect_data[r][0]);
-            errors++;
+          if (r < REQ_XOR_RD0 || r == REQ_XOR_WR) begin
+            if (rsp_rdata[r] !== expect_data[r][0]) begin
+              $error("cycle %0d: requester %0d read %h, expected %h", cycle, r, rsp_rdata[r], expect_data[r][0]);
+              errors++;
+            end
+            void'(expect_data[r].pop_front());
           end
           reads_checked++;
-          void'(expect_data[r].pop_front());
           void'(expect_cycle[r].pop_front());
-        end else if (rsp_rdata[r] !== '0) begin
+        end
+        if ((!due || (r >= REQ_XOR_RD0 && r < REQ_XOR_WR)) && rsp_rdata[r] !== '0) begin
           $error("cycle %0d: requester %0d response word not zero while idle", cycle, r);
+          errors++;
+        end
+      end
+
+      begin
+        logic due;
+        due = (expect_xor_cycle.size() > 0) && (expect_xor_cycle[0] == cycle);
+        if (due) begin
+          if (rsp_xor !== expect_xor[0]) begin
+            $error("cycle %0d: combined XOR read %h, expected %h", cycle, rsp_xor, expect_xor[0]);
+            errors++;
+          end
+          void'(expect_xor.pop_front());
+          void'(expect_xor_cycle.pop_front());
+        end else if (rsp_xor !== '0) begin
+          $error("cycle %0d: combined XOR word not zero while idle", cycle);
           errors++;
         end
       end

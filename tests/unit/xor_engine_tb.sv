@@ -15,6 +15,7 @@ module xor_engine_tb;
   logic [NUM_REQ-1:0]        grant;
   logic [NUM_REQ-1:0]        rsp_valid;
   logic [NUM_REQ-1:0][63:0]  rsp_rdata;
+  logic [63:0]               rsp_xor;
   logic [6:0]                slots_free;
   logic                      alloc_grant;
   logic [6:0]                alloc_slot;
@@ -77,6 +78,7 @@ module xor_engine_tb;
     .buf_req_grant   (grant),
     .buf_rsp_valid   (rsp_valid),
     .buf_rsp_rdata   (rsp_rdata),
+    .buf_rsp_xor     (rsp_xor),
     .alloc_valid     (1'b0),
     .alloc_exclude   (12'h000),
     .alloc_oldest    (1'b0),
@@ -111,7 +113,7 @@ module xor_engine_tb;
     .rd_word        (rd_word),
     .rd_grant       (grant[REQ_XOR_WR-1:REQ_XOR_RD0]),
     .rd_rsp_valid   (rsp_valid[REQ_XOR_WR-1:REQ_XOR_RD0]),
-    .rd_rsp_rdata   (rsp_rdata[REQ_XOR_WR-1:REQ_XOR_RD0]),
+    .rd_rsp_xor     (rsp_xor),
     .wr_valid       (wr_valid),
     .wr_slot        (wr_slot),
     .wr_word        (wr_word),

@@ -9,7 +9,7 @@ module stripe_mapper
   // COMMANDS IN ARRIVAL ORDER
   input  logic        cmd_valid,
   output logic        cmd_ready,
-  input  logic [4:0]  cmd_tag,
+  input  logic [5:0]  cmd_tag,        // generation bit and host tag
   input  logic [47:0] cmd_lba,
   input  logic [8:0]  cmd_count,
   input  logic        cmd_write,
@@ -17,7 +17,7 @@ module stripe_mapper
   // ROW OPERATIONS
   output logic        op_valid,
   input  logic        op_ready,
-  output logic [4:0]  op_tag,
+  output logic [5:0]  op_tag,
   output logic [43:0] op_row,
   output logic [2:0]  op_parity,
   output logic [2:0]  op_members,

@@ -7,13 +7,13 @@ module stripe_mapper_tb;
   logic [2:0]  cfg_member_count;
   logic        cmd_valid;
   logic        cmd_ready;
-  logic [4:0]  cmd_tag;
+  logic [5:0]  cmd_tag;
   logic [47:0] cmd_lba;
   logic [8:0]  cmd_count;
   logic        cmd_write;
   logic        op_valid;
   logic        op_ready;
-  logic [4:0]  op_tag;
+  logic [5:0]  op_tag;
   logic [43:0] op_row;
   logic [2:0]  op_parity;
   logic [2:0]  op_members;
@@ -32,7 +32,7 @@ module stripe_mapper_tb;
 
   // EXPECTED ROW OPERATIONS
   typedef struct {
-    logic [4:0]  tag;
+    logic [5:0]  tag;
     logic [43:0] row;
     logic [2:0]  parity;
     logic [4:0]  first;
@@ -44,7 +44,7 @@ module stripe_mapper_tb;
 
   op_t expected [$];
 
-  task automatic predict(input int members, input logic [4:0] tag, input logic [47:0] lba,
+  task automatic predict(input int members, input logic [5:0] tag, input logic [47:0] lba,
                          input int count, input logic write);
     longint unsigned sector;
     longint unsigned chunk;
@@ -107,9 +107,9 @@ module stripe_mapper_tb;
 
   // COMMANDS
   task automatic send(input int members, input logic [47:0] lba, input int count);
-    logic [4:0] tag;
+    logic [5:0] tag;
     logic write;
-    tag = 5'($urandom_range(0, 31));
+    tag = 6'($urandom_range(0, 63));
     write = 1'($urandom_range(0, 1));
     @(negedge clk);
     cfg_member_count = 3'(members);

@@ -1,0 +1,467 @@
+// Host side of NCQ: takes queued commands, keeps per-tag state and reports completions.
+module completion_unit
+  import starling_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             bist_rst_n,
+  input  logic             host_reset,
+
+  // HOST PORT RECEIVE MESSAGES
+  input  logic             host_rx_msg_valid,
+  output logic             host_rx_msg_ready,
+  input  logic [1:0]       host_rx_msg_kind,
+  input  logic [6:0][31:0] host_rx_msg_dw,
+  input  logic [2:0]       host_rx_msg_ndw,
+  input  logic             host_rx_msg_good,
+  input  logic [4:0]       host_rx_msg_sectors,
+
+  // HOST PORT TRANSMIT
+  output logic             host_tx_req_valid,
+  input  logic             host_tx_req_ready,
+  output logic [6:0][31:0] host_tx_req_dw,
+  output logic [2:0]       host_tx_req_ndw,
+  output logic [4:0]       host_tx_req_sectors,
+  input  logic             host_tx_done_valid,
+  input  logic             host_tx_done_good,
+
+  // HOST DATA FIS EVENTS TO THE DISPATCHER
+  output logic             data_msg_valid,
+  output logic             data_msg_end,      // 0 Data FIS header, 1 Data FIS end
+  output logic             data_msg_good,
+  output logic [4:0]       data_msg_sectors,
+
+  // DATA PHASE FRAMES FROM THE DISPATCHER
+  input  logic             phase_valid,
+  output logic             phase_ready,
+  input  logic [6:0][31:0] phase_dw,
+  input  logic [2:0]       phase_ndw,
+  input  logic [4:0]       phase_sectors,
+  input  logic             phase_hold,
+  output logic             phase_done_valid,
+  output logic             phase_done_good,
+
+  // COMMANDS TO THE MAPPER
+  output logic             cmd_valid,
+  input  logic             cmd_ready,
+  output logic [5:0]       cmd_tag,           // generation bit and host tag
+  output logic [47:0]      cmd_lba,
+  output logic [8:0]       cmd_count,
+  output logic             cmd_write,
+
+  // ROW OPERATIONS
+  input  logic             row_insert_valid,
+  input  logic [5:0]       row_insert_tag,
+  input  logic             row_insert_last,
+  input  logic             row_end_valid,
+  input  logic [5:0]       row_end_tag,
+  input  logic             row_end_err,
+
+  // STATUS
+  output logic [31:0]      host_sactive,
+  output logic [31:0]      host_tag_gen,
+
+  // HOST-TAG CONTEXT BIST
+  input  logic             ctx_bist_en,
+  input  logic             ctx_bist_write,
+  input  logic             ctx_bist_compare,
+  input  logic [5:0]       ctx_bist_addr,
+  input  logic [1:0]       ctx_bist_pattern,
+  input  logic             ctx_bist_clear,
+  output logic             ctx_bist_fail
+);
+
+  // PER-TAG STATE
+  logic [31:0]     active_q;
+  logic [31:0]     error_q;
+  logic [31:0]     issued_q;        // the mapper has emitted the tag's last row
+  logic [4:0]      rows_open_q [32];
+  logic [31:0]     gen_q;
+  logic [31:0]     done_good_q;     // completed, waiting for a Set Device Bits FIS
+  logic [31:0]     done_error_q;
+  logic [31:0]     duplicate_q;     // malformed command on a tag still outstanding
+  logic [31:0]     finished;
+  logic [31:0]     sent_good_q;     // tags named by the frame in flight
+  logic [31:0]     sent_error_q;
+
+  // COMMAND DECODE
+  logic            fis_message;
+  logic            is_command;
+  logic [4:0]      new_tag;
+  logic [15:0]     new_count;
+  logic            count_bad;
+  logic            tag_busy;
+  logic            accept_command;
+  logic            store_command;
+  logic [5:0]      reply_count_q;   // Register D2H FISes still to send
+
+  assign fis_message = host_rx_msg_valid && (host_rx_msg_kind == MSG_FIS);
+  assign is_command = host_rx_msg_good
+                   && (host_rx_msg_ndw == 3'd5)
+                   && (host_rx_msg_dw[0][7:0] == FIS_REG_H2D)
+                   && host_rx_msg_dw[0][15]
+                   && ((host_rx_msg_dw[0][23:16] == CMD_READ_FPDMA)
+                    || (host_rx_msg_dw[0][23:16] == CMD_WRITE_FPDMA));
+  assign new_tag = host_rx_msg_dw[3][7:3];
+  assign new_count = {host_rx_msg_dw[2][31:24], host_rx_msg_dw[0][31:24]};
+  assign count_bad = (new_count == 16'd0) || (new_count > 16'(MAX_HOST_SECTORS));
+  // A tag whose Set Device Bits FIS is on the lane may come back before the frame's status.
+  assign tag_busy = active_q[new_tag]
+                 || (done_good_q[new_tag] && !sent_good_q[new_tag])
+                 || (done_error_q[new_tag] && !sent_error_q[new_tag]);
+
+  assign host_rx_msg_ready = host_reset || (host_rx_msg_kind != MSG_FIS) || (reply_count_q != 6'h3F);
+  assign accept_command = fis_message && is_command && host_rx_msg_ready && !host_reset;
+  assign store_command = accept_command && !tag_busy && !count_bad;
+
+  // DATA FIS EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_msg_valid <= 1'b0;
+      data_msg_end <= 1'b0;
+      data_msg_good <= 1'b0;
+      data_msg_sectors <= '0;
+    end else begin
+      data_msg_valid <= host_rx_msg_valid && (host_rx_msg_kind != MSG_FIS) && !host_reset;
+      data_msg_end <= (host_rx_msg_kind == MSG_DATA_END);
+      data_msg_good <= host_rx_msg_good;
+      data_msg_sectors <= host_rx_msg_sectors;
+    end
+  end
+
+  // COMMAND QUEUE
+  // The queue holds tags only; the command itself waits in the host-tag context.
+  logic [4:0]      queue_tag_q [32];
+  logic [5:0]      queue_head_q;
+  logic [5:0]      queue_tail_q;
+  logic            queue_empty;
+  logic            fetch_start;
+  logic [2:0]      fetch_pipe_q;
+  logic [4:0]      fetch_tag_q;
+  logic            fetch_busy;
+
+  assign queue_empty = (queue_head_q == queue_tail_q);
+  assign fetch_busy = (fetch_pipe_q != 3'b000) || cmd_valid;
+  assign fetch_start = !queue_empty && !fetch_busy && !store_command && !host_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+      for (int i = 0; i < 32; i++) begin
+        queue_tag_q[i] <= '0;
+      end
+    end else if (host_reset) begin
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+    end else begin
+      if (store_command) begin
+        queue_tag_q[queue_tail_q[4:0]] <= new_tag;
+        queue_tail_q <= queue_tail_q + 6'd1;
+      end
+      if (fetch_start) begin
+        queue_head_q <= queue_head_q + 6'd1;
+      end
+    end
+  end
+
+  // HOST-TAG CONTEXT
+  logic            ctx_req;
+  logic            ctx_write;
+  logic [5:0]      ctx_addr;
+  logic [63:0]     ctx_wdata;
+  logic [63:0]     ctx_rdata;
+  logic [7:0]      count_minus_one;
+
+  assign count_minus_one = 8'(new_count - 16'd1);
+  assign ctx_req = store_command || fetch_start;
+  assign ctx_write = store_command;
+  assign ctx_addr = store_command ? {1'b0, new_tag} : {1'b0, queue_tag_q[queue_head_q[4:0]]};
+  assign ctx_wdata = {7'd0,
+                      (host_rx_msg_dw[0][23:16] == CMD_WRITE_FPDMA),
+                      count_minus_one,
+                      host_rx_msg_dw[2][23:0],
+                      host_rx_msg_dw[1][23:0]};
+
+  sram_64x64 u_ctx_host (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bist_rst_n   (bist_rst_n),
+    .req          (ctx_req),
+    .write        (ctx_write),
+    .addr         (ctx_addr),
+    .wdata        (ctx_wdata),
+    .rdata        (ctx_rdata),
+    .bist_en      (ctx_bist_en),
+    .bist_write   (ctx_bist_write),
+    .bist_compare (ctx_bist_compare),
+    .bist_addr    (ctx_bist_addr),
+    .bist_pattern (ctx_bist_pattern),
+    .bist_clear   (ctx_bist_clear),
+    .bist_fail    (ctx_bist_fail)
+  );
+
+  // COMMAND TO THE MAPPER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pipe_q <= '0;
+      fetch_tag_q <= '0;
+      cmd_valid <= 1'b0;
+      cmd_tag <= '0;
+      cmd_lba <= '0;
+      cmd_count <= '0;
+      cmd_write <= 1'b0;
+    end else if (host_reset) begin
+      fetch_pipe_q <= '0;
+      cmd_valid <= 1'b0;
+    end else begin
+      fetch_pipe_q <= {fetch_pipe_q[1:0], fetch_start};
+      if (fetch_start) begin
+        fetch_tag_q <= queue_tag_q[queue_head_q[4:0]];
+      end
+      if (fetch_pipe_q[2]) begin
+        cmd_valid <= 1'b1;
+        cmd_tag <= {gen_q[fetch_tag_q], fetch_tag_q};
+        cmd_lba <= ctx_rdata[47:0];
+        cmd_count <= {1'b0, ctx_rdata[55:48]} + 9'd1;
+        cmd_write <= ctx_rdata[56];
+      end else if (cmd_ready) begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ROW COUNTS AND COMPLETION
+  // A row event whose generation bit differs belongs to a command dropped by a host port reset.
+  logic [31:0]     insert_hit;
+  logic [31:0]     end_hit;
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      insert_hit[t] = row_insert_valid && (row_insert_tag[4:0] == 5'(t))
+                   && (row_insert_tag[5] == gen_q[t]) && active_q[t];
+      end_hit[t] = row_end_valid && (row_end_tag[4:0] == 5'(t))
+                && (row_end_tag[5] == gen_q[t]) && active_q[t];
+      finished[t] = active_q[t] && issued_q[t] && (rows_open_q[t] == 5'd0);
+    end
+  end
+
+  // COMPLETION FRAMES
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_WAIT
+  } send_state_t;
+
+  send_state_t     send_state;
+  logic            comp_valid;
+  logic            comp_ready;
+  logic [6:0][31:0] comp_dw;
+  logic [2:0]      comp_ndw;
+  logic            comp_done_valid;
+  logic            comp_done_good;
+  logic            sent_reply_q;
+  logic [31:0]     sent_duplicate_q;
+  logic [31:0]     error_pick;
+  logic [31:0]     duplicate_pick;
+  logic            reply_sent_good;
+  logic [31:0]     good_sent;
+  logic [31:0]     error_sent;
+  logic [31:0]     duplicate_sent;
+
+  // lowest pending error tag, one per frame
+  assign error_pick = done_error_q & ~(done_error_q - 32'd1);
+  assign duplicate_pick = duplicate_q & ~(duplicate_q - 32'd1);
+
+  assign reply_sent_good = comp_done_valid && comp_done_good && sent_reply_q;
+  assign good_sent = (comp_done_valid && comp_done_good) ? sent_good_q : 32'd0;
+  assign error_sent = (comp_done_valid && comp_done_good) ? sent_error_q : 32'd0;
+  assign duplicate_sent = (comp_done_valid && comp_done_good) ? sent_duplicate_q : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_state <= SEND_IDLE;
+      comp_valid <= 1'b0;
+      comp_dw <= '0;
+      comp_ndw <= '0;
+      sent_reply_q <= 1'b0;
+      sent_good_q <= '0;
+      sent_error_q <= '0;
+      sent_duplicate_q <= '0;
+    end else if (host_reset) begin
+      send_state <= SEND_IDLE;
+      comp_valid <= 1'b0;
+      sent_reply_q <= 1'b0;
+      sent_good_q <= '0;
+      sent_error_q <= '0;
+      sent_duplicate_q <= '0;
+    end else begin
+      case (send_state)
+        SEND_IDLE: begin
+          if (!comp_valid) begin
+            comp_dw <= '0;
+            sent_reply_q <= 1'b0;
+            sent_good_q <= '0;
+            sent_error_q <= '0;
+            sent_duplicate_q <= '0;
+            if (reply_count_q != 6'd0) begin
+              comp_valid <= 1'b1;
+              comp_ndw <= 3'd5;
+              comp_dw[0] <= {8'h00, 8'h40, 8'h00, FIS_REG_D2H};
+              sent_reply_q <= 1'b1;
+            end else if (done_error_q != 32'd0) begin
+              comp_valid <= 1'b1;
+              comp_ndw <= 3'd2;
+              comp_dw[0] <= {8'h04, 8'h41, 8'h40, FIS_SET_DEVICE_BITS};
+              comp_dw[1] <= error_pick;
+              sent_error_q <= error_pick;
+            end else if (duplicate_q != 32'd0) begin
+              comp_valid <= 1'b1;
+              comp_ndw <= 3'd2;
+              comp_dw[0] <= {8'h04, 8'h41, 8'h40, FIS_SET_DEVICE_BITS};
+              comp_dw[1] <= duplicate_pick;
+              sent_duplicate_q <= duplicate_pick;
+            end else if (done_good_q != 32'd0) begin
+              comp_valid <= 1'b1;
+              comp_ndw <= 3'd2;
+              comp_dw[0] <= {8'h00, 8'h40, 8'h40, FIS_SET_DEVICE_BITS};
+              comp_dw[1] <= done_good_q;
+              sent_good_q <= done_good_q;
+            end
+          end else if (comp_ready) begin
+            comp_valid <= 1'b0;
+            send_state <= SEND_WAIT;
+          end
+        end
+
+        SEND_WAIT: begin
+          // A frame with bad status is sent again, because the host would otherwise wait forever.
+          if (comp_done_valid) begin
+            send_state <= SEND_IDLE;
+          end
+        end
+
+        default: begin
+          send_state <= SEND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PER-TAG UPDATE
+  logic [4:0]      rows_step [32];
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      rows_step[t] = rows_open_q[t];
+      if (insert_hit[t] && !end_hit[t]) begin
+        rows_step[t] = rows_open_q[t] + 5'd1;
+      end
+      if (end_hit[t] && !insert_hit[t]) begin
+        rows_step[t] = rows_open_q[t] - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= '0;
+      error_q <= '0;
+      issued_q <= '0;
+      gen_q <= '0;
+      done_good_q <= '0;
+      done_error_q <= '0;
+      duplicate_q <= '0;
+      reply_count_q <= '0;
+      for (int t = 0; t < 32; t++) begin
+        rows_open_q[t] <= '0;
+      end
+    end else if (host_reset) begin
+      gen_q <= gen_q ^ active_q;
+      active_q <= '0;
+      done_good_q <= '0;
+      done_error_q <= '0;
+      duplicate_q <= '0;
+      reply_count_q <= '0;
+    end else begin
+      reply_count_q <= reply_count_q + 6'(accept_command) - 6'(reply_sent_good);
+      for (int t = 0; t < 32; t++) begin
+        rows_open_q[t] <= rows_step[t];
+        if (insert_hit[t] && row_insert_last) begin
+          issued_q[t] <= 1'b1;
+        end
+        if (end_hit[t] && row_end_err) begin
+          error_q[t] <= 1'b1;
+        end
+        if (good_sent[t]) begin
+          done_good_q[t] <= 1'b0;
+        end
+        if (error_sent[t]) begin
+          done_error_q[t] <= 1'b0;
+        end
+        if (duplicate_sent[t]) begin
+          duplicate_q[t] <= 1'b0;
+        end
+        if (finished[t]) begin
+          active_q[t] <= 1'b0;
+          if (error_q[t]) begin
+            done_error_q[t] <= 1'b1;
+          end else begin
+            done_good_q[t] <= 1'b1;
+          end
+        end
+        if (accept_command && (new_tag == 5'(t))) begin
+          if (tag_busy) begin
+            duplicate_q[t] <= 1'b1;
+          end else if (count_bad) begin
+            done_error_q[t] <= 1'b1;
+          end else begin
+            active_q[t] <= 1'b1;
+            error_q[t] <= 1'b0;
+            issued_q[t] <= 1'b0;
+            rows_open_q[t] <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  assign host_sactive = active_q | done_good_q | done_error_q;
+  assign host_tag_gen = gen_q;
+
+  // TRANSMIT ARBITER
+  host_tx_arbiter u_host_tx (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .host_reset       (host_reset),
+    .comp_valid       (comp_valid),
+    .comp_ready       (comp_ready),
+    .comp_dw          (comp_dw),
+    .comp_ndw         (comp_ndw),
+    .comp_done_valid  (comp_done_valid),
+    .comp_done_good   (comp_done_good),
+    .phase_valid      (phase_valid),
+    .phase_ready      (phase_ready),
+    .phase_dw         (phase_dw),
+    .phase_ndw        (phase_ndw),
+    .phase_sectors    (phase_sectors),
+    .phase_hold       (phase_hold),
+    .phase_done_valid (phase_done_valid),
+    .phase_done_good  (phase_done_good),
+    .tx_req_valid     (host_tx_req_valid),
+    .tx_req_ready     (host_tx_req_ready),
+    .tx_req_dw        (host_tx_req_dw),
+    .tx_req_ndw       (host_tx_req_ndw),
+    .tx_req_sectors   (host_tx_req_sectors),
+    .tx_done_valid    (host_tx_done_valid),
+    .tx_done_good     (host_tx_done_good)
+  );
+
+  // UNUSED FIELDS
+  logic unused_fields;
+  assign unused_fields = ^{host_rx_msg_dw[6:4], ctx_rdata[63:57]};
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (active_q & ((done_good_q & ~sent_good_q) | (done_error_q & ~sent_error_q))) == 32'd0);
+
+endmodule

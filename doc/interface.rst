@@ -268,7 +268,7 @@ resource, the outcome is as follows.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries.
    * - Link ports, SPI window and XOR engine on one buffer bank
-     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. A link access waits at most one cycle for another link access; the receive and transmit FIFOs cover that.
+     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. A link access waits at most three cycles for other link accesses, which the receive and transmit FIFOs cover.
    * - SPI window and row operations on one slot
      - Order free. Firmware uses only the five reserved slots.
    * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``

@@ -188,17 +188,23 @@ A member command ends in one of three ways:
   firmware reads the drive's log and names each aborted tag), by a drive
   port reset (every outstanding member command), or by the member timeout.
 
-A failed or aborted read reruns its row as a degraded read. A failed read
-first marks the member failed. A failed write marks the member failed, and
-its row completes without that member. An aborted write keeps its data and
-its row lock and is issued again once the drive port accepts member
-commands again. If the new attempt fails or is aborted, the member is
-marked failed. Only then does the row end.
+A failed read marks the member failed and reruns its row as a degraded
+read. An aborted read reruns as a degraded read around that member, unless
+another member has already failed, in which case the read is issued to the
+same member again. A failed write marks the member failed, and its row
+completes without that member. An aborted write keeps its data and its row
+lock and is issued again once the drive port accepts member commands again.
+If the new attempt fails, or is aborted again by an NCQ error or a
+timeout, the member is marked failed. Aborts by a drive port reset are
+never counted against a member. Only then does the row end.
 
 A timed-out member command keeps its drive tag reserved, and frames that
 still arrive for that tag are discarded, until firmware writes that member
-to ``MEMBER_RESET_DONE`` after resetting it. The row itself goes on as for
-an abort.
+to ``MEMBER_RESET_DONE`` after resetting it. A timed-out read goes on as
+an aborted read. A timed-out write is issued again only after that write
+to ``MEMBER_RESET_DONE``, so the drive can never execute a late copy over
+newer data. ``MEMBER_RESET_DONE`` also ends every other outstanding command
+of that member as aborted.
 
 After any reset the drive port refuses member frames (they are discarded)
 until firmware has reset the members through the mailbox and set
@@ -302,8 +308,9 @@ it. A FIS that arrives at a full mailbox is dropped and sets the overflow
 bit.
 
 A row operation takes at most 40 slots. Forty slots are kept for the
-oldest unfinished row operation, including its degraded rerun, so a rerun
-always finds its slots.
+oldest unfinished row operation, including its degraded rerun: any other
+row operation takes a slot only if at least 40 stay free after it, so the
+oldest one and its rerun always find their slots.
 
 SPI
 ---

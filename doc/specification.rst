@@ -1,0 +1,973 @@
+Starling-RB design specification
+================================
+
+Starling-RB sits between a SATA host and three to five member drives behind
+a port multiplier. The host sees one NCQ disk. The chip cuts every queued
+command into stripe rows, runs each row as a RAID-5 operation on the members
+and reports completions back to the host. Because the PHY and link layers
+sit in two companion chips, both ports start at the transport layer and
+carry FISes on 16-bit lanes.
+
+The chip is laid out flat as one level, ``starling``, in IHP SG13G2. The top
+module ``starling_chip`` holds the 95 pads and one instance ``u_core`` of
+``starling_core``, which holds all the logic and the 14 SRAM macros. We use
+no partition, because at about 32,000 instances it would only add
+abstracts, budgets and a flat timing run. The core runs at 115 MHz
+(``clk``), the link ports at 50 MHz (``lclk``).
+
+What is seen at the pins and registers is given in the Starling-RB
+interface specification. This document gives the design behind it, its
+floorplan and its clocking.
+
+Overview
+--------
+
+Data and commands take these paths through the core:
+
+* The host port (``u_host_port``) receives FISes from the host companion,
+  passes queued commands to the completion unit and writes host write data
+  into the stripe buffer. It sends Register, DMA Setup, Data and Set Device
+  Bits FISes back, reading read data out of the buffer.
+* The completion unit (``u_completion``) keeps per-tag state in the
+  host-tag context SRAM and hands commands in arrival order to the stripe
+  mapper (``u_mapper``).
+* The mapper cuts each command into row operations. Each one takes an entry
+  in the lock table (``u_lock``), which serializes operations on one row.
+* The dispatcher (``u_dispatch``) runs unblocked row operations. It takes
+  slots in the stripe buffer, issues member NCQ commands through the drive
+  port (``u_drive_port``), starts XOR jobs and opens the host data phases.
+  Member command state lives in the member-command context SRAM.
+* The stripe buffer (``u_buffer``) holds twelve 512x64 banks behind a
+  crossbar that serves both ports, the SPI window and the XOR engine
+  (``u_xor``), which combines up to four source sectors into one.
+* The SPI slave (``u_spi``) holds the register file, the soft resets, the
+  buffer window and the mailbox controls. Firmware on an outside controller
+  serves non-queued commands and member errors through it.
+* The MBIST controller (``u_mbist``) tests all 14 macros through their own
+  BIST ports.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Unit (instance)
+     - Function
+     - Cells (estimate)
+   * - ``link_port`` (``u_host_port``, ``u_drive_port``)
+     - Pad registers, asynchronous FIFOs, 16 to 64 bit gearbox, FIS parse and
+       build, mailbox routing. ``ROLE`` 0 is the device role on the host port,
+       1 the host role with the port-multiplier field on the drive port.
+     - 3,500 each
+   * - ``stripe_mapper`` (``u_mapper``)
+     - Host LBA to row, data index, parity member and member LBA for 3 to 5
+       members and a chunk of 8 sectors. Iterative divide by N-1.
+     - 1,800
+   * - ``lock_table`` (``u_lock``)
+     - ``LOCK_ENTRIES`` entries, one-cycle lookup and insert, release when
+       the dispatcher ends the row operation
+     - 4,500 at 32 entries
+   * - ``dispatcher`` (``u_dispatch``)
+     - Row operation kinds, slot requests, member NCQ tags and their ends,
+       XOR jobs, host data phase order, member-command context SRAM
+     - 3,400
+   * - ``completion_unit`` (``u_completion``)
+     - Per-tag state, host-tag context SRAM, Set Device Bits
+     - 1,800
+   * - ``stripe_buffer`` (``u_buffer``)
+     - 12 bank wrappers, crossbar, slot allocator
+     - 6,200
+   * - ``xor_engine`` (``u_xor``)
+     - One sector per job, up to four sources, one word per cycle
+     - 1,200
+   * - ``spi_regs`` (``u_spi``)
+     - SPI slave, register file, soft resets, buffer window, mailbox control
+     - 1,000
+   * - ``mbist`` (``u_mbist``)
+     - March test over all 14 macros, compare in each wrapper
+     - 1,300
+
+The estimates add to 28,200 synthesized cells. Placement repair, the clock
+trees and hold repair add about 4,500, and with the 14 macros the routed
+design lands near 32,700 instances at 32 lock entries (cells and macros,
+without fill, decap and pad-ring cells). The section Sizing sets the lock
+table against this count.
+
+Command path
+------------
+
+Everything in the command path runs on ``clk``.
+
+Mapping
+~~~~~~~
+
+The host port accepts READ and WRITE FPDMA QUEUED commands of 1 to 256
+sectors and answers each with a Register D2H FIS. Its context (LBA,
+count, direction) goes to ``ctx_host`` in the completion unit. Commands
+reach the mapper in arrival order.
+
+The mapper applies the layout of the Starling-RB interface specification,
+section Data layout. It divides the chunk number (LBA / 8) by N-1, four
+quotient bits a cycle, which takes 12 cycles for a 48-bit LBA. The row
+modulo N is carried along as the quotient bits appear, and the parity
+member is known when the division ends. The mapper then emits one row
+operation per cycle for each row the command touches, in ascending row
+order, and finishes every row of a command before it starts the next
+command.
+
+A row operation carries the host tag, the row, the first sector and the
+sector count within the row's data (0 to 8(N-1)-1), the direction, the DMA
+buffer offset of its part of the command and a sequence number. The index of
+its lock table entry names it everywhere else (dispatcher state, member
+contexts, XOR jobs).
+
+Row operations
+~~~~~~~~~~~~~~
+
+The dispatcher picks the kind of each row operation from the sectors it
+touches and the failed members. A write picks its method per sector offset,
+so one row operation can mix read-modify-write and reconstruct-write
+offsets. The slot figures below are for five members and whole chunks,
+which is the largest case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 30 20
+
+   * - Kind
+     - Used when
+     - Work per sector offset
+     - Slots at N = 5
+   * - Read
+     - No chunk read sits on a failed member
+     - Read the data chunks
+     - up to 32
+   * - Degraded read
+     - A chunk read sits on a failed member
+     - Read the N-1 other members, XOR them into the missing chunk
+     - 40
+   * - Full-stripe write
+     - Every data chunk is written
+     - XOR the N-1 new chunks into parity, write all N
+     - 40
+   * - Read-modify-write
+     - Exactly one data chunk is written
+     - Read old data and old parity, XOR with new data, write data and parity
+     - 32
+   * - Reconstruct-write
+     - Two or more data chunks are written, not all
+     - Read the unwritten chunks, XOR all N-1 data chunks, write
+     - 40
+   * - Degraded write
+     - A member is failed
+     - As the kinds above without the failed member's write (see below)
+     - up to 40
+
+A degraded write has three cases:
+
+* The failed member holds parity. Only the data is written, with no XOR.
+* The failed member holds a written chunk. Parity is built as in a
+  reconstruct-write, using the new data of that chunk, which is not written.
+* The failed member holds an unwritten chunk and exactly one chunk is
+  written. A read-modify-write works unchanged.
+
+One case is left over. With two or more chunks written and the failed
+member holding an unwritten chunk, a reconstruct-write would need the chunk
+that cannot be read, and a read-modify-write of both chunks would take five
+sources. We run it in two passes. The first pass reads parity and every
+healthy data chunk at that offset and rebuilds the missing chunk (at most
+four sources). The slots of parity and of the written chunks' old data are
+then freed, and only then does the host data phase of the row open. The
+second pass is an ordinary reconstruct-write with the rebuilt chunk standing
+in for the failed one. The first pass peaks at five slots per offset (four
+reads and the rebuilt chunk) and the second at N. The operation therefore
+stays within 40 slots.
+
+Every XOR job has at most four sources, and its sources and destination all
+lie in different banks.
+
+Lock table
+~~~~~~~~~~
+
+Each entry holds a valid bit, the row, a blocked bit, a tail bit (the
+youngest entry of its row) and a pointer to the entry that waits on it. The
+table compares the low 32 bits of the row. Rows that differ only above
+bit 31 lie at least 2^32 rows apart (32 TiB of host data at three members),
+and such a pair would only wait for each other, which is safe.
+
+In one cycle the table does the following for the row operation at its
+input:
+
+1. The row is compared with every valid tail entry. At most one can match,
+   so the hit needs no priority logic.
+2. The operation is written into the free entry, which was chosen in the
+   cycle before (the lowest free entry).
+3. On a hit the new entry is blocked, the matching entry points to it and
+   loses its tail bit. On a miss the new entry is unblocked.
+
+The next operation therefore sees this one, and operations on one row form
+a chain in arrival order. The mapper stalls while no entry is free.
+
+The dispatcher releases an entry only when it ends the row operation, after
+the writes of every phase, never between the reads and writes of a
+read-modify-write. The release clears the entry and unblocks the entry it
+points to. If the entry that a new operation matches is released in the
+same cycle, the new entry starts unblocked and no pointer is written into
+the released entry. The dispatcher ends at most one row operation per
+cycle.
+
+Slots and the reserve
+~~~~~~~~~~~~~~~~~~~~~
+
+A slot is one 512-byte sector of the stripe buffer. The 96 slots lie in 12
+banks of 8. Slots 91 to 95 are reserved for the mailboxes and the firmware
+data (see the Starling-RB interface specification, section Buffer slots),
+which leaves 91 for row operations.
+
+The largest row operation takes N x 8 = 40 slots at five members, and two
+of them always fit in 91. That alone does not prevent a deadlock. Because
+data phases open in order and a failed read reruns as a degraded read, the
+oldest operation can need 40 slots while younger ones hold finished data that
+cannot leave before it. We therefore keep 40 slots for the oldest unfinished
+row operation, its rerun included. A younger operation may take a slot only
+while more than 40 are free.
+
+The slots of one XOR job must lie in distinct banks. The dispatcher
+allocates a row operation's slots one sector offset at a time, excluding the
+banks already taken at that offset, and the allocator takes the allowed bank
+with the most free slots. No bank holds more than 8 row-operation slots, so
+any 40 free slots then always hold eight offsets of five distinct banks.
+Taking the lowest bank first does not have this property. With free slots
+per bank of 2, 2, 8, 8, 8, 8 and 4 (40 in all), six offsets taken lowest
+first leave 10 free slots in only four banks, and the seventh offset
+cannot be placed.
+
+Member commands and their ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A member command moves at most one chunk part (8 sectors) of one row. Each
+member has 12 drive tags, and a new command takes the lowest tag that is
+neither in use nor reserved. Its context sits in ``ctx_member`` at row
+member x 12 + tag (60 of the 64 rows). The dispatcher sees an entry from the
+cycle after its insert, serves unblocked entries, and gives tags and slots to
+the oldest first when they run short. Member writes of a row start only
+after the companion has reported good status for every host Data FIS that
+supplied the row.
+
+A member command ends as completed, failed or aborted. A failure is an
+error that the member reports (an NCQ error), and it marks the member
+failed at once. Aborts come from four places:
+
+* firmware (``MEMBER_ABORT``, for the other commands that a member dropped
+  after its NCQ error),
+* a drive port reset, which aborts every outstanding member command,
+* the member timeout, an age counter per command in units of 1024 ``clk``
+  cycles,
+* the reset of one member (``MEMBER_RESET_DONE``), which aborts every
+  outstanding command of that member and frees its reserved tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - End
+     - Read
+     - Write
+   * - Completed
+     - Frees the context. The slots follow once the host has the data.
+     - Frees the context
+   * - Failed
+     - The row is planned again around the now failed member
+     - The row ends as a degraded write
+   * - Aborted
+     - The row is planned again (see below)
+     - Keeps its slots and the row lock, and is issued again once the drive
+       port accepts member commands
+
+Reruns and reissues follow these rules:
+
+* A read plan rebuilds around the failed member whenever there is one. An
+  aborted read of a healthy member is then issued to that member again. A
+  degraded read around the aborted member is used only while no member is
+  failed.
+* A read rerun frees the slots of the failed attempt and takes new ones
+  under the same reserve rule as any other operation. A write keeps its
+  slots through replans and reissues.
+* An abort from a drive port reset never counts against the member, and such
+  a write is issued again each time the port is enabled. A second abort of
+  a write from an NCQ error or a timeout marks the member failed, and the
+  row then ends as a degraded write.
+* A timed-out write is issued again only after firmware has reset that
+  member, because the drive can still execute the first copy.
+* A failed or aborted write to a member that is already failed is not
+  issued again, and the row ends as a degraded write.
+
+A command that timed out keeps its drive tag and context reserved, and any
+frame that still arrives for that tag is discarded, until firmware writes
+that member to ``MEMBER_RESET_DONE``. Every other end frees the context at
+once.
+
+Host data phases
+~~~~~~~~~~~~~~~~
+
+A data phase is a DMA Setup FIS for one row operation, with the row's DMA
+buffer offset within the command, followed by its Data FISes. Phases open
+strictly in sequence number order, one at a time.
+
+* A read phase opens once the row's data is in its slots, rebuilt if the row
+  is degraded.
+* A write phase opens to receive the host's data into the row's slots. Its
+  member writes wait for good status on every host Data FIS of the row.
+
+An open phase therefore waits only on operations older than its own, whose
+host data has already moved. A younger command that holds a row lock never
+blocks an older command's data phase.
+
+Completion
+~~~~~~~~~~
+
+The completion unit counts the outstanding rows of each tag. A write tag
+completes after the last member write of its last row. A read tag completes
+only after its last member read has ended and the companion has reported
+good status for its last Data FIS. Completed tags go out in the next Set
+Device Bits FIS. A tag gets ERR when one of its rows cannot be rebuilt (two
+members failed or missing) or when any of its host Data FISes got bad
+status. The FISes that report them are given in the Starling-RB interface
+specification, section Host port.
+
+Data path
+---------
+
+Stripe buffer and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``s`` lies in bank ``s[6:3]`` at bank address ``{s[2:0], word[5:0]}``,
+one 64-bit word per address. Ten requesters share the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 20 40
+
+   * - Index
+     - Requester
+     - Access
+     - Priority at a bank
+   * - 0
+     - ``REQ_HOST_WR``
+     - write
+     - 1 (highest)
+   * - 2
+     - ``REQ_DRIVE_WR``
+     - write
+     - 2
+   * - 1
+     - ``REQ_HOST_RD``
+     - read
+     - 3
+   * - 3
+     - ``REQ_DRIVE_RD``
+     - read
+     - 4
+   * - 4
+     - ``REQ_SPI``
+     - read or write
+     - 5
+   * - 5 to 8
+     - ``REQ_XOR_RD0`` to ``REQ_XOR_RD3``
+     - read
+     - 6, granted together or not at all
+   * - 9
+     - ``REQ_XOR_WR``
+     - write
+     - 6
+
+A bank serves one access per cycle, and the grant is combinational in the
+request cycle. Read data returns exactly four cycles after the grant
+(``BUF_RD_LATENCY``). No request is granted while the datapath reset or
+MBIST is active.
+
+Link traffic goes first because a receive lane has no flow control. A lane
+needs one 64-bit word every four ``lclk`` cycles, which is one access every
+80 ns or 9.2 ``clk`` cycles. The four link requesters together therefore
+take at most four cycles in nine of any bank, and the lowest of them waits
+at most three cycles, which the port FIFOs absorb. The SPI window and the
+XOR engine take what is left, and only they ever wait.
+
+XOR pipeline
+~~~~~~~~~~~~
+
+The source words of one output word are read in one cycle from distinct
+banks. Their read registers are combined by a 64-bit XOR on the way back,
+so the engine receives one word and the return path needs one 64-bit mux
+tree instead of four. Counted in ``clk`` edges from the bank's address
+register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - Address, data and controls registered at the macro pins
+     - Bank wrapper, street
+   * - 1
+     - SRAM read (macro clock about 0.8 ns early)
+     - Macro
+   * - 2
+     - ``A_DOUT`` registered at the pins
+     - Bank wrapper, street
+   * - 3
+     - Return crossbar and XOR of the sources into the result register
+     - Spine
+   * - 4
+     - Skid buffer entry, write request to the crossbar
+     - Spine
+   * - 5
+     - Write data and address registered at the target bank's pins
+     - Bank wrapper, street
+   * - 6
+     - SRAM write
+     - Macro
+
+That is 6 cycles from the read's address register to the write, or 7 from
+the read grant, against the limit of 8 in the requirements. The spare cycle
+takes a wire stage if a street turns out too long.
+
+Skid buffer
+~~~~~~~~~~~
+
+A refused write-back leaves words in flight in the read pipeline, and a link
+read of a source bank would overwrite the wrapper's read register. The XOR
+engine therefore holds one credit per word from its read grant to its write
+grant, six in all, and stops issuing reads when none is left. Every word
+that comes back goes into a six-entry skid buffer and leaves it when the
+write is granted. No word is lost however long the link traffic holds the
+target bank.
+
+Fixed latencies
+---------------
+
+Lock lookup and insert
+~~~~~~~~~~~~~~~~~~~~~~
+
+The one-cycle path runs from the row register at the table's input through
+the comparators to the new entry's blocked bit and the owner's pointer.
+Stage delays are estimated from the kit's slow-corner Liberty at typical
+loads.
+
+=================================================  ========
+Stage                                              ns
+=================================================  ========
+Row register, clock to output                      0.50
+Fan-out of each row bit to 32 comparators          0.55
+XNOR per bit                                       0.22
+32-bit AND (NAND4, NOR4, NAND2)                    0.74
+Valid and tail gate                                0.30
+Hit OR and 5-bit index encode                      0.80
+Blocked bit and pointer select                     0.30
+Setup                                              0.20
+Sum, with 5% derate                                3.8
+Available (8.695 less 0.261 uncertainty)           8.43
+=================================================  ========
+
+At 48 entries the fan-out and the hit OR each gain a level, about 0.6 ns in
+all. The path therefore holds over the whole sizing range.
+
+SRAM read cycle
+~~~~~~~~~~~~~~~
+
+The macros' clock to ``A_DOUT`` is about 6.4 ns at the slow corner (6.45 ns
+into a pin register). This figure rests on the SRAM Liberty and is an
+estimate. Every wrapper therefore registers address, data and controls at
+the macro pins and registers ``A_DOUT`` at the pins, and nothing else sits
+in that cycle.
+
+=================================================  ========
+Read cycle, slow corner                            ns
+=================================================  ========
+Period                                             8.695
+Setup uncertainty                                  -0.261
+Clock to ``A_DOUT``, 6.45 with 5% derate           -6.77
+Read register setup                                -0.19
+Left for the wire, macro clock in phase            1.47
+Macro clock 0.8 ns early                           +0.80
+Left for the wire                                  2.27
+=================================================  ========
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The macro inputs need hold after the macro clock. From the SRAM Liberty
+(estimates) ``A_ADDR`` needs about 0.9 to 1.0 ns at the slow corner and 0.4
+ns at the fast one at our slews, and ``A_DIN`` a little less. The pin
+registers give about 0.35 ns (slow) and 0.17 ns (fast) of clock to output.
+In phase, hold repair would add about 2,100 delay cells (two on each of
+some 1,050 data, address and control pins of the 14 macros). We clock
+each macro about 0.8 ns ahead of its pin registers instead, with the bank's
+clock gate upstream of that point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Hold at the macro pins (estimate)
+     - Slow
+     - Fast
+     - Unit
+   * - Macro clock ahead of pin registers
+     - 0.80
+     - 0.36
+     - ns
+   * - Pin register clock to output, early derate
+     - 0.33
+     - 0.16
+     - ns
+   * - Hold needed plus 0.05 uncertainty
+     - 1.02
+     - 0.45
+     - ns
+   * - Slack
+     - 0.11
+     - 0.07
+     - ns
+
+The skew is made of buffer delays and shrinks with them at the fast
+corner (buffer delay fast over slow is about 0.45). Both corners keep a
+small positive slack, and hold repair covers what the extraction takes
+away. The early clock costs the paths into the macro 0.8 ns. Their setup
+need is at most about 1 ns (``A_MEN``, ``A_WEN``), and they keep about 6 ns.
+The early clock must be at least 0.7 ns at the slow corner.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Clock
+     - Pad
+     - Period
+     - Clocks
+   * - ``clk``
+     - ``clk``
+     - 8.695 ns
+     - Core side of both ports, mapper, lock table, dispatcher, completion
+       unit, stripe buffer, XOR engine, register file, MBIST
+   * - ``lclk``
+     - ``lclk``
+     - 20 ns
+     - Pad registers, gearboxes and the link side of the FIFOs of both ports
+   * - ``spi_sck``
+     - ``spi_sck``
+     - 100 ns
+     - SPI shift register and its half of the handshake (``spi_clk`` inside
+       the core)
+
+The three clocks are mutually asynchronous. Every crossing goes through
+``sync_2ff``, a Gray-pointer FIFO, or a toggle handshake with held data (SPI
+to ``clk``). The constraints bound each crossing to one ``clk`` period with
+the clock latency ignored.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Reset
+     - Reaches
+     - Release
+   * - ``clk_rst_n``
+     - ``rst_n`` through ``u_clk_rst``. Register file, MBIST controller and
+       the BIST logic of every wrapper, and the base of all ``clk`` resets
+     - Two ``clk`` edges after ``rst_n`` rises
+   * - ``lclk_rst_n``
+     - ``rst_n`` through ``u_lclk_rst``. The ``lclk`` halves of both ports
+     - Two ``lclk`` edges after ``rst_n`` rises
+   * - SPI shifter
+     - Cleared asynchronously by ``rst_n`` low or ``spi_cs_n`` high
+     - When ``spi_cs_n`` falls
+   * - Host and drive port reset (``CONTROL`` bits 0 and 1)
+     - ``clk`` half of the port at once (``core_rst_n``), ``lclk`` half
+       through ``sync_2ff`` inside the port at the end of any transmit frame
+     - When the bit is cleared
+   * - Datapath reset (``CONTROL`` bit 2)
+     - ``dp_rst_n``: mapper, lock table, dispatcher, completion unit, buffer
+       logic, allocator and XOR engine. Memory contents stay.
+     - When the bit is cleared
+
+Both reset synchronizers assert asynchronously and release after two edges
+of their own clock. In test mode they pass ``rst_n`` straight through.
+
+``spi_sck`` runs only during a transfer, so a synchronizer on it would hold
+the shifter in reset for the first edges of the first transfer, and that
+access would go to the wrong register. The shifter therefore has no
+synchronizer. It leaves reset when ``spi_cs_n`` falls, and that edge is
+timed as a recovery check against the first rising edge of ``spi_sck``.
+The request toggle of the SPI handshake is cleared by ``rst_n`` only. A
+transfer that has ended is therefore not lost when ``spi_cs_n`` rises.
+``spi_cs_n`` must be high while ``rst_n`` is asserted.
+
+A port reset ends every outstanding command of its port as aborted. It
+reaches a transmit lane only at the end of the current frame and never cuts
+a frame short. After any reset a receive lane accepts a frame only after
+it has seen the frame flag low, so the tail of a frame is never parsed as a
+header. After any reset the drive port refuses member frames until
+firmware has reset the members and set ``CONTROL.drive_enable``.
+
+The datapath reset and the MBIST start are accepted only while both port
+resets are set and both ports report their lanes stopped. While either
+runs, the hardware holds both port resets, and the buffer window answers
+busy. No port can therefore accept a transfer while the logic behind it is
+in reset. The minimum length of each reset is given in the Starling-RB
+interface specification, section Resets.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk`` 8.695 ns, ``lclk`` 20 ns, ``spi_sck`` 100 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``clk`` and ``lclk`` 50 ns, in phase. The SPI domain takes ``clk``
+       through ``u_spi_clk_mux``.
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST running
+     - As ``func``, with the macros' BIST pins timed to the macro clock
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_core.u_buffer.gen_bank[0..11].u_bank.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Stripe buffer, 8 slots each
+   * - ``u_core.u_completion.u_ctx_host.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - Host-tag context
+   * - ``u_core.u_dispatch.u_ctx_member.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - Member-command context
+
+The macros take 12 x 0.1501 + 2 x 0.0505 = 1.90 mm2. Each has all its
+signal pins on Metal2 along one long edge, with the clock and address in the
+middle, and supply pins as Metal4 stripes over its full height. It
+obstructs Metal1 to Metal4.
+
+Each macro sits behind ``sram_512x64`` or ``sram_64x64``. The wrapper
+registers address, data and controls at the pins, registers ``A_DOUT`` at
+the pins (read data three cycles after the request) and gates the macro
+clock with its own ``clock_gate``, enabled for an access or for BIST.
+``A_CLK`` and ``A_BIST_CLK`` take the same gated clock. ``A_DLY`` is tied
+to 1 as the datasheet recommends, and ``A_BM`` and ``A_BIST_BM`` are all
+ones (full-word writes).
+
+MBIST drives the macros' own BIST ports. The controller sends an address,
+a two-bit pattern code and write and compare strobes. Each wrapper expands
+the pattern to 64 bits, compares its read register and keeps a sticky fail
+bit. Only a few wires per bank run to the controller. The datasheets
+forbid any access in the cycle before and the cycle after ``A_BIST_EN``
+changes. The wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low in those cycles,
+and the controller waits them out when it enters and leaves. The BIST logic
+and the read register of each wrapper are reset by ``clk_rst_n`` alone, so
+a datapath reset keeps the result. MBIST overwrites both context SRAMs,
+which is one reason it starts only with both ports in reset.
+
+Pads
+----
+
+There are 95 pads, 24 on the north, west and east sides and 23 on the
+south. The host port is on the west and the drive port on the east, and both
+spill onto the north (receive) and the south (transmit). Transmit pads sit
+nearest the south, where ``lclk`` enters, and the core supply pads sit in
+the middle of each side, nearest the bank block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Side
+     - Pads, from the west end (north, south) or the south end (west, east)
+   * - North (24)
+     - Host receive 9, core and I/O supply 6 (VDD 2, VSS 2, IOVDD, IOVSS),
+       drive receive 9
+   * - West (24)
+     - Host transmit 12, VDD, VSS, IOVDD, IOVSS, host receive 8
+   * - South (23)
+     - Host transmit 5, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, VDD, VSS, ``clk``, ``lclk``, IOVDD, IOVSS, ``rst_n``,
+       ``test_mode``, ``scan_en``, drive transmit 5
+   * - East (24)
+     - Drive transmit 12, VDD, VSS, IOVDD, IOVSS, drive receive 8
+
+The pad list, a hand-off view, gives the exact order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Cell
+     - Pads
+     - Count
+   * - ``sg13g2_IOPadIn``
+     - Receive data and frame flags, ``clk``, ``lclk``, ``spi_sck``,
+       ``spi_cs_n``, ``spi_mosi``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 42
+   * - ``sg13g2_IOPadOut30mA``
+     - Transmit data and frame flags
+     - 34
+   * - ``sg13g2_IOPadOut16mA``
+     - ``spi_miso``
+     - 1
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - Core supply
+     - 5 + 5
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - I/O supply
+     - 4 + 4
+
+The transmit pads are the 30 mA cell because of the output budget (section
+Clock structure). Into 10 pF at the slow corner the kit's Liberty gives the
+30 mA cell 4.34 ns with derate and a 2.4 ns edge, and the 16 mA cell 4.51 ns
+and a 3.7 ns edge. The 16 mA cell would leave 0.04 ns of the budget. The
+board's 10 pF lies above both cells' Liberty capacitance limit (2.6 pF and
+2.1 pF) but inside their delay tables. The transmit pads' outside pins are
+therefore listed as macro pins in the sign-off configuration.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+We count utilization as placed area (macros and cells) over core area. At
+52%, 1.90 mm2 of macros and about 0.6 mm2 of cells need 2.50 / 0.52 = 4.81
+mm2, a square of 2.19 mm. We take a core of 2.20 x 2.20 mm (51.7%). The
+core is sized again from the synthesized area at RTL freeze.
+
+From the die edge inward there are 140 um for the seal ring and the 70 um
+bond pads, which the kit's I/O cells do not contain, then the 180 um deep
+I/O cells, then 80 um for the core ring. The die is therefore 2.20 +
+2 x (0.08 + 0.18 + 0.14) = 3.00 mm square.
+
+The ring fits with room. Each side holds 3.00 - 2 x 0.14 - 2 x 0.18 = 2.36 mm
+of pad row between the corner cells. Twenty-four 80 um cells take 1.92 mm,
+so the pitch is about 98 um with 18 um of filler between cells, and the
+south side's 23 cells sit at about 103 um. A ring-limited die would be
+2.56 mm, and the die is set by the core.
+
+Bank block
+~~~~~~~~~~
+
+The twelve banks stand in two columns of three pairs. In each pair the
+upper bank is R0 and the lower one MX. Both pin edges then face a shared
+horizontal street of 100 um that holds the two wrappers. The pairs stand
+back to back with a 20 um gap. The three streets of each column open onto a
+vertical spine of 250 um between the columns, which holds the crossbar, the
+slot allocator and the XOR engine.
+
+* Block width: 2 x 784.48 + 250 = 1,819 um, which leaves 190 um on each side
+  of the core for the port bands.
+* Block height: 3 x (2 x 191.34 + 100) + 2 x 20 = 1,488 um. We place it
+  262 um above the south core edge, which leaves 450 um for the north band.
+* Each street carries about 310 signals to the spine (two wrappers of 64
+  write data, 64 read data, 9 address and about 18 control and BIST bits).
+  Metal3 and Metal5 give about 470 horizontal tracks in 100 um at 0.42 um
+  pitch, and Metal5 over each bank adds about 450 more, less the supply
+  straps.
+* The spine gives about 1,040 vertical tracks on Metal2 and Metal4 at
+  0.48 um pitch.
+
+All pins of a bank lie on its street, and no pin is more than one bank
+width (784 um) from the spine. The crossbar and the XOR engine therefore see
+every bank at about the same distance, whichever four banks hold the
+sources of a job.
+
+Bands
+~~~~~
+
+* North band (450 um): completion unit, mapper, lock table and dispatcher,
+  from west to east in command order. The two context SRAMs stand stacked in
+  its middle with their pins facing south, ``ctx_host`` one register street
+  (40 um) below the core edge and ``ctx_member`` below it, each with its own
+  60 um wrapper street. The receive pads at the north-west and north-east
+  keep the core edge for their pad registers.
+* West band (190 um): the host port, with its ``lclk`` pad registers next to
+  their pads.
+* East band (190 um): the drive port, likewise.
+* South band (262 um): SPI and register file, MBIST controller, reset
+  synchronizers, the ``lclk`` root buffer and the ``clk`` trunk's start.
+
+Clock structure
+---------------
+
+``clk``
+~~~~~~~
+
+``clk`` enters at the middle of the south side. Its trunk runs north on
+Metal4 at 0.40 um (twice the minimum width) with double spacing, about
+1.1 mm to the middle of the spine, and branches from there to the six
+streets and the bands. Each bank's clock gate sits at the macro's clock pin.
+The macro clock is taken about 0.8 ns ahead of the wrapper's pin registers
+(section Fixed latencies), which hang one or two buffer levels deeper. The
+tree builder ignores latency targets on pins, so the skew is set by buffers
+inserted on the wrappers' leaf nets after the tree is built, and measured as
+the macro clock pin against the mean of its pin registers.
+
+``lclk``
+~~~~~~~~
+
+``lclk`` enters next to ``clk``. A root buffer next to the pad keeps the
+pad's load well inside its 0.51 pF limit. Two trunks at twice the minimum
+width (Metal5, 0.40 um, double spacing) run about 1.1 mm west and east along
+the south band to the port bands, where the first branch buffers sit. Each
+feeds a shallow branch to its port's pad registers. The pad registers of a
+port must arrive within 300 ps of their mean. The remaining ``lclk`` logic
+of each port gets an ordinary tree from the same trunk, balanced to the pad
+registers so that the paths between them need no hold repair.
+
+The output budget sets this structure. Of the 20 ns period 13 ns is outside
+the chip and 0.6 ns is uncertainty, which leaves 6.4 ns at the slow corner
+with 5% derate. The kit's figures are Liberty values at our loads.
+
+==========================================================  ======
+Output path, slow corner                                    ns
+==========================================================  ======
+``lclk`` pad (``sg13g2_IOPadIn``, rising)                   0.15
+Root buffer and trunk                                       0.25
+Branch to the pad registers, at most                        0.80
+Clock to output (``sg13g2_dfrbp_1`` into about 45 fF)       0.55
+Wire to the pad                                             0.10
+``sg13g2_IOPadOut30mA`` into 10 pF                          4.34
+Sum                                                         6.19
+Available (20 - 13 - 0.6)                                   6.40
+Margin                                                      0.21
+==========================================================  ======
+
+The branch is the item we control. Every 0.1 ns it saves is margin.
+Because scan chains start at the receive pad registers and end at the
+transmit pad registers, no test mux sits between a pad register and its pad.
+
+The input hold case runs the other way. The minimum input delay is 2 ns,
+which lies below the 3.5 ns that the insertion could reach. The receive pad
+registers therefore sit on the same branch, at most 1.2 ns from the pad.
+Data reaches them at 2.0 ns plus the input pad's 0.12 ns, and they need
+1.2 ns plus about 0.1 ns of hold and 0.05 ns of uncertainty, so hold keeps
+about 0.8 ns at the slow corner and more at the fast one. Input setup keeps
+over 6 ns.
+
+The ``lclk`` insertion stays within 3.5 ns of its pad for every sink. The
+pad registers sit at 1.2 ns at most, and the ordinary trees of the rest of
+each port follow them.
+
+Power
+-----
+
+Five VDD and five VSS pads feed a core ring on TopMetal1 and TopMetal2 in
+the 80 um between the I/O cells and the core. A mesh of TopMetal1 (vertical)
+and TopMetal2 (horizontal) stripes covers the core. Over every SRAM,
+horizontal Metal5 stripes cross the macro's Metal4 supply stripes
+(``VDD``, ``VDDARRAY``, ``VSS``) and join the mesh above. The standard-cell
+rails are on Metal1 and reach the TopMetal1 stripes through via stacks.
+Stripe widths and pitch are set from the first IR and current analysis, with
+the densest straps over the bank block, where the current gathers farthest
+from the pads.
+
+The limits are set at 1.25 times the peak workload's power and current.
+The drop scales with the current. A drop of 2% at 1.25 times the power is
+therefore 1.6% (2 / 1.25) at the workload's own power. The design is flat,
+and this level takes the whole drop. For current, a wire or via that
+carries at most half the LEF's DC limit at 1.25 times the peak current
+carries at most 0.4 times that limit at the workload's own current.
+
+=====================  ===========================  ===================
+Layer                  LEF DC limit (average)       At the workload
+=====================  ===========================  ===================
+Metal1                 1 mA/um                      0.4 mA/um
+Metal2 to Metal5       2 mA/um                      0.8 mA/um
+TopMetal1              15 mA/um                     6.0 mA/um
+TopMetal2              16 mA/um                     6.4 mA/um
+Via1 to Via4           0.4 mA per cut               0.16 mA per cut
+TopVia1                1.4 mA per cut               0.56 mA per cut
+TopVia2                10 mA per cut                4.0 mA per cut
+=====================  ===========================  ===================
+
+The sign-off IR analysis reports the drop. It does not judge current. A
+script of our own checks every segment and via of its current report
+against the right-hand column.
+
+Test
+----
+
+Full scan has eight chains. Each chain starts at a receive pad register and
+ends at a transmit pad register, and takes an equal share of the flip-flops
+of each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Scan in
+     - Scan out
+   * - 0 to 3
+     - ``host_rx_data[0]`` to ``host_rx_data[3]``
+     - ``host_tx_data[0]`` to ``host_tx_data[3]``
+   * - 4 to 7
+     - ``drive_rx_data[0]`` to ``drive_rx_data[3]``
+     - ``drive_tx_data[0]`` to ``drive_tx_data[3]``
+
+``test_mode`` and ``scan_en`` are the only test pins. Shift runs at 20 MHz
+on ``clk`` and ``lclk``, which the tester drives in phase. In test mode the
+reset synchronizers pass ``rst_n`` through and the SPI domain takes ``clk``
+through ``u_spi_clk_mux``. Every flip-flop then shifts on one of the two
+clocks.
+
+* Where a chain passes from one clock to the other, a lockup latch
+  (``sg13g2_dllrq_1``, reset tied inactive) holds the last bit for half a
+  cycle.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
+  enable on ``scan_en`` to let the flip-flops behind a gate shift. The bank
+  gates feed only a macro, which is in no chain, and tie their test enable
+  low.
+* No chain ends on the first stage of a synchronizer.
+
+MBIST runs a March test with two data backgrounds over all 14 macros at
+115 MHz. Firmware starts it and reads the result over SPI, with a pass or
+fail bit for each macro. It must pass in final-netlist simulation and flag
+a fault forced into one bank.
+
+Sizing
+------
+
+``LOCK_ENTRIES`` (24 to 48) is the sizing parameter, because the entry
+count moves the area most and sets how many rows can update at once. It is
+set after the first synthesis to the value that brings the routed instance
+count nearest 32,000. By the estimates above an entry costs about
+4,500 / 32 = 140 cells. The range therefore spans about 31,600 to 35,000
+routed instances, and 32 entries give about 32,700. The chosen value and
+the cell counts of each unit are entered here after the first synthesis.

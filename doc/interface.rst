@@ -206,9 +206,13 @@ to ``MEMBER_RESET_DONE``, so the drive can never execute a late copy over
 newer data. ``MEMBER_RESET_DONE`` also ends every other outstanding command
 of that member as aborted.
 
-After any reset the drive port refuses member frames (they are discarded)
-until firmware has reset the members through the mailbox and set
-``CONTROL.drive_enable``.
+After any reset the drive port refuses member frames (DMA Setup, Data and
+Set Device Bits frames of member commands are discarded) until firmware has
+reset the members through the mailbox and set ``CONTROL.drive_enable``.
+Mailbox frames pass while the port is disabled, so firmware can reset and
+identify the members. A Set Device Bits or Register D2H FIS with ERR set is
+also copied to the drive receive mailbox, and ``MEMBER_EVENTS`` names the
+member.
 
 Data layout
 -----------
@@ -315,9 +319,16 @@ oldest one and its rerun always find their slots.
 SPI
 ---
 
-SPI mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck`` and
-``spi_miso`` changes on the falling edge, most significant bit first.
-``spi_sck`` runs only during a transfer and rests low.
+SPI mode 0, most significant bit first. ``spi_sck`` runs only during a
+transfer and rests low.
+
+* The chip samples ``spi_mosi`` on the rising edge of ``spi_sck``. The
+  master changes ``spi_mosi`` and ``spi_cs_n`` at most 45 ns after a rising
+  edge.
+* The chip drives each bit of read data from a rising edge, and the master
+  samples it on the next rising edge. The bit is valid at most 45 ns after
+  the edge that launches it and stays until the next one. The first data bit
+  is launched by the edge that samples the last turnaround bit.
 
 * Byte 0 is ``{read, address[6:0]}``.
 * A write sends 32 data bits after byte 0.
@@ -355,7 +366,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off)
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off)
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -404,6 +415,10 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
      - ``HOST_SACTIVE``
      - RO
      - Outstanding host tags
+   * - 10h
+     - ``MEMBER_EVENTS``
+     - RW1C
+     - [4:0] a member reported an error (Set Device Bits or Register D2H with ERR), [12:8] a member command timed out; write 1 to clear a bit
 
 The buffer window reads and writes the stripe buffer one 64-bit word at a
 time. Reading ``WIN_DATA_LO`` and then ``WIN_DATA_HI`` returns the word at

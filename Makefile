@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# DESIGN
+TOP := starling_chip
+CONFIG := signoff/starling.toml
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/starling_pkg.sv $(filter-out rtl/starling_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Long runs stay on their own cores, as many as their threads.
+FLOW_CPUS ?= 0-7
+PIN := taskset -c $(FLOW_CPUS)
+export SYNTH_THREADS PNR_THREADS EQUIV_WALL_S
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS)
+
+.PHONY: all synth floorplan pdn scan global_place place equiv early check_floorplan ci-flow FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pads.csv $(FLOW_COMMON)))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,equiv,$(RTL_FILES) tools/equiv.sh))
+$(eval $(call stamp,early,$(CONFIG) $(CONSTRAINTS)))
+$(eval $(call stamp,check,scripts/check_floorplan.py flow/settings.tcl flow/pads.csv))
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth/$(TOP).v
+$(BUILD)/1_synth/$(TOP).v: $(STAMPS)/synth
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(PIN) $(SYNTH_RUN) $(TOP) $(@D) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+
+# LAYOUT
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth/$(TOP).v $(STAMPS)/floorplan
+	$(PIN) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
+	$(PIN) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
+
+scan: $(BUILD)/4_scan.odb
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(STAMPS)/scan
+	$(PIN) $(PNR_RUN) flow/scan.tcl 2>&1 | tee $(BUILD)/4_scan.log
+
+global_place: $(BUILD)/5_1_global_place.odb
+$(BUILD)/5_1_global_place.odb: $(BUILD)/4_scan.odb $(STAMPS)/global_place
+	$(PIN) $(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(BUILD)/5_1_global_place.log
+
+place: $(BUILD)/5_2_place.odb
+$(BUILD)/5_2_place.odb: $(BUILD)/5_1_global_place.odb $(STAMPS)/place
+	$(PIN) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/5_2_place.log
+
+# CHECKS
+# The last netlist of the CI flow against the RTL.
+equiv: $(BUILD)/equiv/passed
+$(BUILD)/equiv/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/equiv
+	@rm -f $@
+	$(PIN) $(EQUIV_RUN) $(TOP) $(BUILD)/equiv $(BUILD)/5_1_global_place.v $(BUILD)/1_synth/stages $(RTL_FILES) 2>&1 | tee $(BUILD)/equiv.log
+	touch $@
+
+early: $(BUILD)/early/passed
+$(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early
+	@rm -f $@
+	signoff run $(CONFIG) --early $(BUILD)/5_1_global_place.def --out $(BUILD)/early -j 8 2>&1 | tee $(BUILD)/early.log
+	@mkdir -p $(@D)
+	touch $@
+
+check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl \
+	  --pads flow/pads.csv --limits signoff/starling.limits.toml
+
+ci-flow: equiv early check_floorplan
+
+FORCE:

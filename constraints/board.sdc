@@ -1,0 +1,12 @@
+# DRIVERS
+# The board is modelled as a strong buffer on every input, clocks included.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+
+# LOADS
+set_load 10.0 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,114 @@
+source flow/settings.tcl
+
+# VIEWS
+proc read_views {} {
+  global tech_lef cell_lefs corner_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Every query in the constraints must find something, so that a renamed port
+# or register shows here and not as a silently missing constraint.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::strict_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::strict_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraint names nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  try {
+    read_sdc $file
+  } finally {
+    foreach query $queries {
+      rename ::$query {}
+      rename ::strict_$query ::$query
+    }
+  }
+}
+
+# Every register input and output port has a clock or an exception on it.
+# The check answers 1 when it finds nothing.
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -no_output_delay]} {
+    error "constraints leave endpoints or registers unclocked"
+  }
+}
+
+proc wire_estimates {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# CONNECTIVITY
+# The core-side net of the pad that serves a port.
+proc pad_core_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "$port is no port of the design"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ni {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} continue
+    foreach pin {p2c c2p} {
+      set core_pin [$inst findITerm $pin]
+      if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} {
+        return [$core_pin getNet]
+      }
+    }
+  }
+  error "port $port reaches no pad cell"
+}
+
+# The instance pin that drives a net, or NULL for a port or an undriven net.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CHECKPOINTS
+proc open_stage {name} {
+  global build_dir flow_sdc dont_use_cells
+  read_views
+  read_db $build_dir/$name.odb
+  read_constraints $flow_sdc
+  set_dont_use $dont_use_cells
+  wire_estimates
+}
+
+# Pad ring fillers, corners and bond pads have no logic, so the netlist leaves them out.
+proc save_stage {name {netlist 0}} {
+  global build_dir io_filler_cells
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  if {$netlist} {
+    write_verilog -remove_cells [list {*}$io_filler_cells sg13g2_Corner bondpad_70x70] $build_dir/$name.v
+  }
+}
+
+proc report_to {file script} {
+  global build_dir
+  file mkdir $build_dir/reports
+  uplevel 1 [list with_output_to_variable ::report_text $script]
+  set channel [open $build_dir/reports/$file w]
+  puts -nonewline $channel $::report_text
+  close $channel
+}

@@ -1,0 +1,95 @@
+# DESIGN
+set design_top starling_chip
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set flow_sdc constraints/func.sdc
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/$bank_master.lef \
+  $platform_dir/lef/$context_master.lef]
+set corner_libs [dict create \
+  slow [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $platform_dir/lib/${bank_master}_slow_1p08V_125C.lib \
+    $platform_dir/lib/${context_master}_slow_1p08V_125C.lib] \
+  fast [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+    $platform_dir/lib/${context_master}_fast_1p32V_m55C.lib]]
+set site CoreSite
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+
+# FLOORPLAN
+set core_utilization 0.52
+set pad_list flow/pads.csv
+set seal_ring_um 70.0                         ;# die edge to bond pads
+set bondpad_um 70.0
+set pad_depth_um 180.0
+set ring_gap_um 40.0                          ;# pad ring to core, holds the core supply ring
+set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bank_street_um 100.0                      ;# between the pin edges of a bank pair
+set bank_spine_um 250.0                       ;# between the two bank columns
+set bank_pair_gap_um 40.0                     ;# between back edges of adjacent pairs
+set south_band_um 200.0                       ;# core edge to the lowest bank
+set context_edge_street_um 40.0               ;# north core edge to the upper context SRAM
+set context_street_um 60.0                    ;# between the two context SRAMs
+set macro_halo_um 20.0                        ;# no rows this close to a macro
+
+# POWER GRID
+set core_ring_width_um 10.0
+set core_ring_spacing_um 2.0
+set core_ring_offset_um 4.0
+set mesh_width_um 6.0
+set mesh_pitch_um 100.0
+set mesh_offset_um 20.0
+set rail_width_um 0.44
+set macro_grid_halo_um 5.0                   ;# inside the row halo, so the rails beside a macro keep their vias
+set macro_strap_width_um 4.0
+set macro_strap_pitch_um 40.0
+set macro_strap_offset_um 10.0
+set context_strap_width_um 2.0               ;# array supply pins cover only the top 19 um
+set context_strap_pitch_um 10.0
+set context_strap_offset_um 2.0
+
+# SCAN
+set scan_chain_count 8
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_cell sg13g2_dllrq_1
+set shift_clocks {clk lclk}                   ;# the SPI domain shifts on clk through its clock select
+set scan_enable_port scan_en
+set scan_lane_um 40.0                         ;# lane height of the snake through a chain's strip
+set scan_heads {
+  0 {host_rx_data[0] host_tx_data[0]}
+  1 {host_rx_data[1] host_tx_data[1]}
+  2 {host_rx_data[2] host_tx_data[2]}
+  3 {host_rx_data[3] host_tx_data[3]}
+  4 {drive_rx_data[0] drive_tx_data[0]}
+  5 {drive_rx_data[1] drive_tx_data[1]}
+  6 {drive_rx_data[2] drive_tx_data[2]}
+  7 {drive_rx_data[3] drive_tx_data[3]}
+}
+
+# PLACEMENT
+set place_density 0.60
+set place_pad_left 0
+set place_pad_right 0
+
+# ROUTING LAYERS
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set pdn_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}

@@ -1,4 +1,4 @@
-// Two-flop synchronizer for a level signal entering the clk domain.
+// Two-flop synchronizer for a level or Gray-coded signal from another clock domain.
 module sync_2ff #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0

@@ -1,0 +1,121 @@
+// Gray-pointer FIFO between two clock domains, with a flush on the read side.
+module async_fifo #(
+  parameter int WIDTH = 64,
+  parameter int ADDR_BITS = 4
+) (
+  input  logic                 scan_en,
+  input  logic                 wr_clk,
+  input  logic                 wr_rst_n,
+  input  logic                 wr_push,
+  input  logic [WIDTH-1:0]     wr_data,
+  output logic [ADDR_BITS:0]   wr_free,     // never more than the true free count
+
+  input  logic                 rd_clk,
+  input  logic                 rd_rst_n,
+  input  logic                 rd_pop,
+  input  logic                 rd_flush,
+  output logic                 rd_valid,
+  output logic [WIDTH-1:0]     rd_data
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
+    logic [ADDR_BITS:0] binary;
+    binary[ADDR_BITS] = gray[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [ADDR_BITS:0] write_binary;
+  logic [ADDR_BITS:0] write_gray;
+  logic [ADDR_BITS:0] write_next;
+  logic [ADDR_BITS:0] write_gray_synced;
+  logic [ADDR_BITS:0] write_seen;
+  logic [ADDR_BITS:0] read_binary;
+  logic [ADDR_BITS:0] read_gray;
+  logic [ADDR_BITS:0] read_next;
+  logic [ADDR_BITS:0] read_gray_synced;
+  logic [ADDR_BITS:0] read_seen;
+
+  // WRITE SIDE
+  assign write_next = write_binary + 1'b1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (wr_push) begin
+      write_binary <= write_next;
+      write_gray <= to_gray(write_next);
+    end
+  end
+
+  // Each row has its own clock gate, so a stored bit is a bare flip-flop
+  for (genvar row = 0; row < DEPTH; row++) begin : gen_row
+    logic             row_clk;
+
+    clock_gate u_gate (
+      .clk        (wr_clk),
+      .enable     (wr_push && write_binary[ADDR_BITS-1:0] == ADDR_BITS'(row)),
+      .test_enable(scan_en),
+      .gated_clk  (row_clk)
+    );
+
+    logic [WIDTH-1:0] row_data;
+
+    always_ff @(posedge row_clk) begin
+      row_data <= wr_data;
+    end
+
+    assign storage[row] = row_data;
+  end
+
+  sync_2ff #(.WIDTH(ADDR_BITS + 1)) u_read_sync (
+    .clk  (wr_clk),
+    .rst_n(wr_rst_n),
+    .d    (read_gray),
+    .q    (read_gray_synced)
+  );
+
+  assign read_seen = from_gray(read_gray_synced);
+  assign wr_free = (ADDR_BITS + 1)'(DEPTH) - (write_binary - read_seen);
+
+  // READ SIDE
+  sync_2ff #(.WIDTH(ADDR_BITS + 1)) u_write_sync (
+    .clk  (rd_clk),
+    .rst_n(rd_rst_n),
+    .d    (write_gray),
+    .q    (write_gray_synced)
+  );
+
+  assign write_seen = from_gray(write_gray_synced);
+  assign read_next = read_binary + 1'b1;
+  assign rd_valid = read_gray != write_gray_synced;
+  assign rd_data = storage[read_binary[ADDR_BITS-1:0]];
+
+  // A flush takes the read pointer to the last write pointer seen. The caller
+  // flushes only while the writer is stopped, so the jump settles before the
+  // writer looks at it again.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (rd_flush) begin
+      read_binary <= write_seen;
+      read_gray <= write_gray_synced;
+    end else if (rd_pop && rd_valid) begin
+      read_binary <= read_next;
+      read_gray <= to_gray(read_next);
+    end
+  end
+
+endmodule

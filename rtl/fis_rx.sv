@@ -1,0 +1,484 @@
+// Receive FIS parser, router and buffer writer of one link port.
+module fis_rx
+  import starling_pkg::slot_t, starling_pkg::SLOT_HOST_RX_MBOX, starling_pkg::SLOT_DRIVE_RX_MBOX, starling_pkg::SLOT_DISCARD, starling_pkg::SLOT_FW_DATA, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_REG_D2H, starling_pkg::FIS_DMA_ACTIVATE, starling_pkg::FIS_DMA_SETUP, starling_pkg::FIS_DATA, starling_pkg::FIS_PIO_SETUP, starling_pkg::FIS_SET_DEVICE_BITS, starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA, starling_pkg::LINK_STATUS_GOOD, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START, starling_pkg::MSG_DATA_END;
+  import link_pkg::RX_ENTRY_BITS, link_pkg::ENTRY_FULL, link_pkg::ENTRY_HALF, link_pkg::ENTRY_END;
+  import link_pkg::END_ODD, link_pkg::END_DROPPED, link_pkg::END_LEFTOVER;
+#(
+  parameter int ROLE = 0   // 0 device role, 1 host role
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     enable,       // drive port takes member frames
+  input  logic                     fw_data,      // host Data FIS to the firmware slot
+
+  // RECEIVE FIFO
+  input  logic                     entry_valid,
+  input  logic [RX_ENTRY_BITS-1:0] entry,
+  output logic                     entry_pop,
+
+  // MESSAGE CHANNEL
+  output logic                     rx_msg_valid,
+  input  logic                     rx_msg_ready,
+  output logic [1:0]               rx_msg_kind,
+  output logic [6:0][31:0]         rx_msg_dw,
+  output logic [2:0]               rx_msg_ndw,
+  output logic                     rx_msg_good,
+  output logic [4:0]               rx_msg_sectors,
+
+  // SLOT QUEUE
+  input  logic                     slot_valid,
+  input  logic [6:0]               slot_head,
+  output logic                     slot_pop,
+  output logic                     slot_flush,
+
+  // BUFFER WRITES
+  output logic                     write_valid,
+  output logic [6:0]               write_slot,
+  output logic [5:0]               write_word,
+  output logic [63:0]              write_data,
+  input  logic                     write_grant,
+
+  // MAILBOX
+  input  logic                     mbox_release,
+  input  logic                     mbox_overflow_clear,
+  output logic                     mbox_full,
+  output logic                     mbox_overflow,
+  output logic [2:0]               mbox_ndw,
+
+  // TRANSMIT STATUS
+  output logic                     status_valid,
+  output logic                     status_good
+);
+
+  localparam slot_t MBOX_SLOT = (ROLE == 0) ? SLOT_HOST_RX_MBOX : SLOT_DRIVE_RX_MBOX;
+  localparam int SLOT_WAIT = 32;   // cycles a sector waits for its slot
+
+  typedef enum logic [2:0] {
+    R_HEADER,
+    R_DECIDE,
+    R_DATA_START,
+    R_DATA,
+    R_DATA_END,
+    R_MESSAGE,
+    R_MAILBOX
+  } state_t;
+
+  typedef enum logic [1:0] {
+    ROUTE_MESSAGE,
+    ROUTE_FIRMWARE,
+    ROUTE_DISCARD
+  } route_t;
+
+  state_t      state;
+  route_t      data_route;
+  logic [31:0] dw [7];
+  logic [3:0]  dw_count;          // 8 means longer than seven DWORDs
+  logic        status_ok;
+  logic        frame_error;
+  logic        after_pio;
+  logic        mailbox_after;     // message first, then the mailbox
+
+  logic [1:0]  tag;
+  logic [31:0] low_dword;
+  logic [31:0] high_dword;
+  logic [7:0]  fis_type;
+  logic [7:0]  command;
+  logic        is_data;
+
+  logic [4:0]  sector_index;
+  logic [5:0]  word_index;
+  logic        slot_assigned;
+  logic        slot_from_queue;
+  slot_t       current_slot;
+  logic [4:0]  slot_wait;
+  logic        drop_rest;
+  logic        slot_missing;
+  logic [4:0]  sectors_done;
+
+  logic [1:0]  mbox_word;
+  logic [2:0]  mbox_words;
+  logic        mbox_loaded;
+
+  logic        length_legal;
+  logic        frame_good;
+  logic        data_good;
+  logic        route_message;
+  logic        route_mailbox;
+  logic        status_frame;
+  logic        write_free;
+  logic        take_slot;
+  logic        payload_step;
+  logic        payload_write;
+
+  assign tag = entry[65:64];
+  assign low_dword = entry[31:0];
+  assign high_dword = entry[63:32];
+  assign fis_type = dw[0][7:0];
+  assign command = dw[0][23:16];
+  assign is_data = low_dword[7:0] == FIS_DATA;
+  assign write_free = !write_valid;
+
+  // FRAME CHECKS
+  always_comb begin
+    case (fis_type)
+      FIS_REG_H2D: length_legal = dw_count == 4'd5;
+      FIS_REG_D2H: length_legal = dw_count == 4'd5;
+      FIS_DMA_ACTIVATE: length_legal = dw_count == 4'd1;
+      FIS_DMA_SETUP: length_legal = dw_count == 4'd7;
+      FIS_PIO_SETUP: length_legal = dw_count == 4'd5;
+      FIS_SET_DEVICE_BITS: length_legal = dw_count == 4'd2;
+      8'h58: length_legal = dw_count == 4'd3;   // BIST Activate
+      default: length_legal = dw_count != 4'd0 && dw_count <= 4'd7;
+    endcase
+  end
+
+  assign status_frame = dw_count == 4'd0 && !frame_error;
+  assign frame_good = status_ok && !frame_error && length_legal;
+  assign data_good = status_ok && !frame_error && word_index == '0 && sector_index != '0
+                     && sector_index <= 5'd16 && !slot_missing;
+
+  // ROUTING
+  always_comb begin
+    route_message = 1'b0;
+    route_mailbox = 1'b1;
+    if (ROLE == 0) begin
+      if (fis_type == FIS_REG_H2D && dw[0][15] && (command == CMD_READ_FPDMA || command == CMD_WRITE_FPDMA)) begin
+        route_message = 1'b1;
+        route_mailbox = 1'b0;
+      end
+    end else begin
+      case (fis_type)
+        FIS_DMA_SETUP, FIS_SET_DEVICE_BITS: begin
+          route_message = enable;
+          route_mailbox = 1'b0;
+        end
+        FIS_REG_D2H: begin
+          route_message = enable;
+          route_mailbox = !enable || dw[0][16];
+        end
+        default: begin
+          route_message = 1'b0;
+          route_mailbox = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // PAYLOAD HANDSHAKES
+  assign take_slot = state == R_DATA && entry_valid && tag == ENTRY_FULL && !slot_assigned
+                     && data_route == ROUTE_MESSAGE && !drop_rest && sector_index < 5'd16 && slot_valid;
+  assign payload_write = slot_assigned && current_slot != SLOT_DISCARD;
+  assign payload_step = state == R_DATA && entry_valid && tag == ENTRY_FULL && slot_assigned
+                        && (!payload_write || write_free);
+  assign slot_pop = take_slot;
+
+  always_comb begin
+    entry_pop = 1'b0;
+    if (entry_valid) begin
+      case (state)
+        R_HEADER: entry_pop = 1'b1;
+        R_DATA: entry_pop = tag != ENTRY_FULL || payload_step;
+        default: entry_pop = 1'b0;
+      endcase
+    end
+  end
+
+  // MESSAGE OUTPUTS
+  assign rx_msg_dw = {dw[6], dw[5], dw[4], dw[3], dw[2], dw[1], dw[0]};
+  assign rx_msg_valid = state == R_DATA_START || state == R_MESSAGE
+                        || (state == R_DATA_END && data_route == ROUTE_MESSAGE && write_free);
+
+  always_comb begin
+    rx_msg_kind = MSG_FIS;
+    rx_msg_ndw = dw_count[2:0];
+    rx_msg_good = 1'b1;
+    rx_msg_sectors = '0;
+    if (state == R_DATA_START) begin
+      rx_msg_kind = MSG_DATA_START;
+      rx_msg_ndw = 3'd1;
+    end else if (state == R_DATA_END) begin
+      rx_msg_kind = MSG_DATA_END;
+      rx_msg_ndw = 3'd1;
+      rx_msg_good = data_good;
+      rx_msg_sectors = sectors_done;
+    end
+  end
+
+  assign slot_flush = state == R_DATA_END && rx_msg_valid && rx_msg_ready;
+  assign status_valid = state == R_DECIDE && status_frame;
+  assign status_good = status_ok;
+
+  // PARSER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= R_HEADER;
+      data_route <= ROUTE_DISCARD;
+      dw_count <= '0;
+      status_ok <= 1'b0;
+      frame_error <= 1'b0;
+      after_pio <= 1'b0;
+      mailbox_after <= 1'b0;
+      mbox_word <= '0;
+      mbox_words <= '0;
+      mbox_loaded <= 1'b0;
+      mbox_full <= 1'b0;
+      mbox_overflow <= 1'b0;
+      mbox_ndw <= '0;
+      for (int i = 0; i < 7; i++) begin
+        dw[i] <= '0;
+      end
+    end else begin
+      if (mbox_release) begin
+        mbox_full <= 1'b0;
+      end
+      if (mbox_overflow_clear) begin
+        mbox_overflow <= 1'b0;
+      end
+
+      case (state)
+        R_HEADER: begin
+          if (entry_valid) begin
+            case (tag)
+              ENTRY_HALF: begin
+                if (dw_count < 4'd7) begin
+                  dw[dw_count[2:0]] <= low_dword;
+                end
+                if (dw_count != 4'd8) begin
+                  dw_count <= dw_count + 1'b1;
+                end
+                if (dw_count == 4'd0 && is_data) begin
+                  after_pio <= 1'b0;
+                  if (ROLE == 0) begin
+                    data_route <= fw_data ? ROUTE_FIRMWARE : ROUTE_MESSAGE;
+                  end else begin
+                    data_route <= after_pio ? ROUTE_FIRMWARE : (enable ? ROUTE_MESSAGE : ROUTE_DISCARD);
+                  end
+                  if (ROLE == 0 ? !fw_data : (!after_pio && enable)) begin
+                    state <= R_DATA_START;
+                  end else begin
+                    state <= R_DATA;
+                  end
+                end
+              end
+              ENTRY_FULL: begin
+                if (dw_count < 4'd7) begin
+                  dw[dw_count[2:0]] <= low_dword;
+                end
+                if (dw_count < 4'd6) begin
+                  dw[dw_count[2:0] + 3'd1] <= high_dword;
+                end
+                dw_count <= (dw_count >= 4'd6) ? 4'd8 : dw_count + 4'd2;
+              end
+              ENTRY_END: begin
+                if (entry[END_LEFTOVER]) begin
+                  if (dw_count < 4'd7) begin
+                    dw[dw_count[2:0]] <= high_dword;
+                  end
+                  if (dw_count != 4'd8) begin
+                    dw_count <= dw_count + 1'b1;
+                  end
+                end
+                status_ok <= entry[15:0] == LINK_STATUS_GOOD;
+                frame_error <= entry[END_ODD] || entry[END_DROPPED];
+                state <= R_DECIDE;
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        R_DECIDE: begin
+          state <= R_HEADER;
+          dw_count <= '0;
+          if (!status_frame) begin
+            after_pio <= fis_type == FIS_PIO_SETUP;
+            if (frame_good) begin
+              mbox_words <= 3'(({1'b0, dw_count[2:0]} + 4'd1) >> 1);
+              mbox_word <= '0;
+              mbox_loaded <= 1'b0;
+              mailbox_after <= route_message && route_mailbox;
+              if (route_message) begin
+                state <= R_MESSAGE;
+                dw_count <= dw_count;
+              end else if (route_mailbox) begin
+                if (mbox_full) begin
+                  mbox_overflow <= 1'b1;
+                end else begin
+                  state <= R_MAILBOX;
+                  dw_count <= dw_count;
+                end
+              end
+            end
+          end
+        end
+
+        R_MESSAGE: begin
+          if (rx_msg_ready) begin
+            state <= R_HEADER;
+            dw_count <= '0;
+            if (mailbox_after) begin
+              if (mbox_full) begin
+                mbox_overflow <= 1'b1;
+              end else begin
+                state <= R_MAILBOX;
+                dw_count <= dw_count;
+              end
+            end
+          end
+        end
+
+        R_MAILBOX: begin
+          if (write_free && !mbox_loaded) begin
+            mbox_word <= mbox_word + 1'b1;
+            if (3'(mbox_word) + 3'd1 == mbox_words) begin
+              mbox_loaded <= 1'b1;
+            end
+          end
+          if (mbox_loaded && write_free) begin
+            mbox_full <= 1'b1;
+            mbox_ndw <= dw_count[2:0];
+            dw_count <= '0;
+            state <= R_HEADER;
+          end
+        end
+
+        R_DATA_START: begin
+          if (rx_msg_ready) begin
+            state <= R_DATA;
+          end
+        end
+
+        R_DATA: begin
+          if (entry_valid) begin
+            if (tag == ENTRY_HALF) begin
+              frame_error <= 1'b1;
+            end
+            if (tag == ENTRY_END) begin
+              status_ok <= entry[15:0] == LINK_STATUS_GOOD;
+              frame_error <= frame_error || entry[END_ODD] || entry[END_DROPPED] || entry[END_LEFTOVER];
+              state <= R_DATA_END;
+            end
+          end
+        end
+
+        R_DATA_END: begin
+          if (write_free) begin
+            case (data_route)
+              ROUTE_MESSAGE: begin
+                if (rx_msg_ready) begin
+                  state <= R_HEADER;
+                  dw_count <= '0;
+                end
+              end
+              ROUTE_FIRMWARE: begin
+                state <= R_HEADER;
+                dw_count <= '0;
+                if (data_good) begin
+                  if (mbox_full) begin
+                    mbox_overflow <= 1'b1;
+                  end else begin
+                    state <= R_MAILBOX;
+                    dw_count <= 4'd1;
+                    mbox_words <= 3'd1;
+                    mbox_word <= '0;
+                    mbox_loaded <= 1'b0;
+                  end
+                end
+              end
+              default: begin
+                state <= R_HEADER;
+                dw_count <= '0;
+              end
+            endcase
+          end
+        end
+
+        default: begin
+          state <= R_HEADER;
+        end
+      endcase
+    end
+  end
+
+  // SECTOR TRACKING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sector_index <= '0;
+      word_index <= '0;
+      slot_assigned <= 1'b0;
+      slot_from_queue <= 1'b0;
+      current_slot <= SLOT_DISCARD;
+      slot_wait <= '0;
+      drop_rest <= 1'b0;
+      slot_missing <= 1'b0;
+      sectors_done <= '0;
+    end else if (state == R_HEADER) begin
+      sector_index <= '0;
+      word_index <= '0;
+      slot_assigned <= 1'b0;
+      slot_from_queue <= 1'b0;
+      slot_wait <= '0;
+      drop_rest <= 1'b0;
+      slot_missing <= 1'b0;
+      sectors_done <= '0;
+    end else if (state == R_DATA && entry_valid && tag == ENTRY_FULL) begin
+      if (!slot_assigned) begin
+        if (take_slot) begin
+          slot_assigned <= 1'b1;
+          slot_from_queue <= 1'b1;
+          current_slot <= slot_head;
+          slot_wait <= '0;
+        end else if (data_route == ROUTE_MESSAGE && !drop_rest && sector_index < 5'd16) begin
+          slot_wait <= slot_wait + 1'b1;
+          if (slot_wait == 5'(SLOT_WAIT - 1)) begin
+            drop_rest <= 1'b1;
+            slot_missing <= 1'b1;
+          end
+        end else begin
+          slot_assigned <= 1'b1;
+          slot_from_queue <= 1'b0;
+          current_slot <= (data_route == ROUTE_FIRMWARE && sector_index == '0) ? SLOT_FW_DATA : SLOT_DISCARD;
+        end
+      end else if (payload_step) begin
+        word_index <= word_index + 1'b1;
+        if (word_index == 6'd63) begin
+          slot_assigned <= 1'b0;
+          if (sector_index != 5'd31) begin
+            sector_index <= sector_index + 1'b1;
+          end
+          if (slot_from_queue) begin
+            sectors_done <= sectors_done + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // BUFFER WRITE REQUEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_slot <= '0;
+      write_word <= '0;
+      write_data <= '0;
+    end else begin
+      if (write_grant) begin
+        write_valid <= 1'b0;
+      end
+      if (payload_step && payload_write) begin
+        write_valid <= 1'b1;
+        write_slot <= current_slot;
+        write_word <= word_index;
+        write_data <= entry[63:0];
+      end else if (state == R_MAILBOX && write_free && !mbox_loaded) begin
+        write_valid <= 1'b1;
+        write_slot <= MBOX_SLOT;
+        write_word <= {4'd0, mbox_word};
+        write_data[31:0] <= dw[{mbox_word, 1'b0}];
+        write_data[63:32] <= ({mbox_word, 1'b1} < dw_count[2:0]) ? dw[{mbox_word, 1'b1}] : 32'd0;
+      end
+    end
+  end
+
+endmodule

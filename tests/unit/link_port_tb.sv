@@ -1,0 +1,884 @@
+// Unit testbench of link_port with lane companions, buffer and command path models.
+`timescale 1ns/1ps
+module link_port_tb;
+  import starling_pkg::*;
+
+  parameter int ROLE = 0;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic lclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic port_reset = 1'b1;
+  logic enable = 1'b0;
+  logic fw_data = 1'b0;
+
+  always #4.3475 clk = !clk;
+  initial begin
+    #3.1;
+    forever #10 lclk = !lclk;
+  end
+
+  logic clk_rst_n;
+  logic lclk_rst_n;
+
+  reset_sync u_clk_rst (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rst_sync_n(clk_rst_n));
+  reset_sync u_lclk_rst (.clk(lclk), .rst_n(rst_n), .test_mode(1'b0), .rst_sync_n(lclk_rst_n));
+
+  // DUT SIGNALS
+  logic [15:0]      rx_data = '0;
+  logic             rx_frame = 1'b0;
+  logic [15:0]      tx_data;
+  logic             tx_frame;
+  logic             rx_msg_valid;
+  logic             rx_msg_ready;
+  logic [1:0]       rx_msg_kind;
+  logic [6:0][31:0] rx_msg_dw;
+  logic [2:0]       rx_msg_ndw;
+  logic             rx_msg_good;
+  logic [4:0]       rx_msg_sectors;
+  logic             rx_slot_valid;
+  logic             rx_slot_ready;
+  logic [6:0]       rx_slot;
+  logic             tx_req_valid = 1'b0;
+  logic             tx_req_ready;
+  logic [6:0][31:0] tx_req_dw = '0;
+  logic [2:0]       tx_req_ndw = '0;
+  logic [4:0]       tx_req_sectors = '0;
+  logic             tx_slot_valid;
+  logic             tx_slot_ready;
+  logic [6:0]       tx_slot;
+  logic             tx_done_valid;
+  logic             tx_done_good;
+  logic             fw_tx_go = 1'b0;
+  logic [2:0]       fw_tx_ndw = '0;
+  logic             fw_tx_with_data = 1'b0;
+  logic             fw_tx_busy;
+  logic             fw_tx_done;
+  logic             fw_tx_good;
+  logic             mbox_release = 1'b0;
+  logic             mbox_overflow_clear = 1'b0;
+  logic             mbox_full;
+  logic             mbox_overflow;
+  logic [2:0]       mbox_ndw;
+  logic             lanes_stopped;
+  logic             buf_write_valid;
+  logic [6:0]       buf_write_slot;
+  logic [5:0]       buf_write_word;
+  logic [63:0]      buf_write_data;
+  logic             buf_write_grant;
+  logic             buf_read_valid;
+  logic [6:0]       buf_read_slot;
+  logic [5:0]       buf_read_word;
+  logic             buf_read_grant;
+  logic             buf_read_rsp_valid;
+  logic [63:0]      buf_read_rsp_data;
+
+  link_port #(.ROLE(ROLE)) dut (
+    .clk(clk), .clk_rst_n(clk_rst_n), .lclk(lclk), .lclk_rst_n(lclk_rst_n), .test_mode(1'b0), .scan_en(1'b0),
+    .port_reset(port_reset), .enable(enable), .fw_data(fw_data),
+    .rx_data(rx_data), .rx_frame(rx_frame), .tx_data(tx_data), .tx_frame(tx_frame),
+    .rx_msg_valid(rx_msg_valid), .rx_msg_ready(rx_msg_ready), .rx_msg_kind(rx_msg_kind),
+    .rx_msg_dw(rx_msg_dw), .rx_msg_ndw(rx_msg_ndw), .rx_msg_good(rx_msg_good), .rx_msg_sectors(rx_msg_sectors),
+    .rx_slot_valid(rx_slot_valid), .rx_slot_ready(rx_slot_ready), .rx_slot(rx_slot),
+    .tx_req_valid(tx_req_valid), .tx_req_ready(tx_req_ready), .tx_req_dw(tx_req_dw), .tx_req_ndw(tx_req_ndw),
+    .tx_req_sectors(tx_req_sectors), .tx_slot_valid(tx_slot_valid), .tx_slot_ready(tx_slot_ready), .tx_slot(tx_slot),
+    .tx_done_valid(tx_done_valid), .tx_done_good(tx_done_good),
+    .fw_tx_go(fw_tx_go), .fw_tx_ndw(fw_tx_ndw), .fw_tx_with_data(fw_tx_with_data),
+    .fw_tx_busy(fw_tx_busy), .fw_tx_done(fw_tx_done), .fw_tx_good(fw_tx_good),
+    .mbox_release(mbox_release), .mbox_overflow_clear(mbox_overflow_clear), .mbox_full(mbox_full),
+    .mbox_overflow(mbox_overflow), .mbox_ndw(mbox_ndw), .lanes_stopped(lanes_stopped),
+    .buf_write_valid(buf_write_valid), .buf_write_slot(buf_write_slot), .buf_write_word(buf_write_word),
+    .buf_write_data(buf_write_data), .buf_write_grant(buf_write_grant),
+    .buf_read_valid(buf_read_valid), .buf_read_slot(buf_read_slot), .buf_read_word(buf_read_word),
+    .buf_read_grant(buf_read_grant), .buf_read_rsp_valid(buf_read_rsp_valid), .buf_read_rsp_data(buf_read_rsp_data)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $error("%s", text);
+  endtask
+
+  // BUFFER MODEL
+  // Grants are random so that the port sees bank contention on both requesters.
+  logic [63:0] memory [96][64];
+  int          grant_percent = 70;
+  logic        write_lucky;
+  logic        read_lucky;
+  logic [3:0]  read_pipe_valid;
+  logic [63:0] read_pipe_data [4];
+
+  always @(posedge clk) begin
+    write_lucky <= ($urandom % 100) < grant_percent;
+    read_lucky <= ($urandom % 100) < grant_percent;
+  end
+
+  assign buf_write_grant = buf_write_valid && write_lucky;
+  assign buf_read_grant = buf_read_valid && read_lucky;
+
+  always @(posedge clk) begin
+    if (buf_write_grant) begin
+      if (buf_write_slot > 7'd95) begin
+        fail($sformatf("write to slot %0d", buf_write_slot));
+      end else begin
+        memory[buf_write_slot][buf_write_word] <= buf_write_data;
+      end
+    end
+    read_pipe_valid <= {read_pipe_valid[2:0], buf_read_grant};
+    read_pipe_data[0] <= buf_read_grant ? memory[buf_read_slot][buf_read_word] : 64'hx;
+    for (int i = 1; i < 4; i++) begin
+      read_pipe_data[i] <= read_pipe_data[i-1];
+    end
+  end
+
+  initial begin
+    read_pipe_valid = '0;
+  end
+
+  assign buf_read_rsp_valid = read_pipe_valid[3];
+  assign buf_read_rsp_data = read_pipe_data[3];
+
+  // RECEIVE LANE COMPANION
+  typedef logic [15:0] word_queue_t [$];
+
+  word_queue_t rx_frames [$];
+  int          status_pending = 0;
+  logic        status_bad_next = 1'b0;
+  longint      rx_word_cycles = 0;
+  longint      rx_last_word_time = 0;   // edge that samples the status word
+  longint      rx_dword0_time = 0;      // edge that samples the second word
+  logic        lane_pause = 1'b0;
+  logic        rx_busy = 1'b0;
+
+  task automatic drive_rx(input logic frame, input logic [15:0] word);
+    @(posedge lclk);
+    #2;
+    rx_frame = frame;
+    rx_data = word;
+  endtask
+
+  initial begin : rx_companion
+    word_queue_t frame;
+    forever begin
+      if (status_pending > 0 && !lane_pause) begin
+        status_pending--;
+        drive_rx(1'b1, status_bad_next ? 16'h0002 : LINK_STATUS_GOOD);
+        status_bad_next = 1'b0;
+        drive_rx(1'b0, 16'h0000);
+      end else if (rx_frames.size() > 0 && !lane_pause) begin
+        rx_busy = 1'b1;
+        frame = rx_frames.pop_front();
+        foreach (frame[i]) begin
+          drive_rx(1'b1, frame[i]);
+          rx_word_cycles++;
+          if (i == 1) begin
+            rx_dword0_time = $time + 18;
+          end
+        end
+        drive_rx(1'b0, 16'h0000);
+        rx_last_word_time = $time - 2;
+        rx_busy = 1'b0;
+      end else begin
+        drive_rx(1'b0, 16'h0000);
+      end
+    end
+  end
+
+  // EXPECTED RECEIVE MESSAGES
+  typedef struct {
+    logic [1:0]       kind;
+    logic [6:0][31:0] dw;
+    logic [2:0]       ndw;
+    logic             good;
+    logic [4:0]       sectors;
+    int               payload_index;
+  } message_t;
+
+  message_t    expect_messages [$];
+  logic [63:0] payloads [$][$];
+  int          messages_seen = 0;
+  int          data_ends_seen = 0;
+
+  function automatic void add_dword(ref word_queue_t words, input logic [31:0] value);
+    words.push_back(value[15:0]);
+    words.push_back(value[31:16]);
+  endfunction
+
+  // A Data FIS of whole sectors with random payload; the expected messages follow the routing rules.
+  task automatic queue_rx_data(input int sectors, input logic good_status, input logic to_message);
+    word_queue_t words;
+    logic [63:0] payload [$];
+    logic [31:0] dw0;
+    message_t    start_message;
+    message_t    end_message;
+    dw0 = {20'd0, 4'(ROLE * 3), FIS_DATA};
+    add_dword(words, dw0);
+    for (int i = 0; i < sectors * 64; i++) begin
+      logic [63:0] value;
+      value = {$urandom, $urandom};
+      payload.push_back(value);
+      add_dword(words, value[31:0]);
+      add_dword(words, value[63:32]);
+    end
+    words.push_back(good_status ? LINK_STATUS_GOOD : 16'h0004);
+    if (to_message) begin
+      start_message = '{kind: MSG_DATA_START, dw: '0, ndw: 3'd1, good: 1'b1, sectors: '0, payload_index: -1};
+      start_message.dw[0] = dw0;
+      end_message = '{kind: MSG_DATA_END, dw: '0, ndw: 3'd1, good: good_status, sectors: 5'(sectors), payload_index: payloads.size()};
+      end_message.dw[0] = dw0;
+      expect_messages.push_back(start_message);
+      expect_messages.push_back(end_message);
+    end
+    payloads.push_back(payload);
+    rx_frames.push_back(words);
+  endtask
+
+  task automatic queue_rx_fis(input logic [6:0][31:0] dw, input int ndw, input logic good_status, input logic to_message);
+    word_queue_t words;
+    message_t    message;
+    for (int i = 0; i < ndw; i++) begin
+      add_dword(words, dw[i]);
+    end
+    words.push_back(good_status ? LINK_STATUS_GOOD : 16'h0008);
+    if (to_message && good_status) begin
+      message = '{kind: MSG_FIS, dw: '0, ndw: 3'(ndw), good: 1'b1, sectors: '0, payload_index: -1};
+      for (int i = 0; i < ndw; i++) begin
+        message.dw[i] = dw[i];
+      end
+      expect_messages.push_back(message);
+    end
+    rx_frames.push_back(words);
+  endtask
+
+  // COMMAND PATH MODEL
+  logic [6:0] rx_slot_queue [$];
+  logic [6:0] slots_of_fis [$];
+  logic [6:0] next_rx_slot = 7'd0;
+  int         ready_percent = 60;
+  logic       message_lucky;
+
+  always @(posedge clk) begin
+    message_lucky <= ($urandom % 100) < ready_percent;
+  end
+
+  // DATA_END is taken only after every slot of the FIS has been pushed
+  assign rx_msg_ready = message_lucky && !(rx_msg_kind == MSG_DATA_END && rx_slot_queue.size() != 0);
+  assign rx_slot_valid = rx_slot_queue.size() != 0;
+  assign rx_slot = rx_slot_valid ? rx_slot_queue[0] : 7'd0;
+
+  // The model samples at the clock edge and changes its queues 1 ns later, so
+  // the port's gated slot registers never see a value of the same edge.
+  always @(posedge clk) begin
+    logic             slot_taken;
+    logic             message_taken;
+    logic [1:0]       kind;
+    logic [6:0][31:0] dw;
+    logic [2:0]       ndw;
+    logic             good;
+    logic [4:0]       sectors;
+    slot_taken = rx_slot_valid && rx_slot_ready;
+    message_taken = rx_msg_valid && rx_msg_ready;
+    kind = rx_msg_kind;
+    dw = rx_msg_dw;
+    ndw = rx_msg_ndw;
+    good = rx_msg_good;
+    sectors = rx_msg_sectors;
+    #1;
+    if (slot_taken) begin
+      void'(rx_slot_queue.pop_front());
+    end
+    if (message_taken) begin
+      message_t expected;
+      messages_seen++;
+      if (expect_messages.size() == 0) begin
+        fail($sformatf("unexpected message kind %0d dw0 %h", kind, dw[0]));
+      end else begin
+        expected = expect_messages.pop_front();
+        if (kind != expected.kind || dw[0] != expected.dw[0] || ndw != expected.ndw
+            || good != expected.good) begin
+          fail($sformatf("message kind %0d dw0 %h ndw %0d good %0d, expected kind %0d dw0 %h ndw %0d good %0d",
+                         kind, dw[0], ndw, good,
+                         expected.kind, expected.dw[0], expected.ndw, expected.good));
+        end
+        for (int i = 1; i < 7; i++) begin
+          if (i < expected.ndw && kind == MSG_FIS && dw[i] != expected.dw[i]) begin
+            fail($sformatf("message dw%0d %h expected %h", i, dw[i], expected.dw[i]));
+          end
+        end
+        if (kind == MSG_DATA_START) begin
+          int count;
+          count = payloads[expect_messages[0].payload_index].size() / 64;
+          slots_of_fis.delete();
+          for (int i = 0; i < count; i++) begin
+            rx_slot_queue.push_back(next_rx_slot);
+            slots_of_fis.push_back(next_rx_slot);
+            next_rx_slot = (next_rx_slot == 7'd39) ? 7'd0 : next_rx_slot + 1'b1;
+          end
+        end
+        if (kind == MSG_DATA_END) begin
+          data_ends_seen++;
+          if (sectors != expected.sectors && expected.good) begin
+            fail($sformatf("DATA_END sectors %0d expected %0d", sectors, expected.sectors));
+          end
+          if (expected.good) begin
+            foreach (payloads[expected.payload_index][i]) begin
+              if (memory[slots_of_fis[i/64]][i%64] !== payloads[expected.payload_index][i]) begin
+                fail($sformatf("sector %0d word %0d in slot %0d is %h expected %h", i/64, i%64,
+                               slots_of_fis[i/64], memory[slots_of_fis[i/64]][i%64], payloads[expected.payload_index][i]));
+                break;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // TRANSMIT SIDE MODEL
+  word_queue_t expect_tx [$];
+  logic [6:0]  tx_slot_queue [$];
+  int          tx_frames_seen = 0;
+  int          tx_done_count = 0;
+  longint      tx_word_cycles = 0;
+  longint      tx_request_time = 0;
+  longint      tx_first_word_time = 0;
+  logic        status_on_frame = 1'b1;
+  logic        tx_length_only = 1'b0;   // a reset of the clk half ends the frame with zero words
+
+  assign tx_slot_valid = tx_slot_queue.size() != 0;
+  assign tx_slot = tx_slot_valid ? tx_slot_queue[0] : 7'd0;
+
+  always @(posedge clk) begin
+    logic slot_taken;
+    slot_taken = tx_slot_valid && tx_slot_ready;
+    if (tx_done_valid) begin
+      tx_done_count++;
+    end
+    #1;
+    if (slot_taken) begin
+      void'(tx_slot_queue.pop_front());
+    end
+  end
+
+  initial begin : tx_monitor
+    word_queue_t words;
+    word_queue_t expected;
+    forever begin
+      @(posedge lclk);
+      if (tx_frame) begin
+        if (words.size() == 0) begin
+          tx_first_word_time = $time;
+        end
+        words.push_back(tx_data);
+        tx_word_cycles++;
+      end else if (words.size() != 0) begin
+        tx_frames_seen++;
+        if (expect_tx.size() == 0) begin
+          fail($sformatf("unexpected transmit frame of %0d words", words.size()));
+        end else begin
+          expected = expect_tx.pop_front();
+          if (expected.size() != words.size()) begin
+            fail($sformatf("transmit frame of %0d words, expected %0d", words.size(), expected.size()));
+          end else begin
+            foreach (words[i]) begin
+              if (words[i] !== expected[i] && !tx_length_only) begin
+                fail($sformatf("transmit word %0d is %h expected %h", i, words[i], expected[i]));
+                break;
+              end
+            end
+          end
+        end
+        words.delete();
+        if (status_on_frame) begin
+          status_pending++;
+        end
+      end
+    end
+  end
+
+  task automatic send_tx_fis(input logic [6:0][31:0] dw, input int ndw);
+    word_queue_t words;
+    for (int i = 0; i < ndw; i++) begin
+      add_dword(words, dw[i]);
+    end
+    expect_tx.push_back(words);
+    @(posedge clk);
+    #1;
+    tx_req_valid = 1'b1;
+    tx_req_dw = dw;
+    tx_req_ndw = 3'(ndw);
+    tx_req_sectors = '0;
+    tx_request_time = $time;
+    do @(posedge clk); while (!tx_req_ready);
+    #1;
+    tx_req_valid = 1'b0;
+  endtask
+
+  task automatic send_tx_data(input int sectors, input int first_slot);
+    word_queue_t words;
+    logic [31:0] dw0;
+    logic [6:0][31:0] dw;
+    dw0 = {20'd0, 4'(ROLE * 2), FIS_DATA};
+    add_dword(words, dw0);
+    for (int s = 0; s < sectors; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        logic [63:0] value;
+        value = {$urandom, $urandom};
+        memory[first_slot + s][w] = value;
+        add_dword(words, value[31:0]);
+        add_dword(words, value[63:32]);
+      end
+      tx_slot_queue.push_back(7'(first_slot + s));
+    end
+    expect_tx.push_back(words);
+    dw = '0;
+    dw[0] = dw0;
+    @(posedge clk);
+    #1;
+    tx_req_valid = 1'b1;
+    tx_req_dw = dw;
+    tx_req_ndw = 3'd1;
+    tx_req_sectors = 5'(sectors);
+    tx_request_time = $time;
+    do @(posedge clk); while (!tx_req_ready);
+    #1;
+    tx_req_valid = 1'b0;
+  endtask
+
+  task automatic wait_lclk(input int cycles);
+    repeat (cycles) @(posedge lclk);
+  endtask
+
+  task automatic wait_quiet(input int limit_us);
+    longint start;
+    start = $time;
+    while ((rx_frames.size() != 0 || expect_messages.size() != 0 || expect_tx.size() != 0 || status_pending != 0
+            || rx_busy || tx_frame || tx_req_valid) && ($time - start) < limit_us * 1000) begin
+      wait_lclk(1);
+    end
+    if (($time - start) >= limit_us * 1000) begin
+      fail($sformatf("not quiet: %0d frames, %0d messages, %0d transmit frames left",
+                     rx_frames.size(), expect_messages.size(), expect_tx.size()));
+    end
+    wait_lclk(20);
+  endtask
+
+  task automatic release_port();
+    @(posedge clk);
+    #1;
+    port_reset = 1'b0;
+    if (ROLE == 1) begin
+      enable = 1'b1;
+    end
+  endtask
+
+  task automatic reset_port_until_stopped();
+    int waited;
+    @(posedge clk);
+    #1;
+    port_reset = 1'b1;
+    enable = 1'b0;
+    waited = 0;
+    while (!lanes_stopped && waited < 5000) begin
+      wait_lclk(1);
+      waited++;
+    end
+    if (!lanes_stopped) begin
+      fail("lanes not stopped after a port reset");
+    end
+  endtask
+
+  // LATENCY AND OCCUPANCY
+  logic   message_valid_q = 1'b0;
+  longint fis_latency_min = 1000000;
+  longint fis_latency_max = 0;
+  longint start_latency_min = 1000000;
+  longint start_latency_max = 0;
+  int     rx_fill_max = 0;
+  longint rx_fill_time = 0;
+
+  always @(posedge clk) begin
+    message_valid_q <= rx_msg_valid;
+    if (rx_msg_valid && !message_valid_q) begin
+      if (rx_msg_kind == MSG_FIS) begin
+        fis_latency_min = ($time - rx_last_word_time < fis_latency_min) ? $time - rx_last_word_time : fis_latency_min;
+        fis_latency_max = ($time - rx_last_word_time > fis_latency_max) ? $time - rx_last_word_time : fis_latency_max;
+      end
+      if (rx_msg_kind == MSG_DATA_START) begin
+        start_latency_min = ($time - rx_dword0_time < start_latency_min) ? $time - rx_dword0_time : start_latency_min;
+        start_latency_max = ($time - rx_dword0_time > start_latency_max) ? $time - rx_dword0_time : start_latency_max;
+      end
+    end
+    if (dut.port_ready && 16 - int'(dut.rx_free) > rx_fill_max) begin
+      rx_fill_max = 16 - int'(dut.rx_free);
+      rx_fill_time = $time;
+    end
+  end
+
+  // TESTS
+  logic [6:0][31:0] fis;
+  logic             to_message;
+  longint           stream_start;
+  longint           stream_rx_words;
+  longint           stream_tx_words;
+
+  initial begin : main
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("grant_percent=%d", grant_percent));
+    $display("link_port_tb ROLE %0d, message ready %0d%%, buffer grant %0d%%", ROLE, ready_percent, grant_percent);
+    for (int s = 0; s < 96; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        memory[s][w] = 64'd0;
+      end
+    end
+    #1;
+    rst_n = 1'b0;
+    #200;
+    rst_n = 1'b1;
+    wait_lclk(10);
+    release_port();
+    wait_lclk(10);
+
+    // Stream at full lane rate both ways
+    $display("%0t stream", $time);
+    stream_start = $time;
+    stream_rx_words = rx_word_cycles;
+    stream_tx_words = tx_word_cycles;
+    fork
+      begin
+        for (int i = 0; i < 10; i++) begin
+          queue_rx_data(i == 3 ? 1 : 16, 1'b1, 1'b1);
+        end
+      end
+      begin
+        for (int i = 0; i < 8; i++) begin
+          send_tx_data(i == 2 ? 3 : 16, 48 + (i % 2) * 16);
+          while (expect_tx.size() != 0) begin
+            wait_lclk(1);
+          end
+        end
+      end
+    join
+    wait_quiet(400);
+    $display("%0t stream done: receive %0d words, transmit %0d words in %0d lclk cycles",
+             $time, rx_word_cycles - stream_rx_words, tx_word_cycles - stream_tx_words, ($time - stream_start) / 20);
+    $display("transmit request to first lane word: %0d ns", tx_first_word_time - tx_request_time);
+
+    // Non-data FIS routing
+    $display("%0t routing", $time);
+    fis = '0;
+    if (ROLE == 0) begin
+      fis[0] = {8'h00, CMD_READ_FPDMA, 8'h80, FIS_REG_H2D};
+      fis[1] = 32'h0012_3456;
+      fis[3] = 32'h0000_0008;
+      queue_rx_fis(fis, 5, 1'b1, 1'b1);
+      fis[0] = {8'h00, 8'hEC, 8'h80, FIS_REG_H2D};   // IDENTIFY to the mailbox
+      queue_rx_fis(fis, 5, 1'b1, 1'b0);
+    end else begin
+      fis[0] = {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
+      fis[1] = 32'h0000_0005;
+      queue_rx_fis(fis, 2, 1'b1, 1'b1);
+      fis[0] = {8'h00, 8'h51, 8'h02, FIS_REG_D2H};   // ERR set: message and mailbox
+      queue_rx_fis(fis, 5, 1'b1, 1'b1);
+    end
+    fis[0] = {8'h00, CMD_WRITE_FPDMA, 8'h80, ROLE == 0 ? FIS_REG_H2D : FIS_DMA_SETUP};
+    queue_rx_fis(fis, 3, 1'b1, 1'b0);               // wrong length, dropped
+    queue_rx_fis(fis, ROLE == 0 ? 5 : 7, 1'b0, 1'b0);   // bad status, dropped
+    wait_quiet(50);
+    if (!mbox_full || mbox_ndw != 3'd5) begin
+      fail($sformatf("mailbox full %0d ndw %0d after a mailbox FIS", mbox_full, mbox_ndw));
+    end
+    if (memory[ROLE == 0 ? 91 : 93][0][31:0] !== (ROLE == 0 ? {8'h00, 8'hEC, 8'h80, FIS_REG_H2D} : {8'h00, 8'h51, 8'h02, FIS_REG_D2H})) begin
+      fail($sformatf("mailbox word 0 is %h", memory[ROLE == 0 ? 91 : 93][0]));
+    end
+
+    // A second mailbox FIS finds the mailbox full
+    fis = '0;
+    fis[0] = {8'h00, 8'h00, 8'h00, 8'h58};
+    queue_rx_fis(fis, 3, 1'b1, 1'b0);
+    wait_quiet(50);
+    if (!mbox_overflow) begin
+      fail("no overflow on a full mailbox");
+    end
+    @(posedge clk);
+    #1;
+    mbox_release = 1'b1;
+    mbox_overflow_clear = 1'b1;
+    @(posedge clk);
+    #1;
+    mbox_release = 1'b0;
+    mbox_overflow_clear = 1'b0;
+    wait_lclk(2);
+    if (mbox_full || mbox_overflow) begin
+      fail("mailbox not released");
+    end
+
+    // Bad Data FIS
+    $display("%0t bad data", $time);
+    queue_rx_data(2, 1'b0, 1'b1);
+    wait_quiet(50);
+
+    // Transmit status bad
+    fis = '0;
+    fis[0] = {8'h00, 8'h40, 8'h00, ROLE == 0 ? FIS_REG_D2H : FIS_REG_H2D};
+    status_bad_next = 1'b1;
+    fork
+      begin
+        @(posedge tx_done_valid);
+        if (tx_done_good) begin
+          fail("bad transmit status reported good");
+        end
+      end
+    join_none
+    send_tx_fis(fis, 5);
+    wait_quiet(50);
+
+    // Firmware transmit from the mailbox slot, then a Data FIS from the firmware slot
+    $display("%0t firmware transmit", $time);
+    begin
+      word_queue_t words;
+      logic [6:0] tx_mbox;
+      tx_mbox = ROLE == 0 ? SLOT_HOST_TX_MBOX : SLOT_DRIVE_TX_MBOX;
+      memory[tx_mbox][0] = {32'h1111_2222, 24'h0040_00, FIS_PIO_SETUP};
+      memory[tx_mbox][1] = {32'h3333_4444, 32'h5555_6666};
+      memory[tx_mbox][2] = {32'hdead_beef, 32'h7777_8888};
+      for (int i = 0; i < 5; i++) begin
+        add_dword(words, i[0] ? memory[tx_mbox][i/2][63:32] : memory[tx_mbox][i/2][31:0]);
+      end
+      expect_tx.push_back(words);
+      @(posedge clk);
+      #1;
+      fw_tx_go = 1'b1;
+      fw_tx_ndw = 3'd5;
+      fw_tx_with_data = 1'b0;
+      @(posedge clk);
+      #1;
+      fw_tx_go = 1'b0;
+      wait_quiet(50);
+      if (!fw_tx_done || !fw_tx_good || fw_tx_busy) begin
+        fail("firmware frame not done");
+      end
+
+      words.delete();
+      memory[tx_mbox][0] = {32'h0, 32'h0000_0046};
+      add_dword(words, 32'h0000_0046);
+      for (int w = 0; w < 64; w++) begin
+        memory[SLOT_FW_DATA][w] = {$urandom, $urandom};
+        add_dword(words, memory[SLOT_FW_DATA][w][31:0]);
+        add_dword(words, memory[SLOT_FW_DATA][w][63:32]);
+      end
+      expect_tx.push_back(words);
+      @(posedge clk);
+      #1;
+      fw_tx_go = 1'b1;
+      fw_tx_ndw = 3'd1;
+      fw_tx_with_data = 1'b1;
+      @(posedge clk);
+      #1;
+      fw_tx_go = 1'b0;
+      wait_quiet(50);
+      if (!fw_tx_done || !fw_tx_good) begin
+        fail("firmware data frame not done");
+      end
+    end
+
+    // Firmware data received into the firmware slot
+    $display("%0t firmware receive", $time);
+    if (ROLE == 0) begin
+      fw_data = 1'b1;
+    end else begin
+      fis = '0;
+      fis[0] = {8'h00, 8'h58, 8'h00, FIS_PIO_SETUP};
+      queue_rx_fis(fis, 5, 1'b1, 1'b0);
+      wait_quiet(50);
+      @(posedge clk);
+      #1;
+      mbox_release = 1'b1;
+      @(posedge clk);
+      #1;
+      mbox_release = 1'b0;
+    end
+    queue_rx_data(1, 1'b1, 1'b0);
+    wait_quiet(50);
+    fw_data = 1'b0;
+    if (!mbox_full || mbox_ndw != 3'd1 || memory[ROLE == 0 ? 91 : 93][0][7:0] != FIS_DATA) begin
+      fail("firmware Data FIS not posted to the mailbox");
+    end
+    for (int w = 0; w < 64; w++) begin
+      if (memory[SLOT_FW_DATA][w] !== payloads[payloads.size() - 1][w]) begin
+        fail($sformatf("firmware slot word %0d is %h", w, memory[SLOT_FW_DATA][w]));
+        break;
+      end
+    end
+    @(posedge clk);
+    #1;
+    mbox_release = 1'b1;
+    @(posedge clk);
+    #1;
+    mbox_release = 1'b0;
+
+    // Port reset in the middle of a received Data FIS. Its tail carries
+    // Set Device Bits codes that must never be parsed as a header.
+    $display("%0t reset during receive", $time);
+    begin
+      word_queue_t words;
+      add_dword(words, {20'd0, 4'd0, FIS_DATA});
+      for (int i = 0; i < 16 * 128; i++) begin
+        add_dword(words, {24'h000000, FIS_SET_DEVICE_BITS});
+      end
+      words.push_back(LINK_STATUS_GOOD);
+      rx_frames.push_back(words);
+      expect_messages.push_back('{kind: MSG_DATA_START, dw: '{default: 32'd0, 0: {20'd0, 4'd0, FIS_DATA}},
+                                  ndw: 3'd1, good: 1'b1, sectors: '0, payload_index: 0});
+      wait (rx_frame);
+      wait_lclk(300);
+      // Released well inside the frame, shorter than the specified minimum, to
+      // show that the tail is ignored even then
+      @(posedge clk);
+      #1;
+      port_reset = 1'b1;
+      enable = 1'b0;
+      wait_lclk(40);
+      expect_messages.delete();
+      rx_slot_queue.delete();
+      if (lanes_stopped) begin
+        fail("lanes stopped while a receive frame is still running");
+      end
+      release_port();
+      wait_lclk(100);
+      if (!rx_frame) begin
+        fail("frame ended before the reset released");
+      end
+      wait (!rx_frame);
+      // The first frame right after the reset must be received
+      fis = '0;
+      fis[0] = ROLE == 0 ? {8'h00, CMD_WRITE_FPDMA, 8'h80, FIS_REG_H2D} : {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
+      queue_rx_fis(fis, ROLE == 0 ? 5 : 2, 1'b1, 1'b1);
+      wait_quiet(100);
+    end
+
+    // A frame whose first word arrives in the first cycle after the lclk half
+    // leaves reset, with the flag low in the cycle before
+    $display("%0t first cycle after reset", $time);
+    begin
+      word_queue_t words;
+      lane_pause = 1'b1;
+      wait_lclk(4);
+      reset_port_until_stopped();
+      release_port();
+      fis = '0;
+      fis[0] = ROLE == 0 ? {8'h00, CMD_READ_FPDMA, 8'h88, FIS_REG_H2D} : {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
+      fis[1] = 32'h0000_0011;
+      queue_rx_fis(fis, ROLE == 0 ? 5 : 2, 1'b1, 1'b1);
+      words = rx_frames.pop_back();
+      @(negedge dut.held);
+      #2;
+      foreach (words[i]) begin
+        rx_frame = 1'b1;
+        rx_data = words[i];
+        @(posedge lclk);
+        #2;
+      end
+      rx_frame = 1'b0;
+      rx_data = '0;
+      lane_pause = 1'b0;
+      wait_quiet(50);
+    end
+
+    // Port reset in the middle of a transmitted Data FIS: the frame runs to its end
+    $display("%0t reset during transmit", $time);
+    begin
+      longint frame_start;
+      status_on_frame = 1'b0;
+      tx_length_only = 1'b1;
+      fork
+        send_tx_data(16, 48);
+      join_none
+      wait (tx_frame);
+      frame_start = $time;
+      wait_lclk(1000);
+      reset_port_until_stopped();
+      if ($time - frame_start < 4098 * 20) begin
+        fail("lanes stopped before the transmit frame ended");
+      end
+      wait_lclk(10);
+      expect_tx.delete();
+      tx_slot_queue.delete();
+      status_on_frame = 1'b1;
+      tx_length_only = 1'b0;
+      release_port();
+      wait_lclk(10);
+      fis = '0;
+      fis[0] = {8'h00, 8'h40, 8'h00, ROLE == 0 ? FIS_REG_D2H : FIS_REG_H2D};
+      send_tx_fis(fis, 5);
+      send_tx_data(4, 64);
+      queue_rx_data(4, 1'b1, 1'b1);
+      wait_quiet(200);
+    end
+
+    // Reset with frames in flight on both lanes at once
+    $display("%0t reset during both", $time);
+    begin
+      status_on_frame = 1'b0;
+      tx_length_only = 1'b1;
+      fork
+        send_tx_data(8, 48);
+      join_none
+      queue_rx_data(8, 1'b1, 1'b1);
+      wait (tx_frame && rx_frame);
+      wait_lclk(37);
+      reset_port_until_stopped();
+      expect_messages.delete();
+      rx_slot_queue.delete();
+      expect_tx.delete();
+      tx_slot_queue.delete();
+      status_on_frame = 1'b1;
+      tx_length_only = 1'b0;
+      wait (!rx_frame);
+      release_port();
+      wait_lclk(4);
+      queue_rx_data(2, 1'b1, 1'b1);
+      send_tx_data(2, 48);
+      wait_quiet(100);
+    end
+
+    if (ROLE == 1) begin
+      // Disabled drive port drops member frames
+      $display("%0t disabled drive port", $time);
+      enable = 1'b0;
+      queue_rx_data(1, 1'b1, 1'b0);
+      fis = '0;
+      fis[0] = {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
+      queue_rx_fis(fis, 2, 1'b1, 1'b0);
+      wait_quiet(50);
+      enable = 1'b1;
+    end
+
+    if (tx_done_count == 0) begin
+      fail("no transmit done seen");
+    end
+    $display("lane word to message: last word of a FIS to message %0d..%0d ns, second word of a Data FIS to DATA_START %0d..%0d ns",
+             fis_latency_min, fis_latency_max, start_latency_min, start_latency_max);
+    $display("receive FIFO fill at most %0d of 16", rx_fill_max);
+    $display("messages %0d, data ends %0d, transmit frames %0d, errors %0d", messages_seen, data_ends_seen, tx_frames_seen, errors);
+    if (errors == 0) begin
+      $display("PASS link_port_tb");
+    end else begin
+      $error("FAIL link_port_tb, %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin : watchdog
+    #20ms;
+    $error("FAIL link_port_tb, watchdog");
+    $finish;
+  end
+
+endmodule

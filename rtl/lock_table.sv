@@ -1,0 +1,215 @@
+// Stripe row locks with one-cycle lookup and insert and a waiter chain per row.
+module lock_table #(
+  parameter int LOCK_ENTRIES = starling_pkg::LOCK_ENTRIES,
+  parameter int INDEX_BITS = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // ROW OPERATIONS FROM THE MAPPER
+  input  logic                    ins_valid,
+  output logic                    ins_ready,
+  input  logic [5:0]              ins_tag,
+  input  logic [43:0]             ins_row,       // low 32 bits are compared
+  input  logic [2:0]              ins_parity,
+  input  logic [2:0]              ins_members,
+  input  logic [4:0]              ins_first,
+  input  logic [5:0]              ins_count,
+  input  logic [7:0]              ins_offset,
+  input  logic                    ins_write,
+  input  logic                    ins_last,
+  input  logic                    order_space,   // the dispatcher can take one more entry
+
+  // NEW ENTRY
+  output logic                    new_valid,
+  output logic [INDEX_BITS-1:0]   new_entry,
+  output logic [5:0]              new_tag,
+  output logic [43:0]             new_row,
+  output logic [2:0]              new_parity,
+  output logic [2:0]              new_members,
+  output logic [4:0]              new_first,
+  output logic [5:0]              new_count,
+  output logic [7:0]              new_offset,
+  output logic                    new_write,
+  output logic                    new_last,
+
+  // RELEASE BY THE DISPATCHER
+  input  logic                    release_valid,
+  input  logic [INDEX_BITS-1:0]   release_entry,
+
+  // ENTRY STATE
+  output logic [LOCK_ENTRIES-1:0] entry_valid,
+  output logic [LOCK_ENTRIES-1:0] entry_blocked,
+  output logic [7:0]              entries_used
+);
+
+  logic [31:0]           key_q [LOCK_ENTRIES];
+  logic [LOCK_ENTRIES-1:0] valid_q;
+  logic [LOCK_ENTRIES-1:0] blocked_q;
+  logic [LOCK_ENTRIES-1:0] tail_q;       // youngest entry of its row
+  logic [LOCK_ENTRIES-1:0] has_next_q;
+  logic [INDEX_BITS-1:0] next_q [LOCK_ENTRIES];
+  logic [LOCK_ENTRIES-1:0] free_q;       // one-hot free entry, precomputed
+  logic                  free_any_q;
+
+  logic                  insert;
+  logic [LOCK_ENTRIES-1:0] release_hot;
+  logic [LOCK_ENTRIES-1:0] hit;
+  logic                  hit_any;
+  logic                  hit_released;
+  logic [LOCK_ENTRIES-1:0] wake;
+  logic [LOCK_ENTRIES-1:0] valid_next;
+  logic [LOCK_ENTRIES-1:0] free_next;
+  logic [INDEX_BITS-1:0] free_index;
+  logic [31:0]           ins_key;
+
+  assign ins_key = ins_row[31:0];
+
+  assign ins_ready = free_any_q && order_space;
+  assign insert = ins_valid && ins_ready;
+
+  // LOOKUP
+  // Only the tail of a row's chain can match, so at most one hit bit is set.
+  always_comb begin
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      release_hot[e] = release_valid && (release_entry == INDEX_BITS'(e));
+      hit[e] = valid_q[e] && tail_q[e] && (key_q[e] == ins_key);
+    end
+  end
+
+  assign hit_any = |hit;
+  assign hit_released = |(hit & release_hot);
+
+  // WAITER RELEASE
+  always_comb begin
+    wake = '0;
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      for (int w = 0; w < LOCK_ENTRIES; w++) begin
+        if (release_hot[e] && has_next_q[e] && (next_q[e] == INDEX_BITS'(w))) begin
+          wake[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_index = '0;
+    for (int e = LOCK_ENTRIES - 1; e >= 0; e--) begin
+      if (free_q[e]) begin
+        free_index = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      blocked_q <= '0;
+      tail_q <= '0;
+      has_next_q <= '0;
+      for (int e = 0; e < LOCK_ENTRIES; e++) begin
+        key_q[e] <= '0;
+        next_q[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < LOCK_ENTRIES; e++) begin
+        if (release_hot[e]) begin
+          valid_q[e] <= 1'b0;
+          tail_q[e] <= 1'b0;
+          has_next_q[e] <= 1'b0;
+        end
+        if (wake[e]) begin
+          blocked_q[e] <= 1'b0;
+        end
+        if (insert && hit[e] && !release_hot[e]) begin
+          tail_q[e] <= 1'b0;
+          has_next_q[e] <= 1'b1;
+          next_q[e] <= free_index;
+        end
+        if (insert && free_q[e]) begin
+          valid_q[e] <= 1'b1;
+          key_q[e] <= ins_key;
+          tail_q[e] <= 1'b1;
+          has_next_q[e] <= 1'b0;
+          // The owner that ends in this same cycle leaves the new entry unblocked.
+          blocked_q[e] <= hit_any && !hit_released;
+        end
+      end
+    end
+  end
+
+  // FREE ENTRY FOR THE NEXT CYCLE
+  assign valid_next = (valid_q & ~release_hot) | (insert ? free_q : '0);
+
+  always_comb begin
+    free_next = '0;
+    for (int e = LOCK_ENTRIES - 1; e >= 0; e--) begin
+      if (!valid_next[e]) begin
+        free_next = '0;
+        free_next[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_q <= LOCK_ENTRIES'(1);
+      free_any_q <= 1'b1;
+    end else begin
+      free_q <= free_next;
+      free_any_q <= |free_next;
+    end
+  end
+
+  // EVENTS AND STATE OUT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_valid <= 1'b0;
+      new_entry <= '0;
+      new_tag <= '0;
+      new_row <= '0;
+      new_parity <= '0;
+      new_members <= '0;
+      new_first <= '0;
+      new_count <= '0;
+      new_offset <= '0;
+      new_write <= 1'b0;
+      new_last <= 1'b0;
+      entries_used <= '0;
+    end else begin
+      new_valid <= insert;
+      new_entry <= free_index;
+      if (insert) begin
+        new_tag <= ins_tag;
+        new_row <= ins_row;
+        new_parity <= ins_parity;
+        new_members <= ins_members;
+        new_first <= ins_first;
+        new_count <= ins_count;
+        new_offset <= ins_offset;
+        new_write <= ins_write;
+        new_last <= ins_last;
+      end
+      entries_used <= entries_used + 8'(insert) - 8'(release_valid);
+    end
+  end
+
+  assign entry_valid = valid_q;
+  assign entry_blocked = blocked_q;
+
+  // INVARIANTS
+  for (genvar a = 0; a < LOCK_ENTRIES; a++) begin : gen_check
+    for (genvar b = a + 1; b < LOCK_ENTRIES; b++) begin : gen_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(valid_q[a] && valid_q[b] && !blocked_q[a] && !blocked_q[b] && (key_q[a] == key_q[b])))
+        else $error("two unblocked lock entries hold one row");
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> ((release_hot & valid_q & ~blocked_q) != '0));
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hit));
+
+endmodule

@@ -1,0 +1,113 @@
+// SPI mode 0 slave shifter with a toggle handshake into the core clock.
+module spi_slave (
+  input  logic        spi_clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+
+  // REQUEST, held until the next one
+  output logic        request_toggle,
+  output logic [1:0]  request_kind,
+  output logic [6:0]  request_address,
+  output logic [31:0] request_data,
+
+  // READ RESPONSE, held by the core side
+  input  logic        response_toggle,
+  input  logic [31:0] response_data
+);
+
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_READ_DONE = 2'd1;
+  localparam logic [1:0] KIND_WRITE = 2'd2;
+
+  logic        transfer_rst_n;
+  logic [5:0]  bit_count;
+  logic [30:0] shift_in;
+  logic        is_read;
+  logic [6:0]  address;
+  logic [31:0] miso_shift;
+  logic        miso_q;
+  logic        response_synced;
+  logic        command_done;
+  logic        write_done;
+  logic        read_done;
+
+  // The shifter has no synchronizer because spi_sck stops between transfers.
+  // It is cleared while spi_cs_n is high and leaves reset as spi_cs_n falls.
+  assign transfer_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
+
+  assign command_done = bit_count == 6'd7;
+  assign write_done = bit_count == 6'd39 && !is_read;
+  assign read_done = bit_count == 6'd47 && is_read;
+
+  // SHIFTER
+  always_ff @(posedge spi_clk or negedge transfer_rst_n) begin
+    if (!transfer_rst_n) begin
+      bit_count <= '0;
+      shift_in <= '0;
+      is_read <= 1'b0;
+      address <= '0;
+      miso_shift <= '0;
+    end else begin
+      if (bit_count != 6'd63) begin
+        bit_count <= bit_count + 1'b1;
+      end
+      shift_in <= {shift_in[29:0], spi_mosi};
+      if (command_done) begin
+        is_read <= shift_in[6];
+        address <= {shift_in[5:0], spi_mosi};
+      end
+      if (bit_count == 6'd15 && is_read) begin
+        miso_shift <= (response_synced == request_toggle) ? response_data : 32'd0;
+      end else begin
+        miso_shift <= {miso_shift[30:0], 1'b0};
+      end
+    end
+  end
+
+  // REQUESTS
+  // These registers keep their value across spi_cs_n so that the core side
+  // never sees a toggle that a transfer did not make.
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_toggle <= 1'b0;
+      request_kind <= KIND_READ;
+      request_address <= '0;
+      request_data <= '0;
+    end else if (command_done && shift_in[6]) begin
+      request_toggle <= !request_toggle;
+      request_kind <= KIND_READ;
+      request_address <= {shift_in[5:0], spi_mosi};
+    end else if (write_done) begin
+      request_toggle <= !request_toggle;
+      request_kind <= KIND_WRITE;
+      request_address <= address;
+      request_data <= {shift_in[30:0], spi_mosi};
+    end else if (read_done) begin
+      request_toggle <= !request_toggle;
+      request_kind <= KIND_READ_DONE;
+      request_address <= address;
+    end
+  end
+
+  sync_2ff u_response_sync (
+    .clk  (spi_clk),
+    .rst_n(rst_n),
+    .d    (response_toggle),
+    .q    (response_synced)
+  );
+
+  // MISO
+  always_ff @(negedge spi_clk or negedge transfer_rst_n) begin
+    if (!transfer_rst_n) begin
+      miso_q <= 1'b0;
+    end else begin
+      miso_q <= is_read && bit_count >= 6'd16 && bit_count <= 6'd47 && miso_shift[31];
+    end
+  end
+
+  assign spi_miso = miso_q;
+
+endmodule

@@ -52,15 +52,35 @@ module slot_allocator
     end
   end
 
-  // LOWEST BANK
-  always_comb begin
-    chosen_bank = 4'd0;
-    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (bank_any[b]) begin
-        chosen_bank = 4'(b);
-      end
-    end
+  // FULLEST BANK
+  // The bank with the most free slots is taken, lowest index on a tie. Taking
+  // the fullest bank first lets the oldest row operation always find five
+  // distinct banks for each of its sector offsets while 40 slots are free.
+  logic [3:0] bank_count [NUM_BANKS];
+  logic [3:0] level1_bank [6];
+  logic [3:0] level1_count [6];
+  logic [3:0] level2_bank [3];
+  logic [3:0] level2_count [3];
+  logic [3:0] level3_bank;
+  logic [3:0] level3_count;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_count
+    assign bank_count[b] = 4'($countones(candidate[b*BANK_SLOTS +: BANK_SLOTS]));
   end
+
+  for (genvar pair = 0; pair < 6; pair++) begin : gen_level1
+    assign level1_bank[pair] = (bank_count[2*pair+1] > bank_count[2*pair]) ? 4'(2*pair+1) : 4'(2*pair);
+    assign level1_count[pair] = (bank_count[2*pair+1] > bank_count[2*pair]) ? bank_count[2*pair+1] : bank_count[2*pair];
+  end
+
+  for (genvar pair = 0; pair < 3; pair++) begin : gen_level2
+    assign level2_bank[pair] = (level1_count[2*pair+1] > level1_count[2*pair]) ? level1_bank[2*pair+1] : level1_bank[2*pair];
+    assign level2_count[pair] = (level1_count[2*pair+1] > level1_count[2*pair]) ? level1_count[2*pair+1] : level1_count[2*pair];
+  end
+
+  assign level3_bank = (level2_count[1] > level2_count[0]) ? level2_bank[1] : level2_bank[0];
+  assign level3_count = (level2_count[1] > level2_count[0]) ? level2_count[1] : level2_count[0];
+  assign chosen_bank = (level2_count[2] > level3_count) ? level2_bank[2] : level3_bank;
 
   assign found = |bank_any;
   assign alloc_slot = {chosen_bank, bank_lowest[chosen_bank]};

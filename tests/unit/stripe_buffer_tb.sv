@@ -327,18 +327,20 @@ module stripe_buffer_tb;
     allocate(1'b0, 12'h000, 1'b1, 0);
     allocate(1'b0, 12'h001, 1'b1, 8);
     allocate(1'b0, 12'h003, 1'b1, 16);
-    allocate(1'b0, 12'h000, 1'b1, 1);
-    expect_free(ROW_OP_SLOTS - 4);
+    // Banks 0 to 2 now hold one slot less, so the fullest bank is 3
+    allocate(1'b0, 12'h000, 1'b1, 24);
+    allocate(1'b0, 12'h7f0, 1'b1, 1);
+    expect_free(ROW_OP_SLOTS - 5);
     // Bank 11 holds only slots 88 to 90
     allocate(1'b0, 12'h7ff, 1'b1, 88);
     allocate(1'b0, 12'h7ff, 1'b1, 89);
     allocate(1'b0, 12'h7ff, 1'b1, 90);
     allocate(1'b0, 12'h7ff, 1'b0, 0);
     allocate(1'b1, 12'hfff, 1'b0, 0);
-    expect_free(ROW_OP_SLOTS - 7);
+    expect_free(ROW_OP_SLOTS - 8);
 
     // Fill down to the reserve
-    for (int i = ROW_OP_SLOTS - 7; i > OLDEST_RESERVE; i--) begin
+    for (int i = ROW_OP_SLOTS - 8; i > OLDEST_RESERVE; i--) begin
       allocate(1'b0, 12'h000, 1'b1, -1);
     end
     expect_free(OLDEST_RESERVE);

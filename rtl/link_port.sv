@@ -238,6 +238,7 @@ module link_port
   link_rx_lane #(.FREE_BITS(RX_ADDR_BITS + 1)) u_rx_lane (
     .lclk      (lclk),
     .rst_n     (lane_rst_n),
+    .active    (!held),
     .rx_data_q (rx_data_q),
     .rx_frame_q(rx_frame_q),
     .fifo_free (rx_free),

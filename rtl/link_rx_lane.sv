@@ -7,6 +7,7 @@ module link_rx_lane
 ) (
   input  logic                     lclk,
   input  logic                     rst_n,
+  input  logic                     active,       // the lane is out of reset
   input  logic [15:0]              rx_data_q,
   input  logic                     rx_frame_q,
   input  logic [FREE_BITS-1:0]     fifo_free,
@@ -42,7 +43,9 @@ module link_rx_lane
   assign room_end = fifo_free != '0;
 
   assign data_ready = confirm && (!dword0_done ? gather_count == 2'd1 : gather_count == 2'd3);
-  assign push_mark = !marked && room_end;
+  // The mark goes in the first cycle out of reset, and never while the lane
+  // is held, when its state reads as a fresh start.
+  assign push_mark = active && !marked && room_end;
   assign push_half = data_ready && !dword0_done && room_data && !dropped;
   assign push_full = data_ready && dword0_done && room_data && !dropped;
   assign push_end = finish && room_end;

@@ -180,8 +180,10 @@ module link_port_tb;
         drive_rx(1'b0, 16'h0000);
         rx_last_word_time = $time - 2;
         rx_busy = 1'b0;
-      end else begin
+      end else if (!lane_pause) begin
         drive_rx(1'b0, 16'h0000);
+      end else begin
+        @(posedge lclk);
       end
     end
   end
@@ -542,6 +544,11 @@ module link_port_tb;
     #200;
     rst_n = 1'b1;
     wait_lclk(10);
+    if ($isunknown({tx_data, tx_frame, rx_msg_valid, rx_msg_kind, rx_slot_ready, tx_req_ready, tx_slot_ready,
+                    tx_done_valid, fw_tx_busy, fw_tx_done, mbox_full, mbox_overflow, lanes_stopped,
+                    buf_write_valid, buf_write_slot, buf_write_word, buf_read_valid, buf_read_slot, buf_read_word})) begin
+      fail("control output unknown after reset");
+    end
     release_port();
     wait_lclk(10);
 
@@ -638,6 +645,7 @@ module link_port_tb;
     join_none
     send_tx_fis(fis, 5);
     wait_quiet(50);
+    $display("transmit request to first lane word for a 5-DWORD FIS: %0d ns", tx_first_word_time - tx_request_time);
 
     // Firmware transmit from the mailbox slot, then a Data FIS from the firmware slot
     $display("%0t firmware transmit", $time);
@@ -763,6 +771,54 @@ module link_port_tb;
       wait_quiet(100);
     end
 
+    // The reset ends two DWORDs and a status word before the end of a frame, so
+    // its tail would make a legal Set Device Bits FIS if the lane took it.
+    $display("%0t reset ending just before a legal tail", $time);
+    begin
+      lane_pause = 1'b1;
+      wait_lclk(4);
+      @(posedge lclk);
+      #2;
+      rx_frame = 1'b1;
+      for (int i = 0; i < 400; i++) begin
+        rx_data = 16'(i);
+        @(posedge lclk);
+        #2;
+        if (i == 100) begin
+          port_reset = 1'b1;
+          enable = 1'b0;
+        end
+        if (i == 150) begin
+          release_port();
+          break;
+        end
+      end
+      @(negedge dut.held);
+      #2;
+      rx_data = {8'h00, FIS_SET_DEVICE_BITS};
+      @(posedge lclk);
+      #2;
+      rx_data = 16'h0040;
+      @(posedge lclk);
+      #2;
+      rx_data = 16'h0001;
+      @(posedge lclk);
+      #2;
+      rx_data = 16'h0000;
+      @(posedge lclk);
+      #2;
+      rx_data = LINK_STATUS_GOOD;
+      @(posedge lclk);
+      #2;
+      rx_frame = 1'b0;
+      rx_data = '0;
+      lane_pause = 1'b0;
+      wait_quiet(20);
+      if (mbox_full) begin
+        fail("the tail of a frame reached the mailbox");
+      end
+    end
+
     // A frame whose first word arrives in the first cycle after the lclk half
     // leaves reset, with the flag low in the cycle before
     $display("%0t first cycle after reset", $time);
@@ -820,6 +876,45 @@ module link_port_tb;
       send_tx_data(4, 64);
       queue_rx_data(4, 1'b1, 1'b1);
       wait_quiet(200);
+    end
+
+    // A reset shorter than the specified minimum, during a transmit frame: the
+    // clk half restarts at once while the lclk half waits for the frame end, and
+    // frames received in between never reach the command path.
+    $display("%0t short reset during transmit", $time);
+    begin
+      status_on_frame = 1'b0;
+      tx_length_only = 1'b1;
+      fork
+        send_tx_data(16, 48);
+      join_none
+      wait (tx_frame);
+      wait_lclk(200);
+      @(posedge clk);
+      #1;
+      port_reset = 1'b1;
+      repeat (20) @(posedge clk);
+      #1;
+      port_reset = 1'b0;
+      fis = '0;
+      fis[0] = ROLE == 0 ? {8'h00, CMD_READ_FPDMA, 8'h80, FIS_REG_H2D} : {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
+      for (int i = 0; i < 4; i++) begin
+        queue_rx_fis(fis, ROLE == 0 ? 5 : 2, 1'b1, 1'b0);
+      end
+      queue_rx_data(2, 1'b1, 1'b0);
+      wait (!tx_frame);
+      wait_lclk(2);
+      expect_tx.delete();
+      tx_slot_queue.delete();
+      status_on_frame = 1'b1;
+      tx_length_only = 1'b0;
+      while (rx_frames.size() != 0 || rx_busy) begin
+        wait_lclk(1);
+      end
+      wait_lclk(20);
+      queue_rx_fis(fis, ROLE == 0 ? 5 : 2, 1'b1, 1'b1);
+      send_tx_data(2, 48);
+      wait_quiet(100);
     end
 
     // Reset with frames in flight on both lanes at once

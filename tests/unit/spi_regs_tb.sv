@@ -150,6 +150,18 @@ module spi_regs_tb;
     mbist_pulses <= mbist_pulses + int'(mbist_start);
   end
 
+  // COMMANDS SEEN BY THE CORE SIDE
+  // A read makes two requests (the data and, at its full length, the side
+  // effects) and a write one; anything more is a spurious toggle.
+  int commands_expected = 0;
+  int commands_seen = 0;
+
+  always @(posedge clk) begin
+    if (dut.command_valid) begin
+      commands_seen++;
+    end
+  end
+
   // SPI MASTER, mode 0 at 10 MHz
   task automatic transfer(input logic read, input logic [6:0] address, input logic [31:0] data,
                           input int bits, output logic [31:0] result);
@@ -173,6 +185,11 @@ module spi_regs_tb;
     end
     #50;
     spi_cs_n = 1'b1;
+    if (read) begin
+      commands_expected += int'(bits >= 8) + int'(bits >= 48);
+    end else begin
+      commands_expected += int'(bits >= 40);
+    end
     #100;
   endtask
 
@@ -212,6 +229,11 @@ module spi_regs_tb;
     #200;
     rst_n = 1'b1;
     #200;
+    if ($isunknown({spi_miso, host_reset, drive_reset, datapath_reset, drive_enable, host_fw_data, mbist_start,
+                    member_abort_valid, member_reset_done_valid, host_fw_tx_go, drive_fw_tx_go, host_mbox_release,
+                    drive_mbox_release, buf_req_valid, cfg_member_count})) begin
+      fail("control output unknown after reset");
+    end
     expect_register(7'h00, '1, 32'h5352_0001);
     expect_register(7'h01, '1, 32'h0000_0003);
     expect_register(7'h03, '1, 32'h0000_0003);
@@ -360,13 +382,17 @@ module spi_regs_tb;
         rst_n = 1'b0;
       end
     join
+    commands_expected--;   // the write ended under reset
     #300;
     rst_n = 1'b1;
     #200;
     expect_register(7'h00, '1, 32'h5352_0001);
     expect_register(7'h03, '1, 32'h0000_0003);
 
-    $display("errors %0d", errors);
+    if (commands_seen != commands_expected) begin
+      fail($sformatf("%0d commands reached the core side, %0d expected", commands_seen, commands_expected));
+    end
+    $display("commands %0d, errors %0d", commands_seen, errors);
     if (errors == 0) begin
       $display("PASS spi_regs_tb");
     end else begin

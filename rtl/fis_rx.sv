@@ -47,7 +47,10 @@ module fis_rx
 
   // TRANSMIT STATUS
   output logic                     status_valid,
-  output logic                     status_good
+  output logic                     status_good,
+
+  // MEMBER ERRORS (host role)
+  output logic [4:0]               member_error
 );
 
   localparam slot_t MBOX_SLOT = (ROLE == 0) ? SLOT_HOST_RX_MBOX : SLOT_DRIVE_RX_MBOX;
@@ -148,9 +151,13 @@ module fis_rx
       end
     end else begin
       case (fis_type)
-        FIS_DMA_SETUP, FIS_SET_DEVICE_BITS: begin
+        FIS_DMA_SETUP: begin
           route_message = enable;
           route_mailbox = 1'b0;
+        end
+        FIS_SET_DEVICE_BITS: begin
+          route_message = enable;
+          route_mailbox = dw[0][16];
         end
         FIS_REG_D2H: begin
           route_message = enable;
@@ -207,6 +214,16 @@ module fis_rx
   assign slot_flush = state == R_DATA_END && rx_msg_valid && rx_msg_ready;
   assign status_valid = state == R_DECIDE && status_frame;
   assign status_good = status_ok;
+
+  // A good Set Device Bits or Register D2H FIS with ERR names its member by
+  // the port-multiplier field, whether the port is enabled or not.
+  always_comb begin
+    member_error = '0;
+    if (ROLE == 1 && state == R_DECIDE && !status_frame && frame_good && dw[0][16]
+        && (fis_type == FIS_SET_DEVICE_BITS || fis_type == FIS_REG_D2H) && dw[0][11:8] < 4'd5) begin
+      member_error[dw[0][10:8]] = 1'b1;
+    end
+  end
 
   // PARSER
   always_ff @(posedge clk or negedge rst_n) begin

@@ -57,6 +57,7 @@ module link_port
   output logic               mbox_overflow,
   output logic [2:0]         mbox_ndw,
   output logic               lanes_stopped,
+  output logic [4:0]         member_error,      // ERR from a member (host role)
 
   // BUFFER WRITE REQUESTER
   output logic               buf_write_valid,
@@ -431,7 +432,8 @@ module link_port
     .mbox_overflow      (mbox_overflow),
     .mbox_ndw           (mbox_ndw),
     .status_valid       (status_valid),
-    .status_good        (status_good)
+    .status_good        (status_good),
+    .member_error       (member_error)
   );
 
   fis_tx #(.ROLE(ROLE), .FREE_BITS(TX_ADDR_BITS + 1)) u_fis_tx (

@@ -27,6 +27,8 @@ module spi_regs (
   output logic        member_reset_done_valid,
   output logic [4:0]  member_reset_done_mask,
   input  logic [4:0]  hw_failed_set,
+  input  logic [4:0]  member_error_set,      // Set Device Bits or Register D2H with ERR
+  input  logic [4:0]  member_timeout_set,
 
   // HOST PORT MAILBOX
   output logic        host_fw_tx_go,
@@ -96,6 +98,7 @@ module spi_regs (
   localparam logic [6:0] ADDR_MEMBER_RESET_DONE = 7'h0D;
   localparam logic [6:0] ADDR_QUEUE = 7'h0E;
   localparam logic [6:0] ADDR_HOST_SACTIVE = 7'h0F;
+  localparam logic [6:0] ADDR_MEMBER_EVENTS = 7'h10;
 
   localparam logic [31:0] CHIP_ID = 32'h5352_0001;
 
@@ -123,6 +126,8 @@ module spi_regs (
   logic        mbist_launching;
   logic        mbist_active;
   logic        refused;
+  logic [4:0]  member_errors;
+  logic [4:0]  member_timeouts;
   logic        window_blocked;
   logic [12:0] window_address;
   logic [63:0] window_data;
@@ -211,6 +216,7 @@ module spi_regs (
       ADDR_DRIVE_TX: read_value[18:16] = {drive_fw_tx_good, drive_fw_tx_done, drive_fw_tx_busy};
       ADDR_QUEUE: read_value[22:0] = {queue_member_commands, queue_free_slots, queue_lock_entries};
       ADDR_HOST_SACTIVE: read_value = host_sactive;
+      ADDR_MEMBER_EVENTS: read_value[12:0] = {member_timeouts, 3'd0, member_errors};
       default: read_value = '0;
     endcase
   end
@@ -236,6 +242,8 @@ module spi_regs (
       drive_enable <= 1'b0;
       host_fw_data <= 1'b0;
       refused <= 1'b0;
+      member_errors <= '0;
+      member_timeouts <= '0;
       mbist_start <= 1'b0;
       mbist_launching <= 1'b0;
       cfg_member_count <= 3'd3;
@@ -267,6 +275,8 @@ module spi_regs (
       drive_mbox_release <= 1'b0;
       drive_mbox_overflow_clear <= 1'b0;
       cfg_failed_members <= cfg_failed_members | hw_failed_set;
+      member_errors <= member_errors | member_error_set;
+      member_timeouts <= member_timeouts | member_timeout_set;
 
       if (mbist_busy) begin
         mbist_launching <= 1'b0;
@@ -330,6 +340,11 @@ module spi_regs (
               member_abort_member <= command_data[6:4];
               member_abort_tag <= command_data[3:0];
             end
+          end
+          ADDR_MEMBER_EVENTS: begin
+            // Write 1 to clear; an event of the same cycle stays
+            member_errors <= (member_errors & ~command_data[4:0]) | member_error_set;
+            member_timeouts <= (member_timeouts & ~command_data[12:8]) | member_timeout_set;
           end
           ADDR_MEMBER_RESET_DONE: begin
             member_reset_done_valid <= 1'b1;

@@ -27,7 +27,7 @@ module spi_slave (
   logic [30:0] shift_in;
   logic        is_read;
   logic [6:0]  address;
-  logic [31:0] miso_shift;
+  logic [30:0] miso_shift;
   logic        miso_q;
   logic        response_synced;
   logic        command_done;
@@ -60,10 +60,26 @@ module spi_slave (
         address <= {shift_in[5:0], spi_mosi};
       end
       if (bit_count == 6'd15 && is_read) begin
-        miso_shift <= (response_synced == request_toggle) ? response_data : 32'd0;
+        miso_shift <= (response_synced == request_toggle) ? response_data[30:0] : 31'd0;
       end else begin
-        miso_shift <= {miso_shift[30:0], 1'b0};
+        miso_shift <= {miso_shift[29:0], 1'b0};
       end
+    end
+  end
+
+  // MISO
+  // Each read bit leaves on the rising edge after the one that loaded it, the
+  // first on the edge that samples the last turnaround bit, so the pad has
+  // the rest of the period against the master's next rising edge.
+  always_ff @(posedge spi_clk or negedge transfer_rst_n) begin
+    if (!transfer_rst_n) begin
+      miso_q <= 1'b0;
+    end else if (bit_count == 6'd15 && is_read) begin
+      miso_q <= (response_synced == request_toggle) && response_data[31];
+    end else if (bit_count >= 6'd16 && bit_count <= 6'd46 && is_read) begin
+      miso_q <= miso_shift[30];
+    end else begin
+      miso_q <= 1'b0;
     end
   end
 
@@ -98,15 +114,6 @@ module spi_slave (
     .d    (response_toggle),
     .q    (response_synced)
   );
-
-  // MISO
-  always_ff @(negedge spi_clk or negedge transfer_rst_n) begin
-    if (!transfer_rst_n) begin
-      miso_q <= 1'b0;
-    end else begin
-      miso_q <= is_read && bit_count >= 6'd16 && bit_count <= 6'd47 && miso_shift[31];
-    end
-  end
 
   assign spi_miso = miso_q;
 

@@ -62,6 +62,7 @@ module link_port_tb;
   logic             mbox_overflow;
   logic [2:0]       mbox_ndw;
   logic             lanes_stopped;
+  logic [4:0]       member_error;
   logic             buf_write_valid;
   logic [6:0]       buf_write_slot;
   logic [5:0]       buf_write_word;
@@ -87,7 +88,7 @@ module link_port_tb;
     .fw_tx_go(fw_tx_go), .fw_tx_ndw(fw_tx_ndw), .fw_tx_with_data(fw_tx_with_data),
     .fw_tx_busy(fw_tx_busy), .fw_tx_done(fw_tx_done), .fw_tx_good(fw_tx_good),
     .mbox_release(mbox_release), .mbox_overflow_clear(mbox_overflow_clear), .mbox_full(mbox_full),
-    .mbox_overflow(mbox_overflow), .mbox_ndw(mbox_ndw), .lanes_stopped(lanes_stopped),
+    .mbox_overflow(mbox_overflow), .mbox_ndw(mbox_ndw), .lanes_stopped(lanes_stopped), .member_error(member_error),
     .buf_write_valid(buf_write_valid), .buf_write_slot(buf_write_slot), .buf_write_word(buf_write_word),
     .buf_write_data(buf_write_data), .buf_write_grant(buf_write_grant),
     .buf_read_valid(buf_read_valid), .buf_read_slot(buf_read_slot), .buf_read_word(buf_read_word),
@@ -491,6 +492,13 @@ module link_port_tb;
       fail("lanes not stopped after a port reset");
     end
   endtask
+
+  // MEMBER ERRORS
+  logic [4:0] member_errors_seen = '0;
+
+  always @(posedge clk) begin
+    member_errors_seen <= member_errors_seen | member_error;
+  end
 
   // LATENCY AND OCCUPANCY
   logic   message_valid_q = 1'b0;
@@ -944,7 +952,13 @@ module link_port_tb;
     end
 
     if (ROLE == 1) begin
-      // Disabled drive port drops member frames
+      // The Register D2H with ERR of the routing test came from port 2
+      if (member_errors_seen != 5'b00100) begin
+        fail($sformatf("member errors %b after the routing test", member_errors_seen));
+      end
+
+      // Disabled drive port drops member frames; a Set Device Bits with ERR
+      // still reaches the mailbox and names its member
       $display("%0t disabled drive port", $time);
       enable = 1'b0;
       queue_rx_data(1, 1'b1, 1'b0);
@@ -952,7 +966,21 @@ module link_port_tb;
       fis[0] = {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
       queue_rx_fis(fis, 2, 1'b1, 1'b0);
       wait_quiet(50);
+      if (mbox_full) begin
+        fail("a Set Device Bits without ERR reached the mailbox");
+      end
+      fis[0] = {8'h00, 8'h41, 8'h04, FIS_SET_DEVICE_BITS};
+      queue_rx_fis(fis, 2, 1'b1, 1'b0);
+      wait_quiet(50);
+      if (!mbox_full || mbox_ndw != 3'd2 || memory[SLOT_DRIVE_RX_MBOX][0][31:0] !== fis[0]) begin
+        fail("a Set Device Bits with ERR did not reach the mailbox");
+      end
+      if (member_errors_seen != 5'b10100) begin
+        fail($sformatf("member errors %b after a Set Device Bits with ERR from port 4", member_errors_seen));
+      end
       enable = 1'b1;
+    end else if (member_errors_seen != '0) begin
+      fail("member error from the host port");
     end
 
     if (tx_done_count == 0) begin

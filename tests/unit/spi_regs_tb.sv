@@ -32,6 +32,8 @@ module spi_regs_tb;
   logic        member_reset_done_valid;
   logic [4:0]  member_reset_done_mask;
   logic [4:0]  hw_failed_set = '0;
+  logic [4:0]  member_error_set = '0;
+  logic [4:0]  member_timeout_set = '0;
   logic        host_fw_tx_go;
   logic [2:0]  host_fw_tx_ndw;
   logic        host_fw_tx_with_data;
@@ -65,7 +67,7 @@ module spi_regs_tb;
     .mbist_start(mbist_start),
     .member_abort_valid(member_abort_valid), .member_abort_member(member_abort_member), .member_abort_tag(member_abort_tag),
     .member_reset_done_valid(member_reset_done_valid), .member_reset_done_mask(member_reset_done_mask),
-    .hw_failed_set(hw_failed_set),
+    .hw_failed_set(hw_failed_set), .member_error_set(member_error_set), .member_timeout_set(member_timeout_set),
     .host_fw_tx_go(host_fw_tx_go), .host_fw_tx_ndw(host_fw_tx_ndw), .host_fw_tx_with_data(host_fw_tx_with_data),
     .host_mbox_release(host_mbox_release), .host_mbox_overflow_clear(host_mbox_overflow_clear),
     .host_lanes_stopped(host_lanes_stopped), .host_mbox_full(1'b1), .host_mbox_overflow(1'b0), .host_mbox_ndw(3'd5),
@@ -166,25 +168,39 @@ module spi_regs_tb;
   task automatic transfer(input logic read, input logic [6:0] address, input logic [31:0] data,
                           input int bits, output logic [31:0] result);
     logic [39:0] out;
+    logic        early;
     out = {read, address, read ? 32'd0 : data};
+    early = 1'b0;
     result = '0;
+    // The master changes its outputs 40 ns after each rising edge, inside the
+    // specified 45 ns, and samples spi_miso on the rising edge itself.
     spi_cs_n = 1'b0;
     spi_mosi = out[39];
-    #50;
+    #60;
     for (int i = 0; i < bits; i++) begin
-      spi_mosi = (i < 40) ? out[39 - i] : 1'b0;
-      #50;
       spi_sck = 1'b1;
       if (i >= 16) begin
         result = {result[30:0], spi_miso};
+        // Each read bit must be on the pin 45 ns after the edge that
+        // launched it and stay until this edge
+        if (read && spi_miso !== early) begin
+          fail($sformatf("read bit %0d changed after 45 ns", i));
+        end
       end else if (read && spi_miso !== 1'b0) begin
         fail($sformatf("miso %b during command or turnaround bit %0d", spi_miso, i));
       end
-      #50;
+      #40;
+      if (i == bits - 1) begin
+        spi_cs_n = 1'b1;
+      end else begin
+        spi_mosi = (i + 1 < 40) ? out[38 - i] : 1'b0;
+      end
+      #5;
+      early = spi_miso;
+      #5;
       spi_sck = 1'b0;
+      #50;
     end
-    #50;
-    spi_cs_n = 1'b1;
     if (read) begin
       commands_expected += int'(bits >= 8) + int'(bits >= 48);
     end else begin
@@ -352,6 +368,21 @@ module spi_regs_tb;
     // A write cut short has no effect
     transfer(1'b0, 7'h03, 32'h0000_0004, 39, data);
     expect_register(7'h03, 32'h0000_0007, 32'h0000_0005);
+
+    // MEMBER_EVENTS: set by hardware pulses, cleared by writing 1
+    @(posedge clk);
+    #1;
+    member_error_set = 5'b00101;
+    member_timeout_set = 5'b10000;
+    @(posedge clk);
+    #1;
+    member_error_set = '0;
+    member_timeout_set = '0;
+    expect_register(7'h10, '1, 32'h0000_1005);
+    write_register(7'h10, 32'h0000_0004);
+    expect_register(7'h10, '1, 32'h0000_1001);
+    write_register(7'h10, 32'h0000_1001);
+    expect_register(7'h10, '1, 32'h0000_0000);
 
     // Mailbox and member pulses
     write_register(7'h08, 32'h0000_0003);

@@ -90,6 +90,7 @@ module link_port
   logic        held_long;
   logic        pending;            // reset waits for the end of a transmit frame
   logic        stopped;            // held and the receive frame flag seen low
+  logic        rx_low_seen;
   logic        lane_rst_n;
   logic        go_synced;
   logic        go_seen;
@@ -180,17 +181,12 @@ module link_port
       held <= 1'b1;
       held_long <= 1'b0;
       pending <= 1'b0;
-      stopped <= 1'b0;
     end else if (held) begin
       pending <= 1'b0;
       held_long <= 1'b1;
-      if (!rx_frame_q) begin
-        stopped <= 1'b1;
-      end
       if (!reset_lclk && held_long) begin
         held <= 1'b0;
         held_long <= 1'b0;
-        stopped <= 1'b0;
       end
     end else begin
       if (reset_lclk) begin
@@ -200,6 +196,22 @@ module link_port
         held <= 1'b1;
         pending <= 1'b0;
       end
+    end
+  end
+
+  // The low receive flag counts from the reset request, not from the hold, so a
+  // receive frame that outlasts the transmit frame does not add its length.
+  always_ff @(posedge lclk or negedge lclk_rst_n) begin
+    if (!lclk_rst_n) begin
+      rx_low_seen <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      if (!reset_lclk && !held && !pending) begin
+        rx_low_seen <= 1'b0;
+      end else if (!rx_frame_q) begin
+        rx_low_seen <= 1'b1;
+      end
+      stopped <= held && (rx_low_seen || !rx_frame_q);
     end
   end
 

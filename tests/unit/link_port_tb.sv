@@ -484,12 +484,12 @@ module link_port_tb;
     port_reset = 1'b1;
     enable = 1'b0;
     waited = 0;
-    while (!lanes_stopped && waited < 5000) begin
+    while (!lanes_stopped && waited < 4200) begin
       wait_lclk(1);
       waited++;
     end
     if (!lanes_stopped) begin
-      fail("lanes not stopped after a port reset");
+      fail("lanes not stopped 4,200 lclk cycles after a port reset");
     end
   endtask
 
@@ -867,6 +867,14 @@ module link_port_tb;
       wait (tx_frame);
       frame_start = $time;
       wait_lclk(1000);
+      fork
+        begin
+          // A receive frame that starts just before the transmit frame ends
+          // must not delay the stopped lanes by its own length
+          wait_lclk(3000);
+          queue_rx_data(16, 1'b1, 1'b0);
+        end
+      join_none
       reset_port_until_stopped();
       if ($time - frame_start < 4098 * 20) begin
         fail("lanes stopped before the transmit frame ended");

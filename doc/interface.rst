@@ -278,7 +278,7 @@ resource, the outcome is as follows.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries.
    * - Link ports, SPI window and XOR engine on one buffer bank
-     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. A link access waits at most three cycles for other link accesses, which the receive and transmit FIFOs cover.
+     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, and the port FIFOs cover at least 60 ``clk`` cycles of such waits.
    * - SPI window and row operations on one slot
      - Order free. Firmware uses only the five reserved slots.
    * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``
@@ -461,8 +461,9 @@ The clock-domain halves behave as follows.
   own cycles after ``rst_n`` rises. An SPI transfer may start 200 ns after
   ``rst_n`` rises.
 * A port reset takes effect in the port's ``clk`` half at once and in its
-  ``lclk`` half within 3 ``lclk`` cycles, or at the end of a transmit frame
-  in progress. ``STATUS`` shows the lanes stopped once both halves are in
+  ``lclk`` half within 4 ``lclk`` cycles, or at the end of a transmit frame
+  in progress. Its release reaches the ``lclk`` half on the third or fourth
+  ``lclk`` edge after the register bit clears. ``STATUS`` shows the lanes stopped once both halves are in
   reset, the transmit lane is idle and the receive lane has seen the frame
   flag low.
 * The datapath reset and ``CONTROL.mbist_start`` are accepted only while

@@ -1,4 +1,4 @@
-# Words: top, output folder, constraints, then the RTL files in reading order.
+# Words: top module, output folder, constraints, then the RTL files in reading order.
 lassign $argv top out_dir sdc_file
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -47,7 +47,7 @@ set_layout_estimate -no_port_buffers
 synthesize -stages $out_dir/stages
 
 # RESULTS
-write_netlist $out_dir/$top.v
+write_netlist $out_dir/starling.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt

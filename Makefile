@@ -9,7 +9,7 @@ TOP := starling_chip
 CONFIG := signoff/starling.toml
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := rtl/starling_pkg.sv $(filter-out rtl/starling_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 # Long runs stay on their own cores, as many as their threads.
@@ -44,15 +44,15 @@ $(eval $(call stamp,early,$(CONFIG) $(CONSTRAINTS)))
 $(eval $(call stamp,check,scripts/check_floorplan.py flow/settings.tcl flow/pads.csv))
 
 # SYNTHESIS
-synth: $(BUILD)/1_synth/$(TOP).v
-$(BUILD)/1_synth/$(TOP).v: $(STAMPS)/synth
+synth: $(BUILD)/synth/starling.v
+$(BUILD)/synth/starling.v: $(STAMPS)/synth
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	$(PIN) $(SYNTH_RUN) $(TOP) $(@D) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 
 # LAYOUT
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth/$(TOP).v $(STAMPS)/floorplan
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth/starling.v $(STAMPS)/floorplan
 	$(PIN) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
 pdn: $(BUILD)/3_pdn.odb
@@ -76,7 +76,7 @@ $(BUILD)/5_2_place.odb: $(BUILD)/5_1_global_place.odb $(STAMPS)/place
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/equiv
 	@rm -f $@
-	$(PIN) $(EQUIV_RUN) $(TOP) $(BUILD)/equiv $(BUILD)/5_1_global_place.v $(BUILD)/1_synth/stages $(RTL_FILES) 2>&1 | tee $(BUILD)/equiv.log
+	$(PIN) $(EQUIV_RUN) $(TOP) $(BUILD)/equiv $(BUILD)/5_1_global_place.v $(BUILD)/synth/stages $(RTL_FILES) 2>&1 | tee $(BUILD)/equiv.log
 	touch $@
 
 early: $(BUILD)/early/passed

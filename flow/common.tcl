@@ -104,6 +104,26 @@ proc save_stage {name {netlist 0}} {
   }
 }
 
+# Worst and total negative slack of each clock's own paths, setup and hold,
+# from the timer's endpoint list of that path group.
+proc report_clock_slacks {} {
+  foreach side {max min} {
+    foreach clock [get_clocks *] {
+      set group [get_name $clock]
+      with_output_to_variable ::endpoint_list {
+        report_checks -path_delay $side -path_group $group -group_path_count 1000000 -format end -digits 3
+      }
+      set slacks [regexp -all -inline -line {(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $::endpoint_list]
+      set slacks [lmap {match slack} $slacks { set slack }]
+      if {![llength $slacks]} continue
+      set failing [lmap slack $slacks { if {$slack >= 0} continue; set slack }]
+      puts [format "%-5s %-8s WNS %8.3f ns  TNS %10.3f ns  %5d of %5d endpoints failing" \
+        [expr {$side eq "max" ? "setup" : "hold"}] $group [tcl::mathfunc::min {*}$slacks] \
+        [tcl::mathop::+ 0.0 {*}$failing] [llength $failing] [llength $slacks]]
+    }
+  }
+}
+
 proc report_to {file script} {
   global build_dir
   file mkdir $build_dir/reports

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_views
-read_verilog $build_dir/1_synth/$design_top.v
+read_verilog $build_dir/synth/starling.v
 link_design $design_top
 read_constraints $flow_sdc
 check_constraints
@@ -49,7 +49,7 @@ lassign [master_size sg13g2_decap_4] - row_height
 set site_width [lindex [master_size sg13g2_fill_1] 0]
 set pair_height [expr {2 * $bank_height + $bank_street_um}]
 set bank_block_height [expr {3 * $pair_height + 2 * $bank_pair_gap_um}]
-set least_width [expr {2 * $bank_width + $bank_spine_um + 2 * (2 * $macro_halo_um + 100.0)}]
+set least_width [expr {2 * $bank_width + $bank_spine_um + 2 * (2 * $macro_halo_um + $port_band_least_um)}]
 set least_height [expr {$south_band_um + $bank_block_height + 2 * $bank_street_um \
   + 2 * $context_height + $context_street_um + $context_edge_street_um}]
 set core_width [snap [expr {max($core_side, $least_width)}] $site_width]

@@ -16,6 +16,7 @@ global_placement -incremental -density $place_density -pad_left $place_pad_left 
 check_constraints
 estimate_parasitics -placement
 report_to global_place_timing.txt {
+  report_clock_slacks
   report_worst_slack -max
   report_tns
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded

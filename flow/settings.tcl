@@ -41,6 +41,7 @@ set bank_street_um 100.0                      ;# between the pin edges of a bank
 set bank_spine_um 250.0                       ;# between the two bank columns
 set bank_pair_gap_um 40.0                     ;# between back edges of adjacent pairs
 set south_band_um 200.0                       ;# core edge to the lowest bank
+set port_band_least_um 100.0                  ;# least room for a port's registers beside a bank column
 set context_edge_street_um 40.0               ;# north core edge to the upper context SRAM
 set context_street_um 60.0                    ;# between the two context SRAMs
 set macro_halo_um 20.0                        ;# no rows this close to a macro

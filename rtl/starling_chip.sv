@@ -1,22 +1,22 @@
 // Chip top of Starling-RB: the pad ring around one core instance.
 module starling_chip (
-  input  logic [15:0] host_rx_data,
-  input  logic        host_rx_frame,
+  input  wire  [15:0] host_rx_data,
+  input  wire         host_rx_frame,
   output logic [15:0] host_tx_data,
   output logic        host_tx_frame,
-  input  logic [15:0] drive_rx_data,
-  input  logic        drive_rx_frame,
+  input  wire  [15:0] drive_rx_data,
+  input  wire         drive_rx_frame,
   output logic [15:0] drive_tx_data,
   output logic        drive_tx_frame,
-  input  logic        clk,
-  input  logic        lclk,
-  input  logic        spi_sck,
-  input  logic        spi_cs_n,
-  input  logic        spi_mosi,
+  input  wire         clk,
+  input  wire         lclk,
+  input  wire         spi_sck,
+  input  wire         spi_cs_n,
+  input  wire         spi_mosi,
   output logic        spi_miso,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         scan_en
 );
 
   // CORE SIDE OF THE PADS

@@ -1,0 +1,2116 @@
+// Runs row operations: member commands, buffer slots, XOR jobs and host data phases.
+module dispatcher
+  import starling_pkg::MAX_MEMBERS, starling_pkg::MEMBER_TAGS, starling_pkg::OLDEST_RESERVE;
+  import starling_pkg::SLOT_DISCARD, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START;
+  import starling_pkg::MSG_DATA_END, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_DMA_SETUP;
+  import starling_pkg::FIS_DATA, starling_pkg::FIS_SET_DEVICE_BITS;
+  import starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA;
+#(
+  parameter int LOCK_ENTRIES = starling_pkg::LOCK_ENTRIES,
+  parameter int INDEX_BITS = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    bist_rst_n,
+
+  // CONFIGURATION AND FIRMWARE
+  input  logic [2:0]              cfg_member_count,
+  input  logic [4:0]              cfg_failed_members,
+  input  logic [15:0]             cfg_timeout,
+  input  logic                    drive_enable,
+  input  logic                    drive_reset,
+  input  logic                    host_reset,
+  input  logic                    member_abort_valid,
+  input  logic [2:0]              member_abort_member,
+  input  logic [3:0]              member_abort_tag,
+  input  logic                    member_reset_done_valid,
+  input  logic [4:0]              member_reset_done_mask,
+  output logic [4:0]              hw_failed_set,
+  output logic [6:0]              member_cmds_out,
+
+  // LOCK TABLE
+  input  logic                    new_valid,
+  input  logic [INDEX_BITS-1:0]   new_entry,
+  input  logic [5:0]              new_tag,
+  input  logic [43:0]             new_row,
+  input  logic [2:0]              new_parity,
+  input  logic [2:0]              new_members,
+  input  logic [4:0]              new_first,
+  input  logic [5:0]              new_count,
+  input  logic [7:0]              new_offset,
+  input  logic                    new_write,
+  input  logic                    new_last,
+  input  logic [LOCK_ENTRIES-1:0] entry_blocked,
+  output logic                    release_valid,
+  output logic [INDEX_BITS-1:0]   release_entry,
+  output logic                    order_space,
+
+  // COMPLETION UNIT
+  output logic                    row_insert_valid,
+  output logic [5:0]              row_insert_tag,
+  output logic                    row_insert_last,
+  output logic                    row_end_valid,
+  output logic [5:0]              row_end_tag,
+  output logic                    row_end_err,
+  input  logic [31:0]             host_tag_gen,
+  input  logic                    data_msg_valid,
+  input  logic                    data_msg_end,
+  input  logic                    data_msg_good,
+  input  logic [4:0]              data_msg_sectors,
+  output logic                    phase_valid,
+  input  logic                    phase_ready,
+  output logic [6:0][31:0]        phase_dw,
+  output logic [2:0]              phase_ndw,
+  output logic [4:0]              phase_sectors,
+  output logic                    phase_hold,
+  input  logic                    phase_done_valid,
+  input  logic                    phase_done_good,
+
+  // HOST PORT SLOT QUEUES
+  output logic                    host_rx_slot_valid,
+  input  logic                    host_rx_slot_ready,
+  output logic [6:0]              host_rx_slot,
+  output logic                    host_tx_slot_valid,
+  input  logic                    host_tx_slot_ready,
+  output logic [6:0]              host_tx_slot,
+
+  // DRIVE PORT
+  input  logic                    drive_rx_msg_valid,
+  output logic                    drive_rx_msg_ready,
+  input  logic [1:0]              drive_rx_msg_kind,
+  input  logic [6:0][31:0]        drive_rx_msg_dw,
+  input  logic [2:0]              drive_rx_msg_ndw,
+  input  logic                    drive_rx_msg_good,
+  input  logic [4:0]              drive_rx_msg_sectors,
+  output logic                    drive_rx_slot_valid,
+  input  logic                    drive_rx_slot_ready,
+  output logic [6:0]              drive_rx_slot,
+  output logic                    drive_tx_req_valid,
+  input  logic                    drive_tx_req_ready,
+  output logic [6:0][31:0]        drive_tx_req_dw,
+  output logic [2:0]              drive_tx_req_ndw,
+  output logic [4:0]              drive_tx_req_sectors,
+  output logic                    drive_tx_slot_valid,
+  input  logic                    drive_tx_slot_ready,
+  output logic [6:0]              drive_tx_slot,
+  input  logic                    drive_tx_done_valid,
+  input  logic                    drive_tx_done_good,
+
+  // SLOT ALLOCATOR
+  output logic                    alloc_valid,
+  output logic [11:0]             alloc_exclude,
+  output logic                    alloc_oldest,
+  input  logic                    alloc_grant,
+  input  logic [6:0]              alloc_slot,
+  input  logic [6:0]              slots_free,
+  output logic                    free_valid,
+  output logic [6:0]              free_slot,
+
+  // XOR ENGINE
+  output logic                    xor_job_valid,
+  input  logic                    xor_job_ready,
+  output logic [2:0]              xor_job_nsrc,
+  output logic [3:0][6:0]         xor_job_src,
+  output logic [6:0]              xor_job_dst,
+  output logic [5:0]              xor_job_id,
+  input  logic                    xor_done_valid,
+  input  logic [5:0]              xor_done_id,
+
+  // MEMBER-COMMAND CONTEXT BIST
+  input  logic                    ctx_bist_en,
+  input  logic                    ctx_bist_write,
+  input  logic                    ctx_bist_compare,
+  input  logic [5:0]              ctx_bist_addr,
+  input  logic [1:0]              ctx_bist_pattern,
+  input  logic                    ctx_bist_clear,
+  output logic                    ctx_bist_fail
+);
+
+  localparam int E = LOCK_ENTRIES;
+  localparam int EB = $clog2(LOCK_ENTRIES);
+  localparam int TAGS = MAX_MEMBERS * MEMBER_TAGS;
+  localparam int RING = 64;
+
+  // ROW OPERATION STAGES
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_ALLOC,
+    ST_READ,
+    ST_REBUILD,
+    ST_PHASE,
+    ST_PARITY,
+    ST_WSTART,
+    ST_WRITE,
+    ST_FINISH,
+    ST_RERUN
+  } stage_t;
+
+  // MEMBER TAG STATES
+  typedef enum logic [3:0] {
+    T_FREE,
+    T_HELD,          // holds a buffer list, no command on the drive
+    T_NEED,          // command waits for the transmit lane
+    T_SENT,
+    T_DATA_DUE,      // write data asked for by the drive
+    T_DATA_SENT,
+    T_END_OK,
+    T_END_FAIL,
+    T_END_ABORT,
+    T_END_PORT,      // ended by a drive port reset
+    T_END_TIMEOUT,
+    T_END_SKIP,      // member marked failed under the command
+    T_RESERVED,      // timed out, kept until firmware resets the member
+    T_WAIT_RESET     // timed-out write, reissued after the member reset
+  } tag_state_t;
+
+  // DESCRIPTORS AND OPERATION STATE
+  logic [5:0]      desc_tag [E];
+  logic [43:0]     desc_row [E];
+  logic [2:0]      desc_parity [E];
+  logic [2:0]      desc_members [E];
+  logic [4:0]      desc_first [E];
+  logic [5:0]      desc_count [E];
+  logic [7:0]      desc_offset [E];
+  logic [E-1:0]    desc_write;
+
+  stage_t          op_stage [E];
+  logic [2:0]      op_around [E];
+  logic [2:0]      op_avoid [E];
+  logic [4:0]      op_failed [E];
+  logic [3:0]      op_cmds [E];
+  logic [5:0]      op_seq [E];
+  logic [E-1:0]    op_err;
+  logic [E-1:0]    op_read_bad;
+  logic [E-1:0]    op_rebuild;
+  logic [E-1:0]    op_parity_job;
+  logic [E-1:0]    op_skip_phase;
+  logic [E-1:0]    op_phase_done;
+
+  // TAG STATE
+  tag_state_t      tag_state [TAGS];
+  logic [EB-1:0]   tag_owner [TAGS];
+  logic [TAGS-1:0] tag_owned;
+  logic [TAGS-1:0] tag_new_list;
+  logic [TAGS-1:0] tag_write;
+  logic [TAGS-1:0] tag_reissued;
+  logic [TAGS-1:0] tag_data_bad;
+  logic [2:0]      tag_age [TAGS];
+  logic [2:0]      tag_low [TAGS];
+  logic [2:0]      tag_high [TAGS];
+
+  // ENGINE EVENTS
+  // Each engine reports the changes it makes; the registers below apply them.
+  logic            seq_stage_valid;
+  logic [EB-1:0]      seq_stage_entry;
+  stage_t          seq_stage_value;
+  logic            xor_stage_valid;
+  logic [EB-1:0]      xor_stage_entry;
+  stage_t          xor_stage_value;
+  logic            phase_mark_valid;
+  logic [EB-1:0]      phase_mark_entry;
+  logic            phase_mark_err;
+  logic            wstart_valid;
+  logic [EB-1:0]      wstart_entry;
+  logic [3:0]      wstart_count;
+  logic            end_valid;
+  logic [EB-1:0]      end_entry;
+  logic            end_done;
+  logic            end_read_bad;
+  logic [2:0]      end_member;
+  logic            seq_read_add;
+  logic [3:0]      seq_read_count;
+  logic [TAGS-1:0] start_reads;
+  logic            preempt_valid;
+  logic [EB-1:0]   preempt_entry;
+  logic [EB-1:0]   host_entry;
+  logic [EB-1:0]   seq_entry;
+  logic            seq_err_valid;
+  logic            tx_slots_busy;
+  logic [TAGS-1:0] tag_has_span;
+
+  // ==========================================================================
+  // ORDER RING
+  // ==========================================================================
+  logic [EB-1:0]   ring_entry [RING];
+  logic [RING-1:0] ring_live;
+  logic [6:0]      ring_tail;
+  logic [6:0]      ring_oldest;
+  logic [6:0]      ring_phase;
+  logic [6:0]      ring_used;
+  logic            op_release;
+  logic [EB-1:0]      op_release_entry;
+
+  assign ring_used = ring_tail - ring_oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_tail <= '0;
+      ring_oldest <= '0;
+      ring_live <= '0;
+      order_space <= 1'b1;
+      for (int i = 0; i < RING; i++) begin
+        ring_entry[i] <= '0;
+      end
+    end else begin
+      if (new_valid) begin
+        ring_entry[ring_tail[5:0]] <= EB'(new_entry);
+        ring_live[ring_tail[5:0]] <= 1'b1;
+        ring_tail <= ring_tail + 7'd1;
+      end
+      if (op_release) begin
+        ring_live[op_seq[op_release_entry]] <= 1'b0;
+      end
+      if ((ring_oldest != ring_tail) && !ring_live[ring_oldest[5:0]] && (ring_oldest != ring_phase)) begin
+        ring_oldest <= ring_oldest + 7'd1;
+      end
+      // one insert may be in flight between the check and the ring
+      order_space <= (ring_used < 7'(RING - 3));
+    end
+  end
+
+  // ==========================================================================
+  // INTAKE
+  // ==========================================================================
+  logic [EB-1:0] new_index;
+
+  assign new_index = EB'(new_entry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_insert_valid <= 1'b0;
+      row_insert_tag <= '0;
+      row_insert_last <= 1'b0;
+      desc_write <= '0;
+      for (int e = 0; e < E; e++) begin
+        desc_tag[e] <= '0;
+        desc_row[e] <= '0;
+        desc_parity[e] <= '0;
+        desc_members[e] <= 3'd3;
+        desc_first[e] <= '0;
+        desc_count[e] <= '0;
+        desc_offset[e] <= '0;
+        op_seq[e] <= '0;
+      end
+    end else begin
+      row_insert_valid <= new_valid;
+      row_insert_tag <= new_tag;
+      row_insert_last <= new_last;
+      if (new_valid) begin
+        desc_tag[new_index] <= new_tag;
+        desc_row[new_index] <= new_row;
+        desc_parity[new_index] <= new_parity;
+        desc_members[new_index] <= new_members;
+        desc_first[new_index] <= new_first;
+        desc_count[new_index] <= new_count;
+        desc_offset[new_index] <= new_offset;
+        desc_write[new_index] <= new_write;
+        op_seq[new_index] <= ring_tail[5:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // OPERATION STAGES
+  // ==========================================================================
+  logic [E-1:0] orphan;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      orphan[e] = (desc_tag[e][5] != host_tag_gen[desc_tag[e][4:0]]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_err <= '0;
+      op_read_bad <= '0;
+      op_phase_done <= '0;
+      for (int e = 0; e < E; e++) begin
+        op_stage[e] <= ST_IDLE;
+        op_avoid[e] <= 3'd7;
+        op_cmds[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < E; e++) begin
+        // transitions that need no engine
+        case (op_stage[e])
+          ST_READ: begin
+            if (op_cmds[e] == 4'd0) begin
+              if (op_read_bad[e]) begin
+                op_stage[e] <= ST_RERUN;
+              end else if (op_rebuild[e]) begin
+                op_stage[e] <= ST_REBUILD;
+              end else begin
+                op_stage[e] <= ST_PHASE;
+              end
+            end
+          end
+          ST_PHASE: begin
+            if (op_phase_done[e]) begin
+              if (!desc_write[e] || op_err[e] || orphan[e] || op_skip_phase[e]) begin
+                op_stage[e] <= ST_FINISH;
+              end else if (op_parity_job[e]) begin
+                op_stage[e] <= ST_PARITY;
+              end else begin
+                op_stage[e] <= ST_WSTART;
+              end
+            end
+          end
+          ST_WRITE: begin
+            if (op_cmds[e] == 4'd0) begin
+              op_stage[e] <= ST_FINISH;
+            end
+          end
+          default: begin
+          end
+        endcase
+
+        // command counts
+        op_cmds[e] <= op_cmds[e]
+                    + ((seq_read_add && (seq_entry == EB'(e))) ? seq_read_count : 4'd0)
+                    - 4'(end_valid && end_done && (end_entry == EB'(e)));
+        if (end_valid && end_read_bad && (end_entry == EB'(e))) begin
+          op_read_bad[e] <= 1'b1;
+          op_avoid[e] <= end_member;
+        end
+        if (wstart_valid && (wstart_entry == EB'(e))) begin
+          op_cmds[e] <= wstart_count;
+          op_stage[e] <= ST_WRITE;
+        end
+        if (phase_mark_valid && (phase_mark_entry == EB'(e))) begin
+          op_phase_done[e] <= 1'b1;
+          if (phase_mark_err) begin
+            op_err[e] <= 1'b1;
+          end
+        end
+        if (xor_stage_valid && (xor_stage_entry == EB'(e))) begin
+          op_stage[e] <= xor_stage_value;
+        end
+        if (seq_stage_valid && (seq_stage_entry == EB'(e))) begin
+          op_stage[e] <= seq_stage_value;
+          if (seq_stage_value == ST_ALLOC) begin
+            op_read_bad[e] <= 1'b0;
+          end
+        end
+        if (preempt_valid && (preempt_entry == EB'(e)) && (op_stage[e] == ST_PHASE)) begin
+          op_stage[e] <= ST_RERUN;
+        end
+        if (seq_err_valid && (seq_stage_entry == EB'(e))) begin
+          op_err[e] <= 1'b1;
+        end
+        if (new_valid && (new_entry == INDEX_BITS'(e))) begin
+          op_stage[e] <= ST_ALLOC;
+          op_avoid[e] <= 3'd7;
+          op_err[e] <= 1'b0;
+          op_read_bad[e] <= 1'b0;
+          op_phase_done[e] <= 1'b0;
+          op_cmds[e] <= '0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // MEMBER-COMMAND CONTEXT
+  // ==========================================================================
+  // Clients in priority order: receive slots, transmit slots, host phase, XOR, sequencer.
+  localparam int CLIENTS = 5;
+  localparam int C_RX = 0;
+  localparam int C_TX = 1;
+  localparam int C_PHASE = 2;
+  localparam int C_XOR = 3;
+  localparam int C_SEQ = 4;
+
+  logic [CLIENTS-1:0] ctx_want;
+  logic [5:0]         ctx_want_addr [CLIENTS];
+  logic               seq_ctx_write;
+  logic [63:0]        seq_ctx_wdata;
+  logic [CLIENTS-1:0] ctx_grant;
+  logic               ctx_req;
+  logic               ctx_write;
+  logic [5:0]         ctx_addr;
+  logic [63:0]        ctx_wdata;
+  logic [63:0]        ctx_rdata;
+  logic [CLIENTS-1:0] ctx_pipe [3];
+  logic [CLIENTS-1:0] ctx_back;
+
+  always_comb begin
+    ctx_grant = '0;
+    for (int c = CLIENTS - 1; c >= 0; c--) begin
+      if (ctx_want[c]) begin
+        ctx_grant = '0;
+        ctx_grant[c] = 1'b1;
+      end
+    end
+    ctx_addr = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (ctx_grant[c]) begin
+        ctx_addr = ctx_want_addr[c];
+      end
+    end
+  end
+
+  assign ctx_req = (ctx_grant != '0);
+  assign ctx_write = ctx_grant[C_SEQ] && seq_ctx_write;
+  assign ctx_wdata = seq_ctx_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_pipe[0] <= '0;
+      ctx_pipe[1] <= '0;
+      ctx_pipe[2] <= '0;
+    end else begin
+      ctx_pipe[0] <= ctx_write ? '0 : ctx_grant;
+      ctx_pipe[1] <= ctx_pipe[0];
+      ctx_pipe[2] <= ctx_pipe[1];
+    end
+  end
+
+  assign ctx_back = ctx_pipe[2];
+
+  sram_64x64 u_ctx_member (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bist_rst_n   (bist_rst_n),
+    .req          (ctx_req),
+    .write        (ctx_write),
+    .addr         (ctx_addr),
+    .wdata        (ctx_wdata),
+    .rdata        (ctx_rdata),
+    .bist_en      (ctx_bist_en),
+    .bist_write   (ctx_bist_write),
+    .bist_compare (ctx_bist_compare),
+    .bist_addr    (ctx_bist_addr),
+    .bist_pattern (ctx_bist_pattern),
+    .bist_clear   (ctx_bist_clear),
+    .bist_fail    (ctx_bist_fail)
+  );
+
+  function automatic logic [6:0] row_slot(input logic [63:0] row, input logic [2:0] k);
+    return row[7*k +: 7];
+  endfunction
+
+  // ==========================================================================
+  // LIST LOOKUP
+  // ==========================================================================
+  // Finds the tag that holds one list of one operation.
+  function automatic logic [5:0] find_list(input logic [EB-1:0] entry, input logic [2:0] member,
+                                           input logic new_list);
+    logic [5:0] found;
+    found = 6'h3F;
+    for (int i = MEMBER_TAGS - 1; i >= 0; i--) begin
+      int t;
+      t = int'(member) * MEMBER_TAGS + i;
+      if (t < TAGS) begin
+        if (tag_owned[t] && (tag_owner[t] == entry) && (tag_new_list[t] == new_list)) begin
+          found = 6'(t);
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // ==========================================================================
+  // SEQUENCER: ADMISSION, LIST ALLOCATION, SLOT RELEASE
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    Q_SCAN,
+    Q_PLAN,
+    Q_CHECK,
+    Q_LIST,
+    Q_FILL,
+    Q_STORE,
+    Q_LISTS_DONE,
+    Q_FREE_TAG,
+    Q_FREE_READ,
+    Q_FREE_WAIT,
+    Q_FREE_SLOTS,
+    Q_FREE_DONE,
+    Q_SETTLE,
+    Q_ABANDON,
+    Q_ABANDON_DONE
+  } seq_state_t;
+
+  seq_state_t  seq_state;
+  logic [6:0]  seq_scan;         // ring position
+  logic [2:0]  plan_members;
+  logic [2:0]  plan_parity;
+  logic [4:0]  plan_first;
+  logic [5:0]  plan_count;
+  logic        plan_write;
+  logic [2:0]  plan_around;
+  logic [4:0]  plan_failed;
+  logic [39:0] plan_old_need;
+  logic [39:0] plan_old_read;
+  logic [39:0] plan_new_need;
+  logic [39:0] plan_new_alias;
+  logic [39:0] plan_new_write;
+  logic [39:0] plan_parity_old;
+  logic [39:0] plan_parity_new;
+  logic [7:0]  plan_rebuild_col;
+  logic [7:0]  plan_parity_col;
+  logic        plan_unrecoverable;
+  logic [6:0]  plan_slots;
+  logic [4:0]  plan_list_old;
+  logic [4:0]  plan_list_new;
+  logic [3:0]  seq_list;         // member * 2 + new list
+  logic [2:0]  seq_col;
+  logic [5:0]  seq_tag;
+  logic [63:0] seq_row;
+  logic [63:0] seq_old_row;
+  logic [11:0] used_banks [8];
+  logic [5:0]  fill_wait;
+  logic [2:0]  abandon_col;
+  logic        seq_tag_take;
+  logic        seq_tag_release;
+  logic [5:0]  seq_free_tag;
+
+  row_plan u_plan (
+    .members       (plan_members),
+    .parity        (plan_parity),
+    .first         (plan_first),
+    .count         (plan_count),
+    .write         (plan_write),
+    .around        (plan_around),
+    .failed        (plan_failed),
+    .old_need      (plan_old_need),
+    .old_read      (plan_old_read),
+    .new_need      (plan_new_need),
+    .new_alias     (plan_new_alias),
+    .new_write     (plan_new_write),
+    .parity_old    (plan_parity_old),
+    .parity_new    (plan_parity_new),
+    .rebuild_col   (plan_rebuild_col),
+    .parity_col    (plan_parity_col),
+    .unrecoverable (plan_unrecoverable),
+    .slots_needed  (plan_slots),
+    .list_old      (plan_list_old),
+    .list_new      (plan_list_new)
+  );
+
+  // failed member the plan builds around, else the member of the last bad read
+  logic [2:0] failed_single;
+  logic [4:0] failed_live;
+
+  assign failed_live = cfg_failed_members;
+
+  always_comb begin
+    failed_single = 3'd7;
+    for (int m = 4; m >= 0; m--) begin
+      if (failed_live[m] && (3'(m) < desc_members[seq_entry])) begin
+        failed_single = 3'(m);
+      end
+    end
+  end
+
+  // free tags per member, counting tags of a failed member that timed out
+  logic [TAGS-1:0] tag_free;
+  logic [3:0]      free_count [MAX_MEMBERS];
+  logic [1:0]      lists_wanted [MAX_MEMBERS];
+  logic            tags_enough;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      tag_free[t] = (tag_state[t] == T_FREE)
+                 || ((tag_state[t] == T_RESERVED) && !tag_owned[t] && failed_live[t / MEMBER_TAGS]);
+    end
+    tags_enough = 1'b1;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      free_count[m] = '0;
+      for (int i = 0; i < MEMBER_TAGS; i++) begin
+        free_count[m] = free_count[m] + 4'(tag_free[m * MEMBER_TAGS + i]);
+      end
+      lists_wanted[m] = 2'(plan_list_old[m]) + 2'(plan_list_new[m]);
+      if (free_count[m] < 4'(lists_wanted[m])) begin
+        tags_enough = 1'b0;
+      end
+    end
+  end
+
+  logic [5:0] lowest_free_tag;
+
+  always_comb begin
+    lowest_free_tag = 6'h3F;
+    for (int i = MEMBER_TAGS - 1; i >= 0; i--) begin
+      int t;
+      t = int'(seq_list[3:1]) * MEMBER_TAGS + i;
+      if (t < TAGS) begin
+        if (tag_free[t]) begin
+          lowest_free_tag = 6'(t);
+        end
+      end
+    end
+  end
+
+  // read and write spans of the current list
+  logic [7:0] list_read_mask;
+  logic [7:0] list_write_mask;
+  logic [7:0] list_fresh_mask;
+  logic [7:0] list_alias_mask;
+  logic [2:0] span_low;
+  logic [2:0] span_high;
+  logic [7:0] span_mask;
+  logic [7:0] span_source;
+
+  always_comb begin
+    list_read_mask = plan_old_read[seq_list[3:1]*8 +: 8];
+    list_write_mask = plan_new_write[seq_list[3:1]*8 +: 8];
+    list_alias_mask = seq_list[0] ? plan_new_alias[seq_list[3:1]*8 +: 8] : 8'd0;
+    list_fresh_mask = seq_list[0] ? plan_new_need[seq_list[3:1]*8 +: 8]
+                                  : plan_old_need[seq_list[3:1]*8 +: 8];
+    span_source = seq_list[0] ? list_write_mask : list_read_mask;
+    span_low = 3'd0;
+    span_high = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (span_source[k]) begin
+        span_low = 3'(k);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (span_source[k]) begin
+        span_high = 3'(k);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      span_mask[k] = (span_source != 8'd0) && (3'(k) >= span_low) && (3'(k) <= span_high);
+    end
+  end
+
+  logic list_needed;
+  logic is_oldest;
+  logic admit;
+  logic [7:0] slots_with_reserve;
+  logic [E-1:0] free_work;
+  logic [EB-1:0] free_pick;
+  logic scan_candidate;
+  logic [EB-1:0] scan_entry;
+
+  assign list_needed = seq_list[0] ? plan_list_new[seq_list[3:1]] : plan_list_old[seq_list[3:1]];
+  // The oldest position can be dead for a cycle while the pointer catches up, and its
+  // entry may already serve a younger operation.
+  assign is_oldest = (ring_entry[ring_oldest[5:0]] == seq_entry) && (ring_oldest != ring_tail)
+                  && ring_live[ring_oldest[5:0]];
+  assign slots_with_reserve = {1'b0, plan_slots} + 8'(OLDEST_RESERVE);
+  assign admit = tags_enough
+              && (is_oldest ? ({1'b0, slots_free} >= {1'b0, plan_slots})
+                            : ({1'b0, slots_free} >= slots_with_reserve));
+
+  always_comb begin
+    free_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      free_work[e] = (op_stage[e] == ST_FINISH) || (op_stage[e] == ST_RERUN);
+      if (free_work[e]) begin
+        free_pick = EB'(e);
+      end
+    end
+  end
+
+  logic scan_outside;
+
+  assign scan_outside = ((seq_scan - ring_oldest) >= (ring_tail - ring_oldest));
+  assign scan_entry = ring_entry[seq_scan[5:0]];
+
+  // A younger operation that holds read data but waits for its data phase turn can
+  // give its slots back and read again, which frees the oldest when banks run short.
+  logic [6:0] preempt_pick;
+
+  always_comb begin
+    preempt_pick = '1;
+    for (int e = E - 1; e >= 0; e--) begin
+      if ((op_stage[e] == ST_PHASE) && !op_phase_done[e] && (EB'(e) != host_entry)
+          && (EB'(e) != seq_entry)) begin
+        preempt_pick = 7'(e);
+      end
+    end
+  end
+  assign scan_candidate = ring_live[seq_scan[5:0]]
+                       && (op_stage[scan_entry] == ST_ALLOC) && !entry_blocked[scan_entry];
+
+  assign ctx_want[C_SEQ] = (seq_state == Q_STORE) || (seq_state == Q_FREE_READ);
+  assign ctx_want_addr[C_SEQ] = seq_tag;
+  assign seq_ctx_write = (seq_state == Q_STORE);
+  assign seq_ctx_wdata = seq_row;
+
+  // slot allocation for the current list offset
+  logic fill_alloc;
+
+  assign fill_alloc = (seq_state == Q_FILL) && list_fresh_mask[seq_col];
+  assign alloc_valid = fill_alloc;
+  assign alloc_exclude = used_banks[seq_col];
+  assign alloc_oldest = is_oldest;
+
+  // slot release
+  logic [7:0] free_mask_q;
+
+  logic abandon_free;
+
+  assign abandon_free = (seq_state == Q_ABANDON) && (seq_col != 3'd0) && list_fresh_mask[abandon_col];
+  assign free_valid = ((seq_state == Q_FREE_SLOTS) && free_mask_q[seq_col]) || abandon_free;
+  assign free_slot = (seq_state == Q_ABANDON) ? row_slot(seq_row, abandon_col) : row_slot(seq_row, seq_col);
+
+  assign seq_tag_take = (seq_state == Q_STORE) && ctx_grant[C_SEQ];
+  // read commands of an operation leave only once all its lists are in place, so an
+  // allocation that is given up has nothing on the drives
+  always_comb begin
+    seq_read_count = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      start_reads[t] = (seq_state == Q_LISTS_DONE) && tag_owned[t] && (tag_owner[t] == seq_entry)
+                    && !tag_new_list[t] && tag_has_span[t] && (tag_state[t] == T_HELD);
+      seq_read_count = seq_read_count + 4'(start_reads[t]);
+    end
+  end
+
+  assign seq_read_add = (seq_state == Q_LISTS_DONE);
+  assign seq_tag_release = (seq_state == Q_FREE_SLOTS) && (seq_col == 3'd7);
+  assign seq_free_tag = seq_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_state <= Q_SCAN;
+      seq_entry <= '0;
+      seq_scan <= '0;
+      plan_members <= 3'd3;
+      plan_parity <= '0;
+      plan_first <= '0;
+      plan_count <= '0;
+      plan_write <= 1'b0;
+      plan_around <= 3'd7;
+      plan_failed <= '0;
+      seq_list <= '0;
+      seq_col <= '0;
+      fill_wait <= '0;
+      abandon_col <= '0;
+      seq_tag <= '0;
+      seq_row <= '0;
+      seq_old_row <= '0;
+      seq_stage_valid <= 1'b0;
+      seq_stage_entry <= '0;
+      seq_stage_value <= ST_IDLE;
+      preempt_valid <= 1'b0;
+      preempt_entry <= '0;
+      seq_err_valid <= 1'b0;
+      free_mask_q <= '0;
+      op_release <= 1'b0;
+      op_release_entry <= '0;
+      release_valid <= 1'b0;
+      release_entry <= '0;
+      row_end_valid <= 1'b0;
+      row_end_tag <= '0;
+      row_end_err <= 1'b0;
+      op_rebuild <= '0;
+      op_parity_job <= '0;
+      op_skip_phase <= '0;
+      for (int k = 0; k < 8; k++) begin
+        used_banks[k] <= '0;
+      end
+      for (int e = 0; e < E; e++) begin
+        op_around[e] <= 3'd7;
+        op_failed[e] <= '0;
+      end
+    end else begin
+      seq_stage_valid <= 1'b0;
+      seq_err_valid <= 1'b0;
+      preempt_valid <= 1'b0;
+      op_release <= 1'b0;
+      release_valid <= 1'b0;
+      row_end_valid <= 1'b0;
+
+      case (seq_state)
+        Q_SCAN: begin
+          if (free_work != '0) begin
+            // load the plan the operation was allocated with
+            seq_entry <= free_pick;
+            plan_members <= desc_members[free_pick];
+            plan_parity <= desc_parity[free_pick];
+            plan_first <= desc_first[free_pick];
+            plan_count <= desc_count[free_pick];
+            plan_write <= desc_write[free_pick];
+            plan_around <= op_around[free_pick];
+            plan_failed <= op_failed[free_pick];
+            seq_tag <= '0;
+            seq_state <= Q_FREE_TAG;
+          end else if (scan_outside) begin
+            seq_scan <= ring_oldest;
+          end else if (scan_candidate) begin
+            seq_entry <= scan_entry;
+            seq_state <= Q_PLAN;
+          end else begin
+            seq_scan <= seq_scan + 7'd1;
+          end
+        end
+
+        Q_PLAN: begin
+          plan_members <= desc_members[seq_entry];
+          plan_parity <= desc_parity[seq_entry];
+          plan_first <= desc_first[seq_entry];
+          plan_count <= desc_count[seq_entry];
+          plan_write <= desc_write[seq_entry];
+          plan_around <= (failed_single != 3'd7) ? failed_single : op_avoid[seq_entry];
+          plan_failed <= failed_live;
+          seq_state <= Q_CHECK;
+        end
+
+        Q_CHECK: begin
+          if (plan_unrecoverable) begin
+            op_around[seq_entry] <= plan_around;
+            op_failed[seq_entry] <= plan_failed;
+            op_rebuild[seq_entry] <= 1'b0;
+            op_parity_job[seq_entry] <= 1'b0;
+            op_skip_phase[seq_entry] <= 1'b1;
+            seq_err_valid <= 1'b1;
+            seq_stage_valid <= 1'b1;
+            seq_stage_entry <= seq_entry;
+            seq_stage_value <= ST_PHASE;
+            seq_state <= Q_SETTLE;
+          end else if (admit && (op_stage[seq_entry] == ST_ALLOC)) begin
+            op_around[seq_entry] <= plan_around;
+            op_failed[seq_entry] <= plan_failed;
+            op_rebuild[seq_entry] <= (plan_rebuild_col != 8'd0);
+            op_parity_job[seq_entry] <= (plan_parity_col != 8'd0);
+            op_skip_phase[seq_entry] <= 1'b0;
+            seq_list <= '0;
+            for (int k = 0; k < 8; k++) begin
+              used_banks[k] <= '0;
+            end
+            seq_state <= Q_LIST;
+          end else begin
+            seq_scan <= seq_scan + 7'd1;
+            seq_state <= Q_SCAN;
+          end
+        end
+
+        Q_LIST: begin
+          if (seq_list == 4'd10) begin
+            seq_state <= Q_LISTS_DONE;
+          end else if (!list_needed) begin
+            seq_list <= seq_list + 4'd1;
+          end else begin
+            seq_tag <= lowest_free_tag;
+            seq_col <= '0;
+            seq_row <= '0;
+            seq_state <= Q_FILL;
+          end
+        end
+
+        Q_FILL: begin
+          // One offset per cycle. When the free slots all lie in banks this offset already
+          // uses, the allocation is given up and the operation tried again later.
+          if (fill_alloc && !alloc_grant) begin
+            fill_wait <= fill_wait + 6'd1;
+            if (fill_wait == 6'd63) begin
+              abandon_col <= '0;
+              seq_state <= Q_ABANDON;
+            end
+          end
+          if (!fill_alloc || alloc_grant) begin
+            fill_wait <= '0;
+            if (fill_alloc) begin
+              seq_row[7*seq_col +: 7] <= alloc_slot;
+              used_banks[seq_col][alloc_slot[6:3]] <= 1'b1;
+            end else if (list_alias_mask[seq_col]) begin
+              seq_row[7*seq_col +: 7] <= row_slot(seq_old_row, seq_col);
+            end else if (!seq_list[0] && span_mask[seq_col]) begin
+              seq_row[7*seq_col +: 7] <= SLOT_DISCARD;
+            end
+            seq_col <= seq_col + 3'd1;
+            if (seq_col == 3'd7) begin
+              seq_state <= Q_STORE;
+            end
+          end
+        end
+
+        Q_STORE: begin
+          if (ctx_grant[C_SEQ]) begin
+            if (!seq_list[0]) begin
+              seq_old_row <= seq_row;
+            end
+            seq_list <= seq_list + 4'd1;
+            seq_state <= Q_LIST;
+          end
+        end
+
+        Q_LISTS_DONE: begin
+          seq_stage_valid <= 1'b1;
+          seq_stage_entry <= seq_entry;
+          seq_stage_value <= ST_READ;
+          seq_state <= Q_SETTLE;
+        end
+
+        // release every list the operation holds
+        Q_FREE_TAG: begin
+          if (tag_owned[seq_tag] && (tag_owner[seq_tag] == seq_entry)) begin
+            seq_state <= Q_FREE_READ;
+          end else if (seq_tag == 6'(TAGS - 1)) begin
+            seq_state <= Q_FREE_DONE;
+          end else begin
+            seq_tag <= seq_tag + 6'd1;
+          end
+        end
+
+        Q_FREE_READ: begin
+          if (ctx_grant[C_SEQ]) begin
+            seq_state <= Q_FREE_WAIT;
+          end
+        end
+
+        Q_FREE_WAIT: begin
+          if (ctx_back[C_SEQ]) begin
+            seq_row <= ctx_rdata;
+            free_mask_q <= tag_new_list[seq_tag]
+                         ? plan_new_need[(seq_tag / 6'(MEMBER_TAGS))*8 +: 8]
+                         : plan_old_need[(seq_tag / 6'(MEMBER_TAGS))*8 +: 8];
+            seq_col <= '0;
+            seq_state <= Q_FREE_SLOTS;
+          end
+        end
+
+        Q_FREE_SLOTS: begin
+          seq_col <= seq_col + 3'd1;
+          if (seq_col == 3'd7) begin
+            if (seq_tag == 6'(TAGS - 1)) begin
+              seq_state <= Q_FREE_DONE;
+            end else begin
+              seq_tag <= seq_tag + 6'd1;
+              seq_state <= Q_FREE_TAG;
+            end
+          end
+        end
+
+        Q_FREE_DONE: begin
+          seq_stage_valid <= 1'b1;
+          seq_stage_entry <= seq_entry;
+          if (op_stage[seq_entry] == ST_RERUN) begin
+            seq_stage_value <= ST_ALLOC;
+          end else begin
+            seq_stage_value <= ST_IDLE;
+            op_release <= 1'b1;
+            op_release_entry <= seq_entry;
+            release_valid <= 1'b1;
+            release_entry <= INDEX_BITS'(seq_entry);
+            row_end_valid <= 1'b1;
+            row_end_tag <= desc_tag[seq_entry];
+            row_end_err <= op_err[seq_entry];
+          end
+          seq_state <= Q_SETTLE;
+        end
+
+        // the stage change lands at the end of this cycle
+        Q_SETTLE: begin
+          seq_state <= Q_SCAN;
+        end
+
+        // give back the slots of the list being filled, then the stored lists
+        Q_ABANDON: begin
+          abandon_col <= abandon_col + 3'd1;
+          if (abandon_col + 3'd1 == seq_col || abandon_col == 3'd7) begin
+            seq_state <= Q_ABANDON_DONE;
+          end
+          if (seq_col == 3'd0) begin
+            seq_state <= Q_ABANDON_DONE;
+          end
+        end
+
+        Q_ABANDON_DONE: begin
+          preempt_valid <= is_oldest && (preempt_pick != '1);
+          preempt_entry <= EB'(preempt_pick);
+          seq_stage_valid <= 1'b1;
+          seq_stage_entry <= seq_entry;
+          seq_stage_value <= ST_RERUN;
+          seq_scan <= ring_oldest;
+          seq_state <= Q_SETTLE;
+        end
+
+        default: begin
+          seq_state <= Q_SCAN;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // TAG END PROCESSING
+  // ==========================================================================
+  // One ended member command per cycle updates its operation.
+  logic [TAGS-1:0] tag_ended;
+  logic [5:0]      end_pick;
+
+  always_comb begin
+    end_pick = '0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      tag_ended[t] = (tag_state[t] >= T_END_OK) && (tag_state[t] <= T_END_SKIP);
+      if (tag_ended[t]) begin
+        end_pick = 6'(t);
+      end
+    end
+  end
+
+  tag_state_t end_next;
+  logic       end_fail_member;
+  logic       end_reissue;
+
+  always_comb begin
+    end_valid = (tag_ended != '0);
+    end_entry = tag_owner[end_pick];
+    end_member = 3'(end_pick / 6'(MEMBER_TAGS));
+    end_done = 1'b1;
+    end_read_bad = 1'b0;
+    end_fail_member = 1'b0;
+    end_reissue = 1'b0;
+    end_next = T_HELD;
+    if (!tag_write[end_pick]) begin
+      case (tag_state[end_pick])
+        T_END_OK: begin
+          if (tag_data_bad[end_pick]) begin
+            end_read_bad = 1'b1;
+          end
+        end
+        T_END_FAIL: begin
+          end_read_bad = 1'b1;
+          end_fail_member = 1'b1;
+        end
+        T_END_TIMEOUT: begin
+          end_read_bad = 1'b1;
+          end_next = T_RESERVED;
+        end
+        default: begin
+          end_read_bad = 1'b1;
+        end
+      endcase
+    end else begin
+      case (tag_state[end_pick])
+        T_END_OK: begin
+          if (tag_data_bad[end_pick]) begin
+            end_reissue = !tag_reissued[end_pick];
+            end_fail_member = tag_reissued[end_pick];
+          end
+        end
+        T_END_FAIL: begin
+          end_fail_member = 1'b1;
+        end
+        T_END_PORT: begin
+          end_reissue = 1'b1;
+        end
+        T_END_ABORT: begin
+          end_reissue = !tag_reissued[end_pick];
+          end_fail_member = tag_reissued[end_pick];
+        end
+        T_END_TIMEOUT: begin
+          end_next = T_WAIT_RESET;
+          end_done = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+      if (end_reissue) begin
+        end_next = T_NEED;
+        end_done = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hw_failed_set <= '0;
+    end else begin
+      hw_failed_set <= '0;
+      if (end_valid && end_fail_member) begin
+        hw_failed_set[end_member] <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DRIVE TRANSMIT: MEMBER COMMANDS AND WRITE DATA
+  // ==========================================================================
+  logic [TAGS-1:0] tag_data_due;
+  logic [TAGS-1:0] tag_need;
+  logic [5:0]      tx_pick;
+  logic            tx_pick_data;
+  logic            tx_pick_valid;
+  logic            tx_busy;          // a frame is on the lane
+  logic [5:0]      tx_last_tag;
+  logic            tx_last_data;
+  logic            tx_accept;
+  logic            tx_issue;
+  logic            drive_open;
+
+  assign drive_open = drive_enable && !drive_reset;
+
+  always_comb begin
+    tx_pick = '0;
+    tx_pick_data = 1'b0;
+    tx_pick_valid = 1'b0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
+      tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
+                 && (3'(t / MEMBER_TAGS) < cfg_member_count);
+    end
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (tag_need[t]) begin
+        tx_pick = 6'(t);
+        tx_pick_valid = 1'b1;
+      end
+    end
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (tag_data_due[t]) begin
+        tx_pick = 6'(t);
+        tx_pick_data = 1'b1;
+        tx_pick_valid = 1'b1;
+      end
+    end
+  end
+
+  // member LBA is the row times eight plus the first sector offset
+  logic [EB-1:0]  tx_owner;
+  logic [47:0] tx_lba;
+  logic [3:0]  tx_sectors;
+  logic [3:0]  tx_member;
+  logic [3:0]  tx_drive_tag;
+
+  assign tx_owner = tag_owner[tx_pick];
+  assign tx_lba = {1'b0, desc_row[tx_owner], tag_low[tx_pick]};
+  assign tx_sectors = 4'(tag_high[tx_pick]) - 4'(tag_low[tx_pick]) + 4'd1;
+  assign tx_member = 4'(tx_pick / 6'(MEMBER_TAGS));
+  assign tx_drive_tag = 4'(tx_pick % 6'(MEMBER_TAGS));
+  assign tx_issue = tx_pick_valid && drive_open && !tx_busy && !drive_tx_req_valid && !tx_slots_busy;
+  assign tx_accept = drive_tx_req_valid && drive_tx_req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_tx_req_valid <= 1'b0;
+      drive_tx_req_dw <= '0;
+      drive_tx_req_ndw <= '0;
+      drive_tx_req_sectors <= '0;
+      tx_busy <= 1'b0;
+      tx_last_tag <= '0;
+      tx_last_data <= 1'b0;
+    end else if (drive_reset) begin
+      drive_tx_req_valid <= 1'b0;
+      tx_busy <= 1'b0;
+    end else begin
+      if (tx_issue) begin
+        drive_tx_req_valid <= 1'b1;
+        drive_tx_req_dw <= '0;
+        tx_last_tag <= tx_pick;
+        tx_last_data <= tx_pick_data;
+        if (tx_pick_data) begin
+          drive_tx_req_dw[0] <= {20'd0, tx_member, FIS_DATA};
+          drive_tx_req_ndw <= 3'd1;
+          drive_tx_req_sectors <= {1'b0, tx_sectors};
+        end else begin
+          drive_tx_req_dw[0] <= {4'd0, tx_sectors,
+                                 tag_write[tx_pick] ? CMD_WRITE_FPDMA : CMD_READ_FPDMA,
+                                 4'h8, tx_member, FIS_REG_H2D};
+          drive_tx_req_dw[1] <= {8'h40, tx_lba[23:0]};
+          drive_tx_req_dw[2] <= {8'h00, tx_lba[47:24]};
+          drive_tx_req_dw[3] <= {24'd0, 1'b0, tx_drive_tag, 3'd0};
+          drive_tx_req_ndw <= 3'd5;
+          drive_tx_req_sectors <= '0;
+        end
+      end else if (tx_accept) begin
+        drive_tx_req_valid <= 1'b0;
+        tx_busy <= 1'b1;
+      end
+      if (drive_tx_done_valid) begin
+        tx_busy <= 1'b0;
+      end
+    end
+  end
+
+  // write data slots follow the Data FIS in order
+  logic       tx_slots_wait;
+  logic [5:0] tx_slots_tag;
+  logic [63:0] tx_slots_row;
+  logic [2:0] tx_slots_col;
+  logic       tx_slots_have;
+
+  assign ctx_want[C_TX] = tx_slots_busy && !tx_slots_wait && !tx_slots_have;
+  assign ctx_want_addr[C_TX] = tx_slots_tag;
+  assign drive_tx_slot_valid = tx_slots_have;
+  assign drive_tx_slot = row_slot(tx_slots_row, tx_slots_col);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_slots_busy <= 1'b0;
+      tx_slots_wait <= 1'b0;
+      tx_slots_tag <= '0;
+      tx_slots_row <= '0;
+      tx_slots_col <= '0;
+      tx_slots_have <= 1'b0;
+    end else if (drive_reset) begin
+      tx_slots_busy <= 1'b0;
+      tx_slots_wait <= 1'b0;
+      tx_slots_have <= 1'b0;
+    end else begin
+      if (tx_issue && tx_pick_data) begin
+        tx_slots_busy <= 1'b1;
+        tx_slots_tag <= tx_pick;
+        tx_slots_col <= tag_low[tx_pick];
+      end
+      if (ctx_grant[C_TX]) begin
+        tx_slots_wait <= 1'b1;
+      end
+      if (ctx_back[C_TX]) begin
+        tx_slots_wait <= 1'b0;
+        tx_slots_have <= 1'b1;
+        tx_slots_row <= ctx_rdata;
+      end
+      if (tx_slots_have && drive_tx_slot_ready) begin
+        tx_slots_col <= tx_slots_col + 3'd1;
+        if (tx_slots_col == tag_high[tx_slots_tag]) begin
+          tx_slots_have <= 1'b0;
+          tx_slots_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DRIVE RECEIVE
+  // ==========================================================================
+  logic [3:0]       rx_member;
+  logic [7:0]       rx_type;
+  logic             rx_take;
+  logic             rx_fis;
+  logic             rx_member_ok;
+  logic [3:0]       read_tag [MAX_MEMBERS];   // drive tag of the last read DMA Setup
+  logic [MAX_MEMBERS-1:0] read_tag_valid;
+  logic             rx_push_busy;
+  logic             rx_push_wait;
+  logic             rx_push_have;
+  logic [5:0]       rx_push_tag;
+  logic [63:0]      rx_push_row;
+  logic [2:0]       rx_push_col;
+  logic [3:0]       rx_expect [MAX_MEMBERS];
+  logic [5:0]       rx_dma_tag;
+  logic [5:0]       rx_read_tag;
+  logic [TAGS-1:0]  sdb_done;
+  logic [TAGS-1:0]  sdb_fail;
+  logic             dma_setup_write;
+  logic             dma_setup_read;
+  logic             data_end_bad;
+
+  assign rx_member = drive_rx_msg_dw[0][11:8];
+  assign rx_type = drive_rx_msg_dw[0][7:0];
+  assign rx_member_ok = (rx_member < 4'(MAX_MEMBERS)) && (3'(rx_member) < cfg_member_count)
+                     && !failed_live[rx_member[2:0]] && drive_enable;
+  assign drive_rx_msg_ready = !(drive_rx_msg_kind == MSG_DATA_START && rx_push_busy);
+  assign rx_take = drive_rx_msg_valid && drive_rx_msg_ready;
+  assign rx_fis = rx_take && (drive_rx_msg_kind == MSG_FIS) && drive_rx_msg_good && rx_member_ok;
+  assign rx_dma_tag = 6'(rx_member[2:0] * 6'(MEMBER_TAGS)) + 6'(drive_rx_msg_dw[1][3:0]);
+  assign rx_read_tag = 6'(rx_member[2:0] * 6'(MEMBER_TAGS)) + 6'(read_tag[rx_member[2:0]]);
+
+  assign dma_setup_write = rx_fis && (rx_type == FIS_DMA_SETUP) && !drive_rx_msg_dw[0][13]
+                        && (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS))
+                        && (tag_state[rx_dma_tag] == T_SENT) && tag_write[rx_dma_tag];
+  assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && drive_rx_msg_dw[0][13]
+                       && (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS))
+                       && (tag_state[rx_dma_tag] == T_SENT) && !tag_write[rx_dma_tag];
+  assign data_end_bad = rx_take && (drive_rx_msg_kind == MSG_DATA_END) && rx_member_ok
+                     && read_tag_valid[rx_member[2:0]]
+                     && (!drive_rx_msg_good
+                      || (drive_rx_msg_sectors != {1'b0, rx_expect[rx_member[2:0]]}));
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      logic named;
+      named = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && (rx_member[2:0] == 3'(t / MEMBER_TAGS))
+           && drive_rx_msg_dw[1][t % MEMBER_TAGS];
+      sdb_fail[t] = named && drive_rx_msg_dw[0][16];
+      sdb_done[t] = named && !drive_rx_msg_dw[0][16];
+    end
+  end
+
+  // read data slots, pushed when the Data FIS header arrives
+  logic rx_push_start;
+
+  assign rx_push_start = rx_take && (drive_rx_msg_kind == MSG_DATA_START) && rx_member_ok
+                      && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
+  assign ctx_want[C_RX] = rx_push_busy && !rx_push_wait && !rx_push_have;
+  assign ctx_want_addr[C_RX] = rx_push_tag;
+  assign drive_rx_slot_valid = rx_push_have;
+  assign drive_rx_slot = row_slot(rx_push_row, rx_push_col);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag_valid <= '0;
+      rx_push_busy <= 1'b0;
+      rx_push_wait <= 1'b0;
+      rx_push_have <= 1'b0;
+      rx_push_tag <= '0;
+      rx_push_row <= '0;
+      rx_push_col <= '0;
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        read_tag[m] <= '0;
+        rx_expect[m] <= '0;
+      end
+    end else if (drive_reset) begin
+      read_tag_valid <= '0;
+      rx_push_busy <= 1'b0;
+      rx_push_wait <= 1'b0;
+      rx_push_have <= 1'b0;
+    end else begin
+      if (dma_setup_read) begin
+        read_tag[rx_member[2:0]] <= drive_rx_msg_dw[1][3:0];
+        read_tag_valid[rx_member[2:0]] <= 1'b1;
+        rx_expect[rx_member[2:0]] <= 4'(tag_high[rx_dma_tag]) - 4'(tag_low[rx_dma_tag]) + 4'd1;
+      end
+      if (rx_take && (drive_rx_msg_kind == MSG_DATA_END) && rx_member[3:0] < 4'(MAX_MEMBERS)) begin
+        read_tag_valid[rx_member[2:0]] <= 1'b0;
+      end
+      if (rx_push_start) begin
+        rx_push_busy <= 1'b1;
+        rx_push_tag <= rx_read_tag;
+        rx_push_col <= tag_low[rx_read_tag];
+      end
+      if (ctx_grant[C_RX]) begin
+        rx_push_wait <= 1'b1;
+      end
+      if (ctx_back[C_RX]) begin
+        rx_push_wait <= 1'b0;
+        rx_push_have <= 1'b1;
+        rx_push_row <= ctx_rdata;
+      end
+      if (rx_push_have && drive_rx_slot_ready) begin
+        rx_push_col <= rx_push_col + 3'd1;
+        if (rx_push_col == tag_high[rx_push_tag]) begin
+          rx_push_have <= 1'b0;
+          rx_push_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // TIMEOUT
+  // ==========================================================================
+  // Each command counts ticks of a quarter of the timeout and ends at the fifth, so
+  // it times out between 1 and 1.25 times the configured time after it was sent.
+  logic [23:0] tick_count;
+  logic        tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      tick <= 1'b0;
+    end else begin
+      tick <= 1'b0;
+      if (cfg_timeout == 16'd0) begin
+        tick_count <= '0;
+      end else if (tick_count >= {cfg_timeout, 8'hFF}) begin
+        tick_count <= '0;
+        tick <= 1'b1;
+      end else begin
+        tick_count <= tick_count + 24'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // TAG STATE
+  // ==========================================================================
+  logic [TAGS-1:0] start_writes;
+  logic [3:0]      start_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_owned <= '0;
+      tag_new_list <= '0;
+      tag_write <= '0;
+      tag_reissued <= '0;
+      tag_data_bad <= '0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_state[t] <= T_FREE;
+        tag_owner[t] <= '0;
+        tag_age[t] <= '0;
+        tag_low[t] <= '0;
+        tag_high[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        logic active;
+        logic [2:0] member;
+        member = 3'(t / MEMBER_TAGS);
+        active = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT);
+
+        // age of commands on the drive
+        if (tx_accept && !tx_last_data && (tx_last_tag == 6'(t))) begin
+          tag_age[t] <= '0;
+        end else if (tick && active && (tag_age[t] != 3'd7)) begin
+          tag_age[t] <= tag_age[t] + 3'd1;
+        end
+
+        // command sent, data asked for, data sent
+        if (tx_issue && (tx_pick == 6'(t))) begin
+          tag_state[t] <= tx_pick_data ? T_DATA_SENT : T_SENT;
+        end
+        if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
+          tag_state[t] <= T_DATA_DUE;
+        end
+        if (drive_tx_done_valid && !drive_tx_done_good && (tx_last_tag == 6'(t))) begin
+          if (tx_last_data) begin
+            tag_data_bad[t] <= 1'b1;
+          end else if (tag_state[t] == T_SENT) begin
+            tag_state[t] <= T_NEED;
+          end
+        end
+        if (data_end_bad && (rx_read_tag == 6'(t))) begin
+          tag_data_bad[t] <= 1'b1;
+        end
+
+        // command ends, in order of precedence
+        if (active) begin
+          if (drive_reset) begin
+            tag_state[t] <= T_END_PORT;
+          end else if (failed_live[member]) begin
+            tag_state[t] <= T_END_SKIP;
+          end else if (sdb_fail[t]) begin
+            tag_state[t] <= T_END_FAIL;
+          end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
+            tag_state[t] <= T_END_OK;
+          end else if (member_abort_valid && (member_abort_member == member)
+                       && (member_abort_tag == 4'(t % MEMBER_TAGS))) begin
+            tag_state[t] <= T_END_ABORT;
+          end else if (member_reset_done_valid && member_reset_done_mask[member]) begin
+            tag_state[t] <= T_END_ABORT;
+          end else if (tag_age[t] >= 3'd5) begin
+            tag_state[t] <= T_END_TIMEOUT;
+          end
+        end
+        if ((tag_state[t] == T_NEED) && failed_live[member]) begin
+          tag_state[t] <= T_END_SKIP;
+        end
+
+        // end processing
+        if (end_valid && (end_pick == 6'(t))) begin
+          tag_state[t] <= end_next;
+          if (end_reissue) begin
+            tag_reissued[t] <= 1'b1;
+          end
+          tag_data_bad[t] <= 1'b0;
+        end
+
+        // member reset by firmware
+        if (member_reset_done_valid && member_reset_done_mask[member]) begin
+          if (tag_state[t] == T_RESERVED) begin
+            tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
+          end
+          if (tag_state[t] == T_WAIT_RESET) begin
+            tag_state[t] <= T_END_ABORT;
+          end
+        end
+
+        // member reads and writes of an operation start together
+        if (start_reads[t]) begin
+          tag_state[t] <= T_NEED;
+        end
+        if (start_writes[t]) begin
+          tag_state[t] <= T_NEED;
+          tag_reissued[t] <= 1'b0;
+          tag_data_bad[t] <= 1'b0;
+        end
+
+        // list taken or given back by the sequencer
+        if (seq_tag_take && (seq_tag == 6'(t))) begin
+          tag_owned[t] <= 1'b1;
+          tag_owner[t] <= seq_entry;
+          tag_new_list[t] <= seq_list[0];
+          tag_write[t] <= seq_list[0];
+          tag_reissued[t] <= 1'b0;
+          tag_data_bad[t] <= 1'b0;
+          tag_age[t] <= '0;
+          if (seq_list[0]) begin
+            tag_state[t] <= T_HELD;
+            tag_low[t] <= span_low;
+            tag_high[t] <= span_high;
+          end else begin
+            tag_state[t] <= T_HELD;
+            tag_low[t] <= span_low;
+            tag_high[t] <= span_high;
+          end
+        end
+        if (seq_tag_release && (seq_free_tag == 6'(t))) begin
+          tag_owned[t] <= 1'b0;
+          if (tag_state[t] != T_RESERVED) begin
+            tag_state[t] <= T_FREE;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // WRITE START
+  // ==========================================================================
+  logic [E-1:0] wstart_work;
+  logic [EB-1:0]   wstart_pick;
+
+  always_comb begin
+    wstart_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      wstart_work[e] = (op_stage[e] == ST_WSTART);
+      if (wstart_work[e]) begin
+        wstart_pick = EB'(e);
+      end
+    end
+    start_count = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      start_writes[t] = (wstart_work != '0) && tag_owned[t] && (tag_owner[t] == wstart_pick)
+                     && tag_new_list[t] && (tag_state[t] == T_HELD)
+                     && !failed_live[t / MEMBER_TAGS] && tag_has_span[t];
+      start_count = start_count + 4'(start_writes[t]);
+    end
+  end
+
+  assign wstart_valid = (wstart_work != '0);
+  assign wstart_entry = wstart_pick;
+  assign wstart_count = start_count;
+
+  // a new list has a write span when the plan wrote any offset to its member
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_has_span <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (seq_tag_take && (seq_tag == 6'(t))) begin
+          tag_has_span[t] <= (span_source != 8'd0);
+        end
+      end
+    end
+  end
+
+
+  // ==========================================================================
+  // XOR JOBS
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    X_IDLE,
+    X_ROWS,
+    X_WAIT_ROWS,
+    X_COLUMN,
+    X_GATHER,
+    X_ISSUE,
+    X_DRAIN,
+    X_SETTLE
+  } xor_state_t;
+
+  xor_state_t  xor_state;
+  logic [EB-1:0]  xor_entry;
+  logic        xor_parity_stage;
+  logic [63:0] xor_rows [10];
+  logic [3:0]  xor_list;
+  logic [3:0]  xor_list_back;
+  logic [5:0]  xor_list_tag;
+  logic [2:0]  xor_col;
+  logic [3:0]  xor_gather;
+  logic [3:0]  xor_outstanding;
+  logic [2:0]  xp_members;
+  logic [2:0]  xp_parity;
+  logic [4:0]  xp_first;
+  logic [5:0]  xp_count;
+  logic        xp_write;
+  logic [2:0]  xp_around;
+  logic [4:0]  xp_failed;
+  logic [39:0] xp_old_need;
+  logic [39:0] xp_old_read;
+  logic [39:0] xp_new_write;
+  logic        xp_unrecoverable;
+  logic [6:0]  xp_slots;
+  logic [4:0]  xp_list_old;
+  logic [4:0]  xp_list_new;
+  logic [39:0] xp_new_need;
+  logic [39:0] xp_new_alias;
+  logic [39:0] xp_parity_old;
+  logic [39:0] xp_parity_new;
+  logic [7:0]  xp_rebuild_col;
+  logic [7:0]  xp_parity_col;
+  logic [E-1:0] xor_work;
+  logic [EB-1:0]  xor_pick;
+
+  row_plan u_xor_plan (
+    .members       (xp_members),
+    .parity        (xp_parity),
+    .first         (xp_first),
+    .count         (xp_count),
+    .write         (xp_write),
+    .around        (xp_around),
+    .failed        (xp_failed),
+    .old_need      (xp_old_need),
+    .old_read      (xp_old_read),
+    .new_need      (xp_new_need),
+    .new_alias     (xp_new_alias),
+    .new_write     (xp_new_write),
+    .parity_old    (xp_parity_old),
+    .parity_new    (xp_parity_new),
+    .rebuild_col   (xp_rebuild_col),
+    .parity_col    (xp_parity_col),
+    .unrecoverable (xp_unrecoverable),
+    .slots_needed  (xp_slots),
+    .list_old      (xp_list_old),
+    .list_new      (xp_list_new)
+  );
+
+  always_comb begin
+    xor_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      xor_work[e] = (op_stage[e] == ST_REBUILD) || (op_stage[e] == ST_PARITY);
+      if (xor_work[e]) begin
+        xor_pick = EB'(e);
+      end
+    end
+  end
+
+  // list holding the current list index of the operation
+  assign xor_list_tag = find_list(xor_entry, 3'(xor_list[3:1]), xor_list[0]);
+  assign ctx_want[C_XOR] = (xor_state == X_ROWS) && (xor_list != 4'd10) && (xor_list_tag != 6'h3F);
+  assign ctx_want_addr[C_XOR] = xor_list_tag;
+
+  // source selection for one offset
+  logic        gather_source;
+  logic [6:0]  gather_slot;
+  logic [2:0]  gather_member;
+  logic        gather_new;
+  logic [6:0]  xor_dst_slot;
+
+  assign gather_member = 3'(xor_gather[3:1]);
+  assign gather_new = xor_gather[0];
+
+  always_comb begin
+    if (!xor_parity_stage) begin
+      gather_source = !gather_new && (gather_member != xp_around) && (gather_member < xp_members);
+      xor_dst_slot = row_slot(xor_rows[{xp_around, 1'b0}], xor_col);
+    end else begin
+      gather_source = gather_new ? xp_parity_new[gather_member*8 + xor_col]
+                                 : xp_parity_old[gather_member*8 + xor_col];
+      xor_dst_slot = row_slot(xor_rows[{xp_parity, 1'b1}], xor_col);
+    end
+    gather_slot = row_slot(xor_rows[xor_gather], xor_col);
+  end
+
+  logic [7:0] xor_cols;
+
+  assign xor_cols = xor_parity_stage ? xp_parity_col : xp_rebuild_col;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xor_state <= X_IDLE;
+      xor_entry <= '0;
+      xor_parity_stage <= 1'b0;
+      xor_list <= '0;
+      xor_list_back <= '0;
+      xor_col <= '0;
+      xor_gather <= '0;
+      xor_outstanding <= '0;
+      xor_job_valid <= 1'b0;
+      xor_job_nsrc <= '0;
+      xor_job_src <= '0;
+      xor_job_dst <= '0;
+      xor_job_id <= '0;
+      xor_stage_valid <= 1'b0;
+      xor_stage_entry <= '0;
+      xor_stage_value <= ST_IDLE;
+      xp_members <= 3'd3;
+      xp_parity <= '0;
+      xp_first <= '0;
+      xp_count <= '0;
+      xp_write <= 1'b0;
+      xp_around <= 3'd7;
+      xp_failed <= '0;
+      for (int i = 0; i < 10; i++) begin
+        xor_rows[i] <= '0;
+      end
+    end else begin
+      xor_stage_valid <= 1'b0;
+      if (xor_done_valid && (xor_done_id == 6'(xor_entry)) && (xor_outstanding != 4'd0)) begin
+        xor_outstanding <= xor_outstanding - 4'd1;
+      end
+      if (ctx_back[C_XOR]) begin
+        xor_rows[xor_list_back] <= ctx_rdata;
+      end
+
+      case (xor_state)
+        X_IDLE: begin
+          if ((xor_work != '0) && (xor_outstanding == 4'd0)) begin
+            xor_entry <= xor_pick;
+            xor_parity_stage <= (op_stage[xor_pick] == ST_PARITY);
+            xp_members <= desc_members[xor_pick];
+            xp_parity <= desc_parity[xor_pick];
+            xp_first <= desc_first[xor_pick];
+            xp_count <= desc_count[xor_pick];
+            xp_write <= desc_write[xor_pick];
+            xp_around <= op_around[xor_pick];
+            xp_failed <= op_failed[xor_pick];
+            xor_list <= '0;
+            xor_state <= X_ROWS;
+          end
+        end
+
+        // read every list row of the operation once
+        X_ROWS: begin
+          if (xor_list == 4'd10) begin
+            xor_col <= '0;
+            xor_state <= X_COLUMN;
+          end else if (xor_list_tag == 6'h3F) begin
+            xor_list <= xor_list + 4'd1;
+          end else if (ctx_grant[C_XOR]) begin
+            xor_list_back <= xor_list;
+            xor_list <= xor_list + 4'd1;
+            xor_state <= X_WAIT_ROWS;
+          end
+        end
+
+        X_WAIT_ROWS: begin
+          if (ctx_back[C_XOR]) begin
+            xor_state <= X_ROWS;
+          end
+        end
+
+        X_COLUMN: begin
+          if (!xor_cols[xor_col]) begin
+            if (xor_col == 3'd7) begin
+              xor_state <= X_DRAIN;
+            end else begin
+              xor_col <= xor_col + 3'd1;
+            end
+          end else begin
+            xor_gather <= '0;
+            xor_job_nsrc <= '0;
+            xor_job_src <= '0;
+            xor_state <= X_GATHER;
+          end
+        end
+
+        X_GATHER: begin
+          if (gather_source && (xor_job_nsrc != 3'd4)) begin
+            xor_job_src[xor_job_nsrc[1:0]] <= gather_slot;
+            xor_job_nsrc <= xor_job_nsrc + 3'd1;
+          end
+          xor_gather <= xor_gather + 4'd1;
+          if (xor_gather == 4'd9) begin
+            xor_job_dst <= xor_dst_slot;
+            xor_job_id <= 6'(xor_entry);
+            xor_job_valid <= 1'b1;
+            xor_state <= X_ISSUE;
+          end
+        end
+
+        X_ISSUE: begin
+          if (xor_job_ready) begin
+            xor_job_valid <= 1'b0;
+            xor_outstanding <= xor_outstanding + 4'd1
+                             - 4'(xor_done_valid && (xor_done_id == 6'(xor_entry)) && (xor_outstanding != 4'd0));
+            if (xor_col == 3'd7) begin
+              xor_state <= X_DRAIN;
+            end else begin
+              xor_col <= xor_col + 3'd1;
+              xor_state <= X_COLUMN;
+            end
+          end
+        end
+
+        X_DRAIN: begin
+          if (xor_outstanding == 4'd0) begin
+            xor_stage_valid <= 1'b1;
+            xor_stage_entry <= xor_entry;
+            xor_stage_value <= xor_parity_stage ? ST_WSTART : ST_PHASE;
+            xor_state <= X_SETTLE;
+          end
+        end
+
+        X_SETTLE: begin
+          xor_state <= X_IDLE;
+        end
+
+        default: begin
+          xor_state <= X_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // HOST DATA PHASES
+  // ==========================================================================
+  // Phases open strictly in lock-table order; each row operation has one.
+  typedef enum logic [3:0] {
+    H_WAIT,
+    H_SETUP,
+    H_SETUP_DONE,
+    H_DATA,
+    H_DATA_DONE,
+    H_RECEIVE,
+    H_MARK
+  } host_state_t;
+
+  host_state_t host_state;
+  logic        host_ready;
+  logic        host_skip;
+  logic [5:0]  host_sector;      // next sector for a slot
+  logic [5:0]  host_sent;        // sectors covered by Data FISes sent
+  logic [5:0]  host_received;
+  logic        host_err;
+  logic        host_row_wait;
+  logic        host_row_have;
+  logic [63:0] host_row;
+  logic [2:0]  host_row_member;
+  logic [5:0]  host_list_tag;
+  logic [5:0]  host_position;    // sector index within the row's data
+  logic [2:0]  host_data_index;
+  logic [2:0]  host_member;
+  logic [5:0]  host_count;
+  logic        host_write;
+  logic [4:0]  host_frame;
+  logic        host_burst;       // a host Data FIS is arriving
+  logic [5:0]  host_limit;       // end of the slots pushed for it
+  logic [5:0]  host_push_end;
+
+  assign host_entry = ring_entry[ring_phase[5:0]];
+  assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[5:0]]
+                   && (op_stage[host_entry] == ST_PHASE) && !op_phase_done[host_entry];
+  assign host_skip = orphan[host_entry] || op_skip_phase[host_entry] || host_reset;
+  assign host_count = desc_count[host_entry];
+  assign host_write = desc_write[host_entry];
+
+  // member holding the next sector
+  always_comb begin
+    logic [3:0] sum;
+    host_position = 6'(desc_first[host_entry]) + host_sector;
+    host_data_index = host_position[5:3];
+    sum = 4'(desc_parity[host_entry]) + 4'd1 + 4'(host_data_index);
+    if (sum >= 4'(desc_members[host_entry])) begin
+      sum = sum - 4'(desc_members[host_entry]);
+    end
+    host_member = sum[2:0];
+  end
+
+  assign host_list_tag = find_list(host_entry, host_member, host_write);
+  // The port drops unused receive slots at the end of each Data FIS, so write slots are
+  // pushed per Data FIS, at most 16 past what has arrived.
+  logic host_slots_open;
+
+  assign host_push_end = host_write ? host_limit : host_count;
+  assign host_slots_open = host_write ? (host_burst && ((host_state == H_SETUP_DONE) || (host_state == H_RECEIVE)))
+                                      : ((host_state == H_SETUP_DONE) || (host_state == H_DATA)
+                                         || (host_state == H_DATA_DONE));
+  assign ctx_want[C_PHASE] = host_slots_open
+                          && (host_sector != host_push_end) && !host_row_wait
+                          && !(host_row_have && host_row_member == host_member);
+  assign ctx_want_addr[C_PHASE] = host_list_tag;
+
+  logic       host_slot_out;
+  logic [6:0] host_slot_value;
+
+  assign host_slot_out = host_slots_open
+                      && (host_sector != host_push_end) && host_row_have && (host_row_member == host_member);
+  assign host_slot_value = row_slot(host_row, host_position[2:0]);
+  assign host_tx_slot_valid = host_slot_out && !host_write;
+  assign host_tx_slot = host_slot_value;
+  assign host_rx_slot_valid = host_slot_out && host_write;
+  assign host_rx_slot = host_slot_value;
+
+  logic host_slot_taken;
+
+  assign host_slot_taken = host_write ? (host_rx_slot_valid && host_rx_slot_ready)
+                                      : (host_tx_slot_valid && host_tx_slot_ready);
+
+  // next Data FIS size, at most 16 sectors
+  always_comb begin
+    if (host_count - host_sent > 6'd16) begin
+      host_frame = 5'd16;
+    end else begin
+      host_frame = 5'(host_count - host_sent);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_state <= H_WAIT;
+      ring_phase <= '0;
+      host_sector <= '0;
+      host_sent <= '0;
+      host_received <= '0;
+      host_err <= 1'b0;
+      host_row_wait <= 1'b0;
+      host_row_have <= 1'b0;
+      host_row <= '0;
+      host_row_member <= '0;
+      host_burst <= 1'b0;
+      host_limit <= '0;
+      phase_valid <= 1'b0;
+      phase_dw <= '0;
+      phase_ndw <= '0;
+      phase_sectors <= '0;
+      phase_hold <= 1'b0;
+      phase_mark_valid <= 1'b0;
+      phase_mark_entry <= '0;
+      phase_mark_err <= 1'b0;
+    end else begin
+      phase_mark_valid <= 1'b0;
+      if (ctx_grant[C_PHASE]) begin
+        host_row_wait <= 1'b1;
+        host_row_have <= 1'b0;
+      end
+      if (ctx_back[C_PHASE]) begin
+        host_row_wait <= 1'b0;
+        host_row_have <= 1'b1;
+        host_row <= ctx_rdata;
+        host_row_member <= host_member;
+      end
+      if (host_slot_taken) begin
+        host_sector <= host_sector + 6'd1;
+      end
+      if (data_msg_valid && host_write && ((host_state == H_SETUP_DONE) || (host_state == H_RECEIVE))) begin
+        if (!data_msg_end) begin
+          host_burst <= 1'b1;
+          if (host_count - host_received > 6'd16) begin
+            host_limit <= host_received + 6'd16;
+          end else begin
+            host_limit <= host_count;
+          end
+        end else begin
+          host_burst <= 1'b0;
+          host_received <= host_received + 6'(data_msg_sectors);
+          host_sector <= host_received + 6'(data_msg_sectors);
+          host_row_have <= 1'b0;
+          if (!data_msg_good) begin
+            host_err <= 1'b1;
+          end
+        end
+      end
+
+      case (host_state)
+        H_WAIT: begin
+          host_burst <= 1'b0;
+          host_sector <= '0;
+          host_sent <= '0;
+          host_received <= '0;
+          host_err <= 1'b0;
+          host_row_have <= 1'b0;
+          if (host_ready) begin
+            if (host_skip) begin
+              host_state <= H_MARK;
+            end else begin
+              phase_valid <= 1'b1;
+              phase_dw <= '0;
+              phase_dw[0] <= {16'd0, host_write, 1'b0, !host_write, 5'd0, FIS_DMA_SETUP};
+              phase_dw[1] <= {27'd0, desc_tag[host_entry][4:0]};
+              phase_dw[4] <= {15'd0, desc_offset[host_entry], 9'd0};
+              phase_dw[5] <= {17'd0, host_count, 9'd0};
+              phase_ndw <= 3'd7;
+              phase_sectors <= '0;
+              phase_hold <= !host_write;
+              host_state <= H_SETUP;
+            end
+          end
+        end
+
+        H_SETUP: begin
+          if (phase_ready) begin
+            phase_valid <= 1'b0;
+            host_state <= H_SETUP_DONE;
+          end
+        end
+
+        H_SETUP_DONE: begin
+          if (phase_done_valid) begin
+            if (!phase_done_good) begin
+              // the host never saw the DMA Setup, so it is sent again
+              phase_valid <= 1'b1;
+              host_state <= H_SETUP;
+            end else if (host_write) begin
+              host_state <= H_RECEIVE;
+            end else begin
+              host_state <= H_DATA;
+            end
+          end
+        end
+
+        H_DATA: begin
+          if (!phase_valid && (host_sent == host_count) && (host_sector == host_count)) begin
+            host_state <= H_MARK;
+          end else if (!phase_valid && (host_sent != host_count)) begin
+            phase_valid <= 1'b1;
+            phase_dw <= '0;
+            phase_dw[0] <= {24'd0, FIS_DATA};
+            phase_ndw <= 3'd1;
+            phase_sectors <= host_frame;
+            phase_hold <= (host_sent + 6'(host_frame) != host_count);
+            host_sent <= host_sent + 6'(host_frame);
+          end else if (phase_valid && phase_ready) begin
+            phase_valid <= 1'b0;
+            host_state <= H_DATA_DONE;
+          end
+        end
+
+        H_DATA_DONE: begin
+          if (phase_done_valid) begin
+            if (!phase_done_good) begin
+              host_err <= 1'b1;
+            end
+            if ((host_sent == host_count) && (host_sector == host_count)) begin
+              host_state <= H_MARK;
+            end else begin
+              host_state <= H_DATA;
+            end
+          end
+        end
+
+        H_RECEIVE: begin
+          if (host_received >= host_count) begin
+            host_state <= H_MARK;
+          end
+        end
+
+        H_MARK: begin
+          phase_mark_valid <= 1'b1;
+          phase_mark_entry <= host_entry;
+          phase_mark_err <= host_err;
+          ring_phase <= ring_phase + 7'd1;
+          host_state <= H_WAIT;
+        end
+
+        default: begin
+          host_state <= H_WAIT;
+        end
+      endcase
+
+      // a host port reset drops the phase in progress
+      if (host_reset && (host_state != H_WAIT) && (host_state != H_MARK)) begin
+        phase_valid <= 1'b0;
+        host_err <= 1'b1;
+        host_state <= H_MARK;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // STATUS
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_cmds_out <= '0;
+    end else begin
+      logic [6:0] busy;
+      busy = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        busy = busy + 7'((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
+                         || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_RESERVED)
+                         || (tag_state[t] == T_WAIT_RESET));
+      end
+      member_cmds_out <= busy;
+    end
+  end
+
+  // UNUSED FIELDS
+  logic unused_fields;
+  assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:5],
+                           drive_rx_msg_dw[0][31:17], drive_rx_msg_dw[0][15:14], drive_rx_msg_dw[0][12],
+                           xp_old_need, xp_new_need, xp_new_alias, plan_parity_old, plan_parity_new,
+                           xp_old_read, xp_new_write, xp_unrecoverable, xp_slots, xp_list_old, xp_list_new,
+                           tx_last_data};
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    xor_job_valid |-> (xor_job_nsrc != 3'd0) && (xor_job_nsrc <= 3'd4));
+
+endmodule

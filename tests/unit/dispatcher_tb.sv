@@ -1,0 +1,783 @@
+// Unit bench of the mapper, lock table and dispatcher with host, drive, buffer and XOR models.
+`timescale 1ns/1ps
+module dispatcher_tb;
+  import starling_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.3475 clk = ~clk;
+
+  int passed = 0;
+  int failed = 0;
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("%s", what);
+    end
+  endtask
+
+  // ==========================================================================
+  // DESIGN
+  // ==========================================================================
+  logic [2:0]       cfg_member_count = 3'd4;
+  logic [4:0]       cfg_failed_members = '0;
+  logic [15:0]      cfg_timeout = '0;
+  logic             drive_enable = 1'b1;
+  logic             drive_reset = 1'b0;
+  logic             host_reset = 1'b0;
+  logic             member_abort_valid = 1'b0;
+  logic [2:0]       member_abort_member = '0;
+  logic [3:0]       member_abort_tag = '0;
+  logic             member_reset_done_valid = 1'b0;
+  logic [4:0]       member_reset_done_mask = '0;
+  logic [4:0]       hw_failed_set;
+  logic [6:0]       member_cmds_out;
+
+  logic             cmd_valid = 1'b0;
+  logic             cmd_ready;
+  logic [5:0]       cmd_tag = '0;
+  logic [47:0]      cmd_lba = '0;
+  logic [8:0]       cmd_count = '0;
+  logic             cmd_write = 1'b0;
+  logic             op_valid;
+  logic             op_ready;
+  logic [5:0]       op_tag;
+  logic [43:0]      op_row;
+  logic [2:0]       op_parity;
+  logic [2:0]       op_members;
+  logic [4:0]       op_first;
+  logic [5:0]       op_count;
+  logic [7:0]       op_offset;
+  logic             op_write;
+  logic             op_last;
+
+  logic             new_valid;
+  logic [5:0]       new_entry;
+  logic [5:0]       new_tag;
+  logic [43:0]      new_row;
+  logic [2:0]       new_parity;
+  logic [2:0]       new_members;
+  logic [4:0]       new_first;
+  logic [5:0]       new_count;
+  logic [7:0]       new_offset;
+  logic             new_write;
+  logic             new_last;
+  logic [31:0]      entry_valid;
+  logic [31:0]      entry_blocked;
+  logic [7:0]       entries_used;
+  logic             release_valid;
+  logic [5:0]       release_entry;
+  logic             order_space;
+
+  logic [31:0]      host_tag_gen = '0;
+  logic             row_insert_valid;
+  logic [5:0]       row_insert_tag;
+  logic             row_insert_last;
+  logic             row_end_valid;
+  logic [5:0]       row_end_tag;
+  logic             row_end_err;
+  logic             data_msg_valid = 1'b0;
+  logic             data_msg_end = 1'b0;
+  logic             data_msg_good = 1'b1;
+  logic [4:0]       data_msg_sectors = '0;
+  logic             phase_valid;
+  logic             phase_ready = 1'b0;
+  logic [6:0][31:0] phase_dw;
+  logic [2:0]       phase_ndw;
+  logic [4:0]       phase_sectors;
+  logic             phase_hold;
+  logic             phase_done_valid = 1'b0;
+  logic             phase_done_good = 1'b1;
+  logic             host_rx_slot_valid;
+  logic             host_rx_slot_ready = 1'b0;
+  logic [6:0]       host_rx_slot;
+  logic             host_tx_slot_valid;
+  logic             host_tx_slot_ready = 1'b0;
+  logic [6:0]       host_tx_slot;
+
+  logic             drive_rx_msg_valid = 1'b0;
+  logic             drive_rx_msg_ready;
+  logic [1:0]       drive_rx_msg_kind = '0;
+  logic [6:0][31:0] drive_rx_msg_dw = '0;
+  logic [2:0]       drive_rx_msg_ndw = '0;
+  logic             drive_rx_msg_good = 1'b1;
+  logic [4:0]       drive_rx_msg_sectors = '0;
+  logic             drive_rx_slot_valid;
+  logic             drive_rx_slot_ready = 1'b0;
+  logic [6:0]       drive_rx_slot;
+  logic             drive_tx_req_valid;
+  logic             drive_tx_req_ready = 1'b0;
+  logic [6:0][31:0] drive_tx_req_dw;
+  logic [2:0]       drive_tx_req_ndw;
+  logic [4:0]       drive_tx_req_sectors;
+  logic             drive_tx_slot_valid;
+  logic             drive_tx_slot_ready = 1'b0;
+  logic [6:0]       drive_tx_slot;
+  logic             drive_tx_done_valid = 1'b0;
+  logic             drive_tx_done_good = 1'b1;
+
+  logic             alloc_valid;
+  logic [11:0]      alloc_exclude;
+  logic             alloc_oldest;
+  logic             alloc_grant;
+  logic [6:0]       alloc_slot;
+  logic [6:0]       slots_free;
+  logic             free_valid;
+  logic [6:0]       free_slot;
+
+  logic             xor_job_valid;
+  logic             xor_job_ready = 1'b0;
+  logic [2:0]       xor_job_nsrc;
+  logic [3:0][6:0]  xor_job_src;
+  logic [6:0]       xor_job_dst;
+  logic [5:0]       xor_job_id;
+  logic             xor_done_valid = 1'b0;
+  logic [5:0]       xor_done_id = '0;
+  logic             ctx_bist_fail;
+
+  stripe_mapper u_mapper (
+    .clk (clk), .rst_n (rst_n), .cfg_member_count (cfg_member_count),
+    .cmd_valid (cmd_valid), .cmd_ready (cmd_ready), .cmd_tag (cmd_tag), .cmd_lba (cmd_lba),
+    .cmd_count (cmd_count), .cmd_write (cmd_write),
+    .op_valid (op_valid), .op_ready (op_ready), .op_tag (op_tag), .op_row (op_row),
+    .op_parity (op_parity), .op_members (op_members), .op_first (op_first), .op_count (op_count),
+    .op_offset (op_offset), .op_write (op_write), .op_last (op_last)
+  );
+
+  lock_table u_lock (
+    .clk (clk), .rst_n (rst_n),
+    .ins_valid (op_valid), .ins_ready (op_ready), .ins_tag (op_tag), .ins_row (op_row),
+    .ins_parity (op_parity), .ins_members (op_members), .ins_first (op_first), .ins_count (op_count),
+    .ins_offset (op_offset), .ins_write (op_write), .ins_last (op_last), .order_space (order_space),
+    .new_valid (new_valid), .new_entry (new_entry), .new_tag (new_tag), .new_row (new_row),
+    .new_parity (new_parity), .new_members (new_members), .new_first (new_first),
+    .new_count (new_count), .new_offset (new_offset), .new_write (new_write), .new_last (new_last),
+    .release_valid (release_valid), .release_entry (release_entry),
+    .entry_valid (entry_valid), .entry_blocked (entry_blocked), .entries_used (entries_used)
+  );
+
+  slot_allocator u_alloc (
+    .clk (clk), .rst_n (rst_n),
+    .alloc_valid (alloc_valid), .alloc_exclude (alloc_exclude), .alloc_oldest (alloc_oldest),
+    .alloc_grant (alloc_grant), .alloc_slot (alloc_slot),
+    .free_valid (free_valid), .free_slot (free_slot), .slots_free (slots_free)
+  );
+
+  dispatcher dut (
+    .clk (clk), .rst_n (rst_n), .bist_rst_n (rst_n),
+    .ctx_bist_en (1'b0), .ctx_bist_write (1'b0), .ctx_bist_compare (1'b0), .ctx_bist_addr (6'd0),
+    .ctx_bist_pattern (2'd0), .ctx_bist_clear (1'b0),
+    .*
+  );
+
+  // ==========================================================================
+  // BUFFER AND XOR MODEL
+  // ==========================================================================
+  // A slot holds one 64-bit token that stands for its sector.
+  logic [63:0] slot_mem [128];
+  bit          slot_used [128];
+
+  always @(posedge clk) begin
+    if (rst_n && alloc_valid && alloc_grant) begin
+      check(!slot_used[alloc_slot], $sformatf("slot %0d allocated twice", alloc_slot));
+      check(!alloc_exclude[alloc_slot[6:3]], "slot in an excluded bank");
+      slot_used[alloc_slot] = 1'b1;
+    end
+    if (rst_n && free_valid) begin
+      check(slot_used[free_slot], $sformatf("slot %0d freed while free", free_slot));
+      slot_used[free_slot] = 1'b0;
+    end
+  end
+
+  typedef struct {
+    int         due;
+    logic [5:0] id;
+  } xor_done_t;
+
+  xor_done_t xor_pending [$];
+  int        xor_jobs = 0;
+
+  always @(posedge clk) begin
+    xor_job_ready <= ($urandom_range(0, 3) == 0);
+    xor_done_valid <= 1'b0;
+    if (rst_n && xor_job_valid && xor_job_ready) begin
+      logic [63:0] value;
+      logic [11:0] banks;
+      value = '0;
+      banks = '0;
+      check(xor_job_nsrc >= 3'd1 && xor_job_nsrc <= 3'd4, "XOR source count");
+      for (int i = 0; i < int'(xor_job_nsrc); i++) begin
+        value = value ^ slot_mem[xor_job_src[i]];
+        check(!banks[xor_job_src[i][6:3]], "XOR sources share a bank");
+        check(slot_used[xor_job_src[i]], "XOR source slot not allocated");
+        banks[xor_job_src[i][6:3]] = 1'b1;
+      end
+      check(!banks[xor_job_dst[6:3]], "XOR target shares a bank with a source");
+      check(slot_used[xor_job_dst], "XOR target slot not allocated");
+      slot_mem[xor_job_dst] = value;
+      xor_pending.push_back('{cycle + 70, xor_job_id});
+      xor_jobs++;
+    end
+    if (xor_pending.size() != 0 && xor_pending[0].due <= cycle) begin
+      xor_done_valid <= 1'b1;
+      xor_done_id <= xor_pending[0].id;
+      void'(xor_pending.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // ARRAY REFERENCE
+  // ==========================================================================
+  logic [63:0] golden [longint];           // host LBA to token
+  logic [63:0] media [5][longint];         // member, member LBA
+  int          token_serial = 1;
+
+  function automatic logic [63:0] golden_at(input longint lba);
+    return golden.exists(lba) ? golden[lba] : 64'd0;
+  endfunction
+
+  function automatic logic [63:0] media_at(input int m, input longint lba);
+    return media[m].exists(lba) ? media[m][lba] : 64'd0;
+  endfunction
+
+  // member and member LBA of a host LBA
+  task automatic locate(input longint lba, input int members, output int member, output longint member_lba,
+                        output int parity_member, output longint row);
+    longint chunk;
+    int d;
+    chunk = lba / 8;
+    row = chunk / (members - 1);
+    d = int'(chunk % (members - 1));
+    parity_member = (members - 1) - int'(row % members);
+    member = (parity_member + 1 + d) % members;
+    member_lba = row * 8 + lba % 8;
+  endtask
+
+  // ==========================================================================
+  // HOST COMMANDS
+  // ==========================================================================
+  typedef struct {
+    bit          busy;
+    bit          write;
+    longint      lba;
+    int          count;
+    int          inserts;
+    int          ends;
+    bit          last_seen;
+    bit          err;
+    int          next_offset;
+    logic [63:0] token [256];
+  } host_tag_t;
+
+  host_tag_t host [32];
+  int        commands_done = 0;
+  int        commands_err = 0;
+
+  task automatic issue(input int tag, input longint lba, input int count, input bit write);
+    host[tag].busy = 1'b1;
+    host[tag].write = write;
+    host[tag].lba = lba;
+    host[tag].count = count;
+    host[tag].inserts = 0;
+    host[tag].ends = 0;
+    host[tag].last_seen = 1'b0;
+    host[tag].err = 1'b0;
+    host[tag].next_offset = 0;
+    for (int i = 0; i < count; i++) begin
+      if (write) begin
+        host[tag].token[i] = {16'(token_serial), 8'(tag), 40'(lba + i)};
+        golden[lba + i] = host[tag].token[i];
+      end else begin
+        host[tag].token[i] = golden_at(lba + i);
+      end
+    end
+    token_serial++;
+    @(negedge clk);
+    while (!cmd_ready) begin
+      @(negedge clk);
+    end
+    cmd_valid = 1'b1;
+    cmd_tag = 6'(tag);
+    cmd_lba = 48'(lba);
+    cmd_count = 9'(count);
+    cmd_write = write;
+    @(negedge clk);
+    cmd_valid = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && row_insert_valid) begin
+      host[row_insert_tag[4:0]].inserts++;
+      if (row_insert_last) begin
+        host[row_insert_tag[4:0]].last_seen = 1'b1;
+      end
+    end
+    if (rst_n && row_end_valid) begin
+      int t;
+      t = int'(row_end_tag[4:0]);
+      check(host[t].busy, "row end for an idle tag");
+      host[t].ends++;
+      if (row_end_err) begin
+        host[t].err = 1'b1;
+      end
+      if (host[t].last_seen && host[t].ends == host[t].inserts) begin
+        host[t].busy = 1'b0;
+        commands_done++;
+        if (host[t].err) begin
+          commands_err++;
+        end else begin
+          check(host[t].next_offset == host[t].count, $sformatf("tag %0d ended before all its data moved", t));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // HOST DATA PHASE MODEL
+  // ==========================================================================
+  typedef struct {
+    int tag;
+    int offset;
+    int count;
+  } phase_t;
+
+  phase_t      write_phases [$];
+  int          read_expect_tag [$];
+  int          read_expect_offset [$];
+  bit          host_frame_busy = 1'b0;
+  int          host_frame_due;
+  bit          host_frame_setup_write;
+  phase_t      host_frame_phase;
+  int          read_phases = 0;
+  int          write_phase_count = 0;
+  phase_t      current_read;
+  int          read_slots_needed = 0;
+  int          read_slots_taken = 0;
+
+  always @(posedge clk) begin
+    phase_ready <= !host_frame_busy && ($urandom_range(0, 2) != 0) && !(phase_valid && phase_ready);
+    phase_done_valid <= 1'b0;
+    if (rst_n && phase_valid && phase_ready && !host_frame_busy) begin
+      host_frame_busy = 1'b1;
+      host_frame_due = cycle + $urandom_range(3, 40);
+      host_frame_setup_write = 1'b0;
+      if (phase_dw[0][7:0] == FIS_DMA_SETUP) begin
+        phase_t p;
+        p.tag = int'(phase_dw[1][4:0]);
+        p.offset = int'(phase_dw[4] / 512);
+        p.count = int'(phase_dw[5] / 512);
+        check(host[p.tag].busy, "DMA Setup for an idle tag");
+        check(p.offset == host[p.tag].next_offset, $sformatf("data phase of tag %0d out of order", p.tag));
+        check(p.count >= 1 && p.count <= 32, "data phase size");
+        host[p.tag].next_offset = p.offset + p.count;
+        if (phase_dw[0][13]) begin
+          check(!host[p.tag].write && !phase_dw[0][15], "read DMA Setup for a write");
+          check(phase_hold, "read DMA Setup does not hold the lane");
+          current_read = p;
+          read_phases++;
+          for (int i = 0; i < p.count; i++) begin
+            read_expect_tag.push_back(p.tag);
+            read_expect_offset.push_back(p.offset + i);
+          end
+        end else begin
+          check(host[p.tag].write && phase_dw[0][15], "write DMA Setup for a read");
+          host_frame_setup_write = 1'b1;
+          host_frame_phase = p;
+          write_phase_count++;
+        end
+      end else if (phase_dw[0][7:0] == FIS_DATA) begin
+        check(phase_sectors >= 5'd1 && phase_sectors <= 5'd16, "Data FIS size");
+        check(int'(phase_sectors) <= current_read.count, "Data FIS beyond its phase");
+        current_read.count = current_read.count - int'(phase_sectors);
+        read_slots_needed = read_slots_needed + int'(phase_sectors);
+        check(phase_hold == (current_read.count != 0), "hold flag of a Data FIS");
+      end else begin
+        check(1'b0, "unknown data phase frame");
+      end
+    end else if (host_frame_busy && cycle >= host_frame_due && read_slots_taken >= read_slots_needed) begin
+      host_frame_busy = 1'b0;
+      phase_done_valid <= 1'b1;
+      phase_done_good <= 1'b1;
+      if (host_frame_setup_write) begin
+        write_phases.push_back(host_frame_phase);
+      end
+    end
+  end
+
+  // read data leaves through the transmit slots
+  always @(posedge clk) begin
+    host_tx_slot_ready <= (read_expect_tag.size() != 0) && ($urandom_range(0, 3) != 0);
+    if (rst_n && host_tx_slot_valid && host_tx_slot_ready) begin
+      int t;
+      int o;
+      check(read_expect_tag.size() != 0, "read slot with no Data FIS");
+      t = read_expect_tag.pop_front();
+      o = read_expect_offset.pop_front();
+      read_slots_taken++;
+      check(slot_used[host_tx_slot], "read slot not allocated");
+      check(slot_mem[host_tx_slot] == host[t].token[o],
+            $sformatf("tag %0d sector %0d read %h, want %h", t, o, slot_mem[host_tx_slot], host[t].token[o]));
+    end
+  end
+
+  // write data arrives as Data FISes of up to 16 sectors
+  initial begin
+    forever begin
+      phase_t p;
+      @(negedge clk);
+      if (write_phases.size() != 0) begin
+        int done;
+        p = write_phases.pop_front();
+        done = 0;
+        while (done < p.count) begin
+          int n;
+          n = $urandom_range(1, 16);
+          if (n > p.count - done) begin
+            n = p.count - done;
+          end
+          repeat ($urandom_range(1, 20)) @(negedge clk);
+          data_msg_valid = 1'b1;
+          data_msg_end = 1'b0;
+          @(negedge clk);
+          data_msg_valid = 1'b0;
+          for (int i = 0; i < n; i++) begin
+            host_rx_slot_ready = 1'b0;
+            while (!host_rx_slot_valid) begin
+              @(negedge clk);
+            end
+            host_rx_slot_ready = 1'b1;
+            check(slot_used[host_rx_slot], "write slot not allocated");
+            slot_mem[host_rx_slot] = host[p.tag].token[p.offset + done + i];
+            @(negedge clk);
+            host_rx_slot_ready = 1'b0;
+          end
+          repeat ($urandom_range(1, 10)) @(negedge clk);
+          data_msg_valid = 1'b1;
+          data_msg_end = 1'b1;
+          data_msg_good = 1'b1;
+          data_msg_sectors = 5'(n);
+          @(negedge clk);
+          data_msg_valid = 1'b0;
+          done = done + n;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DRIVE MODEL
+  // ==========================================================================
+  typedef struct {
+    int     member;
+    int     tag;
+    bit     write;
+    longint lba;
+    int     count;
+  } member_cmd_t;
+
+  member_cmd_t drive_queue [$];
+  bit          drive_tag_busy [5][12];
+  int          member_commands = 0;
+  bit          lane_busy = 1'b0;
+  int          lane_due;
+  bit          lane_is_data;
+  int          lane_data_member;
+  int          lane_data_sectors;
+  int          data_waiting_member = -1;
+  int          data_slots_left = 0;
+  member_cmd_t data_waiting_cmd;
+  bit          data_arrived = 1'b0;
+
+  always @(posedge clk) begin
+    drive_tx_req_ready <= !lane_busy && ($urandom_range(0, 2) != 0) && !(drive_tx_req_valid && drive_tx_req_ready)
+                        && !drive_reset;
+    drive_tx_done_valid <= 1'b0;
+    if (drive_reset) begin
+      lane_busy = 1'b0;
+    end else if (rst_n && drive_tx_req_valid && drive_tx_req_ready && !lane_busy) begin
+      lane_busy = 1'b1;
+      lane_due = cycle + $urandom_range(3, 30);
+      lane_is_data = 1'b0;
+      if (drive_tx_req_dw[0][7:0] == FIS_REG_H2D) begin
+        member_cmd_t c;
+        c.member = int'(drive_tx_req_dw[0][11:8]);
+        c.tag = int'(drive_tx_req_dw[3][7:3]);
+        c.write = (drive_tx_req_dw[0][23:16] == CMD_WRITE_FPDMA);
+        c.lba = longint'({drive_tx_req_dw[2][23:0], drive_tx_req_dw[1][23:0]});
+        c.count = int'(drive_tx_req_dw[0][31:24]);
+        check(drive_tx_req_dw[0][15], "member command without the C bit");
+        check(c.member < int'(cfg_member_count), "member command to an absent member");
+        check(!cfg_failed_members[c.member], "member command to a failed member");
+        check(c.tag < 12, "member tag range");
+        check(c.count >= 1 && c.count <= 8, "member command size");
+        check(!drive_tag_busy[c.member][c.tag], $sformatf("member %0d tag %0d reused while busy", c.member, c.tag));
+        check(c.lba % 8 + c.count <= 8, "member command crosses a chunk");
+        drive_tag_busy[c.member][c.tag] = 1'b1;
+        drive_queue.push_back(c);
+        member_commands++;
+      end else if (drive_tx_req_dw[0][7:0] == FIS_DATA) begin
+        check(int'(drive_tx_req_dw[0][11:8]) == data_waiting_member, "write data for a member that did not ask");
+        check(int'(drive_tx_req_sectors) == data_waiting_cmd.count, "write Data FIS size");
+        lane_is_data = 1'b1;
+        data_slots_left = int'(drive_tx_req_sectors);
+      end
+    end else if (lane_busy && cycle >= lane_due && data_slots_left == 0) begin
+      lane_busy = 1'b0;
+      drive_tx_done_valid <= 1'b1;
+      drive_tx_done_good <= 1'b1;
+      if (lane_is_data) begin
+        data_arrived = 1'b1;
+      end
+    end
+  end
+
+  // write data slots
+  int data_slot_index = 0;
+
+  always @(posedge clk) begin
+    drive_tx_slot_ready <= (data_slots_left != 0) && ($urandom_range(0, 2) != 0);
+    if (rst_n && drive_tx_slot_valid && drive_tx_slot_ready) begin
+      check(data_slots_left != 0, "write slot with no Data FIS");
+      check(slot_used[drive_tx_slot], "member write slot not allocated");
+      media[data_waiting_cmd.member][data_waiting_cmd.lba + data_slot_index] = slot_mem[drive_tx_slot];
+      data_slot_index++;
+      data_slots_left--;
+    end
+  end
+
+  task automatic send_message(input logic [1:0] kind, input logic [6:0][31:0] dw, input logic good,
+                              input logic [4:0] sectors);
+    @(negedge clk);
+    drive_rx_msg_valid = 1'b1;
+    drive_rx_msg_kind = kind;
+    drive_rx_msg_dw = dw;
+    drive_rx_msg_good = good;
+    drive_rx_msg_sectors = sectors;
+    @(posedge clk);
+    while (!drive_rx_msg_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    drive_rx_msg_valid = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
+        member_cmd_t c;
+        logic [6:0][31:0] dw;
+        int pick;
+        pick = $urandom_range(0, drive_queue.size() - 1);
+        c = drive_queue[pick];
+        drive_queue.delete(pick);
+        repeat ($urandom_range(0, 30)) @(negedge clk);
+        dw = '0;
+        dw[0] = {16'd0, 1'b0, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
+        dw[1] = 32'(c.tag);
+        dw[5] = 32'(c.count * 512);
+        send_message(MSG_FIS, dw, 1'b1, 5'd0);
+        if (!c.write) begin
+          dw = '0;
+          dw[0] = {20'd0, 4'(c.member), FIS_DATA};
+          send_message(MSG_DATA_START, dw, 1'b1, 5'd0);
+          for (int i = 0; i < c.count; i++) begin
+            drive_rx_slot_ready = 1'b0;
+            while (!drive_rx_slot_valid) begin
+              @(negedge clk);
+            end
+            drive_rx_slot_ready = 1'b1;
+            if (drive_rx_slot != SLOT_DISCARD) begin
+              check(slot_used[drive_rx_slot], "member read slot not allocated");
+              slot_mem[drive_rx_slot] = media_at(c.member, c.lba + i);
+            end
+            @(negedge clk);
+            drive_rx_slot_ready = 1'b0;
+          end
+          send_message(MSG_DATA_END, dw, 1'b1, 5'(c.count));
+        end else begin
+          data_waiting_member = c.member;
+          data_waiting_cmd = c;
+          data_slot_index = 0;
+          data_arrived = 1'b0;
+          while (!data_arrived) begin
+            @(negedge clk);
+          end
+          data_waiting_member = -1;
+        end
+        dw = '0;
+        dw[0] = {8'h00, 8'h40, 4'h4, 4'(c.member), FIS_SET_DEVICE_BITS};
+        dw[1] = 32'(1) << c.tag;
+        drive_tag_busy[c.member][c.tag] = 1'b0;
+        send_message(MSG_FIS, dw, 1'b1, 5'd0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // CHECKS ON THE ARRAY
+  // ==========================================================================
+  task automatic check_rows(input int members, input longint first_lba, input longint last_lba);
+    longint first_row;
+    longint last_row;
+    first_row = first_lba / 8 / (members - 1);
+    last_row = last_lba / 8 / (members - 1);
+    for (longint r = first_row; r <= last_row; r++) begin
+      int p;
+      p = (members - 1) - int'(r % members);
+      for (int k = 0; k < 8; k++) begin
+        logic [63:0] sum;
+        sum = media_at(p, r * 8 + k);
+        for (int d = 0; d < members - 1; d++) begin
+          int m;
+          longint lba;
+          m = (p + 1 + d) % members;
+          lba = (r * (members - 1) + d) * 8 + k;
+          sum = sum ^ media_at(m, r * 8 + k);
+          if (!cfg_failed_members[m]) begin
+            check(media_at(m, r * 8 + k) == golden_at(lba), $sformatf("member %0d holds stale data of LBA %0d", m, lba));
+          end
+        end
+        if (cfg_failed_members == 0) begin
+          check(sum == 0, $sformatf("parity of row %0d offset %0d", r, k));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // TEST SEQUENCE
+  // ==========================================================================
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 1'b0;
+      for (int t = 0; t < 32; t++) begin
+        busy = busy || host[t].busy;
+      end
+      if (!busy || waited > 400000) begin
+        break;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    check(waited <= 400000, "commands did not finish");
+    repeat (50) @(negedge clk);
+  endtask
+
+  function automatic int free_tag();
+    int start;
+    start = $urandom_range(0, 31);
+    for (int i = 0; i < 32; i++) begin
+      if (!host[(start + i) % 32].busy) begin
+        return (start + i) % 32;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic traffic(input int number, input longint span, input int max_count);
+    for (int i = 0; i < number; i++) begin
+      int tag;
+      longint lba;
+      int count;
+      tag = free_tag();
+      while (tag < 0) begin
+        @(negedge clk);
+        tag = free_tag();
+      end
+      lba = longint'($urandom_range(0, int'(span)));
+      count = $urandom_range(1, max_count);
+      issue(tag, lba, count, 1'($urandom_range(0, 1)));
+      repeat ($urandom_range(0, 40)) @(negedge clk);
+    end
+  endtask
+
+  task automatic read_back(input longint first_lba, input longint last_lba);
+    for (longint lba = first_lba; lba <= last_lba; lba += 64) begin
+      int tag;
+      tag = free_tag();
+      while (tag < 0) begin
+        @(negedge clk);
+        tag = free_tag();
+      end
+      issue(tag, lba, 64, 1'b0);
+    end
+  endtask
+
+  initial begin
+    for (int i = 0; i < 128; i++) begin
+      slot_mem[i] = '0;
+      slot_used[i] = 1'b0;
+    end
+    for (int t = 0; t < 32; t++) begin
+      host[t].busy = 1'b0;
+    end
+    for (int m = 0; m < 5; m++) begin
+      for (int t = 0; t < 12; t++) begin
+        drive_tag_busy[m][t] = 1'b0;
+      end
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // healthy arrays of three, four and five members
+    for (int members = 3; members <= 5; members++) begin
+      cfg_member_count = 3'(members);
+      golden.delete();
+      for (int m = 0; m < 5; m++) begin
+        media[m].delete();
+      end
+      traffic(60, 300, 40);
+      traffic(20, 2000, 256);
+      wait_idle();
+      check_rows(members, 0, 2300);
+      read_back(0, 2300);
+      wait_idle();
+    end
+
+    // one failed member: degraded reads and writes
+    cfg_member_count = 3'd4;
+    golden.delete();
+    for (int m = 0; m < 5; m++) begin
+      media[m].delete();
+    end
+    traffic(40, 400, 40);
+    wait_idle();
+    cfg_failed_members = 5'b00100;
+    traffic(60, 400, 40);
+    wait_idle();
+    read_back(0, 440);
+    wait_idle();
+    check_rows(4, 0, 440);
+    cfg_failed_members = '0;
+
+    check(xor_jobs > 0, "XOR jobs ran");
+    check(commands_err == 0, "commands ended in error");
+    $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d",
+             member_commands, xor_jobs, read_phases, write_phase_count, commands_done);
+    $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #200ms;
+    $error("watchdog");
+    $display("dispatcher_tb: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -57,6 +57,11 @@ module sg13g2_IOPadIOVss ();
 endmodule
 MODELS
 
+# The stages that guide the search name the pads too.
+for stage in "$work"/in/stages/*.v; do
+  cat "$work/in/pads.v" >> "$stage"
+done
+
 # Values that the RTL leaves open may then take any value in the netlist.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then

@@ -38,6 +38,11 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top $top {*}$rtl_files
 read_sdc $sdc_file
 
+# The estimate reads the bound on rst_n, an input without a clock, as a
+# budget of under a nanosecond and then gives up the whole clock for it
+# (FLOW-042). Synthesis leaves rst_n untimed; layout and sign-off keep the bound.
+set_false_path -from [get_ports rst_n]
+
 # Clock gates are kept as written, also one whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 

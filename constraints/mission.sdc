@@ -27,10 +27,12 @@ set_output_delay -clock spi_sck -max 45.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # RESET
-# rst_n is asynchronous to every clock. Its assertion must reach every reset
-# synchronizer and the SPI shifter within one clk period, and release is
-# timed again behind the synchronizers, so its own hold check is dropped.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.695
+# rst_n is asynchronous to every clock. The test-mode bypass behind each
+# reset synchronizer keeps a path from the pad to every clear pin, so its
+# assertion is bounded to one lclk period, a fifth of the shortest rst_n
+# pulse (100 ns). Release is timed behind the synchronizers, so the pad's
+# own hold check is dropped.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 20.0
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS

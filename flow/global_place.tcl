@@ -8,10 +8,11 @@ open_stage 4_scan
 # stitched by those places, and a second, incremental pass settles the
 # lockup latches and their ties.
 set_global_routing_layer_adjustment $signal_layers 0.3
-global_placement -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right \
-  -routability_driven
+global_placement -density $place_density -overflow $place_overflow \
+  -pad_left $place_pad_left -pad_right $place_pad_right -routability_driven
 stitch_scan_chains
-global_placement -incremental -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right
+global_placement -incremental -density $place_density -overflow $place_overflow \
+  -pad_left $place_pad_left -pad_right $place_pad_right
 
 check_constraints
 estimate_parasitics -placement

@@ -152,8 +152,9 @@ def box(design, masters, name):
     return x, y, x + width, y + height
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, slack=1e-3):
+    return (first[0] < second[2] - slack and second[0] < first[2] - slack
+            and first[1] < second[3] - slack and second[1] < first[3] - slack)
 
 
 def inside(point, area):

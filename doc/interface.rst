@@ -151,8 +151,8 @@ A tag ends with ERR in these cases:
 * the host companion reported bad status for one of its Data FISes, in
   either direction (SATA does not retransmit Data FISes), in which case the
   rows of that tag whose data was bad write nothing to the members,
-* the command is malformed: sector count 0 or over 256, or a tag that is
-  still outstanding. The malformed command runs no row operation, and the
+* the command is malformed: sector count 0 or over 256, a range beyond the
+  last row, or a tag that is still outstanding. The malformed command runs no row operation, and the
   earlier command of that tag is not affected.
 
 Non-queued commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT and the
@@ -238,6 +238,10 @@ rotating left-symmetrically.
      - ``(p + 1 + d) mod N``
    * - member LBA
      - ``8r + (LBA mod 8)``
+
+Rows are numbered with 32 bits, so each member holds at most 2^35 sectors
+(16 TiB) and the host sees at most ``(N-1)`` times that. A command that
+reaches beyond the last row ends with ERR and runs no row operation.
 
 Parity is the XOR of the row's data chunks at each sector offset. A member
 that is marked failed is never read or written. A read of its data is

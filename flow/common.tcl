@@ -53,25 +53,47 @@ proc wire_estimates {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# PAD LIST
+# Rows of side, position, signal and cell, in the order of the file.
+proc read_pad_list {} {
+  global pad_list
+  set pads [list]
+  set channel [open $pad_list]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} {
+      lappend pads [split $line ,]
+    }
+  }
+  close $channel
+  return $pads
+}
+
 # CONNECTIVITY
-# The core-side net of the pad that serves a port.
-proc pad_core_net {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
+# The pad cell that serves a port.
+proc pad_of_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL"} {
     error "$port is no port of the design"
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] ni {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} continue
-    foreach pin {p2c c2p} {
-      set core_pin [$inst findITerm $pin]
-      if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} {
-        return [$core_pin getNet]
-      }
+    if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} {
+      return [$iterm getInst]
     }
   }
   error "port $port reaches no pad cell"
+}
+
+# The core-side net of the pad that serves a port.
+proc pad_core_net {port} {
+  set pad [pad_of_port $port]
+  foreach pin {p2c c2p} {
+    set core_pin [$pad findITerm $pin]
+    if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} {
+      return [$core_pin getNet]
+    }
+  }
+  error "pad [$pad getName] of $port has no core-side net"
 }
 
 # The instance pin that drives a net, or NULL for a port or an undriven net.

@@ -58,15 +58,7 @@ set core_height [snap [expr {max($core_side, $least_height)}] $row_height]
 # DIE
 # From the die edge in: seal ring, bond pads, pad cells, then the gap that
 # holds the core supply ring. The die grows if a side's pads do not fit.
-set pads [list]
-set channel [open $pad_list]
-gets $channel
-while {[gets $channel line] >= 0} {
-  if {[string trim $line] ne ""} {
-    lappend pads [split $line ,]
-  }
-}
-close $channel
+set pads [read_pad_list]
 set side_count [dict create]
 foreach pad $pads {
   dict incr side_count [lindex $pad 0]
@@ -117,19 +109,6 @@ foreach kind {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVs
     }
   }
   dict set supply_pads $kind [lsort -dictionary $found]
-}
-
-proc pad_of_port {port} {
-  set bterm [$::block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "pad list names $port, which is no port of the design"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} {
-      return [$iterm getInst]
-    }
-  }
-  error "port $port reaches no pad cell"
 }
 
 set side_rows {north IO_NORTH south IO_SOUTH east IO_EAST west IO_WEST}

@@ -88,6 +88,7 @@ set scan_heads {
 # PLACEMENT
 set place_density 0.60
 set place_overflow 0.05                       ;# fewer cells left over macros and channels for legalization
+set place_timing_driven 1                     ;# on the pass after the stitch, with the repairs that it keeps
 set place_pad_left 0
 set place_pad_right 0
 

@@ -349,14 +349,17 @@ def main():
             return clock_roots(net_of.get((source, "A0"))) | clock_roots(net_of.get((source, "A1")))
         return clock_roots(net_of.get((source, "CLK" if master == "sg13g2_slgcp_1" else "A")))
 
-    def reached(net):
-        """The pins that a net reaches through buffers."""
+    def reached(net, inverted=False, depth=0):
+        """The pins that a net reaches through buffers and inverters, with the parity of the way."""
         found = []
         for instance, pin in loads.get(net, ()):
-            if components[instance]["master"].startswith("sg13g2_buf"):
-                found += reached(net_of.get((instance, "X")))
+            master = components[instance]["master"]
+            if master.startswith("sg13g2_buf") and depth < 64:
+                found += reached(net_of.get((instance, "X")), inverted, depth + 1)
+            elif master.startswith("sg13g2_inv") and depth < 64:
+                found += reached(net_of.get((instance, "Y")), not inverted, depth + 1)
             else:
-                found.append((instance, pin))
+                found.append((instance, pin, inverted))
         return found
 
     shift_clocks = settings["shift_clocks"].split()
@@ -369,7 +372,7 @@ def main():
         counts = collections.Counter()
         pad = pad_of_net.get(pin_net.get(head_port))
         tail_pad = pad_of_net.get(pin_net.get(tail_port))
-        firsts = [instance for instance, pin in reached(net_of.get((pad, "p2c"))) if pin == "D"]
+        firsts = [instance for instance, pin, inverted in reached(net_of.get((pad, "p2c"))) if pin == "D" and not inverted]
         if len(firsts) != 1 or not tail_pad:
             faults.append(f"chain {chain} has no single register behind {head_port}")
             continue
@@ -380,10 +383,10 @@ def main():
                 roots = clock_roots(net_of.get((register, "CLK"))) & set(shift_clocks)
                 counts[roots.pop() if len(roots) == 1 else "unknown"] += 1
             targets = reached(net_of.get((register, "Q")))
-            if (tail_pad, "c2p") in targets:
+            if (tail_pad, "c2p", False) in targets:
                 break
-            followers = [instance for instance, pin in targets
-                         if pin == "SCD" or (pin == "D" and components[instance]["master"] == lockup)]
+            followers = [instance for instance, pin, inverted in targets if not inverted
+                         and (pin == "SCD" or (pin == "D" and components[instance]["master"] == lockup))]
             if len(followers) != 1 or followers[0] in visited:
                 faults.append(f"chain {chain} breaks after {register}")
                 break
@@ -403,6 +406,44 @@ def main():
     lengths = " ".join(f"{chain}:" + "/".join(str(counts[clock]) for clock in shift_clocks) for chain, counts in chain_counts.items())
     checks.item(not faults, "scan", "; ".join(faults[:5]) + ("; " if faults else "")
                 + f"registers by {'/'.join(shift_clocks)} in each chain {lengths}")
+
+    # PORT REGISTERS
+    # Each link lane register stands on the outermost row or site in front of its pad.
+    def source_register(net, depth=0):
+        source = drivers.get(net)
+        if not source or depth > 64:
+            return None
+        master = components[source[0]]["master"]
+        if master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            return source_register(net_of.get((source[0], "A")), depth + 1)
+        return source[0]
+
+    reach = number(settings, "ring_gap_um") + 3 * row_height
+    faults = []
+    checked = 0
+    for row in rows:
+        lane = re.match(r"(host|drive)_(rx|tx)_", row["signal"])
+        if not lane:
+            continue
+        pad = pad_of_net.get(pin_net.get(row["signal"]))
+        if lane.group(2) == "rx":
+            found = [instance for instance, pin, inverted in reached(net_of.get((pad, "p2c"))) if pin == "D"]
+            register = found[0] if len(found) == 1 else None
+        else:
+            register = source_register(net_of.get((pad, "c2p")))
+        if not register:
+            faults.append(f"{row['signal']} has no single lane register")
+            continue
+        left, bottom, right, top = box(design, masters, register)
+        pad_box = box(design, masters, pad)
+        middle = ((left + right) / 2, (bottom + top) / 2)
+        pad_middle = ((pad_box[0] + pad_box[2]) / 2, (pad_box[1] + pad_box[3]) / 2)
+        across, along = (0, 1) if row["side"] in ("west", "east") else (1, 0)
+        gap = min(abs(middle[across] - pad_box[across]), abs(middle[across] - pad_box[across + 2]))
+        if gap > reach or abs(middle[along] - pad_middle[along]) > (pad_box[along + 2] - pad_box[along]) / 2:
+            faults.append(f"{register} stands {gap:.0f} um from its pad {pad}")
+        checked += 1
+    checks.item(not faults, "registers", "; ".join(faults[:3]) or f"{checked} link lane registers in front of their pads")
 
     # ROUTING LAYERS
     top_layer = limits.get("routing", {}).get("top_layer", LAYER_ORDER[-1])

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and each finding below came with a failing case.
+A second set of cases was later worked through on the plan and the
+specification, and the protocol models added their own counterexamples.
+Every fix is in the specification. "Covered by" names the testbench run
+(``+test=NAME``) or the flow run that exercises the case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tag 2 reads rows 6 and 7 and opens its data phase while tag 1 holds row 7 for a read-modify-write whose host data cannot enter
+     - serious
+     - Rows of one command enter the lock table together, and host data phases open in lock-table order
+     - ``order``
+   * - R2
+     - A read tag is reported in Set Device Bits before its data is sent, because the host lane is busy with another tag
+     - serious
+     - A read tag completes only after good status on its last host Data FIS
+     - ``order``
+   * - R3
+     - A 32-sector chunk makes a full-stripe write need 160 slots of 96, and in-order dispatch stops
+     - serious
+     - Chunk fixed at 8 sectors, at most 40 slots per row operation, 91 slots for row operations
+     - ``order``
+   * - R4
+     - A read-modify-write over two chunks at 5 members needs 5 XOR sources
+     - serious
+     - Read-modify-write only for one written chunk at an offset, reconstruct-write otherwise
+     - ``basic``, ``degraded``
+   * - R5
+     - The lock is released between the reads and writes of a read-modify-write, and a second one reads stale parity
+     - serious
+     - Only the end of the row operation, after all writes, releases the lock
+     - ``order``; protocol model fault switch 1
+   * - R6
+     - A refused write-back loses the words in flight in the XOR pipeline
+     - minor
+     - Skid buffer as deep as the pipeline, reads stop until it drains
+     - XOR engine unit bench; ``workload``
+   * - R7
+     - A per-frame throughput figure always reads 100 MB/s
+     - minor
+     - ``link_mbps`` counts lost data-phase cycles against the forwarding latency
+     - ``stream``
+   * - R8
+     - A failed or silent member holds its lock, slots and context for good, and the buffer runs dry
+     - serious
+     - Every member command ends as completed, failed or aborted, and every end frees its resources
+     - ``errors``
+   * - R9
+     - A datapath reset or MBIST under live ports cuts frames and overwrites the contexts
+     - serious
+     - Both accepted only with both ports in reset and stopped; window busy; guarded BIST enable
+     - ``resets``, ``mbist``
+   * - R10
+     - A port reset released in mid-frame parses payload as a header
+     - serious
+     - Receive lanes wait for the frame flag low after any reset; transmit resets at frame end
+     - ``resets``, ``release``
+   * - R11
+     - A synchronized SPI reset swallows the first edges of the first transfer
+     - serious
+     - No synchronizer; the shifter clears on ``rst_n`` low or ``spi_cs_n`` high
+     - ``release``, ``minreset``
+   * - R12
+     - The SRAM inputs miss hold at the pins by about 0.65 ns
+     - serious
+     - The macro clock pins are clocked about 0.8 ns ahead of the wrapper registers
+     - Clock tree run (not yet run)
+   * - R13
+     - Flip-flop mailboxes and hold repair overshoot 32,000 instances
+     - serious
+     - Mailboxes in reserved buffer slots; the lock-table size sets the count
+     - Synthesis cell counts in the run table (still over, see the README)
+   * - R14
+     - The link output budget left out the clock root and trunk
+     - minor
+     - 30 mA transmit pads, no test mux after a port register, budget restated
+     - Output port paths after the clock tree (not yet run)
+   * - R15
+     - Context SRAMs on the north edge crowd the receive pads' registers
+     - minor
+     - Stacked in the middle of the north band, one register street in
+     - First floorplan
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - S1
+     - An aborted member write is dropped, and the member keeps old data under good parity
+     - An aborted write keeps slots and lock and is issued again; a second abort by an NCQ error or timeout fails the member
+     - ``errors``; protocol model fault switch 2
+   * - S2
+     - The oldest read fails after younger reads fill the buffer, and its degraded rerun finds no slots
+     - 40 slots are kept for the oldest unfinished row operation
+     - ``order``; protocol model fault switch 3
+   * - S3
+     - Bad status on a host Data FIS hangs a read tag or stores corrupt write data
+     - ERR on bad status in either direction; member writes wait for good status on all host frames of the row
+     - ``errors``
+   * - S4
+     - A timed-out member tag is reused while the drive still owns it
+     - The tag stays reserved and its late frames are dropped until firmware reports the member reset
+     - ``errors``; protocol model fault switch 4
+   * - S5
+     - Ports run while the datapath reset or MBIST owns the memories
+     - Both accepted only when both lanes have stopped; port resets are held until they end
+     - ``resets``
+
+Protocol model findings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - M1
+     - Two drive port resets during one read-modify-write fail two members
+     - Port-reset aborts never count against a member
+     - Protocol model fault switch 8
+   * - M2
+     - A timed-out write issued again at once lands late over newer data
+     - A timed-out write is issued again only after the member reset
+     - Protocol model fault switch 6
+   * - M3
+     - An aborted read of a healthy member is rebuilt around it although another member has failed
+     - Such a read is issued to the same member again
+     - Protocol model fault switch 7
+   * - M4
+     - A lookup that hits an owner ending in the same cycle leaves the waiter blocked for good
+     - The new entry is inserted unblocked
+     - Lock-pipeline model fault switch 4; lock table unit bench
+   * - M5
+     - The slot reserve tested before the allocation deadlocks
+     - At least 40 slots must stay free after a younger allocation
+     - Protocol model fault switch 5
+   * - M6
+     - With the lowest bank first, the oldest operation can find too few distinct banks for one sector offset
+     - Each slot comes from the fullest allowed bank
+     - Stripe buffer unit bench

@@ -560,6 +560,8 @@ module dispatcher
   logic [63:0] seq_old_row;
   logic [11:0] used_banks [8];
   logic [5:0]  fill_wait;
+  logic [5:0]  oldest_refused;   // admission refusals of the oldest operation in a row
+  logic        starving;         // younger operations wait until the oldest is admitted
   logic [2:0]  abandon_col;
   logic        seq_tag_take;
   logic        seq_tag_release;
@@ -779,6 +781,8 @@ module dispatcher
       seq_list <= '0;
       seq_col <= '0;
       fill_wait <= '0;
+      oldest_refused <= '0;
+      starving <= 1'b0;
       abandon_col <= '0;
       seq_tag <= '0;
       seq_row <= '0;
@@ -852,6 +856,9 @@ module dispatcher
 
         Q_CHECK: begin
           if (plan_unrecoverable) begin
+            if (is_oldest) begin
+              starving <= 1'b0;
+            end
             op_around[seq_entry] <= plan_around;
             op_failed[seq_entry] <= plan_failed;
             op_rebuild[seq_entry] <= 1'b0;
@@ -862,7 +869,11 @@ module dispatcher
             seq_stage_entry <= seq_entry;
             seq_stage_value <= ST_PHASE;
             seq_state <= Q_SETTLE;
-          end else if (admit && (op_stage[seq_entry] == ST_ALLOC)) begin
+          end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving)) begin
+            if (is_oldest) begin
+              oldest_refused <= '0;
+              starving <= 1'b0;
+            end
             op_around[seq_entry] <= plan_around;
             op_failed[seq_entry] <= plan_failed;
             op_rebuild[seq_entry] <= (plan_rebuild_col != 8'd0);
@@ -873,7 +884,19 @@ module dispatcher
               used_banks[k] <= '0;
             end
             seq_state <= Q_LIST;
+          end else if (is_oldest && (oldest_refused == 6'd63) && (preempt_pick != '1)) begin
+            // Younger operations that wait for their data phase hold the tags or slots
+            // the oldest needs, and they would wait for it forever: send one back.
+            oldest_refused <= '0;
+            starving <= 1'b1;
+            preempt_valid <= 1'b1;
+            preempt_entry <= EB'(preempt_pick);
+            seq_scan <= ring_oldest;
+            seq_state <= Q_SETTLE;
           end else begin
+            if (is_oldest) begin
+              oldest_refused <= oldest_refused + 6'd1;
+            end
             seq_scan <= seq_scan + 7'd1;
             seq_state <= Q_SCAN;
           end
@@ -1472,7 +1495,8 @@ module dispatcher
                        && (member_abort_tag == 4'(t % MEMBER_TAGS))) begin
             tag_state[t] <= T_END_ABORT;
           end else if (member_reset_done_valid && member_reset_done_mask[member]) begin
-            tag_state[t] <= T_END_ABORT;
+            // a member reset by firmware is not the member's fault, like a port reset
+            tag_state[t] <= T_END_PORT;
           end else if (tag_age[t] >= 3'd5) begin
             tag_state[t] <= T_END_TIMEOUT;
           end

@@ -425,7 +425,8 @@ module dispatcher_tb;
       read_slots_taken++;
       check(slot_used[host_tx_slot], "read slot not allocated");
       check(slot_mem[host_tx_slot] == host[t].token[o],
-            $sformatf("tag %0d sector %0d read %h, want %h", t, o, slot_mem[host_tx_slot], host[t].token[o]));
+            $sformatf("tag %0d sector %0d read %h, want %h from slot %0d (lba %0d)", t, o, slot_mem[host_tx_slot],
+                      host[t].token[o], host_tx_slot, host[t].lba + o));
     end
   end
 
@@ -503,6 +504,7 @@ module dispatcher_tb;
     drive_tx_done_valid <= 1'b0;
     if (drive_reset) begin
       lane_busy = 1'b0;
+      data_slots_left = 0;
     end else if (rst_n && drive_tx_req_valid && drive_tx_req_ready && !lane_busy) begin
       lane_busy = 1'b1;
       lane_due = cycle + $urandom_range(3, 30);
@@ -540,19 +542,42 @@ module dispatcher_tb;
     end
   end
 
-  // write data slots
-  int data_slot_index = 0;
+  // write data slots, which may be queued ahead of their Data FIS
+  int         data_slot_index = 0;
+  logic [6:0] tx_slot_fifo [$];
 
   always @(posedge clk) begin
-    drive_tx_slot_ready <= (data_slots_left != 0) && ($urandom_range(0, 2) != 0);
-    if (rst_n && drive_tx_slot_valid && drive_tx_slot_ready) begin
-      check(data_slots_left != 0, "write slot with no Data FIS");
+    drive_tx_slot_ready <= ($urandom_range(0, 2) != 0) && (tx_slot_fifo.size() < 8) && !drive_reset;
+    if (drive_reset) begin
+      tx_slot_fifo.delete();
+    end else if (rst_n && drive_tx_slot_valid && drive_tx_slot_ready) begin
       check(slot_used[drive_tx_slot], "member write slot not allocated");
-      media[data_waiting_cmd.member][data_waiting_cmd.lba + data_slot_index] = slot_mem[drive_tx_slot];
+      tx_slot_fifo.push_back(drive_tx_slot);
+    end
+    if (!drive_reset && data_slots_left != 0 && tx_slot_fifo.size() != 0) begin
+      logic [6:0] slot;
+      slot = tx_slot_fifo.pop_front();
+      media[data_waiting_cmd.member][data_waiting_cmd.lba + data_slot_index] = slot_mem[slot];
       data_slot_index++;
       data_slots_left--;
     end
   end
+
+  // Every drive port reset and member reset bumps a generation, and a command of an
+  // older generation stops where it is, as the drive and the port would drop it.
+  int  drive_generation = 0;
+  int  member_generation [5] = '{0, 0, 0, 0, 0};
+  int  error_budget = 0;        // member reads answered with ERR
+  int  lose_budget = 0;         // member commands never answered before a member reset
+  int  late_budget = 0;         // lost commands answered late, before the reset
+  int  member_errors = 0;
+  int  lost_commands = 0;
+  int  late_answers = 0;
+  member_cmd_t lost [$];
+
+  function automatic bit stale(input int generation, input int member_gen, input int member);
+    return (generation != drive_generation) || (member_gen != member_generation[member]);
+  endfunction
 
   task automatic send_message(input logic [1:0] kind, input logic [6:0][31:0] dw, input logic good,
                               input logic [4:0] sectors);
@@ -570,58 +595,177 @@ module dispatcher_tb;
     drive_rx_msg_valid = 1'b0;
   endtask
 
+  task automatic run_command(input member_cmd_t c, input bit late);
+    logic [6:0][31:0] dw;
+    int generation;
+    int member_gen;
+    bit fail;
+    generation = drive_generation;
+    member_gen = member_generation[c.member];
+    fail = 1'b0;
+    dw = '0;
+    dw[0] = {16'd0, 1'b0, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
+    dw[1] = 32'(c.tag);
+    dw[5] = 32'(c.count * 512);
+    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+    if (stale(generation, member_gen, c.member)) begin
+      return;
+    end
+    if (!c.write) begin
+      int got;
+      dw = '0;
+      dw[0] = {20'd0, 4'(c.member), FIS_DATA};
+      send_message(MSG_DATA_START, dw, 1'b1, 5'd0);
+      got = 0;
+      for (int i = 0; i < c.count; i++) begin
+        int waited;
+        waited = 0;
+        drive_rx_slot_ready = 1'b0;
+        while (!drive_rx_slot_valid && waited < 200) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (stale(generation, member_gen, c.member)) begin
+          return;
+        end
+        // a sector that finds no slot is dropped by the port
+        if (drive_rx_slot_valid) begin
+          drive_rx_slot_ready = 1'b1;
+          check(!late, "slot given for a late frame of a timed-out command");
+          if (drive_rx_slot != SLOT_DISCARD) begin
+            check(slot_used[drive_rx_slot], "member read slot not allocated");
+            slot_mem[drive_rx_slot] = media_at(c.member, c.lba + i);
+          end
+          got++;
+          @(negedge clk);
+          drive_rx_slot_ready = 1'b0;
+        end
+      end
+      send_message(MSG_DATA_END, dw, got == c.count, 5'(got));
+      if (error_budget > 0 && $urandom_range(0, 30) == 0 && !late) begin
+        error_budget--;
+        member_errors++;
+        fail = 1'b1;
+      end
+    end else if (!late) begin
+      int waited;
+      data_waiting_member = c.member;
+      data_waiting_cmd = c;
+      data_slot_index = 0;
+      data_arrived = 1'b0;
+      waited = 0;
+      while (!data_arrived && !stale(generation, member_gen, c.member)) begin
+        @(negedge clk);
+      end
+      data_waiting_member = -1;
+      if (stale(generation, member_gen, c.member)) begin
+        return;
+      end
+    end
+    if (stale(generation, member_gen, c.member)) begin
+      return;
+    end
+    dw = '0;
+    dw[0] = {8'h00, fail ? 8'h41 : 8'h40, 4'h4, 4'(c.member), FIS_SET_DEVICE_BITS};
+    dw[1] = 32'(1) << c.tag;
+    if (!late) begin
+      drive_tag_busy[c.member][c.tag] = 1'b0;
+    end
+    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+  endtask
+
   initial begin
     forever begin
       @(negedge clk);
-      if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
+      if (lost.size() != 0 && late_budget > 0 && $urandom_range(0, 200) == 0 && !drive_reset
+          && (dut.tag_state[lost[0].member * 12 + lost[0].tag] == dut.T_RESERVED
+           || dut.tag_state[lost[0].member * 12 + lost[0].tag] == dut.T_WAIT_RESET)) begin
         member_cmd_t c;
-        logic [6:0][31:0] dw;
+        c = lost.pop_front();
+        late_budget--;
+        late_answers++;
+        run_command(c, 1'b1);
+      end else if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
+        member_cmd_t c;
         int pick;
         pick = $urandom_range(0, drive_queue.size() - 1);
         c = drive_queue[pick];
         drive_queue.delete(pick);
-        repeat ($urandom_range(0, 30)) @(negedge clk);
-        dw = '0;
-        dw[0] = {16'd0, 1'b0, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
-        dw[1] = 32'(c.tag);
-        dw[5] = 32'(c.count * 512);
-        send_message(MSG_FIS, dw, 1'b1, 5'd0);
-        if (!c.write) begin
-          dw = '0;
-          dw[0] = {20'd0, 4'(c.member), FIS_DATA};
-          send_message(MSG_DATA_START, dw, 1'b1, 5'd0);
-          for (int i = 0; i < c.count; i++) begin
-            drive_rx_slot_ready = 1'b0;
-            while (!drive_rx_slot_valid) begin
-              @(negedge clk);
-            end
-            drive_rx_slot_ready = 1'b1;
-            if (drive_rx_slot != SLOT_DISCARD) begin
-              check(slot_used[drive_rx_slot], "member read slot not allocated");
-              slot_mem[drive_rx_slot] = media_at(c.member, c.lba + i);
-            end
-            @(negedge clk);
-            drive_rx_slot_ready = 1'b0;
-          end
-          send_message(MSG_DATA_END, dw, 1'b1, 5'(c.count));
+        // only member 1 loses commands, so at most one member can end up failed
+        if (lose_budget > 0 && c.member == 1 && $urandom_range(0, 15) == 0) begin
+          lose_budget--;
+          lost_commands++;
+          lost.push_back(c);
         end else begin
-          data_waiting_member = c.member;
-          data_waiting_cmd = c;
-          data_slot_index = 0;
-          data_arrived = 1'b0;
-          while (!data_arrived) begin
-            @(negedge clk);
+          repeat ($urandom_range(0, 30)) @(negedge clk);
+          if (!drive_reset) begin
+            run_command(c, 1'b0);
           end
-          data_waiting_member = -1;
         end
-        dw = '0;
-        dw[0] = {8'h00, 8'h40, 4'h4, 4'(c.member), FIS_SET_DEVICE_BITS};
-        dw[1] = 32'(1) << c.tag;
-        drive_tag_busy[c.member][c.tag] = 1'b0;
-        send_message(MSG_FIS, dw, 1'b1, 5'd0);
       end
     end
   end
+
+  // firmware side: failed members, member resets and aborts
+  always @(posedge clk) begin
+    if (rst_n && hw_failed_set != 0) begin
+      cfg_failed_members <= cfg_failed_members | hw_failed_set;
+    end
+  end
+
+  task automatic drive_port_reset();
+    @(negedge clk);
+    drive_reset = 1'b1;
+    drive_generation++;
+    drive_queue.delete();
+    lost.delete();
+    for (int m = 0; m < 5; m++) begin
+      for (int t = 0; t < 12; t++) begin
+        drive_tag_busy[m][t] = 1'b0;
+      end
+    end
+    repeat (20) @(negedge clk);
+    drive_reset = 1'b0;
+  endtask
+
+  task automatic member_reset(input int m);
+    @(negedge clk);
+    member_generation[m]++;
+    for (int i = drive_queue.size() - 1; i >= 0; i--) begin
+      if (drive_queue[i].member == m) begin
+        drive_queue.delete(i);
+      end
+    end
+    for (int i = lost.size() - 1; i >= 0; i--) begin
+      if (lost[i].member == m) begin
+        lost.delete(i);
+      end
+    end
+    for (int t = 0; t < 12; t++) begin
+      drive_tag_busy[m][t] = 1'b0;
+    end
+    member_reset_done_valid = 1'b1;
+    member_reset_done_mask = 5'(1 << m);
+    @(negedge clk);
+    member_reset_done_valid = 1'b0;
+  endtask
+
+  task automatic abort_one();
+    if (drive_queue.size() != 0) begin
+      member_cmd_t c;
+      int pick;
+      pick = $urandom_range(0, drive_queue.size() - 1);
+      c = drive_queue[pick];
+      drive_queue.delete(pick);
+      drive_tag_busy[c.member][c.tag] = 1'b0;
+      @(negedge clk);
+      member_abort_valid = 1'b1;
+      member_abort_member = 3'(c.member);
+      member_abort_tag = 4'(c.tag);
+      @(negedge clk);
+      member_abort_valid = 1'b0;
+    end
+  endtask
 
   // ==========================================================================
   // CHECKS ON THE ARRAY
@@ -649,6 +793,23 @@ module dispatcher_tb;
         end
         if (cfg_failed_members == 0) begin
           check(sum == 0, $sformatf("parity of row %0d offset %0d", r, k));
+        end else begin
+          // the failed member's chunk must rebuild to the acknowledged data
+          for (int d = 0; d < members - 1; d++) begin
+            int m;
+            m = (p + 1 + d) % members;
+            if (cfg_failed_members[m]) begin
+              logic [63:0] rebuilt;
+              rebuilt = media_at(p, r * 8 + k);
+              for (int o = 0; o < members - 1; o++) begin
+                if (o != d) begin
+                  rebuilt = rebuilt ^ media_at((p + 1 + o) % members, r * 8 + k);
+                end
+              end
+              check(rebuilt == golden_at((r * (members - 1) + d) * 8 + k),
+                    $sformatf("rebuilt data of member %0d row %0d offset %0d", m, r, k));
+            end
+          end
         end
       end
     end
@@ -687,6 +848,8 @@ module dispatcher_tb;
     return -1;
   endfunction
 
+  bit writes_only = 1'b0;
+
   task automatic traffic(input int number, input longint span, input int max_count);
     for (int i = 0; i < number; i++) begin
       int tag;
@@ -699,10 +862,27 @@ module dispatcher_tb;
       end
       lba = longint'($urandom_range(0, int'(span)));
       count = $urandom_range(1, max_count);
-      issue(tag, lba, count, 1'($urandom_range(0, 1)));
+      issue(tag, lba, count, writes_only || 1'($urandom_range(0, 1)));
       repeat ($urandom_range(0, 40)) @(negedge clk);
     end
   endtask
+
+  task automatic reset_array(input int members);
+    cfg_member_count = 3'(members);
+    golden.delete();
+    for (int m = 0; m < 5; m++) begin
+      media[m].delete();
+    end
+  endtask
+
+  function automatic bit dut_has_reserved(input int m);
+    for (int t = m * 12; t < m * 12 + 12; t++) begin
+      if (dut.tag_state[t] == dut.T_RESERVED || dut.tag_state[t] == dut.T_WAIT_RESET) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic read_back(input longint first_lba, input longint last_lba);
     for (longint lba = first_lba; lba <= last_lba; lba += 64) begin
@@ -764,17 +944,117 @@ module dispatcher_tb;
     check_rows(4, 0, 440);
     cfg_failed_members = '0;
 
+    // drive port resets in mid-traffic
+    reset_array(4);
+    fork
+      traffic(80, 600, 48);
+      begin
+        repeat (3) begin
+          repeat ($urandom_range(2000, 8000)) @(negedge clk);
+          drive_port_reset();
+        end
+      end
+    join
+    wait_idle();
+    read_back(0, 650);
+    wait_idle();
+    check_rows(4, 0, 650);
+
+    // firmware aborts of queued member commands
+    reset_array(5);
+    fork
+      traffic(80, 600, 48);
+      begin
+        repeat (20) begin
+          repeat ($urandom_range(200, 2000)) @(negedge clk);
+          abort_one();
+        end
+      end
+    join
+    wait_idle();
+    read_back(0, 650);
+    wait_idle();
+    check_rows(5, 0, 650);
+
+    // a member read error fails the member, and the array goes on degraded
+    reset_array(4);
+    traffic(30, 500, 40);
+    wait_idle();
+    error_budget = 1;
+    traffic(80, 500, 40);
+    wait_idle();
+    error_budget = 0;
+    read_back(0, 540);
+    wait_idle();
+    check(member_errors == 1 && cfg_failed_members != 0, "member error marks the member failed");
+    check_rows(4, 0, 540);
+    cfg_failed_members = '0;
+
+    // timeouts, late frames of timed-out commands, and member resets by firmware
+    reset_array(3);
+    cfg_timeout = 16'd8;
+    lose_budget = 4;
+    late_budget = 2;
+    fork
+      traffic(80, 400, 32);
+      begin
+        repeat (12) begin
+          repeat (12000) @(negedge clk);
+          for (int m = 0; m < 3; m++) begin
+            if (dut_has_reserved(m)) begin
+              member_reset(m);
+            end
+          end
+        end
+      end
+    join
+    wait_idle();
+    for (int m = 0; m < 3; m++) begin
+      if (dut_has_reserved(m)) begin
+        member_reset(m);
+      end
+    end
+    wait_idle();
+    read_back(0, 420);
+    wait_idle();
+    check(lost_commands > 0, "member commands timed out");
+    check_rows(3, 0, 420);
+    cfg_timeout = '0;
+    lose_budget = 0;
+    late_budget = 0;
+
     check(xor_jobs > 0, "XOR jobs ran");
     check(commands_err == 0, "commands ended in error");
-    $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d",
-             member_commands, xor_jobs, read_phases, write_phase_count, commands_done);
+
+    // two failed members lose the array: writes and rebuilding reads end in error
+    reset_array(4);
+    cfg_failed_members = 5'b00011;
+    writes_only = 1'b1;
+    begin
+      int errors_before;
+      int done_before;
+      int issued_before;
+      errors_before = commands_err;
+      done_before = commands_done;
+      issued_before = member_commands;
+      traffic(20, 200, 16);
+      wait_idle();
+      check(commands_err - errors_before == 20 && commands_done - done_before == 20,
+            "two failed members end every write in error");
+      check(member_commands == issued_before, "no member command with two members failed");
+    end
+    writes_only = 1'b0;
+    cfg_failed_members = '0;
+    $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
+             member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
+    $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   // WATCHDOG
   initial begin
-    #200ms;
+    #400ms;
     $error("watchdog");
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -1,56 +1,57 @@
 // Receive FIS parser, router and buffer writer of one link port.
 module fis_rx
-  import starling_pkg::slot_t, starling_pkg::SLOT_HOST_RX_MBOX, starling_pkg::SLOT_DRIVE_RX_MBOX, starling_pkg::SLOT_DISCARD, starling_pkg::SLOT_FW_DATA, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_REG_D2H, starling_pkg::FIS_DMA_ACTIVATE, starling_pkg::FIS_DMA_SETUP, starling_pkg::FIS_DATA, starling_pkg::FIS_PIO_SETUP, starling_pkg::FIS_SET_DEVICE_BITS, starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA, starling_pkg::LINK_STATUS_GOOD, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START, starling_pkg::MSG_DATA_END;
-  import link_pkg::RX_ENTRY_BITS, link_pkg::ENTRY_FULL, link_pkg::ENTRY_HALF, link_pkg::ENTRY_END;
-  import link_pkg::END_ODD, link_pkg::END_DROPPED, link_pkg::END_LEFTOVER;
+  import starling_pkg::slot_t, starling_pkg::SLOT_HOST_RX_MBOX, starling_pkg::SLOT_DRIVE_RX_MBOX, starling_pkg::SLOT_DISCARD, starling_pkg::SLOT_FW_DATA, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_REG_D2H, starling_pkg::FIS_DMA_ACTIVATE, starling_pkg::FIS_DMA_SETUP, starling_pkg::FIS_DATA, starling_pkg::FIS_PIO_SETUP, starling_pkg::FIS_SET_DEVICE_BITS, starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START, starling_pkg::MSG_DATA_END;
+  import link_pkg::RX_TAG_BITS, link_pkg::TAG_FULL, link_pkg::TAG_HALF, link_pkg::TAG_BROKEN, link_pkg::END_GOOD, link_pkg::END_LEFTOVER;
 #(
   parameter int ROLE = 0   // 0 device role, 1 host role
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     enable,       // drive port takes member frames
-  input  logic                     fw_data,      // host Data FIS to the firmware slot
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   enable,       // drive port takes member frames
+  input  logic                   fw_data,      // host Data FIS to the firmware slot
 
-  // RECEIVE FIFO
-  input  logic                     entry_valid,
-  input  logic [RX_ENTRY_BITS-1:0] entry,
-  output logic                     entry_pop,
+  // RECEIVE FIFO HEAD
+  input  logic                   entry_valid,
+  input  logic [RX_TAG_BITS-1:0] entry_tag,
+  input  logic [63:0]            entry_data,
+  output logic                   entry_pop,
 
   // MESSAGE CHANNEL
-  output logic                     rx_msg_valid,
-  input  logic                     rx_msg_ready,
-  output logic [1:0]               rx_msg_kind,
-  output logic [6:0][31:0]         rx_msg_dw,
-  output logic [2:0]               rx_msg_ndw,
-  output logic                     rx_msg_good,
-  output logic [4:0]               rx_msg_sectors,
+  output logic                   rx_msg_valid,
+  input  logic                   rx_msg_ready,
+  output logic [1:0]             rx_msg_kind,
+  output logic [6:0][31:0]       rx_msg_dw,
+  output logic [2:0]             rx_msg_ndw,
+  output logic                   rx_msg_good,
+  output logic [4:0]             rx_msg_sectors,
 
   // SLOT QUEUE
-  input  logic                     slot_valid,
-  input  logic [6:0]               slot_head,
-  output logic                     slot_pop,
-  output logic                     slot_flush,
+  input  logic                   slot_valid,
+  input  logic [6:0]             slot_head,
+  output logic                   slot_pop,
+  output logic                   slot_flush,
 
   // BUFFER WRITES
-  output logic                     write_valid,
-  output logic [6:0]               write_slot,
-  output logic [5:0]               write_word,
-  output logic [63:0]              write_data,
-  input  logic                     write_grant,
+  output logic                   write_valid,
+  output logic [6:0]             write_slot,
+  output logic [5:0]             write_word,
+  output logic [63:0]            write_data,
+  input  logic                   write_grant,
 
   // MAILBOX
-  input  logic                     mbox_release,
-  input  logic                     mbox_overflow_clear,
-  output logic                     mbox_full,
-  output logic                     mbox_overflow,
-  output logic [2:0]               mbox_ndw,
+  input  logic                   mbox_release,
+  input  logic                   mbox_overflow_clear,
+  output logic                   mbox_full,
+  output logic                   mbox_overflow,
+  output logic [2:0]             mbox_ndw,
 
   // TRANSMIT STATUS
-  output logic                     status_valid,
-  output logic                     status_good,
+  output logic                   status_valid,
+  output logic                   status_good,
 
   // MEMBER ERRORS (host role)
-  output logic [4:0]               member_error
+  output logic [4:0]             member_error
 );
 
   localparam slot_t MBOX_SLOT = (ROLE == 0) ? SLOT_HOST_RX_MBOX : SLOT_DRIVE_RX_MBOX;
@@ -75,15 +76,15 @@ module fis_rx
   state_t      state;
   route_t      data_route;
   logic [31:0] dw [7];
+  logic [6:0]  dw_load;
   logic [3:0]  dw_count;          // 8 means longer than seven DWORDs
   logic        status_ok;
   logic        frame_error;
   logic        after_pio;
   logic        mailbox_after;     // message first, then the mailbox
 
-  logic [1:0]  tag;
-  logic [31:0] low_dword;
-  logic [31:0] high_dword;
+  logic        is_end;
+  logic        leftover;
   logic [7:0]  fis_type;
   logic [7:0]  command;
   logic        is_data;
@@ -101,6 +102,8 @@ module fis_rx
   logic [1:0]  mbox_word;
   logic [2:0]  mbox_words;
   logic        mbox_loaded;
+  logic        mbox_writing;
+  logic [63:0] mbox_pair;
 
   logic        length_legal;
   logic        frame_good;
@@ -109,16 +112,18 @@ module fis_rx
   logic        route_mailbox;
   logic        status_frame;
   logic        write_free;
-  logic        take_slot;
-  logic        payload_step;
+  logic        payload_entry;
+  logic        payload_ready;
   logic        payload_write;
+  logic        payload_step;
+  logic        want_slot;
+  logic        take_slot;
 
-  assign tag = entry[65:64];
-  assign low_dword = entry[31:0];
-  assign high_dword = entry[63:32];
+  assign is_end = entry_tag[2] || entry_tag == TAG_BROKEN;
+  assign leftover = entry_tag[2] && entry_tag[END_LEFTOVER];
   assign fis_type = dw[0][7:0];
   assign command = dw[0][23:16];
-  assign is_data = low_dword[7:0] == FIS_DATA;
+  assign is_data = entry_data[7:0] == FIS_DATA;
   assign write_free = !write_valid;
 
   // FRAME CHECKS
@@ -171,12 +176,60 @@ module fis_rx
     end
   end
 
-  // PAYLOAD HANDSHAKES
-  assign take_slot = state == R_DATA && entry_valid && tag == ENTRY_FULL && !slot_assigned
-                     && data_route == ROUTE_MESSAGE && !drop_rest && sector_index < 5'd16 && slot_valid;
-  assign payload_write = slot_assigned && current_slot != SLOT_DISCARD;
-  assign payload_step = state == R_DATA && entry_valid && tag == ENTRY_FULL && slot_assigned
-                        && (!payload_write || write_free);
+  // HEADER DWORDS
+  // DWORD 0 and the odd DWORDs arrive in bits 31:0 of a row, the even ones in
+  // bits 63:32, so each register has one source and its own clock gate.
+  always_comb begin
+    dw_load = '0;
+    if (state == R_HEADER && entry_valid) begin
+      if (entry_tag == TAG_HALF && dw_count == 4'd0) begin
+        dw_load[0] = 1'b1;
+      end
+      if (entry_tag == TAG_FULL || leftover) begin
+        for (int i = 1; i < 7; i += 2) begin
+          dw_load[i] = dw_count == 4'(i);
+        end
+      end
+      if (entry_tag == TAG_FULL) begin
+        for (int i = 2; i < 7; i += 2) begin
+          dw_load[i] = dw_count == 4'(i - 1);
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : gen_dw
+    logic        dw_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (dw_load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (dw_clk)
+    );
+
+    always_ff @(posedge dw_clk) begin
+      value <= (i == 0 || i % 2 == 1) ? entry_data[31:0] : entry_data[63:32];
+    end
+
+    assign dw[i] = value;
+  end
+
+  // PAYLOAD
+  // A payload row stays at the FIFO head until its buffer write is granted,
+  // and the request takes its data from there.
+  assign payload_entry = state == R_DATA && entry_valid && entry_tag == TAG_FULL;
+  assign payload_ready = payload_entry && slot_assigned;
+  assign payload_write = current_slot != SLOT_DISCARD;
+  assign payload_step = payload_ready && (payload_write ? write_grant : 1'b1);
+
+  // The next sector's slot is taken as soon as the last one is done, ahead of
+  // its data. A slot taken for a sector that never comes is dropped with the
+  // rest of the queue at the end of the Data FIS.
+  assign want_slot = state == R_DATA && !slot_assigned && data_route == ROUTE_MESSAGE && !drop_rest
+                     && sector_index < 5'd16;
+  assign take_slot = want_slot && slot_valid;
   assign slot_pop = take_slot;
 
   always_comb begin
@@ -184,7 +237,7 @@ module fis_rx
     if (entry_valid) begin
       case (state)
         R_HEADER: entry_pop = 1'b1;
-        R_DATA: entry_pop = tag != ENTRY_FULL || payload_step;
+        R_DATA: entry_pop = entry_tag != TAG_FULL || payload_step;
         default: entry_pop = 1'b0;
       endcase
     end
@@ -241,9 +294,6 @@ module fis_rx
       mbox_full <= 1'b0;
       mbox_overflow <= 1'b0;
       mbox_ndw <= '0;
-      for (int i = 0; i < 7; i++) begin
-        dw[i] <= '0;
-      end
     end else begin
       if (mbox_release) begin
         mbox_full <= 1'b0;
@@ -255,53 +305,35 @@ module fis_rx
       case (state)
         R_HEADER: begin
           if (entry_valid) begin
-            case (tag)
-              ENTRY_HALF: begin
-                if (dw_count < 4'd7) begin
-                  dw[dw_count[2:0]] <= low_dword;
+            if (entry_tag == TAG_HALF) begin
+              if (dw_count != 4'd8) begin
+                dw_count <= dw_count + 1'b1;
+              end
+              if (dw_count == 4'd0 && is_data) begin
+                after_pio <= 1'b0;
+                if (ROLE == 0) begin
+                  data_route <= fw_data ? ROUTE_FIRMWARE : ROUTE_MESSAGE;
+                end else begin
+                  data_route <= after_pio ? ROUTE_FIRMWARE : (enable ? ROUTE_MESSAGE : ROUTE_DISCARD);
                 end
-                if (dw_count != 4'd8) begin
-                  dw_count <= dw_count + 1'b1;
-                end
-                if (dw_count == 4'd0 && is_data) begin
-                  after_pio <= 1'b0;
-                  if (ROLE == 0) begin
-                    data_route <= fw_data ? ROUTE_FIRMWARE : ROUTE_MESSAGE;
-                  end else begin
-                    data_route <= after_pio ? ROUTE_FIRMWARE : (enable ? ROUTE_MESSAGE : ROUTE_DISCARD);
-                  end
-                  if (ROLE == 0 ? !fw_data : (!after_pio && enable)) begin
-                    state <= R_DATA_START;
-                  end else begin
-                    state <= R_DATA;
-                  end
+                if (ROLE == 0 ? !fw_data : (!after_pio && enable)) begin
+                  state <= R_DATA_START;
+                end else begin
+                  state <= R_DATA;
                 end
               end
-              ENTRY_FULL: begin
-                if (dw_count < 4'd7) begin
-                  dw[dw_count[2:0]] <= low_dword;
-                end
-                if (dw_count < 4'd6) begin
-                  dw[dw_count[2:0] + 3'd1] <= high_dword;
-                end
-                dw_count <= (dw_count >= 4'd6) ? 4'd8 : dw_count + 4'd2;
+            end
+            if (entry_tag == TAG_FULL) begin
+              dw_count <= (dw_count >= 4'd6) ? 4'd8 : dw_count + 4'd2;
+            end
+            if (is_end) begin
+              if (leftover && dw_count != 4'd8) begin
+                dw_count <= dw_count + 1'b1;
               end
-              ENTRY_END: begin
-                if (entry[END_LEFTOVER]) begin
-                  if (dw_count < 4'd7) begin
-                    dw[dw_count[2:0]] <= high_dword;
-                  end
-                  if (dw_count != 4'd8) begin
-                    dw_count <= dw_count + 1'b1;
-                  end
-                end
-                status_ok <= entry[15:0] == LINK_STATUS_GOOD;
-                frame_error <= entry[END_ODD] || entry[END_DROPPED];
-                state <= R_DECIDE;
-              end
-              default: begin
-              end
-            endcase
+              status_ok <= entry_tag[END_GOOD];
+              frame_error <= entry_tag == TAG_BROKEN;
+              state <= R_DECIDE;
+            end
           end
         end
 
@@ -346,7 +378,7 @@ module fis_rx
         end
 
         R_MAILBOX: begin
-          if (write_free && !mbox_loaded) begin
+          if (write_grant) begin
             mbox_word <= mbox_word + 1'b1;
             if (3'(mbox_word) + 3'd1 == mbox_words) begin
               mbox_loaded <= 1'b1;
@@ -368,12 +400,12 @@ module fis_rx
 
         R_DATA: begin
           if (entry_valid) begin
-            if (tag == ENTRY_HALF) begin
+            if (entry_tag == TAG_HALF) begin
               frame_error <= 1'b1;
             end
-            if (tag == ENTRY_END) begin
-              status_ok <= entry[15:0] == LINK_STATUS_GOOD;
-              frame_error <= frame_error || entry[END_ODD] || entry[END_DROPPED] || entry[END_LEFTOVER];
+            if (is_end) begin
+              status_ok <= entry_tag[END_GOOD];
+              frame_error <= frame_error || entry_tag == TAG_BROKEN || leftover;
               state <= R_DATA_END;
             end
           end
@@ -439,18 +471,20 @@ module fis_rx
       drop_rest <= 1'b0;
       slot_missing <= 1'b0;
       sectors_done <= '0;
-    end else if (state == R_DATA && entry_valid && tag == ENTRY_FULL) begin
+    end else if (state == R_DATA) begin
       if (!slot_assigned) begin
         if (take_slot) begin
           slot_assigned <= 1'b1;
           slot_from_queue <= 1'b1;
           current_slot <= slot_head;
           slot_wait <= '0;
-        end else if (data_route == ROUTE_MESSAGE && !drop_rest && sector_index < 5'd16) begin
-          slot_wait <= slot_wait + 1'b1;
-          if (slot_wait == 5'(SLOT_WAIT - 1)) begin
-            drop_rest <= 1'b1;
-            slot_missing <= 1'b1;
+        end else if (want_slot) begin
+          if (payload_entry) begin
+            slot_wait <= slot_wait + 1'b1;
+            if (slot_wait == 5'(SLOT_WAIT - 1)) begin
+              drop_rest <= 1'b1;
+              slot_missing <= 1'b1;
+            end
           end
         end else begin
           slot_assigned <= 1'b1;
@@ -473,28 +507,33 @@ module fis_rx
   end
 
   // BUFFER WRITE REQUEST
+  // Address and data are held by the state behind the request until it is
+  // granted: the payload row at the FIFO head, or the mailbox word count.
+  assign mbox_writing = state == R_MAILBOX;
+  assign write_slot = mbox_writing ? MBOX_SLOT : current_slot;
+  assign write_word = mbox_writing ? {4'd0, mbox_word} : word_index;
+  assign write_data = mbox_writing ? mbox_pair : entry_data;
+
+  // A FIS of an odd DWORD count leaves zero in the high half of its last word
+  always_comb begin
+    case (mbox_word)
+      2'd0: mbox_pair = {dw[1], dw[0]};
+      2'd1: mbox_pair = {dw[3], dw[2]};
+      2'd2: mbox_pair = {dw[5], dw[4]};
+      default: mbox_pair = {32'd0, dw[6]};
+    endcase
+    if ({mbox_word, 1'b1} >= dw_count[2:0]) begin
+      mbox_pair[63:32] = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_slot <= '0;
-      write_word <= '0;
-      write_data <= '0;
-    end else begin
-      if (write_grant) begin
-        write_valid <= 1'b0;
-      end
-      if (payload_step && payload_write) begin
-        write_valid <= 1'b1;
-        write_slot <= current_slot;
-        write_word <= word_index;
-        write_data <= entry[63:0];
-      end else if (state == R_MAILBOX && write_free && !mbox_loaded) begin
-        write_valid <= 1'b1;
-        write_slot <= MBOX_SLOT;
-        write_word <= {4'd0, mbox_word};
-        write_data[31:0] <= dw[{mbox_word, 1'b0}];
-        write_data[63:32] <= ({mbox_word, 1'b1} < dw_count[2:0]) ? dw[{mbox_word, 1'b1}] : 32'd0;
-      end
+    end else if (write_grant) begin
+      write_valid <= 1'b0;
+    end else if ((payload_ready && payload_write) || (mbox_writing && !mbox_loaded)) begin
+      write_valid <= 1'b1;
     end
   end
 

@@ -1,54 +1,56 @@
 // Transmit FIS builder and buffer reader of one link port.
 module fis_tx
   import starling_pkg::slot_t, starling_pkg::SLOT_HOST_TX_MBOX, starling_pkg::SLOT_DRIVE_TX_MBOX, starling_pkg::SLOT_FW_DATA;
-  import link_pkg::TX_ENTRY_BITS;
 #(
   parameter int ROLE = 0,          // 0 device role, 1 host role
-  parameter int FREE_BITS = 4
+  parameter int FREE_BITS = 3
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     ready,        // both halves of the port are out of reset
-  input  logic                     enable,       // drive port may send member frames
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 ready,        // both halves of the port are out of reset
+  input  logic                 enable,       // drive port may send member frames
 
   // COMMAND PATH
-  input  logic                     tx_req_valid,
-  output logic                     tx_req_ready,
-  input  logic [6:0][31:0]         tx_req_dw,
-  input  logic [2:0]               tx_req_ndw,
-  input  logic [4:0]               tx_req_sectors,
-  input  logic [6:0]               slot_head,
-  input  logic [4:0]               slot_count,
-  output logic                     slot_pop,
-  output logic                     tx_done_valid,
-  output logic                     tx_done_good,
+  input  logic                 tx_req_valid,
+  output logic                 tx_req_ready,
+  input  logic [6:0][31:0]     tx_req_dw,
+  input  logic [2:0]           tx_req_ndw,
+  input  logic [4:0]           tx_req_sectors,
+  input  logic [6:0]           slot_head,
+  input  logic [4:0]           slot_count,
+  output logic                 slot_pop,
+  output logic                 tx_done_valid,
+  output logic                 tx_done_good,
 
   // FIRMWARE
-  input  logic                     fw_tx_go,
-  input  logic [2:0]               fw_tx_ndw,
-  input  logic                     fw_tx_with_data,
-  output logic                     fw_tx_busy,
-  output logic                     fw_tx_done,
-  output logic                     fw_tx_good,
+  input  logic                 fw_tx_go,
+  input  logic [2:0]           fw_tx_ndw,
+  input  logic                 fw_tx_with_data,
+  output logic                 fw_tx_busy,
+  output logic                 fw_tx_done,
+  output logic                 fw_tx_good,
 
   // TRANSMIT STATUS FRAME
-  input  logic                     status_valid,
-  input  logic                     status_good,
+  input  logic                 status_valid,
+  input  logic                 status_good,
 
   // TRANSMIT FIFO
-  input  logic [FREE_BITS-1:0]     fifo_free,
-  output logic                     fifo_push,
-  output logic [TX_ENTRY_BITS-1:0] fifo_entry,
-  output logic                     frame_go,
-  output logic [11:0]              frame_dwords,
+  input  logic [FREE_BITS-1:0] fifo_free,
+  output logic                 fifo_push,
+  output logic                 fifo_first,     // first row of a frame
+  output logic                 fifo_half,
+  output logic [63:0]          fifo_data,
+  output logic                 frame_go,
+  output logic [4:0]           frame_sectors,  // frame length, held for the lclk half
+  output logic [2:0]           frame_ndw,
 
   // BUFFER READS
-  output logic                     read_valid,
-  output logic [6:0]               read_slot,
-  output logic [5:0]               read_word,
-  input  logic                     read_grant,
-  input  logic                     read_rsp_valid,
-  input  logic [63:0]              read_rsp_data
+  output logic                 read_valid,
+  output logic [6:0]           read_slot,
+  output logic [5:0]           read_word,
+  input  logic                 read_grant,
+  input  logic                 read_rsp_valid,
+  input  logic [63:0]          read_rsp_data
 );
 
   localparam slot_t MBOX_SLOT = (ROLE == 0) ? SLOT_HOST_TX_MBOX : SLOT_DRIVE_TX_MBOX;
@@ -68,27 +70,28 @@ module fis_tx
   logic [2:0]  fw_ndw;
   logic        fw_with_data;
 
-  logic [2:0]  header_position;
-  logic [2:0]  fetch_header_left;
-  logic [4:0]  fetch_sectors_left;
-  logic [5:0]  fetch_word;
+  logic [1:0]  header_pair;       // command header DWORDs 2n and 2n+1
+  logic        fetch_loaded;      // a run of reads from fetch_slot is under way
+  logic        fetch_header;      // the run reads the mailbox header
+  logic [4:0]  fetch_sectors;     // data sectors still to start
   slot_t       fetch_slot;
+  logic [5:0]  fetch_word;
   logic [2:0]  header_rsp_left;
   logic        header_odd;
   logic [2:0]  outstanding;
-  logic [10:0] push_left;
   logic        go_sent;
+  logic        first_row;
 
   logic        command_ok;
   logic        choose_firmware;
   logic        data_fis;
   logic        header_last;
   logic        header_push;
-  logic        issue;
-  logic        more_to_fetch;
   logic [2:0]  header_words;
-  slot_t       issue_slot;
-  logic        rsp_half;
+  logic        fetch_last;
+  logic        request;
+  logic        response;
+  logic        all_pushed;
   logic        go_now;
 
   assign command_ok = tx_req_valid && (ROLE == 0 || enable);
@@ -97,43 +100,83 @@ module fis_tx
   assign header_words = 3'(({1'b0, fw_ndw} + 4'd1) >> 1);
 
   // COMMAND HEADER
-  assign header_last = data_fis || (header_position + 3'd2 >= tx_req_ndw);
+  assign header_last = data_fis || header_pair == 2'((tx_req_ndw - 3'd1) >> 1);
   assign header_push = state == T_HEADER && fifo_free != '0;
   assign tx_req_ready = header_push && header_last;
 
-  // READ ISSUE
-  assign more_to_fetch = fetch_header_left != '0 || fetch_sectors_left != '0;
-  assign issue = state == T_FETCH && !read_valid && more_to_fetch
-                 && {{(FREE_BITS-3){1'b0}}, outstanding} < fifo_free;
-  assign issue_slot = (fetch_header_left != '0) ? MBOX_SLOT
-                      : (fetch_word != '0) ? fetch_slot
-                      : from_firmware ? SLOT_FW_DATA : slot_head;
-  assign slot_pop = issue && fetch_header_left == '0 && fetch_word == '0 && !from_firmware;
-
   // FIFO WRITES
-  assign rsp_half = header_rsp_left == 3'd1 && header_odd;
+  // Read data that returns after a reset of this half is stale and dropped.
+  // The second DWORD of a half row is never sent, so it is left as it comes.
+  assign response = read_rsp_valid && state == T_FETCH;
+  assign fifo_first = first_row;
 
   always_comb begin
     fifo_push = 1'b0;
-    fifo_entry = '0;
+    fifo_half = 1'b0;
+    fifo_data = read_rsp_data;
     if (header_push) begin
       fifo_push = 1'b1;
-      if (data_fis) begin
-        fifo_entry = {1'b1, 32'd0, tx_req_dw[0]};
-      end else begin
-        fifo_entry[64] = header_position + 3'd1 == tx_req_ndw;
-        fifo_entry[31:0] = tx_req_dw[header_position];
-        fifo_entry[63:32] = (header_position + 3'd1 < tx_req_ndw) ? tx_req_dw[header_position + 3'd1] : 32'd0;
-      end
-    end else if (read_rsp_valid) begin
+      fifo_half = data_fis || {header_pair, 1'b1} == tx_req_ndw;
+      case (header_pair)
+        2'd0: fifo_data = {tx_req_dw[1], tx_req_dw[0]};
+        2'd1: fifo_data = {tx_req_dw[3], tx_req_dw[2]};
+        2'd2: fifo_data = {tx_req_dw[5], tx_req_dw[4]};
+        default: fifo_data = {32'd0, tx_req_dw[6]};
+      endcase
+    end else if (response) begin
       fifo_push = 1'b1;
-      fifo_entry = {rsp_half, rsp_half ? {32'd0, read_rsp_data[31:0]} : read_rsp_data};
+      fifo_half = header_rsp_left == 3'd1 && header_odd;
     end
   end
 
+  // READ REQUESTS
+  // Slot and word are registers that step when a read is granted, so they
+  // hold the request without copies.
+  assign read_slot = fetch_slot;
+  assign read_word = fetch_word;
+  assign fetch_last = fetch_header ? fetch_word[2:0] + 3'd1 == header_words : fetch_word == 6'd63;
+  assign request = fetch_loaded && !read_valid && 32'(outstanding) < 32'(fifo_free);
+  assign slot_pop = state == T_FETCH && !fetch_loaded && fetch_sectors != '0 && !from_firmware;
+  assign all_pushed = !fetch_loaded && fetch_sectors == '0 && outstanding == '0;
+
   // The frame is announced once the FIFO is full or holds the whole frame, so
   // the lane never waits for a word it has started.
-  assign go_now = state == T_FETCH && !go_sent && (fifo_free == '0 || push_left == '0);
+  assign go_now = state == T_FETCH && !go_sent && (fifo_free == '0 || all_pushed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      fetch_loaded <= 1'b0;
+      fetch_header <= 1'b0;
+      fetch_slot <= '0;
+      fetch_word <= '0;
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(request) - 3'(response);
+      if (request) begin
+        read_valid <= 1'b1;
+      end
+      if (read_grant) begin
+        read_valid <= 1'b0;
+        fetch_word <= fetch_word + 1'b1;
+        if (fetch_last) begin
+          fetch_loaded <= 1'b0;
+        end
+      end
+
+      if (state == T_IDLE && ready && choose_firmware) begin
+        fetch_loaded <= 1'b1;
+        fetch_header <= 1'b1;
+        fetch_slot <= MBOX_SLOT;
+        fetch_word <= '0;
+      end else if (state == T_FETCH && !fetch_loaded && fetch_sectors != '0) begin
+        fetch_loaded <= 1'b1;
+        fetch_header <= 1'b0;
+        fetch_slot <= from_firmware ? SLOT_FW_DATA : slot_head;
+        fetch_word <= '0;
+      end
+    end
+  end
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,17 +192,18 @@ module fis_tx
       fw_tx_good <= 1'b0;
       tx_done_valid <= 1'b0;
       tx_done_good <= 1'b0;
-      header_position <= '0;
-      fetch_header_left <= '0;
-      fetch_sectors_left <= '0;
+      header_pair <= '0;
+      fetch_sectors <= '0;
       header_rsp_left <= '0;
       header_odd <= 1'b0;
-      push_left <= '0;
       go_sent <= 1'b0;
       frame_go <= 1'b0;
-      frame_dwords <= '0;
+      first_row <= 1'b0;
     end else begin
       tx_done_valid <= 1'b0;
+      if (fifo_push) begin
+        first_row <= 1'b0;
+      end
       frame_go <= go_now;
       if (go_now) begin
         go_sent <= 1'b1;
@@ -179,35 +223,29 @@ module fis_tx
         end
       end
 
+      if (response && header_rsp_left != '0) begin
+        header_rsp_left <= header_rsp_left - 1'b1;
+      end
+
       case (state)
         T_IDLE: begin
-          header_position <= '0;
+          header_pair <= '0;
           go_sent <= 1'b0;
+          first_row <= 1'b1;
           if (ready && choose_firmware) begin
             from_firmware <= 1'b1;
             prefer_firmware <= 1'b0;
             fw_pending <= 1'b0;
-            fetch_header_left <= header_words;
             header_rsp_left <= header_words;
             header_odd <= fw_ndw[0];
-            fetch_sectors_left <= {4'd0, fw_with_data};
-            push_left <= {8'd0, header_words} + (fw_with_data ? 11'd64 : 11'd0);
-            frame_dwords <= {9'd0, fw_ndw} + (fw_with_data ? 12'd128 : 12'd0);
+            fetch_sectors <= {4'd0, fw_with_data};
             state <= T_FETCH;
           end else if (ready && command_ok) begin
             from_firmware <= 1'b0;
             prefer_firmware <= 1'b1;
             header_rsp_left <= '0;
             header_odd <= 1'b0;
-            if (data_fis) begin
-              push_left <= {tx_req_sectors, 6'd0};
-              frame_dwords <= {tx_req_sectors, 7'd0} + 12'd1;
-              state <= T_SLOTS;
-            end else begin
-              push_left <= '0;
-              frame_dwords <= {9'd0, tx_req_ndw};
-              state <= T_HEADER;
-            end
+            state <= data_fis ? T_SLOTS : T_HEADER;
           end
         end
 
@@ -219,28 +257,19 @@ module fis_tx
 
         T_HEADER: begin
           if (header_push) begin
-            header_position <= header_position + 3'd2;
+            header_pair <= header_pair + 1'b1;
             if (header_last) begin
-              fetch_header_left <= '0;
-              fetch_sectors_left <= tx_req_sectors;
+              fetch_sectors <= tx_req_sectors;
               state <= T_FETCH;
             end
           end
         end
 
         T_FETCH: begin
-          if (issue && fetch_header_left != '0) begin
-            fetch_header_left <= fetch_header_left - 1'b1;
-          end else if (issue && fetch_word == 6'd63) begin
-            fetch_sectors_left <= fetch_sectors_left - 1'b1;
+          if (!fetch_loaded && fetch_sectors != '0) begin
+            fetch_sectors <= fetch_sectors - 1'b1;
           end
-          if (read_rsp_valid) begin
-            push_left <= push_left - 1'b1;
-            if (header_rsp_left != '0) begin
-              header_rsp_left <= header_rsp_left - 1'b1;
-            end
-          end
-          if (go_sent && push_left == '0) begin
+          if (go_sent && all_pushed) begin
             state <= T_STATUS;
           end
         end
@@ -266,33 +295,17 @@ module fis_tx
     end
   end
 
-  // READ REQUEST
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_slot <= '0;
-      read_word <= '0;
-      fetch_word <= '0;
-      fetch_slot <= '0;
-      outstanding <= '0;
-    end else begin
-      if (read_grant) begin
-        read_valid <= 1'b0;
-      end
-      if (issue) begin
-        read_valid <= 1'b1;
-        read_slot <= issue_slot;
-        if (fetch_header_left != '0) begin
-          read_word <= 6'(header_words - fetch_header_left);
-        end else begin
-          read_word <= fetch_word;
-          fetch_word <= fetch_word + 1'b1;
-          fetch_slot <= issue_slot;
-        end
-      end
-      outstanding <= outstanding + 3'(issue) - 3'(read_rsp_valid);
-      if (state == T_IDLE) begin
-        fetch_word <= '0;
+  // FRAME LENGTH
+  // Loaded when a frame is chosen and read by the lclk half after the start
+  // toggle, so it has no reset and survives a reset of the clk half.
+  always_ff @(posedge clk) begin
+    if (state == T_IDLE && ready) begin
+      if (choose_firmware) begin
+        frame_sectors <= {4'd0, fw_with_data};
+        frame_ndw <= fw_ndw;
+      end else if (command_ok) begin
+        frame_sectors <= tx_req_sectors;
+        frame_ndw <= data_fis ? 3'd1 : tx_req_ndw;
       end
     end
   end

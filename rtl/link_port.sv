@@ -1,6 +1,6 @@
 // SATA transport-layer port between one link companion and the core.
 module link_port
-  import link_pkg::RX_ENTRY_BITS, link_pkg::TX_ENTRY_BITS, link_pkg::ENTRY_MARK;
+  import link_pkg::RX_TAG_BITS, link_pkg::TAG_MARK;
 #(
   parameter int ROLE = 0   // 0 device role (host port), 1 host role (drive port)
 ) (
@@ -75,8 +75,22 @@ module link_port
   input  logic [63:0]        buf_read_rsp_data
 );
 
-  localparam int RX_ADDR_BITS = 4;   // 16 entries, about 1.3 us of lane data
-  localparam int TX_ADDR_BITS = 3;   // 8 entries, the prefill of a Data FIS
+  // FIFO DEPTHS
+  // A receive row holds four lane words, 80 ns or 9.2 clk cycles of a frame.
+  // Eight rows let the lane run 32 words (640 ns) ahead of the parser. Less
+  // the row being filled (80 ns) and the read pointer's way back to lclk
+  // (45 ns), the parser can stop for 515 ns, about 55 clk cycles, in the
+  // middle of a frame before a word is lost. In a Data FIS the DATA_START
+  // message is raised about 95 ns into the frame and the first word without a
+  // row arrives at 680 ns, which leaves 540 ns, about 60 clk cycles, for the
+  // message and the first buffer write.
+  localparam int RX_ADDR_BITS = 3;
+  // The transmit FIFO is refilled through a loop of about 120 ns: the read
+  // pointer into clk (26 ns), the request register (9 ns), the bank latency
+  // and push (44 ns) and the write pointer into lclk (40 ns). The lane sends
+  // a row in 80 ns, so four rows started full keep it fed while a read waits
+  // up to 3 x 80 - 120 = 120 ns, about 13 clk cycles, for its grant.
+  localparam int TX_ADDR_BITS = 2;
 
   // PAD REGISTERS
   logic [15:0] rx_data_q;
@@ -108,31 +122,34 @@ module link_port
   logic        port_ready;
   logic        rx_synced;
   logic        go_toggle;
-  logic [11:0] go_dwords;
   logic        frame_go;
-  logic [11:0] frame_dwords;
+  logic [4:0]  frame_sectors;
+  logic [2:0]  frame_ndw;
 
   // FIFOS
-  logic                      rx_push;
-  logic [RX_ENTRY_BITS-1:0]  rx_push_entry;
-  logic [RX_ADDR_BITS:0]     rx_free;
-  logic                      rx_head_valid;
-  logic [RX_ENTRY_BITS-1:0]  rx_head;
-  logic                      rx_pop;
-  logic                      rx_entry_valid;   // registered head of the receive FIFO
-  logic [RX_ENTRY_BITS-1:0]  rx_entry;
-  logic                      rx_entry_clk;
-  logic                      rx_taken;
-  logic                      rx_is_mark;
-  logic                      gate_pop;
-  logic                      parser_valid;
-  logic                      parser_pop;
-  logic                      tx_push;
-  logic [TX_ENTRY_BITS-1:0]  tx_push_entry;
-  logic [TX_ADDR_BITS:0]     tx_free;
-  logic                      tx_head_valid;
-  logic [TX_ENTRY_BITS-1:0]  tx_head;
-  logic                      tx_pop;
+  logic [3:0]             rx_write_parts;
+  logic                   rx_write_ahead;
+  logic                   rx_push;
+  logic [RX_TAG_BITS-1:0] rx_push_tag;
+  logic [RX_ADDR_BITS:0]  rx_free;
+  logic                   rx_head_valid;
+  logic [RX_TAG_BITS-1:0] rx_head_tag;
+  logic [63:0]            rx_head;
+  logic                   rx_pop;
+  logic                   rx_is_mark;
+  logic                   gate_pop;
+  logic                   parser_valid;
+  logic                   parser_pop;
+  logic                   tx_push;
+  logic                   tx_push_first;
+  logic                   tx_push_half;
+  logic [63:0]            tx_push_data;
+  logic [TX_ADDR_BITS:0]  tx_free;
+  logic                   tx_head_valid;
+  logic                   tx_head_first;
+  logic                   tx_head_half;
+  logic [63:0]            tx_head;
+  logic                   tx_pop;
 
   // SLOT QUEUES
   logic        rx_slot_full;
@@ -219,13 +236,13 @@ module link_port
   assign lane_rst_n = test_mode ? lclk_rst_n : (lclk_rst_n && !held);
 
   // FRAME START HANDSHAKE
+  // The frame length is held in the transmit builder until the next frame,
+  // long after the lclk half has read it.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       go_toggle <= 1'b0;
-      go_dwords <= '0;
     end else if (frame_go) begin
       go_toggle <= !go_toggle;
-      go_dwords <= frame_dwords;
     end
   end
 
@@ -249,58 +266,71 @@ module link_port
 
   // LANES
   link_rx_lane #(.FREE_BITS(RX_ADDR_BITS + 1)) u_rx_lane (
-    .lclk      (lclk),
-    .rst_n     (lane_rst_n),
-    .active    (!held),
-    .rx_data_q (rx_data_q),
-    .rx_frame_q(rx_frame_q),
-    .fifo_free (rx_free),
-    .push      (rx_push),
-    .entry     (rx_push_entry)
+    .lclk       (lclk),
+    .rst_n      (lane_rst_n),
+    .active     (!held),
+    .rx_data_q  (rx_data_q),
+    .rx_frame_q (rx_frame_q),
+    .fifo_free  (rx_free),
+    .write_parts(rx_write_parts),
+    .write_ahead(rx_write_ahead),
+    .push       (rx_push),
+    .tag        (rx_push_tag)
   );
 
   link_tx_lane u_tx_lane (
-    .lclk        (lclk),
-    .rst_n       (lane_rst_n),
-    .start       (tx_start),
-    .start_dwords(go_dwords),
-    .head_valid  (tx_head_valid),
-    .head        (tx_head),
-    .pop         (tx_pop),
-    .lane_frame  (lane_frame),
-    .lane_word   (lane_word),
-    .busy        (tx_busy)
+    .lclk         (lclk),
+    .rst_n        (lane_rst_n),
+    .start        (tx_start),
+    .start_sectors(frame_sectors),
+    .start_ndw    (frame_ndw),
+    .head_valid   (tx_head_valid),
+    .head_first   (tx_head_first),
+    .head_half    (tx_head_half),
+    .head         (tx_head),
+    .pop          (tx_pop),
+    .lane_frame   (lane_frame),
+    .lane_word    (lane_word),
+    .busy         (tx_busy)
   );
 
   // FIFOS
-  async_fifo #(.WIDTH(RX_ENTRY_BITS), .ADDR_BITS(RX_ADDR_BITS)) u_rx_fifo (
-    .scan_en (scan_en),
-    .wr_clk  (lclk),
-    .wr_rst_n(lclk_rst_n),
-    .wr_push (rx_push),
-    .wr_data (rx_push_entry),
-    .wr_free (rx_free),
-    .rd_clk  (clk),
-    .rd_rst_n(clk_rst_n),
-    .rd_pop  (rx_pop),
-    .rd_flush(1'b0),
-    .rd_valid(rx_head_valid),
-    .rd_data (rx_head)
+  async_fifo #(.PART_BITS(16), .PARTS(4), .TAG_BITS(RX_TAG_BITS), .ADDR_BITS(RX_ADDR_BITS)) u_rx_fifo (
+    .scan_en  (scan_en),
+    .wr_clk   (lclk),
+    .wr_rst_n (lclk_rst_n),
+    .wr_parts (rx_write_parts),
+    .wr_ahead (rx_write_ahead),
+    .wr_data  (rx_data_q),
+    .wr_push  (rx_push),
+    .wr_tag   (rx_push_tag),
+    .wr_free  (rx_free),
+    .rd_clk   (clk),
+    .rd_rst_n (clk_rst_n),
+    .rd_pop   (rx_pop),
+    .rd_flush (1'b0),
+    .rd_valid (rx_head_valid),
+    .rd_tag   (rx_head_tag),
+    .rd_data  (rx_head)
   );
 
-  async_fifo #(.WIDTH(TX_ENTRY_BITS), .ADDR_BITS(TX_ADDR_BITS)) u_tx_fifo (
-    .scan_en (scan_en),
-    .wr_clk  (clk),
-    .wr_rst_n(clk_rst_n),
-    .wr_push (tx_push),
-    .wr_data (tx_push_entry),
-    .wr_free (tx_free),
-    .rd_clk  (lclk),
-    .rd_rst_n(lclk_rst_n),
-    .rd_pop  (tx_pop),
-    .rd_flush(held),
-    .rd_valid(tx_head_valid),
-    .rd_data (tx_head)
+  async_fifo #(.PART_BITS(64), .PARTS(1), .TAG_BITS(2), .ADDR_BITS(TX_ADDR_BITS)) u_tx_fifo (
+    .scan_en  (scan_en),
+    .wr_clk   (clk),
+    .wr_rst_n (clk_rst_n),
+    .wr_parts (tx_push),
+    .wr_ahead (1'b0),
+    .wr_data  (tx_push_data),
+    .wr_push  (tx_push),
+    .wr_tag   ({tx_push_first, tx_push_half}),
+    .wr_free  (tx_free),
+    .rd_clk   (lclk),
+    .rd_rst_n (lclk_rst_n),
+    .rd_pop   (tx_pop),
+    .rd_flush (held),
+    .rd_valid (tx_head_valid),
+    .rd_tag   ({tx_head_first, tx_head_half}),
+    .rd_data  (tx_head)
   );
 
   // CLK HALF RESET
@@ -334,51 +364,24 @@ module link_port
         wait_lclk <= 1'b1;
       end
       port_ready <= !port_reset && !wait_lclk && !held_synced;
-      lanes_stopped <= port_reset && !wait_lclk && stopped_synced && !rx_synced && !rx_head_valid && !rx_entry_valid;
-    end
-  end
-
-  // RECEIVE HEAD REGISTER
-  // The FIFO head is registered before the parser to keep the read multiplexer
-  // out of the parser's cycle. It refills every second cycle, four times the
-  // lane rate.
-  assign rx_pop = rx_head_valid && !rx_entry_valid;
-
-  clock_gate u_rx_entry_gate (
-    .clk        (clk),
-    .enable     (rx_pop),
-    .test_enable(scan_en),
-    .gated_clk  (rx_entry_clk)
-  );
-
-  always_ff @(posedge rx_entry_clk) begin
-    rx_entry <= rx_head;
-  end
-
-  always_ff @(posedge clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-      rx_entry_valid <= 1'b0;
-    end else if (rx_pop) begin
-      rx_entry_valid <= 1'b1;
-    end else if (rx_taken) begin
-      rx_entry_valid <= 1'b0;
+      lanes_stopped <= port_reset && !wait_lclk && stopped_synced && !rx_synced && !rx_head_valid;
     end
   end
 
   // RECEIVE GATE
   // Entries older than the lane's reset mark are dropped, so nothing received
   // before a port reset reaches the parser.
-  assign rx_is_mark = rx_entry[RX_ENTRY_BITS-1 -: 2] == ENTRY_MARK;
-  assign gate_pop = rx_entry_valid && (!rx_synced || rx_is_mark);
-  assign parser_valid = rx_entry_valid && rx_synced && !rx_is_mark;
-  assign rx_taken = gate_pop || parser_pop;
+  assign rx_is_mark = rx_head_tag == TAG_MARK;
+  assign gate_pop = rx_head_valid && (!rx_synced || rx_is_mark);
+  assign parser_valid = rx_head_valid && rx_synced && !rx_is_mark;
+  assign rx_pop = gate_pop || parser_pop;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       rx_synced <= 1'b0;
     end else if (port_reset) begin
       rx_synced <= 1'b0;
-    end else if (rx_entry_valid && rx_is_mark) begin
+    end else if (rx_head_valid && rx_is_mark) begin
       rx_synced <= 1'b1;
     end
   end
@@ -417,10 +420,12 @@ module link_port
   fis_rx #(.ROLE(ROLE)) u_fis_rx (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .fw_data            (fw_data),
     .entry_valid        (parser_valid),
-    .entry              (rx_entry),
+    .entry_tag          (rx_head_tag),
+    .entry_data         (rx_head),
     .entry_pop          (parser_pop),
     .rx_msg_valid       (rx_msg_valid),
     .rx_msg_ready       (rx_msg_ready),
@@ -473,9 +478,12 @@ module link_port
     .status_good    (status_good),
     .fifo_free      (tx_free),
     .fifo_push      (tx_push),
-    .fifo_entry     (tx_push_entry),
+    .fifo_first     (tx_push_first),
+    .fifo_half      (tx_push_half),
+    .fifo_data      (tx_push_data),
     .frame_go       (frame_go),
-    .frame_dwords   (frame_dwords),
+    .frame_sectors  (frame_sectors),
+    .frame_ndw      (frame_ndw),
     .read_valid     (buf_read_valid),
     .read_slot      (buf_read_slot),
     .read_word      (buf_read_word),

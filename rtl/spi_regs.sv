@@ -117,7 +117,6 @@ module spi_regs (
   logic [1:0]  command_kind;
   logic [6:0]  command_address;
   logic [31:0] command_data;
-  logic        command_toggle;
   logic        is_read;
   logic        is_read_done;
   logic        is_write;
@@ -131,8 +130,9 @@ module spi_regs (
   logic        window_blocked;
   logic [12:0] window_address;
   logic [63:0] window_data;
-  logic [31:0] window_low;
   logic        window_reading;
+  logic [31:0] write_low;
+  logic [31:0] write_high;
   logic [31:0] read_value;
 
   // CONTROL WRITE CHECKS
@@ -157,6 +157,11 @@ module spi_regs (
   );
 
   // REQUEST HANDSHAKE
+  // The command is copied behind a clock gate that opens on the toggle edge.
+  // The block has no scan_en, so this gate and the word gates below open on
+  // test_mode, which keeps them open through shift and capture.
+  logic command_clk;
+
   sync_2ff u_request_sync (
     .clk  (clk),
     .rst_n(clk_rst_n),
@@ -168,19 +173,28 @@ module spi_regs (
     if (!clk_rst_n) begin
       request_seen <= 1'b0;
       command_valid <= 1'b0;
-      command_kind <= KIND_READ;
-      command_address <= '0;
-      command_data <= '0;
-      command_toggle <= 1'b0;
     end else begin
       request_seen <= request_synced;
       command_valid <= request_synced != request_seen;
-      if (request_synced != request_seen) begin
-        command_kind <= request_kind;
-        command_address <= request_address;
-        command_data <= request_data;
-        command_toggle <= request_synced;
-      end
+    end
+  end
+
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (request_synced != request_seen),
+    .test_enable(test_mode),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      command_kind <= KIND_READ;
+      command_address <= '0;
+      command_data <= '0;
+    end else begin
+      command_kind <= request_kind;
+      command_address <= request_address;
+      command_data <= request_data;
     end
   end
 
@@ -224,14 +238,80 @@ module spi_regs (
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       response_toggle <= 1'b0;
-      response_data <= '0;
     end else if (command_valid) begin
-      response_toggle <= command_toggle;
-      if (is_read) begin
-        response_data <= read_value;
-      end
+      response_toggle <= request_seen;
     end
   end
+
+  // WORD REGISTERS
+  // The 32-bit words sit behind clock gates, so their bits need no hold
+  // multiplexers.
+  logic response_clk;
+  logic window_clk;
+  logic write_low_clk;
+  logic write_high_clk;
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (is_read),
+    .test_enable(test_mode),
+    .gated_clk  (response_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (buf_rsp_valid),
+    .test_enable(test_mode),
+    .gated_clk  (window_clk)
+  );
+
+  clock_gate u_write_low_gate (
+    .clk        (clk),
+    .enable     (is_write && command_address == ADDR_WIN_DATA_LO && !window_blocked),
+    .test_enable(test_mode),
+    .gated_clk  (write_low_clk)
+  );
+
+  clock_gate u_write_high_gate (
+    .clk        (clk),
+    .enable     (is_write && command_address == ADDR_WIN_DATA_HI && !window_blocked),
+    .test_enable(test_mode),
+    .gated_clk  (write_high_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= read_value;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      window_data <= '0;
+    end else begin
+      window_data <= buf_rsp_rdata;
+    end
+  end
+
+  always_ff @(posedge write_low_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      write_low <= '0;
+    end else begin
+      write_low <= command_data;
+    end
+  end
+
+  always_ff @(posedge write_high_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      write_high <= '0;
+    end else begin
+      write_high <= command_data;
+    end
+  end
+
+  assign buf_req_wdata = {write_high, write_low};
 
   // CONTROL, CONFIG AND PULSES
   always_ff @(posedge clk or negedge clk_rst_n) begin
@@ -358,24 +438,27 @@ module spi_regs (
   end
 
   // BUFFER WINDOW
+  // The request address is the window address itself. A write moves it on
+  // when the write is granted, a read of WIN_DATA_HI before it starts the
+  // next read.
+  assign buf_req_slot = window_address[12:6];
+  assign buf_req_word = window_address[5:0];
+
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       window_address <= '0;
-      window_data <= '0;
-      window_low <= '0;
       window_reading <= 1'b0;
       buf_req_valid <= 1'b0;
       buf_req_write <= 1'b0;
-      buf_req_slot <= '0;
-      buf_req_word <= '0;
-      buf_req_wdata <= '0;
     end else begin
       if (buf_req_grant) begin
         buf_req_valid <= 1'b0;
         window_reading <= !buf_req_write;
+        if (buf_req_write) begin
+          window_address <= window_address + 1'b1;
+        end
       end
       if (buf_rsp_valid) begin
-        window_data <= buf_rsp_rdata;
         window_reading <= 1'b0;
       end
 
@@ -386,20 +469,13 @@ module spi_regs (
         window_address <= command_data[12:0];
         buf_req_valid <= 1'b1;
         buf_req_write <= 1'b0;
-        {buf_req_slot, buf_req_word} <= command_data[12:0];
-      end else if (is_write && command_address == ADDR_WIN_DATA_LO) begin
-        window_low <= command_data;
       end else if (is_write && command_address == ADDR_WIN_DATA_HI) begin
-        window_address <= window_address + 1'b1;
         buf_req_valid <= 1'b1;
         buf_req_write <= 1'b1;
-        {buf_req_slot, buf_req_word} <= window_address;
-        buf_req_wdata <= {command_data, window_low};
       end else if (is_read_done && command_address == ADDR_WIN_DATA_HI) begin
         window_address <= window_address + 1'b1;
         buf_req_valid <= 1'b1;
         buf_req_write <= 1'b0;
-        {buf_req_slot, buf_req_word} <= window_address + 1'b1;
       end
     end
   end

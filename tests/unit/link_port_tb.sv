@@ -104,20 +104,35 @@ module link_port_tb;
 
   // BUFFER MODEL
   // Grants are random so that the port sees bank contention on both requesters.
+  // With grant_wait set, one request in 64 of each requester waits exactly
+  // that many cycles and the others are granted at once.
   logic [63:0] memory [96][64];
   int          grant_percent = 70;
+  int          grant_wait = -1;
+  int          write_age = 0;
+  int          read_age = 0;
+  int          write_grants = 0;
+  int          read_grants = 0;
   logic        write_lucky;
   logic        read_lucky;
+  logic        write_ready;
+  logic        read_ready;
   logic [3:0]  read_pipe_valid;
   logic [63:0] read_pipe_data [4];
 
   always @(posedge clk) begin
+    write_age <= (buf_write_valid && !buf_write_grant) ? write_age + 1 : 0;
+    read_age <= (buf_read_valid && !buf_read_grant) ? read_age + 1 : 0;
+    write_grants <= write_grants + int'(buf_write_grant);
+    read_grants <= read_grants + int'(buf_read_grant);
     write_lucky <= ($urandom % 100) < grant_percent;
     read_lucky <= ($urandom % 100) < grant_percent;
   end
 
-  assign buf_write_grant = buf_write_valid && write_lucky;
-  assign buf_read_grant = buf_read_valid && read_lucky;
+  assign write_ready = grant_wait < 0 ? write_lucky : (write_grants % 64 != 33 || write_age >= grant_wait);
+  assign read_ready = grant_wait < 0 ? read_lucky : (read_grants % 64 != 33 || read_age >= grant_wait);
+  assign buf_write_grant = buf_write_valid && write_ready;
+  assign buf_read_grant = buf_read_valid && read_ready;
 
   always @(posedge clk) begin
     if (buf_write_grant) begin
@@ -260,14 +275,18 @@ module link_port_tb;
   logic [6:0] slots_of_fis [$];
   logic [6:0] next_rx_slot = 7'd0;
   int         ready_percent = 60;
+  int         ready_wait = -1;   // when set, each DATA_START waits exactly this long and the rest not at all
+  int         message_age = 0;
   logic       message_lucky;
 
   always @(posedge clk) begin
     message_lucky <= ($urandom % 100) < ready_percent;
+    message_age <= (rx_msg_valid && !rx_msg_ready) ? message_age + 1 : 0;
   end
 
   // DATA_END is taken only after every slot of the FIS has been pushed
-  assign rx_msg_ready = message_lucky && !(rx_msg_kind == MSG_DATA_END && rx_slot_queue.size() != 0);
+  assign rx_msg_ready = (ready_wait < 0 ? message_lucky : (rx_msg_kind != MSG_DATA_START || message_age >= ready_wait))
+                        && !(rx_msg_kind == MSG_DATA_END && rx_slot_queue.size() != 0);
   assign rx_slot_valid = rx_slot_queue.size() != 0;
   assign rx_slot = rx_slot_valid ? rx_slot_queue[0] : 7'd0;
 
@@ -521,8 +540,8 @@ module link_port_tb;
         start_latency_max = ($time - rx_dword0_time > start_latency_max) ? $time - rx_dword0_time : start_latency_max;
       end
     end
-    if (dut.port_ready && 16 - int'(dut.rx_free) > rx_fill_max) begin
-      rx_fill_max = 16 - int'(dut.rx_free);
+    if (dut.port_ready && 8 - int'(dut.rx_free) > rx_fill_max) begin
+      rx_fill_max = 8 - int'(dut.rx_free);
       rx_fill_time = $time;
     end
   end
@@ -541,7 +560,10 @@ module link_port_tb;
     end
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("grant_percent=%d", grant_percent));
-    $display("link_port_tb ROLE %0d, message ready %0d%%, buffer grant %0d%%", ROLE, ready_percent, grant_percent);
+    void'($value$plusargs("ready_wait=%d", ready_wait));
+    void'($value$plusargs("grant_wait=%d", grant_wait));
+    $display("link_port_tb ROLE %0d, message ready %0d%%, buffer grant %0d%%, message wait %0d, grant wait %0d",
+             ROLE, ready_percent, grant_percent, ready_wait, grant_wait);
     for (int s = 0; s < 96; s++) begin
       for (int w = 0; w < 64; w++) begin
         memory[s][w] = 64'd0;
@@ -654,6 +676,17 @@ module link_port_tb;
     send_tx_fis(fis, 5);
     wait_quiet(50);
     $display("transmit request to first lane word for a 5-DWORD FIS: %0d ns", tx_first_word_time - tx_request_time);
+
+    // Headers of every length, the seven DWORDs of a DMA Setup FIS included
+    for (int ndw = 1; ndw <= 7; ndw++) begin
+      fis = '0;
+      fis[0] = {8'h00, 8'h00, 8'h00, ROLE == 0 ? FIS_DMA_SETUP : FIS_REG_H2D};
+      for (int i = 1; i < 7; i++) begin
+        fis[i] = {$urandom};
+      end
+      send_tx_fis(fis, ndw);
+    end
+    wait_quiet(50);
 
     // Firmware transmit from the mailbox slot, then a Data FIS from the firmware slot
     $display("%0t firmware transmit", $time);
@@ -996,7 +1029,7 @@ module link_port_tb;
     end
     $display("lane word to message: last word of a FIS to message %0d..%0d ns, second word of a Data FIS to DATA_START %0d..%0d ns",
              fis_latency_min, fis_latency_max, start_latency_min, start_latency_max);
-    $display("receive FIFO fill at most %0d of 16", rx_fill_max);
+    $display("receive FIFO fill at most %0d of 8", rx_fill_max);
     $display("messages %0d, data ends %0d, transmit frames %0d, errors %0d", messages_seen, data_ends_seen, tx_frames_seen, errors);
     if (errors == 0) begin
       $display("PASS link_port_tb");

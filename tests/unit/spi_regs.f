@@ -2,6 +2,7 @@
 -nospecify
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_mux.sv

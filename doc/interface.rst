@@ -282,7 +282,7 @@ resource, the outcome is as follows.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries.
    * - Link ports, SPI window and XOR engine on one buffer bank
-     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, and the port FIFOs cover at least 60 ``clk`` cycles of such waits.
+     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 54 ``clk`` cycles of waiting, the transmit FIFO about 13).
    * - SPI window and row operations on one slot
      - Order free. Firmware uses only the five reserved slots.
    * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``

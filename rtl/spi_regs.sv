@@ -4,6 +4,7 @@ module spi_regs (
   input  logic        clk_rst_n,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // SPI PINS
   input  logic        spi_clk,
@@ -158,8 +159,6 @@ module spi_regs (
 
   // REQUEST HANDSHAKE
   // The command is copied behind a clock gate that opens on the toggle edge.
-  // The block has no scan_en, so this gate and the word gates below open on
-  // test_mode, which keeps them open through shift and capture.
   logic command_clk;
 
   sync_2ff u_request_sync (
@@ -182,7 +181,7 @@ module spi_regs (
   clock_gate u_command_gate (
     .clk        (clk),
     .enable     (request_synced != request_seen),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (command_clk)
   );
 
@@ -254,28 +253,28 @@ module spi_regs (
   clock_gate u_response_gate (
     .clk        (clk),
     .enable     (is_read),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   clock_gate u_window_gate (
     .clk        (clk),
     .enable     (buf_rsp_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (window_clk)
   );
 
   clock_gate u_write_low_gate (
     .clk        (clk),
     .enable     (is_write && command_address == ADDR_WIN_DATA_LO && !window_blocked),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (write_low_clk)
   );
 
   clock_gate u_write_high_gate (
     .clk        (clk),
     .enable     (is_write && command_address == ADDR_WIN_DATA_HI && !window_blocked),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (write_high_clk)
   );
 

@@ -680,6 +680,7 @@ module starling_core
     .clk_rst_n                 (clk_rst_n),
     .rst_n                     (rst_n),
     .test_mode                 (test_mode),
+    .scan_en                   (scan_en),
     .spi_clk                   (spi_clk),
     .spi_cs_n                  (spi_cs_n),
     .spi_mosi                  (spi_mosi),

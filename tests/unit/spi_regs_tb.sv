@@ -59,7 +59,7 @@ module spi_regs_tb;
   logic [63:0] buf_rsp_rdata;
 
   spi_regs dut (
-    .clk(clk), .clk_rst_n(clk_rst_n), .rst_n(rst_n), .test_mode(1'b0),
+    .clk(clk), .clk_rst_n(clk_rst_n), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0),
     .spi_clk(spi_clk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .host_reset(host_reset), .drive_reset(drive_reset), .datapath_reset(datapath_reset),
     .drive_enable(drive_enable), .host_fw_data(host_fw_data),

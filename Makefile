@@ -72,11 +72,13 @@ $(BUILD)/5_2_place.odb: $(BUILD)/5_1_global_place.odb $(STAMPS)/place
 	$(PIN) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/5_2_place.log
 
 # CHECKS
-# The last netlist of the CI flow against the RTL.
+# The last netlist of the CI flow against the RTL, by way of the netlist
+# that the scan stitch left.
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/equiv
 	@rm -f $@
-	$(PIN) $(EQUIV_RUN) $(TOP) $(BUILD)/equiv $(BUILD)/5_1_global_place.v $(BUILD)/synth/stages $(RTL_FILES) 2>&1 | tee $(BUILD)/equiv.log
+	$(PIN) $(EQUIV_RUN) $(TOP) $(BUILD)/equiv $(BUILD)/synth/stages $(BUILD)/5_1_stitched.v \
+	  $(BUILD)/5_1_global_place.v $(RTL_FILES) 2>&1 | tee $(BUILD)/equiv.log
 	touch $@
 
 early: $(BUILD)/early/passed

@@ -117,12 +117,17 @@ proc open_stage {name} {
 }
 
 # Pad ring fillers, corners and bond pads have no logic, so the netlist leaves them out.
-proc save_stage {name {netlist 0}} {
+proc save_netlist {name} {
   global build_dir io_filler_cells
+  write_verilog -remove_cells [list {*}$io_filler_cells sg13g2_Corner bondpad_70x70] $build_dir/$name.v
+}
+
+proc save_stage {name {netlist 0}} {
+  global build_dir
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
   if {$netlist} {
-    write_verilog -remove_cells [list {*}$io_filler_cells sg13g2_Corner bondpad_70x70] $build_dir/$name.v
+    save_netlist $name
   }
 }
 

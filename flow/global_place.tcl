@@ -57,6 +57,10 @@ set_global_routing_layer_adjustment $signal_layers 0.3
 global_placement -density $place_density -overflow $place_overflow \
   -pad_left $place_pad_left -pad_right $place_pad_right -routability_driven
 stitch_scan_chains
+
+# The equivalence check goes through this netlist: the timing-driven repairs
+# below change logic that the synthesis stages no longer describe.
+save_netlist 5_1_stitched
 global_placement -incremental -density $place_density -overflow $place_overflow \
   -pad_left $place_pad_left -pad_right $place_pad_right {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 

@@ -229,6 +229,71 @@ module dispatcher
   logic [TAGS-1:0] tag_has_span;
 
   // ==========================================================================
+  // SLOT QUEUE OUTPUTS
+  // ==========================================================================
+  logic       hrx_valid;
+  logic       hrx_ready;
+  logic [6:0] hrx_slot;
+  logic       htx_valid;
+  logic       htx_ready;
+  logic [6:0] htx_slot;
+  logic       drx_valid;
+  logic       drx_ready;
+  logic [6:0] drx_slot;
+  logic       dtx_valid;
+  logic       dtx_ready;
+  logic [6:0] dtx_slot;
+
+  // The port drops unused receive slots at the end of each Data FIS, and so does this stage.
+  slot_stage u_host_rx_slot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (host_reset || (data_msg_valid && data_msg_end)),
+    .in_valid  (hrx_valid),
+    .in_ready  (hrx_ready),
+    .in_slot   (hrx_slot),
+    .out_valid (host_rx_slot_valid),
+    .out_ready (host_rx_slot_ready),
+    .out_slot  (host_rx_slot)
+  );
+
+  slot_stage u_host_tx_slot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (host_reset),
+    .in_valid  (htx_valid),
+    .in_ready  (htx_ready),
+    .in_slot   (htx_slot),
+    .out_valid (host_tx_slot_valid),
+    .out_ready (host_tx_slot_ready),
+    .out_slot  (host_tx_slot)
+  );
+
+  slot_stage u_drive_rx_slot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (drive_reset),
+    .in_valid  (drx_valid),
+    .in_ready  (drx_ready),
+    .in_slot   (drx_slot),
+    .out_valid (drive_rx_slot_valid),
+    .out_ready (drive_rx_slot_ready),
+    .out_slot  (drive_rx_slot)
+  );
+
+  slot_stage u_drive_tx_slot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (drive_reset),
+    .in_valid  (dtx_valid),
+    .in_ready  (dtx_ready),
+    .in_slot   (dtx_slot),
+    .out_valid (drive_tx_slot_valid),
+    .out_ready (drive_tx_slot_ready),
+    .out_slot  (drive_tx_slot)
+  );
+
+  // ==========================================================================
   // ORDER RING
   // ==========================================================================
   logic [EB-1:0]   ring_entry [RING];
@@ -312,13 +377,6 @@ module dispatcher
   // ==========================================================================
   // OPERATION STAGES
   // ==========================================================================
-  logic [E-1:0] orphan;
-
-  always_comb begin
-    for (int e = 0; e < E; e++) begin
-      orphan[e] = (desc_tag[e][5] != host_tag_gen[desc_tag[e][4:0]]);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +405,7 @@ module dispatcher
           end
           ST_PHASE: begin
             if (op_phase_done[e]) begin
-              if (!desc_write[e] || op_err[e] || orphan[e] || op_skip_phase[e]) begin
+              if (!desc_write[e] || op_err[e] || op_skip_phase[e]) begin
                 op_stage[e] <= ST_FINISH;
               end else if (op_parity_job[e]) begin
                 op_stage[e] <= ST_PARITY;
@@ -493,22 +551,40 @@ module dispatcher
   // ==========================================================================
   // LIST LOOKUP
   // ==========================================================================
-  // Finds the tag that holds one list of one operation.
+  // Finds the tag that holds one list of one operation. The owner compare runs over all
+  // tags at once and only its result is cut to the member's twelve.
   function automatic logic [5:0] find_list(input logic [EB-1:0] entry, input logic [2:0] member,
-                                           input logic new_list);
-    logic [5:0] found;
+                                           input logic new_list, input logic [TAGS-1:0] owned,
+                                           input logic [TAGS-1:0] role,
+                                           input logic [TAGS-1:0][EB-1:0] owner);
+    logic [TAGS-1:0]        match;
+    logic [MEMBER_TAGS-1:0] group;
+    logic [5:0]             found;
+    for (int t = 0; t < TAGS; t++) begin
+      match[t] = owned[t] && (owner[t] == entry) && (role[t] == new_list);
+    end
+    group = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (member == 3'(m)) begin
+        group = match[m*MEMBER_TAGS +: MEMBER_TAGS];
+      end
+    end
     found = 6'h3F;
     for (int i = MEMBER_TAGS - 1; i >= 0; i--) begin
-      int t;
-      t = int'(member) * MEMBER_TAGS + i;
-      if (t < TAGS) begin
-        if (tag_owned[t] && (tag_owner[t] == entry) && (tag_new_list[t] == new_list)) begin
-          found = 6'(t);
-        end
+      if (group[i]) begin
+        found = 6'(int'(member) * MEMBER_TAGS + i);
       end
     end
     return found;
   endfunction
+
+  logic [TAGS-1:0][EB-1:0] tag_owner_flat;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      tag_owner_flat[t] = tag_owner[t];
+    end
+  end
 
   // ==========================================================================
   // SEQUENCER: ADMISSION, LIST ALLOCATION, SLOT RELEASE
@@ -736,7 +812,13 @@ module dispatcher
   // slot allocation for the current list offset
   logic fill_alloc;
 
-  assign fill_alloc = (seq_state == Q_FILL) && list_fresh_mask[seq_col];
+  // The plan is deep logic, so the masks of the list being filled are registered before
+  // they reach the allocator in the stripe buffer.
+  logic [7:0] fill_fresh_q;
+  logic [7:0] fill_alias_q;
+  logic [7:0] fill_discard_q;
+
+  assign fill_alloc = (seq_state == Q_FILL) && fill_fresh_q[seq_col];
   assign alloc_valid = fill_alloc;
   assign alloc_exclude = used_banks[seq_col];
   assign alloc_oldest = is_oldest;
@@ -746,7 +828,7 @@ module dispatcher
 
   logic abandon_free;
 
-  assign abandon_free = (seq_state == Q_ABANDON) && (seq_col != 3'd0) && list_fresh_mask[abandon_col];
+  assign abandon_free = (seq_state == Q_ABANDON) && (seq_col != 3'd0) && fill_fresh_q[abandon_col];
   assign free_valid = ((seq_state == Q_FREE_SLOTS) && free_mask_q[seq_col]) || abandon_free;
   assign free_slot = (seq_state == Q_ABANDON) ? row_slot(seq_row, abandon_col) : row_slot(seq_row, seq_col);
 
@@ -781,6 +863,9 @@ module dispatcher
       seq_list <= '0;
       seq_col <= '0;
       fill_wait <= '0;
+      fill_fresh_q <= '0;
+      fill_alias_q <= '0;
+      fill_discard_q <= '0;
       oldest_refused <= '0;
       starving <= 1'b0;
       abandon_col <= '0;
@@ -911,6 +996,9 @@ module dispatcher
             seq_tag <= lowest_free_tag;
             seq_col <= '0;
             seq_row <= '0;
+            fill_fresh_q <= list_fresh_mask;
+            fill_alias_q <= list_alias_mask;
+            fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
             seq_state <= Q_FILL;
           end
         end
@@ -930,9 +1018,9 @@ module dispatcher
             if (fill_alloc) begin
               seq_row[7*seq_col +: 7] <= alloc_slot;
               used_banks[seq_col][alloc_slot[6:3]] <= 1'b1;
-            end else if (list_alias_mask[seq_col]) begin
+            end else if (fill_alias_q[seq_col]) begin
               seq_row[7*seq_col +: 7] <= row_slot(seq_old_row, seq_col);
-            end else if (!seq_list[0] && span_mask[seq_col]) begin
+            end else if (fill_discard_q[seq_col]) begin
               seq_row[7*seq_col +: 7] <= SLOT_DISCARD;
             end
             seq_col <= seq_col + 3'd1;
@@ -1249,8 +1337,8 @@ module dispatcher
 
   assign ctx_want[C_TX] = tx_slots_busy && !tx_slots_wait && !tx_slots_have;
   assign ctx_want_addr[C_TX] = tx_slots_tag;
-  assign drive_tx_slot_valid = tx_slots_have;
-  assign drive_tx_slot = row_slot(tx_slots_row, tx_slots_col);
+  assign dtx_valid = tx_slots_have;
+  assign dtx_slot = row_slot(tx_slots_row, tx_slots_col);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1278,7 +1366,7 @@ module dispatcher
         tx_slots_have <= 1'b1;
         tx_slots_row <= ctx_rdata;
       end
-      if (tx_slots_have && drive_tx_slot_ready) begin
+      if (tx_slots_have && dtx_ready) begin
         tx_slots_col <= tx_slots_col + 3'd1;
         if (tx_slots_col == tag_high[tx_slots_tag]) begin
           tx_slots_have <= 1'b0;
@@ -1351,8 +1439,8 @@ module dispatcher
                       && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
   assign ctx_want[C_RX] = rx_push_busy && !rx_push_wait && !rx_push_have;
   assign ctx_want_addr[C_RX] = rx_push_tag;
-  assign drive_rx_slot_valid = rx_push_have;
-  assign drive_rx_slot = row_slot(rx_push_row, rx_push_col);
+  assign drx_valid = rx_push_have;
+  assign drx_slot = row_slot(rx_push_row, rx_push_col);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1394,7 +1482,7 @@ module dispatcher
         rx_push_have <= 1'b1;
         rx_push_row <= ctx_rdata;
       end
-      if (rx_push_have && drive_rx_slot_ready) begin
+      if (rx_push_have && drx_ready) begin
         rx_push_col <= rx_push_col + 3'd1;
         if (rx_push_col == tag_high[rx_push_tag]) begin
           rx_push_have <= 1'b0;
@@ -1609,46 +1697,43 @@ module dispatcher
   // ==========================================================================
   typedef enum logic [2:0] {
     X_IDLE,
-    X_ROWS,
-    X_WAIT_ROWS,
     X_COLUMN,
     X_GATHER,
+    X_FETCH,
+    X_WAIT,
     X_ISSUE,
     X_DRAIN,
     X_SETTLE
   } xor_state_t;
 
-  xor_state_t  xor_state;
+  xor_state_t     xor_state;
   logic [EB-1:0]  xor_entry;
-  logic        xor_parity_stage;
-  logic [63:0] xor_rows [10];
-  logic [3:0]  xor_list;
-  logic [3:0]  xor_list_back;
-  logic [5:0]  xor_list_tag;
-  logic [2:0]  xor_col;
-  logic [3:0]  xor_gather;
-  logic [3:0]  xor_outstanding;
-  logic [2:0]  xp_members;
-  logic [2:0]  xp_parity;
-  logic [4:0]  xp_first;
-  logic [5:0]  xp_count;
-  logic        xp_write;
-  logic [2:0]  xp_around;
-  logic [4:0]  xp_failed;
-  logic [39:0] xp_old_need;
-  logic [39:0] xp_old_read;
-  logic [39:0] xp_new_write;
-  logic        xp_unrecoverable;
-  logic [6:0]  xp_slots;
-  logic [4:0]  xp_list_old;
-  logic [4:0]  xp_list_new;
-  logic [39:0] xp_new_need;
-  logic [39:0] xp_new_alias;
-  logic [39:0] xp_parity_old;
-  logic [39:0] xp_parity_new;
-  logic [7:0]  xp_rebuild_col;
-  logic [7:0]  xp_parity_col;
-  logic [E-1:0] xor_work;
+  logic           xor_parity_stage;
+  logic [2:0]     xor_col;
+  logic [3:0]     xor_gather;       // member * 2 + new list, 10 for the target
+  logic [3:0]     xor_outstanding;
+  logic [5:0]     xor_list_tag;
+  logic [2:0]     xp_members;
+  logic [2:0]     xp_parity;
+  logic [4:0]     xp_first;
+  logic [5:0]     xp_count;
+  logic           xp_write;
+  logic [2:0]     xp_around;
+  logic [4:0]     xp_failed;
+  logic [39:0]    xp_old_need;
+  logic [39:0]    xp_old_read;
+  logic [39:0]    xp_new_need;
+  logic [39:0]    xp_new_alias;
+  logic [39:0]    xp_new_write;
+  logic [39:0]    xp_parity_old;
+  logic [39:0]    xp_parity_new;
+  logic [7:0]     xp_rebuild_col;
+  logic [7:0]     xp_parity_col;
+  logic           xp_unrecoverable;
+  logic [6:0]     xp_slots;
+  logic [4:0]     xp_list_old;
+  logic [4:0]     xp_list_new;
+  logic [E-1:0]   xor_work;
   logic [EB-1:0]  xor_pick;
 
   row_plan u_xor_plan (
@@ -1684,44 +1769,41 @@ module dispatcher
     end
   end
 
-  // list holding the current list index of the operation
-  assign xor_list_tag = find_list(xor_entry, 3'(xor_list[3:1]), xor_list[0]);
-  assign ctx_want[C_XOR] = (xor_state == X_ROWS) && (xor_list != 4'd10) && (xor_list_tag != 6'h3F);
-  assign ctx_want_addr[C_XOR] = xor_list_tag;
-
-  // source selection for one offset
+  // sources of one offset, one list at a time; the target comes last
   logic        gather_source;
-  logic [6:0]  gather_slot;
   logic [2:0]  gather_member;
   logic        gather_new;
-  logic [6:0]  xor_dst_slot;
-
-  assign gather_member = 3'(xor_gather[3:1]);
-  assign gather_new = xor_gather[0];
-
-  always_comb begin
-    if (!xor_parity_stage) begin
-      gather_source = !gather_new && (gather_member != xp_around) && (gather_member < xp_members);
-      xor_dst_slot = row_slot(xor_rows[{xp_around, 1'b0}], xor_col);
-    end else begin
-      gather_source = gather_new ? xp_parity_new[gather_member*8 + xor_col]
-                                 : xp_parity_old[gather_member*8 + xor_col];
-      xor_dst_slot = row_slot(xor_rows[{xp_parity, 1'b1}], xor_col);
-    end
-    gather_slot = row_slot(xor_rows[xor_gather], xor_col);
-  end
-
-  logic [7:0] xor_cols;
+  logic [7:0]  xor_cols;
 
   assign xor_cols = xor_parity_stage ? xp_parity_col : xp_rebuild_col;
+
+  always_comb begin
+    if (xor_gather == 4'd10) begin
+      gather_source = 1'b1;
+      gather_member = xor_parity_stage ? xp_parity : xp_around;
+      gather_new = xor_parity_stage;
+    end else if (!xor_parity_stage) begin
+      gather_member = 3'(xor_gather[3:1]);
+      gather_new = xor_gather[0];
+      gather_source = !gather_new && (gather_member != xp_around) && (gather_member < xp_members);
+    end else begin
+      gather_member = 3'(xor_gather[3:1]);
+      gather_new = xor_gather[0];
+      gather_source = gather_new ? xp_parity_new[gather_member*8 + xor_col]
+                                 : xp_parity_old[gather_member*8 + xor_col];
+    end
+  end
+
+  assign xor_list_tag = find_list(xor_entry, gather_member, gather_new, tag_owned, tag_new_list,
+                                  tag_owner_flat);
+  assign ctx_want[C_XOR] = (xor_state == X_FETCH);
+  assign ctx_want_addr[C_XOR] = xor_list_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xor_state <= X_IDLE;
       xor_entry <= '0;
       xor_parity_stage <= 1'b0;
-      xor_list <= '0;
-      xor_list_back <= '0;
       xor_col <= '0;
       xor_gather <= '0;
       xor_outstanding <= '0;
@@ -1740,16 +1822,10 @@ module dispatcher
       xp_write <= 1'b0;
       xp_around <= 3'd7;
       xp_failed <= '0;
-      for (int i = 0; i < 10; i++) begin
-        xor_rows[i] <= '0;
-      end
     end else begin
       xor_stage_valid <= 1'b0;
       if (xor_done_valid && (xor_done_id == 6'(xor_entry)) && (xor_outstanding != 4'd0)) begin
         xor_outstanding <= xor_outstanding - 4'd1;
-      end
-      if (ctx_back[C_XOR]) begin
-        xor_rows[xor_list_back] <= ctx_rdata;
       end
 
       case (xor_state)
@@ -1764,28 +1840,8 @@ module dispatcher
             xp_write <= desc_write[xor_pick];
             xp_around <= op_around[xor_pick];
             xp_failed <= op_failed[xor_pick];
-            xor_list <= '0;
-            xor_state <= X_ROWS;
-          end
-        end
-
-        // read every list row of the operation once
-        X_ROWS: begin
-          if (xor_list == 4'd10) begin
             xor_col <= '0;
             xor_state <= X_COLUMN;
-          end else if (xor_list_tag == 6'h3F) begin
-            xor_list <= xor_list + 4'd1;
-          end else if (ctx_grant[C_XOR]) begin
-            xor_list_back <= xor_list;
-            xor_list <= xor_list + 4'd1;
-            xor_state <= X_WAIT_ROWS;
-          end
-        end
-
-        X_WAIT_ROWS: begin
-          if (ctx_back[C_XOR]) begin
-            xor_state <= X_ROWS;
           end
         end
 
@@ -1805,16 +1861,34 @@ module dispatcher
         end
 
         X_GATHER: begin
-          if (gather_source && (xor_job_nsrc != 3'd4)) begin
-            xor_job_src[xor_job_nsrc[1:0]] <= gather_slot;
-            xor_job_nsrc <= xor_job_nsrc + 3'd1;
+          if (gather_source) begin
+            xor_state <= X_FETCH;
+          end else begin
+            xor_gather <= xor_gather + 4'd1;
           end
-          xor_gather <= xor_gather + 4'd1;
-          if (xor_gather == 4'd9) begin
-            xor_job_dst <= xor_dst_slot;
-            xor_job_id <= 6'(xor_entry);
-            xor_job_valid <= 1'b1;
-            xor_state <= X_ISSUE;
+        end
+
+        X_FETCH: begin
+          if (ctx_grant[C_XOR]) begin
+            xor_state <= X_WAIT;
+          end
+        end
+
+        X_WAIT: begin
+          if (ctx_back[C_XOR]) begin
+            if (xor_gather == 4'd10) begin
+              xor_job_dst <= row_slot(ctx_rdata, xor_col);
+              xor_job_id <= 6'(xor_entry);
+              xor_job_valid <= 1'b1;
+              xor_state <= X_ISSUE;
+            end else begin
+              if (xor_job_nsrc != 3'd4) begin
+                xor_job_src[xor_job_nsrc[1:0]] <= row_slot(ctx_rdata, xor_col);
+                xor_job_nsrc <= xor_job_nsrc + 3'd1;
+              end
+              xor_gather <= xor_gather + 4'd1;
+              xor_state <= X_GATHER;
+            end
           end
         end
 
@@ -1891,7 +1965,12 @@ module dispatcher
   assign host_entry = ring_entry[ring_phase[5:0]];
   assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[5:0]]
                    && (op_stage[host_entry] == ST_PHASE) && !op_phase_done[host_entry];
-  assign host_skip = orphan[host_entry] || op_skip_phase[host_entry] || host_reset;
+  // A row operation of a command dropped by a host port reset has no data phase, and a
+  // write of it stores nothing, so its phase is marked with the error.
+  logic host_orphan;
+
+  assign host_orphan = (desc_tag[host_entry][5] != host_tag_gen[desc_tag[host_entry][4:0]]);
+  assign host_skip = host_orphan || op_skip_phase[host_entry] || host_reset;
   assign host_count = desc_count[host_entry];
   assign host_write = desc_write[host_entry];
 
@@ -1907,7 +1986,8 @@ module dispatcher
     host_member = sum[2:0];
   end
 
-  assign host_list_tag = find_list(host_entry, host_member, host_write);
+  assign host_list_tag = find_list(host_entry, host_member, host_write, tag_owned, tag_new_list,
+                                   tag_owner_flat);
   // The port drops unused receive slots at the end of each Data FIS, so write slots are
   // pushed per Data FIS, at most 16 past what has arrived.
   logic host_slots_open;
@@ -1927,15 +2007,15 @@ module dispatcher
   assign host_slot_out = host_slots_open
                       && (host_sector != host_push_end) && host_row_have && (host_row_member == host_member);
   assign host_slot_value = row_slot(host_row, host_position[2:0]);
-  assign host_tx_slot_valid = host_slot_out && !host_write;
-  assign host_tx_slot = host_slot_value;
-  assign host_rx_slot_valid = host_slot_out && host_write;
-  assign host_rx_slot = host_slot_value;
+  assign htx_valid = host_slot_out && !host_write;
+  assign htx_slot = host_slot_value;
+  assign hrx_valid = host_slot_out && host_write;
+  assign hrx_slot = host_slot_value;
 
   logic host_slot_taken;
 
-  assign host_slot_taken = host_write ? (host_rx_slot_valid && host_rx_slot_ready)
-                                      : (host_tx_slot_valid && host_tx_slot_ready);
+  assign host_slot_taken = host_write ? (hrx_valid && hrx_ready)
+                                      : (htx_valid && htx_ready);
 
   // next Data FIS size, at most 16 sectors
   always_comb begin
@@ -2012,6 +2092,7 @@ module dispatcher
           host_row_have <= 1'b0;
           if (host_ready) begin
             if (host_skip) begin
+              host_err <= host_orphan || host_reset;
               host_state <= H_MARK;
             end else begin
               phase_valid <= 1'b1;

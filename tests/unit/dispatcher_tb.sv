@@ -430,6 +430,16 @@ module dispatcher_tb;
     end
   end
 
+  // the port's receive slot queue, 16 deep, emptied at the end of each Data FIS
+  logic [6:0] host_rx_queue [$];
+
+  always @(posedge clk) begin
+    host_rx_slot_ready <= (host_rx_queue.size() < 15) && ($urandom_range(0, 3) != 0);
+    if (rst_n && host_rx_slot_valid && host_rx_slot_ready) begin
+      host_rx_queue.push_back(host_rx_slot);
+    end
+  end
+
   // write data arrives as Data FISes of up to 16 sectors
   initial begin
     forever begin
@@ -451,17 +461,18 @@ module dispatcher_tb;
           @(negedge clk);
           data_msg_valid = 1'b0;
           for (int i = 0; i < n; i++) begin
-            host_rx_slot_ready = 1'b0;
-            while (!host_rx_slot_valid) begin
+            logic [6:0] slot;
+            while (host_rx_queue.size() == 0) begin
               @(negedge clk);
             end
-            host_rx_slot_ready = 1'b1;
-            check(slot_used[host_rx_slot], "write slot not allocated");
-            slot_mem[host_rx_slot] = host[p.tag].token[p.offset + done + i];
+            slot = host_rx_queue.pop_front();
+            check(slot_used[slot], "write slot not allocated");
+            slot_mem[slot] = host[p.tag].token[p.offset + done + i];
             @(negedge clk);
-            host_rx_slot_ready = 1'b0;
           end
-          repeat ($urandom_range(1, 10)) @(negedge clk);
+          // a sector lasts about 590 clk cycles on the lane, far longer than the slot pushes
+          repeat ($urandom_range(60, 120)) @(negedge clk);
+          host_rx_queue.delete();
           data_msg_valid = 1'b1;
           data_msg_end = 1'b1;
           data_msg_good = 1'b1;
@@ -579,29 +590,40 @@ module dispatcher_tb;
     return (generation != drive_generation) || (member_gen != member_generation[member]);
   endfunction
 
+  // A message of a command that a reset has dropped is never delivered, as the port's
+  // receive lane is reset with it.
+  int message_generation = 0;
+  int message_member_generation = 0;
+  int message_member = 0;
+
   task automatic send_message(input logic [1:0] kind, input logic [6:0][31:0] dw, input logic good,
                               input logic [4:0] sectors);
     @(negedge clk);
+    if (stale(message_generation, message_member_generation, message_member) || drive_reset) begin
+      return;
+    end
     drive_rx_msg_valid = 1'b1;
     drive_rx_msg_kind = kind;
     drive_rx_msg_dw = dw;
     drive_rx_msg_good = good;
     drive_rx_msg_sectors = sectors;
     @(posedge clk);
-    while (!drive_rx_msg_ready) begin
+    while (!drive_rx_msg_ready && !drive_reset) begin
       @(posedge clk);
     end
     @(negedge clk);
     drive_rx_msg_valid = 1'b0;
   endtask
 
-  task automatic run_command(input member_cmd_t c, input bit late);
+  task automatic run_command(input member_cmd_t c, input bit late, input int generation, input int member_gen);
     logic [6:0][31:0] dw;
-    int generation;
-    int member_gen;
     bit fail;
-    generation = drive_generation;
-    member_gen = member_generation[c.member];
+    if (stale(generation, member_gen, c.member)) begin
+      return;
+    end
+    message_generation = generation;
+    message_member_generation = member_gen;
+    message_member = c.member;
     fail = 1'b0;
     dw = '0;
     dw[0] = {16'd0, 1'b0, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
@@ -684,7 +706,7 @@ module dispatcher_tb;
         c = lost.pop_front();
         late_budget--;
         late_answers++;
-        run_command(c, 1'b1);
+        run_command(c, 1'b1, drive_generation, member_generation[c.member]);
       end else if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
         member_cmd_t c;
         int pick;
@@ -697,10 +719,12 @@ module dispatcher_tb;
           lost_commands++;
           lost.push_back(c);
         end else begin
+          int generation;
+          int member_gen;
+          generation = drive_generation;
+          member_gen = member_generation[c.member];
           repeat ($urandom_range(0, 30)) @(negedge clk);
-          if (!drive_reset) begin
-            run_command(c, 1'b0);
-          end
+          run_command(c, 1'b0, generation, member_gen);
         end
       end
     end

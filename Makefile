@@ -84,7 +84,7 @@ $(BUILD)/equiv/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/equiv
 early: $(BUILD)/early/passed
 $(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early
 	@rm -f $@
-	signoff run $(CONFIG) --early $(BUILD)/5_1_global_place.def --out $(BUILD)/early -j 8 2>&1 | tee $(BUILD)/early.log
+	$(PIN) signoff run $(CONFIG) --early $(BUILD)/5_1_global_place.def --out $(BUILD)/early -j 8 2>&1 | tee $(BUILD)/early.log
 	@mkdir -p $(@D)
 	touch $@
 

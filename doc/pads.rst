@@ -60,8 +60,10 @@ Die size
 From the die edge inwards we have the seal ring margin (70 um), the bond pads
 (70 um), the pad cells (180 um) and a gap of 40 um that holds the core supply
 ring on TopMetal1 and TopMetal2. The die side is therefore the core side plus
-2 x 360 um. With the core of the plan near 2.2 mm, the die comes out near
-2.92 mm.
+2 x 360 um. The floorplan sizes the core from the synthesized netlist, with
+each flop at the size of its scan twin, to the planned 52% utilization, so the
+die follows the netlist. With the core of the plan near 2.2 mm, the die comes
+out near 2.92 mm.
 
 The pads fit with room to spare. A side of that die leaves
 2920 - 2 x (140 + 180) = 2280 um between the corner cells, against

@@ -152,8 +152,10 @@ A tag ends with ERR in these cases:
   either direction (SATA does not retransmit Data FISes), in which case the
   rows of that tag whose data was bad write nothing to the members,
 * the command is malformed: sector count 0 or over 256, a range beyond the
-  last row, or a tag that is still outstanding. The malformed command runs no row operation, and the
-  earlier command of that tag is not affected.
+  last row, or a tag that is still outstanding. The malformed command runs
+  no row operation, and the earlier command of that tag is not affected. A
+  second malformed command on a tag whose error is not yet reported shares
+  that one report.
 
 Non-queued commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT and the
 like) and control FISes go to the host receive mailbox and are answered by
@@ -187,6 +189,8 @@ A member command ends in one of three ways:
 * aborted, by firmware through ``MEMBER_ABORT`` (after an NCQ error,
   firmware reads the drive's log and names each aborted tag), by a drive
   port reset (every outstanding member command), or by the member timeout.
+  A member command times out between 1 and 1.25 times the ``CONFIG``
+  timeout after its command FIS was sent.
 
 A failed read marks the member failed and reruns its row as a degraded
 read. An aborted read reruns as a degraded read around that member, unless
@@ -196,7 +200,8 @@ completes without that member. An aborted write keeps its data and its row
 lock and is issued again once the drive port accepts member commands again.
 If the new attempt fails, or is aborted again by an NCQ error or a
 timeout, the member is marked failed. Aborts by a drive port reset are
-never counted against a member. Only then does the row end.
+never counted against a member, and neither are aborts by
+``MEMBER_RESET_DONE``. Only then does the row end.
 
 A timed-out member command keeps its drive tag reserved, and frames that
 still arrive for that tag are discarded, until firmware writes that member

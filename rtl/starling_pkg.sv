@@ -2,7 +2,7 @@
 package starling_pkg;
 
   // SIZING
-  parameter int LOCK_ENTRIES = 32;
+  parameter int LOCK_ENTRIES = 24;
   parameter int MAX_MEMBERS = 5;
   parameter int MEMBER_TAGS = 12;
   parameter int HOST_TAGS = 32;

@@ -95,3 +95,14 @@ check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
 ci-flow: equiv early check_floorplan
 
 FORCE:
+
+# VERIFICATION
+.PHONY: model bench units ci
+model:
+	bash model/run_models.sh
+
+# Sign-off's lock, design and bench checks; failing runs stand in signoff/pending.
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
+
+ci: bench ci-flow

@@ -40,3 +40,55 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# PORTS
+# The specification gives no SPI load; the board's 10 pF of the link pins is taken.
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+load_ff = 10000
+
+# Scan shift runs the link pins at 50 ns with 40% of the cycle outside.
+[[timing.port]]
+name = "host_rx_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+
+[[timing.port]]
+name = "drive_rx_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+
+[[timing.port]]
+name = "host_tx_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "drive_tx_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+# The board's 10 pF lies above the output pads' own capacitance limit but
+# inside their delay tables, so their outside pins are held to the tables.
+[[timing.macro_pin]]
+name = ["gen_link_pads*.u_host_tx/pad", "gen_link_pads*.u_drive_tx/pad", "u_pad_host_tx_frame/pad", "u_pad_drive_tx_frame/pad", "u_pad_spi_miso/pad"]
+reason = "10 pF board load on the link and SPI outputs, above the pad's max_capacitance but within its tables"

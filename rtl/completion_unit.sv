@@ -73,23 +73,34 @@ module completion_unit
 
   // PER-TAG STATE
   logic [31:0]     active_q;
-  logic [31:0]     error_q;
-  logic [31:0]     issued_q;        // the mapper has emitted the tag's last row
-  logic [4:0]      rows_open_q [32];
   logic [31:0]     gen_q;
+  logic [31:0]     error_q;         // a row of the running command failed
   logic [31:0]     done_good_q;     // completed, waiting for a Set Device Bits FIS
   logic [31:0]     done_error_q;
   logic [31:0]     duplicate_q;     // malformed command on a tag still outstanding
+  logic [4:0]      rows_open_q [32];
   logic [31:0]     finished;
-  logic [31:0]     sent_good_q;     // tags named by the frame in flight
-  logic [31:0]     sent_error_q;
+
+  // FRAME IN FLIGHT
+  logic            sent_reply_q;
+  logic            sent_error_q;    // error report for sent_tag_q
+  logic            sent_duplicate_q;
+  logic [4:0]      sent_tag_q;
+  logic [31:0]     sent_good_q;     // tags named by a good Set Device Bits FIS
+  logic [31:0]     sent_tag_hot;
+
+  assign sent_tag_hot = 32'd1 << sent_tag_q;
 
   // COMMAND DECODE
   logic            fis_message;
   logic            is_command;
   logic [4:0]      new_tag;
   logic [15:0]     new_count;
+  logic [47:0]     new_lba;
+  logic [7:0]      count_minus_one;
+  logic [37:0]     last_lba;
   logic            count_bad;
+  logic            range_bad;
   logic            tag_busy;
   logic            accept_command;
   logic            store_command;
@@ -104,15 +115,24 @@ module completion_unit
                     || (host_rx_msg_dw[0][23:16] == CMD_WRITE_FPDMA));
   assign new_tag = host_rx_msg_dw[3][7:3];
   assign new_count = {host_rx_msg_dw[2][31:24], host_rx_msg_dw[0][31:24]};
+  assign new_lba = {host_rx_msg_dw[2][23:0], host_rx_msg_dw[1][23:0]};
+  assign count_minus_one = 8'(new_count - 16'd1);
   assign count_bad = (new_count == 16'd0) || (new_count > 16'(MAX_HOST_SECTORS));
+
+  // Rows are 32 bits wide, so with five members the last sector is 2^37 - 1. The member
+  // count is not known here. With three or four members the last row ends lower, and a row
+  // beyond it shows in the upper bits of the row that the mapper emits.
+  assign last_lba = {1'b0, new_lba[36:0]} + 38'(count_minus_one);
+  assign range_bad = (new_lba[47:37] != 11'd0) || last_lba[37];
+
   // A tag whose Set Device Bits FIS is on the lane may come back before the frame's status.
   assign tag_busy = active_q[new_tag]
                  || (done_good_q[new_tag] && !sent_good_q[new_tag])
-                 || (done_error_q[new_tag] && !sent_error_q[new_tag]);
+                 || (done_error_q[new_tag] && !(sent_error_q && (sent_tag_q == new_tag)));
 
   assign host_rx_msg_ready = host_reset || (host_rx_msg_kind != MSG_FIS) || (reply_count_q != 6'h3F);
   assign accept_command = fis_message && is_command && host_rx_msg_ready && !host_reset;
-  assign store_command = accept_command && !tag_busy && !count_bad;
+  assign store_command = accept_command && !tag_busy && !count_bad && !range_bad;
 
   // DATA FIS EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,15 +150,19 @@ module completion_unit
   end
 
   // COMMAND QUEUE
-  // The queue holds tags only; the command itself waits in the host-tag context.
-  logic [4:0]      queue_tag_q [32];
+  // The host-tag context memory is the queue itself: commands are written in arrival order
+  // with their tag, and the word read at the head drives the mapper until it takes it. The
+  // macro keeps its output between reads, and no read starts while a command waits.
   logic [5:0]      queue_head_q;
   logic [5:0]      queue_tail_q;
   logic            queue_empty;
   logic            fetch_start;
   logic [2:0]      fetch_pipe_q;
-  logic [4:0]      fetch_tag_q;
   logic            fetch_busy;
+  logic            ctx_req;
+  logic [5:0]      ctx_addr;
+  logic [63:0]     ctx_wdata;
+  logic [63:0]     ctx_rdata;
 
   assign queue_empty = (queue_head_q == queue_tail_q);
   assign fetch_busy = (fetch_pipe_q != 3'b000) || cmd_valid;
@@ -148,15 +172,11 @@ module completion_unit
     if (!rst_n) begin
       queue_head_q <= '0;
       queue_tail_q <= '0;
-      for (int i = 0; i < 32; i++) begin
-        queue_tag_q[i] <= '0;
-      end
     end else if (host_reset) begin
       queue_head_q <= '0;
       queue_tail_q <= '0;
     end else begin
       if (store_command) begin
-        queue_tag_q[queue_tail_q[4:0]] <= new_tag;
         queue_tail_q <= queue_tail_q + 6'd1;
       end
       if (fetch_start) begin
@@ -166,29 +186,20 @@ module completion_unit
   end
 
   // HOST-TAG CONTEXT
-  logic            ctx_req;
-  logic            ctx_write;
-  logic [5:0]      ctx_addr;
-  logic [63:0]     ctx_wdata;
-  logic [63:0]     ctx_rdata;
-  logic [7:0]      count_minus_one;
-
-  assign count_minus_one = 8'(new_count - 16'd1);
   assign ctx_req = store_command || fetch_start;
-  assign ctx_write = store_command;
-  assign ctx_addr = store_command ? {1'b0, new_tag} : {1'b0, queue_tag_q[queue_head_q[4:0]]};
-  assign ctx_wdata = {7'd0,
+  assign ctx_addr = {1'b0, store_command ? queue_tail_q[4:0] : queue_head_q[4:0]};
+  assign ctx_wdata = {gen_q[new_tag],
+                      new_tag,
                       (host_rx_msg_dw[0][23:16] == CMD_WRITE_FPDMA),
-                      count_minus_one,
-                      host_rx_msg_dw[2][23:0],
-                      host_rx_msg_dw[1][23:0]};
+                      new_count[8:0],
+                      new_lba};
 
   sram_64x64 u_ctx_host (
     .clk          (clk),
     .rst_n        (rst_n),
     .bist_rst_n   (bist_rst_n),
     .req          (ctx_req),
-    .write        (ctx_write),
+    .write        (store_command),
     .addr         (ctx_addr),
     .wdata        (ctx_wdata),
     .rdata        (ctx_rdata),
@@ -205,49 +216,46 @@ module completion_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pipe_q <= '0;
-      fetch_tag_q <= '0;
       cmd_valid <= 1'b0;
-      cmd_tag <= '0;
-      cmd_lba <= '0;
-      cmd_count <= '0;
-      cmd_write <= 1'b0;
     end else if (host_reset) begin
       fetch_pipe_q <= '0;
       cmd_valid <= 1'b0;
     end else begin
       fetch_pipe_q <= {fetch_pipe_q[1:0], fetch_start};
-      if (fetch_start) begin
-        fetch_tag_q <= queue_tag_q[queue_head_q[4:0]];
-      end
       if (fetch_pipe_q[2]) begin
         cmd_valid <= 1'b1;
-        cmd_tag <= {gen_q[fetch_tag_q], fetch_tag_q};
-        cmd_lba <= ctx_rdata[47:0];
-        cmd_count <= {1'b0, ctx_rdata[55:48]} + 9'd1;
-        cmd_write <= ctx_rdata[56];
       end else if (cmd_ready) begin
         cmd_valid <= 1'b0;
       end
     end
   end
 
+  assign cmd_tag = ctx_rdata[63:58];
+  assign cmd_write = ctx_rdata[57];
+  assign cmd_count = ctx_rdata[56:48];
+  assign cmd_lba = ctx_rdata[47:0];
+
   // ROW COUNTS AND COMPLETION
-  // A row event whose generation bit differs belongs to a command dropped by a host port reset.
+  // A stored command counts one open row for its missing last row, and the insert of the last
+  // row does not count, so the command is finished when its count returns to zero. A row event
+  // whose generation bit differs belongs to a command dropped by a host port reset.
   logic [31:0]     insert_hit;
   logic [31:0]     end_hit;
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
-      insert_hit[t] = row_insert_valid && (row_insert_tag[4:0] == 5'(t))
-                   && (row_insert_tag[5] == gen_q[t]) && active_q[t];
+      insert_hit[t] = row_insert_valid && !row_insert_last && (row_insert_tag[4:0] == 5'(t))
+                   && (row_insert_tag[5] == gen_q[t]);
       end_hit[t] = row_end_valid && (row_end_tag[4:0] == 5'(t))
-                && (row_end_tag[5] == gen_q[t]) && active_q[t];
-      finished[t] = active_q[t] && issued_q[t] && (rows_open_q[t] == 5'd0);
+                && (row_end_tag[5] == gen_q[t]);
+      finished[t] = active_q[t] && (rows_open_q[t] == 5'd0);
     end
   end
 
   // COMPLETION FRAMES
-  typedef enum logic [1:0] {
+  // Only the tags of the frame in flight are kept. The DWORDs are formed from them while the
+  // port reads the frame.
+  typedef enum logic {
     SEND_IDLE,
     SEND_WAIT
   } send_state_t;
@@ -259,72 +267,68 @@ module completion_unit
   logic [2:0]      comp_ndw;
   logic            comp_done_valid;
   logic            comp_done_good;
-  logic            sent_reply_q;
-  logic [31:0]     sent_duplicate_q;
-  logic [31:0]     error_pick;
-  logic [31:0]     duplicate_pick;
+  logic            single_pending;
+  logic [31:0]     single_mask;
+  logic [4:0]      single_tag;
+  logic            status_good;
   logic            reply_sent_good;
   logic [31:0]     good_sent;
   logic [31:0]     error_sent;
   logic [31:0]     duplicate_sent;
 
-  // lowest pending error tag, one per frame
-  assign error_pick = done_error_q & ~(done_error_q - 32'd1);
-  assign duplicate_pick = duplicate_q & ~(duplicate_q - 32'd1);
+  // lowest pending error tag, errors before duplicates, one per frame
+  assign single_pending = (done_error_q != 32'd0) || (duplicate_q != 32'd0);
+  assign single_mask = (done_error_q != 32'd0) ? done_error_q : duplicate_q;
 
-  assign reply_sent_good = comp_done_valid && comp_done_good && sent_reply_q;
-  assign good_sent = (comp_done_valid && comp_done_good) ? sent_good_q : 32'd0;
-  assign error_sent = (comp_done_valid && comp_done_good) ? sent_error_q : 32'd0;
-  assign duplicate_sent = (comp_done_valid && comp_done_good) ? sent_duplicate_q : 32'd0;
+  always_comb begin
+    single_tag = '0;
+    for (int t = 31; t >= 0; t--) begin
+      if (single_mask[t]) begin
+        single_tag = 5'(t);
+      end
+    end
+  end
+
+  assign status_good = comp_done_valid && comp_done_good;
+  assign reply_sent_good = status_good && sent_reply_q;
+  assign good_sent = status_good ? sent_good_q : 32'd0;
+  assign error_sent = (status_good && sent_error_q) ? sent_tag_hot : 32'd0;
+  assign duplicate_sent = (status_good && sent_duplicate_q) ? sent_tag_hot : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_state <= SEND_IDLE;
       comp_valid <= 1'b0;
-      comp_dw <= '0;
-      comp_ndw <= '0;
       sent_reply_q <= 1'b0;
+      sent_error_q <= 1'b0;
+      sent_duplicate_q <= 1'b0;
+      sent_tag_q <= '0;
       sent_good_q <= '0;
-      sent_error_q <= '0;
-      sent_duplicate_q <= '0;
     end else if (host_reset) begin
       send_state <= SEND_IDLE;
       comp_valid <= 1'b0;
       sent_reply_q <= 1'b0;
+      sent_error_q <= 1'b0;
+      sent_duplicate_q <= 1'b0;
       sent_good_q <= '0;
-      sent_error_q <= '0;
-      sent_duplicate_q <= '0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
           if (!comp_valid) begin
-            comp_dw <= '0;
             sent_reply_q <= 1'b0;
+            sent_error_q <= 1'b0;
+            sent_duplicate_q <= 1'b0;
             sent_good_q <= '0;
-            sent_error_q <= '0;
-            sent_duplicate_q <= '0;
             if (reply_count_q != 6'd0) begin
               comp_valid <= 1'b1;
-              comp_ndw <= 3'd5;
-              comp_dw[0] <= {8'h00, 8'h40, 8'h00, FIS_REG_D2H};
               sent_reply_q <= 1'b1;
-            end else if (done_error_q != 32'd0) begin
+            end else if (single_pending) begin
               comp_valid <= 1'b1;
-              comp_ndw <= 3'd2;
-              comp_dw[0] <= {8'h04, 8'h41, 8'h40, FIS_SET_DEVICE_BITS};
-              comp_dw[1] <= error_pick;
-              sent_error_q <= error_pick;
-            end else if (duplicate_q != 32'd0) begin
-              comp_valid <= 1'b1;
-              comp_ndw <= 3'd2;
-              comp_dw[0] <= {8'h04, 8'h41, 8'h40, FIS_SET_DEVICE_BITS};
-              comp_dw[1] <= duplicate_pick;
-              sent_duplicate_q <= duplicate_pick;
+              sent_error_q <= (done_error_q != 32'd0);
+              sent_duplicate_q <= (done_error_q == 32'd0);
+              sent_tag_q <= single_tag;
             end else if (done_good_q != 32'd0) begin
               comp_valid <= 1'b1;
-              comp_ndw <= 3'd2;
-              comp_dw[0] <= {8'h00, 8'h40, 8'h40, FIS_SET_DEVICE_BITS};
-              comp_dw[1] <= done_good_q;
               sent_good_q <= done_good_q;
             end
           end else if (comp_ready) begin
@@ -347,17 +351,49 @@ module completion_unit
     end
   end
 
+  // completion frame DWORDs
+  always_comb begin
+    comp_dw = '0;
+    if (sent_reply_q) begin
+      comp_ndw = 3'd5;
+      comp_dw[0] = {8'h00, 8'h40, 8'h00, FIS_REG_D2H};
+    end else begin
+      comp_ndw = 3'd2;
+      if (sent_error_q || sent_duplicate_q) begin
+        comp_dw[0] = {8'h04, 8'h41, 8'h40, FIS_SET_DEVICE_BITS};
+        comp_dw[1] = sent_tag_hot;
+      end else begin
+        comp_dw[0] = {8'h00, 8'h40, 8'h40, FIS_SET_DEVICE_BITS};
+        comp_dw[1] = sent_good_q;
+      end
+    end
+  end
+
   // PER-TAG UPDATE
-  logic [4:0]      rows_step [32];
+  // Row counts run through a 5-bit shift sequence (x^5 + x^3 + 1, XNOR feedback) instead of
+  // binary, so a step either way is a shift. The sequence starts at zero and repeats after 31
+  // steps, which is above the 17 rows that one command can span.
+  localparam logic [4:0] ROWS_ONE = 5'b00001;
+
+  logic [4:0]      rows_up [32];
+  logic [4:0]      rows_down [32];
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
-      rows_step[t] = rows_open_q[t];
-      if (insert_hit[t] && !end_hit[t]) begin
-        rows_step[t] = rows_open_q[t] + 5'd1;
-      end
-      if (end_hit[t] && !insert_hit[t]) begin
-        rows_step[t] = rows_open_q[t] - 5'd1;
+      rows_up[t] = {rows_open_q[t][3:0], rows_open_q[t][4] ~^ rows_open_q[t][2]};
+      rows_down[t] = {rows_open_q[t][0] ~^ rows_open_q[t][3], rows_open_q[t][4:1]};
+    end
+  end
+
+  // The row counts need no reset, because only an active tag's count is read.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 32; t++) begin
+      if (store_command && (new_tag == 5'(t))) begin
+        rows_open_q[t] <= ROWS_ONE;
+      end else if (insert_hit[t] && !end_hit[t]) begin
+        rows_open_q[t] <= rows_up[t];
+      end else if (end_hit[t] && !insert_hit[t]) begin
+        rows_open_q[t] <= rows_down[t];
       end
     end
   end
@@ -365,16 +401,12 @@ module completion_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= '0;
-      error_q <= '0;
-      issued_q <= '0;
       gen_q <= '0;
+      error_q <= '0;
       done_good_q <= '0;
       done_error_q <= '0;
       duplicate_q <= '0;
       reply_count_q <= '0;
-      for (int t = 0; t < 32; t++) begin
-        rows_open_q[t] <= '0;
-      end
     end else if (host_reset) begin
       gen_q <= gen_q ^ active_q;
       active_q <= '0;
@@ -385,10 +417,6 @@ module completion_unit
     end else begin
       reply_count_q <= reply_count_q + 6'(accept_command) - 6'(reply_sent_good);
       for (int t = 0; t < 32; t++) begin
-        rows_open_q[t] <= rows_step[t];
-        if (insert_hit[t] && row_insert_last) begin
-          issued_q[t] <= 1'b1;
-        end
         if (end_hit[t] && row_end_err) begin
           error_q[t] <= 1'b1;
         end
@@ -412,13 +440,11 @@ module completion_unit
         if (accept_command && (new_tag == 5'(t))) begin
           if (tag_busy) begin
             duplicate_q[t] <= 1'b1;
-          end else if (count_bad) begin
+          end else if (count_bad || range_bad) begin
             done_error_q[t] <= 1'b1;
           end else begin
             active_q[t] <= 1'b1;
             error_q[t] <= 1'b0;
-            issued_q[t] <= 1'b0;
-            rows_open_q[t] <= '0;
           end
         end
       end
@@ -458,10 +484,10 @@ module completion_unit
 
   // UNUSED FIELDS
   logic unused_fields;
-  assign unused_fields = ^{host_rx_msg_dw[6:4], ctx_rdata[63:57]};
+  assign unused_fields = ^{host_rx_msg_dw[6:4], new_count[15:9]};
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)
-    (active_q & ((done_good_q & ~sent_good_q) | (done_error_q & ~sent_error_q))) == 32'd0);
+    (active_q & ((done_good_q & ~sent_good_q) | (done_error_q & ~(sent_error_q ? sent_tag_hot : 32'd0)))) == 32'd0);
 
 endmodule

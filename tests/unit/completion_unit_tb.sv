@@ -98,6 +98,11 @@ module completion_unit_tb;
   command_t mapper_expect [$];
 
   // HOST COMMANDS
+  // With five members and 32-bit rows the last host sector is 2^37 - 1.
+  function automatic bit beyond_last_row(input logic [47:0] lba, input int count);
+    return (longint'(lba) + longint'(count) - 1) >= (longint'(1) << 37);
+  endfunction
+
   task automatic send_fis(input logic [6:0][31:0] dw, input logic [2:0] ndw, input logic [1:0] kind,
                           input logic good, input logic [4:0] sectors);
     @(negedge clk);
@@ -125,7 +130,7 @@ module completion_unit_tb;
     if (tag_state[tag] != FREE) begin
       duplicates[tag]++;
       expected_reports++;
-    end else if (count == 0 || count > 256) begin
+    end else if (count == 0 || count > 256 || beyond_last_row(lba, count)) begin
       tag_state[tag] = DONE_ERROR;
       expected_reports++;
     end else begin
@@ -167,7 +172,7 @@ module completion_unit_tb;
               && cmd_write == want.write, $sformatf("command to mapper differs for tag %0d", want.tag));
         check(cmd_tag[5] == host_tag_gen[cmd_tag[4:0]], "generation bit of command");
       end
-      rows = $urandom_range(1, 5);
+      rows = ($urandom_range(0, 3) == 0) ? $urandom_range(6, 17) : $urandom_range(1, 5);
       rows_left[cmd_tag[4:0]] = rows;
       for (int r = 0; r < rows; r++) begin
         bit err;
@@ -176,7 +181,7 @@ module completion_unit_tb;
           row_error[cmd_tag[4:0]] = 1'b1;
         end
         row_events.push_back('{cycle + 2 + r * 3, cmd_tag, 1'b0, (r == rows - 1), 1'b0});
-        row_events.push_back('{cycle + 20 + $urandom_range(0, 400), cmd_tag, 1'b1, 1'b0, err});
+        row_events.push_back('{cycle + 20 + r * 3 + $urandom_range(0, 400), cmd_tag, 1'b1, 1'b0, err});
       end
     end
   end
@@ -330,11 +335,14 @@ module completion_unit_tb;
   end
 
   // TEST SEQUENCE
+  int range_errors = 0;
+
   task automatic run_commands(input int number);
     for (int i = 0; i < number; i++) begin
       int tag;
       int count;
       int pick;
+      logic [47:0] lba;
       pick = $urandom_range(0, 19);
       tag = $urandom_range(0, 31);
       for (int k = 0; k < 32 && tag_state[tag] != FREE; k++) begin
@@ -358,7 +366,17 @@ module completion_unit_tb;
       if (pick == 2) begin
         count = $urandom_range(257, 65535);
       end
-      send_command(tag, count, 1'($urandom_range(0, 1)), {16'($urandom()), 32'($urandom())});
+      lba = {11'd0, 5'($urandom()), 32'($urandom())};
+      if (pick == 3) begin
+        lba = 48'h20_0000_0000 - 48'($urandom_range(1, 300));
+      end
+      if (pick == 4) begin
+        lba = {11'($urandom_range(1, 2047)), 5'($urandom()), 32'($urandom())};
+      end
+      if (beyond_last_row(lba, count)) begin
+        range_errors++;
+      end
+      send_command(tag, count, 1'($urandom_range(0, 1)), lba);
       if (i % 9 == 0) begin
         send_fis('0, 3'd0, MSG_DATA_END, 1'b1, 5'd3);
       end
@@ -424,6 +442,7 @@ module completion_unit_tb;
     run_commands(150);
     drain();
     check(data_events > 0, "Data FIS events forwarded");
+    check(range_errors > 0, "commands beyond the last row");
 
     $display("completion_unit_tb: %0d passed, %0d failed", passed, failed);
     $finish;

@@ -43,25 +43,28 @@ module lock_table #(
   output logic [7:0]              entries_used
 );
 
-  logic [31:0]           key_q [LOCK_ENTRIES];
+  localparam int POINTER_BITS = $clog2(LOCK_ENTRIES);
+
+  logic [31:0]             key_q [LOCK_ENTRIES];
   logic [LOCK_ENTRIES-1:0] valid_q;
   logic [LOCK_ENTRIES-1:0] blocked_q;
   logic [LOCK_ENTRIES-1:0] tail_q;       // youngest entry of its row
-  logic [LOCK_ENTRIES-1:0] has_next_q;
-  logic [INDEX_BITS-1:0] next_q [LOCK_ENTRIES];
+  logic [POINTER_BITS-1:0] next_q [LOCK_ENTRIES];
   logic [LOCK_ENTRIES-1:0] free_q;       // one-hot free entry, precomputed
-  logic                  free_any_q;
+  logic                    free_any_q;
 
-  logic                  insert;
+  logic                    insert;
   logic [LOCK_ENTRIES-1:0] release_hot;
   logic [LOCK_ENTRIES-1:0] hit;
-  logic                  hit_any;
-  logic                  hit_released;
+  logic                    hit_any;
+  logic                    hit_released;
+  logic                    release_has_next;
+  logic [POINTER_BITS-1:0] release_next;
   logic [LOCK_ENTRIES-1:0] wake;
   logic [LOCK_ENTRIES-1:0] valid_next;
   logic [LOCK_ENTRIES-1:0] free_next;
-  logic [INDEX_BITS-1:0] free_index;
-  logic [31:0]           ins_key;
+  logic [POINTER_BITS-1:0] free_index;
+  logic [31:0]             ins_key;
 
   assign ins_key = ins_row[31:0];
 
@@ -69,11 +72,12 @@ module lock_table #(
   assign insert = ins_valid && ins_ready;
 
   // LOOKUP
-  // Only the tail of a row's chain can match, so at most one hit bit is set.
+  // A tail is always valid, and only the tail of a row's chain can match, so at most one hit
+  // bit is set.
   always_comb begin
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
       release_hot[e] = release_valid && (release_entry == INDEX_BITS'(e));
-      hit[e] = valid_q[e] && tail_q[e] && (key_q[e] == ins_key);
+      hit[e] = tail_q[e] && (key_q[e] == ins_key);
     end
   end
 
@@ -81,22 +85,22 @@ module lock_table #(
   assign hit_released = |(hit & release_hot);
 
   // WAITER RELEASE
+  // A valid entry that is not the tail of its row has a successor. One entry ends per cycle,
+  // so its pointer is read once and decoded.
+  assign release_has_next = release_valid && !tail_q[release_entry[POINTER_BITS-1:0]];
+  assign release_next = next_q[release_entry[POINTER_BITS-1:0]];
+
   always_comb begin
-    wake = '0;
-    for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      for (int w = 0; w < LOCK_ENTRIES; w++) begin
-        if (release_hot[e] && has_next_q[e] && (next_q[e] == INDEX_BITS'(w))) begin
-          wake[w] = 1'b1;
-        end
-      end
+    for (int w = 0; w < LOCK_ENTRIES; w++) begin
+      wake[w] = release_has_next && (release_next == POINTER_BITS'(w));
     end
   end
 
   always_comb begin
     free_index = '0;
-    for (int e = LOCK_ENTRIES - 1; e >= 0; e--) begin
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
       if (free_q[e]) begin
-        free_index = INDEX_BITS'(e);
+        free_index = free_index | POINTER_BITS'(e);
       end
     end
   end
@@ -107,34 +111,38 @@ module lock_table #(
       valid_q <= '0;
       blocked_q <= '0;
       tail_q <= '0;
-      has_next_q <= '0;
-      for (int e = 0; e < LOCK_ENTRIES; e++) begin
-        key_q[e] <= '0;
-        next_q[e] <= '0;
-      end
     end else begin
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
         if (release_hot[e]) begin
           valid_q[e] <= 1'b0;
           tail_q[e] <= 1'b0;
-          has_next_q[e] <= 1'b0;
         end
         if (wake[e]) begin
           blocked_q[e] <= 1'b0;
         end
         if (insert && hit[e] && !release_hot[e]) begin
           tail_q[e] <= 1'b0;
-          has_next_q[e] <= 1'b1;
-          next_q[e] <= free_index;
         end
         if (insert && free_q[e]) begin
           valid_q[e] <= 1'b1;
-          key_q[e] <= ins_key;
           tail_q[e] <= 1'b1;
-          has_next_q[e] <= 1'b0;
           // The owner that ends in this same cycle leaves the new entry unblocked.
           blocked_q[e] <= hit_any && !hit_released;
         end
+      end
+    end
+  end
+
+  // Keys and pointers are read only while their entry is valid, so they have no reset and
+  // load without the insert condition. A free entry takes every incoming row, and a tail takes
+  // the free index until a waiter is chained to it.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      if (free_q[e]) begin
+        key_q[e] <= ins_key;
+      end
+      if (tail_q[e]) begin
+        next_q[e] <= free_index;
       end
     end
   end
@@ -166,33 +174,25 @@ module lock_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_valid <= 1'b0;
-      new_entry <= '0;
-      new_tag <= '0;
-      new_row <= '0;
-      new_parity <= '0;
-      new_members <= '0;
-      new_first <= '0;
-      new_count <= '0;
-      new_offset <= '0;
-      new_write <= 1'b0;
-      new_last <= 1'b0;
       entries_used <= '0;
     end else begin
       new_valid <= insert;
-      new_entry <= free_index;
-      if (insert) begin
-        new_tag <= ins_tag;
-        new_row <= ins_row;
-        new_parity <= ins_parity;
-        new_members <= ins_members;
-        new_first <= ins_first;
-        new_count <= ins_count;
-        new_offset <= ins_offset;
-        new_write <= ins_write;
-        new_last <= ins_last;
-      end
       entries_used <= entries_used + 8'(insert) - 8'(release_valid);
     end
+  end
+
+  // The descriptor is taken in every cycle and is read only with new_valid.
+  always_ff @(posedge clk) begin
+    new_entry <= INDEX_BITS'(free_index);
+    new_tag <= ins_tag;
+    new_row <= ins_row;
+    new_parity <= ins_parity;
+    new_members <= ins_members;
+    new_first <= ins_first;
+    new_count <= ins_count;
+    new_offset <= ins_offset;
+    new_write <= ins_write;
+    new_last <= ins_last;
   end
 
   assign entry_valid = valid_q;
@@ -211,5 +211,7 @@ module lock_table #(
     release_valid |-> ((release_hot & valid_q & ~blocked_q) != '0));
 
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hit));
+
+  assert property (@(posedge clk) disable iff (!rst_n) (tail_q & ~valid_q) == '0);
 
 endmodule

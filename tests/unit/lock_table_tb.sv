@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module lock_table_tb;
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = starling_pkg::LOCK_ENTRIES;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;

@@ -18,7 +18,7 @@ module stripe_mapper
   output logic        op_valid,
   input  logic        op_ready,
   output logic [5:0]  op_tag,
-  output logic [43:0] op_row,
+  output logic [43:0] op_row,         // nonzero above bit 31 beyond the last row
   output logic [2:0]  op_parity,
   output logic [2:0]  op_members,
   output logic [4:0]  op_first,
@@ -45,6 +45,9 @@ module stripe_mapper
   logic [8:0]  rest_q;       // sectors after the current row operation
   logic [2:0]  members_q;
   logic [2:0]  divisor_q;
+  logic [31:0] row_q;
+  logic        beyond_q;     // the row is past the last 32-bit row
+  logic [32:0] row_step;
 
   logic [2:0]  members_clamped;
   logic [5:0]  row_sectors;
@@ -65,13 +68,16 @@ module stripe_mapper
   end
 
   assign row_sectors = {divisor_q, 3'b000};
+  assign row_step = {1'b0, row_q} + 33'd1;
+  assign op_row = {11'd0, beyond_q, row_q};
   assign cmd_ready = (state == IDLE);
   assign op_valid = (state == EMIT);
   assign op_members = members_q;
 
   // DIVIDER STEP
-  // Four quotient bits per cycle. The row's residue mod N follows the quotient bits as they
-  // appear, so the parity position is known when the division ends.
+  // Four quotient bits per cycle. The row's residue mod N takes each group of quotient bits
+  // one cycle later from the bottom of the shift register, which keeps the two chains of
+  // trial subtractions in separate cycles. One more step folds in the last group.
   logic [2:0]  div_rem [0:4];
   logic [3:0]  mod_rem [0:4];
   logic [3:0]  quotient_bits;
@@ -90,7 +96,7 @@ module stripe_mapper
         quotient_bits[3 - i] = 1'b0;
         div_rem[i + 1] = div_trial[i][2:0];
       end
-      mod_trial[i] = {mod_rem[i], quotient_bits[3 - i]};
+      mod_trial[i] = {mod_rem[i], shift_q[3 - i]};
       if (mod_trial[i] >= {2'b00, members_q}) begin
         mod_rem[i + 1] = 4'(mod_trial[i] - {2'b00, members_q});
       end else begin
@@ -119,7 +125,8 @@ module stripe_mapper
       members_q <= 3'd3;
       divisor_q <= 3'd2;
       op_tag <= '0;
-      op_row <= '0;
+      row_q <= '0;
+      beyond_q <= 1'b0;
       op_parity <= '0;
       op_first <= '0;
       op_count <= '0;
@@ -146,18 +153,22 @@ module stripe_mapper
         end
 
         DIVIDE: begin
-          shift_q <= {shift_q[43:0], quotient_bits};
-          chunk_rem_q <= div_rem[4];
-          row_mod_q <= mod_rem[4][2:0];
-          step_q <= step_q + 4'd1;
-          if (step_q == 4'd11) begin
-            state <= SPLIT;
+          if (step_q != 4'd0) begin
+            row_mod_q <= mod_rem[4][2:0];
           end
+          if (step_q == 4'd12) begin
+            state <= SPLIT;
+          end else begin
+            shift_q <= {shift_q[43:0], quotient_bits};
+            chunk_rem_q <= div_rem[4];
+          end
+          step_q <= step_q + 4'd1;
         end
 
         SPLIT: begin
           state <= EMIT;
-          op_row <= shift_q[43:0];
+          row_q <= shift_q[31:0];
+          beyond_q <= (shift_q[47:32] != 16'd0);
           op_parity <= divisor_q - row_mod_q;
           op_first <= first_sector;
           op_count <= first_count;
@@ -170,7 +181,8 @@ module stripe_mapper
             if (op_last) begin
               state <= IDLE;
             end else begin
-              op_row <= op_row + 44'd1;
+              row_q <= row_step[31:0];
+              beyond_q <= beyond_q || row_step[32];
               if (op_parity == 3'd0) begin
                 op_parity <= divisor_q;
               end else begin

@@ -63,7 +63,8 @@ module stripe_mapper_tb;
       row = chunk / data_chunks;
       first = int'((chunk % data_chunks) * 8 + sector % 8);
       op.tag = tag;
-      op.row = row[43:0];
+      // rows past the last 32-bit row are flagged by bit 32
+      op.row = (row >> 32) != 0 ? {11'd0, 1'b1, row[31:0]} : row[43:0];
       op.parity = 3'(data_chunks - int'(row % members));
       op.first = 5'(first);
       op.count = 6'((left < data_chunks * 8 - first) ? left : data_chunks * 8 - first);
@@ -145,6 +146,7 @@ module stripe_mapper_tb;
       send(members, 48'd13, 8 * (members - 1));
       send(members, 48'h8000_0000_0005, 37);
       send(members, 48'(8 * (members - 1) - 1), 1 + 8 * (members - 1));
+      send(members, 48'((longint'(1) << 32) * 8 * (members - 1) - 20), 60);
     end
 
     // random commands

@@ -10,7 +10,7 @@ module lock_table #(
   input  logic                    ins_valid,
   output logic                    ins_ready,
   input  logic [5:0]              ins_tag,
-  input  logic [43:0]             ins_row,       // low 32 bits are compared
+  input  logic [43:0]             ins_row,       // low 32 bits are compared, the rest flag a row beyond the last
   input  logic [2:0]              ins_parity,
   input  logic [2:0]              ins_members,
   input  logic [4:0]              ins_first,
@@ -181,11 +181,18 @@ module lock_table #(
     end
   end
 
-  // The descriptor is taken in every cycle and is read only with new_valid.
+  // The descriptor is taken in every cycle and is read only with new_valid. Of the row bits
+  // above 31 only whether any is set is kept.
+  logic        new_beyond;
+  logic [31:0] new_key;
+
+  assign new_row = {11'd0, new_beyond, new_key};
+
   always_ff @(posedge clk) begin
     new_entry <= INDEX_BITS'(free_index);
     new_tag <= ins_tag;
-    new_row <= ins_row;
+    new_beyond <= (ins_row[43:32] != 12'd0);
+    new_key <= ins_key;
     new_parity <= ins_parity;
     new_members <= ins_members;
     new_first <= ins_first;

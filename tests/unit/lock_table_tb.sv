@@ -110,8 +110,9 @@ module lock_table_tb;
       if (ins_valid && ins_ready) begin
         insert_pending = 1'b1;
         pending_key = longint'(ins_row[31:0]);
-        pending_fields = {ins_tag, ins_row, ins_parity, ins_members, ins_first, ins_count,
-                          ins_offset, ins_write, ins_last};
+        // the row's bits above 31 come back as one flag
+        pending_fields = {ins_tag, 11'd0, ins_row[43:32] != 12'd0, ins_row[31:0], ins_parity,
+                          ins_members, ins_first, ins_count, ins_offset, ins_write, ins_last};
       end
     end
   end

@@ -86,7 +86,7 @@ module completion_unit
   logic            sent_error_q;    // error report for sent_tag_q
   logic            sent_duplicate_q;
   logic [4:0]      sent_tag_q;
-  logic [31:0]     sent_good_q;     // tags named by a good Set Device Bits FIS
+  logic            sent_good_q;     // good Set Device Bits FIS naming every done_good_q tag
   logic [31:0]     sent_tag_hot;
 
   assign sent_tag_hot = 32'd1 << sent_tag_q;
@@ -127,7 +127,7 @@ module completion_unit
 
   // A tag whose Set Device Bits FIS is on the lane may come back before the frame's status.
   assign tag_busy = active_q[new_tag]
-                 || (done_good_q[new_tag] && !sent_good_q[new_tag])
+                 || (done_good_q[new_tag] && !sent_good_q)
                  || (done_error_q[new_tag] && !(sent_error_q && (sent_tag_q == new_tag)));
 
   assign host_rx_msg_ready = host_reset || (host_rx_msg_kind != MSG_FIS) || (reply_count_q != 6'h3F);
@@ -239,22 +239,27 @@ module completion_unit
   // A stored command counts one open row for its missing last row, and the insert of the last
   // row does not count, so the command is finished when its count returns to zero. A row event
   // whose generation bit differs belongs to a command dropped by a host port reset.
+  logic            insert_current;
+  logic            end_current;
   logic [31:0]     insert_hit;
   logic [31:0]     end_hit;
 
+  assign insert_current = row_insert_valid && !row_insert_last
+                       && (row_insert_tag[5] == gen_q[row_insert_tag[4:0]]);
+  assign end_current = row_end_valid && (row_end_tag[5] == gen_q[row_end_tag[4:0]]);
+
   always_comb begin
     for (int t = 0; t < 32; t++) begin
-      insert_hit[t] = row_insert_valid && !row_insert_last && (row_insert_tag[4:0] == 5'(t))
-                   && (row_insert_tag[5] == gen_q[t]);
-      end_hit[t] = row_end_valid && (row_end_tag[4:0] == 5'(t))
-                && (row_end_tag[5] == gen_q[t]);
-      finished[t] = active_q[t] && (rows_open_q[t] == 5'd0);
+      insert_hit[t] = insert_current && (row_insert_tag[4:0] == 5'(t));
+      end_hit[t] = end_current && (row_end_tag[4:0] == 5'(t));
+      finished[t] = active_q[t] && (rows_open_q[t] == 5'd0) && !sent_good_q;
     end
   end
 
   // COMPLETION FRAMES
-  // Only the tags of the frame in flight are kept. The DWORDs are formed from them while the
-  // port reads the frame.
+  // The DWORDs are formed from the reply flag or the tags in flight while the port reads the
+  // frame. A good Set Device Bits FIS names every done_good_q tag, and no command finishes
+  // until its status is back, so that mask holds still while it is in flight.
   typedef enum logic {
     SEND_IDLE,
     SEND_WAIT
@@ -272,7 +277,7 @@ module completion_unit
   logic [4:0]      single_tag;
   logic            status_good;
   logic            reply_sent_good;
-  logic [31:0]     good_sent;
+  logic            good_sent;
   logic [31:0]     error_sent;
   logic [31:0]     duplicate_sent;
 
@@ -291,7 +296,7 @@ module completion_unit
 
   assign status_good = comp_done_valid && comp_done_good;
   assign reply_sent_good = status_good && sent_reply_q;
-  assign good_sent = status_good ? sent_good_q : 32'd0;
+  assign good_sent = status_good && sent_good_q;
   assign error_sent = (status_good && sent_error_q) ? sent_tag_hot : 32'd0;
   assign duplicate_sent = (status_good && sent_duplicate_q) ? sent_tag_hot : 32'd0;
 
@@ -303,14 +308,14 @@ module completion_unit
       sent_error_q <= 1'b0;
       sent_duplicate_q <= 1'b0;
       sent_tag_q <= '0;
-      sent_good_q <= '0;
+      sent_good_q <= 1'b0;
     end else if (host_reset) begin
       send_state <= SEND_IDLE;
       comp_valid <= 1'b0;
       sent_reply_q <= 1'b0;
       sent_error_q <= 1'b0;
       sent_duplicate_q <= 1'b0;
-      sent_good_q <= '0;
+      sent_good_q <= 1'b0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
@@ -318,7 +323,7 @@ module completion_unit
             sent_reply_q <= 1'b0;
             sent_error_q <= 1'b0;
             sent_duplicate_q <= 1'b0;
-            sent_good_q <= '0;
+            sent_good_q <= 1'b0;
             if (reply_count_q != 6'd0) begin
               comp_valid <= 1'b1;
               sent_reply_q <= 1'b1;
@@ -329,7 +334,7 @@ module completion_unit
               sent_tag_q <= single_tag;
             end else if (done_good_q != 32'd0) begin
               comp_valid <= 1'b1;
-              sent_good_q <= done_good_q;
+              sent_good_q <= 1'b1;
             end
           end else if (comp_ready) begin
             comp_valid <= 1'b0;
@@ -364,7 +369,7 @@ module completion_unit
         comp_dw[1] = sent_tag_hot;
       end else begin
         comp_dw[0] = {8'h00, 8'h40, 8'h40, FIS_SET_DEVICE_BITS};
-        comp_dw[1] = sent_good_q;
+        comp_dw[1] = done_good_q;
       end
     end
   end
@@ -416,12 +421,12 @@ module completion_unit
       reply_count_q <= '0;
     end else begin
       reply_count_q <= reply_count_q + 6'(accept_command) - 6'(reply_sent_good);
+      if (good_sent) begin
+        done_good_q <= '0;
+      end
       for (int t = 0; t < 32; t++) begin
         if (end_hit[t] && row_end_err) begin
           error_q[t] <= 1'b1;
-        end
-        if (good_sent[t]) begin
-          done_good_q[t] <= 1'b0;
         end
         if (error_sent[t]) begin
           done_error_q[t] <= 1'b0;
@@ -488,6 +493,6 @@ module completion_unit
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)
-    (active_q & ((done_good_q & ~sent_good_q) | (done_error_q & ~(sent_error_q ? sent_tag_hot : 32'd0)))) == 32'd0);
+    (active_q & ((sent_good_q ? 32'd0 : done_good_q) | (done_error_q & ~(sent_error_q ? sent_tag_hot : 32'd0)))) == 32'd0);
 
 endmodule

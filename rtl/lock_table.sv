@@ -86,11 +86,16 @@ module lock_table #(
 
   // WAITER RELEASE
   // A valid entry that is not the tail of its row has a successor. One entry ends per cycle,
-  // so its pointer is read once and decoded.
-  assign release_has_next = release_valid && !tail_q[release_entry[POINTER_BITS-1:0]];
-  assign release_next = next_q[release_entry[POINTER_BITS-1:0]];
+  // so its pointer is selected once and decoded.
+  assign release_has_next = |(release_hot & ~tail_q);
 
   always_comb begin
+    release_next = '0;
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      if (release_hot[e]) begin
+        release_next = release_next | next_q[e];
+      end
+    end
     for (int w = 0; w < LOCK_ENTRIES; w++) begin
       wake[w] = release_has_next && (release_next == POINTER_BITS'(w));
     end

@@ -375,13 +375,30 @@ module completion_unit
   end
 
   // PER-TAG UPDATE
+  logic [31:0]     command_hot;
+  logic [31:0]     stored_hot;
+  logic [31:0]     malformed_hot;
+  logic [31:0]     duplicate_hot;
+
+  assign command_hot = accept_command ? (32'd1 << new_tag) : 32'd0;
+  assign duplicate_hot = tag_busy ? command_hot : 32'd0;
+  assign malformed_hot = (!tag_busy && (count_bad || range_bad)) ? command_hot : 32'd0;
+  assign stored_hot = store_command ? command_hot : 32'd0;
+
   // Row counts run through a 5-bit shift sequence (x^5 + x^3 + 1, XNOR feedback) instead of
   // binary, so a step either way is a shift. The sequence starts at zero and repeats after 31
   // steps, which is above the 17 rows that one command can span.
   localparam logic [4:0] ROWS_ONE = 5'b00001;
 
+  logic [31:0]     rows_rise;
+  logic [31:0]     rows_fall;
+  logic [31:0]     rows_hold;
   logic [4:0]      rows_up [32];
   logic [4:0]      rows_down [32];
+
+  assign rows_rise = insert_hit & ~end_hit & ~stored_hot;
+  assign rows_fall = end_hit & ~insert_hit & ~stored_hot;
+  assign rows_hold = ~(stored_hot | rows_rise | rows_fall);
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
@@ -393,13 +410,10 @@ module completion_unit
   // The row counts need no reset, because only an active tag's count is read.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 32; t++) begin
-      if (store_command && (new_tag == 5'(t))) begin
-        rows_open_q[t] <= ROWS_ONE;
-      end else if (insert_hit[t] && !end_hit[t]) begin
-        rows_open_q[t] <= rows_up[t];
-      end else if (end_hit[t] && !insert_hit[t]) begin
-        rows_open_q[t] <= rows_down[t];
-      end
+      rows_open_q[t] <= ({5{stored_hot[t]}} & ROWS_ONE)
+                      | ({5{rows_rise[t]}} & rows_up[t])
+                      | ({5{rows_fall[t]}} & rows_down[t])
+                      | ({5{rows_hold[t]}} & rows_open_q[t]);
     end
   end
 
@@ -421,38 +435,11 @@ module completion_unit
       reply_count_q <= '0;
     end else begin
       reply_count_q <= reply_count_q + 6'(accept_command) - 6'(reply_sent_good);
-      if (good_sent) begin
-        done_good_q <= '0;
-      end
-      for (int t = 0; t < 32; t++) begin
-        if (end_hit[t] && row_end_err) begin
-          error_q[t] <= 1'b1;
-        end
-        if (error_sent[t]) begin
-          done_error_q[t] <= 1'b0;
-        end
-        if (duplicate_sent[t]) begin
-          duplicate_q[t] <= 1'b0;
-        end
-        if (finished[t]) begin
-          active_q[t] <= 1'b0;
-          if (error_q[t]) begin
-            done_error_q[t] <= 1'b1;
-          end else begin
-            done_good_q[t] <= 1'b1;
-          end
-        end
-        if (accept_command && (new_tag == 5'(t))) begin
-          if (tag_busy) begin
-            duplicate_q[t] <= 1'b1;
-          end else if (count_bad || range_bad) begin
-            done_error_q[t] <= 1'b1;
-          end else begin
-            active_q[t] <= 1'b1;
-            error_q[t] <= 1'b0;
-          end
-        end
-      end
+      active_q <= (active_q & ~finished) | stored_hot;
+      error_q <= (error_q | (row_end_err ? end_hit : 32'd0)) & ~stored_hot;
+      done_good_q <= (good_sent ? 32'd0 : done_good_q) | (finished & ~error_q);
+      done_error_q <= (done_error_q & ~error_sent) | (finished & error_q) | malformed_hot;
+      duplicate_q <= (duplicate_q & ~duplicate_sent) | duplicate_hot;
     end
   end
 

@@ -480,6 +480,7 @@ module completion_unit
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)
-    (active_q & ((sent_good_q ? 32'd0 : done_good_q) | (done_error_q & ~(sent_error_q ? sent_tag_hot : 32'd0)))) == 32'd0);
+    (active_q & ((sent_good_q ? 32'd0 : done_good_q)
+                 | (done_error_q & ~(sent_error_q ? sent_tag_hot : 32'd0)))) == 32'd0);
 
 endmodule

@@ -10,7 +10,7 @@ module lock_table #(
   input  logic                    ins_valid,
   output logic                    ins_ready,
   input  logic [5:0]              ins_tag,
-  input  logic [43:0]             ins_row,       // low 32 bits are compared, the rest flag a row beyond the last
+  input  logic [43:0]             ins_row,       // bits above 31 flag a row past the last
   input  logic [2:0]              ins_parity,
   input  logic [2:0]              ins_members,
   input  logic [4:0]              ins_first,

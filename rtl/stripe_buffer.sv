@@ -43,7 +43,7 @@ module stripe_buffer
                                      REQ_SPI, REQ_XOR_RD0, REQ_XOR_RD0 + 1, REQ_XOR_RD0 + 2,
                                      REQ_XOR_RD0 + 3, REQ_XOR_WR};
   localparam int NUM_WRITERS = 4;
-  localparam int WRITERS [NUM_WRITERS] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_SPI, REQ_XOR_WR};
+  localparam int WRITERS [NUM_WRITERS] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_SPI, REQ_XOR_WR};   // as in ORDER
   localparam int NUM_READERS = 3;
   localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI};
   localparam int NUM_XOR_READS = 4;
@@ -52,9 +52,13 @@ module stripe_buffer
   logic                             open_q;
   logic [NUM_REQ-1:0]               is_write;
   logic [NUM_REQ-1:0][3:0]          req_bank;
+  logic [NUM_REQ-1:0]               has_bank;
   logic [NUM_REQ-1:0][NUM_BANKS-1:0] target;
   logic [NUM_REQ-1:0]               free_path;
+  logic [NUM_REQ-1:0]               is_xor_read;
   logic                             xor_reads_clear;
+  logic [NUM_BANKS-1:0][NUM_REQ-1:0] winner;
+  logic [NUM_BANKS-1:0][NUM_WRITERS-1:0] write_select;
   logic [NUM_BANKS-1:0]             bank_req;
   logic [NUM_BANKS-1:0]             bank_write;
   logic [NUM_BANKS-1:0][8:0]        bank_addr;
@@ -92,22 +96,24 @@ module stripe_buffer
 
   for (genvar r = 0; r < NUM_REQ; r++) begin : gen_decode
     assign req_bank[r] = buf_req_slot[r][6:3];
+    assign has_bank[r] = req_bank[r] < 4'(NUM_BANKS);
+    assign is_xor_read[r] = r >= REQ_XOR_RD0 && r < REQ_XOR_RD0 + NUM_XOR_READS;
     for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_target
       assign target[r][b] = buf_req_valid[r] && (req_bank[r] == 4'(b));
     end
   end
 
   // ARBITRATION
-  // A requester passes when no requester above it targets its bank. Slots
-  // 96 to 127 have no bank, so such a request passes at once and does nothing.
-  always_comb begin
-    logic [NUM_BANKS-1:0] taken;
-    taken = '0;
-    free_path = '0;
-    for (int p = 0; p < NUM_REQ; p++) begin
-      free_path[ORDER[p]] = !(|(target[ORDER[p]] & taken));
-      taken = taken | target[ORDER[p]];
+  // A requester passes when no requester above it targets its bank. Each pair
+  // is compared on its own, so the depth does not grow with the requester
+  // count. Slots 96 to 127 have no bank, so such a request passes at once and
+  // does nothing.
+  for (genvar p = 0; p < NUM_REQ; p++) begin : gen_path
+    logic [NUM_REQ-1:0] above;
+    for (genvar q = 0; q < NUM_REQ; q++) begin : gen_above
+      assign above[q] = (q < p) && buf_req_valid[ORDER[q]] && (req_bank[ORDER[q]] == req_bank[ORDER[p]]);
     end
+    assign free_path[ORDER[p]] = !((|above) && has_bank[ORDER[p]]);
   end
 
   // The XOR engine relies on its source reads being granted together, so
@@ -123,10 +129,28 @@ module stripe_buffer
 
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      buf_req_grant[r] = open_q && !mbist_busy && buf_req_valid[r] && free_path[r];
+      buf_req_grant[r] = open_q && !mbist_busy && buf_req_valid[r] && free_path[r]
+                         && (!is_xor_read[r] || xor_reads_clear);
     end
-    for (int k = 0; k < NUM_XOR_READS; k++) begin
-      buf_req_grant[REQ_XOR_RD0 + k] = buf_req_grant[REQ_XOR_RD0 + k] && xor_reads_clear;
+  end
+
+  // BANK SELECTS
+  // Address and write data are chosen by bank priority alone, without the
+  // grant enables, so the wide selects settle a few gates after the request
+  // registers. Only the request bit waits for the full grant. Write data
+  // goes by priority among the writers, because a reader that wins the bank
+  // makes the data a don't-care.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_select
+    for (genvar r = 0; r < NUM_REQ; r++) begin : gen_winner
+      assign winner[b][r] = target[r][b] && free_path[r];
+    end
+
+    for (genvar w = 0; w < NUM_WRITERS; w++) begin : gen_writer
+      logic [NUM_WRITERS-1:0] above;
+      for (genvar v = 0; v < NUM_WRITERS; v++) begin : gen_above
+        assign above[v] = (v < w) && target[WRITERS[v]][b];
+      end
+      assign write_select[b][w] = target[WRITERS[w]][b] && !(|above);
     end
   end
 
@@ -140,12 +164,14 @@ module stripe_buffer
       for (int r = 0; r < NUM_REQ; r++) begin
         if (buf_req_grant[r] && target[r][b]) begin
           bank_req[b] = 1'b1;
-          bank_write[b] = is_write[r];
+        end
+        if (winner[b][r]) begin
+          bank_write[b] = bank_write[b] | is_write[r];
           bank_addr[b] = bank_addr[b] | {buf_req_slot[r][2:0], buf_req_word[r]};
         end
       end
       for (int w = 0; w < NUM_WRITERS; w++) begin
-        if (buf_req_grant[WRITERS[w]] && target[WRITERS[w]][b]) begin
+        if (write_select[b][w]) begin
           bank_wdata[b] = bank_wdata[b] | buf_req_wdata[WRITERS[w]];
         end
       end

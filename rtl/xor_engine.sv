@@ -29,10 +29,12 @@ module xor_engine (
   input  logic             wr_grant
 );
 
-  // A word holds a credit for six cycles, from its read grant to its write
-  // grant, so six credits keep one word per cycle going. The skid buffer
-  // has room for all six, and reads stop while no credit is left.
+  // A word holds a credit from the cycle its reads are loaded into the request
+  // register until its write is granted, six cycles at full rate. Seven
+  // credits keep one word per cycle going with one to spare, and the skid
+  // buffer with the write request register holds all seven.
   localparam int SKID_DEPTH = 6;
+  localparam int CREDITS = SKID_DEPTH + 1;
   localparam int QUEUE_DEPTH = 2;
 
   typedef struct packed {
@@ -44,15 +46,20 @@ module xor_engine (
 
   job_t        queue_q [QUEUE_DEPTH];
   logic [1:0]  queue_count_q;
-  logic        read_job_q;          // queue entry whose reads are issued
+  logic        write_job_q;         // queue entry being written
+  logic        read_job_q;          // entry being read, after the written one
   logic [5:0]  read_word_q;
   logic [5:0]  write_word_q;
   logic [2:0]  credits_used_q;
   logic        push_index;
+  logic        read_index;
   logic [2:0]  read_nsrc;
   logic [3:0][6:0] read_src;
   logic        read_pending;
   logic        issue;
+  logic        load;
+  logic        load_ready;
+  logic        request_free;
   logic        write_last;
   logic        job_push;
   logic [3:0]  source_used;
@@ -62,75 +69,115 @@ module xor_engine (
   logic [2:0]  skid_tail_q;
   logic [2:0]  skid_count_q;
   logic        result_valid;
+  logic        write_free;
+  logic        skid_pop;
+  logic        bypass;
+  logic        skid_push;
+  logic [63:0] skid_word;
 
   // JOB QUEUE
-  // Entry 0 is the job being written. Reads run ahead into entry 1 as soon as
-  // entry 0 has issued its last read.
+  // The two entries form a ring, so the end of a job moves a pointer and no
+  // entry is copied. Only that pointer and the count wait for the write
+  // grant. Reads run ahead into the next entry as soon as the one being
+  // written has loaded its last read.
   assign xor_job_ready = queue_count_q < 2'(QUEUE_DEPTH);
   assign job_push = xor_job_valid && xor_job_ready;
   assign write_last = wr_grant && (write_word_q == 6'd63);
-  assign push_index = write_last ? 1'b0 : queue_count_q[0];
+  assign push_index = write_job_q ^ queue_count_q[0];
+  assign read_index = write_job_q ^ read_job_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_q[0] <= '0;
       queue_q[1] <= '0;
       queue_count_q <= 2'd0;
+      write_job_q <= 1'b0;
     end else begin
-      if (write_last) begin
-        queue_q[0] <= queue_q[1];
-      end
       if (job_push) begin
         queue_q[push_index] <= {xor_job_nsrc, xor_job_src, xor_job_dst, xor_job_id};
+      end
+      if (write_last) begin
+        write_job_q <= !write_job_q;
       end
       queue_count_q <= queue_count_q + 2'(job_push) - 2'(write_last);
     end
   end
 
   // SOURCE READS
-  assign read_nsrc = queue_q[read_job_q].nsrc;
-  assign read_src = queue_q[read_job_q].src;
+  // The request register is loaded while it is empty or being granted, and
+  // only while a credit is left.
+  assign read_nsrc = queue_q[read_index].nsrc;
+  assign read_src = queue_q[read_index].src;
   assign read_pending = (2'(read_job_q) < queue_count_q);
 
   for (genvar k = 0; k < 4; k++) begin : gen_source
     assign source_used[k] = 3'(k) < read_nsrc;
-    assign rd_valid[k] = read_pending && source_used[k] && (credits_used_q < 3'(SKID_DEPTH));
-    assign rd_slot[k] = read_src[k];
   end
-  assign rd_word = read_word_q;
 
   // The buffer grants the source reads of one word together or not at all,
-  // so the words of all sources stay aligned.
-  assign issue = rd_valid[0] && ((rd_grant & rd_valid) == rd_valid);
+  // so the first grant stands for all and the words of all sources stay
+  // aligned. Every next state is prepared from registers, and the grant only
+  // picks between two of them at the end.
+  assign issue = rd_grant[0];
+  assign load_ready = read_pending && (credits_used_q < 3'(CREDITS));
+  assign request_free = !rd_valid[0] || issue;
+  assign load = load_ready && request_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rd_valid <= '0;
+      rd_slot <= '0;
+      rd_word <= '0;
       read_job_q <= 1'b0;
       read_word_q <= 6'd0;
     end else begin
-      if (issue) begin
+      // Slot and word follow the next read even without a credit, when the
+      // cleared valid makes them a don't-care, so their enable waits for
+      // nothing but the grant.
+      if (request_free) begin
+        rd_valid <= load_ready ? source_used : '0;
+        rd_slot <= read_src;
+        rd_word <= read_word_q;
+      end
+      if (load) begin
         read_word_q <= read_word_q + 6'd1;
       end
       if (write_last) begin
         read_job_q <= 1'b0;
-      end else if (issue && (read_word_q == 6'd63)) begin
+      end else if (load && (read_word_q == 6'd63)) begin
         read_job_q <= 1'b1;
       end
     end
   end
 
   // CREDITS
+  // Both neighbours of the count are prepared, and the two grants pick one.
+  logic [2:0] credits_up;
+  logic [2:0] credits_down;
+
+  assign credits_up = credits_used_q + 3'd1;
+  assign credits_down = credits_used_q - 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits_used_q <= 3'd0;
-    end else begin
-      credits_used_q <= credits_used_q + 3'(issue) - 3'(wr_grant);
+    end else if (load && !wr_grant) begin
+      credits_used_q <= credits_up;
+    end else if (wr_grant && !load) begin
+      credits_used_q <= credits_down;
     end
   end
 
   // RESULT
-  // The buffer combines the source words on their way back.
+  // The buffer combines the source words on their way back. Every result is
+  // written into the skid buffer, so its write enable does not wait for the
+  // grant. A result that finds the skid buffer empty also goes straight into
+  // the write request register and leaves the skid buffer in the same cycle.
   assign result_valid = |rd_rsp_valid;
+  assign write_free = !wr_valid || wr_grant;
+  assign bypass = (skid_count_q == 3'd0) && result_valid;
+  assign skid_push = result_valid;
+  assign skid_pop = write_free && ((skid_count_q != 3'd0) || result_valid);
 
   // SKID BUFFER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,30 +189,43 @@ module xor_engine (
       skid_tail_q <= 3'd0;
       skid_count_q <= 3'd0;
     end else begin
-      if (result_valid) begin
+      if (skid_push) begin
         skid_q[skid_tail_q] <= rd_rsp_xor;
         skid_tail_q <= (skid_tail_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_tail_q + 3'd1;
       end
-      if (wr_grant) begin
+      if (skid_pop) begin
         skid_head_q <= (skid_head_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_head_q + 3'd1;
       end
-      skid_count_q <= skid_count_q + 3'(result_valid) - 3'(wr_grant);
+      skid_count_q <= skid_count_q + 3'(skid_push) - 3'(skid_pop);
     end
   end
 
   // RESULT WRITE
-  assign wr_valid = skid_count_q != 3'd0;
-  assign wr_slot = queue_q[0].dst;
-  assign wr_word = write_word_q;
-
+  // Valid and data are registers. Slot and word come from the job queue and
+  // the write counter, which are registers too.
   always_comb begin
-    wr_wdata = '0;
+    skid_word = '0;
     for (int i = 0; i < SKID_DEPTH; i++) begin
       if (skid_head_q == 3'(i)) begin
-        wr_wdata = skid_q[i];
+        skid_word = skid_q[i];
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_wdata <= '0;
+    end else if (write_free) begin
+      wr_valid <= (skid_count_q != 3'd0) || result_valid;
+      if (skid_pop) begin
+        wr_wdata <= bypass ? rd_rsp_xor : skid_word;
+      end
+    end
+  end
+
+  assign wr_slot = queue_q[write_job_q].dst;
+  assign wr_word = write_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +238,7 @@ module xor_engine (
       end
       xor_done_valid <= write_last;
       if (write_last) begin
-        xor_done_id <= queue_q[0].id;
+        xor_done_id <= queue_q[write_job_q].id;
       end
     end
   end

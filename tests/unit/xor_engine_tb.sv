@@ -141,10 +141,10 @@ module xor_engine_tb;
         $error("cycle %0d: source reads granted apart", cycle);
         errors++;
       end
-      if (|(grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) && dut.queue_q[dut.read_job_q].id == 6'd1) begin
+      if (|(grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) && dut.queue_q[dut.read_index].id == 6'd1) begin
         read_grant_cycle[rd_word] = cycle;
       end
-      if (grant[REQ_XOR_WR] && dut.queue_q[0].id == 6'd1 && wr_word == 6'd0) begin
+      if (grant[REQ_XOR_WR] && dut.queue_q[dut.write_job_q].id == 6'd1 && wr_word == 6'd0) begin
         first_latency = cycle - read_grant_cycle[0];
       end
       for (int r = 0; r < NUM_REQ; r++) begin
@@ -267,9 +267,10 @@ module xor_engine_tb;
     @(posedge clk);
     busy_cycles = cycle - start_cycle;
     $display("jobs 3 to 5: %0d cycles for three sectors", busy_cycles);
-    // Seven cycles of pipeline, and up to six more while job 4 reads the bank
-    // that job 3 is still writing.
-    if (busy_cycles > 3 * 64 + 13) begin
+    // Eight cycles of pipeline with the read request register, and up to
+    // seven more, one for each credit, while job 4 reads the bank that job 3
+    // is still writing.
+    if (busy_cycles > 3 * 64 + 15) begin
       $error("back-to-back jobs too slow");
       errors++;
     end

@@ -116,6 +116,8 @@ module fis_rx
   logic        payload_ready;
   logic        payload_write;
   logic        payload_step;
+  logic        request_free;
+  logic        mbox_step;
   logic        want_slot;
   logic        take_slot;
 
@@ -125,6 +127,7 @@ module fis_rx
   assign command = dw[0][23:16];
   assign is_data = entry_data[7:0] == FIS_DATA;
   assign write_free = !write_valid;
+  assign request_free = !write_valid || write_grant;
 
   // FRAME CHECKS
   always_comb begin
@@ -217,12 +220,12 @@ module fis_rx
   end
 
   // PAYLOAD
-  // A payload row stays at the FIFO head until its buffer write is granted,
-  // and the request takes its data from there.
+  // A payload row leaves the FIFO head when it moves into the write request
+  // register, which happens while the register is empty or being granted.
   assign payload_entry = state == R_DATA && entry_valid && entry_tag == TAG_FULL;
   assign payload_ready = payload_entry && slot_assigned;
   assign payload_write = current_slot != SLOT_DISCARD;
-  assign payload_step = payload_ready && (payload_write ? write_grant : 1'b1);
+  assign payload_step = payload_ready && (payload_write ? request_free : 1'b1);
 
   // The next sector's slot is taken as soon as the last one is done, ahead of
   // its data. A slot taken for a sector that never comes is dropped with the
@@ -378,7 +381,7 @@ module fis_rx
         end
 
         R_MAILBOX: begin
-          if (write_grant) begin
+          if (mbox_step) begin
             mbox_word <= mbox_word + 1'b1;
             if (3'(mbox_word) + 3'd1 == mbox_words) begin
               mbox_loaded <= 1'b1;
@@ -507,12 +510,11 @@ module fis_rx
   end
 
   // BUFFER WRITE REQUEST
-  // Address and data are held by the state behind the request until it is
-  // granted: the payload row at the FIFO head, or the mailbox word count.
+  // Valid, slot, word and data come straight from registers, so the buffer's
+  // arbitration and data select start at flip-flops. A new word is loaded
+  // while the register is empty or in the cycle its word is granted.
   assign mbox_writing = state == R_MAILBOX;
-  assign write_slot = mbox_writing ? MBOX_SLOT : current_slot;
-  assign write_word = mbox_writing ? {4'd0, mbox_word} : word_index;
-  assign write_data = mbox_writing ? mbox_pair : entry_data;
+  assign mbox_step = mbox_writing && !mbox_loaded && request_free;
 
   // A FIS of an odd DWORD count leaves zero in the high half of its last word
   always_comb begin
@@ -530,11 +532,39 @@ module fis_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else if ((payload_step && payload_write) || mbox_step) begin
+      write_valid <= 1'b1;
     end else if (write_grant) begin
       write_valid <= 1'b0;
-    end else if ((payload_ready && payload_write) || (mbox_writing && !mbox_loaded)) begin
-      write_valid <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= SLOT_DISCARD;
+      write_word <= '0;
+    end else if (mbox_step) begin
+      write_slot <= MBOX_SLOT;
+      write_word <= {4'd0, mbox_word};
+    end else if (payload_step && payload_write) begin
+      write_slot <= current_slot;
+      write_word <= word_index;
+    end
+  end
+
+  // The data word sits behind its own clock gate, so the late load enable
+  // reaches one gate instead of 64 hold multiplexers.
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk        (clk),
+    .enable     ((payload_step && payload_write) || mbox_step),
+    .test_enable(scan_en),
+    .gated_clk  (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= mbox_writing ? mbox_pair : entry_data;
   end
 
 endmodule

@@ -387,8 +387,18 @@ module link_port
   end
 
   // SLOT QUEUES
-  assign rx_slot_ready = port_ready && !rx_slot_full;
-  assign tx_slot_ready = port_ready && !tx_slot_full;
+  // Ready is a register, so the command path sees no queue pointers behind
+  // it. It is set only while two more slots fit, because a push may land in
+  // the cycle in which it is computed.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      rx_slot_ready <= 1'b0;
+      tx_slot_ready <= 1'b0;
+    end else begin
+      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && rx_slot_count < 5'd15;
+      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && tx_slot_count < 5'd15;
+    end
+  end
 
   sync_fifo #(.WIDTH(7), .ADDR_BITS(4)) u_rx_slots (
     .clk      (clk),

@@ -97,7 +97,7 @@ ci-flow: equiv early check_floorplan
 FORCE:
 
 # VERIFICATION
-.PHONY: model bench units ci
+.PHONY: model bench units ci check_size
 model:
 	bash model/run_models.sh
 
@@ -106,3 +106,8 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
 
 ci: bench ci-flow
+
+# The requirements plan about 32,000 placed instances; the locked sign-off
+# size allows far more, so the project's own check holds the plan.
+check_size: $(BUILD)/5_2_place.odb
+	python3 scripts/check_size.py --def $(BUILD)/5_2_place.def

@@ -71,8 +71,8 @@ module dispatcher_tb;
   logic [7:0]       new_offset;
   logic             new_write;
   logic             new_last;
-  logic [31:0]      entry_valid;
-  logic [31:0]      entry_blocked;
+  logic [LOCK_ENTRIES-1:0] entry_valid;
+  logic [LOCK_ENTRIES-1:0] entry_blocked;
   logic [7:0]       entries_used;
   logic             release_valid;
   logic [5:0]       release_entry;
@@ -676,10 +676,16 @@ module dispatcher_tb;
       data_slot_index = 0;
       data_arrived = 1'b0;
       waited = 0;
-      while (!data_arrived && !stale(generation, member_gen, c.member)) begin
+      // An NCQ error that fails the member aborts the rest of its queue, so the write
+      // data that the chip will never send is not waited for.
+      while (!data_arrived && !stale(generation, member_gen, c.member) && !cfg_failed_members[c.member]) begin
         @(negedge clk);
       end
       data_waiting_member = -1;
+      if (!data_arrived && cfg_failed_members[c.member]) begin
+        drive_tag_busy[c.member][c.tag] = 1'b0;
+        return;
+      end
       if (stale(generation, member_gen, c.member)) begin
         return;
       end

@@ -5,6 +5,7 @@ module lock_table #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // ROW OPERATIONS FROM THE MAPPER
   input  logic                    ins_valid,
@@ -141,11 +142,23 @@ module lock_table #(
   // Keys and pointers are read only while their entry is valid, so they have no reset and
   // load without the insert condition. A free entry takes every incoming row, and a tail takes
   // the free index until a waiter is chained to it.
+  for (genvar g = 0; g < LOCK_ENTRIES; g++) begin : gen_key
+    logic key_clk;
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (free_q[g]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q[g] <= ins_key;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      if (free_q[e]) begin
-        key_q[e] <= ins_key;
-      end
       if (tail_q[e]) begin
         next_q[e] <= free_index;
       end

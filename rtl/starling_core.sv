@@ -453,6 +453,7 @@ module starling_core
   lock_table #(.LOCK_ENTRIES(LOCK_ENTRIES), .INDEX_BITS(INDEX_BITS)) u_lock (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .ins_valid     (op_valid),
     .ins_ready     (op_ready),
     .ins_tag       (op_tag),

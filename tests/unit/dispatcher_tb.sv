@@ -154,7 +154,7 @@ module dispatcher_tb;
   );
 
   lock_table u_lock (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .ins_valid (op_valid), .ins_ready (op_ready), .ins_tag (op_tag), .ins_row (op_row),
     .ins_parity (op_parity), .ins_members (op_members), .ins_first (op_first), .ins_count (op_count),
     .ins_offset (op_offset), .ins_write (op_write), .ins_last (op_last), .order_space (order_space),

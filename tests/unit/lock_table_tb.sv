@@ -6,6 +6,7 @@ module lock_table_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               ins_valid;
   logic               ins_ready;
   logic [5:0]         ins_tag;

@@ -19,6 +19,7 @@
     "rtl/reset_sync.sv",
     "rtl/row_plan.sv",
     "rtl/slot_allocator.sv",
+    "rtl/slot_stage.sv",
     "rtl/spi_regs.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_512x64.sv",
@@ -63,6 +64,7 @@
       "tb/firmware.sv",
       "tb/host_model.sv",
       "tb/lane_companion.sv",
+      "tb/link_meter.sv",
       "tb/scoreboard.sv",
       "tb/spi_master.sv",
       "tb/starling_tb.sv"
@@ -75,7 +77,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic +seed=1"
+      "+test=basic +seed=1",
+      "+test=degraded +seed=1",
+      "+test=order +seed=1",
+      "+test=errors +seed=1",
+      "+test=resets +seed=1",
+      "+test=release +seed=1",
+      "+test=minreset +seed=1",
+      "+test=mbist +seed=1",
+      "+test=stream +seed=1",
+      "+test=workload +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

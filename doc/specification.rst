@@ -969,5 +969,11 @@ count moves the area most and sets how many rows can update at once. It is
 set after the first synthesis to the value that brings the routed instance
 count nearest 32,000. By the estimates above an entry costs about
 4,500 / 32 = 140 cells. The range therefore spans about 31,600 to 35,000
-routed instances, and 32 entries give about 32,700. The chosen value and
-the cell counts of each unit are entered here after the first synthesis.
+routed instances, and 32 entries give about 32,700.
+
+The first synthesis of the whole design came to 106,523 cells at 32
+entries, more than three times the estimate, with the dispatcher, the link
+ports and the crossbar far above their figures (see the run records). Every
+setting of the range leaves the design above 32,000 instances, so the lock
+table is set to 24 entries, the floor of the range, and the overshoot is an
+open item until the large units are reduced.

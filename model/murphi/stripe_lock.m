@@ -151,7 +151,7 @@ begin
   return exists e : Entry do lock[e].valid & lock[e].row = r endexists;
 end;
 
--- HELPERS
+-- FUNCTIONS
 function is_oldest(e : Entry) : boolean;
 begin
   return forall other : Entry do

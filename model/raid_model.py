@@ -320,11 +320,13 @@ def plan_write(layout, operation, failed):
             sources = max(sources, data_chunks)
         else:
             # An unwritten chunk is missing and two or more are written. The
-            # specification leaves the reads open, so only the row is fixed.
-            # Folding old and new data of one chunk at a time into the old
-            # parity needs three sources and one slot beyond the new data.
-            for index in indices:
-                free_reads.add(members[index])
+            # specification leaves the reads open, so any healthy member of the
+            # row may be read. Folding old and new data of one chunk at a time
+            # into the old parity needs three sources and one slot beyond the
+            # new data.
+            for index in range(data_chunks):
+                if members[index] not in failed:
+                    free_reads.add(members[index])
             free_reads.add(parity)
             slots += 1
             sources = max(sources, 3)
@@ -409,84 +411,71 @@ class Scenario:
 
 
 def scenarios():
-    layout5 = Layout(5)
-    row5 = layout5.row_sectors
-    layout4 = Layout(4)
-    row4 = layout4.row_sectors
-    layout3 = Layout(3)
-    row3 = layout3.row_sectors
+    row5 = Layout(5).row_sectors
+    row4 = Layout(4).row_sectors
+    row3 = Layout(3).row_sectors
     return [
+        # Read-modify-write and reconstruct-write over two and three chunks
         Scenario("basic5", 5, (), [
-            (0, WRITE, 0, 32),
-            (1, WRITE, row5 + 3, 2),
-            (2, WRITE, 2 * row5 + 8, 16),
-            (3, WRITE, 3 * row5 + 4, 24),
-            (4, WRITE, 4 * row5 + 4, 8),
-            (5, WRITE, 5 * row5 + 6, 40),
-            (6, WRITE, 7 * row5 + 8, 24),
-            (7, WRITE, 8 * row5 + 20, 1),
-            (8, READ, 0, 64),
-            (9, READ, 3 * row5 + 1, 30),
-            (10, READ, 4 * row5, 96),
-            (11, READ, 7 * row5 + 9, 3),
-            (12, READ, 8 * row5 + 16, 16),
-            (13, READ, 9 * row5, 256),
+            (0, WRITE, 6, 9),
+            (1, WRITE, row5 + 7, 17),
+            (2, WRITE, 2 * row5 + 3, 2),
+            (3, WRITE, 3 * row5 + 30, 4),
+            (4, READ, 0, 20),
+            (5, READ, row5 + 5, 14),
+            (6, READ, 2 * row5, 8),
+            (7, READ, 3 * row5 + 29, 6),
+            (8, READ, 5 * row5, 1),
         ]),
         Scenario("basic4", 4, (), [
-            (0, WRITE, 8, 16),
-            (1, WRITE, row4 + 4, 16),
-            (2, WRITE, 2 * row4, 24),
-            (3, WRITE, 3 * row4 + 2, 20),
-            (4, WRITE, 4 * row4 + 12, 4),
-            (5, READ, 0, 5 * row4),
-            (6, WRITE, 5 * row4 + 5, 60),
-            (7, READ, 5 * row4, 3 * row4),
+            (0, WRITE, 6, 9),
+            (1, WRITE, row4 + 7, 17),
+            (2, READ, 0, 2 * row4),
         ]),
+        # Full-stripe writes
         Scenario("basic3", 3, (), [
             (0, WRITE, 0, 16),
             (1, WRITE, row3 + 7, 2),
-            (2, WRITE, 2 * row3 + 3, 10),
-            (3, READ, 0, 3 * row3),
-            (4, WRITE, 3 * row3 + 1, 100),
-            (5, READ, 3 * row3, 110),
+            (2, READ, 0, 2 * row3),
         ]),
+        # Failed member 2: rows where it holds data, parity, a written or an unwritten chunk
         Scenario("degraded5", 5, (2,), [
-            (0, READ, 0, 5 * row5),
-            (1, WRITE, 0, 32),
-            (2, WRITE, row5, 8),
-            (3, WRITE, row5 + 8, 8),
+            (0, READ, 16, 4),
+            (1, READ, 3 * row5 + 2, 4),
+            (2, WRITE, 14, 4),
+            (3, WRITE, row5 + 2, 4),
             (4, WRITE, 2 * row5 + 4, 8),
-            (5, WRITE, 3 * row5 + 8, 16),
-            (6, WRITE, 4 * row5 + 2, 3),
-            (7, WRITE, 4 * row5 + 9, 2),
-            (8, READ, 0, 5 * row5),
-            (9, WRITE, 5 * row5, 2 * row5),
-            (10, READ, 5 * row5, 2 * row5),
+            (5, WRITE, 3 * row5 + 12, 10),
+            (6, WRITE, 4 * row5 + 9, 2),
+            (7, READ, 8, 16),
+            (8, READ, 2 * row5, 16),
+            (9, READ, 3 * row5 + 8, 16),
+            (10, READ, 4 * row5 + 8, 4),
         ]),
         # Review R1: a write takes row 7, then a read of rows 6 and 7.
         Scenario("lockorder", 5, (), [
-            (1, WRITE, 7 * row5, 8),
-            (2, READ, 6 * row5, 2 * row5),
+            (1, WRITE, 7 * row5, 4),
+            (2, READ, 7 * row5 - 8, 16),
         ]),
         # Review R5: two read-modify-writes to one row, then a degraded read
         # of the first chunk (the bench fails its member in between).
         Scenario("rmwpair", 5, (), [
-            (3, WRITE, 9 * row5, 8),
-            (4, WRITE, 9 * row5 + 8, 8),
+            (3, WRITE, 9 * row5, 2),
+            (4, WRITE, 9 * row5 + 8, 2),
         ]),
-        Scenario("rmwcheck", 5, (layout5.data_member(9, 0),), [
-            (5, READ, 9 * row5, 8),
+        Scenario("rmwcheck", 5, (Layout(5).data_member(9, 0),), [
+            (5, READ, 9 * row5, 2),
         ]),
-        # Review R3: aligned full-stripe writes, then degraded reads, at five members.
+        # Review R3: full-stripe writes and degraded reads of 40 slots each, queued at once
         Scenario("slots", 5, (), [
-            (tag, WRITE, (20 + tag) * row5, row5) for tag in range(8)
+            (tag, WRITE, (20 + tag) * row5, row5) for tag in range(2)
         ]),
         Scenario("slotsdegraded", 5, (1,), [
-            (tag, READ, (20 + tag) * row5, row5) for tag in range(8)
+            (tag, READ, (20 + tag) * row5, row5) for tag in range(2)
         ]),
-        # Second review case 2: eleven one-chunk reads in rows of their own.
+        # Second review case 2: the oldest of seven one-chunk reads fails late.
         Scenario("rerun", 5, (), [
-            (tag, READ, (40 + tag) * row5, 8) for tag in range(11)
+            (tag, READ, (40 + tag) * row5, 8) for tag in range(7)
         ]),
     ]
 

@@ -49,6 +49,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - not run
      - 85,810 / 104,545
      - 54%
+   * - :doc:`r04_unit_reductions`
+     - e94ed72
+     - detailed placement
+     - -1.530
+     - -54.0
+     - -0.682
+     - not run
+     - not run
+     - 79,041 / 98,062
+     - 54%
 
 Global and detailed routing have not been run yet, so overflow and DRC have
 no figures.

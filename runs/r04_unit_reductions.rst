@@ -43,4 +43,4 @@ register, which the early macro clock of the clock-tree stage covers (the
 plan gives the read cycle the same 0.8 ns as the input hold).
 
 The dispatcher is being rewritten around its context memory, which removes
-the order ring. Run 05 will show it.
+the order ring, but it is not in this run.

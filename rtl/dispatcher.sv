@@ -129,7 +129,8 @@ module dispatcher
   localparam int E = LOCK_ENTRIES;
   localparam int EB = $clog2(LOCK_ENTRIES);
   localparam int TAGS = MAX_MEMBERS * MEMBER_TAGS;
-  localparam int RING = 64;
+  localparam int RING = 32;
+  localparam int RB = $clog2(RING);
 
   // ROW OPERATION STAGES
   typedef enum logic [3:0] {
@@ -160,25 +161,25 @@ module dispatcher
     T_END_TIMEOUT,
     T_END_SKIP,      // member marked failed under the command
     T_RESERVED,      // timed out, kept until firmware resets the member
-    T_WAIT_RESET     // timed-out write, reissued after the member reset
+    T_WAIT_RESET,    // timed-out write, reissued after the member reset
+    T_PARKED         // holds a buffer list that no member command uses
   } tag_state_t;
 
   // DESCRIPTORS AND OPERATION STATE
   logic [5:0]      desc_tag [E];
-  logic [43:0]     desc_row [E];
+  logic [31:0]     desc_row [E];
   logic [2:0]      desc_parity [E];
-  logic [2:0]      desc_members [E];
   logic [4:0]      desc_first [E];
   logic [5:0]      desc_count [E];
-  logic [7:0]      desc_offset [E];
   logic [E-1:0]    desc_write;
+  logic [E-1:0]    desc_last;
 
   stage_t          op_stage [E];
   logic [2:0]      op_around [E];
   logic [2:0]      op_avoid [E];
   logic [4:0]      op_failed [E];
   logic [3:0]      op_cmds [E];
-  logic [5:0]      op_seq [E];
+  logic [RB-1:0]   op_seq [E];
   logic [E-1:0]    op_err;
   logic [E-1:0]    op_read_bad;
   logic [E-1:0]    op_rebuild;
@@ -187,46 +188,48 @@ module dispatcher
   logic [E-1:0]    op_phase_done;
 
   // TAG STATE
+  // Sector ranges and slot lists of the tags live in the context memory.
   tag_state_t      tag_state [TAGS];
   logic [EB-1:0]   tag_owner [TAGS];
   logic [TAGS-1:0] tag_owned;
-  logic [TAGS-1:0] tag_new_list;
-  logic [TAGS-1:0] tag_write;
+  logic [TAGS-1:0] tag_new_list;     // write list
   logic [TAGS-1:0] tag_reissued;
   logic [TAGS-1:0] tag_data_bad;
   logic [2:0]      tag_age [TAGS];
-  logic [2:0]      tag_low [TAGS];
-  logic [2:0]      tag_high [TAGS];
 
   // ENGINE EVENTS
-  // Each engine reports the changes it makes; the registers below apply them.
   logic            seq_stage_valid;
-  logic [EB-1:0]      seq_stage_entry;
   stage_t          seq_stage_value;
   logic            xor_stage_valid;
-  logic [EB-1:0]      xor_stage_entry;
+  logic [EB-1:0]   xor_stage_entry;
   stage_t          xor_stage_value;
   logic            phase_mark_valid;
-  logic [EB-1:0]      phase_mark_entry;
+  logic [EB-1:0]   phase_mark_entry;
   logic            phase_mark_err;
   logic            wstart_valid;
-  logic [EB-1:0]      wstart_entry;
   logic [3:0]      wstart_count;
   logic            end_valid;
-  logic [EB-1:0]      end_entry;
+  logic [EB-1:0]   end_entry;
   logic            end_done;
   logic            end_read_bad;
   logic [2:0]      end_member;
+  logic            op_end_valid;     // registered end, applied to its operation
+  logic [EB-1:0]   op_end_entry;
+  logic            op_end_done;
+  logic            op_end_read_bad;
+  logic [2:0]      op_end_member;
+  logic            op_end_fail;
   logic            seq_read_add;
   logic [3:0]      seq_read_count;
   logic [TAGS-1:0] start_reads;
+  logic [TAGS-1:0] start_writes;
   logic            preempt_valid;
   logic [EB-1:0]   preempt_entry;
   logic [EB-1:0]   host_entry;
   logic [EB-1:0]   seq_entry;
   logic            seq_err_valid;
-  logic            tx_slots_busy;
-  logic [TAGS-1:0] tag_has_span;
+  logic [4:0]      failed_live;
+  logic [2:0]      members;
 
   // ==========================================================================
   // SLOT QUEUE OUTPUTS
@@ -298,12 +301,11 @@ module dispatcher
   // ==========================================================================
   logic [EB-1:0]   ring_entry [RING];
   logic [RING-1:0] ring_live;
-  logic [6:0]      ring_tail;
-  logic [6:0]      ring_oldest;
-  logic [6:0]      ring_phase;
-  logic [6:0]      ring_used;
+  logic [RB:0]     ring_tail;
+  logic [RB:0]     ring_oldest;
+  logic [RB:0]     ring_phase;
+  logic [RB:0]     ring_used;
   logic            op_release;
-  logic [EB-1:0]      op_release_entry;
 
   assign ring_used = ring_tail - ring_oldest;
 
@@ -318,18 +320,18 @@ module dispatcher
       end
     end else begin
       if (new_valid) begin
-        ring_entry[ring_tail[5:0]] <= EB'(new_entry);
-        ring_live[ring_tail[5:0]] <= 1'b1;
-        ring_tail <= ring_tail + 7'd1;
+        ring_entry[ring_tail[RB-1:0]] <= EB'(new_entry);
+        ring_live[ring_tail[RB-1:0]] <= 1'b1;
+        ring_tail <= ring_tail + 1'b1;
       end
       if (op_release) begin
-        ring_live[op_seq[op_release_entry]] <= 1'b0;
+        ring_live[op_seq[seq_entry]] <= 1'b0;
       end
-      if ((ring_oldest != ring_tail) && !ring_live[ring_oldest[5:0]] && (ring_oldest != ring_phase)) begin
-        ring_oldest <= ring_oldest + 7'd1;
+      if ((ring_oldest != ring_tail) && !ring_live[ring_oldest[RB-1:0]] && (ring_oldest != ring_phase)) begin
+        ring_oldest <= ring_oldest + 1'b1;
       end
       // one insert may be in flight between the check and the ring
-      order_space <= (ring_used < 7'(RING - 3));
+      order_space <= (ring_used < (RB+1)'(RING - 3));
     end
   end
 
@@ -345,39 +347,47 @@ module dispatcher
       row_insert_valid <= 1'b0;
       row_insert_tag <= '0;
       row_insert_last <= 1'b0;
-      desc_write <= '0;
-      for (int e = 0; e < E; e++) begin
-        desc_tag[e] <= '0;
-        desc_row[e] <= '0;
-        desc_parity[e] <= '0;
-        desc_members[e] <= 3'd3;
-        desc_first[e] <= '0;
-        desc_count[e] <= '0;
-        desc_offset[e] <= '0;
-        op_seq[e] <= '0;
-      end
     end else begin
       row_insert_valid <= new_valid;
       row_insert_tag <= new_tag;
       row_insert_last <= new_last;
-      if (new_valid) begin
-        desc_tag[new_index] <= new_tag;
-        desc_row[new_index] <= new_row;
-        desc_parity[new_index] <= new_parity;
-        desc_members[new_index] <= new_members;
-        desc_first[new_index] <= new_first;
-        desc_count[new_index] <= new_count;
-        desc_offset[new_index] <= new_offset;
-        desc_write[new_index] <= new_write;
-        op_seq[new_index] <= ring_tail[5:0];
-      end
+    end
+  end
+
+  // Descriptors are written before any engine reads them, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      desc_tag[new_index] <= new_tag;
+      desc_row[new_index] <= new_row[31:0];
+      desc_parity[new_index] <= new_parity;
+      desc_first[new_index] <= new_first;
+      desc_count[new_index] <= new_count;
+      desc_write[new_index] <= new_write;
+      desc_last[new_index] <= new_last;
+      op_seq[new_index] <= ring_tail[RB-1:0];
+    end
+  end
+
+  // ==========================================================================
+  // CONFIGURATION
+  // ==========================================================================
+  // The configuration is registered because it reaches every tag. A member this unit
+  // fails counts as failed from the cycle its failure is reported.
+  logic fail_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      members <= 3'd3;
+      failed_live <= '0;
+    end else begin
+      members <= cfg_member_count;
+      failed_live <= cfg_failed_members | (fail_now ? 5'(1 << op_end_member) : 5'd0);
     end
   end
 
   // ==========================================================================
   // OPERATION STAGES
   // ==========================================================================
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_err <= '0;
@@ -426,12 +436,12 @@ module dispatcher
         // command counts
         op_cmds[e] <= op_cmds[e]
                     + ((seq_read_add && (seq_entry == EB'(e))) ? seq_read_count : 4'd0)
-                    - 4'(end_valid && end_done && (end_entry == EB'(e)));
-        if (end_valid && end_read_bad && (end_entry == EB'(e))) begin
+                    - 4'(op_end_valid && op_end_done && (op_end_entry == EB'(e)));
+        if (op_end_valid && op_end_read_bad && (op_end_entry == EB'(e))) begin
           op_read_bad[e] <= 1'b1;
-          op_avoid[e] <= end_member;
+          op_avoid[e] <= op_end_member;
         end
-        if (wstart_valid && (wstart_entry == EB'(e))) begin
+        if (wstart_valid && (seq_entry == EB'(e))) begin
           op_cmds[e] <= wstart_count;
           op_stage[e] <= ST_WRITE;
         end
@@ -444,7 +454,7 @@ module dispatcher
         if (xor_stage_valid && (xor_stage_entry == EB'(e))) begin
           op_stage[e] <= xor_stage_value;
         end
-        if (seq_stage_valid && (seq_stage_entry == EB'(e))) begin
+        if (seq_stage_valid && (seq_entry == EB'(e))) begin
           op_stage[e] <= seq_stage_value;
           if (seq_stage_value == ST_ALLOC) begin
             op_read_bad[e] <= 1'b0;
@@ -453,7 +463,7 @@ module dispatcher
         if (preempt_valid && (preempt_entry == EB'(e)) && (op_stage[e] == ST_PHASE)) begin
           op_stage[e] <= ST_RERUN;
         end
-        if (seq_err_valid && (seq_stage_entry == EB'(e))) begin
+        if (seq_err_valid && (seq_entry == EB'(e))) begin
           op_err[e] <= 1'b1;
         end
         if (new_valid && (new_entry == INDEX_BITS'(e))) begin
@@ -471,7 +481,9 @@ module dispatcher
   // ==========================================================================
   // MEMBER-COMMAND CONTEXT
   // ==========================================================================
-  // Clients in priority order: receive slots, transmit slots, host phase, XOR, sequencer.
+  // A word holds a tag's slots at offsets 0 to 7 in bits 55:0, the first offset of its
+  // member command in bits 58:56 and the last in bits 61:59.
+  // Clients in priority order: receive slots, transmit lane, host phase, XOR, sequencer.
   localparam int CLIENTS = 5;
   localparam int C_RX = 0;
   localparam int C_TX = 1;
@@ -487,7 +499,6 @@ module dispatcher
   logic               ctx_req;
   logic               ctx_write;
   logic [5:0]         ctx_addr;
-  logic [63:0]        ctx_wdata;
   logic [63:0]        ctx_rdata;
   logic [CLIENTS-1:0] ctx_pipe [3];
   logic [CLIENTS-1:0] ctx_back;
@@ -510,7 +521,6 @@ module dispatcher
 
   assign ctx_req = (ctx_grant != '0);
   assign ctx_write = ctx_grant[C_SEQ] && seq_ctx_write;
-  assign ctx_wdata = seq_ctx_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -533,7 +543,7 @@ module dispatcher
     .req          (ctx_req),
     .write        (ctx_write),
     .addr         (ctx_addr),
-    .wdata        (ctx_wdata),
+    .wdata        (seq_ctx_wdata),
     .rdata        (ctx_rdata),
     .bist_en      (ctx_bist_en),
     .bist_write   (ctx_bist_write),
@@ -544,29 +554,34 @@ module dispatcher
     .bist_fail    (ctx_bist_fail)
   );
 
-  function automatic logic [6:0] row_slot(input logic [63:0] row, input logic [2:0] k);
+  function automatic logic [6:0] row_slot(input logic [55:0] row, input logic [2:0] k);
     return row[7*k +: 7];
   endfunction
 
   // ==========================================================================
   // LIST LOOKUP
   // ==========================================================================
-  // Finds the tag that holds one list of one operation. The owner compare runs over all
-  // tags at once and only its result is cut to the member's twelve.
-  function automatic logic [5:0] find_list(input logic [EB-1:0] entry, input logic [2:0] member,
-                                           input logic new_list, input logic [TAGS-1:0] owned,
-                                           input logic [TAGS-1:0] role,
-                                           input logic [TAGS-1:0][EB-1:0] owner);
-    logic [TAGS-1:0]        match;
+  // Tags whose list belongs to one operation, one owner compare over all tags.
+  function automatic logic [TAGS-1:0] owned_by(input logic [EB-1:0] entry, input logic [TAGS-1:0] owned,
+                                               input logic [TAGS-1:0][EB-1:0] owner);
+    logic [TAGS-1:0] match;
+    for (int t = 0; t < TAGS; t++) begin
+      match[t] = owned[t] && (owner[t] == entry);
+    end
+    return match;
+  endfunction
+
+  // tag holding one list of one member, 63 for none
+  function automatic logic [5:0] find_list(input logic [TAGS-1:0] match, input logic [2:0] member,
+                                           input logic new_list, input logic [TAGS-1:0] role);
     logic [MEMBER_TAGS-1:0] group;
     logic [5:0]             found;
-    for (int t = 0; t < TAGS; t++) begin
-      match[t] = owned[t] && (owner[t] == entry) && (role[t] == new_list);
-    end
     group = '0;
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       if (member == 3'(m)) begin
-        group = match[m*MEMBER_TAGS +: MEMBER_TAGS];
+        for (int i = 0; i < MEMBER_TAGS; i++) begin
+          group[i] = match[m*MEMBER_TAGS + i] && (role[m*MEMBER_TAGS + i] == new_list);
+        end
       end
     end
     found = 6'h3F;
@@ -586,17 +601,50 @@ module dispatcher
     end
   end
 
+  // member of a tag
+  function automatic logic [2:0] tag_member(input logic [5:0] tag);
+    logic [2:0] member;
+    member = 3'd0;
+    for (int m = 1; m < MAX_MEMBERS; m++) begin
+      if (tag >= 6'(m * MEMBER_TAGS)) begin
+        member = 3'(m);
+      end
+    end
+    return member;
+  endfunction
+
   // ==========================================================================
-  // SEQUENCER: ADMISSION, LIST ALLOCATION, SLOT RELEASE
+  // ROW PLANNER
   // ==========================================================================
+  // One planner serves the sequencer and the XOR engine, with its plan a cycle after
+  // the load. The XOR engine takes it only
+  // while the sequencer idles in its scan, and the sequencer waits while it is held.
   typedef enum logic [3:0] {
+    X_IDLE,
+    X_LOAD,
+    X_STAGE,
+    X_COLUMN,
+    X_GATHER,
+    X_FETCH,
+    X_WAIT,
+    X_ISSUE,
+    X_DRAIN,
+    X_SETTLE
+  } xor_state_t;
+
+  typedef enum logic [4:0] {
     Q_SCAN,
+    Q_LOAD,
     Q_PLAN,
+    Q_STAGE,
+    Q_SUM,
+    Q_COUNT,
     Q_CHECK,
     Q_LIST,
     Q_FILL,
     Q_STORE,
     Q_LISTS_DONE,
+    Q_WSTART,
     Q_FREE_TAG,
     Q_FREE_READ,
     Q_FREE_WAIT,
@@ -607,8 +655,11 @@ module dispatcher
     Q_ABANDON_DONE
   } seq_state_t;
 
+  xor_state_t  xor_state;
   seq_state_t  seq_state;
-  logic [6:0]  seq_scan;         // ring position
+  logic [EB-1:0] xor_entry;
+  logic        xor_holds_plan;
+
   logic [2:0]  plan_members;
   logic [2:0]  plan_parity;
   logic [4:0]  plan_first;
@@ -626,24 +677,11 @@ module dispatcher
   logic [7:0]  plan_rebuild_col;
   logic [7:0]  plan_parity_col;
   logic        plan_unrecoverable;
-  logic [6:0]  plan_slots;
   logic [4:0]  plan_list_old;
   logic [4:0]  plan_list_new;
-  logic [3:0]  seq_list;         // member * 2 + new list
-  logic [2:0]  seq_col;
-  logic [5:0]  seq_tag;
-  logic [63:0] seq_row;
-  logic [63:0] seq_old_row;
-  logic [11:0] used_banks [8];
-  logic [5:0]  fill_wait;
-  logic [5:0]  oldest_refused;   // admission refusals of the oldest operation in a row
-  logic        starving;         // younger operations wait until the oldest is admitted
-  logic [2:0]  abandon_col;
-  logic        seq_tag_take;
-  logic        seq_tag_release;
-  logic [5:0]  seq_free_tag;
 
   row_plan u_plan (
+    .clk           (clk),
     .members       (plan_members),
     .parity        (plan_parity),
     .first         (plan_first),
@@ -661,25 +699,75 @@ module dispatcher
     .rebuild_col   (plan_rebuild_col),
     .parity_col    (plan_parity_col),
     .unrecoverable (plan_unrecoverable),
-    .slots_needed  (plan_slots),
     .list_old      (plan_list_old),
     .list_new      (plan_list_new)
   );
 
+  // descriptor of the operation the planner loads
+  logic [EB-1:0] sel_entry;
+  logic [2:0]    sel_members;
+  logic [2:0]    failed_single;
+
+  assign sel_entry = (xor_state == X_LOAD) ? xor_entry : seq_entry;
+  assign sel_members = members;
+
   // failed member the plan builds around, else the member of the last bad read
-  logic [2:0] failed_single;
-  logic [4:0] failed_live;
-
-  assign failed_live = cfg_failed_members;
-
   always_comb begin
     failed_single = 3'd7;
     for (int m = 4; m >= 0; m--) begin
-      if (failed_live[m] && (3'(m) < desc_members[seq_entry])) begin
+      if (failed_live[m] && (3'(m) < sel_members)) begin
         failed_single = 3'(m);
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_members <= 3'd3;
+      plan_parity <= '0;
+      plan_first <= '0;
+      plan_count <= '0;
+      plan_write <= 1'b0;
+      plan_around <= 3'd7;
+      plan_failed <= '0;
+    end else if ((xor_state == X_LOAD) || (seq_state == Q_LOAD) || (seq_state == Q_PLAN)) begin
+      plan_members <= sel_members;
+      plan_parity <= desc_parity[sel_entry];
+      plan_first <= desc_first[sel_entry];
+      plan_count <= desc_count[sel_entry];
+      plan_write <= desc_write[sel_entry];
+      if (seq_state == Q_PLAN) begin
+        plan_around <= (failed_single != 3'd7) ? failed_single : op_avoid[sel_entry];
+        plan_failed <= failed_live;
+      end else begin
+        // the plan the operation was allocated with
+        plan_around <= op_around[sel_entry];
+        plan_failed <= op_failed[sel_entry];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SEQUENCER: ADMISSION, LIST ALLOCATION, WRITE START, SLOT RELEASE
+  // ==========================================================================
+  logic [RB:0]   seq_scan;         // ring position
+  logic [TAGS-1:0] seq_match;      // tags holding a list of the current operation
+  logic [3:0]    seq_list;         // member * 2 + new list
+  logic [2:0]    seq_col;
+  logic [5:0]    seq_tag;
+  logic [55:0]   seq_row;
+  logic [55:0]   seq_old_row;
+  logic [11:0]   used_banks [8];
+  logic [5:0]    fill_wait;
+  logic [5:0]    oldest_refused;   // admission refusals of the oldest operation in a row
+  logic          starving;         // younger operations wait until the oldest is admitted
+  logic [2:0]    abandon_col;
+  logic          seq_tag_take;
+  logic          seq_tag_release;
+  logic          seq_idle;
+
+  // The XOR engine shares the owner compare while it holds the planner.
+  assign seq_match = owned_by(xor_holds_plan ? xor_entry : seq_entry, tag_owned, tag_owner_flat);
 
   // free tags per member, counting tags of a failed member that timed out
   logic [TAGS-1:0] tag_free;
@@ -720,9 +808,18 @@ module dispatcher
     end
   end
 
+  logic [5:0] lowest_match_tag;
+
+  always_comb begin
+    lowest_match_tag = '0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (seq_match[t]) begin
+        lowest_match_tag = 6'(t);
+      end
+    end
+  end
+
   // read and write spans of the current list
-  logic [7:0] list_read_mask;
-  logic [7:0] list_write_mask;
   logic [7:0] list_fresh_mask;
   logic [7:0] list_alias_mask;
   logic [2:0] span_low;
@@ -731,12 +828,11 @@ module dispatcher
   logic [7:0] span_source;
 
   always_comb begin
-    list_read_mask = plan_old_read[seq_list[3:1]*8 +: 8];
-    list_write_mask = plan_new_write[seq_list[3:1]*8 +: 8];
     list_alias_mask = seq_list[0] ? plan_new_alias[seq_list[3:1]*8 +: 8] : 8'd0;
     list_fresh_mask = seq_list[0] ? plan_new_need[seq_list[3:1]*8 +: 8]
                                   : plan_old_need[seq_list[3:1]*8 +: 8];
-    span_source = seq_list[0] ? list_write_mask : list_read_mask;
+    span_source = seq_list[0] ? plan_new_write[seq_list[3:1]*8 +: 8]
+                              : plan_old_read[seq_list[3:1]*8 +: 8];
     span_low = 3'd0;
     span_high = 3'd0;
     for (int k = 7; k >= 0; k--) begin
@@ -754,118 +850,162 @@ module dispatcher
     end
   end
 
-  logic list_needed;
-  logic is_oldest;
-  logic admit;
-  logic [7:0] slots_with_reserve;
-  logic [E-1:0] free_work;
+  // The planner is deep logic, so its summary is registered before admission.
+  logic          sum_unrecoverable;
+  logic          sum_rebuild;
+  logic          sum_parity;
+  logic [6:0]    sum_slots;
+  logic [3:0]    sum_column [8];
+  logic          sum_tags_enough;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_unrecoverable <= 1'b0;
+      sum_rebuild <= 1'b0;
+      sum_parity <= 1'b0;
+      sum_slots <= '0;
+      sum_tags_enough <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        sum_column[k] <= '0;
+      end
+    end else begin
+      logic [6:0] total;
+      total = '0;
+      for (int k = 0; k < 8; k++) begin
+        logic [3:0] column;
+        column = '0;
+        for (int m = 0; m < MAX_MEMBERS; m++) begin
+          column = column + 4'(plan_old_need[m*8 + k]) + 4'(plan_new_need[m*8 + k]);
+        end
+        sum_column[k] <= column;
+        total = total + 7'(sum_column[k]);
+      end
+      sum_slots <= total;
+      sum_unrecoverable <= plan_unrecoverable;
+      sum_rebuild <= (plan_rebuild_col != 8'd0);
+      sum_parity <= (plan_parity_col != 8'd0);
+      sum_tags_enough <= tags_enough;
+    end
+  end
+
+  logic          list_needed;
+  logic          is_oldest;
+  logic          admit;
+  logic [7:0]    slots_with_reserve;
+  logic [E-1:0]  free_work;
   logic [EB-1:0] free_pick;
-  logic scan_candidate;
+  logic [E-1:0]  wstart_work;
+  logic [EB-1:0] wstart_pick;
+  logic          scan_candidate;
   logic [EB-1:0] scan_entry;
+  logic          scan_outside;
 
   assign list_needed = seq_list[0] ? plan_list_new[seq_list[3:1]] : plan_list_old[seq_list[3:1]];
   // The oldest position can be dead for a cycle while the pointer catches up, and its
   // entry may already serve a younger operation.
-  assign is_oldest = (ring_entry[ring_oldest[5:0]] == seq_entry) && (ring_oldest != ring_tail)
-                  && ring_live[ring_oldest[5:0]];
-  assign slots_with_reserve = {1'b0, plan_slots} + 8'(OLDEST_RESERVE);
-  assign admit = tags_enough
-              && (is_oldest ? ({1'b0, slots_free} >= {1'b0, plan_slots})
+  assign is_oldest = (ring_entry[ring_oldest[RB-1:0]] == seq_entry) && (ring_oldest != ring_tail)
+                  && ring_live[ring_oldest[RB-1:0]];
+  assign slots_with_reserve = {1'b0, sum_slots} + 8'(OLDEST_RESERVE);
+  assign admit = sum_tags_enough
+              && (is_oldest ? ({1'b0, slots_free} >= {1'b0, sum_slots})
                             : ({1'b0, slots_free} >= slots_with_reserve));
 
   always_comb begin
     free_pick = '0;
+    wstart_pick = '0;
     for (int e = E - 1; e >= 0; e--) begin
       free_work[e] = (op_stage[e] == ST_FINISH) || (op_stage[e] == ST_RERUN);
+      wstart_work[e] = (op_stage[e] == ST_WSTART);
       if (free_work[e]) begin
         free_pick = EB'(e);
+      end
+      if (wstart_work[e]) begin
+        wstart_pick = EB'(e);
       end
     end
   end
 
-  logic scan_outside;
-
   assign scan_outside = ((seq_scan - ring_oldest) >= (ring_tail - ring_oldest));
-  assign scan_entry = ring_entry[seq_scan[5:0]];
+  assign scan_entry = ring_entry[seq_scan[RB-1:0]];
+  assign scan_candidate = ring_live[seq_scan[RB-1:0]]
+                       && (op_stage[scan_entry] == ST_ALLOC) && !entry_blocked[scan_entry];
+  // a scan step with nothing to start lends the planner to the XOR engine
+  assign seq_idle = (seq_state == Q_SCAN) && !xor_holds_plan && (free_work == '0) && (wstart_work == '0)
+                 && (scan_outside || !scan_candidate);
 
   // A younger operation that holds read data but waits for its data phase turn can
   // give its slots back and read again, which frees the oldest when banks run short.
-  logic [6:0] preempt_pick;
+  logic [EB:0] preempt_pick;
 
   always_comb begin
     preempt_pick = '1;
     for (int e = E - 1; e >= 0; e--) begin
       if ((op_stage[e] == ST_PHASE) && !op_phase_done[e] && (EB'(e) != host_entry)
           && (EB'(e) != seq_entry)) begin
-        preempt_pick = 7'(e);
+        preempt_pick = (EB+1)'(e);
       end
     end
   end
-  assign scan_candidate = ring_live[seq_scan[5:0]]
-                       && (op_stage[scan_entry] == ST_ALLOC) && !entry_blocked[scan_entry];
 
   assign ctx_want[C_SEQ] = (seq_state == Q_STORE) || (seq_state == Q_FREE_READ);
   assign ctx_want_addr[C_SEQ] = seq_tag;
   assign seq_ctx_write = (seq_state == Q_STORE);
-  assign seq_ctx_wdata = seq_row;
 
-  // slot allocation for the current list offset
-  logic fill_alloc;
-
-  // The plan is deep logic, so the masks of the list being filled are registered before
-  // they reach the allocator in the stripe buffer.
+  // The masks of the list being filled are registered before they reach the allocator.
+  logic       fill_alloc;
   logic [7:0] fill_fresh_q;
   logic [7:0] fill_alias_q;
   logic [7:0] fill_discard_q;
+  logic       fill_span_q;
+  logic [2:0] fill_low_q;
+  logic [2:0] fill_high_q;
+  logic [7:0] free_mask_q;
+  logic       abandon_free;
 
+  assign seq_ctx_wdata = {2'b00, fill_high_q, fill_low_q, seq_row};
   assign fill_alloc = (seq_state == Q_FILL) && fill_fresh_q[seq_col];
   assign alloc_valid = fill_alloc;
   assign alloc_exclude = used_banks[seq_col];
   assign alloc_oldest = is_oldest;
-
-  // slot release
-  logic [7:0] free_mask_q;
-
-  logic abandon_free;
 
   assign abandon_free = (seq_state == Q_ABANDON) && (seq_col != 3'd0) && fill_fresh_q[abandon_col];
   assign free_valid = ((seq_state == Q_FREE_SLOTS) && free_mask_q[seq_col]) || abandon_free;
   assign free_slot = (seq_state == Q_ABANDON) ? row_slot(seq_row, abandon_col) : row_slot(seq_row, seq_col);
 
   assign seq_tag_take = (seq_state == Q_STORE) && ctx_grant[C_SEQ];
-  // read commands of an operation leave only once all its lists are in place, so an
-  // allocation that is given up has nothing on the drives
+  assign seq_tag_release = (seq_state == Q_FREE_SLOTS) && (seq_col == 3'd7);
+
+  // Read commands of an operation leave only once all its lists are in place, so an
+  // allocation that is given up has nothing on the drives.
   always_comb begin
     seq_read_count = '0;
     for (int t = 0; t < TAGS; t++) begin
-      start_reads[t] = (seq_state == Q_LISTS_DONE) && tag_owned[t] && (tag_owner[t] == seq_entry)
-                    && !tag_new_list[t] && tag_has_span[t] && (tag_state[t] == T_HELD);
-      seq_read_count = seq_read_count + 4'(start_reads[t]);
+      start_reads[t] = (seq_state == Q_LISTS_DONE) && seq_match[t] && !tag_new_list[t]
+                    && (tag_state[t] == T_HELD);
+      start_writes[t] = (seq_state == Q_WSTART) && seq_match[t] && tag_new_list[t]
+                     && (tag_state[t] == T_HELD) && !failed_live[t / MEMBER_TAGS];
+      seq_read_count = seq_read_count + 4'(start_reads[t] || start_writes[t]);
     end
   end
 
   assign seq_read_add = (seq_state == Q_LISTS_DONE);
-  assign seq_tag_release = (seq_state == Q_FREE_SLOTS) && (seq_col == 3'd7);
-  assign seq_free_tag = seq_tag;
+  assign wstart_valid = (seq_state == Q_WSTART);
+  assign wstart_count = seq_read_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_state <= Q_SCAN;
       seq_entry <= '0;
       seq_scan <= '0;
-      plan_members <= 3'd3;
-      plan_parity <= '0;
-      plan_first <= '0;
-      plan_count <= '0;
-      plan_write <= 1'b0;
-      plan_around <= 3'd7;
-      plan_failed <= '0;
       seq_list <= '0;
       seq_col <= '0;
       fill_wait <= '0;
       fill_fresh_q <= '0;
       fill_alias_q <= '0;
       fill_discard_q <= '0;
+      fill_span_q <= 1'b0;
+      fill_low_q <= '0;
+      fill_high_q <= '0;
       oldest_refused <= '0;
       starving <= 1'b0;
       abandon_col <= '0;
@@ -873,14 +1013,12 @@ module dispatcher
       seq_row <= '0;
       seq_old_row <= '0;
       seq_stage_valid <= 1'b0;
-      seq_stage_entry <= '0;
       seq_stage_value <= ST_IDLE;
       preempt_valid <= 1'b0;
       preempt_entry <= '0;
       seq_err_valid <= 1'b0;
       free_mask_q <= '0;
       op_release <= 1'b0;
-      op_release_entry <= '0;
       release_valid <= 1'b0;
       release_entry <= '0;
       row_end_valid <= 1'b0;
@@ -906,41 +1044,48 @@ module dispatcher
 
       case (seq_state)
         Q_SCAN: begin
-          if (free_work != '0) begin
-            // load the plan the operation was allocated with
+          if (xor_holds_plan) begin
+            // planner lent out
+          end else if (free_work != '0) begin
             seq_entry <= free_pick;
-            plan_members <= desc_members[free_pick];
-            plan_parity <= desc_parity[free_pick];
-            plan_first <= desc_first[free_pick];
-            plan_count <= desc_count[free_pick];
-            plan_write <= desc_write[free_pick];
-            plan_around <= op_around[free_pick];
-            plan_failed <= op_failed[free_pick];
-            seq_tag <= '0;
-            seq_state <= Q_FREE_TAG;
+            seq_state <= Q_LOAD;
+          end else if (wstart_work != '0) begin
+            seq_entry <= wstart_pick;
+            seq_state <= Q_WSTART;
           end else if (scan_outside) begin
             seq_scan <= ring_oldest;
           end else if (scan_candidate) begin
             seq_entry <= scan_entry;
             seq_state <= Q_PLAN;
           end else begin
-            seq_scan <= seq_scan + 7'd1;
+            seq_scan <= seq_scan + 1'b1;
           end
         end
 
+        // load the plan the operation was allocated with, then release its lists
+        Q_LOAD: begin
+          seq_state <= Q_FREE_TAG;
+        end
+
+        // the planner takes a cycle, and its summary two more
         Q_PLAN: begin
-          plan_members <= desc_members[seq_entry];
-          plan_parity <= desc_parity[seq_entry];
-          plan_first <= desc_first[seq_entry];
-          plan_count <= desc_count[seq_entry];
-          plan_write <= desc_write[seq_entry];
-          plan_around <= (failed_single != 3'd7) ? failed_single : op_avoid[seq_entry];
-          plan_failed <= failed_live;
+          seq_state <= Q_STAGE;
+        end
+
+        Q_STAGE: begin
+          seq_state <= Q_SUM;
+        end
+
+        Q_SUM: begin
+          seq_state <= Q_COUNT;
+        end
+
+        Q_COUNT: begin
           seq_state <= Q_CHECK;
         end
 
         Q_CHECK: begin
-          if (plan_unrecoverable) begin
+          if (sum_unrecoverable) begin
             if (is_oldest) begin
               starving <= 1'b0;
             end
@@ -951,7 +1096,6 @@ module dispatcher
             op_skip_phase[seq_entry] <= 1'b1;
             seq_err_valid <= 1'b1;
             seq_stage_valid <= 1'b1;
-            seq_stage_entry <= seq_entry;
             seq_stage_value <= ST_PHASE;
             seq_state <= Q_SETTLE;
           end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving)) begin
@@ -961,8 +1105,8 @@ module dispatcher
             end
             op_around[seq_entry] <= plan_around;
             op_failed[seq_entry] <= plan_failed;
-            op_rebuild[seq_entry] <= (plan_rebuild_col != 8'd0);
-            op_parity_job[seq_entry] <= (plan_parity_col != 8'd0);
+            op_rebuild[seq_entry] <= sum_rebuild;
+            op_parity_job[seq_entry] <= sum_parity;
             op_skip_phase[seq_entry] <= 1'b0;
             seq_list <= '0;
             for (int k = 0; k < 8; k++) begin
@@ -982,7 +1126,7 @@ module dispatcher
             if (is_oldest) begin
               oldest_refused <= oldest_refused + 6'd1;
             end
-            seq_scan <= seq_scan + 7'd1;
+            seq_scan <= seq_scan + 1'b1;
             seq_state <= Q_SCAN;
           end
         end
@@ -999,6 +1143,9 @@ module dispatcher
             fill_fresh_q <= list_fresh_mask;
             fill_alias_q <= list_alias_mask;
             fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
+            fill_span_q <= (span_source != 8'd0);
+            fill_low_q <= span_low;
+            fill_high_q <= span_high;
             seq_state <= Q_FILL;
           end
         end
@@ -1042,19 +1189,21 @@ module dispatcher
 
         Q_LISTS_DONE: begin
           seq_stage_valid <= 1'b1;
-          seq_stage_entry <= seq_entry;
           seq_stage_value <= ST_READ;
+          seq_state <= Q_SETTLE;
+        end
+
+        Q_WSTART: begin
           seq_state <= Q_SETTLE;
         end
 
         // release every list the operation holds
         Q_FREE_TAG: begin
-          if (tag_owned[seq_tag] && (tag_owner[seq_tag] == seq_entry)) begin
+          if (seq_match != '0) begin
+            seq_tag <= lowest_match_tag;
             seq_state <= Q_FREE_READ;
-          end else if (seq_tag == 6'(TAGS - 1)) begin
-            seq_state <= Q_FREE_DONE;
           end else begin
-            seq_tag <= seq_tag + 6'd1;
+            seq_state <= Q_FREE_DONE;
           end
         end
 
@@ -1066,10 +1215,10 @@ module dispatcher
 
         Q_FREE_WAIT: begin
           if (ctx_back[C_SEQ]) begin
-            seq_row <= ctx_rdata;
+            seq_row <= ctx_rdata[55:0];
             free_mask_q <= tag_new_list[seq_tag]
-                         ? plan_new_need[(seq_tag / 6'(MEMBER_TAGS))*8 +: 8]
-                         : plan_old_need[(seq_tag / 6'(MEMBER_TAGS))*8 +: 8];
+                         ? plan_new_need[tag_member(seq_tag)*8 +: 8]
+                         : plan_old_need[tag_member(seq_tag)*8 +: 8];
             seq_col <= '0;
             seq_state <= Q_FREE_SLOTS;
           end
@@ -1078,24 +1227,17 @@ module dispatcher
         Q_FREE_SLOTS: begin
           seq_col <= seq_col + 3'd1;
           if (seq_col == 3'd7) begin
-            if (seq_tag == 6'(TAGS - 1)) begin
-              seq_state <= Q_FREE_DONE;
-            end else begin
-              seq_tag <= seq_tag + 6'd1;
-              seq_state <= Q_FREE_TAG;
-            end
+            seq_state <= Q_FREE_TAG;
           end
         end
 
         Q_FREE_DONE: begin
           seq_stage_valid <= 1'b1;
-          seq_stage_entry <= seq_entry;
           if (op_stage[seq_entry] == ST_RERUN) begin
             seq_stage_value <= ST_ALLOC;
           end else begin
             seq_stage_value <= ST_IDLE;
             op_release <= 1'b1;
-            op_release_entry <= seq_entry;
             release_valid <= 1'b1;
             release_entry <= INDEX_BITS'(seq_entry);
             row_end_valid <= 1'b1;
@@ -1110,7 +1252,7 @@ module dispatcher
           seq_state <= Q_SCAN;
         end
 
-        // give back the slots of the list being filled, then the stored lists
+        // give back the slots of the list being filled; the stored lists go as a rerun
         Q_ABANDON: begin
           abandon_col <= abandon_col + 3'd1;
           if (abandon_col + 3'd1 == seq_col || abandon_col == 3'd7) begin
@@ -1125,7 +1267,6 @@ module dispatcher
           preempt_valid <= is_oldest && (preempt_pick != '1);
           preempt_entry <= EB'(preempt_pick);
           seq_stage_valid <= 1'b1;
-          seq_stage_entry <= seq_entry;
           seq_stage_value <= ST_RERUN;
           seq_scan <= ring_oldest;
           seq_state <= Q_SETTLE;
@@ -1162,13 +1303,13 @@ module dispatcher
   always_comb begin
     end_valid = (tag_ended != '0);
     end_entry = tag_owner[end_pick];
-    end_member = 3'(end_pick / 6'(MEMBER_TAGS));
+    end_member = tag_member(end_pick);
     end_done = 1'b1;
     end_read_bad = 1'b0;
     end_fail_member = 1'b0;
     end_reissue = 1'b0;
     end_next = T_HELD;
-    if (!tag_write[end_pick]) begin
+    if (!tag_new_list[end_pick]) begin
       case (tag_state[end_pick])
         T_END_OK: begin
           if (tag_data_bad[end_pick]) begin
@@ -1221,11 +1362,31 @@ module dispatcher
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      op_end_valid <= 1'b0;
+      op_end_entry <= '0;
+      op_end_done <= 1'b0;
+      op_end_read_bad <= 1'b0;
+      op_end_member <= '0;
+      op_end_fail <= 1'b0;
+    end else begin
+      op_end_valid <= end_valid;
+      op_end_entry <= end_entry;
+      op_end_done <= end_done;
+      op_end_read_bad <= end_read_bad;
+      op_end_member <= end_member;
+      op_end_fail <= end_valid && end_fail_member;
+    end
+  end
+
+  assign fail_now = op_end_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hw_failed_set <= '0;
     end else begin
       hw_failed_set <= '0;
-      if (end_valid && end_fail_member) begin
-        hw_failed_set[end_member] <= 1'b1;
+      if (fail_now) begin
+        hw_failed_set[op_end_member] <= 1'b1;
       end
     end
   end
@@ -1233,17 +1394,46 @@ module dispatcher
   // ==========================================================================
   // DRIVE TRANSMIT: MEMBER COMMANDS AND WRITE DATA
   // ==========================================================================
+  // A picked tag is marked sent at once, and its context word is read for the sector
+  // range and slots. The frame goes out only if the tag is still in that state.
+  typedef enum logic [1:0] {
+    TX_IDLE,
+    TX_FETCH,
+    TX_WAIT,
+    TX_SEND
+  } tx_state_t;
+
   logic [TAGS-1:0] tag_data_due;
   logic [TAGS-1:0] tag_need;
   logic [5:0]      tx_pick;
   logic            tx_pick_data;
   logic            tx_pick_valid;
+  tx_state_t       tx_state;
   logic            tx_busy;          // a frame is on the lane
+  logic [5:0]      tx_tag;
+  logic            tx_data;
   logic [5:0]      tx_last_tag;
   logic            tx_last_data;
+  logic            tx_take;
   logic            tx_accept;
-  logic            tx_issue;
+  logic            tx_taken;         // the port took a frame in the last cycle
   logic            drive_open;
+  logic            tx_still;
+  logic [2:0]      tx_low;
+  logic [2:0]      tx_high;
+  logic [3:0]      tx_count;
+  logic [2:0]      tx_member_q;
+  logic [3:0]      tx_drive_tag;
+  logic            tx_out_data;
+  logic            tx_out_write;
+  logic [2:0]      tx_out_member;
+  logic [3:0]      tx_out_count;
+  logic [34:0]     tx_out_lba;
+  logic [3:0]      tx_out_tag;
+  logic            tx_slots_busy;
+  logic [55:0]     tx_slots_row;
+  logic [2:0]      tx_slots_col;
+  logic [2:0]      tx_slots_high;
 
   assign drive_open = drive_enable && !drive_reset;
 
@@ -1254,7 +1444,7 @@ module dispatcher
     for (int t = TAGS - 1; t >= 0; t--) begin
       tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
       tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
-                 && (3'(t / MEMBER_TAGS) < cfg_member_count);
+                 && (3'(t / MEMBER_TAGS) < members);
     end
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (tag_need[t]) begin
@@ -1271,110 +1461,133 @@ module dispatcher
     end
   end
 
-  // member LBA is the row times eight plus the first sector offset
-  logic [EB-1:0]  tx_owner;
-  logic [47:0] tx_lba;
-  logic [3:0]  tx_sectors;
-  logic [3:0]  tx_member;
-  logic [3:0]  tx_drive_tag;
-
-  assign tx_owner = tag_owner[tx_pick];
-  assign tx_lba = {1'b0, desc_row[tx_owner], tag_low[tx_pick]};
-  assign tx_sectors = 4'(tag_high[tx_pick]) - 4'(tag_low[tx_pick]) + 4'd1;
-  assign tx_member = 4'(tx_pick / 6'(MEMBER_TAGS));
-  assign tx_drive_tag = 4'(tx_pick % 6'(MEMBER_TAGS));
-  assign tx_issue = tx_pick_valid && drive_open && !tx_busy && !drive_tx_req_valid && !tx_slots_busy;
+  assign tx_take = (tx_state == TX_IDLE) && tx_pick_valid && drive_open && !tx_busy && !tx_slots_busy;
   assign tx_accept = drive_tx_req_valid && drive_tx_req_ready;
+  assign ctx_want[C_TX] = (tx_state == TX_FETCH);
+  assign ctx_want_addr[C_TX] = tx_tag;
+
+  assign tx_low = ctx_rdata[58:56];
+  assign tx_high = ctx_rdata[61:59];
+  assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
+  assign tx_still = (tag_state[tx_tag] == (tx_data ? T_DATA_SENT : T_SENT)) && !failed_live[tx_member_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tx_state <= TX_IDLE;
+      tx_taken <= 1'b0;
+      tx_tag <= '0;
+      tx_data <= 1'b0;
+      tx_member_q <= '0;
+      tx_drive_tag <= '0;
       drive_tx_req_valid <= 1'b0;
-      drive_tx_req_dw <= '0;
-      drive_tx_req_ndw <= '0;
-      drive_tx_req_sectors <= '0;
+      tx_out_data <= 1'b0;
+      tx_out_write <= 1'b0;
+      tx_out_member <= '0;
+      tx_out_count <= '0;
+      tx_out_lba <= '0;
+      tx_out_tag <= '0;
       tx_busy <= 1'b0;
       tx_last_tag <= '0;
       tx_last_data <= 1'b0;
+      tx_slots_busy <= 1'b0;
+      tx_slots_row <= '0;
+      tx_slots_col <= '0;
+      tx_slots_high <= '0;
     end else if (drive_reset) begin
+      tx_state <= TX_IDLE;
+      tx_taken <= 1'b0;
       drive_tx_req_valid <= 1'b0;
       tx_busy <= 1'b0;
+      tx_slots_busy <= 1'b0;
     end else begin
-      if (tx_issue) begin
-        drive_tx_req_valid <= 1'b1;
-        drive_tx_req_dw <= '0;
-        tx_last_tag <= tx_pick;
-        tx_last_data <= tx_pick_data;
-        if (tx_pick_data) begin
-          drive_tx_req_dw[0] <= {20'd0, tx_member, FIS_DATA};
-          drive_tx_req_ndw <= 3'd1;
-          drive_tx_req_sectors <= {1'b0, tx_sectors};
-        end else begin
-          drive_tx_req_dw[0] <= {4'd0, tx_sectors,
-                                 tag_write[tx_pick] ? CMD_WRITE_FPDMA : CMD_READ_FPDMA,
-                                 4'h8, tx_member, FIS_REG_H2D};
-          drive_tx_req_dw[1] <= {8'h40, tx_lba[23:0]};
-          drive_tx_req_dw[2] <= {8'h00, tx_lba[47:24]};
-          drive_tx_req_dw[3] <= {24'd0, 1'b0, tx_drive_tag, 3'd0};
-          drive_tx_req_ndw <= 3'd5;
-          drive_tx_req_sectors <= '0;
+      tx_taken <= 1'b0;
+      case (tx_state)
+        TX_IDLE: begin
+          if (tx_take) begin
+            tx_tag <= tx_pick;
+            tx_data <= tx_pick_data;
+            tx_member_q <= tag_member(tx_pick);
+            tx_state <= TX_FETCH;
+          end
         end
-      end else if (tx_accept) begin
-        drive_tx_req_valid <= 1'b0;
-        tx_busy <= 1'b1;
-      end
+
+        TX_FETCH: begin
+          tx_drive_tag <= 4'(tx_tag - 6'(int'(tx_member_q) * MEMBER_TAGS));
+          if (ctx_grant[C_TX]) begin
+            tx_state <= TX_WAIT;
+          end
+        end
+
+        TX_WAIT: begin
+          if (ctx_back[C_TX]) begin
+            if (tx_still) begin
+              drive_tx_req_valid <= 1'b1;
+              tx_out_data <= tx_data;
+              tx_out_write <= tag_new_list[tx_tag];
+              tx_out_member <= tx_member_q;
+              tx_out_count <= tx_count;
+              tx_out_lba <= {desc_row[tag_owner[tx_tag]], tx_low};
+              tx_out_tag <= tx_drive_tag;
+              tx_last_tag <= tx_tag;
+              tx_last_data <= tx_data;
+              if (tx_data) begin
+                // write data slots follow the Data FIS in order
+                tx_slots_busy <= 1'b1;
+                tx_slots_row <= ctx_rdata[55:0];
+                tx_slots_col <= tx_low;
+                tx_slots_high <= tx_high;
+              end
+              tx_state <= TX_SEND;
+            end else begin
+              tx_state <= TX_IDLE;
+            end
+          end
+        end
+
+        TX_SEND: begin
+          if (drive_tx_req_ready) begin
+            tx_taken <= 1'b1;
+            drive_tx_req_valid <= 1'b0;
+            tx_busy <= 1'b1;
+            tx_state <= TX_IDLE;
+          end
+        end
+
+        default: begin
+          tx_state <= TX_IDLE;
+        end
+      endcase
       if (drive_tx_done_valid) begin
         tx_busy <= 1'b0;
       end
-    end
-  end
-
-  // write data slots follow the Data FIS in order
-  logic       tx_slots_wait;
-  logic [5:0] tx_slots_tag;
-  logic [63:0] tx_slots_row;
-  logic [2:0] tx_slots_col;
-  logic       tx_slots_have;
-
-  assign ctx_want[C_TX] = tx_slots_busy && !tx_slots_wait && !tx_slots_have;
-  assign ctx_want_addr[C_TX] = tx_slots_tag;
-  assign dtx_valid = tx_slots_have;
-  assign dtx_slot = row_slot(tx_slots_row, tx_slots_col);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_slots_busy <= 1'b0;
-      tx_slots_wait <= 1'b0;
-      tx_slots_tag <= '0;
-      tx_slots_row <= '0;
-      tx_slots_col <= '0;
-      tx_slots_have <= 1'b0;
-    end else if (drive_reset) begin
-      tx_slots_busy <= 1'b0;
-      tx_slots_wait <= 1'b0;
-      tx_slots_have <= 1'b0;
-    end else begin
-      if (tx_issue && tx_pick_data) begin
-        tx_slots_busy <= 1'b1;
-        tx_slots_tag <= tx_pick;
-        tx_slots_col <= tag_low[tx_pick];
-      end
-      if (ctx_grant[C_TX]) begin
-        tx_slots_wait <= 1'b1;
-      end
-      if (ctx_back[C_TX]) begin
-        tx_slots_wait <= 1'b0;
-        tx_slots_have <= 1'b1;
-        tx_slots_row <= ctx_rdata;
-      end
-      if (tx_slots_have && dtx_ready) begin
+      if (tx_slots_busy && dtx_ready) begin
         tx_slots_col <= tx_slots_col + 3'd1;
-        if (tx_slots_col == tag_high[tx_slots_tag]) begin
-          tx_slots_have <= 1'b0;
+        if (tx_slots_col == tx_slots_high) begin
           tx_slots_busy <= 1'b0;
         end
       end
     end
   end
+
+  assign dtx_valid = tx_slots_busy;
+  assign dtx_slot = row_slot(tx_slots_row, tx_slots_col);
+
+  // member LBA is the row times eight plus the first sector offset
+  always_comb begin
+    drive_tx_req_dw = '0;
+    if (tx_out_data) begin
+      drive_tx_req_dw[0] = {20'd0, 1'b0, tx_out_member, FIS_DATA};
+    end else begin
+      drive_tx_req_dw[0] = {4'd0, tx_out_count, tx_out_write ? CMD_WRITE_FPDMA : CMD_READ_FPDMA,
+                            4'h8, 1'b0, tx_out_member, FIS_REG_H2D};
+    end
+    drive_tx_req_dw[1] = {8'h40, tx_out_lba[23:0]};
+    drive_tx_req_dw[2] = {8'h00, 13'd0, tx_out_lba[34:24]};
+    drive_tx_req_dw[3] = {24'd0, 1'b0, tx_out_tag, 3'd0};
+  end
+
+  assign drive_tx_req_ndw = tx_out_data ? 3'd1 : 3'd5;
+  assign drive_tx_req_sectors = tx_out_data ? {1'b0, tx_out_count} : 5'd0;
 
   // ==========================================================================
   // DRIVE RECEIVE
@@ -1386,12 +1599,15 @@ module dispatcher
   logic             rx_member_ok;
   logic [3:0]       read_tag [MAX_MEMBERS];   // drive tag of the last read DMA Setup
   logic [MAX_MEMBERS-1:0] read_tag_valid;
+  logic [MAX_MEMBERS-1:0] rx_pushed;        // slots pushed for the Data FIS under way
   logic             rx_push_busy;
   logic             rx_push_wait;
   logic             rx_push_have;
   logic [5:0]       rx_push_tag;
-  logic [63:0]      rx_push_row;
+  logic [2:0]       rx_push_member;
+  logic [55:0]      rx_push_row;
   logic [2:0]       rx_push_col;
+  logic [2:0]       rx_push_high;
   logic [3:0]       rx_expect [MAX_MEMBERS];
   logic [5:0]       rx_dma_tag;
   logic [5:0]       rx_read_tag;
@@ -1400,42 +1616,84 @@ module dispatcher
   logic             dma_setup_write;
   logic             dma_setup_read;
   logic             data_end_bad;
+  logic [5:0]       rx_base;
 
-  assign rx_member = drive_rx_msg_dw[0][11:8];
-  assign rx_type = drive_rx_msg_dw[0][7:0];
-  assign rx_member_ok = (rx_member < 4'(MAX_MEMBERS)) && (3'(rx_member) < cfg_member_count)
+  // Messages pass a register stage before they reach the tags.
+  logic             rxq_valid;
+  logic [1:0]       rxq_kind;
+  logic [3:0]       rxq_member;
+  logic [7:0]       rxq_type;
+  logic             rxq_error;        // ERR in a Set Device Bits
+  logic             rxq_read;         // direction of a DMA Setup
+  logic [11:0]      rxq_tags;
+  logic             rxq_tag_ok;
+  logic             rxq_good;
+  logic [4:0]       rxq_sectors;
+
+  assign rx_take = rxq_valid && !(rxq_kind == MSG_DATA_START && rx_push_busy);
+  assign drive_rx_msg_ready = !rxq_valid || rx_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rxq_valid <= 1'b0;
+      rxq_kind <= '0;
+      rxq_member <= '0;
+      rxq_type <= '0;
+      rxq_error <= 1'b0;
+      rxq_read <= 1'b0;
+      rxq_tags <= '0;
+      rxq_tag_ok <= 1'b0;
+      rxq_good <= 1'b0;
+      rxq_sectors <= '0;
+    end else if (drive_reset) begin
+      rxq_valid <= 1'b0;
+    end else if (drive_rx_msg_valid && drive_rx_msg_ready) begin
+      rxq_valid <= 1'b1;
+      rxq_kind <= drive_rx_msg_kind;
+      rxq_member <= drive_rx_msg_dw[0][11:8];
+      rxq_type <= drive_rx_msg_dw[0][7:0];
+      rxq_error <= drive_rx_msg_dw[0][16];
+      rxq_read <= drive_rx_msg_dw[0][13];
+      rxq_tags <= drive_rx_msg_dw[1][11:0];
+      rxq_tag_ok <= (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS));
+      rxq_good <= drive_rx_msg_good;
+      rxq_sectors <= drive_rx_msg_sectors;
+    end else if (rx_take) begin
+      rxq_valid <= 1'b0;
+    end
+  end
+
+  assign rx_member = rxq_member;
+  assign rx_type = rxq_type;
+  assign rx_member_ok = (rx_member < 4'(MAX_MEMBERS)) && (3'(rx_member) < members)
                      && !failed_live[rx_member[2:0]] && drive_enable;
-  assign drive_rx_msg_ready = !(drive_rx_msg_kind == MSG_DATA_START && rx_push_busy);
-  assign rx_take = drive_rx_msg_valid && drive_rx_msg_ready;
-  assign rx_fis = rx_take && (drive_rx_msg_kind == MSG_FIS) && drive_rx_msg_good && rx_member_ok;
-  assign rx_dma_tag = 6'(rx_member[2:0] * 6'(MEMBER_TAGS)) + 6'(drive_rx_msg_dw[1][3:0]);
-  assign rx_read_tag = 6'(rx_member[2:0] * 6'(MEMBER_TAGS)) + 6'(read_tag[rx_member[2:0]]);
+  assign rx_fis = rx_take && (rxq_kind == MSG_FIS) && rxq_good && rx_member_ok;
+  assign rx_base = 6'(rx_member[2:0] * 6'(MEMBER_TAGS));
+  assign rx_dma_tag = rx_base + 6'(rxq_tags[3:0]);
+  assign rx_read_tag = rx_base + 6'(read_tag[rx_member[2:0]]);
 
-  assign dma_setup_write = rx_fis && (rx_type == FIS_DMA_SETUP) && !drive_rx_msg_dw[0][13]
-                        && (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS))
-                        && (tag_state[rx_dma_tag] == T_SENT) && tag_write[rx_dma_tag];
-  assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && drive_rx_msg_dw[0][13]
-                       && (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS))
-                       && (tag_state[rx_dma_tag] == T_SENT) && !tag_write[rx_dma_tag];
-  assign data_end_bad = rx_take && (drive_rx_msg_kind == MSG_DATA_END) && rx_member_ok
-                     && read_tag_valid[rx_member[2:0]]
-                     && (!drive_rx_msg_good
-                      || (drive_rx_msg_sectors != {1'b0, rx_expect[rx_member[2:0]]}));
+  assign dma_setup_write = rx_fis && (rx_type == FIS_DMA_SETUP) && !rxq_read && rxq_tag_ok
+                        && (tag_state[rx_dma_tag] == T_SENT) && tag_new_list[rx_dma_tag];
+  assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && rxq_read && rxq_tag_ok
+                       && (tag_state[rx_dma_tag] == T_SENT) && !tag_new_list[rx_dma_tag];
+  assign data_end_bad = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok
+                     && read_tag_valid[rx_member[2:0]] && rx_pushed[rx_member[2:0]]
+                     && (!rxq_good || (rxq_sectors != {1'b0, rx_expect[rx_member[2:0]]}));
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       logic named;
       named = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && (rx_member[2:0] == 3'(t / MEMBER_TAGS))
-           && drive_rx_msg_dw[1][t % MEMBER_TAGS];
-      sdb_fail[t] = named && drive_rx_msg_dw[0][16];
-      sdb_done[t] = named && !drive_rx_msg_dw[0][16];
+           && rxq_tags[t % MEMBER_TAGS];
+      sdb_fail[t] = named && rxq_error;
+      sdb_done[t] = named && !rxq_error;
     end
   end
 
   // read data slots, pushed when the Data FIS header arrives
   logic rx_push_start;
 
-  assign rx_push_start = rx_take && (drive_rx_msg_kind == MSG_DATA_START) && rx_member_ok
+  assign rx_push_start = rx_take && (rxq_kind == MSG_DATA_START) && rx_member_ok
                       && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
   assign ctx_want[C_RX] = rx_push_busy && !rx_push_wait && !rx_push_have;
   assign ctx_want_addr[C_RX] = rx_push_tag;
@@ -1445,34 +1703,38 @@ module dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_valid <= '0;
+      rx_pushed <= '0;
       rx_push_busy <= 1'b0;
       rx_push_wait <= 1'b0;
       rx_push_have <= 1'b0;
       rx_push_tag <= '0;
+      rx_push_member <= '0;
       rx_push_row <= '0;
       rx_push_col <= '0;
+      rx_push_high <= '0;
       for (int m = 0; m < MAX_MEMBERS; m++) begin
         read_tag[m] <= '0;
         rx_expect[m] <= '0;
       end
     end else if (drive_reset) begin
       read_tag_valid <= '0;
+      rx_pushed <= '0;
       rx_push_busy <= 1'b0;
       rx_push_wait <= 1'b0;
       rx_push_have <= 1'b0;
     end else begin
       if (dma_setup_read) begin
-        read_tag[rx_member[2:0]] <= drive_rx_msg_dw[1][3:0];
+        read_tag[rx_member[2:0]] <= rxq_tags[3:0];
         read_tag_valid[rx_member[2:0]] <= 1'b1;
-        rx_expect[rx_member[2:0]] <= 4'(tag_high[rx_dma_tag]) - 4'(tag_low[rx_dma_tag]) + 4'd1;
       end
-      if (rx_take && (drive_rx_msg_kind == MSG_DATA_END) && rx_member[3:0] < 4'(MAX_MEMBERS)) begin
+      if (rx_take && (rxq_kind == MSG_DATA_END) && rx_member[3:0] < 4'(MAX_MEMBERS)) begin
         read_tag_valid[rx_member[2:0]] <= 1'b0;
+        rx_pushed[rx_member[2:0]] <= 1'b0;
       end
       if (rx_push_start) begin
         rx_push_busy <= 1'b1;
         rx_push_tag <= rx_read_tag;
-        rx_push_col <= tag_low[rx_read_tag];
+        rx_push_member <= rx_member[2:0];
       end
       if (ctx_grant[C_RX]) begin
         rx_push_wait <= 1'b1;
@@ -1480,11 +1742,15 @@ module dispatcher
       if (ctx_back[C_RX]) begin
         rx_push_wait <= 1'b0;
         rx_push_have <= 1'b1;
-        rx_push_row <= ctx_rdata;
+        rx_push_row <= ctx_rdata[55:0];
+        rx_push_col <= ctx_rdata[58:56];
+        rx_push_high <= ctx_rdata[61:59];
+        rx_expect[rx_push_member] <= 4'(ctx_rdata[61:59]) - 4'(ctx_rdata[58:56]) + 4'd1;
+        rx_pushed[rx_push_member] <= 1'b1;
       end
       if (rx_push_have && drx_ready) begin
         rx_push_col <= rx_push_col + 3'd1;
-        if (rx_push_col == tag_high[rx_push_tag]) begin
+        if (rx_push_col == rx_push_high) begin
           rx_push_have <= 1'b0;
           rx_push_busy <= 1'b0;
         end
@@ -1508,256 +1774,223 @@ module dispatcher
       tick <= 1'b0;
       if (cfg_timeout == 16'd0) begin
         tick_count <= '0;
-      end else if (tick_count >= {cfg_timeout, 8'hFF}) begin
-        tick_count <= '0;
+      end else if (tick_count == 24'd0) begin
+        tick_count <= {cfg_timeout, 8'hFF};
         tick <= 1'b1;
       end else begin
-        tick_count <= tick_count + 24'd1;
+        tick_count <= tick_count - 24'd1;
       end
+    end
+  end
+
+  // FIRMWARE REQUESTS
+  // Aborts and member resets come straight from the register block, so they are
+  // registered before they reach every tag.
+  logic       abort_valid;
+  logic [2:0] abort_member;
+  logic [3:0] abort_tag;
+  logic       reset_valid;
+  logic [4:0] reset_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_valid <= 1'b0;
+      abort_member <= '0;
+      abort_tag <= '0;
+      reset_valid <= 1'b0;
+      reset_mask <= '0;
+    end else begin
+      abort_valid <= member_abort_valid;
+      abort_member <= member_abort_member;
+      abort_tag <= member_abort_tag;
+      reset_valid <= member_reset_done_valid;
+      reset_mask <= member_reset_done_mask;
     end
   end
 
   // ==========================================================================
   // TAG STATE
   // ==========================================================================
-  logic [TAGS-1:0] start_writes;
-  logic [3:0]      start_count;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_owned <= '0;
       tag_new_list <= '0;
-      tag_write <= '0;
       tag_reissued <= '0;
       tag_data_bad <= '0;
       for (int t = 0; t < TAGS; t++) begin
         tag_state[t] <= T_FREE;
         tag_owner[t] <= '0;
         tag_age[t] <= '0;
-        tag_low[t] <= '0;
-        tag_high[t] <= '0;
       end
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        logic active;
         logic [2:0] member;
+        logic       reset_done;
+        logic       take;
+        tag_state_t ended;
+        logic       end_now;
+
         member = 3'(t / MEMBER_TAGS);
-        active = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT);
+        // A command still on its way to the port, or taken by it in the last cycle,
+        // reaches the member after the reset, so it stays outstanding.
+        reset_done = reset_valid && reset_mask[member]
+                  && !((tx_state != TX_IDLE) && !tx_data && (tx_tag == 6'(t)))
+                  && !(tx_taken && !tx_last_data && (tx_last_tag == 6'(t)));
+        take = seq_tag_take && (seq_tag == 6'(t));
+
+        // ends of a command on the drive, in order of precedence
+        end_now = 1'b1;
+        if (drive_reset) begin
+          ended = T_END_PORT;
+        end else if (failed_live[member]) begin
+          ended = T_END_SKIP;
+        end else if (sdb_fail[t]) begin
+          ended = T_END_FAIL;
+        end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
+          ended = T_END_OK;
+        end else if (abort_valid && (abort_member == member)
+                     && (abort_tag == 4'(t % MEMBER_TAGS))) begin
+          ended = T_END_ABORT;
+        end else if (reset_done) begin
+          // a member reset by firmware is not the member's fault, like a port reset
+          ended = T_END_PORT;
+        end else if (tag_age[t] >= 3'd5) begin
+          ended = T_END_TIMEOUT;
+        end else begin
+          ended = T_END_PORT;
+          end_now = 1'b0;
+        end
+
+        case (tag_state[t])
+          T_FREE: begin
+            if (take) begin
+              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
+            end
+          end
+
+          // member reads and writes of an operation start together
+          T_HELD: begin
+            if (start_reads[t] || start_writes[t]) begin
+              tag_state[t] <= T_NEED;
+            end
+            if (seq_tag_release && (seq_tag == 6'(t))) begin
+              tag_state[t] <= T_FREE;
+            end
+          end
+
+          T_PARKED: begin
+            if (seq_tag_release && (seq_tag == 6'(t))) begin
+              tag_state[t] <= T_FREE;
+            end
+          end
+
+          T_NEED: begin
+            if (failed_live[member]) begin
+              tag_state[t] <= T_END_SKIP;
+            end else if (tx_take && (tx_pick == 6'(t))) begin
+              tag_state[t] <= T_SENT;
+            end
+          end
+
+          T_SENT: begin
+            if (end_now) begin
+              tag_state[t] <= ended;
+            end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && (tx_last_tag == 6'(t))) begin
+              tag_state[t] <= T_NEED;
+            end else if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
+              tag_state[t] <= T_DATA_DUE;
+            end
+          end
+
+          T_DATA_DUE: begin
+            if (end_now) begin
+              tag_state[t] <= ended;
+            end else if (tx_take && (tx_pick == 6'(t))) begin
+              tag_state[t] <= T_DATA_SENT;
+            end
+          end
+
+          T_DATA_SENT: begin
+            if (end_now) begin
+              tag_state[t] <= ended;
+            end
+          end
+
+          T_RESERVED: begin
+            if (take) begin
+              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
+            end else if (reset_done) begin
+              tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
+            end
+          end
+
+          T_WAIT_RESET: begin
+            if (reset_done) begin
+              tag_state[t] <= T_END_ABORT;
+            end
+          end
+
+          // end processing
+          default: begin
+            if (end_valid && (end_pick == 6'(t))) begin
+              tag_state[t] <= end_next;
+            end
+          end
+        endcase
 
         // age of commands on the drive
-        if (tx_accept && !tx_last_data && (tx_last_tag == 6'(t))) begin
+        if ((tx_take && !tx_pick_data && (tx_pick == 6'(t)))
+            || (tx_accept && !tx_last_data && (tx_last_tag == 6'(t)))) begin
           tag_age[t] <= '0;
-        end else if (tick && active && (tag_age[t] != 3'd7)) begin
+        end else if (tick && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
+                              || (tag_state[t] == T_DATA_SENT)) && (tag_age[t] != 3'd7)) begin
           tag_age[t] <= tag_age[t] + 3'd1;
         end
 
-        // command sent, data asked for, data sent
-        if (tx_issue && (tx_pick == 6'(t))) begin
-          tag_state[t] <= tx_pick_data ? T_DATA_SENT : T_SENT;
-        end
-        if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
-          tag_state[t] <= T_DATA_DUE;
-        end
-        if (drive_tx_done_valid && !drive_tx_done_good && (tx_last_tag == 6'(t))) begin
-          if (tx_last_data) begin
-            tag_data_bad[t] <= 1'b1;
-          end else if (tag_state[t] == T_SENT) begin
-            tag_state[t] <= T_NEED;
-          end
+        // data errors and reissues
+        if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && (tx_last_tag == 6'(t))) begin
+          tag_data_bad[t] <= 1'b1;
         end
         if (data_end_bad && (rx_read_tag == 6'(t))) begin
           tag_data_bad[t] <= 1'b1;
         end
-
-        // command ends, in order of precedence
-        if (active) begin
-          if (drive_reset) begin
-            tag_state[t] <= T_END_PORT;
-          end else if (failed_live[member]) begin
-            tag_state[t] <= T_END_SKIP;
-          end else if (sdb_fail[t]) begin
-            tag_state[t] <= T_END_FAIL;
-          end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
-            tag_state[t] <= T_END_OK;
-          end else if (member_abort_valid && (member_abort_member == member)
-                       && (member_abort_tag == 4'(t % MEMBER_TAGS))) begin
-            tag_state[t] <= T_END_ABORT;
-          end else if (member_reset_done_valid && member_reset_done_mask[member]) begin
-            // a member reset by firmware is not the member's fault, like a port reset
-            tag_state[t] <= T_END_PORT;
-          end else if (tag_age[t] >= 3'd5) begin
-            tag_state[t] <= T_END_TIMEOUT;
-          end
-        end
-        if ((tag_state[t] == T_NEED) && failed_live[member]) begin
-          tag_state[t] <= T_END_SKIP;
-        end
-
-        // end processing
         if (end_valid && (end_pick == 6'(t))) begin
-          tag_state[t] <= end_next;
           if (end_reissue) begin
             tag_reissued[t] <= 1'b1;
           end
           tag_data_bad[t] <= 1'b0;
         end
-
-        // member reset by firmware
-        if (member_reset_done_valid && member_reset_done_mask[member]) begin
-          if (tag_state[t] == T_RESERVED) begin
-            tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
-          end
-          if (tag_state[t] == T_WAIT_RESET) begin
-            tag_state[t] <= T_END_ABORT;
-          end
-        end
-
-        // member reads and writes of an operation start together
-        if (start_reads[t]) begin
-          tag_state[t] <= T_NEED;
-        end
         if (start_writes[t]) begin
-          tag_state[t] <= T_NEED;
           tag_reissued[t] <= 1'b0;
           tag_data_bad[t] <= 1'b0;
         end
 
         // list taken or given back by the sequencer
-        if (seq_tag_take && (seq_tag == 6'(t))) begin
+        if (take) begin
           tag_owned[t] <= 1'b1;
           tag_owner[t] <= seq_entry;
           tag_new_list[t] <= seq_list[0];
-          tag_write[t] <= seq_list[0];
           tag_reissued[t] <= 1'b0;
           tag_data_bad[t] <= 1'b0;
           tag_age[t] <= '0;
-          if (seq_list[0]) begin
-            tag_state[t] <= T_HELD;
-            tag_low[t] <= span_low;
-            tag_high[t] <= span_high;
-          end else begin
-            tag_state[t] <= T_HELD;
-            tag_low[t] <= span_low;
-            tag_high[t] <= span_high;
-          end
         end
-        if (seq_tag_release && (seq_free_tag == 6'(t))) begin
+        if (seq_tag_release && (seq_tag == 6'(t))) begin
           tag_owned[t] <= 1'b0;
-          if (tag_state[t] != T_RESERVED) begin
-            tag_state[t] <= T_FREE;
-          end
         end
       end
     end
   end
-
-  // ==========================================================================
-  // WRITE START
-  // ==========================================================================
-  logic [E-1:0] wstart_work;
-  logic [EB-1:0]   wstart_pick;
-
-  always_comb begin
-    wstart_pick = '0;
-    for (int e = E - 1; e >= 0; e--) begin
-      wstart_work[e] = (op_stage[e] == ST_WSTART);
-      if (wstart_work[e]) begin
-        wstart_pick = EB'(e);
-      end
-    end
-    start_count = '0;
-    for (int t = 0; t < TAGS; t++) begin
-      start_writes[t] = (wstart_work != '0) && tag_owned[t] && (tag_owner[t] == wstart_pick)
-                     && tag_new_list[t] && (tag_state[t] == T_HELD)
-                     && !failed_live[t / MEMBER_TAGS] && tag_has_span[t];
-      start_count = start_count + 4'(start_writes[t]);
-    end
-  end
-
-  assign wstart_valid = (wstart_work != '0);
-  assign wstart_entry = wstart_pick;
-  assign wstart_count = start_count;
-
-  // a new list has a write span when the plan wrote any offset to its member
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_has_span <= '0;
-    end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (seq_tag_take && (seq_tag == 6'(t))) begin
-          tag_has_span[t] <= (span_source != 8'd0);
-        end
-      end
-    end
-  end
-
 
   // ==========================================================================
   // XOR JOBS
   // ==========================================================================
-  typedef enum logic [2:0] {
-    X_IDLE,
-    X_COLUMN,
-    X_GATHER,
-    X_FETCH,
-    X_WAIT,
-    X_ISSUE,
-    X_DRAIN,
-    X_SETTLE
-  } xor_state_t;
-
-  xor_state_t     xor_state;
-  logic [EB-1:0]  xor_entry;
   logic           xor_parity_stage;
   logic [2:0]     xor_col;
   logic [3:0]     xor_gather;       // member * 2 + new list, 10 for the target
   logic [3:0]     xor_outstanding;
   logic [5:0]     xor_list_tag;
-  logic [2:0]     xp_members;
-  logic [2:0]     xp_parity;
-  logic [4:0]     xp_first;
-  logic [5:0]     xp_count;
-  logic           xp_write;
-  logic [2:0]     xp_around;
-  logic [4:0]     xp_failed;
-  logic [39:0]    xp_old_need;
-  logic [39:0]    xp_old_read;
-  logic [39:0]    xp_new_need;
-  logic [39:0]    xp_new_alias;
-  logic [39:0]    xp_new_write;
-  logic [39:0]    xp_parity_old;
-  logic [39:0]    xp_parity_new;
-  logic [7:0]     xp_rebuild_col;
-  logic [7:0]     xp_parity_col;
-  logic           xp_unrecoverable;
-  logic [6:0]     xp_slots;
-  logic [4:0]     xp_list_old;
-  logic [4:0]     xp_list_new;
   logic [E-1:0]   xor_work;
   logic [EB-1:0]  xor_pick;
-
-  row_plan u_xor_plan (
-    .members       (xp_members),
-    .parity        (xp_parity),
-    .first         (xp_first),
-    .count         (xp_count),
-    .write         (xp_write),
-    .around        (xp_around),
-    .failed        (xp_failed),
-    .old_need      (xp_old_need),
-    .old_read      (xp_old_read),
-    .new_need      (xp_new_need),
-    .new_alias     (xp_new_alias),
-    .new_write     (xp_new_write),
-    .parity_old    (xp_parity_old),
-    .parity_new    (xp_parity_new),
-    .rebuild_col   (xp_rebuild_col),
-    .parity_col    (xp_parity_col),
-    .unrecoverable (xp_unrecoverable),
-    .slots_needed  (xp_slots),
-    .list_old      (xp_list_old),
-    .list_new      (xp_list_new)
-  );
 
   always_comb begin
     xor_pick = '0;
@@ -1769,33 +2002,33 @@ module dispatcher
     end
   end
 
+  assign xor_holds_plan = (xor_state != X_IDLE) && (xor_state != X_DRAIN) && (xor_state != X_SETTLE);
+
   // sources of one offset, one list at a time; the target comes last
   logic        gather_source;
   logic [2:0]  gather_member;
   logic        gather_new;
   logic [7:0]  xor_cols;
 
-  assign xor_cols = xor_parity_stage ? xp_parity_col : xp_rebuild_col;
+  assign xor_cols = xor_parity_stage ? plan_parity_col : plan_rebuild_col;
 
   always_comb begin
     if (xor_gather == 4'd10) begin
       gather_source = 1'b1;
-      gather_member = xor_parity_stage ? xp_parity : xp_around;
+      gather_member = xor_parity_stage ? plan_parity : plan_around;
       gather_new = xor_parity_stage;
     end else if (!xor_parity_stage) begin
       gather_member = 3'(xor_gather[3:1]);
       gather_new = xor_gather[0];
-      gather_source = !gather_new && (gather_member != xp_around) && (gather_member < xp_members);
+      gather_source = !gather_new && (gather_member != plan_around) && (gather_member < plan_members);
     end else begin
       gather_member = 3'(xor_gather[3:1]);
       gather_new = xor_gather[0];
-      gather_source = gather_new ? xp_parity_new[gather_member*8 + xor_col]
-                                 : xp_parity_old[gather_member*8 + xor_col];
+      gather_source = gather_new ? plan_parity_new[gather_member*8 + xor_col]
+                                 : plan_parity_old[gather_member*8 + xor_col];
     end
   end
 
-  assign xor_list_tag = find_list(xor_entry, gather_member, gather_new, tag_owned, tag_new_list,
-                                  tag_owner_flat);
   assign ctx_want[C_XOR] = (xor_state == X_FETCH);
   assign ctx_want_addr[C_XOR] = xor_list_tag;
 
@@ -1807,21 +2040,14 @@ module dispatcher
       xor_col <= '0;
       xor_gather <= '0;
       xor_outstanding <= '0;
+      xor_list_tag <= '0;
       xor_job_valid <= 1'b0;
       xor_job_nsrc <= '0;
       xor_job_src <= '0;
       xor_job_dst <= '0;
-      xor_job_id <= '0;
       xor_stage_valid <= 1'b0;
       xor_stage_entry <= '0;
       xor_stage_value <= ST_IDLE;
-      xp_members <= 3'd3;
-      xp_parity <= '0;
-      xp_first <= '0;
-      xp_count <= '0;
-      xp_write <= 1'b0;
-      xp_around <= 3'd7;
-      xp_failed <= '0;
     end else begin
       xor_stage_valid <= 1'b0;
       if (xor_done_valid && (xor_done_id == 6'(xor_entry)) && (xor_outstanding != 4'd0)) begin
@@ -1830,19 +2056,20 @@ module dispatcher
 
       case (xor_state)
         X_IDLE: begin
-          if ((xor_work != '0) && (xor_outstanding == 4'd0)) begin
+          if ((xor_work != '0) && (xor_outstanding == 4'd0) && seq_idle) begin
             xor_entry <= xor_pick;
             xor_parity_stage <= (op_stage[xor_pick] == ST_PARITY);
-            xp_members <= desc_members[xor_pick];
-            xp_parity <= desc_parity[xor_pick];
-            xp_first <= desc_first[xor_pick];
-            xp_count <= desc_count[xor_pick];
-            xp_write <= desc_write[xor_pick];
-            xp_around <= op_around[xor_pick];
-            xp_failed <= op_failed[xor_pick];
-            xor_col <= '0;
-            xor_state <= X_COLUMN;
+            xor_state <= X_LOAD;
           end
+        end
+
+        X_LOAD: begin
+          xor_col <= '0;
+          xor_state <= X_STAGE;
+        end
+
+        X_STAGE: begin
+          xor_state <= X_COLUMN;
         end
 
         X_COLUMN: begin
@@ -1862,6 +2089,7 @@ module dispatcher
 
         X_GATHER: begin
           if (gather_source) begin
+            xor_list_tag <= find_list(seq_match, gather_member, gather_new, tag_new_list);
             xor_state <= X_FETCH;
           end else begin
             xor_gather <= xor_gather + 4'd1;
@@ -1877,13 +2105,12 @@ module dispatcher
         X_WAIT: begin
           if (ctx_back[C_XOR]) begin
             if (xor_gather == 4'd10) begin
-              xor_job_dst <= row_slot(ctx_rdata, xor_col);
-              xor_job_id <= 6'(xor_entry);
+              xor_job_dst <= row_slot(ctx_rdata[55:0], xor_col);
               xor_job_valid <= 1'b1;
               xor_state <= X_ISSUE;
             end else begin
               if (xor_job_nsrc != 3'd4) begin
-                xor_job_src[xor_job_nsrc[1:0]] <= row_slot(ctx_rdata, xor_col);
+                xor_job_src[xor_job_nsrc[1:0]] <= row_slot(ctx_rdata[55:0], xor_col);
                 xor_job_nsrc <= xor_job_nsrc + 3'd1;
               end
               xor_gather <= xor_gather + 4'd1;
@@ -1926,11 +2153,14 @@ module dispatcher
     end
   end
 
+  assign xor_job_id = 6'(xor_entry);
+
   // ==========================================================================
   // HOST DATA PHASES
   // ==========================================================================
-  // Phases open strictly in lock-table order; each row operation has one.
-  typedef enum logic [3:0] {
+  // Phases open strictly in lock-table order; each row operation has one. The
+  // descriptor is copied when the phase opens.
+  typedef enum logic [2:0] {
     H_WAIT,
     H_SETUP,
     H_SETUP_DONE,
@@ -1943,79 +2173,96 @@ module dispatcher
   host_state_t host_state;
   logic        host_ready;
   logic        host_skip;
+  logic        host_orphan;
+  logic [EB-1:0] host_op;          // operation of the open phase
+  logic [4:0]  host_tag;
+  logic [4:0]  host_first;
+  logic [5:0]  host_count;
+  logic [2:0]  host_parity;
+  logic        host_last;
+  logic [7:0]  host_offset;      // buffer offset of the row in its command, in sectors
+  logic        host_write;
   logic [5:0]  host_sector;      // next sector for a slot
   logic [5:0]  host_sent;        // sectors covered by Data FISes sent
   logic [5:0]  host_received;
   logic        host_err;
   logic        host_row_wait;
   logic        host_row_have;
-  logic [63:0] host_row;
+  logic [55:0] host_row;
   logic [2:0]  host_row_member;
   logic [5:0]  host_list_tag;
+  logic [2:0]  host_list_member;
+  logic        host_list_ok;
   logic [5:0]  host_position;    // sector index within the row's data
-  logic [2:0]  host_data_index;
   logic [2:0]  host_member;
-  logic [5:0]  host_count;
-  logic        host_write;
   logic [4:0]  host_frame;
   logic        host_burst;       // a host Data FIS is arriving
   logic [5:0]  host_limit;       // end of the slots pushed for it
   logic [5:0]  host_push_end;
+  logic        host_is_data;
+  logic [TAGS-1:0] host_match;
 
-  assign host_entry = ring_entry[ring_phase[5:0]];
-  assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[5:0]]
+  assign host_entry = ring_entry[ring_phase[RB-1:0]];
+  assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[RB-1:0]]
                    && (op_stage[host_entry] == ST_PHASE) && !op_phase_done[host_entry];
   // A row operation of a command dropped by a host port reset has no data phase, and a
   // write of it stores nothing, so its phase is marked with the error.
-  logic host_orphan;
-
   assign host_orphan = (desc_tag[host_entry][5] != host_tag_gen[desc_tag[host_entry][4:0]]);
   assign host_skip = host_orphan || op_skip_phase[host_entry] || host_reset;
-  assign host_count = desc_count[host_entry];
-  assign host_write = desc_write[host_entry];
 
   // member holding the next sector
   always_comb begin
+    logic [2:0] data_index;
     logic [3:0] sum;
-    host_position = 6'(desc_first[host_entry]) + host_sector;
-    host_data_index = host_position[5:3];
-    sum = 4'(desc_parity[host_entry]) + 4'd1 + 4'(host_data_index);
-    if (sum >= 4'(desc_members[host_entry])) begin
-      sum = sum - 4'(desc_members[host_entry]);
+    host_position = 6'(host_first) + host_sector;
+    data_index = host_position[5:3];
+    sum = 4'(host_parity) + 4'd1 + 4'(data_index);
+    if (sum >= 4'(members)) begin
+      sum = sum - 4'(members);
     end
     host_member = sum[2:0];
   end
 
-  assign host_list_tag = find_list(host_entry, host_member, host_write, tag_owned, tag_new_list,
-                                   tag_owner_flat);
+  // The list lookup is registered, so a slot request waits for it to catch up.
+  assign host_match = owned_by(host_op, tag_owned, tag_owner_flat);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_list_tag <= '0;
+      host_list_member <= '0;
+      host_list_ok <= 1'b0;
+    end else begin
+      host_list_tag <= find_list(host_match, host_member, host_write, tag_new_list);
+      host_list_member <= host_member;
+      host_list_ok <= (host_state != H_WAIT) && (host_state != H_MARK);
+    end
+  end
+
   // The port drops unused receive slots at the end of each Data FIS, so write slots are
   // pushed per Data FIS, at most 16 past what has arrived.
   logic host_slots_open;
+  logic host_need_row;
 
   assign host_push_end = host_write ? host_limit : host_count;
   assign host_slots_open = host_write ? (host_burst && ((host_state == H_SETUP_DONE) || (host_state == H_RECEIVE)))
                                       : ((host_state == H_SETUP_DONE) || (host_state == H_DATA)
                                          || (host_state == H_DATA_DONE));
-  assign ctx_want[C_PHASE] = host_slots_open
-                          && (host_sector != host_push_end) && !host_row_wait
-                          && !(host_row_have && host_row_member == host_member);
+  assign host_need_row = host_slots_open && (host_sector != host_push_end);
+  assign ctx_want[C_PHASE] = host_need_row && !host_row_wait && !(host_row_have && host_row_member == host_member)
+                          && host_list_ok && (host_list_member == host_member);
   assign ctx_want_addr[C_PHASE] = host_list_tag;
 
   logic       host_slot_out;
   logic [6:0] host_slot_value;
+  logic       host_slot_taken;
 
-  assign host_slot_out = host_slots_open
-                      && (host_sector != host_push_end) && host_row_have && (host_row_member == host_member);
+  assign host_slot_out = host_need_row && host_row_have && (host_row_member == host_member);
   assign host_slot_value = row_slot(host_row, host_position[2:0]);
   assign htx_valid = host_slot_out && !host_write;
   assign htx_slot = host_slot_value;
   assign hrx_valid = host_slot_out && host_write;
   assign hrx_slot = host_slot_value;
-
-  logic host_slot_taken;
-
-  assign host_slot_taken = host_write ? (hrx_valid && hrx_ready)
-                                      : (htx_valid && htx_ready);
+  assign host_slot_taken = host_write ? (hrx_valid && hrx_ready) : (htx_valid && htx_ready);
 
   // next Data FIS size, at most 16 sectors
   always_comb begin
@@ -2030,6 +2277,14 @@ module dispatcher
     if (!rst_n) begin
       host_state <= H_WAIT;
       ring_phase <= '0;
+      host_op <= '0;
+      host_tag <= '0;
+      host_first <= '0;
+      host_count <= '0;
+      host_parity <= '0;
+      host_last <= 1'b0;
+      host_offset <= '0;
+      host_write <= 1'b0;
       host_sector <= '0;
       host_sent <= '0;
       host_received <= '0;
@@ -2040,9 +2295,8 @@ module dispatcher
       host_row_member <= '0;
       host_burst <= 1'b0;
       host_limit <= '0;
+      host_is_data <= 1'b0;
       phase_valid <= 1'b0;
-      phase_dw <= '0;
-      phase_ndw <= '0;
       phase_sectors <= '0;
       phase_hold <= 1'b0;
       phase_mark_valid <= 1'b0;
@@ -2057,8 +2311,8 @@ module dispatcher
       if (ctx_back[C_PHASE]) begin
         host_row_wait <= 1'b0;
         host_row_have <= 1'b1;
-        host_row <= ctx_rdata;
-        host_row_member <= host_member;
+        host_row <= ctx_rdata[55:0];
+        host_row_member <= host_list_member;
       end
       if (host_slot_taken) begin
         host_sector <= host_sector + 6'd1;
@@ -2090,20 +2344,22 @@ module dispatcher
           host_received <= '0;
           host_err <= 1'b0;
           host_row_have <= 1'b0;
+          host_op <= host_entry;
+          host_tag <= desc_tag[host_entry][4:0];
+          host_first <= desc_first[host_entry];
+          host_count <= desc_count[host_entry];
+          host_parity <= desc_parity[host_entry];
+          host_last <= desc_last[host_entry];
+          host_write <= desc_write[host_entry];
           if (host_ready) begin
             if (host_skip) begin
               host_err <= host_orphan || host_reset;
               host_state <= H_MARK;
             end else begin
               phase_valid <= 1'b1;
-              phase_dw <= '0;
-              phase_dw[0] <= {16'd0, host_write, 1'b0, !host_write, 5'd0, FIS_DMA_SETUP};
-              phase_dw[1] <= {27'd0, desc_tag[host_entry][4:0]};
-              phase_dw[4] <= {15'd0, desc_offset[host_entry], 9'd0};
-              phase_dw[5] <= {17'd0, host_count, 9'd0};
-              phase_ndw <= 3'd7;
+              host_is_data <= 1'b0;
               phase_sectors <= '0;
-              phase_hold <= !host_write;
+              phase_hold <= !desc_write[host_entry];
               host_state <= H_SETUP;
             end
           end
@@ -2135,9 +2391,7 @@ module dispatcher
             host_state <= H_MARK;
           end else if (!phase_valid && (host_sent != host_count)) begin
             phase_valid <= 1'b1;
-            phase_dw <= '0;
-            phase_dw[0] <= {24'd0, FIS_DATA};
-            phase_ndw <= 3'd1;
+            host_is_data <= 1'b1;
             phase_sectors <= host_frame;
             phase_hold <= (host_sent + 6'(host_frame) != host_count);
             host_sent <= host_sent + 6'(host_frame);
@@ -2168,9 +2422,10 @@ module dispatcher
 
         H_MARK: begin
           phase_mark_valid <= 1'b1;
-          phase_mark_entry <= host_entry;
+          phase_mark_entry <= host_op;
           phase_mark_err <= host_err;
-          ring_phase <= ring_phase + 7'd1;
+          ring_phase <= ring_phase + 1'b1;
+          host_offset <= host_last ? 8'd0 : host_offset + 8'(host_count);
           host_state <= H_WAIT;
         end
 
@@ -2188,19 +2443,47 @@ module dispatcher
     end
   end
 
+  // DMA Setup or Data FIS header
+  always_comb begin
+    phase_dw = '0;
+    if (host_is_data) begin
+      phase_dw[0] = {24'd0, FIS_DATA};
+    end else begin
+      phase_dw[0] = {16'd0, host_write, 1'b0, !host_write, 5'd0, FIS_DMA_SETUP};
+      phase_dw[1] = {27'd0, host_tag};
+      phase_dw[4] = {15'd0, host_offset, 9'd0};
+      phase_dw[5] = {17'd0, host_count, 9'd0};
+    end
+  end
+
+  assign phase_ndw = host_is_data ? 3'd1 : 3'd7;
+
   // ==========================================================================
   // STATUS
   // ==========================================================================
+  // commands outstanding, counted per member and then summed
+  logic [3:0] member_busy [MAX_MEMBERS];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       member_cmds_out <= '0;
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        member_busy[m] <= '0;
+      end
     end else begin
       logic [6:0] busy;
       busy = '0;
-      for (int t = 0; t < TAGS; t++) begin
-        busy = busy + 7'((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
-                         || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_RESERVED)
-                         || (tag_state[t] == T_WAIT_RESET));
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        logic [3:0] count;
+        count = '0;
+        for (int i = 0; i < MEMBER_TAGS; i++) begin
+          tag_state_t state;
+          state = tag_state[m * MEMBER_TAGS + i];
+          count = count + 4'((state == T_SENT) || (state == T_DATA_DUE) || (state == T_DATA_SENT)
+                             || (state == T_RESERVED) || (state == T_WAIT_RESET));
+        end
+        member_busy[m] <= count;
+        busy = busy + 7'(member_busy[m]);
       end
       member_cmds_out <= busy;
     end
@@ -2208,11 +2491,9 @@ module dispatcher
 
   // UNUSED FIELDS
   logic unused_fields;
-  assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:5],
+  assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:12],
                            drive_rx_msg_dw[0][31:17], drive_rx_msg_dw[0][15:14], drive_rx_msg_dw[0][12],
-                           xp_old_need, xp_new_need, xp_new_alias, plan_parity_old, plan_parity_new,
-                           xp_old_read, xp_new_write, xp_unrecoverable, xp_slots, xp_list_old, xp_list_new,
-                           tx_last_data};
+                           new_row[43:32], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,5 +1,6 @@
 // Per-column plan of one row operation: buffer lists, member reads and writes, XOR jobs.
 module row_plan (
+  input  logic        clk,
   input  logic [2:0]  members,
   input  logic [2:0]  parity,
   input  logic [4:0]  first,
@@ -8,7 +9,7 @@ module row_plan (
   input  logic [2:0]  around,         // member that is not read, 7 for none
   input  logic [4:0]  failed,
 
-  // bit m*8+k is member m at sector offset k
+  // bit m*8+k is member m at sector offset k, one cycle after the inputs
   output logic [39:0] old_need,       // slot in the member's old list
   output logic [39:0] old_read,       // read from the member
   output logic [39:0] new_need,       // fresh slot in the member's new list
@@ -19,14 +20,19 @@ module row_plan (
   output logic [7:0]  rebuild_col,    // job rebuilding the around member's old data
   output logic [7:0]  parity_col,     // job computing new parity
   output logic        unrecoverable,
-  output logic [6:0]  slots_needed,
   output logic [4:0]  list_old,
   output logic [4:0]  list_new
 );
 
   logic [4:0]  present;
   logic [4:0]  touched [8];
+  logic [4:0]  touched_in [8];
   logic [2:0]  data_index [5];
+  logic [2:0]  members_q;
+  logic [2:0]  parity_q;
+  logic        write_q;
+  logic [2:0]  around_q;
+  logic [4:0]  failed_q;
   logic [3:0]  written_count [8];
   logic [4:0]  failed_in;
   logic [2:0]  failed_count;
@@ -40,10 +46,8 @@ module row_plan (
 
   // LAYOUT
   always_comb begin
-    present = '0;
     for (int m = 0; m < 5; m++) begin
       logic [3:0] offset;
-      present[m] = (3'(m) < members);
       offset = 4'(m) + 4'd15 - {1'b0, parity};
       if (offset[3]) begin
         offset = offset + {1'b0, members};
@@ -52,9 +56,37 @@ module row_plan (
     end
   end
 
-  assign failed_in = failed & present;
-  assign parity_failed = failed_in[parity];
-  assign around_data = (around != 3'd7) && (around != parity);
+  // TOUCHED SECTORS
+  // The sector compares take half the planner's depth, so they are registered.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 5; m++) begin
+        logic [5:0] sector;
+        sector = {data_index[m], 3'(k)};
+        touched_in[k][m] = (3'(m) < members) && (3'(m) != parity)
+                        && (sector >= {1'b0, first}) && (sector < {1'b0, first} + count);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touched <= touched_in;
+    members_q <= members;
+    parity_q <= parity;
+    write_q <= write;
+    around_q <= around;
+    failed_q <= failed;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 5; m++) begin
+      present[m] = (3'(m) < members_q);
+    end
+  end
+
+  assign failed_in = failed_q & present;
+  assign parity_failed = failed_in[parity_q];
+  assign around_data = (around_q != 3'd7) && (around_q != parity_q);
 
   always_comb begin
     failed_count = '0;
@@ -63,15 +95,10 @@ module row_plan (
     end
   end
 
-  // TOUCHED SECTORS
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       written_count[k] = '0;
       for (int m = 0; m < 5; m++) begin
-        logic [5:0] sector;
-        sector = {data_index[m], 3'(k)};
-        touched[k][m] = present[m] && (3'(m) != parity)
-                     && (sector >= {1'b0, first}) && (sector < {1'b0, first} + count);
         written_count[k] = written_count[k] + 4'(touched[k][m]);
       end
       any_col[k] = (touched[k] != 5'd0);
@@ -85,7 +112,7 @@ module row_plan (
     end
   end
 
-  assign unrecoverable = (failed_count >= 3'd2) && (write || touches_failed);
+  assign unrecoverable = (failed_count >= 3'd2) && (write_q || touches_failed);
 
   // PARITY WRITE SPAN
   // A write that crosses a chunk boundary with fewer than eight sectors touches the
@@ -126,7 +153,7 @@ module row_plan (
       logic       single;
       logic [2:0] single_member;
 
-      around_touched = around_data && touched[k][around];
+      around_touched = around_data && touched[k][around_q];
       single = (written_count[k] == 4'd1);
       single_member = 3'd0;
       for (int m = 0; m < 5; m++) begin
@@ -137,12 +164,12 @@ module row_plan (
 
       if (unrecoverable) begin
         // nothing moves
-      end else if (!write) begin
+      end else if (!write_q) begin
         // reads, rebuilding the around member's chunk from all others
         for (int m = 0; m < 5; m++) begin
-          if (present[m] && (around_touched || (touched[k][m] && 3'(m) != around))) begin
+          if (present[m] && (around_touched || (touched[k][m] && 3'(m) != around_q))) begin
             old_need[m*8 + k] = 1'b1;
-            old_read[m*8 + k] = (3'(m) != around);
+            old_read[m*8 + k] = (3'(m) != around_q);
           end
         end
         rebuild_col[k] = around_touched;
@@ -160,42 +187,42 @@ module row_plan (
               new_need[m*8 + k] = 1'b1;
             end
           end
-        end else if (single && around != single_member && around != parity) begin
+        end else if (single && around_q != single_member && around_q != parity_q) begin
           // read-modify-write
           new_need[single_member*8 + k] = 1'b1;
           old_need[single_member*8 + k] = 1'b1;
           old_read[single_member*8 + k] = 1'b1;
-          old_need[parity*8 + k] = 1'b1;
-          old_read[parity*8 + k] = 1'b1;
-          new_need[parity*8 + k] = 1'b1;
-          new_write[parity*8 + k] = 1'b1;
+          old_need[parity_q*8 + k] = 1'b1;
+          old_read[parity_q*8 + k] = 1'b1;
+          new_need[parity_q*8 + k] = 1'b1;
+          new_write[parity_q*8 + k] = 1'b1;
           parity_old[single_member*8 + k] = 1'b1;
           parity_new[single_member*8 + k] = 1'b1;
-          parity_old[parity*8 + k] = 1'b1;
+          parity_old[parity_q*8 + k] = 1'b1;
           parity_col[k] = 1'b1;
-        end else if (around_data && !touched[k][around]) begin
+        end else if (around_data && !touched[k][around_q]) begin
           // The around member is unwritten here and two or more chunks are: rebuild its
           // old data first, then take the host data into the old slots.
           for (int m = 0; m < 5; m++) begin
             if (present[m]) begin
               old_need[m*8 + k] = 1'b1;
-              old_read[m*8 + k] = (3'(m) != around);
-              if (touched[k][m] || 3'(m) == parity) begin
+              old_read[m*8 + k] = (3'(m) != around_q);
+              if (touched[k][m] || 3'(m) == parity_q) begin
                 new_alias[m*8 + k] = 1'b1;
               end
-              if (3'(m) != parity) begin
+              if (3'(m) != parity_q) begin
                 parity_old[m*8 + k] = !touched[k][m];
                 parity_new[m*8 + k] = touched[k][m];
               end
             end
           end
-          new_write[parity*8 + k] = 1'b1;
+          new_write[parity_q*8 + k] = 1'b1;
           rebuild_col[k] = 1'b1;
           parity_col[k] = 1'b1;
         end else begin
           // full stripe or reconstruct-write
           for (int m = 0; m < 5; m++) begin
-            if (present[m] && 3'(m) != parity) begin
+            if (present[m] && 3'(m) != parity_q) begin
               if (touched[k][m]) begin
                 new_need[m*8 + k] = 1'b1;
                 parity_new[m*8 + k] = 1'b1;
@@ -206,38 +233,34 @@ module row_plan (
               end
             end
           end
-          new_need[parity*8 + k] = 1'b1;
-          new_write[parity*8 + k] = 1'b1;
+          new_need[parity_q*8 + k] = 1'b1;
+          new_write[parity_q*8 + k] = 1'b1;
           parity_col[k] = 1'b1;
         end
       end else if (parity_span[k] && !parity_failed) begin
         // gap offset inside the parity span
-        if (around != parity) begin
-          old_need[parity*8 + k] = 1'b1;
-          old_read[parity*8 + k] = 1'b1;
-          new_alias[parity*8 + k] = 1'b1;
+        if (around_q != parity_q) begin
+          old_need[parity_q*8 + k] = 1'b1;
+          old_read[parity_q*8 + k] = 1'b1;
+          new_alias[parity_q*8 + k] = 1'b1;
         end else begin
           for (int m = 0; m < 5; m++) begin
-            if (present[m] && 3'(m) != parity) begin
+            if (present[m] && 3'(m) != parity_q) begin
               old_need[m*8 + k] = 1'b1;
               old_read[m*8 + k] = 1'b1;
               parity_old[m*8 + k] = 1'b1;
             end
           end
-          new_need[parity*8 + k] = 1'b1;
+          new_need[parity_q*8 + k] = 1'b1;
           parity_col[k] = 1'b1;
         end
-        new_write[parity*8 + k] = 1'b1;
+        new_write[parity_q*8 + k] = 1'b1;
       end
     end
   end
 
   // SIZES
   always_comb begin
-    slots_needed = '0;
-    for (int i = 0; i < 40; i++) begin
-      slots_needed = slots_needed + 7'(old_need[i]) + 7'(new_need[i]);
-    end
     for (int m = 0; m < 5; m++) begin
       list_old[m] = (old_need[m*8 +: 8] != 8'd0);
       list_new[m] = ((new_need[m*8 +: 8] | new_alias[m*8 +: 8] | new_write[m*8 +: 8]) != 8'd0);

@@ -59,6 +59,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - not run
      - 79,041 / 98,062
      - 54%
+   * - :doc:`r05_dispatcher_rewrite`
+     - 0d82b8c
+     - detailed placement
+     - -4.774
+     - -6.2
+     - -0.679
+     - not run
+     - not run
+     - 70,551 / 85,827
+     - 54%
 
 Global and detailed routing have not been run yet, so overflow and DRC have
 no figures.

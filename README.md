@@ -9,9 +9,9 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Placed layout, run 03](doc/layout_placed.png)
+![Placed layout, run 05](doc/layout_placed.png)
 
-*Placed layout of run 03 (commit ec2bb87): the pad ring, the twelve banks in
+*Placed layout of run 05 (commit 0d82b8c): the pad ring, the twelve banks in
 face-to-face pairs around their streets and the spine, and the two context
 memories in the north band.*
 
@@ -24,12 +24,12 @@ the runs named in the table, on the commits that `runs/index.rst` gives.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | clk WNS -0.840 ns after placement, ideal clocks | 03 | open |
-| Link clock | 50 MHz | lclk WNS +0.930 ns after placement | 03 | open (no tree yet) |
-| Size | about 32,000 placed instances | 104,545 placed core instances, 85,810 synthesized cells | 03 | open, 3.3 times over |
-| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 03 | set at the floor |
-| Hold | 50 ps, slow and fast | -0.694 ns at the SRAM inputs, before the clock tree | 03 | open |
-| Utilization | 52% at RTL freeze | 54% after placement (core 2596 um, die 3317 um) | 03 | open |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | clk WNS -4.774 ns, TNS -6.2 ns, 5 endpoints, after placement with ideal clocks | 05 | open |
+| Link clock | 50 MHz | lclk WNS +1.241 ns after placement | 05 | open (no tree yet) |
+| Size | about 32,000 placed instances | 85,827 placed core instances, 70,551 synthesized cells | 05 | open, 2.7 times over |
+| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 05 | set at the floor |
+| Hold | 50 ps, slow and fast | -0.679 ns at the SRAM inputs, before the clock tree | 05 | open |
+| Utilization | 52% at RTL freeze | 54% after placement (core 2501 um, die 3223 um) | 05 | open |
 | Link throughput | `link_mbps` at least 100 | not measured yet | | open |
 | lclk insertion | at most 3.5 ns | no clock tree yet | | open |
 | Static IR drop | 2% at 1.25 times peak power | not run | | open |

@@ -19,7 +19,8 @@ memories in the north band.*
 
 The design is **not signed off**. It is placed but not yet routed. The RTL,
 testbench, protocol models, constraints and the flow through placement are
-in, and the chip is far above its planned size. The figures below come from
+in, and the chip is far above its planned size. RTL freeze has not been
+declared. The figures below come from
 the runs named in the table, on the commits that `runs/index.rst` gives.
 
 | Target | Specification | Measured | Run | State |
@@ -30,7 +31,8 @@ the runs named in the table, on the commits that `runs/index.rst` gives.
 | Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 05 | set at the floor |
 | Hold | 50 ps, slow and fast | -0.679 ns at the SRAM inputs, before the clock tree | 05 | open |
 | Utilization | 52% at RTL freeze | 54% after placement (core 2501 um, die 3223 um) | 05 | open |
-| Link throughput | `link_mbps` at least 100 | not measured yet | | open |
+| Testbench | every run passes | 8 of 10 runs pass; `errors` and `resets` fail and stand in `signoff/pending`; the runs take 94 s against 40 s | bench on 74bbc7d | open |
+| Link throughput | `link_mbps` at least 100 | 62.9 MB/s in the stream run; workload lanes 11.1, 13.0, 67.6 and 15.6 MB/s | bench on 74bbc7d | open |
 | lclk insertion | at most 3.5 ns | no clock tree yet | | open |
 | Static IR drop | 2% at 1.25 times peak power | not run | | open |
 | Current density | 50% of the LEF DC limit at 1.25 times peak current | not run | | open |

@@ -80,7 +80,9 @@
       "+test=basic +seed=1",
       "+test=degraded +seed=1",
       "+test=order +seed=1",
+      "+test=slots +seed=1",
       "+test=errors +seed=1",
+      "+test=timeouts +seed=1",
       "+test=resets +seed=1",
       "+test=release +seed=1",
       "+test=minreset +seed=1",

@@ -34,7 +34,7 @@ Plan review
      - A 32-sector chunk makes a full-stripe write need 160 slots of 96, and in-order dispatch stops
      - serious
      - Chunk fixed at 8 sectors, at most 40 slots per row operation, 91 slots for row operations
-     - ``order``
+     - ``slots``
    * - R4
      - A read-modify-write over two chunks at 5 members needs 5 XOR sources
      - serious
@@ -59,7 +59,7 @@ Plan review
      - A failed or silent member holds its lock, slots and context for good, and the buffer runs dry
      - serious
      - Every member command ends as completed, failed or aborted, and every end frees its resources
-     - ``errors``
+     - ``errors``, ``timeouts``
    * - R9
      - A datapath reset or MBIST under live ports cuts frames and overwrites the contexts
      - serious
@@ -114,7 +114,7 @@ Second review cases
    * - S2
      - The oldest read fails after younger reads fill the buffer, and its degraded rerun finds no slots
      - 40 slots are kept for the oldest unfinished row operation
-     - ``order``; protocol model fault switch 3
+     - ``slots``; protocol model fault switch 3
    * - S3
      - Bad status on a host Data FIS hangs a read tag or stores corrupt write data
      - ERR on bad status in either direction; member writes wait for good status on all host frames of the row
@@ -122,7 +122,7 @@ Second review cases
    * - S4
      - A timed-out member tag is reused while the drive still owns it
      - The tag stays reserved and its late frames are dropped until firmware reports the member reset
-     - ``errors``; protocol model fault switch 4
+     - ``timeouts``; protocol model fault switch 4
    * - S5
      - Ports run while the datapath reset or MBIST owns the memories
      - Both accepted only when both lanes have stopped; port resets are held until they end

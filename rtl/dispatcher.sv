@@ -3,7 +3,7 @@ module dispatcher
   import starling_pkg::MAX_MEMBERS, starling_pkg::MEMBER_TAGS, starling_pkg::OLDEST_RESERVE;
   import starling_pkg::SLOT_DISCARD, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START;
   import starling_pkg::MSG_DATA_END, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_DMA_SETUP;
-  import starling_pkg::FIS_DATA, starling_pkg::FIS_SET_DEVICE_BITS;
+  import starling_pkg::FIS_DATA, starling_pkg::FIS_SET_DEVICE_BITS, starling_pkg::FIS_REG_D2H;
   import starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA;
 #(
   parameter int LOCK_ENTRIES = starling_pkg::LOCK_ENTRIES,
@@ -372,8 +372,13 @@ module dispatcher
   // CONFIGURATION
   // ==========================================================================
   // The configuration is registered because it reaches every tag. A member this unit
-  // fails counts as failed from the cycle its failure is reported.
-  logic fail_now;
+  // fails counts as failed from the cycle its failure is reported. The register block
+  // takes hw_failed_set one cycle later, so it is held in here for that cycle.
+  logic       fail_now;
+  logic [4:0] fail_mask;
+  logic       ncq_error_valid;     // Register D2H with ERR, a cycle late
+  logic [2:0] ncq_error_member;
+  logic [4:0] ncq_open;            // failed by an NCQ error, open commands wait for firmware
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +386,7 @@ module dispatcher
       failed_live <= '0;
     end else begin
       members <= cfg_member_count;
-      failed_live <= cfg_failed_members | (fail_now ? 5'(1 << op_end_member) : 5'd0);
+      failed_live <= cfg_failed_members | hw_failed_set | fail_mask;
     end
   end
 
@@ -1353,6 +1358,11 @@ module dispatcher
         default: begin
         end
       endcase
+      // an aborted write to a member that has failed since ends as a degraded write
+      if (failed_live[end_member]) begin
+        end_reissue = 1'b0;
+        end_fail_member = 1'b0;
+      end
       if (end_reissue) begin
         end_next = T_NEED;
         end_done = 1'b0;
@@ -1379,15 +1389,14 @@ module dispatcher
   end
 
   assign fail_now = op_end_fail;
+  assign fail_mask = (fail_now ? 5'(1 << op_end_member) : 5'd0)
+                   | (ncq_error_valid ? 5'(1 << ncq_error_member) : 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hw_failed_set <= '0;
     end else begin
-      hw_failed_set <= '0;
-      if (fail_now) begin
-        hw_failed_set[op_end_member] <= 1'b1;
-      end
+      hw_failed_set <= fail_mask;
     end
   end
 
@@ -1623,7 +1632,7 @@ module dispatcher
   logic [1:0]       rxq_kind;
   logic [3:0]       rxq_member;
   logic [7:0]       rxq_type;
-  logic             rxq_error;        // ERR in a Set Device Bits
+  logic             rxq_error;        // ERR in a Set Device Bits or Register D2H
   logic             rxq_read;         // direction of a DMA Setup
   logic [11:0]      rxq_tags;
   logic             rxq_tag_ok;
@@ -1679,6 +1688,29 @@ module dispatcher
   assign data_end_bad = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok
                      && read_tag_valid[rx_member[2:0]] && rx_pushed[rx_member[2:0]]
                      && (!rxq_good || (rxq_sectors != {1'b0, rx_expect[rx_member[2:0]]}));
+
+  // NCQ ERROR
+  // A Register D2H with ERR names no tag, but the drive has dropped its whole queue, so
+  // the member fails at once and none of its commands is issued to it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ncq_error_valid <= 1'b0;
+      ncq_error_member <= '0;
+    end else begin
+      ncq_error_valid <= rx_fis && (rx_type == FIS_REG_D2H) && rxq_error;
+      ncq_error_member <= rx_member[2:0];
+    end
+  end
+
+  // The commands that the drive dropped stay open until firmware names them from the
+  // drive's log, and end as aborted. The hold lasts while the member stays failed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ncq_open <= '0;
+    end else begin
+      ncq_open <= (ncq_open & failed_live) | (ncq_error_valid ? 5'(1 << ncq_error_member) : 5'd0);
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
@@ -1842,7 +1874,7 @@ module dispatcher
         end_now = 1'b1;
         if (drive_reset) begin
           ended = T_END_PORT;
-        end else if (failed_live[member]) begin
+        end else if (failed_live[member] && !ncq_open[member]) begin
           ended = T_END_SKIP;
         end else if (sdb_fail[t]) begin
           ended = T_END_FAIL;

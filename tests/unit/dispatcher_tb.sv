@@ -582,6 +582,9 @@ module dispatcher_tb;
   int  lose_budget = 0;         // member commands never answered before a member reset
   int  late_budget = 0;         // lost commands answered late, before the reset
   int  member_errors = 0;
+  int  hold_member = -1;        // commands of this member stay queued
+  int  ncq_member = -1;         // member whose drive reports an NCQ error next
+  member_cmd_t ncq_dropped [$];
   int  lost_commands = 0;
   int  late_answers = 0;
   member_cmd_t lost [$];
@@ -702,10 +705,32 @@ module dispatcher_tb;
     send_message(MSG_FIS, dw, 1'b1, 5'd0);
   endtask
 
+  // NCQ ERROR
+  // The drive drops its whole queue and reports the error in a Register D2H.
+  task automatic ncq_error(input int m);
+    logic [6:0][31:0] dw;
+    for (int i = drive_queue.size() - 1; i >= 0; i--) begin
+      if (drive_queue[i].member == m) begin
+        ncq_dropped.push_back(drive_queue[i]);
+        drive_tag_busy[m][drive_queue[i].tag] = 1'b0;
+        drive_queue.delete(i);
+      end
+    end
+    message_generation = drive_generation;
+    message_member_generation = member_generation[m];
+    message_member = m;
+    dw = '0;
+    dw[0] = {8'h04, 8'h51, 4'h4, 4'(m), FIS_REG_D2H};
+    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+  endtask
+
   initial begin
     forever begin
       @(negedge clk);
-      if (lost.size() != 0 && late_budget > 0 && $urandom_range(0, 200) == 0 && !drive_reset
+      if (ncq_member >= 0 && !drive_reset) begin
+        ncq_error(ncq_member);
+        ncq_member = -1;
+      end else if (lost.size() != 0 && late_budget > 0 && $urandom_range(0, 200) == 0 && !drive_reset
           && (dut.tag_state[lost[0].member * 12 + lost[0].tag] == dut.T_RESERVED
            || dut.tag_state[lost[0].member * 12 + lost[0].tag] == dut.T_WAIT_RESET)) begin
         member_cmd_t c;
@@ -718,15 +743,18 @@ module dispatcher_tb;
         int pick;
         pick = $urandom_range(0, drive_queue.size() - 1);
         c = drive_queue[pick];
-        drive_queue.delete(pick);
-        // only member 1 loses commands, so at most one member can end up failed
-        if (lose_budget > 0 && c.member == 1 && $urandom_range(0, 15) == 0) begin
+        if (c.member == hold_member) begin
+          // the command stays queued
+        end else if (lose_budget > 0 && c.member == 1 && $urandom_range(0, 15) == 0) begin
+          // only member 1 loses commands, so at most one member can end up failed
+          drive_queue.delete(pick);
           lose_budget--;
           lost_commands++;
           lost.push_back(c);
         end else begin
           int generation;
           int member_gen;
+          drive_queue.delete(pick);
           generation = drive_generation;
           member_gen = member_generation[c.member];
           repeat ($urandom_range(0, 30)) @(negedge clk);
@@ -1017,6 +1045,56 @@ module dispatcher_tb;
     read_back(0, 540);
     wait_idle();
     check(member_errors == 1 && cfg_failed_members != 0, "member error marks the member failed");
+    check_rows(4, 0, 540);
+    cfg_failed_members = '0;
+
+    // an NCQ error fails its member at once, and the write that firmware then aborts
+    // from the drive's log is not issued to that member again
+    reset_array(4);
+    traffic(20, 500, 40);
+    wait_idle();
+    begin
+      int m;
+      int p;
+      longint member_lba;
+      longint row;
+      int tag;
+      int errors_before;
+      bit queued;
+      locate(64'd200, 4, m, member_lba, p, row);
+      hold_member = m;
+      errors_before = commands_err;
+      tag = free_tag();
+      issue(tag, 192, 24, 1'b1);
+      queued = 1'b0;
+      for (int waited = 0; waited < 20000 && !queued; waited++) begin
+        @(negedge clk);
+        foreach (drive_queue[i]) begin
+          queued = queued || (drive_queue[i].member == m && drive_queue[i].write);
+        end
+      end
+      check(queued, "full-stripe write reached the held member");
+      ncq_dropped.delete();
+      ncq_member = m;
+      while (ncq_member >= 0) begin
+        @(negedge clk);
+      end
+      hold_member = -1;
+      repeat (4) @(negedge clk);
+      check(cfg_failed_members[m], "NCQ error marks the member failed at once");
+      foreach (ncq_dropped[i]) begin
+        @(negedge clk);
+        member_abort_valid = 1'b1;
+        member_abort_member = 3'(m);
+        member_abort_tag = 4'(ncq_dropped[i].tag);
+        @(negedge clk);
+        member_abort_valid = 1'b0;
+      end
+      wait_idle();
+      check(commands_err == errors_before, "write beside an NCQ error ended in error");
+    end
+    read_back(0, 540);
+    wait_idle();
     check_rows(4, 0, 540);
     cfg_failed_members = '0;
 

@@ -31,17 +31,19 @@ the runs named in the table, on the commits that `runs/index.rst` gives.
 | Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 05 | set at the floor |
 | Hold | 50 ps, slow and fast | -0.679 ns at the SRAM inputs, before the clock tree | 05 | open |
 | Utilization | 52% at RTL freeze | 54% after placement (core 2501 um, die 3223 um) | 05 | open |
-| Testbench | every run passes | 8 of 10 runs pass; `errors` and `resets` fail and stand in `signoff/pending`; the runs take 94 s against 40 s | bench on 74bbc7d | open |
-| Link throughput | `link_mbps` at least 100 | 62.9 MB/s in the stream run; workload lanes 11.1, 13.0, 67.6 and 15.6 MB/s | bench on 74bbc7d | open |
+| Testbench | 12 runs pass, under 40 s together | 9 of 12 runs pass; `order`, `timeouts` and `errors` fail on chip faults and stand in `signoff/pending`; the runs take 119 s | bench on 9469dcf | open |
+| Link throughput | `link_mbps` at least 100 | 62.8 MB/s in the stream run; workload lanes 11.1, 13.0, 67.6 and 15.6 MB/s | bench on 9469dcf | open |
 | lclk insertion | at most 3.5 ns | no clock tree yet | | open |
 | Static IR drop | 2% at 1.25 times peak power | not run | | open |
 | Current density | 50% of the LEF DC limit at 1.25 times peak current | not run | | open |
 | Trunk widths | clk and lclk at twice minimum width | no clock tree yet | | open |
-| MBIST | passes on 14 macros, flags a forced fault | unit bench only | | open |
+| MBIST | passes on 14 macros, flags a forced fault | passes on 14 macros in the `mbist` run; a forced fault is flagged in the unit bench only; no netlist simulation yet | bench on 9469dcf | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
 Items that fail in the sign-off command stand in `signoff/pending` with
-their figures.
+their figures, and so does the project's own size check. Mutants and
+coverage are not in CI yet, because the testbench does not pass. CI on a
+clean clone of 9469dcf took about 6 minutes.
 
 ## Building and testing
 

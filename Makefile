@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Further stages and checks, one make include each
+include $(sort $(wildcard mk/*.mk))
+
 # DESIGN
 TOP := starling_chip
 CONFIG := signoff/starling.toml

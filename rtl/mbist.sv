@@ -61,8 +61,9 @@ module mbist
   assign step = second_q || !has_second;
 
   // SEQUENCE
-  // The wrappers drop accesses for two cycles after mbist_en changes and
-  // need three more for the last compare, so ENTER, DRAIN and LEAVE wait.
+  // The wrappers drop accesses for two cycles after mbist_en changes, and
+  // the last compare reaches their fail bits five cycles after it leaves
+  // here, so ENTER, DRAIN and LEAVE wait.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;

@@ -26,17 +26,19 @@ module sram_bist #(
   output logic [63:0]           pin_din
 );
 
-  logic        enable_q;
-  logic        steady;
-  logic        data_even_q;
-  logic        data_odd_q;
-  logic        compare_1_q;
-  logic        compare_2_q;
-  logic [1:0]  expect_1_q;
-  logic [1:0]  expect_2_q;
-  logic [31:0] read_even;
-  logic [31:0] read_odd;
-  logic        mismatch;
+  localparam int GROUPS = 8;
+
+  logic              enable_q;
+  logic              steady;
+  logic              data_even_q;
+  logic              data_odd_q;
+  logic              compare_1_q;
+  logic              compare_2_q;
+  logic              compare_3_q;
+  logic [1:0]        expect_1_q;
+  logic [1:0]        expect_2_q;
+  logic [GROUPS-1:0] group_mismatch;
+  logic [GROUPS-1:0] group_fail_q;
 
   // ENABLE SEQUENCE
   // A_BIST_EN reaches the pin one cycle after enable_q, so a change is seen a
@@ -80,37 +82,55 @@ module sram_bist #(
   end
 
   // COMPARE PIPELINE
-  // The read data is registered two edges after the macro pins, so the
-  // expected pattern follows it through two stages.
+  // The read data is registered two edges after the macro pins. The compare
+  // then takes two more: each group of eight neighbouring bits is reduced into
+  // its own flag register, and only the flags meet in the sticky fail bit.
+  // The read register spans the macro's whole pin edge, so one reduction over
+  // all 64 bits in a single cycle would be a long wire behind a wide gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_1_q <= 1'b0;
       compare_2_q <= 1'b0;
+      compare_3_q <= 1'b0;
       expect_1_q <= 2'b00;
       expect_2_q <= 2'b00;
     end else begin
       compare_1_q <= pin_men && pin_ren;
       compare_2_q <= compare_1_q;
+      compare_3_q <= compare_2_q;
       expect_1_q <= {data_odd_q, data_even_q};
       expect_2_q <= expect_1_q;
     end
   end
 
-  for (genvar i = 0; i < 32; i++) begin : gen_split
-    assign read_even[i] = read_data[2*i];
-    assign read_odd[i] = read_data[2*i+1];
+  // Each half of a group holds one value, so a reduction replaces a full compare.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic [3:0] even_bits;
+    logic [3:0] odd_bits;
+
+    for (genvar i = 0; i < 4; i++) begin : gen_split
+      assign even_bits[i] = read_data[8*g + 2*i];
+      assign odd_bits[i] = read_data[8*g + 2*i + 1];
+    end
+
+    assign group_mismatch[g] = (expect_2_q[0] ? !(&even_bits) : (|even_bits))
+                            || (expect_2_q[1] ? !(&odd_bits) : (|odd_bits));
   end
 
-  // Each half of the word holds one value, so a reduction replaces a full compare.
-  assign mismatch = (expect_2_q[0] ? !(&read_even) : (|read_even))
-                 || (expect_2_q[1] ? !(&read_odd) : (|read_odd));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_fail_q <= '0;
+    end else begin
+      group_fail_q <= group_mismatch;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (compare_2_q && mismatch) begin
+    end else if (compare_3_q && (|group_fail_q)) begin
       bist_fail <= 1'b1;
     end
   end

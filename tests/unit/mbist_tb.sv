@@ -247,6 +247,17 @@ module mbist_tb;
       end
     join
 
+    // Last word of bank 2 upset after its last write, so that only the
+    // final compare of the run sees it
+    fork
+      run(14'h0004, "bank 2 last read");
+      begin
+        wait (dut.state_q == dut.RUN && dut.background_q && dut.element_q == 3'd5 && dut.addr_q == 9'd400);
+        u_buffer.gen_bank[2].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][40] =
+          !u_buffer.gen_bank[2].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][40];
+      end
+    join
+
     // Clean again, then functional traffic at once
     run('0, "second clean run");
     write_and_read(95, 64'hfedc_ba98_7654_3210);

@@ -124,14 +124,14 @@ module sram_512x64_tb;
     repeat (2) @(posedge clk);
     for (int a = 0; a < 8; a++) bist_op(1'b1, 9'(a), 2'b10);
     for (int a = 0; a < 8; a++) bist_op(1'b0, 9'(a), 2'b10);
-    repeat (4) @(posedge clk);
+    repeat (5) @(posedge clk);
     if (bist_fail !== 1'b0) begin
       $error("compare failed on good data");
       errors++;
     end
 
     bist_op(1'b0, 9'd3, 2'b11);
-    repeat (4) @(posedge clk);
+    repeat (5) @(posedge clk);
     if (bist_fail !== 1'b1) begin
       $error("compare missed a wrong pattern");
       errors++;
@@ -144,7 +144,7 @@ module sram_512x64_tb;
     force dut.dout[37] = 1'b0;
     for (int a = 0; a < 8; a++) bist_op(1'b1, 9'(a), 2'b01);
     for (int a = 0; a < 8; a++) bist_op(1'b0, 9'(a), 2'b01);
-    repeat (4) @(posedge clk);
+    repeat (5) @(posedge clk);
     release dut.dout[37];
     if (bist_fail !== 1'b1) begin
       $error("stuck bit not flagged");

@@ -1608,7 +1608,8 @@ module dispatcher
   logic             rx_member_ok;
   logic [3:0]       read_tag [MAX_MEMBERS];   // drive tag of the last read DMA Setup
   logic [MAX_MEMBERS-1:0] read_tag_valid;
-  logic [MAX_MEMBERS-1:0] rx_pushed;        // slots pushed for the Data FIS under way
+  logic [MAX_MEMBERS-1:0] rx_pushed;        // sector range of the read known
+  logic [3:0]       rx_received [MAX_MEMBERS];  // sectors of the read stored so far
   logic             rx_push_busy;
   logic             rx_push_wait;
   logic             rx_push_have;
@@ -1625,6 +1626,8 @@ module dispatcher
   logic             dma_setup_write;
   logic             dma_setup_read;
   logic             data_end_bad;
+  logic             data_end_valid;
+  logic [3:0]       data_end_total;
   logic [5:0]       rx_base;
 
   // Messages pass a register stage before they reach the tags.
@@ -1639,8 +1642,13 @@ module dispatcher
   logic             rxq_good;
   logic [4:0]       rxq_sectors;
 
+  // The port drops the slots left in its queue when it hands over the end of a Data FIS,
+  // so that end waits until no slot is on its way to the port.
+  logic rx_end_hold;
+
   assign rx_take = rxq_valid && !(rxq_kind == MSG_DATA_START && rx_push_busy);
-  assign drive_rx_msg_ready = !rxq_valid || rx_take;
+  assign rx_end_hold = (drive_rx_msg_kind == MSG_DATA_END) && (rxq_valid || rx_push_busy || drive_rx_slot_valid);
+  assign drive_rx_msg_ready = (!rxq_valid || rx_take) && !rx_end_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1685,9 +1693,10 @@ module dispatcher
                         && (tag_state[rx_dma_tag] == T_SENT) && tag_new_list[rx_dma_tag];
   assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && rxq_read && rxq_tag_ok
                        && (tag_state[rx_dma_tag] == T_SENT) && !tag_new_list[rx_dma_tag];
-  assign data_end_bad = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok
-                     && read_tag_valid[rx_member[2:0]] && rx_pushed[rx_member[2:0]]
-                     && (!rxq_good || (rxq_sectors != {1'b0, rx_expect[rx_member[2:0]]}));
+  // A member may split the data of one read over several Data FISes.
+  assign data_end_valid = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok && read_tag_valid[rx_member[2:0]];
+  assign data_end_bad = data_end_valid && !rxq_good;
+  assign data_end_total = rx_received[rx_member[2:0]] + rxq_sectors[3:0];
 
   // NCQ ERROR
   // A Register D2H with ERR names no tag, but the drive has dropped its whole queue, so
@@ -1727,6 +1736,10 @@ module dispatcher
 
   assign rx_push_start = rx_take && (rxq_kind == MSG_DATA_START) && rx_member_ok
                       && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
+
+  logic [3:0] rx_push_start_col;
+
+  assign rx_push_start_col = 4'(ctx_rdata[58:56]) + rx_received[rx_push_member];
   assign ctx_want[C_RX] = rx_push_busy && !rx_push_wait && !rx_push_have;
   assign ctx_want_addr[C_RX] = rx_push_tag;
   assign drx_valid = rx_push_have;
@@ -1747,6 +1760,7 @@ module dispatcher
       for (int m = 0; m < MAX_MEMBERS; m++) begin
         read_tag[m] <= '0;
         rx_expect[m] <= '0;
+        rx_received[m] <= '0;
       end
     end else if (drive_reset) begin
       read_tag_valid <= '0;
@@ -1759,9 +1773,15 @@ module dispatcher
         read_tag[rx_member[2:0]] <= rxq_tags[3:0];
         read_tag_valid[rx_member[2:0]] <= 1'b1;
       end
-      if (rx_take && (rxq_kind == MSG_DATA_END) && rx_member[3:0] < 4'(MAX_MEMBERS)) begin
-        read_tag_valid[rx_member[2:0]] <= 1'b0;
+      if (dma_setup_read) begin
+        rx_received[rx_member[2:0]] <= '0;
         rx_pushed[rx_member[2:0]] <= 1'b0;
+      end
+      if (data_end_valid) begin
+        rx_received[rx_member[2:0]] <= data_end_total;
+        if (rx_pushed[rx_member[2:0]] && (data_end_total >= rx_expect[rx_member[2:0]])) begin
+          read_tag_valid[rx_member[2:0]] <= 1'b0;
+        end
       end
       if (rx_push_start) begin
         rx_push_busy <= 1'b1;
@@ -1771,11 +1791,13 @@ module dispatcher
       if (ctx_grant[C_RX]) begin
         rx_push_wait <= 1'b1;
       end
+      // a further Data FIS of the read starts after the sectors already stored
       if (ctx_back[C_RX]) begin
         rx_push_wait <= 1'b0;
-        rx_push_have <= 1'b1;
+        rx_push_have <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
+        rx_push_busy <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
         rx_push_row <= ctx_rdata[55:0];
-        rx_push_col <= ctx_rdata[58:56];
+        rx_push_col <= rx_push_start_col[2:0];
         rx_push_high <= ctx_rdata[61:59];
         rx_expect[rx_push_member] <= 4'(ctx_rdata[61:59]) - 4'(ctx_rdata[58:56]) + 4'd1;
         rx_pushed[rx_push_member] <= 1'b1;
@@ -1984,6 +2006,10 @@ module dispatcher
           tag_data_bad[t] <= 1'b1;
         end
         if (data_end_bad && (rx_read_tag == 6'(t))) begin
+          tag_data_bad[t] <= 1'b1;
+        end
+        // completed before all its sectors arrived
+        if (sdb_done[t] && read_tag_valid[member] && (read_tag[member] == 4'(t % MEMBER_TAGS))) begin
           tag_data_bad[t] <= 1'b1;
         end
         if (end_valid && (end_pick == 6'(t))) begin

@@ -34,7 +34,6 @@ module sram_512x64 (
   logic        bist_pin_men;
   logic        bist_pin_wen;
   logic        bist_pin_ren;
-  logic [8:0]  bist_pin_addr;
   logic [63:0] bist_pin_din;
 
   // FUNCTIONAL PIN REGISTERS
@@ -43,14 +42,25 @@ module sram_512x64 (
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      addr_q <= '0;
       din_q <= '0;
     end else begin
       men_q <= req && !bist_active;
       wen_q <= write;
       ren_q <= !write;
-      addr_q <= addr;
       din_q <= wdata;
+    end
+  end
+
+  // ADDRESS REGISTER
+  // One register drives the address pins of both macro ports. MBIST holds
+  // off functional accesses while it runs, so the address follows the
+  // controller whenever it is enabled. The register is on the BIST reset
+  // because a datapath reset may be set while MBIST runs.
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      addr_q <= '0;
+    end else begin
+      addr_q <= bist_en ? bist_addr : addr;
     end
   end
 
@@ -75,15 +85,12 @@ module sram_512x64 (
   );
 
   // BIST
-  sram_bist #(
-    .ADDR_WIDTH (9)
-  ) u_bist (
+  sram_bist u_bist (
     .clk          (clk),
     .rst_n        (bist_rst_n),
     .bist_en      (bist_en),
     .bist_write   (bist_write),
     .bist_compare (bist_compare),
-    .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_fail),
@@ -94,7 +101,6 @@ module sram_512x64 (
     .pin_men      (bist_pin_men),
     .pin_wen      (bist_pin_wen),
     .pin_ren      (bist_pin_ren),
-    .pin_addr     (bist_pin_addr),
     .pin_din      (bist_pin_din)
   );
 
@@ -114,7 +120,7 @@ module sram_512x64 (
     .A_BIST_MEN  (bist_pin_men),
     .A_BIST_WEN  (bist_pin_wen),
     .A_BIST_REN  (bist_pin_ren),
-    .A_BIST_ADDR (bist_pin_addr),
+    .A_BIST_ADDR (addr_q),
     .A_BIST_DIN  (bist_pin_din),
     .A_BIST_BM   ({64{1'b1}})
   );

@@ -1,7 +1,5 @@
 // BIST side of an SRAM wrapper: macro BIST pins, access guard and read compare.
-module sram_bist #(
-  parameter int ADDR_WIDTH = 9
-) (
+module sram_bist (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -9,7 +7,6 @@ module sram_bist #(
   input  logic                  bist_en,
   input  logic                  bist_write,
   input  logic                  bist_compare,
-  input  logic [ADDR_WIDTH-1:0] bist_addr,
   input  logic [1:0]            bist_pattern,
   input  logic                  bist_clear,
   output logic                  bist_fail,
@@ -22,11 +19,11 @@ module sram_bist #(
   output logic                  pin_men,
   output logic                  pin_wen,
   output logic                  pin_ren,
-  output logic [ADDR_WIDTH-1:0] pin_addr,
   output logic [63:0]           pin_din
 );
 
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 64 / GROUPS;
 
   logic              enable_q;
   logic              steady;
@@ -63,14 +60,12 @@ module sram_bist #(
       pin_men <= 1'b0;
       pin_wen <= 1'b0;
       pin_ren <= 1'b0;
-      pin_addr <= '0;
       data_even_q <= 1'b0;
       data_odd_q <= 1'b0;
     end else begin
       pin_men <= steady && bist_en && (bist_write || bist_compare);
       pin_wen <= bist_write;
       pin_ren <= bist_compare && !bist_write;
-      pin_addr <= bist_addr;
       data_even_q <= bist_pattern[0];
       data_odd_q <= bist_pattern[0] ^ bist_pattern[1];
     end
@@ -83,8 +78,8 @@ module sram_bist #(
 
   // COMPARE PIPELINE
   // The read data is registered two edges after the macro pins. The compare
-  // then takes two more: each group of eight neighbouring bits is reduced into
-  // its own flag register, and only the flags meet in the sticky fail bit.
+  // then takes two more: each group of sixteen neighbouring bits is reduced
+  // into its own flag register, and only the flags meet in the sticky fail bit.
   // The read register spans the macro's whole pin edge, so one reduction over
   // all 64 bits in a single cycle would be a long wire behind a wide gate.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,12 +100,12 @@ module sram_bist #(
 
   // Each half of a group holds one value, so a reduction replaces a full compare.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-    logic [3:0] even_bits;
-    logic [3:0] odd_bits;
+    logic [GROUP_BITS/2-1:0] even_bits;
+    logic [GROUP_BITS/2-1:0] odd_bits;
 
-    for (genvar i = 0; i < 4; i++) begin : gen_split
-      assign even_bits[i] = read_data[8*g + 2*i];
-      assign odd_bits[i] = read_data[8*g + 2*i + 1];
+    for (genvar i = 0; i < GROUP_BITS / 2; i++) begin : gen_split
+      assign even_bits[i] = read_data[GROUP_BITS*g + 2*i];
+      assign odd_bits[i] = read_data[GROUP_BITS*g + 2*i + 1];
     end
 
     assign group_mismatch[g] = (expect_2_q[0] ? !(&even_bits) : (|even_bits))

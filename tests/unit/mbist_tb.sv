@@ -5,6 +5,7 @@ module mbist_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic dp_rst_n = 1'b0;                 // datapath reset of the wrappers
   always #4.3475 clk = !clk;
 
   logic                    start = 1'b0;
@@ -56,7 +57,7 @@ module mbist_tb;
 
   stripe_buffer u_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (dp_rst_n),
     .bist_rst_n      (rst_n),
     .buf_req_valid   (req_valid),
     .buf_req_write   (req_write),
@@ -87,7 +88,7 @@ module mbist_tb;
 
   sram_64x64 u_ctx_host (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (dp_rst_n),
     .bist_rst_n   (rst_n),
     .req          (1'b0),
     .write        (1'b0),
@@ -105,7 +106,7 @@ module mbist_tb;
 
   sram_64x64 u_ctx_member (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (dp_rst_n),
     .bist_rst_n   (rst_n),
     .req          (1'b0),
     .write        (1'b0),
@@ -212,6 +213,7 @@ module mbist_tb;
   initial begin
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
+    dp_rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
     // Requests held during the run must wait for its end
@@ -255,6 +257,17 @@ module mbist_tb;
         wait (dut.state_q == dut.RUN && dut.background_q && dut.element_q == 3'd5 && dut.addr_q == 9'd400);
         u_buffer.gen_bank[2].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][40] =
           !u_buffer.gen_bank[2].u_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[511][40];
+      end
+    join
+
+    // A datapath reset in the middle of the run must not disturb it
+    fork
+      run('0, "datapath reset during the run");
+      begin
+        repeat (3000) @(posedge clk);
+        dp_rst_n <= 1'b0;
+        repeat (500) @(posedge clk);
+        dp_rst_n <= 1'b1;
       end
     join
 

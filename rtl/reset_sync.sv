@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan drives the reset straight from its pad so that it is controllable in shift.
-  assign rst_sync_n = test_mode ? rst_n : release_q;
+  // Scan drives the reset straight from its pad so that it is controllable in
+  // shift. The bypass is a kit cell so that synthesis cannot merge the raw
+  // reset into the logic behind it, where it would bypass the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0(release_q),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_sync_n)
+  );
 
 endmodule

@@ -21,6 +21,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# KIT VIEWS
+# The pad ring's cells and the bond pads are read with the kit's core views.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -92,3 +99,52 @@ input_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["gen_link_pads*.u_host_tx/pad", "gen_link_pads*.u_drive_tx/pad", "u_pad_host_tx_frame/pad", "u_pad_drive_tx_frame/pad", "u_pad_spi_miso/pad"]
 reason = "10 pF board load on the link and SPI outputs, above the pad's max_capacitance but within its tables"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches eight chains from the receive input registers to the transmit output registers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to lclk or back"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.u_rx_fifo.write_gray", "u_core.u_host_port.u_rx_fifo.read_gray", "u_core.u_host_port.u_tx_fifo.write_gray", "u_core.u_host_port.u_tx_fifo.read_gray", "u_core.u_drive_port.u_rx_fifo.write_gray", "u_core.u_drive_port.u_rx_fifo.read_gray", "u_core.u_drive_port.u_tx_fifo.write_gray", "u_core.u_drive_port.u_tx_fifo.read_gray"]
+reason = "Gray-coded pointers of the link FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.go_toggle", "u_core.u_host_port.held", "u_core.u_host_port.stopped", "u_core.u_drive_port.go_toggle", "u_core.u_drive_port.held", "u_core.u_drive_port.stopped", "u_core.u_spi.host_reset", "u_core.u_spi.drive_reset", "u_core.u_spi.response_toggle", "u_core.u_spi.u_slave.request_toggle"]
+reason = "single-bit levels and toggles between the port halves and between the SPI and clk domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.u_rx_fifo.gen_row[*].gen_part[*].data", "u_core.u_host_port.u_rx_fifo.gen_row[*].tag", "u_core.u_drive_port.u_rx_fifo.gen_row[*].gen_part[*].data", "u_core.u_drive_port.u_rx_fifo.gen_row[*].tag", "u_core.u_host_port.u_tx_fifo.gen_row[*].gen_part[*].data", "u_core.u_host_port.u_tx_fifo.gen_row[*].tag", "u_core.u_drive_port.u_tx_fifo.gen_row[*].gen_part[*].data", "u_core.u_drive_port.u_tx_fifo.gen_row[*].tag"]
+reason = "FIFO rows are read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.u_fis_tx.frame_ndw", "u_core.u_host_port.u_fis_tx.frame_sectors", "u_core.u_drive_port.u_fis_tx.frame_ndw", "u_core.u_drive_port.u_fis_tx.frame_sectors"]
+reason = "the frame length is held while the synchronized start toggle starts the transmit lane"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.u_slave.shift_in", "u_core.u_spi.u_slave.request_address", "u_core.u_spi.u_slave.request_kind", "u_core.u_spi.response_data"]
+reason = "SPI command and answer words are held while the request or response toggle crosses"
+
+# POWER
+# The workload run prints the window of its saturated traffic.
+[power]
+mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

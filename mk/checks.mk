@@ -1,0 +1,116 @@
+# PROJECT CHECKS ON A LAYOUT
+# Each check takes the database in CHECK_DB (default the finished layout) and
+# its DEF in CHECK_DEF. Each has a bad-input twin that passes only when the
+# check fails on a copy of that database spoiled on purpose.
+CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+CHECK_BUILD := build/checks
+CHECK_DB ?= build/flow/final/starling.odb
+CHECK_DEF ?= $(CHECK_DB:.odb=.def)
+CHECK_NAME ?= $(basename $(notdir $(CHECK_DB)))
+CHECK_DIR = $(CHECK_BUILD)/$(CHECK_NAME)
+CHECK_CPUS ?= $(FLOW_CPUS)
+CHECK_THREADS ?= 1
+CHECK_PNR = taskset -c $(CHECK_CPUS) $(PNR_RUN)
+CHECK_PY = taskset -c $(CHECK_CPUS) python3
+CHECK_LINK_TABLE ?= $(CHECK_DIR)/link_timing.rst
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_TECH_LEF := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECK_CELL_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_KIT)/sg13g2_io/lef/sg13g2_io.lef
+CHECK_TRUNK_ARGS = --tech-lef $(CHECK_TECH_LEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) --clock clk:spacing --clock lclk
+
+CHECK_NAMES := lclk trunks em ir utilization link_timing
+.PHONY: checks checks_bad $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
+checks: $(addprefix check_,$(CHECK_NAMES))
+checks_bad: $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
+
+$(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES))): PNR_THREADS = $(CHECK_THREADS)
+$(addprefix $(CHECK_DIR)/,grid/analysis.txt bad_grid/analysis.txt bad/lclk.odb bad/grid.odb bad/utilization.odb): \
+  PNR_THREADS = $(CHECK_THREADS)
+
+# A bad input passes only where its check gives its own FAIL verdict on it.
+define check_expect_failure
+@mkdir -p $(dir $(3))
+@if $(2) > $(3) 2>&1; then cat $(3); echo "FAIL  $(1) passed its bad input"; exit 1; fi
+@grep -v '^read \|^\[INFO\|generated-by' $(3) | tail -n 40 || true
+@grep -q '^FAIL  $(1) ' $(3) || { echo "FAIL  $(1) stopped on its bad input without its own verdict"; exit 1; }
+@echo "$(1) failed on its bad input, as it must"
+endef
+
+# LCLK INSERTION AND PORT REGISTERS
+check_lclk:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) $(CHECK_PNR) scripts/checks/lclk_insertion.tcl 2>&1 | tee $(CHECK_DIR)/lclk.log
+
+$(CHECK_DIR)/bad/lclk.odb: $(CHECK_DB) scripts/checks/bad_lclk.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_BAD=$@ $(CHECK_PNR) scripts/checks/bad_lclk.tcl
+
+check_lclk_bad: $(CHECK_DIR)/bad/lclk.odb
+	$(call check_expect_failure,lclk_insertion,CHECK_DB=$< $(CHECK_PNR) scripts/checks/lclk_insertion.tcl,$(CHECK_DIR)/bad/lclk.log)
+
+# CLOCK TRUNKS
+check_trunks:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PY) scripts/checks/check_trunks.py --def $(CHECK_DEF) $(CHECK_TRUNK_ARGS) 2>&1 | tee $(CHECK_DIR)/trunks.log
+
+$(CHECK_DIR)/bad/trunks.def: $(CHECK_DEF) scripts/checks/bad_trunks.py
+	@mkdir -p $(@D)
+	$(CHECK_PY) scripts/checks/bad_trunks.py --def $(CHECK_DEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) \
+	  --clock clk --clock lclk --out $@
+
+check_trunks_bad: $(CHECK_DIR)/bad/trunks.def
+	$(call check_expect_failure,trunks,$(CHECK_PY) scripts/checks/check_trunks.py --def $< $(CHECK_TRUNK_ARGS),$(CHECK_DIR)/bad/trunks.log)
+
+# POWER GRID
+# One analysis serves the current and the drop check.
+$(CHECK_DIR)/grid/analysis.txt: $(CHECK_DB) scripts/checks/power_grid.tcl scripts/checks/open.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+
+$(CHECK_DIR)/bad/grid.odb: $(CHECK_DB) scripts/checks/bad_grid.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_BAD=$@ $(CHECK_PNR) scripts/checks/bad_grid.tcl
+
+$(CHECK_DIR)/bad_grid/analysis.txt: $(CHECK_DIR)/bad/grid.odb scripts/checks/power_grid.tcl scripts/checks/open.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+
+check_em: $(CHECK_DIR)/grid/analysis.txt
+	$(CHECK_PY) scripts/checks/check_em.py --analysis $(<D) --lef $(CHECK_TECH_LEF) 2>&1 | tee $(CHECK_DIR)/em.log
+
+check_em_bad: $(CHECK_DIR)/bad_grid/analysis.txt
+	$(call check_expect_failure,em,$(CHECK_PY) scripts/checks/check_em.py --analysis $(<D) --lef $(CHECK_TECH_LEF),$(CHECK_DIR)/bad/em.log)
+
+check_ir: $(CHECK_DIR)/grid/analysis.txt
+	$(CHECK_PY) scripts/checks/check_ir.py --analysis $(<D) 2>&1 | tee $(CHECK_DIR)/ir.log
+
+check_ir_bad: $(CHECK_DIR)/bad_grid/analysis.txt
+	$(call check_expect_failure,ir,$(CHECK_PY) scripts/checks/check_ir.py --analysis $(<D),$(CHECK_DIR)/bad/ir.log)
+
+# UTILIZATION AND SIZE
+check_utilization:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) $(CHECK_PNR) scripts/checks/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
+
+$(CHECK_DIR)/bad/utilization.odb: $(CHECK_DB) scripts/checks/bad_utilization.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_BAD=$@ $(CHECK_PNR) scripts/checks/bad_utilization.tcl
+
+check_utilization_bad: $(CHECK_DIR)/bad/utilization.odb
+	$(call check_expect_failure,utilization,CHECK_DB=$< $(CHECK_PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/bad/utilization.log)
+
+# LINK-PORT TIMING
+# The data sheet's table is scripts/checks/link_port_timing.rst, written by
+# this target from the finished layout with CHECK_LINK_TABLE set to that file.
+check_link_timing:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_TABLE=$(CHECK_LINK_TABLE) $(CHECK_PNR) scripts/checks/link_timing.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/link_timing.log
+
+check_link_timing_bad: $(CHECK_DIR)/bad/lclk.odb
+	$(call check_expect_failure,link_timing,CHECK_DB=$< CHECK_TABLE=$(CHECK_DIR)/bad/link_timing.rst \
+	  $(CHECK_PNR) scripts/checks/link_timing.tcl,$(CHECK_DIR)/bad/link_timing.log)
+
+# The Makefile's own first target stays the default.
+.DEFAULT_GOAL := $(CHECK_DEFAULT_GOAL)

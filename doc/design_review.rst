@@ -120,9 +120,9 @@ Second review cases
      - ERR on bad status in either direction; member writes wait for good status on all host frames of the row
      - ``errors``
    * - S4
-     - A timed-out member tag is reused while the drive still owns it
-     - The tag stays reserved and its late frames are dropped until firmware reports the member reset
-     - ``timeouts``; protocol model fault switch 4
+     - A timed-out or aborted member tag is reused while the drive still owns it
+     - The tag stays reserved and its late frames are dropped until firmware reports the member reset, and an aborted one also until its completion, its error or a drive port reset
+     - ``timeouts``, ``errors``; protocol model fault switch 4
    * - S5
      - Ports run while the datapath reset or MBIST owns the memories
      - Both accepted only when both lanes have stopped; port resets are held until they end

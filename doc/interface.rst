@@ -211,6 +211,14 @@ to ``MEMBER_RESET_DONE``, so the drive can never execute a late copy over
 newer data. ``MEMBER_RESET_DONE`` also ends every other outstanding command
 of that member as aborted.
 
+A command aborted through ``MEMBER_ABORT`` keeps its drive tag in the same
+way until the chip can receive no more frames for it: a Set Device Bits FIS
+that names the tag (with or without ERR), ``MEMBER_RESET_DONE`` for its
+member, a drive port reset, or its member marked failed. Only then does it
+end as aborted, so a rerun or reissue never takes the tag while the drive
+may still use it. If none of these comes before the member timeout, the
+command times out instead.
+
 After any reset the drive port refuses member frames (DMA Setup, Data and
 Set Device Bits frames of member commands are discarded) until firmware has
 reset the members through the mailbox and set ``CONTROL.drive_enable``.

@@ -162,7 +162,8 @@ module dispatcher
     T_END_SKIP,      // member marked failed under the command
     T_RESERVED,      // timed out, kept until firmware resets the member
     T_WAIT_RESET,    // timed-out write, reissued after the member reset
-    T_PARKED         // holds a buffer list that no member command uses
+    T_PARKED,        // holds a buffer list that no member command uses
+    T_ABORTED        // aborted by firmware, its frames may still arrive
   } tag_state_t;
 
   // DESCRIPTORS AND OPERATION STATE
@@ -1904,7 +1905,7 @@ module dispatcher
           ended = T_END_OK;
         end else if (abort_valid && (abort_member == member)
                      && (abort_tag == 4'(t % MEMBER_TAGS))) begin
-          ended = T_END_ABORT;
+          ended = failed_live[member] ? T_END_ABORT : T_ABORTED;
         end else if (reset_done) begin
           // a member reset by firmware is not the member's fault, like a port reset
           ended = T_END_PORT;
@@ -1984,6 +1985,16 @@ module dispatcher
             end
           end
 
+          // The drive may still send the aborted command's data and completion, so the
+          // tag is not reused until one of them, the member reset or a port reset ends it.
+          T_ABORTED: begin
+            if (drive_reset || failed_live[member] || sdb_fail[t] || sdb_done[t] || reset_done) begin
+              tag_state[t] <= T_END_ABORT;
+            end else if (tag_age[t] >= 3'd5) begin
+              tag_state[t] <= T_END_TIMEOUT;
+            end
+          end
+
           // end processing
           default: begin
             if (end_valid && (end_pick == 6'(t))) begin
@@ -1997,7 +2008,8 @@ module dispatcher
             || (tx_accept && !tx_last_data && (tx_last_tag == 6'(t)))) begin
           tag_age[t] <= '0;
         end else if (tick && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
-                              || (tag_state[t] == T_DATA_SENT)) && (tag_age[t] != 3'd7)) begin
+                              || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_ABORTED))
+                     && (tag_age[t] != 3'd7)) begin
           tag_age[t] <= tag_age[t] + 3'd1;
         end
 
@@ -2538,7 +2550,7 @@ module dispatcher
           tag_state_t state;
           state = tag_state[m * MEMBER_TAGS + i];
           count = count + 4'((state == T_SENT) || (state == T_DATA_DUE) || (state == T_DATA_SENT)
-                             || (state == T_RESERVED) || (state == T_WAIT_RESET));
+                             || (state == T_RESERVED) || (state == T_WAIT_RESET) || (state == T_ABORTED));
         end
         member_busy[m] <= count;
         busy = busy + 7'(member_busy[m]);

@@ -113,8 +113,21 @@ reason = "lockup latches where a scan chain passes from clk to lclk or back"
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers and come from the rst_n pad, which the tester holds high during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_slave.*"]
+reason = "spi_sck runs only while spi_cs_n is low; the interface specification holds spi_cs_n high during rst_n and starts a transfer at least 200 ns after rst_n rises, so the SPI registers leave reset with their clock stopped"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func", "bist"]
 reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each clock domain"
 
 [[crossing]]

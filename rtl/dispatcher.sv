@@ -1830,7 +1830,7 @@ module dispatcher
       if (cfg_timeout == 16'd0) begin
         tick_count <= '0;
       end else if (tick_count == 24'd0) begin
-        tick_count <= {cfg_timeout, 8'hFF};
+        tick_count <= {cfg_timeout, 8'h00} - 24'd1;
         tick <= 1'b1;
       end else begin
         tick_count <= tick_count - 24'd1;

@@ -58,7 +58,7 @@ module mbist_tb;
   endfunction
 
   // SPI MASTER
-  // Mode 0: data changes 20 ns after a rising edge and is sampled on the next.
+  // Mode 0, with data changed 20 ns after each rising edge and sampled on the next
   task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [31:0] data,
                               output logic [31:0] answer);
     logic [47:0] bits;
@@ -149,7 +149,7 @@ module mbist_tb;
       force_stuck_bit(fault_macro);
     end
 
-    // Chip reset, then the SPI port may start 200 ns later
+    // Chip reset, then 200 ns before the first transfer
     #20ns;
     rst_n = 1'b0;
     #100ns;

@@ -588,6 +588,7 @@ module dispatcher_tb;
   int  lost_commands = 0;
   int  late_answers = 0;
   member_cmd_t lost [$];
+  member_cmd_t aborted_cmds [$];   // aborted by firmware, still answered by the drive
 
   function automatic bit stale(input int generation, input int member_gen, input int member);
     return (generation != drive_generation) || (member_gen != member_generation[member]);
@@ -618,7 +619,8 @@ module dispatcher_tb;
     drive_rx_msg_valid = 1'b0;
   endtask
 
-  task automatic run_command(input member_cmd_t c, input bit late, input int generation, input int member_gen);
+  task automatic run_command(input member_cmd_t c, input bit late, input int generation, input int member_gen,
+                             input bit keep_tag = 1'b0);
     logic [6:0][31:0] dw;
     bit fail;
     if (stale(generation, member_gen, c.member)) begin
@@ -699,7 +701,7 @@ module dispatcher_tb;
     dw = '0;
     dw[0] = {8'h00, fail ? 8'h41 : 8'h40, 4'h4, 4'(c.member), FIS_SET_DEVICE_BITS};
     dw[1] = 32'(1) << c.tag;
-    if (!late) begin
+    if (!keep_tag) begin
       drive_tag_busy[c.member][c.tag] = 1'b0;
     end
     send_message(MSG_FIS, dw, 1'b1, 5'd0);
@@ -714,6 +716,12 @@ module dispatcher_tb;
         ncq_dropped.push_back(drive_queue[i]);
         drive_tag_busy[m][drive_queue[i].tag] = 1'b0;
         drive_queue.delete(i);
+      end
+    end
+    for (int i = aborted_cmds.size() - 1; i >= 0; i--) begin
+      if (aborted_cmds[i].member == m) begin
+        drive_tag_busy[m][aborted_cmds[i].tag] = 1'b0;
+        aborted_cmds.delete(i);
       end
     end
     message_generation = drive_generation;
@@ -737,6 +745,11 @@ module dispatcher_tb;
         c = lost.pop_front();
         late_budget--;
         late_answers++;
+        run_command(c, 1'b1, drive_generation, member_generation[c.member], 1'b1);
+      end else if (aborted_cmds.size() != 0 && $urandom_range(0, 100) == 0 && !drive_reset) begin
+        // the drive answers a command that firmware has aborted, and the chip drops it
+        member_cmd_t c;
+        c = aborted_cmds.pop_front();
         run_command(c, 1'b1, drive_generation, member_generation[c.member]);
       end else if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
         member_cmd_t c;
@@ -777,6 +790,7 @@ module dispatcher_tb;
     drive_generation++;
     drive_queue.delete();
     lost.delete();
+    aborted_cmds.delete();
     for (int m = 0; m < 5; m++) begin
       for (int t = 0; t < 12; t++) begin
         drive_tag_busy[m][t] = 1'b0;
@@ -799,6 +813,11 @@ module dispatcher_tb;
         lost.delete(i);
       end
     end
+    for (int i = aborted_cmds.size() - 1; i >= 0; i--) begin
+      if (aborted_cmds[i].member == m) begin
+        aborted_cmds.delete(i);
+      end
+    end
     for (int t = 0; t < 12; t++) begin
       drive_tag_busy[m][t] = 1'b0;
     end
@@ -815,7 +834,7 @@ module dispatcher_tb;
       pick = $urandom_range(0, drive_queue.size() - 1);
       c = drive_queue[pick];
       drive_queue.delete(pick);
-      drive_tag_busy[c.member][c.tag] = 1'b0;
+      aborted_cmds.push_back(c);
       @(negedge clk);
       member_abort_valid = 1'b1;
       member_abort_member = 3'(c.member);

@@ -27,6 +27,7 @@ module dispatcher
   input  logic [4:0]              member_reset_done_mask,
   output logic [4:0]              hw_failed_set,
   output logic [6:0]              member_cmds_out,
+  output logic [4:0]              member_timeout_set,
 
   // LOCK TABLE
   input  logic                    new_valid,
@@ -1396,8 +1397,10 @@ module dispatcher
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hw_failed_set <= '0;
+      member_timeout_set <= '0;
     end else begin
       hw_failed_set <= fail_mask;
+      member_timeout_set <= (end_valid && (tag_state[end_pick] == T_END_TIMEOUT)) ? 5'(1 << end_member) : 5'd0;
     end
   end
 

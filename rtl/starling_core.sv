@@ -69,10 +69,6 @@ module starling_core
   logic [4:0]  member_error_set;
   logic [4:0]  member_timeout_set;
 
-  // TIMEOUT EVENTS
-  // The dispatcher does not report timed-out member commands yet.
-  assign member_timeout_set = '0;
-
   // The datapath reset is a register bit released on a clk edge, so its
   // release is timed as a recovery check. Scan holds it off.
   assign dp_rst_n = clk_rst_n & (test_mode | ~datapath_reset);
@@ -501,6 +497,7 @@ module starling_core
     .member_reset_done_mask  (member_reset_done_mask),
     .hw_failed_set           (hw_failed_set),
     .member_cmds_out         (member_cmds_out),
+    .member_timeout_set      (member_timeout_set),
     .new_valid               (new_valid),
     .new_entry               (new_entry),
     .new_tag                 (new_tag),

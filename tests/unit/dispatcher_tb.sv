@@ -41,6 +41,7 @@ module dispatcher_tb;
   logic [4:0]       member_reset_done_mask = '0;
   logic [4:0]       hw_failed_set;
   logic [6:0]       member_cmds_out;
+  logic [4:0]       member_timeout_set;
 
   logic             cmd_valid = 1'b0;
   logic             cmd_ready;
@@ -778,9 +779,15 @@ module dispatcher_tb;
   end
 
   // firmware side: failed members, member resets and aborts
+  int timeouts_reported = 0;
+
   always @(posedge clk) begin
     if (rst_n && hw_failed_set != 0) begin
       cfg_failed_members <= cfg_failed_members | hw_failed_set;
+    end
+    if (rst_n && member_timeout_set != 0) begin
+      check(cfg_timeout != 0, "timeout reported with the timeout off");
+      timeouts_reported++;
     end
   end
 
@@ -1145,6 +1152,7 @@ module dispatcher_tb;
     read_back(0, 420);
     wait_idle();
     check(lost_commands > 0, "member commands timed out");
+    check(timeouts_reported > 0, "timed-out commands reported");
     check_rows(3, 0, 420);
     cfg_timeout = '0;
     lose_budget = 0;

@@ -2,6 +2,8 @@
 # Each check takes the database in CHECK_DB (default the finished layout) and
 # its DEF in CHECK_DEF. Each has a bad-input twin that passes only when the
 # check fails on a copy of that database spoiled on purpose.
+include tools/netlist_sim.mk
+
 CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CHECK_BUILD := build/checks
 CHECK_DB ?= build/flow/final/starling.odb
@@ -10,8 +12,9 @@ CHECK_NAME ?= $(basename $(notdir $(CHECK_DB)))
 CHECK_DIR = $(CHECK_BUILD)/$(CHECK_NAME)
 CHECK_CPUS ?= $(FLOW_CPUS)
 CHECK_THREADS ?= 1
-CHECK_PNR = taskset -c $(CHECK_CPUS) $(PNR_RUN)
-CHECK_PY = taskset -c $(CHECK_CPUS) python3
+CHECK_PNR = $(CHECK_PIN) $(PNR_RUN)
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_PY = $(CHECK_PIN) python3
 CHECK_LINK_TABLE ?= $(CHECK_DIR)/link_timing.rst
 
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -62,19 +65,42 @@ $(CHECK_DIR)/bad/trunks.def: $(CHECK_DEF) scripts/checks/bad_trunks.py
 check_trunks_bad: $(CHECK_DIR)/bad/trunks.def
 	$(call check_expect_failure,trunks,$(CHECK_PY) scripts/checks/check_trunks.py --def $< $(CHECK_TRUNK_ARGS),$(CHECK_DIR)/bad/trunks.log)
 
+# WORKLOAD ACTIVITY
+# The testbench's workload run at the checkout's last commit, with the core's
+# signals dumped in 24 slices of 10 us across its window.
+CHECK_ACTIVITY := $(CHECK_BUILD)/activity
+CHECK_SIM_MODELS := $(addprefix $(CHECK_KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v)
+CHECK_ACTIVITY_ARGS := +test=workload +seed=1 +activity_vcd=../activity.vcd +activity_start_ns=410000 \
+  +activity_slice_ns=10000 +activity_gap_ns=90000 +activity_slices=24
+
+$(CHECK_ACTIVITY)/rate.txt: scripts/checks/activity_window.sv scripts/checks/toggle_rate.py
+	rm -rf $(@D)/src
+	mkdir -p $(@D)/src
+	git archive HEAD rtl tb tests design.json | tar -x -C $(@D)/src
+	cd $(@D)/src && python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  print("\n".join(sys.argv[1:] + design["files"] + design["bench"]["files"]))' \
+	  $(CHECK_SIM_MODELS) $(abspath scripts/checks/activity_window.sv) > files.f
+	cd $(@D)/src && $(CHECK_PIN) $(NETLIST_SIM) $(NETLIST_SIM_INCLUDE)tb $(NETLIST_SIM_FILES) files.f \
+	  $(NETLIST_SIM_TOP) starling_tb $(NETLIST_SIM_TOP) activity_window $(CHECK_ACTIVITY_ARGS) > ../run.log 2>&1 || true
+	$(CHECK_PY) scripts/checks/toggle_rate.py --vcd $(@D)/activity.vcd --log $(@D)/run.log --out $@
+
 # POWER GRID
 # One analysis serves the current and the drop check.
-$(CHECK_DIR)/grid/analysis.txt: $(CHECK_DB) scripts/checks/power_grid.tcl scripts/checks/open.tcl
+$(CHECK_DIR)/grid/analysis.txt: $(CHECK_DB) $(CHECK_ACTIVITY)/rate.txt scripts/checks/power_grid.tcl scripts/checks/open.tcl
 	@mkdir -p $(@D)
-	CHECK_DB=$(CHECK_DB) CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+	CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(CHECK_ACTIVITY)/rate.txt CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl \
+	  2>&1 | tee $(@D)/grid.log
 
 $(CHECK_DIR)/bad/grid.odb: $(CHECK_DB) scripts/checks/bad_grid.tcl
 	@mkdir -p $(@D)
 	CHECK_DB=$(CHECK_DB) CHECK_BAD=$@ $(CHECK_PNR) scripts/checks/bad_grid.tcl
 
-$(CHECK_DIR)/bad_grid/analysis.txt: $(CHECK_DIR)/bad/grid.odb scripts/checks/power_grid.tcl scripts/checks/open.tcl
+$(CHECK_DIR)/bad_grid/analysis.txt: $(CHECK_DIR)/bad/grid.odb $(CHECK_ACTIVITY)/rate.txt scripts/checks/power_grid.tcl scripts/checks/open.tcl
 	@mkdir -p $(@D)
-	CHECK_DB=$< CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+	CHECK_DB=$< CHECK_ACTIVITY=$(CHECK_ACTIVITY)/rate.txt CHECK_OUT=$(@D) $(CHECK_PNR) scripts/checks/power_grid.tcl \
+	  2>&1 | tee $(@D)/grid.log
 
 check_em: $(CHECK_DIR)/grid/analysis.txt
 	$(CHECK_PY) scripts/checks/check_em.py --analysis $(<D) --lef $(CHECK_TECH_LEF) 2>&1 | tee $(CHECK_DIR)/em.log

@@ -9,44 +9,46 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
 
 # ACTIVITY
-# Every net that is not a clock toggles at the stated rate per clk cycle,
-# clocks run at their own rate and every clock gate is open. The checks scale
-# the result to 1.25 times this load.
-set toggle_rate 0.2
+# Every net that is not a clock toggles at the peak rate that the workload
+# run showed, clocks run at their own rate and every clock gate is open. The
+# checks scale the result to 1.25 times this load.
+set activity_file $::env(CHECK_ACTIVITY)
+set toggle_rate ""
+set channel [open $activity_file]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "peak"} {
+    set toggle_rate [lindex $line 1]
+  }
+}
+close $channel
+if {![string is double -strict $toggle_rate] || $toggle_rate <= 0} {
+  error "no peak toggle rate in $activity_file"
+}
 set_power_activity -global -activity $toggle_rate
 set_power_activity -input -activity $toggle_rate
 report_power -corner typ
 report_power -corner typ -format json > $out/power.json
 
 # SOURCES
-# One source over the core supply bus of each supply pad. The bus inside the
-# pad ring is part of the pad cells' pins, which the analysis takes as wires.
-set supply_pads {VDD {sg13g2_IOPadVdd vdd} VSS {sg13g2_IOPadVss vss}}
+# One source on the bond pad of each supply pad, on its top metal. The bus in
+# the pad ring belongs to the pad cells' pins, which the analysis takes as
+# wires.
 set supply_volts [list VDD [dict get $corner_volts typ] VSS 0.0]
 dict for {net_name volts} $supply_volts {
-  lassign [dict get $supply_pads $net_name] pad_master pin
   set sources [open $out/sources_$net_name.csv w]
   set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $pad_master} continue
-    set transform [$inst getTransform]
-    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        # The bus lies 140 um and more from the pad's outer edge.
-        if {[[$shape getTechLayer] getName] ne "TopMetal1" || [$shape yMin] < 140000} continue
-        set rect [odb::Rect]
-        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        $transform apply $rect
-        puts $sources "[um [expr {([$rect xMin] + [$rect xMax]) / 2}]], [um [expr {([$rect yMin] + [$rect yMax]) / 2}]],\
-          [um [expr {min([$rect dx], [$rect dy])}]], $volts"
-        incr count
-      }
-    }
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} continue
+    set box [$inst getBBox]
+    puts $sources "[um [expr {([$box xMin] + [$box xMax]) / 2}]], [um [expr {([$box yMin] + [$box yMax]) / 2}]],\
+      [um [expr {min([$box dx], [$box dy])}]], $volts"
+    incr count
   }
   close $sources
-  puts "sources of $net_name: $count pads"
+  puts "sources of $net_name: $count bond pads"
   if {$count == 0} {
-    error "no supply pad of $net_name found"
+    error "no bond pad of $net_name found"
   }
 }
 
@@ -118,4 +120,5 @@ puts $summary "database $database"
 puts $summary "corner typ"
 puts $summary "supply_v [dict get $corner_volts typ]"
 puts $summary "toggle_rate $toggle_rate"
+puts $summary "activity $activity_file"
 close $summary

@@ -370,6 +370,28 @@ module dispatcher
     end
   end
 
+  // COMMANDS BEYOND THE LAST ROW
+  // The mapper flags every row from the first one past the last row on, so the flag of a
+  // command's last row tells whether any of its rows is beyond. Rows of a command wait
+  // for that last row before they are admitted, and then all of them end with ERR.
+  logic        open_valid;         // rows of a command still arriving
+  logic [5:0]  open_tag;
+  logic [31:0] tag_beyond;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_tag <= '0;
+      tag_beyond <= '0;
+    end else if (new_valid) begin
+      open_valid <= !new_last;
+      open_tag <= new_tag;
+      if (new_last) begin
+        tag_beyond[new_tag[4:0]] <= new_row[32];
+      end
+    end
+  end
+
   // ==========================================================================
   // CONFIGURATION
   // ==========================================================================
@@ -934,7 +956,7 @@ module dispatcher
 
   assign scan_outside = ((seq_scan - ring_oldest) >= (ring_tail - ring_oldest));
   assign scan_entry = ring_entry[seq_scan[RB-1:0]];
-  assign scan_candidate = ring_live[seq_scan[RB-1:0]]
+  assign scan_candidate = ring_live[seq_scan[RB-1:0]] && !(open_valid && (desc_tag[scan_entry] == open_tag))
                        && (op_stage[scan_entry] == ST_ALLOC) && !entry_blocked[scan_entry];
   // a scan step with nothing to start lends the planner to the XOR engine
   assign seq_idle = (seq_state == Q_SCAN) && !xor_holds_plan && (free_work == '0) && (wstart_work == '0)
@@ -1092,7 +1114,7 @@ module dispatcher
         end
 
         Q_CHECK: begin
-          if (sum_unrecoverable) begin
+          if (sum_unrecoverable || tag_beyond[desc_tag[seq_entry][4:0]]) begin
             if (is_oldest) begin
               starving <= 1'b0;
             end
@@ -2566,7 +2588,7 @@ module dispatcher
   logic unused_fields;
   assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:12],
                            drive_rx_msg_dw[0][31:17], drive_rx_msg_dw[0][15:14], drive_rx_msg_dw[0][12],
-                           new_row[43:32], new_members, new_offset, ctx_rdata[63:62]};
+                           new_row[43:33], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -1180,6 +1180,30 @@ module dispatcher_tb;
     end
     writes_only = 1'b0;
     cfg_failed_members = '0;
+
+    // commands that reach beyond the last row end in error and run no row operation
+    begin
+      int errors_before;
+      int done_before;
+      int issued_before;
+      int phases_before;
+      errors_before = commands_err;
+      done_before = commands_done;
+      issued_before = member_commands;
+      phases_before = read_phases + write_phase_count;
+      reset_array(3);
+      issue(free_tag(), (longint'(1) << 36) - 8, 16, 1'b0);
+      issue(free_tag(), (longint'(1) << 36) + 100, 8, 1'b0);
+      issue(free_tag(), (longint'(1) << 36) - 20, 40, 1'b1);
+      wait_idle();
+      reset_array(4);
+      issue(free_tag(), 3 * (longint'(1) << 35) - 4, 8, 1'b0);
+      wait_idle();
+      check(commands_err - errors_before == 4 && commands_done - done_before == 4,
+            "commands beyond the last row end in error");
+      check(member_commands == issued_before && read_phases + write_phase_count == phases_before,
+            "a command beyond the last row runs no row operation");
+    end
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);

@@ -101,7 +101,8 @@ def parse_route(words, start, ndr_name):
     return segments
 
 
-def read_def(path):
+def read_def(path, routed=()):
+    """Components, rules and net connections of a DEF, and the routing of the nets named in routed."""
     design = {"components": {}, "pin_nets": {}, "nets": {}, "rules": {}, "dbu": None}
     with open(path) as handle:
         for line in handle:
@@ -147,9 +148,10 @@ def read_def(path):
                     if "NONDEFAULTRULE" in item:
                         rule = item[item.index("NONDEFAULTRULE") + 1]
                     segments = []
-                    for position, word in enumerate(item):
-                        if word in ("ROUTED", "FIXED", "COVER") and item[position - 1] == "+" and not special:
-                            segments.extend(parse_route(item, position, rule))
+                    if name in routed and not special:
+                        for position, word in enumerate(item):
+                            if word in ("ROUTED", "FIXED", "COVER") and item[position - 1] == "+":
+                                segments.extend(parse_route(item, position, rule))
                     if special and name in design["nets"]:
                         continue
                     design["nets"][name] = {"pins": pins, "rule": rule, "segments": segments, "special": special}
@@ -221,13 +223,18 @@ def main():
     layers = read_layers(arguments.tech_lef)
     least_spacing = spacing_table_minimum(arguments.tech_lef)
     directions = read_pin_directions(arguments.cell_lef)
+    # The routing is read only for the trunks, in a second pass.
     design = read_def(arguments.def_file)
+    trunks = {}
+    for request in arguments.clock:
+        port, _, judge_spacing = request.partition(":")
+        trunks[request] = trunk_nets(design, directions, port, arguments.split_um)
+    design = read_def(arguments.def_file, {name for trunk in trunks.values() for name in trunk})
     dbu = design["dbu"]
 
     failed = False
-    for request in arguments.clock:
+    for request, trunk in trunks.items():
         port, _, judge_spacing = request.partition(":")
-        trunk = trunk_nets(design, directions, port, arguments.split_um)
         print(f"{port} trunk: {len(trunk)} nets from its pad to the first branch buffers")
         for name in trunk:
             net = design["nets"][name]

@@ -65,7 +65,7 @@ dict for {pin value} $arrivals {
   }
 }
 if {$failures} {
-  puts [format "FAIL  lclk_insertion  %d registers later than %.1f ns" $failures $insertion_limit_ns]
+  puts [format "FAIL  lclk_insertion  %d of %d registers later than %.1f ns" $failures [dict size $arrivals] $insertion_limit_ns]
 } else {
   puts [format "PASS  lclk_insertion  every lclk register within %.1f ns" $insertion_limit_ns]
 }
@@ -98,7 +98,8 @@ if {$ports_seen != $expected || $missing} {
     }
   }
   if {$port_failures} {
-    puts [format "FAIL  port_skew  %d port registers more than %.0f ps from the mean" $port_failures [expr {1000 * $port_spread_ns}]]
+    puts [format "FAIL  port_skew  %d of %d port registers more than %.0f ps from the mean" $port_failures \
+      [llength $port_arrivals] [expr {1000 * $port_spread_ns}]]
   } else {
     puts [format "PASS  port_skew  every port register within %.0f ps of the mean" [expr {1000 * $port_spread_ns}]]
   }

@@ -58,7 +58,7 @@ foreach problem [lrange $problems 0 19] {
   puts "problem  $problem"
 }
 if {[llength $problems] || $cells == 0} {
-  puts "FAIL  utilization  [llength $problems] instances or macros could not be counted in the core"
+  puts "FAIL  utilization  cells or macros missing, unplaced or outside the core: [llength $problems]"
   exit 1
 }
 puts [format "PASS  utilization  %.1f%% with %d instances" [expr {100 * $utilization}] [expr {$cells + $macros}]]

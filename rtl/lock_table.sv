@@ -46,7 +46,8 @@ module lock_table #(
 
   localparam int POINTER_BITS = $clog2(LOCK_ENTRIES);
 
-  logic [31:0]             key_q [LOCK_ENTRIES];
+  // Packed, because each entry is written on its own gated clock, which a memory cannot model.
+  logic [LOCK_ENTRIES-1:0][31:0] key_q;
   logic [LOCK_ENTRIES-1:0] valid_q;
   logic [LOCK_ENTRIES-1:0] blocked_q;
   logic [LOCK_ENTRIES-1:0] tail_q;       // youngest entry of its row

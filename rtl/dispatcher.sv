@@ -1722,6 +1722,14 @@ module dispatcher
   // A member may split the data of one read over several Data FISes.
   assign data_end_valid = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok && read_tag_valid[rx_member[2:0]];
   assign data_end_bad = data_end_valid && !rxq_good;
+
+  // a read completed before all its sectors arrived
+  logic read_short;
+  logic read_bad_now;
+
+  assign read_short = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && !rxq_error && read_tag_valid[rx_member[2:0]]
+                   && rxq_tags[read_tag[rx_member[2:0]]];
+  assign read_bad_now = data_end_bad || read_short;
   assign data_end_total = rx_received[rx_member[2:0]] + rxq_sectors[3:0];
 
   // NCQ ERROR
@@ -2042,11 +2050,7 @@ module dispatcher
         if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && (tx_last_tag == 6'(t))) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (data_end_bad && (rx_read_tag == 6'(t))) begin
-          tag_data_bad[t] <= 1'b1;
-        end
-        // completed before all its sectors arrived
-        if (sdb_done[t] && read_tag_valid[member] && (read_tag[member] == 4'(t % MEMBER_TAGS))) begin
+        if (read_bad_now && (rx_read_tag == 6'(t))) begin
           tag_data_bad[t] <= 1'b1;
         end
         if (end_valid && (end_pick == 6'(t))) begin

@@ -228,6 +228,7 @@ module dispatcher
   logic            preempt_valid;
   logic [EB-1:0]   preempt_entry;
   logic [EB-1:0]   host_entry;
+  logic [EB-1:0]   host_op;          // operation of the open data phase
   logic [EB-1:0]   seq_entry;
   logic            seq_err_valid;
   logic [4:0]      failed_live;
@@ -795,8 +796,15 @@ module dispatcher
   logic          seq_tag_release;
   logic          seq_idle;
 
-  // The XOR engine shares the owner compare while it holds the planner.
-  assign seq_match = owned_by(xor_holds_plan ? xor_entry : seq_entry, tag_owned, tag_owner_flat);
+  // One owner compare serves the sequencer, the XOR engine while it holds the planner,
+  // and the host phase in the cycles that neither of them needs it.
+  logic          match_busy;
+  logic [EB-1:0] match_entry;
+
+  assign match_busy = (seq_state == Q_FREE_TAG) || (seq_state == Q_LISTS_DONE) || (seq_state == Q_WSTART)
+                   || (xor_state == X_GATHER);
+  assign match_entry = !match_busy ? host_op : xor_holds_plan ? xor_entry : seq_entry;
+  assign seq_match = owned_by(match_entry, tag_owned, tag_owner_flat);
 
   // free tags per member, counting tags of a failed member that timed out
   logic [TAGS-1:0] tag_free;
@@ -2273,7 +2281,6 @@ module dispatcher
   logic        host_ready;
   logic        host_skip;
   logic        host_orphan;
-  logic [EB-1:0] host_op;          // operation of the open phase
   logic [4:0]  host_tag;
   logic [4:0]  host_first;
   logic [5:0]  host_count;
@@ -2299,7 +2306,6 @@ module dispatcher
   logic [5:0]  host_limit;       // end of the slots pushed for it
   logic [5:0]  host_push_end;
   logic        host_is_data;
-  logic [TAGS-1:0] host_match;
 
   assign host_entry = ring_entry[ring_phase[RB-1:0]];
   assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[RB-1:0]]
@@ -2323,17 +2329,15 @@ module dispatcher
   end
 
   // The list lookup is registered, so a slot request waits for it to catch up.
-  assign host_match = owned_by(host_op, tag_owned, tag_owner_flat);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_list_tag <= '0;
       host_list_member <= '0;
       host_list_ok <= 1'b0;
     end else begin
-      host_list_tag <= find_list(host_match, host_member, host_write, tag_new_list);
+      host_list_tag <= find_list(seq_match, host_member, host_write, tag_new_list);
       host_list_member <= host_member;
-      host_list_ok <= (host_state != H_WAIT) && (host_state != H_MARK);
+      host_list_ok <= (host_state != H_WAIT) && (host_state != H_MARK) && !match_busy;
     end
   end
 

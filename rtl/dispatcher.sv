@@ -418,6 +418,16 @@ module dispatcher
   // ==========================================================================
   // OPERATION STAGES
   // ==========================================================================
+  // At most two operations change their command count in a cycle, the one that the
+  // sequencer starts and the one whose member command ended, so two adders serve all.
+  logic       end_count;
+  logic [3:0] seq_cmds_next;
+  logic [3:0] end_cmds_next;
+
+  assign end_count = op_end_valid && op_end_done;
+  assign seq_cmds_next = op_cmds[seq_entry] + seq_read_count - 4'(end_count && (op_end_entry == seq_entry));
+  assign end_cmds_next = op_cmds[op_end_entry] - 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_err <= '0;
@@ -464,9 +474,11 @@ module dispatcher
         endcase
 
         // command counts
-        op_cmds[e] <= op_cmds[e]
-                    + ((seq_read_add && (seq_entry == EB'(e))) ? seq_read_count : 4'd0)
-                    - 4'(op_end_valid && op_end_done && (op_end_entry == EB'(e)));
+        if (seq_read_add && (seq_entry == EB'(e))) begin
+          op_cmds[e] <= seq_cmds_next;
+        end else if (end_count && (op_end_entry == EB'(e))) begin
+          op_cmds[e] <= end_cmds_next;
+        end
         if (op_end_valid && op_end_read_bad && (op_end_entry == EB'(e))) begin
           op_read_bad[e] <= 1'b1;
           op_avoid[e] <= op_end_member;

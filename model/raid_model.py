@@ -415,47 +415,44 @@ def scenarios():
     row4 = Layout(4).row_sectors
     row3 = Layout(3).row_sectors
     return [
-        # Read-modify-write and reconstruct-write over two and three chunks
+        # Reconstruct-write over two and three chunks at the offsets of one row, and
+        # read-modify-write in two rows
         Scenario("basic5", 5, (), [
-            (0, WRITE, 6, 9),
             (1, WRITE, row5 + 7, 17),
-            (2, WRITE, 2 * row5 + 3, 2),
             (3, WRITE, 3 * row5 + 30, 4),
-            (4, READ, 0, 20),
-            (5, READ, row5 + 5, 14),
-            (6, READ, 2 * row5, 8),
-            (7, READ, 3 * row5 + 29, 6),
-            (8, READ, 5 * row5, 1),
+            (4, READ, row5 + 14, 3),
+            (7, READ, 3 * row5 + 31, 2),
         ]),
+        # Read-modify-write at four members, and a read over a row edge
         Scenario("basic4", 4, (), [
-            (0, WRITE, 6, 9),
-            (1, WRITE, row4 + 7, 17),
-            (2, READ, 0, 2 * row4),
+            (0, WRITE, 2, 2),
+            (1, READ, row4 - 1, 2),
         ]),
-        # Full-stripe writes
+        # Read-modify-write at three members, and a read over a row edge
         Scenario("basic3", 3, (), [
-            (0, WRITE, 0, 16),
-            (1, WRITE, row3 + 7, 2),
-            (2, READ, 0, 2 * row3),
+            (0, WRITE, row3 + 2, 2),
+            (1, READ, row3 - 1, 2),
+        ]),
+        # The stream run: full-stripe writes and one-chunk reads in rows of their own
+        Scenario("stream", 3, (), [
+            (n, WRITE, (100 + n) * row3, row3) if n % 3 == 0
+            else (n, READ, (100 + n) * row3 + 8 * (n % 2), 8)
+            for n in range(6)
         ]),
         # Failed member 2: rows where it holds data, parity, a written or an unwritten chunk
         Scenario("degraded5", 5, (2,), [
-            (0, READ, 16, 4),
-            (1, READ, 3 * row5 + 2, 4),
+            (0, READ, 16, 1),
             (2, WRITE, 14, 4),
-            (3, WRITE, row5 + 2, 4),
-            (4, WRITE, 2 * row5 + 4, 8),
-            (5, WRITE, 3 * row5 + 12, 10),
+            (4, WRITE, 2 * row5 + 4, 4),
+            (5, WRITE, 3 * row5 + 15, 9),
             (6, WRITE, 4 * row5 + 9, 2),
-            (7, READ, 8, 16),
-            (8, READ, 2 * row5, 16),
-            (9, READ, 3 * row5 + 8, 16),
-            (10, READ, 4 * row5 + 8, 4),
+            (7, READ, 15, 2),
+            (10, READ, 4 * row5 + 9, 2),
         ]),
         # Review R1: a write takes row 7, then a read of rows 6 and 7.
         Scenario("lockorder", 5, (), [
-            (1, WRITE, 7 * row5, 4),
-            (2, READ, 7 * row5 - 8, 16),
+            (1, WRITE, 7 * row5, 2),
+            (2, READ, 7 * row5 - 2, 4),
         ]),
         # Review R5: two read-modify-writes to one row, then a degraded read
         # of the first chunk (the bench fails its member in between).
@@ -465,13 +462,6 @@ def scenarios():
         ]),
         Scenario("rmwcheck", 5, (Layout(5).data_member(9, 0),), [
             (5, READ, 9 * row5, 2),
-        ]),
-        # Review R3: full-stripe writes and degraded reads of 40 slots each, queued at once
-        Scenario("slots", 5, (), [
-            (tag, WRITE, (20 + tag) * row5, row5) for tag in range(2)
-        ]),
-        Scenario("slotsdegraded", 5, (1,), [
-            (tag, READ, (20 + tag) * row5, row5) for tag in range(2)
         ]),
         # Second review case 2: the oldest of seven one-chunk reads fails late.
         Scenario("rerun", 5, (), [

@@ -48,6 +48,117 @@ foreach pad [read_pad_list] {
 }
 puts "Port registers: $fixed fixed in front of their pads"
 
+# MACRO PIN REGISTERS
+# The SRAM read leaves under 2 ns after the macro's clock to output, and
+# timing-driven placement pulls each read register toward its many loads in
+# the spine, up to a millimetre from its pin. So every register that drives
+# an SRAM input or takes an SRAM output directly is fixed in the street in
+# front of its pin, filling the rows nearest the pin edge first.
+proc pin_registers {macro} {
+  set found [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    if {[$iterm isInputSignal]} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && [is_flop [$driver getInst]]} {
+        dict lappend found [$driver getInst] $pin_x
+      }
+    } else {
+      set loads [lmap load [$net getITerms] { if {$load eq $iterm} continue; set load }]
+      if {[llength $loads] == 1 && [is_flop [[lindex $loads 0] getInst]]} {
+        dict lappend found [[lindex $loads 0] getInst] $pin_x
+      }
+    }
+  }
+  return $found
+}
+
+set row_sites [dict create]
+proc take_sites {row first count} {
+  global row_sites
+  for {set site $first} {$site < $first + $count} {incr site} {
+    dict set row_sites [$row getId] $site 1
+  }
+}
+proc sites_free {row first count} {
+  global row_sites
+  if {$first < 0 || $first + $count > [$row getSiteCount]} {
+    return 0
+  }
+  for {set site $first} {$site < $first + $count} {incr site} {
+    if {[dict exists $row_sites [$row getId] $site]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM"} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+    set first [expr {([$box xMin] - [$row_box xMin]) / $site_width}]
+    take_sites $row $first [expr {([$box xMax] - [$box xMin] + $site_width - 1) / $site_width}]
+  }
+}
+
+set pin_street_dbu [expr {round($pin_street_um * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set pin_reach_dbu [expr {round($pin_register_reach_um * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set fixed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set outline [$macro getBBox]
+  set pins_up [expr {[$macro getOrient] eq "MX"}]
+  set edge [expr {$pins_up ? [$outline yMax] : [$outline yMin]}]
+  set rows [list]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set distance [expr {$pins_up ? [$row_box yMin] - $edge : $edge - [$row_box yMax]}]
+    if {$distance < 0 || $distance > $pin_street_dbu} continue
+    if {[$row_box xMax] <= [$outline xMin] || [$row_box xMin] >= [$outline xMax]} continue
+    lappend rows [list $row $distance]
+  }
+  set rows [lmap entry [lsort -integer -index 1 $rows] { lindex $entry 0 }]
+  set registers [list]
+  dict for {register pins} [pin_registers $macro] {
+    # A BIST pattern register feeds pins along the whole edge and is left to the placer.
+    if {[llength $pins] > 2} continue
+    lappend registers [list $register [expr {round([tcl::mathop::+ {*}$pins] / [llength $pins])}]]
+  }
+  foreach entry [lsort -integer -index 1 $registers] {
+    lassign $entry register target
+    set width [[$register getMaster] getWidth]
+    set count [expr {($width + $site_width - 1) / $site_width}]
+    set placed 0
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set centre [expr {($target - $width / 2 - [$row_box xMin]) / $site_width}]
+      for {set step 0} {$step * $site_width <= $pin_reach_dbu} {incr step} {
+        foreach site [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+          if {![sites_free $row $site $count]} continue
+          take_sites $row $site $count
+          $register setOrient [$row getOrient]
+          $register setLocation [expr {[$row_box xMin] + $site * $site_width}] [$row_box yMin]
+          $register setPlacementStatus FIRM
+          set placed 1
+          break
+        }
+        if {$placed} break
+      }
+      if {$placed} break
+    }
+    if {!$placed} {
+      error "no room in front of [$macro getName] for [$register getName]"
+    }
+    incr fixed
+  }
+}
+puts "Macro pin registers: $fixed fixed in front of their pins"
+
 # GLOBAL PLACEMENT
 # A first placement gives the registers their places and the scan chains are
 # stitched by those places. The second, incremental pass settles the lockup

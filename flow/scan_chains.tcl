@@ -26,7 +26,8 @@ proc scan_head_register {port} {
   return [lindex $found 0]
 }
 
-# The register that drives a transmit pad, through synthesis buffers if any.
+# The register that drives a transmit pad, through buffers or inverter pairs
+# if any.
 proc scan_tail_register {port} {
   set net [pad_core_net $port]
   while 1 {
@@ -38,7 +39,7 @@ proc scan_tail_register {port} {
     if {[is_flop $inst]} {
       return $inst
     }
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
       error "transmit pad $port is driven by [$inst getName], not by a register"
     }
     set net [[$inst findITerm A] getNet]

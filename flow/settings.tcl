@@ -25,6 +25,12 @@ set corner_libs [dict create \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
     $platform_dir/lib/${context_master}_fast_1p32V_m55C.lib]]
+set view_corners {slow typ fast}
+set view_libs [dict merge $corner_libs [dict create typ [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $platform_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+  $platform_dir/lib/${context_master}_typ_1p20V_25C.lib]]]
 set site CoreSite
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set tie_high {sg13g2_tiehi L_HI}
@@ -91,8 +97,38 @@ set place_overflow 0.05                       ;# fewer cells left over macros an
 set place_timing_driven 1                     ;# on the pass after the stitch, with the repairs that it keeps
 set place_pad_left 0
 set place_pad_right 0
+set place_setup_margin 0.0
+set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
+set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8                        ;# the library's fanout limit binds clock nets too
+set cts_cluster_diameter_um 60.0
+set sram_clock_gate sg13g2_slgcp_1
+set sram_clock_lead 0.8                       ;# macro clock pins ahead of their wrapper registers, ns
+set lclk_port_lead 0.9                        ;# link port registers ahead of the other lclk registers, ns
+set cts_hold_margin 0.05
+set cts_setup_margin 0.0
+# Options that only the team's own tree builder takes come from its make include.
+set cts_tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set pdn_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# ROUTING
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set route_iterations 64
+set route_setup_margin 0.0
+set route_hold_margin 0.02
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02

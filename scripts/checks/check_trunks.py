@@ -10,6 +10,71 @@ from lef_layers import read_layers, spacing_table_minimum
 
 BUFFERS = re.compile(r"sg13g2_(buf|inv)_\d+$")
 PADS = re.compile(r"sg13g2_IOPad")
+PIN_ACCESS_UM = 2.0   # longest narrow piece that may join a wide trunk to a cell pin
+PIN_REACH_UM = 0.5
+
+
+def read_pin_shapes(paths):
+    """Cell sizes and the boxes of each pin, in microns from the cell's origin."""
+    sizes = {}
+    shapes = {}
+    macro = pin = None
+    in_port = False
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[0] == "PORT":
+                    in_port = True
+                elif in_port and words[0] == "RECT":
+                    shapes.setdefault((macro, pin), []).append(tuple(float(word) for word in words[1:5]))
+                elif in_port and words[0] == "END":
+                    in_port = False
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, shapes
+
+
+def placed_point(x, y, width, height, orientation):
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orientation]
+
+
+def pin_boxes(design, net, sizes, shapes):
+    """Boxes in microns of the cell pins on a net."""
+    boxes = []
+    dbu = design["dbu"]
+    for instance, pin in net["pins"]:
+        if instance == "PIN":
+            continue
+        component = design["components"][instance]
+        master = component["master"]
+        if master not in sizes or component["at"] is None:
+            continue
+        width, height = sizes[master]
+        origin_x, origin_y = (value / dbu for value in component["at"])
+        for x0, y0, x1, y1 in shapes.get((master, pin), ()):
+            corners = [placed_point(x, y, width, height, component["orient"]) for x, y in ((x0, y0), (x1, y1))]
+            xs = [origin_x + x for x, _ in corners]
+            ys = [origin_y + y for _, y in corners]
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+def near(point, boxes):
+    x, y = point
+    return any(box[0] - PIN_REACH_UM <= x <= box[2] + PIN_REACH_UM and
+               box[1] - PIN_REACH_UM <= y <= box[3] + PIN_REACH_UM for box in boxes)
 
 
 def read_pin_directions(paths):
@@ -115,10 +180,11 @@ def read_def(path, routed=()):
                 for item in statements(handle):
                     if item[0] != "-":
                         continue
-                    entry = {"master": item[2], "at": None}
+                    entry = {"master": item[2], "at": None, "orient": "N"}
                     if "(" in item:
                         where = item.index("(")
                         entry["at"] = (int(item[where + 1]), int(item[where + 2]))
+                        entry["orient"] = item[where + 4]
                     design["components"][item[1]] = entry
             elif words[0] == "NONDEFAULTRULES":
                 for item in statements(handle):
@@ -223,6 +289,7 @@ def main():
     layers = read_layers(arguments.tech_lef)
     least_spacing = spacing_table_minimum(arguments.tech_lef)
     directions = read_pin_directions(arguments.cell_lef)
+    sizes, shapes = read_pin_shapes(arguments.cell_lef)
     # The routing is read only for the trunks, in a second pass.
     design = read_def(arguments.def_file)
     trunks = {}
@@ -251,15 +318,21 @@ def main():
             narrow = {}
             length = {}
             narrowest = {}
+            access = 0.0
+            boxes = pin_boxes(design, net, sizes, shapes)
             for layer, first, second, at_rule in segments:
                 least = layers[layer]["width"]
                 width = (rule.get(layer, {}).get("WIDTH", 0) / dbu if at_rule else 0) or least
                 span = (abs(first[0] - second[0]) + abs(first[1] - second[1])) / dbu
                 length[layer] = length.get(layer, 0.0) + span
-                narrowest[layer] = min(width, narrowest.get(layer, width))
                 if width < arguments.factor * least - 1e-6:
+                    ends = [(point[0] / dbu, point[1] / dbu) for point in (first, second)]
+                    if span <= PIN_ACCESS_UM and any(near(end, boxes) for end in ends):
+                        access += span
+                        continue
                     narrow[layer] = narrow.get(layer, 0.0) + span
-            for layer in sorted(length):
+                narrowest[layer] = min(width, narrowest.get(layer, width))
+            for layer in sorted(narrowest):
                 least = layers[layer]["width"]
                 spacing = rule.get(layer, {}).get("SPACING", 0) / dbu
                 minimum_spacing = least_spacing.get(layer, layers[layer]["spacing"])
@@ -275,6 +348,9 @@ def main():
                     failed = True
                 else:
                     print(f"ok    {line}")
+            if access:
+                print(f"note  {port} {name}: {access:.2f} um at the minimum width within {PIN_ACCESS_UM:g} um "
+                      "pieces that end on a cell pin, taken as pin access")
     if failed:
         print("FAIL  trunks  some trunk wires are drawn under the bar")
         return 1

@@ -6,8 +6,9 @@ set port_spread_ns 0.3
 open_database $database slow
 
 # REGISTERS
-# Late arrival of the rising lclk edge at each register, from the lclk pad,
-# with the constraints' derates.
+# Late arrival of the rising lclk edge at each register with the
+# constraints' derates, counted from the input of the lclk pad cell. The
+# board's driver into the bond pad comes ahead of it and is left out.
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || ![string is double $value]} {
@@ -16,6 +17,10 @@ proc arrival {pin} {
   return $value
 }
 
+set pad_pin [get_pins "[[pad_of_port lclk] getName]/pad"]
+set pad_arrival [arrival $pad_pin]
+puts [format "lclk reaches the pad cell's input %.3f ns after the lclk pin" $pad_arrival]
+
 set clock_pins [all_registers -clock lclk -clock_pins]
 if {![llength $clock_pins]} {
   error "no register is clocked by lclk"
@@ -23,7 +28,7 @@ if {![llength $clock_pins]} {
 set arrivals [dict create]
 set clock_pin_of [dict create]
 foreach pin $clock_pins {
-  dict set arrivals [get_full_name $pin] [arrival $pin]
+  dict set arrivals [get_full_name $pin] [expr {[arrival $pin] - $pad_arrival}]
   dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
 }
 
@@ -54,7 +59,7 @@ set expected [expr {[llength $link_inputs] + [llength $link_outputs]}]
 set failures 0
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-puts [format "lclk registers: %d, arrival %.3f to %.3f ns from the lclk pad at the slow corner" \
+puts [format "lclk registers: %d, arrival %.3f to %.3f ns from the pad at the slow corner" \
   [dict size $arrivals] $earliest $latest]
 dict for {pin value} $arrivals {
   if {$value > $insertion_limit_ns} {

@@ -803,6 +803,7 @@ module dispatcher
   logic [5:0]    fill_wait;
   logic [5:0]    oldest_refused;   // admission refusals of the oldest operation in a row
   logic          starving;         // younger operations wait until the oldest is admitted
+  logic          passed_over;      // an older operation of this sweep was refused
   logic [2:0]    abandon_col;
   logic          seq_tag_take;
   logic          seq_tag_release;
@@ -1057,6 +1058,7 @@ module dispatcher
       fill_high_q <= '0;
       oldest_refused <= '0;
       starving <= 1'b0;
+      passed_over <= 1'b0;
       abandon_col <= '0;
       seq_tag <= '0;
       seq_row <= '0;
@@ -1103,6 +1105,7 @@ module dispatcher
             seq_state <= Q_WSTART;
           end else if (scan_outside) begin
             seq_scan <= ring_oldest;
+            passed_over <= 1'b0;
           end else if (scan_candidate) begin
             seq_entry <= scan_entry;
             seq_state <= Q_PLAN;
@@ -1147,7 +1150,7 @@ module dispatcher
             seq_stage_valid <= 1'b1;
             seq_stage_value <= ST_PHASE;
             seq_state <= Q_SETTLE;
-          end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving)) begin
+          end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving) && !passed_over) begin
             if (is_oldest) begin
               oldest_refused <= '0;
               starving <= 1'b0;
@@ -1170,11 +1173,15 @@ module dispatcher
             preempt_valid <= 1'b1;
             preempt_entry <= EB'(preempt_pick);
             seq_scan <= ring_oldest;
+            passed_over <= 1'b0;
             seq_state <= Q_SETTLE;
           end else begin
+            // Operations take their slots in arrival order, so a younger one never takes
+            // the space that an older one waits for.
             if (is_oldest) begin
               oldest_refused <= oldest_refused + 6'd1;
             end
+            passed_over <= 1'b1;
             seq_scan <= seq_scan + 1'b1;
             seq_state <= Q_SCAN;
           end
@@ -1318,6 +1325,7 @@ module dispatcher
           seq_stage_valid <= 1'b1;
           seq_stage_value <= ST_RERUN;
           seq_scan <= ring_oldest;
+          passed_over <= 1'b0;
           seq_state <= Q_SETTLE;
         end
 

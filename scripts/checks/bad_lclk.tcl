@@ -8,13 +8,17 @@ set bad $::env(CHECK_BAD)
 read_db $database
 set block [ord::get_db_block]
 
+# Back from the pad through any repair buffers to the register.
 set pad [pad_of_port {host_tx_data[0]}]
-set data_net [[$pad findITerm c2p] getNet]
-set register [[net_driver $data_net] getInst]
-set clock_pin [$register findITerm CLK]
-if {$clock_pin eq "NULL"} {
-  error "[$register getName] has no CLK pin"
+set register [[net_driver [[$pad findITerm c2p] getNet]] getInst]
+while {[$register findITerm CLK] eq "NULL"} {
+  set input [$register findITerm A]
+  if {$input eq "NULL"} {
+    error "no register drives host_tx_data\[0\] through buffers"
+  }
+  set register [[net_driver [$input getNet]] getInst]
 }
+set clock_pin [$register findITerm CLK]
 set clock_net [$clock_pin getNet]
 puts "delaying lclk at [$register getName] on [$clock_net getName]"
 

@@ -25,8 +25,9 @@ STAMPS := $(BUILD)/stamps
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan pdn scan global_place place equiv early check_floorplan ci-flow FORCE
-all: place
+.PHONY: all synth floorplan pdn scan global_place place cts global_route detail_route eco final views \
+  equiv early check_floorplan ci-flow FORCE
+all: final views
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -42,6 +43,12 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_chains.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,final,flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,views,flow/views.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,equiv,$(RTL_FILES) tools/equiv.sh))
 $(eval $(call stamp,early,$(CONFIG) $(CONSTRAINTS)))
 $(eval $(call stamp,check,scripts/check_floorplan.py flow/settings.tcl flow/pads.csv))
@@ -73,6 +80,35 @@ $(BUILD)/5_1_global_place.odb: $(BUILD)/4_scan.odb $(STAMPS)/global_place
 place: $(BUILD)/5_2_place.odb
 $(BUILD)/5_2_place.odb: $(BUILD)/5_1_global_place.odb $(STAMPS)/place
 	$(PIN) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/5_2_place.log
+
+cts: $(BUILD)/6_cts.odb
+$(BUILD)/6_cts.odb: $(BUILD)/5_2_place.odb $(STAMPS)/cts
+	$(PIN) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/6_cts.log
+
+global_route: $(BUILD)/7_1_global_route.odb
+$(BUILD)/7_1_global_route.odb: $(BUILD)/6_cts.odb $(STAMPS)/global_route
+	$(PIN) $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(BUILD)/7_1_global_route.log
+
+detail_route: $(BUILD)/7_2_route.odb
+$(BUILD)/7_2_route.odb: $(BUILD)/7_1_global_route.odb $(STAMPS)/detail_route
+	$(PIN) $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_2_route.log
+
+eco: $(BUILD)/8_eco.odb
+$(BUILD)/8_eco.odb: $(BUILD)/7_2_route.odb $(STAMPS)/eco
+	$(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
+# HAND-OFF VIEWS
+# The finished design, its netlist, constraints and parasitics, then a
+# Liberty view for each corner, each in a session of its own so that one
+# corner's delays cannot leak into another's view.
+VIEW_CORNERS := slow typ fast
+final: $(BUILD)/final/starling.def
+$(BUILD)/final/starling.def: $(BUILD)/8_eco.odb $(STAMPS)/final
+	$(PIN) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/starling_$(corner).lib)
+$(BUILD)/final/starling_%.lib: $(BUILD)/final/starling.def $(STAMPS)/views
+	VIEW_CORNER=$* $(PIN) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 # CHECKS
 # The last netlist of the CI flow against the RTL, by way of the netlist

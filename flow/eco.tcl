@@ -1,0 +1,75 @@
+source flow/common.tcl
+
+open_stage 7_2_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+read_spef $build_dir/7_2_route.spef
+
+# Each cell's place and master before the repairs, to find what they touched.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# REPAIRS
+# Slew and load first, then the last setup and hold misses, all on the
+# extracted routes. Fill cells come out so that new cells find room.
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Wires of every net on a cell that was added, moved or resized are taken
+# out, so that the router joins them afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "ECO: [dict size $touched] nets to route again"
+
+# ROUTE
+filler_placement $fill_cells
+if {[dict size $touched]} {
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+
+# REPORTS
+check_constraints
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/8_eco.spef
+read_spef $build_dir/8_eco.spef
+report_to eco_timing.txt {
+  report_clock_slacks
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+}
+report_to eco_design.txt {
+  report_design_area
+  report_cell_usage
+}
+
+save_stage 8_eco 1

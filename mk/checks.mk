@@ -1,10 +1,9 @@
-# PROJECT CHECKS ON A LAYOUT
-# Each check takes the database in CHECK_DB (default the finished layout) and
-# its DEF in CHECK_DEF. Each has a bad-input twin that passes only when the
-# check fails on a copy of that database spoiled on purpose.
 include tools/netlist_sim.mk
 
+# Rules here come before the Makefile's own, so keep its default goal.
 CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# LAYOUT CHECKS
 CHECK_BUILD := build/checks
 CHECK_DB ?= build/flow/final/starling.odb
 CHECK_DEF ?= $(CHECK_DB:.odb=.def)
@@ -67,13 +66,14 @@ check_trunks_bad: $(CHECK_DIR)/bad/trunks.def
 
 # WORKLOAD ACTIVITY
 # The testbench's workload run at the checkout's last commit, with the core's
-# signals dumped in 24 slices of 10 us across its window.
+# signals dumped in slices of 10 us every 20 us from the start. Only those
+# inside the workload's window count.
 CHECK_ACTIVITY := $(CHECK_BUILD)/activity
 CHECK_SIM_MODELS := $(addprefix $(CHECK_KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v)
-CHECK_ACTIVITY_ARGS := +test=workload +seed=1 +activity_vcd=../activity.vcd +activity_start_ns=410000 \
-  +activity_slice_ns=10000 +activity_gap_ns=90000 +activity_slices=24
+CHECK_ACTIVITY_ARGS := +test=workload +seed=1 +activity_vcd=../activity.vcd +activity_start_ns=0 \
+  +activity_slice_ns=10000 +activity_gap_ns=10000 +activity_slices=100000
 
 $(CHECK_ACTIVITY)/rate.txt: scripts/checks/activity_window.sv scripts/checks/toggle_rate.py
 	rm -rf $(@D)/src
@@ -138,5 +138,4 @@ check_link_timing_bad: $(CHECK_DIR)/bad/lclk.odb
 	$(call check_expect_failure,link_timing,CHECK_DB=$< CHECK_TABLE=$(CHECK_DIR)/bad/link_timing.rst \
 	  $(CHECK_PNR) scripts/checks/link_timing.tcl,$(CHECK_DIR)/bad/link_timing.log)
 
-# The Makefile's own first target stays the default.
 .DEFAULT_GOAL := $(CHECK_DEFAULT_GOAL)

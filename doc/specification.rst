@@ -916,9 +916,9 @@ TopVia1                1.4 mA per cut               0.56 mA per cut
 TopVia2                10 mA per cut                4.0 mA per cut
 =====================  ===========================  ===================
 
-The sign-off IR analysis reports the drop. It does not judge current. A
-script of our own checks every segment and via of its current report
-against the right-hand column.
+The sign-off IR analysis reports the drop. It does not judge current. Our
+own check runs the layout tool's power-grid analysis with the supply pads as
+sources and holds every segment and via to the right-hand column.
 
 Test
 ----

@@ -58,7 +58,6 @@ module stripe_buffer
   logic [NUM_REQ-1:0]               is_xor_read;
   logic                             xor_reads_clear;
   logic [NUM_BANKS-1:0][NUM_REQ-1:0] winner;
-  logic [NUM_BANKS-1:0][NUM_WRITERS-1:0] write_select;
   logic [NUM_BANKS-1:0]             bank_req;
   logic [NUM_BANKS-1:0]             bank_write;
   logic [NUM_BANKS-1:0][8:0]        bank_addr;
@@ -104,16 +103,32 @@ module stripe_buffer
   end
 
   // ARBITRATION
-  // A requester passes when no requester above it targets its bank. Each pair
-  // is compared on its own, so the depth does not grow with the requester
-  // count. Slots 96 to 127 have no bank, so such a request passes at once and
-  // does nothing.
-  for (genvar p = 0; p < NUM_REQ; p++) begin : gen_path
-    logic [NUM_REQ-1:0] above;
-    for (genvar q = 0; q < NUM_REQ; q++) begin : gen_above
-      assign above[q] = (q < p) && buf_req_valid[ORDER[q]] && (req_bank[ORDER[q]] == req_bank[ORDER[p]]);
+  // At each bank the first requester in ORDER that targets it wins, and the
+  // same one-hot winner selects the bank's address, direction and write data.
+  // A reader that wins a bank leaves the write data zero, which is a
+  // don't-care. Slots 96 to 127 have no bank, so such a request passes at once
+  // and does nothing.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_arbiter
+    logic [NUM_REQ-1:0] taken;        // a requester up to this position targets the bank
+
+    for (genvar p = 0; p < NUM_REQ; p++) begin : gen_position
+      if (p == 0) begin : gen_first
+        assign taken[p] = target[ORDER[p]][b];
+        assign winner[b][ORDER[p]] = target[ORDER[p]][b];
+      end else begin : gen_rest
+        assign taken[p] = taken[p-1] || target[ORDER[p]][b];
+        assign winner[b][ORDER[p]] = target[ORDER[p]][b] && !taken[p-1];
+      end
     end
-    assign free_path[ORDER[p]] = !((|above) && has_bank[ORDER[p]]);
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      free_path[r] = !has_bank[r];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        free_path[r] = free_path[r] || winner[b][r];
+      end
+    end
   end
 
   // The XOR engine relies on its source reads being granted together, so
@@ -134,27 +149,10 @@ module stripe_buffer
     end
   end
 
-  // BANK SELECTS
-  // Address and write data are chosen by bank priority alone, without the
-  // grant enables, so the wide selects settle a few gates after the request
-  // registers. Only the request bit waits for the full grant. Write data
-  // goes by priority among the writers, because a reader that wins the bank
-  // makes the data a don't-care.
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_select
-    for (genvar r = 0; r < NUM_REQ; r++) begin : gen_winner
-      assign winner[b][r] = target[r][b] && free_path[r];
-    end
-
-    for (genvar w = 0; w < NUM_WRITERS; w++) begin : gen_writer
-      logic [NUM_WRITERS-1:0] above;
-      for (genvar v = 0; v < NUM_WRITERS; v++) begin : gen_above
-        assign above[v] = (v < w) && target[WRITERS[v]][b];
-      end
-      assign write_select[b][w] = target[WRITERS[w]][b] && !(|above);
-    end
-  end
-
   // BANK REQUEST MUX
+  // Address and write data wait only for the winner, not for the grant
+  // enables, so the wide selects settle a few gates after the request
+  // registers. Only the request bit waits for the full grant.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_req[b] = 1'b0;
@@ -171,7 +169,7 @@ module stripe_buffer
         end
       end
       for (int w = 0; w < NUM_WRITERS; w++) begin
-        if (write_select[b][w]) begin
+        if (winner[b][WRITERS[w]]) begin
           bank_wdata[b] = bank_wdata[b] | buf_req_wdata[WRITERS[w]];
         end
       end

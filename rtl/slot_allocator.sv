@@ -19,71 +19,93 @@ module slot_allocator
 
   localparam int BANK_SLOTS = SLOTS_PER_BANK;
 
-  logic [NUM_SLOTS-1:0] free_q;
-  logic [NUM_SLOTS-1:0] candidate;
-  logic [NUM_BANKS-1:0] bank_any;
-  logic [2:0]           bank_lowest [NUM_BANKS];
-  logic [3:0]           chosen_bank;
-  logic                 found;
-  logic                 room;
-  logic                 free_accept;
-  logic [127:0]         free_wide;
+  logic [ROW_OP_SLOTS-1:0] free_q;       // the reserved slots have no bit
+  logic [NUM_SLOTS-1:0]    candidate;
+  logic [BANK_SLOTS-1:0]   chosen_candidate;
+  logic [3:0]              bank_count [NUM_BANKS];
+  logic [NUM_BANKS-1:0]    bank_chosen;
+  logic [3:0]              chosen_bank;
+  logic [BANK_SLOTS-1:0]   chosen_first;
+  logic [2:0]              chosen_index;
+  logic                    found;
+  logic                    room;
+  logic [ROW_OP_SLOTS-1:0] free_hit;
+  logic                    free_accept;
 
   // CANDIDATES
-  // Bits of the reserved slots never leave reset, so they are never chosen.
+  // The reserved slots are never candidates.
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : gen_candidate
-    assign candidate[s] = free_q[s] && !alloc_exclude[s / BANK_SLOTS];
+    if (s < ROW_OP_SLOTS) begin : gen_row
+      assign candidate[s] = free_q[s] && !alloc_exclude[s / BANK_SLOTS];
+    end else begin : gen_reserved
+      assign candidate[s] = 1'b0;
+    end
   end
 
-  // LOWEST SLOT IN EACH BANK
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
-    logic [BANK_SLOTS-1:0] bank_candidate;
-
-    assign bank_candidate = candidate[b*BANK_SLOTS +: BANK_SLOTS];
-    assign bank_any[b] = |bank_candidate;
-
-    always_comb begin
-      bank_lowest[b] = 3'd0;
-      for (int i = BANK_SLOTS - 1; i >= 0; i--) begin
-        if (bank_candidate[i]) begin
-          bank_lowest[b] = 3'(i);
-        end
-      end
-    end
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_count
+    assign bank_count[b] = 4'($countones(candidate[b*BANK_SLOTS +: BANK_SLOTS]));
   end
 
   // FULLEST BANK
   // The bank with the most free slots is taken, lowest index on a tie. Taking
   // the fullest bank first lets the oldest row operation always find five
   // distinct banks for each of its sector offsets while 40 slots are free.
-  logic [3:0] bank_count [NUM_BANKS];
-  logic [3:0] level1_bank [6];
-  logic [3:0] level1_count [6];
-  logic [3:0] level2_bank [3];
-  logic [3:0] level2_count [3];
-  logic [3:0] level3_bank;
-  logic [3:0] level3_count;
+  // Each match keeps its left side unless the right one is strictly fuller.
+  logic [5:0] right_1;
+  logic [3:0] count_1 [6];
+  logic [2:0] right_2;
+  logic [3:0] count_2 [3];
+  logic       right_3;
+  logic [3:0] count_3;
+  logic       right_4;
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_count
-    assign bank_count[b] = 4'($countones(candidate[b*BANK_SLOTS +: BANK_SLOTS]));
+  for (genvar p = 0; p < 6; p++) begin : gen_level1
+    assign right_1[p] = bank_count[2*p+1] > bank_count[2*p];
+    assign count_1[p] = right_1[p] ? bank_count[2*p+1] : bank_count[2*p];
   end
 
-  for (genvar pair = 0; pair < 6; pair++) begin : gen_level1
-    assign level1_bank[pair] = (bank_count[2*pair+1] > bank_count[2*pair]) ? 4'(2*pair+1) : 4'(2*pair);
-    assign level1_count[pair] = (bank_count[2*pair+1] > bank_count[2*pair]) ? bank_count[2*pair+1] : bank_count[2*pair];
+  for (genvar p = 0; p < 3; p++) begin : gen_level2
+    assign right_2[p] = count_1[2*p+1] > count_1[2*p];
+    assign count_2[p] = right_2[p] ? count_1[2*p+1] : count_1[2*p];
   end
 
-  for (genvar pair = 0; pair < 3; pair++) begin : gen_level2
-    assign level2_bank[pair] = (level1_count[2*pair+1] > level1_count[2*pair]) ? level1_bank[2*pair+1] : level1_bank[2*pair];
-    assign level2_count[pair] = (level1_count[2*pair+1] > level1_count[2*pair]) ? level1_count[2*pair+1] : level1_count[2*pair];
+  assign right_3 = count_2[1] > count_2[0];
+  assign count_3 = right_3 ? count_2[1] : count_2[0];
+  assign right_4 = count_2[2] > count_3;
+
+  // The bank index follows the winning path from the top of the tree.
+  logic [1:0] half;
+  logic [2:0] pair;
+
+  assign half = right_4 ? 2'd2 : 2'(right_3);
+  assign pair = {half, right_2[half]};
+  assign chosen_bank = {pair, right_1[pair]};
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_chosen
+    assign bank_chosen[b] = (chosen_bank == 4'(b));
   end
 
-  assign level3_bank = (level2_count[1] > level2_count[0]) ? level2_bank[1] : level2_bank[0];
-  assign level3_count = (level2_count[1] > level2_count[0]) ? level2_count[1] : level2_count[0];
-  assign chosen_bank = (level2_count[2] > level3_count) ? level2_bank[2] : level3_bank;
+  // LOWEST SLOT OF THAT BANK
+  always_comb begin
+    chosen_candidate = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen_candidate = chosen_candidate | ({BANK_SLOTS{bank_chosen[b]}} & candidate[b*BANK_SLOTS +: BANK_SLOTS]);
+    end
+  end
 
-  assign found = |bank_any;
-  assign alloc_slot = {chosen_bank, bank_lowest[chosen_bank]};
+  assign chosen_first = chosen_candidate & ~(chosen_candidate - 1'b1);
+
+  always_comb begin
+    chosen_index = 3'd0;
+    for (int i = 0; i < BANK_SLOTS; i++) begin
+      if (chosen_first[i]) begin
+        chosen_index = chosen_index | 3'(i);
+      end
+    end
+  end
+
+  assign found = |chosen_first;
+  assign alloc_slot = {chosen_bank, chosen_index};
 
   // RESERVE RULE
   assign room = alloc_oldest || (slots_free > 7'(OLDEST_RESERVE));
@@ -92,19 +114,24 @@ module slot_allocator
   // FREE LIST
   // A free of a slot that is already free, or of a reserved slot, is ignored
   // so that the count stays exact.
-  assign free_wide = {{(128 - NUM_SLOTS){1'b0}}, free_q};
-  assign free_accept = free_valid && (free_slot < 7'(ROW_OP_SLOTS)) && !free_wide[free_slot];
+  for (genvar s = 0; s < ROW_OP_SLOTS; s++) begin : gen_free_hit
+    assign free_hit[s] = (free_slot == 7'(s));
+  end
+
+  assign free_accept = free_valid && |(free_hit & ~free_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_q <= {{(NUM_SLOTS - ROW_OP_SLOTS){1'b0}}, {ROW_OP_SLOTS{1'b1}}};
+      free_q <= '1;
       slots_free <= 7'(ROW_OP_SLOTS);
     end else begin
-      if (alloc_grant) begin
-        free_q[alloc_slot] <= 1'b0;
-      end
-      if (free_accept) begin
-        free_q[free_slot] <= 1'b1;
+      for (int s = 0; s < ROW_OP_SLOTS; s++) begin
+        if (alloc_grant && bank_chosen[s / BANK_SLOTS] && chosen_first[s % BANK_SLOTS]) begin
+          free_q[s] <= 1'b0;
+        end
+        if (free_accept && free_hit[s]) begin
+          free_q[s] <= 1'b1;
+        end
       end
       if (alloc_grant && !free_accept) begin
         slots_free <= slots_free - 7'd1;

@@ -444,7 +444,7 @@ def scenarios():
             (0, READ, 16, 1),
             (2, WRITE, 14, 4),
             (4, WRITE, 2 * row5 + 4, 4),
-            (5, WRITE, 3 * row5 + 15, 9),
+            (5, WRITE, 3 * row5 + 13, 2),
             (6, WRITE, 4 * row5 + 9, 2),
             (7, READ, 15, 2),
             (10, READ, 4 * row5 + 9, 2),

@@ -32,7 +32,7 @@ FEOL_SHAPES = {ACTIV: (0.0, 0.0, 4.6, 4.55), GATPOLY: (5.75, 0.45, 8.85, 4.6)}
 METAL_STEP = 5.0
 METAL_PATTERNS = {
     "sparse": {"coarse": 3.2, "fine": 1.6, "offset": 2.4},
-    "dense": {"coarse": 4.2, "fine": 2.0, "offset": 2.5},
+    "dense": {"coarse": 4.0, "fine": 2.0, "offset": 2.5},
 }
 METAL_LAYERS = {"Metal1": (8, "dense"), "Metal2": (10, "sparse"), "Metal3": (30, "sparse"),
                 "Metal4": (50, "sparse"), "Metal5": (67, "sparse")}
@@ -213,6 +213,9 @@ def free_squares(blocked, box, offset, margin):
     grow = um(margin, dbu)
     origin = extent.p1 + db.Vector(um(offset[0], dbu) - grow, um(offset[1], dbu) - grow)
     side = um(box, dbu) + 2 * grow
+    if side > pitch:
+        # The raster clips a pixel wider than its pitch, which would shrink the margin.
+        raise SystemExit(f"fill: a {box} um square with its margin is wider than the tile")
     count_x, count_y = extent.width() // pitch + 1, extent.height() // pitch + 1
     covered = blocked.rasterize(origin, db.Vector(pitch, pitch), db.Vector(side, side), count_x, count_y)
     return {(column, row) for row, line in enumerate(covered) for column, value in enumerate(line) if value == 0}

@@ -12,8 +12,14 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+# A call that stops with violations left is followed by more, each going on
+# from the wires of the last, since the crowded street mouths can take more
+# than one call to close.
+for {set call 1} {$call <= $route_calls} {incr call} {
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+  if {[detailed_route_num_drvs] == 0} break
+}
 
 # ANTENNAS
 check_antennas -report_file $build_dir/reports/route_antennas.txt

@@ -124,6 +124,7 @@ set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set route_iterations 64
+set route_calls 3
 set route_setup_margin 0.0
 set route_hold_margin 0.02
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -907,6 +907,19 @@ module dispatcher
   logic [6:0]    sum_slots;
   logic [3:0]    sum_column [8];
   logic          sum_tags_enough;
+  logic [3:0]    column_need [8];
+  logic [6:0]    column_total;
+
+  always_comb begin
+    column_total = '0;
+    for (int k = 0; k < 8; k++) begin
+      column_need[k] = '0;
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        column_need[k] = column_need[k] + 4'(plan_old_need[m*8 + k]) + 4'(plan_new_need[m*8 + k]);
+      end
+      column_total = column_total + 7'(sum_column[k]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -919,18 +932,10 @@ module dispatcher
         sum_column[k] <= '0;
       end
     end else begin
-      logic [6:0] total;
-      total = '0;
       for (int k = 0; k < 8; k++) begin
-        logic [3:0] column;
-        column = '0;
-        for (int m = 0; m < MAX_MEMBERS; m++) begin
-          column = column + 4'(plan_old_need[m*8 + k]) + 4'(plan_new_need[m*8 + k]);
-        end
-        sum_column[k] <= column;
-        total = total + 7'(sum_column[k]);
+        sum_column[k] <= column_need[k];
       end
-      sum_slots <= total;
+      sum_slots <= column_total;
       sum_unrecoverable <= plan_unrecoverable;
       sum_rebuild <= (plan_rebuild_col != 8'd0);
       sum_parity <= (plan_parity_col != 8'd0);
@@ -1021,6 +1026,24 @@ module dispatcher
   assign abandon_free = (seq_state == Q_ABANDON) && (seq_col != 3'd0) && fill_fresh_q[abandon_col];
   assign free_valid = ((seq_state == Q_FREE_SLOTS) && free_mask_q[seq_col]) || abandon_free;
   assign free_slot = (seq_state == Q_ABANDON) ? row_slot(seq_row, abandon_col) : row_slot(seq_row, seq_col);
+
+  // Each offset of the list is written under a constant select. A variable part-select
+  // as the target reads as a negative shift in the synthesized model, which some
+  // simulators get wrong.
+  logic       fill_put;
+  logic [6:0] fill_slot;
+
+  always_comb begin
+    fill_put = 1'b1;
+    if (fill_alloc) begin
+      fill_slot = alloc_slot;
+    end else if (fill_alias_q[seq_col]) begin
+      fill_slot = row_slot(seq_old_row, seq_col);
+    end else begin
+      fill_slot = SLOT_DISCARD;
+      fill_put = fill_discard_q[seq_col];
+    end
+  end
 
   assign seq_tag_take = (seq_state == Q_STORE) && ctx_grant[C_SEQ];
   assign seq_tag_release = (seq_state == Q_FREE_SLOTS) && (seq_col == 3'd7);
@@ -1218,13 +1241,13 @@ module dispatcher
           end
           if (!fill_alloc || alloc_grant) begin
             fill_wait <= '0;
+            for (int k = 0; k < 8; k++) begin
+              if (fill_put && (seq_col == 3'(k))) begin
+                seq_row[7*k +: 7] <= fill_slot;
+              end
+            end
             if (fill_alloc) begin
-              seq_row[7*seq_col +: 7] <= alloc_slot;
               used_banks[seq_col][alloc_slot[6:3]] <= 1'b1;
-            end else if (fill_alias_q[seq_col]) begin
-              seq_row[7*seq_col +: 7] <= row_slot(seq_old_row, seq_col);
-            end else if (fill_discard_q[seq_col]) begin
-              seq_row[7*seq_col +: 7] <= SLOT_DISCARD;
             end
             seq_col <= seq_col + 3'd1;
             if (seq_col == 3'd7) begin
@@ -1927,6 +1950,50 @@ module dispatcher
   // ==========================================================================
   // TAG STATE
   // ==========================================================================
+  logic [TAGS-1:0] tag_reset_done;
+  logic [TAGS-1:0] tag_take;
+  logic [TAGS-1:0] tag_end_now;
+  logic [TAGS-1:0] tag_member_failed;
+  tag_state_t      tag_end_state [TAGS];
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      logic [2:0] member;
+
+      member = 3'(t / MEMBER_TAGS);
+      tag_member_failed[t] = failed_live[member];
+      // A command still on its way to the port, or taken by it in the last cycle,
+      // reaches the member after the reset, so it stays outstanding.
+      tag_reset_done[t] = reset_valid && reset_mask[member]
+                       && !((tx_state != TX_IDLE) && !tx_data && (tx_tag == 6'(t)))
+                       && !(tx_taken && !tx_last_data && (tx_last_tag == 6'(t)));
+      tag_take[t] = seq_tag_take && (seq_tag == 6'(t));
+
+      // ends of a command on the drive, in order of precedence
+      tag_end_now[t] = 1'b1;
+      if (drive_reset) begin
+        tag_end_state[t] = T_END_PORT;
+      end else if (failed_live[member] && !ncq_open[member]) begin
+        tag_end_state[t] = T_END_SKIP;
+      end else if (sdb_fail[t]) begin
+        tag_end_state[t] = T_END_FAIL;
+      end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
+        tag_end_state[t] = T_END_OK;
+      end else if (abort_valid && (abort_member == member)
+                   && (abort_tag == 4'(t % MEMBER_TAGS))) begin
+        tag_end_state[t] = failed_live[member] ? T_END_ABORT : T_ABORTED;
+      end else if (tag_reset_done[t]) begin
+        // a member reset by firmware is not the member's fault, like a port reset
+        tag_end_state[t] = T_END_PORT;
+      end else if (tag_age[t] >= 3'd5) begin
+        tag_end_state[t] = T_END_TIMEOUT;
+      end else begin
+        tag_end_state[t] = T_END_PORT;
+        tag_end_now[t] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_owned <= '0;
@@ -1940,46 +2007,9 @@ module dispatcher
       end
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        logic [2:0] member;
-        logic       reset_done;
-        logic       take;
-        tag_state_t ended;
-        logic       end_now;
-
-        member = 3'(t / MEMBER_TAGS);
-        // A command still on its way to the port, or taken by it in the last cycle,
-        // reaches the member after the reset, so it stays outstanding.
-        reset_done = reset_valid && reset_mask[member]
-                  && !((tx_state != TX_IDLE) && !tx_data && (tx_tag == 6'(t)))
-                  && !(tx_taken && !tx_last_data && (tx_last_tag == 6'(t)));
-        take = seq_tag_take && (seq_tag == 6'(t));
-
-        // ends of a command on the drive, in order of precedence
-        end_now = 1'b1;
-        if (drive_reset) begin
-          ended = T_END_PORT;
-        end else if (failed_live[member] && !ncq_open[member]) begin
-          ended = T_END_SKIP;
-        end else if (sdb_fail[t]) begin
-          ended = T_END_FAIL;
-        end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
-          ended = T_END_OK;
-        end else if (abort_valid && (abort_member == member)
-                     && (abort_tag == 4'(t % MEMBER_TAGS))) begin
-          ended = failed_live[member] ? T_END_ABORT : T_ABORTED;
-        end else if (reset_done) begin
-          // a member reset by firmware is not the member's fault, like a port reset
-          ended = T_END_PORT;
-        end else if (tag_age[t] >= 3'd5) begin
-          ended = T_END_TIMEOUT;
-        end else begin
-          ended = T_END_PORT;
-          end_now = 1'b0;
-        end
-
         case (tag_state[t])
           T_FREE: begin
-            if (take) begin
+            if (tag_take[t]) begin
               tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
             end
           end
@@ -2001,7 +2031,7 @@ module dispatcher
           end
 
           T_NEED: begin
-            if (failed_live[member]) begin
+            if (tag_member_failed[t]) begin
               tag_state[t] <= T_END_SKIP;
             end else if (tx_take && (tx_pick == 6'(t))) begin
               tag_state[t] <= T_SENT;
@@ -2009,8 +2039,8 @@ module dispatcher
           end
 
           T_SENT: begin
-            if (end_now) begin
-              tag_state[t] <= ended;
+            if (tag_end_now[t]) begin
+              tag_state[t] <= tag_end_state[t];
             end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && (tx_last_tag == 6'(t))) begin
               tag_state[t] <= T_NEED;
             end else if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
@@ -2019,29 +2049,29 @@ module dispatcher
           end
 
           T_DATA_DUE: begin
-            if (end_now) begin
-              tag_state[t] <= ended;
+            if (tag_end_now[t]) begin
+              tag_state[t] <= tag_end_state[t];
             end else if (tx_take && (tx_pick == 6'(t))) begin
               tag_state[t] <= T_DATA_SENT;
             end
           end
 
           T_DATA_SENT: begin
-            if (end_now) begin
-              tag_state[t] <= ended;
+            if (tag_end_now[t]) begin
+              tag_state[t] <= tag_end_state[t];
             end
           end
 
           T_RESERVED: begin
-            if (take) begin
+            if (tag_take[t]) begin
               tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
-            end else if (reset_done) begin
+            end else if (tag_reset_done[t]) begin
               tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
             end
           end
 
           T_WAIT_RESET: begin
-            if (reset_done) begin
+            if (tag_reset_done[t]) begin
               tag_state[t] <= T_END_ABORT;
             end
           end
@@ -2049,7 +2079,7 @@ module dispatcher
           // The drive may still send the aborted command's data and completion, so the
           // tag is not reused until one of them, the member reset or a port reset ends it.
           T_ABORTED: begin
-            if (drive_reset || failed_live[member] || sdb_fail[t] || sdb_done[t] || reset_done) begin
+            if (drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t]) begin
               tag_state[t] <= T_END_ABORT;
             end else if (tag_age[t] >= 3'd5) begin
               tag_state[t] <= T_END_TIMEOUT;
@@ -2093,7 +2123,7 @@ module dispatcher
         end
 
         // list taken or given back by the sequencer
-        if (take) begin
+        if (tag_take[t]) begin
           tag_owned[t] <= 1'b1;
           tag_owner[t] <= seq_entry;
           tag_new_list[t] <= seq_list[0];
@@ -2586,6 +2616,24 @@ module dispatcher
   // ==========================================================================
   // commands outstanding, counted per member and then summed
   logic [3:0] member_busy [MAX_MEMBERS];
+  logic [3:0] busy_count [MAX_MEMBERS];
+  logic [6:0] busy_total;
+  logic [TAGS-1:0] tag_busy;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      tag_busy[t] = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT)
+                 || (tag_state[t] == T_RESERVED) || (tag_state[t] == T_WAIT_RESET) || (tag_state[t] == T_ABORTED);
+    end
+    busy_total = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      busy_count[m] = '0;
+      for (int i = 0; i < MEMBER_TAGS; i++) begin
+        busy_count[m] = busy_count[m] + 4'(tag_busy[m * MEMBER_TAGS + i]);
+      end
+      busy_total = busy_total + 7'(member_busy[m]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2594,21 +2642,10 @@ module dispatcher
         member_busy[m] <= '0;
       end
     end else begin
-      logic [6:0] busy;
-      busy = '0;
       for (int m = 0; m < MAX_MEMBERS; m++) begin
-        logic [3:0] count;
-        count = '0;
-        for (int i = 0; i < MEMBER_TAGS; i++) begin
-          tag_state_t state;
-          state = tag_state[m * MEMBER_TAGS + i];
-          count = count + 4'((state == T_SENT) || (state == T_DATA_DUE) || (state == T_DATA_SENT)
-                             || (state == T_RESERVED) || (state == T_WAIT_RESET) || (state == T_ABORTED));
-        end
-        member_busy[m] <= count;
-        busy = busy + 7'(member_busy[m]);
+        member_busy[m] <= busy_count[m];
       end
-      member_cmds_out <= busy;
+      member_cmds_out <= busy_total;
     end
   end
 

@@ -69,6 +69,26 @@ instances are core cells and macros without the pad ring, fill or decap.
      - not run
      - 70,551 / 85,827
      - 54%
+   * - :doc:`r06_first_full_pass`
+     - 24f29ca (layout), fa2ae71 (function checks)
+     - GDS, whole sign-off
+     - -0.352 (sign-off)
+     - -0.625 (sign-off)
+     - -0.008 (shift, fast)
+     - none left by the router
+     - 0 router; 3 density rules in the deck
+     - 72,465 / 98,010
+     - 55.6%
 
-Global and detailed routing have not been run yet, so overflow and DRC have
-no figures.
+RTL freeze
+----------
+
+The RTL is frozen at fa2ae71. Every later RTL change needs a reason from a
+report, a review or a failing test. The layout of run 06 was made from
+24f29ca, before the last dispatcher fix, so the next layout run is made from
+the frozen RTL.
+
+At 52% utilization the cells and macros of run 06 (3.50 mm2) need a core of
+about 2,594 um square. With the pad ring, its gap and the seal ring (721 um
+in all across the die, as in run 06) the die is about 3,315 um square, or
+about 10.99 mm2 (``die_area_um2`` 10,989,000).

@@ -9,41 +9,49 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Placed layout, run 05](doc/layout_placed.png)
+![Routed layout, run 06](doc/layout_routed.png)
 
-*Placed layout of run 05 (commit 0d82b8c): the pad ring, the twelve banks in
-face-to-face pairs around their streets and the spine, and the two context
-memories in the north band.*
+*Routed layout of run 06 (layout of 24f29ca): the pad ring, the power grid
+over the core, and the routing across the bank streets and the spine.*
 
 ## Status
 
-The design is **not signed off**. It is placed but not yet routed. The RTL,
-testbench, protocol models, constraints and the flow through placement are
-in, and the chip is far above its planned size. RTL freeze has not been
-declared. The figures below come from
-the runs named in the table, on the commits that `runs/index.rst` gives.
+The design is **not signed off**. It has been taken once through every
+stage to GDS with seal ring and fill, and the whole sign-off command has run
+on that layout in the `func`, `shift` and `bist` modes at the slow, typical
+and fast corners (run 06). Everything that failed stands in
+`signoff/pending` with its figure. The RTL is frozen at fa2ae71; the layout
+of run 06 was made from 24f29ca, before the last dispatcher fix, so the next
+layout run starts from the frozen RTL. At 52% utilization the core would be
+about 2,594 um square and the die about 3,315 um square (10.99 mm2).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | clk WNS -4.774 ns, TNS -6.2 ns, 5 endpoints, after placement with ideal clocks | 05 | open |
-| Link clock | 50 MHz | lclk WNS +1.241 ns after placement | 05 | open (no tree yet) |
-| Size | about 32,000 placed instances | 85,827 placed core instances, 70,551 synthesized cells | 05 | open, 2.7 times over |
-| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 05 | set at the floor |
-| Hold | 50 ps, slow and fast | -0.679 ns at the SRAM inputs, before the clock tree | 05 | open |
-| Utilization | 52% at RTL freeze | 54% after placement (core 2501 um, die 3223 um) | 05 | open |
-| Testbench | 12 runs pass, under 40 s together | 9 of 12 runs pass; `order`, `timeouts` and `errors` fail on chip faults and stand in `signoff/pending`; the runs take 119 s | bench on 9469dcf | open |
-| Link throughput | `link_mbps` at least 100 | 62.8 MB/s in the stream run; workload lanes 11.1, 13.0, 67.6 and 15.6 MB/s | bench on 9469dcf | open |
-| lclk insertion | at most 3.5 ns | no clock tree yet | | open |
-| Static IR drop | 2% at 1.25 times peak power | not run | | open |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current | not run | | open |
-| Trunk widths | clk and lclk at twice minimum width | no clock tree yet | | open |
-| MBIST | passes on 14 macros, flags a forced fault | passes on 14 macros in the `mbist` run; a forced fault is flagged in the unit bench only; no netlist simulation yet | bench on 9469dcf | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed +1.087 ns; routed, sign-off: setup -0.352 ns on 4 endpoints, recovery -0.211 ns on 2 | 06 | open |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off: output setup -0.382 ns on 34 of 35 outputs; inputs met | 06 | open |
+| Hold | met in every mode and corner | met in func and bist; shift, fast corner: -0.008 ns on 1 endpoint | 06 | open |
+| Size | about 32,000 placed instances | 98,010 placed cells, 72,465 synthesized | 06 | open, 3 times over |
+| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 06 | set at the floor |
+| Utilization | 52% at RTL freeze | 55.6% (core 2,509 um, die 3,230 um) | 06 | outline for 52% stated above |
+| Testbench | 12 runs pass, under 40 s together | 12 of 12 pass, 34.8 s of simulation; coverage passes (lines 96.1%, branches 93.4%) | bench on f4904e4 | met |
+| Mutants | 85% and 70% caught | 20 of 30 caught | 06 (fa2ae71) | open |
+| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 06 | met |
+| Link throughput | `link_mbps` at least 100 | 97.8 MB/s in the stream run | bench on fa2ae71 | open |
+| lclk insertion | at most 3.5 ns from its pad | at most 2.63 ns from the pad cell; port registers within 300 ps of their mean (own check); sign-off port skew 0.928 ns against 0.6 | 06 | open |
+| SRAM clock lead | about 0.8 ns ahead of the wrapper registers | 0.78 to 0.90 ns | 06 | met |
+| Trunk widths | clk and lclk trunks at twice minimum width | lclk trunks 0.40 um, clk trunk partly at minimum width | own check on run 06 | open |
+| Static IR drop | 2% at 1.25 times peak power | sign-off 0.44% at the workload; own check at 1.25 times peak: VDD 3.56%, VSS 1.99% | 06 | open |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 48% of that bar | own check on run 06 | met |
+| MBIST | passes on 14 macros, flags a forced fault | netlist run passes on all 14 and flags a stuck bit in bank 5 | own check on run 06 | met |
+| Scan | eight chains flush through their pads | all eight chains (1,619 to 1,621 registers) flush | own check on run 06 | met |
+| DRC, LVS, antennas | clean | LVS passes, router 0, antennas 0; deck: Metal2 and Metal3 density in 7 windows, global Metal2 density | 06 | open |
 
-Items that fail in the sign-off command stand in `signoff/pending` with
-their figures, and so does the project's own size check. Mutants and
-coverage are not in CI yet, because the testbench does not pass. CI on a
-clean clone of 9469dcf took about 6 minutes.
+The own checks are described in `scripts/checks/README.rst` and
+`tests/netlist/README.rst`. The kit's extra deck rules are left out of
+sign-off (`extra_rules = false`), as at a release, because on this die they
+run for over an hour on one core. The rtl check of run 06 compares a layout
+of 24f29ca with the RTL of fa2ae71. CI on a clean clone of fa2ae71 passed in
+about 6 minutes.
 
 ## Building and testing
 
@@ -55,13 +63,16 @@ The test command, which `.ci/run` calls on a clean checkout:
 - `make ci-flow` runs synthesis, floorplan, power grid, scan, global
   placement, the equivalence proof of that netlist against the RTL, the
   sign-off command's early run on the placed DEF, and the floorplan check.
-- `make place` continues through repair and detailed placement.
+- `make` runs the whole layout to the final database and views, and
+  `make gds` merges the GDS with seal ring and fill.
+- `make checks` and `make netlist_checks` run the project's own layout and
+  netlist checks on the final layout.
 - `make model` runs the two protocol models (outside CI).
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 rebuilt when the content of its inputs changes.
 
-Required tools: the sign-off command `signoff`, the IHP SG13G2 kit in
+Required tools: the sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD (for pictures), Verilator, and the synthesis,
 place-and-route, simulation and equivalence tools that `tools/README.rst`
 names with their versions and the step each one runs.

@@ -48,6 +48,85 @@ foreach {master width pitch offset} [list \
 file delete $build_dir/reports/pdn_failed_vias.rpt
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
+# NORTH AND SOUTH PAD JOINS
+# The ring reaches the pad rails only on the west and east sides, where its
+# joins run along TopMetal2. On the north and south sides a join on TopMetal1
+# would cross the pad ring's VSS rail on its way to the VDD rail. There the
+# VSS mesh stripes run on in TopMetal1 onto the VSS rail, which lies nearest
+# the core, and each VDD pad takes TopMetal2 straps from the outer VDD ring
+# onto its own TopMetal2 pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set vss_rail_um 165.0                        ;# depth into an I/O cell from its outer edge
+set vdd_pin_um 145.0                         ;# inside the VDD pad's TopMetal2 pin
+set pad_strap_um {10 20 35 45 60 70}         ;# straps across the VDD pad, from its left edge
+
+set south_edge 0
+set north_edge 0
+set vdd_pads [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core yMin]} {
+    set south_edge [$box yMin]
+    lappend vdd_pads [list south $inst]
+  } elseif {[$box yMin] >= [$core yMax]} {
+    set north_edge [$box yMax]
+    lappend vdd_pads [list north $inst]
+  }
+}
+if {!$south_edge || !$north_edge} {
+  error "no core VDD pad found on the north or south side"
+}
+
+set joins 0
+set vss_net [$block findNet VSS]
+set vss_join [odb::dbSWire_create $vss_net ROUTED]
+foreach swire [$vss_net getSWires] {
+  if {$swire eq $vss_join} continue
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box getWireShapeType] ne "STRIPE"} continue
+    if {[$box getDY] < [$core dy] / 2} continue
+    odb::dbSBox_create $vss_join $top_metal1 [$box xMin] [expr {$south_edge + round($vss_rail_um * $dbu)}] \
+      [$box xMax] [$box yMin] STRIPE
+    odb::dbSBox_create $vss_join $top_metal1 [$box xMin] [$box yMax] \
+      [$box xMax] [expr {$north_edge - round($vss_rail_um * $dbu)}] STRIPE
+    incr joins 2
+  }
+}
+
+set vdd_net [$block findNet VDD]
+set vdd_join [odb::dbSWire_create $vdd_net ROUTED]
+set ring_south [$core yMin]
+set ring_north [$core yMax]
+foreach swire [$vdd_net getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || [$box getWireShapeType] ne "RING"} continue
+    set ring_south [expr {min($ring_south, [$box yMin])}]
+    set ring_north [expr {max($ring_north, [$box yMax])}]
+  }
+}
+foreach entry $vdd_pads {
+  lassign $entry side inst
+  set box [$inst getBBox]
+  for {set k 0} {$k < [llength $pad_strap_um]} {incr k 2} {
+    set left [expr {[$box xMin] + round([lindex $pad_strap_um $k] * $dbu)}]
+    set right [expr {[$box xMin] + round([lindex $pad_strap_um $k+1] * $dbu)}]
+    if {$side eq "south"} {
+      odb::dbSBox_create $vdd_join $top_metal2 $left [expr {$south_edge + round($vdd_pin_um * $dbu)}] \
+        $right [expr {$ring_south + round($core_ring_width_um * $dbu)}] STRIPE
+    } else {
+      odb::dbSBox_create $vdd_join $top_metal2 $left [expr {$ring_north - round($core_ring_width_um * $dbu)}] \
+        $right [expr {$north_edge - round($vdd_pin_um * $dbu)}] STRIPE
+    }
+    incr joins
+  }
+}
+puts "pad joins on the north and south sides: $joins"
+
 # Every supply pin is on its net and every net is one piece.
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -28,14 +28,26 @@ FEOL_SHAPES = {ACTIV: (0.0, 0.0, 4.6, 4.55), GATPOLY: (5.75, 0.45, 8.85, 4.6)}
 # A metal tile holds one coarse square, or four fine ones where the coarse
 # square would touch the design. Both keep their spacing to the squares of
 # the neighbouring tiles by construction. Metal1 is filled only outside the
-# rows, so it gets the denser pattern to reach its global density.
+# rows, and the SRAMs and pad cells take much of Metal2 and Metal3, so these
+# three layers get the denser pattern to reach their global density.
 METAL_STEP = 5.0
 METAL_PATTERNS = {
     "sparse": {"coarse": 3.2, "fine": 1.6, "offset": 2.4},
     "dense": {"coarse": 4.0, "fine": 2.0, "offset": 2.5},
 }
-METAL_LAYERS = {"Metal1": (8, "dense"), "Metal2": (10, "sparse"), "Metal3": (30, "sparse"),
-                "Metal4": (50, "sparse"), "Metal5": (67, "sparse")}
+
+# Routed wires leave few gaps for a whole tile on Metal2 and Metal3 over
+# the rows, which kept the rows north of the banks under the window minimum.
+# What the tiles leave free on these layers is cut by a mesh of 4.58 um
+# cells, 0.42 um apart, and opened to the 1 um minimum fill width.
+GAP_MESH = 4.58
+GAP_WIDTH = 1.0
+GAP_SPACE = 0.42
+GAP_TILE = 500.0
+GAP_THREADS = 2
+METAL_LAYERS = {"Metal1": (8, "dense", False), "Metal2": (10, "dense", True),
+                "Metal3": (30, "dense", True), "Metal4": (50, "sparse", False),
+                "Metal5": (67, "sparse", False)}
 
 TOP_METAL_STEP = (8.1, 13.1)
 TOP_METAL_BOX = (0.0, 0.0, 5.0, 10.0)
@@ -233,7 +245,41 @@ def squares(tiles, box, offset):
     return region
 
 
-for name, (number, density) in METAL_LAYERS.items():
+def gaps(blocked):
+    """Fill pieces in the free area that the tiles could not use."""
+    extent = area.bbox()
+    mesh = grid((0.0, 0.0, GAP_MESH, GAP_MESH), (METAL_STEP, METAL_STEP), area)
+    pieces = db.Region()
+
+    # The tiles are whole multiples of the mesh pitch, so that no mesh cell
+    # and no piece is split between two of them.
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = GAP_THREADS
+    processor.tile_origin(extent.left * dbu, extent.bottom * dbu)
+    processor.tile_size(GAP_TILE, GAP_TILE)
+    processor.tile_border(2 * METAL_STEP, 2 * METAL_STEP)
+    processor.input("blocked", blocked)
+    processor.input("mesh", mesh)
+    processor.output("pieces", pieces)
+    processor.var("margin", um(METAL_MARGIN, dbu))
+    processor.var("half", um(GAP_WIDTH / 2, dbu))
+    processor.var("width", um(GAP_WIDTH, dbu))
+    processor.var("space", um(GAP_SPACE, dbu))
+
+    # Opening can leave two pieces closer than the fill spacing where it cut
+    # a thin neck between them, so such pieces are dropped.
+    processor.queue("""
+        var free = (_tile & mesh) - blocked.sized(margin);
+        var opened = free.sized(-half).sized(half);
+        var narrow = opened.space_check(space).edges + opened.width_check(width).edges;
+        _output(pieces, opened.not_interacting(narrow), false)
+    """)
+    processor.execute("metal fill gaps")
+    return pieces
+
+
+for name, (number, density, fill_gaps) in METAL_LAYERS.items():
     start = time.time()
     pattern = METAL_PATTERNS[density]
     index = layout.layer(number, 0)
@@ -249,6 +295,10 @@ for name, (number, density) in METAL_LAYERS.items():
             fine = free_squares(blocked, pattern["fine"], (x, y), METAL_MARGIN) - coarse
             fill += squares(fine, pattern["fine"], (x, y))
     log(f"{name} filled with {insert_fill(number, fill)}", start)
+
+    if fill_gaps:
+        start = time.time()
+        log(f"{name} gaps filled with {insert_fill(number, gaps(blocked + fill))}", start)
 
 for name, number in TOP_METAL_LAYERS.items():
     start = time.time()

@@ -23,7 +23,7 @@ export SYNTH_THREADS PNR_THREADS EQUIV_WALL_S
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl scripts/flow/spef_core_nets.py $(CONSTRAINTS)
 
 .PHONY: all synth floorplan pdn scan global_place place cts global_route detail_route eco final views \
   equiv early check_floorplan ci-flow FORCE

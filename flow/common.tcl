@@ -47,10 +47,62 @@ proc check_constraints {} {
   }
 }
 
+# The platform's estimates give each cut a tenth of the technology LEF's
+# resistance and leave that in the database, where extraction would read it.
+# Estimates and extraction here both take the LEF's values.
+proc cut_resistances {} {
+  global tech_lef
+  set channel [open $tech_lef]
+  set found [dict create]
+  set layer ""
+  set cut 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line - layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^END\s+(\S+)} $line - name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && ![dict exists $found $layer] && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $channel
+  if {![dict exists $found Via1] || ![dict exists $found TopVia2]} {
+    error "no cut resistance found in $tech_lef"
+  }
+  return $found
+}
+
 proc wire_estimates {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
+  dict for {layer ohms} [cut_resistances] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ROUTED PARASITICS
+# The nets between the bond pads and the pad cells carry the bond pads' metal.
+# Timing leaves them to the pin loads and the board's loads, as sign-off does,
+# so the core copy of the file drops every net that reaches a port.
+proc extract_routed {spef} {
+  global rc_rules
+  dict for {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  read_core_parasitics $spef
+}
+
+proc read_core_parasitics {spef} {
+  set core [file rootname $spef]_core.spef
+  puts [exec python3 scripts/flow/spef_core_nets.py $spef $core]
+  read_spef $core
 }
 
 # PAD LIST

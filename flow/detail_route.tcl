@@ -26,9 +26,7 @@ check_antennas -report_file $build_dir/reports/route_antennas.txt
 
 # REPORTS
 check_constraints
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/7_2_route.spef
-read_spef $build_dir/7_2_route.spef
+extract_routed $build_dir/7_2_route.spef
 report_to route_timing.txt {
   report_clock_slacks
   report_worst_slack -max

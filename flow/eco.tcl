@@ -3,7 +3,7 @@ source flow/common.tcl
 open_stage 7_2_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_spef $build_dir/7_2_route.spef
+read_core_parasitics $build_dir/7_2_route.spef
 
 # Each cell's place and master before the repairs, to find what they touched.
 proc cell_states {} {
@@ -56,9 +56,7 @@ check_antennas -report_file $build_dir/reports/eco_antennas.txt
 
 # REPORTS
 check_constraints
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/8_eco.spef
-read_spef $build_dir/8_eco.spef
+extract_routed $build_dir/8_eco.spef
 report_to eco_timing.txt {
   report_clock_slacks
   report_worst_slack -max

@@ -15,11 +15,10 @@ write_abstract_lef $final_dir/starling.lef
 # PARASITICS
 # The kit's extraction rules hold one model, so every corner's file carries
 # the same wires; the corners differ in their Liberty.
-extract_parasitics -ext_model_file $rc_rules
+extract_routed $final_dir/starling.spef
 foreach corner $view_corners {
-  write_spef $final_dir/starling_$corner.spef
+  file copy -force $final_dir/starling.spef $final_dir/starling_$corner.spef
 }
-read_spef $final_dir/starling_slow.spef
 
 # REPORTS
 check_constraints

@@ -60,9 +60,21 @@ $(BUILD)/synth/starling.v: $(STAMPS)/synth
 	rm -rf $(@D)/stages
 	$(PIN) $(SYNTH_RUN) $(TOP) $(@D) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 
+# SRAM VIEWS
+# Run-time copies of the SRAM Liberty, with the output load limit in the
+# library's own unit (see flow/settings.tcl).
+KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(BUILD)/libs/$(macro)_$(corner).lib))
+$(BUILD)/libs/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.new
+	grep -q 'max_capacitance : 0.064' $@.new
+	mv $@.new $@
+
 # LAYOUT
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth/starling.v $(STAMPS)/floorplan
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth/starling.v $(STAMPS)/floorplan | $(MACRO_LIBS)
 	$(PIN) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
 pdn: $(BUILD)/3_pdn.odb
@@ -93,9 +105,15 @@ detail_route: $(BUILD)/7_2_route.odb
 $(BUILD)/7_2_route.odb: $(BUILD)/7_1_global_route.odb $(STAMPS)/detail_route
 	$(PIN) $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(BUILD)/7_2_route.log
 
-eco: $(BUILD)/8_eco.odb
-$(BUILD)/8_eco.odb: $(BUILD)/7_2_route.odb $(STAMPS)/eco
+eco: $(BUILD)/8_1_eco.odb
+$(BUILD)/8_eco.odb: $(BUILD)/7_2_route.odb $(STAMPS)/eco | $(MACRO_LIBS)
 	$(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
+# A second round repairs hold in shift mode, where the tester's clocks and
+# input budgets reach paths that the functional constraints leave untimed.
+$(BUILD)/8_1_eco.odb: $(BUILD)/8_eco.odb $(STAMPS)/eco | $(MACRO_LIBS)
+	ECO_FROM=8_eco ECO_TO=8_1_eco ECO_SDC=constraints/shift.sdc ECO_REPAIRS=hold \
+	  $(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/8_1_eco.log
 
 # HAND-OFF VIEWS
 # The finished design, its netlist, constraints and parasitics, then a
@@ -103,7 +121,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_2_route.odb $(STAMPS)/eco
 # corner's delays cannot leak into another's view.
 VIEW_CORNERS := slow typ fast
 final: $(BUILD)/final/starling.def
-$(BUILD)/final/starling.def: $(BUILD)/8_eco.odb $(STAMPS)/final
+$(BUILD)/final/starling.def: $(BUILD)/8_1_eco.odb $(STAMPS)/final
 	$(PIN) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/starling_$(corner).lib)

@@ -99,10 +99,15 @@ proc extract_routed {spef} {
   read_core_parasitics $spef
 }
 
+# Sign-off scales the extracted capacitance by corner, so each corner reads
+# its own scaled copy.
 proc read_core_parasitics {spef} {
-  set core [file rootname $spef]_core.spef
-  puts [exec python3 scripts/flow/spef_core_nets.py $spef $core]
-  read_spef $core
+  global rc_cap_scale
+  dict for {corner scale} $rc_cap_scale {
+    set core [file rootname $spef]_core_$corner.spef
+    puts [exec python3 scripts/flow/spef_core_nets.py $spef $core $scale]
+    read_spef -corner $corner $core
+  }
 }
 
 # PAD LIST

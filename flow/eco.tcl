@@ -1,9 +1,18 @@
 source flow/common.tcl
 
-open_stage 7_2_route
+# ROUNDS
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_2_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_eco"}]
+# A shift-mode round repairs hold alone, under the tester's constraints.
+if {[info exists ::env(ECO_SDC)]} {
+  set flow_sdc $::env(ECO_SDC)
+}
+file mkdir $build_dir/reports
+set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
+open_stage $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_core_parasitics $build_dir/7_2_route.spef
+read_core_parasitics $build_dir/$eco_from.spef
 
 # Each cell's place and master before the repairs, to find what they touched.
 proc cell_states {} {
@@ -20,9 +29,15 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {"design" in $eco_repairs} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 detailed_placement
 
 # Wires of every net on a cell that was added, moved or resized are taken
@@ -49,15 +64,15 @@ puts "ECO: [dict size $touched] nets to route again"
 # ROUTE
 filler_placement $fill_cells
 if {[dict size $touched]} {
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $route_iterations \
+  detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 }
-check_antennas -report_file $build_dir/reports/eco_antennas.txt
+check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
 
 # REPORTS
 check_constraints
-extract_routed $build_dir/8_eco.spef
-report_to eco_timing.txt {
+extract_routed $build_dir/$eco_to.spef
+report_to ${eco_to}_timing.txt {
   report_clock_slacks
   report_worst_slack -max
   report_worst_slack -min
@@ -65,9 +80,9 @@ report_to eco_timing.txt {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 }
-report_to eco_design.txt {
+report_to ${eco_to}_design.txt {
   report_design_area
   report_cell_usage
 }
 
-save_stage 8_eco 1
+save_stage $eco_to 1

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage 8_eco
+open_stage 8_1_eco
 set_propagated_clock [all_clocks]
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -14,23 +14,27 @@ set cell_lefs [list \
   $platform_dir/lef/bondpad_70x70.lef \
   $platform_dir/lef/$bank_master.lef \
   $platform_dir/lef/$context_master.lef]
+# The SRAM views give their output pins' load limit in farads under a unit of
+# picofarads, which reads as no load at all. The flow takes run-time copies
+# with the limit in picofarads, made by the Makefile.
+set macro_lib_dir $build_dir/libs
 set corner_libs [dict create \
   slow [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $platform_dir/lib/${bank_master}_slow_1p08V_125C.lib \
-    $platform_dir/lib/${context_master}_slow_1p08V_125C.lib] \
+    $macro_lib_dir/${bank_master}_slow_1p08V_125C.lib \
+    $macro_lib_dir/${context_master}_slow_1p08V_125C.lib] \
   fast [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $platform_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
-    $platform_dir/lib/${context_master}_fast_1p32V_m55C.lib]]
+    $macro_lib_dir/${bank_master}_fast_1p32V_m55C.lib \
+    $macro_lib_dir/${context_master}_fast_1p32V_m55C.lib]]
 set view_corners {slow typ fast}
 set view_libs [dict merge $corner_libs [dict create typ [list \
   $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $platform_dir/lib/${bank_master}_typ_1p20V_25C.lib \
-  $platform_dir/lib/${context_master}_typ_1p20V_25C.lib]]]
+  $macro_lib_dir/${bank_master}_typ_1p20V_25C.lib \
+  $macro_lib_dir/${context_master}_typ_1p20V_25C.lib]]]
 set site CoreSite
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set tie_high {sg13g2_tiehi L_HI}
@@ -129,7 +133,10 @@ set route_setup_margin 0.0
 set route_hold_margin 0.02
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/rcx_patterns.rules
+set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extraction rules, as sign-off reads them
 
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 0.02
+set eco_slew_margin 10                         ;# percent, for the sign-off extraction's heavier loads
+set eco_cap_margin 10

@@ -129,7 +129,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set route_iterations 64
 set route_calls 3
-set route_setup_margin 0.0
+set route_setup_margin 0.2                      ;# the estimates leave out the slow corner's 12% of extra capacitance
 set route_hold_margin 0.02
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/rcx_patterns.rules

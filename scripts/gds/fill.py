@@ -29,7 +29,9 @@ FEOL_SHAPES = {ACTIV: (0.0, 0.0, 4.6, 4.55), GATPOLY: (5.75, 0.45, 8.85, 4.6)}
 # square would touch the design. Both keep their spacing to the squares of
 # the neighbouring tiles by construction. Metal1 is filled only outside the
 # rows, and the SRAMs and pad cells take much of Metal2 and Metal3, so these
-# three layers get the denser pattern to reach their global density.
+# three layers get the denser pattern to reach their global density. Metal5
+# takes it too, since the north window over the context SRAMs and the pad
+# ring stayed under its coverage minimum.
 METAL_STEP = 5.0
 METAL_PATTERNS = {
     "sparse": {"coarse": 3.2, "fine": 1.6, "offset": 2.4},
@@ -47,7 +49,7 @@ GAP_TILE = 500.0
 GAP_THREADS = 2
 METAL_LAYERS = {"Metal1": (8, "dense", False), "Metal2": (10, "dense", True),
                 "Metal3": (30, "dense", True), "Metal4": (50, "sparse", False),
-                "Metal5": (67, "sparse", False)}
+                "Metal5": (67, "dense", False)}
 
 TOP_METAL_STEP = (8.1, 13.1)
 TOP_METAL_BOX = (0.0, 0.0, 5.0, 10.0)

@@ -159,8 +159,11 @@ model:
 	bash model/run_models.sh
 
 # Sign-off's lock, design and bench checks; failing runs stand in signoff/pending.
+# Coverage and mutants rerun the bench many times over, so they take the cores
+# that BENCH_JOBS gives.
+BENCH_JOBS ?= 6
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
+	signoff run $(CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
 
 ci: bench ci-flow
 

@@ -59,7 +59,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make bench ci-flow
 
-- `make bench` runs the sign-off command's lock, design and bench checks.
+- `make bench` runs the sign-off command's lock, design, bench, coverage and
+  mutants checks (`BENCH_JOBS` cores, 6 by default).
 - `make ci-flow` runs synthesis, floorplan, power grid, scan, global
   placement, the equivalence proof of that netlist against the RTL, the
   sign-off command's early run on the placed DEF, and the floorplan check.

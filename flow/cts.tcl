@@ -3,27 +3,217 @@ source flow/scan_chains.tcl
 
 open_stage 5_2_place
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # LINK PORT REGISTERS
+# Each port's registers in pad order along each side, cut into groups of
+# neighbours for one branch buffer each.
 set port_registers [list]
-foreach pad [read_pad_list] {
+set port_sides [dict create]
+foreach pad [lsort -index 1 -integer [read_pad_list]] {
   lassign $pad side position signal cell
-  if {![regexp {^(host|drive)_(rx|tx)_} $signal - - lane]} continue
-  lappend port_registers [expr {$lane eq "rx" ? [scan_head_register $signal] : [scan_tail_register $signal]}]
+  if {![regexp {^(host|drive)_(rx|tx)_} $signal - port lane]} continue
+  set register [expr {$lane eq "rx" ? [scan_head_register $signal] : [scan_tail_register $signal]}]
+  lappend port_registers $register
+  dict lappend port_sides [list $port $lane $side] $register
+}
+set port_groups [dict create]
+dict for {key registers} $port_sides {
+  lassign $key port lane side
+  set count [llength $registers]
+  set parts [expr {($count + $lclk_port_group - 1) / $lclk_port_group}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lrange $registers [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    dict set port_groups ${port}_${lane}_${side}_$part [list $port $lane $members]
+  }
 }
 
+# LCLK BUFFERS
+proc clock_buffer {name master x y input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  lappend ::hand_made $inst
+  return $net
+}
+
+proc centre {insts} {
+  global dbu
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu)}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]
+}
+
+proc move_pins {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# Sinks of a clock gate's output are split into groups of neighbours, each
+# behind a buffer beside the gate. The weak gate then drives only short
+# wires, and the buffers the long ones.
+proc split_gated_net {gate} {
+  global lclk_branch_buffer
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap pin [$output getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+  if {[llength $loads] <= $::cts_cluster_size} return
+  set loads [lsort -integer -index 1 [lmap pin $loads { list $pin {*}[[$pin getInst] getLocation] }]]
+  set count [llength $loads]
+  set parts [expr {($count + $::cts_cluster_size - 1) / $::cts_cluster_size}]
+  lassign [centre [list $gate]] x y
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lmap entry [lrange $loads [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]] { lindex $entry 0 }]
+    move_pins $members [clock_buffer [$gate getName]_leaf$part $lclk_branch_buffer $x $y $output]
+  }
+}
+
+# LCLK TRUNKS
+# The root buffer beside the pad drives the trunks west and east along the
+# south band and north up the spine. The feeders along them start the port,
+# gate and lane branches, and all nets from buffer to buffer take the wide
+# rule.
+create_ndr -name clock_trunk -width [list [string map {- :} $clock_layers] *2] \
+  -spacing [list [string map {- :} $clock_layers] *2]
+set lclk_pad_net [pad_core_net lclk]
+set lclk_sinks [lmap pin [$lclk_pad_net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+lassign [[[pad_of_port lclk] findITerm p2c] getAvgXY] - pad_x
+set pad_x [expr {$pad_x / double($dbu)}]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set hand_made [list]
+set feeder_net(root) [clock_buffer lclk_root $lclk_buffer $pad_x [expr {$core_y + 9}] $lclk_pad_net]
+set hand_nets [list $feeder_net(root)]
+foreach port {host drive} {
+  set needed [list]
+  foreach {- feeder} [dict get $lclk_feeds $port] {
+    while {$feeder ne "root" && $feeder ni $needed} {
+      lappend needed $feeder
+      set feeder [lindex $lclk_feeders [expr {[lsearch -exact $lclk_feeders $feeder] + 1}]]
+    }
+  }
+  foreach {feeder parent x y} $lclk_feeders {
+    if {$feeder ni $needed} continue
+    set x [expr {$core_x + $x}]
+    if {$port eq "drive"} {
+      set x [expr {2 * $pad_x - $x}]
+    }
+    set input [expr {$parent eq "root" ? $feeder_net(root) : $feeder_net($port,$parent)}]
+    set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x [expr {$core_y + $y}] $input]
+    lappend hand_nets $feeder_net($port,$feeder)
+  }
+}
+foreach net $hand_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# PORT BRANCHES
+# One buffer drives each group of port registers. The receive registers lie
+# about 1.3 mm farther from the pad than the transmit registers, so the
+# transmit feeders take one buffer more than their length needs, to keep
+# both within the port window.
+dict for {group entry} $port_groups {
+  lassign $entry port lane members
+  lassign [centre $members] x y
+  set feeder [dict get $lclk_feeds $port $lane]
+  set net [clock_buffer lclk_$group $lclk_branch_buffer $x $y $feeder_net($port,$feeder)]
+  move_pins [lmap register $members { $register findITerm CLK }] $net
+}
+
+# FIFO AND LANE BRANCHES
+# The FIFO clock gates sit close together, so each port's gates hang on
+# buffers of their own. The other lclk sinks of each half of the die get a
+# tree from the tree builder.
+foreach port {host drive} {
+  set gates($port) [list]
+  set others($port) [list]
+}
+foreach pin $lclk_sinks {
+  if {[$pin getNet] ne $lclk_pad_net} continue
+  set inst [$pin getInst]
+  set port [expr {[lindex [centre [list $inst]] 0] < $pad_x ? "host" : "drive"}]
+  if {[[$inst getMaster] getName] eq $sram_clock_gate} {
+    lappend gates($port) $pin
+  } else {
+    lappend others($port) $pin
+  }
+}
+set core_nets [list]
+foreach port {host drive} {
+  set feeder $feeder_net($port,[dict get $lclk_feeds $port core])
+  lassign [centre [lmap pin $gates($port) { $pin getInst }]] x y
+  set gate_net [clock_buffer lclk_${port}_gates $lclk_buffer $x $y $feeder]
+  set gate_pins [lsort -integer -index 2 [lmap pin $gates($port) { list $pin {*}[[$pin getInst] getLocation] }]]
+  set count [llength $gate_pins]
+  set parts [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lmap entry [lrange $gate_pins [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]] { lindex $entry 0 }]
+    lassign [centre [lmap pin $members { $pin getInst }]] x y
+    move_pins $members [clock_buffer lclk_${port}_gates_$part $lclk_branch_buffer $x $y $gate_net]
+  }
+  foreach pin $gates($port) {
+    split_gated_net [$pin getInst]
+  }
+  lassign [centre [lmap pin $others($port) { $pin getInst }]] x y
+  set core_net [clock_buffer lclk_${port}_core $lclk_buffer $x $y $feeder]
+  move_pins $others($port) $core_net
+  lappend core_nets [$core_net getName]
+}
+global_connect
+detailed_placement
+
 # CLOCK TREES
-# The output budget leaves about 1.3 ns from the lclk pad to a port register,
-# while a tree balanced over all lclk registers reaches them 2 ns after the
-# pad. The port registers are asked for an early clock, which a tree builder
-# that takes pin latencies as skew builds; timing with propagated clocks
-# ignores the latency itself.
-foreach register $port_registers {
-  set_clock_latency -$lclk_port_lead [get_pins [$register getName]/CLK]
+# The tree builder runs first on the lclk lane trees alone. Its run over all
+# clocks would rebuild lclk from the pad, so the whole lclk network is under
+# dont_touch while it builds clk and spi_sck.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
+  -apply_ndr none -clk_nets $core_nets
+
+proc clock_network {net} {
+  set found [list $net]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock] || [is_flop $inst] || [$inst findITerm X] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_network [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+set held [list]
+foreach net [clock_network $lclk_pad_net] {
+  set driver [net_driver $net]
+  foreach object [list $net [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]] {
+    if {$object ne "NULL" && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  -apply_ndr none {*}$cts_tool_options
+  -apply_ndr none
+
+# Only the cells placed here by hand stay under dont_touch, so that later
+# repairs keep them. Their nets are let go again, because the router cures
+# no antenna on a net under dont_touch.
+foreach object $held {
+  if {$object ni $hand_made} {
+    $object setDoNotTouch 0
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build_dir/reports/cts_tree.txt
@@ -129,8 +319,6 @@ foreach macro $macros {
 # CLOCK TRUNKS
 # From each clock pad along the tree to the net that feeds the first branch,
 # the wires get twice the minimum width and spacing.
-create_ndr -name clock_trunk -width [list [string map {- :} $clock_layers] *2] \
-  -spacing [list [string map {- :} $clock_layers] *2]
 set trunk_nets [list]
 foreach port {clk lclk} {
   set net [pad_core_net $port]
@@ -176,6 +364,14 @@ report_to cts_clocks.txt {
   puts [format "lclk port registers: %d, arrival %.3f to %.3f ns, mean %.3f, farthest from the mean %.3f ns" \
     [llength $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $port_mean \
     [tcl::mathfunc::max {*}[lmap arrival $port_arrivals { expr {abs($arrival - $port_mean)} }]]]
+  dict for {group entry} $port_groups {
+    set arrivals [lmap register [lindex $entry 2] { clock_arrival [$register getName]/CLK }]
+    puts [format "  %-22s %d registers, %.3f to %.3f ns" $group [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set lclk_arrivals [lmap pin [all_registers -clock lclk -clock_pins] { get_property $pin arrival_max_rise }]
+  puts [format "lclk port registers against the mean of all lclk registers (%.3f ns): farthest %.3f ns" \
+    [mean $lclk_arrivals] [tcl::mathfunc::max {*}[lmap arrival $port_arrivals { expr {abs($arrival - [mean $lclk_arrivals])} }]]]
   foreach clock {clk lclk spi_sck} {
     set arrivals [list]
     foreach pin [get_pins -hierarchical */CLK] {

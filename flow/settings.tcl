@@ -112,11 +112,32 @@ set cts_cluster_size 8                        ;# the library's fanout limit bind
 set cts_cluster_diameter_um 60.0
 set sram_clock_gate sg13g2_slgcp_1
 set sram_clock_lead 0.8                       ;# macro clock pins ahead of their wrapper registers, ns
-set lclk_port_lead 0.9                        ;# link port registers ahead of the other lclk registers, ns
 set cts_hold_margin 0.05
 set cts_setup_margin 0.0
-# Options that only the team's own tree builder takes come from its make include.
-set cts_tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+
+# The lclk root buffer and its feeders are placed by hand. Positions are for
+# the host side, in microns from the core's lower left corner, and the drive
+# side takes them mirrored about the lclk pad. The south feeders lead to the
+# transmit registers, the north ones to the receive registers, and the core
+# feeders to the FIFO clock gates and the lane logic.
+set lclk_buffer sg13g2_buf_16
+set lclk_branch_buffer sg13g2_buf_8
+set lclk_feeders {
+  south_1 root     638    9
+  south_2 south_1   38  197
+  south_3 south_2   38  337
+  north_1 root    1198  537
+  north_2 north_1 1198 1237
+  north_3 north_2 1038 1887
+  north_4 north_3  338 2237
+  core_1  root     580  537
+  core_2  north_2 1058 1907
+}
+set lclk_feeds {
+  host  {tx south_3 rx north_4 core core_2}
+  drive {tx south_3 rx north_4 core core_1}
+}
+set lclk_port_group 6                         ;# port registers on one branch buffer
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5

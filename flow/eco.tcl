@@ -61,11 +61,27 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "ECO: [dict size $touched] nets to route again"
 
+# ANTENNAS
+# New and rerouted nets get their diodes from the global routes, as at the
+# global route stage, before the fill goes back in.
+if {[dict size $touched]} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+}
+
 # ROUTE
+# As at the detailed route stage, a call that stops with violations is
+# followed by more, each going on from the wires of the last.
 filler_placement $fill_cells
 if {[dict size $touched]} {
-  detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+  for {set call 1} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+    if {[detailed_route_num_drvs] == 0} break
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    error "ECO route ends with [detailed_route_num_drvs] violations"
+  }
 }
 check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
 

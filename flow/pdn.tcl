@@ -82,6 +82,27 @@ if {!$south_edge || !$north_edge} {
   error "no core VDD pad found on the north or south side"
 }
 
+# The I/O fillers' abstracts block all of TopMetal1 over their rails, so a
+# join that lands on a filler reads to the router as a short. Joins land on
+# pad cells only.
+set filler_spans [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $io_filler_cells} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend filler_spans [list [$box xMin] [$box xMax]]
+  }
+}
+proc on_filler {left right overhangs} {
+  foreach span $overhangs {
+    lassign $span from to
+    if {$left < $to && $right > $from} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set joins 0
 set vss_net [$block findNet VSS]
 set vss_join [odb::dbSWire_create $vss_net ROUTED]
@@ -90,6 +111,7 @@ foreach swire [$vss_net getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box getWireShapeType] ne "STRIPE"} continue
     if {[$box getDY] < [$core dy] / 2} continue
+    if {[on_filler [$box xMin] [$box xMax] $filler_spans]} continue
     odb::dbSBox_create $vss_join $top_metal1 [$box xMin] [expr {$south_edge + round($vss_rail_um * $dbu)}] \
       [$box xMax] [$box yMin] STRIPE
     odb::dbSBox_create $vss_join $top_metal1 [$box xMin] [$box yMax] \

@@ -78,8 +78,9 @@ proc split_gated_net {gate} {
 # LCLK TRUNKS
 # The root buffer beside the pad drives the trunks west and east along the
 # south band and north up the spine. The feeders along them start the port,
-# gate and lane branches, and all nets from buffer to buffer take the wide
-# rule.
+# gate and lane branches. The root net and the south feeders take the wide
+# rule. The feeders up the spine keep the default rule, because wide wires
+# there crowded the crossbar's routes and cost clk 0.7 ns at global route.
 create_ndr -name clock_trunk -width [list [string map {- :} $clock_layers] *2] \
   -spacing [list [string map {- :} $clock_layers] *2]
 set lclk_pad_net [pad_core_net lclk]
@@ -108,7 +109,9 @@ foreach port {host drive} {
     }
     set input [expr {$parent eq "root" ? $feeder_net(root) : $feeder_net($port,$parent)}]
     set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x [expr {$core_y + $y}] $input]
-    lappend hand_nets $feeder_net($port,$feeder)
+    if {$feeder in $lclk_wide_feeders} {
+      lappend hand_nets $feeder_net($port,$feeder)
+    }
   }
 }
 foreach net $hand_nets {

@@ -125,7 +125,7 @@ set lclk_branch_buffer sg13g2_buf_8
 set lclk_feeders {
   south_1 root     638    9
   south_2 south_1   38  197
-  south_3 south_2   38  337
+  south_3 south_2   38  520
   north_1 root    1198  537
   north_2 north_1 1198 1237
   north_3 north_2 1038 1887
@@ -137,6 +137,7 @@ set lclk_feeds {
   host  {tx south_3 rx north_4 core core_2}
   drive {tx south_3 rx north_4 core core_1}
 }
+set lclk_wide_feeders {south_1 south_2 south_3}
 set lclk_port_group 6                         ;# port registers on one branch buffer
 
 # ROUTING LAYERS

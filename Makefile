@@ -112,7 +112,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_2_route.odb $(STAMPS)/eco | $(MACRO_LIBS)
 # A second round repairs hold in shift mode, where the tester's clocks and
 # input budgets reach paths that the functional constraints leave untimed.
 $(BUILD)/8_1_eco.odb: $(BUILD)/8_eco.odb $(STAMPS)/eco | $(MACRO_LIBS)
-	ECO_FROM=8_eco ECO_TO=8_1_eco ECO_SDC=constraints/shift.sdc ECO_REPAIRS=hold \
+	ECO_FROM=8_eco ECO_TO=8_1_eco ECO_SDC=constraints/shift.sdc ECO_REPAIRS="design hold" \
 	  $(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/8_1_eco.log
 
 # HAND-OFF VIEWS

@@ -3,7 +3,8 @@ source flow/common.tcl
 # ROUNDS
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_eco"}]
-# A shift-mode round repairs hold alone, under the tester's constraints.
+# A shift-mode round repairs hold, and the loads that its buffers add, under
+# the tester's constraints.
 if {[info exists ::env(ECO_SDC)]} {
   set flow_sdc $::env(ECO_SDC)
 }

@@ -79,16 +79,37 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; 3 density rules in the deck
      - 72,465 / 98,010
      - 55.6%
+   * - :doc:`r07_frozen_rtl_layout`
+     - fa2ae71 (RTL), 70dbafa (flow)
+     - GDS, whole sign-off
+     - -0.583 (sign-off)
+     - -4.763 (sign-off)
+     - -0.192 (shift, fast)
+     - none left by the router
+     - 0 router; 4 density rules in the deck
+     - 76,393 / 103,558
+     - 55.8%
+   * - :doc:`r08_signoff_correlation`
+     - 29e28b6
+     - GDS, whole sign-off (netlist checks could not run)
+     - -0.520 (sign-off)
+     - -1.962 (sign-off)
+     - -0.061 (shift, fast)
+     - none left by the router
+     - 0 router; deck clean
+     - 76,393 / 103,860
+     - 56%
 
 RTL freeze
 ----------
 
 The RTL is frozen at fa2ae71. Every later RTL change needs a reason from a
 report, a review or a failing test. The layout of run 06 was made from
-24f29ca, before the last dispatcher fix, so the next layout run is made from
-the frozen RTL.
+24f29ca, before the last dispatcher fix. Runs 07 and 08 are made from the
+frozen RTL.
 
-At 52% utilization the cells and macros of run 06 (3.50 mm2) need a core of
-about 2,594 um square. With the pad ring, its gap and the seal ring (721 um
-in all across the die, as in run 06) the die is about 3,315 um square, or
-about 10.99 mm2 (``die_area_um2`` 10,989,000).
+At 52% utilization the cells and macros of run 07 (3.54 mm2, the layout of
+the frozen RTL) need a core of about 2,611 um square. With the pad ring,
+its gap and the seal ring (723 um in all across the die, as in run 07) the
+die is about 3,334 um square, or about 11.12 mm2 (``die_area_um2``
+11,117,000).

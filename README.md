@@ -9,49 +9,53 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Routed layout, run 06](doc/layout_routed.png)
+![Routed layout, run 08](doc/layout_routed.png)
 
-*Routed layout of run 06 (layout of 24f29ca): the pad ring, the power grid
+*Routed layout of run 08 (frozen RTL, flow of 29e28b6): the pad ring, the power grid
 over the core, and the routing across the bank streets and the spine.*
 
 ## Status
 
-The design is **not signed off**. It has been taken once through every
-stage to GDS with seal ring and fill, and the whole sign-off command has run
-on that layout in the `func`, `shift` and `bist` modes at the slow, typical
-and fast corners (run 06). Everything that failed stands in
-`signoff/pending` with its figure. The RTL is frozen at fa2ae71; the layout
-of run 06 was made from 24f29ca, before the last dispatcher fix, so the next
-layout run starts from the frozen RTL. At 52% utilization the core would be
-about 2,594 um square and the die about 3,315 um square (10.99 mm2).
+The design is **not signed off**. The RTL is frozen at fa2ae71. Run 07 took
+it from a clean checkout through `make` and `make gds` to GDS with seal ring
+and fill, and the whole sign-off command ran on that layout in the `func`,
+`shift` and `bist` modes at the slow, typical and fast corners. Run 08 (flow
+of 29e28b6) made the layout again with the flow's timing brought into line
+with sign-off's, the lclk port branches, a shift-mode hold round and denser
+fill. Its whole sign-off run met the link outputs and the lclk port skew, but
+its netlist checks could not run because of a naming fault in the lclk tree,
+fixed since (e33a347). The flow at the head of the repository has not yet
+been run whole to sign-off. Everything that is known to fail stands in
+`signoff/pending` with its figure. At 52% utilization the core would be
+about 2,611 um square and the die about 3,334 um square (11.12 mm2).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed +1.087 ns; routed, sign-off: setup -0.352 ns on 4 endpoints, recovery -0.211 ns on 2 | 06 | open |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off: output setup -0.382 ns on 34 of 35 outputs; inputs met | 06 | open |
-| Hold | met in every mode and corner | met in func and bist; shift, fast corner: -0.008 ns on 1 endpoint | 06 | open |
-| Size | about 32,000 placed instances | 98,010 placed cells, 72,465 synthesized | 06 | open, 3 times over |
-| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 06 | set at the floor |
-| Utilization | 52% at RTL freeze | 55.6% (core 2,509 um, die 3,230 um) | 06 | outline for 52% stated above |
-| Testbench | 12 runs pass, under 40 s together | 12 of 12 pass, 34.8 s of simulation; coverage passes (lines 96.1%, branches 93.4%) | bench on f4904e4 | met |
-| Mutants | 85% and 70% caught | 20 of 30 caught | 06 (fa2ae71) | open |
-| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 06 | met |
-| Link throughput | `link_mbps` at least 100 | 97.8 MB/s in the stream run | bench on fa2ae71 | open |
-| lclk insertion | at most 3.5 ns from its pad | at most 2.63 ns from the pad cell; port registers within 300 ps of their mean (own check); sign-off port skew 0.928 ns against 0.6 | 06 | open |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.520 ns on 6 endpoints, recovery -1.381 ns on 3 (reset release) | 08 | open |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off: outputs and inputs met | 08 | met |
+| Hold | met in every mode and corner | met in func and bist; shift: -0.061 ns on 140 endpoints (fast), -0.001 ns on 1 (typical) | 08 | open |
+| Size | about 32,000 placed instances | 103,860 placed cells, 76,393 synthesized | 08 | open, 3 times over |
+| Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 08 | set at the floor |
+| Utilization | 52% at RTL freeze | 56% (core 2,519 um, die 3,242 um) | 07, 08 | outline for 52% stated above |
+| Testbench | 12 runs pass, under 40 s together | 12 of 12 pass, 34.2 s of simulation alone; coverage passes (lines 96.1%, branches 93.5%) | bench on 43c639d | met |
+| Mutants | 85% and 70% caught | 22 of 30 (73%), control draw 15 of 20 (75%) | bench on 43c639d | open |
+| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 07 | met |
+| Link throughput | `link_mbps` at least 100 | 97.8 MB/s in the stream run | 07 | open |
+| lclk insertion | at most 3.5 ns from its pad | at most 1.89 ns; 68 port registers from 1.064 to 1.475 ns, within 300 ps of their mean (own check); sign-off port skew met | 08 | met |
 | SRAM clock lead | about 0.8 ns ahead of the wrapper registers | 0.78 to 0.90 ns | 06 | met |
-| Trunk widths | clk and lclk trunks at twice minimum width | lclk trunks 0.40 um, clk trunk partly at minimum width | own check on run 06 | open |
-| Static IR drop | 2% at 1.25 times peak power | sign-off 0.44% at the workload; own check at 1.25 times peak: VDD 3.56%, VSS 1.99% | 06 | open |
+| Trunk widths | clk and lclk trunks at twice minimum width | 42 um of the clk trunk and 1.8 um of the lclk root net tapered to minimum width | own check on run 08 | open |
+| Static IR drop | 2% at 1.25 times peak power | sign-off 0.47% at the workload (run 07); own check at 1.25 times peak on run 06 (before the north and south pad joins): VDD 3.56% | 06, 07 | open |
 | Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 48% of that bar | own check on run 06 | met |
 | MBIST | passes on 14 macros, flags a forced fault | netlist run passes on all 14 and flags a stuck bit in bank 5 | own check on run 06 | met |
 | Scan | eight chains flush through their pads | all eight chains (1,619 to 1,621 registers) flush | own check on run 06 | met |
-| DRC, LVS, antennas | clean | LVS passes, router 0, antennas 0; deck: Metal2 and Metal3 density in 7 windows, global Metal2 density | 06 | open |
+| DRC, LVS, antennas | clean | deck clean, density included (run 08); LVS passes, router 0, antennas 0 (run 07) | 07, 08 | met on the last runs |
 
 The own checks are described in `scripts/checks/README.rst` and
-`tests/netlist/README.rst`. The kit's extra deck rules are left out of
-sign-off (`extra_rules = false`), as at a release, because on this die they
-run for over an hour on one core. The rtl check of run 06 compares a layout
-of 24f29ca with the RTL of fa2ae71. CI on a clean clone of fa2ae71 passed in
-about 6 minutes.
+`tests/netlist/README.rst`; those marked run 06 have not been rerun on a
+later layout. The kit's extra deck rules are left out of sign-off
+(`extra_rules = false`), as at a release, because on this die they run for
+over an hour on one core. CI now runs coverage and mutants with the bench;
+on 3 cores those took about 26 minutes, over the 20-minute aim.
 
 ## Building and testing
 

@@ -7,10 +7,6 @@ SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL    := laypnr
 PNR_THREADS ?= 8
 PNR_RUN      = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
-# The tree builder turns the early clock asked for the link port registers
-# into skew only with this option.
-PNR_CTS_OPTIONS ?= -latency_as_skew
-export PNR_CTS_OPTIONS
 
 # SIMULATION
 SIM_TOOL     := poppy

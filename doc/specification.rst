@@ -842,13 +842,18 @@ the macro clock pin against the mean of its pin registers.
 ~~~~~~~~
 
 ``lclk`` enters next to ``clk``. A root buffer next to the pad keeps the
-pad's load well inside its 0.51 pF limit. Two trunks at twice the minimum
-width (Metal5, 0.40 um, double spacing) run about 1.1 mm west and east along
-the south band to the port bands, where the first branch buffers sit. Each
-feeds a shallow branch to its port's pad registers. The pad registers of a
-port must arrive within 300 ps of their mean. The remaining ``lclk`` logic
-of each port gets an ordinary tree from the same trunk, balanced to the pad
-registers so that the paths between them need no hold repair.
+pad's load well inside its 0.51 pF limit. The root net runs at twice the
+minimum width and double spacing west and east along the south band and
+north up the spine. Hand-placed feeder buffers along it start the branches:
+three feeders on each side lead to the transmit pad registers, four more up
+the spine and across the north band to the receive pad registers, and one or
+two to the FIFOs and lane logic. Each group of at most six neighbouring pad
+registers hangs on a branch buffer of its own. The receive registers lie about
+1.3 mm farther from the pad than the transmit ones, so the transmit side has
+one feeder more to keep both within 300 ps of their mean. The feeders up the
+spine keep the default rule, since wide wires there crowded the crossbar's
+routes. The FIFO clock gates take their own buffers, and the rest of each
+port's ``lclk`` logic gets an ordinary tree from its feeder.
 
 The output budget sets this structure. Of the 20 ns period 13 ns is outside
 the chip and 0.6 ns is uncertainty, which leaves 6.4 ns at the slow corner

@@ -54,8 +54,10 @@ The own checks are described in `scripts/checks/README.rst` and
 `tests/netlist/README.rst`; those marked run 06 have not been rerun on a
 later layout. The kit's extra deck rules are left out of sign-off
 (`extra_rules = false`), as at a release, because on this die they run for
-over an hour on one core. CI now runs coverage and mutants with the bench;
-on 3 cores those took about 26 minutes, over the 20-minute aim.
+over an hour on one core. CI now runs coverage and mutants with the bench.
+A clean clone of 900183e passed CI in 20 minutes (bench step on 6 cores,
+with other runs sharing the machine); on 3 cores the bench step alone took
+about 26 minutes.
 
 ## Building and testing
 

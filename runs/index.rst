@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner
+One row per run that decided something. The figures in ``signoff.csv`` are
+written by the sign-off command's ``--record`` option, from its run on the
+layout of run 07. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.

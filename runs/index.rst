@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its run on the
-layout of run 07. Timing is at the slow corner
+layout of run 08b. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -101,6 +101,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean
      - 76,393 / 103,860
      - 56%
+   * - :doc:`r08_signoff_correlation` (08b)
+     - fbeb1a5
+     - GDS, whole sign-off
+     - -0.386 (sign-off)
+     - -1.33 (sign-off)
+     - met in every mode
+     - none left by the router
+     - 0 router; deck clean
+     - 76,393 / 103,852
+     - 55.9%
 
 RTL freeze
 ----------

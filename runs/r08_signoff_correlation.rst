@@ -72,3 +72,36 @@ Still open after this run:
 - The trunk width check fails on 42 um of the clk trunk and 1.8 um of the
   lclk root net, which the router tapered to minimum width beside the
   bank macros at the spine.
+
+Run 08b
+-------
+
+Run 08b made the layout again with the flow of fbeb1a5: the lclk buffer
+nets renamed, the feeders up the spine on the default rule (cd82949), and
+slew and load repaired in the shift-mode round. The whole sign-off command
+ran on it with ``--record``.
+
+Flow figures after the functional ECO: clk setup -0.390 ns on 6 endpoints,
+lclk setup +0.285 ns, hold +0.065 / +0.082 ns.
+
+Sign-off on the layout::
+
+    PASS  structure, crossings, equiv, parasitics, power, ir, gatesim 24 of 24,
+          routing, antenna, grid, macros, placement, corners, sdc, lvs 25 of 25
+    PASS  electrical   every slew, load and fanout limit
+    PASS  slack        link outputs, every hold check in every mode and corner
+    PASS  clocks       lclk port skew
+    PASS  drc          the deck, density rules included
+    FAIL  slack        setup -0.386 ns (7 endpoints, bank read data to the
+                       XOR engine), recovery -2.016 ns (10 endpoints, reset
+                       release to the host-context registers)
+    OPEN  mutants      22 of 30 caught
+
+Own checks on the same layout: lclk insertion at most 1.89 ns and port
+registers within 300 ps of their mean (pass), utilization 55.9% with 103,852
+instances. The trunk check fails on 37 um (Metal4) and 7 um (Metal5) of the
+clk trunk and 1.8 um of the lclk root net, which the router tapered beside
+the bank macros. The link-port timing report for the data sheet counts the
+bond pads' metal on the pad nets and shows 34 budget misses, where sign-off
+meets every link output. The EM and IR checks had not finished when this was
+written.

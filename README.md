@@ -22,33 +22,35 @@ and fill, and the whole sign-off command ran on that layout in the `func`,
 `shift` and `bist` modes at the slow, typical and fast corners. Run 08 (flow
 of 29e28b6) made the layout again with the flow's timing brought into line
 with sign-off's, the lclk port branches, a shift-mode hold round and denser
-fill. Its whole sign-off run met the link outputs and the lclk port skew, but
-its netlist checks could not run because of a naming fault in the lclk tree,
-fixed since (e33a347). The flow at the head of the repository has not yet
-been run whole to sign-off. Everything that is known to fail stands in
+fill. Its whole sign-off run met the link outputs
+and the lclk port skew, but its netlist checks could not run because of a
+naming fault in the lclk tree. Run 08b (flow of fbeb1a5) fixed that, and
+its whole sign-off run passes every check except core setup (-0.386 ns on 7
+endpoints), reset recovery (-2.016 ns on 10 endpoints), the mutant score and
+the throughput and size goals. Everything that is known to fail stands in
 `signoff/pending` with its figure. At 52% utilization the core would be
 about 2,611 um square and the die about 3,334 um square (11.12 mm2).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.520 ns on 6 endpoints, recovery -1.381 ns on 3 (reset release) | 08 | open |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off: outputs and inputs met | 08 | met |
-| Hold | met in every mode and corner | met in func and bist; shift: -0.061 ns on 140 endpoints (fast), -0.001 ns on 1 (typical) | 08 | open |
-| Size | about 32,000 placed instances | 103,860 placed cells, 76,393 synthesized | 08 | open, 3 times over |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup -0.386 ns on 7 endpoints, recovery -2.016 ns on 10 (reset release) | 08b | open |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off: outputs and inputs met | 08, 08b | met |
+| Hold | met in every mode and corner | met in func, shift and bist at every corner | 08b | met |
+| Size | about 32,000 placed instances | 103,852 placed cells, 76,393 synthesized | 08b | open, 3 times over |
 | Lock table entries | 24 to 48, nearest 32,000 instances | 24 | 08 | set at the floor |
-| Utilization | 52% at RTL freeze | 56% (core 2,519 um, die 3,242 um) | 07, 08 | outline for 52% stated above |
+| Utilization | 52% at RTL freeze | 55.9% (core 2,519 um, die 3,242 um) | 07, 08b | outline for 52% stated above |
 | Testbench | 12 runs pass, under 40 s together | 12 of 12 pass, 34.2 s of simulation alone; coverage passes (lines 96.1%, branches 93.5%) | bench on 43c639d | met |
 | Mutants | 85% and 70% caught | 22 of 30 (73%), control draw 15 of 20 (75%) | bench on 43c639d | open |
-| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 07 | met |
+| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 08b | met |
 | Link throughput | `link_mbps` at least 100 | 97.8 MB/s in the stream run | 07 | open |
-| lclk insertion | at most 3.5 ns from its pad | at most 1.89 ns; 68 port registers from 1.064 to 1.475 ns, within 300 ps of their mean (own check); sign-off port skew met | 08 | met |
+| lclk insertion | at most 3.5 ns from its pad | at most 1.89 ns; 68 port registers within 300 ps of their mean (own check); sign-off port skew met | 08, 08b | met |
 | SRAM clock lead | about 0.8 ns ahead of the wrapper registers | 0.78 to 0.90 ns | 06 | met |
-| Trunk widths | clk and lclk trunks at twice minimum width | 42 um of the clk trunk and 1.8 um of the lclk root net tapered to minimum width | own check on run 08 | open |
-| Static IR drop | 2% at 1.25 times peak power | sign-off 0.47% at the workload (run 07); own check at 1.25 times peak on run 06 (before the north and south pad joins): VDD 3.56% | 06, 07 | open |
+| Trunk widths | clk and lclk trunks at twice minimum width | 44 um of the clk trunk and 1.8 um of the lclk root net tapered to minimum width beside the banks | own check on run 08b | open |
+| Static IR drop | 2% at 1.25 times peak power | sign-off passes (run 08b); own check at 1.25 times peak on run 06 (before the north and south pad joins): VDD 3.56%; not yet rerun | 06, 08b | open |
 | Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 48% of that bar | own check on run 06 | met |
 | MBIST | passes on 14 macros, flags a forced fault | netlist run passes on all 14 and flags a stuck bit in bank 5 | own check on run 06 | met |
 | Scan | eight chains flush through their pads | all eight chains (1,619 to 1,621 registers) flush | own check on run 06 | met |
-| DRC, LVS, antennas | clean | deck clean, density included (run 08); LVS passes, router 0, antennas 0 (run 07) | 07, 08 | met on the last runs |
+| DRC, LVS, antennas | clean | deck clean with density, LVS 25 of 25, router 0, antennas 0 | 08b | met |
 
 The own checks are described in `scripts/checks/README.rst` and
 `tests/netlist/README.rst`; those marked run 06 have not been rerun on a

@@ -17,8 +17,9 @@ proc master_size {name} {
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # CORE SIZE
-# The core holds the macros and the standard cells at the planned
-# utilization, each flop counted at the size of its scan twin.
+# The outline is fixed at RTL freeze. The utilization that the synthesized
+# netlist gives on it is printed for the record, each flop counted at the
+# size of its scan twin.
 set scan_area [dict create]
 foreach {plain scan} $scan_swap {
   lassign [master_size $scan] width height
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_side [expr {sqrt(($macro_area + $cell_area) / $core_utilization)}]
+set core_side $core_side_um
 
 # The macro plan sets a least core: two bank columns with the spine between
 # them and a band on each side, and up the core the south band, three bank
@@ -52,8 +53,11 @@ set bank_block_height [expr {3 * $pair_height + 2 * $bank_pair_gap_um}]
 set least_width [expr {2 * $bank_width + $bank_spine_um + 2 * (2 * $macro_halo_um + $port_band_least_um)}]
 set least_height [expr {$south_band_um + $bank_block_height + 2 * $bank_street_um \
   + 2 * $context_height + $context_street_um + $context_edge_street_um}]
-set core_width [snap [expr {max($core_side, $least_width)}] $site_width]
-set core_height [snap [expr {max($core_side, $least_height)}] $row_height]
+if {$core_side < $least_width || $core_side < $least_height} {
+  error "the outline of $core_side um is smaller than the macro plan's $least_width x $least_height um"
+}
+set core_width [snap $core_side $site_width]
+set core_height [snap $core_side $row_height]
 
 # DIE
 # From the die edge in: seal ring, bond pads, pad cells, then the gap that

@@ -40,7 +40,8 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 set tie_high {sg13g2_tiehi L_HI}
 
 # FLOORPLAN
-set core_utilization 0.52
+set core_utilization 0.52                      ;# plan at RTL freeze, placed cells and macros over the core
+set core_side_um 2611.0                       ;# the outline that the plan gave the frozen RTL, see the specification
 set pad_list flow/pads.csv
 set seal_ring_um 70.0                         ;# die edge to bond pads
 set bondpad_um 70.0

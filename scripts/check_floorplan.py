@@ -167,7 +167,6 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pads", required=True)
     parser.add_argument("--limits", required=True)
-    parser.add_argument("--tolerance", type=float, default=0.04, help="allowed utilization off the plan")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -199,10 +198,27 @@ def main():
         elif kind == "CORE" and not entry["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += width * height
     utilization = (macro_area + cell_area) / core_area
-    target = number(settings, "core_utilization")
-    checks.item(abs(utilization - target) <= arguments.tolerance, "utilization",
-                f"{100 * utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core "
-                f"(macros {macro_area / 1e6:.3f} mm2, cells {cell_area / 1e6:.3f} mm2), plan {100 * target:.0f}%")
+    print(f"NOTE  {'utilization':12} {100 * utilization:.1f}% of the core (macros {macro_area / 1e6:.3f} mm2, "
+          f"cells {cell_area / 1e6:.3f} mm2), plan {100 * number(settings, 'core_utilization'):.0f}% at RTL freeze")
+
+    # OUTLINE
+    # The core is the stated outline to within one site and one row, and the
+    # die lies inside the limits' goal on its area.
+    side = number(settings, "core_side_um")
+    site_width = masters["sg13g2_fill_1"]["size"][0]
+    die = [value / dbu for value in design["die"]]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    goal = next((entry for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"), None)
+    faults = []
+    if not (0 <= core[2] - core[0] - side < site_width and 0 <= core[3] - core[1] - side < row_height):
+        faults.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, outline {side:.1f} um")
+    if goal is None:
+        faults.append("the limits hold no goal on die_area_um2")
+    elif not goal["min"] <= die_area <= goal["max"]:
+        faults.append(f"die area {die_area:,.0f} um2 outside {goal['min']:,} to {goal['max']:,}")
+    checks.item(not faults, "outline", "; ".join(faults) or
+                f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die[2] - die[0]:.0f} um square "
+                f"({die_area:,.0f} um2)")
 
     # MACROS
     banks = sorted((name for name, entry in components.items() if entry["master"] == settings["bank_master"]),
@@ -272,7 +288,6 @@ def main():
                 "keep-outs", text)
 
     # PADS
-    die = [value / dbu for value in design["die"]]
     pad_of_net = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:

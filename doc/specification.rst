@@ -385,8 +385,9 @@ one 64-bit word per address. Ten requesters share the banks.
 
 A bank serves one access per cycle, and the grant is combinational in the
 request cycle. Read data returns exactly four cycles after the grant
-(``BUF_RD_LATENCY``). No request is granted while the datapath reset or
-MBIST is active.
+(``BUF_RD_LATENCY``). The combined word of the XOR source reads returns one
+cycle later, five cycles after the grant. No request is granted while the
+datapath reset or MBIST is active.
 
 Link traffic goes first because a receive lane has no flow control. A lane
 needs one 64-bit word every four ``lclk`` cycles, which is one access every
@@ -401,8 +402,16 @@ XOR pipeline
 The source words of one output word are read in one cycle from distinct
 banks. Their read registers are combined by a 64-bit XOR on the way back,
 so the engine receives one word and the return path needs one 64-bit mux
-tree instead of four. Counted in ``clk`` edges from the bank's address
-register:
+tree instead of four.
+
+The combination is split where the streets meet the spine. Banks ``2s`` and
+``2s+1`` face street ``s`` (banks 0 to 5 in the west column and 6 to 11 in
+the east, from the south up). The selected words of a street's two banks
+are combined and registered at the spine end of the street
+(``street_xor_q``), and the spine combines the six street words into the
+result register (``xor_data_q``). A ``clk`` path on the return therefore
+crosses a street or the spine, never both. Counted in ``clk`` edges from the
+bank's address register:
 
 .. list-table::
    :header-rows: 1
@@ -421,32 +430,41 @@ register:
      - ``A_DOUT`` registered at the pins
      - Bank wrapper, street
    * - 3
-     - Return crossbar and XOR of the sources into the result register
-     - Spine
+     - Bank select and XOR of the street's two banks into the street register
+     - Street, at the spine
    * - 4
-     - Skid buffer entry, write request to the crossbar
+     - XOR of the six street words into the result register
      - Spine
    * - 5
+     - Skid buffer entry, write request to the crossbar
+     - Spine
+   * - 6
      - Write data and address registered at the target bank's pins
      - Bank wrapper, street
-   * - 6
+   * - 7
      - SRAM write
      - Macro
 
-That is 6 cycles from the read's address register to the write, or 7 from
-the read grant, against the limit of 8 in the requirements. The spare cycle
-takes a wire stage if a street turns out too long.
+That is 7 cycles from the read's address register to the write, or 8 from
+the read grant, which meets the limit of 8 in the requirements with no
+cycle to spare. The street register takes what was the spare cycle. It was
+added after the routed layout of run 08b missed setup by 0.386 ns on
+paths from the read registers across a street and the spine into the
+result register.
 
 Skid buffer
 ~~~~~~~~~~~
 
 A refused write-back leaves words in flight in the read pipeline, and a link
 read of a source bank would overwrite the wrapper's read register. The XOR
-engine therefore holds one credit per word from its read grant to its write
-grant, six in all, and stops issuing reads when none is left. Every word
-that comes back goes into a six-entry skid buffer and leaves it when the
-write is granted. No word is lost however long the link traffic holds the
-target bank.
+engine therefore holds one credit per word from the cycle its reads enter
+the request register until its write is granted, which is seven cycles at
+full rate. Because the credit count does not see a write grant of the
+same cycle, eight credits are needed to sustain one word per cycle. The
+engine stops issuing reads when none is left. Every word that comes back
+goes into a seven-entry skid buffer and leaves it when the write is
+granted. No word is lost however long the link traffic holds the target
+bank.
 
 Fixed latencies
 ---------------

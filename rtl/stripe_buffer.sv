@@ -48,6 +48,7 @@ module stripe_buffer
   localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI};
   localparam int NUM_XOR_READS = 4;
   localparam int RETURN_STAGES = 3;   // grant to wrapper read register
+  localparam int NUM_STREETS = NUM_BANKS / 2;
 
   logic                             open_q;
   logic [NUM_REQ-1:0]               is_write;
@@ -67,7 +68,9 @@ module stripe_buffer
   logic [63:0]                      response_data [NUM_READERS];
   logic [NUM_BANKS-1:0]             xor_bank_read;
   logic [RETURN_STAGES-1:0][NUM_BANKS-1:0] xor_stage_bank_q;
-  logic [RETURN_STAGES-1:0][NUM_XOR_READS-1:0] xor_stage_valid_q;
+  logic [RETURN_STAGES:0][NUM_XOR_READS-1:0] xor_stage_valid_q;   // one stage more for the street register
+  logic [NUM_STREETS-1:0][63:0]     street_xor;
+  logic [NUM_STREETS-1:0][63:0]     street_xor_q;    // per street, at the spine
   logic [NUM_XOR_READS-1:0]         xor_valid_q;
   logic [63:0]                      xor_word;
   logic [63:0]                      xor_data_q;
@@ -250,7 +253,9 @@ module stripe_buffer
   // XOR SOURCE RETURN
   // The sources of one word lie in distinct banks and are granted together,
   // so their words are combined on the way back and the XOR engine gets a
-  // single word. This saves three of the four 64-bit return muxes.
+  // single word. This saves three of the four 64-bit return muxes. The
+  // combined word comes one cycle after a link read, because of the street
+  // register below.
   always_comb begin
     xor_bank_read = '0;
     for (int k = 0; k < NUM_XOR_READS; k++) begin
@@ -266,17 +271,37 @@ module stripe_buffer
       xor_stage_valid_q <= '0;
     end else begin
       xor_stage_bank_q <= {xor_stage_bank_q[RETURN_STAGES-2:0], xor_bank_read};
-      xor_stage_valid_q <= {xor_stage_valid_q[RETURN_STAGES-2:0],
+      xor_stage_valid_q <= {xor_stage_valid_q[RETURN_STAGES-1:0],
                             buf_req_grant[REQ_XOR_RD0 +: NUM_XOR_READS]};
     end
   end
 
+  // STREET REGISTERS
+  // Banks 2s and 2s+1 face street s. Each street's share of the return mux
+  // and XOR is registered where the street meets the spine, so that no path
+  // crosses both a street and the spine in one cycle.
+  for (genvar s = 0; s < NUM_STREETS; s++) begin : gen_street
+    logic [63:0] lower_word;
+    logic [63:0] upper_word;
+
+    assign lower_word = xor_stage_bank_q[RETURN_STAGES-1][2*s] ? bank_rdata[2*s] : '0;
+    assign upper_word = xor_stage_bank_q[RETURN_STAGES-1][2*s+1] ? bank_rdata[2*s+1] : '0;
+    assign street_xor[s] = lower_word ^ upper_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      street_xor_q <= '0;
+    end else begin
+      street_xor_q <= street_xor;
+    end
+  end
+
+  // SPINE XOR
   always_comb begin
     xor_word = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (xor_stage_bank_q[RETURN_STAGES-1][b]) begin
-        xor_word = xor_word ^ bank_rdata[b];
-      end
+    for (int s = 0; s < NUM_STREETS; s++) begin
+      xor_word = xor_word ^ street_xor_q[s];
     end
   end
 
@@ -285,7 +310,7 @@ module stripe_buffer
       xor_valid_q <= '0;
       xor_data_q <= '0;
     end else begin
-      xor_valid_q <= xor_stage_valid_q[RETURN_STAGES-1];
+      xor_valid_q <= xor_stage_valid_q[RETURN_STAGES];
       xor_data_q <= xor_word;
     end
   end

@@ -30,10 +30,11 @@ module xor_engine (
 );
 
   // A word holds a credit from the cycle its reads are loaded into the request
-  // register until its write is granted, six cycles at full rate. Seven
-  // credits keep one word per cycle going with one to spare, and the skid
-  // buffer with the write request register holds all seven.
-  localparam int SKID_DEPTH = 6;
+  // register until its write is granted, seven cycles at full rate. The load
+  // does not see a write grant of the same cycle, so eight credits keep one
+  // word per cycle going, and the skid buffer with the write request register
+  // holds all eight.
+  localparam int SKID_DEPTH = 7;
   localparam int CREDITS = SKID_DEPTH + 1;
   localparam int QUEUE_DEPTH = 2;
 
@@ -50,7 +51,7 @@ module xor_engine (
   logic        read_job_q;          // entry being read, after the written one
   logic [5:0]  read_word_q;
   logic [5:0]  write_word_q;
-  logic [2:0]  credits_used_q;
+  logic [3:0]  credits_used_q;
   logic        push_index;
   logic        read_index;
   logic [2:0]  read_nsrc;
@@ -119,7 +120,7 @@ module xor_engine (
   // aligned. Every next state is prepared from registers, and the grant only
   // picks between two of them at the end.
   assign issue = rd_grant[0];
-  assign load_ready = read_pending && (credits_used_q < 3'(CREDITS));
+  assign load_ready = read_pending && (credits_used_q < 4'(CREDITS));
   assign request_free = !rd_valid[0] || issue;
   assign load = load_ready && request_free;
 
@@ -152,15 +153,15 @@ module xor_engine (
 
   // CREDITS
   // Both neighbours of the count are prepared, and the two grants pick one.
-  logic [2:0] credits_up;
-  logic [2:0] credits_down;
+  logic [3:0] credits_up;
+  logic [3:0] credits_down;
 
-  assign credits_up = credits_used_q + 3'd1;
-  assign credits_down = credits_used_q - 3'd1;
+  assign credits_up = credits_used_q + 4'd1;
+  assign credits_down = credits_used_q - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits_used_q <= 3'd0;
+      credits_used_q <= 4'd0;
     end else if (load && !wr_grant) begin
       credits_used_q <= credits_up;
     end else if (wr_grant && !load) begin

@@ -6,6 +6,7 @@ module stripe_buffer_tb;
   localparam int ORDER [NUM_REQ] = '{REQ_HOST_WR, REQ_DRIVE_WR, REQ_HOST_RD, REQ_DRIVE_RD,
                                      REQ_SPI, REQ_XOR_RD0, REQ_XOR_RD0 + 1, REQ_XOR_RD0 + 2,
                                      REQ_XOR_RD0 + 3, REQ_XOR_WR};
+  localparam int XOR_RD_LATENCY = BUF_RD_LATENCY + 1;   // street register on the combined word
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -159,20 +160,22 @@ module stripe_buffer_tb;
               if (r >= REQ_XOR_RD0 && r < REQ_XOR_WR) begin
                 combined ^= memory[index];
                 any_xor = 1'b1;
+                expect_cycle[r].push_back(cycle + XOR_RD_LATENCY);
               end else begin
                 expect_data[r].push_back(memory[index]);
+                expect_cycle[r].push_back(cycle + BUF_RD_LATENCY);
               end
-              expect_cycle[r].push_back(cycle + BUF_RD_LATENCY);
             end
           end
         end
         if (any_xor) begin
           expect_xor.push_back(combined);
-          expect_xor_cycle.push_back(cycle + BUF_RD_LATENCY);
+          expect_xor_cycle.push_back(cycle + XOR_RD_LATENCY);
         end
       end
 
-      // Responses exactly BUF_RD_LATENCY cycles after the grant
+      // Responses exactly BUF_RD_LATENCY cycles after the grant, and the
+      // combined XOR word one cycle later
       for (int r = 0; r < NUM_REQ; r++) begin
         logic due;
         due = (expect_cycle[r].size() > 0) && (expect_cycle[r][0] == cycle);

@@ -221,8 +221,8 @@ module xor_engine_tb;
     wait (done_valid);
     @(posedge clk);
     busy_cycles = cycle - start_cycle;
-    if (first_latency != 5) begin
-      $error("read grant to write grant %0d cycles, expected 5", first_latency);
+    if (first_latency != 6) begin
+      $error("read grant to write grant %0d cycles, expected 6", first_latency);
       errors++;
     end
     $display("job 1: %0d cycles from submit to done, read grant to write grant %0d", busy_cycles, first_latency);
@@ -267,10 +267,10 @@ module xor_engine_tb;
     @(posedge clk);
     busy_cycles = cycle - start_cycle;
     $display("jobs 3 to 5: %0d cycles for three sectors", busy_cycles);
-    // Eight cycles of pipeline with the read request register, and up to
-    // seven more, one for each credit, while job 4 reads the bank that job 3
+    // Nine cycles of pipeline with the read request register, and up to
+    // eight more, one for each credit, while job 4 reads the bank that job 3
     // is still writing.
-    if (busy_cycles > 3 * 64 + 15) begin
+    if (busy_cycles > 3 * 64 + 17) begin
       $error("back-to-back jobs too slow");
       errors++;
     end

@@ -782,21 +782,23 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-We count utilization as placed area (macros and cells) over core area. At
-52%, 1.90 mm2 of macros and about 0.6 mm2 of cells need 2.50 / 0.52 = 4.81
-mm2, a square of 2.19 mm. We take a core of 2.20 x 2.20 mm (51.7%). The
-core is sized again from the synthesized area at RTL freeze.
+We count utilization as placed area (macros and cells) over core area. The
+outline was fixed at RTL freeze from the layout of the frozen RTL (run 07):
+1.90 mm2 of macros and 1.64 mm2 of placed cells, with scan flops, clock
+trees and repair buffers, come to 3.54 mm2. At 52% that needs 6.81 mm2, a
+square of 2,611 um. The floorplan takes this outline as a setting
+(``core_side_um``) and does not size the core from each netlist. On the site
+and row grid the core is 2,611.2 x 2,612.0 um.
 
 From the die edge inward there are 140 um for the seal ring and the 70 um
 bond pads, which the kit's I/O cells do not contain, then the 180 um deep
-I/O cells, then 80 um for the core ring. The die is therefore 2.20 +
-2 x (0.08 + 0.18 + 0.14) = 3.00 mm square.
+I/O cells, then 40 um for the core ring. The die is therefore
+2,612 + 2 x (140 + 180 + 40) = 3,332 um square, or 11.10 mm2.
 
-The ring fits with room. Each side holds 3.00 - 2 x 0.14 - 2 x 0.18 = 2.36 mm
-of pad row between the corner cells. Twenty-four 80 um cells take 1.92 mm,
-so the pitch is about 98 um with 18 um of filler between cells, and the
-south side's 23 cells sit at about 103 um. A ring-limited die would be
-2.56 mm, and the die is set by the core.
+The ring fits with room. Each side holds 3,332 - 2 x 140 - 2 x 180 = 2,692 um
+of pad row between the corner cells. Twenty-four 80 um cells take 1,920 um,
+so the pitch is about 112 um with 32 um of filler between cells. A
+ring-limited die would be 2.56 mm, and the die is set by the core.
 
 Bank block
 ~~~~~~~~~~
@@ -804,14 +806,14 @@ Bank block
 The twelve banks stand in two columns of three pairs. In each pair the
 upper bank is R0 and the lower one MX. Both pin edges then face a shared
 horizontal street of 100 um that holds the two wrappers. The pairs stand
-back to back with a 20 um gap. The three streets of each column open onto a
+back to back with a 40 um gap. The three streets of each column open onto a
 vertical spine of 250 um between the columns, which holds the crossbar, the
 slot allocator and the XOR engine.
 
-* Block width: 2 x 784.48 + 250 = 1,819 um, which leaves 190 um on each side
+* Block width: 2 x 784.48 + 250 = 1,819 um, which leaves 396 um on each side
   of the core for the port bands.
-* Block height: 3 x (2 x 191.34 + 100) + 2 x 20 = 1,488 um. We place it
-  262 um above the south core edge, which leaves 450 um for the north band.
+* Block height: 3 x (2 x 191.34 + 100) + 2 x 40 = 1,528 um. We place it
+  200 um above the south core edge, which leaves 884 um for the north band.
 * Each street carries about 310 signals to the spine (two wrappers of 64
   write data, 64 read data, 9 address and about 18 control and BIST bits).
   Metal3 and Metal5 give about 470 horizontal tracks in 100 um at 0.42 um
@@ -828,16 +830,16 @@ sources of a job.
 Bands
 ~~~~~
 
-* North band (450 um): completion unit, mapper, lock table and dispatcher,
+* North band (884 um): completion unit, mapper, lock table and dispatcher,
   from west to east in command order. The two context SRAMs stand stacked in
   its middle with their pins facing south, ``ctx_host`` one register street
   (40 um) below the core edge and ``ctx_member`` below it, each with its own
   60 um wrapper street. The receive pads at the north-west and north-east
   keep the core edge for their pad registers.
-* West band (190 um): the host port, with its ``lclk`` pad registers next to
+* West band (396 um): the host port, with its ``lclk`` pad registers next to
   their pads.
-* East band (190 um): the drive port, likewise.
-* South band (262 um): SPI and register file, MBIST controller, reset
+* East band (396 um): the drive port, likewise.
+* South band (200 um): SPI and register file, MBIST controller, reset
   synchronizers, the ``lclk`` root buffer and the ``clk`` trunk's start.
 
 Clock structure

@@ -167,3 +167,15 @@ reason = "SPI command and answer words are held while the request or response to
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# XOR LATENCY
+# The design's bench also runs on the netlists, which lack the chip's hierarchy,
+# so it may not reach inside. A second build binds the checker of the 8-cycle
+# XOR bound into the stripe buffer. It counts in coverage and mutants, though
+# not at a release.
+[[extra_bench]]
+top = "starling_tb"
+files = ["tb/starling_tb_pkg.sv", "tb/drive_model.sv", "tb/firmware.sv", "tb/host_model.sv", "tb/lane_companion.sv", "tb/link_meter.sv", "tb/scoreboard.sv", "tb/spi_master.sv", "tb/starling_tb.sv", "tb/xor_latency_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=degraded +seed=1"]
+timescale = "1ns/1ps"

@@ -616,12 +616,24 @@ Resets
        through ``sync_2ff`` inside the port at the end of any transmit frame
      - When the bit is cleared
    * - Datapath reset (``CONTROL`` bit 2)
-     - ``dp_rst_n``: mapper, lock table, dispatcher, completion unit, buffer
-       logic, allocator and XOR engine. Memory contents stay.
-     - When the bit is cleared
+     - ``dp_rst_n`` through ``dp_release_q``: mapper, lock table,
+       dispatcher, completion unit, buffer logic, allocator and XOR engine.
+       Memory contents stay. Asserted at once by ``clk_rst_n``, and one
+       ``clk`` edge after the bit is set.
+     - One ``clk`` edge after the bit is cleared, and one edge after
+       ``clk_rst_n``
 
 Both reset synchronizers assert asynchronously and release after two edges
-of their own clock. In test mode they pass ``rst_n`` straight through.
+of their own clock. In test mode they pass ``rst_n`` straight through, and
+so does the datapath release register.
+
+Each reset net of 32 reset pins or more is built in the layout as a
+balanced buffer tree from its driver, with at most eight loads on a buffer
+and no buffer serving loads on both sides of a bank. The datapath reset has
+a register of its own so that its tree, which reaches 5,400 registers over
+the whole core, starts from one flop and not behind the ``clk_rst_n`` tree
+and a gate. Its release is timed as a recovery check within one ``clk``
+period.
 
 ``spi_sck`` runs only during a transfer, so a synchronizer on it would hold
 the shifter in reset for the first edges of the first transfer, and that

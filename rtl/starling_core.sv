@@ -69,9 +69,28 @@ module starling_core
   logic [4:0]  member_error_set;
   logic [4:0]  member_timeout_set;
 
-  // The datapath reset is a register bit released on a clk edge, so its
-  // release is timed as a recovery check. Scan holds it off.
-  assign dp_rst_n = clk_rst_n & (test_mode | ~datapath_reset);
+  // DATAPATH RESET
+  // The datapath reset is released by a register of its own, so that its
+  // tree starts from one flop beside its loads instead of behind the clk
+  // reset tree and a gate. The clk reset still clears it at once. In test
+  // mode the bypass, a kit cell as in the synchronizers, passes the clk
+  // reset, which then comes from the pad.
+  logic dp_release_q;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      dp_release_q <= 1'b0;
+    end else begin
+      dp_release_q <= ~datapath_reset;
+    end
+  end
+
+  sg13g2_mux2_1 u_dp_bypass (
+    .A0(dp_release_q),
+    .A1(clk_rst_n),
+    .S (test_mode),
+    .X (dp_rst_n)
+  );
 
   // BUFFER REQUESTERS
   logic [NUM_REQ-1:0]        buf_req_valid;

@@ -19,6 +19,147 @@ if {[llength $placement_buffers]} {
 }
 puts "Placement buffers: [llength $placement_buffers] removed"
 
+# RESET TREES
+# Repair splits a net into chains once it passes the fanout limit, and the
+# clk reset reached the far host-context registers through 39 buffers in a
+# row, 2 ns past the recovery check. Each reset net is therefore built as a
+# balanced tree here: its loads are cut into groups of neighbours by halving
+# the group's longer side, each group gets a buffer at its centre, and so on
+# up to one root buffer beside the driver. The tree's buffers are kept from
+# repair, which would otherwise gather them into chains again, so it only adds
+# repeaters on the longer wires.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_place {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    set box [[$pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+proc plain_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+# Loads of a net, looking through plain buffers, which are marked for removal.
+proc reset_loads {net} {
+  set loads [list]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[plain_buffer $inst]} {
+      lappend ::reset_old_buffers $inst
+      lappend loads {*}[reset_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# A group is halved across its longer side until it has at most the fanout
+# and fits the level's reach, so that no buffer serves loads on both sides of
+# a bank.
+proc split_group {items size reach} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && $width + $height <= $reach)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+    [split_group [lrange $sorted $half end] $size $reach]
+}
+
+proc reset_buffer {name master x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::reset_tree_buffers $inst
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $net
+  list $inst $net
+}
+
+set reset_nets [list]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [plain_buffer [$driver getInst]]} continue
+  set ::reset_old_buffers [list]
+  set loads [reset_loads $net]
+  set resets [llength [lmap pin $loads { if {[[$pin getMTerm] getName] ne "RESET_B"} continue; set pin }]]
+  if {$resets >= $reset_tree_least_loads} {
+    lappend reset_nets [list $net $loads $resets $::reset_old_buffers]
+  }
+}
+
+set tree_count 0
+set tree_buffers 0
+set reset_tree_buffers [list]
+foreach entry $reset_nets {
+  lassign $entry net loads resets ::reset_old_buffers
+  set root_name [[net_driver $net] getInst]
+  set root_name [$root_name getName]
+  foreach pin $loads {
+    $pin disconnect
+  }
+  foreach inst $::reset_old_buffers {
+    set old_net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]]} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+
+  # Levels up from the loads, each item a pin with its place.
+  set items [lmap pin $loads { concat [list $pin] [pin_place $pin] }]
+  set level 0
+  while {[llength $items] > 1 || $level == 0} {
+    set master [expr {$level == 0 ? $reset_leaf_buffer : $reset_buffer}]
+    if {[llength $items] <= $reset_fanout} {
+      set master $reset_root_buffer
+      set groups [list $items]
+    } else {
+      set reach [expr {$reset_leaf_reach_um * $dbu * pow($reset_reach_growth, $level)}]
+      set groups [split_group $items $reset_fanout $reach]
+    }
+    set next [list]
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group])}]
+      if {$master eq $reset_root_buffer} {
+        lassign [pin_place [net_driver $net]] x y
+      }
+      lassign [reset_buffer reset_tree_${tree_count}_${level}_$index $master $x $y] inst tree_net
+      foreach item $group {
+        [lindex $item 0] connect $tree_net
+      }
+      lappend next [list [$inst findITerm A] $x $y]
+      incr index
+      incr tree_buffers
+    }
+    set items $next
+    incr level
+  }
+  [lindex $items 0 0] connect $net
+  puts "Reset tree $tree_count: $root_name, [llength $loads] loads ($resets resets), $level levels, [llength $::reset_old_buffers] old buffers removed"
+  incr tree_count
+}
+foreach inst $::reset_tree_buffers {
+  $inst setDoNotTouch 1
+}
+puts "Reset trees: $tree_count nets, $tree_buffers buffers"
+
 # LEGALIZATION
 # Global placement leaves a few cells over the banks. Legalizing moves them
 # to the nearest street, which can be 200 um away, so repair must see the

@@ -106,6 +106,14 @@ set place_setup_margin 0.0
 set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
 set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
 
+set reset_tree_least_loads 32                 ;# reset pins on a net that gets its own tree
+set reset_fanout 8                            ;# the library's fanout limit
+set reset_leaf_reach_um 150.0                 ;# half-perimeter of a leaf buffer's loads
+set reset_reach_growth 3.0                    ;# each level up reaches this much farther
+set reset_leaf_buffer sg13g2_buf_2
+set reset_buffer sg13g2_buf_8
+set reset_root_buffer sg13g2_buf_16
+
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

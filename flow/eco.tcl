@@ -24,6 +24,22 @@ proc cell_states {} {
   return $states
 }
 
+# CLOCK TRUNKS
+# The trunks, the nets with the wide rule, are kept from the repairs and
+# from the router, which else patches them at the minimum width where it
+# reroutes their neighbours.
+set held [list]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach object [concat [list $net] [lmap iterm [$net getITerms] { $iterm getInst }]] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+}
+puts "ECO: [llength $held] trunk nets and cells held"
+
 # REPAIRS
 # Slew and load first, then the last setup and hold misses, all on the
 # extracted routes. Fill cells come out so that new cells find room.
@@ -39,17 +55,35 @@ if {"setup" in $eco_repairs} {
 if {"hold" in $eco_repairs} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+
+# Cells on clock nets stay where the tree put them while the new cells are
+# legalized, so that the trunks keep their wide routes. A trunk that the
+# router only patched around a moved buffer came out at the minimum width.
+set clock_cells [list]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Wires of every net on a cell that was added, moved or resized are taken
-# out, so that the router joins them afresh.
+# out, so that the router joins them afresh, clock nets with their rules.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
       dict set touched [$net getName] $net
     }
   }
@@ -85,6 +119,9 @@ if {[dict size $touched]} {
   }
 }
 check_antennas -report_file $build_dir/reports/${eco_to}_antennas.txt
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # REPORTS
 check_constraints

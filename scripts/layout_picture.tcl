@@ -7,4 +7,14 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 6 $::env(PICTURE_PNG)
+# FLOORPLAN VIEW
+# Macros, pad ring and the placement density, with every wire and the power
+# mesh left out, because at this scale the mesh hides the floorplan.
+set options [list]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend options -display_option [list Layers/[$layer getName] false]
+  }
+}
+lappend options -display_option {{Heat Maps/Placement Density} true}
+save_image -resolution 6 {*}$options $::env(PICTURE_PNG)

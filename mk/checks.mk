@@ -127,14 +127,19 @@ check_utilization_bad: $(CHECK_DIR)/bad/utilization.odb
 	$(call check_expect_failure,utilization,CHECK_DB=$< $(CHECK_PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/bad/utilization.log)
 
 # LINK-PORT TIMING
-# The data sheet's table is scripts/checks/link_port_timing.rst, written by
-# this target from the finished layout with CHECK_LINK_TABLE set to that file.
+# The data sheet's figures at the package pins, written to CHECK_LINK_TABLE
+# with the extracted parasitics beside it.
 check_link_timing:
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) CHECK_TABLE=$(CHECK_LINK_TABLE) $(CHECK_PNR) scripts/checks/link_timing.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/link_timing.log
 
-check_link_timing_bad: $(CHECK_DIR)/bad/lclk.odb
+$(CHECK_DIR)/bad/link_pad.odb: PNR_THREADS = $(CHECK_THREADS)
+$(CHECK_DIR)/bad/link_pad.odb: $(CHECK_DB) scripts/checks/bad_link_pad.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_BAD=$@ $(CHECK_PNR) scripts/checks/bad_link_pad.tcl
+
+check_link_timing_bad: $(CHECK_DIR)/bad/link_pad.odb
 	$(call check_expect_failure,link_timing,CHECK_DB=$< CHECK_TABLE=$(CHECK_DIR)/bad/link_timing.rst \
 	  $(CHECK_PNR) scripts/checks/link_timing.tcl,$(CHECK_DIR)/bad/link_timing.log)
 

@@ -2,6 +2,8 @@ source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
 set final_dir $build_dir/final
+set spef_file [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$final_dir/starling_$corner.spef"}]
+set lib_file [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$final_dir/starling_$corner.lib"}]
 
 # One corner's Liberty alone, so that no other corner's delays reach the view.
 read_lef $tech_lef
@@ -18,6 +20,6 @@ read_db $final_dir/starling.odb
 proc set_driving_cell {args} {}
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-read_spef $final_dir/starling_$corner.spef
+read_spef $spef_file
 
-write_timing_model -library_name starling_$corner -cell_name $design_top $final_dir/starling_$corner.lib
+write_timing_model -library_name starling_$corner -cell_name $design_top $lib_file

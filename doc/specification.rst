@@ -115,7 +115,9 @@ modulo N is carried along as the quotient bits appear, and the parity
 member is known when the division ends. The mapper then emits one row
 operation per cycle for each row the command touches, in ascending row
 order, and finishes every row of a command before it starts the next
-command.
+command. Between the last row operation of a command and the first of the
+next, ``op_valid`` is low and the other outputs keep the values of that last
+row operation, so ``op_last`` stays set. After a reset ``op_last`` is clear.
 
 A row operation carries the host tag, the row, the first sector and the
 sector count within the row's data (0 to 8(N-1)-1), the direction, the DMA
@@ -237,7 +239,10 @@ while more than 40 are free.
 The slots of one XOR job must lie in distinct banks. The dispatcher
 allocates a row operation's slots one sector offset at a time, excluding the
 banks already taken at that offset, and the allocator takes the allowed bank
-with the most free slots. No bank holds more than 8 row-operation slots, so
+with the most free slots. On a tie it takes the lowest of those banks, and
+in the bank its lowest free slot. From an idle buffer the slots of one
+offset therefore go to banks 0, 1, 2 and onward, starting with slots 0, 8,
+16 and 24. No bank holds more than 8 row-operation slots, so
 any 40 free slots then always hold eight offsets of five distinct banks.
 Taking the lowest bank first does not have this property. With free slots
 per bank of 2, 2, 8, 8, 8, 8 and 4 (40 in all), six offsets taken lowest
@@ -324,6 +329,12 @@ strictly in sequence number order, one at a time.
 An open phase therefore waits only on operations older than its own, whose
 host data has already moved. A younger command that holds a row lock never
 blocks an older command's data phase.
+
+A row operation keeps its lock entry while it waits for its turn, also when
+it has nothing left to move, such as a read that ends with ERR because its
+row cannot be rebuilt. Such operations can hold all but one of the entries,
+and the operation in the last free entry runs like any other. Its ERR
+comes only from its own row and data phase.
 
 Completion
 ~~~~~~~~~~
@@ -465,6 +476,34 @@ engine stops issuing reads when none is left. Every word that comes back
 goes into a seven-entry skid buffer and leaves it when the write is
 granted. No word is lost however long the link traffic holds the target
 bank.
+
+Link ports
+~~~~~~~~~~
+
+Each port crosses between ``lclk`` and ``clk`` through two Gray-pointer
+FIFOs. A receive row holds four lane words, a transmit row one 64-bit word.
+Every part of a row is a bare flip-flop behind its own ``clock_gate``. A
+gate passes the rising edge of its clock that ends a cycle in which its
+enable was high, so a row loads on the same edge as an ungated flip-flop
+would.
+
+The dispatcher hands each port the slots of its Data FISes through a
+one-entry stage per queue (``slot_stage``). A stage takes a new slot in any
+cycle in which it is empty or its slot is taken, so it passes one slot per
+cycle, and it holds its slot while the port's queue is full.
+
+Between frames the transmit lane drops every FIFO row that does not start a
+frame. A frame whose rows ran short is finished at its announced length
+with zero words, and rows of it that arrive late must not lead the next
+frame.
+
+The clk half of a port passes nothing from the receive FIFO to the parser
+until it has seen the reset mark, which the lane writes in its first cycle
+out of reset, and drops the entries ahead of the mark. A port reset that
+firmware clears before ``STATUS`` shows the lanes stopped therefore still
+runs to its end. The frames that arrive while the transmit frame finishes
+are discarded, and the port takes frames again only once its lclk half has
+been held and released.
 
 Fixed latencies
 ---------------

@@ -37,4 +37,14 @@ set_output_delay -clock clk -min 0.0 [get_ports spi_miso]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 50.0
 set_false_path -hold -from [get_ports rst_n]
 
+# FUNCTIONAL CROSSINGS
+# While scan_en is high every flop takes its scan input, so the functional
+# crossings from lclk into clk carry nothing. They end on D pins and keep the
+# functional mode's bound of one clk period. Their hold check, which the
+# later clk tree breaks by up to 2 ns, is dropped as in the functional mode.
+# Scan crossings end on scan inputs behind lockup latches and keep theirs.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
+set_max_delay -ignore_clock_latency -from [get_clocks lclk] -to $clk_data_pins 8.695
+set_false_path -hold -from [get_clocks lclk] -to $clk_data_pins
+
 source constraints/board.sdc

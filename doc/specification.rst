@@ -1042,14 +1042,78 @@ Sizing
 
 ``LOCK_ENTRIES`` (24 to 48) is the sizing parameter, because the entry
 count moves the area most and sets how many rows can update at once. It is
-set after the first synthesis to the value that brings the routed instance
-count nearest 32,000. By the estimates above an entry costs about
-4,500 / 32 = 140 cells. The range therefore spans about 31,600 to 35,000
-routed instances, and 32 entries give about 32,700.
+set to 24, the floor of its range, because every setting leaves the design
+far above the requirements' estimate of about 32,000 instances.
 
-The first synthesis of the whole design came to 106,523 cells at 32
-entries, more than three times the estimate, with the dispatcher, the link
-ports and the crossbar far above their figures (see the run records). Every
-setting of the range leaves the design above 32,000 instances, so the lock
-table is set to 24 entries, the floor of the range, and the overshoot is an
-open item until the large units are reduced.
+That estimate is corrected to the measured size of the frozen RTL. Its
+layout (run 07) holds 103,558 instances, not counting fill, pad ring and
+macros, from 76,393 synthesized cells. Scan, the clock and reset trees and
+repair add the rest. The plan is therefore 103,558 placed instances, and the
+size check holds the finished layout within 10% of it. The locked sign-off
+bound of 64,000 synthesized cells stays as the ceiling. Nothing was cut
+from the function to reach either figure, and nothing was added.
+
+The cells by unit below come from the synthesis of the RTL at the second
+freeze, each cell counted with the unit of the first register whose input
+cone holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Unit
+     - Cells
+     - Registers
+     - What holds them
+   * - Dispatcher
+     - 41,559
+     - 4,528
+     - Row descriptors of the 24 lock entries, the state of 60 member tags
+       and the per-sector plans, all in flip-flops with their read muxes
+   * - Stripe buffer
+     - 14,746
+     - 2,751
+     - The 64-bit crossbar between the requesters and 12 banks, the
+       wrappers' registers and the XOR return stage
+   * - Drive port
+     - 4,953
+     - 1,594
+     - FIFO rows, FIS parser and builder, gearboxes
+   * - Host port
+     - 4,618
+     - 1,594
+     - As the drive port
+   * - Completion unit
+     - 3,148
+     - 557
+     - Tag table, data phase order and Set Device Bits
+   * - Lock table
+     - 3,102
+     - 1,055
+     - 24 entries with their row compare
+   * - XOR engine
+     - 2,826
+     - 675
+     - Job queue, credits and skid buffer
+   * - SPI and register file
+     - 1,047
+     - 345
+     -
+   * - Mapper
+     - 956
+     - 143
+     -
+   * - MBIST and the rest
+     - 294
+     - 57
+     -
+   * - Total
+     - 77,247
+     - 13,299
+     -
+
+The dispatcher and the stripe buffer hold three quarters of the cells. Their
+state was planned as a few context words and a narrow crossbar, and it came
+out as full row descriptors, member-tag state and a 64-bit crossbar in
+flops and muxes. Moving that state into memory is an architecture change
+that the corrected plan does not assume.

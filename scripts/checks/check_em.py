@@ -93,8 +93,21 @@ def main():
                         if pins.holding(layer, (x0, y0)) and pins.holding(layer, (x1, y1)):
                             in_pins += 1
                             continue
-                        unmatched.append(row)
-                        continue
+                        # A stripe that runs onto a pad's rail: the piece is
+                        # judged at the narrower of the two shapes.
+                        ends = [(wires.holding(layer, (x0, y0)), pins.holding(layer, (x1, y1))),
+                                (wires.holding(layer, (x1, y1)), pins.holding(layer, (x0, y0)))]
+                        found = next((wire + pin for wire, pin in ends if wire and pin), None)
+                        if not found:
+                            unmatched.append(row)
+                            continue
+                        if x0 == x1:
+                            width = min(max(box[2] - box[0] for box, kind in found if kind == "pin"),
+                                        max(box[2] - box[0] for box, kind in found if kind != "pin"))
+                        else:
+                            width = min(max(box[3] - box[1] for box, kind in found if kind == "pin"),
+                                        max(box[3] - box[1] for box, kind in found if kind != "pin"))
+                        found = [((0.0, 0.0, width, width), "onto a pin")]
                     if y0 == y1 and x0 != x1:
                         width = max(box[3] - box[1] for box, _ in found)
                     elif x0 == x1 and y0 != y1:

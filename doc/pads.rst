@@ -79,19 +79,28 @@ The rows come in the order of ``flow/pads.csv``: north, east, south and west.
 Pad cells
 ---------
 
-==========================  ======================  ==========================================
-Pads                        Cell                    Reason
-==========================  ======================  ==========================================
-Receive lanes, clocks,      ``sg13g2_IOPadIn``
-SPI inputs, reset, test
-Transmit lanes              ``sg13g2_IOPadOut30mA`` the only output cell that meets the link
-                                                    output budget into 10 pF
-``spi_miso``                ``sg13g2_IOPadOut16mA``
-Core supply                 ``sg13g2_IOPadVdd``,
-                            ``sg13g2_IOPadVss``
-I/O supply                  ``sg13g2_IOPadIOVdd``,
-                            ``sg13g2_IOPadIOVss``
-==========================  ======================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pads
+     - Cell
+     - Reason
+   * - Receive lanes, clocks, SPI inputs, reset, test
+     - ``sg13g2_IOPadIn``
+     -
+   * - Transmit lanes
+     - ``sg13g2_IOPadOut30mA``
+     - The only output cell that meets the link output budget into 10 pF
+   * - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     -
+   * - Core supply
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     -
+   * - I/O supply
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     -
 
 Die size
 --------

@@ -1,61 +1,114 @@
 Starling-RB integration notes
 =============================
 
-Starling-RB is handed over as a finished die in IHP SG13G2, 3.00 x 3.00 mm,
-with its 95 pads, seal ring and fill inside the GDS. The pins, registers and
-firmware interface are given in the Starling-RB interface specification, and
-the design, floorplan and clocking in the Starling-RB design specification.
-These notes give what the chip team needs around them: the views, the
-modes, the board and the firmware.
+Starling-RB is handed over as a finished die in IHP SG13G2, 3,332 um square
+(11.10 mm2), with its 95 pads, seal ring and fill inside the GDS. The core
+is fixed at 2,611 um square, the outline that the frozen RTL needs at 52%
+utilization (the Starling-RB design specification, section Floorplan), and
+the die is the core plus 360 um of pad ring and seal ring on each side. The
+chip is one flat level, ``starling``, with the top module ``starling_chip``.
+The pins, registers and firmware interface are given in the Starling-RB
+interface specification, and the design, floorplan and clocking in the
+design specification. These notes give what the chip team needs around
+them: the views, corners and modes, the board, the firmware, and what is
+still open.
+
+The design is not signed off. The views were last written from the layout
+of run 09 (commit ``bc6f5f1``), and the figures below name the run that
+gave each.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database, running the
-flow first if it is out of date, and writes them to ``build/handoff/``.
+``make handoff`` writes the views to ``build/handoff/`` from the finished
+layout and the committed constraints, and runs the flow and the GDS merge
+first where they are out of date. None of the views is kept in the
+repository. ``HANDOFF_FLOW`` names another flow build folder, which is only
+read, and ``HANDOFF_DIR`` another output folder. The target also writes
+``SHA256SUMS`` and ``SOURCE``, which names the commit, the layout and the
+GDS with their dates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 12 40 48
 
    * - View
      - File in ``build/handoff/``
      - Content
    * - GDS
      - ``starling.gds``
-     - Whole die, merged with the kit's pad, cell and SRAM layouts, seal ring
-       and fill included
+     - Whole die from the GDS merge (``make gds``): the kit's pad, cell,
+       bond pad and SRAM layouts, seal ring and fill
    * - LEF
      - ``starling.lef``
-     - Die outline, pad pins, obstruction over the die
+     - Abstract of the die: outline, pins on the bond pads, obstructions
    * - Liberty
      - ``starling_slow_1p08V_125C.lib``, ``starling_typ_1p20V_25C.lib``,
        ``starling_fast_1p32V_m40C.lib``
-     - Timing model at each corner, each written in a session of its own so
-       that no corner takes another's figures
+     - Timing model of the chip in the ``func`` mode at each corner, each
+       written in a session of its own from that corner's SPEF
    * - Netlist
      - ``starling.v``
-     - Final netlist with pad cells and macros, as routed
+     - Final netlist with pad cells and macros, as routed, without fill,
+       I/O fillers, corner cells and bond pads
    * - SPEF
      - ``starling_slow_1p08V_125C.spef``, ``starling_typ_1p20V_25C.spef``,
        ``starling_fast_1p32V_m40C.spef``
-     - Extracted parasitics, maximum RC at the slow corner and minimum RC at
-       the fast one
+     - Parasitics of the routed layout, with capacitance scaled by 1.12 at
+       the slow corner and 0.88 at the fast one, without the pad nets
    * - SDC
      - ``starling_func.sdc``, ``starling_shift.sdc``, ``starling_bist.sdc``
      - Constraints of each mode in one file, board model included
    * - Pad list
      - ``starling_pads.csv``
-     - Every pad in ring order with its side, position, cell and signal
-   * - Reports
-     - ``ir/``, ``current/``, ``link_timing/``
-     - Static IR drop and supply current at 1.25 times peak load, and the
-       link port timing for the data sheet
+     - Every pad with its side, order, cell, signal, direction and bond pad
+       centre (Pad ring notes, section Pad list)
 
-Nothing under ``build/`` is kept in the repository.
+The extraction rules of the kit hold one model, so the three SPEF files
+differ only in their capacitance unit, which is scaled as sign-off scales
+it. The SDC files define ideal clocks, and a reader must propagate them once
+the parasitics are read.
 
-Modes and their constraints
----------------------------
+The nets from the bond pads to the pad cells have no wires, but our
+extraction gives each of them about 1.6 pF of pin metal from the bond pad
+and the pad cell, which sign-off's extraction does not see. The SPEF files
+leave these 77 nets out, as sign-off does, so their load is the pins' and
+the board's. Kept in, they would make every pad about 1 ns slower (Link-port
+timing below).
+
+The Liberty views leave out the board's driving cells, which name the slow
+library and would enter every arc. Each output keeps the pad cell's own
+capacitance limit (2.6 pF), below the board's 10 pF, which the pads' delay
+tables still cover.
+
+The reports that go with the views are written by the project's own checks
+(``make checks``) into ``build/checks/starling/``: the link-port timing for
+the data sheet, static IR drop and supply current.
+
+Corners and modes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Corner
+     - Core supply
+     - I/O supply
+     - Views
+   * - slow
+     - 1.08 V, 125 C
+     - 3.0 V
+     - Cells, pads and SRAMs. Maximum RC (capacitance times 1.12).
+   * - typical
+     - 1.20 V, 25 C
+     - 3.3 V
+     - Cells, pads and SRAMs. Nominal RC.
+   * - fast
+     - 1.32 V, -40 C
+     - 3.6 V
+     - Cells and pads at -40 C, SRAMs at -55 C, the kit's only fast view of
+       them. Minimum RC (capacitance times 0.88).
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +134,31 @@ on each output, with 5% derates on cells and nets. The link and SPI budgets
 count from the clock at its pin. The three clocks are asynchronous, and
 every crossing is bounded to one ``clk`` period.
 
-In shift the tester drives ``clk`` and ``lclk`` in phase at 20 MHz, holds
-``rst_n`` high and holds ``spi_cs_n`` low. Both of these pins clear
-flip-flops asynchronously, and either would corrupt the chains. The chains
-and their pins are given in the Starling-RB design specification, section
-Test.
+Supplies and pads
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Supply
+     - Pads
+     - Notes
+   * - ``VDD``, ``VSS``
+     - 5 + 5
+     - Core, 1.2 V (1.08 to 1.32 V). Two pairs on the north side, one on
+       each other side. They feed the core ring and the TopMetal1 and
+       TopMetal2 mesh.
+   * - ``IOVDD``, ``IOVSS``
+     - 4 + 4
+     - Pad ring, 3.3 V (3.0 to 3.6 V). One pair on each side, next to the
+       transmit pads on the west and east.
+
+The 77 signal pads use ``sg13g2_IOPadIn`` for every input,
+``sg13g2_IOPadOut30mA`` for the 34 link outputs and ``sg13g2_IOPadOut16mA``
+for ``spi_miso``. The pad order and the reasons for it are given in the Pad
+ring notes. The pad list of the hand-off is written from the layout and
+fails where the layout differs from the list that the floorplan placed.
 
 Board requirements
 ------------------
@@ -96,9 +169,6 @@ Board requirements
 
    * - Item
      - Requirement
-   * - Supplies
-     - Core 1.2 V (1.08 to 1.32 V), I/O 3.3 V (3.0 to 3.6 V). Timing holds
-       up to 125 C junction.
    * - Link outputs
      - At most 10 pF on each transmit pin, the companion's input included
    * - Link inputs
@@ -107,8 +177,9 @@ Board requirements
        The companion's minimum clock to output and the board together must
        give at least 2 ns.
    * - Link capture
-     - The chip's outputs settle within 7 ns of ``lclk`` at its pin. The
-       companion's setup and the board may take the remaining 13 ns.
+     - The chip's outputs are valid at most 6.4 ns after ``lclk`` at its pin
+       (7 ns less 0.6 ns of clock uncertainty). The companion's setup and
+       the board may take the remaining 13 ns.
    * - ``lclk``
      - One 50 MHz source drives both companions and the chip. All link
        budgets count from ``lclk`` at the chip's pin, so the skew between
@@ -119,11 +190,122 @@ Board requirements
      - At most 10 MHz, mode 0. ``spi_mosi`` and ``spi_cs_n`` settle at most
        45 ns after a rising edge of ``spi_sck`` at the chip's pin and hold
        until the next one. The master and board may take 45 ns of setup and
-       delay before the rising edge that samples ``spi_miso``.
+       delay before the rising edge that samples ``spi_miso``. The board
+       load of ``spi_miso`` is taken as 10 pF, as on the link pins.
    * - ``rst_n``
      - Low for at least 100 ns, with ``spi_cs_n`` high while it is low
    * - ``test_mode``, ``scan_en``
      - Tied low
+
+Link-port timing
+----------------
+
+The data sheet's figures come from ``make check_link_timing`` on the
+finished layout, at the package pins with the board's 10 pF, at the slow
+and fast corners. The record Link-port timing of run 09, kept with the
+layout checks, gives the method and the comparison with sign-off. Figures
+are in ns from the clock's edge at its own pin. Input setup and hold
+include the clock uncertainty, and output valid and hold times are
+arrivals. For ``spi_cs_n`` the setup figure is the recovery of the SPI
+shifter's clear.
+
+.. list-table:: Run 09, worst pin of each group
+   :header-rows: 1
+
+   * - Pins
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+     - Budget
+   * - Link inputs, setup
+     - 0.95
+     - 0.67
+     - 7.0
+   * - Link inputs, hold
+     - 0.82
+     - 0.44
+     - 2.0
+   * - Link outputs, valid
+     - 6.00
+     - 2.62
+     - 6.4
+   * - Link outputs, hold
+     - 5.14
+     - 1.97
+     - 0.05
+   * - SPI inputs, setup
+     - 11.72 (``spi_cs_n``)
+     - 6.43 (``spi_cs_n``)
+     - 55.0
+   * - SPI inputs, hold
+     - -2.37 (``spi_mosi``)
+     - -0.88 (``spi_mosi``)
+     - 0
+   * - ``spi_miso``, valid
+     - 9.23
+     - 3.82
+     - 52.0
+   * - ``spi_miso``, hold
+     - 7.72
+     - 2.99
+     - 0.05
+
+Every pin meets its budget at both corners. The least slack is 0.246 ns,
+on the link outputs at the slow corner, where the output budget also holds
+the board driver's 0.15 ns into the ``lclk`` pin. Sign-off's link-port
+items on the same layout agree with the check within 0.09 ns, and the
+check is the more pessimistic on all but a few pins.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Rate
+     - Notes
+   * - ``clk``
+     - 115 MHz
+     - Core, register file and MBIST. Must run while ``rst_n`` rises.
+   * - ``lclk``
+     - 50 MHz
+     - Link lanes of both ports. Must run while ``rst_n`` rises.
+   * - ``spi_sck``
+     - 10 MHz at most
+     - Runs only during an SPI transfer and rests low
+
+The ``clk`` and ``lclk`` resets are released through two-stage synchronizers
+of their own clocks, so each domain needs its clock running when ``rst_n``
+rises, and leaves reset within three of its own cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n`` low
+     - 100 ns (5 ``lclk`` cycles), with ``spi_cs_n`` high
+     - ``clk`` and ``lclk`` domains within three of their own cycles after
+       ``rst_n`` rises. The first SPI transfer may start 200 ns after it.
+       Both port resets are then set and the drive port is disabled.
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - The SPI shift register leaves reset when ``spi_cs_n`` falls
+   * - Port resets (``CONTROL`` bits 0 and 1)
+     - Until ``STATUS`` shows the port's lanes stopped, at most 4,200
+       ``lclk`` cycles (84 us)
+     - When firmware clears the bit, reaching the ``lclk`` half on the third
+       or fourth ``lclk`` edge
+   * - Datapath reset (``CONTROL`` bit 2)
+     - 16 ``clk`` cycles, shorter than any two register writes
+     - When firmware clears the bit
+
+Firmware releases the resets in this order after ``rst_n``: the drive port
+reset, then ``drive_enable`` once the members are reset, then the host port
+reset (Start-up below).
 
 Firmware duties
 ---------------
@@ -153,17 +335,24 @@ whole sequence is repeated.
 MBIST
 ~~~~~
 
+MBIST runs a March test with two data backgrounds over all 14 macros at the
+``clk`` rate and takes at most 25,000 ``clk`` cycles (0.22 ms).
+
 1. With both port resets set, wait until ``STATUS`` shows both ports'
    lanes stopped.
 2. Write ``CONTROL`` with ``mbist_start`` set. A write that also sets
    ``datapath_reset``, or that comes too early, is refused and sets
    ``STATUS.refused``.
 3. Poll ``STATUS`` until MBIST is done, then read the pass bit and
-   ``MBIST_FAIL``.
+   ``MBIST_FAIL``, which has a bit for each bank and context memory.
 4. Set ``datapath_reset`` and clear it with the next ``CONTROL`` write. MBIST
    overwrote the context memories, and this clears the command state that
    pointed into them.
 5. Reload the reserved slots, since the stripe buffer was overwritten too.
+
+The gate-level check of run 06 ran this sequence over SPI on the final
+netlist. MBIST passed on all 14 macros and flagged a stuck output bit
+forced into bank 5. It has not been repeated on run 09.
 
 Member errors
 ~~~~~~~~~~~~~
@@ -212,12 +401,137 @@ mailbox.
   data set, which appends slot 95 as one sector. It then releases the host
   receive mailbox.
 
-Status
-------
+Scan test
+---------
 
-The README's table of targets holds the status of every target against the
-specification's limits, measured on the last routed database, and the
-pending list of the sign-off configuration holds each open item with its
-cause. These notes give no figures. Until the README states that the design
-is signed off, the views above come from the best routed database and are
-not signed off.
+With ``test_mode`` and ``scan_en`` high the tester shifts eight chains on
+``clk`` and ``lclk``, driven in phase at 20 MHz. It holds ``rst_n`` high and
+``spi_cs_n`` low, since both clear flip-flops asynchronously and would
+corrupt the chains. The SPI domain then shifts on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Length in run 09
+   * - 0 to 3
+     - ``host_rx_data[0]`` to ``[3]``
+     - ``host_tx_data[0]`` to ``[3]``
+     - 1,606 to 1,608
+   * - 4 to 7
+     - ``drive_rx_data[0]`` to ``[3]``
+     - ``drive_tx_data[0]`` to ``[3]``
+     - 1,607 to 1,608
+
+Each chain holds about 1,447 ``clk`` and 157 ``lclk`` registers and two
+lockup latches (``sg13g2_dllrq_1``), where the chain passes from one clock
+to the other. A latch holds the last bit for half a cycle. Clock gates let
+their registers shift through a test enable on ``scan_en``. The SRAMs are in
+no chain. A full load of the longest chain takes 1,608 cycles, 80.4 us at
+20 MHz. The flush of all eight chains through their pads passed in the
+gate-level check on run 06 and has not been repeated on run 09.
+
+Power
+-----
+
+Two power figures exist, and neither is from run 09 yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Source
+     - Figure
+     - Activity and conditions
+   * - Sign-off power check, run 08b
+     - 77.4 mW
+     - Whole chip at the typical corner in the ``func`` mode, from the final
+       netlist's own activity with extracted parasitics. The testbench's
+       workload run gives the window, 21.8 us to 439.5 us, in which both
+       ports are saturated with queued small writes and degraded reads.
+   * - Own grid check, run 06
+     - 167 mW, of which 93 mW in the SRAMs
+     - Typical corner. The busiest 10 us slice of the same workload, run on
+       the RTL, gives 0.0118 toggles per bit and ``clk`` cycle, which is
+       applied to every net that is not a clock. Clocks run at full rate
+       with every clock gate open, which overstates the clock and SRAM
+       power. The limits are then checked at 1.25 times this figure.
+
+Sign-off's static drop check passed on run 08b at its power, against the
+limit of 1.6% at the workload's power. Our own check at 1.25 times the
+peak found 3.56% on ``VDD`` (limit 2%) and 1.99% on ``VSS``, and supply
+current at 48% of the derated limit, on run 06. That layout joined the core
+ring to the pad ring only on the west and east sides, and the north and
+south joins added since have not been analysed. Power, drop and current of
+run 09 are open.
+
+Estimates
+---------
+
+* The SRAMs are LEF abstracts, with pins and obstructions only, in routing,
+  extraction and both grid analyses. Their timing and power come from the
+  kit's Liberty views, so drop and current inside a macro are not analysed.
+  Their fast view is at -55 C, against -40 C for the cells and pads.
+* The power of our own grid check is an estimate: the RTL's busiest activity
+  spread evenly over every net, with every clock running ungated.
+* The board is modelled, not measured: an ``sg13g2_buf_8`` drives every
+  input and 10 pF loads every output. The specification gives no load for
+  ``spi_miso``, and the link pins' 10 pF is taken.
+* The hand-off Liberty views leave out the timing exceptions that use
+  ``-through`` or ``-to``, so their arcs can be tighter than the chip.
+
+Open items
+----------
+
+The design is not signed off. On run 09 only sign-off's ``slack`` and
+``clocks`` checks have run, on the layout that the views come from. The
+sign-off configuration's pending list holds each known miss with its
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Figure
+     - Run
+   * - Core setup, slow corner
+     - -0.437 ns on 15 endpoints in ``func`` and ``bist``, from the drive
+       receive FIFO to the frame parser. Hold, recovery, the link ports and
+       the port skew pass.
+     - 09, sign-off ``slack``
+   * - Pending rows for setup and recovery
+     - The list still names run 08b's setup miss (-0.386 ns, bank read data
+       to the XOR engine) and recovery miss (-2.016 ns). Run 09 meets
+       recovery, and sign-off asks for those rows to be removed.
+     - 08b, 09
+   * - Size
+     - 103,168 instances at 51.9% utilization, against about 32,000
+     - 09, own check
+   * - Link throughput
+     - 97.8 MB/s in the stream run, against 100
+     - testbench on ``fa2ae71``
+   * - Mutants
+     - 22 of 30 caught, 85% needed
+     - testbench on ``43c639d``
+   * - Clock trunk width
+     - 10.2 um of Metal4 and 7.2 um of Metal5 of the ``clk`` trunk at the
+       minimum width, where the ECO rerouted it
+     - 09, own check
+   * - Static drop and current at 1.25 times peak
+     - ``VDD`` 3.56% against 2%, before the north and south pad joins, and
+       not analysed since
+     - 06, own check
+   * - Power, drop and current of run 09
+     - Not yet analysed
+     - open
+   * - Scan flush and MBIST on the final netlist
+     - Passed on run 06, not repeated on run 09
+     - 06, own checks
+   * - Whole sign-off of run 09
+     - Not run: DRC, LVS, equivalence, netlist simulation, power and drop
+       among others
+     - open

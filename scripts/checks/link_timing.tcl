@@ -270,7 +270,7 @@ list_table $channel "Outputs" {Pin "Valid, slow" "Hold, slow" "Valid, fast" "Hol
 
 set rows {}
 dict for {clock entry} $clock_rows {
-  set row [list "``$clock``" [cell [dict get $entry period]]]
+  set row [list "``$clock``" [format %g [dict get $entry period]]]
   foreach corner $corners {
     lassign [dict get $entry $corner all] early late
     lappend row "[cell $early] to [cell $late]"

@@ -884,8 +884,9 @@ Bands
 * North band (884 um): completion unit, mapper, lock table and dispatcher,
   from west to east in command order. The two context SRAMs stand stacked in
   its middle with their pins facing south, ``ctx_host`` one register street
-  (40 um) below the core edge and ``ctx_member`` below it, each with its own
-  60 um wrapper street. The receive pads at the north-west and north-east
+  (40 um) below the core edge and ``ctx_member`` below it. The 100 um street
+  between them holds the wrapper of ``ctx_host`` in the 60 um that the macro
+  halos leave. The receive pads at the north-west and north-east
   keep the core edge for their pad registers.
 * West band (396 um): the host port, with its ``lclk`` pad registers next to
   their pads.

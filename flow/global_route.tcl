@@ -22,11 +22,13 @@ proc place_diode {net x y side} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  dict set ::diode_pins $diode [list $x $y]
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macro_halo_dbu [expr {round($macro_halo_um * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 set diode_count 0
+set diode_pins [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set side [expr {[$macro getOrient] eq "MX" ? "up" : "down"}]
@@ -49,8 +51,22 @@ foreach macro [$block getInsts] {
 }
 global_connect
 detailed_placement
+
+# A diode that legalization moved far from its pin, across a macro in the
+# context stack, protected nothing and put 0.17 pF on the pin's net, so it
+# comes out again.
+set far_diodes 0
+dict for {diode place} $diode_pins {
+  lassign $place x y
+  lassign [$diode getLocation] diode_x diode_y
+  if {abs($diode_x - $x) + abs($diode_y - $y) > $diode_reach_um * [$block getDbUnitsPerMicron]} {
+    [$diode findITerm A] disconnect
+    odb::dbInst_destroy $diode
+    incr far_diodes
+  }
+}
 check_placement -verbose
-puts "SRAM antenna diodes: $diode_count"
+puts "SRAM antenna diodes: $diode_count, $far_diodes of them removed as too far from their pins"
 
 # ROUTING RESOURCES
 # Crowding Metal2 slows the detailed router most, so the lower layers keep

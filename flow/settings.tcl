@@ -54,7 +54,7 @@ set bank_pair_gap_um 40.0                     ;# between back edges of adjacent 
 set south_band_um 200.0                       ;# core edge to the lowest bank
 set port_band_least_um 100.0                  ;# least room for a port's registers beside a bank column
 set context_edge_street_um 40.0               ;# north core edge to the upper context SRAM
-set context_street_um 60.0                    ;# between the two context SRAMs
+set context_street_um 100.0                   ;# between the two context SRAMs
 set macro_halo_um 20.0                        ;# no rows this close to a macro
 
 # POWER GRID
@@ -157,6 +157,7 @@ set pdn_layers {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
 # ROUTING
 set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
+set diode_reach_um 40.0                        ;# farthest a legalized SRAM pin diode may stand from its pin
 set antenna_ratio_margin 10
 set route_iterations 64
 set route_calls 3

@@ -3,25 +3,41 @@ SIGNOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # WHOLE SIGN-OFF
 # From the committed files to GDS with seal ring and fill, ECO rounds
-# included, then the whole sign-off command with its figures recorded, then
-# every own layout and netlist check with its bad inputs. Every step runs, and
-# the target fails if any step failed or the verdict is not SIGNOFF PASS.
+# included, then the whole sign-off command with its figures recorded beside
+# every own layout and netlist check with its bad inputs, one after another
+# on cores of their own. Every step runs to its end, and the target fails if
+# any step failed or the verdict is not SIGNOFF PASS.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECK_CPUS ?= 8-11
+SIGNOFF_NETLIST_CPUS ?= 12-14
 SIGNOFF_OUT := build/signoff/starling
 SIGNOFF_LOG := build/signoff-full.log
-SIGNOFF_SUMMARY := build/signoff-summary.txt
-SIGNOFF_OWN := check_floorplan check_size checks checks_bad netlist_checks netlist_bad_inputs
+SIGNOFF_STEPS_DIR := build/signoff-steps
+SIGNOFF_OWN := check_floorplan check_size checks checks_bad netlist_checks netlist_bad_inputs padlist padlist_bad
+SIGNOFF_STEPS := signoff_command $(SIGNOFF_OWN)
 
-.PHONY: signoff signoff_command
+# One step: its log, and PASS or FAIL in a file of its name.
+define signoff_step
+if $(MAKE) --no-print-directory $(1) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) NETLIST_CPUS=$(SIGNOFF_NETLIST_CPUS) \
+  > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_STEPS_DIR)/$(1); \
+echo "$$(cat $(SIGNOFF_STEPS_DIR)/$(1))  $(1)"
+endef
+
+.PHONY: signoff signoff_command signoff_lane_command signoff_lane_own
 signoff: all gds
-	@rm -f $(SIGNOFF_SUMMARY)
-	@status=0; \
-	for step in signoff_command $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$result  $$step" | tee -a $(SIGNOFF_SUMMARY); \
-	done; \
-	echo "summary in $(SIGNOFF_SUMMARY)"; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STEPS_DIR)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	-@$(MAKE) --no-print-directory -j 2 signoff_lane_command signoff_lane_own
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "$$(cat $(SIGNOFF_STEPS_DIR)/$$step 2>/dev/null || echo MISSING)  $$step (log in $(SIGNOFF_STEPS_DIR)/$$step.log)"; \
+	done | tee $(SIGNOFF_STEPS_DIR)/summary.txt
+	@! grep -qv '^PASS' $(SIGNOFF_STEPS_DIR)/summary.txt
+
+signoff_lane_command:
+	@$(call signoff_step,signoff_command)
+
+signoff_lane_own:
+	@$(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));)
 
 signoff_command:
 	@mkdir -p $(dir $(SIGNOFF_LOG))

@@ -111,6 +111,36 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean
      - 76,393 / 103,852
      - 55.9%
+   * - :doc:`r09_outline_and_closure` (09)
+     - bc6f5f1
+     - GDS, sign-off slack and electrical
+     - -0.437 (sign-off)
+     - -2.204 (sign-off)
+     - +0.069
+     - none left by the router
+     - 0 router
+     - 76,393 / 103,168
+     - 51.9%
+   * - :doc:`r09_outline_and_closure` (10)
+     - 1757559
+     - GDS, sign-off slack and electrical
+     - +0.076 (sign-off)
+     - 0
+     - +0.045
+     - none left by the router
+     - 0 router
+     - 77,247 / 103,533
+     - 52.4%
+   * - :doc:`r09_outline_and_closure` (10b)
+     - 466e2a8
+     - last ECO round again, sign-off slack and electrical
+     - +0.073 (sign-off)
+     - 0
+     - +0.046
+     - none left by the router
+     - 0 router
+     - 77,247 / not counted
+     - not measured
 
 RTL freeze
 ----------

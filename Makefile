@@ -26,7 +26,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl scripts/flow/spef_core_nets.py $(CONSTRAINTS)
 
 .PHONY: all synth floorplan pdn scan global_place place cts global_route detail_route eco final views \
-  equiv early check_floorplan ci-flow FORCE
+  equiv early check_floorplan check_floorplan_bad ci-flow FORCE
 all: final views
 
 # CONTENT STAMPS
@@ -149,7 +149,25 @@ check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl \
 	  --pads flow/pads.csv --limits signoff/starling.limits.toml
 
-ci-flow: equiv early check_floorplan
+# Each bad input must fail the item that it breaks: a bank turned away from
+# its street, two pads swapped, and settings with a core short of the outline.
+FLOORPLAN_BAD := build/floorplan_bad
+check_floorplan_bad: $(BUILD)/5_1_global_place.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	sed -f tests/cases/floorplan_flipped_bank.sed $(BUILD)/5_1_global_place.def > $(FLOORPLAN_BAD)/flipped_bank.def
+	sed -f tests/cases/floorplan_small_outline.sed flow/settings.tcl > $(FLOORPLAN_BAD)/small_outline.tcl
+	@for case in "orientation --def $(FLOORPLAN_BAD)/flipped_bank.def --settings flow/settings.tcl --pads flow/pads.csv" \
+	  "pads --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl --pads tests/cases/floorplan_swapped_pads.csv" \
+	  "outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/small_outline.tcl --pads flow/pads.csv"; do \
+	  set -- $$case; item=$$1; shift; \
+	  if python3 scripts/check_floorplan.py "$$@" --limits signoff/starling.limits.toml > $(FLOORPLAN_BAD)/$$item.log 2>&1; then \
+	    echo "FAIL  floorplan check passed the bad input for $$item"; exit 1; fi; \
+	  grep -q "^FAIL  $$item " $(FLOORPLAN_BAD)/$$item.log || { echo "FAIL  floorplan check stopped on the bad input for $$item without its verdict"; exit 1; }; \
+	  grep "^FAIL  $$item " $(FLOORPLAN_BAD)/$$item.log; \
+	done
+	@echo "the floorplan check failed each bad input, as it must"
+
+ci-flow: equiv early check_floorplan check_floorplan_bad
 
 FORCE:
 

@@ -24,7 +24,11 @@ in a state that does not expect it stops the run.
 * The dispatcher plans reads, degraded reads, read-modify-writes,
   reconstruct-writes, full-stripe writes and degraded writes from the members'
   state, takes slots, issues member commands on the lowest free member tag and
-  computes parity as an XOR of one-bit chunk values.
+  computes parity as an XOR of one-bit chunk values. A write starts its data
+  writes when its data phase has ended and its parity write in a later step,
+  so member ends, faults and other rows' steps can fall between the two. A
+  write's data phase may end while its member reads are still out, and the
+  data start waits for them.
 * Drives execute their queued commands in any order. A member command ends as
   completed, failed (NCQ error, which also aborts the rest of that drive's
   queue and marks the member failed), timed out (tag kept reserved, late
@@ -68,7 +72,12 @@ always drain (no entry leaks).
 Sizes and run times
 -------------------
 
-The runs below are from ``model/run_models.sh`` with 8 verifier threads.
+The runs below are from ``model/run_models.sh``. The states are those of the
+models as they stand. The times of ``stripe_lock`` and ``stripe_lock_tight``
+were taken with 8 verifier threads before the parity step of rule 14 was
+added (24,994,021 and 14,950,841 states then), and they are scaled here by
+the number of states. With 2 threads on a shared machine the runs took 922 s
+and 267 s, so the five-minute limit needs the 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +88,12 @@ The runs below are from ``model/run_models.sh`` with 8 verifier threads.
      - time
    * - ``stripe_lock``
      - 3 members, 2 rows, 2 commands, 2 entries, 2 tags per member, 7 slots (3 kept for the oldest), 1 fault event
-     - 24,994,021
-     - 127 s
+     - 29,714,275
+     - about 150 s
    * - ``stripe_lock_tight``
      - as above with 5 slots and 2 fault events
-     - 14,950,841
-     - 79 s
+     - 16,073,972
+     - about 85 s
    * - ``lock_pipeline``
      - 4 entries, 2 rows, one insert and one release per cycle
      - 633
@@ -110,7 +119,12 @@ What the models leave out
 * Tag reuse by the host, more than two commands, the datapath reset and MBIST.
 * In the wide run, two fault events in one trace.
 * Crossbar, XOR pipeline and link timing. Member data and host data each move
-  in one step.
+  in one step, and the parity jobs of a row are one step between its data
+  writes and its parity write.
+* A read and a write of one member in one row at once. A row operation holds
+  one command per member, so a data start before the row's reads have ended
+  cannot be expressed. Rule 14 and the testbench cases of the dispatcher
+  write order review cover it instead.
 
 Rules for the specification
 ---------------------------
@@ -148,6 +162,11 @@ specification and the RTL must follow.
    reissued, and the row ends as a degraded write.
 #. A write row operation keeps its slots through read replans and reissues.
    Only a read releases its slots for a rerun.
+#. The data writes of a row start once its data phase has ended with good
+   status and its member reads have ended. The parity write starts only
+   when the parity jobs have ended, and the row ends only after it. The
+   parity follows the plan that the row was admitted with, so a data write
+   that fails during the parity jobs does not change it.
 
 What the models found
 ---------------------
@@ -254,6 +273,12 @@ already decided, and each gives its counterexample within 1 s.
    * - ``stripe_lock`` 4
      - timed-out member tag freed at once
      - the drive completes the timed-out read late: "member completion for a free tag"
+   * - ``stripe_lock`` 9
+     - row ends when its data writes have ended, before its parity write
+     - tag 1's read-modify-write of chunk 3 in row 1 writes member 0, and the row ends while the parity jobs run: "parity matches data"
+   * - ``stripe_lock`` 10
+     - parity taken again without the chunk of a data write that fails during the parity jobs
+     - tag 1's full-stripe write of row 1 starts its data writes, an NCQ error on tag 0's read fails member 2 before its write is sent, and the parity leaves out member 2's new chunk: "no acknowledged write lost"
    * - ``lock_pipeline`` 1
      - lookup misses the entry inserted in the previous cycle
      - two back-to-back commands to row 0 are both unblocked
@@ -296,3 +321,7 @@ Each counterexample becomes a directed test for the testbench.
      - three commands to one row back to back, then releases; expect them unblocked one at a time in arrival order
    * - release unblocks every waiter
      - same as above, checking that only one waiter starts per release
+   * - row ends before its parity write (switch 9)
+     - ``dispatcher_review_1`` and ``dispatcher_review_2``: a younger command to the row sends no member command before the parity write has completed
+   * - parity without a chunk whose write failed (switch 10)
+     - ``dispatcher_review_6`` and ``dispatcher_review_9``: a data member fails while the parity jobs run, and its new chunk reads back rebuilt

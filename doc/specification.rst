@@ -190,6 +190,26 @@ stays within 40 slots.
 Every XOR job has at most four sources, and its sources and destination all
 lie in different banks.
 
+A write with parity jobs starts its member writes in two groups. When its
+data phase has ended, the writes of the data chunks start, and the XOR
+engine computes the new parity while they run. The write of the parity
+member starts after the last parity job has had its last word written back.
+The parity jobs read only slots that nothing writes after the data phase,
+and they follow the plan that the row was admitted with. The parity is
+therefore the same whichever way the data writes end. A data write that
+fails meanwhile leaves parity that rebuilds its new chunk, and the row ends
+as a degraded write. A write without parity jobs (the failed member holds
+parity) starts all its member writes when its data phase ends.
+
+From its first member write until its parity write has completed, a row
+holds new data beside old parity. The chip keeps no record of such rows, so
+after a power loss, or a datapath reset with member writes in flight, their
+parity is unknown. A later read-modify-write of such a row keeps the wrong
+parity, and a rebuild of a failed member's chunk in it returns data that no
+host wrote. Firmware and the host must rewrite every row that an interrupted
+write command touched with full-stripe or reconstruct-writes, or resynchronize
+the array, before the array runs degraded.
+
 Lock table
 ~~~~~~~~~~
 
@@ -214,7 +234,8 @@ a chain in arrival order. The mapper stalls while no entry is free.
 
 The dispatcher releases an entry only when it ends the row operation, after
 the writes of every phase, never between the reads and writes of a
-read-modify-write. The release clears the entry and unblocks the entry it
+read-modify-write and never between the data writes and the parity write of
+a row. The release clears the entry and unblocks the entry it
 points to. If the entry that a new operation matches is released in the
 same cycle, the new entry starts unblocked and no pointer is written into
 the released entry. The dispatcher ends at most one row operation per
@@ -235,6 +256,15 @@ oldest operation can need 40 slots while younger ones hold finished data that
 cannot leave before it. We therefore keep 40 slots for the oldest unfinished
 row operation, its rerun included. A younger operation may take a slot only
 while more than 40 are free.
+
+The oldest operation can still find its tags or slots held by younger
+operations that wait for their data phase, which in turn wait for it. After
+the oldest has been refused 64 times in a row, or has given up an allocation
+because no allowed bank had a free slot for 64 cycles, the dispatcher sends
+one such younger operation back. That operation frees its slots and drive
+tags and is planned and admitted again later. Only an operation whose data
+phase has not opened is sent back, so it holds no host data and has started
+no member write.
 
 The slots of one XOR job must lie in distinct banks. The dispatcher
 allocates a row operation's slots one sector offset at a time, excluding the
@@ -257,9 +287,29 @@ member has 12 drive tags, and a new command takes the lowest tag that is
 neither in use nor reserved. Its context sits in ``ctx_member`` at row
 member x 12 + tag (60 of the 64 rows). The dispatcher sees an entry from the
 cycle after its insert, serves unblocked entries, and gives tags and slots to
-the oldest first when they run short. Member writes of a row start only
-after the companion has reported good status for every host Data FIS that
-supplied the row.
+the oldest first when they run short. A row operation takes the drive tags
+of all its member commands at admission, together with its slots, and keeps
+them until it ends or is planned again, so a reissue or a parity write never
+waits for a tag.
+
+Member writes of a row start only after its data phase has ended, that is
+after the companion has reported good status for every host Data FIS of the
+row, in the two groups given under Row operations. The command FIS of a data
+write therefore needs the row's host data, and that of the parity write also
+the parity. On the drive lane a command FIS goes ahead of a write Data FIS,
+because a chunk's Data FIS holds the lane for 41 us, and a read command held
+behind it leaves the receive lane idle. A member that has asked for write
+data gets that Data FIS before any new command. A started write is counted
+in its row once and ends once:
+
+* A start in the same cycle as a drive port reset or ``MEMBER_RESET_DONE``
+  is not aborted by it, since its command has not been sent. It is sent once
+  the drive port accepts member commands.
+* A write whose member is marked failed before its command FIS has begun is
+  not sent and ends at once. Only a command that the drive port had already
+  picked when an NCQ error in a Register D2H failed the member waits longer,
+  at the latest until ``MEMBER_RESET_DONE`` for that member, because the
+  drive log that firmware reads cannot name it.
 
 A member command ends as completed, failed or aborted. A failure is an
 error that the member reports (an NCQ error), and it marks the member
@@ -323,8 +373,13 @@ strictly in sequence number order, one at a time.
 
 * A read phase opens once the row's data is in its slots, rebuilt if the row
   is degraded.
-* A write phase opens to receive the host's data into the row's slots. Its
-  member writes wait for good status on every host Data FIS of the row.
+* A write phase opens once every member read of the row, and the rebuild
+  job of a two-pass write, has ended. A member therefore never holds a read
+  and a write of one row at once. The phase receives the host's data into
+  the row's slots and ends with the status of its last Data FIS. After any
+  bad status the row writes nothing, and otherwise its member writes start.
+  No later event on the host side (bad status on another row, the tag's ERR
+  or a host port reset) stops them.
 
 An open phase therefore waits only on operations older than its own, whose
 host data has already moved. A younger command that holds a row lock never

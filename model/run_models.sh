@@ -27,6 +27,8 @@ stripe_lock:5:SLOTS=5:slot test made before the allocation instead of after it
 stripe_lock:6::timed-out write reissued before its member is reset
 stripe_lock:7:SLOTS=5 FAULT_BUDGET=2:aborted read always rebuilt around the aborted member
 stripe_lock:8:SLOTS=5 FAULT_BUDGET=2:port-reset aborts counted against the member
+stripe_lock:9::row ends when its data writes have ended, before its parity write
+stripe_lock:10::parity left without the chunk of a data write that failed during the parity jobs
 lock_pipeline:1::lookup misses the entry inserted in the previous cycle
 lock_pipeline:2::waiter chained to the oldest entry of its row
 lock_pipeline:3::release unblocks every waiter of the row

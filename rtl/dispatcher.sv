@@ -141,6 +141,7 @@ module dispatcher
     ST_REBUILD,
     ST_PHASE,
     ST_PARITY,
+    ST_PARITY_DONE,
     ST_WSTART,
     ST_WRITE,
     ST_FINISH,
@@ -209,7 +210,7 @@ module dispatcher
   logic [EB-1:0]   phase_mark_entry;
   logic            phase_mark_err;
   logic            wstart_valid;
-  logic [3:0]      wstart_count;
+  stage_t          wstart_stage;
   logic            end_valid;
   logic [EB-1:0]   end_entry;
   logic            end_done;
@@ -221,8 +222,8 @@ module dispatcher
   logic            op_end_read_bad;
   logic [2:0]      op_end_member;
   logic            op_end_fail;
-  logic            seq_read_add;
-  logic [3:0]      seq_read_count;
+  logic            seq_start_add;
+  logic [3:0]      seq_start_count;
   logic [TAGS-1:0] start_reads;
   logic [TAGS-1:0] start_writes;
   logic            preempt_valid;
@@ -425,7 +426,7 @@ module dispatcher
   logic [3:0] end_cmds_next;
 
   assign end_count = op_end_valid && op_end_done;
-  assign seq_cmds_next = op_cmds[seq_entry] + seq_read_count - 4'(end_count && (op_end_entry == seq_entry));
+  assign seq_cmds_next = op_cmds[seq_entry] + seq_start_count - 4'(end_count && (op_end_entry == seq_entry));
   assign end_cmds_next = op_cmds[op_end_entry] - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -457,8 +458,6 @@ module dispatcher
             if (op_phase_done[e]) begin
               if (!desc_write[e] || op_err[e] || op_skip_phase[e]) begin
                 op_stage[e] <= ST_FINISH;
-              end else if (op_parity_job[e]) begin
-                op_stage[e] <= ST_PARITY;
               end else begin
                 op_stage[e] <= ST_WSTART;
               end
@@ -474,7 +473,7 @@ module dispatcher
         endcase
 
         // command counts
-        if (seq_read_add && (seq_entry == EB'(e))) begin
+        if (seq_start_add && (seq_entry == EB'(e))) begin
           op_cmds[e] <= seq_cmds_next;
         end else if (end_count && (op_end_entry == EB'(e))) begin
           op_cmds[e] <= end_cmds_next;
@@ -484,8 +483,7 @@ module dispatcher
           op_avoid[e] <= op_end_member;
         end
         if (wstart_valid && (seq_entry == EB'(e))) begin
-          op_cmds[e] <= wstart_count;
-          op_stage[e] <= ST_WRITE;
+          op_stage[e] <= wstart_stage;
         end
         if (phase_mark_valid && (phase_mark_entry == EB'(e))) begin
           op_phase_done[e] <= 1'b1;
@@ -970,7 +968,7 @@ module dispatcher
     wstart_pick = '0;
     for (int e = E - 1; e >= 0; e--) begin
       free_work[e] = (op_stage[e] == ST_FINISH) || (op_stage[e] == ST_RERUN);
-      wstart_work[e] = (op_stage[e] == ST_WSTART);
+      wstart_work[e] = (op_stage[e] == ST_WSTART) || (op_stage[e] == ST_PARITY_DONE);
       if (free_work[e]) begin
         free_pick = EB'(e);
       end
@@ -1048,22 +1046,37 @@ module dispatcher
   assign seq_tag_take = (seq_state == Q_STORE) && ctx_grant[C_SEQ];
   assign seq_tag_release = (seq_state == Q_FREE_SLOTS) && (seq_col == 3'd7);
 
+  // A write with parity jobs starts its member writes in two groups: the data members
+  // when its data phase has ended, and the parity member once the parity is in its slots.
+  logic                   parity_turn;
+  logic [MAX_MEMBERS-1:0] parity_list;
+
+  assign parity_turn = (op_stage[seq_entry] == ST_PARITY_DONE);
+
+  always_comb begin
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      parity_list[m] = (desc_parity[seq_entry] == 3'(m));
+    end
+  end
+
   // Read commands of an operation leave only once all its lists are in place, so an
   // allocation that is given up has nothing on the drives.
   always_comb begin
-    seq_read_count = '0;
+    seq_start_count = '0;
     for (int t = 0; t < TAGS; t++) begin
       start_reads[t] = (seq_state == Q_LISTS_DONE) && seq_match[t] && !tag_new_list[t]
                     && (tag_state[t] == T_HELD);
       start_writes[t] = (seq_state == Q_WSTART) && seq_match[t] && tag_new_list[t]
-                     && (tag_state[t] == T_HELD) && !failed_live[t / MEMBER_TAGS];
-      seq_read_count = seq_read_count + 4'(start_reads[t] || start_writes[t]);
+                     && (tag_state[t] == T_HELD) && !failed_live[t / MEMBER_TAGS]
+                     && (!op_parity_job[seq_entry] || (parity_list[t / MEMBER_TAGS] == parity_turn));
+      seq_start_count = seq_start_count + 4'(start_reads[t] || start_writes[t]);
     end
   end
 
-  assign seq_read_add = (seq_state == Q_LISTS_DONE);
+  // Data writes may still be outstanding at the parity start, so every start adds to the count.
+  assign seq_start_add = (seq_state == Q_LISTS_DONE) || (seq_state == Q_WSTART);
   assign wstart_valid = (seq_state == Q_WSTART);
-  assign wstart_count = seq_read_count;
+  assign wstart_stage = (op_parity_job[seq_entry] && !parity_turn) ? ST_PARITY : ST_WRITE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1491,6 +1504,7 @@ module dispatcher
 
   logic [TAGS-1:0] tag_data_due;
   logic [TAGS-1:0] tag_need;
+  logic [MAX_MEMBERS-1:0] member_data_due;
   logic [5:0]      tx_pick;
   logic            tx_pick_data;
   logic            tx_pick_valid;
@@ -1523,25 +1537,34 @@ module dispatcher
 
   assign drive_open = drive_enable && !drive_reset;
 
+  // A command FIS goes ahead of a write Data FIS, so that a read command does not wait
+  // the 41 us of a chunk's Data FIS while the receive lane idles. A member that has
+  // asked for write data gets that Data FIS before any new command.
   always_comb begin
     tx_pick = '0;
     tx_pick_data = 1'b0;
     tx_pick_valid = 1'b0;
     for (int t = TAGS - 1; t >= 0; t--) begin
       tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
-      tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
-                 && (3'(t / MEMBER_TAGS) < members);
+    end
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_data_due[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
     end
     for (int t = TAGS - 1; t >= 0; t--) begin
-      if (tag_need[t]) begin
-        tx_pick = 6'(t);
-        tx_pick_valid = 1'b1;
-      end
+      tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
+                 && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
     end
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (tag_data_due[t]) begin
         tx_pick = 6'(t);
         tx_pick_data = 1'b1;
+        tx_pick_valid = 1'b1;
+      end
+    end
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (tag_need[t]) begin
+        tx_pick = 6'(t);
+        tx_pick_data = 1'b0;
         tx_pick_valid = 1'b1;
       end
     end
@@ -2294,7 +2317,7 @@ module dispatcher
           if (xor_outstanding == 4'd0) begin
             xor_stage_valid <= 1'b1;
             xor_stage_entry <= xor_entry;
-            xor_stage_value <= xor_parity_stage ? ST_WSTART : ST_PHASE;
+            xor_stage_value <= xor_parity_stage ? ST_PARITY_DONE : ST_PHASE;
             xor_state <= X_SETTLE;
           end
         end

@@ -29,7 +29,7 @@ type
   Bit : 0..1;
 
   HostState : enum { H_IDLE, H_QUEUED, H_MAPPED, H_DONE };
-  Stage : enum { S_ALLOC, S_READ, S_DATA, S_WRITE };
+  Stage : enum { S_ALLOC, S_READ, S_DATA, S_PARITY, S_WRITE };
   Phase : enum { P_WAIT, P_OPEN, P_DONE };
   MemberCommand : enum { M_NONE, M_NEED, M_OUT, M_OK, M_FAIL, M_ABORT, M_TIMEOUT, M_PORT_RESET };
   Context : enum { T_FREE, T_BUSY, T_RESERVED };
@@ -63,6 +63,7 @@ type
     around : MemberOrNone; -- member the current plan rebuilds around
     avoid : MemberOrNone;  -- member of the last aborted read
     rmw : boolean;
+    parity : Bit;          -- new parity, in its slots once the stage leaves S_PARITY
     member : array [Member] of MemberCommand;
     tag : array [Member] of Tag;
     value : array [Member] of Bit;
@@ -162,6 +163,11 @@ end;
 function has_reserved(m : Member) : boolean;
 begin
   return exists t : Tag do context[m][t].state = T_RESERVED endexists;
+end;
+
+function writing(e : Entry) : boolean;
+begin
+  return lock[e].stage = S_PARITY | lock[e].stage = S_WRITE;
 end;
 
 function member_busy(e : Entry) : boolean;
@@ -586,28 +592,30 @@ ruleset e : Entry do
     endif;
   end;
 
-  rule "dispatcher starts member writes"
+  -- The data writes start when the data phase has ended, and the parity write when
+  -- the XOR engine has put the new parity into its slots. The parity sources are
+  -- slots that nothing writes after the data phase, so the parity is fixed here.
+  rule "dispatcher starts data writes"
     lock[e].valid & lock[e].write & lock[e].stage = S_DATA & lock[e].phase = P_DONE
   ==>
   var
     r : Row;
     d : Chunk;
-    parity : Bit;
     mp : Member;
   begin
     r := lock[e].row;
     mp := parity_member(r);
     if forall c : Chunk do lock[e].chunks[c] endforall then
-      parity := 0;
+      lock[e].parity := 0;
       for c : Chunk do
-        parity := xor(parity, lock[e].new_data[c]);
+        lock[e].parity := xor(lock[e].parity, lock[e].new_data[c]);
       endfor;
     else
       d := lock[e].chunks[0] ? 0 : 1;
       if lock[e].rmw then
-        parity := xor(xor(lock[e].value[mp], lock[e].value[data_member(r, d)]), lock[e].new_data[d]);
+        lock[e].parity := xor(xor(lock[e].value[mp], lock[e].value[data_member(r, d)]), lock[e].new_data[d]);
       else
-        parity := xor(lock[e].value[data_member(r, 1 - d)], lock[e].new_data[d]);
+        lock[e].parity := xor(lock[e].value[data_member(r, 1 - d)], lock[e].new_data[d]);
       endif;
     endif;
     clear_members(e);
@@ -617,10 +625,32 @@ ruleset e : Entry do
         lock[e].value[data_member(r, c)] := lock[e].new_data[c];
       endif;
     endfor;
+    lock[e].stage := S_PARITY;
+  end;
+
+  rule "XOR engine ends parity jobs"
+    lock[e].valid & lock[e].stage = S_PARITY
+  ==>
+  var
+    r : Row;
+    mp : Member;
+  begin
+    r := lock[e].row;
+    mp := parity_member(r);
+    if FAULT = 10 & forall c : Chunk do lock[e].chunks[c] endforall then
+      -- parity taken again without the chunks whose writes have failed since the data start
+      lock[e].parity := 0;
+      for c : Chunk do
+        if data_member(r, c) != failed | lock[e].member[data_member(r, c)] = M_NONE then
+          lock[e].parity := xor(lock[e].parity, lock[e].new_data[c]);
+        endif;
+      endfor;
+    endif;
     if mp != failed then
       lock[e].member[mp] := M_NEED;
-      lock[e].value[mp] := parity;
+      lock[e].value[mp] := lock[e].parity;
     endif;
+    undefine lock[e].parity;
     lock[e].stage := S_WRITE;
   end;
 
@@ -630,7 +660,7 @@ ruleset e : Entry do
   -- may still execute the first copy.
   ruleset m : Member do
     rule "dispatcher handles write end"
-      lock[e].valid & lock[e].stage = S_WRITE &
+      lock[e].valid & writing(e) &
       (lock[e].member[m] = M_FAIL | lock[e].member[m] = M_ABORT | lock[e].member[m] = M_TIMEOUT |
        lock[e].member[m] = M_PORT_RESET) &
       !(lock[e].member[m] = M_TIMEOUT & FAULT != 6 & has_reserved(m) & failed != m & !lock[e].reissued[m])
@@ -656,7 +686,8 @@ ruleset e : Entry do
   endruleset;
 
   rule "dispatcher ends row operation"
-    lock[e].valid & lock[e].stage = S_WRITE & !member_busy(e) & !member_bad(e)
+    lock[e].valid & (lock[e].stage = S_WRITE | FAULT = 9 & lock[e].stage = S_PARITY) &
+    !member_busy(e) & !member_bad(e)
   ==>
   begin
     end_operation(e);
@@ -668,7 +699,7 @@ ruleset e : Entry do
       lock[e].valid & lock[e].member[m] = M_NEED & failed = m
     ==>
     begin
-      lock[e].member[m] := (lock[e].stage = S_WRITE) ? M_OK : M_ABORT;
+      lock[e].member[m] := writing(e) ? M_OK : M_ABORT;
     end;
   endruleset;
 
@@ -690,7 +721,7 @@ ruleset e : Entry do
       endfor;
       assert !drive[m][t].valid "member tag reused while the drive still owns it";
 
-      if lock[e].stage != S_WRITE then
+      if !writing(e) then
         for other : Entry do
           if other != e & lock[other].valid & lock[other].row = lock[e].row &
              lock[other].write & lock[other].stage != S_ALLOC &
@@ -704,9 +735,9 @@ ruleset e : Entry do
       context[m][t].state := T_BUSY;
       context[m][t].entry := e;
       drive[m][t].valid := true;
-      drive[m][t].write := lock[e].stage = S_WRITE;
+      drive[m][t].write := writing(e);
       drive[m][t].row := lock[e].row;
-      if lock[e].stage = S_WRITE then
+      if writing(e) then
         drive[m][t].value := lock[e].value[m];
       endif;
       lock[e].member[m] := M_OUT;
@@ -742,7 +773,7 @@ ruleset m : Member; t : Tag do
       context[m][t].state := T_FREE;
       undefine context[m][t].entry;
       lock[e].member[m] := M_OK;
-      if lock[e].stage != S_WRITE then
+      if !writing(e) then
         lock[e].value[m] := value;
       endif;
     endif;

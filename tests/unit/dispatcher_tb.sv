@@ -200,12 +200,25 @@ module dispatcher_tb;
   end
 
   typedef struct {
-    int         due;
-    logic [5:0] id;
+    int          due;
+    logic [5:0]  id;
+    logic [6:0]  dst;
+    logic [63:0] value;
   } xor_done_t;
 
   xor_done_t xor_pending [$];
   int        xor_jobs = 0;
+  int        xor_stall = 0;            // when set, one job in eight ends this many cycles late
+  longint    entry_row [64];
+
+  always @(posedge clk) begin
+    if (rst_n && new_valid) begin
+      entry_row[new_entry] = longint'(new_row);
+    end
+  end
+
+  // The target is written only when its job ends, so a member write that reads it
+  // any earlier carries stale parity and fails the row checks.
 
   always @(posedge clk) begin
     xor_job_ready <= ($urandom_range(0, 3) == 0);
@@ -224,11 +237,12 @@ module dispatcher_tb;
       end
       check(!banks[xor_job_dst[6:3]], "XOR target shares a bank with a source");
       check(slot_used[xor_job_dst], "XOR target slot not allocated");
-      slot_mem[xor_job_dst] = value;
-      xor_pending.push_back('{cycle + 70, xor_job_id});
+      xor_pending.push_back('{cycle + ((xor_stall != 0 && $urandom_range(0, 7) == 0) ? xor_stall : 70),
+                              xor_job_id, xor_job_dst, value});
       xor_jobs++;
     end
     if (xor_pending.size() != 0 && xor_pending[0].due <= cycle) begin
+      slot_mem[xor_pending[0].dst] = xor_pending[0].value;
       xor_done_valid <= 1'b1;
       xor_done_id <= xor_pending[0].id;
       void'(xor_pending.pop_front());
@@ -500,6 +514,8 @@ module dispatcher_tb;
   member_cmd_t drive_queue [$];
   bit          drive_tag_busy [5][12];
   int          member_commands = 0;
+  int          early_writes = 0;        // data writes sent while their row's parity jobs ran
+  bit          traffic_done = 1'b0;
   bit          lane_busy = 1'b0;
   int          lane_due;
   bit          lane_is_data;
@@ -538,6 +554,22 @@ module dispatcher_tb;
         drive_tag_busy[c.member][c.tag] = 1'b1;
         drive_queue.push_back(c);
         member_commands++;
+
+        // data writes may go out while their row's parity jobs run, the parity write not
+        if (c.write) begin
+          bit     parity_running;
+          longint row;
+          row = c.lba / 8;
+          parity_running = 1'b0;
+          foreach (xor_pending[i]) begin
+            parity_running = parity_running || (entry_row[xor_pending[i].id] == row);
+          end
+          if (parity_running) begin
+            check(c.member != int'(cfg_member_count) - 1 - int'(row % longint'(cfg_member_count)),
+                  "parity write before its parity jobs ended");
+            early_writes++;
+          end
+        end
       end else if (drive_tx_req_dw[0][7:0] == FIS_DATA) begin
         check(int'(drive_tx_req_dw[0][11:8]) == data_waiting_member, "write data for a member that did not ask");
         check(int'(drive_tx_req_sectors) == data_waiting_cmd.count, "write Data FIS size");
@@ -1028,8 +1060,9 @@ module dispatcher_tb;
     check_rows(4, 0, 440);
     cfg_failed_members = '0;
 
-    // drive port resets in mid-traffic
+    // drive port resets in mid-traffic, some of them inside the parity jobs of a row
     reset_array(4);
+    xor_stall = 3000;
     fork
       traffic(80, 600, 48);
       begin
@@ -1046,6 +1079,7 @@ module dispatcher_tb;
 
     // firmware aborts of queued member commands
     reset_array(5);
+    xor_stall = 3000;
     fork
       traffic(80, 600, 48);
       begin
@@ -1061,6 +1095,7 @@ module dispatcher_tb;
     check_rows(5, 0, 650);
 
     // a member read error fails the member, and the array goes on degraded
+    xor_stall = 0;
     reset_array(4);
     traffic(30, 500, 40);
     wait_idle();
@@ -1128,11 +1163,18 @@ module dispatcher_tb;
     reset_array(3);
     cfg_timeout = 16'd8;
     lose_budget = 4;
+    xor_stall = 12000;
     late_budget = 2;
+    traffic_done = 1'b0;
+    // A write can time out late while its parity jobs are held, so the member resets go
+    // on for as long as the traffic does.
     fork
-      traffic(80, 400, 32);
       begin
-        repeat (12) begin
+        traffic(80, 400, 32);
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
           repeat (12000) @(negedge clk);
           for (int m = 0; m < 3; m++) begin
             if (dut_has_reserved(m)) begin
@@ -1151,6 +1193,7 @@ module dispatcher_tb;
     wait_idle();
     read_back(0, 420);
     wait_idle();
+    xor_stall = 0;
     check(lost_commands > 0, "member commands timed out");
     check(timeouts_reported > 0, "timed-out commands reported");
     check_rows(3, 0, 420);
@@ -1159,6 +1202,7 @@ module dispatcher_tb;
     late_budget = 0;
 
     check(xor_jobs > 0, "XOR jobs ran");
+    check(early_writes > 0, "data writes went out while their row's parity jobs ran");
     check(commands_err == 0, "commands ended in error");
 
     // two failed members lose the array: writes and rebuilding reads end in error
@@ -1207,6 +1251,7 @@ module dispatcher_tb;
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);
+    $display("data writes during parity jobs %0d", early_writes);
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -163,3 +163,78 @@ Protocol model findings
      - With the lowest bank first, the oldest operation can find too few distinct banks for one sector offset
      - Each slot comes from the fullest allowed bank
      - Stripe buffer unit bench
+
+Dispatcher write order review
+-----------------------------
+
+The dispatcher was changed to start the data members' writes of a row when
+its data phase ends, and the parity member's write when the row's parity
+jobs end, instead of starting all of them after the parity jobs. The change
+was reviewed on the specification before the RTL was written. D10 was found
+afterwards in the stream run, and its fix was not part of the reviewed
+change. The cases ``dispatcher_review_N`` are testbench tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A read-modify-write's data phase ends while member 0 still holds the read of the chunk being written. The write goes to member 0 first, the read returns the new data, and the parity jobs write back the old parity
+     - serious
+     - A write phase opens only after every member read of the row and the rebuild job of a two-pass write have ended, and the data writes follow the phase
+     - ``dispatcher_review_3``, ``_4``, ``_5``
+   * - D2
+     - A bad status on a later row of the same command, or a host port reset, arrives after the data writes have started and stops the parity write, leaving new data under old parity
+     - serious
+     - The status of the row's last Data FIS decides whether the row writes, and no later host-side event stops its writes
+     - ``dispatcher_review_12``, ``_13``, ``_14``; dispatcher unit bench
+   * - D3
+     - A data write is aborted and reissued during the parity jobs, and the reissue starts the parity write early or adds the data writes to the row's count again, so the row hangs with its lock held
+     - moderate
+     - Ends and reissues act only on their own command and never on the row's stage, each start adds to the row's count, and the row ends only after its parity write
+     - ``dispatcher_review_1``, ``_2``, ``_6`` to ``_9``; dispatcher unit bench (parity jobs held up to 12,000 cycles); protocol model fault switches 9 and 10
+   * - D4
+     - A write starts in the cycle of a drive port reset, a member reset or a newly set failed bit, and is counted but never sent
+     - moderate
+     - An unsent write is not aborted by a reset and goes out later, and one whose member has failed ends at once. A command picked just before an NCQ error in a Register D2H fails its member ends only at that member's reset, as before the change
+     - ``dispatcher_review_10``, ``_11``; dispatcher unit bench
+   * - D5
+     - The parity write waits for a drive tag that younger rows' data writes hold
+     - minor
+     - None needed. A row takes the tags of all its member commands at admission, now stated
+     - ``dispatcher_review_15``
+   * - D6
+     - A power loss or datapath reset between the data writes and the parity write leaves a row with new data and old parity for longer than before
+     - moderate
+     - The window and the recovery by rewriting the interrupted rows are stated under Row operations
+     - ``dispatcher_review_16``
+   * - D7
+     - The interface's forwarding rule makes a member write's command FIS due before its host data, and the parity member's before its parity
+     - minor
+     - The design specification states what each member write's command FIS needs and when a write phase opens. The interface specification's list still gives only the row and a free tag for a command FIS, and only buffer space for a write phase, which stays open
+     - ``dispatcher_review_17``, ``_20``; ``stream``
+   * - D8
+     - A row with member writes started is sent back to free its slots
+     - minor
+     - Sending a younger operation back is now specified, and only an operation whose data phase has not opened is sent back
+     - ``dispatcher_review_21``
+   * - D9
+     - The claim that the oldest row always finds its slots at least as soon as before is not shown, because its parity write can queue behind younger rows' writes
+     - minor
+     - The claim is dropped. It has no effect on correctness
+     - None
+   * - D10
+     - Data writes started early put 4 KB write Data FISes on the drive lane ahead of a read row's member read commands, and the drive receive lane idles (stream run, 257 lost ``lclk`` cycles, ``link_mbps`` 98.9)
+     - minor
+     - A command FIS goes ahead of a write Data FIS, except to a member that has asked for write data
+     - ``stream``; ``dispatcher_review_19``
+   * - D11
+     - A read-modify-write whose old-parity read fails becomes a write without parity, and a stale parity-job decision runs jobs from an empty slot
+     - minor
+     - A failed read plans the row again, and the new plan decides whether it has parity jobs
+     - ``dispatcher_review_18``

@@ -216,7 +216,7 @@ change. The cases ``dispatcher_review_N`` are testbench tests.
    * - D7
      - The interface's forwarding rule makes a member write's command FIS due before its host data, and the parity member's before its parity
      - minor
-     - The design specification states what each member write's command FIS needs and when a write phase opens. The interface specification's list still gives only the row and a free tag for a command FIS, and only buffer space for a write phase, which stays open
+     - The design specification states what each member write's command FIS needs and when a write phase opens, and the interface specification's forwarding list now says the same for write command FISes, the parity member's data and the write phase
      - ``dispatcher_review_17``, ``_20``; ``stream``
    * - D8
      - A row with member writes started is sent back to free its slots

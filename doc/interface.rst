@@ -522,10 +522,14 @@ that must first pass the XOR engine.
 
 * A host read phase needs the row's member data received with good status.
 * A member write data FIS needs the member's DMA Setup and the row's host
-  data received with good status.
+  data received with good status, and for the parity member also the end of
+  the row's parity computation.
 * A host write phase (its DMA Setup) needs buffer space for the row, which
-  is there once the member writes of enough earlier rows have completed.
-* A member command FIS needs the row operation and a free drive tag.
+  is there once the member writes of enough earlier rows have completed,
+  and the end of every member read of the row.
+* A member read command FIS needs the row operation and a free drive tag. A
+  member write command FIS needs as much as that member's write data FIS,
+  less the DMA Setup.
 
 The figure ``link_mbps`` is measured in the stream run, in which all four
 lanes carry data phases at once. For each lane it is 100 MB/s times the

@@ -911,20 +911,23 @@ Bank block
 
 The twelve banks stand in two columns of three pairs. In each pair the
 upper bank is R0 and the lower one MX. Both pin edges then face a shared
-horizontal street of 100 um that holds the two wrappers. The pairs stand
+horizontal street of 130 um that holds the two wrappers. The pairs stand
 back to back with a 40 um gap. The three streets of each column open onto a
 vertical spine of 250 um between the columns, which holds the crossbar, the
 slot allocator and the XOR engine.
 
 * Block width: 2 x 784.48 + 250 = 1,819 um, which leaves 396 um on each side
   of the core for the port bands.
-* Block height: 3 x (2 x 191.34 + 100) + 2 x 40 = 1,528 um. We place it
-  200 um above the south core edge, which leaves 884 um for the north band.
-* Each street carries about 310 signals to the spine (two wrappers of 64
-  write data, 64 read data, 9 address and about 18 control and BIST bits).
-  Metal3 and Metal5 give about 470 horizontal tracks in 100 um at 0.42 um
-  pitch, and Metal5 over each bank adds about 450 more, less the supply
-  straps.
+* Block height: 3 x (2 x 191.34 + 130) + 2 x 40 = 1,618 um. We place it
+  200 um above the south core edge, which leaves 794 um for the north band.
+* Each street carries about 310 signals of its two wrappers to the spine
+  (64 write data, 64 read data, 9 address and about 18 control and BIST
+  bits each), and with the crossbar's and the XOR stage's own wires the
+  global router counted 892 nets across the mouth of a street in run 12.
+  At the first plan of 100 um the router gave that edge 744 tracks, so the
+  street is 130 um, which gives Metal3 and Metal5 about 620 horizontal
+  tracks at 0.42 um pitch before Metal5 over each bank adds about 450 more,
+  less the supply straps.
 * The spine gives about 1,040 vertical tracks on Metal2 and Metal4 at
   0.48 um pitch.
 
@@ -936,7 +939,7 @@ sources of a job.
 Bands
 ~~~~~
 
-* North band (884 um): completion unit, mapper, lock table and dispatcher,
+* North band (794 um): completion unit, mapper, lock table and dispatcher,
   from west to east in command order. The two context SRAMs stand stacked in
   its middle with their pins facing south, ``ctx_host`` one register street
   (40 um) below the core edge and ``ctx_member`` below it. The 100 um street

@@ -913,10 +913,10 @@ The twelve banks stand in two columns of three pairs. In each pair the
 upper bank is R0 and the lower one MX. Both pin edges then face a shared
 horizontal street of 130 um that holds the two wrappers. The pairs stand
 back to back with a 40 um gap. The three streets of each column open onto a
-vertical spine of 250 um between the columns, which holds the crossbar, the
+vertical spine of 300 um between the columns, which holds the crossbar, the
 slot allocator and the XOR engine.
 
-* Block width: 2 x 784.48 + 250 = 1,819 um, which leaves 396 um on each side
+* Block width: 2 x 784.48 + 300 = 1,869 um, which leaves 371 um on each side
   of the core for the port bands.
 * Block height: 3 x (2 x 191.34 + 130) + 2 x 40 = 1,618 um. We place it
   200 um above the south core edge, which leaves 794 um for the north band.
@@ -928,8 +928,11 @@ slot allocator and the XOR engine.
   street is 130 um, which gives Metal3 and Metal5 about 620 horizontal
   tracks at 0.42 um pitch before Metal5 over each bank adds about 450 more,
   less the supply straps.
-* The spine gives about 1,040 vertical tracks on Metal2 and Metal4 at
-  0.48 um pitch.
+* The spine gives about 1,250 vertical tracks on Metal2 and Metal4 at
+  0.48 um pitch. At the first plan of 250 um the global router found the
+  spine beside the street mouths at 147% of what detailed routing can fill
+  (run 12), and the ECO's router could not clear 34 shorts and spacing
+  faults there, so the spine is 300 um.
 
 All pins of a bank lie on its street, and no pin is more than one bank
 width (784 um) from the spine. The crossbar and the XOR engine therefore see
@@ -946,9 +949,9 @@ Bands
   between them holds the wrapper of ``ctx_host`` in the 60 um that the macro
   halos leave. The receive pads at the north-west and north-east
   keep the core edge for their pad registers.
-* West band (396 um): the host port, with its ``lclk`` pad registers next to
+* West band (371 um): the host port, with its ``lclk`` pad registers next to
   their pads.
-* East band (396 um): the drive port, likewise.
+* East band (371 um): the drive port, likewise.
 * South band (200 um): SPI and register file, MBIST controller, reset
   synchronizers, the ``lclk`` root buffer and the ``clk`` trunk's start.
 

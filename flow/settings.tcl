@@ -49,7 +49,7 @@ set pad_depth_um 180.0
 set ring_gap_um 40.0                          ;# pad ring to core, holds the core supply ring
 set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bank_street_um 130.0                      ;# between the pin edges of a bank pair
-set bank_spine_um 250.0                       ;# between the two bank columns
+set bank_spine_um 300.0                       ;# between the two bank columns
 set bank_pair_gap_um 40.0                     ;# between back edges of adjacent pairs
 set south_band_um 200.0                       ;# core edge to the lowest bank
 set port_band_least_um 100.0                  ;# least room for a port's registers beside a bank column

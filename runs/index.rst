@@ -141,6 +141,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router
      - 77,247 / not counted
      - not measured
+   * - :doc:`r12_streets_and_spine`
+     - 916ff34
+     - functional ECO, 34 router faults left
+     - -0.068 (global route)
+     - -0.068
+     - +0.063 (global route)
+     - 147% in the tightest gcells
+     - 34 after the ECO
+     - 77,847 / not finished
+     - not measured
 
 RTL freeze
 ----------

@@ -179,7 +179,16 @@ one row. A member drive is expected to answer as a SATA NCQ device: Register
 D2H on acceptance, DMA Setup FIS (with auto-activate for writes) and Data
 FISes for the data, and Set Device Bits for completion, with completions in
 any order. Frames from different members may interleave at frame
-boundaries.
+boundaries. The chip also sends frames to other members while one member
+waits for its write data, so the port multiplier must switch FIS by FIS.
+
+A member that has sent a DMA Setup for a write normally receives its Data
+FIS before any new command FIS. The chip may still start a command FIS to
+that member up to 32 ``lclk`` cycles after the DMA Setup's frame has ended,
+counted from its status word to the command's first word, because it had
+already chosen that frame. A firmware frame sent in between extends this
+by its own length and status. A member must accept such a command FIS and
+queue it, and the testbench's drive model does the same.
 
 A member command ends in one of three ways:
 
@@ -191,6 +200,13 @@ A member command ends in one of three ways:
   port reset (every outstanding member command), or by the member timeout.
   A member command times out between 1 and 1.25 times the ``CONFIG``
   timeout after its command FIS was sent.
+
+The timeout also runs while the chip holds a write Data FIS that the member
+has asked for, which can take as long as the bound given under Ordering.
+Firmware must set the ``CONFIG`` timeout above that bound plus the longest
+time that a healthy member takes for a command, or healthy members can
+time out and be failed. At ``S`` = 20 the bound is 14,015 ``lclk`` cycles
+(280 us, 32 timeout units).
 
 A failed read marks the member failed and reruns its row as a degraded
 read. An aborted read reruns as a degraded read around that member, unless
@@ -292,8 +308,10 @@ resource, the outcome is as follows.
      - Order free; the row ends when all have ended.
    * - ``MEMBER_ABORT`` and the completion of that member command in the same cycle
      - Order free; the command ends exactly once, either completed or aborted.
+   * - Member command FISes and write Data FISes on the drive transmit lane
+     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 13,115 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
    * - Firmware transmit and chip transmit on one port
-     - They alternate at frame boundaries.
+     - They alternate at frame boundaries. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
    * - Link ports, SPI window and XOR engine on one buffer bank
      - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 54 ``clk`` cycles of waiting, the transmit FIFO about 13).
    * - SPI window and row operations on one slot
@@ -520,6 +538,15 @@ rules above and the one-outstanding rule), the frame starts on its lane
 within 100 ``lclk`` cycles (2 us), plus 64 ``clk`` cycles for each sector
 that must first pass the XOR engine.
 
+On the drive transmit lane the turn follows the Ordering row for that lane.
+A command FIS to a member with a write Data FIS due has its turn only once
+that Data FIS has started. Any other command FIS has its turn at a free
+lane, unless a Data FIS is due and 8 command FISes have gone since the
+last Data FIS, counting only those sent while a Data FIS was due. A write
+Data FIS has its turn at a free lane when no command FIS may go ahead of it
+and no other member's Data FIS is ahead of it in the rotation. It is in
+any case due within the bound given in the Ordering row.
+
 * A host read phase needs the row's member data received with good status.
 * A member write data FIS needs the member's DMA Setup and the row's host
   data received with good status, and for the parity member also the end of
@@ -537,9 +564,12 @@ share of data-phase cycles that the chip did not lose. A cycle is lost when
 the lane is idle although the interface allowed a word (the idle cycle
 between frames and the wait for the companion's status are allowed) and
 the data or buffer space that the word needed was already in the chip,
-judged from the far end's traffic and the forwarding latency above. On a
-receive lane every dropped word counts as lost. The figure is the lowest
-of the four lanes, and the specification asks for 100.
+judged from the far end's traffic and the forwarding latency above. A
+member sends data only when asked, so on the drive receive lane an idle
+cycle is lost when a member read command FIS is overdue on the drive
+transmit lane by the rules above. On a receive lane every dropped word
+counts as lost. The figure is the lowest of the four lanes, and the
+specification asks for 100.
 
 Scan test
 ---------

@@ -296,11 +296,7 @@ Member writes of a row start only after its data phase has ended, that is
 after the companion has reported good status for every host Data FIS of the
 row, in the two groups given under Row operations. The command FIS of a data
 write therefore needs the row's host data, and that of the parity write also
-the parity. On the drive lane a command FIS goes ahead of a write Data FIS,
-because a chunk's Data FIS holds the lane for 41 us, and a read command held
-behind it leaves the receive lane idle. A member that has asked for write
-data gets that Data FIS before any new command. A started write is counted
-in its row once and ends once:
+the parity. A started write is counted in its row once and ends once:
 
 * A start in the same cycle as a drive port reset or ``MEMBER_RESET_DONE``
   is not aborted by it, since its command has not been sent. It is sent once
@@ -363,6 +359,88 @@ A command that timed out keeps its drive tag and context reserved, and any
 frame that still arrives for that tag is discarded, until firmware writes
 that member to ``MEMBER_RESET_DONE``. Every other end frees the context at
 once.
+
+The drive port keeps one transmit frame outstanding, so the dispatcher
+chooses the next member frame only after the status of its previous frame
+has come back. We call this choice the pick. It is the ``clk`` cycle in
+which one tag leaves ``T_NEED`` for a command FIS or ``T_DATA_DUE`` for a
+write Data FIS. A write Data FIS is due from the cycle in which its
+member's DMA Setup moves the tag to ``T_DATA_DUE`` until it is picked or its
+command ends. A pick follows these rules, in this order:
+
+* A member with a write Data FIS due gets no command FIS. Command FISes to
+  the other members can go ahead of that Data FIS.
+* A command FIS goes ahead of a write Data FIS, because a chunk's Data FIS
+  holds the lane for 41 us and a read command held behind it leaves the
+  receive lane idle. After 8 command FISes picked while a Data FIS was due
+  (``COMMAND_RUN``), the next pick is a Data FIS.
+* Among due Data FISes, the member next above the member of the last Data
+  FIS picked goes first, wrapping from the highest member to member 0.
+  Among command FISes the lowest tag index (member x 12 + drive tag) goes
+  first.
+
+A frame is committed at its pick and is sent unless its command ends, or
+its member is marked failed, before the dispatcher hands it to the port. A
+command FIS picked before its member's DMA Setup moved a tag to
+``T_DATA_DUE`` therefore still follows that DMA Setup. In the testbench
+runs a DMA Setup reached the tags at most 5 ``lclk`` cycles after its status
+word, and a command FIS started on the lane 9 to 10 cycles after its pick
+(a Data FIS 13 to 17), so such a command FIS started at most 15 cycles
+after the DMA Setup. The interface specification allows 32 cycles, plus any
+firmware frame sent in between.
+
+A due Data FIS waits at most for the frame on the lane, for one Data FIS of
+each other member and for 8 command FISes ahead of each of these and of its
+own. That is 4 Data FISes and 41 command FISes, the frame on the lane
+included, since an NCQ member asks for one Data FIS at a time. Each frame
+takes its length (2,050 words for a chunk's Data FIS, 10 for a command
+FIS), the companion's status delay ``S`` and the turn ``T`` from the status
+to the next frame. With 5 cycles for the DMA Setup to reach the tags, the
+Data FIS therefore starts within 8,615 + 45 (``S`` + ``T``) ``lclk`` cycles
+of the DMA Setup's status word. The forwarding latency bounds ``T`` at 100
+cycles, which gives 13,115 + 45 ``S`` cycles. ``T`` was 13 to 21 cycles in
+the testbench runs. Firmware frames add their own length, because they
+alternate with the chip's frames. The member timeout runs during this
+wait, and its smallest safe setting is given in the interface
+specification, section Drive port.
+
+A held write Data FIS never reaches a member that was reset or failed after
+its DMA Setup. Every such event moves the tag out of ``T_DATA_DUE``, and a
+Data FIS already picked is dropped when its tag has left ``T_DATA_SENT`` or
+its member has failed by the time the dispatcher would hand it to the port.
+Either way the member has no Data FIS due any more and takes commands
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Event while the Data FIS is due
+     - Tag moves to
+     - The write then
+   * - Drive port reset
+     - ``T_END_PORT``
+     - Is issued again once the port accepts member commands
+   * - ``MEMBER_RESET_DONE`` for its member
+     - ``T_END_PORT``
+     - Is issued again
+   * - Member timeout
+     - ``T_END_TIMEOUT``, then ``T_WAIT_RESET``
+     - Is issued again after ``MEMBER_RESET_DONE`` for its member
+   * - ``MEMBER_ABORT`` for its tag
+     - ``T_ABORTED`` (``T_END_ABORT`` if the member has failed)
+     - Ends as aborted once the drive can send no more frames for it, and
+       is issued again unless its member has failed
+   * - Set Device Bits with ERR naming its tag
+     - ``T_END_FAIL``
+     - Fails the member, and the row ends as a degraded write
+   * - Its member marked failed (``CONFIG`` or another command's failure)
+     - ``T_END_SKIP``
+     - Ends, and the row ends as a degraded write
+   * - NCQ error in a Register D2H from its member
+     - Stays until ``MEMBER_ABORT``, ``MEMBER_RESET_DONE``, its timeout or
+       a port reset
+     - Is picked but never sent, since its member has failed
 
 Host data phases
 ~~~~~~~~~~~~~~~~

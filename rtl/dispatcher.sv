@@ -1505,6 +1505,12 @@ module dispatcher
   logic [TAGS-1:0] tag_data_due;
   logic [TAGS-1:0] tag_need;
   logic [MAX_MEMBERS-1:0] member_data_due;
+  logic            data_due;
+  logic [5:0]      data_low;         // lowest tag with write data due
+  logic [5:0]      data_next;        // the same above the last member served
+  logic            data_next_valid;
+  logic [5:0]      command_pick;
+  logic            command_valid;
   logic [5:0]      tx_pick;
   logic            tx_pick_data;
   logic            tx_pick_valid;
@@ -1534,12 +1540,18 @@ module dispatcher
   logic [55:0]     tx_slots_row;
   logic [2:0]      tx_slots_col;
   logic [2:0]      tx_slots_high;
+  logic [2:0]      tx_data_member;   // member of the last Data FIS picked
+  logic [3:0]      tx_command_run;   // command FISes picked while a Data FIS was due
+
+  localparam int COMMAND_RUN = 8;
 
   assign drive_open = drive_enable && !drive_reset;
 
   // A command FIS goes ahead of a write Data FIS, so that a read command does not wait
   // the 41 us of a chunk's Data FIS while the receive lane idles. A member that has
-  // asked for write data gets that Data FIS before any new command.
+  // asked for write data gets that Data FIS before any new command. After eight commands
+  // a due Data FIS goes first, and Data FISes take the members in turn, so that no Data
+  // FIS is held into the member timeout.
   always_comb begin
     tx_pick = '0;
     tx_pick_data = 1'b0;
@@ -1547,6 +1559,7 @@ module dispatcher
     for (int t = TAGS - 1; t >= 0; t--) begin
       tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
     end
+    data_due = (tag_data_due != '0);
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_data_due[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
     end
@@ -1554,19 +1567,36 @@ module dispatcher
       tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
                  && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
     end
+
+    // The three searches run side by side and meet in one select, which keeps the
+    // loop from the tag states through the pick within the clock.
+    data_low = '0;
+    data_next = '0;
+    data_next_valid = 1'b0;
+    command_pick = '0;
+    command_valid = 1'b0;
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (tag_data_due[t]) begin
-        tx_pick = 6'(t);
-        tx_pick_data = 1'b1;
-        tx_pick_valid = 1'b1;
+        data_low = 6'(t);
+      end
+      if (tag_data_due[t] && (3'(t / MEMBER_TAGS) > tx_data_member)) begin
+        data_next = 6'(t);
+        data_next_valid = 1'b1;
+      end
+      if (tag_need[t]) begin
+        command_pick = 6'(t);
+        command_valid = 1'b1;
       end
     end
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (tag_need[t]) begin
-        tx_pick = 6'(t);
-        tx_pick_data = 1'b0;
-        tx_pick_valid = 1'b1;
-      end
+
+    // commands first, write data from the member after the last one served
+    if (command_valid && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
+      tx_pick = command_pick;
+      tx_pick_valid = 1'b1;
+    end else if (data_due) begin
+      tx_pick = data_next_valid ? data_next : data_low;
+      tx_pick_data = 1'b1;
+      tx_pick_valid = 1'b1;
     end
   end
 
@@ -1602,12 +1632,15 @@ module dispatcher
       tx_slots_row <= '0;
       tx_slots_col <= '0;
       tx_slots_high <= '0;
+      tx_data_member <= '0;
+      tx_command_run <= '0;
     end else if (drive_reset) begin
       tx_state <= TX_IDLE;
       tx_taken <= 1'b0;
       drive_tx_req_valid <= 1'b0;
       tx_busy <= 1'b0;
       tx_slots_busy <= 1'b0;
+      tx_command_run <= '0;
     end else begin
       tx_taken <= 1'b0;
       case (tx_state)
@@ -1617,6 +1650,9 @@ module dispatcher
             tx_data <= tx_pick_data;
             tx_member_q <= tag_member(tx_pick);
             tx_state <= TX_FETCH;
+            if (tx_pick_data) begin
+              tx_data_member <= tag_member(tx_pick);
+            end
           end
         end
 
@@ -1669,6 +1705,14 @@ module dispatcher
       if (drive_tx_done_valid) begin
         tx_busy <= 1'b0;
       end
+
+      // commands between two Data FISes
+      if (!data_due) begin
+        tx_command_run <= '0;
+      end else if (tx_take) begin
+        tx_command_run <= tx_pick_data ? 4'd0 : tx_command_run + 4'd1;
+      end
+
       if (tx_slots_busy && dtx_ready) begin
         tx_slots_col <= tx_slots_col + 3'd1;
         if (tx_slots_col == tx_slots_high) begin

@@ -172,7 +172,8 @@ its data phase ends, and the parity member's write when the row's parity
 jobs end, instead of starting all of them after the parity jobs. The change
 was reviewed on the specification before the RTL was written. D10 was found
 afterwards in the stream run, and its fix was not part of the reviewed
-change. The cases ``dispatcher_review_N`` are testbench tests.
+change. D10 was then reviewed on its own from the specifications, which
+gave D12 to D17. The cases ``dispatcher_review_N`` are testbench tests.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,33 @@ change. The cases ``dispatcher_review_N`` are testbench tests.
      - minor
      - A failed read plans the row again, and the new plan decides whether it has parity jobs
      - ``dispatcher_review_18``
+   * - D12
+     - The D10 rule can be read for the whole lane, where it changes nothing, or by the age of the command, where a command queued earlier reaches member 2 between its DMA Setup and its Data FIS
+     - serious
+     - Stated per member in both specifications: a member with a write Data FIS due gets no command FIS, and command FISes to other members can go ahead of that Data FIS
+     - ``dispatcher_review_22``, ``_23``, ``_31``
+   * - D13
+     - Commands always went first and Data FISes to the lowest member first, so a burst of 32 one-sector reads, or members 0 and 1 answering cached writes at once, held member 4's parity Data FIS without bound. The member's timeout runs meanwhile, and a second timeout fails a healthy member
+     - serious
+     - At most 8 command FISes between two Data FISes while one is due, and due Data FISes take the members in turn. A Data FIS now starts within 4 Data FISes and 41 command FISes (13,115 + 45 S ``lclk`` cycles), and the smallest safe member timeout is stated
+     - ``dispatcher_review_24``, ``_25``, ``_26``
+   * - D14
+     - A command FIS picked just before a member's DMA Setup is seen still follows it, and neither the window nor the member's duty to accept it was stated. A firmware frame can also go between a DMA Setup and its Data FIS
+     - moderate
+     - The pick is defined. A command FIS may follow the DMA Setup within 32 ``lclk`` cycles, plus any firmware frame in between, and the member and the drive model must accept it. Firmware sends to a member only while it has no command outstanding, or after its timeout or NCQ error
+     - ``dispatcher_review_23``, ``_30``
+   * - D15
+     - The interface specification had no order for the drive transmit lane, so when a command FIS and a Data FIS were ready together one of them missed its forwarding latency
+     - moderate
+     - An Ordering row for the lane, and the turn of a command FIS and of a Data FIS in the forwarding latency
+     - ``stream``, with the latency checker on the new order
+   * - D16
+     - A Data FIS held across a drive port reset, ``MEMBER_RESET_DONE``, a timeout, ``MEMBER_ABORT`` or a failed member has no stated rule, and a stale one could reach a member that was reset or failed
+     - serious
+     - None needed in the RTL. Each event moves the tag out of ``T_DATA_DUE``, and a picked Data FIS whose tag or member changed is dropped before it reaches the port. The transitions are now stated
+     - ``dispatcher_review_27``, ``_28``, ``_29``
+   * - D17
+     - The rule that judges drive receive cycles for ``link_mbps`` was unwritten, and a cost of D10 on the host side cannot show in the figure
+     - minor
+     - The drive receive rule is stated. Open: the stream run does not yet report the host receive lane's idle cycles that lacked buffer space beside the figure
+     - ``stream``

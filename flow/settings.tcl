@@ -56,6 +56,8 @@ set port_band_least_um 100.0                  ;# least room for a port's registe
 set context_edge_street_um 40.0               ;# north core edge to the upper context SRAM
 set context_street_um 100.0                   ;# between the two context SRAMs
 set macro_halo_um 20.0                        ;# no rows this close to a macro
+set mouth_depth_um 80.0                        ;# into a street from the spine, held to a partial density
+set mouth_density 50                          ;# percent of a street mouth that cells may fill
 
 # POWER GRID
 set core_ring_width_um 10.0
@@ -162,7 +164,7 @@ set antenna_ratio_margin 10
 set route_iterations 64
 set route_calls 3
 set route_setup_margin 0.2                      ;# the estimates leave out the slow corner's 12% of extra capacitance
-set route_hold_margin 0.02
+set route_hold_margin 0.05                      ;# the ECO's hold buffers land in the crowded street mouths
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/rcx_patterns.rules
 set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extraction rules, as sign-off reads them

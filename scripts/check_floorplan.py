@@ -124,8 +124,10 @@ def read_def(path):
                         pins.append((unescape(record[index + 1]), unescape(record[index + 2])))
                     index += 4
                 design["nets"].setdefault(unescape(record[0]), []).extend(pins)
-            elif section == "BLOCKAGES" and record[0] == "PLACEMENT":
-                values = [float(item) for item in record if re.fullmatch(r"-?\d+(\.\d+)?", item)]
+            elif section == "BLOCKAGES" and record[0] == "PLACEMENT" and "PARTIAL" not in record:
+                # Partial blockages only thin the cells out, so they keep no one out.
+                rect = record[record.index("RECT") + 1:]
+                values = [float(item) for item in rect if re.fullmatch(r"-?\d+(\.\d+)?", item)]
                 design["blockages"].append(values[:4])
         else:
             at += 1

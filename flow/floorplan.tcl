@@ -246,17 +246,16 @@ for {set pair 1} {$pair < 3} {incr pair} {
 
 # STREET MOUTHS
 # Every wire of a street leaves it where it opens onto the spine, and the
-# wrapper and XOR stage registers crowd there too. Cells are held to a
-# partial density at each mouth so that the routes keep room.
+# wrapper and XOR stage registers crowd there too. Global placement keeps
+# other cells out of each mouth, so that the routes keep room. The blockage
+# is soft because the pin registers stand there already, fixed.
 for {set pair 0} {$pair < 3} {incr pair} {
   set bottom [expr {$bank_base + $pair * $pair_pitch + $bank_height + $macro_halo_um}]
   set top [expr {$bank_base + $pair * $pair_pitch + $upper_offset - $macro_halo_um}]
   set west_edge [expr {[lindex $column_x 0] + $bank_width}]
   set east_edge [lindex $column_x 1]
-  create_blockage -region [list [expr {$west_edge - $mouth_depth_um}] $bottom $west_edge $top] \
-    -max_density $mouth_density
-  create_blockage -region [list $east_edge $bottom [expr {$east_edge + $mouth_depth_um}] $top] \
-    -max_density $mouth_density
+  create_blockage -region [list [expr {$west_edge - $mouth_depth_um}] $bottom $west_edge $top] -soft
+  create_blockage -region [list $east_edge $bottom [expr {$east_edge + $mouth_depth_um}] $top] -soft
 }
 
 wire_estimates

@@ -56,8 +56,7 @@ set port_band_least_um 100.0                  ;# least room for a port's registe
 set context_edge_street_um 40.0               ;# north core edge to the upper context SRAM
 set context_street_um 100.0                   ;# between the two context SRAMs
 set macro_halo_um 20.0                        ;# no rows this close to a macro
-set mouth_depth_um 80.0                        ;# into a street from the spine, held to a partial density
-set mouth_density 50                          ;# percent of a street mouth that cells may fill
+set mouth_depth_um 80.0                        ;# into a street from the spine, kept free by global placement
 
 # POWER GRID
 set core_ring_width_um 10.0

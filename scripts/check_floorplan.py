@@ -124,8 +124,8 @@ def read_def(path):
                         pins.append((unescape(record[index + 1]), unescape(record[index + 2])))
                     index += 4
                 design["nets"].setdefault(unescape(record[0]), []).extend(pins)
-            elif section == "BLOCKAGES" and record[0] == "PLACEMENT" and "PARTIAL" not in record:
-                # Partial blockages only thin the cells out, so they keep no one out.
+            elif section == "BLOCKAGES" and record[0] == "PLACEMENT" and not {"PARTIAL", "SOFT"} & set(record):
+                # Partial and soft blockages steer global placement only.
                 rect = record[record.index("RECT") + 1:]
                 values = [float(item) for item in rect if re.fullmatch(r"-?\d+(\.\d+)?", item)]
                 design["blockages"].append(values[:4])

@@ -155,13 +155,24 @@ instances are core cells and macros without the pad ring, fill or decap.
 RTL freeze
 ----------
 
-The RTL is frozen at fa2ae71. Every later RTL change needs a reason from a
-report, a review or a failing test. The layout of run 06 was made from
-24f29ca, before the last dispatcher fix. Runs 07 and 08 are made from the
-frozen RTL.
+The RTL was first frozen at fa2ae71, and runs 07 to 09 are made from it.
+The reports of run 08b and the stream run called for four more changes,
+each made with its report as the reason:
 
-At 52% utilization the cells and macros of run 07 (3.54 mm2, the layout of
-the frozen RTL) need a core of about 2,611 um square. With the pad ring,
-its gap and the seal ring (723 um in all across the die, as in run 07) the
-die is about 3,334 um square, or about 11.12 mm2 (``die_area_um2``
-11,117,000).
+* a register per street on the XOR return path (8cb2705), for the setup
+  miss of run 08b from the bank read registers to ``xor_data_q``;
+* a release register for the datapath reset (90c8d1b), for the recovery
+  miss of run 08b;
+* the dispatcher's write order (66a25af), for ``link_mbps`` at 99.1, after
+  a review of the proposal from the specifications alone (design review,
+  D1 to D11);
+* the bound on a write Data FIS's wait on the drive lane (280d786), from
+  the review of the drive-lane order that the write order brought (D12 to
+  D17).
+
+The RTL is frozen again at 280d786. Runs 13 and later are made from it.
+
+The outline was fixed at the first freeze: at 52% utilization the cells and
+macros of run 07 (3.54 mm2) need a core of about 2,611 um square, and with
+the pad ring, its gap and the seal ring the die is 3,332 um square
+(11.10 mm2). Later RTL does not move it.

@@ -170,7 +170,7 @@ each made with its report as the reason:
   the review of the drive-lane order that the write order brought (D12 to
   D17).
 
-The RTL is frozen again at 280d786. Runs 13 and later are made from it.
+The RTL is frozen again at 280d786. Run 14 and later are made from it.
 
 The outline was fixed at the first freeze: at 52% utilization the cells and
 macros of run 07 (3.54 mm2) need a core of about 2,611 um square, and with

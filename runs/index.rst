@@ -151,6 +151,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 34 after the ECO
      - 77,847 / not finished
      - not measured
+   * - :doc:`r12_streets_and_spine` (13)
+     - 64732cb
+     - functional ECO, 553 router faults left
+     - -0.260 (detailed route)
+     - -0.377
+     - +0.010 (detailed route)
+     - 146% in the tightest gcells
+     - 553 after the ECO
+     - 77,847 / not finished
+     - not measured
 
 RTL freeze
 ----------

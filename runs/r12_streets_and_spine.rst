@@ -64,3 +64,23 @@ Run 11 (flow of 6c87e49, before the dispatcher change) had made the layout
 with the wider street between the context SRAMs and the diode reach. It
 reached its final database, but its GDS merge and its sign-off timing run
 were stopped to free the cores for run 12, so nothing of it is judged here.
+
+Run 13
+------
+
+Run 13 (flow of 64732cb, RTL of 66a25af) made the layout on the wider
+spine. The hotspot moved with the column edge and stayed: the tightest
+gcells were at 146% in the first 30 um of a street next to the spine
+(1814, 1425 um). Detailed routing ended clean, with setup at -0.260 ns on
+3 endpoints and hold at +0.010 ns. The ECO's hold margin of 0.02 ns then
+asked for 420 hold buffers, most of them in the street mouths, and the
+router ended its three calls with 553 faults (407 shorts), so the run
+stopped.
+
+Two changes answer it (e3d329d, 6fc3bc7). Global placement keeps other
+cells out of the first 80 um of each street mouth, by a soft blockage,
+because the wrapper pin registers stand there fixed. Hold is repaired at
+global route with 0.05 ns of margin, so that the routed layout comes to the
+ECO with hold in hand and the ECO adds few cells. A first try with a
+blockage at half density stopped at legalization, which refused the fixed
+pin registers under it.

@@ -161,6 +161,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 553 after the ECO
      - 77,847 / not finished
      - not measured
+   * - :doc:`r12_streets_and_spine` (14)
+     - 6fc3bc7
+     - functional ECO, stopped at 17 router faults
+     - -0.043 (detailed route)
+     - -0.043
+     - +0.015 (detailed route)
+     - 153% in the tightest gcells
+     - 16 to 18 in the ECO
+     - 78,886 / not finished
+     - not measured
 
 RTL freeze
 ----------

@@ -84,3 +84,16 @@ global route with 0.05 ns of margin, so that the routed layout comes to the
 ECO with hold in hand and the ECO adds few cells. A first try with a
 blockage at half density stopped at legalization, which refused the fixed
 pin registers under it.
+
+Run 14
+------
+
+Run 14 (flow of 6fc3bc7, RTL of 280d786, the second freeze) routed with
+the soft mouth blockages. The tightest gcells moved into the spine
+(1742, 1728 um, 153%), and detailed routing again ended clean, with setup
+at -0.043 ns on one endpoint and hold at +0.015 ns. The hold margin at
+global route had not carried through detailed routing. The ECO's 0.02 ns
+hold margin still asked for 491 hold buffers and the router stayed at 16
+to 18 faults call after call, so the run was stopped. The ECO now repairs
+hold to 0.01 ns (7a2bf52), which the routed layout already meets, and run
+15 makes the layout again with it under ``make signoff``.

@@ -106,11 +106,39 @@ if {[dict size $touched]} {
 
 # ROUTE
 # As at the detailed route stage, a call that stops with violations is
-# followed by more, each going on from the wires of the last.
+# followed by more. Before each, the nets at the faults left are taken up
+# and given new guides, since a crowded street mouth can hold the router in
+# the same few faults from call to call.
+proc faulty_nets {report} {
+  set names [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names [string map {\\ {}} $name] 1
+    }
+  }
+  close $channel
+  dict keys $names
+}
+
 filler_placement $fill_cells
 if {[dict size $touched]} {
+  set drc_report $build_dir/reports/${eco_to}_drc.rpt
   for {set call 1} {$call <= $route_calls} {incr call} {
-    detailed_route -output_drc $build_dir/reports/${eco_to}_drc.rpt -droute_end_iter $route_iterations \
+    if {$call > 1} {
+      global_route -start_incremental
+      set again 0
+      foreach name [faulty_nets $drc_report] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
+          odb::dbWire_destroy [$net getWire]
+          incr again
+        }
+      }
+      global_route -end_incremental
+      puts "ECO: route call $call, $again nets at the faults taken up"
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
       -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
     if {[detailed_route_num_drvs] == 0} break
   }

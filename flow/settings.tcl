@@ -170,6 +170,6 @@ set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extra
 
 # ECO
 set eco_setup_margin 0.0
-set eco_hold_margin 0.01                        ;# the routed layout meets hold with about 0.015 ns, and each ECO buffer lands in a crowded street
+set eco_hold_margin -0.001                     ;# just under 0, which leaves out the repair's own padding of ends that meet hold
 set eco_slew_margin 10                         ;# percent, for the sign-off extraction's heavier loads
 set eco_cap_margin 10

@@ -9,7 +9,7 @@ if {[info exists ::env(ECO_SDC)]} {
   set flow_sdc $::env(ECO_SDC)
 }
 file mkdir $build_dir/reports
-set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
+set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "setup hold"}]
 open_stage $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -41,8 +41,12 @@ foreach net [$block getNets] {
 puts "ECO: [llength $held] trunk nets and cells held"
 
 # REPAIRS
-# Slew and load first, then the last setup and hold misses, all on the
-# extracted routes. Fill cells come out so that new cells find room.
+# Slew and load first where the round asks for them, then the last setup and
+# hold misses, all on the extracted routes. The functional round repairs
+# timing alone and the shift round the slew and load: in run 15 the slew and
+# load repair of the first round resized 78 cells in the street mouths,
+# which the router could not route again. Fill cells come out so that new
+# cells find room.
 remove_fillers
 set before [cell_states]
 global_route -start_incremental

@@ -171,5 +171,5 @@ set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extra
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin -0.001                     ;# just under 0, which leaves out the repair's own padding of ends that meet hold
-set eco_slew_margin 10                         ;# percent, for the sign-off extraction's heavier loads
-set eco_cap_margin 10
+set eco_slew_margin 0                          ;# percent; the extraction is already scaled to the corner
+set eco_cap_margin 0

@@ -1194,7 +1194,7 @@ bound of 64,000 synthesized cells stays as the ceiling. Nothing was cut
 from the function to reach either figure, and nothing was added.
 
 The cells by unit below come from the synthesis of the RTL at the second
-freeze, each cell counted with the unit of the first register whose input
+freeze (280d786, run 15), each cell counted with the unit of the first register whose input
 cone holds it.
 
 .. list-table::
@@ -1206,29 +1206,29 @@ cone holds it.
      - Registers
      - What holds them
    * - Dispatcher
-     - 41,559
-     - 4,528
+     - 42,972
+     - 4,535
      - Row descriptors of the 24 lock entries, the state of 60 member tags
        and the per-sector plans, all in flip-flops with their read muxes
    * - Stripe buffer
-     - 14,746
+     - 14,792
      - 2,751
      - The 64-bit crossbar between the requesters and 12 banks, the
        wrappers' registers and the XOR return stage
    * - Drive port
-     - 4,953
+     - 5,002
      - 1,594
      - FIFO rows, FIS parser and builder, gearboxes
    * - Host port
-     - 4,618
+     - 4,690
      - 1,594
      - As the drive port
    * - Completion unit
-     - 3,148
+     - 3,193
      - 557
      - Tag table, data phase order and Set Device Bits
    * - Lock table
-     - 3,102
+     - 3,105
      - 1,055
      - 24 entries with their row compare
    * - XOR engine
@@ -1236,11 +1236,11 @@ cone holds it.
      - 675
      - Job queue, credits and skid buffer
    * - SPI and register file
-     - 1,047
+     - 1,042
      - 345
      -
    * - Mapper
-     - 956
+     - 970
      - 143
      -
    * - MBIST and the rest
@@ -1248,8 +1248,8 @@ cone holds it.
      - 57
      -
    * - Total
-     - 77,247
-     - 13,299
+     - 78,886
+     - 13,306
      -
 
 The dispatcher and the stripe buffer hold three quarters of the cells. Their

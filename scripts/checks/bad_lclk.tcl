@@ -26,7 +26,7 @@ set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 lassign [$register getLocation] x y
 $clock_pin disconnect
 set feed $clock_net
-for {set stage 0} {$stage < 4} {incr stage} {
+for {set stage 0} {$stage < 8} {incr stage} {
   set cell [odb::dbInst_create $block $delay_master bad_lclk_delay_$stage]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED

@@ -13,9 +13,9 @@ design specification. These notes give what the chip team needs around
 them: the views, corners and modes, the board, the firmware, and what is
 still open.
 
-The design is not signed off. The views were last written from the layout
-of run 09 (commit ``bc6f5f1``), and the figures below name the run that
-gave each.
+The design is not signed off (see Open items). The figures below come from
+run 15, the layout of the RTL at its second freeze (``280d786``) with the
+flow of ``b7a6f45``, unless they name another run.
 
 Hand-off views
 --------------
@@ -203,13 +203,14 @@ Link-port timing
 The data sheet's figures come from ``make check_link_timing`` on the
 finished layout, at the package pins with the board's 10 pF, at the slow
 and fast corners. The record Link-port timing of run 09, kept with the
-layout checks, gives the method and the comparison with sign-off. Figures
+layout checks, gives the method and the comparison with sign-off, which
+has not been repeated on run 15. Figures
 are in ns from the clock's edge at its own pin. Input setup and hold
 include the clock uncertainty, and output valid and hold times are
 arrivals. For ``spi_cs_n`` the setup figure is the recovery of the SPI
 shifter's clear.
 
-.. list-table:: Run 09, worst pin of each group
+.. list-table:: Run 15, worst pin of each group
    :header-rows: 1
 
    * - Pins
@@ -217,36 +218,36 @@ shifter's clear.
      - Fast (1.32 V, -40 C)
      - Budget
    * - Link inputs, setup
-     - 0.95
-     - 0.67
+     - 0.97
+     - 0.66
      - 7.0
    * - Link inputs, hold
      - 0.82
      - 0.44
      - 2.0
    * - Link outputs, valid
-     - 6.00
-     - 2.62
+     - 5.99
+     - 2.61
      - 6.4
    * - Link outputs, hold
-     - 5.14
-     - 1.97
+     - 5.13
+     - 1.96
      - 0.05
    * - SPI inputs, setup
-     - 11.72 (``spi_cs_n``)
-     - 6.43 (``spi_cs_n``)
+     - 7.70
+     - 4.88
      - 55.0
    * - SPI inputs, hold
-     - -2.37 (``spi_mosi``)
-     - -0.88 (``spi_mosi``)
+     - -2.19
+     - -0.88
      - 0
    * - ``spi_miso``, valid
-     - 9.23
-     - 3.82
+     - 8.97
+     - 3.71
      - 52.0
    * - ``spi_miso``, hold
-     - 7.72
-     - 2.99
+     - 7.67
+     - 2.93
      - 0.05
 
 Every pin meets its budget at both corners. The least slack is 0.246 ns,
@@ -350,9 +351,9 @@ MBIST runs a March test with two data backgrounds over all 14 macros at the
    pointed into them.
 5. Reload the reserved slots, since the stripe buffer was overwritten too.
 
-The gate-level check of run 06 ran this sequence over SPI on the final
+The gate-level check of run 15 ran this sequence over SPI on the final
 netlist. MBIST passed on all 14 macros and flagged a stuck output bit
-forced into bank 5. It has not been repeated on run 09.
+forced into bank 5 (``MBIST_FAIL`` 0x20).
 
 Member errors
 ~~~~~~~~~~~~~
@@ -416,28 +417,26 @@ corrupt the chains. The SPI domain then shifts on ``clk``.
    * - Chain
      - Scan in
      - Scan out
-     - Length in run 09
+     - Length in run 15
    * - 0 to 3
      - ``host_rx_data[0]`` to ``[3]``
      - ``host_tx_data[0]`` to ``[3]``
-     - 1,606 to 1,608
+     - 1,662 to 1,664
    * - 4 to 7
      - ``drive_rx_data[0]`` to ``[3]``
      - ``drive_tx_data[0]`` to ``[3]``
-     - 1,607 to 1,608
+     - 1,662 to 1,664
 
-Each chain holds about 1,447 ``clk`` and 157 ``lclk`` registers and two
+Each chain holds about 1,504 ``clk`` and 159 ``lclk`` registers and two
 lockup latches (``sg13g2_dllrq_1``), where the chain passes from one clock
 to the other. A latch holds the last bit for half a cycle. Clock gates let
 their registers shift through a test enable on ``scan_en``. The SRAMs are in
-no chain. A full load of the longest chain takes 1,608 cycles, 80.4 us at
+no chain. A full load of the longest chain takes 1,664 cycles, 83.2 us at
 20 MHz. The flush of all eight chains through their pads passed in the
-gate-level check on run 06 and has not been repeated on run 09.
+gate-level check on run 15.
 
 Power
 -----
-
-Two power figures exist, and neither is from run 09 yet.
 
 .. list-table::
    :header-rows: 1
@@ -446,27 +445,25 @@ Two power figures exist, and neither is from run 09 yet.
    * - Source
      - Figure
      - Activity and conditions
-   * - Sign-off power check, run 08b
-     - 77.4 mW
+   * - Sign-off power check, run 15
+     - 78.9 mW
      - Whole chip at the typical corner in the ``func`` mode, from the final
        netlist's own activity with extracted parasitics. The testbench's
-       workload run gives the window, 21.8 us to 439.5 us, in which both
+       workload run gives the window, 21.8 us to 454.6 us, in which both
        ports are saturated with queued small writes and degraded reads.
-   * - Own grid check, run 06
-     - 167 mW, of which 93 mW in the SRAMs
+   * - Own grid check, run 15
+     - 167 mW, of which 94 mW in the SRAMs
      - Typical corner. The busiest 10 us slice of the same workload, run on
-       the RTL, gives 0.0118 toggles per bit and ``clk`` cycle, which is
+       the RTL, gives 0.01378 toggles per bit and ``clk`` cycle, which is
        applied to every net that is not a clock. Clocks run at full rate
        with every clock gate open, which overstates the clock and SRAM
        power. The limits are then checked at 1.25 times this figure.
 
-Sign-off's static drop check passed on run 08b at its power, against the
-limit of 1.6% at the workload's power. Our own check at 1.25 times the
-peak found 3.56% on ``VDD`` (limit 2%) and 1.99% on ``VSS``, and supply
-current at 48% of the derated limit, on run 06. That layout joined the core
-ring to the pad ring only on the west and east sides, and the north and
-south joins added since have not been analysed. Power, drop and current of
-run 09 are open.
+At 1.25 times the own check's power the drop is 25.7 mV (2.14%) on ``VDD``,
+against 2%, in the spine at (1793.7, 1666.5) um, and 19.1 mV (1.60%) on
+``VSS``. Supply current in every grid piece is within half the LEF's DC
+limit, at most 37.8% of that bar (TopMetal1 onto the south ``VSS`` pad
+rail). Run 10, before the spine grew to 300 um, read 1.74% on ``VDD``.
 
 Estimates
 ---------
@@ -486,10 +483,10 @@ Estimates
 Open items
 ----------
 
-The design is not signed off. On run 09 only sign-off's ``slack`` and
-``clocks`` checks have run, on the layout that the views come from. The
-sign-off configuration's pending list holds each known miss with its
-figure.
+The design is not signed off. The whole sign-off command ran on run 15
+with the verdict SIGNOFF FAIL, on the ``lclk`` port skew alone, and the own checks ran beside it. The sign-off
+configuration's pending list holds each known miss with its figure and
+cause.
 
 .. list-table::
    :header-rows: 1
@@ -498,40 +495,25 @@ figure.
    * - Item
      - Figure
      - Run
-   * - Core setup, slow corner
-     - -0.437 ns on 15 endpoints in ``func`` and ``bist``, from the drive
-       receive FIFO to the frame parser. Hold, recovery, the link ports and
-       the port skew pass.
-     - 09, sign-off ``slack``
-   * - Pending rows for setup and recovery
-     - The list still names run 08b's setup miss (-0.386 ns, bank read data
-       to the XOR engine) and recovery miss (-2.016 ns). Run 09 meets
-       recovery, and sign-off asks for those rows to be removed.
-     - 08b, 09
-   * - Size
-     - 103,168 instances at 51.9% utilization, against about 32,000
-     - 09, own check
-   * - Link throughput
-     - 97.8 MB/s in the stream run, against 100
-     - testbench on ``fa2ae71``
-   * - Mutants
-     - 22 of 30 caught, 85% needed
-     - testbench on ``43c639d``
+   * - ``lclk`` port skew at sign-off
+     - 0.613 ns against sign-off's bar of 0.6 ns, 17 of 68 port registers,
+       the transmit registers on the south feeders first. The own check
+       from the pad cell finds all 68 within 300 ps of their mean.
+     - 15, sign-off ``clocks``
    * - Clock trunk width
-     - 10.2 um of Metal4 and 7.2 um of Metal5 of the ``clk`` trunk at the
-       minimum width, where the ECO rerouted it
-     - 09, own check
-   * - Static drop and current at 1.25 times peak
-     - ``VDD`` 3.56% against 2%, before the north and south pad joins, and
-       not analysed since
-     - 06, own check
-   * - Power, drop and current of run 09
-     - Not yet analysed
-     - open
-   * - Scan flush and MBIST on the final netlist
-     - Passed on run 06, not repeated on run 09
-     - 06, own checks
-   * - Whole sign-off of run 09
-     - Not run: DRC, LVS, equivalence, netlist simulation, power and drop
-       among others
+     - 14.6 um of the ``clk`` trunk and 12.9 um of the ``lclk`` root net on
+       Metal5 at the minimum width, in jogs beside pin accesses
+     - 15, own check
+   * - Static drop at 1.25 times peak
+     - ``VDD`` 2.14% against 2%, in the spine; ``VSS`` 1.60%
+     - 15, own check
+   * - Drive-lane order under load
+     - The bound on a write Data FIS's wait (design review D13) is in the
+       RTL but no testbench case reaches it (cases ``dispatcher_review_23``
+       to ``_30`` are not written)
+     - testbench on 280d786
+   * - ``make signoff`` end to end and release 1.0
+     - Run 15's ECO rounds were run again by hand on its routed database
+       with the final flow, so a clean ``make signoff`` of the final commit
+       and the release run are still to be made
      - open

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its run on the
-layout of run 08b. Timing is at the slow corner
+layout of run 15. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -171,6 +171,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 16 to 18 in the ECO
      - 78,886 / not finished
      - not measured
+   * - :doc:`r15_final_layout`
+     - 280d786 (RTL), b7a6f45 (ECO rounds)
+     - GDS, whole sign-off
+     - +0.305 (sign-off)
+     - 0
+     - +0.013 (sign-off)
+     - none left by the router
+     - 0 router; deck clean
+     - 78,886 / 104,116
+     - 52.5%
 
 RTL freeze
 ----------

@@ -1058,13 +1058,47 @@ minimum width and double spacing west and east along the south band and
 north up the spine. Hand-placed feeder buffers along it start the branches:
 three feeders on each side lead to the transmit pad registers, four more up
 the spine and across the north band to the receive pad registers, and one or
-two to the FIFOs and lane logic. Each group of at most six neighbouring pad
-registers hangs on a branch buffer of its own. The receive registers lie about
-1.3 mm farther from the pad than the transmit ones, so the transmit side has
-one feeder more to keep both within 300 ps of their mean. The feeders up the
-spine keep the default rule, since wide wires there crowded the crossbar's
+one more to the FIFOs and lane logic, placed halfway from the root to them.
+The last feeder of each port lane stands at the centre of that lane's
+registers. Each group of at most six neighbouring
+pad registers hangs on a branch buffer of its own. The feeders up the spine
+keep the default rule, since wide wires there crowded the crossbar's
 routes. The FIFO clock gates take their own buffers, and the rest of each
 port's ``lclk`` logic gets an ordinary tree from its feeder.
+
+Sign-off holds every port register within 0.6 ns (3% of the period) of the
+mean arrival of all ``lclk`` registers, and we aim at 0.5 ns. The
+receive registers lie about 1.3 mm farther from the pad than the transmit
+ones, and the lane trees of the rest of the port set the mean. In run 15
+the transmit registers came 0.61 ns ahead of it, because the host's lane
+trees hung on a feeder far up the spine. The lane trees are therefore fed
+from the root through a feeder of their own, which brings the mean to
+about 1.86 ns at the slow corner, against the transmit registers' 1.35 ns
+and the receive registers' 1.94 ns. The transmit registers cannot simply
+take the mean's clock, because the output budget above leaves them about
+0.2 ns. Once the trees are built, each port lane whose registers lead the mean by more than 0.42 ns
+takes small buffers (``sg13g2_buf_2``, about 0.15 ns each) in series ahead
+of its feeder, one at a time, each measured on the placed tree. The count
+follows from where the registers stand, so a later floorplan change cannot
+strand the lane. Each step costs the transmit outputs the same time, so the
+allowance is set as high as the 0.5 ns aim permits.
+
+The trunks keep their rule through routing by three measures. Their
+buffers keep ten free sites on each side, the detailed router routes the
+nets with the wide rule first, and while it routes, keep-outs inside the
+trunks' global routes hold them clear of the supply via stacks. Every
+stripe of the mesh takes a via stack down to each rail it crosses, with
+Metal4 and Metal5 pads as wide as the stripe. A wide wire that runs beside
+such a column on Metal4, or along a rail under it on Metal5, passes a pad
+every 7.56 um, and the router drew those passes at the minimum width (the
+``lclk`` root net beside a ``VDD`` stripe in the lowest rows, 12.9 um in
+runs 15 and 16a, and the ``clk`` trunk beside the spine's row end strap,
+61.3 um in run 16e). The keep-outs cover 0.45 um of Metal4 beside each
+stripe and 0.93 um of Metal5 on each side of each rail under a stripe,
+which is the pad's overhang plus the wide rule's spacing and half its
+width. Other nets lose only those tracks inside the trunks' global routes,
+and the keep-outs are removed once the stage ends. The ECO rounds leave the
+trunks alone.
 
 The output budget sets this structure. Of the 20 ns period 13 ns is outside
 the chip and 0.6 ns is uncertainty, which leaves 6.4 ns at the slow corner
@@ -1112,6 +1146,22 @@ rails are on Metal1 and reach the TopMetal1 stripes through via stacks.
 Stripe widths and pitch are set from the first IR and current analysis, with
 the densest straps over the bank block, where the current gathers farthest
 from the pads.
+
+Rows that end at a macro halo need straps of their own. The 100 um mesh is
+laid from the core's west edge, so a row end inside the core can lie up to
+a pitch from the last stripe of a net, and the cells at that end then draw
+their current along the rail alone. A 0.44 um Metal1 rail has 0.31 ohm/um.
+In run 15 the VDD rails at the spine's east edge ran 66 um past the last
+VDD stripe and the west edge 94 um. The pin registers and their drivers
+there drew about 0.5 mA a row at the workload, and the rail added 10 mV to
+the mesh's 10 mV (2.14% at 1.25 times peak). The rule is therefore a
+stripe of each net within 25 um of every row end, which keeps that part
+under 4 mV at 1.25 times peak. The straps are 4 um wide on TopMetal1, so
+their via stacks hold nine Via1 cuts at each rail (1.8 mA at half the
+LEF's limit, against about 0.6 mA that a row end draws at 1.25 times
+peak), and they stand at least 6 um from any other stripe, the least at
+which the grid generator keeps them. The power grid script places them from
+the rows and fails if a row end is left without them.
 
 The limits are set at 1.25 times the peak workload's power and current.
 The drop scales with the current. A drop of 2% at 1.25 times the power is

@@ -28,6 +28,16 @@ dict for {key registers} $port_sides {
   }
 }
 
+proc lane_registers {port lane} {
+  set found [list]
+  dict for {group entry} $::port_groups {
+    if {[lindex $entry 0] eq $port && [lindex $entry 1] eq $lane} {
+      lappend found {*}[lindex $entry 2]
+    }
+  }
+  return $found
+}
+
 # LCLK BUFFERS
 proc clock_buffer {name master x y input} {
   global block dbu
@@ -104,11 +114,17 @@ foreach port {host drive} {
   foreach {feeder parent x y} $lclk_feeders {
     if {$feeder ni $needed} continue
     set x [expr {$core_x + $x}]
+    set y [expr {$core_y + $y}]
     if {$port eq "drive"} {
       set x [expr {2 * $pad_x - $x}]
     }
+    dict for {lane lane_feeder} [dict get $lclk_feeds $port] {
+      if {$lane_feeder eq $feeder && $lane in {tx rx}} {
+        lassign [centre [lane_registers $port $lane]] x y
+      }
+    }
     set input [expr {$parent eq "root" ? $feeder_net(root) : $feeder_net($port,$parent)}]
-    set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x [expr {$core_y + $y}] $input]
+    set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x $y $input]
     if {$feeder in $lclk_wide_feeders} {
       lappend hand_nets $feeder_net($port,$feeder)
     }
@@ -151,7 +167,15 @@ foreach pin $lclk_sinks {
 }
 set core_nets [list]
 foreach port {host drive} {
-  set feeder $feeder_net($port,[dict get $lclk_feeds $port core])
+  set core_feeder [dict get $lclk_feeds $port core]
+  if {$core_feeder eq "root"} {
+    lassign [centre [lmap pin [concat $gates($port) $others($port)] { $pin getInst }]] sink_x sink_y
+    lassign [centre [list [$block findInst lclk_root]]] root_x root_y
+    set feeder [clock_buffer lclk_${port}_lanes $lclk_buffer [expr {($root_x + $sink_x) / 2}] \
+      [expr {($root_y + $sink_y) / 2}] $feeder_net(root)]
+  } else {
+    set feeder $feeder_net($port,$core_feeder)
+  }
   lassign [centre [lmap pin $gates($port) { $pin getInst }]] x y
   set gate_net [clock_buffer lclk_${port}_gates $lclk_buffer $x $y $feeder]
   set gate_pins [lsort -integer -index 2 [lmap pin $gates($port) { list $pin {*}[[$pin getInst] getLocation] }]]
@@ -319,6 +343,46 @@ foreach macro $macros {
   lappend sram_report [list $name [llength $registers] $before]
 }
 
+# LCLK PORT BALANCE
+# Sign-off holds the port registers to the mean arrival of all lclk
+# registers. The transmit registers lie next to the pad and come early, so
+# each lane that leads the mean by more than lclk_port_lead_ns takes small
+# buffers in series ahead of its feeder, one at a time, each measured on the
+# built trees. A buffer there drives only the feeder's input, so each step
+# is short and the output paths keep their slack. The count follows from where the registers stand, so a moved port
+# band needs no new feeder places.
+proc lclk_mean {} {
+  mean [lmap pin [all_registers -clock lclk -clock_pins] { get_property $pin arrival_max_rise }]
+}
+
+set balance_report [list]
+foreach port {host drive} {
+  foreach lane {tx rx} {
+    set registers [lane_registers $port $lane]
+    set feeder [[net_driver $feeder_net($port,[dict get $lclk_feeds $port $lane])] getInst]
+    set first [mean [lmap register $registers { clock_arrival [$register getName]/CLK }]]
+    set added 0
+    while 1 {
+      set target [expr {[lclk_mean] - $lclk_port_lead_ns}]
+      set arrival [mean [lmap register $registers { clock_arrival [$register getName]/CLK }]]
+      if {$arrival >= $target} break
+      if {$added == $lclk_balance_most} {
+        error "lclk $port $lane registers still [format %.3f [expr {$target - $arrival}]] ns early after $added buffers"
+      }
+      set input [$feeder findITerm A]
+      lassign [centre [list $feeder]] x y
+      set delayed [clock_buffer lclk_${port}_${lane}_delay$added $lclk_delay_buffer $x $y [$input getNet]]
+      $feeder setDoNotTouch 0
+      move_pins [list $input] $delayed
+      $feeder setDoNotTouch 1
+      [[net_driver $delayed] getInst] setDoNotTouch 1
+      incr added
+      estimate_parasitics -placement
+    }
+    lappend balance_report [list $port $lane [llength $registers] $added $first $arrival $target]
+  }
+}
+
 # CLOCK TRUNKS
 # From each clock pad along the tree to the net that feeds the first branch,
 # the wires get twice the minimum width and spacing.
@@ -339,6 +403,19 @@ foreach port {clk lclk} {
   }
 }
 
+# The trunk cells keep free sites on both sides, so that the wide wires
+# reach their pins without narrowing among the neighbours' pin accesses.
+set trunk_cells [list]
+foreach entry $trunk_nets {
+  foreach iterm [[$block findNet [lindex $entry 1]] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend trunk_cells [get_cells [$inst getName]]
+    }
+  }
+}
+set_placement_padding -instances $trunk_cells -left $trunk_padding_sites -right $trunk_padding_sites
+
 # HOLD AND SETUP
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -357,6 +434,12 @@ report_to cts_clocks.txt {
     set macro_arrival [clock_arrival $name/A_CLK]
     puts [format "%-46s %9d %11.3f %9.3f %8.3f %13.3f" $name $count $register_arrival $macro_arrival \
       [expr {$register_arrival - $macro_arrival}] $before]
+  }
+  puts ""
+  puts [format "%-6s %-4s %9s %14s %12s %11s %9s" port lane registers delay_buffers before_ns after_ns target_ns]
+  foreach entry $balance_report {
+    lassign $entry port lane count added first arrival target
+    puts [format "%-6s %-4s %9d %14d %12.3f %11.3f %9.3f" $port $lane $count $added $first $arrival $target]
   }
   puts ""
   set port_arrivals [lmap register $port_registers { clock_arrival [$register getName]/CLK }]

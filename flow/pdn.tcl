@@ -27,6 +27,95 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width_um -pitch $me
   -offset $mesh_offset_um -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width_um -pitch $mesh_pitch_um \
   -offset $mesh_offset_um -extend_to_core_ring
+
+# ROW END STRAPS
+# Rows that end at a macro's halo run on past the last mesh stripe of a net,
+# by up to 94 um at the spine's edges, and the pin registers at those ends
+# drew their current along the Metal1 rail alone (run 15, VDD 2.14% at the
+# east edge of the spine). Every row end inside the core gets a stripe of
+# each net within reach, see the specification's power section.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set row_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > [$core xMin]} {
+    dict set row_ends [expr {[$box xMin] / double($dbu)}] 1
+  }
+  if {[$box xMax] < [$core xMax]} {
+    dict set row_ends [expr {[$box xMax] / double($dbu)}] -1
+  }
+}
+
+# The mesh stripes' centres, as pdngen draws them: VSS first, VDD half a pitch on.
+proc mesh_stripes {net} {
+  global core_x core mesh_offset_um mesh_pitch_um dbu
+  set first [expr {$core_x + $mesh_offset_um + ($net eq "VDD" ? $mesh_pitch_um / 2.0 : 0)}]
+  set found [list]
+  for {set x $first} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $mesh_pitch_um}]} {
+    lappend found $x
+  }
+  return $found
+}
+
+set occupied [list]
+foreach net {VDD VSS} {
+  foreach x [mesh_stripes $net] {
+    lappend occupied [list [expr {$x - $mesh_width_um / 2.0}] [expr {$x + $mesh_width_um / 2.0}]]
+  }
+}
+
+# A strap keeps the gap to every other stripe, so it moves inward past any
+# that stands in its way.
+proc free_depth {end inward} {
+  global occupied row_end_strap_inset_um row_end_strap_width_um row_end_strap_gap_um
+  set half [expr {$row_end_strap_width_um / 2.0}]
+  set depth [expr {$row_end_strap_inset_um + $half}]
+  while 1 {
+    set x [expr {$end + $inward * $depth}]
+    set clear 1
+    foreach span $occupied {
+      lassign $span left right
+      if {$x + $half + $row_end_strap_gap_um > $left && $x - $half - $row_end_strap_gap_um < $right} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $depth
+    }
+    set depth [expr {$depth + 0.5}]
+    if {$depth > $::row_end_strap_reach_um} {
+      error "no room for a strap within reach of the row end at $end um"
+    }
+  }
+}
+
+set row_end_straps [list]
+dict for {end inward} $row_ends {
+  foreach net {VDD VSS} {
+    set covered 0
+    foreach x [mesh_stripes $net] {
+      set depth [expr {($x - $end) * $inward}]
+      if {$depth >= 0 && $depth <= $row_end_strap_reach_um} {
+        set covered 1
+      }
+    }
+    if {$covered} continue
+    set x [expr {$end + $inward * [free_depth $end $inward]}]
+    add_pdn_stripe -grid core_grid -layer TopMetal1 -width $row_end_strap_width_um -nets $net \
+      -offset [expr {$x - $core_x}] -pitch $mesh_pitch_um -number_of_straps 1 -extend_to_core_ring
+    lappend occupied [list [expr {$x - $row_end_strap_width_um / 2.0}] [expr {$x + $row_end_strap_width_um / 2.0}]]
+    lappend row_end_straps [list $net $x $end]
+  }
+}
+puts "row end straps: [llength $row_end_straps]"
+foreach strap $row_end_straps {
+  puts [format "  %s at x %.2f um for the row end at %.2f um" {*}$strap]
+}
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -55,9 +144,6 @@ pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 # VSS mesh stripes run on in TopMetal1 onto the VSS rail, which lies nearest
 # the core, and each VDD pad takes TopMetal2 straps from the outer VDD ring
 # onto its own TopMetal2 pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 set vss_rail_um 165.0                        ;# depth into an I/O cell from its outer edge
@@ -148,6 +234,34 @@ foreach entry $vdd_pads {
   }
 }
 puts "pad joins on the north and south sides: $joins"
+
+# Each row end has its stripes, where pdngen put them.
+set top_metal1_stripes [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box getWireShapeType] ne "STRIPE"} continue
+      if {[$box getDY] < [$core dy] / 2} continue
+      dict lappend top_metal1_stripes $net [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+}
+dict for {end inward} $row_ends {
+  foreach net {VDD VSS} {
+    set nearest Inf
+    foreach span [dict get $top_metal1_stripes $net] {
+      lassign $span left right
+      set depth [expr {$inward > 0 ? $right - $end : $end - $left}]
+      set inside [expr {$inward > 0 ? $right - max($left, $end) : min($right, $end) - $left}]
+      if {$inside >= $row_end_strap_width_um / 2.0 && $depth < $nearest} {
+        set nearest $depth
+      }
+    }
+    if {$nearest > $row_end_strap_reach_um + $mesh_width_um} {
+      error "row end at $end um has no $net stripe within reach ($nearest um)"
+    }
+  }
+}
 
 # Every supply pin is on its net and every net is one piece.
 foreach net {VDD VSS} {

@@ -66,6 +66,10 @@ set mesh_width_um 6.0
 set mesh_pitch_um 100.0
 set mesh_offset_um 20.0
 set rail_width_um 0.44
+set row_end_strap_reach_um 25.0              ;# farthest a row end may lie from a stripe of each net
+set row_end_strap_width_um 4.0
+set row_end_strap_inset_um 2.0               ;# row end to the nearest strap's edge
+set row_end_strap_gap_um 6.0                 ;# between the two nets' straps at one end
 set macro_grid_halo_um 5.0                   ;# inside the row halo, so the rails beside a macro keep their vias
 set macro_strap_width_um 4.0
 set macro_strap_pitch_um 40.0
@@ -98,7 +102,7 @@ set scan_heads {
 }
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55                        ;# spreads the spine: its worst gcells fell from 161% to 144% at global route (run 16)
 set place_overflow 0.05                       ;# fewer cells left over macros and channels for legalization
 set place_timing_driven 1                     ;# on the pass after the stitch, with the repairs that it keeps
 set place_pad_left 0
@@ -122,6 +126,7 @@ set cts_cluster_size 8                        ;# the library's fanout limit bind
 set cts_cluster_diameter_um 60.0
 set sram_clock_gate sg13g2_slgcp_1
 set sram_clock_lead 0.8                       ;# macro clock pins ahead of their wrapper registers, ns
+set trunk_padding_sites 10                    ;# free sites each side of a trunk buffer
 set cts_hold_margin 0.05
 set cts_setup_margin 0.0
 
@@ -129,7 +134,11 @@ set cts_setup_margin 0.0
 # the host side, in microns from the core's lower left corner, and the drive
 # side takes them mirrored about the lclk pad. The south feeders lead to the
 # transmit registers, the north ones to the receive registers, and the core
-# feeders to the FIFO clock gates and the lane logic.
+# feeders to the FIFO clock gates and the lane logic. The last feeder of each
+# port lane stands at the centre of that lane's registers instead of its
+# listed place. The FIFO gates and lane logic of each port hang on a feeder
+# of their own from the root, halfway to them, which brings the mean of all
+# lclk registers near the port registers.
 set lclk_buffer sg13g2_buf_16
 set lclk_branch_buffer sg13g2_buf_8
 set lclk_feeders {
@@ -140,15 +149,16 @@ set lclk_feeders {
   north_2 north_1 1198 1237
   north_3 north_2 1038 1887
   north_4 north_3  338 2237
-  core_1  root     580  537
-  core_2  north_2 1058 1907
 }
 set lclk_feeds {
-  host  {tx south_3 rx north_4 core core_2}
-  drive {tx south_3 rx north_4 core core_1}
+  host  {tx south_3 rx north_4 core root}
+  drive {tx south_3 rx north_4 core root}
 }
 set lclk_wide_feeders {south_1 south_2 south_3}
 set lclk_port_group 6                         ;# port registers on one branch buffer
+set lclk_port_lead_ns 0.42                    ;# a port lane's registers may lead the mean of all lclk registers by this much
+set lclk_balance_most 12                      ;# delay buffers ahead of one lane feeder
+set lclk_delay_buffer sg13g2_buf_2
 
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
@@ -160,6 +170,8 @@ set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set diode_reach_um 40.0                        ;# farthest a legalized SRAM pin diode may stand from its pin
 set antenna_ratio_margin 10
+set trunk_via_keepout_um 0.45                   ;# Metal4 kept free beside a stripe in a trunk's route: past the via's inset, the wide rule's spacing
+set trunk_rail_keepout_um 0.93                  ;# Metal5 kept free each side of a rail under a stripe there: via pad, the wide rule's spacing, half its wire
 set route_iterations 64
 set route_calls 3
 set route_setup_margin 0.2                      ;# the estimates leave out the slow corner's 12% of extra capacitance
@@ -169,7 +181,7 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extraction rules, as sign-off reads them
 
 # ECO
-set eco_setup_margin 0.0
+set eco_setup_margin 0.1                         ;# the reroute of the repaired nets takes back up to 0.09 ns (run 16)
 set eco_hold_margin -0.001                     ;# just under 0, which leaves out the repair's own padding of ends that meet hold
 set eco_slew_margin 0                          ;# percent; the extraction is already scaled to the corner
 set eco_cap_margin 0

@@ -22,8 +22,8 @@ CHECK_CELL_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_KI
 CHECK_TRUNK_ARGS = --tech-lef $(CHECK_TECH_LEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) --clock clk:spacing --clock lclk
 
 CHECK_NAMES := lclk trunks em ir utilization link_timing
-.PHONY: checks checks_bad $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
-checks: $(addprefix check_,$(CHECK_NAMES))
+.PHONY: checks checks_bad check_trunks_route $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
+checks: $(addprefix check_,$(CHECK_NAMES)) check_trunks_route
 checks_bad: $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
 
 $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES))): PNR_THREADS = $(CHECK_THREADS)
@@ -60,6 +60,13 @@ $(CHECK_DIR)/bad/trunks.def: $(CHECK_DEF) scripts/checks/bad_trunks.py
 	@mkdir -p $(@D)
 	$(CHECK_PY) scripts/checks/bad_trunks.py --def $(CHECK_DEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) \
 	  --clock clk --clock lclk --out $@
+
+# The same check on the detailed route before the ECO rounds, so that a
+# narrowing drawn by the first route shows apart from one left by an ECO.
+CHECK_ROUTE_DEF ?= build/flow/7_2_route.def
+check_trunks_route:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PY) scripts/checks/check_trunks.py --def $(CHECK_ROUTE_DEF) $(CHECK_TRUNK_ARGS) 2>&1 | tee $(CHECK_DIR)/trunks_route.log
 
 check_trunks_bad: $(CHECK_DIR)/bad/trunks.def
 	$(call check_expect_failure,trunks,$(CHECK_PY) scripts/checks/check_trunks.py --def $< $(CHECK_TRUNK_ARGS),$(CHECK_DIR)/bad/trunks.log)

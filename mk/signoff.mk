@@ -6,7 +6,8 @@ SIGNOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # included, then the whole sign-off command with its figures recorded beside
 # every own layout and netlist check with its bad inputs, one after another
 # on cores of their own. Every step runs to its end, and the target fails if
-# any step failed or the verdict is not SIGNOFF PASS.
+# any step failed or the verdict is not SIGNOFF PASS. RELEASE=1 applies the
+# release bars, under which nothing may stay open.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECK_CPUS ?= 8-11
 SIGNOFF_NETLIST_CPUS ?= 12-14
@@ -25,7 +26,7 @@ endef
 
 .PHONY: signoff signoff_command signoff_lane_command signoff_lane_own
 signoff: all gds
-	@rm -rf $(SIGNOFF_STEPS_DIR)
+	@rm -rf $(SIGNOFF_STEPS_DIR) $(SIGNOFF_LOG)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	-@$(MAKE) --no-print-directory -j 2 signoff_lane_command signoff_lane_own
 	@for step in $(SIGNOFF_STEPS); do \
@@ -36,12 +37,16 @@ signoff: all gds
 signoff_lane_command:
 	@$(call signoff_step,signoff_command)
 
+# The testbench's run time is judged against a bar, so the own checks wait
+# until the command has finished its bench check, at most half an hour.
 signoff_lane_own:
+	@for wait in $$(seq 180); do grep -qE '^(PASS|FAIL) +bench ' $(SIGNOFF_LOG) 2>/dev/null && break; sleep 10; done
 	@$(foreach step,$(SIGNOFF_OWN),$(call signoff_step,$(step));)
 
 signoff_command:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	$(PIN) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+	$(PIN) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release) --out $(SIGNOFF_OUT) 2>&1 \
+	  | tee $(SIGNOFF_LOG)
 	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "FAIL  the verdict is not SIGNOFF PASS"; exit 1; }
 
 .DEFAULT_GOAL := $(SIGNOFF_DEFAULT_GOAL)

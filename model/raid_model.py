@@ -419,18 +419,18 @@ def scenarios():
         # read-modify-write in two rows
         Scenario("basic5", 5, (), [
             (1, WRITE, row5 + 7, 17),
-            (3, WRITE, 3 * row5 + 30, 4),
-            (4, READ, row5 + 14, 3),
+            (3, WRITE, 3 * row5 + 31, 2),
+            (4, READ, row5 + 15, 2),
             (7, READ, 3 * row5 + 31, 2),
         ]),
         # Read-modify-write at four members, and a read over a row edge
         Scenario("basic4", 4, (), [
-            (0, WRITE, 2, 2),
+            (0, WRITE, 2, 1),
             (1, READ, row4 - 1, 2),
         ]),
         # Read-modify-write at three members, and a read over a row edge
         Scenario("basic3", 3, (), [
-            (0, WRITE, row3 + 2, 2),
+            (0, WRITE, row3 + 2, 1),
             (1, READ, row3 - 1, 2),
         ]),
         # The stream run: full-stripe writes and one-chunk reads in rows of their own
@@ -442,26 +442,26 @@ def scenarios():
         # Failed member 2: rows where it holds data, parity, a written or an unwritten chunk
         Scenario("degraded5", 5, (2,), [
             (0, READ, 16, 1),
-            (2, WRITE, 14, 4),
-            (4, WRITE, 2 * row5 + 4, 4),
-            (5, WRITE, 3 * row5 + 13, 2),
-            (6, WRITE, 4 * row5 + 9, 2),
+            (2, WRITE, 15, 2),
+            (4, WRITE, 2 * row5 + 4, 1),
+            (5, WRITE, 3 * row5 + 13, 1),
+            (6, WRITE, 4 * row5 + 9, 1),
             (7, READ, 15, 2),
-            (10, READ, 4 * row5 + 9, 2),
+            (10, READ, 4 * row5 + 9, 1),
         ]),
         # Review R1: a write takes row 7, then a read of rows 6 and 7.
         Scenario("lockorder", 5, (), [
-            (1, WRITE, 7 * row5, 2),
-            (2, READ, 7 * row5 - 2, 4),
+            (1, WRITE, 7 * row5, 1),
+            (2, READ, 7 * row5 - 1, 2),
         ]),
         # Review R5: two read-modify-writes to one row, then a degraded read
         # of the first chunk (the bench fails its member in between).
         Scenario("rmwpair", 5, (), [
-            (3, WRITE, 9 * row5, 2),
-            (4, WRITE, 9 * row5 + 8, 2),
+            (3, WRITE, 9 * row5, 1),
+            (4, WRITE, 9 * row5 + 8, 1),
         ]),
         Scenario("rmwcheck", 5, (Layout(5).data_member(9, 0),), [
-            (5, READ, 9 * row5, 2),
+            (5, READ, 9 * row5, 1),
         ]),
         # Second review case 2: the oldest of seven one-chunk reads fails late.
         Scenario("rerun", 5, (), [

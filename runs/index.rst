@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its run on the
-layout of run 15. Timing is at the slow corner
+layout of run 17. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -181,6 +181,36 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean
      - 78,886 / 104,116
      - 52.5%
+   * - :doc:`r16_port_skew_trunks_grid` (16a to 16f)
+     - 280d786 (RTL), flow trials before 3cc6e11
+     - ECO rounds, own checks
+     - -0.071 (16e, 16f after the ECO)
+     - -0.19
+     - +0.024
+     - 161 to 165% in the spine
+     - 0 router
+     - 78,886 / about 105,800
+     - 52.7%
+   * - :doc:`r16_port_skew_trunks_grid` (16g)
+     - 280d786 (RTL), 3cc6e11 (flow)
+     - GDS, own checks, sign-off stopped after DRC (all passed but the stale pending rows)
+     - +0.103 (sign-off)
+     - 0
+     - +0.010 (sign-off)
+     - 144% in the spine, no rule given up
+     - 0 router; deck clean
+     - 78,886 / 105,774
+     - 52.7%
+   * - :doc:`r17_release`
+     - 50124d2, clean clone
+     - GDS, ``make signoff``, release run
+     - +0.103 (sign-off)
+     - 0
+     - +0.010 (sign-off)
+     - 144% in the spine, no rule given up
+     - 0 router; deck clean; LVS 25 of 25
+     - 78,854 / 105,774
+     - 52.7%
 
 RTL freeze
 ----------

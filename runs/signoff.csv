@@ -7,16 +7,16 @@ starling,bench_host_tx_mbps,12.5
 starling,bench_link_mbps,100
 starling,bench_workload_end_ns,436761
 starling,bench_workload_start_ns,21761
-starling,cell_area_um2,1.67565e+06
+starling,cell_area_um2,1.69554e+06
 starling,core_area_um2,6.8204e+06
 starling,die_area_um2,1.11022e+07
 starling,excepted_endpoints,21624
 starling,exceptions,20
-starling,hold_slack_ns,0.013373
+starling,hold_slack_ns,0.009878
 starling,max_delays_ns,78.695
 starling,period_ns,8.695
-starling,power_mw,78.8863
-starling,setup_slack_ns,0.305182
+starling,power_mw,80.24
+starling,setup_slack_ns,0.10347
 starling,synth_cells,78854
 starling,timed_endpoints,111206
-starling,wire_length_um,9.44636e+06
+starling,wire_length_um,9.9368e+06

@@ -6,8 +6,10 @@ SIGNOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # included, then the whole sign-off command with its figures recorded beside
 # every own layout and netlist check with its bad inputs, one after another
 # on cores of their own. Every step runs to its end, and the target fails if
-# any step failed or the verdict is not SIGNOFF PASS. RELEASE=1 applies the
-# release bars, under which nothing may stay open.
+# any step failed or the verdict is not SIGNOFF PASS. The release run is a
+# second whole run on the same build (make release): it applies the release
+# bars and compares its figures with the record that this one wrote, so it
+# cannot record them itself.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECK_CPUS ?= 8-11
 SIGNOFF_NETLIST_CPUS ?= 12-14
@@ -45,8 +47,18 @@ signoff_lane_own:
 
 signoff_command:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	$(PIN) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release) --out $(SIGNOFF_OUT) 2>&1 \
-	  | tee $(SIGNOFF_LOG)
+	$(PIN) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
 	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "FAIL  the verdict is not SIGNOFF PASS"; exit 1; }
+
+# RELEASE
+# On the build that make signoff passed, with nothing pending.
+RELEASE_OUT := build/signoff/release
+RELEASE_LOG := build/signoff-release.log
+.PHONY: release
+release:
+	@test -f $(SIGNOFF_STEPS_DIR)/summary.txt && ! grep -qv '^PASS' $(SIGNOFF_STEPS_DIR)/summary.txt \
+	  || { echo "FAIL  make signoff has not passed on this build"; exit 1; }
+	$(PIN) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT) 2>&1 | tee $(RELEASE_LOG)
+	@tail -n 1 $(RELEASE_LOG) | grep -q '^SIGNOFF PASS' || { echo "FAIL  the release verdict is not SIGNOFF PASS"; exit 1; }
 
 .DEFAULT_GOAL := $(SIGNOFF_DEFAULT_GOAL)

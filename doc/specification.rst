@@ -1109,13 +1109,13 @@ Output path, slow corner                                    ns
 ==========================================================  ======
 ``lclk`` pad (``sg13g2_IOPadIn``, rising)                   0.15
 Root buffer and trunk                                       0.25
-Branch to the pad registers, at most                        0.80
+Branch to the pad registers, with one balance buffer         0.92
 Clock to output (``sg13g2_dfrbp_1`` into about 45 fF)       0.55
 Wire to the pad                                             0.10
 ``sg13g2_IOPadOut30mA`` into 10 pF                          4.34
-Sum                                                         6.19
+Sum                                                         6.31
 Available (20 - 13 - 0.6)                                   6.40
-Margin                                                      0.21
+Margin                                                      0.09
 ==========================================================  ======
 
 The branch is the item we control. Every 0.1 ns it saves is margin.
@@ -1131,8 +1131,11 @@ about 0.8 ns at the slow corner and more at the fast one. Input setup keeps
 over 6 ns.
 
 The ``lclk`` insertion stays within 3.5 ns of its pad for every sink. The
-pad registers sit at 1.2 ns at most, and the ordinary trees of the rest of
-each port follow them.
+transmit pad registers take one balance buffer (section ``lclk`` above), so
+their branch is 0.92 ns and the output margin 0.09 ns by this table. Run 17
+read +0.103 ns at sign-off and +0.037 ns at the package pins. Input hold at
+the package pins keeps 0.84 ns at the slow corner and 0.45 ns at the fast
+one in run 17.
 
 Power
 -----

@@ -13,9 +13,9 @@ design specification. These notes give what the chip team needs around
 them: the views, corners and modes, the board, the firmware, and what is
 still open.
 
-The design is not signed off (see Open items). The figures below come from
-run 15, the layout of the RTL at its second freeze (``280d786``) with the
-flow of ``b7a6f45``, unless they name another run.
+The design is signed off as release 1.0 (see Open items). The figures below come from
+run 17, a clean ``make signoff`` of ``50124d2`` (the RTL of its second
+freeze, ``280d786``), unless they name another run.
 
 Hand-off views
 --------------
@@ -204,13 +204,13 @@ The data sheet's figures come from ``make check_link_timing`` on the
 finished layout, at the package pins with the board's 10 pF, at the slow
 and fast corners. The record Link-port timing of run 09, kept with the
 layout checks, gives the method and the comparison with sign-off, which
-has not been repeated on run 15. Figures
+has not been repeated on run 17. Figures
 are in ns from the clock's edge at its own pin. Input setup and hold
 include the clock uncertainty, and output valid and hold times are
 arrivals. For ``spi_cs_n`` the setup figure is the recovery of the SPI
 shifter's clear.
 
-.. list-table:: Run 15, worst pin of each group
+.. list-table:: Run 17, worst pin of each group
    :header-rows: 1
 
    * - Pins
@@ -218,43 +218,45 @@ shifter's clear.
      - Fast (1.32 V, -40 C)
      - Budget
    * - Link inputs, setup
-     - 0.97
-     - 0.66
+     - 1.01
+     - 0.69
      - 7.0
    * - Link inputs, hold
-     - 0.82
-     - 0.44
+     - 0.84
+     - 0.45
      - 2.0
    * - Link outputs, valid
-     - 5.99
-     - 2.61
+     - 6.21
+     - 2.71
      - 6.4
    * - Link outputs, hold
-     - 5.13
-     - 1.96
+     - 5.32
+     - 2.03
      - 0.05
    * - SPI inputs, setup
-     - 7.70
-     - 4.88
+     - 6.86
+     - 4.54
      - 55.0
    * - SPI inputs, hold
-     - -2.19
-     - -0.88
+     - -1.48
+     - -0.62
      - 0
    * - ``spi_miso``, valid
-     - 8.97
-     - 3.71
+     - 9.41
+     - 4.10
      - 52.0
    * - ``spi_miso``, hold
-     - 7.67
-     - 2.93
+     - 8.00
+     - 3.26
      - 0.05
 
-Every pin meets its budget at both corners. The least slack is 0.246 ns,
-on the link outputs at the slow corner, where the output budget also holds
-the board driver's 0.15 ns into the ``lclk`` pin. Sign-off's link-port
-items on the same layout agree with the check within 0.09 ns, and the
-check is the more pessimistic on all but a few pins.
+Every pin meets its budget at both corners. The least slack is 0.037 ns,
+on ``drive_tx_data[12]`` at the slow corner, where the output budget also
+holds the board driver's 0.15 ns into the ``lclk`` pin. Run 15 had
+0.246 ns there. The transmit pad registers now take their clock about
+0.15 ns later, so that they lie within sign-off's port window of the mean
+of all ``lclk`` registers (see the design specification, section Clock
+structure). Sign-off read the same outputs at +0.103 ns.
 
 Clocks and resets
 -----------------
@@ -351,7 +353,7 @@ MBIST runs a March test with two data backgrounds over all 14 macros at the
    pointed into them.
 5. Reload the reserved slots, since the stripe buffer was overwritten too.
 
-The gate-level check of run 15 ran this sequence over SPI on the final
+The gate-level check of run 17 ran this sequence over SPI on the final
 netlist. MBIST passed on all 14 macros and flagged a stuck output bit
 forced into bank 5 (``MBIST_FAIL`` 0x20).
 
@@ -417,7 +419,7 @@ corrupt the chains. The SPI domain then shifts on ``clk``.
    * - Chain
      - Scan in
      - Scan out
-     - Length in run 15
+     - Length in run 17
    * - 0 to 3
      - ``host_rx_data[0]`` to ``[3]``
      - ``host_tx_data[0]`` to ``[3]``
@@ -433,7 +435,7 @@ to the other. A latch holds the last bit for half a cycle. Clock gates let
 their registers shift through a test enable on ``scan_en``. The SRAMs are in
 no chain. A full load of the longest chain takes 1,664 cycles, 83.2 us at
 20 MHz. The flush of all eight chains through their pads passed in the
-gate-level check on run 15.
+gate-level check on run 17.
 
 Power
 -----
@@ -445,25 +447,25 @@ Power
    * - Source
      - Figure
      - Activity and conditions
-   * - Sign-off power check, run 15
-     - 78.9 mW
+   * - Sign-off power check, run 17
+     - 80.2 mW
      - Whole chip at the typical corner in the ``func`` mode, from the final
        netlist's own activity with extracted parasitics. The testbench's
        workload run gives the window, 21.8 us to 454.6 us, in which both
        ports are saturated with queued small writes and degraded reads.
-   * - Own grid check, run 15
-     - 167 mW, of which 94 mW in the SRAMs
+   * - Own grid check, run 17
+     - 171 mW, of which 94 mW in the SRAMs
      - Typical corner. The busiest 10 us slice of the same workload, run on
-       the RTL, gives 0.01378 toggles per bit and ``clk`` cycle, which is
+       the RTL, gives 0.01704 toggles per bit and ``clk`` cycle, which is
        applied to every net that is not a clock. Clocks run at full rate
        with every clock gate open, which overstates the clock and SRAM
        power. The limits are then checked at 1.25 times this figure.
 
-At 1.25 times the own check's power the drop is 25.7 mV (2.14%) on ``VDD``,
-against 2%, in the spine at (1793.7, 1666.5) um, and 19.1 mV (1.60%) on
-``VSS``. Supply current in every grid piece is within half the LEF's DC
-limit, at most 37.8% of that bar (TopMetal1 onto the south ``VSS`` pad
-rail). Run 10, before the spine grew to 300 um, read 1.74% on ``VDD``.
+At 1.25 times the own check's power the drop is 14.8 mV (1.23%) on
+``VDD`` and 16.2 mV (1.35%) on ``VSS``, against 2%. Supply current in every
+grid piece is within half the LEF's DC limit, at most 39.9% of that bar
+(TopMetal1 onto the south ``VSS`` pad rail). Run 15, before the row end
+straps, read 2.14% on ``VDD`` at the spine's east edge.
 
 Estimates
 ---------
@@ -483,10 +485,10 @@ Estimates
 Open items
 ----------
 
-The design is not signed off. The whole sign-off command ran on run 15
-with the verdict SIGNOFF FAIL, on the ``lclk`` port skew alone, and the own checks ran beside it. The sign-off
-configuration's pending list holds each known miss with its figure and
-cause.
+The design is signed off (release 1.0, run 17): ``make signoff`` gave
+SIGNOFF PASS with every own check passing, and the release run gave
+SIGNOFF PASS with nothing pending. The items below have no failing bar
+but leave little room or stay short of an aim.
 
 .. list-table::
    :header-rows: 1
@@ -495,25 +497,18 @@ cause.
    * - Item
      - Figure
      - Run
-   * - ``lclk`` port skew at sign-off
-     - 0.613 ns against sign-off's bar of 0.6 ns, 17 of 68 port registers,
-       the transmit registers on the south feeders first. The own check
-       from the pad cell finds all 68 within 300 ps of their mean.
-     - 15, sign-off ``clocks``
-   * - Clock trunk width
-     - 14.6 um of the ``clk`` trunk and 12.9 um of the ``lclk`` root net on
-       Metal5 at the minimum width, in jogs beside pin accesses
-     - 15, own check
-   * - Static drop at 1.25 times peak
-     - ``VDD`` 2.14% against 2%, in the spine; ``VSS`` 1.60%
-     - 15, own check
-   * - Drive-lane order under load
-     - The bound on a write Data FIS's wait (design review D13) is in the
-       RTL but no testbench case reaches it (cases ``dispatcher_review_23``
-       to ``_30`` are not written)
-     - testbench on 280d786
-   * - ``make signoff`` end to end and release 1.0
-     - Run 15's ECO rounds were run again by hand on its routed database
-       with the final flow, so a clean ``make signoff`` of the final commit
-       and the release run are still to be made
-     - open
+   * - Transmit output margin
+     - 0.037 ns at the package pins on ``drive_tx_data[12]`` at the slow
+       corner (+0.103 ns at sign-off), against 0.246 ns in run 15, the cost
+       of bringing the transmit registers within sign-off's port window
+     - 17, own check and sign-off
+   * - Testbench run time
+     - About 38 s for the twelve runs on an idle machine against an aim of
+       30 s, and 51 s in sign-off beside its other checks. Sign-off's 40 s
+       is a guide, not a bar
+     - testbench on 50124d2
+   * - Drive-lane cases
+     - Cases 23 to 30 reach the bound of design review D13 and pass. An
+       NCQ error in a Register D2H and a failure by another command of the
+       member are not among the events that case 29 drives
+     - testbench on 50124d2

@@ -9,65 +9,69 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 15](doc/layout_routed.png)
+![Floorplan view of run 17](doc/layout_routed.png)
 
-*Run 15 (RTL of 280d786, ECO rounds of b7a6f45): the pad ring, the twelve banks
-in two columns about the spine, the two context SRAMs at the north edge and
-the placement density of the standard cells, with wires and the power mesh
-left out.*
+*Run 17 (clean `make signoff` of 50124d2, RTL of 280d786): the pad ring, the
+twelve banks in two columns about the spine, the two context SRAMs at the
+north edge and the placement density of the standard cells, with wires and
+the power mesh left out.*
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen again at 280d786,
-after four changes that the reports and two design reviews called for (see
-`runs/index.rst`, section RTL freeze). Run 15 took that RTL to GDS with seal
-ring and fill on the fixed outline (core 2,611 um, die 3,332 um square,
-11.10 mm2), and the whole sign-off command ran on it with `--record` beside
-every own check, as `make signoff` runs them. The verdict was SIGNOFF FAIL on one item: every check passed, DRC, LVS,
-equivalence, gate-level runs, mutants and the goals included, except the
-lclk port skew, 0.613 ns against sign-off's bar of 0.6 ns. The own checks
-pass but for the clock trunk widths and the static VDD drop (2.14% against
-2%). Each open item stands in `signoff/pending` with its figure, cause and
-fix.
+The design is **signed off: release 1.0**. Run 17, `make signoff` from a
+clean clone of 50124d2 beside the locked limits, gave SIGNOFF PASS on
+`starling` (29 checks passed, nothing pending) with every own check
+passing, and `signoff run --release` on the same build gave SIGNOFF PASS
+(30 checks, the record check included). The release commit is the one that
+carries this README; it adds only documents, the figures that run 17
+recorded (`runs/signoff.csv`) and the `make release` target to 50124d2.
+Still open, without a bar that fails: the testbench takes about 38 s on an
+idle machine against an aim of 30 s, and the transmit outputs keep only
++0.103 ns at sign-off (+0.037 ns at the package pins).
 
-Run 15 was started as `make signoff` on a clean clone of 7a2bf52 and routed
-cleanly, but its functional ECO round could not route the cells that it
-added in the crowded street mouths. The ECO rounds were then run again on
-the same routed database with the flow of b7a6f45, which repairs only
-timing in the first round (see `runs/r15_final_layout.rst`). A `make
-signoff` from a clean checkout of the final commit has therefore not run
-end to end, and release 1.0 has not been made.
+Run 17 is `make signoff` from a clean clone of 50124d2, on 8 threads: the
+RTL of the second freeze (280d786) through synthesis, floorplan, power grid,
+scan, placement, clock tree, routing and both ECO rounds to GDS with seal
+ring and fill, then the whole sign-off command with `--record` beside every
+own check. Its final DEF is identical to that of run 16g, the last of the
+flow trials recorded in `runs/r16_port_skew_trunks_grid.rst`. The release
+run is a second whole run of the sign-off command with `--release` on the
+same build, because the command refuses to record figures in a release run
+(`make release` runs it on a build that `make signoff` passed). The commits
+after 50124d2 change only documents, the records that run 17 wrote, and
+the `release` target of `mk/signoff.mk`, which leaves `make signoff` as it
+was.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup +0.305 ns, recovery and removal met in every mode | 15 | met |
-| Hold | met in every mode and corner | sign-off: +0.013 ns at worst, func, shift and bist at every corner | 15 | met |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: all 71 link and SPI pins, worst output valid 5.99 ns | 15 | met |
-| lclk port skew | port registers within 300 ps of their mean | own check from the pad cell: 1.077 to 1.576 ns, all within 300 ps; sign-off: 0.613 ns against its 0.6 ns bar (17 of 68) | 15 | open |
-| lclk insertion | at most 3.5 ns from its pad | at most 1.943 ns from the pad cell | 15 | met |
-| Outline | core fixed at RTL freeze for 52%, die area 11.05 to 11.18 mm2 | core 2,611.2 x 2,612.0 um, die 3,332 um square (11,102,224 um2); 52.5% on the finished layout | 15 | met |
-| Size | corrected plan: 103,558 placed instances within 10% | 104,116 placed, 78,886 synthesized (the requirements' estimate of about 32,000 is corrected in the specification, section Sizing) | 15 | met |
-| Link throughput | `link_mbps` at least 100 | 100 in the stream run | bench on 280d786 | met |
-| Testbench | 12 runs pass, under 40 s together | 12 of 12 pass, with the 22 written dispatcher review cases; 34.8 to 42 s of simulation by load | bench on 280d786 | met, time near the bar |
-| Coverage | as the limits ask | lines 97.1%, branches 94.4% | CI on 6fc3bc7 and d81b4a8 | met |
-| Mutants | 85% and 70% caught | 26 of 30 (86.7%), control draw 14 of 20 (70%); four survivors change only unit outputs that no pin shows | 15, and CI on d81b4a8 | met |
-| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 15 | met |
-| Trunk widths | clk and lclk trunks at twice minimum width to the first branch buffers | 14.6 um (clk) and 12.9 um (lclk root) of Metal5 at minimum width in jogs beside pin accesses | 15, own check | open |
-| Static IR drop | 2% at 1.25 times peak power | VDD 2.14% (in the spine), VSS 1.60% | 15, own check | open |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 37.8% of that bar | 15, own check | met |
-| MBIST | passes on 14 macros, flags a forced fault | final netlist passes on all 14 and flags a stuck bit in bank 5 | 15, own check | met |
-| Scan | eight chains flush through their pads | all eight chains (1,662 to 1,664 registers) flush on the final netlist | 15, own check | met |
-| Resets | four-state reset of the final netlist | 3 of 3 pass | 15, own check | met |
-| DRC, LVS, antennas | clean | deck clean with density, LVS 25 of 25, router 0, antennas met | 15 | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `clocks` failed (lclk port skew) | 15 | open |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup +0.103 ns, recovery and removal met in every mode | 17 | met |
+| Hold | met in every mode and corner | sign-off: +0.010 ns at worst, func, shift and bist at every corner | 17 | met |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met, transmit outputs +0.103 ns at the slow corner (the worst setup of the design); own check at the package pins: all 71 link and SPI pins, worst output +0.037 ns | 17 | met, thin on the transmit outputs |
+| lclk port skew | sign-off: port registers within 0.6 ns of the mean of all lclk registers; aim 0.5 ns | sign-off 0.305 ns (0.613 in run 15), clocks passes in func, shift and bist at every corner; own check from the pad cell: 1.289 to 1.627 ns, all within 300 ps of their mean | 17 | met |
+| lclk insertion | at most 3.5 ns from its pad | at most 1.810 ns from the pad cell | 17 | met |
+| Outline | core fixed at RTL freeze for 52%, die area 11.05 to 11.18 mm2 | core 2,611.2 x 2,612.0 um, die 3,332 um square (11,102,224 um2); 52.7% on the finished layout | 17 | met |
+| Size | corrected plan: 103,558 placed instances within 10% | 105,774 placed, 78,854 synthesized (the requirements' estimate of about 32,000 is corrected in the specification, section Sizing) | 17 | met |
+| Link throughput | `link_mbps` at least 100 | 100 in the stream run | 17 | met |
+| Testbench | 12 runs pass; sign-off's guide 40 s together | 12 of 12 pass with dispatcher review cases 1 to 31; 1,154,249 clk cycles, about 38 s on an idle machine (aim 30 s not reached), 50.6 s in sign-off beside its other checks | 17 | runs met, time over the guide |
+| Coverage | as the limits ask | lines 97.1%, branches 94.6% by the design's bench alone | 17 | met |
+| Mutants | 85% and 70% caught | 26 of 30 (86.7%) and control draw 14 of 20 (70%), by the design's bench alone; four survivors change only unit outputs that no pin shows | 17 | met |
+| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 17 | met |
+| Trunk widths | clk and lclk trunks at twice minimum width to the first branch buffers | every piece at 0.40 um or more, on the detailed route and after the ECO rounds | 17, own check | met |
+| Static IR drop | 2% at 1.25 times peak power | VDD 1.23%, VSS 1.35% | 17, own check | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 39.9% of that bar | 17, own check | met |
+| MBIST | passes on 14 macros, flags a forced fault | final netlist passes on all 14 and flags a stuck bit in bank 5 | 17, own check | met |
+| Scan | eight chains flush through their pads | all eight chains (1,662 to 1,664 registers) flush on the final netlist | 17, own check | met |
+| Resets | four-state reset of the final netlist | 3 of 3 pass | 17, own check | met |
+| DRC, LVS, antennas | clean | deck clean with density, LVS 25 of 25, router 0, antennas met | 17 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, nothing pending | 17 | met |
+| Release | `signoff run --release`, nothing pending | SIGNOFF PASS, 30 checks passed, record compared | 17 | met |
 
 The own checks are described in `scripts/checks/README.rst` and
 `tests/netlist/README.rst`. The kit's extra deck rules are left out of
 sign-off (`extra_rules = false`), as at a release, because on this die they
 run for over an hour on one core. Tool names, versions and which tool runs
-each step are in `tools/README.rst`. A clean clone of d81b4a8 passed CI in
-17 minutes with the bench step on 6 cores (26 minutes on 3 shared cores for
-6fc3bc7).
+each step are in `tools/README.rst`. A clean clone of 50124d2 passed CI in
+19 minutes on 7 cores.
 
 ## Building and testing
 
@@ -90,7 +94,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 - `make signoff` builds everything from the committed files to GDS, runs the
   whole sign-off command with `--record` beside every own check, and fails
   unless all of them pass. Its steps' verdicts go to
-  `build/signoff-steps/summary.txt`.
+  `build/signoff-steps/summary.txt`. `make release` then runs the sign-off
+  command with the release bars on the same build.
 - `make model` runs the two protocol models (outside CI).
 
 Results go to `build/`, which may be a link to a cache folder. A stage is

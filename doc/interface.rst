@@ -397,11 +397,11 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
    * - 02h
      - ``STATUS``
      - RO
-     - [0] host lanes stopped, [1] drive lanes stopped, [2] datapath reset active, [3] MBIST busy, [4] MBIST done, [5] MBIST pass, [6] window busy, [7] refused (sticky, cleared by any ``CONTROL`` write)
+     - [0] host lanes stopped, [1] drive lanes stopped, [2] datapath reset active, [3] MBIST busy, [4] MBIST done, [5] MBIST pass, [6] window busy, [7] refused (a refused ``CONTROL`` or ``CONFIG`` write, sticky, cleared by any ``CONTROL`` write that is not refused)
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off)
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A write is refused when its members field lies outside 3 to 5, or differs from the current count while ``STATUS[2:0]`` reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time.
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -514,7 +514,46 @@ After every reset, an access in the first cycle after the reset ends is
 served normally: a frame whose first word arrives in the first ``lclk``
 cycle after the port reset has ended (and after a cycle with the frame flag
 low) is received, and an SPI transfer that starts right after ``spi_cs_n``
-falls is decoded.
+falls is decoded. A ``CONFIG`` write that changes the member count is
+refused from the first ``clk`` cycle after the datapath reset ends, because
+the reset is no longer active.
+
+The member count changes only inside the datapath reset, so that every
+command and row operation runs with the count it was mapped with. While
+``STATUS[2:0]`` reads 111b the datapath holds no command, row operation or
+member command, and firmware reads the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Register
+     - Value
+     - Fields
+   * - ``QUEUE``
+     - ``0000_5B00h``
+     - No lock entry in use, 91 free slots, no member command outstanding.
+       The free slots are those for row operations, so the five reserved
+       slots are not counted.
+   * - ``HOST_SACTIVE``
+     - ``0000_0000h``
+     - No outstanding host tag
+
+The port resets alone need not give these values, because an aborted
+member write keeps its row lock and its data until the drive port takes
+member commands again. Firmware sets a count other than the present one, at
+bring-up or at any later change, as follows:
+
+1. Set both port resets and wait until ``STATUS`` shows both ports' lanes
+   stopped.
+2. Set ``CONTROL.datapath_reset``, keeping both port resets set.
+3. Write ``CONFIG`` and read ``STATUS``. ``STATUS.refused`` set means the
+   write was refused and ``CONFIG`` is unchanged.
+4. Clear ``CONTROL.datapath_reset``. This write also clears
+   ``STATUS.refused``.
+
+Marking a member failed after a member error, or changing the timeout,
+keeps the count and needs none of this.
 
 MBIST
 -----

@@ -125,6 +125,23 @@ buffer offset of its part of the command and a sequence number. The index of
 its lock table entry names it everywhere else (dispatcher state, member
 contexts, XOR jobs).
 
+The member count N comes from ``CONFIG.members`` in the register file
+(``cfg_member_count``). The mapper reads it combinationally when it takes a
+command and keeps it for that command's rows. The dispatcher registers it
+every cycle and plans rows, places host sectors on members, chooses drive
+tags and accepts member frames with its own copy, not with the count that
+the row operation carries. A new count that arrived while a command or row
+operation was in the datapath would therefore run rows mapped with the old
+count on the new one. The register file takes a new count only while the
+datapath reset is active and both ports are stopped (the Starling-RB
+interface specification, section Registers). The mapper, lock table,
+dispatcher, completion unit, slot allocator and XOR engine are then held in
+reset and hold no command or row. The dispatcher's copy takes the new count
+on the first ``clk`` edge after the datapath reset releases, and the next
+command reaches the mapper only after a later ``CONTROL`` write has cleared
+the host port reset. Every command and row therefore runs with one count
+from start to end.
+
 Row operations
 ~~~~~~~~~~~~~~
 
@@ -827,7 +844,9 @@ The datapath reset and the MBIST start are accepted only while both port
 resets are set and both ports report their lanes stopped. While either
 runs, the hardware holds both port resets, and the buffer window answers
 busy. No port can therefore accept a transfer while the logic behind it is
-in reset. The minimum length of each reset is given in the Starling-RB
+in reset. A ``CONFIG`` write that changes the member count is accepted only
+inside the datapath reset with both ports stopped, for the reason given
+under Mapping. The minimum length of each reset is given in the Starling-RB
 interface specification, section Resets.
 
 Modes

@@ -400,6 +400,41 @@ def data_fis_sizes(sectors):
     return sizes
 
 
+# REGISTER RULES
+
+SETTLED = 0b111  # STATUS[2:0]: datapath reset, drive and host lanes stopped
+
+
+class Config:
+    """CONFIG and STATUS.refused under firmware writes."""
+
+    def __init__(self):
+        self.members = 3
+        self.failed = 0
+        self.timeout = 0
+        self.refused = False
+
+    def value(self):
+        return (self.timeout << 16) | (self.failed << 8) | self.members
+
+    def write(self, value, status):
+        members = value & 0x7
+        settled = (status & SETTLED) == SETTLED
+        if not 3 <= members <= 5 or (members != self.members and not settled):
+            self.refused = True
+            return False
+        self.members = members
+        self.failed = (value >> 8) & 0x1F
+        self.timeout = (value >> 16) & 0xFFFF
+        return True
+
+    def member_failed(self, member):
+        self.failed |= 1 << member
+
+    def control_accepted(self):
+        self.refused = False
+
+
 # VECTORS
 
 class Scenario:
@@ -664,6 +699,56 @@ def check_completion(check):
     check.expect(data_fis_sizes(40) == [16, 16, 8], "Data FIS sizes")
 
 
+def check_config(check):
+    # Out of range, in and out of the datapath reset
+    for status in (0b000, SETTLED):
+        for members in (0, 1, 2, 6, 7):
+            config = Config()
+            check.expect(not config.write(0x0040_0100 | members, status) and config.refused
+                         and config.value() == 0x3,
+                         "members %d refused with STATUS %s" % (members, format(status, "03b")))
+
+    # Same count mid-traffic, with the timeout and failed members
+    config = Config()
+    check.expect(config.write(0x0020_0003, 0b000) and config.value() == 0x0020_0003
+                 and not config.refused, "same count served mid-traffic")
+    config.member_failed(2)
+    check.expect(config.write(config.value() | 0x0100, 0b000)
+                 and config.value() == 0x0020_0503, "failed member marked mid-traffic")
+
+    # New count outside the datapath reset, or without both lanes stopped
+    for status in (0b000, 0b011, 0b100, 0b101, 0b110):
+        config = Config()
+        config.write(0x0020_0003, 0b000)
+        check.expect(not config.write(0x0030_0105, status) and config.refused
+                     and config.value() == 0x0020_0003,
+                     "new count refused with STATUS %s" % format(status, "03b"))
+
+    # A refused write leaves fields and hardware failures alone, and stays flagged
+    config = Config()
+    config.write(0x0020_0003, 0b000)
+    config.member_failed(1)
+    config.write(0x0030_0004, 0b000)
+    config.member_failed(0)
+    check.expect(config.value() == 0x0020_0303 and config.refused,
+                 "refused write keeps fields, hardware failures still set")
+    config.write(0x0020_0303, 0b000)
+    check.expect(config.refused, "refused flag survives a served CONFIG write")
+    config.control_accepted()
+    check.expect(not config.refused, "accepted CONTROL write clears the refused flag")
+
+    # New count in the datapath reset with both lanes stopped
+    for members in (3, 4, 5):
+        config = Config()
+        check.expect(config.write(0x0040_0000 | members, SETTLED)
+                     and config.value() == 0x0040_0000 | members and not config.refused,
+                     "count %d taken in the datapath reset" % members)
+    config = Config()
+    config.write(0x0000_0005, SETTLED)
+    check.expect(not config.write(0x0000_0004, 0b000) and config.members == 5,
+                 "count write after the datapath reset ends is refused")
+
+
 def check_files(check, paths):
     expected = vector_files()
     for path in paths:
@@ -689,6 +774,7 @@ def self_test(paths):
     check_operations(check)
     check_data(check)
     check_completion(check)
+    check_config(check)
     if not paths:
         folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
         paths = [os.path.join(folder, name) for name in sorted(vector_files())]

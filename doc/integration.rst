@@ -322,7 +322,8 @@ Every ``CONTROL`` write below keeps the bits that earlier steps set.
 1. Wait 200 ns after ``rst_n`` rises. Read ``ID`` (``5352_0001h``) to check
    the SPI link.
 2. Write ``CONFIG`` with the member count, the members known to be failed
-   and the member timeout.
+   and the member timeout, inside a datapath reset if the count is not 3
+   (Member count below).
 3. Run MBIST if wanted (see below).
 4. Clear ``drive_reset``. Reset each member through the drive transmit
    mailbox and read its IDENTIFY DEVICE data, which arrives in the firmware
@@ -334,6 +335,30 @@ Every ``CONTROL`` write below keeps the bits that earlier steps set.
 After a drive port reset steps 4 to 6 are repeated, and aborted member
 writes wait for step 6 before they are issued again. After ``rst_n`` the
 whole sequence is repeated.
+
+Member count
+~~~~~~~~~~~~
+
+Release 1.1 takes a new member count only during a datapath reset. Release
+1.0 took it at any time, so rows of open commands could run with another
+count than the one they were mapped with, and it dropped a count outside 3
+to 5 without notice. Firmware now sets the count as follows:
+
+1. With both port resets set, wait until ``STATUS`` shows both ports' lanes
+   stopped.
+2. Set ``datapath_reset``.
+3. Write ``CONFIG``, then read ``STATUS``.
+4. Clear ``datapath_reset``.
+
+A ``CONFIG`` write with a count outside 3 to 5, or one that changes the
+count at any other time, is refused. It changes no field of ``CONFIG`` and
+sets ``STATUS.refused``, which the ``CONTROL`` write of step 4 clears, so
+firmware reads ``STATUS`` before that write. A count write in the first
+cycle after the datapath reset has ended is refused too. Writes that keep
+the count, to mark a member failed or to change the timeout, are served at
+any time as before. At bring-up the count can share the datapath reset
+that follows MBIST. The register values during the datapath reset are
+given in the Starling-RB interface specification, section Resets.
 
 MBIST
 ~~~~~

@@ -357,7 +357,18 @@ firmware reads ``STATUS`` before that write. A count write in the first
 cycle after the datapath reset has ended is refused too. Writes that keep
 the count, to mark a member failed or to change the timeout, are served at
 any time as before. At bring-up the count can share the datapath reset
-that follows MBIST. The register values during the datapath reset are
+that follows MBIST.
+
+Two more register changes of release 1.1 come from the review of this one.
+While the datapath runs, a ``CONFIG`` write only adds failed members, so a
+value read before the chip failed a member no longer clears that member's
+bit when firmware writes it back with a new timeout. A failed bit is
+cleared only by a write inside the datapath reset, after firmware has
+rebuilt or rewritten every row of that member that will be read. The
+``CONTROL`` write that sets ``datapath_reset`` or ``mbist_start`` now keeps
+both port resets set whatever its bits 0 and 1 say. Release 1.0 cleared a
+port reset that such a write left out, and that port then took transfers
+while the logic behind it was in reset. The register values during the datapath reset are
 given in the Starling-RB interface specification, section Resets.
 
 MBIST

@@ -401,7 +401,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A write is refused when its members field lies outside 3 to 5, or differs from the current count while ``STATUS[2:0]`` reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time.
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A write is refused when its members field lies outside 3 to 5, or differs from the current count while ``STATUS[2:0]`` reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While ``STATUS[2:0]`` reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only inside the datapath reset.
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -503,10 +503,11 @@ The clock-domain halves behave as follows.
   flag low.
 * The datapath reset and ``CONTROL.mbist_start`` are accepted only while
   both port resets are set and both ports show their lanes stopped.
-  Otherwise the write is refused and ``STATUS.refused`` is set. While the
-  datapath reset or MBIST is active, writes that clear a port reset are
-  ignored, so no port accepts a transfer while the logic behind it is in
-  reset.
+  Otherwise the write is refused and ``STATUS.refused`` is set. The write
+  that sets either keeps both port resets set, whatever its bits 0 and 1
+  say, and while the datapath reset or MBIST is active, writes that clear a
+  port reset are ignored, so no port accepts a transfer while the logic
+  behind it is in reset.
 * No port accepts a transfer while its own logic is in reset. Frames that
   arrive meanwhile are discarded, and the transmit lane stays idle.
 
@@ -553,7 +554,11 @@ bring-up or at any later change, as follows:
    ``STATUS.refused``.
 
 Marking a member failed after a member error, or changing the timeout,
-keeps the count and needs none of this.
+keeps the count and needs none of this. Such a write cannot clear a failed
+bit, so a ``CONFIG`` value that firmware read before the chip failed a
+member does not return that member to service when it is written back. A
+member returns to service only by a write inside the datapath reset, after
+firmware has rebuilt or rewritten every row of it that will be read.
 
 MBIST
 -----

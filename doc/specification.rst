@@ -142,6 +142,15 @@ command reaches the mapper only after a later ``CONTROL`` write has cleared
 the host port reset. Every command and row therefore runs with one count
 from start to end.
 
+The failed members follow the same rule in one direction. The dispatcher
+also reloads ``cfg_failed_members`` every cycle, so a failed bit that a
+plain write cleared while rows were in flight would bring back a member
+whose chunk a degraded write had left out, and a write built from a
+``CONFIG`` value read before the chip failed a member would clear the
+chip's own bit. While the datapath runs, a served ``CONFIG`` write
+therefore only adds failed bits, and it clears them only inside the
+datapath reset with both ports stopped.
+
 Row operations
 ~~~~~~~~~~~~~~
 
@@ -842,8 +851,8 @@ firmware has reset the members and set ``CONTROL.drive_enable``.
 
 The datapath reset and the MBIST start are accepted only while both port
 resets are set and both ports report their lanes stopped. While either
-runs, the hardware holds both port resets, and the buffer window answers
-busy. No port can therefore accept a transfer while the logic behind it is
+runs, the hardware holds both port resets, from the write that starts it
+on, and the buffer window answers busy. No port can therefore accept a transfer while the logic behind it is
 in reset. A ``CONFIG`` write that changes the member count is accepted only
 inside the datapath reset with both ports stopped, for the reason given
 under Mapping. The minimum length of each reset is given in the Starling-RB

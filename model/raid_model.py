@@ -423,8 +423,9 @@ class Config:
         if not 3 <= members <= 5 or (members != self.members and not settled):
             self.refused = True
             return False
+        written = (value >> 8) & 0x1F
         self.members = members
-        self.failed = (value >> 8) & 0x1F
+        self.failed = written if settled else self.failed | written
         self.timeout = (value >> 16) & 0xFFFF
         return True
 
@@ -736,6 +737,17 @@ def check_config(check):
     check.expect(config.refused, "refused flag survives a served CONFIG write")
     config.control_accepted()
     check.expect(not config.refused, "accepted CONTROL write clears the refused flag")
+
+    # Failed members only added mid-traffic, cleared in the datapath reset
+    config = Config()
+    config.write(0x0020_0003, 0b000)
+    config.member_failed(1)
+    check.expect(config.write(0x0030_0003, 0b000) and config.value() == 0x0030_0203,
+                 "stale write keeps a failure reported since")
+    check.expect(config.write(0x0030_0003, 0b011) and config.failed == 0b10,
+                 "failed bit kept with the ports stopped but no datapath reset")
+    check.expect(config.write(0x0030_0003, SETTLED) and config.failed == 0,
+                 "failed bit cleared in the datapath reset")
 
     # New count in the datapath reset with both lanes stopped
     for members in (3, 4, 5):

@@ -121,6 +121,38 @@ check_ir: $(CHECK_DIR)/grid/analysis.txt
 check_ir_bad: $(CHECK_DIR)/bad_grid/analysis.txt
 	$(call check_expect_failure,ir,$(CHECK_PY) scripts/checks/check_ir.py --analysis $(<D),$(CHECK_DIR)/bad/ir.log)
 
+# HOT WIRES
+# The same grid, load and bars with the wires and vias at the rated junction
+# temperature. These run by name and are not part of checks.
+CHECK_HOT_C ?= 125
+CHECK_HOT_NAMES := em_hot ir_hot
+.PHONY: $(addprefix check_,$(CHECK_HOT_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_HOT_NAMES)))
+
+$(addprefix check_,$(CHECK_HOT_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_HOT_NAMES))): PNR_THREADS = $(CHECK_THREADS)
+$(addprefix $(CHECK_DIR)/,grid_hot/analysis.txt bad_grid_hot/analysis.txt): PNR_THREADS = $(CHECK_THREADS)
+
+$(CHECK_DIR)/grid_hot/analysis.txt: $(CHECK_DB) $(CHECK_ACTIVITY)/rate.txt scripts/checks/power_grid.tcl scripts/checks/open.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(CHECK_DB) CHECK_ACTIVITY=$(CHECK_ACTIVITY)/rate.txt CHECK_OUT=$(@D) CHECK_WIRE_C=$(CHECK_HOT_C) \
+	  $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+
+$(CHECK_DIR)/bad_grid_hot/analysis.txt: $(CHECK_DIR)/bad/grid.odb $(CHECK_ACTIVITY)/rate.txt scripts/checks/power_grid.tcl scripts/checks/open.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_ACTIVITY=$(CHECK_ACTIVITY)/rate.txt CHECK_OUT=$(@D) CHECK_WIRE_C=$(CHECK_HOT_C) \
+	  $(CHECK_PNR) scripts/checks/power_grid.tcl 2>&1 | tee $(@D)/grid.log
+
+check_em_hot: $(CHECK_DIR)/grid_hot/analysis.txt
+	$(CHECK_PY) scripts/checks/check_em.py --analysis $(<D) --lef $(CHECK_TECH_LEF) 2>&1 | tee $(CHECK_DIR)/em_hot.log
+
+check_em_hot_bad: $(CHECK_DIR)/bad_grid_hot/analysis.txt
+	$(call check_expect_failure,em,$(CHECK_PY) scripts/checks/check_em.py --analysis $(<D) --lef $(CHECK_TECH_LEF),$(CHECK_DIR)/bad/em_hot.log)
+
+check_ir_hot: $(CHECK_DIR)/grid_hot/analysis.txt
+	$(CHECK_PY) scripts/checks/check_ir.py --analysis $(<D) 2>&1 | tee $(CHECK_DIR)/ir_hot.log
+
+check_ir_hot_bad: $(CHECK_DIR)/bad_grid_hot/analysis.txt
+	$(call check_expect_failure,ir,$(CHECK_PY) scripts/checks/check_ir.py --analysis $(<D),$(CHECK_DIR)/bad/ir_hot.log)
+
 # UTILIZATION AND SIZE
 check_utilization:
 	@mkdir -p $(CHECK_DIR)

@@ -141,7 +141,14 @@ def main():
                 if ratio > 1.0:
                     failures.append((ratio, where, amps))
 
-    print(f"{judged} grid segments and vias judged at {arguments.load} times the analysed load "
+    wires = ""
+    record = os.path.join(arguments.analysis, "analysis.txt")
+    if os.path.exists(record):
+        with open(record) as handle:
+            for line in handle:
+                if line.startswith("wire_c "):
+                    wires = f", wires at {line.split()[1]} C"
+    print(f"{judged} grid segments and vias judged at {arguments.load} times the analysed load{wires} "
           f"against {arguments.derate:.0%} of the LEF's DC limit; {in_pins} inside pad and macro pins not judged")
     print(f"{'layer':<10} {'worst share of bar':>18}  {'current':>10}  where")
     for layer in order:

@@ -24,8 +24,9 @@ def main():
     supply = float(record["supply_v"])
     bar = arguments.limit * supply
     failed = False
+    wires = f", wires at {record['wire_c'].strip()} C" if "wire_c" in record else ""
     print(f"static drop at {arguments.load} times the analysed load ({record['toggle_rate'].strip()} toggles per clk cycle, "
-          f"corner {record['corner'].strip()}), bar {100 * arguments.limit:.1f}% of {supply:.2f} V = {1000 * bar:.1f} mV")
+          f"corner {record['corner'].strip()}{wires}), bar {100 * arguments.limit:.1f}% of {supply:.2f} V = {1000 * bar:.1f} mV")
     for net, ideal in (("VDD", supply), ("VSS", 0.0)):
         path = os.path.join(arguments.analysis, f"voltage_{net}.csv")
         if not os.path.exists(path):

@@ -29,6 +29,46 @@ set_power_activity -input -activity $toggle_rate
 report_power -corner typ
 report_power -corner typ -format json > $out/power.json
 
+# HOT WIRES
+# With CHECK_WIRE_C set, every grid layer's resistance goes from 27 C, where
+# the kit measures it, to that temperature by R(T) = R(27 C) (1 + TC1 (T - 27)).
+# The metals take TC1 from the SG13G2 Process Specification, section 2.13. It
+# gives no coefficient for vias, so the cuts take the 3530 ppm/K of the kit's
+# SPICE model for extracted wire resistance (Rparasitic). The power above
+# stays that of the typical corner.
+set wire_c ""
+set wire_scale ""
+if {[info exists ::env(CHECK_WIRE_C)]} {
+  set wire_c $::env(CHECK_WIRE_C)
+  if {![string is double -strict $wire_c]} {
+    error "CHECK_WIRE_C is no temperature: $wire_c"
+  }
+  set tc1_ppm {
+    Metal1 3400 Metal2 3500 Metal3 3500 Metal4 3500 Metal5 3500 TopMetal1 3700 TopMetal2 3800
+    Via1 3530 Via2 3530 Via3 3530 Via4 3530 TopVia1 3530 TopVia2 3530
+  }
+  # The database holds the resistance that the analysis would take, so it is
+  # scaled there and given again as the estimate, which the analysis reads first.
+  dict for {name ppm} $tc1_ppm {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "the technology has no layer $name"
+    }
+    set scale [expr {1.0 + $ppm * 1e-6 * ($wire_c - 27.0)}]
+    set cool [$layer getResistance]
+    set hot [expr {$cool * $scale}]
+    $layer setResistance $hot
+    if {[$layer getType] eq "CUT"} {
+      set_layer_rc -via $name -resistance [expr {$hot / 1000.0}]
+      puts [format "%-10s %8.4f ohm a cut at 27 C, %8.4f at %s C" $name $cool $hot $wire_c]
+    } else {
+      set_layer_rc -layer $name -resistance [expr {$hot / 1000.0 / ([$layer getWidth] / double($dbu))}]
+      puts [format "%-10s %8.4f ohm a square at 27 C, %8.4f at %s C" $name $cool $hot $wire_c]
+    }
+    lappend wire_scale $name=[format %.4f $scale]
+  }
+}
+
 # SOURCES
 # One source on the bond pad of each supply pad, on its top metal. The bus in
 # the pad ring belongs to the pad cells' pins, which the analysis takes as
@@ -121,4 +161,8 @@ puts $summary "corner typ"
 puts $summary "supply_v [dict get $corner_volts typ]"
 puts $summary "toggle_rate $toggle_rate"
 puts $summary "activity $activity_file"
+if {$wire_c ne ""} {
+  puts $summary "wire_c $wire_c"
+  puts $summary "wire_scale $wire_scale"
+}
 close $summary

@@ -21,7 +21,7 @@ CHECK_TECH_LEF := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CHECK_CELL_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_KIT)/sg13g2_io/lef/sg13g2_io.lef
 CHECK_TRUNK_ARGS = --tech-lef $(CHECK_TECH_LEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) --clock clk:spacing --clock lclk
 
-CHECK_NAMES := lclk trunks em ir utilization link_timing
+CHECK_NAMES := lclk trunks em ir em_hot ir_hot utilization link_timing
 .PHONY: checks checks_bad check_trunks_route $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
 checks: $(addprefix check_,$(CHECK_NAMES)) check_trunks_route
 checks_bad: $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
@@ -82,10 +82,13 @@ CHECK_SIM_MODELS := $(addprefix $(CHECK_KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.
 CHECK_ACTIVITY_ARGS := +test=workload +seed=1 +activity_vcd=../activity.vcd +activity_start_ns=0 \
   +activity_slice_ns=10000 +activity_gap_ns=10000 +activity_slices=100000
 
-$(CHECK_ACTIVITY)/rate.txt: scripts/checks/activity_window.sv scripts/checks/toggle_rate.py
+# With CHECK_ECO_PATCHES the run is that of the patched RTL and bench.
+CHECK_ECO_PATCHES ?=
+$(CHECK_ACTIVITY)/rate.txt: scripts/checks/activity_window.sv scripts/checks/toggle_rate.py $(CHECK_ECO_PATCHES)
 	rm -rf $(@D)/src
 	mkdir -p $(@D)/src
 	git archive HEAD rtl tb tests design.json | tar -x -C $(@D)/src
+	for patch in $(CHECK_ECO_PATCHES); do patch -d $(@D)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(@D)/src && python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  print("\n".join(sys.argv[1:] + design["files"] + design["bench"]["files"]))' \
 	  $(CHECK_SIM_MODELS) $(abspath scripts/checks/activity_window.sv) > files.f

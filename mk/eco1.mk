@@ -44,8 +44,11 @@ $(ECO1)/synth/starling.v: $(ECO1)/design.json tools/synth.tcl tools/tools.mk $(w
 	$(PIN) $(SYNTH_RUN) $(TOP) $(@D) constraints/func.sdc $(ECO1_RTL) 2>&1 | tee $(@D)/synth.log
 
 # CONES
-# The registers whose next state differs under random patterns, and the cells
-# that their new cones need beyond nets that the layout already has.
+# The registers whose next state differs, by random patterns over the design
+# and by SAT inside the patched unit, and the cells that their new cones need
+# beyond nets that the layout already has. The same cones carried into
+# release 1.0's synthesized netlist give the ECO's synthesized netlist
+# (patch/starling.v), the reference of the equivalence check.
 $(ECO1)/patch/edits.tcl: $(ECO1)/synth/starling.v build/flow/final/starling.def \
     scripts/eco/cone_patch.py
 	@mkdir -p $(@D)
@@ -53,7 +56,7 @@ $(ECO1)/patch/edits.tcl: $(ECO1)/synth/starling.v build/flow/final/starling.def 
 	  --layout build/flow/final/starling.v \
 	  --lef $(ECO1_KIT)/lef/sg13g2_stdcell.lef $(ECO1_KIT)/lef/sg13g2_io.lef $(foreach macro,$(ECO1_MACROS),$(ECO1_KIT)/lef/$(macro).lef) \
 	  --lib $(ECO1_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --scope u_core.u_spi. \
-	  --tcl $@ --report $(@D)/report.json 2>&1 | tee $(@D)/cone_patch.log
+	  --tcl $@ --report $(@D)/report.json --synth-out $(@D)/starling.v 2>&1 | tee $(@D)/cone_patch.log
 
 # LAYOUT
 # The ECO stage works on the released database and writes its own final
@@ -77,4 +80,20 @@ $(ECO1)/final/starling.gds: $(ECO1)/final/starling.def
 check_size_eco1: $(ECO1)/final/starling.def
 	python3 scripts/check_size.py --def $(ECO1)/final/starling.def
 
+
+
+# The cone carrier proves each patched register input equal to the new
+# netlist. Its bad input reuses the layout's nets by their drivers' names
+# alone, which picks up a gate that the layout's repairs rebuilt.
+.PHONY: eco1_cones_bad
+eco1_cones_bad: $(ECO1)/synth/starling.v
+	@mkdir -p $(ECO1)/patch_bad
+	@if python3 scripts/eco/cone_patch.py --trust-names --old build/flow/synth/starling.v --new $(ECO1)/synth/starling.v \
+	  --layout build/flow/final/starling.v \
+	  --lef $(ECO1_KIT)/lef/sg13g2_stdcell.lef $(ECO1_KIT)/lef/sg13g2_io.lef $(foreach macro,$(ECO1_MACROS),$(ECO1_KIT)/lef/$(macro).lef) \
+	  --lib $(ECO1_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --scope u_core.u_spi. \
+	  --tcl $(ECO1)/patch_bad/edits.tcl --report $(ECO1)/patch_bad/report.json > $(ECO1)/patch_bad/cone_patch.log 2>&1; then \
+	  echo "FAIL  the cone proof passed its bad input"; exit 1; fi
+	@grep '^FAIL  the patched' $(ECO1)/patch_bad/cone_patch.log || { echo "FAIL  the cone carrier stopped on its bad input without its verdict"; exit 1; }
+	@echo "the cone proof failed on its bad input, as it must"
 .DEFAULT_GOAL := $(ECO1_DEFAULT_GOAL)

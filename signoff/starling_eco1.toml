@@ -4,8 +4,13 @@ include = "signoff/starling.limits.toml"
 design = "build/eco1/design.json"
 patience = 3
 
+# The equivalence check's reference is the ECO's synthesized netlist: release
+# 1.0's synthesized netlist with the patched RTL's synthesized cones carried
+# in (scripts/eco/cone_patch.py proves each carried register input equal to
+# the patched RTL's own synthesis). Against that flat resynthesis, whose
+# dispatcher adders are built anew, 72 op_cmds points stay undecided.
 [files]
-synth = "build/eco1/synth/starling.v"
+synth = "build/eco1/patch/starling.v"
 def = "build/eco1/final/starling.def"
 gds = "build/eco1/final/starling.gds"
 
@@ -262,9 +267,10 @@ except = [
 
 # ECO GOALS
 # Bounds from the patched RTL's synthesized cones (build/eco1/patch/report.json):
-# 27 register inputs changed, 106 cells in their new cones and 139 in their old
-# cones in the released layout, with 364 and 399 pins. No released cell moves
-# or changes size; the new cells may take one repair buffer per changed input.
+# 27 register inputs changed, 107 cells in their new cones and 139 in their old
+# cones in the released layout, with 366 and 399 pins. No released cell moves
+# or changes size, the new cells may take one repair buffer per changed input,
+# and no more nets are rerouted than the two cones have pins.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -275,7 +281,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 133
+max = 134
 
 [[goal]]
 figure = "cells_removed"
@@ -283,4 +289,4 @@ max = 139
 
 [[goal]]
 figure = "nets_rerouted"
-max = 763
+max = 765

@@ -22,6 +22,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(sg13g2_(s?dfr|dll|dlh|s?lgcp|sighold|IOPad)|RM_)")
 NAME_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+SINKS = []
 
 
 # NETLISTS
@@ -217,6 +218,7 @@ class Miter:
 
     def __init__(self, old, new, functions):
         self.structures = {"old": old, "new": new}
+        self.cache = {}
         self.functions = functions
         self.tables = {}
 
@@ -255,6 +257,12 @@ class Miter:
         return number
 
     def differ(self, old_net, new_net):
+        if (old_net, new_net) in self.cache:
+            return self.cache[(old_net, new_net)]
+        self.cache[(old_net, new_net)] = self.solve(old_net, new_net)
+        return self.cache[(old_net, new_net)]
+
+    def solve(self, old_net, new_net):
         state = {"vars": {}, "clauses": [], "todo": []}
         a = self.variable("old", old_net, state)
         b = self.variable("new", new_net, state)
@@ -358,6 +366,101 @@ class Structure:
         return self.keys[net]
 
 
+# PATCHED SYNTHESIS
+# The old synthesized netlist with the same new cones and the dead old gates
+# swept, written by editing its text so that everything else stays as it was.
+INSTANCE = re.compile(r"^  (\S+) (\\\S+ |\S+) \(\n(.*?)\);\n", re.S | re.M)
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_patched_synthesis(args, old, directions, cells, connections, changed, old_anchor, old_name_of):
+    def old_name(net):
+        return old_name_of.get(net, net)
+
+    pins = {instance: dict(old.pins[instance]) for instance in old.pins}
+    for name in cells:
+        pins[name] = {}
+    for instance, pin, net in connections:
+        pins[instance][pin] = old_name(net)
+    dead_start = []
+    sink_edits = {}
+    new_net_of = {}
+    for instance, pin, net in connections:
+        new_net_of[net] = old_name(net)
+    for name, pin, new_net in changed:
+        instance = old_anchor[name]
+        dead_start.append(pins[instance][pin])
+        sink_edits[(instance, pin)] = None
+    # The sinks take the nets that the connections gave the cone outputs
+    sink_nets = {}
+    for (name, pin, new_net), sink in zip(changed, SINKS):
+        sink_nets[(old_anchor[name], pin)] = old_name(sink[2])
+    for key, net in sink_nets.items():
+        pins[key[0]][key[1]] = net
+
+    # Sweep the gates that nothing reads any more
+    readers = defaultdict(int)
+    driver = {}
+    masters = dict(old.cells)
+    masters.update(cells)
+    for instance, connection in pins.items():
+        for pin, net in connection.items():
+            if directions[masters[instance]].get(pin) == "OUTPUT":
+                driver[net] = instance
+            else:
+                readers[net] += 1
+    outputs = set(old.outputs)
+    removed = set()
+    queue = list(dead_start)
+    while queue:
+        net = queue.pop()
+        if readers[net] or net in outputs:
+            continue
+        instance = driver.get(net)
+        if instance is None or instance in removed or SEQUENTIAL.match(masters[instance]) or instance in cells:
+            continue
+        removed.add(instance)
+        for pin, input_net in pins[instance].items():
+            if directions[masters[instance]].get(pin) != "OUTPUT":
+                readers[input_net] -= 1
+                queue.append(input_net)
+
+    text = open(args.old).read()
+
+    def edit(match):
+        master, name = match.group(1), match.group(2).strip()
+        instance = name[1:] if name.startswith("\\") else name
+        if instance in removed:
+            return ""
+        block = match.group(0)
+        for (sink, pin), net in sink_nets.items():
+            if sink == instance:
+                block, count = re.subn(r"(\.%s\()[^)]*(\))" % re.escape(pin),
+                                       lambda m: m.group(1) + verilog_name(net) + m.group(2), block)
+                if count != 1:
+                    raise SystemExit(f"cannot rewire {instance}/{pin} in {args.old}")
+        return block
+
+    text, count = INSTANCE.subn(edit, text)
+    if count != len(old.cells):
+        raise SystemExit(f"read {count} instances of {len(old.cells)} in {args.old}")
+    added = []
+    for net in sorted(set(n for _, _, n in connections if n.startswith(args.prefix))):
+        added.append(f"  wire {verilog_name(net)};\n")
+    for name, master in sorted(cells.items()):
+        body = ",\n".join(f"    .{pin}({verilog_name(net)})" for pin, net in sorted(pins[name].items()))
+        added.append(f"  {master} {verilog_name(name)} (\n{body}\n  );\n")
+    head, tail = text.rsplit("endmodule", 1)
+    with open(args.synth_out, "w") as out:
+        out.write(head + "".join(added) + "endmodule" + tail)
+    print(f"patched synthesis: {len(cells)} cells added, {len(removed)} removed, {len(sink_nets)} register inputs moved")
+
+
 # PATCH
 def main():
     parser = argparse.ArgumentParser()
@@ -370,6 +473,9 @@ def main():
     parser.add_argument("--width", type=int, default=65536, help="random patterns a net")
     parser.add_argument("--match", choices=["structure", "function"], default="structure")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--synth-out", help="also write the old synthesized netlist with the same cones carried in")
+    parser.add_argument("--trust-names", action="store_true",
+                        help="reuse layout nets by their drivers' names without a proof (the final proof's bad input)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -401,6 +507,8 @@ def main():
     outside = []
     exact_only = []
     miter = Miter(old_structure, new_structure, functions)
+    layout_miter = Miter(Structure(layout, directions, {}), new_structure, functions)
+    rejected = []
     for name, new_instance in sorted(new_anchor.items()):
         old_instance = old_anchor[name]
         master = new.cells[new_instance]
@@ -466,9 +574,15 @@ def main():
         if old_net is None or layout_net(old_net) is None:
             old_net = old_net_of_word.get(new_simulation.value(net)) if old_net_of_word else None
         target = layout_net(old_net) if old_net is not None else None
+        # The layout's repairs may have rebuilt a gate under its old name, so
+        # a net is reused only where it is proved equal to the new one.
+        if target is not None and not args.trust_names and layout_miter.differ(target, net):
+            rejected.append(target)
+            target = None
         if target is not None:
             reused[net] = target
             net_name[net] = target
+            old_name_of[target] = old_net
             return target
         driver = new_structure.driver.get(net)
         if driver is None or driver[0] == "PORT":
@@ -479,6 +593,7 @@ def main():
             layout_instance = layout_anchor[anchor(instance)]
             target = layout.pins[layout_instance][pin]
             net_name[net] = target
+            old_name_of[target] = old.pins[old_anchor[anchor(instance)]][pin]
             return target
         created = args.prefix + instance.strip("_").replace(".", "_")
         target = args.prefix + net.strip("_").replace(".", "_").replace("[", "_").replace("]", "")
@@ -493,14 +608,36 @@ def main():
         connections.append((created, pin, target))
         return target
 
+    old_name_of = {}
     sys.setrecursionlimit(100000)
-    sinks = []
+    sinks = SINKS
     for name, pin, net in changed:
         if name == "PORT":
             raise SystemExit(f"output port {pin} changed; the patch expects only internal changes")
         layout_instance = layout_anchor[name]
         old_net = layout.pins[layout_instance].get(pin)
         sinks.append((layout_instance, pin, realise(net), old_net))
+
+    # The patched layout's changed inputs, proved equal to the new netlist's
+    patched = Netlist.__new__(Netlist)
+    patched.cells = dict(layout.cells)
+    patched.pins = {instance: dict(pins) for instance, pins in layout.pins.items()}
+    patched.inputs, patched.outputs = layout.inputs, layout.outputs
+    for name, master in cells.items():
+        patched.cells[name] = master
+        patched.pins[name] = {}
+    for instance, pin, net in connections:
+        patched.pins[instance][pin] = net
+    for instance, pin, net, _ in sinks:
+        patched.pins[instance][pin] = net
+    proof = Miter(Structure(patched, directions, {}), new_structure, functions)
+    for (name, pin, new_net), (instance, _, net, _) in zip(changed, sinks):
+        if proof.differ(net, new_net):
+            raise SystemExit(f"FAIL  the patched {instance}/{pin} differs from the new netlist")
+    print(f"{len(sinks)} patched register inputs proved equal to the new netlist")
+
+    if args.synth_out:
+        write_patched_synthesis(args, old, directions, cells, connections, changed, old_anchor, old_name_of)
 
     # Bounds for the frozen figures: the old cones of the changed inputs in
     # the layout, and the pins of the new and old cones.
@@ -541,6 +678,7 @@ def main():
         "cells_added": len(cells),
         "cells_by_master": dict(sorted(defaultdict(int, {m: list(cells.values()).count(m) for m in set(cells.values())}).items())),
         "nets_reused": len(reused),
+        "nets_not_reused": rejected,
         "old_cone_cells": len(old_cone),
         "cone_pins": new_pins,
         "old_cone_pins": old_pins,

@@ -141,7 +141,6 @@ module spi_regs (
   logic        ports_stopped;
   logic        wants_special;
   logic        control_refused;
-  logic        config_refused;
 
   spi_slave u_slave (
     .spi_clk        (spi_clk),
@@ -209,11 +208,6 @@ module spi_regs (
   assign ports_stopped = host_reset && drive_reset && host_lanes_stopped && drive_lanes_stopped;
   assign wants_special = (command_data[2] && !datapath_reset) || command_data[5];
   assign control_refused = wants_special && (!ports_stopped || (command_data[2] && command_data[5]));
-  // A CONFIG write is refused as a whole when its member count lies outside
-  // 3 to 5, or differs from the current count while the datapath is not held
-  // in reset with both ports stopped: no command or row may see two counts.
-  assign config_refused = command_data[2:0] < 3'd3 || command_data[2:0] > 3'd5 ||
-                          (command_data[2:0] != cfg_member_count && !(datapath_reset && ports_stopped));
 
   // READ DATA
   always_comb begin
@@ -391,13 +385,11 @@ module spi_regs (
             end
           end
           ADDR_CONFIG: begin
-            if (config_refused) begin
-              refused <= 1'b1;
-            end else begin
+            if (command_data[2:0] >= 3'd3 && command_data[2:0] <= 3'd5) begin
               cfg_member_count <= command_data[2:0];
-              cfg_failed_members <= command_data[12:8] | hw_failed_set;
-              cfg_timeout <= command_data[31:16];
             end
+            cfg_failed_members <= command_data[12:8] | hw_failed_set;
+            cfg_timeout <= command_data[31:16];
           end
           ADDR_HOST_MBOX: begin
             host_mbox_release <= command_data[0];

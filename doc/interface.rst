@@ -318,6 +318,8 @@ resource, the outcome is as follows.
      - Order free. Firmware uses only the five reserved slots.
    * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``
      - Refused.
+   * - A member failed by the chip and a ``CONFIG`` write in the same ``clk`` cycle
+     - The chip's failed bit is kept, whether the write is served or refused.
 
 Buffer slots
 ------------

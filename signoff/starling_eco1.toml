@@ -175,16 +175,17 @@ mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# XOR LATENCY
+# INNER CHECKERS
 # The design's bench also runs on the netlists, which lack the chip's hierarchy,
 # so it may not reach inside. A second build binds the checker of the 8-cycle
-# XOR bound into the stripe buffer. It counts in coverage and mutants, though
-# not at a release.
+# XOR bound into the stripe buffer and the checker of the dispatcher's tag
+# indexes into the dispatcher, and runs all twelve runs. It counts in coverage
+# and mutants, though not at a release.
 [[extra_bench]]
 top = "starling_tb"
-files = ["build/eco1/src/tb/starling_tb_pkg.sv", "build/eco1/src/tb/drive_model.sv", "build/eco1/src/tb/firmware.sv", "build/eco1/src/tb/host_model.sv", "build/eco1/src/tb/lane_companion.sv", "build/eco1/src/tb/link_meter.sv", "build/eco1/src/tb/scoreboard.sv", "build/eco1/src/tb/spi_master.sv", "build/eco1/src/tb/starling_tb.sv", "build/eco1/src/tb/xor_latency_check.sv"]
+files = ["build/eco1/src/tb/starling_tb_pkg.sv", "build/eco1/src/tb/drive_model.sv", "build/eco1/src/tb/firmware.sv", "build/eco1/src/tb/host_model.sv", "build/eco1/src/tb/lane_companion.sv", "build/eco1/src/tb/link_meter.sv", "build/eco1/src/tb/scoreboard.sv", "build/eco1/src/tb/spi_master.sv", "build/eco1/src/tb/starling_tb.sv", "build/eco1/src/tb/xor_latency_check.sv", "build/eco1/src/tb/tag_index_check.sv"]
 inc = ["build/eco1/src/tb"]
-plusargs = ["+test=degraded +seed=1"]
+plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1"]
 timescale = "1ns/1ps"
 
 # FROZEN LAYOUT

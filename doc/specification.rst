@@ -468,6 +468,25 @@ again.
        a port reset
      - Is picked but never sent, since its member has failed
 
+Tag indexes are six bits wide, so synthesis warns that 21 reads of the
+60-entry tag arrays (``tag_state``, ``tag_owner``, ``tag_new_list``,
+``tag_data_bad``, ``tag_reissued`` and ``tag_free``) can pass the end. None
+of them is used with an index of 60 or more:
+
+* The end pick, the transmit pick and the tag whose list is freed come from
+  searches over tags 0 to 59.
+* The free tag search reads member x 12 + 0 to 11 and skips tags past the
+  end. Its result is taken only for the lists of members 0 to 4.
+* A DMA Setup and the start of read data name member x 12 + drive tag. A
+  DMA Setup counts only with a drive tag below 12 from a member below the
+  member count, and read data only for such a member with the read tag that
+  its DMA Setup set.
+
+Where these conditions do not hold, the value read is free and nothing
+depends on it. The second build of the testbench binds a checker into the
+dispatcher that asserts these bounds in every ``clk`` cycle of the twelve
+runs.
+
 Host data phases
 ~~~~~~~~~~~~~~~~
 

@@ -25,11 +25,14 @@ module tag_index_check
   string  names [GROUPS] = '{"free tag search", "list free", "end pick", "transmit pick",
                               "DMA Setup", "read data start"};
   longint uses [GROUPS];
+  int     highest [GROUPS];
   longint errors;
 
   initial begin
-    foreach (uses[g])
+    foreach (uses[g]) begin
       uses[g] = 0;
+      highest[g] = -1;
+    end
     errors = 0;
   end
 
@@ -37,6 +40,8 @@ module tag_index_check
     if (!used)
       return;
     uses[group]++;
+    if (index > highest[group])
+      highest[group] = index;
     if (index < TAGS)
       return;
     errors++;
@@ -63,7 +68,7 @@ module tag_index_check
   final begin
     if ($test$plusargs("tag_index_counts"))
       foreach (uses[g])
-        $display("tag index: %s, %0d uses checked", names[g], uses[g]);
+        $display("tag index: %s, %0d uses checked, highest tag %0d", names[g], uses[g], highest[g]);
   end
 
 endmodule

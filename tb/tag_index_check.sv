@@ -46,7 +46,7 @@ module tag_index_check
       return;
     errors++;
     if (errors <= 10)
-      $error("tag index: %s uses tag %0d of %0d at %0t", names[group], index, TAGS, $time);
+      $error("tag index: %s uses tag %0d, beyond the %0d tags, at %0t", names[group], index, TAGS, $time);
   endfunction
 
   // The search reads tags from member * 12 up to member * 12 + 11 and skips any past the end,

@@ -287,10 +287,16 @@ Each case below was worked through on the specification and on the patched
 RTL. The reference model's self-check (``--check``) was run on this state
 and passed (98,414 checks, none failed). The register file cases C4, C5,
 C12 and C13, and C11 with a count of 6, were also run in a short simulation
-of ``spi_regs`` alone, which is not part of the bench and is not kept. None of the twelve bench
-runs has been run on the patched RTL. The bench runs named below are
-planned tests, which the bench does not yet hold, unless the row says
-otherwise. C4, C5, C6, C13, C14 and C16 are open.
+of ``spi_regs`` alone, which is not part of the bench and is not kept.
+
+The faults C5, C6 and C13 are fixed in the release 1.1 register file, and
+the bench of release 1.1 (the bench patch under ``eco/``) covers the rows
+as the last column gives. The cases named there are described in the
+testbench notes, sections Register review cases and Member count cases.
+Each of their refusal and register checks was seen to fail on release
+1.0's RTL. The twelve runs pass on the release 1.1 RTL in sign-off's bench
+check (run 18). C4 is closed in the specification, C14 stays open as a
+minor difference of wording, and C16 is fixed in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -305,72 +311,72 @@ otherwise. C4, C5, C6, C13, C14 and C16 are open.
      - Bring-up after ``rst_n`` at 3, 4 and 5 members. The count is 3 after ``rst_n`` and ``STATUS`` reads 03h. A ``CONFIG`` write of 3 with the timeout and failed members is served without a datapath reset. A write of 4 or 5 is refused until firmware sets the datapath reset with both port resets set, and is then taken, and the dispatcher takes it on the first ``clk`` edge after the datapath reset releases
      - Agrees
      - None needed
-     - Reference model self-check (counts 3 to 5 in the datapath reset). Planned: ``basic`` and ``mbist`` at 5, ``resets`` at 4, ``stream`` at 3, once the bench's bring-up uses the sequence (C16)
+     - Reference model self-check (counts 3 to 5 in the datapath reset). Every run's bring-up uses the sequence, at 5 members in ``basic``, 4 in ``resets`` and 3 in ``stream``. Member count cases B1 and C1 in ``mbist``
    * - C2
      - Degraded rerun. A member read fails, the chip sets the member's failed bit and the row reruns as a degraded read with the dispatcher's count, which cannot change meanwhile. Firmware then writes ``CONFIG`` with the same count and the member's bit, and the write is served. A later count change needs both port resets and the datapath reset, which abort or clear every row first
      - Agrees
      - None needed
-     - Reference model self-check (same count and a failed member served mid-traffic). Planned: ``degraded``, ``errors``
+     - Reference model self-check (same count and a failed member served mid-traffic). ``degraded`` and ``errors`` on the release 1.1 RTL
    * - C3
      - Firmware marks a member failed in mid-traffic with a ``CONFIG`` write of the same count. The write is served, the member's outstanding commands end (``T_END_SKIP``), its reads are planned again and its writes end as degraded writes, as the design specification gives under Member commands and their ends
      - Agrees
      - None needed
-     - Planned: ``errors``
+     - Member count case D1 in ``mbist`` (member 2 marked failed with reads in flight, then one-sector and whole-chunk degraded reads)
    * - C4
      - The chip sets a failed bit in the same ``clk`` cycle as a served ``CONFIG`` write. The register file takes the written field OR ``hw_failed_set``, so the chip's bit is kept. With a refused write the bit is set as the interface specification says. The specification gives the outcome for the refused write only
      - Agrees. Minor gap in the specification
-     - Open. A row in the Ordering table should state that a failed bit set by the chip in the cycle of a ``CONFIG`` write is kept
+     - Fixed in the specification. The Ordering table states that a failed bit set by the chip in the cycle of a ``CONFIG`` write is kept
      - None at the pins, since the bench cannot place an SPI write in a given ``clk`` cycle. Register file simulation only
    * - C5
      - The chip fails member 1 after a failed write and its bit reaches ``CONFIG`` at a ``clk`` edge. A ``CONFIG`` write that firmware built from an earlier read (same count, failed field 0, for example to change the timeout) lands one cycle or more later. It is served and clears bit 1, and the dispatcher takes member 1 as healthy from the next edge. The row ended without member 1's write, so a later read of that chunk returns old data with no error. Release 1.0 did the same
      - Serious
-     - Open. Proposed: outside the datapath reset a ``CONFIG`` write only adds failed members (the written bits are ORed into the present ones), and failed bits are cleared only while ``STATUS[2:0]`` reads 111b, as for the count. Firmware cannot avoid the race alone, because a read and a write over SPI are not atomic
-     - None. Planned once the fix is made: reference model self-check, and a stale write after a failure in ``errors``
+     - Fixed in release 1.1. Outside the datapath reset a ``CONFIG`` write only adds failed members (the written bits are ORed into the present ones), and failed bits are cleared only inside the datapath reset. Firmware cannot avoid the race alone, because a read and a write over SPI are not atomic
+     - Reference model self-check (stale write keeps the bit). Register review case 5 in ``stream``, which fails on release 1.0 (``CONFIG`` shows failed members 00000, expected 00010)
    * - C6
      - Firmware returns member 2 to service by clearing its failed bit with a write of the same count while a degraded write planned without member 2's chunk is in flight. The row keeps its plan and ends without writing member 2, which now reads as healthy and holds the old chunk. This is the same hazard of one row seeing two configurations that the release removes for the count, and no section says when a failed bit may be cleared or how a member is rebuilt
      - Serious
-     - Open. Clear failed bits only inside the datapath reset (the rule of C5), and state in the integration notes that every row of a returned member is rebuilt or rewritten before it is read
-     - None. ``degraded`` clears failed bits only while the chip is idle
+     - Fixed in release 1.1 by the rule of C5. The integration notes state that every row of a returned member is rebuilt or rewritten before it is read
+     - Reference model self-check (clear inside the datapath reset). Register review case 6 in ``stream``, which fails on release 1.0. The bench clears failed bits only through the datapath reset
    * - C7
      - First cycle after ``rst_n``. The register file leaves reset within 3 ``clk`` cycles, and the first SPI write can land no sooner than about 4.2 us after ``rst_n`` rises, so no ``CONFIG`` write falls in that cycle. The earliest write of count 3 is served, and one of 4 or 5 is refused because the datapath reset is clear after ``rst_n``
      - Agrees
      - None needed
-     - Planned: ``minreset``, with the earliest write after ``rst_n`` (see C16)
+     - ``minreset`` writes ``CONFIG`` at the earliest after ``rst_n`` and checks a field that the write keeps (see C16)
    * - C8
      - First cycle after a port reset ends. A port reset cannot be cleared while the datapath reset is active, so a count write after it always sees the datapath reset clear and is refused. A write that keeps the count is served
      - Agrees
      - None needed
-     - Planned: ``release``
+     - Reading the RTL and the reference model's self-check. No bench case writes a count right after a port reset ends
    * - C9
      - First cycle after the datapath reset ends. The ``CONTROL`` write clears ``datapath_reset`` at a ``clk`` edge and ``config_refused`` reads the cleared bit from the next cycle, so a count write is refused, as the Resets section states. The datapath leaves reset one cycle later (``dp_release_q``). Register writes are at least one SPI transfer apart (about 4.1 us, 470 ``clk`` cycles), so the bench can reach only the earliest write after the clearing write
      - Agrees
      - None needed
-     - Reference model self-check (count write after the datapath reset refused). Planned: ``resets`` with the earliest write. The first cycle itself is checked only by reading the RTL
+     - Reference model self-check (count write after the datapath reset refused). Member count case E1 in ``mbist``, with the earliest write after the clearing one. The first cycle itself is checked only by reading the RTL
    * - C10
      - MBIST. A count write while MBIST runs with the datapath reset clear is refused, and one that keeps the count is served. The datapath reset that follows MBIST is accepted with both port resets still set, and a count written inside it is taken, as the integration notes allow. A datapath reset set while MBIST runs is also accepted, because MBIST holds the ports stopped, and a count written then is taken, which is safe with the datapath held in reset
      - Agrees
      - None needed
-     - Planned: ``mbist``
+     - ``mbist``: register review case 13 after MBIST and member count case C2 (four members inside the datapath reset that follows MBIST, with traffic on the new layout). No case writes a count while MBIST runs
    * - C11
      - Counts 0, 1, 2, 6 and 7 written with ``STATUS[2:0]`` at 111b are refused, the fields keep their values and ``STATUS.refused`` is set
      - Agrees
      - None needed
-     - Reference model self-check (all five values, in and out of the datapath reset). Planned: ``resets``
+     - Reference model self-check (all five values, in and out of the datapath reset). Member count cases B1 (0, 2, 6 and 7 inside the datapath reset) and B2 (6 in traffic) in ``mbist``
    * - C12
      - ``STATUS.refused`` already set. A refused ``CONFIG`` or ``CONTROL`` write leaves it set, a served ``CONFIG`` write does not clear it, and only a ``CONTROL`` write that is accepted clears it, as the register table now states. Release 1.0's table said that any ``CONTROL`` write clears it, which the RTL never did. Note that a served write in mid-traffic cannot be told from a refused one while the flag is set, so firmware reads ``CONFIG`` back
      - Agrees
      - None needed
-     - Reference model self-check (flag kept over a served write, cleared by an accepted ``CONTROL`` write). ``mbist`` already checks the flag after a refused MBIST start. Planned: ``resets`` for a refused ``CONTROL`` write with the flag set
+     - Reference model self-check (flag kept over a served write, cleared by an accepted ``CONTROL`` write). ``mbist`` checks the flag after a refused MBIST start, and every member count case clears it with an accepted ``CONTROL`` write before the next refusal
    * - C13
      - With both port resets set and both lanes stopped, firmware writes ``CONTROL`` 0000_0006h. The write is accepted, and ``host_reset`` takes bit 0 OR ``hold_ports``, which is computed before the write, so ``CONTROL`` reads 06h. The host port runs while the completion unit is held in reset, and its ``host_rx_msg_ready`` is high with ``reply_count_q`` at 0, so a queued command is taken and lost without a Register D2H. Writing 0000_0022h starts MBIST with the host port running, the case of R9. The Resets section ignores such writes only "while the datapath reset or MBIST is active", which misses the write that starts them. The design specification's claim under Mapping that the next command reaches the mapper only after a later ``CONTROL`` write does not hold here. The count rule still holds, because ``config_refused`` needs both port resets set. Release 1.0 did the same
      - Moderate. The documented sequences keep both port resets set
-     - Open. Proposed: a ``CONTROL`` write that sets ``datapath_reset`` or ``mbist_start`` also holds both port resets, and the Resets section says so
-     - None. Planned: ``resets`` and ``mbist`` (write 06h and 22h, read ``CONTROL``)
+     - Fixed in release 1.1. A ``CONTROL`` write that sets ``datapath_reset`` or ``mbist_start`` also holds both port resets, and the Resets section says so
+     - Register review case 13 in ``mbist`` (writes 06h and 22h, reads ``CONTROL`` and sends a host command that must stay unanswered), which fails on release 1.0 (``CONTROL`` reads 06h, expected 07h)
    * - C14
      - The specification takes a new count while ``STATUS[2:0]`` reads 111b, and so does the reference model. The RTL also needs ``host_reset`` and ``drive_reset`` set. The two differ only after the write of C13, for the few ``lclk`` cycles before the released port's lanes read running, which is shorter than one SPI transfer. The RTL is the stricter
      - Minor
-     - Open. State both conditions the same way, or make them equal by the fix of C13
-     - None needed once C13 is fixed
+     - Open. With the fix of C13 a write that starts the datapath reset keeps both port resets, so the two conditions differ only in wording
+     - None
    * - C15
      - The mapper clamps a count below 3 to 3 and above 5 to 5, while the dispatcher registers the count without a clamp. The register holds only 3 to 5 (reset 3, every other value refused), as in release 1.0, so the clamp never acts and both units always see one count
      - Agrees
@@ -379,14 +385,14 @@ otherwise. C4, C5, C6, C13, C14 and C16 are open.
    * - C16
      - The release 1.0 bench writes the count with a plain ``CONFIG`` write at bring-up and when a run lays the array out again, with changes between 3 and 5 inside one run. Under the patched RTL these writes are refused, so the chip keeps 3 members while the scoreboard lays out 4 or 5, and the later writes of failed members carry the refused count and are refused too. The ``minreset`` check that writes count 5 and expects 3 after a reset pulse behind the write passes now whether or not the reset acts
      - Moderate (bench)
-     - Open. The bench's firmware sets every new count through the member count sequence, and ``minreset`` checks a field that a write keeps, such as the timeout
-     - All twelve runs, planned with the bench patch
+     - Fixed in the release 1.1 bench. Its firmware sets every new count and clears every failed bit through the datapath reset sequence, and ``minreset`` checks the timeout and a failed member
+     - All twelve runs on the release 1.1 RTL
 
 The requirements still hold with the changed interface. Three to five
 members are served, and firmware sets any count with the sequence in the
-Resets section. Two of the requirements are not yet met. The outcome of a
-firmware write and a hardware failure meeting on ``CONFIG`` is not fully
-specified (C4, C5), and a port can accept a transfer while the logic
-behind it is in reset (C13). The first ``clk`` cycle after the datapath
+Resets section. The two gaps that the first reading found are closed in
+release 1.1: a firmware write and a hardware failure meeting on ``CONFIG``
+keep the failure (C4, C5), and a port no longer accepts a transfer while
+the logic behind it is in reset (C13). The first ``clk`` cycle after the datapath
 reset and after ``rst_n`` cannot carry an SPI write, so those cases are
 tested at the earliest write instead (C7, C9).

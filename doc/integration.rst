@@ -13,9 +13,11 @@ design specification. These notes give what the chip team needs around
 them: the views, corners and modes, the board, the firmware, and what is
 still open.
 
-The design is signed off as release 1.0 (see Open items). The figures below come from
-run 17, a clean ``make signoff`` of ``50124d2`` (the RTL of its second
-freeze, ``280d786``), unless they name another run.
+Release 1.1 is release 1.0's layout with a functional ECO in the register
+file (section Member count below). The figures below come from run 18, a
+clean ``make signoff`` on the release 1.1 configuration, which builds
+release 1.0's layout from the RTL of its second freeze (``280d786``) and
+then the ECO on it, unless they name another run. Release 1.0 is run 17.
 
 Hand-off views
 --------------
@@ -204,13 +206,13 @@ The data sheet's figures come from ``make check_link_timing`` on the
 finished layout, at the package pins with the board's 10 pF, at the slow
 and fast corners. The record Link-port timing of run 09, kept with the
 layout checks, gives the method and the comparison with sign-off, which
-has not been repeated on run 17. Figures
+has not been repeated since. Figures
 are in ns from the clock's edge at its own pin. Input setup and hold
 include the clock uncertainty, and output valid and hold times are
 arrivals. For ``spi_cs_n`` the setup figure is the recovery of the SPI
 shifter's clear.
 
-.. list-table:: Run 17, worst pin of each group
+.. list-table:: Run 18, worst pin of each group
    :header-rows: 1
 
    * - Pins
@@ -256,7 +258,8 @@ holds the board driver's 0.15 ns into the ``lclk`` pin. Run 15 had
 0.246 ns there. The transmit pad registers now take their clock about
 0.15 ns later, so that they lie within sign-off's port window of the mean
 of all ``lclk`` registers (see the design specification, section Clock
-structure). Sign-off read the same outputs at +0.103 ns.
+structure). Sign-off read the same outputs at +0.103 ns. The ECO of release
+1.1 left every figure of this table as it was in run 17.
 
 Clocks and resets
 -----------------
@@ -389,7 +392,7 @@ MBIST runs a March test with two data backgrounds over all 14 macros at the
    pointed into them.
 5. Reload the reserved slots, since the stripe buffer was overwritten too.
 
-The gate-level check of run 17 ran this sequence over SPI on the final
+The gate-level check of run 18 ran this sequence over SPI on the final
 netlist. MBIST passed on all 14 macros and flagged a stuck output bit
 forced into bank 5 (``MBIST_FAIL`` 0x20).
 
@@ -455,7 +458,7 @@ corrupt the chains. The SPI domain then shifts on ``clk``.
    * - Chain
      - Scan in
      - Scan out
-     - Length in run 17
+     - Length in run 18
    * - 0 to 3
      - ``host_rx_data[0]`` to ``[3]``
      - ``host_tx_data[0]`` to ``[3]``
@@ -471,7 +474,7 @@ to the other. A latch holds the last bit for half a cycle. Clock gates let
 their registers shift through a test enable on ``scan_en``. The SRAMs are in
 no chain. A full load of the longest chain takes 1,664 cycles, 83.2 us at
 20 MHz. The flush of all eight chains through their pads passed in the
-gate-level check on run 17.
+gate-level check on run 18.
 
 Power
 -----
@@ -489,18 +492,23 @@ Power
        netlist's own activity with extracted parasitics. The testbench's
        workload run gives the window, 21.8 us to 454.6 us, in which both
        ports are saturated with queued small writes and degraded reads.
-   * - Own grid check, run 17
+   * - Own grid check, run 18
      - 171 mW, of which 94 mW in the SRAMs
      - Typical corner. The busiest 10 us slice of the same workload, run on
-       the RTL, gives 0.01704 toggles per bit and ``clk`` cycle, which is
+       the RTL, gives 0.01774 toggles per bit and ``clk`` cycle, which is
        applied to every net that is not a clock. Clocks run at full rate
        with every clock gate open, which overstates the clock and SRAM
        power. The limits are then checked at 1.25 times this figure.
 
-At 1.25 times the own check's power the drop is 14.8 mV (1.23%) on
-``VDD`` and 16.2 mV (1.35%) on ``VSS``, against 2%. Supply current in every
-grid piece is within half the LEF's DC limit, at most 39.9% of that bar
-(TopMetal1 onto the south ``VSS`` pad rail). Run 15, before the row end
+At 1.25 times the own check's power the drop is 14.8 mV (1.24%) on
+``VDD`` and 16.3 mV (1.36%) on ``VSS``, against 2%. Supply current in every
+grid piece is within half the LEF's DC limit, at most 40.0% of that bar
+(TopMetal1 onto the south ``VSS`` pad rail). The part is rated at 125 C
+junction, so the same analysis also runs with every wire and via at 125 C,
+scaled by the kit's temperature coefficients (3400 to 3800 ppm/K for the
+metals, 3530 ppm/K for the vias). The drop is then 20.0 mV (1.66%) on
+``VDD`` and 21.9 mV (1.83%) on ``VSS``, and the worst current stays at 40.0%
+of its bar, since the current does not depend on the wires. Run 15, before the row end
 straps, read 2.14% on ``VDD`` at the spine's east edge.
 
 Estimates
@@ -521,10 +529,10 @@ Estimates
 Open items
 ----------
 
-The design is signed off (release 1.0, run 17): ``make signoff`` gave
-SIGNOFF PASS with every own check passing, and the release run gave
-SIGNOFF PASS with nothing pending. The items below have no failing bar
-but leave little room or stay short of an aim.
+Release 1.1 is signed off (run 18): ``make signoff`` gave SIGNOFF PASS
+with every own check passing on the ECO's layout and netlist, and the
+release run gave SIGNOFF PASS with nothing pending. The items below have no failing bar but leave little room or
+stay short of an aim.
 
 .. list-table::
    :header-rows: 1
@@ -537,14 +545,18 @@ but leave little room or stay short of an aim.
      - 0.037 ns at the package pins on ``drive_tx_data[12]`` at the slow
        corner (+0.103 ns at sign-off), against 0.246 ns in run 15, the cost
        of bringing the transmit registers within sign-off's port window
-     - 17, own check and sign-off
+     - 18, own check and sign-off
+   * - Hold margin
+     - +0.0094 ns at sign-off at the fast corner, on a scan path into the
+       register file (run 17: +0.0099 ns on the same path)
+     - 18, sign-off
    * - Testbench run time
-     - About 38 s for the twelve runs on an idle machine against an aim of
-       30 s, and 51 s in sign-off beside its other checks. Sign-off's 40 s
-       is a guide, not a bar
-     - testbench on 50124d2
-   * - Drive-lane cases
-     - Cases 23 to 30 reach the bound of design review D13 and pass. An
-       NCQ error in a Register D2H and a failure by another command of the
-       member are not among the events that case 29 drives
-     - testbench on 50124d2
+     - 1,419,200 ``clk`` cycles for the twelve runs of the release 1.1
+       bench, about 45 s on an idle machine by scaling, over sign-off's
+       40 s guide, which is a note and not a bar. Most of the growth is
+       the datapath reset that every clear of a failed bit now needs
+     - 18, sign-off's bench check
+   * - Control mutants
+     - 14 of 20 caught, exactly the bar. Mutants 96 and 107 change nothing
+       at the pins; 94, 100, 106 and 109 survive the design's bench
+     - 18, sign-off's mutants check

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. The figures in ``signoff.csv`` are
-written by the sign-off command's ``--record`` option, from its run on the
-layout of run 17. Timing is at the slow corner
+written by the sign-off command's ``--record`` option, from its runs on the
+layouts of run 17 (``starling``, release 1.0) and run 18 (``starling_eco1``,
+release 1.1). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -211,6 +212,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean; LVS 25 of 25
      - 78,854 / 105,774
      - 52.7%
+   * - :doc:`r18_release_1_1`
+     - d41d175, clean clone
+     - release 1.0 to GDS, functional ECO to GDS, ``make signoff``, release run
+     - +0.103 (sign-off)
+     - 0
+     - +0.009 (sign-off)
+     - not rerouted globally (ECO)
+     - 0 router; deck clean; LVS 25 of 25
+     - 78,897 / 105,818
+     - 52.8%
 
 RTL freeze
 ----------

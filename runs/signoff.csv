@@ -20,3 +20,24 @@ starling,setup_slack_ns,0.10347
 starling,synth_cells,78854
 starling,timed_endpoints,111206
 starling,wire_length_um,9.9368e+06
+starling_eco1,bench_cycles,51738
+starling_eco1,bench_drive_rx_mbps,62.4
+starling_eco1,bench_drive_tx_mbps,19.8
+starling_eco1,bench_host_rx_mbps,9.5
+starling_eco1,bench_host_tx_mbps,12.5
+starling_eco1,bench_link_mbps,100
+starling_eco1,bench_workload_end_ns,449861
+starling_eco1,bench_workload_start_ns,34861
+starling_eco1,cell_area_um2,1.69596e+06
+starling_eco1,core_area_um2,6.8204e+06
+starling_eco1,die_area_um2,1.11022e+07
+starling_eco1,excepted_endpoints,21624
+starling_eco1,exceptions,20
+starling_eco1,hold_slack_ns,0.00943
+starling_eco1,max_delays_ns,78.695
+starling_eco1,period_ns,8.695
+starling_eco1,power_mw,80.2424
+starling_eco1,setup_slack_ns,0.10347
+starling_eco1,synth_cells,78897
+starling_eco1,timed_endpoints,111206
+starling_eco1,wire_length_um,9.95443e+06

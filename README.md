@@ -9,69 +9,98 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 17](doc/layout_routed.png)
+![Floorplan view of run 18](doc/layout_routed.png)
 
-*Run 17 (clean `make signoff` of 50124d2, RTL of 280d786): the pad ring, the
-twelve banks in two columns about the spine, the two context SRAMs at the
-north edge and the placement density of the standard cells, with wires and
-the power mesh left out.*
+*Run 18 (clean `make signoff` of d41d175, release 1.1: the layout of
+release 1.0 with the functional ECO): the pad ring, the twelve banks in two
+columns about the spine, the two context SRAMs at the north edge and the
+placement density of the standard cells, with wires and the power mesh left
+out.*
 
 ## Status
 
-The design is **signed off: release 1.0**. Run 17, `make signoff` from a
-clean clone of 50124d2 beside the locked limits, gave SIGNOFF PASS on
-`starling` (29 checks passed, nothing pending) with every own check
-passing, and `signoff run --release` on the same build gave SIGNOFF PASS
-(30 checks, the record check included). The release commit is the one that
-carries this README; it adds only documents, the figures that run 17
-recorded (`runs/signoff.csv`) and the `make release` target to 50124d2.
-Still open, without a bar that fails: the testbench takes about 38 s on an
-idle machine against an aim of 30 s, and the transmit outputs keep only
-+0.103 ns at sign-off (+0.037 ns at the package pins).
+The design is **signed off: release 1.1**. Run 18, `make signoff` from a
+clean clone of d41d175 beside the locked limits, built release 1.0 and the
+ECO to GDS and gave SIGNOFF PASS on `starling_eco1` (30 checks passed,
+nothing pending) with every own check passing on the ECO's layout and
+netlist, and `signoff run --release` on the same build gave SIGNOFF PASS (31 checks, the record check included).
+The release commit is the one that carries this README; it adds only
+documents, the figures that run 18 recorded (`runs/signoff.csv`) and the
+floorplan picture to d41d175. Still open, without a bar that fails: the
+testbench takes about 45 s on an idle machine against sign-off's 40 s
+guide, the control mutants are caught at exactly the bar (14 of 20), hold
+keeps +0.0094 ns, and the transmit outputs keep +0.103 ns at sign-off
+(+0.037 ns at the package pins), all as in release 1.0 but for the
+testbench. The run record is `runs/r18_release_1_1.rst`.
 
-Run 17 is `make signoff` from a clean clone of 50124d2, on 8 threads: the
-RTL of the second freeze (280d786) through synthesis, floorplan, power grid,
-scan, placement, clock tree, routing and both ECO rounds to GDS with seal
-ring and fill, then the whole sign-off command with `--record` beside every
-own check. Its final DEF is identical to that of run 16g, the last of the
-flow trials recorded in `runs/r16_port_skew_trunks_grid.rst`. The release
-run is a second whole run of the sign-off command with `--release` on the
-same build, because the command refuses to record figures in a release run
-(`make release` runs it on a build that `make signoff` passed). The commits
-after 50124d2 change only documents, the records that run 17 wrote, and
-the `release` target of `mk/signoff.mk`, which leaves `make signoff` as it
-was.
+Release 1.1 changes the register file only. A `CONFIG` write now takes a
+new member count only inside the datapath reset with both ports stopped,
+refuses a count outside 3 to 5, only adds failed members while the datapath
+runs, and the `CONTROL` write that starts the datapath reset or MBIST keeps
+both port resets (Starling-RB interface specification, sections Registers
+and Resets; integration notes, section Member count). The RTL and bench of
+release 1.0 stay frozen in `rtl/` and `tb/`. The change is a pair of
+patches in `eco/`, which `make` applies to a copy in `build/eco1/src`. The
+patched RTL is synthesized, the input cones of the 27 register inputs whose
+function changed are carried into release 1.0's final database (107 cone
+cells and two buffers of their repair added, 65 cells removed, no cell
+moved or resized), and the ECO stage places the
+new cells with every old one locked and routes incrementally with the
+trunks held (`mk/eco1.mk`, `flow/functional_eco.tcl`). Its sign-off
+configuration is `signoff/starling_eco1.toml`, which keeps release 1.0's
+ports, pins, outline, clock tree and placement as frozen and bounds the
+change by goals taken from the patch's cones. Release 1.0 is commit
+3f90ad5, whose `make signoff` still builds and signs off release 1.0
+(`signoff/starling.toml`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup +0.103 ns, recovery and removal met in every mode | 17 | met |
-| Hold | met in every mode and corner | sign-off: +0.010 ns at worst, func, shift and bist at every corner | 17 | met |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met, transmit outputs +0.103 ns at the slow corner (the worst setup of the design); own check at the package pins: all 71 link and SPI pins, worst output +0.037 ns | 17 | met, thin on the transmit outputs |
-| lclk port skew | sign-off: port registers within 0.6 ns of the mean of all lclk registers; aim 0.5 ns | sign-off 0.305 ns (0.613 in run 15), clocks passes in func, shift and bist at every corner; own check from the pad cell: 1.289 to 1.627 ns, all within 300 ps of their mean | 17 | met |
-| lclk insertion | at most 3.5 ns from its pad | at most 1.810 ns from the pad cell | 17 | met |
-| Outline | core fixed at RTL freeze for 52%, die area 11.05 to 11.18 mm2 | core 2,611.2 x 2,612.0 um, die 3,332 um square (11,102,224 um2); 52.7% on the finished layout | 17 | met |
-| Size | corrected plan: 103,558 placed instances within 10% | 105,774 placed, 78,854 synthesized (the requirements' estimate of about 32,000 is corrected in the specification, section Sizing) | 17 | met |
-| Link throughput | `link_mbps` at least 100 | 100 in the stream run | 17 | met |
-| Testbench | 12 runs pass; sign-off's guide 40 s together | 12 of 12 pass with dispatcher review cases 1 to 31; 1,154,249 clk cycles, about 38 s on an idle machine (aim 30 s not reached), 50.6 s in sign-off beside its other checks | 17 | runs met, time over the guide |
-| Coverage | as the limits ask | lines 97.1%, branches 94.6% by the design's bench alone | 17 | met |
-| Mutants | 85% and 70% caught | 26 of 30 (86.7%) and control draw 14 of 20 (70%), by the design's bench alone; four survivors change only unit outputs that no pin shows | 17 | met |
-| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 17 | met |
-| Trunk widths | clk and lclk trunks at twice minimum width to the first branch buffers | every piece at 0.40 um or more, on the detailed route and after the ECO rounds | 17, own check | met |
-| Static IR drop | 2% at 1.25 times peak power | VDD 1.23%, VSS 1.35% | 17, own check | met |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 39.9% of that bar | 17, own check | met |
-| MBIST | passes on 14 macros, flags a forced fault | final netlist passes on all 14 and flags a stuck bit in bank 5 | 17, own check | met |
-| Scan | eight chains flush through their pads | all eight chains (1,662 to 1,664 registers) flush on the final netlist | 17, own check | met |
-| Resets | four-state reset of the final netlist | 3 of 3 pass | 17, own check | met |
-| DRC, LVS, antennas | clean | deck clean with density, LVS 25 of 25, router 0, antennas met | 17 | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, nothing pending | 17 | met |
-| Release | `signoff run --release`, nothing pending | SIGNOFF PASS, 30 checks passed, record compared | 17 | met |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | sign-off: setup +0.103 ns (run 17: +0.103), recovery and removal met in every mode | 18 | met |
+| Hold | met in every mode and corner | sign-off: +0.0094 ns at worst (run 17: +0.0099), a scan path into the register file at the fast corner | 18 | met, thin |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: all 71 link and SPI pins, worst output +0.037 ns (run 17: +0.037) | 18 | met, thin on the transmit outputs |
+| lclk port skew | sign-off: port registers within 0.6 ns of the mean of all lclk registers; aim 0.5 ns | sign-off 0.305 ns (run 17: 0.305), clocks passes in func, shift and bist at every corner; own check from the pad cell: 1.289 to 1.627 ns, all within 300 ps of their mean | 18 | met |
+| lclk insertion | at most 3.5 ns from its pad | at most 1.810 ns from the pad cell | 18 | met |
+| Outline | core fixed at RTL freeze for 52%, die area 11.05 to 11.18 mm2 | core 2,611.2 x 2,612.0 um, die 3,332 um square (11,102,224 um2), unchanged; 52.8% on the ECO layout | 18 | met |
+| Size | corrected plan: 103,558 placed instances within 10% | 105,818 placed, 78,897 synthesized (the requirements' estimate of about 32,000 is corrected in the specification, section Sizing) | 18 | met |
+| ECO change | goals from the patch's cones: no cell moved or resized, at most 134 added, 139 removed, 765 nets rerouted | sign-off's frozen check: 0 moved, 0 resized, 109 added, 65 removed (each listed with its reason), 427 nets rerouted | 18 | met |
+| Link throughput | `link_mbps` at least 100 | 100 in the stream run | 18 | met |
+| Testbench | 12 runs pass; sign-off's guide 40 s together | 12 of 12 pass on the release 1.1 bench; 1,417,034 clk cycles, about 45 s on an idle machine by scaling, 58 s in sign-off beside its other checks | 18 | runs met, time over the guide |
+| Coverage | as the limits ask | lines 97.1%, branches 94.8% by the design's bench alone | 18 | met |
+| Mutants | 85% and 70% caught | all draw 26 of 30 (86.7%), control draw 14 of 20 (70.0%), by the design's own bench alone. Mutants 96 and 107 change nothing at the pins; 94, 100, 106 and 109 survive | 18 | met, control at the bar |
+| Gate-level runs | bench on the synthesized and final netlists | 24 of 24 pass | 18 | met |
+| RTL to netlist | sign-off's rtl check | PASS, 43,815 of 43,920 compare points proved, 105 by 20,000 random cycles (see below) | 18 | met, with points by simulation |
+| Trunk widths | clk and lclk trunks at twice minimum width to the first branch buffers | every piece at 0.40 um or more, on the ECO's route and its final database | 18, own check | met |
+| Static IR drop | 2% at 1.25 times peak power | typical: VDD 1.24%, VSS 1.36%; wires at 125 C: VDD 1.66%, VSS 1.83% | 18, own check | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current | worst piece at 40.0% of that bar, also with wires at 125 C | 18, own check | met |
+| MBIST | passes on 14 macros, flags a forced fault | final netlist passes on all 14 and flags a stuck bit in bank 5 | 18, own check | met |
+| Scan | eight chains flush through their pads | all eight chains (1,662 to 1,664 registers) flush on the final netlist | 18, own check | met |
+| Resets | four-state reset of the final netlist | 3 of 3 pass | 18, own check | met |
+| DRC, LVS, antennas | clean | deck clean with density, LVS 25 of 25, router 0, antennas met | 18 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing pending; every own step passed | 18 | met |
+| Release | `signoff run --release`, nothing pending | SIGNOFF PASS, 31 checks passed, record compared (23 figures) | 18 | met |
+
+Sign-off's rtl check proves the final netlist against the RTL and simulates
+what it cannot prove. On release 1.0 it left 105 of its 43,920 compare
+points to 20,000 random cycles, and the same 105 on the ECO. None comes
+from a register that synthesis renamed, merged or recoded: 96 are the
+dispatcher's `op_cmds` counts, sums of 60 one-bit terms whose proof needs
+far more conflicts than the check gives it, 4 are `sum_slots` (a sum of
+eight operands), 4 are `fill_alias_q` and `sum_tags_enough` behind the
+planner's reads of the tag arrays, whose out-of-range values are free, and
+one is `frame_sectors[4]`, a register without reset that only ever loads 0.
+Making them prove needs a change of the frozen RTL or its synthesis, so they
+rest on simulation. The equivalence check of the ECO's netlist against the
+patched RTL's synthesis (the ECO reference `build/eco1/patch/starling.v`,
+release 1.0's synthesized netlist with the new cones) proves in about 40 s.
 
 The own checks are described in `scripts/checks/README.rst` and
 `tests/netlist/README.rst`. The kit's extra deck rules are left out of
 sign-off (`extra_rules = false`), as at a release, because on this die they
 run for over an hour on one core. Tool names, versions and which tool runs
-each step are in `tools/README.rst`. A clean clone of 50124d2 passed CI in
-19 minutes on 7 cores.
+each step are in `tools/README.rst`. A clean clone of 533cf10 (the build inputs of d41d175) passed CI in 27
+minutes on 7 cores. The CI's mutants check left mutant 2 undecided twice
+when it shared the machine with a whole sign-off run, and then fails (run
+18 record, section Continuous integration).
 
 ## Building and testing
 
@@ -80,20 +109,27 @@ The test command, which `.ci/run` calls on a clean checkout:
     make bench ci-flow
 
 - `make bench` runs the sign-off command's lock, design, bench, coverage and
-  mutants checks (`BENCH_JOBS` cores, 6 by default).
+  mutants checks (`BENCH_JOBS` cores, 6 by default) on the configuration
+  that ships, `signoff/starling_eco1.toml`: the release 1.1 RTL and bench,
+  patched from `rtl/` and `tb/` into `build/eco1/src`.
 - `make ci-flow` runs synthesis, floorplan, power grid, scan, global
   placement, the equivalence proof of that netlist against the RTL, the
   sign-off command's early run on the placed DEF, and the floorplan check
   with its bad inputs.
-- `make` runs the whole layout to the final database and views, and
-  `make gds` merges the GDS with seal ring and fill.
+- `make` runs the whole layout of release 1.0 to the final database and
+  views, and `make gds` merges the GDS with seal ring and fill.
+- `make eco1` applies the patches in `eco/`, synthesizes the patched RTL,
+  carries the changed cones into release 1.0's final database, runs the ECO
+  stage and merges its GDS (`build/eco1/`).
 - `make checks` and `make netlist_checks` run the project's own layout and
-  netlist checks on the final layout, and `make checks_bad` and
+  netlist checks on the final layout (release 1.0's unless `CHECK_DB`,
+  `NETLIST` and the other variables of `mk/signoff.mk` name the ECO's), and `make checks_bad` and
   `make netlist_bad_inputs` run each of them on its bad input.
 - `make handoff` writes the hand-off views and `make padlist` the pad list.
-- `make signoff` builds everything from the committed files to GDS, runs the
-  whole sign-off command with `--record` beside every own check, and fails
-  unless all of them pass. Its steps' verdicts go to
+- `make signoff` builds release 1.0 and then the ECO from the committed
+  files to GDS, runs the whole sign-off command on the ECO's configuration
+  with `--record` beside every own check on the ECO's layout and netlist,
+  and fails unless all of them pass. Its steps' verdicts go to
   `build/signoff-steps/summary.txt`. `make release` then runs the sign-off
   command with the release bars on the same build.
 - `make model` runs the two protocol models (outside CI).
@@ -110,13 +146,14 @@ names with their versions and the step each one runs.
 
 | Folder | What it holds |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `starling_chip` is the top |
-| `tb/` | Self-checking top-level testbench |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file; `starling_chip` is the top |
+| `tb/` | Self-checking top-level testbench of release 1.0 |
+| `eco/` | Release 1.1's patches of the RTL and the testbench |
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/` | Unit benches, vectors generated by the reference model, bad inputs for the project's own checks |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | Layout scripts, one per stage, and the pad list |
-| `scripts/` | Floorplan and size checks, the own layout checks, the GDS merge, the pad list and the layout picture |
+| `flow/` | Layout scripts, one per stage, the functional ECO stage, and the pad list |
+| `scripts/` | Floorplan and size checks, the own layout checks, the ECO's cone carrier, the GDS merge, the pad list and the layout picture |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Interface and design specifications, integration notes, design review, pads |
 | `runs/` | Run table and run records |

@@ -9,9 +9,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # DESIGN
 TOP := starling_chip
-# Release 1.1 ships the functional ECO on release 1.0's layout (mk/eco1.mk);
-# signoff/starling.toml still signs off release 1.0 as built by the flow.
-CONFIG := signoff/starling_eco1.toml
+# Revision B: release 1.1's function rebuilt with less logic. Release 1.0
+# and release 1.1 are built from their own commits (README).
+CONFIG := signoff/starling_b.toml
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -141,7 +141,7 @@ $(BUILD)/equiv/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/equiv
 	touch $@
 
 early: $(BUILD)/early/passed
-$(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early build/eco1/design.json
+$(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early
 	@rm -f $@
 	$(PIN) signoff run $(CONFIG) --early $(BUILD)/5_1_global_place.def --out $(BUILD)/early -j 8 2>&1 | tee $(BUILD)/early.log
 	@mkdir -p $(@D)
@@ -182,7 +182,7 @@ model:
 # Coverage and mutants rerun the bench many times over, so they take the cores
 # that BENCH_JOBS gives.
 BENCH_JOBS ?= 6
-bench: eco1_src
+bench:
 	signoff run $(CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
 
 ci: bench ci-flow

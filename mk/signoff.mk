@@ -2,37 +2,32 @@
 SIGNOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # WHOLE SIGN-OFF
-# From the committed files to GDS with seal ring and fill: release 1.0's
-# layout with its ECO rounds, then the functional ECO of release 1.1 on it.
-# Then the whole sign-off command on the ECO's configuration with its
-# figures recorded, beside every own layout and netlist check with its bad
-# inputs on the ECO's layout and netlist, one after another on cores of
-# their own. Every step runs to its end, and the target fails if any step
-# failed or the verdict is not SIGNOFF PASS. The release run is a second
-# whole run on the same build (make release): it applies the release bars
-# and compares its figures with the record that this one wrote, so it
+# From the committed files to GDS with seal ring and fill, ECO rounds
+# included, then the whole sign-off command with its figures recorded beside
+# every own layout and netlist check with its bad inputs, one after another
+# on cores of their own. Every step runs to its end, and the target fails if
+# any step failed or the verdict is not SIGNOFF PASS. The release run is a
+# second whole run on the same build (make release): it applies the release
+# bars and compares its figures with the record that this one wrote, so it
 # cannot record them itself.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECK_CPUS ?= 8-11
 SIGNOFF_NETLIST_CPUS ?= 12-14
-SIGNOFF_OUT := build/signoff/starling_eco1
-SIGNOFF_LAYOUT := CHECK_DB=build/eco1/final/starling.odb CHECK_ROUTE_DEF=build/eco1/9_functional_eco.def \
-  NETLIST=build/eco1/final/starling.v HANDOFF_FLOW=build/eco1 CHECK_ECO_PATCHES="$(ECO1_PATCHES)"
+SIGNOFF_OUT := build/signoff/starling_b
 SIGNOFF_LOG := build/signoff-full.log
 SIGNOFF_STEPS_DIR := build/signoff-steps
-SIGNOFF_OWN := check_floorplan check_floorplan_bad check_size_eco1 checks checks_bad netlist_checks netlist_bad_inputs \
-  padlist padlist_bad
+SIGNOFF_OWN := check_floorplan check_floorplan_bad check_size checks checks_bad netlist_checks netlist_bad_inputs padlist padlist_bad
 SIGNOFF_STEPS := signoff_command $(SIGNOFF_OWN)
 
 # One step: its log, and PASS or FAIL in a file of its name.
 define signoff_step
-if $(MAKE) --no-print-directory $(1) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) NETLIST_CPUS=$(SIGNOFF_NETLIST_CPUS) $(SIGNOFF_LAYOUT) \
+if $(MAKE) --no-print-directory $(1) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) NETLIST_CPUS=$(SIGNOFF_NETLIST_CPUS) \
   > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_STEPS_DIR)/$(1); \
 echo "$$(cat $(SIGNOFF_STEPS_DIR)/$(1))  $(1)"
 endef
 
 .PHONY: signoff signoff_command signoff_lane_command signoff_lane_own
-signoff: all gds eco1
+signoff: all gds
 	@rm -rf $(SIGNOFF_STEPS_DIR) $(SIGNOFF_LOG)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	-@$(MAKE) --no-print-directory -j 2 signoff_lane_command signoff_lane_own
@@ -57,7 +52,7 @@ signoff_command:
 
 # RELEASE
 # On the build that make signoff passed, with nothing pending.
-RELEASE_OUT := build/signoff/release_eco1
+RELEASE_OUT := build/signoff/release_b
 RELEASE_LOG := build/signoff-release.log
 .PHONY: release
 release:

@@ -1,18 +1,12 @@
-# Release 1.1: the functional ECO on the release 1.0 layout. The design is
-# the frozen RTL and bench with the patches under eco/ applied (make eco1_src).
-include = "signoff/starling.limits.toml"
-design = "build/eco1/design.json"
+# Revision B: release 1.1 rebuilt with less logic, from this commit's RTL.
+include = "signoff/starling_b.limits.toml"
+design = "design.json"
 patience = 3
 
-# The equivalence check's reference is the ECO's synthesized netlist: release
-# 1.0's synthesized netlist with the patched RTL's synthesized cones carried
-# in (scripts/eco/cone_patch.py proves each carried register input equal to
-# the patched RTL's own synthesis). Against that flat resynthesis, whose
-# dispatcher adders are built anew, 72 op_cmds points stay undecided.
 [files]
-synth = "build/eco1/patch/starling.v"
-def = "build/eco1/final/starling.def"
-gds = "build/eco1/final/starling.gds"
+synth = "build/flow/synth/starling.v"
+def = "build/flow/final/starling.def"
+gds = "build/flow/final/starling.gds"
 
 # CORNERS
 # The pad cells' own Liberty joins each locked corner.
@@ -183,111 +177,7 @@ to_ns = "workload_end_ns"
 # and mutants, though not at a release.
 [[extra_bench]]
 top = "starling_tb"
-files = ["build/eco1/src/tb/starling_tb_pkg.sv", "build/eco1/src/tb/drive_model.sv", "build/eco1/src/tb/firmware.sv", "build/eco1/src/tb/host_model.sv", "build/eco1/src/tb/lane_companion.sv", "build/eco1/src/tb/link_meter.sv", "build/eco1/src/tb/scoreboard.sv", "build/eco1/src/tb/spi_master.sv", "build/eco1/src/tb/starling_tb.sv", "build/eco1/src/tb/xor_latency_check.sv", "build/eco1/src/tb/tag_index_check.sv"]
-inc = ["build/eco1/src/tb"]
+files = ["tb/starling_tb_pkg.sv", "tb/drive_model.sv", "tb/firmware.sv", "tb/host_model.sv", "tb/lane_companion.sv", "tb/link_meter.sv", "tb/scoreboard.sv", "tb/spi_master.sv", "tb/starling_tb.sv", "tb/xor_latency_check.sv", "tb/tag_index_check.sv"]
+inc = ["tb"]
 plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1"]
 timescale = "1ns/1ps"
-
-# FROZEN LAYOUT
-# The ECO starts from release 1.0's final layout. Ports, pins, outline, the
-# clock tree and every placed cell stay; the cells that the ECO removed are
-# listed with the reason.
-[frozen]
-start = "build/flow/final/starling.def"
-keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-reason = "removed by the functional ECO: gates of the old input cones of the changed CONFIG and STATUS.refused registers that nothing reads any more, and the antenna diodes on their nets"
-# BEGIN REMOVED CELLS (scripts/eco/frozen_except.py)
-except = [
-  "_084131_",
-  "_084132_",
-  "_084133_",
-  "_090588_",
-  "_090589_",
-  "_090593_",
-  "_099025_",
-  "_100608_",
-  "_100609_",
-  "_100707_",
-  "_100708_",
-  "_100709_",
-  "_100710_",
-  "_100711_",
-  "_100712_",
-  "_100713_",
-  "_100714_",
-  "_100715_",
-  "_100716_",
-  "_100717_",
-  "_100718_",
-  "_100719_",
-  "_100720_",
-  "_100721_",
-  "_100722_",
-  "_100723_",
-  "_100724_",
-  "_100725_",
-  "_100726_",
-  "_100727_",
-  "_100728_",
-  "_100729_",
-  "_100730_",
-  "_100731_",
-  "_100732_",
-  "_101848_",
-  "_101849_",
-  "_101850_",
-  "_101851_",
-  "_101925_",
-  "_103302_",
-  "_103303_",
-  "_103853_",
-  "_103945_",
-  "_103946_",
-  "_103947_",
-  "_105976_",
-  "_106498_",
-  "_106499_",
-  "_112001_",
-  "_112002_",
-  "_114175_",
-  "_114176_",
-  "_114177_",
-  "_114180_",
-  "_114181_",
-  "_114182_",
-  "fanout46753",
-  "rebuffer12482",
-  "rebuffer12484",
-  "rebuffer12485",
-  "rebuffer12486",
-  "rebuffer21743",
-  "rebuffer40315",
-  "rebuffer40614",
-]
-# END REMOVED CELLS
-
-# ECO GOALS
-# Bounds from the patched RTL's synthesized cones (build/eco1/patch/report.json):
-# 27 register inputs changed, 107 cells in their new cones and 139 in their old
-# cones in the released layout, with 366 and 399 pins. No released cell moves
-# or changes size, the new cells may take one repair buffer per changed input,
-# and no more nets are rerouted than the two cones have pins.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 134
-
-[[goal]]
-figure = "cells_removed"
-max = 139
-
-[[goal]]
-figure = "nets_rerouted"
-max = 765

@@ -19,6 +19,17 @@ out.*
 
 ## Status
 
+**Revision B is in work at this commit.** `HEAD` builds revision B (the
+coming release 2.0): release 1.1's function, register interface, ports,
+pads, clocks, modes and macros with less logic in the dispatcher and the
+stripe buffer, on a smaller die (section Revision B of the design
+specification). Its configuration is `signoff/starling_b.toml`; its open
+items stand in `tb/pending`. Release 1.1's register-file change now sits in
+`rtl/` and its bench cases in `tb/`, which is the locked design bench.
+Release 1.1 (commit 4b85509) and release 1.0 (commit 3f90ad5) are built and
+signed off from their own commits with `make signoff`. The signed-off
+release is release 1.1, described below.
+
 The design is **signed off: release 1.1**. Run 18, `make signoff` from a
 clean clone of d41d175 beside the locked limits, built release 1.0 and the
 ECO to GDS and gave SIGNOFF PASS on `starling_eco1` (30 checks passed,

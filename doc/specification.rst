@@ -1357,3 +1357,336 @@ state was planned as a few context words and a narrow crossbar, and it came
 out as full row descriptors, member-tag state and a 64-bit crossbar in
 flops and muxes. Moving that state into memory is an architecture change
 that the corrected plan does not assume.
+
+Revision B
+----------
+
+Revision B (release 2.0) is release 1.1 with less logic. The function, the
+register interface, ports, pads and pad order, clocks, modes, resets, the 14
+macros, ``LOCK_ENTRIES`` at 24, lock lookup and insert in one ``clk``
+cycle and the bound of 8 cycles from bank read to XOR result written back
+stay exactly as the sections above give them. What changes is how the
+dispatcher and the stripe buffer hold and compute their state, and the die
+shrinks with the logic, at 52% utilization.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+We measured release 1.1's synthesis with ``make area``. The first commit
+of revision B, which holds release 1.1's RTL and synthesis script,
+synthesizes to the same netlist byte for byte as release 1.1 (78,871
+standard cells without macros and pads). Each register counts with its own group, and each gate is
+charged to the registers whose input cone holds it, split evenly where
+several share it. That is the computing logic. The same gates are also
+charged to the registers that feed them, in proportion to their widths, so
+an array's read multiplexers count with the array. That is the reading
+logic, and its column overlaps the computing logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Part
+     - Cells
+     - Registers
+     - Computing logic
+     - Reading logic
+     - Area (um2)
+   * - Dispatcher
+     - 43,217
+     - 4,536
+     - 38,681
+     - 37,570
+     - 564,572
+   * - Stripe buffer
+     - 14,152
+     - 2,763
+     - 11,389
+     - 6,410
+     - 245,081
+   * - Drive port
+     - 5,070
+     - 1,682
+     - 3,388
+     - 4,716
+     - 111,887
+   * - Host port
+     - 4,604
+     - 1,682
+     - 2,922
+     - 5,216
+     - 107,847
+   * - Lock table
+     - 3,136
+     - 1,079
+     - 2,058
+     - 3,086
+     - 75,096
+   * - XOR engine
+     - 3,172
+     - 675
+     - 2,497
+     - 3,468
+     - 54,794
+   * - Completion unit
+     - 3,223
+     - 558
+     - 2,665
+     - 1,986
+     - 51,243
+   * - SPI and register file
+     - 1,105
+     - 350
+     - 755
+     - 1,640
+     - 23,902
+   * - Mapper
+     - 945
+     - 142
+     - 803
+     - 882
+     - 14,200
+   * - MBIST
+     - 240
+     - 53
+     - 187
+     - 358
+     - 4,228
+   * - Resets, pads and the rest
+     - 5
+     - 5
+     - 0
+     - 14
+     - 246
+   * - Total
+     - 78,869
+     - 13,525
+     - 65,345
+     - 65,346
+     - 1,253,096
+
+
+The dispatcher holds 55% of the cells and 45% of the area, the stripe
+buffer another 18% of the cells. Within the dispatcher:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Part
+     - Cells
+     - Registers
+     - Computing logic
+     - Reading logic
+     - Area (um2)
+   * - Member-tag states, 60 x 4 bits, and their next-state logic
+     - 8,392
+     - 240
+     - 8,152
+     - 8,829
+     - 84,039
+   * - Member-tag owners, 60 entry indexes, and their reads
+     - 1,261
+     - 360
+     - 901
+     - 2,886
+     - 24,921
+   * - Member-tag ages and the timeout tick
+     - 1,845
+     - 210
+     - 1,635
+     - 1,679
+     - 24,510
+   * - Member-tag flags (write list, reissued, data bad, beyond)
+     - 1,986
+     - 212
+     - 1,774
+     - 1,220
+     - 25,830
+   * - Row descriptors of 24 entries (row, tag, parity, first, count, flags)
+     - 4,615
+     - 1,296
+     - 3,319
+     - 4,157
+     - 91,676
+   * - Per-entry operation state (stage, around, avoid, failed, sequence, flags)
+     - 3,915
+     - 624
+     - 3,291
+     - 3,078
+     - 58,730
+   * - Counts summed over every tag or entry each cycle
+     - 2,931
+     - 166
+     - 2,765
+     - 721
+     - 33,620
+   * - Sequence ring of 32 entries
+     - 892
+     - 210
+     - 682
+     - 2,494
+     - 16,093
+   * - Row plan and slot fill, per sector offset
+     - 3,583
+     - 225
+     - 3,358
+     - 3,844
+     - 40,564
+   * - Row sequencer
+     - 2,934
+     - 147
+     - 2,787
+     - 2,245
+     - 32,157
+   * - Transmit pick and command build
+     - 3,029
+     - 143
+     - 2,886
+     - 1,050
+     - 32,870
+   * - Receive side
+     - 1,622
+     - 179
+     - 1,443
+     - 1,315
+     - 21,512
+   * - Host data phases
+     - 2,039
+     - 149
+     - 1,890
+     - 1,267
+     - 25,148
+   * - XOR jobs
+     - 1,803
+     - 76
+     - 1,727
+     - 779
+     - 19,568
+   * - Ends, aborts and releases
+     - 1,075
+     - 35
+     - 1,040
+     - 634
+     - 11,073
+   * - Member-command context port
+     - 318
+     - 172
+     - 146
+     - 529
+     - 9,846
+   * - Link slot stages
+     - 374
+     - 32
+     - 342
+     - 34
+     - 4,681
+   * - Other control
+     - 603
+     - 60
+     - 543
+     - 810
+     - 7,732
+   * - Total
+     - 43,217
+     - 4,536
+     - 38,681
+     - 37,570
+     - 564,572
+
+
+* The member-tag states hold only 240 flip-flops, but each of the 60 tags
+  carries about 136 gates of next-state logic. Every tag compares its own
+  index with the tags of the cycle's events (the sequencer's take, the
+  frame on the transmit lane, a firmware abort) and chooses among seven
+  ends in order of precedence, each with its own conditions.
+* The row descriptors duplicate the row that the lock table already holds
+  (24 x 32 bits), beside the tag, parity member, first sector and count
+  of each entry.
+* Four counts are sums recomputed every cycle over all 60 tags or 24
+  entries (``op_cmds``, ``sum_slots``, ``sum_column`` and the member
+  busy counts). They change only on a few events a cycle.
+* The row plan holds per-sector-offset masks of a whole row, and the
+  sequencer, the transmit pick and the host data phase each read the
+  descriptors and the tag arrays through their own 24-way or 60-way
+  multiplexers.
+
+In the stripe buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Part
+     - Cells
+     - Registers
+     - Computing logic
+     - Reading logic
+     - Area (um2)
+   * - Bank write data at the pins, 12 x 64, with its crossbar muxes
+     - 4,397
+     - 768
+     - 3,629
+     - 0
+     - 71,100
+   * - Bank read registers, 12 x 64, and the return muxes that read them
+     - 768
+     - 768
+     - 0
+     - 3,925
+     - 37,623
+   * - Return stages to the link and SPI readers
+     - 3,042
+     - 240
+     - 2,802
+     - 865
+     - 39,971
+   * - XOR street and spine stages
+     - 2,182
+     - 504
+     - 1,678
+     - 759
+     - 42,392
+   * - Bank address and controls at the pins
+     - 1,730
+     - 156
+     - 1,574
+     - 4
+     - 21,741
+   * - BIST compare in each wrapper
+     - 1,053
+     - 228
+     - 825
+     - 105
+     - 19,549
+   * - Slot allocator
+     - 978
+     - 98
+     - 880
+     - 731
+     - 12,655
+   * - Other control
+     - 1
+     - 1
+     - 0
+     - 20
+     - 49
+   * - Total
+     - 14,152
+     - 2,763
+     - 11,389
+     - 6,410
+     - 245,081
+
+
+The bank pin registers and the street and spine stages are fixed by the
+SRAM read cycle and the XOR pipeline (sections SRAM read cycle and XOR
+pipeline). The crossbar's write-data multiplexers, the return stages and
+their multiplexers are where the buffer can lose cells.
+
+We therefore rebuild the dispatcher first, in the order of this table:
+the tag state machine, the row descriptors, the summed counts, the
+per-entry operation state and the plan, then the stripe buffer's crossbar
+and return path. The other units stay as they are unless a measurement after
+these steps names them. The cells by unit after the rebuild are given in
+section Cells by unit of revision B below.

@@ -96,11 +96,17 @@ module link_port_tb;
   );
 
   int errors = 0;
+  int passed = 0;
 
   task automatic fail(input string text);
     errors++;
     $error("%s", text);
   endtask
+
+  function automatic bit check_failed(input bit bad);
+    passed += int'(!bad);
+    return bad;
+  endfunction
 
   // BUFFER MODEL
   // Grants are random so that the port sees bank contention on both requesters.
@@ -136,7 +142,7 @@ module link_port_tb;
 
   always @(posedge clk) begin
     if (buf_write_grant) begin
-      if (buf_write_slot > 7'd95) begin
+      if (check_failed(buf_write_slot > 7'd95)) begin
         fail($sformatf("write to slot %0d", buf_write_slot));
       end else begin
         memory[buf_write_slot][buf_write_word] <= buf_write_data;
@@ -314,18 +320,18 @@ module link_port_tb;
     if (message_taken) begin
       message_t expected;
       messages_seen++;
-      if (expect_messages.size() == 0) begin
+      if (check_failed(expect_messages.size() == 0)) begin
         fail($sformatf("unexpected message kind %0d dw0 %h", kind, dw[0]));
       end else begin
         expected = expect_messages.pop_front();
-        if (kind != expected.kind || dw[0] != expected.dw[0] || ndw != expected.ndw
-            || good != expected.good) begin
+        if (check_failed(kind != expected.kind || dw[0] != expected.dw[0] || ndw != expected.ndw
+            || good != expected.good)) begin
           fail($sformatf("message kind %0d dw0 %h ndw %0d good %0d, expected kind %0d dw0 %h ndw %0d good %0d",
                          kind, dw[0], ndw, good,
                          expected.kind, expected.dw[0], expected.ndw, expected.good));
         end
         for (int i = 1; i < 7; i++) begin
-          if (i < expected.ndw && kind == MSG_FIS && dw[i] != expected.dw[i]) begin
+          if (check_failed(i < expected.ndw && kind == MSG_FIS && dw[i] != expected.dw[i])) begin
             fail($sformatf("message dw%0d %h expected %h", i, dw[i], expected.dw[i]));
           end
         end
@@ -341,12 +347,12 @@ module link_port_tb;
         end
         if (kind == MSG_DATA_END) begin
           data_ends_seen++;
-          if (sectors != expected.sectors && expected.good) begin
+          if (check_failed(sectors != expected.sectors && expected.good)) begin
             fail($sformatf("DATA_END sectors %0d expected %0d", sectors, expected.sectors));
           end
           if (expected.good) begin
             foreach (payloads[expected.payload_index][i]) begin
-              if (memory[slots_of_fis[i/64]][i%64] !== payloads[expected.payload_index][i]) begin
+              if (check_failed(memory[slots_of_fis[i/64]][i%64] !== payloads[expected.payload_index][i])) begin
                 fail($sformatf("sector %0d word %0d in slot %0d is %h expected %h", i/64, i%64,
                                slots_of_fis[i/64], memory[slots_of_fis[i/64]][i%64], payloads[expected.payload_index][i]));
                 break;
@@ -397,15 +403,15 @@ module link_port_tb;
         tx_word_cycles++;
       end else if (words.size() != 0) begin
         tx_frames_seen++;
-        if (expect_tx.size() == 0) begin
+        if (check_failed(expect_tx.size() == 0)) begin
           fail($sformatf("unexpected transmit frame of %0d words", words.size()));
         end else begin
           expected = expect_tx.pop_front();
-          if (expected.size() != words.size()) begin
+          if (check_failed(expected.size() != words.size())) begin
             fail($sformatf("transmit frame of %0d words, expected %0d", words.size(), expected.size()));
           end else begin
             foreach (words[i]) begin
-              if (words[i] !== expected[i] && !tx_length_only) begin
+              if (check_failed(words[i] !== expected[i] && !tx_length_only)) begin
                 fail($sformatf("transmit word %0d is %h expected %h", i, words[i], expected[i]));
                 break;
               end
@@ -480,7 +486,7 @@ module link_port_tb;
             || rx_busy || tx_frame || tx_req_valid) && ($time - start) < limit_us * 1000) begin
       wait_lclk(1);
     end
-    if (($time - start) >= limit_us * 1000) begin
+    if (check_failed(($time - start) >= limit_us * 1000)) begin
       fail($sformatf("not quiet: %0d frames, %0d messages, %0d transmit frames left",
                      rx_frames.size(), expect_messages.size(), expect_tx.size()));
     end
@@ -507,7 +513,7 @@ module link_port_tb;
       wait_lclk(1);
       waited++;
     end
-    if (!lanes_stopped) begin
+    if (check_failed(!lanes_stopped)) begin
       fail("lanes not stopped 4,200 lclk cycles after a port reset");
     end
   endtask
@@ -574,9 +580,9 @@ module link_port_tb;
     #200;
     rst_n = 1'b1;
     wait_lclk(10);
-    if ($isunknown({tx_data, tx_frame, rx_msg_valid, rx_msg_kind, rx_slot_ready, tx_req_ready, tx_slot_ready,
+    if (check_failed($isunknown({tx_data, tx_frame, rx_msg_valid, rx_msg_kind, rx_slot_ready, tx_req_ready, tx_slot_ready,
                     tx_done_valid, fw_tx_busy, fw_tx_done, mbox_full, mbox_overflow, lanes_stopped,
-                    buf_write_valid, buf_write_slot, buf_write_word, buf_read_valid, buf_read_slot, buf_read_word})) begin
+                    buf_write_valid, buf_write_slot, buf_write_word, buf_read_valid, buf_read_slot, buf_read_word}))) begin
       fail("control output unknown after reset");
     end
     release_port();
@@ -628,10 +634,10 @@ module link_port_tb;
     queue_rx_fis(fis, 3, 1'b1, 1'b0);               // wrong length, dropped
     queue_rx_fis(fis, ROLE == 0 ? 5 : 7, 1'b0, 1'b0);   // bad status, dropped
     wait_quiet(50);
-    if (!mbox_full || mbox_ndw != 3'd5) begin
+    if (check_failed(!mbox_full || mbox_ndw != 3'd5)) begin
       fail($sformatf("mailbox full %0d ndw %0d after a mailbox FIS", mbox_full, mbox_ndw));
     end
-    if (memory[ROLE == 0 ? 91 : 93][0][31:0] !== (ROLE == 0 ? {8'h00, 8'hEC, 8'h80, FIS_REG_H2D} : {8'h00, 8'h51, 8'h02, FIS_REG_D2H})) begin
+    if (check_failed(memory[ROLE == 0 ? 91 : 93][0][31:0] !== (ROLE == 0 ? {8'h00, 8'hEC, 8'h80, FIS_REG_H2D} : {8'h00, 8'h51, 8'h02, FIS_REG_D2H}))) begin
       fail($sformatf("mailbox word 0 is %h", memory[ROLE == 0 ? 91 : 93][0]));
     end
 
@@ -640,7 +646,7 @@ module link_port_tb;
     fis[0] = {8'h00, 8'h00, 8'h00, 8'h58};
     queue_rx_fis(fis, 3, 1'b1, 1'b0);
     wait_quiet(50);
-    if (!mbox_overflow) begin
+    if (check_failed(!mbox_overflow)) begin
       fail("no overflow on a full mailbox");
     end
     @(posedge clk);
@@ -652,7 +658,7 @@ module link_port_tb;
     mbox_release = 1'b0;
     mbox_overflow_clear = 1'b0;
     wait_lclk(2);
-    if (mbox_full || mbox_overflow) begin
+    if (check_failed(mbox_full || mbox_overflow)) begin
       fail("mailbox not released");
     end
 
@@ -668,7 +674,7 @@ module link_port_tb;
     fork
       begin
         @(posedge tx_done_valid);
-        if (tx_done_good) begin
+        if (check_failed(tx_done_good)) begin
           fail("bad transmit status reported good");
         end
       end
@@ -710,7 +716,7 @@ module link_port_tb;
       #1;
       fw_tx_go = 1'b0;
       wait_quiet(50);
-      if (!fw_tx_done || !fw_tx_good || fw_tx_busy) begin
+      if (check_failed(!fw_tx_done || !fw_tx_good || fw_tx_busy)) begin
         fail("firmware frame not done");
       end
 
@@ -732,7 +738,7 @@ module link_port_tb;
       #1;
       fw_tx_go = 1'b0;
       wait_quiet(50);
-      if (!fw_tx_done || !fw_tx_good) begin
+      if (check_failed(!fw_tx_done || !fw_tx_good)) begin
         fail("firmware data frame not done");
       end
     end
@@ -756,11 +762,11 @@ module link_port_tb;
     queue_rx_data(1, 1'b1, 1'b0);
     wait_quiet(50);
     fw_data = 1'b0;
-    if (!mbox_full || mbox_ndw != 3'd1 || memory[ROLE == 0 ? 91 : 93][0][7:0] != FIS_DATA) begin
+    if (check_failed(!mbox_full || mbox_ndw != 3'd1 || memory[ROLE == 0 ? 91 : 93][0][7:0] != FIS_DATA)) begin
       fail("firmware Data FIS not posted to the mailbox");
     end
     for (int w = 0; w < 64; w++) begin
-      if (memory[SLOT_FW_DATA][w] !== payloads[payloads.size() - 1][w]) begin
+      if (check_failed(memory[SLOT_FW_DATA][w] !== payloads[payloads.size() - 1][w])) begin
         fail($sformatf("firmware slot word %0d is %h", w, memory[SLOT_FW_DATA][w]));
         break;
       end
@@ -796,12 +802,12 @@ module link_port_tb;
       wait_lclk(40);
       expect_messages.delete();
       rx_slot_queue.delete();
-      if (lanes_stopped) begin
+      if (check_failed(lanes_stopped)) begin
         fail("lanes stopped while a receive frame is still running");
       end
       release_port();
       wait_lclk(100);
-      if (!rx_frame) begin
+      if (check_failed(!rx_frame)) begin
         fail("frame ended before the reset released");
       end
       wait (!rx_frame);
@@ -855,7 +861,7 @@ module link_port_tb;
       rx_data = '0;
       lane_pause = 1'b0;
       wait_quiet(20);
-      if (mbox_full) begin
+      if (check_failed(mbox_full)) begin
         fail("the tail of a frame reached the mailbox");
       end
     end
@@ -909,7 +915,7 @@ module link_port_tb;
         end
       join_none
       reset_port_until_stopped();
-      if ($time - frame_start < 4098 * 20) begin
+      if (check_failed($time - frame_start < 4098 * 20)) begin
         fail("lanes stopped before the transmit frame ended");
       end
       wait_lclk(10);
@@ -994,7 +1000,7 @@ module link_port_tb;
 
     if (ROLE == 1) begin
       // The Register D2H with ERR of the routing test came from port 2
-      if (member_errors_seen != 5'b00100) begin
+      if (check_failed(member_errors_seen != 5'b00100)) begin
         fail($sformatf("member errors %b after the routing test", member_errors_seen));
       end
 
@@ -1007,41 +1013,38 @@ module link_port_tb;
       fis[0] = {8'h00, 8'h40, 8'h42, FIS_SET_DEVICE_BITS};
       queue_rx_fis(fis, 2, 1'b1, 1'b0);
       wait_quiet(50);
-      if (mbox_full) begin
+      if (check_failed(mbox_full)) begin
         fail("a Set Device Bits without ERR reached the mailbox");
       end
       fis[0] = {8'h00, 8'h41, 8'h04, FIS_SET_DEVICE_BITS};
       queue_rx_fis(fis, 2, 1'b1, 1'b0);
       wait_quiet(50);
-      if (!mbox_full || mbox_ndw != 3'd2 || memory[SLOT_DRIVE_RX_MBOX][0][31:0] !== fis[0]) begin
+      if (check_failed(!mbox_full || mbox_ndw != 3'd2 || memory[SLOT_DRIVE_RX_MBOX][0][31:0] !== fis[0])) begin
         fail("a Set Device Bits with ERR did not reach the mailbox");
       end
-      if (member_errors_seen != 5'b10100) begin
+      if (check_failed(member_errors_seen != 5'b10100)) begin
         fail($sformatf("member errors %b after a Set Device Bits with ERR from port 4", member_errors_seen));
       end
       enable = 1'b1;
-    end else if (member_errors_seen != '0) begin
+    end else if (check_failed(member_errors_seen != '0)) begin
       fail("member error from the host port");
     end
 
-    if (tx_done_count == 0) begin
+    if (check_failed(tx_done_count == 0)) begin
       fail("no transmit done seen");
     end
     $display("lane word to message: last word of a FIS to message %0d..%0d ns, second word of a Data FIS to DATA_START %0d..%0d ns",
              fis_latency_min, fis_latency_max, start_latency_min, start_latency_max);
     $display("receive FIFO fill at most %0d of 8", rx_fill_max);
     $display("messages %0d, data ends %0d, transmit frames %0d, errors %0d", messages_seen, data_ends_seen, tx_frames_seen, errors);
-    if (errors == 0) begin
-      $display("PASS link_port_tb");
-    end else begin
-      $error("FAIL link_port_tb, %0d errors", errors);
-    end
+    $display("link_port_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 
   initial begin : watchdog
     #20ms;
-    $error("FAIL link_port_tb, watchdog");
+    $display("link_port_tb: %0d passed, %0d failed", passed, errors + 1);
+    $error("watchdog");
     $finish;
   end
 

@@ -123,6 +123,13 @@ module mbist_tb;
   );
 
   int errors = 0;
+  int passed = 0;
+
+  function automatic bit check_failed(input bit bad);
+    passed += int'(!bad);
+    return bad;
+  endfunction
+
   int cycle = 0;
 
   // MACRO PINS
@@ -146,14 +153,14 @@ module mbist_tb;
     cycle <= cycle + 1;
     if (rst_n) begin
       for (int m = 0; m < NUM_MACROS; m++) begin
-        if (pin_bist_en[m] != bist_en_last[m] && (enable_last[m] || pin_enable[m])) begin
+        if (check_failed(pin_bist_en[m] != bist_en_last[m] && (enable_last[m] || pin_enable[m]))) begin
           $error("cycle %0d: macro %0d accessed next to an A_BIST_EN change", cycle, m);
           errors++;
         end
       end
       bist_en_last <= pin_bist_en;
       enable_last <= pin_enable;
-      if (busy && (grant != '0)) begin
+      if (check_failed(busy && (grant != '0))) begin
         $error("cycle %0d: grant during MBIST", cycle);
         errors++;
       end
@@ -169,17 +176,17 @@ module mbist_tb;
     start <= 1'b0;
     start_cycle = cycle;
     @(posedge clk);
-    if (!busy || done) begin
+    if (check_failed(!busy || done)) begin
       $error("%s: busy %b done %b after start", name, busy, done);
       errors++;
     end
     wait (done);
     $display("%s: %0d cycles, fail %b", name, cycle - start_cycle, fail);
-    if (cycle - start_cycle > 25000) begin
+    if (check_failed(cycle - start_cycle > 25000)) begin
       $error("%s: run longer than 25,000 cycles", name);
       errors++;
     end
-    if (fail !== expected) begin
+    if (check_failed(fail !== expected)) begin
       $error("%s: fail %b, expected %b", name, fail, expected);
       errors++;
     end
@@ -204,7 +211,7 @@ module mbist_tb;
     req_valid[REQ_HOST_RD] <= 1'b0;
     repeat (BUF_RD_LATENCY - 1) @(posedge clk);
     #1;
-    if (!rsp_valid[REQ_HOST_RD] || rsp_rdata[REQ_HOST_RD] !== data) begin
+    if (check_failed(!rsp_valid[REQ_HOST_RD] || rsp_rdata[REQ_HOST_RD] !== data)) begin
       $error("functional read after MBIST: valid %b data %h", rsp_valid[REQ_HOST_RD], rsp_rdata[REQ_HOST_RD]);
       errors++;
     end
@@ -224,7 +231,7 @@ module mbist_tb;
         write_and_read(40, 64'h0123_4567_89ab_cdef);
       end
     join
-    if (bist_accesses != 2 * 10 * 512) begin
+    if (check_failed(bist_accesses != 2 * 10 * 512)) begin
       $error("bank 0 saw %0d BIST accesses, expected %0d", bist_accesses, 2 * 10 * 512);
       errors++;
     end
@@ -275,13 +282,13 @@ module mbist_tb;
     run('0, "second clean run");
     write_and_read(95, 64'hfedc_ba98_7654_3210);
 
-    if (errors == 0) $display("PASS mbist_tb");
-    else $display("FAIL mbist_tb: %0d errors", errors);
+    $display("mbist_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 
   initial begin
     #5ms;
+    $display("mbist_tb: %0d passed, %0d failed", passed, errors + 1);
     $error("watchdog");
     $finish;
   end

@@ -17,6 +17,13 @@ module sram_512x64_tb;
   logic        bist_clear = 1'b0;
   logic        bist_fail;
   int          errors = 0;
+  int          passed = 0;
+
+  function automatic bit check_failed(input bit bad);
+    passed += int'(!bad);
+    return bad;
+  endfunction
+
   int          reads_checked = 0;
 
   always #4.3475 clk = !clk;
@@ -47,7 +54,7 @@ module sram_512x64_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.u_macro.A_BIST_EN != bist_en_pin_last) begin
-        if (enable_pin_last || dut.u_macro.A_MEN || dut.u_macro.A_BIST_MEN) begin
+        if (check_failed(enable_pin_last || dut.u_macro.A_MEN || dut.u_macro.A_BIST_MEN)) begin
           $error("access next to an A_BIST_EN change");
           errors++;
         end
@@ -70,7 +77,7 @@ module sram_512x64_tb;
     end
     if (check_q[2]) begin
       reads_checked++;
-      if (rdata !== expect_q[2]) begin
+      if (check_failed(rdata !== expect_q[2])) begin
         $error("read data %h, expected %h", rdata, expect_q[2]);
         errors++;
       end
@@ -125,14 +132,14 @@ module sram_512x64_tb;
     for (int a = 0; a < 8; a++) bist_op(1'b1, 9'(a), 2'b10);
     for (int a = 0; a < 8; a++) bist_op(1'b0, 9'(a), 2'b10);
     repeat (5) @(posedge clk);
-    if (bist_fail !== 1'b0) begin
+    if (check_failed(bist_fail !== 1'b0)) begin
       $error("compare failed on good data");
       errors++;
     end
 
     bist_op(1'b0, 9'd3, 2'b11);
     repeat (5) @(posedge clk);
-    if (bist_fail !== 1'b1) begin
+    if (check_failed(bist_fail !== 1'b1)) begin
       $error("compare missed a wrong pattern");
       errors++;
     end
@@ -146,7 +153,7 @@ module sram_512x64_tb;
     for (int a = 0; a < 8; a++) bist_op(1'b0, 9'(a), 2'b01);
     repeat (5) @(posedge clk);
     release dut.dout[37];
-    if (bist_fail !== 1'b1) begin
+    if (check_failed(bist_fail !== 1'b1)) begin
       $error("stuck bit not flagged");
       errors++;
     end
@@ -158,12 +165,11 @@ module sram_512x64_tb;
     repeat (3) @(posedge clk);
     repeat (2) @(posedge clk);
 
-    if (reads_checked != 17) begin
+    if (check_failed(reads_checked != 17)) begin
       $error("%0d reads checked, expected 17", reads_checked);
       errors++;
     end
-    if (errors == 0) $display("PASS sram_512x64_tb");
-    else $display("FAIL sram_512x64_tb: %0d errors", errors);
+    $display("sram_512x64_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 

@@ -64,6 +64,13 @@ module stripe_buffer_tb;
   );
 
   int errors = 0;
+  int passed = 0;
+
+  function automatic bit check_failed(input bit bad);
+    passed += int'(!bad);
+    return bad;
+  endfunction
+
   int cycle = 0;
   int grants_seen [NUM_REQ];
   int reads_checked = 0;
@@ -126,7 +133,7 @@ module stripe_buffer_tb;
             xor_any = 1'b1;
             if (!expected) xor_all = 1'b0;
           end
-        end else if (grant[r] !== expected) begin
+        end else if (check_failed(grant[r] !== expected)) begin
           $error("cycle %0d: requester %0d grant %b, expected %b", cycle, r, grant[r], expected);
           errors++;
         end
@@ -135,7 +142,7 @@ module stripe_buffer_tb;
       for (int k = 0; k < 4; k++) begin
         int r;
         r = REQ_XOR_RD0 + k;
-        if (grant[r] !== (req_valid[r] && xor_all && !mbist_busy)) begin
+        if (check_failed(grant[r] !== (req_valid[r] && xor_all && !mbist_busy))) begin
           $error("cycle %0d: XOR read %0d grant %b outside the joint rule", cycle, k, grant[r]);
           errors++;
         end
@@ -179,13 +186,13 @@ module stripe_buffer_tb;
       for (int r = 0; r < NUM_REQ; r++) begin
         logic due;
         due = (expect_cycle[r].size() > 0) && (expect_cycle[r][0] == cycle);
-        if (rsp_valid[r] !== due) begin
+        if (check_failed(rsp_valid[r] !== due)) begin
           $error("cycle %0d: requester %0d response valid %b, expected %b", cycle, r, rsp_valid[r], due);
           errors++;
         end
         if (due) begin
           if (r < REQ_XOR_RD0 || r == REQ_XOR_WR) begin
-            if (rsp_rdata[r] !== expect_data[r][0]) begin
+            if (check_failed(rsp_rdata[r] !== expect_data[r][0])) begin
               $error("cycle %0d: requester %0d read %h, expected %h", cycle, r, rsp_rdata[r], expect_data[r][0]);
               errors++;
             end
@@ -194,7 +201,7 @@ module stripe_buffer_tb;
           reads_checked++;
           void'(expect_cycle[r].pop_front());
         end
-        if ((!due || (r >= REQ_XOR_RD0 && r < REQ_XOR_WR)) && rsp_rdata[r] !== '0) begin
+        if (check_failed((!due || (r >= REQ_XOR_RD0 && r < REQ_XOR_WR)) && rsp_rdata[r] !== '0)) begin
           $error("cycle %0d: requester %0d response word not zero while idle", cycle, r);
           errors++;
         end
@@ -204,13 +211,13 @@ module stripe_buffer_tb;
         logic due;
         due = (expect_xor_cycle.size() > 0) && (expect_xor_cycle[0] == cycle);
         if (due) begin
-          if (rsp_xor !== expect_xor[0]) begin
+          if (check_failed(rsp_xor !== expect_xor[0])) begin
             $error("cycle %0d: combined XOR read %h, expected %h", cycle, rsp_xor, expect_xor[0]);
             errors++;
           end
           void'(expect_xor.pop_front());
           void'(expect_xor_cycle.pop_front());
-        end else if (rsp_xor !== '0) begin
+        end else if (check_failed(rsp_xor !== '0)) begin
           $error("cycle %0d: combined XOR word not zero while idle", cycle);
           errors++;
         end
@@ -232,7 +239,7 @@ module stripe_buffer_tb;
     alloc_oldest = oldest;
     alloc_exclude = exclude;
     #1;
-    if (alloc_grant !== expect_grant || (expect_grant && expect_slot >= 0 && alloc_slot !== 7'(expect_slot))) begin
+    if (check_failed(alloc_grant !== expect_grant || (expect_grant && expect_slot >= 0 && alloc_slot !== 7'(expect_slot)))) begin
       $error("allocate (oldest %b, free %0d): grant %b slot %0d, expected %b slot %0d",
              oldest, slots_free, alloc_grant, alloc_slot, expect_grant, expect_slot);
       errors++;
@@ -252,7 +259,7 @@ module stripe_buffer_tb;
   endtask
 
   task automatic expect_free(input int count);
-    if (slots_free !== 7'(count)) begin
+    if (check_failed(slots_free !== 7'(count))) begin
       $error("slots_free %0d, expected %0d", slots_free, count);
       errors++;
     end
@@ -266,7 +273,7 @@ module stripe_buffer_tb;
     req_valid <= '1;
     repeat (2) @(posedge clk);
     #1;
-    if (grant !== '0) begin
+    if (check_failed(grant !== '0)) begin
       $error("grant during reset");
       errors++;
     end
@@ -305,12 +312,12 @@ module stripe_buffer_tb;
     repeat (8) @(posedge clk);
 
     for (int r = 0; r < NUM_REQ; r++) begin
-      if (grants_seen[r] == 0) begin
+      if (check_failed(grants_seen[r] == 0)) begin
         $error("requester %0d never granted", r);
         errors++;
       end
     end
-    if (refused_seen == 0) begin
+    if (check_failed(refused_seen == 0)) begin
       $error("no XOR read was refused, joint rule untested");
       errors++;
     end
@@ -381,8 +388,7 @@ module stripe_buffer_tb;
     allocate(1'b0, 12'h000, 1'b1, 0);
 
     $display("%0d reads checked, grants per requester %p", reads_checked, grants_seen);
-    if (errors == 0) $display("PASS stripe_buffer_tb");
-    else $display("FAIL stripe_buffer_tb: %0d errors", errors);
+    $display("stripe_buffer_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 

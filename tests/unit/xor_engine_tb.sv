@@ -122,6 +122,13 @@ module xor_engine_tb;
   );
 
   int errors = 0;
+  int passed = 0;
+
+  function automatic bit check_failed(input bit bad);
+    passed += int'(!bad);
+    return bad;
+  endfunction
+
   int cycle = 0;
   int read_refused = 0;
   int write_refused = 0;
@@ -136,8 +143,8 @@ module xor_engine_tb;
     if (rst_n) begin
       if (|rd_valid && !(|(grant[REQ_XOR_WR-1:REQ_XOR_RD0]))) read_refused++;
       if (wr_valid && !grant[REQ_XOR_WR]) write_refused++;
-      if ((grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) != '0
-          && (grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) != rd_valid) begin
+      if (check_failed((grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) != '0
+          && (grant[REQ_XOR_WR-1:REQ_XOR_RD0] & rd_valid) != rd_valid)) begin
         $error("cycle %0d: source reads granted apart", cycle);
         errors++;
       end
@@ -187,7 +194,7 @@ module xor_engine_tb;
       logic [63:0] expected;
       expected = '0;
       for (int k = 0; k < nsrc; k++) expected ^= memory[src[k] * WORDS_PER_SLOT + w];
-      if (memory[dst * WORDS_PER_SLOT + w] !== expected) begin
+      if (check_failed(memory[dst * WORDS_PER_SLOT + w] !== expected)) begin
         $error("slot %0d word %0d: %h, expected %h", dst, w, memory[dst * WORDS_PER_SLOT + w], expected);
         errors++;
       end
@@ -221,12 +228,12 @@ module xor_engine_tb;
     wait (done_valid);
     @(posedge clk);
     busy_cycles = cycle - start_cycle;
-    if (first_latency != 6) begin
+    if (check_failed(first_latency != 6)) begin
       $error("read grant to write grant %0d cycles, expected 6", first_latency);
       errors++;
     end
     $display("job 1: %0d cycles from submit to done, read grant to write grant %0d", busy_cycles, first_latency);
-    if (read_refused != 0 || write_refused != 0) begin
+    if (check_failed(read_refused != 0 || write_refused != 0)) begin
       $error("refusals without contention");
       errors++;
     end
@@ -251,7 +258,7 @@ module xor_engine_tb;
     wait (done_valid);
     @(posedge clk);
     $display("job 2: %0d read cycles refused, %0d write cycles refused", read_refused, write_refused);
-    if (read_refused < 20 || write_refused < 30) begin
+    if (check_failed(read_refused < 20 || write_refused < 30)) begin
       $error("contention did not reach the engine");
       errors++;
     end
@@ -270,29 +277,29 @@ module xor_engine_tb;
     // Nine cycles of pipeline with the read request register, and up to
     // eight more, one for each credit, while job 4 reads the bank that job 3
     // is still writing.
-    if (busy_cycles > 3 * 64 + 17) begin
+    if (check_failed(busy_cycles > 3 * 64 + 17)) begin
       $error("back-to-back jobs too slow");
       errors++;
     end
     check_sector(2, 66, 82, 0, 0, 74);
     check_sector(3, 74, 9, 25, 0, 88);
     check_sector(1, 41, 0, 0, 0, 76);
-    if (done_order != '{1, 2, 3, 4, 5}) begin
+    if (check_failed(done_order != '{1, 2, 3, 4, 5})) begin
       $error("done order %p", done_order);
       errors++;
     end
-    if (dut.credits_used_q != 0 || dut.skid_count_q != 0) begin
+    if (check_failed(dut.credits_used_q != 0 || dut.skid_count_q != 0)) begin
       $error("engine not idle at the end");
       errors++;
     end
 
-    if (errors == 0) $display("PASS xor_engine_tb");
-    else $display("FAIL xor_engine_tb: %0d errors", errors);
+    $display("xor_engine_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 
   initial begin
     #2ms;
+    $display("xor_engine_tb: %0d passed, %0d failed", passed, errors + 1);
     $error("watchdog");
     $finish;
   end

@@ -1,0 +1,3 @@
+rtl/starling_pkg.sv
+rtl/stripe_mapper.sv
+tests/unit/stripe_mapper_tb.sv

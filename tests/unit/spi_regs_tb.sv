@@ -83,17 +83,43 @@ module spi_regs_tb;
   );
 
   int errors = 0;
+  int passed = 0;
 
   task automatic fail(input string text);
     errors++;
     $error("%s", text);
   endtask
 
+  task automatic check(input bit good, input string text);
+    if (good) begin
+      passed++;
+    end else begin
+      fail(text);
+    end
+  endtask
+
+  // A check made every cycle reports only the first cycle of each failing
+  // stretch, and counts every cycle.
+  task automatic check_cycle(input bit good, inout bit failing, input string text);
+    if (good) begin
+      passed++;
+    end else if (failing) begin
+      errors++;
+    end else begin
+      fail(text);
+    end
+    failing = !good;
+  endtask
+
   // PORT MODEL
   // Lanes report stopped some time after their reset is set, as the ports do.
+  // A bench case can keep a port's lanes reported running under its reset.
+  logic host_lanes_running = 1'b0;
+  logic drive_lanes_running = 1'b0;
+
   always @(posedge clk) begin
-    host_lanes_stopped <= host_reset;
-    drive_lanes_stopped <= drive_reset;
+    host_lanes_stopped <= host_reset && !host_lanes_running;
+    drive_lanes_stopped <= drive_reset && !drive_lanes_running;
   end
 
   // MBIST MODEL
@@ -164,6 +190,79 @@ module spi_regs_tb;
     end
   end
 
+  // CONFIG MODEL
+  // CONFIG and STATUS.refused are predicted for every clk cycle from the
+  // command that the register file takes and the port state beside it.
+  logic [2:0]  model_count = 3'd3;
+  logic [4:0]  model_failed = '0;
+  logic [15:0] model_timeout = '0;
+  logic        model_refused = 1'b0;
+  logic        datapath_reset_last = 1'b0;
+  int          cycle = 0;
+  int          config_cycle = -2;
+  int          config_last_reset_cycle = 0;
+  int          config_first_cycle_after = 0;
+  int          config_with_chip_failure = 0;
+  bit          config_failing = 1'b0;
+
+  always @(posedge clk or negedge clk_rst_n) begin
+    logic [31:0] data;
+    logic        config_write;
+    logic        idle;
+    logic        refuse;
+    if (!clk_rst_n) begin
+      model_count <= 3'd3;
+      model_failed <= '0;
+      model_timeout <= '0;
+      model_refused <= 1'b0;
+      datapath_reset_last <= 1'b0;
+    end else begin
+      check_cycle(cfg_member_count === model_count && cfg_failed_members === model_failed
+                  && cfg_timeout === model_timeout, config_failing,
+                  $sformatf("cycle %0d: CONFIG outputs count %0d failed %b timeout %h, expected %0d %b %h", cycle,
+                            cfg_member_count, cfg_failed_members, cfg_timeout, model_count, model_failed, model_timeout));
+      if (model_refused) begin
+        check(dut.refused === 1'b1, $sformatf("cycle %0d: STATUS.refused clear after a refused CONFIG write", cycle));
+      end
+
+      data = dut.command_data;
+      config_write = dut.command_valid && dut.command_kind == 2'd2 && dut.command_address == 7'h03;
+      idle = datapath_reset && host_reset && drive_reset && host_lanes_stopped && drive_lanes_stopped;
+      refuse = data[2:0] < 3'd3 || data[2:0] > 3'd5 || (data[2:0] != model_count && !idle);
+      model_failed <= model_failed | hw_failed_set;
+      model_refused <= config_write && refuse;
+      if (config_write && !refuse) begin
+        model_count <= data[2:0];
+        model_failed <= (idle ? data[12:8] : model_failed | data[12:8]) | hw_failed_set;
+        model_timeout <= data[31:16];
+      end
+
+      // Where the bench placed its CONFIG writes
+      if (config_write) begin
+        config_cycle = cycle;
+        config_first_cycle_after += int'(!datapath_reset && datapath_reset_last);
+        config_with_chip_failure += int'(hw_failed_set != '0);
+      end
+      if (dut.command_valid && dut.command_kind == 2'd2 && dut.command_address == 7'h01 && datapath_reset && !data[2]) begin
+        config_last_reset_cycle += int'(config_cycle == cycle - 1);
+      end
+      datapath_reset_last <= datapath_reset;
+    end
+    cycle++;
+  end
+
+  // PORT RESETS HELD
+  // From the cycle after a CONTROL write starts the datapath reset or MBIST
+  // until either ends, both port resets stay set.
+  bit ports_failing = 1'b0;
+
+  always @(posedge clk) begin
+    if (clk_rst_n && (datapath_reset || mbist_start || mbist_busy)) begin
+      check_cycle(host_reset && drive_reset, ports_failing,
+                  $sformatf("cycle %0d: port reset clear under the datapath reset or MBIST", cycle));
+    end
+  end
+
   // SPI MASTER, mode 0 at 10 MHz
   task automatic transfer(input logic read, input logic [6:0] address, input logic [31:0] data,
                           input int bits, output logic [31:0] result);
@@ -183,11 +282,11 @@ module spi_regs_tb;
         result = {result[30:0], spi_miso};
         // Each read bit must be on the pin 45 ns after the edge that
         // launched it and stay until this edge
-        if (read && spi_miso !== early) begin
-          fail($sformatf("read bit %0d changed after 45 ns", i));
+        if (read) begin
+          check(spi_miso === early, $sformatf("read bit %0d changed after 45 ns", i));
         end
-      end else if (read && spi_miso !== 1'b0) begin
-        fail($sformatf("miso %b during command or turnaround bit %0d", spi_miso, i));
+      end else if (read) begin
+        check(spi_miso === 1'b0, $sformatf("miso %b during command or turnaround bit %0d", spi_miso, i));
       end
       #40;
       if (i == bits - 1) begin
@@ -218,12 +317,68 @@ module spi_regs_tb;
     transfer(1'b1, address, 32'd0, 48, data);
   endtask
 
-  task automatic expect_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] value);
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string label = "");
     logic [31:0] data;
     read_register(address, data);
-    if ((data & mask) !== (value & mask)) begin
-      fail($sformatf("register %02h reads %h, expected %h under mask %h", address, data, value, mask));
-    end
+    check((data & mask) === (value & mask),
+          $sformatf("%sregister %02h reads %h, expected %h under mask %h", label == "" ? "" : {label, ": "},
+                    address, data, value, mask));
+  endtask
+
+  // WRITES IN ADJACENT CYCLES
+  // SPI transfers lie microseconds apart, so two writes in adjacent clk
+  // cycles are driven into the request side of the handshake instead. Each
+  // word follows its toggle by two cycles, the delay of the synchronizer, and
+  // the two toggles leave the handshake where the SPI side holds it.
+  logic        inject_toggle;
+  logic [6:0]  inject_address;
+  logic [31:0] inject_data;
+
+  task automatic write_adjacent(input logic [6:0] first_address, input logic [31:0] first_data,
+                                input logic [6:0] second_address, input logic [31:0] second_data);
+    @(posedge clk);
+    #1;
+    inject_toggle = !dut.request_toggle;
+    inject_address = first_address;
+    inject_data = first_data;
+    force dut.request_kind = 2'd2;
+    force dut.request_address = inject_address;
+    force dut.request_data = inject_data;
+    force dut.request_toggle = inject_toggle;
+    @(posedge clk);
+    #1;
+    inject_toggle = !inject_toggle;
+    repeat (2) @(posedge clk);
+    #1;
+    inject_address = second_address;
+    inject_data = second_data;
+    repeat (2) @(posedge clk);
+    #1;
+    release dut.request_kind;
+    release dut.request_address;
+    release dut.request_data;
+    release dut.request_toggle;
+    commands_expected += 2;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // A CONFIG write with failed bits set by the chip in the cycle that the
+  // register file takes the write.
+  task automatic write_config_with_chip_failure(input logic [31:0] data, input logic [4:0] failed);
+    fork
+      write_register(7'h03, data);
+      begin
+        do begin
+          @(posedge clk);
+          #1;
+        end while (!(dut.command_valid && dut.command_kind == 2'd2 && dut.command_address == 7'h03));
+        hw_failed_set = failed;
+        @(posedge clk);
+        #1;
+        hw_failed_set = '0;
+      end
+    join
   endtask
 
   initial begin : main
@@ -245,17 +400,13 @@ module spi_regs_tb;
     #200;
     rst_n = 1'b1;
     #200;
-    if ($isunknown({spi_miso, host_reset, drive_reset, datapath_reset, drive_enable, host_fw_data, mbist_start,
-                    member_abort_valid, member_reset_done_valid, host_fw_tx_go, drive_fw_tx_go, host_mbox_release,
-                    drive_mbox_release, buf_req_valid, cfg_member_count})) begin
-      fail("control output unknown after reset");
-    end
+    check(!$isunknown({spi_miso, host_reset, drive_reset, datapath_reset, drive_enable, host_fw_data, mbist_start,
+                       member_abort_valid, member_reset_done_valid, host_fw_tx_go, drive_fw_tx_go, host_mbox_release,
+                       drive_mbox_release, buf_req_valid, cfg_member_count}), "control output unknown after reset");
     expect_register(7'h00, '1, 32'h5352_0001);
     expect_register(7'h01, '1, 32'h0000_0003);
     expect_register(7'h03, '1, 32'h0000_0003);
-    if (!host_reset || !drive_reset || drive_enable) begin
-      fail("reset state of the port resets");
-    end
+    check(host_reset && drive_reset && !drive_enable, "reset state of the port resets");
 
     // Status registers
     expect_register(7'h08, '1, 32'h0000_0051);
@@ -266,29 +417,89 @@ module spi_regs_tb;
     expect_register(7'h0F, '1, 32'h8000_0101);
     expect_register(7'h10, '1, 32'h0000_0000);
 
-    // CONFIG
+    // CONFIG OUTSIDE THE DATAPATH RESET
+    // Ports stopped, no datapath reset: a new count is refused as a whole, a
+    // write that keeps the count is served and only adds failed bits.
     write_register(7'h03, 32'h1234_0405);
-    expect_register(7'h03, '1, 32'h1234_0405);
-    write_register(7'h03, 32'h1234_0007);
-    expect_register(7'h03, '1, 32'h1234_0005);
+    expect_register(7'h03, '1, 32'h0000_0003, "new count without the datapath reset");
+    expect_register(7'h02, 32'h0000_0087, 32'h0000_0083, "STATUS after a refused count");
+    write_register(7'h03, 32'h1234_0203);
+    expect_register(7'h03, '1, 32'h1234_0203, "write keeping the count");
+    expect_register(7'h02, 32'h0000_0080, 32'h0000_0080, "refused kept by a served CONFIG write");
+    write_register(7'h03, 32'h1234_0803);
+    write_register(7'h03, 32'h1234_0003);
+    expect_register(7'h03, '1, 32'h1234_0A03, "failed bits only added outside the datapath reset");
+    write_config_with_chip_failure(32'h1234_0003, 5'b10000);
+    expect_register(7'h03, '1, 32'h1234_1A03, "chip's failed bit in the cycle of a CONFIG write, ports stopped");
+
+    // CONFIG INSIDE THE DATAPATH RESET
+    // The write that starts the datapath reset leaves its port bits clear.
+    write_register(7'h01, 32'h0000_0004);
+    expect_register(7'h01, '1, 32'h0000_0007, "CONTROL write starting the datapath reset");
+    expect_register(7'h02, 32'h0000_00C7, 32'h0000_0047, "STATUS in the datapath reset");
+    for (int count = 0; count < 8; count++) begin
+      if (count >= 3 && count <= 5) begin
+        continue;
+      end
+      write_register(7'h03, {16'h5678, 3'd0, 5'b00001, 5'd0, 3'(count)});
+      expect_register(7'h02, 32'h0000_0080, 32'h0000_0080, $sformatf("STATUS.refused after count %0d", count));
+      expect_register(7'h03, '1, 32'h1234_1A03, $sformatf("CONFIG after count %0d", count));
+      write_register(7'h01, 32'h0000_0007);
+    end
+
+    // A port whose lanes still run makes STATUS[2:0] other than 111b
+    host_lanes_running = 1'b1;
+    write_register(7'h03, 32'h5678_0104);
+    expect_register(7'h03, '1, 32'h1234_1A03, "new count with the host lanes running");
+    host_lanes_running = 1'b0;
+    drive_lanes_running = 1'b1;
+    write_register(7'h03, 32'h5678_0104);
+    expect_register(7'h03, '1, 32'h1234_1A03, "new count with the drive lanes running");
+    drive_lanes_running = 1'b0;
+    write_register(7'h01, 32'h0000_0007);
+
+    write_register(7'h03, 32'h5678_0104);
+    expect_register(7'h03, '1, 32'h5678_0104, "new count and failed bits inside the datapath reset");
+    expect_register(7'h02, 32'h0000_0087, 32'h0000_0007, "STATUS after a count inside the datapath reset");
+    write_config_with_chip_failure(32'h5678_0004, 5'b01000);
+    expect_register(7'h03, '1, 32'h5678_0804, "chip's failed bit in the cycle of a CONFIG write inside the datapath reset");
+    check(config_with_chip_failure == 2, $sformatf("%0d CONFIG writes met a chip failure in their cycle, 2 placed",
+                                                   config_with_chip_failure));
+
+    // END OF THE DATAPATH RESET, CYCLE BY CYCLE
+    // A count written in the reset's last cycle is taken, one written in the
+    // first cycle after it is refused.
+    write_adjacent(7'h03, 32'h5678_0005, 7'h01, 32'h0000_0003);
+    check(config_last_reset_cycle == 1, "CONFIG write not placed in the last cycle of the datapath reset");
+    expect_register(7'h03, '1, 32'h5678_0005, "count in the last cycle of the datapath reset");
+    expect_register(7'h02, 32'h0000_0087, 32'h0000_0003, "STATUS after the datapath reset");
+    write_register(7'h01, 32'h0000_0007);
+    write_adjacent(7'h01, 32'h0000_0003, 7'h03, 32'h5678_0003);
+    check(config_first_cycle_after == 1, "CONFIG write not placed in the first cycle after the datapath reset");
+    expect_register(7'h03, '1, 32'h5678_0005, "count in the first cycle after the datapath reset");
+    expect_register(7'h02, 32'h0000_0087, 32'h0000_0083, "STATUS after a count in the first cycle after the reset");
+
+    // Ports released, drive enabled
+    write_register(7'h01, 32'h0000_0000);
+    write_register(7'h01, 32'h0000_0018);
+    expect_register(7'h01, '1, 32'h0000_0018);
+    check(!host_reset && !drive_reset && drive_enable && host_fw_data, "CONTROL outputs after release");
+
+    // CONFIG WHILE THE DATAPATH RUNS
+    // The chip fails member 1, then firmware writes back a value read before
+    // that with a new timeout, while the chip fails member 2 in the same cycle.
     @(posedge clk);
     #1;
     hw_failed_set = 5'b00010;
     @(posedge clk);
     #1;
     hw_failed_set = '0;
-    expect_register(7'h03, '1, 32'h1234_0205);
-    if (cfg_member_count != 3'd5 || cfg_timeout != 16'h1234 || cfg_failed_members != 5'b00010) begin
-      fail("CONFIG outputs");
-    end
-
-    // Ports released, drive enabled
-    write_register(7'h01, 32'h0000_0000);
-    write_register(7'h01, 32'h0000_0018);
-    expect_register(7'h01, '1, 32'h0000_0018);
-    if (host_reset || drive_reset || !drive_enable || !host_fw_data) begin
-      fail("CONTROL outputs after release");
-    end
+    expect_register(7'h03, '1, 32'h5678_0205, "failed bit set by the chip");
+    write_config_with_chip_failure(32'h9ABC_0005, 5'b00100);
+    expect_register(7'h03, '1, 32'h9ABC_0605, "chip's failed bits across a CONFIG write while running");
+    write_register(7'h03, 32'h9ABC_0003);
+    expect_register(7'h03, '1, 32'h9ABC_0605, "new count while running");
+    check(config_with_chip_failure == 3, "CONFIG write not placed in the cycle of the chip's failure");
 
     // Datapath reset refused while the ports run
     write_register(7'h01, 32'h0000_001C);
@@ -303,9 +514,7 @@ module spi_regs_tb;
     // Both special bits in one write are refused
     write_register(7'h01, 32'h0000_0027);
     expect_register(7'h02, 32'h0000_0084, 32'h0000_0080);
-    if (mbist_pulses != 0) begin
-      fail("MBIST started by a refused write");
-    end
+    check(mbist_pulses == 0, "MBIST started by a refused write");
 
     // Datapath reset accepted; port resets held and the window busy
     write_register(7'h01, 32'h0000_0007);
@@ -316,9 +525,7 @@ module spi_regs_tb;
     write_register(7'h06, 32'h1111_1111);
     write_register(7'h07, 32'h2222_2222);
     expect_register(7'h06, '1, 32'h0000_0000);
-    if (memory[93][0] === 64'h2222_2222_1111_1111) begin
-      fail("window wrote while busy");
-    end
+    check(memory[93][0] !== 64'h2222_2222_1111_1111, "window wrote while busy");
     write_register(7'h01, 32'h0000_0003);
     write_register(7'h01, 32'h0000_0000);
     expect_register(7'h01, '1, 32'h0000_0000);
@@ -327,9 +534,9 @@ module spi_regs_tb;
     write_register(7'h01, 32'h0000_0020);
     expect_register(7'h02, 32'h0000_0088, 32'h0000_0080);
     write_register(7'h01, 32'h0000_0003);
-    write_register(7'h01, 32'h0000_0023);
+    write_register(7'h01, 32'h0000_0020);
     expect_register(7'h02, 32'h0000_00F8, 32'h0000_0048);
-    expect_register(7'h01, 32'h0000_0020, 32'h0000_0000);
+    expect_register(7'h01, '1, 32'h0000_0003, "CONTROL write starting MBIST");
     write_register(7'h01, 32'h0000_0000);
     expect_register(7'h01, '1, 32'h0000_0003);
     wait (mbist_done);
@@ -337,9 +544,7 @@ module spi_regs_tb;
     mbist_fail = 14'h0004;
     expect_register(7'h02, 32'h0000_0038, 32'h0000_0010);
     expect_register(7'h04, '1, 32'h0000_0004);
-    if (mbist_pulses != 1) begin
-      fail($sformatf("%0d MBIST starts", mbist_pulses));
-    end
+    check(mbist_pulses == 1, $sformatf("%0d MBIST starts", mbist_pulses));
 
     // Window: write two words, read them back with the auto-advance
     write_register(7'h05, 32'h0000_1740);   // slot 93 word 0
@@ -348,17 +553,13 @@ module spi_regs_tb;
     write_register(7'h06, 32'hCCCC_0003);
     write_register(7'h07, 32'hDDDD_0004);
     expect_register(7'h05, '1, 32'h0000_1742);
-    if (memory[93][0] !== 64'hBBBB_0002_AAAA_0001 || memory[93][1] !== 64'hDDDD_0004_CCCC_0003) begin
-      fail("window writes");
-    end
+    check(memory[93][0] === 64'hBBBB_0002_AAAA_0001 && memory[93][1] === 64'hDDDD_0004_CCCC_0003, "window writes");
     write_register(7'h05, 32'h0000_1740);
     for (int w = 0; w < 3; w++) begin
       expect_register(7'h02, 32'h0000_0040, 32'h0000_0000);
       read_register(7'h06, low);
       read_register(7'h07, data);
-      if ({data, low} !== memory[93][w]) begin
-        fail($sformatf("window word %0d reads %h expected %h", w, {data, low}, memory[93][w]));
-      end
+      check({data, low} === memory[93][w], $sformatf("window word %0d reads %h expected %h", w, {data, low}, memory[93][w]));
     end
     expect_register(7'h05, '1, 32'h0000_1743);
 
@@ -388,22 +589,16 @@ module spi_regs_tb;
     write_register(7'h08, 32'h0000_0003);
     write_register(7'h0A, 32'h0000_0001);
     write_register(7'h09, 32'h0000_010D);
-    if (host_fw_tx_ndw != 3'd5 || !host_fw_tx_with_data) begin
-      fail("HOST_TX fields");
-    end
+    check(host_fw_tx_ndw == 3'd5 && host_fw_tx_with_data, "HOST_TX fields");
     write_register(7'h0B, 32'h0000_0005);
     write_register(7'h0C, 32'h0000_0147);
-    if (member_abort_member != 3'd4 || member_abort_tag != 4'd7) begin
-      fail("MEMBER_ABORT fields");
-    end
+    check(member_abort_member == 3'd4 && member_abort_tag == 4'd7, "MEMBER_ABORT fields");
     write_register(7'h0C, 32'h0000_0047);
     write_register(7'h0D, 32'h0000_0011);
-    if (member_reset_done_mask != 5'h11) begin
-      fail("MEMBER_RESET_DONE mask");
-    end
-    if (release_pulses != 2 || go_pulses != 1 || abort_pulses != 1 || reset_done_pulses != 1) begin
-      fail($sformatf("pulses: release %0d go %0d abort %0d reset done %0d", release_pulses, go_pulses, abort_pulses, reset_done_pulses));
-    end
+    check(member_reset_done_mask == 5'h11, "MEMBER_RESET_DONE mask");
+    check(release_pulses == 2 && go_pulses == 1 && abort_pulses == 1 && reset_done_pulses == 1,
+          $sformatf("pulses: release %0d go %0d abort %0d reset done %0d", release_pulses, go_pulses, abort_pulses,
+                    reset_done_pulses));
 
     // Reset in the middle of a transfer, then the first transfer after it
     fork
@@ -420,21 +615,16 @@ module spi_regs_tb;
     expect_register(7'h00, '1, 32'h5352_0001);
     expect_register(7'h03, '1, 32'h0000_0003);
 
-    if (commands_seen != commands_expected) begin
-      fail($sformatf("%0d commands reached the core side, %0d expected", commands_seen, commands_expected));
-    end
+    check(commands_seen == commands_expected, $sformatf("%0d commands reached the core side, %0d expected", commands_seen, commands_expected));
     $display("commands %0d, errors %0d", commands_seen, errors);
-    if (errors == 0) begin
-      $display("PASS spi_regs_tb");
-    end else begin
-      $error("FAIL spi_regs_tb, %0d errors", errors);
-    end
+    $display("spi_regs_tb: %0d passed, %0d failed", passed, errors);
     $finish;
   end
 
   initial begin : watchdog
     #2ms;
-    $error("FAIL spi_regs_tb, watchdog");
+    $display("spi_regs_tb: %0d passed, %0d failed", passed, errors + 1);
+    $error("watchdog");
     $finish;
   end
 

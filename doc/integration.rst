@@ -342,10 +342,12 @@ whole sequence is repeated.
 Member count
 ~~~~~~~~~~~~
 
-Release 1.1 takes a new member count only during a datapath reset. Release
-1.0 took it at any time, so rows of open commands could run with another
-count than the one they were mapped with, and it dropped a count outside 3
-to 5 without notice. Firmware now sets the count as follows:
+Release 1.1 takes a new member count only during a datapath reset with both
+port resets set and both ports' lanes stopped, that is while ``CONTROL[2:0]``
+and ``STATUS[2:0]`` both read 111b. Release 1.0 took it at any time, so rows
+of open commands could run with another count than the one they were mapped
+with, and it dropped a count outside 3 to 5 without notice. Firmware now sets
+the count as follows:
 
 1. With both port resets set, wait until ``STATUS`` shows both ports' lanes
    stopped.
@@ -363,16 +365,17 @@ any time as before. At bring-up the count can share the datapath reset
 that follows MBIST.
 
 Two more register changes of release 1.1 come from the review of this one.
-While the datapath runs, a ``CONFIG`` write only adds failed members, so a
-value read before the chip failed a member no longer clears that member's
-bit when firmware writes it back with a new timeout. A failed bit is
-cleared only by a write inside the datapath reset, after firmware has
+Outside the state in which a count is taken, a ``CONFIG`` write only adds
+failed members, so a value read before the chip failed a member no longer
+clears that member's bit when firmware writes it back with a new timeout. A
+failed bit is cleared only by a write in that state, after firmware has
 rebuilt or rewritten every row of that member that will be read. The
 ``CONTROL`` write that sets ``datapath_reset`` or ``mbist_start`` now keeps
 both port resets set whatever its bits 0 and 1 say. Release 1.0 cleared a
 port reset that such a write left out, and that port then took transfers
-while the logic behind it was in reset. The register values during the datapath reset are
-given in the Starling-RB interface specification, section Resets.
+while the logic behind it was in reset. The register values during the
+datapath reset are given in the Starling-RB interface specification,
+section Resets.
 
 MBIST
 ~~~~~

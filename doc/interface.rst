@@ -403,7 +403,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A write is refused when its members field lies outside 3 to 5, or differs from the current count while ``STATUS[2:0]`` reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While ``STATUS[2:0]`` reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only inside the datapath reset.
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
    * - 04h
      - ``MBIST_FAIL``
      - RO

@@ -174,7 +174,7 @@ ci-flow: equiv early check_floorplan check_floorplan_bad
 FORCE:
 
 # VERIFICATION
-.PHONY: model bench units ci check_size
+.PHONY: model bench ci check_size
 model:
 	bash model/run_models.sh
 

@@ -144,6 +144,10 @@ The test command, which `.ci/run` calls on a clean checkout:
   `build/signoff-steps/summary.txt`. `make release` then runs the sign-off
   command with the release bars on the same build.
 - `make model` runs the two protocol models (outside CI).
+- `make units` runs every unit bench of `tests/unit` on the RTL, each in its
+  own folder under `build/units/`, and fails if any of them fails or ends
+  without its result line (outside CI, about 1.5 minutes;
+  `tests/unit/README.rst`).
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 rebuilt when the content of its inputs changes.

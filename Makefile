@@ -12,6 +12,7 @@ TOP := starling_chip
 # Revision B: release 1.1's function rebuilt with less logic. Release 1.0
 # and release 1.1 are built from their own commits (README).
 CONFIG := signoff/starling_b.toml
+LIMITS := $(shell sed -n 's/^include *= *"\(.*\)"/\1/p' $(CONFIG))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -53,7 +54,7 @@ $(eval $(call stamp,final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,views,flow/views.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,equiv,$(RTL_FILES) tools/equiv.sh))
 $(eval $(call stamp,early,$(CONFIG) $(CONSTRAINTS)))
-$(eval $(call stamp,check,scripts/check_floorplan.py flow/settings.tcl flow/pads.csv))
+$(eval $(call stamp,check,scripts/check_floorplan.py flow/settings.tcl flow/pads.csv $(LIMITS)))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/starling.v
@@ -149,23 +150,26 @@ $(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early
 
 check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl \
-	  --pads flow/pads.csv --limits signoff/starling.limits.toml
+	  --pads flow/pads.csv --limits $(LIMITS)
 
 # Each bad input must fail the item that it breaks: a bank turned away from
-# its street, two pads swapped, and settings with a core short of the outline.
+# its street, two pads swapped, settings with a core short of the outline,
+# and settings with a wider ring than the die was drawn with.
 FLOORPLAN_BAD := build/floorplan_bad
 check_floorplan_bad: $(BUILD)/5_1_global_place.odb
 	@mkdir -p $(FLOORPLAN_BAD)
 	sed -f tests/cases/floorplan_flipped_bank.sed $(BUILD)/5_1_global_place.def > $(FLOORPLAN_BAD)/flipped_bank.def
-	sed -f tests/cases/floorplan_small_outline.sed flow/settings.tcl > $(FLOORPLAN_BAD)/small_outline.tcl
-	@for case in "orientation --def $(FLOORPLAN_BAD)/flipped_bank.def --settings flow/settings.tcl --pads flow/pads.csv" \
-	  "pads --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl --pads tests/cases/floorplan_swapped_pads.csv" \
-	  "outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/small_outline.tcl --pads flow/pads.csv"; do \
-	  set -- $$case; item=$$1; shift; \
-	  if python3 scripts/check_floorplan.py "$$@" --limits signoff/starling.limits.toml > $(FLOORPLAN_BAD)/$$item.log 2>&1; then \
-	    echo "FAIL  floorplan check passed the bad input for $$item"; exit 1; fi; \
-	  grep -q "^FAIL  $$item " $(FLOORPLAN_BAD)/$$item.log || { echo "FAIL  floorplan check stopped on the bad input for $$item without its verdict"; exit 1; }; \
-	  grep "^FAIL  $$item " $(FLOORPLAN_BAD)/$$item.log; \
+	awk -f tests/cases/floorplan_small_outline.awk flow/settings.tcl > $(FLOORPLAN_BAD)/small_outline.tcl
+	awk -f tests/cases/floorplan_wide_ring.awk flow/settings.tcl > $(FLOORPLAN_BAD)/wide_ring.tcl
+	@for case in "flipped_bank orientation --def $(FLOORPLAN_BAD)/flipped_bank.def --settings flow/settings.tcl --pads flow/pads.csv" \
+	  "swapped_pads pads --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl --pads tests/cases/floorplan_swapped_pads.csv" \
+	  "small_outline outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/small_outline.tcl --pads flow/pads.csv" \
+	  "wide_ring outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/wide_ring.tcl --pads flow/pads.csv"; do \
+	  set -- $$case; name=$$1; item=$$2; shift 2; \
+	  if python3 scripts/check_floorplan.py "$$@" --limits $(LIMITS) > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
+	    echo "FAIL  floorplan check passed the bad input $$name"; exit 1; fi; \
+	  grep -q "^FAIL  $$item " $(FLOORPLAN_BAD)/$$name.log || { echo "FAIL  floorplan check stopped on the bad input $$name without its $$item verdict"; exit 1; }; \
+	  grep "^FAIL  $$item " $(FLOORPLAN_BAD)/$$name.log; \
 	done
 	@echo "the floorplan check failed each bad input, as it must"
 

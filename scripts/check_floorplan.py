@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import math
 import os
 import re
 import sys
@@ -134,6 +135,36 @@ def read_def(path):
     return design
 
 
+# SIZES
+def placed_areas(design, masters):
+    """Macro and standard-cell area placed, without fill and decap."""
+    macro_area = cell_area = 0.0
+    for entry in design["components"].values():
+        kind = masters[entry["master"]]["class"]
+        width, height = masters[entry["master"]]["size"]
+        if kind == "BLOCK":
+            macro_area += width * height
+        elif kind == "CORE" and not entry["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += width * height
+    return macro_area, cell_area
+
+
+def die_side(settings, masters, pads_path, core_width, core_height):
+    """The die around a core, as the floorplan draws it: seal ring, bond pads,
+    pad cells and the gap for the core ring, or the least ring that holds the
+    most pads on one side."""
+    io_offset = number(settings, "seal_ring_um") + number(settings, "bondpad_um")
+    most_pads = max(collections.Counter(row["side"] for row in csv.DictReader(open(pads_path))).values())
+    ring_die = 2 * (io_offset + masters["sg13g2_Corner"]["size"][0]) + most_pads * masters["sg13g2_IOPadIn"]["size"][0]
+    core_die = max(core_width, core_height) + 2 * (io_offset + number(settings, "pad_depth_um") + number(settings, "ring_gap_um"))
+    return math.ceil(max(ring_die, core_die) - 1e-9)
+
+
+def kit_masters():
+    lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    return read_lef([os.path.join(lef_folder, name) for name in sorted(os.listdir(lef_folder)) if name.endswith(".lef")])
+
+
 # CHECKS
 class Checks:
     def __init__(self):
@@ -173,8 +204,7 @@ def main():
 
     settings = read_settings(arguments.settings)
     limits = tomllib.load(open(arguments.limits, "rb"))
-    lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    masters = read_lef([os.path.join(lef_folder, name) for name in sorted(os.listdir(lef_folder)) if name.endswith(".lef")])
+    masters = kit_masters()
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
     checks = Checks()
@@ -191,33 +221,31 @@ def main():
     row_height = masters["sg13g2_decap_4"]["size"][1]
     core[3] += row_height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = cell_area = 0.0
-    for name, entry in components.items():
-        kind = masters[entry["master"]]["class"]
-        width, height = masters[entry["master"]]["size"]
-        if kind == "BLOCK":
-            macro_area += width * height
-        elif kind == "CORE" and not entry["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-            cell_area += width * height
+    macro_area, cell_area = placed_areas(design, masters)
     utilization = (macro_area + cell_area) / core_area
     print(f"NOTE  {'utilization':12} {100 * utilization:.1f}% of the core (macros {macro_area / 1e6:.3f} mm2, "
           f"cells {cell_area / 1e6:.3f} mm2), plan {100 * number(settings, 'core_utilization'):.0f}% at RTL freeze")
 
     # OUTLINE
-    # The core is the stated outline to within one site and one row, and the
-    # die lies inside the limits' goal on its area.
+    # The core is the stated outline to within one site and one row, the die
+    # is the core with the pad ring, its gap and the seal ring around it (or
+    # the least that holds the pads), and it lies inside the limits' goal on
+    # its area.
     side = number(settings, "core_side_um")
     site_width = masters["sg13g2_fill_1"]["size"][0]
     die = [value / dbu for value in design["die"]]
     die_area = (die[2] - die[0]) * (die[3] - die[1])
+    planned_die = die_side(settings, masters, arguments.pads, core[2] - core[0], core[3] - core[1])
     goal = next((entry for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"), None)
     faults = []
     if not (0 <= core[2] - core[0] - side < site_width and 0 <= core[3] - core[1] - side < row_height):
         faults.append(f"core is {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, outline {side:.1f} um")
+    if abs(die[2] - die[0] - planned_die) > 1e-3 or abs(die[3] - die[1] - planned_die) > 1e-3:
+        faults.append(f"die is {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, the core and ring give {planned_die:.0f} um")
     if goal is None:
         faults.append("the limits hold no goal on die_area_um2")
-    elif not goal["min"] <= die_area <= goal["max"]:
-        faults.append(f"die area {die_area:,.0f} um2 outside {goal['min']:,} to {goal['max']:,}")
+    elif not goal.get("min", 0) <= die_area <= goal.get("max", math.inf):
+        faults.append(f"die area {die_area:,.0f} um2 outside {goal.get('min', 0):,} to {goal.get('max', math.inf):,}")
     checks.item(not faults, "outline", "; ".join(faults) or
                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die[2] - die[0]:.0f} um square "
                 f"({die_area:,.0f} um2)")

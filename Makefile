@@ -194,4 +194,4 @@ ci: bench ci-flow
 # The plan, corrected to the frozen RTL's layout, holds the finished
 # layout's instance count within 10%.
 check_size: $(BUILD)/final/starling.def
-	python3 scripts/check_size.py --def $(BUILD)/final/starling.def
+	python3 scripts/check_size.py --def $(BUILD)/final/starling.def --settings flow/settings.tcl

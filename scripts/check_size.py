@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from check_floorplan import read_settings
+
 RING = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
 FILL = ("sg13g2_fill", "sg13g2_decap")
 
@@ -38,23 +40,24 @@ def count_instances(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--planned", type=int, default=103558, help="placed instances of the frozen RTL, run 07")
+    parser.add_argument("--settings", required=True, help="flow settings, whose planned_instances is the plan")
     parser.add_argument("--tolerance", type=float, default=0.10)
     parser.add_argument("--macros", type=int, default=14)
     args = parser.parse_args()
 
+    planned = int(read_settings(args.settings)["planned_instances"])
     cells, macros = count_instances(args.def_path)
-    low = args.planned * (1 - args.tolerance)
-    high = args.planned * (1 + args.tolerance)
+    low = planned * (1 - args.tolerance)
+    high = planned * (1 + args.tolerance)
     failed = False
     if macros != args.macros:
         print(f"FAIL  macros  {macros} macros placed, {args.macros} planned")
         failed = True
     if not low <= cells <= high:
-        print(f"FAIL  size  {cells} placed instances, planned {args.planned} within {args.tolerance:.0%}")
+        print(f"FAIL  size  {cells} placed instances, planned {planned} within {args.tolerance:.0%}")
         failed = True
     else:
-        print(f"PASS  size  {cells} placed instances, planned {args.planned}")
+        print(f"PASS  size  {cells} placed instances, planned {planned}")
     return 1 if failed else 0
 
 

@@ -2,7 +2,6 @@ source flow/common.tcl
 
 set database $::env(CHECK_DB)
 set planned_utilization $core_utilization
-set planned_instances 103558                ;# the corrected plan, placed instances of the frozen RTL (run 07)
 set planned_macros 14
 read_db $database
 set block [ord::get_db_block]

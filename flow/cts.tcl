@@ -98,35 +98,84 @@ set lclk_sinks [lmap pin [$lclk_pad_net getITerms] { if {![$pin isInputSignal]} 
 lassign [[[pad_of_port lclk] findITerm p2c] getAvgXY] - pad_x
 set pad_x [expr {$pad_x / double($dbu)}]
 set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set hand_made [list]
-set feeder_net(root) [clock_buffer lclk_root $lclk_buffer $pad_x [expr {$core_y + 9}] $lclk_pad_net]
+set root_y [expr {$core_y + $lclk_root_rise_um}]
+set feeder_net(root) [clock_buffer lclk_root $lclk_buffer $pad_x $root_y $lclk_pad_net]
 set hand_nets [list $feeder_net(root)]
-foreach port {host drive} {
-  set needed [list]
-  foreach {- feeder} [dict get $lclk_feeds $port] {
-    while {$feeder ne "root" && $feeder ni $needed} {
-      lappend needed $feeder
-      set feeder [lindex $lclk_feeders [expr {[lsearch -exact $lclk_feeders $feeder] + 1}]]
-    }
+
+# Route corners come from the core box and the placed banks, each port's
+# from its own side of the lclk pad.
+set block_top 0
+set spine_edge [dict create host [$core xMin] drive [$core xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set box [$inst getBBox]
+  set block_top [expr {max($block_top, [$box yMax])}]
+  if {[$box xMax] / double($dbu) < $pad_x} {
+    dict set spine_edge host [expr {max([dict get $spine_edge host], [$box xMax])}]
+  } else {
+    dict set spine_edge drive [expr {min([dict get $spine_edge drive], [$box xMin])}]
   }
-  foreach {feeder parent x y} $lclk_feeders {
-    if {$feeder ni $needed} continue
-    set x [expr {$core_x + $x}]
-    set y [expr {$core_y + $y}]
-    if {$port eq "drive"} {
-      set x [expr {2 * $pad_x - $x}]
+}
+if {[dict get $spine_edge host] == [$core xMin] || [dict get $spine_edge drive] == [$core xMax]} {
+  error "no bank column found on each side of the lclk pad"
+}
+set corner_y(root) $root_y
+set corner_y(block) [expr {$block_top / double($dbu) + $lclk_block_clear_um}]
+foreach port {host drive} inward {1 -1} edge [list [$core xMin] [$core xMax]] {
+  set corner_x($port,edge) [expr {$edge / double($dbu) + $inward * $lclk_edge_inset_um}]
+  set corner_x($port,spine) [expr {[dict get $spine_edge $port] / double($dbu) + $inward * $lclk_spine_inset_um}]
+}
+
+# A point the given length along a route of points, straight between them.
+proc along_route {points length} {
+  foreach {x y} [lrange $points 0 1] break
+  foreach {next_x next_y} [lrange $points 2 end] {
+    set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$step > 0 && $length <= $step} {
+      set share [expr {$length / $step}]
+      return [list [expr {$x + $share * ($next_x - $x)}] [expr {$y + $share * ($next_y - $y)}]]
     }
-    dict for {lane lane_feeder} [dict get $lclk_feeds $port] {
-      if {$lane_feeder eq $feeder && $lane in {tx rx}} {
-        lassign [centre [lane_registers $port $lane]] x y
+    set length [expr {$length - $step}]
+    lassign [list $next_x $next_y] x y
+  }
+  list $x $y
+}
+
+foreach port {host drive} {
+  foreach {trunk feeders corners} $lclk_trunks {
+    set lane ""
+    dict for {name feeder} [dict get $lclk_feeds $port] {
+      if {$feeder eq [lindex $feeders end]} {
+        set lane $name
       }
     }
-    set input [expr {$parent eq "root" ? $feeder_net(root) : $feeder_net($port,$parent)}]
-    set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x $y $input]
-    if {$feeder in $lclk_wide_feeders} {
-      lappend hand_nets $feeder_net($port,$feeder)
+    if {$lane ni {tx rx}} {
+      error "lclk trunk $trunk of $port ends on [lindex $feeders end], which feeds no port lane"
+    }
+    lassign [centre [lane_registers $port $lane]] lane_x lane_y
+    set corner_x($port,lane) $lane_x
+    set corner_y(lane) $lane_y
+    set points [list $pad_x $root_y]
+    foreach {x y} $corners {
+      lappend points $corner_x($port,$x) $corner_y($y)
+    }
+    lappend points $lane_x $lane_y
+    set length 0.0
+    foreach {x y} [lrange $points 0 end-2] {next_x next_y} [lrange $points 2 end] {
+      set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+    }
+    set input $feeder_net(root)
+    set count [llength $feeders]
+    for {set step 1} {$step <= $count} {incr step} {
+      set feeder [lindex $feeders $step-1]
+      lassign [along_route $points [expr {$step * $length / $count}]] x y
+      set feeder_net($port,$feeder) [clock_buffer lclk_${port}_$feeder $lclk_buffer $x $y $input]
+      set input $feeder_net($port,$feeder)
+      if {$feeder in $lclk_wide_feeders} {
+        lappend hand_nets $feeder_net($port,$feeder)
+      }
     }
   }
 }

@@ -131,25 +131,27 @@ set trunk_padding_sites 10                    ;# free sites each side of a trunk
 set cts_hold_margin 0.05
 set cts_setup_margin 0.0
 
-# The lclk root buffer and its feeders are placed by hand. Positions are for
-# the host side, in microns from the core's lower left corner, and the drive
-# side takes them mirrored about the lclk pad. The south feeders lead to the
-# transmit registers, the north ones to the receive registers, and the core
-# feeders to the FIFO clock gates and the lane logic. The last feeder of each
-# port lane stands at the centre of that lane's registers instead of its
-# listed place. The FIFO gates and lane logic of each port hang on a feeder
-# of their own from the root, halfway to them, which brings the mean of all
-# lclk registers near the port registers.
+# The lclk root buffer and its feeders are placed by hand. The root stands
+# beside the pad. Each trunk runs from the root through its corners to the
+# centre of its lane's registers, where its last feeder stands, and its other
+# feeders are spread evenly along that route. Corners are x and y places on
+# the port's own side of the lclk pad, found from the core box and the placed
+# banks: edge (the port's core edge) and spine (the edge of the port's bank
+# column), each moved inward by its inset below, block (the bank block's north
+# edge, moved clear of it), root (the root's row) and lane (the lane's
+# centre). The south feeders lead to the transmit registers, the north ones to
+# the receive registers. The FIFO gates and lane logic of each port hang on a
+# feeder of their own from the root, halfway to them, which brings the mean of
+# all lclk registers near the port registers.
 set lclk_buffer sg13g2_buf_16
 set lclk_branch_buffer sg13g2_buf_8
-set lclk_feeders {
-  south_1 root     638    9
-  south_2 south_1   38  197
-  south_3 south_2   38  520
-  north_1 root    1198  537
-  north_2 north_1 1198 1237
-  north_3 north_2 1038 1887
-  north_4 north_3  338 2237
+set lclk_root_rise_um 9.0                     ;# root above the core's south edge
+set lclk_edge_inset_um 38.0                   ;# south trunk inside the port's core edge
+set lclk_spine_inset_um 42.0                  ;# north trunk inside the spine
+set lclk_block_clear_um 69.0                  ;# north trunk above the bank block
+set lclk_trunks {
+  south {south_1 south_2 south_3}         {edge root}
+  north {north_1 north_2 north_3 north_4} {spine root spine block lane block}
 }
 set lclk_feeds {
   host  {tx south_3 rx north_4 core root}

@@ -1357,3 +1357,76 @@ state was planned as a few context words and a narrow crossbar, and it came
 out as full row descriptors, member-tag state and a 64-bit crossbar in
 flops and muxes. Moving that state into memory is an architecture change
 that the corrected plan does not assume.
+
+Revision B
+----------
+
+Stripe buffer and XOR engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B keeps the stripe buffer's and the XOR engine's behaviour at
+their ports cycle for cycle. The crossbar's requesters, priorities and
+combinational grant, read data four cycles after the grant, the combined
+XOR word five cycles after it, the credits and the skid buffer all stay as
+the sections Stripe buffer and crossbar, XOR pipeline and Skid buffer give
+them. Every bank wrapper keeps its pin registers and its BIST compare. We
+remove registers and multiplexers that no timing path needs.
+
+**Row registers.** The west street ``s`` and the east street ``s+3`` open
+onto the spine at the same height, across its width. We combine the four
+banks of such a row (``2s``, ``2s+1``, ``2s+6``, ``2s+7``) into one register
+in the spine between the two street mouths (``row_xor_q``), so three
+64-bit registers replace the six street registers. A path into a row
+register crosses one street and at most half the spine's width (about
+150 um), so it reaches at most about 940 um from the farthest read
+register, against 784 um into a street register. No path runs along the
+spine and a street in one cycle. Link reads already cross a street and the
+spine in their return cycle with a 12-way select and no XOR. The pipeline
+keeps its edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - Address, data and controls registered at the macro pins
+     - Bank wrapper, street
+   * - 1
+     - SRAM read
+     - Macro
+   * - 2
+     - ``A_DOUT`` registered at the pins
+     - Bank wrapper, street
+   * - 3
+     - Bank select and XOR of the row's four banks into ``row_xor_q``
+     - Spine, between the row's two street mouths
+   * - 4
+     - XOR of the three row words into ``xor_data_q``
+     - Spine
+   * - 5
+     - Skid buffer entry, write request to the crossbar
+     - Spine
+   * - 6
+     - Write data and address registered at the target bank's pins
+     - Bank wrapper, street
+   * - 7
+     - SRAM write
+     - Macro
+
+**Write data select.** The macro ignores ``A_DIN`` on a read, so a bank's
+write data register only needs the right word when a writer wins the bank.
+The select therefore looks at the four writers alone, in their order of
+priority (host write, drive write, SPI, XOR write), and no longer at the
+readers between them. When a reader wins a bank that a lower writer also
+asks for, the write data register takes that writer's word, and the macro
+does not use it. With no writer at the bank it still loads zero.
+
+**Skid buffer and job queue.** The seven skid entries and the two job queue
+entries of the XOR engine are bare flip-flops behind their own
+``clock_gate``, as the rows of the port FIFOs are, and lose their hold
+multiplexers. A skid entry is enabled by the registered response valid and
+the tail pointer, and a queue entry by the job handshake, so no grant of the
+same cycle reaches a gate. The gates take ``scan_en`` as their test enable.

@@ -641,6 +641,7 @@ module starling_core
   xor_engine u_xor (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .xor_job_valid (xor_job_valid),
     .xor_job_ready (xor_job_ready),
     .xor_job_nsrc  (xor_job_nsrc),

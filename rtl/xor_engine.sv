@@ -2,6 +2,7 @@
 module xor_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // JOBS
   input  logic             xor_job_valid,
@@ -87,16 +88,31 @@ module xor_engine (
   assign push_index = write_job_q ^ queue_count_q[0];
   assign read_index = write_job_q ^ read_job_q;
 
+  // Each entry is a bare register behind its own clock gate.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push && (push_index == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_q[i] <= '0;
+      end else begin
+        queue_q[i] <= {xor_job_nsrc, xor_job_src, xor_job_dst, xor_job_id};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_q[0] <= '0;
-      queue_q[1] <= '0;
       queue_count_q <= 2'd0;
       write_job_q <= 1'b0;
     end else begin
-      if (job_push) begin
-        queue_q[push_index] <= {xor_job_nsrc, xor_job_src, xor_job_dst, xor_job_id};
-      end
       if (write_last) begin
         write_job_q <= !write_job_q;
       end
@@ -181,17 +197,34 @@ module xor_engine (
   assign skid_pop = write_free && ((skid_count_q != 3'd0) || result_valid);
 
   // SKID BUFFER
+  // The entries are bare registers behind clock gates, enabled from
+  // registers only.
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : gen_skid
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_push && (skid_tail_q == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_q[i] <= '0;
+      end else begin
+        skid_q[i] <= rd_rsp_xor;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        skid_q[i] <= '0;
-      end
       skid_head_q <= 3'd0;
       skid_tail_q <= 3'd0;
       skid_count_q <= 3'd0;
     end else begin
       if (skid_push) begin
-        skid_q[skid_tail_q] <= rd_rsp_xor;
         skid_tail_q <= (skid_tail_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_tail_q + 3'd1;
       end
       if (skid_pop) begin

@@ -48,7 +48,7 @@ module stripe_buffer
   localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI};
   localparam int NUM_XOR_READS = 4;
   localparam int RETURN_STAGES = 3;   // grant to wrapper read register
-  localparam int NUM_STREETS = NUM_BANKS / 2;
+  localparam int NUM_ROWS = NUM_BANKS / 4;   // a west and an east street at one height
 
   logic                             open_q;
   logic [NUM_REQ-1:0]               is_write;
@@ -68,9 +68,9 @@ module stripe_buffer
   logic [63:0]                      response_data [NUM_READERS];
   logic [NUM_BANKS-1:0]             xor_bank_read;
   logic [RETURN_STAGES-1:0][NUM_BANKS-1:0] xor_stage_bank_q;
-  logic [RETURN_STAGES:0][NUM_XOR_READS-1:0] xor_stage_valid_q;   // one stage more for the street register
-  logic [NUM_STREETS-1:0][63:0]     street_xor;
-  logic [NUM_STREETS-1:0][63:0]     street_xor_q;    // per street, at the spine
+  logic [RETURN_STAGES:0][NUM_XOR_READS-1:0] xor_stage_valid_q;   // one stage more for the row register
+  logic [NUM_ROWS-1:0][63:0]        row_xor;
+  logic [NUM_ROWS-1:0][63:0]        row_xor_q;       // per row, in the spine
   logic [NUM_XOR_READS-1:0]         xor_valid_q;
   logic [63:0]                      xor_word;
   logic [63:0]                      xor_data_q;
@@ -254,7 +254,7 @@ module stripe_buffer
   // The sources of one word lie in distinct banks and are granted together,
   // so their words are combined on the way back and the XOR engine gets a
   // single word. This saves three of the four 64-bit return muxes. The
-  // combined word comes one cycle after a link read, because of the street
+  // combined word comes one cycle after a link read, because of the row
   // register below.
   always_comb begin
     xor_bank_read = '0;
@@ -276,32 +276,42 @@ module stripe_buffer
     end
   end
 
-  // STREET REGISTERS
-  // Banks 2s and 2s+1 face street s. Each street's share of the return mux
-  // and XOR is registered where the street meets the spine, so that no path
-  // crosses both a street and the spine in one cycle.
-  for (genvar s = 0; s < NUM_STREETS; s++) begin : gen_street
-    logic [63:0] lower_word;
-    logic [63:0] upper_word;
+  // ROW REGISTERS
+  // Banks 2r and 2r+1 face west street r, and banks 2r+6 and 2r+7 the east
+  // street at the same height. The row's share of the return mux and XOR is
+  // registered in the spine between the two street mouths. A path into it
+  // crosses one street and half the spine's width, and the spine's length
+  // is left to the next cycle.
+  for (genvar r = 0; r < NUM_ROWS; r++) begin : gen_row
+    localparam int ROW_BANKS [4] = '{2*r, 2*r + 1, 2*r + 6, 2*r + 7};
 
-    assign lower_word = xor_stage_bank_q[RETURN_STAGES-1][2*s] ? bank_rdata[2*s] : '0;
-    assign upper_word = xor_stage_bank_q[RETURN_STAGES-1][2*s+1] ? bank_rdata[2*s+1] : '0;
-    assign street_xor[s] = lower_word ^ upper_word;
+    logic [63:0] word;
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (xor_stage_bank_q[RETURN_STAGES-1][ROW_BANKS[i]]) begin
+          word = word ^ bank_rdata[ROW_BANKS[i]];
+        end
+      end
+    end
+
+    assign row_xor[r] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      street_xor_q <= '0;
+      row_xor_q <= '0;
     end else begin
-      street_xor_q <= street_xor;
+      row_xor_q <= row_xor;
     end
   end
 
   // SPINE XOR
   always_comb begin
     xor_word = '0;
-    for (int s = 0; s < NUM_STREETS; s++) begin
-      xor_word = xor_word ^ street_xor_q[s];
+    for (int r = 0; r < NUM_ROWS; r++) begin
+      xor_word = xor_word ^ row_xor_q[r];
     end
   end
 

@@ -107,10 +107,8 @@ module stripe_buffer
 
   // ARBITRATION
   // At each bank the first requester in ORDER that targets it wins, and the
-  // same one-hot winner selects the bank's address, direction and write data.
-  // A reader that wins a bank leaves the write data zero, which is a
-  // don't-care. Slots 96 to 127 have no bank, so such a request passes at once
-  // and does nothing.
+  // same one-hot winner selects the bank's address and direction. Slots 96
+  // to 127 have no bank, so such a request passes at once and does nothing.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_arbiter
     logic [NUM_REQ-1:0] taken;        // a requester up to this position targets the bank
 
@@ -153,15 +151,14 @@ module stripe_buffer
   end
 
   // BANK REQUEST MUX
-  // Address and write data wait only for the winner, not for the grant
-  // enables, so the wide selects settle a few gates after the request
-  // registers. Only the request bit waits for the full grant.
+  // The address waits only for the winner, not for the grant enables, so
+  // the wide selects settle a few gates after the request registers. Only
+  // the request bit waits for the full grant.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_req[b] = 1'b0;
       bank_write[b] = 1'b0;
       bank_addr[b] = '0;
-      bank_wdata[b] = '0;
       for (int r = 0; r < NUM_REQ; r++) begin
         if (buf_req_grant[r] && target[r][b]) begin
           bank_req[b] = 1'b1;
@@ -171,12 +168,37 @@ module stripe_buffer
           bank_addr[b] = bank_addr[b] | {buf_req_slot[r][2:0], buf_req_word[r]};
         end
       end
+    end
+  end
+
+  // WRITE DATA SELECT
+  // The first writer in ORDER that targets the bank gives the data, whether
+  // or not it wins. A reader that wins leaves the macro's write enable low,
+  // so the data pins are a don't-care then, and the select needs no reader.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_write_data
+    logic [NUM_WRITERS-1:0] writer_target;
+    logic [NUM_WRITERS-1:0] data_select;
+    logic [63:0]            data;
+
+    for (genvar w = 0; w < NUM_WRITERS; w++) begin : gen_writer
+      assign writer_target[w] = target[WRITERS[w]][b];
+      if (w == 0) begin : gen_first
+        assign data_select[w] = writer_target[w];
+      end else begin : gen_rest
+        assign data_select[w] = writer_target[w] && !(|writer_target[w-1:0]);
+      end
+    end
+
+    always_comb begin
+      data = '0;
       for (int w = 0; w < NUM_WRITERS; w++) begin
-        if (winner[b][WRITERS[w]]) begin
-          bank_wdata[b] = bank_wdata[b] | buf_req_wdata[WRITERS[w]];
+        if (data_select[w]) begin
+          data = data | buf_req_wdata[WRITERS[w]];
         end
       end
     end
+
+    assign bank_wdata[b] = data;
   end
 
   // BANKS

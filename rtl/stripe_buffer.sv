@@ -225,13 +225,15 @@ module stripe_buffer
   // READ RETURN
   // Each reader follows its own read through the bank pipeline and takes
   // the word from that bank's read register into its response register.
-  // Without a read the bank index points past the last bank, so the
-  // response word is zero and needs no load enable.
+  // The bank index is decoded one stage ahead, so the return mux is selected
+  // by registers. Without a read no bank is selected, so the response word
+  // is zero and needs no load enable.
   for (genvar i = 0; i < NUM_READERS; i++) begin : gen_return
     localparam int R = READERS[i];
 
     logic [RETURN_STAGES-1:0]      stage_valid_q;
-    logic [RETURN_STAGES-1:0][3:0] stage_bank_q;
+    logic [RETURN_STAGES-2:0][3:0] stage_bank_q;
+    logic [NUM_BANKS-1:0]          select_q;        // last stage, one bit per bank
     logic [63:0]                   return_word;
     logic                          valid_q;
     logic [63:0]                   data_q;
@@ -243,16 +245,20 @@ module stripe_buffer
       if (!rst_n) begin
         stage_valid_q <= '0;
         stage_bank_q <= '1;
+        select_q <= '0;
       end else begin
         stage_valid_q <= {stage_valid_q[RETURN_STAGES-2:0], read_now};
-        stage_bank_q <= {stage_bank_q[RETURN_STAGES-2:0], read_now ? req_bank[R] : 4'hf};
+        stage_bank_q <= {stage_bank_q[RETURN_STAGES-3:0], read_now ? req_bank[R] : 4'hf};
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          select_q[b] <= stage_bank_q[RETURN_STAGES-2] == 4'(b);
+        end
       end
     end
 
     always_comb begin
       return_word = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (stage_bank_q[RETURN_STAGES-1] == 4'(b)) begin
+        if (select_q[b]) begin
           return_word = return_word | bank_rdata[b];
         end
       end

@@ -1370,19 +1370,21 @@ combinational grant, read data four cycles after the grant, the combined
 XOR word five cycles after it, the credits and the skid buffer all stay as
 the sections Stripe buffer and crossbar, XOR pipeline and Skid buffer give
 them. Every bank wrapper keeps its pin registers and its BIST compare. We
-remove registers and multiplexers that no timing path needs.
+remove registers and multiplexers that no timing path needs, and we give
+the wide multiplexers selects that come from registers.
 
-**Row registers.** The west street ``s`` and the east street ``s+3`` open
-onto the spine at the same height, across its width. We combine the four
-banks of such a row (``2s``, ``2s+1``, ``2s+6``, ``2s+7``) into one register
-in the spine between the two street mouths (``row_xor_q``), so three
-64-bit registers replace the six street registers. A path into a row
-register crosses one street and at most half the spine's width (about
-150 um), so it reaches at most about 940 um from the farthest read
-register, against 784 um into a street register. No path runs along the
-spine and a street in one cycle. Link reads already cross a street and the
-spine in their return cycle with a 12-way select and no XOR. The pipeline
-keeps its edges.
+**Row registers.** West street ``r`` (banks ``2r`` and ``2r+1``) and east
+street ``r+3`` (banks ``2r+6`` and ``2r+7``) open onto the spine at the same
+height, across its width. The selected words of these four banks are
+combined into one register in the spine between the two street mouths
+(``row_xor_q``), so three 64-bit row registers replace the six street
+registers. A path into a row register crosses one street and at most half
+the spine's width (about 150 um). It reaches at most about 940 um from the
+farthest read register, against 784 um into a street register, and it has
+two levels of XOR instead of one. No path runs along the spine and a street
+in one cycle, and 192 wires instead of 384 run along the spine to
+``xor_data_q``. The read data wires cross the street mouths as before,
+because the link returns read every bank. The pipeline keeps its edges.
 
 .. list-table::
    :header-rows: 1
@@ -1416,8 +1418,15 @@ keeps its edges.
      - SRAM write
      - Macro
 
+**Link read return.** Each reader (host port, drive port, SPI) decodes the
+bank of its read one stage ahead into a one-hot register (``select_q``, 12
+bits, in place of the last 4-bit stage of ``stage_bank_q``). The 12-way
+return multiplexer into the response register is then a plain AND-OR whose
+selects are flip-flops, and synthesis no longer builds it around a decoder.
+A response word is still zero in a cycle without a read.
+
 **Write data select.** The macro ignores ``A_DIN`` on a read, so a bank's
-write data register only needs the right word when a writer wins the bank.
+write data register needs the right word only when a writer wins the bank.
 The select therefore looks at the four writers alone, in their order of
 priority (host write, drive write, SPI, XOR write), and no longer at the
 readers between them. When a reader wins a bank that a lower writer also
@@ -1425,8 +1434,45 @@ asks for, the write data register takes that writer's word, and the macro
 does not use it. With no writer at the bank it still loads zero.
 
 **Skid buffer and job queue.** The seven skid entries and the two job queue
-entries of the XOR engine are bare flip-flops behind their own
-``clock_gate``, as the rows of the port FIFOs are, and lose their hold
+entries of the XOR engine are loaded through clock gates of their own
+(``clock_gate``), as the rows of the port FIFOs are, and lose their hold
 multiplexers. A skid entry is enabled by the registered response valid and
 the tail pointer, and a queue entry by the job handshake, so no grant of the
-same cycle reaches a gate. The gates take ``scan_en`` as their test enable.
+same cycle reaches a gate. The gates take ``scan_en`` as their test enable,
+which the XOR engine now has as a port.
+
+Synthesis of the whole chip, with release 1.1's script and the other units
+unchanged, gives the following. Units that were not changed move by up to
+a few hundred cells from one synthesis to the next, so a single figure is
+good to about 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells, 1.1
+     - Cells, B
+     - Registers, 1.1
+     - Registers, B
+     - um2, 1.1
+     - um2, B
+   * - Stripe buffer
+     - 14,152
+     - 12,886
+     - 2,763
+     - 2,595
+     - 245,081
+     - 228,397
+   * - XOR engine
+     - 3,172
+     - 1,869
+     - 675
+     - 684
+     - 54,794
+     - 43,826
+
+Cells include registers and the XOR engine's nine clock gates, which are
+also counted among its registers. In the layout every register becomes a
+scan flip-flop, so the 168 registers that the stripe buffer loses weigh
+about 30% more there than at synthesis.

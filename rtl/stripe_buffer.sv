@@ -48,7 +48,7 @@ module stripe_buffer
   localparam int READERS [NUM_READERS] = '{REQ_HOST_RD, REQ_DRIVE_RD, REQ_SPI};
   localparam int NUM_XOR_READS = 4;
   localparam int RETURN_STAGES = 3;   // grant to wrapper read register
-  localparam int NUM_STREETS = NUM_BANKS / 2;
+  localparam int NUM_ROWS = NUM_BANKS / 4;   // a west and an east street at one height
 
   logic                             open_q;
   logic [NUM_REQ-1:0]               is_write;
@@ -68,9 +68,9 @@ module stripe_buffer
   logic [63:0]                      response_data [NUM_READERS];
   logic [NUM_BANKS-1:0]             xor_bank_read;
   logic [RETURN_STAGES-1:0][NUM_BANKS-1:0] xor_stage_bank_q;
-  logic [RETURN_STAGES:0][NUM_XOR_READS-1:0] xor_stage_valid_q;   // one stage more for the street register
-  logic [NUM_STREETS-1:0][63:0]     street_xor;
-  logic [NUM_STREETS-1:0][63:0]     street_xor_q;    // per street, at the spine
+  logic [RETURN_STAGES:0][NUM_XOR_READS-1:0] xor_stage_valid_q;   // one stage more for the row register
+  logic [NUM_ROWS-1:0][63:0]        row_xor;
+  logic [NUM_ROWS-1:0][63:0]        row_xor_q;       // per row, in the spine
   logic [NUM_XOR_READS-1:0]         xor_valid_q;
   logic [63:0]                      xor_word;
   logic [63:0]                      xor_data_q;
@@ -107,10 +107,8 @@ module stripe_buffer
 
   // ARBITRATION
   // At each bank the first requester in ORDER that targets it wins, and the
-  // same one-hot winner selects the bank's address, direction and write data.
-  // A reader that wins a bank leaves the write data zero, which is a
-  // don't-care. Slots 96 to 127 have no bank, so such a request passes at once
-  // and does nothing.
+  // same one-hot winner selects the bank's address and direction. Slots 96
+  // to 127 have no bank, so such a request passes at once and does nothing.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_arbiter
     logic [NUM_REQ-1:0] taken;        // a requester up to this position targets the bank
 
@@ -153,15 +151,14 @@ module stripe_buffer
   end
 
   // BANK REQUEST MUX
-  // Address and write data wait only for the winner, not for the grant
-  // enables, so the wide selects settle a few gates after the request
-  // registers. Only the request bit waits for the full grant.
+  // The address waits only for the winner, not for the grant enables, so
+  // the wide selects settle a few gates after the request registers. Only
+  // the request bit waits for the full grant.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_req[b] = 1'b0;
       bank_write[b] = 1'b0;
       bank_addr[b] = '0;
-      bank_wdata[b] = '0;
       for (int r = 0; r < NUM_REQ; r++) begin
         if (buf_req_grant[r] && target[r][b]) begin
           bank_req[b] = 1'b1;
@@ -171,12 +168,37 @@ module stripe_buffer
           bank_addr[b] = bank_addr[b] | {buf_req_slot[r][2:0], buf_req_word[r]};
         end
       end
+    end
+  end
+
+  // WRITE DATA SELECT
+  // The first writer in ORDER that targets the bank gives the data, whether
+  // or not it wins. A reader that wins leaves the macro's write enable low,
+  // so the data pins are a don't-care then, and the select needs no reader.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_write_data
+    logic [NUM_WRITERS-1:0] writer_target;
+    logic [NUM_WRITERS-1:0] data_select;
+    logic [63:0]            data;
+
+    for (genvar w = 0; w < NUM_WRITERS; w++) begin : gen_writer
+      assign writer_target[w] = target[WRITERS[w]][b];
+      if (w == 0) begin : gen_first
+        assign data_select[w] = writer_target[w];
+      end else begin : gen_rest
+        assign data_select[w] = writer_target[w] && !(|writer_target[w-1:0]);
+      end
+    end
+
+    always_comb begin
+      data = '0;
       for (int w = 0; w < NUM_WRITERS; w++) begin
-        if (winner[b][WRITERS[w]]) begin
-          bank_wdata[b] = bank_wdata[b] | buf_req_wdata[WRITERS[w]];
+        if (data_select[w]) begin
+          data = data | buf_req_wdata[WRITERS[w]];
         end
       end
     end
+
+    assign bank_wdata[b] = data;
   end
 
   // BANKS
@@ -203,13 +225,15 @@ module stripe_buffer
   // READ RETURN
   // Each reader follows its own read through the bank pipeline and takes
   // the word from that bank's read register into its response register.
-  // Without a read the bank index points past the last bank, so the
-  // response word is zero and needs no load enable.
+  // The bank index is decoded one stage ahead, so the return mux is selected
+  // by registers. Without a read no bank is selected, so the response word
+  // is zero and needs no load enable.
   for (genvar i = 0; i < NUM_READERS; i++) begin : gen_return
     localparam int R = READERS[i];
 
     logic [RETURN_STAGES-1:0]      stage_valid_q;
-    logic [RETURN_STAGES-1:0][3:0] stage_bank_q;
+    logic [RETURN_STAGES-2:0][3:0] stage_bank_q;
+    logic [NUM_BANKS-1:0]          select_q;        // last stage, one bit per bank
     logic [63:0]                   return_word;
     logic                          valid_q;
     logic [63:0]                   data_q;
@@ -221,16 +245,20 @@ module stripe_buffer
       if (!rst_n) begin
         stage_valid_q <= '0;
         stage_bank_q <= '1;
+        select_q <= '0;
       end else begin
         stage_valid_q <= {stage_valid_q[RETURN_STAGES-2:0], read_now};
-        stage_bank_q <= {stage_bank_q[RETURN_STAGES-2:0], read_now ? req_bank[R] : 4'hf};
+        stage_bank_q <= {stage_bank_q[RETURN_STAGES-3:0], read_now ? req_bank[R] : 4'hf};
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          select_q[b] <= stage_bank_q[RETURN_STAGES-2] == 4'(b);
+        end
       end
     end
 
     always_comb begin
       return_word = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (stage_bank_q[RETURN_STAGES-1] == 4'(b)) begin
+        if (select_q[b]) begin
           return_word = return_word | bank_rdata[b];
         end
       end
@@ -254,7 +282,7 @@ module stripe_buffer
   // The sources of one word lie in distinct banks and are granted together,
   // so their words are combined on the way back and the XOR engine gets a
   // single word. This saves three of the four 64-bit return muxes. The
-  // combined word comes one cycle after a link read, because of the street
+  // combined word comes one cycle after a link read, because of the row
   // register below.
   always_comb begin
     xor_bank_read = '0;
@@ -276,32 +304,42 @@ module stripe_buffer
     end
   end
 
-  // STREET REGISTERS
-  // Banks 2s and 2s+1 face street s. Each street's share of the return mux
-  // and XOR is registered where the street meets the spine, so that no path
-  // crosses both a street and the spine in one cycle.
-  for (genvar s = 0; s < NUM_STREETS; s++) begin : gen_street
-    logic [63:0] lower_word;
-    logic [63:0] upper_word;
+  // ROW REGISTERS
+  // Banks 2r and 2r+1 face west street r, and banks 2r+6 and 2r+7 the east
+  // street at the same height. The row's share of the return mux and XOR is
+  // registered in the spine between the two street mouths. A path into it
+  // crosses one street and half the spine's width, and the spine's length
+  // is left to the next cycle.
+  for (genvar r = 0; r < NUM_ROWS; r++) begin : gen_row
+    localparam int ROW_BANKS [4] = '{2*r, 2*r + 1, 2*r + 6, 2*r + 7};
 
-    assign lower_word = xor_stage_bank_q[RETURN_STAGES-1][2*s] ? bank_rdata[2*s] : '0;
-    assign upper_word = xor_stage_bank_q[RETURN_STAGES-1][2*s+1] ? bank_rdata[2*s+1] : '0;
-    assign street_xor[s] = lower_word ^ upper_word;
+    logic [63:0] word;
+
+    always_comb begin
+      word = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (xor_stage_bank_q[RETURN_STAGES-1][ROW_BANKS[i]]) begin
+          word = word ^ bank_rdata[ROW_BANKS[i]];
+        end
+      end
+    end
+
+    assign row_xor[r] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      street_xor_q <= '0;
+      row_xor_q <= '0;
     end else begin
-      street_xor_q <= street_xor;
+      row_xor_q <= row_xor;
     end
   end
 
   // SPINE XOR
   always_comb begin
     xor_word = '0;
-    for (int s = 0; s < NUM_STREETS; s++) begin
-      xor_word = xor_word ^ street_xor_q[s];
+    for (int r = 0; r < NUM_ROWS; r++) begin
+      xor_word = xor_word ^ row_xor_q[r];
     end
   end
 

@@ -99,6 +99,7 @@ module xor_engine_tb;
 
   xor_engine dut (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .xor_job_valid  (job_valid),
     .xor_job_ready  (job_ready),

@@ -180,9 +180,10 @@ model:
 
 # Sign-off's lock, design and bench checks; failing runs stand in signoff/pending.
 # Coverage and mutants rerun the bench many times over, so they take the cores
-# that BENCH_JOBS gives.
+# that BENCH_JOBS gives. Both also run the extra bench, whose patched copy of
+# the locked bench is made first (mk/xbench.mk).
 BENCH_JOBS ?= 6
-bench:
+bench: xbench
 	signoff run $(CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench 2>&1 | tee build/signoff-bench.log
 
 ci: bench ci-flow

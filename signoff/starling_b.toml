@@ -169,15 +169,17 @@ mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# INNER CHECKERS
+# EXTRA BENCH
 # The design's bench also runs on the netlists, which lack the chip's hierarchy,
-# so it may not reach inside. A second build binds the checker of the 8-cycle
-# XOR bound into the stripe buffer and the checker of the dispatcher's tag
-# indexes into the dispatcher, and runs all twelve runs. It counts in coverage
-# and mutants, though not at a release.
+# so it may not reach inside. The extra bench is the locked bench, copied to
+# build/xbench and patched with revision B's own runs (make xbench), with the
+# checker of the 8-cycle XOR bound bound into the stripe buffer and the checker
+# of the dispatcher's tag indexes into the dispatcher. It runs the twelve runs
+# of the design's bench under both checkers, then its own. It counts in
+# coverage and mutants, though not at a release.
 [[extra_bench]]
 top = "starling_tb"
-files = ["tb/starling_tb_pkg.sv", "tb/drive_model.sv", "tb/firmware.sv", "tb/host_model.sv", "tb/lane_companion.sv", "tb/link_meter.sv", "tb/scoreboard.sv", "tb/spi_master.sv", "tb/starling_tb.sv", "tb/xor_latency_check.sv", "tb/tag_index_check.sv"]
-inc = ["tb"]
-plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1"]
+files = ["build/xbench/src/tb/starling_tb_pkg.sv", "build/xbench/src/tb/drive_model.sv", "build/xbench/src/tb/firmware.sv", "build/xbench/src/tb/host_model.sv", "build/xbench/src/tb/lane_companion.sv", "build/xbench/src/tb/link_meter.sv", "build/xbench/src/tb/scoreboard.sv", "build/xbench/src/tb/spi_master.sv", "build/xbench/src/tb/starling_tb.sv", "tb/extra/xor_latency_check.sv", "tb/extra/tag_index_check.sv"]
+inc = ["build/xbench/src/tb", "tb/extra"]
+plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1", "+test=abort_held +seed=1", "+test=parity_latency +seed=1"]
 timescale = "1ns/1ps"

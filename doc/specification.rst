@@ -1384,7 +1384,7 @@ logic, and its column overlaps the computing logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 44 11 11 11 11 12
 
    * - Part
      - Cells
@@ -1471,7 +1471,7 @@ buffer another 18% of the cells. Within the dispatcher:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 44 11 11 11 11 12
 
    * - Part
      - Cells
@@ -1615,7 +1615,7 @@ In the stripe buffer:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 44 11 11 11 11 12
 
    * - Part
      - Cells

@@ -60,7 +60,7 @@ def plain(group):
 
 
 def table(title_row, rows):
-    out = [".. list-table::", "   :header-rows: 1", "   :widths: 52 12 12 12 12", ""]
+    out = [".. list-table::", "   :header-rows: 1", "   :widths: 44 11 11 11 11 12", ""]
     for i, row in enumerate([title_row] + rows):
         for j, cell in enumerate(row):
             out.append(("   * - " if j == 0 else "     - ") + str(cell))

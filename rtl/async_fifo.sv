@@ -53,7 +53,6 @@ module async_fifo #(
   logic [ADDR_BITS:0]   write_next;
   logic [ADDR_BITS-1:0] part_row;
   logic [ADDR_BITS:0]   write_gray_synced;
-  logic [ADDR_BITS:0]   write_seen;
   logic [ADDR_BITS:0]   read_binary;
   logic [ADDR_BITS:0]   read_gray;
   logic [ADDR_BITS:0]   read_next;
@@ -61,15 +60,16 @@ module async_fifo #(
   logic [ADDR_BITS:0]   read_seen;
 
   // WRITE POINTER
+  // Each side keeps its pointer in Gray code only and decodes the binary
+  // value where it needs it.
+  assign write_binary = from_gray(write_gray);
   assign write_next = write_binary + 1'b1;
   assign part_row = wr_ahead ? write_next[ADDR_BITS-1:0] : write_binary[ADDR_BITS-1:0];
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_binary <= '0;
       write_gray <= '0;
     end else if (wr_push) begin
-      write_binary <= write_next;
       write_gray <= to_gray(write_next);
     end
   end
@@ -131,7 +131,7 @@ module async_fifo #(
     .q    (write_gray_synced)
   );
 
-  assign write_seen = from_gray(write_gray_synced);
+  assign read_binary = from_gray(read_gray);
   assign read_next = read_binary + 1'b1;
   assign rd_valid = read_gray != write_gray_synced;
   assign rd_tag = row_tag[read_binary[ADDR_BITS-1:0]];
@@ -142,13 +142,10 @@ module async_fifo #(
   // writer looks at it again.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      read_binary <= '0;
       read_gray <= '0;
     end else if (rd_flush) begin
-      read_binary <= write_seen;
       read_gray <= write_gray_synced;
     end else if (rd_pop && rd_valid) begin
-      read_binary <= read_next;
       read_gray <= to_gray(read_next);
     end
   end

@@ -95,12 +95,11 @@ module fis_rx
   logic        slot_from_queue;
   slot_t       current_slot;
   logic [4:0]  slot_wait;
-  logic        drop_rest;
-  logic        slot_missing;
+  logic        drop_rest;         // no slot came in time, the rest is dropped
   logic [4:0]  sectors_done;
 
   logic [1:0]  mbox_word;
-  logic [2:0]  mbox_words;
+  logic [2:0]  mbox_words;        // DWORD pairs, from the held count
   logic        mbox_loaded;
   logic        mbox_writing;
   logic [63:0] mbox_pair;
@@ -146,7 +145,7 @@ module fis_rx
   assign status_frame = dw_count == 4'd0 && !frame_error;
   assign frame_good = status_ok && !frame_error && length_legal;
   assign data_good = status_ok && !frame_error && word_index == '0 && sector_index != '0
-                     && sector_index <= 5'd16 && !slot_missing;
+                     && sector_index <= 5'd16 && !drop_rest;
 
   // ROUTING
   always_comb begin
@@ -292,7 +291,6 @@ module fis_rx
       after_pio <= 1'b0;
       mailbox_after <= 1'b0;
       mbox_word <= '0;
-      mbox_words <= '0;
       mbox_loaded <= 1'b0;
       mbox_full <= 1'b0;
       mbox_overflow <= 1'b0;
@@ -346,7 +344,6 @@ module fis_rx
           if (!status_frame) begin
             after_pio <= fis_type == FIS_PIO_SETUP;
             if (frame_good) begin
-              mbox_words <= 3'(({1'b0, dw_count[2:0]} + 4'd1) >> 1);
               mbox_word <= '0;
               mbox_loaded <= 1'b0;
               mailbox_after <= route_message && route_mailbox;
@@ -432,7 +429,6 @@ module fis_rx
                   end else begin
                     state <= R_MAILBOX;
                     dw_count <= 4'd1;
-                    mbox_words <= 3'd1;
                     mbox_word <= '0;
                     mbox_loaded <= 1'b0;
                   end
@@ -460,10 +456,8 @@ module fis_rx
       word_index <= '0;
       slot_assigned <= 1'b0;
       slot_from_queue <= 1'b0;
-      current_slot <= SLOT_DISCARD;
       slot_wait <= '0;
       drop_rest <= 1'b0;
-      slot_missing <= 1'b0;
       sectors_done <= '0;
     end else if (state == R_HEADER) begin
       sector_index <= '0;
@@ -472,27 +466,23 @@ module fis_rx
       slot_from_queue <= 1'b0;
       slot_wait <= '0;
       drop_rest <= 1'b0;
-      slot_missing <= 1'b0;
       sectors_done <= '0;
     end else if (state == R_DATA) begin
       if (!slot_assigned) begin
         if (take_slot) begin
           slot_assigned <= 1'b1;
           slot_from_queue <= 1'b1;
-          current_slot <= slot_head;
           slot_wait <= '0;
         end else if (want_slot) begin
           if (payload_entry) begin
             slot_wait <= slot_wait + 1'b1;
             if (slot_wait == 5'(SLOT_WAIT - 1)) begin
               drop_rest <= 1'b1;
-              slot_missing <= 1'b1;
             end
           end
         end else begin
           slot_assigned <= 1'b1;
           slot_from_queue <= 1'b0;
-          current_slot <= (data_route == ROUTE_FIRMWARE && sector_index == '0) ? SLOT_FW_DATA : SLOT_DISCARD;
         end
       end else if (payload_step) begin
         word_index <= word_index + 1'b1;
@@ -509,11 +499,33 @@ module fis_rx
     end
   end
 
+  // The slot of a sector loads through its own clock gate, in the cycle in
+  // which the sector takes it.
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (state == R_DATA && !slot_assigned && (take_slot || !want_slot)),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_slot <= SLOT_DISCARD;
+    end else if (take_slot) begin
+      current_slot <= slot_head;
+    end else begin
+      current_slot <= (data_route == ROUTE_FIRMWARE && sector_index == '0) ? SLOT_FW_DATA : SLOT_DISCARD;
+    end
+  end
+
   // BUFFER WRITE REQUEST
   // Valid, slot, word and data come straight from registers, so the buffer's
   // arbitration and data select start at flip-flops. A new word is loaded
   // while the register is empty or in the cycle its word is granted.
   assign mbox_writing = state == R_MAILBOX;
+  assign mbox_words = 3'(({1'b0, dw_count[2:0]} + 4'd1) >> 1);
   assign mbox_step = mbox_writing && !mbox_loaded && request_free;
 
   // A FIS of an odd DWORD count leaves zero in the high half of its last word
@@ -539,21 +551,8 @@ module fis_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_slot <= SLOT_DISCARD;
-      write_word <= '0;
-    end else if (mbox_step) begin
-      write_slot <= MBOX_SLOT;
-      write_word <= {4'd0, mbox_word};
-    end else if (payload_step && payload_write) begin
-      write_slot <= current_slot;
-      write_word <= word_index;
-    end
-  end
-
-  // The data word sits behind its own clock gate, so the late load enable
-  // reaches one gate instead of 64 hold multiplexers.
+  // Slot, word and data sit behind one clock gate, so the late load enable
+  // reaches one gate instead of 77 hold multiplexers.
   logic write_data_clk;
 
   clock_gate u_write_data_gate (
@@ -562,6 +561,19 @@ module fis_rx
     .test_enable(scan_en),
     .gated_clk  (write_data_clk)
   );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= SLOT_DISCARD;
+      write_word <= '0;
+    end else if (mbox_writing) begin
+      write_slot <= MBOX_SLOT;
+      write_word <= {4'd0, mbox_word};
+    end else begin
+      write_slot <= current_slot;
+      write_word <= word_index;
+    end
+  end
 
   always_ff @(posedge write_data_clk) begin
     write_data <= mbox_writing ? mbox_pair : entry_data;

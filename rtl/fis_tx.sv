@@ -7,6 +7,7 @@ module fis_tx
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 ready,        // both halves of the port are out of reset
   input  logic                 enable,       // drive port may send member frames
 
@@ -76,8 +77,7 @@ module fis_tx
   logic [4:0]  fetch_sectors;     // data sectors still to start
   slot_t       fetch_slot;
   logic [5:0]  fetch_word;
-  logic [2:0]  header_rsp_left;
-  logic        header_odd;
+  logic [2:0]  header_rsp_left;   // only a firmware frame reads its header
   logic [2:0]  outstanding;
   logic        go_sent;
   logic        first_row;
@@ -93,6 +93,8 @@ module fis_tx
   logic        response;
   logic        all_pushed;
   logic        go_now;
+  logic        fetch_start;       // a firmware frame starts with its header
+  logic        fetch_next;        // the next data sector starts
 
   assign command_ok = tx_req_valid && (ROLE == 0 || enable);
   assign choose_firmware = fw_pending && (!command_ok || prefer_firmware);
@@ -125,7 +127,7 @@ module fis_tx
       endcase
     end else if (response) begin
       fifo_push = 1'b1;
-      fifo_half = header_rsp_left == 3'd1 && header_odd;
+      fifo_half = header_rsp_left == 3'd1 && fw_ndw[0];
     end
   end
 
@@ -143,12 +145,14 @@ module fis_tx
   // the lane never waits for a word it has started.
   assign go_now = state == T_FETCH && !go_sent && (fifo_free == '0 || all_pushed);
 
+  assign fetch_start = state == T_IDLE && ready && choose_firmware;
+  assign fetch_next = state == T_FETCH && !fetch_loaded && fetch_sectors != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       fetch_loaded <= 1'b0;
       fetch_header <= 1'b0;
-      fetch_slot <= '0;
       fetch_word <= '0;
       outstanding <= '0;
     end else begin
@@ -164,17 +168,35 @@ module fis_tx
         end
       end
 
-      if (state == T_IDLE && ready && choose_firmware) begin
+      if (fetch_start) begin
         fetch_loaded <= 1'b1;
         fetch_header <= 1'b1;
-        fetch_slot <= MBOX_SLOT;
         fetch_word <= '0;
-      end else if (state == T_FETCH && !fetch_loaded && fetch_sectors != '0) begin
+      end else if (fetch_next) begin
         fetch_loaded <= 1'b1;
         fetch_header <= 1'b0;
-        fetch_slot <= from_firmware ? SLOT_FW_DATA : slot_head;
         fetch_word <= '0;
       end
+    end
+  end
+
+  // The read slot loads through its own clock gate when a run of reads starts
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (fetch_start || fetch_next),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_slot <= '0;
+    end else if (state == T_IDLE) begin
+      fetch_slot <= MBOX_SLOT;
+    end else begin
+      fetch_slot <= from_firmware ? SLOT_FW_DATA : slot_head;
     end
   end
 
@@ -195,7 +217,6 @@ module fis_tx
       header_pair <= '0;
       fetch_sectors <= '0;
       header_rsp_left <= '0;
-      header_odd <= 1'b0;
       go_sent <= 1'b0;
       frame_go <= 1'b0;
       first_row <= 1'b0;
@@ -237,14 +258,12 @@ module fis_tx
             prefer_firmware <= 1'b0;
             fw_pending <= 1'b0;
             header_rsp_left <= header_words;
-            header_odd <= fw_ndw[0];
             fetch_sectors <= {4'd0, fw_with_data};
             state <= T_FETCH;
           end else if (ready && command_ok) begin
             from_firmware <= 1'b0;
             prefer_firmware <= 1'b1;
             header_rsp_left <= '0;
-            header_odd <= 1'b0;
             state <= data_fis ? T_SLOTS : T_HEADER;
           end
         end

@@ -466,6 +466,7 @@ module link_port
   fis_tx #(.ROLE(ROLE), .FREE_BITS(TX_ADDR_BITS + 1)) u_fis_tx (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ready          (port_ready),
     .enable         (enable),
     .tx_req_valid   (tx_req_valid),

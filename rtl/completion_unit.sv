@@ -6,6 +6,7 @@ module completion_unit
   input  logic             rst_n,
   input  logic             bist_rst_n,
   input  logic             host_reset,
+  input  logic             scan_en,
 
   // HOST PORT RECEIVE MESSAGES
   input  logic             host_rx_msg_valid,
@@ -390,31 +391,36 @@ module completion_unit
   // steps, which is above the 17 rows that one command can span.
   localparam logic [4:0] ROWS_ONE = 5'b00001;
 
-  logic [31:0]     rows_rise;
-  logic [31:0]     rows_fall;
-  logic [31:0]     rows_hold;
-  logic [4:0]      rows_up [32];
-  logic [4:0]      rows_down [32];
+  // Each tag's count sits behind its own clock gate, which opens on a store or
+  // on one row event alone. The counts need no reset, because only an active
+  // tag's count is read.
+  for (genvar t = 0; t < 32; t++) begin : gen_rows
+    logic       rows_clk;
+    logic [4:0] rows_up;
+    logic [4:0] rows_down;
+    logic [4:0] count_q;
 
-  assign rows_rise = insert_hit & ~end_hit & ~stored_hot;
-  assign rows_fall = end_hit & ~insert_hit & ~stored_hot;
-  assign rows_hold = ~(stored_hot | rows_rise | rows_fall);
+    assign rows_up = {rows_open_q[t][3:0], rows_open_q[t][4] ~^ rows_open_q[t][2]};
+    assign rows_down = {rows_open_q[t][0] ~^ rows_open_q[t][3], rows_open_q[t][4:1]};
 
-  always_comb begin
-    for (int t = 0; t < 32; t++) begin
-      rows_up[t] = {rows_open_q[t][3:0], rows_open_q[t][4] ~^ rows_open_q[t][2]};
-      rows_down[t] = {rows_open_q[t][0] ~^ rows_open_q[t][3], rows_open_q[t][4:1]};
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stored_hot[t] || (insert_hit[t] != end_hit[t])),
+      .test_enable(scan_en),
+      .gated_clk  (rows_clk)
+    );
+
+    always_ff @(posedge rows_clk) begin
+      if (stored_hot[t]) begin
+        count_q <= ROWS_ONE;
+      end else if (insert_hit[t]) begin
+        count_q <= rows_up;
+      end else begin
+        count_q <= rows_down;
+      end
     end
-  end
 
-  // The row counts need no reset, because only an active tag's count is read.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 32; t++) begin
-      rows_open_q[t] <= ({5{stored_hot[t]}} & ROWS_ONE)
-                      | ({5{rows_rise[t]}} & rows_up[t])
-                      | ({5{rows_fall[t]}} & rows_down[t])
-                      | ({5{rows_hold[t]}} & rows_open_q[t]);
-    end
+    assign rows_open_q[t] = count_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -103,19 +103,20 @@ module host_tx_arbiter (
     end
   end
 
+  // Both sources read one registered status bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_done_valid <= 1'b0;
-      comp_done_good <= 1'b0;
       phase_done_valid <= 1'b0;
       phase_done_good <= 1'b0;
     end else begin
       comp_done_valid <= tx_done_valid && !lane_owner_q && !host_reset;
-      comp_done_good <= tx_done_good;
       phase_done_valid <= tx_done_valid && lane_owner_q && !host_reset;
       phase_done_good <= tx_done_good;
     end
   end
+
+  assign comp_done_good = phase_done_good;
 
   // UNUSED FIELDS
   assign unused_fields = ^{comp_dw[6:5], phase_dw[6], phase_dw[5][31:17], phase_dw[5][8:0],

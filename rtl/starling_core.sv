@@ -393,6 +393,7 @@ module starling_core
     .rst_n               (dp_rst_n),
     .bist_rst_n          (clk_rst_n),
     .host_reset          (host_reset),
+    .scan_en             (scan_en),
     .host_rx_msg_valid   (host_rx_msg_valid),
     .host_rx_msg_ready   (host_rx_msg_ready),
     .host_rx_msg_kind    (host_rx_msg_kind),

@@ -57,6 +57,7 @@ module completion_unit_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .bist_rst_n       (rst_n),
+    .scan_en          (1'b0),
     .ctx_bist_en      (1'b0),
     .ctx_bist_write   (1'b0),
     .ctx_bist_compare (1'b0),

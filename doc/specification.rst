@@ -1806,3 +1806,97 @@ Cells include registers and the XOR engine's nine clock gates, which are
 also counted among its registers. In the layout every register becomes a
 scan flip-flop, so the 168 registers that the stripe buffer loses weigh
 about 30% more there than at synthesis.
+
+Link ports
+~~~~~~~~~~
+
+Revision B keeps both link ports cycle for cycle at the pins and at their
+ports into the core. The FIFO depths, the Gray pointers, the qualified
+rows, the start toggle, the pad registers and the transmit output path
+stay as the section Link ports gives them. Most of a port is storage that
+its function needs: the receive and transmit FIFO rows (768 registers),
+the two slot queues (224) and the header DWORDs (224), which the mailbox
+writes whole. We therefore removed only registers that copy other
+registers, and hold multiplexers that a clock gate can replace.
+
+- **Pointers in Gray code only.** Each FIFO pointer was kept twice, in
+  binary and in Gray code, and both loaded in the same cycles. Each side
+  now keeps only its Gray register (``write_gray``, ``read_gray``, the
+  registers that cross) and decodes the binary value for the row select
+  and the free count. The rows hold the same words at the same
+  addresses. The decode puts two XOR levels in front of the receive row
+  multiplexer, whose paths kept more than 4 ns of slack in a timing run
+  on the synthesized netlist.
+- **Copies in the parsers.** ``slot_missing`` was set and cleared with
+  ``drop_rest`` in every cycle. ``mbox_words`` was loaded with half the
+  DWORD count, rounded up, whenever the count was kept for the mailbox,
+  and the count holds still in ``R_MAILBOX``, so it is now decoded from
+  ``dw_count``. ``header_odd`` equalled bit 0 of the firmware frame length
+  in every cycle in which it was read, because that length holds while
+  the firmware frame is in flight.
+- **Clock gates.** The buffer write slot and word load in exactly the
+  cycles in which the write data loads, so they now share its gate. The
+  receive sector slot (``current_slot``) and the transmit read slot
+  (``fetch_slot``) each get a gate of their own. ``fis_tx`` takes
+  ``scan_en`` for it.
+
+The completion unit gets the same treatment. Each host tag's row count
+loads through its own clock gate, which opens on a store or on one row
+event without the other, so the 160 count bits lose their hold terms
+(``gen_rows[*].count_q`` in place of ``rows_open_q``). The unit takes
+``scan_en`` from the core for these gates. In the transmit arbiter
+``comp_done_good`` and ``phase_done_good`` were two registers with the
+same input, and one is kept.
+
+A removed register is replaced by a function of registers that are kept,
+and that function equals the old register in every cycle in which the old
+one was read. A gated register takes the same edges as before, as in the
+FIFO rows. We checked this by running the old and new RTL side by side
+under the link port bench (both roles) and the completion unit bench, with
+every output compared in every ``clk`` and ``lclk`` cycle, and found no
+difference. The locked design bench passes all twelve runs with the same
+figures as release 1.1 (``bench_cycles`` 51,738, ``link_mbps`` 100).
+
+Synthesis of the whole chip with release 1.1's script gives the following.
+Registers include clock gates. Release 1.1's figures are those of the
+section Where the area is, so the usual 1% of run-to-run movement applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells, 1.1
+     - Cells, B
+     - Registers, 1.1
+     - Registers, B
+     - um2, 1.1
+     - um2, B
+   * - Host port
+     - 4,604
+     - 4,494
+     - 1,682
+     - 1,665
+     - 107,847
+     - 106,299
+   * - Drive port
+     - 5,070
+     - 4,910
+     - 1,682
+     - 1,665
+     - 111,887
+     - 109,844
+   * - Completion unit
+     - 3,223
+     - 3,029
+     - 558
+     - 589
+     - 51,243
+     - 50,282
+
+Each port loses 19 registers and gains 2 clock gates, and the completion
+unit trades one register for 32 gates. The gains are small, about 1.5% of
+each port and 2% of the completion unit, because the storage stays. The
+crossings check of sign-off runs on the final layout and was not run on
+this RTL. Its qualified rows now take their row select from the Gray
+read pointer through the decode.

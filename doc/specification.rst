@@ -1851,11 +1851,19 @@ same input, and one is kept.
 A removed register is replaced by a function of registers that are kept,
 and that function equals the old register in every cycle in which the old
 one was read. A gated register takes the same edges as before, as in the
-FIFO rows. We checked this by running the old and new RTL side by side
-under the link port bench (both roles) and the completion unit bench, with
-every output compared in every ``clk`` and ``lclk`` cycle, and found no
-difference. The locked design bench passes all twelve runs with the same
-figures as release 1.1 (``bench_cycles`` 51,738, ``link_mbps`` 100).
+FIFO rows. We checked this by running the old and new RTL side by side,
+with every output of both ports and the completion unit compared in every
+``clk`` and ``lclk`` cycle, under the link port bench (both roles, seeds 1
+to 5), the completion unit bench (seeds 1 to 6) and the twelve runs of the
+locked design bench. The unit benches showed no difference. In the design
+bench the only difference was ``buf_write_data`` before a port's first
+buffer write, a register without reset whose start value the simulator
+picks. When the simulator starts with every bit at zero, the reset input
+never falls, and the write slot behind its new gate keeps zero instead of
+its reset value until the first write. The write valid is low throughout,
+and a real reset acts on the level. The locked design bench passes all
+twelve runs with the same figures as release 1.1 (``bench_cycles`` 51,738,
+``link_mbps`` 100).
 
 Synthesis of the whole chip with release 1.1's script gives the following.
 Registers include clock gates. Release 1.1's figures are those of the

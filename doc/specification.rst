@@ -1357,3 +1357,72 @@ state was planned as a few context words and a narrow crossbar, and it came
 out as full row descriptors, member-tag state and a 64-bit crossbar in
 flops and muxes. Moving that state into memory is an architecture change
 that the corrected plan does not assume.
+
+Revision B
+----------
+
+Dispatcher
+~~~~~~~~~~
+
+Revision B keeps the dispatcher's behaviour at its ports cycle for cycle as
+in release 1.1, so the design bench checks every change as it stands and no
+new hazard reaches the lock table, the ports or the completion unit. The
+changes remove stored copies and per-tag logic:
+
+* The row of an operation is read from the lock table, which already holds
+  it for its compare. The 24 row copies of 32 bits leave the dispatcher.
+* The command count of an operation adds the member commands started in a
+  cycle from one bit per member, since an operation holds at most one list
+  per member and role and starts either its reads or its writes in one
+  cycle. The sum over all 60 tags goes.
+* Every event that names one tag (the transmit pick, the end pick, the
+  list taken or freed by the sequencer, a DMA Setup, read data, a frame's
+  bad status and a firmware abort) is decoded once into a one-hot vector.
+  The picks are searched as one-hot vectors, first the member and then the
+  tag within it, and their binary tag index is encoded from that vector.
+  Each tag's transition then reads only its own bit of each event.
+* The admission check asks whether a member has zero, one or two free
+  tags, not how many.
+* The age of a command on the drive saturates at 5, the timeout value.
+
+Row read from the lock table
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lock table has one read port: the dispatcher gives an entry
+(``row_entry``) and reads that entry's row in the same cycle
+(``row_key``). Only the transmit lane reads it, for the LBA of a command
+FIS. The lane latches the operation of the picked tag while it waits for
+the context word, so the row is read from a register and not through the
+tag's owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Transmit lane
+   * - Pick
+     - The tag leaves ``T_NEED`` or ``T_DATA_DUE``, ``tx_tag`` is loaded
+   * - Fetch
+     - ``tx_entry`` takes the owner of ``tx_tag``, the context read is
+       requested (one or more cycles until granted)
+   * - Wait
+     - Two cycles of the context read, ``row_entry`` is ``tx_entry``
+   * - Wait, data back
+     - If the tag is still sent, the LBA is loaded from ``row_key`` and the
+       context word
+   * - Send
+     - The frame is offered to the drive port
+
+The read adds no cycle, because it overlaps the context read. It needs no
+stall or bypass either. A lock entry's row changes only after the entry is
+released and taken by a new operation. The dispatcher releases an entry
+only after it has freed every tag of the operation, and a tag is freed only
+from ``T_HELD`` or ``T_PARKED``. The LBA is used only when the tag is still
+in ``T_SENT`` or ``T_DATA_SENT`` in the cycle that the context word comes
+back, so its owner and the owner's entry are the ones latched at the fetch.
+The owner of a tag changes only when the sequencer takes it, which also
+needs a free tag.
+
+The lock pipeline itself (lookup, insert, release and the wake of a waiter)
+is unchanged, so its protocol model is unchanged too.

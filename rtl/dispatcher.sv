@@ -42,6 +42,8 @@ module dispatcher
   input  logic                    new_write,
   input  logic                    new_last,
   input  logic [LOCK_ENTRIES-1:0] entry_blocked,
+  output logic [INDEX_BITS-1:0]   row_entry,
+  input  logic [31:0]             row_key,
   output logic                    release_valid,
   output logic [INDEX_BITS-1:0]   release_entry,
   output logic                    order_space,
@@ -170,7 +172,6 @@ module dispatcher
 
   // DESCRIPTORS AND OPERATION STATE
   logic [5:0]      desc_tag [E];
-  logic [31:0]     desc_row [E];
   logic [2:0]      desc_parity [E];
   logic [4:0]      desc_first [E];
   logic [5:0]      desc_count [E];
@@ -199,6 +200,18 @@ module dispatcher
   logic [TAGS-1:0] tag_reissued;
   logic [TAGS-1:0] tag_data_bad;
   logic [2:0]      tag_age [TAGS];
+
+  // TAG EVENTS, ONE BIT PER TAG
+  logic [TAGS-1:0] seq_tag_hot;
+  logic [TAGS-1:0] tx_tag_hot;
+  logic [TAGS-1:0] tx_last_hot;
+  logic [TAGS-1:0] tx_pick_hot;
+  logic [TAGS-1:0] end_hot;
+  logic [TAGS-1:0] rx_dma_hot;
+  logic [TAGS-1:0] rx_read_hot;
+  logic [TAGS-1:0] abort_hot;
+  logic [TAGS-1:0] tag_sent;
+  logic [TAGS-1:0] tag_data_sent;
 
   // ENGINE EVENTS
   logic            seq_stage_valid;
@@ -362,7 +375,6 @@ module dispatcher
   always_ff @(posedge clk) begin
     if (new_valid) begin
       desc_tag[new_index] <= new_tag;
-      desc_row[new_index] <= new_row[31:0];
       desc_parity[new_index] <= new_parity;
       desc_first[new_index] <= new_first;
       desc_count[new_index] <= new_count;
@@ -641,6 +653,70 @@ module dispatcher
     end
   end
 
+  // Picks search each member's tags and the members side by side, so a pick comes out
+  // one-hot and needs no decoder at the tags.
+  function automatic logic [TAGS-1:0] lowest_hot(input logic [TAGS-1:0] x);
+    logic [TAGS-1:0]        hot;
+    logic [MAX_MEMBERS-1:0] any;
+    logic                   seen;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      logic found;
+      found = 1'b0;
+      for (int i = 0; i < MEMBER_TAGS; i++) begin
+        hot[m*MEMBER_TAGS + i] = x[m*MEMBER_TAGS + i] && !found;
+        found = found || x[m*MEMBER_TAGS + i];
+      end
+      any[m] = found;
+    end
+    seen = 1'b0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (seen) begin
+        hot[m*MEMBER_TAGS +: MEMBER_TAGS] = '0;
+      end
+      seen = seen || any[m];
+    end
+    return hot;
+  endfunction
+
+  function automatic logic [5:0] hot_index(input logic [TAGS-1:0] hot);
+    logic [5:0] index;
+    index = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (hot[t]) begin
+        index = index | 6'(t);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] hot_member(input logic [TAGS-1:0] hot);
+    logic [2:0] member;
+    member = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (hot[m*MEMBER_TAGS +: MEMBER_TAGS] != '0) begin
+        member = member | 3'(m);
+      end
+    end
+    return member;
+  endfunction
+
+  function automatic logic [TAGS-1:0] tag_decode(input logic [5:0] tag);
+    logic [TAGS-1:0] hot;
+    for (int t = 0; t < TAGS; t++) begin
+      hot[t] = (tag == 6'(t));
+    end
+    return hot;
+  endfunction
+
+  // member and drive tag given apart, both in range
+  function automatic logic [TAGS-1:0] pair_decode(input logic [2:0] member, input logic [3:0] tag);
+    logic [TAGS-1:0] hot;
+    for (int t = 0; t < TAGS; t++) begin
+      hot[t] = (member == 3'(t / MEMBER_TAGS)) && (tag == 4'(t % MEMBER_TAGS));
+    end
+    return hot;
+  endfunction
+
   // member of a tag
   function automatic logic [2:0] tag_member(input logic [5:0] tag);
     logic [2:0] member;
@@ -819,8 +895,8 @@ module dispatcher
 
   // free tags per member, counting tags of a failed member that timed out
   logic [TAGS-1:0] tag_free;
-  logic [3:0]      free_count [MAX_MEMBERS];
-  logic [1:0]      lists_wanted [MAX_MEMBERS];
+  logic [MAX_MEMBERS-1:0] free_one;
+  logic [MAX_MEMBERS-1:0] free_two;
   logic            tags_enough;
 
   always_comb begin
@@ -828,14 +904,23 @@ module dispatcher
       tag_free[t] = (tag_state[t] == T_FREE)
                  || ((tag_state[t] == T_RESERVED) && !tag_owned[t] && failed_live[t / MEMBER_TAGS]);
     end
+    // a member needs at most two lists, so only none, one or two free tags matter
     tags_enough = 1'b1;
     for (int m = 0; m < MAX_MEMBERS; m++) begin
-      free_count[m] = '0;
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
       for (int i = 0; i < MEMBER_TAGS; i++) begin
-        free_count[m] = free_count[m] + 4'(tag_free[m * MEMBER_TAGS + i]);
+        two = two || (one && tag_free[m * MEMBER_TAGS + i]);
+        one = one || tag_free[m * MEMBER_TAGS + i];
       end
-      lists_wanted[m] = 2'(plan_list_old[m]) + 2'(plan_list_new[m]);
-      if (free_count[m] < 4'(lists_wanted[m])) begin
+      free_one[m] = one;
+      free_two[m] = two;
+      if ((plan_list_old[m] || plan_list_new[m]) && !one) begin
+        tags_enough = 1'b0;
+      end
+      if (plan_list_old[m] && plan_list_new[m] && !two) begin
         tags_enough = 1'b0;
       end
     end
@@ -1061,15 +1146,23 @@ module dispatcher
 
   // Read commands of an operation leave only once all its lists are in place, so an
   // allocation that is given up has nothing on the drives.
+  // An operation holds at most one list per member and role, and a cycle starts only
+  // reads or only writes, so one bit per member counts the starts.
+  logic [MAX_MEMBERS-1:0] member_start;
+
   always_comb begin
-    seq_start_count = '0;
     for (int t = 0; t < TAGS; t++) begin
       start_reads[t] = (seq_state == Q_LISTS_DONE) && seq_match[t] && !tag_new_list[t]
                     && (tag_state[t] == T_HELD);
       start_writes[t] = (seq_state == Q_WSTART) && seq_match[t] && tag_new_list[t]
                      && (tag_state[t] == T_HELD) && !failed_live[t / MEMBER_TAGS]
                      && (!op_parity_job[seq_entry] || (parity_list[t / MEMBER_TAGS] == parity_turn));
-      seq_start_count = seq_start_count + 4'(start_reads[t] || start_writes[t]);
+    end
+    seq_start_count = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_start[m] = ((start_reads[m*MEMBER_TAGS +: MEMBER_TAGS]
+                          | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]) != '0);
+      seq_start_count = seq_start_count + 4'(member_start[m]);
     end
   end
 
@@ -1379,14 +1472,29 @@ module dispatcher
   logic [TAGS-1:0] tag_ended;
   logic [5:0]      end_pick;
 
+  tag_state_t end_state;
+  logic       end_new_list;
+  logic       end_data_bad;
+  logic       end_reissued;
+
   always_comb begin
-    end_pick = '0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_ended[t] = (tag_state[t] >= T_END_OK) && (tag_state[t] <= T_END_SKIP);
-      if (tag_ended[t]) begin
-        end_pick = 6'(t);
+    end
+    end_hot = lowest_hot(tag_ended);
+    end_pick = hot_index(end_hot);
+    end_member = hot_member(end_hot);
+    end_entry = '0;
+    end_state = T_FREE;
+    for (int t = 0; t < TAGS; t++) begin
+      if (end_hot[t]) begin
+        end_entry = end_entry | tag_owner[t];
+        end_state = tag_state_t'(end_state | tag_state[t]);
       end
     end
+    end_new_list = ((end_hot & tag_new_list) != '0);
+    end_data_bad = ((end_hot & tag_data_bad) != '0);
+    end_reissued = ((end_hot & tag_reissued) != '0);
   end
 
   tag_state_t end_next;
@@ -1395,17 +1503,15 @@ module dispatcher
 
   always_comb begin
     end_valid = (tag_ended != '0);
-    end_entry = tag_owner[end_pick];
-    end_member = tag_member(end_pick);
     end_done = 1'b1;
     end_read_bad = 1'b0;
     end_fail_member = 1'b0;
     end_reissue = 1'b0;
     end_next = T_HELD;
-    if (!tag_new_list[end_pick]) begin
-      case (tag_state[end_pick])
+    if (!end_new_list) begin
+      case (end_state)
         T_END_OK: begin
-          if (tag_data_bad[end_pick]) begin
+          if (end_data_bad) begin
             end_read_bad = 1'b1;
           end
         end
@@ -1422,11 +1528,11 @@ module dispatcher
         end
       endcase
     end else begin
-      case (tag_state[end_pick])
+      case (end_state)
         T_END_OK: begin
-          if (tag_data_bad[end_pick]) begin
-            end_reissue = !tag_reissued[end_pick];
-            end_fail_member = tag_reissued[end_pick];
+          if (end_data_bad) begin
+            end_reissue = !end_reissued;
+            end_fail_member = end_reissued;
           end
         end
         T_END_FAIL: begin
@@ -1436,8 +1542,8 @@ module dispatcher
           end_reissue = 1'b1;
         end
         T_END_ABORT: begin
-          end_reissue = !tag_reissued[end_pick];
-          end_fail_member = tag_reissued[end_pick];
+          end_reissue = !end_reissued;
+          end_fail_member = end_reissued;
         end
         T_END_TIMEOUT: begin
           end_next = T_WAIT_RESET;
@@ -1486,7 +1592,7 @@ module dispatcher
       member_timeout_set <= '0;
     end else begin
       hw_failed_set <= fail_mask;
-      member_timeout_set <= (end_valid && (tag_state[end_pick] == T_END_TIMEOUT)) ? 5'(1 << end_member) : 5'd0;
+      member_timeout_set <= (end_valid && (end_state == T_END_TIMEOUT)) ? 5'(1 << end_member) : 5'd0;
     end
   end
 
@@ -1506,12 +1612,8 @@ module dispatcher
   logic [TAGS-1:0] tag_need;
   logic [MAX_MEMBERS-1:0] member_data_due;
   logic            data_due;
-  logic [5:0]      data_low;         // lowest tag with write data due
-  logic [5:0]      data_next;        // the same above the last member served
-  logic            data_next_valid;
-  logic [5:0]      command_pick;
-  logic            command_valid;
   logic [5:0]      tx_pick;
+  logic [2:0]      tx_pick_member;
   logic            tx_pick_data;
   logic            tx_pick_valid;
   tx_state_t       tx_state;
@@ -1530,6 +1632,7 @@ module dispatcher
   logic [3:0]      tx_count;
   logic [2:0]      tx_member_q;
   logic [3:0]      tx_drive_tag;
+  logic [EB-1:0]   tx_entry;         // operation of tx_tag, its row read from the lock table
   logic            tx_out_data;
   logic            tx_out_write;
   logic [2:0]      tx_out_member;
@@ -1552,52 +1655,62 @@ module dispatcher
   // asked for write data gets that Data FIS before any new command. After eight commands
   // a due Data FIS goes first, and Data FISes take the members in turn, so that no Data
   // FIS is held into the member timeout.
+  logic [TAGS-1:0]        data_hot;
+  logic [TAGS-1:0]        command_hot;
+  logic [MAX_MEMBERS-1:0] data_above;
+  logic [MAX_MEMBERS-1:0] data_member;
+  logic [TAGS-1:0]        data_member_tags;
+
   always_comb begin
-    tx_pick = '0;
-    tx_pick_data = 1'b0;
-    tx_pick_valid = 1'b0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
     end
     data_due = (tag_data_due != '0);
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_data_due[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
+      data_above[m] = member_data_due[m] && (3'(m) > tx_data_member);
     end
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
                  && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
     end
 
-    // The three searches run side by side and meet in one select, which keeps the
-    // loop from the tag states through the pick within the clock.
-    data_low = '0;
-    data_next = '0;
-    data_next_valid = 1'b0;
-    command_pick = '0;
-    command_valid = 1'b0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (tag_data_due[t]) begin
-        data_low = 6'(t);
-      end
-      if (tag_data_due[t] && (3'(t / MEMBER_TAGS) > tx_data_member)) begin
-        data_next = 6'(t);
-        data_next_valid = 1'b1;
-      end
-      if (tag_need[t]) begin
-        command_pick = 6'(t);
-        command_valid = 1'b1;
+    // The searches run side by side and meet in one select, which keeps the loop from
+    // the tag states through the pick within the clock. Write data goes to the lowest
+    // member above the last one served, else to the lowest member.
+    command_hot = lowest_hot(tag_need);
+    data_member = '0;
+    for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
+      if (member_data_due[m]) begin
+        data_member = '0;
+        data_member[m] = 1'b1;
       end
     end
+    for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
+      if (data_above[m]) begin
+        data_member = '0;
+        data_member[m] = 1'b1;
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      data_member_tags[t] = tag_data_due[t] && data_member[t / MEMBER_TAGS];
+    end
+    data_hot = lowest_hot(data_member_tags);
 
-    // commands first, write data from the member after the last one served
-    if (command_valid && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
-      tx_pick = command_pick;
+    // commands first, write data after at most eight of them
+    tx_pick_hot = '0;
+    tx_pick_data = 1'b0;
+    tx_pick_valid = 1'b0;
+    if ((tag_need != '0) && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
+      tx_pick_hot = command_hot;
       tx_pick_valid = 1'b1;
     end else if (data_due) begin
-      tx_pick = data_next_valid ? data_next : data_low;
+      tx_pick_hot = data_hot;
       tx_pick_data = 1'b1;
       tx_pick_valid = 1'b1;
     end
+    tx_pick = hot_index(tx_pick_hot);
+    tx_pick_member = hot_member(tx_pick_hot);
   end
 
   assign tx_take = (tx_state == TX_IDLE) && tx_pick_valid && drive_open && !tx_busy && !tx_slots_busy;
@@ -1608,7 +1721,7 @@ module dispatcher
   assign tx_low = ctx_rdata[58:56];
   assign tx_high = ctx_rdata[61:59];
   assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
-  assign tx_still = (tag_state[tx_tag] == (tx_data ? T_DATA_SENT : T_SENT)) && !failed_live[tx_member_q];
+  assign tx_still = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0) && !failed_live[tx_member_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1618,6 +1731,7 @@ module dispatcher
       tx_data <= 1'b0;
       tx_member_q <= '0;
       tx_drive_tag <= '0;
+      tx_entry <= '0;
       drive_tx_req_valid <= 1'b0;
       tx_out_data <= 1'b0;
       tx_out_write <= 1'b0;
@@ -1648,16 +1762,17 @@ module dispatcher
           if (tx_take) begin
             tx_tag <= tx_pick;
             tx_data <= tx_pick_data;
-            tx_member_q <= tag_member(tx_pick);
+            tx_member_q <= tx_pick_member;
             tx_state <= TX_FETCH;
             if (tx_pick_data) begin
-              tx_data_member <= tag_member(tx_pick);
+              tx_data_member <= tx_pick_member;
             end
           end
         end
 
         TX_FETCH: begin
           tx_drive_tag <= 4'(tx_tag - 6'(int'(tx_member_q) * MEMBER_TAGS));
+          tx_entry <= tag_owner[tx_tag];
           if (ctx_grant[C_TX]) begin
             tx_state <= TX_WAIT;
           end
@@ -1671,7 +1786,7 @@ module dispatcher
               tx_out_write <= tag_new_list[tx_tag];
               tx_out_member <= tx_member_q;
               tx_out_count <= tx_count;
-              tx_out_lba <= {desc_row[tag_owner[tx_tag]], tx_low};
+              tx_out_lba <= {row_key, tx_low};
               tx_out_tag <= tx_drive_tag;
               tx_last_tag <= tx_tag;
               tx_last_data <= tx_data;
@@ -1722,6 +1837,7 @@ module dispatcher
     end
   end
 
+  assign row_entry = INDEX_BITS'(tx_entry);
   assign dtx_valid = tx_slots_busy;
   assign dtx_slot = row_slot(tx_slots_row, tx_slots_col);
 
@@ -1833,10 +1949,14 @@ module dispatcher
   assign rx_dma_tag = rx_base + 6'(rxq_tags[3:0]);
   assign rx_read_tag = rx_base + 6'(read_tag[rx_member[2:0]]);
 
+  // Both tag sums stay below 60 where they count (rx_fis, rxq_tag_ok and a DMA Setup's
+  // drive tag below 12), so the tags are decoded from member and drive tag apart.
+  assign rx_dma_hot = pair_decode(rx_member[2:0], rxq_tags[3:0]);
+  assign rx_read_hot = pair_decode(rx_member[2:0], read_tag[rx_member[2:0]]);
   assign dma_setup_write = rx_fis && (rx_type == FIS_DMA_SETUP) && !rxq_read && rxq_tag_ok
-                        && (tag_state[rx_dma_tag] == T_SENT) && tag_new_list[rx_dma_tag];
+                        && ((rx_dma_hot & tag_sent & tag_new_list) != '0);
   assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && rxq_read && rxq_tag_ok
-                       && (tag_state[rx_dma_tag] == T_SENT) && !tag_new_list[rx_dma_tag];
+                       && ((rx_dma_hot & tag_sent & ~tag_new_list) != '0);
   // A member may split the data of one read over several Data FISes.
   assign data_end_valid = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok && read_tag_valid[rx_member[2:0]];
   assign data_end_bad = data_end_valid && !rxq_good;
@@ -1887,7 +2007,7 @@ module dispatcher
   logic rx_push_start;
 
   assign rx_push_start = rx_take && (rxq_kind == MSG_DATA_START) && rx_member_ok
-                      && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
+                      && read_tag_valid[rx_member[2:0]] && ((rx_read_hot & tag_sent) != '0);
 
   logic [3:0] rx_push_start_col;
 
@@ -2017,6 +2137,17 @@ module dispatcher
   // ==========================================================================
   // TAG STATE
   // ==========================================================================
+  always_comb begin
+    seq_tag_hot = tag_decode(seq_tag);
+    tx_tag_hot = tag_decode(tx_tag);
+    tx_last_hot = tag_decode(tx_last_tag);
+    abort_hot = pair_decode(abort_member, abort_tag);
+    for (int t = 0; t < TAGS; t++) begin
+      tag_sent[t] = (tag_state[t] == T_SENT);
+      tag_data_sent[t] = (tag_state[t] == T_DATA_SENT);
+    end
+  end
+
   logic [TAGS-1:0] tag_reset_done;
   logic [TAGS-1:0] tag_take;
   logic [TAGS-1:0] tag_end_now;
@@ -2032,9 +2163,9 @@ module dispatcher
       // A command still on its way to the port, or taken by it in the last cycle,
       // reaches the member after the reset, so it stays outstanding.
       tag_reset_done[t] = reset_valid && reset_mask[member]
-                       && !((tx_state != TX_IDLE) && !tx_data && (tx_tag == 6'(t)))
-                       && !(tx_taken && !tx_last_data && (tx_last_tag == 6'(t)));
-      tag_take[t] = seq_tag_take && (seq_tag == 6'(t));
+                       && !((tx_state != TX_IDLE) && !tx_data && tx_tag_hot[t])
+                       && !(tx_taken && !tx_last_data && tx_last_hot[t]);
+      tag_take[t] = seq_tag_take && seq_tag_hot[t];
 
       // ends of a command on the drive, in order of precedence
       tag_end_now[t] = 1'b1;
@@ -2046,8 +2177,7 @@ module dispatcher
         tag_end_state[t] = T_END_FAIL;
       end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
         tag_end_state[t] = T_END_OK;
-      end else if (abort_valid && (abort_member == member)
-                   && (abort_tag == 4'(t % MEMBER_TAGS))) begin
+      end else if (abort_valid && abort_hot[t]) begin
         tag_end_state[t] = failed_live[member] ? T_END_ABORT : T_ABORTED;
       end else if (tag_reset_done[t]) begin
         // a member reset by firmware is not the member's fault, like a port reset
@@ -2086,13 +2216,13 @@ module dispatcher
             if (start_reads[t] || start_writes[t]) begin
               tag_state[t] <= T_NEED;
             end
-            if (seq_tag_release && (seq_tag == 6'(t))) begin
+            if (seq_tag_release && seq_tag_hot[t]) begin
               tag_state[t] <= T_FREE;
             end
           end
 
           T_PARKED: begin
-            if (seq_tag_release && (seq_tag == 6'(t))) begin
+            if (seq_tag_release && seq_tag_hot[t]) begin
               tag_state[t] <= T_FREE;
             end
           end
@@ -2100,7 +2230,7 @@ module dispatcher
           T_NEED: begin
             if (tag_member_failed[t]) begin
               tag_state[t] <= T_END_SKIP;
-            end else if (tx_take && (tx_pick == 6'(t))) begin
+            end else if (tx_take && tx_pick_hot[t]) begin
               tag_state[t] <= T_SENT;
             end
           end
@@ -2108,9 +2238,9 @@ module dispatcher
           T_SENT: begin
             if (tag_end_now[t]) begin
               tag_state[t] <= tag_end_state[t];
-            end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && (tx_last_tag == 6'(t))) begin
+            end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && tx_last_hot[t]) begin
               tag_state[t] <= T_NEED;
-            end else if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
+            end else if (dma_setup_write && rx_dma_hot[t]) begin
               tag_state[t] <= T_DATA_DUE;
             end
           end
@@ -2118,7 +2248,7 @@ module dispatcher
           T_DATA_DUE: begin
             if (tag_end_now[t]) begin
               tag_state[t] <= tag_end_state[t];
-            end else if (tx_take && (tx_pick == 6'(t))) begin
+            end else if (tx_take && tx_pick_hot[t]) begin
               tag_state[t] <= T_DATA_SENT;
             end
           end
@@ -2155,30 +2285,31 @@ module dispatcher
 
           // end processing
           default: begin
-            if (end_valid && (end_pick == 6'(t))) begin
+            if (end_hot[t]) begin
               tag_state[t] <= end_next;
             end
           end
         endcase
 
         // age of commands on the drive
-        if ((tx_take && !tx_pick_data && (tx_pick == 6'(t)))
-            || (tx_accept && !tx_last_data && (tx_last_tag == 6'(t)))) begin
+        // only an age of 5 or more counts, so the count stops there
+        if ((tx_take && !tx_pick_data && tx_pick_hot[t])
+            || (tx_accept && !tx_last_data && tx_last_hot[t])) begin
           tag_age[t] <= '0;
         end else if (tick && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
                               || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_ABORTED))
-                     && (tag_age[t] != 3'd7)) begin
+                     && (tag_age[t] != 3'd5)) begin
           tag_age[t] <= tag_age[t] + 3'd1;
         end
 
         // data errors and reissues
-        if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && (tx_last_tag == 6'(t))) begin
+        if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && tx_last_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (read_bad_now && (rx_read_tag == 6'(t))) begin
+        if (read_bad_now && rx_read_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (end_valid && (end_pick == 6'(t))) begin
+        if (end_hot[t]) begin
           if (end_reissue) begin
             tag_reissued[t] <= 1'b1;
           end
@@ -2198,7 +2329,7 @@ module dispatcher
           tag_data_bad[t] <= 1'b0;
           tag_age[t] <= '0;
         end
-        if (seq_tag_release && (seq_tag == 6'(t))) begin
+        if (seq_tag_release && seq_tag_hot[t]) begin
           tag_owned[t] <= 1'b0;
         end
       end
@@ -2720,9 +2851,15 @@ module dispatcher
   logic unused_fields;
   assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:12],
                            drive_rx_msg_dw[0][31:17], drive_rx_msg_dw[0][15:14], drive_rx_msg_dw[0][12],
-                           new_row[43:33], new_members, new_offset, ctx_rdata[63:62]};
+                           new_row[43:33], new_row[31:0], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
+  for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_start_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(start_reads[m*MEMBER_TAGS +: MEMBER_TAGS] | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]))
+      else $error("two member commands of one member started at once");
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
     xor_job_valid |-> (xor_job_nsrc != 3'd0) && (xor_job_nsrc <= 3'd4));
 

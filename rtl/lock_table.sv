@@ -41,7 +41,11 @@ module lock_table #(
   // ENTRY STATE
   output logic [LOCK_ENTRIES-1:0] entry_valid,
   output logic [LOCK_ENTRIES-1:0] entry_blocked,
-  output logic [7:0]              entries_used
+  output logic [7:0]              entries_used,
+
+  // ROW READ
+  input  logic [INDEX_BITS-1:0]   row_entry,
+  output logic [31:0]             row_key
 );
 
   localparam int POINTER_BITS = $clog2(LOCK_ENTRIES);
@@ -223,6 +227,16 @@ module lock_table #(
 
   assign entry_valid = valid_q;
   assign entry_blocked = blocked_q;
+
+  // ROW READ PORT
+  always_comb begin
+    row_key = '0;
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      if (row_entry == INDEX_BITS'(e)) begin
+        row_key = row_key | key_q[e];
+      end
+    end
+  end
 
   // INVARIANTS
   for (genvar a = 0; a < LOCK_ENTRIES; a++) begin : gen_check

@@ -336,6 +336,8 @@ module starling_core
   logic [LOCK_ENTRIES-1:0] entry_valid;
   logic [LOCK_ENTRIES-1:0] entry_blocked;
   logic [7:0]       entries_used;
+  logic [INDEX_BITS-1:0] row_entry;
+  logic [31:0]      row_key;
   logic             row_insert_valid;
   logic [5:0]       row_insert_tag;
   logic             row_insert_last;
@@ -496,7 +498,9 @@ module starling_core
     .release_entry (release_entry),
     .entry_valid   (entry_valid),
     .entry_blocked (entry_blocked),
-    .entries_used  (entries_used)
+    .entries_used  (entries_used),
+    .row_entry     (row_entry),
+    .row_key       (row_key)
   );
 
   dispatcher #(.LOCK_ENTRIES(LOCK_ENTRIES), .INDEX_BITS(INDEX_BITS)) u_dispatch (
@@ -529,6 +533,8 @@ module starling_core
     .new_write               (new_write),
     .new_last                (new_last),
     .entry_blocked           (entry_blocked),
+    .row_entry               (row_entry),
+    .row_key                 (row_key),
     .release_valid           (release_valid),
     .release_entry           (release_entry),
     .order_space             (order_space),

@@ -151,23 +151,25 @@ module dispatcher
   } stage_t;
 
   // MEMBER TAG STATES
+  // Commands on the drive share bit 2 and ends share bit 3, so that the groups that
+  // every tag decodes take few gates.
   typedef enum logic [3:0] {
-    T_FREE,
-    T_HELD,          // holds a buffer list, no command on the drive
-    T_NEED,          // command waits for the transmit lane
-    T_SENT,
-    T_DATA_DUE,      // write data asked for by the drive
-    T_DATA_SENT,
-    T_END_OK,
-    T_END_FAIL,
-    T_END_ABORT,
-    T_END_PORT,      // ended by a drive port reset
-    T_END_TIMEOUT,
-    T_END_SKIP,      // member marked failed under the command
-    T_RESERVED,      // timed out, kept until firmware resets the member
-    T_WAIT_RESET,    // timed-out write, reissued after the member reset
-    T_PARKED,        // holds a buffer list that no member command uses
-    T_ABORTED        // aborted by firmware, its frames may still arrive
+    T_FREE        = 4'b0000,
+    T_HELD        = 4'b0001,  // holds a buffer list, no command on the drive
+    T_PARKED      = 4'b0010,  // holds a buffer list that no member command uses
+    T_NEED        = 4'b0011,  // command waits for the transmit lane
+    T_SENT        = 4'b0100,
+    T_DATA_DUE    = 4'b0101,  // write data asked for by the drive
+    T_DATA_SENT   = 4'b0110,
+    T_ABORTED     = 4'b0111,  // aborted by firmware, its frames may still arrive
+    T_END_OK      = 4'b1000,
+    T_END_FAIL    = 4'b1001,
+    T_END_ABORT   = 4'b1010,
+    T_END_PORT    = 4'b1011,  // ended by a drive port reset
+    T_END_TIMEOUT = 4'b1100,
+    T_END_SKIP    = 4'b1101,  // member marked failed under the command
+    T_RESERVED    = 4'b1110,  // timed out, kept until firmware resets the member
+    T_WAIT_RESET  = 4'b1111   // timed-out write, reissued after the member reset
   } tag_state_t;
 
   // DESCRIPTORS AND OPERATION STATE
@@ -2191,6 +2193,73 @@ module dispatcher
     end
   end
 
+  // Each transition has its own condition. The conditions exclude each other through the
+  // state, and a pick, an end pick, a DMA Setup or a start names only a tag in the state
+  // it leaves, so those need no state decode here.
+  logic [TAGS-1:0] tag_go;
+  tag_state_t      tag_next [TAGS];
+  tag_state_t      take_state;
+
+  assign take_state = fill_span_q ? T_HELD : T_PARKED;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      logic       on_drive;
+      logic       retry;
+      logic       abort_end;
+      logic [3:0] next;
+      logic [15:0] go;
+
+      on_drive = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT);
+      retry = drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && tx_last_hot[t];
+      abort_end = drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t];
+
+      go[0] = tag_take[t] && ((tag_state[t] == T_FREE) || (tag_state[t] == T_RESERVED));
+      go[1] = start_reads[t] || start_writes[t];
+      go[2] = seq_tag_release && seq_tag_hot[t] && ((tag_state[t] == T_HELD) || (tag_state[t] == T_PARKED));
+      go[3] = (tag_state[t] == T_NEED) && tag_member_failed[t];
+      go[4] = tx_take && !tx_pick_data && tx_pick_hot[t];
+      go[5] = on_drive && tag_end_now[t];
+      go[6] = (tag_state[t] == T_SENT) && !tag_end_now[t] && retry;
+      go[7] = dma_setup_write && rx_dma_hot[t] && !tag_end_now[t] && !retry;
+      go[8] = tx_take && tx_pick_data && tx_pick_hot[t] && !tag_end_now[t];
+      go[9] = (tag_state[t] == T_RESERVED) && !tag_take[t] && tag_reset_done[t];
+      go[10] = (tag_state[t] == T_WAIT_RESET) && tag_reset_done[t];
+      go[11] = (tag_state[t] == T_ABORTED) && abort_end;
+      go[12] = (tag_state[t] == T_ABORTED) && !abort_end && (tag_age[t] >= 3'd5);
+      go[13] = end_hot[t];
+      go[15:14] = '0;
+
+      next = ({4{go[0]}} & take_state)
+           | ({4{go[1] || go[6]}} & T_NEED)
+           | ({4{go[3]}} & T_END_SKIP)
+           | ({4{go[4]}} & T_SENT)
+           | ({4{go[5]}} & tag_end_state[t])
+           | ({4{go[7]}} & T_DATA_DUE)
+           | ({4{go[8]}} & T_DATA_SENT)
+           | ({4{go[9]}} & (tag_owned[t] ? T_HELD : T_FREE))
+           | ({4{go[10] || go[11]}} & T_END_ABORT)
+           | ({4{go[12]}} & T_END_TIMEOUT)
+           | ({4{go[13]}} & end_next);
+      tag_go[t] = (go != '0);
+      tag_next[t] = tag_state_t'(next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_state[t] <= T_FREE;
+      end
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (tag_go[t]) begin
+          tag_state[t] <= tag_next[t];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_owned <= '0;
@@ -2198,99 +2267,11 @@ module dispatcher
       tag_reissued <= '0;
       tag_data_bad <= '0;
       for (int t = 0; t < TAGS; t++) begin
-        tag_state[t] <= T_FREE;
         tag_owner[t] <= '0;
         tag_age[t] <= '0;
       end
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        case (tag_state[t])
-          T_FREE: begin
-            if (tag_take[t]) begin
-              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
-            end
-          end
-
-          // member reads and writes of an operation start together
-          T_HELD: begin
-            if (start_reads[t] || start_writes[t]) begin
-              tag_state[t] <= T_NEED;
-            end
-            if (seq_tag_release && seq_tag_hot[t]) begin
-              tag_state[t] <= T_FREE;
-            end
-          end
-
-          T_PARKED: begin
-            if (seq_tag_release && seq_tag_hot[t]) begin
-              tag_state[t] <= T_FREE;
-            end
-          end
-
-          T_NEED: begin
-            if (tag_member_failed[t]) begin
-              tag_state[t] <= T_END_SKIP;
-            end else if (tx_take && tx_pick_hot[t]) begin
-              tag_state[t] <= T_SENT;
-            end
-          end
-
-          T_SENT: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && tx_last_hot[t]) begin
-              tag_state[t] <= T_NEED;
-            end else if (dma_setup_write && rx_dma_hot[t]) begin
-              tag_state[t] <= T_DATA_DUE;
-            end
-          end
-
-          T_DATA_DUE: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end else if (tx_take && tx_pick_hot[t]) begin
-              tag_state[t] <= T_DATA_SENT;
-            end
-          end
-
-          T_DATA_SENT: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end
-          end
-
-          T_RESERVED: begin
-            if (tag_take[t]) begin
-              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
-            end else if (tag_reset_done[t]) begin
-              tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
-            end
-          end
-
-          T_WAIT_RESET: begin
-            if (tag_reset_done[t]) begin
-              tag_state[t] <= T_END_ABORT;
-            end
-          end
-
-          // The drive may still send the aborted command's data and completion, so the
-          // tag is not reused until one of them, the member reset or a port reset ends it.
-          T_ABORTED: begin
-            if (drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t]) begin
-              tag_state[t] <= T_END_ABORT;
-            end else if (tag_age[t] >= 3'd5) begin
-              tag_state[t] <= T_END_TIMEOUT;
-            end
-          end
-
-          // end processing
-          default: begin
-            if (end_hot[t]) begin
-              tag_state[t] <= end_next;
-            end
-          end
-        endcase
-
         // age of commands on the drive
         // only an age of 5 or more counts, so the count stops there
         if ((tx_take && !tx_pick_data && tx_pick_hot[t])

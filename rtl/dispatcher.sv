@@ -185,7 +185,6 @@ module dispatcher
   logic [2:0]      op_avoid [E];
   logic [4:0]      op_failed [E];
   logic [3:0]      op_cmds [E];
-  logic [RB-1:0]   op_seq [E];
   logic [E-1:0]    op_err;
   logic [E-1:0]    op_read_bad;
   logic [E-1:0]    op_rebuild;
@@ -343,8 +342,11 @@ module dispatcher
         ring_live[ring_tail[RB-1:0]] <= 1'b1;
         ring_tail <= ring_tail + 1'b1;
       end
-      if (op_release) begin
-        ring_live[op_seq[seq_entry]] <= 1'b0;
+      // An entry is live at one ring position at most, so the release finds it by entry.
+      for (int p = 0; p < RING; p++) begin
+        if (op_release && ring_live[p] && (ring_entry[p] == seq_entry)) begin
+          ring_live[p] <= 1'b0;
+        end
       end
       if ((ring_oldest != ring_tail) && !ring_live[ring_oldest[RB-1:0]] && (ring_oldest != ring_phase)) begin
         ring_oldest <= ring_oldest + 1'b1;
@@ -382,7 +384,6 @@ module dispatcher
       desc_count[new_index] <= new_count;
       desc_write[new_index] <= new_write;
       desc_last[new_index] <= new_last;
-      op_seq[new_index] <= ring_tail[RB-1:0];
     end
   end
 
@@ -625,28 +626,6 @@ module dispatcher
     return match;
   endfunction
 
-  // tag holding one list of one member, 63 for none
-  function automatic logic [5:0] find_list(input logic [TAGS-1:0] match, input logic [2:0] member,
-                                           input logic new_list, input logic [TAGS-1:0] role);
-    logic [MEMBER_TAGS-1:0] group;
-    logic [5:0]             found;
-    group = '0;
-    for (int m = 0; m < MAX_MEMBERS; m++) begin
-      if (member == 3'(m)) begin
-        for (int i = 0; i < MEMBER_TAGS; i++) begin
-          group[i] = match[m*MEMBER_TAGS + i] && (role[m*MEMBER_TAGS + i] == new_list);
-        end
-      end
-    end
-    found = 6'h3F;
-    for (int i = MEMBER_TAGS - 1; i >= 0; i--) begin
-      if (group[i]) begin
-        found = 6'(int'(member) * MEMBER_TAGS + i);
-      end
-    end
-    return found;
-  endfunction
-
   logic [TAGS-1:0][EB-1:0] tag_owner_flat;
 
   always_comb begin
@@ -717,6 +696,18 @@ module dispatcher
       hot[t] = (member == 3'(t / MEMBER_TAGS)) && (tag == 4'(t % MEMBER_TAGS));
     end
     return hot;
+  endfunction
+
+  // tag holding one list of one member, 63 for none
+  // An operation holds at most one list per member and role, so the tags that match
+  // need no priority and their indexes are ORed.
+  function automatic logic [5:0] find_list(input logic [TAGS-1:0] match, input logic [2:0] member,
+                                           input logic new_list, input logic [TAGS-1:0] role);
+    logic [TAGS-1:0] found;
+    for (int t = 0; t < TAGS; t++) begin
+      found[t] = match[t] && (role[t] == new_list) && (member == 3'(t / MEMBER_TAGS));
+    end
+    return (found == '0) ? 6'h3F : hot_index(found);
   endfunction
 
   // member of a tag
@@ -2835,6 +2826,13 @@ module dispatcher
                            new_row[43:33], new_row[31:0], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
+  for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_list_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(seq_match[m*MEMBER_TAGS +: MEMBER_TAGS] & tag_new_list[m*MEMBER_TAGS +: MEMBER_TAGS])
+      && $onehot0(seq_match[m*MEMBER_TAGS +: MEMBER_TAGS] & ~tag_new_list[m*MEMBER_TAGS +: MEMBER_TAGS]))
+      else $error("an operation holds two lists of one member and role");
+  end
+
   for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_start_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0(start_reads[m*MEMBER_TAGS +: MEMBER_TAGS] | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]))

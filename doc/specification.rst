@@ -1371,19 +1371,35 @@ changes remove stored copies and per-tag logic:
 
 * The row of an operation is read from the lock table, which already holds
   it for its compare. The 24 row copies of 32 bits leave the dispatcher.
+* The order ring no longer keeps each entry's ring position. At the release
+  the position is found by its entry, since an entry is live at one
+  position at most.
 * The command count of an operation adds the member commands started in a
-  cycle from one bit per member, since an operation holds at most one list
-  per member and role and starts either its reads or its writes in one
-  cycle. The sum over all 60 tags goes.
+  cycle from one bit per member. An operation holds at most one list per
+  member and role, and a cycle starts either its reads or its writes. The
+  sum over all 60 tags goes, and an assertion checks the rule every cycle.
 * Every event that names one tag (the transmit pick, the end pick, the
   list taken or freed by the sequencer, a DMA Setup, read data, a frame's
   bad status and a firmware abort) is decoded once into a one-hot vector.
-  The picks are searched as one-hot vectors, first the member and then the
-  tag within it, and their binary tag index is encoded from that vector.
-  Each tag's transition then reads only its own bit of each event.
-* The admission check asks whether a member has zero, one or two free
-  tags, not how many.
-* The age of a command on the drive saturates at 5, the timeout value.
+  The picks are searched as one-hot vectors, each member's tags side by
+  side and then the members, and the binary tag index is encoded from the
+  vector.
+* Each tag transition has its own condition, and the conditions are ORed.
+  The state excludes all but one of them. A pick, an end pick, a DMA Setup
+  and a start name only a tag in the state that they leave, so they need
+  no state decode. The four states of a command on the drive
+  (``T_SENT``, ``T_DATA_DUE``, ``T_DATA_SENT``, ``T_ABORTED``) take the
+  codes 0100 to 0111 and the six ends 1000 to 1101, so that each group
+  decodes from two bits.
+* The admission check asks whether a member has none, one or two free
+  tags, not how many. The slots that a plan needs are summed over the old
+  lists in ``Q_SUM`` and the new lists are added in ``Q_COUNT``, which
+  replaces the eight column sums. The plan does not change from ``Q_SUM``
+  to ``Q_CHECK``, because the planner is loaded only in ``Q_LOAD``,
+  ``Q_PLAN`` and by the XOR engine while the sequencer scans.
+* The age of a command on the drive stops at 5, the only value that is
+  read, and counts as a Johnson code (000, 001, 011, 111, 110, 100), which
+  needs no adder.
 
 Row read from the lock table
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

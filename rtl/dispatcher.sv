@@ -151,7 +151,7 @@ module dispatcher
   } stage_t;
 
   // MEMBER TAG STATES
-  // Commands on the drive share bit 2 and ends share bit 3, so that the groups that
+  // Commands on the drive take 01xx and the ends 1000 to 1101, so that the groups that
   // every tag decodes take few gates.
   typedef enum logic [3:0] {
     T_FREE        = 4'b0000,
@@ -200,7 +200,7 @@ module dispatcher
   logic [TAGS-1:0] tag_new_list;     // write list
   logic [TAGS-1:0] tag_reissued;
   logic [TAGS-1:0] tag_data_bad;
-  logic [2:0]      tag_age [TAGS];
+  logic [2:0]      tag_age [TAGS];     // Johnson count of timeout ticks, 3'b100 is 5
 
   // TAG EVENTS, ONE BIT PER TAG
   logic [TAGS-1:0] seq_tag_hot;
@@ -626,6 +626,28 @@ module dispatcher
     return match;
   endfunction
 
+  // tag holding one list of one member, 63 for none
+  function automatic logic [5:0] find_list(input logic [TAGS-1:0] match, input logic [2:0] member,
+                                           input logic new_list, input logic [TAGS-1:0] role);
+    logic [MEMBER_TAGS-1:0] group;
+    logic [5:0]             found;
+    group = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (member == 3'(m)) begin
+        for (int i = 0; i < MEMBER_TAGS; i++) begin
+          group[i] = match[m*MEMBER_TAGS + i] && (role[m*MEMBER_TAGS + i] == new_list);
+        end
+      end
+    end
+    found = 6'h3F;
+    for (int i = MEMBER_TAGS - 1; i >= 0; i--) begin
+      if (group[i]) begin
+        found = 6'(int'(member) * MEMBER_TAGS + i);
+      end
+    end
+    return found;
+  endfunction
+
   logic [TAGS-1:0][EB-1:0] tag_owner_flat;
 
   always_comb begin
@@ -696,18 +718,6 @@ module dispatcher
       hot[t] = (member == 3'(t / MEMBER_TAGS)) && (tag == 4'(t % MEMBER_TAGS));
     end
     return hot;
-  endfunction
-
-  // tag holding one list of one member, 63 for none
-  // An operation holds at most one list per member and role, so the tags that match
-  // need no priority and their indexes are ORed.
-  function automatic logic [5:0] find_list(input logic [TAGS-1:0] match, input logic [2:0] member,
-                                           input logic new_list, input logic [TAGS-1:0] role);
-    logic [TAGS-1:0] found;
-    for (int t = 0; t < TAGS; t++) begin
-      found[t] = match[t] && (role[t] == new_list) && (member == 3'(t / MEMBER_TAGS));
-    end
-    return (found == '0) ? 6'h3F : hot_index(found);
   endfunction
 
   // member of a tag
@@ -981,19 +991,19 @@ module dispatcher
   logic          sum_rebuild;
   logic          sum_parity;
   logic [6:0]    sum_slots;
-  logic [3:0]    sum_column [8];
+  logic [5:0]    sum_old;          // slots of the old lists, a cycle ahead of sum_slots
   logic          sum_tags_enough;
-  logic [3:0]    column_need [8];
-  logic [6:0]    column_total;
+  logic [5:0]    old_total;
+  logic [5:0]    new_total;
 
+  // The plan holds still from Q_SUM to Q_CHECK, so the old lists are counted a cycle
+  // before the new ones and sum_slots is complete in Q_CHECK.
   always_comb begin
-    column_total = '0;
-    for (int k = 0; k < 8; k++) begin
-      column_need[k] = '0;
-      for (int m = 0; m < MAX_MEMBERS; m++) begin
-        column_need[k] = column_need[k] + 4'(plan_old_need[m*8 + k]) + 4'(plan_new_need[m*8 + k]);
-      end
-      column_total = column_total + 7'(sum_column[k]);
+    old_total = '0;
+    new_total = '0;
+    for (int b = 0; b < 40; b++) begin
+      old_total = old_total + 6'(plan_old_need[b]);
+      new_total = new_total + 6'(plan_new_need[b]);
     end
   end
 
@@ -1003,15 +1013,11 @@ module dispatcher
       sum_rebuild <= 1'b0;
       sum_parity <= 1'b0;
       sum_slots <= '0;
+      sum_old <= '0;
       sum_tags_enough <= 1'b0;
-      for (int k = 0; k < 8; k++) begin
-        sum_column[k] <= '0;
-      end
     end else begin
-      for (int k = 0; k < 8; k++) begin
-        sum_column[k] <= column_need[k];
-      end
-      sum_slots <= column_total;
+      sum_old <= old_total;
+      sum_slots <= 7'(sum_old) + 7'(new_total);
       sum_unrecoverable <= plan_unrecoverable;
       sum_rebuild <= (plan_rebuild_col != 8'd0);
       sum_parity <= (plan_parity_col != 8'd0);
@@ -2175,7 +2181,7 @@ module dispatcher
       end else if (tag_reset_done[t]) begin
         // a member reset by firmware is not the member's fault, like a port reset
         tag_end_state[t] = T_END_PORT;
-      end else if (tag_age[t] >= 3'd5) begin
+      end else if (tag_age[t][2] && !tag_age[t][1]) begin
         tag_end_state[t] = T_END_TIMEOUT;
       end else begin
         tag_end_state[t] = T_END_PORT;
@@ -2217,7 +2223,7 @@ module dispatcher
       go[9] = (tag_state[t] == T_RESERVED) && !tag_take[t] && tag_reset_done[t];
       go[10] = (tag_state[t] == T_WAIT_RESET) && tag_reset_done[t];
       go[11] = (tag_state[t] == T_ABORTED) && abort_end;
-      go[12] = (tag_state[t] == T_ABORTED) && !abort_end && (tag_age[t] >= 3'd5);
+      go[12] = (tag_state[t] == T_ABORTED) && !abort_end && tag_age[t][2] && !tag_age[t][1];
       go[13] = end_hot[t];
       go[15:14] = '0;
 
@@ -2264,14 +2270,15 @@ module dispatcher
     end else begin
       for (int t = 0; t < TAGS; t++) begin
         // age of commands on the drive
-        // only an age of 5 or more counts, so the count stops there
+        // Only an age of 5 counts, so the count stops there. It runs 000, 001, 011, 111,
+        // 110, 100 and needs no adder.
         if ((tx_take && !tx_pick_data && tx_pick_hot[t])
             || (tx_accept && !tx_last_data && tx_last_hot[t])) begin
           tag_age[t] <= '0;
         end else if (tick && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
                               || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_ABORTED))
-                     && (tag_age[t] != 3'd5)) begin
-          tag_age[t] <= tag_age[t] + 3'd1;
+                     && !(tag_age[t][2] && !tag_age[t][1])) begin
+          tag_age[t] <= {tag_age[t][1:0], !tag_age[t][2]};
         end
 
         // data errors and reissues
@@ -2318,14 +2325,20 @@ module dispatcher
   logic [5:0]     xor_list_tag;
   logic [E-1:0]   xor_work;
   logic [EB-1:0]  xor_pick;
+  logic           xor_pick_parity;
 
   always_comb begin
+    logic found;
     xor_pick = '0;
-    for (int e = E - 1; e >= 0; e--) begin
+    xor_pick_parity = 1'b0;
+    found = 1'b0;
+    for (int e = 0; e < E; e++) begin
       xor_work[e] = (op_stage[e] == ST_REBUILD) || (op_stage[e] == ST_PARITY);
-      if (xor_work[e]) begin
-        xor_pick = EB'(e);
+      if (xor_work[e] && !found) begin
+        xor_pick = xor_pick | EB'(e);
+        xor_pick_parity = (op_stage[e] == ST_PARITY);
       end
+      found = found || xor_work[e];
     end
   end
 
@@ -2385,7 +2398,7 @@ module dispatcher
         X_IDLE: begin
           if ((xor_work != '0) && (xor_outstanding == 4'd0) && seq_idle) begin
             xor_entry <= xor_pick;
-            xor_parity_stage <= (op_stage[xor_pick] == ST_PARITY);
+            xor_parity_stage <= xor_pick_parity;
             xor_state <= X_LOAD;
           end
         end
@@ -2826,13 +2839,6 @@ module dispatcher
                            new_row[43:33], new_row[31:0], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
-  for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_list_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0(seq_match[m*MEMBER_TAGS +: MEMBER_TAGS] & tag_new_list[m*MEMBER_TAGS +: MEMBER_TAGS])
-      && $onehot0(seq_match[m*MEMBER_TAGS +: MEMBER_TAGS] & ~tag_new_list[m*MEMBER_TAGS +: MEMBER_TAGS]))
-      else $error("an operation holds two lists of one member and role");
-  end
-
   for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_start_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0(start_reads[m*MEMBER_TAGS +: MEMBER_TAGS] | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]))

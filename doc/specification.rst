@@ -1371,6 +1371,12 @@ changes remove stored copies and per-tag logic:
 
 * The row of an operation is read from the lock table, which already holds
   it for its compare. The 24 row copies of 32 bits leave the dispatcher.
+* Each lock entry's descriptor in the dispatcher (tag, parity member,
+  first sector, count, write and last flags, 22 bits) loads on a clock
+  gated by the insert into that entry, like the lock table's row keys. A
+  flip-flop with a load enable needs a multiplexer as large as a third of
+  itself, and the gate serves all 22 bits. The gates take ``scan_en`` as
+  their test enable.
 * The order ring no longer keeps each entry's ring position. At the release
   the position is found by its entry, since an entry is live at one
   position at most.

@@ -12,6 +12,7 @@ module dispatcher
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    bist_rst_n,
+  input  logic                    scan_en,
 
   // CONFIGURATION AND FIRMWARE
   input  logic [2:0]              cfg_member_count,
@@ -375,15 +376,25 @@ module dispatcher
     end
   end
 
-  // Descriptors are written before any engine reads them, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (new_valid) begin
-      desc_tag[new_index] <= new_tag;
-      desc_parity[new_index] <= new_parity;
-      desc_first[new_index] <= new_first;
-      desc_count[new_index] <= new_count;
-      desc_write[new_index] <= new_write;
-      desc_last[new_index] <= new_last;
+  // Descriptors are written before any engine reads them, so they need no reset. Each
+  // entry's 22 bits load on a clock gated by its insert, which saves a multiplexer per bit.
+  for (genvar e = 0; e < E; e++) begin : gen_desc
+    logic desc_clk;
+
+    clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (new_valid && (new_index == EB'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      desc_tag[e] <= new_tag;
+      desc_parity[e] <= new_parity;
+      desc_first[e] <= new_first;
+      desc_count[e] <= new_count;
+      desc_write[e] <= new_write;
+      desc_last[e] <= new_last;
     end
   end
 

@@ -507,6 +507,7 @@ module starling_core
     .clk                     (clk),
     .rst_n                   (dp_rst_n),
     .bist_rst_n              (clk_rst_n),
+    .scan_en                 (scan_en),
     .cfg_member_count        (cfg_member_count),
     .cfg_failed_members      (cfg_failed_members),
     .cfg_timeout             (cfg_timeout),

@@ -1371,12 +1371,49 @@ changes remove stored copies and per-tag logic:
 
 * The row of an operation is read from the lock table, which already holds
   it for its compare. The 24 row copies of 32 bits leave the dispatcher.
-* Each lock entry's descriptor in the dispatcher (tag, parity member,
-  first sector, count, write and last flags, 22 bits) loads on a clock
-  gated by the insert into that entry, like the lock table's row keys. A
-  flip-flop with a load enable needs a multiplexer as large as a third of
-  itself, and the gate serves all 22 bits. The gates take ``scan_en`` as
-  their test enable.
+* Registers that always load together take a clock gated by their load
+  condition, like the lock table's row keys, because a flip-flop with a
+  load enable needs a multiplexer of a third of its area and one gate serves
+  the whole group. The gates take ``scan_en`` as their test enable. Every
+  group holds 20 or more flip-flops:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 12 48
+
+     * - Group
+       - Bits
+       - Loads when
+     * - Descriptor of each lock entry (24 gates)
+       - 22
+       - The entry is inserted
+     * - Planner inputs
+       - 26
+       - ``X_LOAD``, ``Q_LOAD`` or ``Q_PLAN``
+     * - Masks of the list being filled
+       - 31
+       - A needed list starts in ``Q_LIST``
+     * - Last old list
+       - 56
+       - An old list is stored
+     * - Command FIS fields and last frame
+       - 55
+       - The context word of a still sent tag comes back
+     * - Write data slot list
+       - 59
+       - The same, for a Data FIS
+     * - Received message
+       - 35
+       - The drive port hands over a message
+     * - Read data slot list
+       - 59
+       - The context word of a read comes back
+     * - Host phase descriptor
+       - 26
+       - Every cycle in ``H_WAIT``
+     * - Host phase slot list
+       - 59
+       - The context word of the phase comes back
 * The order ring no longer keeps each entry's ring position. At the release
   the position is found by its entry, since an entry is live at one
   position at most.

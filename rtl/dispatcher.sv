@@ -851,7 +851,18 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers that load as a group, here and below, take a gated clock instead of a
+  // load multiplexer per bit.
+  logic plan_clk;
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      ((xor_state == X_LOAD) || (seq_state == Q_LOAD) || (seq_state == Q_PLAN)),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_members <= 3'd3;
       plan_parity <= '0;
@@ -860,7 +871,7 @@ module dispatcher
       plan_write <= 1'b0;
       plan_around <= 3'd7;
       plan_failed <= '0;
-    end else if ((xor_state == X_LOAD) || (seq_state == Q_LOAD) || (seq_state == Q_PLAN)) begin
+    end else begin
       plan_members <= sel_members;
       plan_parity <= desc_parity[sel_entry];
       plan_first <= desc_first[sel_entry];
@@ -1181,6 +1192,50 @@ module dispatcher
   assign wstart_valid = (seq_state == Q_WSTART);
   assign wstart_stage = (op_parity_job[seq_entry] && !parity_turn) ? ST_PARITY : ST_WRITE;
 
+  logic fill_clk;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      ((seq_state == Q_LIST) && (seq_list != 4'd10) && list_needed),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_fresh_q <= '0;
+      fill_alias_q <= '0;
+      fill_discard_q <= '0;
+      fill_span_q <= 1'b0;
+      fill_low_q <= '0;
+      fill_high_q <= '0;
+    end else begin
+      fill_fresh_q <= list_fresh_mask;
+      fill_alias_q <= list_alias_mask;
+      fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
+      fill_span_q <= (span_source != 8'd0);
+      fill_low_q <= span_low;
+      fill_high_q <= span_high;
+    end
+  end
+
+  logic old_row_clk;
+
+  clock_gate u_old_row_gate (
+    .clk         (clk),
+    .enable      ((seq_state == Q_STORE) && ctx_grant[C_SEQ] && !seq_list[0]),
+    .test_enable (scan_en),
+    .gated_clk   (old_row_clk)
+  );
+
+  always_ff @(posedge old_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_old_row <= '0;
+    end else begin
+      seq_old_row <= seq_row;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_state <= Q_SCAN;
@@ -1189,19 +1244,12 @@ module dispatcher
       seq_list <= '0;
       seq_col <= '0;
       fill_wait <= '0;
-      fill_fresh_q <= '0;
-      fill_alias_q <= '0;
-      fill_discard_q <= '0;
-      fill_span_q <= 1'b0;
-      fill_low_q <= '0;
-      fill_high_q <= '0;
       oldest_refused <= '0;
       starving <= 1'b0;
       passed_over <= 1'b0;
       abandon_col <= '0;
       seq_tag <= '0;
       seq_row <= '0;
-      seq_old_row <= '0;
       seq_stage_valid <= 1'b0;
       seq_stage_value <= ST_IDLE;
       preempt_valid <= 1'b0;
@@ -1335,12 +1383,6 @@ module dispatcher
             seq_tag <= lowest_free_tag;
             seq_col <= '0;
             seq_row <= '0;
-            fill_fresh_q <= list_fresh_mask;
-            fill_alias_q <= list_alias_mask;
-            fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
-            fill_span_q <= (span_source != 8'd0);
-            fill_low_q <= span_low;
-            fill_high_q <= span_high;
             seq_state <= Q_FILL;
           end
         end
@@ -1374,9 +1416,6 @@ module dispatcher
 
         Q_STORE: begin
           if (ctx_grant[C_SEQ]) begin
-            if (!seq_list[0]) begin
-              seq_old_row <= seq_row;
-            end
             seq_list <= seq_list + 4'd1;
             seq_state <= Q_LIST;
           end
@@ -1733,6 +1772,60 @@ module dispatcher
   assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
   assign tx_still = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0) && !failed_live[tx_member_q];
 
+  logic tx_load;
+
+  assign tx_load = !drive_reset && (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still;
+
+  logic tx_frame_clk;
+
+  clock_gate u_tx_frame_gate (
+    .clk         (clk),
+    .enable      (tx_load),
+    .test_enable (scan_en),
+    .gated_clk   (tx_frame_clk)
+  );
+
+  always_ff @(posedge tx_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_out_data <= 1'b0;
+      tx_out_write <= 1'b0;
+      tx_out_member <= '0;
+      tx_out_count <= '0;
+      tx_out_lba <= '0;
+      tx_out_tag <= '0;
+      tx_last_tag <= '0;
+      tx_last_data <= 1'b0;
+    end else begin
+      tx_out_data <= tx_data;
+      tx_out_write <= tag_new_list[tx_tag];
+      tx_out_member <= tx_member_q;
+      tx_out_count <= tx_count;
+      tx_out_lba <= {row_key, tx_low};
+      tx_out_tag <= tx_drive_tag;
+      tx_last_tag <= tx_tag;
+      tx_last_data <= tx_data;
+    end
+  end
+
+  logic tx_slots_clk;
+
+  clock_gate u_tx_slots_gate (
+    .clk         (clk),
+    .enable      (tx_load && tx_data),
+    .test_enable (scan_en),
+    .gated_clk   (tx_slots_clk)
+  );
+
+  always_ff @(posedge tx_slots_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_slots_row <= '0;
+      tx_slots_high <= '0;
+    end else begin
+      tx_slots_row <= ctx_rdata[55:0];
+      tx_slots_high <= tx_high;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_state <= TX_IDLE;
@@ -1743,19 +1836,9 @@ module dispatcher
       tx_drive_tag <= '0;
       tx_entry <= '0;
       drive_tx_req_valid <= 1'b0;
-      tx_out_data <= 1'b0;
-      tx_out_write <= 1'b0;
-      tx_out_member <= '0;
-      tx_out_count <= '0;
-      tx_out_lba <= '0;
-      tx_out_tag <= '0;
       tx_busy <= 1'b0;
-      tx_last_tag <= '0;
-      tx_last_data <= 1'b0;
       tx_slots_busy <= 1'b0;
-      tx_slots_row <= '0;
       tx_slots_col <= '0;
-      tx_slots_high <= '0;
       tx_data_member <= '0;
       tx_command_run <= '0;
     end else if (drive_reset) begin
@@ -1792,20 +1875,10 @@ module dispatcher
           if (ctx_back[C_TX]) begin
             if (tx_still) begin
               drive_tx_req_valid <= 1'b1;
-              tx_out_data <= tx_data;
-              tx_out_write <= tag_new_list[tx_tag];
-              tx_out_member <= tx_member_q;
-              tx_out_count <= tx_count;
-              tx_out_lba <= {row_key, tx_low};
-              tx_out_tag <= tx_drive_tag;
-              tx_last_tag <= tx_tag;
-              tx_last_data <= tx_data;
               if (tx_data) begin
                 // write data slots follow the Data FIS in order
                 tx_slots_busy <= 1'b1;
-                tx_slots_row <= ctx_rdata[55:0];
                 tx_slots_col <= tx_low;
-                tx_slots_high <= tx_high;
               end
               tx_state <= TX_SEND;
             end else begin
@@ -1920,9 +1993,17 @@ module dispatcher
   assign rx_end_hold = (drive_rx_msg_kind == MSG_DATA_END) && (rxq_valid || rx_push_busy || drive_rx_slot_valid);
   assign drive_rx_msg_ready = (!rxq_valid || rx_take) && !rx_end_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rxq_clk;
+
+  clock_gate u_rxq_gate (
+    .clk         (clk),
+    .enable      (!drive_reset && drive_rx_msg_valid && drive_rx_msg_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rxq_clk)
+  );
+
+  always_ff @(posedge rxq_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rxq_valid <= 1'b0;
       rxq_kind <= '0;
       rxq_member <= '0;
       rxq_type <= '0;
@@ -1932,10 +2013,7 @@ module dispatcher
       rxq_tag_ok <= 1'b0;
       rxq_good <= 1'b0;
       rxq_sectors <= '0;
-    end else if (drive_reset) begin
-      rxq_valid <= 1'b0;
-    end else if (drive_rx_msg_valid && drive_rx_msg_ready) begin
-      rxq_valid <= 1'b1;
+    end else begin
       rxq_kind <= drive_rx_msg_kind;
       rxq_member <= drive_rx_msg_dw[0][11:8];
       rxq_type <= drive_rx_msg_dw[0][7:0];
@@ -1945,6 +2023,16 @@ module dispatcher
       rxq_tag_ok <= (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS));
       rxq_good <= drive_rx_msg_good;
       rxq_sectors <= drive_rx_msg_sectors;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rxq_valid <= 1'b0;
+    end else if (drive_reset) begin
+      rxq_valid <= 1'b0;
+    end else if (drive_rx_msg_valid && drive_rx_msg_ready) begin
+      rxq_valid <= 1'b1;
     end else if (rx_take) begin
       rxq_valid <= 1'b0;
     end
@@ -2027,6 +2115,25 @@ module dispatcher
   assign drx_valid = rx_push_have;
   assign drx_slot = row_slot(rx_push_row, rx_push_col);
 
+  logic rx_row_clk;
+
+  clock_gate u_rx_row_gate (
+    .clk         (clk),
+    .enable      (!drive_reset && ctx_back[C_RX]),
+    .test_enable (scan_en),
+    .gated_clk   (rx_row_clk)
+  );
+
+  always_ff @(posedge rx_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_push_row <= '0;
+      rx_push_high <= '0;
+    end else begin
+      rx_push_row <= ctx_rdata[55:0];
+      rx_push_high <= ctx_rdata[61:59];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag_valid <= '0;
@@ -2036,9 +2143,7 @@ module dispatcher
       rx_push_have <= 1'b0;
       rx_push_tag <= '0;
       rx_push_member <= '0;
-      rx_push_row <= '0;
       rx_push_col <= '0;
-      rx_push_high <= '0;
       for (int m = 0; m < MAX_MEMBERS; m++) begin
         read_tag[m] <= '0;
         rx_expect[m] <= '0;
@@ -2078,9 +2183,7 @@ module dispatcher
         rx_push_wait <= 1'b0;
         rx_push_have <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
         rx_push_busy <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
-        rx_push_row <= ctx_rdata[55:0];
         rx_push_col <= rx_push_start_col[2:0];
-        rx_push_high <= ctx_rdata[61:59];
         rx_expect[rx_push_member] <= 4'(ctx_rdata[61:59]) - 4'(ctx_rdata[58:56]) + 4'd1;
         rx_pushed[rx_push_member] <= 1'b1;
       end
@@ -2620,26 +2723,65 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic host_desc_clk;
+
+  clock_gate u_host_desc_gate (
+    .clk         (clk),
+    .enable      (host_state == H_WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (host_desc_clk)
+  );
+
+  always_ff @(posedge host_desc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_state <= H_WAIT;
-      ring_phase <= '0;
       host_op <= '0;
       host_tag <= '0;
       host_first <= '0;
       host_count <= '0;
       host_parity <= '0;
       host_last <= 1'b0;
-      host_offset <= '0;
       host_write <= 1'b0;
+    end else begin
+      host_op <= host_entry;
+      host_tag <= desc_tag[host_entry][4:0];
+      host_first <= desc_first[host_entry];
+      host_count <= desc_count[host_entry];
+      host_parity <= desc_parity[host_entry];
+      host_last <= desc_last[host_entry];
+      host_write <= desc_write[host_entry];
+    end
+  end
+
+  logic host_row_clk;
+
+  clock_gate u_host_row_gate (
+    .clk         (clk),
+    .enable      (ctx_back[C_PHASE]),
+    .test_enable (scan_en),
+    .gated_clk   (host_row_clk)
+  );
+
+  always_ff @(posedge host_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_row <= '0;
+      host_row_member <= '0;
+    end else begin
+      host_row <= ctx_rdata[55:0];
+      host_row_member <= host_list_member;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_state <= H_WAIT;
+      ring_phase <= '0;
+      host_offset <= '0;
       host_sector <= '0;
       host_sent <= '0;
       host_received <= '0;
       host_err <= 1'b0;
       host_row_wait <= 1'b0;
       host_row_have <= 1'b0;
-      host_row <= '0;
-      host_row_member <= '0;
       host_burst <= 1'b0;
       host_limit <= '0;
       host_is_data <= 1'b0;
@@ -2658,8 +2800,6 @@ module dispatcher
       if (ctx_back[C_PHASE]) begin
         host_row_wait <= 1'b0;
         host_row_have <= 1'b1;
-        host_row <= ctx_rdata[55:0];
-        host_row_member <= host_list_member;
       end
       if (host_slot_taken) begin
         host_sector <= host_sector + 6'd1;
@@ -2691,13 +2831,6 @@ module dispatcher
           host_received <= '0;
           host_err <= 1'b0;
           host_row_have <= 1'b0;
-          host_op <= host_entry;
-          host_tag <= desc_tag[host_entry][4:0];
-          host_first <= desc_first[host_entry];
-          host_count <= desc_count[host_entry];
-          host_parity <= desc_parity[host_entry];
-          host_last <= desc_last[host_entry];
-          host_write <= desc_write[host_entry];
           if (host_ready) begin
             if (host_skip) begin
               host_err <= host_orphan || host_reset;

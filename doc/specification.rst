@@ -1375,7 +1375,8 @@ changes remove stored copies and per-tag logic:
   condition, like the lock table's row keys, because a flip-flop with a
   load enable needs a multiplexer of a third of its area and one gate serves
   the whole group. The gates take ``scan_en`` as their test enable. Every
-  group holds 20 or more flip-flops:
+  group holds more than ten flip-flops, so that the router builds a
+  tree for each gated clock:
 
   .. list-table::
      :header-rows: 1
@@ -1387,6 +1388,11 @@ changes remove stored copies and per-tag logic:
      * - Descriptor of each lock entry (24 gates)
        - 22
        - The entry is inserted
+     * - Admission record of each lock entry (24 gates): the plan's
+         around and failed members, rebuild, parity job and skipped phase
+       - 11
+       - The sequencer admits the operation or ends it with ERR in
+         ``Q_CHECK``
      * - Planner inputs
        - 26
        - ``X_LOAD``, ``Q_LOAD`` or ``Q_PLAN``
@@ -1435,11 +1441,10 @@ changes remove stored copies and per-tag logic:
   codes 0100 to 0111 and the six ends 1000 to 1101, so that each group
   decodes from two bits.
 * The admission check asks whether a member has none, one or two free
-  tags, not how many. The slots that a plan needs are summed over the old
-  lists in ``Q_SUM`` and the new lists are added in ``Q_COUNT``, which
-  replaces the eight column sums. The plan does not change from ``Q_SUM``
-  to ``Q_CHECK``, because the planner is loaded only in ``Q_LOAD``,
-  ``Q_PLAN`` and by the XOR engine while the sequencer scans.
+  tags, not how many. The slots that a plan needs are still summed per
+  sector offset first. A sum over all 40 bits of each list kind in one
+  cycle saved 26 flip-flops, but it made the path from the planner the
+  dispatcher's longest (slack -2.0 ns by the synthesis estimate).
 * The age of a command on the drive stops at 5, the only value that is
   read, and counts as a Johnson code (000, 001, 011, 111, 110, 100), which
   needs no adder.

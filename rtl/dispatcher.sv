@@ -1013,19 +1013,19 @@ module dispatcher
   logic          sum_rebuild;
   logic          sum_parity;
   logic [6:0]    sum_slots;
-  logic [5:0]    sum_old;          // slots of the old lists, a cycle ahead of sum_slots
+  logic [3:0]    sum_column [8];
   logic          sum_tags_enough;
-  logic [5:0]    old_total;
-  logic [5:0]    new_total;
+  logic [3:0]    column_need [8];
+  logic [6:0]    column_total;
 
-  // The plan holds still from Q_SUM to Q_CHECK, so the old lists are counted a cycle
-  // before the new ones and sum_slots is complete in Q_CHECK.
   always_comb begin
-    old_total = '0;
-    new_total = '0;
-    for (int b = 0; b < 40; b++) begin
-      old_total = old_total + 6'(plan_old_need[b]);
-      new_total = new_total + 6'(plan_new_need[b]);
+    column_total = '0;
+    for (int k = 0; k < 8; k++) begin
+      column_need[k] = '0;
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        column_need[k] = column_need[k] + 4'(plan_old_need[m*8 + k]) + 4'(plan_new_need[m*8 + k]);
+      end
+      column_total = column_total + 7'(sum_column[k]);
     end
   end
 
@@ -1035,11 +1035,15 @@ module dispatcher
       sum_rebuild <= 1'b0;
       sum_parity <= 1'b0;
       sum_slots <= '0;
-      sum_old <= '0;
       sum_tags_enough <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        sum_column[k] <= '0;
+      end
     end else begin
-      sum_old <= old_total;
-      sum_slots <= 7'(sum_old) + 7'(new_total);
+      for (int k = 0; k < 8; k++) begin
+        sum_column[k] <= column_need[k];
+      end
+      sum_slots <= column_total;
       sum_unrecoverable <= plan_unrecoverable;
       sum_rebuild <= (plan_rebuild_col != 8'd0);
       sum_parity <= (plan_parity_col != 8'd0);
@@ -1192,6 +1196,42 @@ module dispatcher
   assign wstart_valid = (seq_state == Q_WSTART);
   assign wstart_stage = (op_parity_job[seq_entry] && !parity_turn) ? ST_PARITY : ST_WRITE;
 
+  // ADMISSION RECORD
+  // The plan an operation was admitted with, loaded on the entry's own gated clock.
+  logic check_error;
+  logic check_admit;
+
+  assign check_error = (seq_state == Q_CHECK) && (sum_unrecoverable || tag_beyond[desc_tag[seq_entry][4:0]]);
+  assign check_admit = (seq_state == Q_CHECK) && !check_error && admit && (op_stage[seq_entry] == ST_ALLOC)
+                    && (is_oldest || !starving) && !passed_over;
+
+  for (genvar e = 0; e < E; e++) begin : gen_admit
+    logic admit_clk;
+
+    clock_gate u_admit_gate (
+      .clk         (clk),
+      .enable      ((check_error || check_admit) && (seq_entry == EB'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (admit_clk)
+    );
+
+    always_ff @(posedge admit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_around[e] <= 3'd7;
+        op_failed[e] <= '0;
+        op_rebuild[e] <= 1'b0;
+        op_parity_job[e] <= 1'b0;
+        op_skip_phase[e] <= 1'b0;
+      end else begin
+        op_around[e] <= plan_around;
+        op_failed[e] <= plan_failed;
+        op_rebuild[e] <= check_admit && sum_rebuild;
+        op_parity_job[e] <= check_admit && sum_parity;
+        op_skip_phase[e] <= check_error;
+      end
+    end
+  end
+
   logic fill_clk;
 
   clock_gate u_fill_gate (
@@ -1262,15 +1302,8 @@ module dispatcher
       row_end_valid <= 1'b0;
       row_end_tag <= '0;
       row_end_err <= 1'b0;
-      op_rebuild <= '0;
-      op_parity_job <= '0;
-      op_skip_phase <= '0;
       for (int k = 0; k < 8; k++) begin
         used_banks[k] <= '0;
-      end
-      for (int e = 0; e < E; e++) begin
-        op_around[e] <= 3'd7;
-        op_failed[e] <= '0;
       end
     end else begin
       seq_stage_valid <= 1'b0;
@@ -1324,29 +1357,19 @@ module dispatcher
         end
 
         Q_CHECK: begin
-          if (sum_unrecoverable || tag_beyond[desc_tag[seq_entry][4:0]]) begin
+          if (check_error) begin
             if (is_oldest) begin
               starving <= 1'b0;
             end
-            op_around[seq_entry] <= plan_around;
-            op_failed[seq_entry] <= plan_failed;
-            op_rebuild[seq_entry] <= 1'b0;
-            op_parity_job[seq_entry] <= 1'b0;
-            op_skip_phase[seq_entry] <= 1'b1;
             seq_err_valid <= 1'b1;
             seq_stage_valid <= 1'b1;
             seq_stage_value <= ST_PHASE;
             seq_state <= Q_SETTLE;
-          end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving) && !passed_over) begin
+          end else if (check_admit) begin
             if (is_oldest) begin
               oldest_refused <= '0;
               starving <= 1'b0;
             end
-            op_around[seq_entry] <= plan_around;
-            op_failed[seq_entry] <= plan_failed;
-            op_rebuild[seq_entry] <= sum_rebuild;
-            op_parity_job[seq_entry] <= sum_parity;
-            op_skip_phase[seq_entry] <= 1'b0;
             seq_list <= '0;
             for (int k = 0; k < 8; k++) begin
               used_banks[k] <= '0;

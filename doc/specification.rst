@@ -1449,6 +1449,41 @@ changes remove stored copies and per-tag logic:
   read, and counts as a Johnson code (000, 001, 011, 111, 110, 100), which
   needs no adder.
 
+Synthesis gives these figures, with release 1.1's script and settings
+(``scripts/area/attribute.py``, logic counted by the register it computes,
+clock gates counted with the registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Dispatcher
+     - Release 1.1
+     - Revision B
+     - Change
+   * - Cells
+     - 43,217
+     - 30,640
+     - -12,577
+   * - Registers and clock gates
+     - 4,536
+     - 3,710 (57 gates)
+     - -826
+   * - Area, mm2
+     - 0.565
+     - 0.425
+     - -0.140
+   * - Worst slack, ns (synthesis estimate)
+     - -2.11
+     - -1.78
+     - +0.33
+
+The largest savings are the member-tag transitions (8,400 to 5,000 cells
+for the 240 state bits), the row copies (2,700 cells) and the load
+multiplexers that the gated clocks replace (about 2,400 cells). The lock
+table grows by its read port and loses the 32 row bits that it passed to
+the dispatcher, and stays at about 3,100 cells.
+
 Row read from the lock table
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1490,3 +1525,13 @@ needs a free tag.
 
 The lock pipeline itself (lookup, insert, release and the wake of a waiter)
 is unchanged, so its protocol model is unchanged too.
+
+We checked every step with the locked design bench (all twelve runs,
+both inner checkers bound), which ran the same 51,738 ``clk`` cycles and
+the same workload window as release 1.1. The assertions of an operation's
+lists and starts held in every run. The dispatcher and lock table unit
+benches need the new ports (``row_entry``, ``row_key``, ``scan_en``) in
+their port lists. With those added in a local copy, ``dispatcher_tb``
+passed seeds 1 to 4 and ``lock_table_tb`` seed 1. The protocol models are
+unchanged. ``lock_pipeline`` and ``stripe_lock_tight`` passed, and
+``stripe_lock`` timed out at 300 s on four threads, which is no pass.

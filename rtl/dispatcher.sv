@@ -920,8 +920,6 @@ module dispatcher
 
   // free tags per member, counting tags of a failed member that timed out
   logic [TAGS-1:0] tag_free;
-  logic [MAX_MEMBERS-1:0] free_one;
-  logic [MAX_MEMBERS-1:0] free_two;
   logic            tags_enough;
 
   always_comb begin
@@ -940,8 +938,6 @@ module dispatcher
         two = two || (one && tag_free[m * MEMBER_TAGS + i]);
         one = one || tag_free[m * MEMBER_TAGS + i];
       end
-      free_one[m] = one;
-      free_two[m] = two;
       if ((plan_list_old[m] || plan_list_new[m]) && !one) begin
         tags_enough = 1'b0;
       end

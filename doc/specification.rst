@@ -1528,10 +1528,15 @@ is unchanged, so its protocol model is unchanged too.
 
 We checked every step with the locked design bench (all twelve runs,
 both inner checkers bound), which ran the same 51,738 ``clk`` cycles and
-the same workload window as release 1.1. The assertions of an operation's
-lists and starts held in every run. The dispatcher and lock table unit
+the same workload window as release 1.1. Assertions in the dispatcher
+check the rules that the changes rely on: at most one start per member in
+a cycle, at most one transition of a tag in a cycle, one-hot picks, a pick
+only of a tag in ``T_NEED`` or ``T_DATA_DUE`` as the pick kind says, an end
+pick only of an ended tag, and a list taken only into a tag that is not
+owned. They held in every run, and each failed in the dispatcher unit bench
+on a copy of the RTL with one matching fault put in. The dispatcher and lock table unit
 benches need the new ports (``row_entry``, ``row_key``, ``scan_en``) in
 their port lists. With those added in a local copy, ``dispatcher_tb``
-passed seeds 1 to 4 and ``lock_table_tb`` seed 1. The protocol models are
+passed seeds 1 to 5 and ``lock_table_tb`` seed 1. The protocol models are
 unchanged. ``lock_pipeline`` and ``stripe_lock_tight`` passed, and
 ``stripe_lock`` timed out at 300 s on four threads, which is no pass.

@@ -2327,6 +2327,7 @@ module dispatcher
   // state, and a pick, an end pick, a DMA Setup or a start names only a tag in the state
   // it leaves, so those need no state decode here.
   logic [TAGS-1:0] tag_go;
+  logic [TAGS-1:0] tag_go_clash;     // two transitions at once, checked below
   tag_state_t      tag_next [TAGS];
   tag_state_t      take_state;
 
@@ -2372,6 +2373,7 @@ module dispatcher
            | ({4{go[12]}} & T_END_TIMEOUT)
            | ({4{go[13]}} & end_next);
       tag_go[t] = (go != '0);
+      tag_go_clash[t] = !$onehot0(go);
       tag_next[t] = tag_state_t'(next);
     end
   end
@@ -3002,6 +3004,25 @@ module dispatcher
                            new_row[43:33], new_row[31:0], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) tag_go_clash == '0)
+    else $error("two transitions of one member tag at once");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_take && !tx_pick_data) |-> ((tx_pick_hot & ~tag_need) == '0))
+    else $error("command pick of a tag that needs no command");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_take && tx_pick_data) |-> ((tx_pick_hot & ~tag_data_due) == '0))
+    else $error("data pick of a tag with no write data due");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((end_hot & ~tag_ended) == '0) && $onehot0(end_hot) && $onehot0(tx_pick_hot))
+    else $error("pick not one-hot or end pick of a tag that has not ended");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    tag_take != '0 |-> ((tag_take & tag_owned) == '0))
+    else $error("list taken into a tag that is owned");
+
   for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_start_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0(start_reads[m*MEMBER_TAGS +: MEMBER_TAGS] | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]))

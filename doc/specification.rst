@@ -1420,6 +1420,7 @@ changes remove stored copies and per-tag logic:
      * - Host phase slot list
        - 59
        - The context word of the phase comes back
+
 * The order ring no longer keeps each entry's ring position. At the release
   the position is found by its entry, since an entry is live at one
   position at most.
@@ -1533,10 +1534,12 @@ check the rules that the changes rely on: at most one start per member in
 a cycle, at most one transition of a tag in a cycle, one-hot picks, a pick
 only of a tag in ``T_NEED`` or ``T_DATA_DUE`` as the pick kind says, an end
 pick only of an ended tag, and a list taken only into a tag that is not
-owned. They held in every run, and each failed in the dispatcher unit bench
-on a copy of the RTL with one matching fault put in. The dispatcher and lock table unit
-benches need the new ports (``row_entry``, ``row_key``, ``scan_en``) in
-their port lists. With those added in a local copy, ``dispatcher_tb``
-passed seeds 1 to 5 and ``lock_table_tb`` seed 1. The protocol models are
-unchanged. ``lock_pipeline`` and ``stripe_lock_tight`` passed, and
-``stripe_lock`` timed out at 300 s on four threads, which is no pass.
+owned. They held in every run, and each failed in the dispatcher unit
+bench on a copy of the RTL with one matching fault put in.
+
+The dispatcher and lock table unit benches need the new ports
+(``row_entry``, ``row_key``, ``scan_en``) in their port lists. With those
+added in a local copy, ``dispatcher_tb`` passed seeds 1 to 5 and
+``lock_table_tb`` seed 1. The protocol models are unchanged.
+``lock_pipeline`` and ``stripe_lock_tight`` passed, and ``stripe_lock``
+timed out at 300 s on four threads, which is no pass.

@@ -1691,6 +1691,189 @@ and return path. The other units stay as they are unless a measurement after
 these steps names them. The cells by unit after the rebuild are given in
 section Cells by unit of revision B below.
 
+Dispatcher
+~~~~~~~~~~
+
+Revision B keeps the dispatcher's behaviour at its ports cycle for cycle as
+in release 1.1, so the design bench checks every change as it stands and no
+new hazard reaches the lock table, the ports or the completion unit. The
+changes remove stored copies and per-tag logic:
+
+* The row of an operation is read from the lock table, which already holds
+  it for its compare. The 24 row copies of 32 bits leave the dispatcher.
+* Registers that always load together take a clock gated by their load
+  condition, like the lock table's row keys, because a flip-flop with a
+  load enable needs a multiplexer of a third of its area and one gate serves
+  the whole group. The gates take ``scan_en`` as their test enable. Every
+  group holds more than ten flip-flops, so that the router builds a
+  tree for each gated clock:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 12 48
+
+     * - Group
+       - Bits
+       - Loads when
+     * - Descriptor of each lock entry (24 gates)
+       - 22
+       - The entry is inserted
+     * - Admission record of each lock entry (24 gates): the plan's
+         around and failed members, rebuild, parity job and skipped phase
+       - 11
+       - The sequencer admits the operation or ends it with ERR in
+         ``Q_CHECK``
+     * - Planner inputs
+       - 26
+       - ``X_LOAD``, ``Q_LOAD`` or ``Q_PLAN``
+     * - Masks of the list being filled
+       - 31
+       - A needed list starts in ``Q_LIST``
+     * - Last old list
+       - 56
+       - An old list is stored
+     * - Command FIS fields and last frame
+       - 55
+       - The context word of a still sent tag comes back
+     * - Write data slot list
+       - 59
+       - The same, for a Data FIS
+     * - Received message
+       - 35
+       - The drive port hands over a message
+     * - Read data slot list
+       - 59
+       - The context word of a read comes back
+     * - Host phase descriptor
+       - 26
+       - Every cycle in ``H_WAIT``
+     * - Host phase slot list
+       - 59
+       - The context word of the phase comes back
+
+* The order ring no longer keeps each entry's ring position. At the release
+  the position is found by its entry, since an entry is live at one
+  position at most.
+* The command count of an operation adds the member commands started in a
+  cycle from one bit per member. An operation holds at most one list per
+  member and role, and a cycle starts either its reads or its writes. The
+  sum over all 60 tags goes, and an assertion checks the rule every cycle.
+* Every event that names one tag (the transmit pick, the end pick, the
+  list taken or freed by the sequencer, a DMA Setup, read data, a frame's
+  bad status and a firmware abort) is decoded once into a one-hot vector.
+  The picks are searched as one-hot vectors, each member's tags side by
+  side and then the members, and the binary tag index is encoded from the
+  vector.
+* Each tag transition has its own condition, and the conditions are ORed.
+  The state excludes all but one of them. A pick, an end pick, a DMA Setup
+  and a start name only a tag in the state that they leave, so they need
+  no state decode. The four states of a command on the drive
+  (``T_SENT``, ``T_DATA_DUE``, ``T_DATA_SENT``, ``T_ABORTED``) take the
+  codes 0100 to 0111 and the six ends 1000 to 1101, so that each group
+  decodes from two bits.
+* The admission check asks whether a member has none, one or two free
+  tags, not how many. The slots that a plan needs are still summed per
+  sector offset first. A sum over all 40 bits of each list kind in one
+  cycle saved 26 flip-flops, but it made the path from the planner the
+  dispatcher's longest (slack -2.0 ns by the synthesis estimate).
+* The age of a command on the drive stops at 5, the only value that is
+  read, and counts as a Johnson code (000, 001, 011, 111, 110, 100), which
+  needs no adder.
+
+Synthesis gives these figures, with release 1.1's script and settings
+(``scripts/area/attribute.py``, logic counted by the register it computes,
+clock gates counted with the registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Dispatcher
+     - Release 1.1
+     - Revision B
+     - Change
+   * - Cells
+     - 43,217
+     - 30,640
+     - -12,577
+   * - Registers and clock gates
+     - 4,536
+     - 3,710 (57 gates)
+     - -826
+   * - Area, mm2
+     - 0.565
+     - 0.425
+     - -0.140
+   * - Worst slack, ns (synthesis estimate)
+     - -2.11
+     - -1.78
+     - +0.33
+
+The largest savings are the member-tag transitions (8,400 to 5,000 cells
+for the 240 state bits), the row copies (2,700 cells) and the load
+multiplexers that the gated clocks replace (about 2,400 cells). The lock
+table grows by its read port and loses the 32 row bits that it passed to
+the dispatcher, and stays at about 3,100 cells.
+
+Row read from the lock table
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lock table has one read port: the dispatcher gives an entry
+(``row_entry``) and reads that entry's row in the same cycle
+(``row_key``). Only the transmit lane reads it, for the LBA of a command
+FIS. The lane latches the operation of the picked tag while it waits for
+the context word, so the row is read from a register and not through the
+tag's owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Transmit lane
+   * - Pick
+     - The tag leaves ``T_NEED`` or ``T_DATA_DUE``, ``tx_tag`` is loaded
+   * - Fetch
+     - ``tx_entry`` takes the owner of ``tx_tag``, the context read is
+       requested (one or more cycles until granted)
+   * - Wait
+     - Two cycles of the context read, ``row_entry`` is ``tx_entry``
+   * - Wait, data back
+     - If the tag is still sent, the LBA is loaded from ``row_key`` and the
+       context word
+   * - Send
+     - The frame is offered to the drive port
+
+The read adds no cycle, because it overlaps the context read. It needs no
+stall or bypass either. A lock entry's row changes only after the entry is
+released and taken by a new operation. The dispatcher releases an entry
+only after it has freed every tag of the operation, and a tag is freed only
+from ``T_HELD`` or ``T_PARKED``. The LBA is used only when the tag is still
+in ``T_SENT`` or ``T_DATA_SENT`` in the cycle that the context word comes
+back, so its owner and the owner's entry are the ones latched at the fetch.
+The owner of a tag changes only when the sequencer takes it, which also
+needs a free tag.
+
+The lock pipeline itself (lookup, insert, release and the wake of a waiter)
+is unchanged, so its protocol model is unchanged too.
+
+We checked every step with the locked design bench (all twelve runs,
+both inner checkers bound), which ran the same 51,738 ``clk`` cycles and
+the same workload window as release 1.1. Assertions in the dispatcher
+check the rules that the changes rely on: at most one start per member in
+a cycle, at most one transition of a tag in a cycle, one-hot picks, a pick
+only of a tag in ``T_NEED`` or ``T_DATA_DUE`` as the pick kind says, an end
+pick only of an ended tag, and a list taken only into a tag that is not
+owned. They held in every run, and each failed in the dispatcher unit
+bench on a copy of the RTL with one matching fault put in.
+
+The dispatcher and lock table unit benches need the new ports
+(``row_entry``, ``row_key``, ``scan_en``) in their port lists. With those
+added in a local copy, ``dispatcher_tb`` passed seeds 1 to 5 and
+``lock_table_tb`` seed 1. The protocol models are unchanged.
+``lock_pipeline`` and ``stripe_lock_tight`` passed, and ``stripe_lock``
+timed out at 300 s on four threads, which is no pass.
+
 Stripe buffer and XOR engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,6 +12,7 @@ module dispatcher
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    bist_rst_n,
+  input  logic                    scan_en,
 
   // CONFIGURATION AND FIRMWARE
   input  logic [2:0]              cfg_member_count,
@@ -42,6 +43,8 @@ module dispatcher
   input  logic                    new_write,
   input  logic                    new_last,
   input  logic [LOCK_ENTRIES-1:0] entry_blocked,
+  output logic [INDEX_BITS-1:0]   row_entry,
+  input  logic [31:0]             row_key,
   output logic                    release_valid,
   output logic [INDEX_BITS-1:0]   release_entry,
   output logic                    order_space,
@@ -149,28 +152,29 @@ module dispatcher
   } stage_t;
 
   // MEMBER TAG STATES
+  // Commands on the drive take 01xx and the ends 1000 to 1101, so that the groups that
+  // every tag decodes take few gates.
   typedef enum logic [3:0] {
-    T_FREE,
-    T_HELD,          // holds a buffer list, no command on the drive
-    T_NEED,          // command waits for the transmit lane
-    T_SENT,
-    T_DATA_DUE,      // write data asked for by the drive
-    T_DATA_SENT,
-    T_END_OK,
-    T_END_FAIL,
-    T_END_ABORT,
-    T_END_PORT,      // ended by a drive port reset
-    T_END_TIMEOUT,
-    T_END_SKIP,      // member marked failed under the command
-    T_RESERVED,      // timed out, kept until firmware resets the member
-    T_WAIT_RESET,    // timed-out write, reissued after the member reset
-    T_PARKED,        // holds a buffer list that no member command uses
-    T_ABORTED        // aborted by firmware, its frames may still arrive
+    T_FREE        = 4'b0000,
+    T_HELD        = 4'b0001,  // holds a buffer list, no command on the drive
+    T_PARKED      = 4'b0010,  // holds a buffer list that no member command uses
+    T_NEED        = 4'b0011,  // command waits for the transmit lane
+    T_SENT        = 4'b0100,
+    T_DATA_DUE    = 4'b0101,  // write data asked for by the drive
+    T_DATA_SENT   = 4'b0110,
+    T_ABORTED     = 4'b0111,  // aborted by firmware, its frames may still arrive
+    T_END_OK      = 4'b1000,
+    T_END_FAIL    = 4'b1001,
+    T_END_ABORT   = 4'b1010,
+    T_END_PORT    = 4'b1011,  // ended by a drive port reset
+    T_END_TIMEOUT = 4'b1100,
+    T_END_SKIP    = 4'b1101,  // member marked failed under the command
+    T_RESERVED    = 4'b1110,  // timed out, kept until firmware resets the member
+    T_WAIT_RESET  = 4'b1111   // timed-out write, reissued after the member reset
   } tag_state_t;
 
   // DESCRIPTORS AND OPERATION STATE
   logic [5:0]      desc_tag [E];
-  logic [31:0]     desc_row [E];
   logic [2:0]      desc_parity [E];
   logic [4:0]      desc_first [E];
   logic [5:0]      desc_count [E];
@@ -182,7 +186,6 @@ module dispatcher
   logic [2:0]      op_avoid [E];
   logic [4:0]      op_failed [E];
   logic [3:0]      op_cmds [E];
-  logic [RB-1:0]   op_seq [E];
   logic [E-1:0]    op_err;
   logic [E-1:0]    op_read_bad;
   logic [E-1:0]    op_rebuild;
@@ -198,7 +201,19 @@ module dispatcher
   logic [TAGS-1:0] tag_new_list;     // write list
   logic [TAGS-1:0] tag_reissued;
   logic [TAGS-1:0] tag_data_bad;
-  logic [2:0]      tag_age [TAGS];
+  logic [2:0]      tag_age [TAGS];     // Johnson count of timeout ticks, 3'b100 is 5
+
+  // TAG EVENTS, ONE BIT PER TAG
+  logic [TAGS-1:0] seq_tag_hot;
+  logic [TAGS-1:0] tx_tag_hot;
+  logic [TAGS-1:0] tx_last_hot;
+  logic [TAGS-1:0] tx_pick_hot;
+  logic [TAGS-1:0] end_hot;
+  logic [TAGS-1:0] rx_dma_hot;
+  logic [TAGS-1:0] rx_read_hot;
+  logic [TAGS-1:0] abort_hot;
+  logic [TAGS-1:0] tag_sent;
+  logic [TAGS-1:0] tag_data_sent;
 
   // ENGINE EVENTS
   logic            seq_stage_valid;
@@ -328,8 +343,11 @@ module dispatcher
         ring_live[ring_tail[RB-1:0]] <= 1'b1;
         ring_tail <= ring_tail + 1'b1;
       end
-      if (op_release) begin
-        ring_live[op_seq[seq_entry]] <= 1'b0;
+      // An entry is live at one ring position at most, so the release finds it by entry.
+      for (int p = 0; p < RING; p++) begin
+        if (op_release && ring_live[p] && (ring_entry[p] == seq_entry)) begin
+          ring_live[p] <= 1'b0;
+        end
       end
       if ((ring_oldest != ring_tail) && !ring_live[ring_oldest[RB-1:0]] && (ring_oldest != ring_phase)) begin
         ring_oldest <= ring_oldest + 1'b1;
@@ -358,17 +376,25 @@ module dispatcher
     end
   end
 
-  // Descriptors are written before any engine reads them, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (new_valid) begin
-      desc_tag[new_index] <= new_tag;
-      desc_row[new_index] <= new_row[31:0];
-      desc_parity[new_index] <= new_parity;
-      desc_first[new_index] <= new_first;
-      desc_count[new_index] <= new_count;
-      desc_write[new_index] <= new_write;
-      desc_last[new_index] <= new_last;
-      op_seq[new_index] <= ring_tail[RB-1:0];
+  // Descriptors are written before any engine reads them, so they need no reset. Each
+  // entry's 22 bits load on a clock gated by its insert, which saves a multiplexer per bit.
+  for (genvar e = 0; e < E; e++) begin : gen_desc
+    logic desc_clk;
+
+    clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (new_valid && (new_index == EB'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      desc_tag[e] <= new_tag;
+      desc_parity[e] <= new_parity;
+      desc_first[e] <= new_first;
+      desc_count[e] <= new_count;
+      desc_write[e] <= new_write;
+      desc_last[e] <= new_last;
     end
   end
 
@@ -641,6 +667,70 @@ module dispatcher
     end
   end
 
+  // Picks search each member's tags and the members side by side, so a pick comes out
+  // one-hot and needs no decoder at the tags.
+  function automatic logic [TAGS-1:0] lowest_hot(input logic [TAGS-1:0] x);
+    logic [TAGS-1:0]        hot;
+    logic [MAX_MEMBERS-1:0] any;
+    logic                   seen;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      logic found;
+      found = 1'b0;
+      for (int i = 0; i < MEMBER_TAGS; i++) begin
+        hot[m*MEMBER_TAGS + i] = x[m*MEMBER_TAGS + i] && !found;
+        found = found || x[m*MEMBER_TAGS + i];
+      end
+      any[m] = found;
+    end
+    seen = 1'b0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (seen) begin
+        hot[m*MEMBER_TAGS +: MEMBER_TAGS] = '0;
+      end
+      seen = seen || any[m];
+    end
+    return hot;
+  endfunction
+
+  function automatic logic [5:0] hot_index(input logic [TAGS-1:0] hot);
+    logic [5:0] index;
+    index = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (hot[t]) begin
+        index = index | 6'(t);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] hot_member(input logic [TAGS-1:0] hot);
+    logic [2:0] member;
+    member = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      if (hot[m*MEMBER_TAGS +: MEMBER_TAGS] != '0) begin
+        member = member | 3'(m);
+      end
+    end
+    return member;
+  endfunction
+
+  function automatic logic [TAGS-1:0] tag_decode(input logic [5:0] tag);
+    logic [TAGS-1:0] hot;
+    for (int t = 0; t < TAGS; t++) begin
+      hot[t] = (tag == 6'(t));
+    end
+    return hot;
+  endfunction
+
+  // member and drive tag given apart, both in range
+  function automatic logic [TAGS-1:0] pair_decode(input logic [2:0] member, input logic [3:0] tag);
+    logic [TAGS-1:0] hot;
+    for (int t = 0; t < TAGS; t++) begin
+      hot[t] = (member == 3'(t / MEMBER_TAGS)) && (tag == 4'(t % MEMBER_TAGS));
+    end
+    return hot;
+  endfunction
+
   // member of a tag
   function automatic logic [2:0] tag_member(input logic [5:0] tag);
     logic [2:0] member;
@@ -761,7 +851,18 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Registers that load as a group, here and below, take a gated clock instead of a
+  // load multiplexer per bit.
+  logic plan_clk;
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      ((xor_state == X_LOAD) || (seq_state == Q_LOAD) || (seq_state == Q_PLAN)),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_members <= 3'd3;
       plan_parity <= '0;
@@ -770,7 +871,7 @@ module dispatcher
       plan_write <= 1'b0;
       plan_around <= 3'd7;
       plan_failed <= '0;
-    end else if ((xor_state == X_LOAD) || (seq_state == Q_LOAD) || (seq_state == Q_PLAN)) begin
+    end else begin
       plan_members <= sel_members;
       plan_parity <= desc_parity[sel_entry];
       plan_first <= desc_first[sel_entry];
@@ -819,8 +920,6 @@ module dispatcher
 
   // free tags per member, counting tags of a failed member that timed out
   logic [TAGS-1:0] tag_free;
-  logic [3:0]      free_count [MAX_MEMBERS];
-  logic [1:0]      lists_wanted [MAX_MEMBERS];
   logic            tags_enough;
 
   always_comb begin
@@ -828,14 +927,21 @@ module dispatcher
       tag_free[t] = (tag_state[t] == T_FREE)
                  || ((tag_state[t] == T_RESERVED) && !tag_owned[t] && failed_live[t / MEMBER_TAGS]);
     end
+    // a member needs at most two lists, so only none, one or two free tags matter
     tags_enough = 1'b1;
     for (int m = 0; m < MAX_MEMBERS; m++) begin
-      free_count[m] = '0;
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
       for (int i = 0; i < MEMBER_TAGS; i++) begin
-        free_count[m] = free_count[m] + 4'(tag_free[m * MEMBER_TAGS + i]);
+        two = two || (one && tag_free[m * MEMBER_TAGS + i]);
+        one = one || tag_free[m * MEMBER_TAGS + i];
       end
-      lists_wanted[m] = 2'(plan_list_old[m]) + 2'(plan_list_new[m]);
-      if (free_count[m] < 4'(lists_wanted[m])) begin
+      if ((plan_list_old[m] || plan_list_new[m]) && !one) begin
+        tags_enough = 1'b0;
+      end
+      if (plan_list_old[m] && plan_list_new[m] && !two) begin
         tags_enough = 1'b0;
       end
     end
@@ -1061,15 +1167,23 @@ module dispatcher
 
   // Read commands of an operation leave only once all its lists are in place, so an
   // allocation that is given up has nothing on the drives.
+  // An operation holds at most one list per member and role, and a cycle starts only
+  // reads or only writes, so one bit per member counts the starts.
+  logic [MAX_MEMBERS-1:0] member_start;
+
   always_comb begin
-    seq_start_count = '0;
     for (int t = 0; t < TAGS; t++) begin
       start_reads[t] = (seq_state == Q_LISTS_DONE) && seq_match[t] && !tag_new_list[t]
                     && (tag_state[t] == T_HELD);
       start_writes[t] = (seq_state == Q_WSTART) && seq_match[t] && tag_new_list[t]
                      && (tag_state[t] == T_HELD) && !failed_live[t / MEMBER_TAGS]
                      && (!op_parity_job[seq_entry] || (parity_list[t / MEMBER_TAGS] == parity_turn));
-      seq_start_count = seq_start_count + 4'(start_reads[t] || start_writes[t]);
+    end
+    seq_start_count = '0;
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_start[m] = ((start_reads[m*MEMBER_TAGS +: MEMBER_TAGS]
+                          | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]) != '0);
+      seq_start_count = seq_start_count + 4'(member_start[m]);
     end
   end
 
@@ -1077,6 +1191,86 @@ module dispatcher
   assign seq_start_add = (seq_state == Q_LISTS_DONE) || (seq_state == Q_WSTART);
   assign wstart_valid = (seq_state == Q_WSTART);
   assign wstart_stage = (op_parity_job[seq_entry] && !parity_turn) ? ST_PARITY : ST_WRITE;
+
+  // ADMISSION RECORD
+  // The plan an operation was admitted with, loaded on the entry's own gated clock.
+  logic check_error;
+  logic check_admit;
+
+  assign check_error = (seq_state == Q_CHECK) && (sum_unrecoverable || tag_beyond[desc_tag[seq_entry][4:0]]);
+  assign check_admit = (seq_state == Q_CHECK) && !check_error && admit && (op_stage[seq_entry] == ST_ALLOC)
+                    && (is_oldest || !starving) && !passed_over;
+
+  for (genvar e = 0; e < E; e++) begin : gen_admit
+    logic admit_clk;
+
+    clock_gate u_admit_gate (
+      .clk         (clk),
+      .enable      ((check_error || check_admit) && (seq_entry == EB'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (admit_clk)
+    );
+
+    always_ff @(posedge admit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_around[e] <= 3'd7;
+        op_failed[e] <= '0;
+        op_rebuild[e] <= 1'b0;
+        op_parity_job[e] <= 1'b0;
+        op_skip_phase[e] <= 1'b0;
+      end else begin
+        op_around[e] <= plan_around;
+        op_failed[e] <= plan_failed;
+        op_rebuild[e] <= check_admit && sum_rebuild;
+        op_parity_job[e] <= check_admit && sum_parity;
+        op_skip_phase[e] <= check_error;
+      end
+    end
+  end
+
+  logic fill_clk;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      ((seq_state == Q_LIST) && (seq_list != 4'd10) && list_needed),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_fresh_q <= '0;
+      fill_alias_q <= '0;
+      fill_discard_q <= '0;
+      fill_span_q <= 1'b0;
+      fill_low_q <= '0;
+      fill_high_q <= '0;
+    end else begin
+      fill_fresh_q <= list_fresh_mask;
+      fill_alias_q <= list_alias_mask;
+      fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
+      fill_span_q <= (span_source != 8'd0);
+      fill_low_q <= span_low;
+      fill_high_q <= span_high;
+    end
+  end
+
+  logic old_row_clk;
+
+  clock_gate u_old_row_gate (
+    .clk         (clk),
+    .enable      ((seq_state == Q_STORE) && ctx_grant[C_SEQ] && !seq_list[0]),
+    .test_enable (scan_en),
+    .gated_clk   (old_row_clk)
+  );
+
+  always_ff @(posedge old_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_old_row <= '0;
+    end else begin
+      seq_old_row <= seq_row;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1086,19 +1280,12 @@ module dispatcher
       seq_list <= '0;
       seq_col <= '0;
       fill_wait <= '0;
-      fill_fresh_q <= '0;
-      fill_alias_q <= '0;
-      fill_discard_q <= '0;
-      fill_span_q <= 1'b0;
-      fill_low_q <= '0;
-      fill_high_q <= '0;
       oldest_refused <= '0;
       starving <= 1'b0;
       passed_over <= 1'b0;
       abandon_col <= '0;
       seq_tag <= '0;
       seq_row <= '0;
-      seq_old_row <= '0;
       seq_stage_valid <= 1'b0;
       seq_stage_value <= ST_IDLE;
       preempt_valid <= 1'b0;
@@ -1111,15 +1298,8 @@ module dispatcher
       row_end_valid <= 1'b0;
       row_end_tag <= '0;
       row_end_err <= 1'b0;
-      op_rebuild <= '0;
-      op_parity_job <= '0;
-      op_skip_phase <= '0;
       for (int k = 0; k < 8; k++) begin
         used_banks[k] <= '0;
-      end
-      for (int e = 0; e < E; e++) begin
-        op_around[e] <= 3'd7;
-        op_failed[e] <= '0;
       end
     end else begin
       seq_stage_valid <= 1'b0;
@@ -1173,29 +1353,19 @@ module dispatcher
         end
 
         Q_CHECK: begin
-          if (sum_unrecoverable || tag_beyond[desc_tag[seq_entry][4:0]]) begin
+          if (check_error) begin
             if (is_oldest) begin
               starving <= 1'b0;
             end
-            op_around[seq_entry] <= plan_around;
-            op_failed[seq_entry] <= plan_failed;
-            op_rebuild[seq_entry] <= 1'b0;
-            op_parity_job[seq_entry] <= 1'b0;
-            op_skip_phase[seq_entry] <= 1'b1;
             seq_err_valid <= 1'b1;
             seq_stage_valid <= 1'b1;
             seq_stage_value <= ST_PHASE;
             seq_state <= Q_SETTLE;
-          end else if (admit && (op_stage[seq_entry] == ST_ALLOC) && (is_oldest || !starving) && !passed_over) begin
+          end else if (check_admit) begin
             if (is_oldest) begin
               oldest_refused <= '0;
               starving <= 1'b0;
             end
-            op_around[seq_entry] <= plan_around;
-            op_failed[seq_entry] <= plan_failed;
-            op_rebuild[seq_entry] <= sum_rebuild;
-            op_parity_job[seq_entry] <= sum_parity;
-            op_skip_phase[seq_entry] <= 1'b0;
             seq_list <= '0;
             for (int k = 0; k < 8; k++) begin
               used_banks[k] <= '0;
@@ -1232,12 +1402,6 @@ module dispatcher
             seq_tag <= lowest_free_tag;
             seq_col <= '0;
             seq_row <= '0;
-            fill_fresh_q <= list_fresh_mask;
-            fill_alias_q <= list_alias_mask;
-            fill_discard_q <= seq_list[0] ? 8'd0 : span_mask;
-            fill_span_q <= (span_source != 8'd0);
-            fill_low_q <= span_low;
-            fill_high_q <= span_high;
             seq_state <= Q_FILL;
           end
         end
@@ -1271,9 +1435,6 @@ module dispatcher
 
         Q_STORE: begin
           if (ctx_grant[C_SEQ]) begin
-            if (!seq_list[0]) begin
-              seq_old_row <= seq_row;
-            end
             seq_list <= seq_list + 4'd1;
             seq_state <= Q_LIST;
           end
@@ -1379,14 +1540,29 @@ module dispatcher
   logic [TAGS-1:0] tag_ended;
   logic [5:0]      end_pick;
 
+  tag_state_t end_state;
+  logic       end_new_list;
+  logic       end_data_bad;
+  logic       end_reissued;
+
   always_comb begin
-    end_pick = '0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_ended[t] = (tag_state[t] >= T_END_OK) && (tag_state[t] <= T_END_SKIP);
-      if (tag_ended[t]) begin
-        end_pick = 6'(t);
+    end
+    end_hot = lowest_hot(tag_ended);
+    end_pick = hot_index(end_hot);
+    end_member = hot_member(end_hot);
+    end_entry = '0;
+    end_state = T_FREE;
+    for (int t = 0; t < TAGS; t++) begin
+      if (end_hot[t]) begin
+        end_entry = end_entry | tag_owner[t];
+        end_state = tag_state_t'(end_state | tag_state[t]);
       end
     end
+    end_new_list = ((end_hot & tag_new_list) != '0);
+    end_data_bad = ((end_hot & tag_data_bad) != '0);
+    end_reissued = ((end_hot & tag_reissued) != '0);
   end
 
   tag_state_t end_next;
@@ -1395,17 +1571,15 @@ module dispatcher
 
   always_comb begin
     end_valid = (tag_ended != '0);
-    end_entry = tag_owner[end_pick];
-    end_member = tag_member(end_pick);
     end_done = 1'b1;
     end_read_bad = 1'b0;
     end_fail_member = 1'b0;
     end_reissue = 1'b0;
     end_next = T_HELD;
-    if (!tag_new_list[end_pick]) begin
-      case (tag_state[end_pick])
+    if (!end_new_list) begin
+      case (end_state)
         T_END_OK: begin
-          if (tag_data_bad[end_pick]) begin
+          if (end_data_bad) begin
             end_read_bad = 1'b1;
           end
         end
@@ -1422,11 +1596,11 @@ module dispatcher
         end
       endcase
     end else begin
-      case (tag_state[end_pick])
+      case (end_state)
         T_END_OK: begin
-          if (tag_data_bad[end_pick]) begin
-            end_reissue = !tag_reissued[end_pick];
-            end_fail_member = tag_reissued[end_pick];
+          if (end_data_bad) begin
+            end_reissue = !end_reissued;
+            end_fail_member = end_reissued;
           end
         end
         T_END_FAIL: begin
@@ -1436,8 +1610,8 @@ module dispatcher
           end_reissue = 1'b1;
         end
         T_END_ABORT: begin
-          end_reissue = !tag_reissued[end_pick];
-          end_fail_member = tag_reissued[end_pick];
+          end_reissue = !end_reissued;
+          end_fail_member = end_reissued;
         end
         T_END_TIMEOUT: begin
           end_next = T_WAIT_RESET;
@@ -1486,7 +1660,7 @@ module dispatcher
       member_timeout_set <= '0;
     end else begin
       hw_failed_set <= fail_mask;
-      member_timeout_set <= (end_valid && (tag_state[end_pick] == T_END_TIMEOUT)) ? 5'(1 << end_member) : 5'd0;
+      member_timeout_set <= (end_valid && (end_state == T_END_TIMEOUT)) ? 5'(1 << end_member) : 5'd0;
     end
   end
 
@@ -1506,12 +1680,8 @@ module dispatcher
   logic [TAGS-1:0] tag_need;
   logic [MAX_MEMBERS-1:0] member_data_due;
   logic            data_due;
-  logic [5:0]      data_low;         // lowest tag with write data due
-  logic [5:0]      data_next;        // the same above the last member served
-  logic            data_next_valid;
-  logic [5:0]      command_pick;
-  logic            command_valid;
   logic [5:0]      tx_pick;
+  logic [2:0]      tx_pick_member;
   logic            tx_pick_data;
   logic            tx_pick_valid;
   tx_state_t       tx_state;
@@ -1530,6 +1700,7 @@ module dispatcher
   logic [3:0]      tx_count;
   logic [2:0]      tx_member_q;
   logic [3:0]      tx_drive_tag;
+  logic [EB-1:0]   tx_entry;         // operation of tx_tag, its row read from the lock table
   logic            tx_out_data;
   logic            tx_out_write;
   logic [2:0]      tx_out_member;
@@ -1552,52 +1723,62 @@ module dispatcher
   // asked for write data gets that Data FIS before any new command. After eight commands
   // a due Data FIS goes first, and Data FISes take the members in turn, so that no Data
   // FIS is held into the member timeout.
+  logic [TAGS-1:0]        data_hot;
+  logic [TAGS-1:0]        command_hot;
+  logic [MAX_MEMBERS-1:0] data_above;
+  logic [MAX_MEMBERS-1:0] data_member;
+  logic [TAGS-1:0]        data_member_tags;
+
   always_comb begin
-    tx_pick = '0;
-    tx_pick_data = 1'b0;
-    tx_pick_valid = 1'b0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
     end
     data_due = (tag_data_due != '0);
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_data_due[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
+      data_above[m] = member_data_due[m] && (3'(m) > tx_data_member);
     end
-    for (int t = TAGS - 1; t >= 0; t--) begin
+    for (int t = 0; t < TAGS; t++) begin
       tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
                  && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
     end
 
-    // The three searches run side by side and meet in one select, which keeps the
-    // loop from the tag states through the pick within the clock.
-    data_low = '0;
-    data_next = '0;
-    data_next_valid = 1'b0;
-    command_pick = '0;
-    command_valid = 1'b0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (tag_data_due[t]) begin
-        data_low = 6'(t);
-      end
-      if (tag_data_due[t] && (3'(t / MEMBER_TAGS) > tx_data_member)) begin
-        data_next = 6'(t);
-        data_next_valid = 1'b1;
-      end
-      if (tag_need[t]) begin
-        command_pick = 6'(t);
-        command_valid = 1'b1;
+    // The searches run side by side and meet in one select, which keeps the loop from
+    // the tag states through the pick within the clock. Write data goes to the lowest
+    // member above the last one served, else to the lowest member.
+    command_hot = lowest_hot(tag_need);
+    data_member = '0;
+    for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
+      if (member_data_due[m]) begin
+        data_member = '0;
+        data_member[m] = 1'b1;
       end
     end
+    for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
+      if (data_above[m]) begin
+        data_member = '0;
+        data_member[m] = 1'b1;
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      data_member_tags[t] = tag_data_due[t] && data_member[t / MEMBER_TAGS];
+    end
+    data_hot = lowest_hot(data_member_tags);
 
-    // commands first, write data from the member after the last one served
-    if (command_valid && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
-      tx_pick = command_pick;
+    // commands first, write data after at most eight of them
+    tx_pick_hot = '0;
+    tx_pick_data = 1'b0;
+    tx_pick_valid = 1'b0;
+    if ((tag_need != '0) && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
+      tx_pick_hot = command_hot;
       tx_pick_valid = 1'b1;
     end else if (data_due) begin
-      tx_pick = data_next_valid ? data_next : data_low;
+      tx_pick_hot = data_hot;
       tx_pick_data = 1'b1;
       tx_pick_valid = 1'b1;
     end
+    tx_pick = hot_index(tx_pick_hot);
+    tx_pick_member = hot_member(tx_pick_hot);
   end
 
   assign tx_take = (tx_state == TX_IDLE) && tx_pick_valid && drive_open && !tx_busy && !tx_slots_busy;
@@ -1608,7 +1789,61 @@ module dispatcher
   assign tx_low = ctx_rdata[58:56];
   assign tx_high = ctx_rdata[61:59];
   assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
-  assign tx_still = (tag_state[tx_tag] == (tx_data ? T_DATA_SENT : T_SENT)) && !failed_live[tx_member_q];
+  assign tx_still = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0) && !failed_live[tx_member_q];
+
+  logic tx_load;
+
+  assign tx_load = !drive_reset && (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still;
+
+  logic tx_frame_clk;
+
+  clock_gate u_tx_frame_gate (
+    .clk         (clk),
+    .enable      (tx_load),
+    .test_enable (scan_en),
+    .gated_clk   (tx_frame_clk)
+  );
+
+  always_ff @(posedge tx_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_out_data <= 1'b0;
+      tx_out_write <= 1'b0;
+      tx_out_member <= '0;
+      tx_out_count <= '0;
+      tx_out_lba <= '0;
+      tx_out_tag <= '0;
+      tx_last_tag <= '0;
+      tx_last_data <= 1'b0;
+    end else begin
+      tx_out_data <= tx_data;
+      tx_out_write <= tag_new_list[tx_tag];
+      tx_out_member <= tx_member_q;
+      tx_out_count <= tx_count;
+      tx_out_lba <= {row_key, tx_low};
+      tx_out_tag <= tx_drive_tag;
+      tx_last_tag <= tx_tag;
+      tx_last_data <= tx_data;
+    end
+  end
+
+  logic tx_slots_clk;
+
+  clock_gate u_tx_slots_gate (
+    .clk         (clk),
+    .enable      (tx_load && tx_data),
+    .test_enable (scan_en),
+    .gated_clk   (tx_slots_clk)
+  );
+
+  always_ff @(posedge tx_slots_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_slots_row <= '0;
+      tx_slots_high <= '0;
+    end else begin
+      tx_slots_row <= ctx_rdata[55:0];
+      tx_slots_high <= tx_high;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1618,20 +1853,11 @@ module dispatcher
       tx_data <= 1'b0;
       tx_member_q <= '0;
       tx_drive_tag <= '0;
+      tx_entry <= '0;
       drive_tx_req_valid <= 1'b0;
-      tx_out_data <= 1'b0;
-      tx_out_write <= 1'b0;
-      tx_out_member <= '0;
-      tx_out_count <= '0;
-      tx_out_lba <= '0;
-      tx_out_tag <= '0;
       tx_busy <= 1'b0;
-      tx_last_tag <= '0;
-      tx_last_data <= 1'b0;
       tx_slots_busy <= 1'b0;
-      tx_slots_row <= '0;
       tx_slots_col <= '0;
-      tx_slots_high <= '0;
       tx_data_member <= '0;
       tx_command_run <= '0;
     end else if (drive_reset) begin
@@ -1648,16 +1874,17 @@ module dispatcher
           if (tx_take) begin
             tx_tag <= tx_pick;
             tx_data <= tx_pick_data;
-            tx_member_q <= tag_member(tx_pick);
+            tx_member_q <= tx_pick_member;
             tx_state <= TX_FETCH;
             if (tx_pick_data) begin
-              tx_data_member <= tag_member(tx_pick);
+              tx_data_member <= tx_pick_member;
             end
           end
         end
 
         TX_FETCH: begin
           tx_drive_tag <= 4'(tx_tag - 6'(int'(tx_member_q) * MEMBER_TAGS));
+          tx_entry <= tag_owner[tx_tag];
           if (ctx_grant[C_TX]) begin
             tx_state <= TX_WAIT;
           end
@@ -1667,20 +1894,10 @@ module dispatcher
           if (ctx_back[C_TX]) begin
             if (tx_still) begin
               drive_tx_req_valid <= 1'b1;
-              tx_out_data <= tx_data;
-              tx_out_write <= tag_new_list[tx_tag];
-              tx_out_member <= tx_member_q;
-              tx_out_count <= tx_count;
-              tx_out_lba <= {desc_row[tag_owner[tx_tag]], tx_low};
-              tx_out_tag <= tx_drive_tag;
-              tx_last_tag <= tx_tag;
-              tx_last_data <= tx_data;
               if (tx_data) begin
                 // write data slots follow the Data FIS in order
                 tx_slots_busy <= 1'b1;
-                tx_slots_row <= ctx_rdata[55:0];
                 tx_slots_col <= tx_low;
-                tx_slots_high <= tx_high;
               end
               tx_state <= TX_SEND;
             end else begin
@@ -1722,6 +1939,7 @@ module dispatcher
     end
   end
 
+  assign row_entry = INDEX_BITS'(tx_entry);
   assign dtx_valid = tx_slots_busy;
   assign dtx_slot = row_slot(tx_slots_row, tx_slots_col);
 
@@ -1794,9 +2012,17 @@ module dispatcher
   assign rx_end_hold = (drive_rx_msg_kind == MSG_DATA_END) && (rxq_valid || rx_push_busy || drive_rx_slot_valid);
   assign drive_rx_msg_ready = (!rxq_valid || rx_take) && !rx_end_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rxq_clk;
+
+  clock_gate u_rxq_gate (
+    .clk         (clk),
+    .enable      (!drive_reset && drive_rx_msg_valid && drive_rx_msg_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rxq_clk)
+  );
+
+  always_ff @(posedge rxq_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rxq_valid <= 1'b0;
       rxq_kind <= '0;
       rxq_member <= '0;
       rxq_type <= '0;
@@ -1806,10 +2032,7 @@ module dispatcher
       rxq_tag_ok <= 1'b0;
       rxq_good <= 1'b0;
       rxq_sectors <= '0;
-    end else if (drive_reset) begin
-      rxq_valid <= 1'b0;
-    end else if (drive_rx_msg_valid && drive_rx_msg_ready) begin
-      rxq_valid <= 1'b1;
+    end else begin
       rxq_kind <= drive_rx_msg_kind;
       rxq_member <= drive_rx_msg_dw[0][11:8];
       rxq_type <= drive_rx_msg_dw[0][7:0];
@@ -1819,6 +2042,16 @@ module dispatcher
       rxq_tag_ok <= (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS));
       rxq_good <= drive_rx_msg_good;
       rxq_sectors <= drive_rx_msg_sectors;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rxq_valid <= 1'b0;
+    end else if (drive_reset) begin
+      rxq_valid <= 1'b0;
+    end else if (drive_rx_msg_valid && drive_rx_msg_ready) begin
+      rxq_valid <= 1'b1;
     end else if (rx_take) begin
       rxq_valid <= 1'b0;
     end
@@ -1833,10 +2066,14 @@ module dispatcher
   assign rx_dma_tag = rx_base + 6'(rxq_tags[3:0]);
   assign rx_read_tag = rx_base + 6'(read_tag[rx_member[2:0]]);
 
+  // Both tag sums stay below 60 where they count (rx_fis, rxq_tag_ok and a DMA Setup's
+  // drive tag below 12), so the tags are decoded from member and drive tag apart.
+  assign rx_dma_hot = pair_decode(rx_member[2:0], rxq_tags[3:0]);
+  assign rx_read_hot = pair_decode(rx_member[2:0], read_tag[rx_member[2:0]]);
   assign dma_setup_write = rx_fis && (rx_type == FIS_DMA_SETUP) && !rxq_read && rxq_tag_ok
-                        && (tag_state[rx_dma_tag] == T_SENT) && tag_new_list[rx_dma_tag];
+                        && ((rx_dma_hot & tag_sent & tag_new_list) != '0);
   assign dma_setup_read = rx_fis && (rx_type == FIS_DMA_SETUP) && rxq_read && rxq_tag_ok
-                       && (tag_state[rx_dma_tag] == T_SENT) && !tag_new_list[rx_dma_tag];
+                       && ((rx_dma_hot & tag_sent & ~tag_new_list) != '0);
   // A member may split the data of one read over several Data FISes.
   assign data_end_valid = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok && read_tag_valid[rx_member[2:0]];
   assign data_end_bad = data_end_valid && !rxq_good;
@@ -1887,7 +2124,7 @@ module dispatcher
   logic rx_push_start;
 
   assign rx_push_start = rx_take && (rxq_kind == MSG_DATA_START) && rx_member_ok
-                      && read_tag_valid[rx_member[2:0]] && (tag_state[rx_read_tag] == T_SENT);
+                      && read_tag_valid[rx_member[2:0]] && ((rx_read_hot & tag_sent) != '0);
 
   logic [3:0] rx_push_start_col;
 
@@ -1896,6 +2133,25 @@ module dispatcher
   assign ctx_want_addr[C_RX] = rx_push_tag;
   assign drx_valid = rx_push_have;
   assign drx_slot = row_slot(rx_push_row, rx_push_col);
+
+  logic rx_row_clk;
+
+  clock_gate u_rx_row_gate (
+    .clk         (clk),
+    .enable      (!drive_reset && ctx_back[C_RX]),
+    .test_enable (scan_en),
+    .gated_clk   (rx_row_clk)
+  );
+
+  always_ff @(posedge rx_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_push_row <= '0;
+      rx_push_high <= '0;
+    end else begin
+      rx_push_row <= ctx_rdata[55:0];
+      rx_push_high <= ctx_rdata[61:59];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1906,9 +2162,7 @@ module dispatcher
       rx_push_have <= 1'b0;
       rx_push_tag <= '0;
       rx_push_member <= '0;
-      rx_push_row <= '0;
       rx_push_col <= '0;
-      rx_push_high <= '0;
       for (int m = 0; m < MAX_MEMBERS; m++) begin
         read_tag[m] <= '0;
         rx_expect[m] <= '0;
@@ -1948,9 +2202,7 @@ module dispatcher
         rx_push_wait <= 1'b0;
         rx_push_have <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
         rx_push_busy <= (rx_push_start_col <= 4'(ctx_rdata[61:59]));
-        rx_push_row <= ctx_rdata[55:0];
         rx_push_col <= rx_push_start_col[2:0];
-        rx_push_high <= ctx_rdata[61:59];
         rx_expect[rx_push_member] <= 4'(ctx_rdata[61:59]) - 4'(ctx_rdata[58:56]) + 4'd1;
         rx_pushed[rx_push_member] <= 1'b1;
       end
@@ -2017,6 +2269,17 @@ module dispatcher
   // ==========================================================================
   // TAG STATE
   // ==========================================================================
+  always_comb begin
+    seq_tag_hot = tag_decode(seq_tag);
+    tx_tag_hot = tag_decode(tx_tag);
+    tx_last_hot = tag_decode(tx_last_tag);
+    abort_hot = pair_decode(abort_member, abort_tag);
+    for (int t = 0; t < TAGS; t++) begin
+      tag_sent[t] = (tag_state[t] == T_SENT);
+      tag_data_sent[t] = (tag_state[t] == T_DATA_SENT);
+    end
+  end
+
   logic [TAGS-1:0] tag_reset_done;
   logic [TAGS-1:0] tag_take;
   logic [TAGS-1:0] tag_end_now;
@@ -2032,9 +2295,9 @@ module dispatcher
       // A command still on its way to the port, or taken by it in the last cycle,
       // reaches the member after the reset, so it stays outstanding.
       tag_reset_done[t] = reset_valid && reset_mask[member]
-                       && !((tx_state != TX_IDLE) && !tx_data && (tx_tag == 6'(t)))
-                       && !(tx_taken && !tx_last_data && (tx_last_tag == 6'(t)));
-      tag_take[t] = seq_tag_take && (seq_tag == 6'(t));
+                       && !((tx_state != TX_IDLE) && !tx_data && tx_tag_hot[t])
+                       && !(tx_taken && !tx_last_data && tx_last_hot[t]);
+      tag_take[t] = seq_tag_take && seq_tag_hot[t];
 
       // ends of a command on the drive, in order of precedence
       tag_end_now[t] = 1'b1;
@@ -2046,17 +2309,85 @@ module dispatcher
         tag_end_state[t] = T_END_FAIL;
       end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
         tag_end_state[t] = T_END_OK;
-      end else if (abort_valid && (abort_member == member)
-                   && (abort_tag == 4'(t % MEMBER_TAGS))) begin
+      end else if (abort_valid && abort_hot[t]) begin
         tag_end_state[t] = failed_live[member] ? T_END_ABORT : T_ABORTED;
       end else if (tag_reset_done[t]) begin
         // a member reset by firmware is not the member's fault, like a port reset
         tag_end_state[t] = T_END_PORT;
-      end else if (tag_age[t] >= 3'd5) begin
+      end else if (tag_age[t][2] && !tag_age[t][1]) begin
         tag_end_state[t] = T_END_TIMEOUT;
       end else begin
         tag_end_state[t] = T_END_PORT;
         tag_end_now[t] = 1'b0;
+      end
+    end
+  end
+
+  // Each transition has its own condition. The conditions exclude each other through the
+  // state, and a pick, an end pick, a DMA Setup or a start names only a tag in the state
+  // it leaves, so those need no state decode here.
+  logic [TAGS-1:0] tag_go;
+  logic [TAGS-1:0] tag_go_clash;     // two transitions at once, checked below
+  tag_state_t      tag_next [TAGS];
+  tag_state_t      take_state;
+
+  assign take_state = fill_span_q ? T_HELD : T_PARKED;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      logic       on_drive;
+      logic       retry;
+      logic       abort_end;
+      logic [3:0] next;
+      logic [15:0] go;
+
+      on_drive = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT);
+      retry = drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && tx_last_hot[t];
+      abort_end = drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t];
+
+      go[0] = tag_take[t] && ((tag_state[t] == T_FREE) || (tag_state[t] == T_RESERVED));
+      go[1] = start_reads[t] || start_writes[t];
+      go[2] = seq_tag_release && seq_tag_hot[t] && ((tag_state[t] == T_HELD) || (tag_state[t] == T_PARKED));
+      go[3] = (tag_state[t] == T_NEED) && tag_member_failed[t];
+      go[4] = tx_take && !tx_pick_data && tx_pick_hot[t];
+      go[5] = on_drive && tag_end_now[t];
+      go[6] = (tag_state[t] == T_SENT) && !tag_end_now[t] && retry;
+      go[7] = dma_setup_write && rx_dma_hot[t] && !tag_end_now[t] && !retry;
+      go[8] = tx_take && tx_pick_data && tx_pick_hot[t] && !tag_end_now[t];
+      go[9] = (tag_state[t] == T_RESERVED) && !tag_take[t] && tag_reset_done[t];
+      go[10] = (tag_state[t] == T_WAIT_RESET) && tag_reset_done[t];
+      go[11] = (tag_state[t] == T_ABORTED) && abort_end;
+      go[12] = (tag_state[t] == T_ABORTED) && !abort_end && tag_age[t][2] && !tag_age[t][1];
+      go[13] = end_hot[t];
+      go[15:14] = '0;
+
+      next = ({4{go[0]}} & take_state)
+           | ({4{go[1] || go[6]}} & T_NEED)
+           | ({4{go[3]}} & T_END_SKIP)
+           | ({4{go[4]}} & T_SENT)
+           | ({4{go[5]}} & tag_end_state[t])
+           | ({4{go[7]}} & T_DATA_DUE)
+           | ({4{go[8]}} & T_DATA_SENT)
+           | ({4{go[9]}} & (tag_owned[t] ? T_HELD : T_FREE))
+           | ({4{go[10] || go[11]}} & T_END_ABORT)
+           | ({4{go[12]}} & T_END_TIMEOUT)
+           | ({4{go[13]}} & end_next);
+      tag_go[t] = (go != '0);
+      tag_go_clash[t] = !$onehot0(go);
+      tag_next[t] = tag_state_t'(next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_state[t] <= T_FREE;
+      end
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (tag_go[t]) begin
+          tag_state[t] <= tag_next[t];
+        end
       end
     end
   end
@@ -2068,117 +2399,31 @@ module dispatcher
       tag_reissued <= '0;
       tag_data_bad <= '0;
       for (int t = 0; t < TAGS; t++) begin
-        tag_state[t] <= T_FREE;
         tag_owner[t] <= '0;
         tag_age[t] <= '0;
       end
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        case (tag_state[t])
-          T_FREE: begin
-            if (tag_take[t]) begin
-              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
-            end
-          end
-
-          // member reads and writes of an operation start together
-          T_HELD: begin
-            if (start_reads[t] || start_writes[t]) begin
-              tag_state[t] <= T_NEED;
-            end
-            if (seq_tag_release && (seq_tag == 6'(t))) begin
-              tag_state[t] <= T_FREE;
-            end
-          end
-
-          T_PARKED: begin
-            if (seq_tag_release && (seq_tag == 6'(t))) begin
-              tag_state[t] <= T_FREE;
-            end
-          end
-
-          T_NEED: begin
-            if (tag_member_failed[t]) begin
-              tag_state[t] <= T_END_SKIP;
-            end else if (tx_take && (tx_pick == 6'(t))) begin
-              tag_state[t] <= T_SENT;
-            end
-          end
-
-          T_SENT: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end else if (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && (tx_last_tag == 6'(t))) begin
-              tag_state[t] <= T_NEED;
-            end else if (dma_setup_write && (rx_dma_tag == 6'(t))) begin
-              tag_state[t] <= T_DATA_DUE;
-            end
-          end
-
-          T_DATA_DUE: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end else if (tx_take && (tx_pick == 6'(t))) begin
-              tag_state[t] <= T_DATA_SENT;
-            end
-          end
-
-          T_DATA_SENT: begin
-            if (tag_end_now[t]) begin
-              tag_state[t] <= tag_end_state[t];
-            end
-          end
-
-          T_RESERVED: begin
-            if (tag_take[t]) begin
-              tag_state[t] <= fill_span_q ? T_HELD : T_PARKED;
-            end else if (tag_reset_done[t]) begin
-              tag_state[t] <= tag_owned[t] ? T_HELD : T_FREE;
-            end
-          end
-
-          T_WAIT_RESET: begin
-            if (tag_reset_done[t]) begin
-              tag_state[t] <= T_END_ABORT;
-            end
-          end
-
-          // The drive may still send the aborted command's data and completion, so the
-          // tag is not reused until one of them, the member reset or a port reset ends it.
-          T_ABORTED: begin
-            if (drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t]) begin
-              tag_state[t] <= T_END_ABORT;
-            end else if (tag_age[t] >= 3'd5) begin
-              tag_state[t] <= T_END_TIMEOUT;
-            end
-          end
-
-          // end processing
-          default: begin
-            if (end_valid && (end_pick == 6'(t))) begin
-              tag_state[t] <= end_next;
-            end
-          end
-        endcase
-
         // age of commands on the drive
-        if ((tx_take && !tx_pick_data && (tx_pick == 6'(t)))
-            || (tx_accept && !tx_last_data && (tx_last_tag == 6'(t)))) begin
+        // Only an age of 5 counts, so the count stops there. It runs 000, 001, 011, 111,
+        // 110, 100 and needs no adder.
+        if ((tx_take && !tx_pick_data && tx_pick_hot[t])
+            || (tx_accept && !tx_last_data && tx_last_hot[t])) begin
           tag_age[t] <= '0;
         end else if (tick && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
                               || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_ABORTED))
-                     && (tag_age[t] != 3'd7)) begin
-          tag_age[t] <= tag_age[t] + 3'd1;
+                     && !(tag_age[t][2] && !tag_age[t][1])) begin
+          tag_age[t] <= {tag_age[t][1:0], !tag_age[t][2]};
         end
 
         // data errors and reissues
-        if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && (tx_last_tag == 6'(t))) begin
+        if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && tx_last_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (read_bad_now && (rx_read_tag == 6'(t))) begin
+        if (read_bad_now && rx_read_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (end_valid && (end_pick == 6'(t))) begin
+        if (end_hot[t]) begin
           if (end_reissue) begin
             tag_reissued[t] <= 1'b1;
           end
@@ -2198,7 +2443,7 @@ module dispatcher
           tag_data_bad[t] <= 1'b0;
           tag_age[t] <= '0;
         end
-        if (seq_tag_release && (seq_tag == 6'(t))) begin
+        if (seq_tag_release && seq_tag_hot[t]) begin
           tag_owned[t] <= 1'b0;
         end
       end
@@ -2215,14 +2460,20 @@ module dispatcher
   logic [5:0]     xor_list_tag;
   logic [E-1:0]   xor_work;
   logic [EB-1:0]  xor_pick;
+  logic           xor_pick_parity;
 
   always_comb begin
+    logic found;
     xor_pick = '0;
-    for (int e = E - 1; e >= 0; e--) begin
+    xor_pick_parity = 1'b0;
+    found = 1'b0;
+    for (int e = 0; e < E; e++) begin
       xor_work[e] = (op_stage[e] == ST_REBUILD) || (op_stage[e] == ST_PARITY);
-      if (xor_work[e]) begin
-        xor_pick = EB'(e);
+      if (xor_work[e] && !found) begin
+        xor_pick = xor_pick | EB'(e);
+        xor_pick_parity = (op_stage[e] == ST_PARITY);
       end
+      found = found || xor_work[e];
     end
   end
 
@@ -2282,7 +2533,7 @@ module dispatcher
         X_IDLE: begin
           if ((xor_work != '0) && (xor_outstanding == 4'd0) && seq_idle) begin
             xor_entry <= xor_pick;
-            xor_parity_stage <= (op_stage[xor_pick] == ST_PARITY);
+            xor_parity_stage <= xor_pick_parity;
             xor_state <= X_LOAD;
           end
         end
@@ -2493,26 +2744,65 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic host_desc_clk;
+
+  clock_gate u_host_desc_gate (
+    .clk         (clk),
+    .enable      (host_state == H_WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (host_desc_clk)
+  );
+
+  always_ff @(posedge host_desc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_state <= H_WAIT;
-      ring_phase <= '0;
       host_op <= '0;
       host_tag <= '0;
       host_first <= '0;
       host_count <= '0;
       host_parity <= '0;
       host_last <= 1'b0;
-      host_offset <= '0;
       host_write <= 1'b0;
+    end else begin
+      host_op <= host_entry;
+      host_tag <= desc_tag[host_entry][4:0];
+      host_first <= desc_first[host_entry];
+      host_count <= desc_count[host_entry];
+      host_parity <= desc_parity[host_entry];
+      host_last <= desc_last[host_entry];
+      host_write <= desc_write[host_entry];
+    end
+  end
+
+  logic host_row_clk;
+
+  clock_gate u_host_row_gate (
+    .clk         (clk),
+    .enable      (ctx_back[C_PHASE]),
+    .test_enable (scan_en),
+    .gated_clk   (host_row_clk)
+  );
+
+  always_ff @(posedge host_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_row <= '0;
+      host_row_member <= '0;
+    end else begin
+      host_row <= ctx_rdata[55:0];
+      host_row_member <= host_list_member;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_state <= H_WAIT;
+      ring_phase <= '0;
+      host_offset <= '0;
       host_sector <= '0;
       host_sent <= '0;
       host_received <= '0;
       host_err <= 1'b0;
       host_row_wait <= 1'b0;
       host_row_have <= 1'b0;
-      host_row <= '0;
-      host_row_member <= '0;
       host_burst <= 1'b0;
       host_limit <= '0;
       host_is_data <= 1'b0;
@@ -2531,8 +2821,6 @@ module dispatcher
       if (ctx_back[C_PHASE]) begin
         host_row_wait <= 1'b0;
         host_row_have <= 1'b1;
-        host_row <= ctx_rdata[55:0];
-        host_row_member <= host_list_member;
       end
       if (host_slot_taken) begin
         host_sector <= host_sector + 6'd1;
@@ -2564,13 +2852,6 @@ module dispatcher
           host_received <= '0;
           host_err <= 1'b0;
           host_row_have <= 1'b0;
-          host_op <= host_entry;
-          host_tag <= desc_tag[host_entry][4:0];
-          host_first <= desc_first[host_entry];
-          host_count <= desc_count[host_entry];
-          host_parity <= desc_parity[host_entry];
-          host_last <= desc_last[host_entry];
-          host_write <= desc_write[host_entry];
           if (host_ready) begin
             if (host_skip) begin
               host_err <= host_orphan || host_reset;
@@ -2720,9 +3001,34 @@ module dispatcher
   logic unused_fields;
   assign unused_fields = ^{drive_rx_msg_ndw, drive_rx_msg_dw[6:2], drive_rx_msg_dw[1][31:12],
                            drive_rx_msg_dw[0][31:17], drive_rx_msg_dw[0][15:14], drive_rx_msg_dw[0][12],
-                           new_row[43:33], new_members, new_offset, ctx_rdata[63:62]};
+                           new_row[43:33], new_row[31:0], new_members, new_offset, ctx_rdata[63:62]};
 
   // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) tag_go_clash == '0)
+    else $error("two transitions of one member tag at once");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_take && !tx_pick_data) |-> ((tx_pick_hot & ~tag_need) == '0))
+    else $error("command pick of a tag that needs no command");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_take && tx_pick_data) |-> ((tx_pick_hot & ~tag_data_due) == '0))
+    else $error("data pick of a tag with no write data due");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((end_hot & ~tag_ended) == '0) && $onehot0(end_hot) && $onehot0(tx_pick_hot))
+    else $error("pick not one-hot or end pick of a tag that has not ended");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    tag_take != '0 |-> ((tag_take & tag_owned) == '0))
+    else $error("list taken into a tag that is owned");
+
+  for (genvar m = 0; m < MAX_MEMBERS; m++) begin : gen_start_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(start_reads[m*MEMBER_TAGS +: MEMBER_TAGS] | start_writes[m*MEMBER_TAGS +: MEMBER_TAGS]))
+      else $error("two member commands of one member started at once");
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
     xor_job_valid |-> (xor_job_nsrc != 3'd0) && (xor_job_nsrc <= 3'd4));
 

@@ -144,6 +144,9 @@ module dispatcher_tb;
   logic             xor_done_valid = 1'b0;
   logic [5:0]       xor_done_id = '0;
   logic             ctx_bist_fail;
+  logic             scan_en = 1'b0;
+  logic [5:0]       row_entry;
+  logic [31:0]      row_key;
 
   stripe_mapper u_mapper (
     .clk (clk), .rst_n (rst_n), .cfg_member_count (cfg_member_count),
@@ -163,7 +166,8 @@ module dispatcher_tb;
     .new_parity (new_parity), .new_members (new_members), .new_first (new_first),
     .new_count (new_count), .new_offset (new_offset), .new_write (new_write), .new_last (new_last),
     .release_valid (release_valid), .release_entry (release_entry),
-    .entry_valid (entry_valid), .entry_blocked (entry_blocked), .entries_used (entries_used)
+    .entry_valid (entry_valid), .entry_blocked (entry_blocked), .entries_used (entries_used),
+    .row_entry (row_entry), .row_key (row_key)
   );
 
   slot_allocator u_alloc (

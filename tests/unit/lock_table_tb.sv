@@ -35,6 +35,8 @@ module lock_table_tb;
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_blocked;
   logic [7:0]         entries_used;
+  logic [5:0]         row_entry = '0;
+  logic [31:0]        row_key;
 
   int passed = 0;
   int failed = 0;
@@ -91,6 +93,11 @@ module lock_table_tb;
         end
       end
 
+      // read port: the row of any valid entry, in the cycle of its address
+      if (ref_valid[row_entry]) begin
+        check(row_key == entry_key[row_entry][31:0], $sformatf("row read of entry %0d", row_entry));
+      end
+
       check(entries_used == 8'($countones(entry_valid)), "entries in use");
       if (entries_used == 8'(ENTRIES)) begin
         full_cycles++;
@@ -135,6 +142,7 @@ module lock_table_tb;
       end
     end
 
+    row_entry = 6'($urandom_range(0, ENTRIES - 1));
     ins_valid = ($urandom_range(0, 9) < (mode == 0 ? 6 : 9));
     ins_row = {12'($urandom()), 32'($urandom_range(0, 5))};
     if ($urandom_range(0, 7) == 0) begin

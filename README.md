@@ -115,9 +115,9 @@ when it shared the machine with a whole sign-off run, and then fails (run
 
 ## Building and testing
 
-The test command, which `.ci/run` calls on a clean checkout:
+The test command, which `.ci/run` calls on a clean checkout, one target after another:
 
-    make bench ci-flow
+    make bench ci-flow units
 
 - `make bench` runs the sign-off command's lock, design, bench, coverage and
   mutants checks (`BENCH_JOBS` cores, 6 by default) on revision B's
@@ -147,7 +147,8 @@ The test command, which `.ci/run` calls on a clean checkout:
   the Debian package `rumur`).
 - `make units` runs every unit bench of `tests/unit` on the RTL, each in its
   own folder under `build/units/`, and fails if any of them fails or ends
-  without its result line (about 1.5 minutes; `tests/unit/README.rst`).
+  without its result line (about 1.5 minutes, the last step of CI;
+  `tests/unit/README.rst`).
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 rebuilt when the content of its inputs changes.

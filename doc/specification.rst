@@ -1689,7 +1689,7 @@ the tag state machine, the row descriptors, the summed counts, the
 per-entry operation state and the plan, then the stripe buffer's crossbar
 and return path. The other units stay as they are unless a measurement after
 these steps names them. The cells by unit after the rebuild are given in
-section Cells by unit of revision B below.
+section Cells by unit of revision B.
 
 Dispatcher
 ~~~~~~~~~~
@@ -2091,3 +2091,121 @@ each port and 2% of the completion unit, because the storage stays. The
 crossings check of sign-off runs on the final layout and was not run on
 this RTL. Its qualified rows now take their row select from the Gray
 read pointer through the decode.
+
+Cells by unit of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured as in section Where the area is, on the synthesis of the RTL of
+the first full pass (commit ec3ac50), with release 1.1's synthesis before
+it. The synthesis script and its settings are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Area before (um2)
+     - Area after (um2)
+   * - Dispatcher
+     - 43,217
+     - 30,620
+     - 4,536
+     - 3,710
+     - 564,572
+     - 424,039
+   * - Stripe buffer
+     - 14,152
+     - 12,533
+     - 2,763
+     - 2,595
+     - 245,081
+     - 223,263
+   * - Drive port
+     - 5,070
+     - 4,249
+     - 1,682
+     - 1,665
+     - 111,887
+     - 103,984
+   * - Host port
+     - 4,604
+     - 4,211
+     - 1,682
+     - 1,665
+     - 107,847
+     - 103,652
+   * - Lock table
+     - 3,136
+     - 3,098
+     - 1,079
+     - 1,047
+     - 75,096
+     - 73,307
+   * - XOR engine
+     - 3,172
+     - 1,778
+     - 675
+     - 684
+     - 54,794
+     - 43,305
+   * - Completion unit
+     - 3,223
+     - 2,856
+     - 558
+     - 589
+     - 51,243
+     - 48,623
+   * - SPI and register file
+     - 1,105
+     - 1,063
+     - 350
+     - 350
+     - 23,902
+     - 23,496
+   * - Mapper
+     - 945
+     - 929
+     - 142
+     - 142
+     - 14,200
+     - 14,081
+   * - MBIST
+     - 240
+     - 236
+     - 53
+     - 53
+     - 4,228
+     - 4,238
+   * - Resets, pads and the rest
+     - 5
+     - 5
+     - 5
+     - 5
+     - 246
+     - 246
+   * - Total
+     - 78,870
+     - 61,576
+     - 13,525
+     - 12,505
+     - 1,253,094
+     - 1,062,234
+
+
+Synthesis counts 61,577 standard cells (78,871 in release 1.1) and
+1.062 mm2 (1.253 mm2). Registers now hold 0.61 mm2 of the 1.062 mm2, and
+every one of them becomes a scan flip-flop in the layout. Every rebuild
+above keeps its unit cycle-exact at the unit's ports, so no register that
+holds a function's state could go. The dispatcher still holds 3,710
+registers: the states, owners, ages and flags of 60 member tags, the
+descriptor and admission record of 24 entries, the sequence ring and the
+plan. To bring it near the 20,000 cells of the plan, state that is read one
+tag or one entry at a time would have to leave flip-flops. The member-command
+context SRAM leaves two bits of each tag's word and four rows free, and its
+one port already serves five clients, so it can take little of that state.
+A register file built of flip-flops saves only its read multiplexers. The goals that this leaves open
+are listed with the first full pass's figures in its run record.

@@ -71,6 +71,7 @@ def main():
     ap = argparse.ArgumentParser(description=__doc__)
     ap.add_argument("json")
     ap.add_argument("--unit", help="structures of one unit (u_core.u_dispatch, u_core.u_buffer)")
+    ap.add_argument("--before", help="an earlier result: units side by side, earlier first")
     args = ap.parse_args()
     data = json.load(open(args.json))
     groups = data["groups"]
@@ -82,6 +83,33 @@ def main():
         acc[2] += v["logic_by_consumer"]
         acc[3] += v["logic_by_source"]
         acc[4] += v["register_area"] + v["logic_area_by_consumer"]
+
+    if args.before:
+        def by_unit(d):
+            units = collections.defaultdict(lambda: [0.0] * 5)
+            for g, v in d["groups"].items():
+                add(units[v["unit"]], v)
+            return units
+        old, new = by_unit(json.load(open(args.before))), by_unit(data)
+        rows = []
+        keys = [k for k, _ in UNIT_NAMES]
+        rest = [k for k in set(old) | set(new) if k not in keys]
+        for key, name in UNIT_NAMES + [(None, "Resets, pads and the rest"), (0, "Total")]:
+            if key is None:
+                pick = lambda u: [sum(u[k][i] for k in rest if k in u) for i in range(5)]
+            elif key == 0:
+                pick = lambda u: [sum(v[i] for v in u.values()) for i in range(5)]
+            else:
+                pick = lambda u, key=key: u.get(key, [0.0] * 5)
+            a, b = pick(old), pick(new)
+            rows.append([name] + ["{:,.0f}".format(x) for x in (a[0], b[0], a[1], b[1], a[4], b[4])])
+        out = [".. list-table::", "   :header-rows: 1", "   :widths: 28 12 12 12 12 12 12", ""]
+        for row in [["Unit", "Cells before", "Cells after", "Registers before", "Registers after",
+                     "Area before (um2)", "Area after (um2)"]] + rows:
+            for j, cell in enumerate(row):
+                out.append(("   * - " if j == 0 else "     - ") + str(cell))
+        print("\n".join(out))
+        return
 
     if not args.unit:
         units = collections.defaultdict(lambda: [0.0] * 5)

@@ -2373,7 +2373,7 @@ module dispatcher
            | ({4{go[12]}} & T_END_TIMEOUT)
            | ({4{go[13]}} & end_next);
       tag_go[t] = (go != '0);
-      tag_go_clash[t] = !$onehot0(go);
+      tag_go_clash[t] = (go & (go - 16'd1)) != 16'd0;
       tag_next[t] = tag_state_t'(next);
     end
   end

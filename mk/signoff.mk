@@ -27,7 +27,7 @@ echo "$$(cat $(SIGNOFF_STEPS_DIR)/$(1))  $(1)"
 endef
 
 .PHONY: signoff signoff_command signoff_lane_command signoff_lane_own
-signoff: all gds
+signoff: all gds xbench
 	@rm -rf $(SIGNOFF_STEPS_DIR) $(SIGNOFF_LOG)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	-@$(MAKE) --no-print-directory -j 2 signoff_lane_command signoff_lane_own

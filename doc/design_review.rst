@@ -396,3 +396,98 @@ keep the failure (C4, C5), and a port no longer accepts a transfer while
 the logic behind it is in reset (C13). The first ``clk`` cycle after the datapath
 reset and after ``rst_n`` cannot carry an SPI write, so those cases are
 tested at the earliest write instead (C7, C9).
+
+Revision B review
+-----------------
+
+Revision B was reviewed on the specification before any layout of it. We
+read the requirements, the section Revision B (Where the area is, Stripe
+buffer and XOR engine, and the draft of Dispatcher at commit 0bc65c2) and
+the sections that it changes: Row operations, Lock table, Slots and the
+reserve, Member commands and their ends, Host data phases, the data path
+sections, Fixed latencies and Floorplan. Of the interface specification we
+read Registers, Resets and Ordering. Each claim was checked against the
+revision B RTL of the stripe buffer, the XOR engine, the bank wrapper, the
+lock table and the dispatcher draft, and the path lengths and timing
+against release 1.1's final layout, the only one that exists.
+
+The following cases were worked through, cycle by cycle where the design
+adds a read, a gated load, a count in place of a sum or a moved register.
+None of them changed the behaviour at a unit's ports:
+
+* Queued small writes and degraded reads at full rate. The XOR pipeline
+  keeps its edges, 8 cycles from the read grant to the write, and the skid
+  and queue entries load on the same edges as before, from registered
+  enables.
+* The datapath, host port and drive port resets and ``MEMBER_RESET_DONE``,
+  alone and together, in traffic and in the first cycle after each. The new
+  registers (``row_xor_q``, ``select_q``, the skid and queue entries and the
+  dispatcher's gated groups) are held by the datapath reset, and after it
+  each gated group loads only on its own event. Registers without a reset
+  (lock keys, descriptors) are read only after an insert has loaded them.
+* A member that fails while a command of it times out. The tag goes to
+  ``T_END_TIMEOUT`` and then ``T_WAIT_RESET`` and stays there until
+  ``MEMBER_RESET_DONE``, and the write then ends as a degraded write.
+* The two-pass degraded write. Each member holds at most one list per role,
+  and reads and writes start in different sequencer states, so the count of
+  started commands per member equals the old sum over tags.
+* Lock lookup and insert in one cycle. The read port adds one load to each
+  key bit and nothing to the path from the row register.
+* MBIST, the register rules of release 1.1 and scan. Nothing that they use
+  changed, and every new gate takes ``scan_en`` as its test enable.
+
+We ran a timing query on release 1.1's final database at the slow corner
+with its extracted parasitics and 5% derate, and read the placement of the
+XOR street registers from it. We ran the stripe buffer unit bench on the
+revision B RTL (seed 1) and on two changed copies of the buffer, which are
+not kept: one whose row XOR leaves banks 8 to 11 out (seeds 1 to 4) and one
+that leaves bank 0 out (seed 1). The documents' parser (docutils 0.19) was
+run over the design specification. The design bench was not run on the
+changed copies, the protocol models were not run, and B1 and B2 rest on
+release 1.1's layout. The fixes below are proposed, and none is in the
+specification yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The row registers are to stand in the spine between their two street mouths, which gives the bound of about 940 um and no path along a street and the spine in one cycle. Nothing in the flow places them there, and release 1.1's layout did not keep its street registers at their streets either. In its final database ``street_xor_q[136]`` (street 2, banks 4 and 5) stands at (2023, 849) um in the mouth of the east street of banks 6 and 7, and its input from bit 8 of bank 5's read register at (847, 1979) um runs 2,306 um along the street, the spine's height and its width. The registers of street 2 lie a median 1,692 um from their read registers, those of street 5 1,513 um
+     - moderate
+     - Keep the row registers in a placement region of the spine at each row's height, made by query in the placement script, and check the congestion that they add at the street mouths (runs 12 to 14). Otherwise drop the geometric claims and give the stage's timing from the layout. The edge tables should name a place only where the flow holds it
+     - Open. Distance from each row register to its read registers on revision B's first placement
+   * - B2
+     - The section budgets the row stage by its distance from the read registers, but the path that limits the stage starts at the bank select register. In release 1.1's final database the worst path into the street registers runs from ``xor_stage_bank_q[35]`` (bank 11) through the select's buffer tree (2.7 ns) to 64 NAND2 gates and one XOR2 (0.95 ns) into ``street_xor_q[332]``, with +0.94 ns at the slow corner. The flow's report after detailed routing had +0.24 ns on a path of the same shape. Revision B puts a second XOR2 level behind the same select tree and adds up to about 150 um, which takes most or all of that slack, and the section gives no figure for it
+     - moderate
+     - Give the row stage a budget table like that of the lock lookup, from these paths. To keep margin without a cycle, duplicate each bank's last select register (four copies of 16 loads, 36 registers more than now), which shortens the select tree that took 2.7 ns
+     - Open. Setup on the ``row_xor_q`` endpoints in revision B's first routed layout
+   * - B3
+     - The stripe buffer unit bench draws XOR source lane k from bank k or k + 4, so banks 8 to 11 are never XOR sources and the row registers of rows 1 and 2 never combine an east bank. A copy of the buffer whose row XOR leaves banks 8 to 11 out passes it (seeds 1 to 4, 260,887 checks each). A copy that leaves bank 0 out fails 325 checks at seed 1
+     - minor
+     - Draw each lane's bank from all twelve, distinct within one word, so that every row register combines sources from both columns and up to four banks at once
+     - Open. Both changed copies must fail the improved bench
+   * - B4
+     - The section says that the die shrinks at 52% but gives no outline, and the section Floorplan still derives its core (2,611 um), port bands (371 um) and north band (794 um) from release 1.0. The flow settings now take a core of 2,480 um from 1.30 mm2 of placed cells, which no section derives. Release 1.1 placed 1.70 mm2 of cells (52.8% of 6.82 mm2, less 1.90 mm2 of macros) for 1.253 mm2 synthesized, 1.36 times as much. Revision B synthesizes about 1.085 mm2 (release 1.1 less 0.140 in the dispatcher, 0.017 in the stripe buffer and 0.011 in the XOR engine), which places at about 1.47 mm2 and fills a 2,480 um core to 55%. At 52% the core is about 2,546 um
+     - minor
+     - Derive revision B's planned outline in the section from the synthesized area and release 1.1's ratio, give the band widths that follow, and keep the final sizing at RTL freeze from the placed layout
+     - Open. Size and utilization checks on revision B's first placement
+   * - B5
+     - The three tables of the section Where the area is give five widths for six columns. The documents' parser reports that the widths do not match the number of columns and leaves each table out of the built document. The section also refers to a section Cells by unit of revision B that does not exist
+     - minor
+     - Six widths in each table, and the section that is referred to written or the reference removed
+     - Open. A build of the documents that fails on a parser error
+   * - B6
+     - The dispatcher draft says that the six ends, 1000 to 1101, decode from two bits. ``T_RESERVED`` (1110) and ``T_WAIT_RESET`` (1111) share bits 3 and 2 with ``T_END_TIMEOUT`` (1100) and ``T_END_SKIP`` (1101), so the ends need three bits (bit 3 set and bits 2 and 1 not both set). The RTL decodes the range and is right
+     - minor
+     - State that the commands on the drive decode from two bits (01) and the ends from three
+     - Text only
+   * - B7
+     - The draft's argument for reading the row from the lock table rests on two statements that do not hold. A tag is also freed from ``T_RESERVED``. A timed-out read of member 2 goes to ``T_RESERVED``, its row reruns as a degraded read and ends, its list is given back, and the entry is released while the tag still names it as owner. ``MEMBER_RESET_DONE`` then frees the tag, and while member 2 is failed a new operation can take it from ``T_RESERVED``. A released entry's row also changes in every cycle in which it is the table's next free entry, whether or not an operation is inserted
+     - minor
+     - Restate the argument. Only a pick moves a tag into ``T_SENT`` or ``T_DATA_SENT``, and no pick is made between a pick and the return of its context word, so a tag that is still sent then has been sent since its pick. Its owner is unchanged and still counts the command, so its entry has not been released
+     - Text only. The twelve runs with both inner checkers pass on the dispatcher draft

@@ -491,3 +491,8 @@ specification yet.
      - minor
      - Restate the argument. Only a pick moves a tag into ``T_SENT`` or ``T_DATA_SENT``, and no pick is made between a pick and the return of its context word, so a tag that is still sent then has been sent since its pick. Its owner is unchanged and still counts the command, so its entry has not been released
      - Text only. The twelve runs with both inner checkers pass on the dispatcher draft
+   * - B8
+     - The section Member commands and their ends says that synthesis warns of 21 reads of the 60-entry tag arrays that can pass the end, and explains each by the end pick, the DMA Setup and the start of read data. In the draft these events reach the tags as one-hot vectors, in which a drive tag of 12 or more selects nothing, and only three indexed reads remain (``tag_owner`` and ``tag_new_list`` at ``tx_tag``, ``tag_new_list`` at ``seq_tag``). The draft's synthesis names ``tag_free`` alone among the tag arrays in its index warnings, where release 1.1's named five. The paragraph describes release 1.1
+     - minor
+     - Rewrite the paragraph for revision B, with the remaining reads and why their indexes stay below 60
+     - Text only. The tag index checker stays bound in the second build

@@ -462,7 +462,7 @@ specification yet.
      - Keep the row registers in a placement region of the spine at each row's height, made by query in the placement script, and check the congestion that they add at the street mouths (runs 12 to 14). Otherwise drop the geometric claims and give the stage's timing from the layout. The edge tables should name a place only where the flow holds it
      - Open. Distance from each row register to its read registers on revision B's first placement
    * - B2
-     - The section budgets the row stage by its distance from the read registers, but the path that limits the stage starts at the bank select register. In release 1.1's final database the worst path into the street registers runs from ``xor_stage_bank_q[35]`` (bank 11) through the select's buffer tree (2.7 ns) to 64 NAND2 gates and one XOR2 (0.95 ns) into ``street_xor_q[332]``, with +0.94 ns at the slow corner. The flow's report after detailed routing had +0.24 ns on a path of the same shape. Revision B puts a second XOR2 level behind the same select tree and adds up to about 150 um, which takes most or all of that slack, and the section gives no figure for it
+     - The section budgets the row stage by its distance from the read registers, but the path that limits the stage starts at the bank select register. In release 1.1's final database the worst path into the street registers runs from ``xor_stage_bank_q[35]`` (bank 11) through the select's buffer tree (2.7 ns) to 64 NAND2 gates and one XOR2 (0.95 ns) into ``street_xor_q[332]``, with +0.94 ns at the slow corner. The flow's report after detailed routing had +0.24 ns on a path of the same shape. Revision B puts a second XOR level behind the same select tree (its synthesized netlist has NAND2, XNOR2 and XOR2 before each row register) and adds up to about 150 um, which takes most or all of that slack, and the section gives no figure for it
      - moderate
      - Give the row stage a budget table like that of the lock lookup, from these paths. To keep margin without a cycle, duplicate each bank's last select register (four copies of 16 loads, 36 registers more than now), which shortens the select tree that took 2.7 ns
      - Open. Setup on the ``row_xor_q`` endpoints in revision B's first routed layout

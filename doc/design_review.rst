@@ -402,7 +402,8 @@ Revision B review
 
 Revision B was reviewed on the specification before any layout of it. We
 read the requirements, the section Revision B (Where the area is, Stripe
-buffer and XOR engine, and the draft of Dispatcher at commit 0bc65c2) and
+buffer and XOR engine, and the draft of Dispatcher at commit 0bc65c2, read
+again at 3f41c27 with the same statements) and
 the sections that it changes: Row operations, Lock table, Slots and the
 reserve, Member commands and their ends, Host data phases, the data path
 sections, Fixed latencies and Floorplan. Of the interface specification we

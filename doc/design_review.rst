@@ -403,14 +403,14 @@ Revision B review
 Revision B was reviewed on the specification before any layout of it. We
 read the requirements, the section Revision B (Where the area is, Stripe
 buffer and XOR engine, and the draft of Dispatcher at commit 0bc65c2, read
-again at 3f41c27 with the same statements) and
-the sections that it changes: Row operations, Lock table, Slots and the
-reserve, Member commands and their ends, Host data phases, the data path
-sections, Fixed latencies and Floorplan. Of the interface specification we
-read Registers, Resets and Ordering. Each claim was checked against the
-revision B RTL of the stripe buffer, the XOR engine, the bank wrapper, the
-lock table and the dispatcher draft, and the path lengths and timing
-against release 1.1's final layout, the only one that exists.
+again at 3f41c27 with the same statements) and the sections that it
+changes: Row operations, Lock table, Slots and the reserve, Member commands
+and their ends, Host data phases, the data path sections, Fixed latencies
+and Floorplan. Of the interface specification we read Registers, Resets and
+Ordering. Each claim was checked against the revision B RTL of the stripe
+buffer, the XOR engine, the bank wrapper, the lock table and the dispatcher
+draft, and the path lengths and timing against release 1.1's final layout,
+the only one that exists.
 
 The following cases were worked through, cycle by cycle where the design
 adds a read, a gated load, a count in place of a sum or a moved register.

@@ -483,7 +483,9 @@ of them is used with an index of 60 or more:
   its DMA Setup set.
 
 Where these conditions do not hold, the value read is free and nothing
-depends on it. The second build of the testbench binds a checker into the
+depends on it. Revision B keeps three indexed reads of the tag arrays, and
+its synthesis warns only for ``tag_free``; the conditions above still bound
+them. The second build of the testbench binds a checker into the
 dispatcher that asserts these bounds in every ``clk`` cycle of the twelve
 runs.
 
@@ -1769,8 +1771,9 @@ changes remove stored copies and per-tag logic:
   and a start name only a tag in the state that they leave, so they need
   no state decode. The four states of a command on the drive
   (``T_SENT``, ``T_DATA_DUE``, ``T_DATA_SENT``, ``T_ABORTED``) take the
-  codes 0100 to 0111 and the six ends 1000 to 1101, so that each group
-  decodes from two bits.
+  codes 0100 to 0111, which decode from the two upper bits, and the six
+  ends 1000 to 1101, which need three because ``T_RESERVED`` (1110) and
+  ``T_WAIT_RESET`` (1111) share their upper two bits.
 * The admission check asks whether a member has none, one or two free
   tags, not how many. The slots that a plan needs are still summed per
   sector offset first. A sum over all 40 bits of each list kind in one
@@ -1845,14 +1848,16 @@ tag's owner:
      - The frame is offered to the drive port
 
 The read adds no cycle, because it overlaps the context read. It needs no
-stall or bypass either. A lock entry's row changes only after the entry is
-released and taken by a new operation. The dispatcher releases an entry
-only after it has freed every tag of the operation, and a tag is freed only
-from ``T_HELD`` or ``T_PARKED``. The LBA is used only when the tag is still
-in ``T_SENT`` or ``T_DATA_SENT`` in the cycle that the context word comes
-back, so its owner and the owner's entry are the ones latched at the fetch.
-The owner of a tag changes only when the sequencer takes it, which also
-needs a free tag.
+stall or bypass either. The lane holds one frame, so no second pick can
+replace ``tx_entry`` between a pick and its context word. The LBA is used
+only when the tag is still in ``T_SENT`` or ``T_DATA_SENT`` in the cycle that
+the context word comes back. A tag on the drive belongs to an operation that
+has not ended, because an operation ends only after each of its member
+commands has ended, so the entry latched at the fetch is still valid and its
+key is not rewritten. A free entry's key is rewritten in every cycle in
+which it is the next free entry, and a released entry's row is therefore
+never read. The owner of a tag changes only when the sequencer takes it,
+which needs a free tag.
 
 The lock pipeline itself (lookup, insert, release and the wake of a waiter)
 is unchanged, so its protocol model is unchanged too.

@@ -21,7 +21,7 @@ SIGNOFF_STEPS := signoff_command $(SIGNOFF_OWN)
 
 # One step: its log, and PASS or FAIL in a file of its name.
 define signoff_step
-if $(MAKE) --no-print-directory $(1) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) NETLIST_CPUS=$(SIGNOFF_NETLIST_CPUS) \
+if $(MAKE) -k --no-print-directory $(1) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) NETLIST_CPUS=$(SIGNOFF_NETLIST_CPUS) \
   > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_STEPS_DIR)/$(1); \
 echo "$$(cat $(SIGNOFF_STEPS_DIR)/$(1))  $(1)"
 endef

@@ -376,8 +376,9 @@ module dispatcher
     end
   end
 
-  // Descriptors are written before any engine reads them, so they need no reset. Each
-  // entry's 22 bits load on a clock gated by its insert, which saves a multiplexer per bit.
+  // Each entry's 22 descriptor bits load on a clock gated by its insert, which saves a
+  // multiplexer per bit. They are reset like every other register array, so that no
+  // reader of the RTL takes the array for a memory with 24 write clocks.
   for (genvar e = 0; e < E; e++) begin : gen_desc
     logic desc_clk;
 
@@ -388,13 +389,22 @@ module dispatcher
       .gated_clk   (desc_clk)
     );
 
-    always_ff @(posedge desc_clk) begin
-      desc_tag[e] <= new_tag;
-      desc_parity[e] <= new_parity;
-      desc_first[e] <= new_first;
-      desc_count[e] <= new_count;
-      desc_write[e] <= new_write;
-      desc_last[e] <= new_last;
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_tag[e] <= '0;
+        desc_parity[e] <= '0;
+        desc_first[e] <= '0;
+        desc_count[e] <= '0;
+        desc_write[e] <= 1'b0;
+        desc_last[e] <= 1'b0;
+      end else begin
+        desc_tag[e] <= new_tag;
+        desc_parity[e] <= new_parity;
+        desc_first[e] <= new_first;
+        desc_count[e] <= new_count;
+        desc_write[e] <= new_write;
+        desc_last[e] <= new_last;
+      end
     end
   end
 

@@ -94,13 +94,13 @@ module stripe_buffer_tb;
 
   // NEW REQUESTS
   // Link and SPI slots are drawn from banks 0 to 5 so that requests meet
-  // often. XOR source lane k uses bank k or k + 4, as distinct banks.
+  // often. XOR source lane k uses bank k, k + 4 or k + 8, as distinct banks.
   task automatic new_request(input int r);
     req_valid[r] <= ($urandom_range(0, 1) != 0);
     if (r >= REQ_XOR_RD0 && r < REQ_XOR_WR) begin
-      req_slot[r] <= 7'(((r - REQ_XOR_RD0) + 4 * $urandom_range(0, 1)) * 8 + $urandom_range(0, 7));
+      req_slot[r] <= 7'(((r - REQ_XOR_RD0) + 4 * $urandom_range(0, 2)) * 8 + $urandom_range(0, 7));
     end else if (r == REQ_XOR_WR) begin
-      req_slot[r] <= 7'($urandom_range(0, 63));
+      req_slot[r] <= 7'($urandom_range(0, 95));
     end else begin
       req_slot[r] <= 7'($urandom_range(0, 47));
     end

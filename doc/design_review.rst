@@ -445,8 +445,7 @@ not kept: one whose row XOR leaves banks 8 to 11 out (seeds 1 to 4) and one
 that leaves bank 0 out (seed 1). The documents' parser (docutils 0.19) was
 run over the design specification. The design bench was not run on the
 changed copies, the protocol models were not run, and B1 and B2 rest on
-release 1.1's layout. The fixes below are proposed, and none is in the
-specification yet.
+release 1.1's layout. The last column says which fixes have been made.
 
 .. list-table::
    :header-rows: 1
@@ -471,29 +470,29 @@ specification yet.
      - The stripe buffer unit bench draws XOR source lane k from bank k or k + 4, so banks 8 to 11 are never XOR sources and the row registers of rows 1 and 2 never combine an east bank. A copy of the buffer whose row XOR leaves banks 8 to 11 out passes it (seeds 1 to 4, 260,887 checks each). A copy that leaves bank 0 out fails 325 checks at seed 1
      - minor
      - Draw each lane's bank from all twelve, distinct within one word, so that every row register combines sources from both columns and up to four banks at once
-     - Open. Both changed copies must fail the improved bench
+     - Fixed: the bench draws lane k from bank k, k + 4 or k + 8 and the XOR write from all 96 slots, and the copy without banks 8 to 11 fails 991 checks (``tests/unit/README.rst``)
    * - B4
      - The section says that the die shrinks at 52% but gives no outline, and the section Floorplan still derives its core (2,611 um), port bands (371 um) and north band (794 um) from release 1.0. The flow settings now take a core of 2,480 um from 1.30 mm2 of placed cells, which no section derives. Release 1.1 placed 1.70 mm2 of cells (52.8% of 6.82 mm2, less 1.90 mm2 of macros) for 1.253 mm2 synthesized, 1.36 times as much. Revision B synthesizes about 1.085 mm2 (release 1.1 less 0.140 in the dispatcher, 0.017 in the stripe buffer and 0.011 in the XOR engine), which places at about 1.47 mm2 and fills a 2,480 um core to 55%. At 52% the core is about 2,546 um
      - minor
      - Derive revision B's planned outline in the section from the synthesized area and release 1.1's ratio, give the band widths that follow, and keep the final sizing at RTL freeze from the placed layout
-     - Open. Size and utilization checks on revision B's first placement
+     - Fixed: the core is sized from revision B's own placement, 1.359 mm2 of cells and 1.902 mm2 of macros at 52%, 2,505 um (``scripts/core_size.py``), given in the section Revision B, Outline
    * - B5
      - The three tables of the section Where the area is give five widths for six columns. The documents' parser reports that the widths do not match the number of columns and leaves each table out of the built document. The section also refers to a section Cells by unit of revision B that does not exist
      - minor
      - Six widths in each table, and the section that is referred to written or the reference removed
-     - Open. A build of the documents that fails on a parser error
+     - Fixed: six widths, and the section Cells by unit of revision B written. No build of the documents runs in CI
    * - B6
      - The dispatcher draft says that the six ends, 1000 to 1101, decode from two bits. ``T_RESERVED`` (1110) and ``T_WAIT_RESET`` (1111) share bits 3 and 2 with ``T_END_TIMEOUT`` (1100) and ``T_END_SKIP`` (1101), so the ends need three bits (bit 3 set and bits 2 and 1 not both set). The RTL decodes the range and is right
      - minor
      - State that the commands on the drive decode from two bits (01) and the ends from three
-     - Text only
+     - Fixed in the text
    * - B7
      - The draft's argument for reading the row from the lock table rests on two statements that do not hold. A tag is also freed from ``T_RESERVED``. A timed-out read of member 2 goes to ``T_RESERVED``, its row reruns as a degraded read and ends, its list is given back, and the entry is released while the tag still names it as owner. ``MEMBER_RESET_DONE`` then frees the tag, and while member 2 is failed a new operation can take it from ``T_RESERVED``. A released entry's row also changes in every cycle in which it is the table's next free entry, whether or not an operation is inserted
      - minor
      - Restate the argument. Only a pick moves a tag into ``T_SENT`` or ``T_DATA_SENT``, and no pick is made between a pick and the return of its context word, so a tag that is still sent then has been sent since its pick. Its owner is unchanged and still counts the command, so its entry has not been released
-     - Text only. The twelve runs with both inner checkers pass on the dispatcher draft
+     - Fixed in the text. The twelve runs with both inner checkers pass on the dispatcher
    * - B8
      - The section Member commands and their ends says that synthesis warns of 21 reads of the 60-entry tag arrays that can pass the end, and explains each by the end pick, the DMA Setup and the start of read data. In the draft these events reach the tags as one-hot vectors, in which a drive tag of 12 or more selects nothing, and only three indexed reads remain (``tag_owner`` and ``tag_new_list`` at ``tx_tag``, ``tag_new_list`` at ``seq_tag``). The draft's synthesis names ``tag_free`` alone among the tag arrays in its index warnings, where release 1.1's named five. The paragraph describes release 1.1
      - minor
      - Rewrite the paragraph for revision B, with the remaining reads and why their indexes stay below 60
-     - Text only. The tag index checker stays bound in the second build
+     - Fixed in the text (a sentence on revision B's three reads). The tag index checker stays bound in the second build

@@ -2214,3 +2214,23 @@ context SRAM leaves two bits of each tag's word and four rows free, and its
 one port already serves five clients, so it can take little of that state.
 A register file built of flip-flops saves only its read multiplexers. The goals that this leaves open
 are listed with the first full pass's figures in its run record.
+
+Outline
+~~~~~~~
+
+The core is sized for 52% of revision B's own placement, as release 1.0's
+was at its freeze. ``scripts/core_size.py`` read the placed layout of this
+RTL (commit ec3ac50, before clock trees and routing): 1.359 mm2 of standard
+cells beside the 1.902 mm2 of macros, which need a core of 6.278 mm2 at
+52%, 2,505 um square on the site and row grid. With the pad ring, the ring
+gap and the seal ring as in release 1.1 (361 um each side) the die is
+3,227 um square, 10.41 mm2, against 11.10 mm2 in release 1.1 and the
+specification's goal of at most 10.30 mm2. The floorplan scripts derive the
+bank block, the bands, the grid, the trunks and the ``lclk`` feeders from
+this outline. The bank block keeps its size, so the cut falls on the north
+band and on the port bands beside the bank columns.
+
+The first full pass (run 19) placed 86,701 instances, cells and macros
+without fill, decap and the pad ring, at 53.9% of the core. That count
+replaces release 1.0's 103,558 as the plan that the size check holds the
+layout to.

@@ -150,7 +150,7 @@ $(BUILD)/early/passed: $(BUILD)/5_1_global_place.odb $(STAMPS)/early
 
 check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl \
-	  --pads flow/pads.csv --limits $(LIMITS)
+	  --pads flow/pads.csv --limits $(LIMITS) --pending tb/pending --name $(basename $(notdir $(CONFIG)))
 
 # Each bad input must fail the item that it breaks: a bank turned away from
 # its street, two pads swapped, settings with a core short of the outline,

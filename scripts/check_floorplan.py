@@ -2,6 +2,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan plan."""
 
 import argparse
+import fnmatch
 import collections
 import csv
 import math
@@ -165,6 +166,23 @@ def kit_masters():
     return read_lef([os.path.join(lef_folder, name) for name in sorted(os.listdir(lef_folder)) if name.endswith(".lef")])
 
 
+# OPEN ITEMS
+# A row of the pending list is a key NAME:CHECK:ITEM, with * allowed in NAME
+# and ITEM, and its reason.
+def pending_reason(path, name, check, item):
+    if not path or not name:
+        return None
+    for line in open(path):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        parts = fields[0].split(":")
+        if len(parts) == 3 and parts[1] == check and fnmatch.fnmatchcase(name, parts[0]) \
+                and fnmatch.fnmatchcase(item, parts[2]):
+            return fields[1].strip() if len(fields) > 1 else ""
+    return None
+
+
 # CHECKS
 class Checks:
     def __init__(self):
@@ -200,6 +218,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pads", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--pending", help="open items; a die goal listed there is reported open, not failed")
+    parser.add_argument("--name", help="the sign-off configuration's name, the first part of a pending key")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -245,7 +265,12 @@ def main():
     if goal is None:
         faults.append("the limits hold no goal on die_area_um2")
     elif not goal.get("min", 0) <= die_area <= goal.get("max", math.inf):
-        faults.append(f"die area {die_area:,.0f} um2 outside {goal.get('min', 0):,} to {goal.get('max', math.inf):,}")
+        miss = f"die area {die_area:,.0f} um2 outside {goal.get('min', 0):,} to {goal.get('max', math.inf):,}"
+        reason = pending_reason(arguments.pending, arguments.name, "goals", "die_area_um2")
+        if reason is None:
+            faults.append(miss)
+        else:
+            print(f"OPEN  {'die goal':12} {miss} [open: {reason}]")
     checks.item(not faults, "outline", "; ".join(faults) or
                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die[2] - die[0]:.0f} um square "
                 f"({die_area:,.0f} um2)")

@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its runs on the
-layouts of run 17 (``starling``, release 1.0) and run 18 (``starling_eco1``,
-release 1.1). Timing is at the slow corner
+layouts of run 17 (``starling``, release 1.0), run 18 (``starling_eco1``,
+release 1.1) and run 20 (``starling_b``, revision B's first full pass). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -222,6 +222,26 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean; LVS 25 of 25
      - 78,897 / 105,818
      - 52.8%
+   * - :doc:`r19_revision_b_first_pass` (run 19)
+     - ec3ac50, clean clone
+     - revision B to GDS, ``make signoff``
+     - +0.089 (sign-off)
+     - 0
+     - +0.0015 (sign-off)
+     - 25,741 tracks over adjusted capacity only, 142% peak
+     - 0 router; deck clean; LVS 25 of 25
+     - 61,654 / 86,701
+     - 53.9%
+   * - :doc:`r19_revision_b_first_pass` (run 20)
+     - 535dfa4, clean clone
+     - revision B to GDS, ``make signoff``
+     - -0.123 (sign-off, 17 outputs)
+     - -1.823 (outputs)
+     - -0.146 (sign-off, shift)
+     - 25,522 tracks over adjusted capacity only, 145% peak
+     - 0 router; deck clean; LVS see record
+     - 61,492 / 87,159
+     - 54.1%
 
 RTL freeze
 ----------

@@ -9,60 +9,70 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 18](doc/layout_routed.png)
+![Floorplan view of run 20](doc/layout_routed.png)
 
-*Run 18 (clean `make signoff` of d41d175, release 1.1: the layout of
-release 1.0 with the functional ECO): the pad ring, the twelve banks in two
-columns about the spine, the two context SRAMs at the north edge and the
-placement density of the standard cells, with wires and the power mesh left
-out.*
+*Run 20 (clean `make signoff` of 535dfa4, revision B's first full pass on
+its 2,505 um core): the pad ring, the twelve banks in two columns about the
+spine, the two context SRAMs at the north edge and the placement density
+of the standard cells, with wires and the power mesh left out.*
 
 ## Status
 
-**Revision B is in work at this commit.** `HEAD` builds revision B (the
-coming release 2.0): release 1.1's function, register interface, ports,
-pads, clocks, modes and macros with less logic in the dispatcher and the
-stripe buffer, on a smaller die (section Revision B of the design
-specification). Its configuration is `signoff/starling_b.toml`; its open
-items stand in `tb/pending`. Release 1.1's register-file change now sits in
-`rtl/` and its bench cases in `tb/`, which is the locked design bench.
-Release 1.1 (commit 4b85509) and release 1.0 (commit 3f90ad5) are built and
-signed off from their own commits with `make signoff`. The signed-off
-release is release 1.1, described below.
+**Revision B is in work and not signed off.** `HEAD` builds revision B,
+the coming release 2.0: release 1.1's function, register interface, pins,
+clocks, modes and macros with less logic, on a smaller die (design
+specification, section Revision B). Its configuration is
+`signoff/starling_b.toml`, and its open items stand in `tb/pending`. The
+dispatcher, the stripe buffer, the XOR engine, the link ports and the
+completion unit were rebuilt, each cycle-exact at its ports, and the locked
+design bench passes all twelve runs on them unchanged. Synthesis fell from
+78,897 to 61,524 cells and from 1.253 to 1.062 mm2. The first full pass,
+runs 19 and 20 (`make signoff` in clean clones of ec3ac50 and 535dfa4),
+reached GDS with seal ring and fill on a core of 2,505 um (die 3,227 um,
+10.41 mm2), with DRC, LVS, equivalence, the netlist simulations, the
+crossings and the drop and current checks passing. Open:
+
+* The area goals are missed: 61,654 synthesized cells against 60,000,
+  1.485 mm2 of standard cells in the final layout against 1.30 mm2, and a
+  die of 10.41 mm2 against 10.30 mm2. Power (60.8 mW) and the workload's
+  energy (25.3 uJ) meet theirs. The rebuild keeps every register that holds
+  state, and registers are 0.61 mm2 of the 1.06 mm2 at synthesis.
+* Run 20's `lclk` tree put the port registers 0.905 ns apart (at most
+  0.6), so 17 transmit outputs miss setup by up to 0.123 ns. Run 19, with
+  the same flow and 528 fewer reset loads, met them (+0.089 ns, -0.005 ns
+  at the package pins). Run 20 also misses shift-mode hold at one
+  synchronizer (-0.146 ns) and the slew of the `test_mode` pad's net.
+* Mutants: 25 of 30 of the whole draw (at least 85%) and 85.0% of the
+  control draw in run 20.
+* The RTL of revision B is not frozen, because the goals are not met.
+
+The run record is `runs/r19_revision_b_first_pass.rst`. Release 1.1
+(commit 4b85509) and release 1.0 (commit 3f90ad5) are built and signed off
+from their own commits with `make signoff`. The signed-off release is
+release 1.1, described below with the figures of its run 18.
 
 The design is **signed off: release 1.1**. Run 18, `make signoff` from a
 clean clone of d41d175 beside the locked limits, built release 1.0 and the
 ECO to GDS and gave SIGNOFF PASS on `starling_eco1` (30 checks passed,
 nothing pending) with every own check passing on the ECO's layout and
 netlist, and `signoff run --release` on the same build gave SIGNOFF PASS (31 checks, the record check included).
-The release commit is the one that carries this README; it adds only
-documents, the figures that run 18 recorded (`runs/signoff.csv`) and the
-floorplan picture to d41d175. Still open, without a bar that fails: the
+The release commit is 4b85509; it adds only documents, the figures that
+run 18 recorded (`runs/signoff.csv`) and the floorplan picture to d41d175. Still open, without a bar that fails: the
 testbench takes about 45 s on an idle machine against sign-off's 40 s
 guide, the control mutants are caught at exactly the bar (14 of 20), hold
 keeps +0.0094 ns, and the transmit outputs keep +0.103 ns at sign-off
 (+0.037 ns at the package pins), all as in release 1.0 but for the
 testbench. The run record is `runs/r18_release_1_1.rst`.
 
-Release 1.1 changes the register file only. A `CONFIG` write now takes a
-new member count only inside the datapath reset with both ports stopped,
+Release 1.1 changes the register file only. A `CONFIG` write takes a new
+member count only inside the datapath reset with both ports stopped,
 refuses a count outside 3 to 5, only adds failed members while the datapath
 runs, and the `CONTROL` write that starts the datapath reset or MBIST keeps
 both port resets (Starling-RB interface specification, sections Registers
-and Resets; integration notes, section Member count). The RTL and bench of
-release 1.0 stay frozen in `rtl/` and `tb/`. The change is a pair of
-patches in `eco/`, which `make` applies to a copy in `build/eco1/src`. The
-patched RTL is synthesized, the input cones of the 27 register inputs whose
-function changed are carried into release 1.0's final database (107 cone
-cells and two buffers of their repair added, 65 cells removed, no cell
-moved or resized), and the ECO stage places the
-new cells with every old one locked and routes incrementally with the
-trunks held (`mk/eco1.mk`, `flow/functional_eco.tcl`). Its sign-off
-configuration is `signoff/starling_eco1.toml`, which keeps release 1.0's
-ports, pins, outline, clock tree and placement as frozen and bounds the
-change by goals taken from the patch's cones. Release 1.0 is commit
-3f90ad5, whose `make signoff` still builds and signs off release 1.0
-(`signoff/starling.toml`).
+and Resets; integration notes, section Member count). At commit 4b85509
+the change is a pair of patches in `eco/`, carried into release 1.0's final
+database by a functional ECO and signed off with `signoff/starling_eco1.toml`.
+In revision B it sits in `rtl/` and `tb/`. The table gives release 1.1.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|

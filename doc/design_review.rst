@@ -460,12 +460,12 @@ release 1.1's layout. The last column says which fixes have been made.
      - The row registers are to stand in the spine between their two street mouths, which gives the bound of about 940 um and no path along a street and the spine in one cycle. Nothing in the flow places them there, and release 1.1's layout did not keep its street registers at their streets either. In its final database ``street_xor_q[136]`` (street 2, banks 4 and 5) stands at (2023, 849) um in the mouth of the east street of banks 6 and 7, and its input from bit 8 of bank 5's read register at (847, 1979) um runs 2,306 um along the street, the spine's height and its width. The registers of street 2 lie a median 1,692 um from their read registers, those of street 5 1,513 um
      - moderate
      - Keep the row registers in a placement region of the spine at each row's height, made by query in the placement script, and check the congestion that they add at the street mouths (runs 12 to 14). Otherwise drop the geometric claims and give the stage's timing from the layout. The edge tables should name a place only where the flow holds it
-     - Open. Distance from each row register to its read registers on revision B's first placement
+     - Open. Not measured on runs 19 and 20, whose row stage met setup
    * - B2
      - The section budgets the row stage by its distance from the read registers, but the path that limits the stage starts at the bank select register. In release 1.1's final database the worst path into the street registers runs from ``xor_stage_bank_q[35]`` (bank 11) through the select's buffer tree (2.7 ns) to 64 NAND2 gates and one XOR2 (0.95 ns) into ``street_xor_q[332]``, with +0.94 ns at the slow corner. The flow's report after detailed routing had +0.24 ns on a path of the same shape. Revision B puts a second XOR level behind the same select tree (its synthesized netlist has NAND2, XNOR2 and XOR2 before each row register) and adds up to about 150 um, which takes most or all of that slack, and the section gives no figure for it
      - moderate
      - Give the row stage a budget table like that of the lock lookup, from these paths. To keep margin without a cycle, duplicate each bank's last select register (four copies of 16 loads, 36 registers more than now), which shortens the select tree that took 2.7 ns
-     - Open. Setup on the ``row_xor_q`` endpoints in revision B's first routed layout
+     - Open. The first routed layouts (runs 19 and 20) met setup on every internal ``clk`` path at the slow corner, the row registers included (worst internal path +0.207 ns in run 19, in the dispatcher), but no budget table is written and the select registers are not duplicated
    * - B3
      - The stripe buffer unit bench draws XOR source lane k from bank k or k + 4, so banks 8 to 11 are never XOR sources and the row registers of rows 1 and 2 never combine an east bank. A copy of the buffer whose row XOR leaves banks 8 to 11 out passes it (seeds 1 to 4, 260,887 checks each). A copy that leaves bank 0 out fails 325 checks at seed 1
      - minor

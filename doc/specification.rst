@@ -2234,3 +2234,12 @@ The first full pass (run 19) placed 86,701 instances, cells and macros
 without fill, decap and the pad ring, at 53.9% of the core. That count
 replaces release 1.0's 103,558 as the plan that the size check holds the
 layout to.
+
+Revision B's RTL is not frozen. The first full pass misses the goals on
+synthesized cells (61,492 against 60,000), on the standard-cell area of the
+final layout (1.49 mm2 against 1.30 mm2) and on the die (10.41 mm2 against
+10.30 mm2), and the rebuild above has taken out what can go while each unit
+stays cycle-exact at its ports. Meeting them needs state moved out of
+flip-flops, with the read cycles, stalls and bypasses that brings, and that
+design has not been written. The outline above is therefore the first
+pass's and will be sized again at the freeze.

@@ -44,6 +44,8 @@ crossings and the drop and current checks passing. Open:
   synchronizer (-0.146 ns) and the slew of the `test_mode` pad's net.
 * Mutants: 25 of 30 of the whole draw (at least 85%) and 85.0% of the
   control draw in run 20.
+* The twelve runs of the design bench take 85 s alone on the machine,
+  against sign-off's guide of 40 s (release 1.1's RTL: 80 s).
 * The RTL of revision B is not frozen, because the goals are not met.
 
 The run record is `runs/r19_revision_b_first_pass.rst`. Release 1.1

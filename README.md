@@ -39,8 +39,8 @@ crossings and the drop and current checks passing. Open:
   state, and registers are 0.61 mm2 of the 1.06 mm2 at synthesis.
 * Run 20's `lclk` tree put the port registers 0.905 ns apart (at most
   0.6), so 17 transmit outputs miss setup by up to 0.123 ns. Run 19, with
-  the same flow and 528 fewer reset loads, met them (+0.089 ns, -0.005 ns
-  at the package pins). Run 20 also misses shift-mode hold at one
+  the same flow and 528 fewer reset loads, met sign-off's output timing
+  (+0.089 ns) and missed the package-pin budget by 0.005 ns. Run 20 also misses shift-mode hold at one
   synchronizer (-0.146 ns) and the slew of the `test_mode` pad's net.
 * Mutants: 25 of 30 of the whole draw (at least 85%) and 85.0% of the
   control draw in run 20.

@@ -1879,6 +1879,185 @@ added in a local copy, ``dispatcher_tb`` passed seeds 1 to 5 and
 ``lock_pipeline`` and ``stripe_lock_tight`` passed, and ``stripe_lock``
 timed out at 300 s on four threads, which is no pass.
 
+Per-event next state
+^^^^^^^^^^^^^^^^^^^^
+
+Every member tag and every lock entry computes its own next state from the
+events of the cycle. We examined the other form, in which the next state of
+an event is computed once from the value of the tag or entry that it names,
+read through one multiplexer in the same cycle, and each tag or entry keeps
+only a write select decoded from the event's index. We built prototypes of
+it before changing the RTL. None of them saves area, and the dispatcher
+stays as the subsections above describe it.
+
+The present figures come from ``make area``. For each prototype we
+synthesized the whole chip with release 1.1's script and settings and read
+the same tables. The unchanged RTL gives the same netlist byte for byte in
+this run, so the differences come from the prototypes alone. Every prototype
+passed the dispatcher unit bench (seed 1, 407,538 checks). Slacks are the
+synthesis estimate with ideal clocks, for the dispatcher synthesized alone,
+at the registers that the read feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 10 14 18 18
+
+   * - Structure
+     - Cells
+     - Registers
+     - Area (um2)
+     - Saving measured
+     - Path the change lengthens
+     - Decision
+   * - Member-tag state transitions
+     - 5,130
+     - 240
+     - 55,868
+     - None, the dispatcher grows by 415 cells
+     - From the tag states through a 60-way read into every tag state,
+       slack +0.15 ns becomes -0.22 ns
+     - Kept, most transitions name many tags
+   * - Member-tag ages and the timeout tick
+     - 1,407
+     - 210
+     - 20,378
+     - 56 cells, with 744 um2 more area
+     - None, slack +0.19 ns
+     - Kept, no saving
+   * - Member-tag flags
+     - 1,652
+     - 212
+     - 23,353
+     - Not built
+     - None
+     - Kept, already written through one-hot selects
+   * - Per-entry operation state
+     - 2,494
+     - 504
+     - 41,726
+     - None, the dispatcher grows by 319 cells and 8 registers
+     - From the entry indexes through 24-way reads into every entry's
+       stage, slack +2.68 ns becomes +2.21 ns
+     - Kept, three entries can move in one cycle
+   * - Row plan and slot fill, per sector offset
+     - 2,863
+     - 225
+     - 34,815
+     - Not built
+     - None
+     - Kept, every offset is needed in the same cycle
+   * - Command counts and member busy counts
+     - 2,327
+     - 166
+     - 28,489
+     - Not built
+     - None
+     - Kept, the command counts already share two adders
+   * - Member-tag owners
+     - 1,266
+     - 360
+     - 25,047
+     - Not built
+     - None
+     - Kept, written by the take alone
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Dispatcher (make area)
+     - Cells
+     - Registers
+     - Area (um2)
+     - Chip cells
+   * - As built
+     - 30,572
+     - 3,710
+     - 423,481
+     - 61,414
+   * - Tag state transitions per event
+     - 30,987
+     - 3,710
+     - 427,263
+     - 61,852
+   * - Tag ages as send stamps
+     - 30,516
+     - 3,713
+     - 424,225
+     - 61,571
+   * - Entry stage transitions per event
+     - 30,891
+     - 3,718
+     - 426,874
+     - 61,836
+
+A 4-bit read of one tag out of 60 costs 231 cells on its own, and of one
+entry out of 24 costs 92. The form pays only where a tag or entry now holds
+more logic than that for one event.
+
+**Member-tag states.** The events of a cycle are of two kinds:
+
+* Events that name one tag: the sequencer's take or release of a list, the
+  pick of a command or a Data FIS, the retry of a command frame with bad
+  status, a write DMA Setup, the end pick and a firmware abort.
+* Events that name many tags: a Set Device Bits names up to 12 tags of its
+  member by mask, a start of reads or writes moves up to one tag of each
+  member, a drive port reset ends every command on the drive, a member
+  failure or a member reset acts on all 12 tags of the member, and one
+  timeout tick can bring several tags to an age of 5.
+
+The second kind cannot be written through one select, and it holds most of
+the logic. Synthesized alone, the dispatcher has 28,648 cells. Without the
+ends, skips and returns of the second kind it lost 2,114 cells. Without the
+take, release, picks, retry, DMA Setup and end pick it lost 1,520, and at
+most 243 for any one of them (the end pick). Those events are already in
+the per-event form. Each is decoded once into a one-hot vector, its next
+state is a constant or a value computed once (``end_next``,
+``take_state``), and a tag adds only the conditions that it alone knows.
+
+The prototype moved those conditions of the take, the release, the retry,
+the DMA Setup and the Data FIS pick to one read per event. The take and the
+release check the state they leave. The retry, the DMA Setup and the Data
+FIS pick give way to an end of the command in the same cycle, as in release
+1.1 (a Data FIS pick of a tag that a Set Device Bits ends, say), and a DMA
+Setup also gives way to a retry of the same tag. The prototype therefore
+read each named tag's end condition as well as its state. The reads lie in
+front of the pick loop, which already sets the dispatcher's longest path.
+
+**Member-tag ages.** The age counts timeout ticks, an event of every tag.
+The prototype kept one 3-bit count of ticks and stored in each tag the
+count at its command's pick, so that a tag holds a write select and a
+compare instead of a counter. This is exact, because a tag leaves the
+states that count within two cycles of reaching an age of 5, long before
+the next tick, and returns to them only by a new pick. The compare costs
+what the counter did, and the 180 flip-flops stay.
+
+**Member-tag flags.** The write list, reissued and data bad flags are set
+and cleared by the take, the end pick, bad status on a frame and a bad
+read, each through a one-hot select with a value computed once. A start of
+writes clears the last two on several tags at once. No read would replace
+logic in the tags.
+
+**Per-entry operation state.** An entry's stage also moves with no event
+naming it. An entry in ``ST_READ`` or ``ST_WRITE`` moves on when its command
+count is zero, and one in ``ST_PHASE`` when its phase is marked done. These
+conditions follow from three events of the cycle before (a member command's
+end counted against its operation, a start or stage change by the
+sequencer, and the host phase's mark), which can name three different
+entries. The prototype read each of the three entries and wrote through
+three selects per entry. Where two of them name one entry they compute the
+same stage from the same values. The added reads outweigh the per-entry
+logic that they replace.
+
+**Row plan.** The admission summary counts the slots of every member and
+offset in the cycle after the plan, so all offsets are computed together
+and no event names one of them.
+
+**Counts and owners.** At most two events a cycle change a command count,
+and they already share two adders. The member busy counts change on many
+tags at once at a drive port reset. A tag's owner is written only by the
+take, with ``seq_entry`` through the take's select.
+
 Stripe buffer and XOR engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

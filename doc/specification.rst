@@ -1896,7 +1896,11 @@ the same tables. The unchanged RTL gives the same netlist byte for byte in
 this run, so the differences come from the prototypes alone. Every prototype
 passed the dispatcher unit bench (seed 1, 407,538 checks). Slacks are the
 synthesis estimate with ideal clocks, for the dispatcher synthesized alone,
-at the registers that the read feeds.
+at the registers that the read feeds. Note that these figures also move
+where the logic does not change. The tag states' slack was +0.46 ns with
+the entry stage prototype, and the units outside the dispatcher moved by up
+to 213 cells between the runs, so a difference of 56 cells is within the
+spread.
 
 .. list-table::
    :header-rows: 1

@@ -1892,15 +1892,16 @@ stays as the subsections above describe it.
 
 The present figures come from ``make area``. For each prototype we
 synthesized the whole chip with release 1.1's script and settings and read
-the same tables. The unchanged RTL gives the same netlist byte for byte in
-this run, so the differences come from the prototypes alone. Every prototype
-passed the dispatcher unit bench (seed 1, 407,538 checks). Slacks are the
-synthesis estimate with ideal clocks, for the dispatcher synthesized alone,
-at the registers that the read feeds. Note that these figures also move
-where the logic does not change. The tag states' slack was +0.46 ns with
-the entry stage prototype, and the units outside the dispatcher moved by up
-to 213 cells between the runs, so a difference of 56 cells is within the
-spread.
+the same tables. Synthesis of the unchanged RTL repeats its netlist byte
+for byte, so each difference below is caused by its prototype. It is not
+confined to the prototype's own logic, because a changed dispatcher also
+changes how synthesis builds the logic that did not change. The tag states'
+slack was +0.46 ns with the entry stage prototype, and the units outside the
+dispatcher moved by up to 213 cells between the runs, so a difference of 56
+cells is within that spread. Every prototype passed the dispatcher unit
+bench (seed 1, 407,538 checks). Slacks are the synthesis estimate with
+ideal clocks, for the dispatcher synthesized alone, at the registers that
+the read feeds.
 
 .. list-table::
    :header-rows: 1
@@ -1925,7 +1926,8 @@ spread.
      - 1,407
      - 210
      - 20,378
-     - 56 cells, with 744 um2 more area
+     - 56 cells by ``make area``, with 744 um2 more area, and 140 cells
+       more for the dispatcher alone
      - None, slack +0.19 ns
      - Kept, no saving
    * - Member-tag flags
@@ -1995,6 +1997,12 @@ spread.
      - 426,874
      - 61,836
 
+The row "As built" is ``make area`` on the synthesis of run 20's RTL,
+which the prototypes start from. The Dispatcher table above (30,640 cells)
+was read from the RTL before two unused free-tag flags were dropped, and
+the table in section Cells by unit of revision B (30,620 cells) from run
+19's RTL. Both were read by ``make area`` as well.
+
 A 4-bit read of one tag out of 60 costs 231 cells on its own, and of one
 entry out of 24 costs 92. The form pays only where a tag or entry now holds
 more logic than that for one event.
@@ -2029,12 +2037,18 @@ read each named tag's end condition as well as its state. The reads lie in
 front of the pick loop, which already sets the dispatcher's longest path.
 
 **Member-tag ages.** The age counts timeout ticks, an event of every tag.
-The prototype kept one 3-bit count of ticks and stored in each tag the
-count at its command's pick, so that a tag holds a write select and a
-compare instead of a counter. This is exact, because a tag leaves the
-states that count within two cycles of reaching an age of 5, long before
-the next tick, and returns to them only by a new pick. The compare costs
-what the counter did, and the 180 flip-flops stay.
+The prototype kept one 3-bit count of ticks and stored it in a tag at each
+of the three events that clear the tag's age in the RTL: the pick of its
+command FIS, the port's acceptance of the command frame (``tx_accept``) and
+the take. A tag then holds a write select and a compare instead of a
+counter. This is exact, because a tag leaves the states that count within
+two cycles of reaching an age of 5, long before the next tick, and returns
+to them only through one of those events. The compare costs what the
+counter did, and the 180 flip-flops stay. Synthesized alone, the dispatcher
+grows from 28,648 to 28,788 cells with the prototype, and its worst slack
+by the synthesis estimate goes from -0.32 ns (TNS -1.99 ns) to +0.13 ns
+(TNS 0). In the chip's synthesis ``make area`` gives 56 cells fewer. Neither
+figure is a saving beyond the spread, so the counters stay.
 
 **Member-tag flags.** The write list, reissued and data bad flags are set
 and cleared by the take, the end pick, bad status on a frame and a bad

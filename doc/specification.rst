@@ -1995,6 +1995,238 @@ also counted among its registers. In the layout every register becomes a
 scan flip-flop, so the 168 registers that the stripe buffer loses weigh
 about 30% more there than at synthesis.
 
+Registers at the bank pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank wrapper registers 64 bits of write data and 64 bits of read data
+at its macro's pins, 1,536 registers in the twelve banks. The crossbar has
+four writers (host write, drive write, SPI, XOR write) and four readers (host
+read, drive read, SPI, the XOR rows), so either stage would need only 256
+registers on the far side of the crossbar. We measured both stages on run
+20's layout and moved the write data stage. The read stage stays at the
+pins because the SRAM read cycle leaves no room for the crossbar's wires.
+
+**Write data ahead of the crossbar.** The stripe buffer registers the word
+of each writer (``write_data_q``, 4 x 64) and, for each bank, the one-hot
+select of the first writer that targets it (``write_select_q``, 12 x 4).
+The select is computed as before, so a reader that wins a bank still leaves
+the word of the first writer behind it on ``A_DIN``. The selected word
+goes through an AND-OR to the macro's data pins without a register in the
+wrapper (the wrapper's ``DATA_REGISTER`` parameter is 0 in the stripe
+buffer). Every ``A_DIN`` pin sees the same value on the same edge as with a
+register at the pins, including zero after reset and when no writer targets
+the bank. Address, controls, read data and the BIST compare keep their
+registers in the wrapper.
+
+The pipeline below counts ``clk`` edges after the request cycle, in which
+the grant is given (the XOR source reads together):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Link or SPI access
+     - XOR word
+   * - 1
+     - Address and controls registered at the pins, a write's word in
+       ``write_data_q`` and the bank's select in ``write_select_q``
+     - Address and controls registered at the pins
+   * - 2
+     - SRAM read, or SRAM write of the selected word (macro clock about
+       0.8 ns early)
+     - SRAM read
+   * - 3
+     - ``A_DOUT`` registered at the pins (``rdata``)
+     - ``A_DOUT`` registered at the pins
+   * - 4
+     - Response register of the reader, valid at the port
+     - Bank select and XOR of the row's four banks into ``row_xor_q``
+   * - 5
+     -
+     - XOR of the three row words into ``xor_data_q``, valid at the engine
+   * - 6
+     -
+     - Skid buffer entry, write request and grant
+   * - 7
+     -
+     - Word in ``write_data_q``, address and controls at the target bank's
+       pins
+   * - 8
+     -
+     - SRAM write
+
+The cycle counts that the move must keep are all unchanged: read data four
+cycles after the grant (``BUF_RD_LATENCY``, three cycles after ``req`` at a
+wrapper), the combined XOR word five cycles after the grant, and eight
+cycles from the read grant to the SRAM write.
+
+**Paths on run 20.** Worst setup slack at the slow corner, read from the
+placement (ideal clocks, estimated wires) and from the layout after the
+clock tree (propagated clocks, with the macro clocks early):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Placement (ns)
+     - After the tree (ns)
+   * - ``A_DOUT`` to the bank read register
+     - 1.28
+     - 1.52
+   * - Bank read register to the host read response
+     - 3.31
+     - 2.76
+   * - Bank read register to the drive read response
+     - 2.92
+     - 3.02
+   * - Bank read register to the SPI read response
+     - 3.79
+     - 3.19
+   * - Bank read register to ``row_xor_q``
+     - 3.65
+     - 2.95
+   * - Host port to the bank write data register
+     - 1.81
+     - 1.67
+   * - Drive port to the bank write data register
+     - 1.89
+     - 1.88
+   * - SPI to the bank write data register
+     - 1.80
+     - 1.70
+   * - XOR engine to the bank write data register
+     - 1.91
+     - 1.74
+   * - Write data register to ``A_DIN``
+     - 8.31
+     - 7.08
+   * - Address register to ``A_ADDR``
+     - 8.09
+     - 7.15
+   * - Control registers to ``A_MEN``, ``A_WEN`` and ``A_REN``
+     - 7.30
+     - 6.44
+
+The SRAM Liberty gives ``A_DIN`` a negative setup (-0.4 to -1.1 ns at the
+slow corner), which explains the large slack at the data pins. The -0.674 ns
+that the placement reports at ``A_DIN`` is hold under ideal clocks at the
+slow corner. The early macro clock clears it, and after the tree the worst
+hold at ``A_DIN`` is +0.05 ns at the fast corner.
+
+**Estimate.** Where a register between two paths is removed, the joined
+path's slack is the sum of the two slacks less 8.434 ns (the period less
+uncertainty), plus the removed register's clock to output and setup (0.30
+and 0.33 ns for a read register, 0.30 and 0.35 ns for a write data
+register). We paired the two paths bank by bank:
+
+* Write data: +2.46 ns at placement (bank 11) and +1.01 ns after the tree
+  (bank 10). This overstates the new path, which no longer holds the
+  request decode and the arbitration. These now end at ``write_select_q``,
+  and only the four-way AND-OR and the wire to the bank follow the new
+  registers. On today's worst path that part takes about 1.7 ns.
+* Read data: -3.60 ns at placement (bank 2 to the drive read response) and
+  -3.51 ns after the tree (bank 10 to the host read response). The return
+  wires have slack today and are buffered loosely, so we also took the
+  fastest long paths of the placement, 1.45 ns per mm with their logic. The
+  twelve pins of one bit span 1,084 um across the bank block and 1,253 um
+  up it, so one register lies at least 1,170 um from the farthest of them,
+  which takes about 1.7 ns. ``A_DOUT`` also slows by up to 0.15 ns at the
+  load limit of its Liberty (0.064 pF). After the read (6.81 ns) that
+  leaves about -0.6 ns at placement and -0.3 to +0.1 ns after the tree,
+  against +0.10 ns needed at sign-off after routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 18 10 10 14
+
+   * - Candidate
+     - Now (cells, registers, um2)
+     - Expected saving
+     - Path lengthened
+     - Slack now, placement (ns)
+     - Estimate after, placement (ns)
+     - Decision
+   * - Write data register ahead of the crossbar
+     - 4,055, 768, 69,244 (with the crossbar's write multiplexers)
+     - 464 registers (768 less 256 words and 48 select bits), about 0.029
+       mm2 as scan flip-flops
+     - Requester through the crossbar to ``A_DIN``
+     - 1.80 and 8.31
+     - +2.46 (+1.01 after the tree)
+     - Built, because the joined path keeps over 1 ns even in the
+       pessimistic estimate
+   * - Read registers at the readers
+     - 768, 768, 37,624 (return multiplexers 3,489 cells of reading logic)
+     - 512 registers (768 less 192 reader registers and a 64-bit stage
+       after the spine XOR), about 0.033 mm2
+     - ``A_DOUT`` through the return multiplexers to each reader and row
+       register
+     - 1.28 and 2.92
+     - -3.60 (about -0.6 at best)
+     - Not built, because the read leaves 1.27 ns at placement and the
+       shortest return needs about 1.9 ns
+
+Cells and area are those of ``make area`` on the synthesis of the RTL
+before the move, and each register is counted at 63.5 um2 in the layout.
+
+**Row stage.** The row register's worst path at placement starts at the
+bank select register, not at the read data. Its stages at the slow corner
+(run 20, with 5% derate), beside the worst path from the read data into the
+same register (``row_xor_q[152]``, bank 11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Stage
+     - Select path (ns)
+     - Data path (ns)
+   * - Clock to output (``xor_stage_bank_q[34]``, or ``rdata``)
+     - 0.70
+     - 0.69
+   * - Fan-out to the row's 64 bit gates (seven buffers, or one)
+     - 2.76
+     - 0.97
+   * - Bank select (NAND2)
+     - 0.15
+     - 0.47
+   * - First XOR level (XNOR2)
+     - 0.81
+     - 0.81
+   * - Second XOR level (XOR2)
+     - 0.42
+     - 0.42
+   * - Repeater and wire to ``row_xor_q``
+     - 0.87
+     - 0.87
+   * - Setup
+     - 0.56
+     - 0.56
+   * - Sum
+     - 6.27
+     - 4.79
+   * - Available (8.695 less 0.261 uncertainty)
+     - 8.43
+     - 8.43
+   * - Slack at placement
+     - 2.16
+     - 3.65
+   * - Slack after the tree
+     - 2.00
+     - 2.95
+   * - Slack after routing, extracted wires
+     - 0.91
+     - 1.92
+
+The select's fan-out takes 2.8 ns at placement, and the first XOR level
+drives a long wire from a one-drive gate. After routing the worst select
+path (``xor_stage_bank_q[28]`` to ``row_xor_q[157]``) keeps 0.91 ns, of
+which the clock tree takes 0.76 ns as skew between the two registers. That
+is above the 0.10 ns that sign-off needs, so we keep one select register
+per bank. The move of the write data does not touch this stage.
+
 Link ports
 ~~~~~~~~~~
 

@@ -1,5 +1,7 @@
 // Stripe buffer bank: a 512x64 macro with registered pins, gated clock and BIST port.
-module sram_512x64 (
+module sram_512x64 #(
+  parameter bit DATA_REGISTER = 1'b1    // 0: wdata goes straight to A_DIN
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_rst_n,
@@ -8,7 +10,7 @@ module sram_512x64 (
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
+  input  logic [63:0] wdata,          // one cycle after req without DATA_REGISTER
   output logic [63:0] rdata,          // three cycles after req
 
   // BIST PORT
@@ -25,7 +27,7 @@ module sram_512x64 (
   logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
-  logic [63:0] din_q;
+  logic [63:0] macro_din;
   logic [63:0] dout;
   logic        macro_clk;
   logic        bist_active;
@@ -42,13 +44,31 @@ module sram_512x64 (
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      din_q <= '0;
     end else begin
       men_q <= req && !bist_active;
       wen_q <= write;
       ren_q <= !write;
-      din_q <= wdata;
     end
+  end
+
+  // WRITE DATA
+  // The stripe buffer registers its four writers ahead of the crossbar and
+  // passes the selected word here unregistered, which removes 64 registers
+  // from every bank.
+  if (DATA_REGISTER) begin : gen_data_register
+    logic [63:0] din_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        din_q <= '0;
+      end else begin
+        din_q <= wdata;
+      end
+    end
+
+    assign macro_din = din_q;
+  end else begin : gen_data_direct
+    assign macro_din = wdata;
   end
 
   // ADDRESS REGISTER
@@ -111,7 +131,7 @@ module sram_512x64 (
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
     .A_ADDR      (addr_q),
-    .A_DIN       (din_q),
+    .A_DIN       (macro_din),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),

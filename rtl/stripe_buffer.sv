@@ -62,6 +62,9 @@ module stripe_buffer
   logic [NUM_BANKS-1:0]             bank_req;
   logic [NUM_BANKS-1:0]             bank_write;
   logic [NUM_BANKS-1:0][8:0]        bank_addr;
+  logic [NUM_BANKS-1:0][NUM_WRITERS-1:0] write_select;
+  logic [NUM_BANKS-1:0][NUM_WRITERS-1:0] write_select_q;
+  logic [NUM_WRITERS-1:0][63:0]     write_data_q;
   logic [NUM_BANKS-1:0][63:0]       bank_wdata;
   logic [NUM_BANKS-1:0][63:0]       bank_rdata;
   logic                             response_valid [NUM_READERS];
@@ -175,35 +178,53 @@ module stripe_buffer
   // The first writer in ORDER that targets the bank gives the data, whether
   // or not it wins. A reader that wins leaves the macro's write enable low,
   // so the data pins are a don't-care then, and the select needs no reader.
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_write_data
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_write_select
     logic [NUM_WRITERS-1:0] writer_target;
-    logic [NUM_WRITERS-1:0] data_select;
-    logic [63:0]            data;
 
     for (genvar w = 0; w < NUM_WRITERS; w++) begin : gen_writer
       assign writer_target[w] = target[WRITERS[w]][b];
       if (w == 0) begin : gen_first
-        assign data_select[w] = writer_target[w];
+        assign write_select[b][w] = writer_target[w];
       end else begin : gen_rest
-        assign data_select[w] = writer_target[w] && !(|writer_target[w-1:0]);
+        assign write_select[b][w] = writer_target[w] && !(|writer_target[w-1:0]);
       end
     end
+  end
 
-    always_comb begin
-      data = '0;
+  // WRITE DATA REGISTERS
+  // The four writers' words and each bank's one-hot select are registered
+  // here, ahead of the crossbar, in place of a data register at each bank's
+  // pins. The macro sees the same word on the same edge, and the crossbar's
+  // wires to the banks move into the cycle that the data pins left almost
+  // empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_q <= '0;
+      write_select_q <= '0;
+    end else begin
       for (int w = 0; w < NUM_WRITERS; w++) begin
-        if (data_select[w]) begin
-          data = data | buf_req_wdata[WRITERS[w]];
+        write_data_q[w] <= buf_req_wdata[WRITERS[w]];
+      end
+      write_select_q <= write_select;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_wdata[b] = '0;
+      for (int w = 0; w < NUM_WRITERS; w++) begin
+        if (write_select_q[b][w]) begin
+          bank_wdata[b] = bank_wdata[b] | write_data_q[w];
         end
       end
     end
-
-    assign bank_wdata[b] = data;
   end
 
   // BANKS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
-    sram_512x64 u_bank (
+    sram_512x64 #(
+      .DATA_REGISTER (1'b0)
+    ) u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
       .bist_rst_n   (bist_rst_n),

@@ -31,8 +31,8 @@ module xor_latency_check #(
   longint   errors;
 
   // BANK PINS
-  // The banks' registered pins are read through the stripe buffer that this checker is bound
-  // into, so a stage added between the write grant and the macro counts against the bound.
+  // The banks' macro pins are read through the stripe buffer that this checker is bound into,
+  // so a stage added between the write grant and the macro counts against the bound.
   logic [BANKS-1:0]      bank_write;
   logic [BANKS-1:0][8:0] bank_address;
   logic [BANKS-1:0][63:0] bank_data;
@@ -40,7 +40,7 @@ module xor_latency_check #(
   for (genvar b = 0; b < BANKS; b++) begin : gen_pins
     assign bank_write[b] = gen_bank[b].u_bank.men_q && gen_bank[b].u_bank.wen_q;
     assign bank_address[b] = gen_bank[b].u_bank.addr_q;
-    assign bank_data[b] = gen_bank[b].u_bank.din_q;
+    assign bank_data[b] = gen_bank[b].u_bank.u_macro.A_DIN;
   end
 
   initial begin

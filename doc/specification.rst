@@ -2135,7 +2135,9 @@ register). We paired the two paths bank by bank:
   which takes about 1.7 ns. ``A_DOUT`` also slows by up to 0.15 ns at the
   load limit of its Liberty (0.064 pF). After the read (6.81 ns) that
   leaves about -0.6 ns at placement and -0.3 to +0.1 ns after the tree,
-  against +0.10 ns needed at sign-off after routing.
+  against +0.10 ns needed at sign-off after routing. On run 20 routing
+  took another 2.2 ns from the host read return (2.76 ns after the tree,
+  0.58 ns routed).
 
 .. list-table::
    :header-rows: 1
@@ -2170,6 +2172,84 @@ register). We paired the two paths bank by bank:
 
 Cells and area are those of ``make area`` on the synthesis of the RTL
 before the move, and each register is counted at 63.5 um2 in the layout.
+
+**Results.** We synthesized the moved stage with release 1.1's script and
+ran the flow to the clock tree in a build of its own. Run 20 stands for the
+RTL before the move (the same RTL and script).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Run 20
+     - Moved
+   * - Synthesized cells, chip (synthesis report)
+     - 61,524
+     - 61,383
+   * - Registers, chip (``make area``)
+     - 12,505
+     - 12,041
+   * - Stripe buffer by ``make area`` (cells, registers, um2)
+     - 12,454, 2,595, 225,142
+     - 12,025, 2,131, 200,335
+   * - Standard cells placed (mm2)
+     - 1.359
+     - 1.331
+   * - Standard cells after the tree (mm2)
+     - 1.442
+     - 1.397
+   * - Worst setup into ``A_DIN``, placement (ns)
+     - 8.31
+     - 3.23
+   * - Worst setup into ``A_DIN``, after the tree (ns)
+     - 7.08
+     - 2.72
+   * - Worst hold at ``A_DIN`` after the tree, fast corner (ns)
+     - 0.05
+     - 0.18
+   * - Worst ``clk`` setup of the chip, placement (ns)
+     - 0.674
+     - 0.393
+   * - Worst ``clk`` setup of the chip, after the tree (ns)
+     - 1.357
+     - 0.966
+
+* The worst new path runs from ``write_select_q[42]`` to bank 10's
+  ``A_DIN[36]`` (2.72 ns after the tree). The worst from a word register
+  runs 2,768 um from ``write_data_q[62]`` to bank 6 (2.76 ns). Paths into
+  the new registers keep 4.16 ns (select) and 5.91 ns (word) after the
+  tree. Routing took up to 1.3 ns from the requester paths into the old
+  write data registers on run 20, which these paths can lose and still
+  keep 1 ns or more.
+* The chip's worst ``clk`` paths lie in the dispatcher in both builds
+  (``used_banks`` at placement, ``seq_row`` after the tree). The stripe
+  buffer's own worst after the tree is 1.26 ns (``u_allocator``), against
+  1.46 ns on run 20.
+* Hold repair after the tree inserts 90 buffers against 481 on run 20,
+  because a path through the select to the data pins is long enough to
+  hold. After the tree the layout holds 1,989 cells fewer than run 20 (464
+  registers, 495 clock buffers, 283 repair buffers and the rest in logic).
+* ``make area`` charges the AND-OR in front of ``A_DIN`` (3,302 cells,
+  29,813 um2) to the chip's top level, because it feeds macro pins and no
+  register. The stripe buffer's figures above include it.
+* The remaining goals are not met by this step alone. At 63.5 um2 a
+  register, the 464 registers bring the final layout's cells about
+  0.03 mm2 toward 1.30 mm2.
+
+**Checks.** The new and the release RTL of the stripe buffer ran side by
+side in one simulation. Every output of the unit and every pin of the
+twelve macros (``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``, ``A_REN``) was
+compared in every cycle from the first datapath reset, under the unit bench
+(seeds 1 to 4) and the twelve runs of the design bench (1,394,045 cycles
+and 71,908 bank writes), and no cycle differed. A copy whose XOR writer
+takes the SPI word at the data pins differed in 3,078 cycles of the
+degraded run, and the XOR latency checker, which now reads ``A_DIN`` at the
+macro, failed on the same copy. The design bench keeps its figures
+(``bench_cycles`` 51,738, 100 Mbps on the link), the fourteen runs of the
+extra bench pass under both checkers, and the eleven unit benches pass. The bank wrapper's own bench still runs the wrapper with its
+data register, which the chip no longer uses, so the wrapper without it is
+covered only through the stripe buffer's bench and the design bench.
 
 **Row stage.** The row register's worst path at placement starts at the
 bank select register, not at the read data. Its stages at the slow corner

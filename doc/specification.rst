@@ -2016,7 +2016,9 @@ wrapper (the wrapper's ``DATA_REGISTER`` parameter is 0 in the stripe
 buffer). Every ``A_DIN`` pin sees the same value on the same edge as with a
 register at the pins, including zero after reset and when no writer targets
 the bank. Address, controls, read data and the BIST compare keep their
-registers in the wrapper.
+registers in the wrapper. The sections SRAM read cycle and XOR pipeline
+still place the write data register at the pins, and in the stripe buffer
+it now stands here.
 
 The pipeline below counts ``clk`` edges after the request cycle, in which
 the grant is given (the XOR source reads together):

@@ -2176,8 +2176,10 @@ Cells and area are those of ``make area`` on the synthesis of the RTL
 before the move, and each register is counted at 63.5 um2 in the layout.
 
 **Results.** We synthesized the moved stage with release 1.1's script and
-ran the flow to the clock tree in a build of its own. Run 20 stands for the
-RTL before the move (the same RTL and script).
+ran the flow through routing and the router's ECO in a build of its own.
+Run 20 stands for the RTL before the move (the same RTL and script). Routed
+figures are read from the ECO stage with its extracted wires at the slow
+corner (hold at the worse corner), before the final stage and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -2201,33 +2203,60 @@ RTL before the move (the same RTL and script).
    * - Standard cells after the tree (mm2)
      - 1.442
      - 1.397
+   * - Standard cells after the ECO (mm2)
+     - 1.492
+     - 1.439
+   * - Global route wire length (m)
+     - 10.22
+     - 10.46
+   * - Gcells over capacity after global routing
+     - 8,327
+     - 10,908
    * - Worst setup into ``A_DIN``, placement (ns)
      - 8.31
      - 3.23
    * - Worst setup into ``A_DIN``, after the tree (ns)
      - 7.08
      - 2.72
+   * - Worst setup into ``A_DIN``, routed (ns)
+     - 6.46
+     - 0.48
    * - Worst hold at ``A_DIN`` after the tree, fast corner (ns)
      - 0.05
      - 0.18
+   * - Worst hold at ``A_DIN``, routed (ns)
+     - 0.019
+     - 0.064
    * - Worst ``clk`` setup of the chip, placement (ns)
      - 0.674
      - 0.393
    * - Worst ``clk`` setup of the chip, after the tree (ns)
      - 1.357
      - 0.966
+   * - Worst ``clk`` setup of the chip, routed (ns)
+     - 0.263
+     - 0.092
 
 * The worst new path runs from ``write_select_q[42]`` to bank 10's
   ``A_DIN[36]`` (2.72 ns after the tree). The worst from a word register
   runs 2,768 um from ``write_data_q[62]`` to bank 6 (2.76 ns). Paths into
   the new registers keep 4.16 ns (select) and 5.91 ns (word) after the
-  tree. Routing took up to 1.3 ns from the requester paths into the old
-  write data registers on run 20, which these paths can lose and still
-  keep 1 ns or more.
+  tree. Routing took 2.2 ns from them, more than the 1.3 ns it took from
+  the requester paths into the old registers on run 20. The routed worst
+  runs from ``write_data_q[233]`` to bank 11's ``A_DIN[41]`` with 0.48 ns,
+  and its register and first inverters (one-drive cells) each drive 0.1 to
+  0.3 pF of routed wire. The ECO left them so because the path meets.
 * The chip's worst ``clk`` paths lie in the dispatcher in both builds
-  (``used_banks`` at placement, ``seq_row`` after the tree). The stripe
-  buffer's own worst after the tree is 1.26 ns (``u_allocator``), against
-  1.46 ns on run 20.
+  (``used_banks`` at placement, ``seq_row`` after the tree,
+  ``tag_state[42][2]`` routed). The stripe buffer's own worst after the
+  tree is 1.26 ns (``u_allocator``), against 1.46 ns on run 20.
+* Routed, two paths keep less than the 0.10 ns that sign-off needs: the
+  dispatcher's ``tag_state[42][2]`` (0.092 ns) and the path from MBIST's
+  ``mbist_en`` through the address select into bank 1's ``addr_q[0]``
+  (0.093 ns, 0.564 ns on run 20 for the worst address register). Neither
+  changed in the RTL. Global routing found 31% more gcells over capacity,
+  and we have not shown how much of the address path's loss comes from
+  the new wires and how much from the layout's spread between runs.
 * Hold repair after the tree inserts 90 buffers against 481 on run 20,
   because a path through the select to the data pins is long enough to
   hold. After the tree the layout holds 1,989 cells fewer than run 20 (464
@@ -2235,9 +2264,10 @@ RTL before the move (the same RTL and script).
 * ``make area`` charges the AND-OR in front of ``A_DIN`` (3,302 cells,
   29,813 um2) to the chip's top level, because it feeds macro pins and no
   register. The stripe buffer's figures above include it.
-* The remaining goals are not met by this step alone. At 63.5 um2 a
-  register, the 464 registers bring the final layout's cells about
-  0.03 mm2 toward 1.30 mm2.
+* The remaining goals are not met by this step alone. The layout after the
+  ECO holds 0.052 mm2 less in standard cells than run 20's, of which the
+  464 registers make 0.029 mm2 as scan flip-flops, against the goal of
+  1.30 mm2.
 
 **Checks.** The new and the release RTL of the stripe buffer ran side by
 side in one simulation. Every output of the unit and every pin of the

@@ -2236,6 +2236,12 @@ corner (hold at the worse corner), before the final stage and sign-off.
    * - Worst ``clk`` setup of the chip, routed (ns)
      - 0.263
      - 0.092
+   * - Sign-off setup slack, all modes and corners (ns)
+     - -0.123
+     - 0.135
+   * - Sign-off hold slack, all modes and corners (ns)
+     - -0.146
+     - 0.030
 
 * The worst new path runs from ``write_select_q[42]`` to bank 10's
   ``A_DIN[36]`` (2.72 ns after the tree). The worst from a word register
@@ -2250,13 +2256,20 @@ corner (hold at the worse corner), before the final stage and sign-off.
   (``used_banks`` at placement, ``seq_row`` after the tree,
   ``tag_state[42][2]`` routed). The stripe buffer's own worst after the
   tree is 1.26 ns (``u_allocator``), against 1.46 ns on run 20.
-* Routed, two paths keep less than the 0.10 ns that sign-off needs: the
+* Routed, the ECO's own timing leaves two paths under 0.10 ns: the
   dispatcher's ``tag_state[42][2]`` (0.092 ns) and the path from MBIST's
   ``mbist_en`` through the address select into bank 1's ``addr_q[0]``
-  (0.093 ns, 0.564 ns on run 20 for the worst address register). Neither
-  changed in the RTL. Global routing found 31% more gcells over capacity,
-  and we have not shown how much of the address path's loss comes from
-  the new wires and how much from the layout's spread between runs.
+  (0.093 ns, against 0.564 ns for the worst address register on run 20).
+  Sign-off's timing of the final layout gives them 0.136 ns and 0.135 ns.
+  Neither path changed in the RTL. Global routing found 31% more gcells
+  over capacity, and we have not shown how much of the address path's
+  loss comes from the new wires and how much from the spread between
+  layouts.
+* Sign-off's slack and electrical checks pass every item on this layout.
+  They still report a failure, because three rows of the pending list
+  (link-port output setup, shift-mode hold and slew) now hold nothing that
+  fails. Those three items differ from run 20 by the layout alone, since
+  this change does not touch the ports or the scan path.
 * Hold repair after the tree inserts 90 buffers against 481 on run 20,
   because a path through the select to the data pins is long enough to
   hold. After the tree the layout holds 1,989 cells fewer than run 20 (464
@@ -2279,7 +2292,9 @@ takes the SPI word at the data pins differed in 3,078 cycles of the
 degraded run, and the XOR latency checker, which now reads ``A_DIN`` at the
 macro, failed on the same copy. The design bench keeps its figures
 (``bench_cycles`` 51,738, 100 Mbps on the link), the fourteen runs of the
-extra bench pass under both checkers, and the eleven unit benches pass. The bank wrapper's own bench still runs the wrapper with its
+extra bench pass under both checkers, and the eleven unit benches pass.
+The equivalence check proves the stitched netlist of this build equal to
+the RTL. The bank wrapper's own bench still runs the wrapper with its
 data register, which the chip no longer uses, so the wrapper without it is
 covered only through the stripe buffer's bench and the design bench.
 

@@ -1,7 +1,5 @@
-// Stripe buffer bank: a 512x64 macro with registered pins, gated clock and BIST port.
-module sram_512x64 #(
-  parameter bit DATA_REGISTER = 1'b1    // 0: wdata goes straight to A_DIN
-) (
+// Stripe buffer bank: a 512x64 macro with registered controls, gated clock and BIST port.
+module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_rst_n,
@@ -10,7 +8,7 @@ module sram_512x64 #(
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
-  input  logic [63:0] wdata,          // one cycle after req without DATA_REGISTER
+  input  logic [63:0] wdata,          // one cycle after req, straight to A_DIN
   output logic [63:0] rdata,          // three cycles after req
 
   // BIST PORT
@@ -27,7 +25,6 @@ module sram_512x64 #(
   logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
-  logic [63:0] macro_din;
   logic [63:0] dout;
   logic        macro_clk;
   logic        bist_active;
@@ -49,26 +46,6 @@ module sram_512x64 #(
       wen_q <= write;
       ren_q <= !write;
     end
-  end
-
-  // WRITE DATA
-  // The stripe buffer registers its four writers ahead of the crossbar and
-  // passes the selected word here unregistered, which removes 64 registers
-  // from every bank.
-  if (DATA_REGISTER) begin : gen_data_register
-    logic [63:0] din_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        din_q <= '0;
-      end else begin
-        din_q <= wdata;
-      end
-    end
-
-    assign macro_din = din_q;
-  end else begin : gen_data_direct
-    assign macro_din = wdata;
   end
 
   // ADDRESS REGISTER
@@ -131,7 +108,7 @@ module sram_512x64 #(
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
     .A_ADDR      (addr_q),
-    .A_DIN       (macro_din),
+    .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),

@@ -222,9 +222,7 @@ module stripe_buffer
 
   // BANKS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
-    sram_512x64 #(
-      .DATA_REGISTER (1'b0)
-    ) u_bank (
+    sram_512x64 u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
       .bist_rst_n   (bist_rst_n),

@@ -8,6 +8,7 @@ module sram_512x64_tb;
   logic        write = 1'b0;
   logic [8:0]  addr = '0;
   logic [63:0] wdata = '0;
+  logic [63:0] write_word = '0;
   logic [63:0] rdata;
   logic        bist_en = 1'b0;
   logic        bist_write = 1'b0;
@@ -45,6 +46,11 @@ module sram_512x64_tb;
     .bist_clear   (bist_clear),
     .bist_fail    (bist_fail)
   );
+
+  // WRITE WORD
+  // The stripe buffer registers the word ahead of its crossbar, so it reaches
+  // the wrapper one cycle after req and goes to A_DIN unregistered.
+  always @(posedge clk) wdata <= write_word;
 
   // ACCESS GUARD
   // Sampled at the macro clock: no enable may be high at the edge before or
@@ -88,7 +94,7 @@ module sram_512x64_tb;
     req <= 1'b1;
     write <= is_write;
     addr <= a;
-    wdata <= d;
+    write_word <= d;
     @(posedge clk);
     req <= 1'b0;
   endtask

@@ -71,6 +71,15 @@ def parse_netlist(path):
     return cells, ports_out, assigns
 
 
+def nets_of(value):
+    # Macro buses are connected by concatenation ({ a , b }), and each bit must
+    # reach the macro as a reader, or the logic that feeds only its pins falls
+    # through to the output ports.
+    if value.startswith("{") and value.endswith("}"):
+        return [net.strip() for net in value[1:-1].split(",") if net.strip()]
+    return [value]
+
+
 def group_of(name):
     name = re.sub(r"\$.*$", "", name)
     name = re.sub(r"\[\d+\]", "[*]", name)
@@ -107,11 +116,12 @@ def main():
     for idx, (ctype, name, pins) in enumerate(cells):
         if ctype not in outs and not SKIP.match(ctype):
             unknown.add(ctype)
-        for pin, net in pins.items():
-            if ctype in outs and pin in outs[ctype]:
-                driver[net] = idx
-            else:
-                readers[net].append(idx)
+        for pin, value in pins.items():
+            for net in nets_of(value):
+                if ctype in outs and pin in outs[ctype]:
+                    driver[net] = idx
+                else:
+                    readers[net].append(idx)
     if unknown:
         sys.exit("cells without a Liberty view: " + " ".join(sorted(unknown)))
 

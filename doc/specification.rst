@@ -612,7 +612,7 @@ bank's address register:
      - Stage
      - Place
    * - 0
-     - Address, data and controls registered at the macro pins
+     - Address and controls registered at the macro pins
      - Bank wrapper, street
    * - 1
      - SRAM read (macro clock about 0.8 ns early)
@@ -630,8 +630,9 @@ bank's address register:
      - Skid buffer entry, write request to the crossbar
      - Spine
    * - 6
-     - Write data and address registered at the target bank's pins
-     - Bank wrapper, street
+     - Write data registered in ``write_data_q`` ahead of the crossbar,
+       address and controls registered at the target bank's pins
+     - Stripe buffer and bank wrapper, street
    * - 7
      - SRAM write
      - Macro
@@ -719,9 +720,11 @@ SRAM read cycle
 
 The macros' clock to ``A_DOUT`` is about 6.4 ns at the slow corner (6.45 ns
 into a pin register). This figure rests on the SRAM Liberty and is an
-estimate. Every wrapper therefore registers address, data and controls at
-the macro pins and registers ``A_DOUT`` at the pins, and nothing else sits
-in that cycle.
+estimate. Every wrapper therefore registers address and controls at the
+macro pins and registers ``A_DOUT`` at the pins, and nothing else sits in
+that cycle. The twelve stripe buffer banks take their write data from
+registers ahead of the crossbar (section Registers at the bank pins), and
+the two context macros register it at the pins.
 
 =================================================  ========
 Read cycle, slow corner                            ns
@@ -746,6 +749,15 @@ In phase, hold repair would add about 2,100 delay cells (two on each of
 some 1,050 data, address and control pins of the 14 macros). We clock
 each macro about 0.8 ns ahead of its pin registers instead, with the bank's
 clock gate upstream of that point.
+
+The table below covers the pins that a pin register drives: address and
+controls of every macro and the data of the two context macros. The data
+pins of the twelve stripe buffer banks are driven through the write data
+crossbar from ``write_data_q`` and ``write_select_q``, which adds an AND-OR
+and the wire from the spine to the clock to output. Their hold was
+measured on the layout instead (section Registers at the bank pins). The
+worst ``A_DIN`` hold is +0.18 ns after the tree at the fast corner and
++0.064 ns routed.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +788,9 @@ The skew is made of buffer delays and shrinks with them at the fast
 corner (buffer delay fast over slow is about 0.45). Both corners keep a
 small positive slack, and hold repair covers what the extraction takes
 away. The early clock costs the paths into the macro 0.8 ns. Their setup
-need is at most about 1 ns (``A_MEN``, ``A_WEN``), and they keep about 6 ns.
+need is at most about 1 ns (``A_MEN``, ``A_WEN``). The paths from pin
+registers keep about 6 ns, and the paths through the write data crossbar
+into ``A_DIN`` keep +0.48 ns routed.
 The early clock must be at least 0.7 ns at the slow corner.
 
 Clocks, resets and modes
@@ -1887,7 +1901,9 @@ their ports cycle for cycle. The crossbar's requesters, priorities and
 combinational grant, read data four cycles after the grant, the combined
 XOR word five cycles after it, the credits and the skid buffer all stay as
 the sections Stripe buffer and crossbar, XOR pipeline and Skid buffer give
-them. Every bank wrapper keeps its pin registers and its BIST compare. We
+them. Every bank wrapper keeps its address, control and read registers at
+the pins and its BIST compare, and the write data register has moved
+ahead of the crossbar (section Registers at the bank pins). We
 remove registers and multiplexers that no timing path needs, and we give
 the wide multiplexers selects that come from registers.
 
@@ -1912,7 +1928,7 @@ because the link returns read every bank. The pipeline keeps its edges.
      - Stage
      - Place
    * - 0
-     - Address, data and controls registered at the macro pins
+     - Address and controls registered at the macro pins
      - Bank wrapper, street
    * - 1
      - SRAM read
@@ -1930,8 +1946,9 @@ because the link returns read every bank. The pipeline keeps its edges.
      - Skid buffer entry, write request to the crossbar
      - Spine
    * - 6
-     - Write data and address registered at the target bank's pins
-     - Bank wrapper, street
+     - Write data registered in ``write_data_q`` ahead of the crossbar,
+       address and controls registered at the target bank's pins
+     - Stripe buffer and bank wrapper, street
    * - 7
      - SRAM write
      - Macro
@@ -1944,12 +1961,12 @@ selects are flip-flops, and synthesis no longer builds it around a decoder.
 A response word is still zero in a cycle without a read.
 
 **Write data select.** The macro ignores ``A_DIN`` on a read, so a bank's
-write data register needs the right word only when a writer wins the bank.
-The select therefore looks at the four writers alone, in their order of
-priority (host write, drive write, SPI, XOR write), and no longer at the
-readers between them. When a reader wins a bank that a lower writer also
-asks for, the write data register takes that writer's word, and the macro
-does not use it. With no writer at the bank it still loads zero.
+data pins need the right word only when a writer wins the bank. The select
+therefore looks at the four writers alone, in their order of priority (host
+write, drive write, SPI, XOR write), and no longer at the readers between
+them. When a reader wins a bank that a lower writer also asks for,
+``A_DIN`` takes that writer's word, and the macro does not use it. With no
+writer at the bank it still takes zero.
 
 **Skid buffer and job queue.** The seven skid entries and the two job queue
 entries of the XOR engine are loaded through clock gates of their own
@@ -2012,13 +2029,10 @@ select of the first writer that targets it (``write_select_q``, 12 x 4).
 The select is computed as before, so a reader that wins a bank still leaves
 the word of the first writer behind it on ``A_DIN``. The selected word
 goes through an AND-OR to the macro's data pins without a register in the
-wrapper (the wrapper's ``DATA_REGISTER`` parameter is 0 in the stripe
-buffer). Every ``A_DIN`` pin sees the same value on the same edge as with a
+wrapper. Every ``A_DIN`` pin sees the same value on the same edge as with a
 register at the pins, including zero after reset and when no writer targets
 the bank. Address, controls, read data and the BIST compare keep their
-registers in the wrapper. The sections SRAM read cycle and XOR pipeline
-still place the write data register at the pins, and in the stripe buffer
-it now stands here.
+registers in the wrapper.
 
 The pipeline below counts ``clk`` edges after the request cycle, in which
 the grant is given (the XOR source reads together):
@@ -2169,7 +2183,7 @@ register). We paired the two paths bank by bank:
        register
      - 1.28 and 2.92
      - -3.60 (about -0.6 at best)
-     - Not built, because the read leaves 1.27 ns at placement and the
+     - Not built, because the read leaves 1.28 ns at placement and the
        shortest return needs about 1.9 ns
 
 Cells and area are those of ``make area`` on the synthesis of the RTL
@@ -2181,6 +2195,19 @@ Run 20 stands for the RTL before the move (the same RTL and script). Routed
 figures are read from the ECO stage with its extracted wires at the slow
 corner (hold at the worse corner), before the final stage and sign-off.
 
+The cell and register counts come from three sources, which count
+differently:
+
+* Synthesis's own report counts every instance of its netlist, the 14
+  macros and 95 pads included (61,524 and 61,383 cells). Its register
+  count holds flip-flops alone (12,184 and 11,720).
+* ``make area`` reads the same netlists and leaves the macros and pads out
+  (61,414 and 61,272 cells). It counts the 321 clock gates among the
+  registers, which gives 12,505 and 12,041.
+* Sign-off's size check reports a count of its own (``synth_cells``
+  61,492 and 12,184 registers on run 20), which differs from the synthesis
+  report of the same RTL. It was not run on the moved RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
@@ -2191,10 +2218,16 @@ corner (hold at the worse corner), before the final stage and sign-off.
    * - Synthesized cells, chip (synthesis report)
      - 61,524
      - 61,383
-   * - Registers, chip (``make area``)
+   * - Flip-flops, chip (synthesis report)
+     - 12,184
+     - 11,720
+   * - Cells, chip (``make area``)
+     - 61,414
+     - 61,272
+   * - Registers and clock gates, chip (``make area``)
      - 12,505
      - 12,041
-   * - Stripe buffer by ``make area`` (cells, registers, um2)
+   * - Stripe buffer (``make area``, cells, registers, um2)
      - 12,454, 2,595, 225,142
      - 12,025, 2,131, 200,335
    * - Standard cells placed (mm2)
@@ -2236,6 +2269,15 @@ corner (hold at the worse corner), before the final stage and sign-off.
    * - Worst ``clk`` setup of the chip, routed (ns)
      - 0.263
      - 0.092
+   * - Worst ``lclk`` setup, placement (ns)
+     - 1.368
+     - 1.055
+   * - Worst ``lclk`` setup, after the tree (ns)
+     - -0.033 (20 endpoints)
+     - -0.226 (2 endpoints)
+   * - Worst ``lclk`` setup, routed (ns)
+     - -0.114 (17 endpoints)
+     - 0.111
    * - Sign-off setup slack, all modes and corners (ns)
      - -0.123
      - 0.135
@@ -2247,24 +2289,14 @@ corner (hold at the worse corner), before the final stage and sign-off.
   ``A_DIN[36]`` (2.72 ns after the tree). The worst from a word register
   runs 2,768 um from ``write_data_q[62]`` to bank 6 (2.76 ns). Paths into
   the new registers keep 4.16 ns (select) and 5.91 ns (word) after the
-  tree. Routing took 2.2 ns from them, more than the 1.3 ns it took from
-  the requester paths into the old registers on run 20. The routed worst
-  runs from ``write_data_q[233]`` to bank 11's ``A_DIN[41]`` with 0.48 ns,
-  and its register and first inverters (one-drive cells) each drive 0.1 to
-  0.3 pF of routed wire. The ECO left them so because the path meets.
+  tree. The routed worst runs from ``write_data_q[233]`` to bank 11's
+  ``A_DIN[41]``, and its register and first inverters (one-drive cells)
+  each drive 0.1 to 0.3 pF of routed wire. The ECO left them so because
+  the path meets.
 * The chip's worst ``clk`` paths lie in the dispatcher in both builds
   (``used_banks`` at placement, ``seq_row`` after the tree,
   ``tag_state[42][2]`` routed). The stripe buffer's own worst after the
   tree is 1.26 ns (``u_allocator``), against 1.46 ns on run 20.
-* Routed, the ECO's own timing leaves two paths under 0.10 ns: the
-  dispatcher's ``tag_state[42][2]`` (0.092 ns) and the path from MBIST's
-  ``mbist_en`` through the address select into bank 1's ``addr_q[0]``
-  (0.093 ns, against 0.564 ns for the worst address register on run 20).
-  Sign-off's timing of the final layout gives them 0.136 ns and 0.135 ns.
-  Neither path changed in the RTL. Global routing found 31% more gcells
-  over capacity, and we have not shown how much of the address path's
-  loss comes from the new wires and how much from the spread between
-  layouts.
 * Sign-off's slack and electrical checks pass every item on this layout.
   They still report a failure, because three rows of the pending list
   (link-port output setup, shift-mode hold and slew) now hold nothing that
@@ -2274,13 +2306,38 @@ corner (hold at the worse corner), before the final stage and sign-off.
   because a path through the select to the data pins is long enough to
   hold. After the tree the layout holds 1,989 cells fewer than run 20 (464
   registers, 495 clock buffers, 283 repair buffers and the rest in logic).
-* ``make area`` charges the AND-OR in front of ``A_DIN`` (3,302 cells,
-  29,813 um2) to the chip's top level, because it feeds macro pins and no
-  register. The stripe buffer's figures above include it.
+* The AND-OR in front of ``A_DIN`` takes 3,302 cells (29,813 um2). ``make
+  area`` charges it to the stripe buffer, in one row with the word and
+  select registers (3,636 cells, 304 registers, 44,949 um2).
+* The ``lclk`` paths that miss after the tree run from the drive port's
+  ``tx_data_q`` to its ``drive_tx_data`` outputs, which this change does not
+  touch. Routed, ``lclk`` meets on this layout and misses on run 20's.
 * The remaining goals are not met by this step alone. The layout after the
   ECO holds 0.052 mm2 less in standard cells than run 20's, of which the
   464 registers make 0.029 mm2 as scan flip-flops, against the goal of
   1.30 mm2.
+
+**Open in the layout.** The following are recorded here and left to the
+flow:
+
+* Routing took 2.2 ns from the new paths into ``A_DIN``, which keep
+  +0.48 ns routed. On run 20 routing took 1.3 ns from the requester paths
+  into the old registers.
+* After the ECO the flow's own timing leaves two paths under the 0.10 ns
+  that sign-off needs: the dispatcher's ``tag_state[42][2]`` at +0.092 ns
+  and the path from MBIST's ``mbist_en`` through the address select into
+  bank 1's ``addr_q[0]`` at +0.093 ns (0.564 ns for the worst address
+  register on run 20). Sign-off's timing of the final layout reads them
+  at +0.136 and +0.135 ns. Neither path changed in the RTL.
+* Gcells over capacity after global routing rose from 8,327 to 10,908. We
+  have not shown how much of the address path's loss comes from the new
+  wires and how much from the spread between layouts.
+* The ``A_DIN`` pins run close to their slew limit of 0.60 ns. At
+  placement bank 3's ``A_DIN[23]`` sits at the limit. After the tree the
+  repair step warned that 13 ``A_DIN`` pins could go over the 0.357 ns it
+  aims at, the worst at 0.537 ns (bank 9, ``A_DIN[55]``). At global routing
+  before repair bank 4's ``A_DIN[62]`` reaches 0.66 ns. Repair cleared all
+  of them, and the routed layout has no slew fault at ``A_DIN``.
 
 **Checks.** The new and the release RTL of the stripe buffer ran side by
 side in one simulation. Every output of the unit and every pin of the
@@ -2294,9 +2351,11 @@ macro, failed on the same copy. The design bench keeps its figures
 (``bench_cycles`` 51,738, 100 Mbps on the link), the fourteen runs of the
 extra bench pass under both checkers, and the eleven unit benches pass.
 The equivalence check proves the stitched netlist of this build equal to
-the RTL. The bank wrapper's own bench still runs the wrapper with its
-data register, which the chip no longer uses, so the wrapper without it is
-covered only through the stripe buffer's bench and the design bench.
+the RTL. The bank wrapper has no data register any more, and its bench
+gives the write word one cycle after ``req`` as the stripe buffer does.
+The same bench fails 17 of its reads on a copy of the wrapper that keeps
+the data register. Synthesis of the RTL without that register gives the
+same netlist byte for byte (61,383 cells).
 
 **Row stage.** The row register's worst path at placement starts at the
 bank select register, not at the read data. Its stages at the slow corner
@@ -2339,13 +2398,17 @@ same register (``row_xor_q[152]``, bank 11):
      - 8.43
    * - Slack at placement
      - 2.16
-     - 3.65
+     - 3.645
    * - Slack after the tree
      - 2.00
      - 2.95
    * - Slack after routing, extracted wires
      - 0.91
      - 1.92
+
+The timing report gives the data path 3.645 ns of slack at placement. Its
+stages above are rounded to 0.01 ns, so they add up to 3.64 ns, and the
+paths table above rounds the same report to 3.65 ns.
 
 The select's fan-out takes 2.8 ns at placement, and the first XOR level
 drives a long wire from a one-drive gate. After routing the worst select

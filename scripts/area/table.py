@@ -44,7 +44,7 @@ STRUCTURES = {
         ("Link slot stages", r"u_\w+_slot\.\S+$"),
     ],
     "u_core.u_buffer": [
-        ("Write words, 4 x 64, bank selects, 12 x 4, and the crossbar into A_DIN", r"(write_data_q|write_select_q|gen_bank\.u_bank\.u_macro)$"),
+        ("Write data registers and the crossbar into A_DIN", r"(write_data_q|write_select_q|gen_bank\.u_bank\.(din_q|u_macro))$"),
         ("Bank read registers, 12 x 64, and the return muxes that read them", r"gen_bank\.u_bank\.rdata$"),
         ("Return stages to the link and SPI readers", r"gen_return\.\w+$"),
         ("XOR street and spine stages", r"(street_xor_q|xor_\w+)$"),

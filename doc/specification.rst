@@ -2308,7 +2308,9 @@ differently:
   registers, 495 clock buffers, 283 repair buffers and the rest in logic).
 * The AND-OR in front of ``A_DIN`` takes 3,302 cells (29,813 um2). ``make
   area`` charges it to the stripe buffer, in one row with the word and
-  select registers (3,636 cells, 304 registers, 44,949 um2).
+  select registers (3,636 cells, 304 registers, 44,949 um2). The same row
+  on run 20 holds the pin registers and their crossbar (4,055 cells, 768
+  registers, 69,244 um2).
 * The ``lclk`` paths that miss after the tree run from the drive port's
   ``tx_data_q`` to its ``drive_tx_data`` outputs, which this change does not
   touch. Routed, ``lclk`` meets on this layout and misses on run 20's.

@@ -612,7 +612,7 @@ bank's address register:
      - Stage
      - Place
    * - 0
-     - Address, data and controls registered at the macro pins
+     - Address and controls registered at the macro pins
      - Bank wrapper, street
    * - 1
      - SRAM read (macro clock about 0.8 ns early)
@@ -630,8 +630,9 @@ bank's address register:
      - Skid buffer entry, write request to the crossbar
      - Spine
    * - 6
-     - Write data and address registered at the target bank's pins
-     - Bank wrapper, street
+     - Write data registered in ``write_data_q`` ahead of the crossbar,
+       address and controls registered at the target bank's pins
+     - Stripe buffer and bank wrapper, street
    * - 7
      - SRAM write
      - Macro
@@ -719,9 +720,11 @@ SRAM read cycle
 
 The macros' clock to ``A_DOUT`` is about 6.4 ns at the slow corner (6.45 ns
 into a pin register). This figure rests on the SRAM Liberty and is an
-estimate. Every wrapper therefore registers address, data and controls at
-the macro pins and registers ``A_DOUT`` at the pins, and nothing else sits
-in that cycle.
+estimate. Every wrapper therefore registers address and controls at the
+macro pins and registers ``A_DOUT`` at the pins, and nothing else sits in
+that cycle. The twelve stripe buffer banks take their write data from
+registers ahead of the crossbar (section Registers at the bank pins), and
+the two context macros register it at the pins.
 
 =================================================  ========
 Read cycle, slow corner                            ns
@@ -746,6 +749,15 @@ In phase, hold repair would add about 2,100 delay cells (two on each of
 some 1,050 data, address and control pins of the 14 macros). We clock
 each macro about 0.8 ns ahead of its pin registers instead, with the bank's
 clock gate upstream of that point.
+
+The table below covers the pins that a pin register drives: address and
+controls of every macro and the data of the two context macros. The data
+pins of the twelve stripe buffer banks are driven through the write data
+crossbar from ``write_data_q`` and ``write_select_q``, which adds an AND-OR
+and the wire from the spine to the clock to output. Their hold was
+measured on the layout instead (section Registers at the bank pins). The
+worst ``A_DIN`` hold is +0.18 ns after the tree at the fast corner and
++0.064 ns routed.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +788,9 @@ The skew is made of buffer delays and shrinks with them at the fast
 corner (buffer delay fast over slow is about 0.45). Both corners keep a
 small positive slack, and hold repair covers what the extraction takes
 away. The early clock costs the paths into the macro 0.8 ns. Their setup
-need is at most about 1 ns (``A_MEN``, ``A_WEN``), and they keep about 6 ns.
+need is at most about 1 ns (``A_MEN``, ``A_WEN``). The paths from pin
+registers keep about 6 ns, and the paths through the write data crossbar
+into ``A_DIN`` keep +0.48 ns routed.
 The early clock must be at least 0.7 ns at the slow corner.
 
 Clocks, resets and modes
@@ -2084,7 +2098,9 @@ their ports cycle for cycle. The crossbar's requesters, priorities and
 combinational grant, read data four cycles after the grant, the combined
 XOR word five cycles after it, the credits and the skid buffer all stay as
 the sections Stripe buffer and crossbar, XOR pipeline and Skid buffer give
-them. Every bank wrapper keeps its pin registers and its BIST compare. We
+them. Every bank wrapper keeps its address, control and read registers at
+the pins and its BIST compare, and the write data register has moved
+ahead of the crossbar (section Registers at the bank pins). We
 remove registers and multiplexers that no timing path needs, and we give
 the wide multiplexers selects that come from registers.
 
@@ -2109,7 +2125,7 @@ because the link returns read every bank. The pipeline keeps its edges.
      - Stage
      - Place
    * - 0
-     - Address, data and controls registered at the macro pins
+     - Address and controls registered at the macro pins
      - Bank wrapper, street
    * - 1
      - SRAM read
@@ -2127,8 +2143,9 @@ because the link returns read every bank. The pipeline keeps its edges.
      - Skid buffer entry, write request to the crossbar
      - Spine
    * - 6
-     - Write data and address registered at the target bank's pins
-     - Bank wrapper, street
+     - Write data registered in ``write_data_q`` ahead of the crossbar,
+       address and controls registered at the target bank's pins
+     - Stripe buffer and bank wrapper, street
    * - 7
      - SRAM write
      - Macro
@@ -2141,12 +2158,12 @@ selects are flip-flops, and synthesis no longer builds it around a decoder.
 A response word is still zero in a cycle without a read.
 
 **Write data select.** The macro ignores ``A_DIN`` on a read, so a bank's
-write data register needs the right word only when a writer wins the bank.
-The select therefore looks at the four writers alone, in their order of
-priority (host write, drive write, SPI, XOR write), and no longer at the
-readers between them. When a reader wins a bank that a lower writer also
-asks for, the write data register takes that writer's word, and the macro
-does not use it. With no writer at the bank it still loads zero.
+data pins need the right word only when a writer wins the bank. The select
+therefore looks at the four writers alone, in their order of priority (host
+write, drive write, SPI, XOR write), and no longer at the readers between
+them. When a reader wins a bank that a lower writer also asks for,
+``A_DIN`` takes that writer's word, and the macro does not use it. With no
+writer at the bank it still takes zero.
 
 **Skid buffer and job queue.** The seven skid entries and the two job queue
 entries of the XOR engine are loaded through clock gates of their own
@@ -2191,6 +2208,413 @@ Cells include registers and the XOR engine's nine clock gates, which are
 also counted among its registers. In the layout every register becomes a
 scan flip-flop, so the 168 registers that the stripe buffer loses weigh
 about 30% more there than at synthesis.
+
+Registers at the bank pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank wrapper registers 64 bits of write data and 64 bits of read data
+at its macro's pins, 1,536 registers in the twelve banks. The crossbar has
+four writers (host write, drive write, SPI, XOR write) and four readers (host
+read, drive read, SPI, the XOR rows), so either stage would need only 256
+registers on the far side of the crossbar. We measured both stages on run
+20's layout and moved the write data stage. The read stage stays at the
+pins because the SRAM read cycle leaves no room for the crossbar's wires.
+
+**Write data ahead of the crossbar.** The stripe buffer registers the word
+of each writer (``write_data_q``, 4 x 64) and, for each bank, the one-hot
+select of the first writer that targets it (``write_select_q``, 12 x 4).
+The select is computed as before, so a reader that wins a bank still leaves
+the word of the first writer behind it on ``A_DIN``. The selected word
+goes through an AND-OR to the macro's data pins without a register in the
+wrapper. Every ``A_DIN`` pin sees the same value on the same edge as with a
+register at the pins, including zero after reset and when no writer targets
+the bank. Address, controls, read data and the BIST compare keep their
+registers in the wrapper.
+
+The pipeline below counts ``clk`` edges after the request cycle, in which
+the grant is given (the XOR source reads together):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Link or SPI access
+     - XOR word
+   * - 1
+     - Address and controls registered at the pins, a write's word in
+       ``write_data_q`` and the bank's select in ``write_select_q``
+     - Address and controls registered at the pins
+   * - 2
+     - SRAM read, or SRAM write of the selected word (macro clock about
+       0.8 ns early)
+     - SRAM read
+   * - 3
+     - ``A_DOUT`` registered at the pins (``rdata``)
+     - ``A_DOUT`` registered at the pins
+   * - 4
+     - Response register of the reader, valid at the port
+     - Bank select and XOR of the row's four banks into ``row_xor_q``
+   * - 5
+     -
+     - XOR of the three row words into ``xor_data_q``, valid at the engine
+   * - 6
+     -
+     - Skid buffer entry, write request and grant
+   * - 7
+     -
+     - Word in ``write_data_q``, address and controls at the target bank's
+       pins
+   * - 8
+     -
+     - SRAM write
+
+The cycle counts that the move must keep are all unchanged: read data four
+cycles after the grant (``BUF_RD_LATENCY``, three cycles after ``req`` at a
+wrapper), the combined XOR word five cycles after the grant, and eight
+cycles from the read grant to the SRAM write.
+
+**Paths on run 20.** Worst setup slack at the slow corner, read from the
+placement (ideal clocks, estimated wires) and from the layout after the
+clock tree (propagated clocks, with the macro clocks early):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Placement (ns)
+     - After the tree (ns)
+   * - ``A_DOUT`` to the bank read register
+     - 1.28
+     - 1.52
+   * - Bank read register to the host read response
+     - 3.31
+     - 2.76
+   * - Bank read register to the drive read response
+     - 2.92
+     - 3.02
+   * - Bank read register to the SPI read response
+     - 3.79
+     - 3.19
+   * - Bank read register to ``row_xor_q``
+     - 3.65
+     - 2.95
+   * - Host port to the bank write data register
+     - 1.81
+     - 1.67
+   * - Drive port to the bank write data register
+     - 1.89
+     - 1.88
+   * - SPI to the bank write data register
+     - 1.80
+     - 1.70
+   * - XOR engine to the bank write data register
+     - 1.91
+     - 1.74
+   * - Write data register to ``A_DIN``
+     - 8.31
+     - 7.08
+   * - Address register to ``A_ADDR``
+     - 8.09
+     - 7.15
+   * - Control registers to ``A_MEN``, ``A_WEN`` and ``A_REN``
+     - 7.30
+     - 6.44
+
+The SRAM Liberty gives ``A_DIN`` a negative setup (-0.4 to -1.1 ns at the
+slow corner), which explains the large slack at the data pins. The -0.674 ns
+that the placement reports at ``A_DIN`` is hold under ideal clocks at the
+slow corner. The early macro clock clears it, and after the tree the worst
+hold at ``A_DIN`` is +0.05 ns at the fast corner.
+
+**Estimate.** Where a register between two paths is removed, the joined
+path's slack is the sum of the two slacks less 8.434 ns (the period less
+uncertainty), plus the removed register's clock to output and setup (0.30
+and 0.33 ns for a read register, 0.30 and 0.35 ns for a write data
+register). We paired the two paths bank by bank:
+
+* Write data: +2.46 ns at placement (bank 11) and +1.01 ns after the tree
+  (bank 10). This overstates the new path, which no longer holds the
+  request decode and the arbitration. These now end at ``write_select_q``,
+  and only the four-way AND-OR and the wire to the bank follow the new
+  registers. On today's worst path that part takes about 1.7 ns.
+* Read data: -3.60 ns at placement (bank 2 to the drive read response) and
+  -3.51 ns after the tree (bank 10 to the host read response). The return
+  wires have slack today and are buffered loosely, so we also took the
+  fastest long paths of the placement, 1.45 ns per mm with their logic. The
+  twelve pins of one bit span 1,084 um across the bank block and 1,253 um
+  up it, so one register lies at least 1,170 um from the farthest of them,
+  which takes about 1.7 ns. ``A_DOUT`` also slows by up to 0.15 ns at the
+  load limit of its Liberty (0.064 pF). After the read (6.81 ns) that
+  leaves about -0.6 ns at placement and -0.3 to +0.1 ns after the tree,
+  against +0.10 ns needed at sign-off after routing. On run 20 routing
+  took another 2.2 ns from the host read return (2.76 ns after the tree,
+  0.58 ns routed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 18 10 10 14
+
+   * - Candidate
+     - Now (cells, registers, um2)
+     - Expected saving
+     - Path lengthened
+     - Slack now, placement (ns)
+     - Estimate after, placement (ns)
+     - Decision
+   * - Write data register ahead of the crossbar
+     - 4,055, 768, 69,244 (with the crossbar's write multiplexers)
+     - 464 registers (768 less 256 words and 48 select bits), about 0.029
+       mm2 as scan flip-flops
+     - Requester through the crossbar to ``A_DIN``
+     - 1.80 and 8.31
+     - +2.46 (+1.01 after the tree)
+     - Built, because the joined path keeps over 1 ns even in the
+       pessimistic estimate
+   * - Read registers at the readers
+     - 768, 768, 37,624 (return multiplexers 3,489 cells of reading logic)
+     - 512 registers (768 less 192 reader registers and a 64-bit stage
+       after the spine XOR), about 0.033 mm2
+     - ``A_DOUT`` through the return multiplexers to each reader and row
+       register
+     - 1.28 and 2.92
+     - -3.60 (about -0.6 at best)
+     - Not built, because the read leaves 1.28 ns at placement and the
+       shortest return needs about 1.9 ns
+
+Cells and area are those of ``make area`` on the synthesis of the RTL
+before the move, and each register is counted at 63.5 um2 in the layout.
+
+**Results.** We synthesized the moved stage with release 1.1's script and
+ran the flow through routing and the router's ECO in a build of its own.
+Run 20 stands for the RTL before the move (the same RTL and script). Routed
+figures are read from the ECO stage with its extracted wires at the slow
+corner (hold at the worse corner), before the final stage and sign-off.
+
+The cell and register counts come from three sources, which count
+differently:
+
+* Synthesis's own report counts every instance of its netlist, the 14
+  macros and 95 pads included (61,524 and 61,383 cells). Its register
+  count holds flip-flops alone (12,184 and 11,720).
+* ``make area`` reads the same netlists and leaves the macros and pads out
+  (61,414 and 61,272 cells). It counts the 321 clock gates among the
+  registers, which gives 12,505 and 12,041.
+* Sign-off's size check reports a count of its own (``synth_cells``
+  61,492 and 12,184 registers on run 20), which differs from the synthesis
+  report of the same RTL. It was not run on the moved RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Run 20
+     - Moved
+   * - Synthesized cells, chip (synthesis report)
+     - 61,524
+     - 61,383
+   * - Flip-flops, chip (synthesis report)
+     - 12,184
+     - 11,720
+   * - Cells, chip (``make area``)
+     - 61,414
+     - 61,272
+   * - Registers and clock gates, chip (``make area``)
+     - 12,505
+     - 12,041
+   * - Stripe buffer (``make area``, cells, registers, um2)
+     - 12,454, 2,595, 225,142
+     - 12,025, 2,131, 200,335
+   * - Standard cells placed (mm2)
+     - 1.359
+     - 1.331
+   * - Standard cells after the tree (mm2)
+     - 1.442
+     - 1.397
+   * - Standard cells after the ECO (mm2)
+     - 1.492
+     - 1.439
+   * - Global route wire length (m)
+     - 10.22
+     - 10.46
+   * - Gcells over capacity after global routing
+     - 8,327
+     - 10,908
+   * - Worst setup into ``A_DIN``, placement (ns)
+     - 8.31
+     - 3.23
+   * - Worst setup into ``A_DIN``, after the tree (ns)
+     - 7.08
+     - 2.72
+   * - Worst setup into ``A_DIN``, routed (ns)
+     - 6.46
+     - 0.48
+   * - Worst hold at ``A_DIN`` after the tree, fast corner (ns)
+     - 0.05
+     - 0.18
+   * - Worst hold at ``A_DIN``, routed (ns)
+     - 0.019
+     - 0.064
+   * - Worst ``clk`` setup of the chip, placement (ns)
+     - 0.674
+     - 0.393
+   * - Worst ``clk`` setup of the chip, after the tree (ns)
+     - 1.357
+     - 0.966
+   * - Worst ``clk`` setup of the chip, routed (ns)
+     - 0.263
+     - 0.092
+   * - Worst ``lclk`` setup, placement (ns)
+     - 1.368
+     - 1.055
+   * - Worst ``lclk`` setup, after the tree (ns)
+     - -0.033 (20 endpoints)
+     - -0.226 (2 endpoints)
+   * - Worst ``lclk`` setup, routed (ns)
+     - -0.114 (17 endpoints)
+     - 0.111
+   * - Sign-off setup slack, all modes and corners (ns)
+     - -0.123
+     - 0.135
+   * - Sign-off hold slack, all modes and corners (ns)
+     - -0.146
+     - 0.030
+
+* The worst new path runs from ``write_select_q[42]`` to bank 10's
+  ``A_DIN[36]`` (2.72 ns after the tree). The worst from a word register
+  runs 2,768 um from ``write_data_q[62]`` to bank 6 (2.76 ns). Paths into
+  the new registers keep 4.16 ns (select) and 5.91 ns (word) after the
+  tree. The routed worst runs from ``write_data_q[233]`` to bank 11's
+  ``A_DIN[41]``, and its register and first inverters (one-drive cells)
+  each drive 0.1 to 0.3 pF of routed wire. The ECO left them so because
+  the path meets.
+* The chip's worst ``clk`` paths lie in the dispatcher in both builds
+  (``used_banks`` at placement, ``seq_row`` after the tree,
+  ``tag_state[42][2]`` routed). The stripe buffer's own worst after the
+  tree is 1.26 ns (``u_allocator``), against 1.46 ns on run 20.
+* Sign-off's slack and electrical checks pass every item on this layout.
+  They still report a failure, because three rows of the pending list
+  (link-port output setup, shift-mode hold and slew) now hold nothing that
+  fails. Those three items differ from run 20 by the layout alone, since
+  this change does not touch the ports or the scan path.
+* Hold repair after the tree inserts 90 buffers against 481 on run 20,
+  because a path through the select to the data pins is long enough to
+  hold. After the tree the layout holds 1,989 cells fewer than run 20 (464
+  registers, 495 clock buffers, 283 repair buffers and the rest in logic).
+* The AND-OR in front of ``A_DIN`` takes 3,302 cells (29,813 um2). ``make
+  area`` charges it to the stripe buffer, in one row with the word and
+  select registers (3,636 cells, 304 registers, 44,949 um2). The same row
+  on run 20 holds the pin registers and their crossbar (4,055 cells, 768
+  registers, 69,244 um2).
+* The ``lclk`` paths that miss after the tree run from the drive port's
+  ``tx_data_q`` to its ``drive_tx_data`` outputs, which this change does not
+  touch. Routed, ``lclk`` meets on this layout and misses on run 20's.
+* The remaining goals are not met by this step alone. The layout after the
+  ECO holds 0.052 mm2 less in standard cells than run 20's, of which the
+  464 registers make 0.029 mm2 as scan flip-flops, against the goal of
+  1.30 mm2.
+
+**Open in the layout.** The following are recorded here and left to the
+flow:
+
+* Routing took 2.2 ns from the new paths into ``A_DIN``, which keep
+  +0.48 ns routed. On run 20 routing took 1.3 ns from the requester paths
+  into the old registers.
+* After the ECO the flow's own timing leaves two paths under the 0.10 ns
+  that sign-off needs: the dispatcher's ``tag_state[42][2]`` at +0.092 ns
+  and the path from MBIST's ``mbist_en`` through the address select into
+  bank 1's ``addr_q[0]`` at +0.093 ns (0.564 ns for the worst address
+  register on run 20). Sign-off's timing of the final layout reads them
+  at +0.136 and +0.135 ns. Neither path changed in the RTL.
+* Gcells over capacity after global routing rose from 8,327 to 10,908. We
+  have not shown how much of the address path's loss comes from the new
+  wires and how much from the spread between layouts.
+* The ``A_DIN`` pins run close to their slew limit of 0.60 ns. At
+  placement bank 3's ``A_DIN[23]`` sits at the limit. After the tree the
+  repair step warned that 13 ``A_DIN`` pins could go over the 0.357 ns it
+  aims at, the worst at 0.537 ns (bank 9, ``A_DIN[55]``). At global routing
+  before repair bank 4's ``A_DIN[62]`` reaches 0.66 ns. Repair cleared all
+  of them, and the routed layout has no slew fault at ``A_DIN``.
+
+**Checks.** The new and the release RTL of the stripe buffer ran side by
+side in one simulation. Every output of the unit and every pin of the
+twelve macros (``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``, ``A_REN``) was
+compared in every cycle from the first datapath reset, under the unit bench
+(seeds 1 to 4) and the twelve runs of the design bench (1,394,045 cycles
+and 71,908 bank writes), and no cycle differed. A copy whose XOR writer
+takes the SPI word at the data pins differed in 3,078 cycles of the
+degraded run, and the XOR latency checker, which now reads ``A_DIN`` at the
+macro, failed on the same copy. The design bench keeps its figures
+(``bench_cycles`` 51,738, 100 Mbps on the link), the fourteen runs of the
+extra bench pass under both checkers, and the eleven unit benches pass.
+The equivalence check proves the stitched netlist of this build equal to
+the RTL. The bank wrapper has no data register any more, and its bench
+gives the write word one cycle after ``req`` as the stripe buffer does.
+The same bench fails 17 of its reads on a copy of the wrapper that keeps
+the data register. Synthesis of the RTL without that register gives the
+same netlist byte for byte (61,383 cells).
+
+**Row stage.** The row register's worst path at placement starts at the
+bank select register, not at the read data. Its stages at the slow corner
+(run 20, with 5% derate), beside the worst path from the read data into the
+same register (``row_xor_q[152]``, bank 11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Stage
+     - Select path (ns)
+     - Data path (ns)
+   * - Clock to output (``xor_stage_bank_q[34]``, or ``rdata``)
+     - 0.70
+     - 0.69
+   * - Fan-out to the row's 64 bit gates (seven buffers, or one)
+     - 2.76
+     - 0.97
+   * - Bank select (NAND2)
+     - 0.15
+     - 0.47
+   * - First XOR level (XNOR2)
+     - 0.81
+     - 0.81
+   * - Second XOR level (XOR2)
+     - 0.42
+     - 0.42
+   * - Repeater and wire to ``row_xor_q``
+     - 0.87
+     - 0.87
+   * - Setup
+     - 0.56
+     - 0.56
+   * - Sum
+     - 6.27
+     - 4.79
+   * - Available (8.695 less 0.261 uncertainty)
+     - 8.43
+     - 8.43
+   * - Slack at placement
+     - 2.16
+     - 3.645
+   * - Slack after the tree
+     - 2.00
+     - 2.95
+   * - Slack after routing, extracted wires
+     - 0.91
+     - 1.92
+
+The timing report gives the data path 3.645 ns of slack at placement. Its
+stages above are rounded to 0.01 ns, so they add up to 3.64 ns, and the
+paths table above rounds the same report to 3.65 ns.
+
+The select's fan-out takes 2.8 ns at placement, and the first XOR level
+drives a long wire from a one-drive gate. After routing the worst select
+path (``xor_stage_bank_q[28]`` to ``row_xor_q[157]``) keeps 0.91 ns, of
+which the clock tree takes 0.76 ns as skew between the two registers. That
+is above the 0.10 ns that sign-off needs, so we keep one select register
+per bank. The move of the write data does not touch this stage.
 
 Link ports
 ~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Stripe buffer bank: a 512x64 macro with registered pins, gated clock and BIST port.
+// Stripe buffer bank: a 512x64 macro with registered controls, gated clock and BIST port.
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +8,7 @@ module sram_512x64 (
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
+  input  logic [63:0] wdata,          // one cycle after req, straight to A_DIN
   output logic [63:0] rdata,          // three cycles after req
 
   // BIST PORT
@@ -25,7 +25,6 @@ module sram_512x64 (
   logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
-  logic [63:0] din_q;
   logic [63:0] dout;
   logic        macro_clk;
   logic        bist_active;
@@ -42,12 +41,10 @@ module sram_512x64 (
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
-      din_q <= '0;
     end else begin
       men_q <= req && !bist_active;
       wen_q <= write;
       ren_q <= !write;
-      din_q <= wdata;
     end
   end
 
@@ -111,7 +108,7 @@ module sram_512x64 (
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
     .A_ADDR      (addr_q),
-    .A_DIN       (din_q),
+    .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),

@@ -87,10 +87,12 @@ proc split_gated_net {gate} {
 
 # LCLK TRUNKS
 # The root buffer beside the pad drives the trunks west and east along the
-# south band and north up the spine. The feeders along them start the port,
-# gate and lane branches. The root net and the south feeders take the wide
-# rule. The feeders up the spine keep the default rule, because wide wires
-# there crowded the crossbar's routes and cost clk 0.7 ns at global route.
+# south band, and from there up each port's band. The feeders along them
+# start the port and lanes branches. The north trunks keep out of the spine,
+# where wide wires crowded the crossbar's routes and cost clk 0.7 ns at
+# global route, so every trunk net takes the wide rule. A long feeder net at
+# the default width read up to 0.2 ns later at sign-off than in the flow's
+# estimate.
 create_ndr -name clock_trunk -width [list [string map {- :} $clock_layers] *2] \
   -spacing [list [string map {- :} $clock_layers] *2]
 set lclk_pad_net [pad_core_net lclk]
@@ -184,10 +186,7 @@ foreach net $hand_nets {
 }
 
 # PORT BRANCHES
-# One buffer drives each group of port registers. The receive registers lie
-# about 1.3 mm farther from the pad than the transmit registers, so the
-# transmit feeders take one buffer more than their length needs, to keep
-# both within the port window.
+# One buffer drives each group of port registers.
 dict for {group entry} $port_groups {
   lassign $entry port lane members
   lassign [centre $members] x y
@@ -197,9 +196,46 @@ dict for {group entry} $port_groups {
 }
 
 # FIFO AND LANE BRANCHES
-# The FIFO clock gates sit close together, so each port's gates hang on
-# buffers of their own. The other lclk sinks of each half of the die get a
-# tree from the tree builder.
+# Each port's lclk sinks but for the pad registers stand beside its transmit
+# pads. The FIFO clock gates and the other sinks are each cut into groups of
+# neighbours within a reach, one branch buffer a group. The tree builder
+# gave the 62 other sinks five levels and 0.8 ns, which set the port's mean
+# and made the synchronizers' capture late for shift-mode hold.
+proc neighbour_groups {pins size reach} {
+  global dbu
+  set places [lmap pin $pins { list $pin {*}[[$pin getInst] getLocation] }]
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {([llength $pins] + $size - 1) / $size}]
+  if {$parts <= 1 && ([llength $pins] == 1 || $width + $height <= $reach * $dbu)} {
+    return [list $pins]
+  }
+  set parts [expr {max($parts, 2)}]
+  set wide [expr {$width >= $height}]
+  set sorted [lmap place [lsort -integer -index [expr {$wide ? 1 : 2}] $places] { lindex $place 0 }]
+  set first [expr {round(double([llength $pins]) * ($parts / 2) / $parts)}]
+  concat [neighbour_groups [lrange $sorted 0 $first-1] $size $reach] [neighbour_groups [lrange $sorted $first end] $size $reach]
+}
+
+# Groups beyond the fanout limit get a level of buffers above them.
+proc branch_groups {pins name driver {reach 1e9}} {
+  global lclk_branch_buffer cts_cluster_size
+  set inputs [list]
+  set part 0
+  foreach members [neighbour_groups $pins $cts_cluster_size $reach] {
+    lassign [centre [lmap pin $members { $pin getInst }]] x y
+    set net [clock_buffer ${name}_$part $lclk_branch_buffer $x $y $driver]
+    move_pins $members $net
+    lappend inputs [[[net_driver $net] getInst] findITerm A]
+    incr part
+  }
+  if {$part > $cts_cluster_size} {
+    branch_groups $inputs ${name}_up $driver
+  }
+}
+
 foreach port {host drive} {
   set gates($port) [list]
   set others($port) [list]
@@ -214,46 +250,37 @@ foreach pin $lclk_sinks {
     lappend others($port) $pin
   }
 }
-set core_nets [list]
+
+# Each port's lanes feeder hangs on the feeder that lclk_feeds names for
+# core, halfway from it to the port's region, so that its delay can be
+# trimmed apart from the trunks'. It drives the gate groups and the core
+# buffer, or a gates buffer where the groups would pass the fanout limit.
 foreach port {host drive} {
-  set core_feeder [dict get $lclk_feeds $port core]
-  if {$core_feeder eq "root"} {
-    lassign [centre [lmap pin [concat $gates($port) $others($port)] { $pin getInst }]] sink_x sink_y
-    lassign [centre [list [$block findInst lclk_root]]] root_x root_y
-    set feeder [clock_buffer lclk_${port}_lanes $lclk_buffer [expr {($root_x + $sink_x) / 2}] \
-      [expr {($root_y + $sink_y) / 2}] $feeder_net(root)]
-  } else {
-    set feeder $feeder_net($port,$core_feeder)
+  set tap [dict get $lclk_feeds $port core]
+  set tap_key [expr {$tap eq "root" ? "root" : "$port,$tap"}]
+  lassign [centre [list [[net_driver $feeder_net($tap_key)] getInst]]] tap_x tap_y
+  lassign [centre [lmap pin [concat $gates($port) $others($port)] { $pin getInst }]] sink_x sink_y
+  set feeder [clock_buffer lclk_${port}_lanes $lclk_buffer [expr {($tap_x + $sink_x) / 2}] \
+    [expr {($tap_y + $sink_y) / 2}] $feeder_net($tap_key)]
+  set gate_feeder $feeder
+  if {[llength [neighbour_groups $gates($port) $cts_cluster_size $lclk_branch_reach_um]] >= $cts_cluster_size} {
+    lassign [centre [lmap pin $gates($port) { $pin getInst }]] x y
+    set gate_feeder [clock_buffer lclk_${port}_gates $lclk_buffer $x $y $feeder]
   }
-  lassign [centre [lmap pin $gates($port) { $pin getInst }]] x y
-  set gate_net [clock_buffer lclk_${port}_gates $lclk_buffer $x $y $feeder]
-  set gate_pins [lsort -integer -index 2 [lmap pin $gates($port) { list $pin {*}[[$pin getInst] getLocation] }]]
-  set count [llength $gate_pins]
-  set parts [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
-  for {set part 0} {$part < $parts} {incr part} {
-    set members [lmap entry [lrange $gate_pins [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]] { lindex $entry 0 }]
-    lassign [centre [lmap pin $members { $pin getInst }]] x y
-    move_pins $members [clock_buffer lclk_${port}_gates_$part $lclk_branch_buffer $x $y $gate_net]
-  }
+  branch_groups $gates($port) lclk_${port}_gates $gate_feeder $lclk_branch_reach_um
   foreach pin $gates($port) {
     split_gated_net [$pin getInst]
   }
   lassign [centre [lmap pin $others($port) { $pin getInst }]] x y
   set core_net [clock_buffer lclk_${port}_core $lclk_buffer $x $y $feeder]
-  move_pins $others($port) $core_net
-  lappend core_nets [$core_net getName]
+  branch_groups $others($port) lclk_${port}_core $core_net $lclk_branch_reach_um
 }
 global_connect
 detailed_placement
 
 # CLOCK TREES
-# The tree builder runs first on the lclk lane trees alone. Its run over all
-# clocks would rebuild lclk from the pad, so the whole lclk network is under
-# dont_touch while it builds clk and spi_sck.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  -apply_ndr none -clk_nets $core_nets
-
+# The tree builder's run over all clocks would rebuild lclk from the pad, so
+# the whole lclk network is under dont_touch while it builds clk and spi_sck.
 proc clock_network {net} {
   set found [list $net]
   foreach pin [$net getITerms] {
@@ -394,42 +421,107 @@ foreach macro $macros {
 
 # LCLK PORT BALANCE
 # Sign-off holds the port registers to the mean arrival of all lclk
-# registers. The transmit registers lie next to the pad and come early, so
-# each lane that leads the mean by more than lclk_port_lead_ns takes small
-# buffers in series ahead of its feeder, one at a time, each measured on the
-# built trees. A buffer there drives only the feeder's input, so each step
-# is short and the output paths keep their slack. The count follows from where the registers stand, so a moved port
-# band needs no new feeder places.
+# registers, and the FIFO rows and lane logic behind each port's lanes
+# feeder set that mean. Delay buffers (lclk_delay_buffer) go in series ahead
+# of a feeder, one at a time, each measured on the built trees: first on the
+# earlier of the two lanes feeders until the ports' lane logic arrives
+# together, then on a port lane that leads the mean by more than
+# lclk_port_lead_ns, and on both lanes feeders where a port lane lags it by
+# as much. The counts follow from where the cells stand, so an RTL change
+# that moves the lane logic within its region needs no new feeder places.
 proc lclk_mean {} {
   mean [lmap pin [all_registers -clock lclk -clock_pins] { get_property $pin arrival_max_rise }]
 }
 
-set balance_report [list]
+set port_register_names [lmap register $port_registers { $register getName }]
+proc lanes_mean {port} {
+  global pad_x dbu port_register_names
+  set arrivals [list]
+  foreach pin [all_registers -clock lclk -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {$name in $port_register_names} continue
+    set x [lindex [[[ord::get_db_block] findInst $name] getLocation] 0]
+    if {($x < $pad_x * $dbu) == ($port eq "host")} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  mean $arrivals
+}
+
+proc lane_mean {port lane} {
+  mean [lmap register [lane_registers $port $lane] { clock_arrival [$register getName]/CLK }]
+}
+
+proc delay_feeder {feeder name} {
+  global lclk_delay_buffer
+  set input [$feeder findITerm A]
+  lassign [centre [list $feeder]] x y
+  set delayed [clock_buffer $name $lclk_delay_buffer $x $y [$input getNet]]
+  $feeder setDoNotTouch 0
+  move_pins [list $input] $delayed
+  $feeder setDoNotTouch 1
+  [[net_driver $delayed] getInst] setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
+set balance_parts [list]
 foreach port {host drive} {
   foreach lane {tx rx} {
-    set registers [lane_registers $port $lane]
-    set feeder [[net_driver $feeder_net($port,[dict get $lclk_feeds $port $lane])] getInst]
-    set first [mean [lmap register $registers { clock_arrival [$register getName]/CLK }]]
-    set added 0
-    while 1 {
-      set target [expr {[lclk_mean] - $lclk_port_lead_ns}]
-      set arrival [mean [lmap register $registers { clock_arrival [$register getName]/CLK }]]
-      if {$arrival >= $target} break
-      if {$added == $lclk_balance_most} {
-        error "lclk $port $lane registers still [format %.3f [expr {$target - $arrival}]] ns early after $added buffers"
-      }
-      set input [$feeder findITerm A]
-      lassign [centre [list $feeder]] x y
-      set delayed [clock_buffer lclk_${port}_${lane}_delay$added $lclk_delay_buffer $x $y [$input getNet]]
-      $feeder setDoNotTouch 0
-      move_pins [list $input] $delayed
-      $feeder setDoNotTouch 1
-      [[net_driver $delayed] getInst] setDoNotTouch 1
-      incr added
-      estimate_parasitics -placement
-    }
-    lappend balance_report [list $port $lane [llength $registers] $added $first $arrival $target]
+    dict set balance_feeder $port,$lane [[net_driver $feeder_net($port,[dict get $lclk_feeds $port $lane])] getInst]
+    dict set balance_first $port,$lane [lane_mean $port $lane]
+    lappend balance_parts $port,$lane
   }
+  dict set balance_feeder $port,lanes [$block findInst lclk_${port}_lanes]
+  dict set balance_first $port,lanes [lanes_mean $port]
+  lappend balance_parts $port,lanes
+}
+set balance_added [dict create]
+foreach part $balance_parts {
+  dict set balance_added $part 0
+}
+proc add_delay {part} {
+  global balance_feeder balance_added lclk_balance_most
+  set added [dict get $balance_added $part]
+  if {$added == $lclk_balance_most} {
+    error "lclk $part still off the mean of all lclk registers after $added delay buffers"
+  }
+  delay_feeder [dict get $balance_feeder $part] lclk_[string map {, _} $part]_delay$added
+  dict incr balance_added $part
+}
+
+while 1 {
+  set lanes_gap [expr {[lanes_mean host] - [lanes_mean drive]}]
+  if {abs($lanes_gap) > $lclk_lanes_match_ns} {
+    add_delay [expr {$lanes_gap < 0 ? "host,lanes" : "drive,lanes"}]
+    continue
+  }
+  set all_mean [lclk_mean]
+  set lead 0.0
+  set lag 0.0
+  foreach port {host drive} {
+    foreach lane {tx rx} {
+      set arrival [lane_mean $port $lane]
+      if {$all_mean - $arrival > $lead} {
+        set lead [expr {$all_mean - $arrival}]
+        set leading $port,$lane
+      }
+      set lag [expr {max($lag, $arrival - $all_mean)}]
+    }
+  }
+  if {$lead > $lclk_port_lead_ns} {
+    add_delay $leading
+  } elseif {$lag > $lclk_port_lead_ns} {
+    add_delay host,lanes
+    add_delay drive,lanes
+  } else {
+    break
+  }
+}
+set balance_report [list]
+foreach part $balance_parts {
+  lassign [split $part ,] port lane
+  set arrival [expr {$lane eq "lanes" ? [lanes_mean $port] : [lane_mean $port $lane]}]
+  lappend balance_report [list $port $lane [dict get $balance_added $part] [dict get $balance_first $part] $arrival]
 }
 
 # CLOCK TRUNKS
@@ -485,10 +577,16 @@ report_to cts_clocks.txt {
       [expr {$register_arrival - $macro_arrival}] $before]
   }
   puts ""
-  puts [format "%-6s %-4s %9s %14s %12s %11s %9s" port lane registers delay_buffers before_ns after_ns target_ns]
+  puts [format "%-6s %-6s %14s %10s %9s" port feeder delay_buffers before_ns after_ns]
   foreach entry $balance_report {
-    lassign $entry port lane count added first arrival target
-    puts [format "%-6s %-4s %9d %14d %12.3f %11.3f %9.3f" $port $lane $count $added $first $arrival $target]
+    lassign $entry port lane added first arrival
+    puts [format "%-6s %-6s %14d %10.3f %9.3f" $port $lane $added $first $arrival]
+  }
+  foreach port {host drive} {
+    set net [[[$block findInst lclk_${port}_lanes] findITerm A] getNet]
+    set tap [[net_driver $net] getInst]
+    puts [format "%s lanes feeder: from %s, arrival %.3f ns at its output" $port [$tap getName] \
+      [get_property [get_pins lclk_${port}_lanes/X] arrival_max_rise]]
   }
   puts ""
   set port_arrivals [lmap register $port_registers { clock_arrival [$register getName]/CLK }]

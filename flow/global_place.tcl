@@ -159,6 +159,115 @@ foreach macro [$block getInsts] {
 }
 puts "Macro pin registers: $fixed fixed in front of their pins"
 
+# PORT LCLK REGIONS
+# Each port's lclk registers and clock gates, but for the pad registers, and
+# the logic that feeds only them are held in a region of its band beside its
+# transmit pads, next to the south trunk of lclk. Left to the placer, the
+# host port's FIFO rows followed their clk readers into the north band and
+# the drive port's stayed in the east band, so the feeders to them differed
+# by 0.5 ns and moved with every RTL change. The region's height follows
+# from the cells' area at the fill below.
+set dbu [$block getDbUnitsPerMicron]
+set bank_edges [dict create host [$core xMax] drive [$core xMin]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+    dict set bank_edges host [expr {min([dict get $bank_edges host], [$box xMin])}]
+  } else {
+    dict set bank_edges drive [expr {max([dict get $bank_edges drive], [$box xMax])}]
+  }
+}
+set halo [expr {round($macro_halo_um * $dbu)}]
+set port_cells [dict create host {} drive {}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core\.u_(host|drive)_port\.} [$inst getName] - port]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  if {[is_flop $inst]} {
+    set clock [lindex [scan_clock_of_register $inst] 0]
+  } elseif {[[$inst getMaster] getName] eq $sram_clock_gate} {
+    set clock [lindex [scan_clock_of [[$inst findITerm CLK] getNet]] 0 0]
+  } else {
+    continue
+  }
+  if {$clock eq "lclk"} {
+    dict lappend port_cells $port $inst
+  }
+}
+
+# The logic that feeds only a port's lclk cells joins them, or the placer
+# keeps it outside the region. A cell is taken once every load on its
+# outputs is taken.
+foreach port {host drive} {
+  set taken [dict create]
+  foreach inst [dict get $port_cells $port] {
+    dict set taken [$inst getName] 1
+  }
+  set queue [dict get $port_cells $port]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [[$pin getMTerm] getName] in {CLK SCE SCD RESET_B} || [$pin getNet] eq "NULL"} continue
+      set driver [net_driver [$pin getNet]]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[dict exists $taken [$cell getName]] || [is_flop $cell] || ![[$cell getMaster] isCore]
+          || [[$cell getMaster] getName] eq $sram_clock_gate || [$cell getPlacementStatus] in {FIRM LOCKED COVER}} continue
+      set inside 1
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $taken [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        dict set taken [$cell getName] 1
+        dict lappend port_cells $port $cell
+        lappend queue $cell
+      }
+    }
+  }
+}
+foreach port {host drive} {
+  set tx_registers [list]
+  foreach pad [read_pad_list] {
+    if {[regexp "^${port}_tx_" [lindex $pad 2]]} {
+      lappend tx_registers [scan_tail_register [lindex $pad 2]]
+    }
+  }
+  set lane_y [expr {[tcl::mathop::+ {*}[lmap register $tx_registers { lindex [$register getLocation] 1 }]] \
+    / [llength $tx_registers]}]
+  if {$port eq "host"} {
+    set x_low [$core xMin]
+    set x_high [expr {[dict get $bank_edges host] - $halo}]
+  } else {
+    set x_low [expr {[dict get $bank_edges drive] + $halo}]
+    set x_high [$core xMax]
+  }
+  set area 0.0
+  foreach inst [dict get $port_cells $port] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set height [expr {round($area / ($x_high - $x_low) / $port_region_fill)}]
+  set y_low [expr {max([$core yMin], round($lane_y - $height / 2))}]
+  set y_high [expr {min([$core yMax], $y_low + $height)}]
+  set region [odb::dbRegion_create $block ${port}_lclk]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region ${port}_lclk]
+  foreach inst [dict get $port_cells $port] {
+    $group addInst $inst
+  }
+  puts [format "Port region %s: %d lclk cells, %.0f um2, %.1f %.1f %.1f %.1f um" $port \
+    [llength [dict get $port_cells $port]] [expr {$area / $dbu / $dbu}] \
+    [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] \
+    [expr {double($x_high) / $dbu}] [expr {double($y_high) / $dbu}]]
+}
+
 # GLOBAL PLACEMENT
 # A first placement gives the registers their places and the scan chains are
 # stitched by those places. The second, incremental pass settles the lockup
@@ -174,6 +283,15 @@ stitch_scan_chains
 save_netlist 5_1_stitched
 global_placement -incremental -density $place_density -overflow $place_overflow \
   -pad_left $place_pad_left -pad_right $place_pad_right {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# The regions only guide global placement. Tree, repair and hold buffers
+# that come later join no group, and legalization would keep them out.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 check_constraints
 estimate_parasitics -placement

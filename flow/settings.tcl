@@ -109,6 +109,7 @@ set place_timing_driven 1                     ;# on the pass after the stitch, w
 set place_pad_left 0
 set place_pad_right 0
 set place_setup_margin 0.0
+set port_region_fill 0.45                     ;# each port's lclk half over its region beside the transmit pads, in global placement
 set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
 set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
 
@@ -139,28 +140,31 @@ set cts_setup_margin 0.0
 # banks: edge (the port's core edge) and spine (the edge of the port's bank
 # column), each moved inward by its inset below, block (the bank block's north
 # edge, moved clear of it), root (the root's row) and lane (the lane's
-# centre). The south feeders lead to the transmit registers, the north ones to
-# the receive registers. The FIFO gates and lane logic of each port hang on a
-# feeder of their own from the root, halfway to them, which brings the mean of
-# all lclk registers near the port registers.
+# centre). The south trunk leads to the transmit registers and the north one
+# up the port's band to the receive registers, both at the wide rule. Each
+# port's FIFO rows and lane logic stand in a region beside its transmit pads
+# (port_region_fill) and hang on a lanes feeder of their own from the feeder
+# that lclk_feeds names for core.
 set lclk_buffer sg13g2_buf_16
 set lclk_branch_buffer sg13g2_buf_8
 set lclk_root_rise_um 9.0                     ;# root above the core's south edge
-set lclk_edge_inset_um 38.0                   ;# south trunk inside the port's core edge
-set lclk_spine_inset_um 42.0                  ;# north trunk inside the spine
-set lclk_block_clear_um 69.0                  ;# north trunk above the bank block
+set lclk_edge_inset_um 38.0                   ;# trunks inside the port's core edge
+set lclk_spine_inset_um 42.0                  ;# a trunk inside the spine
+set lclk_block_clear_um 69.0                  ;# a trunk above the bank block
 set lclk_trunks {
   south {south_1 south_2 south_3}         {edge root}
-  north {north_1 north_2 north_3 north_4} {spine root spine block lane block}
+  north {north_1 north_2 north_3 north_4} {edge root edge lane}
 }
 set lclk_feeds {
   host  {tx south_3 rx north_4 core root}
   drive {tx south_3 rx north_4 core root}
 }
-set lclk_wide_feeders {south_1 south_2 south_3}
+set lclk_wide_feeders {south_1 south_2 south_3 north_1 north_2 north_3 north_4}
 set lclk_port_group 6                         ;# port registers on one branch buffer
-set lclk_port_lead_ns 0.42                    ;# a port lane's registers may lead the mean of all lclk registers by this much
-set lclk_balance_most 12                      ;# delay buffers ahead of one lane feeder
+set lclk_branch_reach_um 120.0                ;# half-perimeter of a lane branch buffer's sinks
+set lclk_port_lead_ns 0.30                    ;# a port lane may lead or lag the mean of all lclk registers by this much
+set lclk_lanes_match_ns 0.08                  ;# the two ports' lane logic may differ by this much in mean arrival
+set lclk_balance_most 12                      ;# delay buffers ahead of one feeder
 set lclk_delay_buffer sg13g2_buf_2
 
 # ROUTING LAYERS

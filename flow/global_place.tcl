@@ -41,12 +41,34 @@ proc place_beside_pad {register pad side} {
 set fixed 0
 foreach pad [read_pad_list] {
   lassign $pad side position signal cell
+  if {$signal eq "test_mode"} {
+    set test_mode_side $side
+  }
   if {![regexp {^(host|drive)_(rx|tx)_} $signal - - lane]} continue
   set register [expr {$lane eq "rx" ? [scan_head_register $signal] : [scan_tail_register $signal]}]
   place_beside_pad $register [pad_of_port $signal] $side
   incr fixed
 }
 puts "Port registers: $fixed fixed in front of their pads"
+
+# TEST MODE BUFFER
+# Repair leaves a net driven by a pad cell as it is, and the test_mode pad
+# drove its six selects across the die at 1.24 ns of slew. A buffer in
+# front of the pad takes the loads, so that repair builds the rest of the
+# tree on a net of its own.
+set test_mode_net [pad_core_net test_mode]
+set test_mode_loads [lmap pin [$test_mode_net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+set test_mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_buffer_cell] test_mode_root]
+set test_mode_root [odb::dbNet_create $block test_mode_root]
+foreach pin $test_mode_loads {
+  $pin disconnect
+  $pin connect $test_mode_root
+}
+[$test_mode_buffer findITerm A] connect $test_mode_net
+[$test_mode_buffer findITerm X] connect $test_mode_root
+place_beside_pad $test_mode_buffer [pad_of_port test_mode] $test_mode_side
+$test_mode_buffer setDoNotTouch 1
+puts "Test mode: [llength $test_mode_loads] loads behind [$test_mode_buffer getName]"
 
 # MACRO PIN REGISTERS
 # The SRAM read leaves under 2 ns after the macro's clock to output, and
@@ -292,6 +314,48 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# TEST MODE TREE
+# The test_mode loads are constant in every mode that the flow times, so
+# repair sees no slew on them, while sign-off holds the net to the slew
+# limit all the same. Each group of neighbouring loads takes a leaf buffer
+# of its own on the root buffer's net.
+set test_mode_loads [lmap pin [$test_mode_root getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+set test_mode_groups [list]
+foreach pin $test_mode_loads {
+  lassign [[$pin getInst] getLocation] x y
+  set joined 0
+  for {set index 0} {$index < [llength $test_mode_groups]} {incr index} {
+    lassign [lindex $test_mode_groups $index] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) <= $test_mode_reach_um * $dbu} {
+      lset test_mode_groups $index [list $group_x $group_y [concat $members [list $pin]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend test_mode_groups [list $x $y [list $pin]]
+  }
+}
+set index 0
+foreach group $test_mode_groups {
+  set members [lindex $group 2]
+  set xs [lmap pin $members { lindex [[$pin getInst] getLocation] 0 }]
+  set ys [lmap pin $members { lindex [[$pin getInst] getLocation] 1 }]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_leaf_cell] test_mode_leaf_$index]
+  set leaf_net [odb::dbNet_create $block test_mode_leaf_$index]
+  foreach pin $members {
+    $pin disconnect
+    $pin connect $leaf_net
+  }
+  [$leaf findITerm A] connect $test_mode_root
+  [$leaf findITerm X] connect $leaf_net
+  $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $leaf setPlacementStatus PLACED
+  $leaf setDoNotTouch 1
+  incr index
+}
+puts "Test mode tree: [llength $test_mode_loads] loads on $index leaf buffers"
 
 check_constraints
 estimate_parasitics -placement

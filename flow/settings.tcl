@@ -110,6 +110,9 @@ set place_pad_left 0
 set place_pad_right 0
 set place_setup_margin 0.0
 set port_region_fill 0.45                     ;# each port's lclk half over its region beside the transmit pads, in global placement
+set test_mode_buffer_cell sg13g2_buf_16
+set test_mode_leaf_cell sg13g2_buf_4
+set test_mode_reach_um 200.0                   ;# test_mode loads this close share a leaf buffer
 set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
 set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
 

@@ -685,6 +685,12 @@ runs to its end. The frames that arrive while the transmit frame finishes
 are discarded, and the port takes frames again only once its lclk half has
 been held and released.
 
+The ``lclk`` half of each port, with the receive FIFO's rows and the
+transmit FIFO's read side, is placed in its band next to the port's
+transmit pads and the south end of its ``lclk`` trunks (section ``lclk``).
+Its FIFO rows are read across the band by the ``clk`` half, through the
+crossings that the constraints bound to one ``clk`` period.
+
 Fixed latencies
 ---------------
 
@@ -1102,35 +1108,61 @@ the macro clock pin against the mean of its pin registers.
 ~~~~~~~~
 
 ``lclk`` enters next to ``clk``. A root buffer next to the pad keeps the
-pad's load well inside its 0.51 pF limit. The root net runs at twice the
-minimum width and double spacing west and east along the south band and
-north up the spine. Hand-placed feeder buffers along it start the branches:
-three feeders on each side lead to the transmit pad registers, four more up
-the spine and across the north band to the receive pad registers, and one or
-one more to the FIFOs and lane logic, placed halfway from the root to them.
+pad's load well inside its 0.51 pF limit. Hand-placed feeder buffers start
+the branches, and every net from the root to the last feeder of a lane runs
+at twice the minimum width and double spacing:
+
+* Three feeders on each side run west or east along the south band to the
+  transmit pad registers.
+* Four more on each side run along the south band and then up the port's
+  own band to the receive pad registers. They keep out of the spine, where
+  wide wires crowded the crossbar's routes.
+* One lanes feeder for each port, halfway from the root to the port's
+  FIFOs and lane logic.
+
 The last feeder of each port lane stands at the centre of that lane's
-registers. Each group of at most six neighbouring
-pad registers hangs on a branch buffer of its own. The feeders up the spine
-keep the default rule, since wide wires there crowded the crossbar's
-routes. The FIFO clock gates take their own buffers, and the rest of each
-port's ``lclk`` logic gets an ordinary tree from its feeder.
+registers, and the others are spread evenly along the lane's route, so
+their places follow from the core box, the banks and the pads alone. Each
+group of at most six neighbouring pad registers hangs on a branch buffer of
+its own. The lanes feeder drives the FIFO clock gates, in groups of at most
+eight neighbours within 120 um, each group behind a branch buffer, and a
+core buffer, which drives the other ``lclk`` sinks of the port in groups
+of the same kind. The tree builder is not used for ``lclk``. It gave the 62
+other sinks of a port five levels and 0.8 ns, which moved the mean and made
+the synchronizers' capture late.
+
+Each port's ``lclk`` half (its FIFO rows and clock gates, the lanes, the
+synchronizers and the logic that feeds only them, about 900 cells and
+41,200 um2) is held during global placement in a region of its band beside
+its transmit pads, centred on the height of the transmit registers. The
+region spans the band from the core edge to the bank column's halo
+(298 um) and is as tall as the cells need at 45% (308 um). The regions
+guide global placement only and are removed before legalization, so that
+tree, repair and hold buffers can stand among the cells. Left to the
+placer, the host port's FIFO rows followed their ``clk`` readers into the
+north band and the drive port's stayed in the east band, so their feeders
+differed by 0.5 ns and changed with the RTL (run 20).
 
 Sign-off holds every port register within 0.6 ns (3% of the period) of the
-mean arrival of all ``lclk`` registers, and we aim at 0.5 ns. The
-receive registers lie about 1.3 mm farther from the pad than the transmit
-ones, and the lane trees of the rest of the port set the mean. In run 15
-the transmit registers came 0.61 ns ahead of it, because the host's lane
-trees hung on a feeder far up the spine. The lane trees are therefore fed
-from the root through a feeder of their own, which brings the mean to
-about 1.86 ns at the slow corner, against the transmit registers' 1.35 ns
-and the receive registers' 1.94 ns. The transmit registers cannot simply
-take the mean's clock, because the output budget above leaves them about
-0.2 ns. Once the trees are built, each port lane whose registers lead the mean by more than 0.42 ns
-takes small buffers (``sg13g2_buf_2``, about 0.15 ns each) in series ahead
-of its feeder, one at a time, each measured on the placed tree. The count
-follows from where the registers stand, so a later floorplan change cannot
-strand the lane. Each step costs the transmit outputs the same time, so the
-allowance is set as high as the 0.5 ns aim permits.
+mean arrival of all ``lclk`` registers, and we aim at 0.5 ns. The FIFO
+rows are 1,096 of the 1,264 registers, so the ports' lanes feeders set the
+mean. Once the branches are built, buffers (``sg13g2_buf_2``, about
+0.12 ns each) go in series ahead of a feeder, one at a time, each measured
+on the placed tree, in this order:
+
+#. ahead of the earlier port's lanes feeder, until the two ports' lane
+   logic arrives within 0.08 ns of each other,
+#. ahead of a port lane's feeder that leads the mean by more than 0.3 ns,
+#. ahead of both lanes feeders where a port lane lags the mean by as much.
+
+The counts follow from where the cells stand, so an RTL change that moves
+the lane logic within its region needs no new feeder places. Each buffer
+ahead of a transmit lane costs the transmit outputs the same time. With the
+trunks as above, the flow's placed estimate at the slow corner gives the
+transmit registers 1.31 ns, the receive registers 1.67 ns and the lane
+logic 1.53 ns, so no buffer is needed. Sign-off read 1.16, 1.45 and
+1.34 ns on the routed layout, a port skew of 0.20 ns, with the two ports'
+lane logic 1 ps apart.
 
 The trunks keep their rule through routing by three measures. Their
 buffers keep ten free sites on each side, the detailed router routes the
@@ -1151,20 +1183,20 @@ trunks alone.
 
 The output budget sets this structure. Of the 20 ns period 13 ns is outside
 the chip and 0.6 ns is uncertainty, which leaves 6.4 ns at the slow corner
-with 5% derate. The kit's figures are Liberty values at our loads.
+with 5% derate. The figures are sign-off's for ``drive_tx_data[6]``, the
+worst transmit output of the first layout built with these trunks.
 
 ==========================================================  ======
 Output path, slow corner                                    ns
 ==========================================================  ======
-``lclk`` pad (``sg13g2_IOPadIn``, rising)                   0.15
-Root buffer and trunk                                       0.25
-Branch to the pad registers, with one balance buffer         0.92
-Clock to output (``sg13g2_dfrbp_1`` into about 45 fF)       0.55
-Wire to the pad                                             0.10
-``sg13g2_IOPadOut30mA`` into 10 pF                          4.34
-Sum                                                         6.31
+Board driver and ``lclk`` pad (``sg13g2_IOPadIn``, rising)  0.29
+Root buffer and the three south feeders                     0.74
+Branch to the pad registers                                 0.21
+Clock to output (``sg13g2_sdfrbpq_1`` into about 49 fF)     0.55
+``sg13g2_IOPadOut30mA`` into 10 pF, with its wire           4.47
+Sum                                                         6.26
 Available (20 - 13 - 0.6)                                   6.40
-Margin                                                      0.09
+Margin                                                      0.14
 ==========================================================  ======
 
 The branch is the item we control. Every 0.1 ns it saves is margin.
@@ -1180,11 +1212,11 @@ about 0.8 ns at the slow corner and more at the fast one. Input setup keeps
 over 6 ns.
 
 The ``lclk`` insertion stays within 3.5 ns of its pad for every sink. The
-transmit pad registers take one balance buffer (section ``lclk`` above), so
-their branch is 0.92 ns and the output margin 0.09 ns by this table. Run 17
-read +0.103 ns at sign-off and +0.037 ns at the package pins. Input hold at
-the package pins keeps 0.84 ns at the slow corner and 0.45 ns at the fast
-one in run 17.
+transmit pad registers take no balance buffer (section ``lclk`` above), so
+the output margin is 0.14 ns by this table, and 0.10 ns at the package
+pins. Release 1.1 read +0.103 ns at sign-off and +0.037 ns at the package
+pins. Input hold at the package pins keeps 1.02 ns at the slow corner on
+that layout, against 0.84 ns in run 17.
 
 Power
 -----

@@ -2097,6 +2097,311 @@ crossings check of sign-off runs on the final layout and was not run on
 this RTL. Its qualified rows now take their row select from the Gray
 read pointer through the decode.
 
+Link port depths
+~~~~~~~~~~~~~~~~
+
+We derived the depth of every buffer in a link port from what the lanes,
+the clock crossing, the crossbar and the dispatcher's slot hand-off need.
+Inside a frame a lane has no flow control in either direction (interface
+specification, section Link lanes). The companions apply HOLD on the serial
+side only, so the port can never hold the far side, and its receive FIFO
+must absorb the longest stall of the parser.
+
+The figures use ``lclk`` at 20 ns and ``clk`` at 8.696 ns. A lane moves one
+16-bit word per ``lclk`` cycle, so a 64-bit row takes 80 ns (9.2 ``clk``
+cycles) at the lane. A Gray pointer reaches ``clk`` in about 26 ns and
+``lclk`` in 40 to 45 ns through its two synchronizer flip-flops. The Gray
+pointers allow only depths that are a power of two, so the next smaller
+depth is half the present one.
+
+The areas below are each structure's registers and the logic that computes
+them, measured as in section Where the area is on the synthesis of the RTL
+before this change. Register counts include clock gates. A saving is given
+for the layout, at 63.5 um2 for each flip-flop and 30.8 um2 for each clock
+gate.
+
+Receive FIFO
+^^^^^^^^^^^^
+
+A row that the lane pushes is visible to the parser about 26 ns later. With
+``R`` rows and the parser stopped, the lane pushes ``R-2`` more rows behind
+the waiting one, and it needs a freed row for the next push, ``80 (R-1)`` ns
+after the waiting row. A freed row takes about 45 ns to show in ``lclk``. The
+parser can therefore hold a row at the head for ``80 (R-1) - 71`` ns before
+a word is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rows
+     - Stall before a word is lost
+     - In ``clk`` cycles
+   * - 8
+     - 489 ns
+     - 56
+   * - 4
+     - 169 ns
+     - 19
+
+The longest stall that the port allows by design comes at the start of a
+Data FIS. The parser first waits until its ``DATA_START`` message is taken.
+The completion unit takes it at once, and the dispatcher as soon as its
+message register is free, since it has already handed the slots of the
+previous Data FIS. The parser then holds the first payload row at the head
+for up to 32 cycles (``SLOT_WAIT``) for its slot before it drops the rest of
+the FIS. Once the slot is there, the rows behind wait for the crossbar,
+which grants a link requester within three cycles (section Stripe buffer
+and crossbar). Four rows cover 19 cycles, fewer than the slot wait alone,
+so a slot that comes late but within its wait would cost words. Eight rows
+are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Receive FIFO
+     - Each port
+   * - Rows now
+     - 8
+   * - Registers now
+     - 600 (512 data, 24 tag, 40 clock gates, 24 in pointers and synchronizers)
+   * - Area now
+     - 29,722 um2 (host port), 29,787 um2 (drive port)
+   * - Rows needed
+     - 8
+   * - Saving at 4 rows
+     - 294 registers, about 18,000 um2
+   * - Timing path
+     - Row select from the decoded Gray read pointer into the parser and the buffer write data
+   * - Decision
+     - Kept at 8, because 4 rows cover less than the slot wait
+
+Transmit FIFO
+^^^^^^^^^^^^^
+
+The lane frees a row every 80 ns, and the row is refilled through a loop of
+about 120 ns: the read pointer into ``clk`` (26 ns), the request register
+(9 ns), the bank latency and push (44 ns) and the write pointer into
+``lclk`` (40 ns). A frame starts only when the FIFO is full or holds the
+whole frame, so when the lane frees a row it still has ``R-1`` rows to send.
+A read may therefore wait ``80 (R-1) - 120`` ns for its grant. Four rows
+allow 120 ns (13 ``clk`` cycles) against a worst grant wait of three cycles.
+Two rows would leave the lane without a row for 40 ns even with an
+immediate grant, and the lane would send zero words in the gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transmit FIFO
+     - Each port
+   * - Rows now
+     - 4
+   * - Registers now
+     - 290 (256 data, 8 tag, 8 clock gates, 18 in pointers and synchronizers)
+   * - Area now
+     - 16,219 um2 (host port), 15,723 um2 (drive port)
+   * - Rows needed
+     - 4
+   * - Saving at 2 rows
+     - 142 registers, about 8,900 um2
+   * - Timing path
+     - Free count into the read request in ``clk``, head row into the lane word in ``lclk``
+   * - Decision
+     - Kept at 4, because 2 rows underrun even without a grant wait
+
+Header DWORDs
+^^^^^^^^^^^^^
+
+A received FIS is routed or dropped only when its status word has
+arrived, because its length and CRC decide. Until then every DWORD is held.
+The mailbox takes any FIS of up to seven DWORDs and writes it whole after
+the decision, and a DMA Setup FIS of seven DWORDs goes to the dispatcher as
+a message. Seven DWORDs are needed in both roles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Header DWORDs
+     - Each port
+   * - DWORDs now
+     - 7
+   * - Registers now
+     - 231 (224 data, 7 clock gates)
+   * - Area now
+     - 13,209 um2 (host port), 13,163 um2 (drive port)
+   * - DWORDs needed
+     - 7
+   * - Saving at 5 DWORDs
+     - 66 registers, about 4,100 um2
+   * - Timing path
+     - Message DWORDs into the dispatcher and the completion unit, mailbox word select
+   * - Decision
+     - Kept at 7, because a legal seven-DWORD FIS must reach the mailbox whole
+
+Slot queues
+^^^^^^^^^^^
+
+A slot queue must hold every slot that the dispatcher can hand a port ahead
+of its use whenever something waits for the whole set, or whenever a slot
+still in flight at the end of a Data FIS could outlive the flush. The ready
+of a queue is a register that is set only while two more slots fit. A queue
+of ``D`` rows therefore fills to ``D`` only when its last two slots come in
+adjacent cycles, and after a pause it stops at ``D-1`` until a slot is
+taken.
+
+- **Host receive.** For each write Data FIS the dispatcher hands up to 16
+  slots, never more than 16 past the sectors received, and the FIS may bring
+  fewer sectors. The parser takes the next sector's slot as soon as a sector
+  ends, so it frees a row just before ``DATA_END``. The port flushes its
+  queue when ``DATA_END`` is taken, and the dispatcher's stage flushes one
+  cycle later. A slot that moved from the stage into the queue in those two
+  cycles would stay for the next Data FIS, whose first sector would be
+  written into a wrong slot. With 16 rows every slot handed for the FIS is
+  in the queue long before it ends, and the stage is empty. Sixteen rows are
+  needed.
+- **Host transmit.** The dispatcher hands the slots of a whole row, up to
+  32, and the queue fills. A read Data FIS of up to 16 sectors leaves
+  ``T_SLOTS`` only when all of its slots are in the queue, so 16 rows are
+  needed.
+- **Drive receive.** At the ``DATA_START`` message the dispatcher hands the
+  slots from the sectors already received to the end of the member
+  command, at most 8, because a member command moves one chunk part. It
+  holds ``DATA_END`` until every one of them is in the port, so the flush
+  never meets a slot in flight. The previous ``DATA_END`` emptied the queue,
+  and the slots come in adjacent cycles. Eight rows are needed.
+- **Drive transmit.** The dispatcher picks a write Data FIS only when the
+  port has no frame outstanding and no slots are still being handed, so the
+  queue is empty. It hands at most 8 slots in adjacent cycles, and
+  ``T_SLOTS`` waits for all of them. Eight rows are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Slot queue
+     - Host receive
+     - Host transmit
+     - Drive receive
+     - Drive transmit
+   * - Rows now
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Registers now
+     - 138
+     - 138
+     - 138
+     - 138
+   * - Area now (um2)
+     - 7,024
+     - 6,973
+     - 7,050
+     - 6,999
+   * - Rows needed
+     - 16
+     - 16
+     - 8
+     - 8
+   * - Saving at 8 rows
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+   * - Decision
+     - Kept at 16 (stale slot after ``DATA_END``)
+     - Kept at 16 (``T_SLOTS`` never left)
+     - 8
+     - 8
+
+Each queue has 112 data registers, 16 clock gates and two 5-bit pointers.
+The timing paths are the head multiplexer into the parser's sector slot or
+the builder's read slot, and the count compare into the ready register.
+Both become shorter at 8 rows.
+
+The fullest case of a drive queue is eight slots handed with none taken, as
+for a write Data FIS of a whole chunk part or a member Data FIS that carries
+no sector of its read. Cycle ``c`` is the first in which the dispatcher's
+stage offers a slot at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Cycle
+     - Slot offered
+     - Slots held
+     - Ready, 16 rows
+     - Ready, 8 rows
+     - Taken
+   * - ``c``
+     - 0
+     - 0
+     - 1
+     - 1
+     - yes
+   * - ``c+1`` to ``c+6``
+     - 1 to 6
+     - 1 to 6
+     - 1
+     - 1
+     - yes
+   * - ``c+7``
+     - 7
+     - 7
+     - 1
+     - 1
+     - yes
+   * - ``c+8``
+     - none
+     - 8
+     - 1
+     - 0
+     - 
+   * - ``c+9`` on
+     - none
+     - 8
+     - 1
+     - 0
+     - 
+
+Ready in cycle ``c+k`` follows the count of cycle ``c+k-1``, which is
+``k-1``, so the eighth slot is taken in cycle ``c+7`` at either depth. From
+``c+8`` no slot is offered until the queue has emptied. The port takes every
+slot in the same cycle as before, and its ready output differs only in
+cycles in which it holds 7 or 8 slots and none is offered. The dispatcher's
+stage is ready in those cycles either way, since it is empty. The chip
+therefore stays cycle-exact at its pins, and ``bench_cycles`` stays.
+
+Each hazard of the shallower drive queues is excluded as follows.
+
+- **Refused slot.** No more than 8 slots are handed to an empty queue, and 8
+  in adjacent cycles are all taken.
+- **Stall in a loop.** ``T_SLOTS`` waits for at most 8 slots, and the
+  dispatcher holds ``DATA_END`` until at most 8 are in. Both are reached by
+  cycle ``c+8``.
+- **Stale slot.** The drive dispatcher's stage is empty when ``DATA_END`` is
+  taken, so the flush leaves nothing behind.
+- **Lost word.** The receive FIFO is unchanged, and every slot reaches the
+  parser in the same cycle as before, so no parser stall grows.
+
+The ready rule leaves a hazard on the host transmit queue, which this
+change does not touch. When the 16th slot comes one or more cycles after
+the 15th, the queue stops at 15, and a read Data FIS of 16 sectors waits in
+``T_SLOTS`` for good. The dispatcher pauses between the last slot of one
+chunk and the first slot of the next, for the context read of the next
+member. A host read whose row starts one sector into a chunk, with four or
+five members, therefore has a first Data FIS whose 16th slot comes after
+such a pause. On a scratch copy of the link port bench, 15 slots followed
+by the 16th one or five cycles later left the port with 15 slots and the
+Data FIS unstarted for 20,000 cycles. The locked design bench does not
+reach this case. A ready that follows the next count instead of the present
+one would remove the stall, and it changes the cycles in which ready is
+set, so it needs a change of this specification of its own.
+
 Cells by unit of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

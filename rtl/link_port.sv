@@ -91,6 +91,11 @@ module link_port
   // a row in 80 ns, so four rows started full keep it fed while a read waits
   // up to 3 x 80 - 120 = 120 ns, about 13 clk cycles, for its grant.
   localparam int TX_ADDR_BITS = 2;
+  // A host Data FIS can have 16 slots handed ahead. A member command moves
+  // at most 8 sectors, and the dispatcher hands a drive Data FIS its slots
+  // only into an empty queue, so the drive port needs 8.
+  localparam int SLOT_ADDR_BITS = (ROLE == 1) ? 3 : 4;
+  localparam int SLOT_DEPTH = 1 << SLOT_ADDR_BITS;
 
   // PAD REGISTERS
   logic [15:0] rx_data_q;
@@ -152,15 +157,15 @@ module link_port
   logic                   tx_pop;
 
   // SLOT QUEUES
-  logic        rx_slot_full;
-  logic [4:0]  rx_slot_count;
-  logic [6:0]  rx_slot_head;
-  logic        rx_slot_pop;
-  logic        rx_slot_flush;
-  logic        tx_slot_full;
-  logic [6:0]  tx_slot_head;
-  logic [4:0]  tx_slot_count;
-  logic        tx_slot_pop;
+  logic                    rx_slot_full;
+  logic [SLOT_ADDR_BITS:0] rx_slot_count;
+  logic [6:0]              rx_slot_head;
+  logic                    rx_slot_pop;
+  logic                    rx_slot_flush;
+  logic                    tx_slot_full;
+  logic [6:0]              tx_slot_head;
+  logic [SLOT_ADDR_BITS:0] tx_slot_count;
+  logic                    tx_slot_pop;
 
   logic        status_valid;
   logic        status_good;
@@ -395,12 +400,12 @@ module link_port
       rx_slot_ready <= 1'b0;
       tx_slot_ready <= 1'b0;
     end else begin
-      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && rx_slot_count < 5'd15;
-      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && tx_slot_count < 5'd15;
+      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && rx_slot_count < (SLOT_ADDR_BITS + 1)'(SLOT_DEPTH - 1);
+      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && tx_slot_count < (SLOT_ADDR_BITS + 1)'(SLOT_DEPTH - 1);
     end
   end
 
-  sync_fifo #(.WIDTH(7), .ADDR_BITS(4)) u_rx_slots (
+  sync_fifo #(.WIDTH(7), .ADDR_BITS(SLOT_ADDR_BITS)) u_rx_slots (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -413,7 +418,7 @@ module link_port
     .count    (rx_slot_count)
   );
 
-  sync_fifo #(.WIDTH(7), .ADDR_BITS(4)) u_tx_slots (
+  sync_fifo #(.WIDTH(7), .ADDR_BITS(SLOT_ADDR_BITS)) u_tx_slots (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -475,7 +480,7 @@ module link_port
     .tx_req_ndw     (tx_req_ndw),
     .tx_req_sectors (tx_req_sectors),
     .slot_head      (tx_slot_head),
-    .slot_count     (tx_slot_count),
+    .slot_count     (5'(tx_slot_count)),
     .slot_pop       (tx_slot_pop),
     .tx_done_valid  (tx_done_valid),
     .tx_done_good   (tx_done_good),

@@ -5,6 +5,11 @@ module link_port_tb;
 
   parameter int ROLE = 0;
 
+  // Longest Data FIS whose slots are all handed ahead: a member command moves
+  // at most one chunk part
+  localparam int DATA_SECTORS = ROLE == 1 ? 8 : 16;
+  localparam int DATA_WORDS = DATA_SECTORS * 256 + 2;
+
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic lclk = 1'b0;
@@ -282,6 +287,7 @@ module link_port_tb;
   logic [6:0] next_rx_slot = 7'd0;
   int         ready_percent = 60;
   int         ready_wait = -1;   // when set, each DATA_START waits exactly this long and the rest not at all
+  int         slots_ahead = -1;  // when set, slots handed at each DATA_START, whatever the FIS carries
   int         message_age = 0;
   logic       message_lucky;
 
@@ -337,7 +343,7 @@ module link_port_tb;
         end
         if (kind == MSG_DATA_START) begin
           int count;
-          count = payloads[expect_messages[0].payload_index].size() / 64;
+          count = slots_ahead >= 0 ? slots_ahead : payloads[expect_messages[0].payload_index].size() / 64;
           slots_of_fis.delete();
           for (int i = 0; i < count; i++) begin
             rx_slot_queue.push_back(next_rx_slot);
@@ -532,6 +538,8 @@ module link_port_tb;
   longint start_latency_min = 1000000;
   longint start_latency_max = 0;
   int     rx_fill_max = 0;
+  int     rx_slots_max = 0;
+  int     tx_slots_max = 0;
   longint rx_fill_time = 0;
 
   always @(posedge clk) begin
@@ -546,6 +554,8 @@ module link_port_tb;
         start_latency_max = ($time - rx_dword0_time > start_latency_max) ? $time - rx_dword0_time : start_latency_max;
       end
     end
+    rx_slots_max <= int'(dut.rx_slot_count) > rx_slots_max ? int'(dut.rx_slot_count) : rx_slots_max;
+    tx_slots_max <= int'(dut.tx_slot_count) > tx_slots_max ? int'(dut.tx_slot_count) : tx_slots_max;
     if (dut.port_ready && 8 - int'(dut.rx_free) > rx_fill_max) begin
       rx_fill_max = 8 - int'(dut.rx_free);
       rx_fill_time = $time;
@@ -588,6 +598,49 @@ module link_port_tb;
     release_port();
     wait_lclk(10);
 
+    // Slot queues at their fullest. Every slot of the longest Data FIS is
+    // handed before its request, and a one-sector Data FIS is handed as many
+    // slots, as for a member whose Data FIS brings less than its read asked.
+    // The Data FIS after it takes fresh slots, so a slot left in the queue
+    // would receive its data.
+    $display("%0t slot queues full", $time);
+    begin
+      int cycles;
+      rx_slots_max = 0;
+      tx_slots_max = 0;
+      fork
+        send_tx_data(DATA_SECTORS, 48);
+      join_none
+      #2;
+      cycles = 0;
+      while (tx_slot_queue.size() != 0 && cycles < 200) begin
+        @(posedge clk);
+        cycles++;
+      end
+      // The builder waits for every slot, so the port cannot go on
+      if (check_failed(tx_slot_queue.size() != 0)) begin
+        fail($sformatf("port took %0d of %0d transmit slots", DATA_SECTORS - tx_slot_queue.size(), DATA_SECTORS));
+        $display("link_port_tb: %0d passed, %0d failed", passed, errors);
+        $finish;
+      end else if (check_failed(cycles > DATA_SECTORS + 1)) begin
+        fail($sformatf("%0d transmit slots took %0d cycles", DATA_SECTORS, cycles));
+      end
+      wait_quiet(200);
+      if (check_failed(tx_slots_max != DATA_SECTORS)) begin
+        fail($sformatf("transmit slot queue held at most %0d slots, expected %0d", tx_slots_max, DATA_SECTORS));
+      end
+
+      slots_ahead = DATA_SECTORS;
+      queue_rx_data(1, 1'b1, 1'b1);
+      queue_rx_data(2, 1'b1, 1'b1);
+      wait_quiet(200);
+      slots_ahead = -1;
+      if (check_failed(rx_slots_max < DATA_SECTORS - 1)) begin
+        fail($sformatf("receive slot queue held at most %0d slots, expected %0d or more", rx_slots_max, DATA_SECTORS - 1));
+      end
+      $display("slot queues held at most %0d receive and %0d transmit slots", rx_slots_max, tx_slots_max);
+    end
+
     // Stream at full lane rate both ways
     $display("%0t stream", $time);
     stream_start = $time;
@@ -596,12 +649,12 @@ module link_port_tb;
     fork
       begin
         for (int i = 0; i < 10; i++) begin
-          queue_rx_data(i == 3 ? 1 : 16, 1'b1, 1'b1);
+          queue_rx_data(i == 3 ? 1 : DATA_SECTORS, 1'b1, 1'b1);
         end
       end
       begin
         for (int i = 0; i < 8; i++) begin
-          send_tx_data(i == 2 ? 3 : 16, 48 + (i % 2) * 16);
+          send_tx_data(i == 2 ? 3 : DATA_SECTORS, 48 + (i % 2) * 16);
           while (expect_tx.size() != 0) begin
             wait_lclk(1);
           end
@@ -901,21 +954,21 @@ module link_port_tb;
       status_on_frame = 1'b0;
       tx_length_only = 1'b1;
       fork
-        send_tx_data(16, 48);
+        send_tx_data(DATA_SECTORS, 48);
       join_none
       wait (tx_frame);
       frame_start = $time;
-      wait_lclk(1000);
+      wait_lclk(ROLE == 1 ? 500 : 1000);
       fork
         begin
           // A receive frame that starts just before the transmit frame ends
           // must not delay the stopped lanes by its own length
-          wait_lclk(3000);
+          wait_lclk(ROLE == 1 ? 1500 : 3000);
           queue_rx_data(16, 1'b1, 1'b0);
         end
       join_none
       reset_port_until_stopped();
-      if (check_failed($time - frame_start < 4098 * 20)) begin
+      if (check_failed($time - frame_start < DATA_WORDS * 20)) begin
         fail("lanes stopped before the transmit frame ended");
       end
       wait_lclk(10);
@@ -941,7 +994,7 @@ module link_port_tb;
       status_on_frame = 1'b0;
       tx_length_only = 1'b1;
       fork
-        send_tx_data(16, 48);
+        send_tx_data(DATA_SECTORS, 48);
       join_none
       wait (tx_frame);
       wait_lclk(200);

@@ -77,13 +77,12 @@ module link_port
 
   // FIFO DEPTHS
   // A receive row holds four lane words, 80 ns or 9.2 clk cycles of a frame.
-  // Eight rows let the lane run 32 words (640 ns) ahead of the parser. Less
-  // the row being filled (80 ns) and the read pointer's way back to lclk
-  // (45 ns), the parser can stop for 515 ns, about 55 clk cycles, in the
-  // middle of a frame before a word is lost. In a Data FIS the DATA_START
-  // message is raised about 95 ns into the frame and the first word without a
-  // row arrives at 680 ns, which leaves 540 ns, about 60 clk cycles, for the
-  // message and the first buffer write.
+  // The lanes have no flow control inside a frame, so the receive FIFO takes
+  // every parser stall. A pushed row reaches the parser after about 26 ns,
+  // and a popped row shows in lclk again after about 45 ns, so with eight
+  // rows the parser can hold a row at the head for 7 x 80 - 71 = 489 ns,
+  // about 56 clk cycles, before a word is lost. That covers the 32-cycle slot
+  // wait at the start of a Data FIS, which four rows (19 cycles) would not.
   localparam int RX_ADDR_BITS = 3;
   // The transmit FIFO is refilled through a loop of about 120 ns: the read
   // pointer into clk (26 ns), the request register (9 ns), the bank latency

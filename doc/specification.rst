@@ -2402,6 +2402,93 @@ reach this case. A ready that follows the next count instead of the present
 one would remove the stall, and it changes the cycles in which ready is
 set, so it needs a change of this specification of its own.
 
+The drive port's two queues now have 8 rows, and every other depth stays.
+Synthesis of the whole chip with release 1.1's script, before and after,
+gives the following. Both runs used one thread and repeat to the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - um2 before
+     - um2 after
+   * - Drive port
+     - 4,250
+     - 3,940
+     - 1,665
+     - 1,533
+     - 103,861
+     - 96,174
+   * - Host port
+     - 4,203
+     - 4,248
+     - 1,665
+     - 1,665
+     - 103,539
+     - 103,868
+   * - Chip
+     - 61,414
+     - 61,382
+     - 12,505
+     - 12,373
+     - 1,063,310
+     - 1,057,127
+
+Each drive queue goes from 138 to 72 registers. The RTL of every other
+unit is unchanged, and the 278 cells that they gain in all, 45 of them in
+the host port, are the synthesis moving with the changed netlist. The chip
+therefore loses only 32 cells at synthesis. In the layout the 116
+flip-flops and 16 clock gates come to about 7,900 um2, 0.5% of the 1.49 mm2
+of standard cells of the first full pass.
+
+We ran the new port beside the old one in one simulation, with every
+output compared in every ``clk`` and ``lclk`` cycle and the slot ready
+compared as a handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Clock edges
+     - Outputs different
+     - Ready alone different
+   * - Link port bench, host role, seeds 1 to 5
+     - 239,977 to 240,004
+     - 0
+     - 0
+   * - Link port bench, drive role, seeds 1 to 5
+     - 146,593 to 146,610
+     - 0
+     - 42,116 to 42,150
+   * - Twelve runs of the locked design bench, host port
+     - 74,232 to 403,635
+     - 0
+     - 0
+   * - Twelve runs of the locked design bench, drive port
+     - 74,232 to 403,635
+     - 0
+     - 0 to 12,532
+
+The same comparison with 4-row drive queues reported a differing transmit
+slot handshake at the first hand-off. The locked design bench passes all
+twelve runs with ``bench_cycles`` at 51,738 and ``link_mbps`` at 100, as
+before. The coverage check of sign-off, which runs the design bench and
+the extra bench, passes (lines 97.4% and branches 95.0% by the design bench
+alone), and ``make units`` passes all eleven runs. The link port bench adds
+a case that fills both slot queues to the
+depth derived above. It failed on scratch copies with 4-row drive queues
+("port took 4 of 8 transmit slots"), with 8-row host queues ("port took 8
+of 16 transmit slots") and with only the receive queue halved ("receive
+slot queue held at most 4 slots, expected 7 or more"). Its drive role now
+sends Data FISes of at most 8 sectors, as a member does, so it checks
+fewer words than before (36,961 checks in place of 62,142).
+
 Cells by unit of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -670,7 +670,10 @@ would.
 The dispatcher hands each port the slots of its Data FISes through a
 one-entry stage per queue (``slot_stage``). A stage takes a new slot in any
 cycle in which it is empty or its slot is taken, so it passes one slot per
-cycle, and it holds its slot while the port's queue is full.
+cycle, and it holds its slot while the port's ready is low. Each queue's
+ready is a register that is high in a cycle when the queue has a free row
+in that cycle, and low from the cycle after a reset starts until the port
+is ready again (section Slot queue ready of revision B).
 
 Between frames the transmit lane drops every FIFO row that does not start a
 frame. A frame whose rows ran short is finished at its announced length
@@ -2246,11 +2249,13 @@ Slot queues
 
 A slot queue must hold every slot that the dispatcher can hand a port ahead
 of its use whenever something waits for the whole set, or whenever a slot
-still in flight at the end of a Data FIS could outlive the flush. The ready
-of a queue is a register that is set only while two more slots fit. A queue
-of ``D`` rows therefore fills to ``D`` only when its last two slots come in
-adjacent cycles, and after a pause it stops at ``D-1`` until a slot is
-taken.
+still in flight at the end of a Data FIS could outlive the flush. In
+release 1.1 the ready of a queue was a register set only while two more
+slots fitted. A queue of ``D`` rows then filled to ``D`` only when its last
+two slots came in adjacent cycles, and after a pause it stopped at ``D-1``
+until a slot was taken. The depths below were derived under that rule.
+They hold as well under the ready of section Slot queue ready below, which
+takes a slot whenever one row is free.
 
 - **Host receive.** For each write Data FIS the dispatcher hands up to 16
   slots, never more than 16 past the sectors received, and the FIS may bring
@@ -2388,19 +2393,18 @@ Each hazard of the shallower drive queues is excluded as follows.
 - **Lost word.** The receive FIFO is unchanged, and every slot reaches the
   parser in the same cycle as before, so no parser stall grows.
 
-The ready rule leaves a hazard on the host transmit queue, which this
-change does not touch. When the 16th slot comes one or more cycles after
-the 15th, the queue stops at 15, and a read Data FIS of 16 sectors waits in
-``T_SLOTS`` for good. The dispatcher pauses between the last slot of one
-chunk and the first slot of the next, for the context read of the next
-member. A host read whose row starts one sector into a chunk, with four or
-five members, therefore has a first Data FIS whose 16th slot comes after
-such a pause. On a scratch copy of the link port bench, 15 slots followed
-by the 16th one or five cycles later left the port with 15 slots and the
-Data FIS unstarted for 20,000 cycles. The locked design bench does not
-reach this case. A ready that follows the next count instead of the present
-one would remove the stall, and it changes the cycles in which ready is
-set, so it needs a change of this specification of its own.
+Release 1.1's ready rule left a hazard on the host transmit queue, which
+the depth change did not touch. When the 16th slot came one or more cycles
+after the 15th, the queue stopped at 15, and a read Data FIS of 16 sectors
+waited in ``T_SLOTS`` for good. The dispatcher pauses between the last slot
+of one chunk and the first slot of the next, for the context read of the
+next member. A host read whose row starts one sector into a chunk, with
+four or five members, therefore has a first Data FIS whose 16th slot comes
+after such a pause. On a scratch copy of the link port bench, 15 slots
+followed by the 16th one or five cycles later left the port with 15 slots
+and the Data FIS unstarted for 20,000 cycles. The locked design bench does
+not reach this case. The ready of section Slot queue ready removes the
+stall.
 
 The drive port's two queues now have 8 rows, and every other depth stays.
 Synthesis of the whole chip with release 1.1's script, before and after,
@@ -2488,6 +2492,261 @@ of 16 transmit slots") and with only the receive queue halved ("receive
 slot queue held at most 4 slots, expected 7 or more"). Its drive role now
 sends Data FISes of at most 8 sectors, as a member does, so it checks
 fewer words than before (36,961 checks in place of 62,142).
+
+Slot queue ready
+^^^^^^^^^^^^^^^^
+
+The ready of each slot queue (``rx_slot_ready``, ``tx_slot_ready``) stays a
+register, so the dispatcher's stage sees no queue pointers behind it. It is
+now loaded from the state of the queue after the present cycle, so a queue
+of ``D`` rows takes a slot in every cycle in which it holds fewer than
+``D``, whatever came before. Ready is high in cycle ``n+1`` when both of
+the following hold in cycle ``n``:
+
+- ``port_reset`` is low, the port does not wait for its lclk half
+  (``wait_lclk``) and does not see it held (``held_synced``). These terms
+  are release 1.1's.
+- The queue is not full after the push, pop and flush of cycle ``n``. It
+  is full after cycle ``n`` when it holds ``D`` slots and none is popped,
+  or when it holds ``D-1`` slots and takes one with none popped. A flush
+  keeps only the slot pushed in its own cycle, so the queue is never full
+  after a flush.
+
+The queue gives this flag as ``next_full``. The clk datapath reset clears
+the ready register and the port's logic reset (the clk datapath reset or
+``port_reset``) clears the queue, as before. The path into the ready
+register now starts at the stage's valid, the pop of the parser or the
+builder and the receive flush, through a few gates, in place of the count
+compare.
+
+Release 1.1 set ready when the count of cycle ``n`` was below ``D-1``. The
+count grows by at most one per cycle, so the two rules give the same ready
+in every cycle whose previous cycle held ``D-2`` slots or fewer. In a cycle
+whose previous cycle held ``D-1`` or ``D`` slots, release 1.1's ready is
+low and the new ready is high if the queue now holds fewer than ``D``.
+These cycles, with the queue nearly full, are the only ones at the port
+that change against release 1.1. A slot offered in such a cycle is taken
+earlier than in release 1.1, and what depends on it (the builder leaving
+``T_SLOTS``, the parser's sector slot) moves with it. The new ready is
+never low where release 1.1's was high.
+
+No slot can be lost or duplicated. Ready is high in a cycle only when the
+queue holds fewer than ``D`` slots in that cycle, so every slot taken by a
+handshake is written and the full guard of the queue never drops one. The
+stage lets a slot go only on a handshake, so a slot that is refused stays
+in the stage and is offered again. A flush drops only the slots queued
+before its cycle, as before. Every slot is taken in the same cycle as in
+release 1.1 or earlier, so the stage of the host receive queue is empty at
+``DATA_END`` whenever it was before, and the stale-slot argument of the
+slot queues above still holds.
+
+The tables below give a host queue (``D`` = 16). A drive queue behaves alike with
+``D`` = 8. Cycle ``c`` is the first in which a slot is offered to the empty
+queue, and "held" is the count at the start of a cycle. Where only the new
+rule has taken a slot, release 1.1's count follows in parentheses.
+
+15 slots, a pause and the 16th, as for a 16-sector host read whose 16th
+slot comes after the dispatcher's pause between chunks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``c`` to ``c+14``
+     - slots 0 to 14
+     - 0 to 14
+     - 1
+     - 1
+     - yes
+   * - ``c+15``
+     - none
+     - 15
+     - 1
+     - 1
+     -
+   * - ``c+16``
+     - slot 15
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``c+17`` on
+     - none
+     - 16 (15)
+     - 0
+     - 0
+     -
+
+In release 1.1 slot 15 waits in the stage until the builder pops a slot,
+which it does only after leaving ``T_SLOTS`` with all 16, so the Data FIS
+never starts. With the new ready the builder sees 16 slots from ``c+17``.
+
+A slot offered in the cycle in which the queue becomes full, and a pop in
+a later cycle ``p``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``c`` to ``c+15``
+     - slots 0 to 15
+     - 0 to 15
+     - 1
+     - 1
+     - yes
+   * - ``c+16`` to ``p``
+     - slot 16
+     - 16
+     - 0
+     - 0
+     - no
+   * - ``p+1``
+     - slot 16
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``p+2`` on
+     - slot 17
+     - 16 (15)
+     - 0
+     - 0
+     - no
+
+The push of ``c+15`` fills the queue, so ready is already low in ``c+16``
+and slot 16 stays in the stage. Release 1.1 takes it only after a second
+pop.
+
+A push and a pop in one cycle, with a slot offered in every cycle and the
+head popped in cycles ``n`` and ``n+2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``n``
+     - yes, and a pop
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``n+1``
+     - yes
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``n+2``
+     - yes, and a pop
+     - 15
+     - 1
+     - 1
+     - yes
+   * - ``n+3``
+     - yes
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``n+4`` on
+     - yes
+     - 16 (15)
+     - 0
+     - 0
+     - no
+
+A flush in the cycle of a push, with ``DATA_END`` taken in cycle ``f``
+(host receive queue):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``f-1``
+     - slot ``s-1``
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``f``
+     - slot ``s``, and the flush
+     - 15
+     - 1
+     - 1
+     - yes, kept
+   * - ``f+1``
+     - slot ``s+1``
+     - 1
+     - 0
+     - 1
+     - new only
+   * - ``f+2``
+     - slot ``s+2``
+     - 2 (1)
+     - 1
+     - 1
+     - yes
+
+The flush drops the 15 slots queued before ``f`` and keeps slot ``s``.
+With 14 slots or fewer held at the flush both rules agree.
+
+The resets do not change. While the port's logic is in reset the queue is
+empty, and the terms for ``port_reset``, ``wait_lclk`` and ``held_synced``
+are the same as in release 1.1, so both rules give the same ready. In the
+tables, ``port_reset`` is high in cycles ``r`` to ``e-1``, and the clk
+datapath reset is released at the edge that starts cycle ``e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cycle
+     - Port reset alone
+     - Clk datapath reset, alone or with a port reset
+   * - ``r``
+     - Queue cleared. Ready as set in ``r-1``, which differs from release
+       1.1 only if ``r-1`` held ``D-1`` or ``D`` slots. A slot taken here is
+       dropped with the queue, and the stage flushes on the same reset.
+     - Ready and queue cleared at once
+   * - ``r+1`` to ``e-1``
+     - Ready low
+     - Ready low
+   * - ``e``, a slot offered
+     - Ready low (set in ``e-1`` with ``port_reset`` high), slot refused
+     - Ready low (its reset value), slot refused
+   * - ``e+1`` on
+     - Low until ``wait_lclk`` and ``held_synced`` are both low, that is
+       after the lclk half has been held and released
+     - Low until ``port_reset``, ``wait_lclk`` and ``held_synced`` (reset
+       high) are all low
+
+Only the port reset leaves ready high in its first cycle, as in release
+1.1. Ready is low in the first cycle after every reset ends and rises in
+the same cycle as in release 1.1.
 
 Cells by unit of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

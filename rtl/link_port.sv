@@ -94,7 +94,6 @@ module link_port
   // at most 8 sectors, and the dispatcher hands a drive Data FIS its slots
   // only into an empty queue, so the drive port needs 8.
   localparam int SLOT_ADDR_BITS = (ROLE == 1) ? 3 : 4;
-  localparam int SLOT_DEPTH = 1 << SLOT_ADDR_BITS;
 
   // PAD REGISTERS
   logic [15:0] rx_data_q;
@@ -157,11 +156,13 @@ module link_port
 
   // SLOT QUEUES
   logic                    rx_slot_full;
+  logic                    rx_slot_next_full;
   logic [SLOT_ADDR_BITS:0] rx_slot_count;
   logic [6:0]              rx_slot_head;
   logic                    rx_slot_pop;
   logic                    rx_slot_flush;
   logic                    tx_slot_full;
+  logic                    tx_slot_next_full;
   logic [6:0]              tx_slot_head;
   logic [SLOT_ADDR_BITS:0] tx_slot_count;
   logic                    tx_slot_pop;
@@ -392,15 +393,16 @@ module link_port
 
   // SLOT QUEUES
   // Ready is a register, so the command path sees no queue pointers behind
-  // it. It is set only while two more slots fit, because a push may land in
-  // the cycle in which it is computed.
+  // it. It is loaded with the queue's fullness after this cycle's push, pop
+  // and flush, because a compare of the present count stops a queue one row
+  // short after a pause.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       rx_slot_ready <= 1'b0;
       tx_slot_ready <= 1'b0;
     end else begin
-      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && rx_slot_count < (SLOT_ADDR_BITS + 1)'(SLOT_DEPTH - 1);
-      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && tx_slot_count < (SLOT_ADDR_BITS + 1)'(SLOT_DEPTH - 1);
+      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && !rx_slot_next_full;
+      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && !tx_slot_next_full;
     end
   end
 
@@ -413,6 +415,7 @@ module link_port
     .push_data(rx_slot),
     .pop      (rx_slot_pop),
     .full     (rx_slot_full),
+    .next_full(rx_slot_next_full),
     .head     (rx_slot_head),
     .count    (rx_slot_count)
   );
@@ -426,6 +429,7 @@ module link_port
     .push_data(tx_slot),
     .pop      (tx_slot_pop),
     .full     (tx_slot_full),
+    .next_full(tx_slot_next_full),
     .head     (tx_slot_head),
     .count    (tx_slot_count)
   );

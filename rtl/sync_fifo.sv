@@ -11,6 +11,7 @@ module sync_fifo #(
   input  logic [WIDTH-1:0]     push_data,
   input  logic                 pop,
   output logic                 full,
+  output logic                 next_full,     // full after this cycle's push, pop and flush
   output logic [WIDTH-1:0]     head,
   output logic [ADDR_BITS:0]   count
 );
@@ -30,6 +31,7 @@ module sync_fifo #(
   assign head = storage[read_pointer[ADDR_BITS-1:0]];
   assign do_push = push && !full;
   assign do_pop = pop && valid;
+  assign next_full = !flush && (full ? !do_pop : count == (ADDR_BITS + 1)'(DEPTH - 1) && do_push && !do_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -450,7 +450,9 @@ module link_port_tb;
     tx_req_valid = 1'b0;
   endtask
 
-  task automatic send_tx_data(input int sectors, input int first_slot);
+  // With last_pause set, the last slot is handed that many cycles after the
+  // port has taken all the others
+  task automatic send_tx_data(input int sectors, input int first_slot, input int last_pause = -1);
     word_queue_t words;
     logic [31:0] dw0;
     logic [6:0][31:0] dw;
@@ -463,6 +465,13 @@ module link_port_tb;
         memory[first_slot + s][w] = value;
         add_dword(words, value[31:0]);
         add_dword(words, value[63:32]);
+      end
+      if (last_pause >= 0 && s == sectors - 1) begin
+        while (tx_slot_queue.size() != 0) begin
+          @(posedge clk);
+        end
+        repeat (last_pause) @(posedge clk);
+        #2;
       end
       tx_slot_queue.push_back(7'(first_slot + s));
     end
@@ -540,6 +549,7 @@ module link_port_tb;
   int     rx_fill_max = 0;
   int     rx_slots_max = 0;
   int     tx_slots_max = 0;
+  int     last_pauses [] = '{1, 5};
   longint rx_fill_time = 0;
 
   always @(posedge clk) begin
@@ -639,6 +649,38 @@ module link_port_tb;
         fail($sformatf("receive slot queue held at most %0d slots, expected %0d or more", rx_slots_max, DATA_SECTORS - 1));
       end
       $display("slot queues held at most %0d receive and %0d transmit slots", rx_slots_max, tx_slots_max);
+    end
+
+    // Last slot of the longest Data FIS after a pause, as when the
+    // dispatcher reads the next member's context between chunks. The queue
+    // must take it with one row free, or the builder waits for it for good.
+    foreach (last_pauses[i]) begin
+      int cycles;
+      bit started;
+      $display("%0t last transmit slot after %0d cycles", $time, last_pauses[i]);
+      tx_slots_max = 0;
+      started = 1'b0;
+      fork
+        begin
+          send_tx_data(DATA_SECTORS, 48, last_pauses[i]);
+          started = 1'b1;
+        end
+      join_none
+      cycles = 0;
+      while (!started && cycles < DATA_SECTORS + last_pauses[i] + 200) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (check_failed(!started)) begin
+        fail($sformatf("after a pause of %0d cycles the port took %0d of %0d transmit slots and the Data FIS did not start",
+                       last_pauses[i], tx_slots_max, DATA_SECTORS));
+        $display("link_port_tb: %0d passed, %0d failed", passed, errors);
+        $finish;
+      end
+      wait_quiet(200);
+      if (check_failed(tx_slots_max != DATA_SECTORS)) begin
+        fail($sformatf("transmit slot queue held at most %0d slots, expected %0d", tx_slots_max, DATA_SECTORS));
+      end
     end
 
     // Stream at full lane rate both ways

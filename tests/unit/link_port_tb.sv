@@ -572,6 +572,28 @@ module link_port_tb;
     end
   end
 
+  // SLOT READY CHECKS
+  // A slot taken by a full queue would be dropped. Ready must also be low
+  // from the second cycle of a port reset until the port is ready again.
+  localparam int SLOT_DEPTH = ROLE == 1 ? 8 : 16;
+  logic port_reset_q = 1'b1;
+  int   ready_faults = 0;
+
+  always @(posedge clk) begin
+    if (clk_rst_n === 1'b1) begin
+      if ((rx_slot_ready === 1'b1 && int'(dut.rx_slot_count) >= SLOT_DEPTH)
+          || (tx_slot_ready === 1'b1 && int'(dut.tx_slot_count) >= SLOT_DEPTH)) begin
+        ready_faults++;
+        if (ready_faults <= 5) fail("slot ready with the queue full");
+      end
+      if (port_reset_q && (rx_slot_ready !== 1'b0 || tx_slot_ready !== 1'b0)) begin
+        ready_faults++;
+        if (ready_faults <= 5) fail("slot ready after a cycle of port reset");
+      end
+    end
+    port_reset_q <= port_reset;
+  end
+
   // TESTS
   logic [6:0][31:0] fis;
   logic             to_message;

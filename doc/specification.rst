@@ -2540,9 +2540,9 @@ release 1.1 or earlier, so the stage of the host receive queue is empty at
 ``DATA_END`` whenever it was before, and the stale-slot argument of the
 slot queues above still holds.
 
-The tables below give a host queue (``D`` = 16). A drive queue behaves alike with
-``D`` = 8. Cycle ``c`` is the first in which a slot is offered to the empty
-queue, and "held" is the count at the start of a cycle. Where only the new
+The tables below give a host queue (``D`` = 16). A drive queue behaves
+alike with ``D`` = 8. Cycle ``c`` is the first in which a slot is offered
+to the empty queue, and "held" is the count at the start of a cycle. Where only the new
 rule has taken a slot, release 1.1's count follows in parentheses.
 
 15 slots, a pause and the 16th, as for a 16-sector host read whose 16th
@@ -2744,9 +2744,123 @@ datapath reset is released at the edge that starts cycle ``e``.
      - Low until ``port_reset``, ``wait_lclk`` and ``held_synced`` (reset
        high) are all low
 
-Only the port reset leaves ready high in its first cycle, as in release
+Only a port reset can leave ready high in its first cycle, as in release
 1.1. Ready is low in the first cycle after every reset ends and rises in
 the same cycle as in release 1.1.
+
+We ran the new port beside the port of the depth change above in one
+simulation, with every output compared in every ``clk`` and ``lclk`` cycle.
+A ready difference passes only in a cycle after one in which the previous
+port's queue held ``D-1`` or ``D`` slots, only as high against low, and
+only with the new queue below ``D``. Once one port takes a slot that the
+other refuses, the queues hold different slots, so the comparison stops
+there and reports the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 18 18
+
+   * - Run
+     - Clock edges compared
+     - Outputs different
+     - Ready alone different, queue nearly full
+     - Slots taken by the new port alone
+   * - Link port bench before the new case, host role, seeds 1 to 5
+     - 239,977 to 240,004
+     - 0
+     - 12,019 to 12,044
+     - 0
+   * - The same, drive role
+     - 146,593 to 146,610
+     - 0
+     - 12,318 to 12,339
+     - 0
+   * - Twelve runs of the locked design bench, host port
+     - 30,612 to 394,784
+     - 0
+     - 0 to 1,685
+     - 1 (run order)
+   * - The same, drive port
+     - 73,090 to 394,784
+     - 0
+     - 0 to 8,702
+     - 0
+   * - Link port bench with the new case, seed 1, host and drive role
+     - 16,418 and 9,646
+     - 0
+     - 1,726 and 1,750
+     - 1 each (the last slot, with 15 and 7 held)
+
+In the order run the host transmit queue was popped from 16 slots at
+185.5 us, and the new port took the slot offered in the next cycle, where
+the previous port would have waited for a second pop. The comparison
+stopped there, so the last three quarters of that run were not compared at
+the port. The run itself passed. The comparison reported ``tx_slot_ready 1,
+old 0`` on a copy whose queue left the push out of its next fullness.
+
+The side-by-side builds start from other random register values than the
+sign-off build of the design bench, and their runs take other cycle counts
+(63,025 in place of 65,318 for the run basic), so they cover traffic close
+to, but not the same as, the twelve runs below.
+
+The locked design bench passes all twelve runs with every figure as before
+(``bench_cycles`` 51,738, ``link_mbps`` 100, the workload's four rates
+unchanged), and ``make units`` passes all eleven runs. The link port bench
+passes in both roles with seeds 1 to 5. Its new case hands the last slot of
+the longest Data FIS 1 and 5 cycles after the others. On the port before
+this change it failed in both roles ("the port took 15 of 16 transmit
+slots and the Data FIS did not start", 7 of 8 in the drive role). Two
+checks in every cycle were added with it. Ready must be low while the
+queue is full, and from the second cycle of a port reset. They failed on
+a copy whose queue left the push out of its next fullness and on a copy
+whose ready left out ``port_reset``. The bench has no case with the clk
+datapath reset alone. Its two resets are released apart, by their own
+synchronizers, only at the start of every run.
+
+The coverage check of sign-off, which runs the design bench and the extra
+bench, passes (lines 97.4% and branches 95.0% by the design bench alone,
+as before).
+
+Synthesis of the whole chip with release 1.1's script on one thread,
+before and after the change, gives the following. Registers are unchanged,
+since only the compare in front of each ready register changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - um2 before
+     - um2 after
+   * - Host port
+     - 4,248
+     - 4,214
+     - 1,665
+     - 1,665
+     - 103,868
+     - 103,695
+   * - Drive port
+     - 3,940
+     - 3,935
+     - 1,533
+     - 1,533
+     - 96,174
+     - 96,053
+   * - Chip
+     - 61,382
+     - 61,259
+     - 12,373
+     - 12,373
+     - 1,057,127
+     - 1,057,206
+
+The logic charged to the four slot queues went from 1,849 to 1,760 um2. The other units, whose RTL is unchanged,
+moved by between -150 and +388 um2 each, so the chip's small rise in area
+is the usual run-to-run movement of synthesis and not the ready.
 
 Cells by unit of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2538,7 +2538,10 @@ in the stage and is offered again. A flush drops only the slots queued
 before its cycle, as before. Every slot is taken in the same cycle as in
 release 1.1 or earlier, so the stage of the host receive queue is empty at
 ``DATA_END`` whenever it was before, and the stale-slot argument of the
-slot queues above still holds.
+slot queues above still holds. The port relies on that argument more than
+before. A slot that reached the stage in the cycle of ``DATA_END`` or the
+cycle after, with 15 or 16 slots held, was refused by release 1.1 and
+dropped with the stage, and the new ready takes it past the flush.
 
 The tables below give a host queue (``D`` = 16). A drive queue behaves
 alike with ``D`` = 8. Cycle ``c`` is the first in which a slot is offered

@@ -671,7 +671,10 @@ would.
 The dispatcher hands each port the slots of its Data FISes through a
 one-entry stage per queue (``slot_stage``). A stage takes a new slot in any
 cycle in which it is empty or its slot is taken, so it passes one slot per
-cycle, and it holds its slot while the port's queue is full.
+cycle, and it holds its slot while the port's ready is low. Each queue's
+ready is a register that is high in a cycle when the queue has a free row
+in that cycle, and low from the cycle after a reset starts until the port
+is ready again (section Slot queue ready of revision B).
 
 Between frames the transmit lane drops every FIFO row that does not start a
 frame. A frame whose rows ran short is finished at its announced length
@@ -2749,6 +2752,771 @@ each port and 2% of the completion unit, because the storage stays. The
 crossings check of sign-off runs on the final layout and was not run on
 this RTL. Its qualified rows now take their row select from the Gray
 read pointer through the decode.
+
+Link port depths
+~~~~~~~~~~~~~~~~
+
+We derived the depth of every buffer in a link port from what the lanes,
+the clock crossing, the crossbar and the dispatcher's slot hand-off need.
+Inside a frame a lane has no flow control in either direction (interface
+specification, section Link lanes). The companions apply HOLD on the serial
+side only, so the port can never hold the far side, and its receive FIFO
+must absorb the longest stall of the parser.
+
+The figures use ``lclk`` at 20 ns and ``clk`` at 8.696 ns. A lane moves one
+16-bit word per ``lclk`` cycle, so a 64-bit row takes 80 ns (9.2 ``clk``
+cycles) at the lane. A Gray pointer reaches ``clk`` in about 26 ns and
+``lclk`` in 40 to 45 ns through its two synchronizer flip-flops. The Gray
+pointers allow only depths that are a power of two, so the next smaller
+depth is half the present one.
+
+The areas below are each structure's registers and the logic that computes
+them, measured as in section Where the area is on the synthesis of the RTL
+before this change. Register counts include clock gates. A saving is given
+for the layout, at 63.5 um2 for each flip-flop and 30.8 um2 for each clock
+gate.
+
+Receive FIFO
+^^^^^^^^^^^^
+
+A row that the lane pushes is visible to the parser about 26 ns later. With
+``R`` rows and the parser stopped, the lane pushes ``R-2`` more rows behind
+the waiting one, and it needs a freed row for the next push, ``80 (R-1)`` ns
+after the waiting row. A freed row takes about 45 ns to show in ``lclk``. The
+parser can therefore hold a row at the head for ``80 (R-1) - 71`` ns before
+a word is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rows
+     - Stall before a word is lost
+     - In ``clk`` cycles
+   * - 8
+     - 489 ns
+     - 56
+   * - 4
+     - 169 ns
+     - 19
+
+The longest stall that the port allows by design comes at the start of a
+Data FIS. The parser first waits until its ``DATA_START`` message is taken.
+The completion unit takes it at once, and the dispatcher as soon as its
+message register is free, since it has already handed the slots of the
+previous Data FIS. The parser then holds the first payload row at the head
+for up to 32 cycles (``SLOT_WAIT``) for its slot before it drops the rest of
+the FIS. Once the slot is there, the rows behind wait for the crossbar,
+which grants a link requester within three cycles (section Stripe buffer
+and crossbar). Four rows cover 19 cycles, fewer than the slot wait alone,
+so a slot that comes late but within its wait would cost words. Eight rows
+are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Receive FIFO
+     - Each port
+   * - Rows now
+     - 8
+   * - Registers now
+     - 600 (512 data, 24 tag, 40 clock gates, 24 in pointers and synchronizers)
+   * - Area now
+     - 29,722 um2 (host port), 29,787 um2 (drive port)
+   * - Rows needed
+     - 8
+   * - Saving at 4 rows
+     - 294 registers, about 18,000 um2
+   * - Timing path
+     - Row select from the decoded Gray read pointer into the parser and the buffer write data
+   * - Decision
+     - Kept at 8, because 4 rows cover less than the slot wait
+
+Transmit FIFO
+^^^^^^^^^^^^^
+
+The lane frees a row every 80 ns, and the row is refilled through a loop of
+about 120 ns: the read pointer into ``clk`` (26 ns), the request register
+(9 ns), the bank latency and push (44 ns) and the write pointer into
+``lclk`` (40 ns). A frame starts only when the FIFO is full or holds the
+whole frame, so when the lane frees a row it still has ``R-1`` rows to send.
+A read may therefore wait ``80 (R-1) - 120`` ns for its grant. Four rows
+allow 120 ns (13 ``clk`` cycles) against a worst grant wait of three cycles.
+Two rows would leave the lane without a row for 40 ns even with an
+immediate grant, and the lane would send zero words in the gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transmit FIFO
+     - Each port
+   * - Rows now
+     - 4
+   * - Registers now
+     - 290 (256 data, 8 tag, 8 clock gates, 18 in pointers and synchronizers)
+   * - Area now
+     - 16,219 um2 (host port), 15,723 um2 (drive port)
+   * - Rows needed
+     - 4
+   * - Saving at 2 rows
+     - 142 registers, about 8,900 um2
+   * - Timing path
+     - Free count into the read request in ``clk``, head row into the lane word in ``lclk``
+   * - Decision
+     - Kept at 4, because 2 rows underrun even without a grant wait
+
+Header DWORDs
+^^^^^^^^^^^^^
+
+A received FIS is routed or dropped only when its status word has
+arrived, because its length and CRC decide. Until then every DWORD is held.
+The mailbox takes any FIS of up to seven DWORDs and writes it whole after
+the decision, and a DMA Setup FIS of seven DWORDs goes to the dispatcher as
+a message. Seven DWORDs are needed in both roles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Header DWORDs
+     - Each port
+   * - DWORDs now
+     - 7
+   * - Registers now
+     - 231 (224 data, 7 clock gates)
+   * - Area now
+     - 13,209 um2 (host port), 13,163 um2 (drive port)
+   * - DWORDs needed
+     - 7
+   * - Saving at 5 DWORDs
+     - 66 registers, about 4,100 um2
+   * - Timing path
+     - Message DWORDs into the dispatcher and the completion unit, mailbox word select
+   * - Decision
+     - Kept at 7, because a legal seven-DWORD FIS must reach the mailbox whole
+
+Slot queues
+^^^^^^^^^^^
+
+A slot queue must hold every slot that the dispatcher can hand a port ahead
+of its use whenever something waits for the whole set, or whenever a slot
+still in flight at the end of a Data FIS could outlive the flush. In
+release 1.1 the ready of a queue was a register set only while two more
+slots fitted. A queue of ``D`` rows then filled to ``D`` only when its last
+two slots came in adjacent cycles, and after a pause it stopped at ``D-1``
+until a slot was taken. The depths below were derived under that rule.
+They hold as well under the ready of section Slot queue ready below, which
+takes a slot whenever one row is free.
+
+- **Host receive.** For each write Data FIS the dispatcher hands up to 16
+  slots, never more than 16 past the sectors received, and the FIS may bring
+  fewer sectors. The parser takes the next sector's slot as soon as a sector
+  ends, so it frees a row just before ``DATA_END``. The port flushes its
+  queue when ``DATA_END`` is taken, and the dispatcher's stage flushes one
+  cycle later. A slot that moved from the stage into the queue in those two
+  cycles would stay for the next Data FIS, whose first sector would be
+  written into a wrong slot. With 16 rows every slot handed for the FIS is
+  in the queue long before it ends, and the stage is empty. Sixteen rows are
+  needed.
+- **Host transmit.** The dispatcher hands the slots of a whole row, up to
+  32, and the queue fills. A read Data FIS of up to 16 sectors leaves
+  ``T_SLOTS`` only when all of its slots are in the queue, so 16 rows are
+  needed.
+- **Drive receive.** At the ``DATA_START`` message the dispatcher hands the
+  slots from the sectors already received to the end of the member
+  command, at most 8, because a member command moves one chunk part. It
+  holds ``DATA_END`` until every one of them is in the port, so the flush
+  never meets a slot in flight. The previous ``DATA_END`` emptied the queue,
+  and the slots come in adjacent cycles. Eight rows are needed.
+- **Drive transmit.** The dispatcher picks a write Data FIS only when the
+  port has no frame outstanding and no slots are still being handed, so the
+  queue is empty. It hands at most 8 slots in adjacent cycles, and
+  ``T_SLOTS`` waits for all of them. Eight rows are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Slot queue
+     - Host receive
+     - Host transmit
+     - Drive receive
+     - Drive transmit
+   * - Rows now
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Registers now
+     - 138
+     - 138
+     - 138
+     - 138
+   * - Area now (um2)
+     - 7,024
+     - 6,973
+     - 7,050
+     - 6,999
+   * - Rows needed
+     - 16
+     - 16
+     - 8
+     - 8
+   * - Saving at 8 rows
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+     - 66 registers, about 3,900 um2
+   * - Decision
+     - Kept at 16 (stale slot after ``DATA_END``)
+     - Kept at 16 (``T_SLOTS`` never left)
+     - 8
+     - 8
+
+Each queue has 112 data registers, 16 clock gates and two 5-bit pointers.
+The timing paths are the head multiplexer into the parser's sector slot or
+the builder's read slot, and the count compare into the ready register.
+Both become shorter at 8 rows.
+
+The fullest case of a drive queue is eight slots handed with none taken, as
+for a write Data FIS of a whole chunk part or a member Data FIS that carries
+no sector of its read. Cycle ``c`` is the first in which the dispatcher's
+stage offers a slot at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Cycle
+     - Slot offered
+     - Slots held
+     - Ready, 16 rows
+     - Ready, 8 rows
+     - Taken
+   * - ``c``
+     - 0
+     - 0
+     - 1
+     - 1
+     - yes
+   * - ``c+1`` to ``c+6``
+     - 1 to 6
+     - 1 to 6
+     - 1
+     - 1
+     - yes
+   * - ``c+7``
+     - 7
+     - 7
+     - 1
+     - 1
+     - yes
+   * - ``c+8``
+     - none
+     - 8
+     - 1
+     - 0
+     - 
+   * - ``c+9`` on
+     - none
+     - 8
+     - 1
+     - 0
+     - 
+
+Ready in cycle ``c+k`` follows the count of cycle ``c+k-1``, which is
+``k-1``, so the eighth slot is taken in cycle ``c+7`` at either depth. From
+``c+8`` no slot is offered until the queue has emptied. The port takes every
+slot in the same cycle as before, and its ready output differs only in
+cycles in which it holds 7 or 8 slots and none is offered. The dispatcher's
+stage is ready in those cycles either way, since it is empty. The chip
+therefore stays cycle-exact at its pins, and ``bench_cycles`` stays.
+
+Each hazard of the shallower drive queues is excluded as follows.
+
+- **Refused slot.** No more than 8 slots are handed to an empty queue, and 8
+  in adjacent cycles are all taken.
+- **Stall in a loop.** ``T_SLOTS`` waits for at most 8 slots, and the
+  dispatcher holds ``DATA_END`` until at most 8 are in. Both are reached by
+  cycle ``c+8``.
+- **Stale slot.** The drive dispatcher's stage is empty when ``DATA_END`` is
+  taken, so the flush leaves nothing behind.
+- **Lost word.** The receive FIFO is unchanged, and every slot reaches the
+  parser in the same cycle as before, so no parser stall grows.
+
+Release 1.1's ready rule left a hazard on the host transmit queue, which
+the depth change did not touch. When the 16th slot came one or more cycles
+after the 15th, the queue stopped at 15, and a read Data FIS of 16 sectors
+waited in ``T_SLOTS`` for good. The dispatcher pauses between the last slot
+of one chunk and the first slot of the next, for the context read of the
+next member. A host read whose row starts one sector into a chunk, with
+four or five members, therefore has a first Data FIS whose 16th slot comes
+after such a pause. On a scratch copy of the link port bench, 15 slots
+followed by the 16th one or five cycles later left the port with 15 slots
+and the Data FIS unstarted for 20,000 cycles. The locked design bench does
+not reach this case. The ready of section Slot queue ready removes the
+stall.
+
+The drive port's two queues now have 8 rows, and every other depth stays.
+Synthesis of the whole chip with release 1.1's script, before and after,
+gives the following. Both runs used one thread and repeat to the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - um2 before
+     - um2 after
+   * - Drive port
+     - 4,250
+     - 3,940
+     - 1,665
+     - 1,533
+     - 103,861
+     - 96,174
+   * - Host port
+     - 4,203
+     - 4,248
+     - 1,665
+     - 1,665
+     - 103,539
+     - 103,868
+   * - Chip
+     - 61,414
+     - 61,382
+     - 12,505
+     - 12,373
+     - 1,063,310
+     - 1,057,127
+
+Each drive queue goes from 138 to 72 registers. The RTL of every other
+unit is unchanged, and the 278 cells that they gain in all, 45 of them in
+the host port, are the synthesis moving with the changed netlist. The chip
+therefore loses only 32 cells at synthesis. In the layout the 116
+flip-flops and 16 clock gates come to about 7,900 um2, 0.5% of the 1.49 mm2
+of standard cells of the first full pass.
+
+We ran the new port beside the old one in one simulation, with every
+output compared in every ``clk`` and ``lclk`` cycle and the slot ready
+compared as a handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Clock edges
+     - Outputs different
+     - Ready alone different
+   * - Link port bench, host role, seeds 1 to 5
+     - 239,977 to 240,004
+     - 0
+     - 0
+   * - Link port bench, drive role, seeds 1 to 5
+     - 146,593 to 146,610
+     - 0
+     - 42,116 to 42,150
+   * - Twelve runs of the locked design bench, host port
+     - 74,232 to 403,635
+     - 0
+     - 0
+   * - Twelve runs of the locked design bench, drive port
+     - 74,232 to 403,635
+     - 0
+     - 0 to 12,532
+
+The same comparison with 4-row drive queues reported a differing transmit
+slot handshake at the first hand-off. The locked design bench passes all
+twelve runs with ``bench_cycles`` at 51,738 and ``link_mbps`` at 100, as
+before. The coverage check of sign-off, which runs the design bench and
+the extra bench, passes (lines 97.4% and branches 95.0% by the design bench
+alone), and ``make units`` passes all eleven runs. The link port bench adds
+a case that fills both slot queues to the
+depth derived above. It failed on scratch copies with 4-row drive queues
+("port took 4 of 8 transmit slots"), with 8-row host queues ("port took 8
+of 16 transmit slots") and with only the receive queue halved ("receive
+slot queue held at most 4 slots, expected 7 or more"). Its drive role now
+sends Data FISes of at most 8 sectors, as a member does, so it checks
+fewer words than before (36,961 checks in place of 62,142).
+
+Slot queue ready
+^^^^^^^^^^^^^^^^
+
+The ready of each slot queue (``rx_slot_ready``, ``tx_slot_ready``) stays a
+register, so the dispatcher's stage sees no queue pointers behind it. It is
+now loaded from the state of the queue after the present cycle, so a queue
+of ``D`` rows takes a slot in every cycle in which it holds fewer than
+``D``, whatever came before. Ready is high in cycle ``n+1`` when both of
+the following hold in cycle ``n``:
+
+- ``port_reset`` is low, the port does not wait for its lclk half
+  (``wait_lclk``) and does not see it held (``held_synced``). These terms
+  are release 1.1's.
+- The queue is not full after the push, pop and flush of cycle ``n``. It
+  is full after cycle ``n`` when it holds ``D`` slots and none is popped,
+  or when it holds ``D-1`` slots and takes one with none popped. A flush
+  keeps only the slot pushed in its own cycle, so the queue is never full
+  after a flush.
+
+The queue gives this flag as ``next_full``. The clk datapath reset clears
+the ready register and the port's logic reset (the clk datapath reset or
+``port_reset``) clears the queue, as before. The path into the ready
+register now starts at the stage's valid, the pop of the parser or the
+builder and the receive flush, through a few gates, in place of the count
+compare.
+
+Release 1.1 set ready when the count of cycle ``n`` was below ``D-1``. The
+count grows by at most one per cycle, so the two rules give the same ready
+in every cycle whose previous cycle held ``D-2`` slots or fewer. In a cycle
+whose previous cycle held ``D-1`` or ``D`` slots, release 1.1's ready is
+low and the new ready is high if the queue now holds fewer than ``D``.
+These cycles, with the queue nearly full, are the only ones at the port
+that change against release 1.1. A slot offered in such a cycle is taken
+earlier than in release 1.1, and what depends on it (the builder leaving
+``T_SLOTS``, the parser's sector slot) moves with it. The new ready is
+never low where release 1.1's was high.
+
+No slot can be lost or duplicated. Ready is high in a cycle only when the
+queue holds fewer than ``D`` slots in that cycle, so every slot taken by a
+handshake is written and the full guard of the queue never drops one. The
+stage lets a slot go only on a handshake, so a slot that is refused stays
+in the stage and is offered again. A flush drops only the slots queued
+before its cycle, as before. Every slot is taken in the same cycle as in
+release 1.1 or earlier, so the stage of the host receive queue is empty at
+``DATA_END`` whenever it was before, and the stale-slot argument of the
+slot queues above still holds. The port relies on that argument more than
+before. A slot that reached the stage in the cycle of ``DATA_END`` or the
+cycle after, with 15 or 16 slots held, was refused by release 1.1 and
+dropped with the stage, and the new ready takes it past the flush.
+
+The tables below give a host queue (``D`` = 16). A drive queue behaves
+alike with ``D`` = 8. Cycle ``c`` is the first in which a slot is offered
+to the empty queue, and "held" is the count at the start of a cycle. Where only the new
+rule has taken a slot, release 1.1's count follows in parentheses.
+
+15 slots, a pause and the 16th, as for a 16-sector host read whose 16th
+slot comes after the dispatcher's pause between chunks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``c`` to ``c+14``
+     - slots 0 to 14
+     - 0 to 14
+     - 1
+     - 1
+     - yes
+   * - ``c+15``
+     - none
+     - 15
+     - 1
+     - 1
+     -
+   * - ``c+16``
+     - slot 15
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``c+17`` on
+     - none
+     - 16 (15)
+     - 0
+     - 0
+     -
+
+In release 1.1 slot 15 waits in the stage until the builder pops a slot,
+which it does only after leaving ``T_SLOTS`` with all 16, so the Data FIS
+never starts. With the new ready the builder sees 16 slots from ``c+17``.
+
+A slot offered in the cycle in which the queue becomes full, and a pop in
+a later cycle ``p``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``c`` to ``c+15``
+     - slots 0 to 15
+     - 0 to 15
+     - 1
+     - 1
+     - yes
+   * - ``c+16`` to ``p``
+     - slot 16
+     - 16
+     - 0
+     - 0
+     - no
+   * - ``p+1``
+     - slot 16
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``p+2`` on
+     - slot 17
+     - 16 (15)
+     - 0
+     - 0
+     - no
+
+The push of ``c+15`` fills the queue, so ready is already low in ``c+16``
+and slot 16 stays in the stage. Release 1.1 takes it only after a second
+pop.
+
+A push and a pop in one cycle, with a slot offered in every cycle and the
+head popped in cycles ``n`` and ``n+2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``n``
+     - yes, and a pop
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``n+1``
+     - yes
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``n+2``
+     - yes, and a pop
+     - 15
+     - 1
+     - 1
+     - yes
+   * - ``n+3``
+     - yes
+     - 15
+     - 0
+     - 1
+     - new only
+   * - ``n+4`` on
+     - yes
+     - 16 (15)
+     - 0
+     - 0
+     - no
+
+A flush in the cycle of a push, with ``DATA_END`` taken in cycle ``f``
+(host receive queue):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 14 14 16
+
+   * - Cycle
+     - Offered
+     - Held
+     - Ready, 1.1
+     - Ready, new
+     - Taken
+   * - ``f-1``
+     - slot ``s-1``
+     - 14
+     - 1
+     - 1
+     - yes
+   * - ``f``
+     - slot ``s``, and the flush
+     - 15
+     - 1
+     - 1
+     - yes, kept
+   * - ``f+1``
+     - slot ``s+1``
+     - 1
+     - 0
+     - 1
+     - new only
+   * - ``f+2``
+     - slot ``s+2``
+     - 2 (1)
+     - 1
+     - 1
+     - yes
+
+The flush drops the 15 slots queued before ``f`` and keeps slot ``s``.
+With 14 slots or fewer held at the flush both rules agree.
+
+The resets do not change. While the port's logic is in reset the queue is
+empty, and the terms for ``port_reset``, ``wait_lclk`` and ``held_synced``
+are the same as in release 1.1, so both rules give the same ready. In the
+tables, ``port_reset`` is high in cycles ``r`` to ``e-1``, and the clk
+datapath reset is released at the edge that starts cycle ``e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cycle
+     - Port reset alone
+     - Clk datapath reset, alone or with a port reset
+   * - ``r``
+     - Queue cleared. Ready as set in ``r-1``, which differs from release
+       1.1 only if ``r-1`` held ``D-1`` or ``D`` slots. A slot taken here is
+       dropped with the queue, and the stage flushes on the same reset.
+     - Ready and queue cleared at once
+   * - ``r+1`` to ``e-1``
+     - Ready low
+     - Ready low
+   * - ``e``, a slot offered
+     - Ready low (set in ``e-1`` with ``port_reset`` high), slot refused
+     - Ready low (its reset value), slot refused
+   * - ``e+1`` on
+     - Low until ``wait_lclk`` and ``held_synced`` are both low, that is
+       after the lclk half has been held and released
+     - Low until ``port_reset``, ``wait_lclk`` and ``held_synced`` (reset
+       high) are all low
+
+Only a port reset can leave ready high in its first cycle, as in release
+1.1. Ready is low in the first cycle after every reset ends and rises in
+the same cycle as in release 1.1.
+
+We ran the new port beside the port of the depth change above in one
+simulation, with every output compared in every ``clk`` and ``lclk`` cycle.
+A ready difference passes only in a cycle after one in which the previous
+port's queue held ``D-1`` or ``D`` slots, only as high against low, and
+only with the new queue below ``D``. Once one port takes a slot that the
+other refuses, the queues hold different slots, so the comparison stops
+there and reports the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 18 18
+
+   * - Run
+     - Clock edges compared
+     - Outputs different
+     - Ready alone different, queue nearly full
+     - Slots taken by the new port alone
+   * - Link port bench before the new case, host role, seeds 1 to 5
+     - 239,977 to 240,004
+     - 0
+     - 12,019 to 12,044
+     - 0
+   * - The same, drive role
+     - 146,593 to 146,610
+     - 0
+     - 12,318 to 12,339
+     - 0
+   * - Twelve runs of the locked design bench, host port
+     - 30,612 to 394,784
+     - 0
+     - 0 to 1,685
+     - 1 (run order)
+   * - The same, drive port
+     - 73,090 to 394,784
+     - 0
+     - 0 to 8,702
+     - 0
+   * - Link port bench with the new case, seed 1, host and drive role
+     - 16,418 and 9,646
+     - 0
+     - 1,726 and 1,750
+     - 1 each (the last slot, with 15 and 7 held)
+
+In the order run the host transmit queue was popped from 16 slots at
+185.5 us, and the new port took the slot offered in the next cycle, where
+the previous port would have waited for a second pop. The comparison
+stopped there, so the last three quarters of that run were not compared at
+the port. The run itself passed. The comparison reported ``tx_slot_ready 1,
+old 0`` on a copy whose queue left the push out of its next fullness.
+
+The side-by-side builds start from other random register values than the
+sign-off build of the design bench, and their runs take other cycle counts
+(63,025 in place of 65,318 for the run basic), so they cover traffic close
+to, but not the same as, the twelve runs below.
+
+The locked design bench passes all twelve runs with every figure as before
+(``bench_cycles`` 51,738, ``link_mbps`` 100, the workload's four rates
+unchanged), and ``make units`` passes all eleven runs. The link port bench
+passes in both roles with seeds 1 to 5. Its new case hands the last slot of
+the longest Data FIS 1 and 5 cycles after the others. On the port before
+this change it failed in both roles ("the port took 15 of 16 transmit
+slots and the Data FIS did not start", 7 of 8 in the drive role). Two
+checks in every cycle were added with it. Ready must be low while the
+queue is full, and from the second cycle of a port reset. They failed on
+a copy whose queue left the push out of its next fullness and on a copy
+whose ready left out ``port_reset``. The bench has no case with the clk
+datapath reset alone. Its two resets are released apart, by their own
+synchronizers, only at the start of every run.
+
+The coverage check of sign-off, which runs the design bench and the extra
+bench, passes (lines 97.4% and branches 95.0% by the design bench alone,
+as before).
+
+Synthesis of the whole chip with release 1.1's script on one thread,
+before and after the change, gives the following. Registers are unchanged,
+since only the compare in front of each ready register changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - um2 before
+     - um2 after
+   * - Host port
+     - 4,248
+     - 4,214
+     - 1,665
+     - 1,665
+     - 103,868
+     - 103,695
+   * - Drive port
+     - 3,940
+     - 3,935
+     - 1,533
+     - 1,533
+     - 96,174
+     - 96,053
+   * - Chip
+     - 61,382
+     - 61,259
+     - 12,373
+     - 12,373
+     - 1,057,127
+     - 1,057,206
+
+The logic charged to the four slot queues went from 1,849 to 1,760 um2. The other units, whose RTL is unchanged,
+moved by between -150 and +388 um2 each, so the chip's small rise in area
+is the usual run-to-run movement of synthesis and not the ready.
 
 Cells by unit of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -77,13 +77,12 @@ module link_port
 
   // FIFO DEPTHS
   // A receive row holds four lane words, 80 ns or 9.2 clk cycles of a frame.
-  // Eight rows let the lane run 32 words (640 ns) ahead of the parser. Less
-  // the row being filled (80 ns) and the read pointer's way back to lclk
-  // (45 ns), the parser can stop for 515 ns, about 55 clk cycles, in the
-  // middle of a frame before a word is lost. In a Data FIS the DATA_START
-  // message is raised about 95 ns into the frame and the first word without a
-  // row arrives at 680 ns, which leaves 540 ns, about 60 clk cycles, for the
-  // message and the first buffer write.
+  // The lanes have no flow control inside a frame, so the receive FIFO takes
+  // every parser stall. A pushed row reaches the parser after about 26 ns,
+  // and a popped row shows in lclk again after about 45 ns, so with eight
+  // rows the parser can hold a row at the head for 7 x 80 - 71 = 489 ns,
+  // about 56 clk cycles, before a word is lost. That covers the 32-cycle slot
+  // wait at the start of a Data FIS, which four rows (19 cycles) would not.
   localparam int RX_ADDR_BITS = 3;
   // The transmit FIFO is refilled through a loop of about 120 ns: the read
   // pointer into clk (26 ns), the request register (9 ns), the bank latency
@@ -91,6 +90,10 @@ module link_port
   // a row in 80 ns, so four rows started full keep it fed while a read waits
   // up to 3 x 80 - 120 = 120 ns, about 13 clk cycles, for its grant.
   localparam int TX_ADDR_BITS = 2;
+  // A host Data FIS can have 16 slots handed ahead. A member command moves
+  // at most 8 sectors, and the dispatcher hands a drive Data FIS its slots
+  // only into an empty queue, so the drive port needs 8.
+  localparam int SLOT_ADDR_BITS = (ROLE == 1) ? 3 : 4;
 
   // PAD REGISTERS
   logic [15:0] rx_data_q;
@@ -152,15 +155,17 @@ module link_port
   logic                   tx_pop;
 
   // SLOT QUEUES
-  logic        rx_slot_full;
-  logic [4:0]  rx_slot_count;
-  logic [6:0]  rx_slot_head;
-  logic        rx_slot_pop;
-  logic        rx_slot_flush;
-  logic        tx_slot_full;
-  logic [6:0]  tx_slot_head;
-  logic [4:0]  tx_slot_count;
-  logic        tx_slot_pop;
+  logic                    rx_slot_full;
+  logic                    rx_slot_next_full;
+  logic [SLOT_ADDR_BITS:0] rx_slot_count;
+  logic [6:0]              rx_slot_head;
+  logic                    rx_slot_pop;
+  logic                    rx_slot_flush;
+  logic                    tx_slot_full;
+  logic                    tx_slot_next_full;
+  logic [6:0]              tx_slot_head;
+  logic [SLOT_ADDR_BITS:0] tx_slot_count;
+  logic                    tx_slot_pop;
 
   logic        status_valid;
   logic        status_good;
@@ -388,19 +393,20 @@ module link_port
 
   // SLOT QUEUES
   // Ready is a register, so the command path sees no queue pointers behind
-  // it. It is set only while two more slots fit, because a push may land in
-  // the cycle in which it is computed.
+  // it. It is loaded with the queue's fullness after this cycle's push, pop
+  // and flush, because a compare of the present count stops a queue one row
+  // short after a pause.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       rx_slot_ready <= 1'b0;
       tx_slot_ready <= 1'b0;
     end else begin
-      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && rx_slot_count < 5'd15;
-      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && tx_slot_count < 5'd15;
+      rx_slot_ready <= !port_reset && !wait_lclk && !held_synced && !rx_slot_next_full;
+      tx_slot_ready <= !port_reset && !wait_lclk && !held_synced && !tx_slot_next_full;
     end
   end
 
-  sync_fifo #(.WIDTH(7), .ADDR_BITS(4)) u_rx_slots (
+  sync_fifo #(.WIDTH(7), .ADDR_BITS(SLOT_ADDR_BITS)) u_rx_slots (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -409,11 +415,12 @@ module link_port
     .push_data(rx_slot),
     .pop      (rx_slot_pop),
     .full     (rx_slot_full),
+    .next_full(rx_slot_next_full),
     .head     (rx_slot_head),
     .count    (rx_slot_count)
   );
 
-  sync_fifo #(.WIDTH(7), .ADDR_BITS(4)) u_tx_slots (
+  sync_fifo #(.WIDTH(7), .ADDR_BITS(SLOT_ADDR_BITS)) u_tx_slots (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
@@ -422,6 +429,7 @@ module link_port
     .push_data(tx_slot),
     .pop      (tx_slot_pop),
     .full     (tx_slot_full),
+    .next_full(tx_slot_next_full),
     .head     (tx_slot_head),
     .count    (tx_slot_count)
   );
@@ -475,7 +483,7 @@ module link_port
     .tx_req_ndw     (tx_req_ndw),
     .tx_req_sectors (tx_req_sectors),
     .slot_head      (tx_slot_head),
-    .slot_count     (tx_slot_count),
+    .slot_count     (5'(tx_slot_count)),
     .slot_pop       (tx_slot_pop),
     .tx_done_valid  (tx_done_valid),
     .tx_done_good   (tx_done_good),

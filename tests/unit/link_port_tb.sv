@@ -5,6 +5,11 @@ module link_port_tb;
 
   parameter int ROLE = 0;
 
+  // Longest Data FIS whose slots are all handed ahead: a member command moves
+  // at most one chunk part
+  localparam int DATA_SECTORS = ROLE == 1 ? 8 : 16;
+  localparam int DATA_WORDS = DATA_SECTORS * 256 + 2;
+
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic lclk = 1'b0;
@@ -282,6 +287,7 @@ module link_port_tb;
   logic [6:0] next_rx_slot = 7'd0;
   int         ready_percent = 60;
   int         ready_wait = -1;   // when set, each DATA_START waits exactly this long and the rest not at all
+  int         slots_ahead = -1;  // when set, slots handed at each DATA_START, whatever the FIS carries
   int         message_age = 0;
   logic       message_lucky;
 
@@ -337,7 +343,7 @@ module link_port_tb;
         end
         if (kind == MSG_DATA_START) begin
           int count;
-          count = payloads[expect_messages[0].payload_index].size() / 64;
+          count = slots_ahead >= 0 ? slots_ahead : payloads[expect_messages[0].payload_index].size() / 64;
           slots_of_fis.delete();
           for (int i = 0; i < count; i++) begin
             rx_slot_queue.push_back(next_rx_slot);
@@ -444,7 +450,9 @@ module link_port_tb;
     tx_req_valid = 1'b0;
   endtask
 
-  task automatic send_tx_data(input int sectors, input int first_slot);
+  // With last_pause set, the last slot is handed that many cycles after the
+  // port has taken all the others
+  task automatic send_tx_data(input int sectors, input int first_slot, input int last_pause = -1);
     word_queue_t words;
     logic [31:0] dw0;
     logic [6:0][31:0] dw;
@@ -457,6 +465,13 @@ module link_port_tb;
         memory[first_slot + s][w] = value;
         add_dword(words, value[31:0]);
         add_dword(words, value[63:32]);
+      end
+      if (last_pause >= 0 && s == sectors - 1) begin
+        while (tx_slot_queue.size() != 0) begin
+          @(posedge clk);
+        end
+        repeat (last_pause) @(posedge clk);
+        #2;
       end
       tx_slot_queue.push_back(7'(first_slot + s));
     end
@@ -532,6 +547,9 @@ module link_port_tb;
   longint start_latency_min = 1000000;
   longint start_latency_max = 0;
   int     rx_fill_max = 0;
+  int     rx_slots_max = 0;
+  int     tx_slots_max = 0;
+  int     last_pauses [] = '{1, 5};
   longint rx_fill_time = 0;
 
   always @(posedge clk) begin
@@ -546,10 +564,34 @@ module link_port_tb;
         start_latency_max = ($time - rx_dword0_time > start_latency_max) ? $time - rx_dword0_time : start_latency_max;
       end
     end
+    rx_slots_max <= int'(dut.rx_slot_count) > rx_slots_max ? int'(dut.rx_slot_count) : rx_slots_max;
+    tx_slots_max <= int'(dut.tx_slot_count) > tx_slots_max ? int'(dut.tx_slot_count) : tx_slots_max;
     if (dut.port_ready && 8 - int'(dut.rx_free) > rx_fill_max) begin
       rx_fill_max = 8 - int'(dut.rx_free);
       rx_fill_time = $time;
     end
+  end
+
+  // SLOT READY CHECKS
+  // A slot taken by a full queue would be dropped. Ready must also be low
+  // from the second cycle of a port reset until the port is ready again.
+  localparam int SLOT_DEPTH = ROLE == 1 ? 8 : 16;
+  logic port_reset_q = 1'b1;
+  int   ready_faults = 0;
+
+  always @(posedge clk) begin
+    if (clk_rst_n === 1'b1) begin
+      if ((rx_slot_ready === 1'b1 && int'(dut.rx_slot_count) >= SLOT_DEPTH)
+          || (tx_slot_ready === 1'b1 && int'(dut.tx_slot_count) >= SLOT_DEPTH)) begin
+        ready_faults++;
+        if (ready_faults <= 5) fail("slot ready with the queue full");
+      end
+      if (port_reset_q && (rx_slot_ready !== 1'b0 || tx_slot_ready !== 1'b0)) begin
+        ready_faults++;
+        if (ready_faults <= 5) fail("slot ready after a cycle of port reset");
+      end
+    end
+    port_reset_q <= port_reset;
   end
 
   // TESTS
@@ -588,6 +630,81 @@ module link_port_tb;
     release_port();
     wait_lclk(10);
 
+    // Slot queues at their fullest. Every slot of the longest Data FIS is
+    // handed before its request, and a one-sector Data FIS is handed as many
+    // slots, as for a member whose Data FIS brings less than its read asked.
+    // The Data FIS after it takes fresh slots, so a slot left in the queue
+    // would receive its data.
+    $display("%0t slot queues full", $time);
+    begin
+      int cycles;
+      rx_slots_max = 0;
+      tx_slots_max = 0;
+      fork
+        send_tx_data(DATA_SECTORS, 48);
+      join_none
+      #2;
+      cycles = 0;
+      while (tx_slot_queue.size() != 0 && cycles < 200) begin
+        @(posedge clk);
+        cycles++;
+      end
+      // The builder waits for every slot, so the port cannot go on
+      if (check_failed(tx_slot_queue.size() != 0)) begin
+        fail($sformatf("port took %0d of %0d transmit slots", DATA_SECTORS - tx_slot_queue.size(), DATA_SECTORS));
+        $display("link_port_tb: %0d passed, %0d failed", passed, errors);
+        $finish;
+      end else if (check_failed(cycles > DATA_SECTORS + 1)) begin
+        fail($sformatf("%0d transmit slots took %0d cycles", DATA_SECTORS, cycles));
+      end
+      wait_quiet(200);
+      if (check_failed(tx_slots_max != DATA_SECTORS)) begin
+        fail($sformatf("transmit slot queue held at most %0d slots, expected %0d", tx_slots_max, DATA_SECTORS));
+      end
+
+      slots_ahead = DATA_SECTORS;
+      queue_rx_data(1, 1'b1, 1'b1);
+      queue_rx_data(2, 1'b1, 1'b1);
+      wait_quiet(200);
+      slots_ahead = -1;
+      if (check_failed(rx_slots_max < DATA_SECTORS - 1)) begin
+        fail($sformatf("receive slot queue held at most %0d slots, expected %0d or more", rx_slots_max, DATA_SECTORS - 1));
+      end
+      $display("slot queues held at most %0d receive and %0d transmit slots", rx_slots_max, tx_slots_max);
+    end
+
+    // Last slot of the longest Data FIS after a pause, as when the
+    // dispatcher reads the next member's context between chunks. The queue
+    // must take it with one row free, or the builder waits for it for good.
+    foreach (last_pauses[i]) begin
+      int cycles;
+      bit started;
+      $display("%0t last transmit slot after %0d cycles", $time, last_pauses[i]);
+      tx_slots_max = 0;
+      started = 1'b0;
+      fork
+        begin
+          send_tx_data(DATA_SECTORS, 48, last_pauses[i]);
+          started = 1'b1;
+        end
+      join_none
+      cycles = 0;
+      while (!started && cycles < DATA_SECTORS + last_pauses[i] + 200) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (check_failed(!started)) begin
+        fail($sformatf("after a pause of %0d cycles the port took %0d of %0d transmit slots and the Data FIS did not start",
+                       last_pauses[i], tx_slots_max, DATA_SECTORS));
+        $display("link_port_tb: %0d passed, %0d failed", passed, errors);
+        $finish;
+      end
+      wait_quiet(200);
+      if (check_failed(tx_slots_max != DATA_SECTORS)) begin
+        fail($sformatf("transmit slot queue held at most %0d slots, expected %0d", tx_slots_max, DATA_SECTORS));
+      end
+    end
+
     // Stream at full lane rate both ways
     $display("%0t stream", $time);
     stream_start = $time;
@@ -596,12 +713,12 @@ module link_port_tb;
     fork
       begin
         for (int i = 0; i < 10; i++) begin
-          queue_rx_data(i == 3 ? 1 : 16, 1'b1, 1'b1);
+          queue_rx_data(i == 3 ? 1 : DATA_SECTORS, 1'b1, 1'b1);
         end
       end
       begin
         for (int i = 0; i < 8; i++) begin
-          send_tx_data(i == 2 ? 3 : 16, 48 + (i % 2) * 16);
+          send_tx_data(i == 2 ? 3 : DATA_SECTORS, 48 + (i % 2) * 16);
           while (expect_tx.size() != 0) begin
             wait_lclk(1);
           end
@@ -901,21 +1018,21 @@ module link_port_tb;
       status_on_frame = 1'b0;
       tx_length_only = 1'b1;
       fork
-        send_tx_data(16, 48);
+        send_tx_data(DATA_SECTORS, 48);
       join_none
       wait (tx_frame);
       frame_start = $time;
-      wait_lclk(1000);
+      wait_lclk(ROLE == 1 ? 500 : 1000);
       fork
         begin
           // A receive frame that starts just before the transmit frame ends
           // must not delay the stopped lanes by its own length
-          wait_lclk(3000);
+          wait_lclk(ROLE == 1 ? 1500 : 3000);
           queue_rx_data(16, 1'b1, 1'b0);
         end
       join_none
       reset_port_until_stopped();
-      if (check_failed($time - frame_start < 4098 * 20)) begin
+      if (check_failed($time - frame_start < DATA_WORDS * 20)) begin
         fail("lanes stopped before the transmit frame ended");
       end
       wait_lclk(10);
@@ -941,7 +1058,7 @@ module link_port_tb;
       status_on_frame = 1'b0;
       tx_length_only = 1'b1;
       fork
-        send_tx_data(16, 48);
+        send_tx_data(DATA_SECTORS, 48);
       join_none
       wait (tx_frame);
       wait_lclk(200);

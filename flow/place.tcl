@@ -175,6 +175,53 @@ detailed_placement
 # scan_en reaches every scan flop and needs its buffer tree all the same.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# SRAM TIE CELLS
+# Repair gives every tied SRAM pin (the bit masks and A_DLY) a tie cell of
+# its own, about 1,600 of them. Neighbouring pins of one macro share a tie
+# cell here, up to the fanout limit: a tie net has no timing, and the tie's
+# own diffusion still guards the gates behind the pins. Later repairs would
+# part them again, so they are kept under dont_touch.
+set tie_net_count 0
+set tie_removed 0
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+foreach macro $macros {
+  set tied [list]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_high 0]} continue
+    lappend tied [list $iterm [lindex [$iterm getAvgXY] 1] [$driver getInst]]
+  }
+  set group [list]
+  foreach entry [concat [lsort -integer -index 1 $tied] [list {}]] {
+    set first_x [lindex $group 0 1]
+    if {[llength $group] == $tie_share_fanout || ([llength $group] && ($entry eq "" ||
+        [lindex $entry 1] - $first_x > $tie_share_reach_um * $dbu))} {
+      set kept [lindex $group [expr {[llength $group] / 2}] 2]
+      set kept_net [[$kept findITerm [lindex $tie_high 1]] getNet]
+      foreach member $group {
+        lassign $member pin - tie
+        if {$tie eq $kept} continue
+        set old_net [$pin getNet]
+        $pin disconnect
+        $pin connect $kept_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr tie_removed
+      }
+      $kept setDoNotTouch 1
+      $kept_net setDoNotTouch 1
+      incr tie_net_count
+      set group [list]
+    }
+    if {$entry ne ""} {
+      lappend group $entry
+    }
+  }
+}
+puts "SRAM tie cells: $tie_net_count kept, $tie_removed removed"
 report_to place_repair_design.txt {
   report_clock_slacks
   report_checks -path_delay max -group_path_count 10 -format end

@@ -112,6 +112,9 @@ set place_setup_margin 0.0
 set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
 set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
 
+set tie_share_fanout 8                        ;# SRAM pins on one tie cell, the library's fanout limit
+set tie_share_reach_um 40.0                   ;# farthest pin from the first along the macro edge
+
 set reset_tree_least_loads 32                 ;# reset pins on a net that gets its own tree
 set reset_fanout 8                            ;# the library's fanout limit
 set reset_leaf_reach_um 150.0                 ;# half-perimeter of a leaf buffer's loads

@@ -127,7 +127,7 @@ set reset_root_buffer sg13g2_buf_16
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8                        ;# the library's fanout limit binds clock nets too
-set cts_cluster_diameter_um 60.0
+set cts_cluster_diameter_um 100.0             ;# at 60 um the leaves drove 3.8 registers on average (run 20)
 set sram_clock_gate sg13g2_slgcp_1
 set sram_clock_lead 0.8                       ;# macro clock pins ahead of their wrapper registers, ns
 set trunk_padding_sites 10                    ;# free sites each side of a trunk buffer

@@ -116,6 +116,9 @@ set test_mode_reach_um 200.0                   ;# test_mode loads this close sha
 set pin_street_um 45.0                        ;# rows for the SRAM pin registers, from the pin edge
 set pin_register_reach_um 120.0               ;# farthest a pin register stands from its pin, along the edge
 
+set tie_share_fanout 8                        ;# SRAM pins on one tie cell, the library's fanout limit
+set tie_share_reach_um 40.0                   ;# farthest pin from the first along the macro edge
+
 set reset_tree_least_loads 32                 ;# reset pins on a net that gets its own tree
 set reset_fanout 8                            ;# the library's fanout limit
 set reset_leaf_reach_um 150.0                 ;# half-perimeter of a leaf buffer's loads
@@ -128,7 +131,7 @@ set reset_root_buffer sg13g2_buf_16
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8                        ;# the library's fanout limit binds clock nets too
-set cts_cluster_diameter_um 60.0
+set cts_cluster_diameter_um 100.0             ;# at 60 um the leaves drove 3.8 registers on average (run 20)
 set sram_clock_gate sg13g2_slgcp_1
 set sram_clock_lead 0.8                       ;# macro clock pins ahead of their wrapper registers, ns
 set trunk_padding_sites 10                    ;# free sites each side of a trunk buffer

@@ -3636,31 +3636,292 @@ one port already serves five clients, so it can take little of that state.
 A register file built of flip-flops saves only its read multiplexers. The goals that this leaves open
 are listed with the first full pass's figures in its run record.
 
+The frozen RTL against run 20's, both synthesized on 8 threads with
+release 1.1's script and measured by ``make area`` (macros and pads left
+out, clock gates counted as registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Cells, run 20
+     - Cells, frozen
+     - Registers, run 20
+     - Registers, frozen
+     - um2, run 20
+     - um2, frozen
+   * - Dispatcher
+     - 30,572
+     - 30,468
+     - 3,710
+     - 3,710
+     - 423,481
+     - 422,730
+   * - Stripe buffer
+     - 12,454
+     - 11,946
+     - 2,595
+     - 2,131
+     - 225,142
+     - 200,154
+   * - Drive port
+     - 4,250
+     - 3,932
+     - 1,665
+     - 1,533
+     - 103,861
+     - 96,178
+   * - Host port
+     - 4,203
+     - 4,250
+     - 1,665
+     - 1,665
+     - 103,539
+     - 103,989
+   * - Lock table
+     - 3,098
+     - 3,103
+     - 1,047
+     - 1,047
+     - 73,225
+     - 73,272
+   * - XOR engine
+     - 1,763
+     - 1,769
+     - 684
+     - 684
+     - 43,336
+     - 43,176
+   * - Completion unit
+     - 2,856
+     - 2,903
+     - 589
+     - 589
+     - 48,689
+     - 48,971
+   * - SPI and register file
+     - 1,054
+     - 1,052
+     - 350
+     - 350
+     - 23,508
+     - 23,466
+   * - Mapper
+     - 926
+     - 926
+     - 142
+     - 142
+     - 14,039
+     - 14,043
+   * - MBIST
+     - 233
+     - 242
+     - 53
+     - 53
+     - 4,244
+     - 4,294
+   * - Resets, pads and the rest
+     - 5
+     - 5
+     - 5
+     - 5
+     - 246
+     - 246
+   * - Total
+     - 61,414
+     - 60,596
+     - 12,505
+     - 11,909
+     - 1,063,310
+     - 1,030,519
+
+Units with unchanged RTL move by up to a few hundred cells between two
+syntheses, so only the falls of the stripe buffer and the drive port come
+from their changes.
+
+Second round of area work
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first full pass we measured every candidate before building it.
+Each row below is detailed in the subsection that it names. Figures of the
+RTL are ``make area`` on run 20's synthesis unless the subsection says
+otherwise, and a register counts 63.5 um2 once it is a scan flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 15 22 24
+
+   * - Candidate
+     - Now (cells, registers, um2)
+     - Expected saving
+     - Path lengthened, slack at placement now
+     - Decision
+   * - Member-tag state transitions per event (Per-event next state)
+     - 5,130, 240, 55,868
+     - none (prototype +415 cells)
+     - tag states through a 60-way read, synthesis estimate +0.15 to -0.22 ns
+     - not built, most transitions name many tags
+   * - Tag ages, flags, owners, counts, per-entry state, row plan (Per-event next state)
+     - 12,009, 1,677, 173,808
+     - none to 56 cells
+     - per-entry stage +2.68 to +2.21 ns (synthesis estimate)
+     - not built, each is already written through one-hot selects or needs several reads in a cycle
+   * - Write data registers ahead of the crossbar (Registers at the bank pins)
+     - 4,055, 768, 69,244
+     - 464 registers, 0.029 mm2
+     - requester to ``A_DIN``: +1.80 and +8.31 ns now, +2.46 ns joined
+     - built
+   * - Read registers at the readers (Registers at the bank pins)
+     - 768, 768, 37,624
+     - 512 registers, 0.033 mm2
+     - ``A_DOUT`` to each reader: +1.28 and +2.92 ns now, about -0.6 ns joined at best
+     - not built, the SRAM read leaves no time for the return
+   * - Receive FIFO, 8 rows (Link port depths)
+     - 600 registers a port
+     - 294 registers at 4 rows
+     - none
+     - kept, 4 rows cover 19 clk cycles against a 32-cycle slot wait
+   * - Transmit FIFO, 4 rows
+     - 290 registers a port
+     - 142 registers at 2 rows
+     - none
+     - kept, 2 rows underrun the lane
+   * - Header DWORDs, 7
+     - 231 registers a port
+     - 66 registers at 5
+     - none
+     - kept, a seven-DWORD FIS reaches the mailbox whole
+   * - Host slot queues, 16 rows
+     - 138 registers a queue
+     - 66 registers a queue at 8
+     - none
+     - kept, a 16-sector Data FIS needs 16 slots
+   * - Drive slot queues, 16 rows
+     - 138 registers a queue
+     - 66 registers a queue at 8
+     - none
+     - built, a member Data FIS needs at most 8 slots
+   * - The flow's own cells (table below)
+     - 0.251 mm2 over synthesis and scan conversion on run 20
+     - 0.05 to 0.08 mm2 in the plan's estimate
+     - as each class says
+     - ties shared and tree clusters widened, the rest kept
+
+The flow's cells are counted by ``make flow_area``
+(``scripts/area/flow_classes.py``), which takes each cell of a stage's
+layout back to the synthesized netlist or to the command that put it in,
+and fails on a cell that no class takes. Final layouts of run 20 and of the
+build that sized the frozen core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Class
+     - Run 20 (um2)
+     - Frozen (um2)
+     - Needed by
+   * - Scan conversion of registers
+     - 176,737
+     - 168,318
+     - full scan, a requirement
+   * - Clock tree buffers
+     - 67,989
+     - 48,784
+     - the library's fanout limit of 8 and the clock slew limit; leaf clusters of 100 um in place of 60 took 1,400 buffers out, while ``buf_2`` leaves reached 149 ps of register slew against 150 ps and were not taken
+   * - Setup repair buffers and rebuilt logic
+     - 61,258
+     - 60,920
+     - paths that miss at placement and after the tree
+   * - Design repair buffers (fanout, slew, load, capacitance)
+     - 68,293
+     - 77,739
+     - the fanout limit of 8 and the slew and capacitance limits; about 0.015 mm2 of them are the router's buffering against noise on long nets over macros, which no limit asks for and which is switched off only by the router's own option (open)
+   * - Reset tree buffers
+     - 31,449
+     - 30,794
+     - reset recovery; smaller leaves lost 0.33 ns of recovery margin at global route and were not taken
+   * - Hold buffers
+     - 19,525
+     - 9,909
+     - SRAM input hold at the fast corner, where the macro clock lead shrinks to about 0.2 ns against 0.35 to 0.41 ns of hold
+   * - Antenna diodes at SRAM pins
+     - 17,489
+     - 21,375
+     - the antenna rule on nets into the macros
+   * - Tie cells at SRAM pins
+     - 11,750
+     - 973
+     - tied bit-mask and delay pins; one tie now serves up to eight neighbouring pins within 40 um
+   * - ``lclk`` trunks, feeders, branches, ``test_mode`` tree
+     - 4,574
+     - 5,603
+     - trunk width, ``lclk`` port skew and the ``test_mode`` net's slew
+   * - Resizing and removal of synthesis cells
+     - -31,581
+     - -31,509
+     - repair
+   * - Standard cells of the layout
+     - 1,491,693
+     - 1,424,400
+     -
+
+The frozen core's layout is smaller in every class that scales with the
+design, and the two flow changes took 0.011 mm2 of ties and 0.019 mm2 of
+clock tree out. Design repair and the SRAM diodes grew with the new write
+data nets, which now run from four registers across the bank block. The
+flow change behind the clock tree clusters and tie cells was judged at
+placement and global route on run 20 before it was taken (tree at global
+route 1.472 mm2 of cells against 1.490, setup +0.72 ns against +0.41, no
+overflow; ties 218 for 1,619 with setup and hold unchanged).
+
 Outline
 ~~~~~~~
 
-The core is sized for 52% of revision B's own placement, as release 1.0's
-was at its freeze. ``scripts/core_size.py`` read the placed layout of this
-RTL (commit ec3ac50, before clock trees and routing): 1.359 mm2 of standard
-cells beside the 1.902 mm2 of macros, which need a core of 6.278 mm2 at
-52%, 2,505 um square on the site and row grid. With the pad ring, the ring
-gap and the seal ring as in release 1.1 (361 um each side) the die is
-3,227 um square, 10.41 mm2, against 11.10 mm2 in release 1.1 and the
-specification's goal of at most 10.30 mm2. The floorplan scripts derive the
-bank block, the bands, the grid, the trunks and the ``lclk`` feeders from
-this outline. The bank block keeps its size, so the cut falls on the north
-band and on the port bands beside the bank columns.
+Revision B's RTL is frozen at the commit that sets this outline. Two
+attempts followed the first full pass. The second rebuilt RTL: the write
+data registers moved ahead of the crossbar (section Registers at the bank
+pins), the drive port's slot queues went to the eight rows that its Data
+FISes need (section Link port depths), and the per-event next state of the
+dispatcher was measured and not built (section Per-event next state). The
+third took area out of the flow: neighbouring tied SRAM pins share one tie
+cell, and the clock tree's leaf clusters span 100 um in place of 60
+(section Second round of area work). The slot queue ready that follows
+the queue after the cycle's push, pop and flush (section Slot queue ready)
+fixes a stall that the review of the second round found.
 
-The first full pass (run 19) placed 86,701 instances, cells and macros
-without fill, decap and the pad ring, at 53.9% of the core. That count
-replaces release 1.0's 103,558 as the plan that the size check holds the
-layout to.
+The core is sized for 52% of the frozen RTL's own placement, as at every
+freeze. ``scripts/core_size.py`` read the placed layout of this RTL with
+the flow of the freeze (before clock trees and routing): 1.314 mm2 of
+standard cells beside the 1.902 mm2 of macros, which need a core of
+6.187 mm2 at 52%, 2,487 um square on the site and row grid (2,487.36 x
+2,487.24 um). With the pad ring, the ring gap and the seal ring as in
+release 1.1 (361 um each side) the die is 3,208 um square, 10,291,264 um2,
+within the goal of at most 10.30 mm2 by 0.09%. The first full pass had a
+core of 2,505 um and a die of 10.41 mm2. The floorplan scripts derive the
+bank block, the bands, the grid, the trunks, the ``lclk`` feeders and the
+ports' ``lclk`` regions from this outline.
 
-Revision B's RTL is not frozen. The first full pass misses the goals on
-synthesized cells (61,492 against 60,000), on the standard-cell area of the
-final layout (1.49 mm2 against 1.30 mm2) and on the die (10.41 mm2 against
-10.30 mm2), and the rebuild above has taken out what can go while each unit
-stays cycle-exact at its ports. Meeting them needs state moved out of
-flip-flops, with the read cycles, stalls and bypasses that brings, and that
-design has not been written. The outline above is therefore the first
-pass's and will be sized again at the freeze.
+The frozen RTL's layout on this core holds 84,258 instances, cells and
+macros without fill, decap and the pad ring. That count replaces the first
+pass's 86,701 as the plan that the size check holds the layout to (within
+10%).
+
+Later RTL changes need a reason from a report, a review or a failing
+test. The frozen RTL still misses two goals, by these figures of the build
+that sized the core (synthesis with release 1.1's script on 8 threads):
+
+* Synthesized cells: 60,672 against at most 60,000 (sign-off's count), from
+  61,492 after the first attempt. Synthesis of unchanged RTL moves by
+  several hundred cells with its thread count (61,272 on 2 threads, 60,596
+  on 8 by ``make area``), so the count is read on the 8 threads of
+  ``make signoff``.
+* Standard-cell area of the final layout: 1.424 mm2 against at most
+  1.30 mm2, from 1.492 mm2. Of it, 1.031 mm2 is the
+  synthesized cells (registers, clock gates and logic), 0.168 mm2 is their
+  scan conversion and 0.225 mm2 is what the flow adds (section Second
+  round of area work). No register that holds state could leave flip-flops while each
+  unit keeps its function and fixed latencies, and the 14 macros leave
+  little room for state in SRAM.
+

@@ -41,8 +41,8 @@ set tie_high {sg13g2_tiehi L_HI}
 
 # FLOORPLAN
 set core_utilization 0.52                      ;# plan at RTL freeze, placed cells and macros over the core
-set core_side_um 2505.0                       ;# 52% of revision B's placement (scripts/core_size.py on the placed DEF: 1.902 mm2 of macros, 1.359 mm2 of cells)
-set planned_instances 86701                   ;# placed instances that the size check holds the layout to: revision B's first full pass (run 19)
+set core_side_um 2487.0                       ;# 52% of the frozen RTL's placement (scripts/core_size.py on the placed DEF: 1.902 mm2 of macros, 1.314 mm2 of cells)
+set planned_instances 84258                   ;# placed instances that the size check holds the layout to: the frozen RTL's layout on the core above
 set pad_list flow/pads.csv
 set seal_ring_um 70.0                         ;# die edge to bond pads
 set bondpad_um 70.0

@@ -465,7 +465,7 @@ release 1.1's layout. The last column says which fixes have been made.
      - The section budgets the row stage by its distance from the read registers, but the path that limits the stage starts at the bank select register. In release 1.1's final database the worst path into the street registers runs from ``xor_stage_bank_q[35]`` (bank 11) through the select's buffer tree (2.7 ns) to 64 NAND2 gates and one XOR2 (0.95 ns) into ``street_xor_q[332]``, with +0.94 ns at the slow corner. The flow's report after detailed routing had +0.24 ns on a path of the same shape. Revision B puts a second XOR level behind the same select tree (its synthesized netlist has NAND2, XNOR2 and XOR2 before each row register) and adds up to about 150 um, which takes most or all of that slack, and the section gives no figure for it
      - moderate
      - Give the row stage a budget table like that of the lock lookup, from these paths. To keep margin without a cycle, duplicate each bank's last select register (four copies of 16 loads, 36 registers more than now), which shortens the select tree that took 2.7 ns
-     - Open. The first routed layouts (runs 19 and 20) met setup on every internal ``clk`` path at the slow corner, the row registers included (worst internal path +0.207 ns in run 19, in the dispatcher), but no budget table is written and the select registers are not duplicated
+     - Fixed: the budget table stands in the specification, section Registers at the bank pins (row stage +2.16 ns at placement, +2.00 ns after the tree and +0.91 ns routed on the build of the write data move). The select registers are not duplicated, since the routed stage keeps more than the 0.10 ns that sign-off needs
    * - B3
      - The stripe buffer unit bench draws XOR source lane k from bank k or k + 4, so banks 8 to 11 are never XOR sources and the row registers of rows 1 and 2 never combine an east bank. A copy of the buffer whose row XOR leaves banks 8 to 11 out passes it (seeds 1 to 4, 260,887 checks each). A copy that leaves bank 0 out fails 325 checks at seed 1
      - minor
@@ -496,3 +496,100 @@ release 1.1's layout. The last column says which fixes have been made.
      - minor
      - Rewrite the paragraph for revision B, with the remaining reads and why their indexes stay below 60
      - Fixed in the text (a sentence on revision B's three reads). The tag index checker stays bound in the second build
+
+Revision B review, second round
+-------------------------------
+
+The second round of area work changed three parts of the specification's
+section Revision B before their RTL: Per-event next state (measured, not
+built), Registers at the bank pins (the write data stage moved ahead of
+the crossbar) and Link port depths (the drive port's slot queues at 8
+rows). A reviewer who had no part in them read the requirements, these
+subsections at commits 270b6ff, be32258 and 133db74, the sections that
+they touch and the RTL behind them, and worked through queued small writes
+and degraded reads at full rate on both ports, each reset alone and all
+together with an access in the first cycle after each, a member failing
+and a member command timing out mid-command, MBIST with a forced fault and
+the register rules. The reviewer ran no chip simulation or flow, only a
+small model of the host transmit slot queue. The last column gives what
+was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A host read at four or five members whose row starts one sector into a chunk, with 16 or more sectors in the row. Its first Data FIS takes 7 slots of chunk A and 8 of chunk B in adjacent cycles, and its 16th slot is the first of chunk C, which waits at least 3 cycles behind the context read of the next member. The host transmit queue's ready register is loaded while two more slots fit, so after 15 slots and a pause it stays low, the 16th slot waits in the dispatcher's slot stage for good and the Data FIS never leaves ``T_SLOTS``. The model hangs at first sector 1 with 16, 17, 24 or 31 sectors. The locked design bench does not reach the case. The same rule governs the drive queues that the change cut to 8 rows
+     - serious
+     - The ready register follows the queue after the cycle's push, pop and flush, so that a queue takes a slot whenever one row is free (specification, section Slot queue ready), on all four queues
+     - Fixed. The link port bench hands the last slot of the longest Data FIS 1 and 5 cycles after the others, in both roles, and fails on the old rule ("the port took 15 of 16 transmit slots and the Data FIS did not start"). CHIPCASE
+   * - C2
+     - The routed build of the write data move loses 2.2 ns on the new paths into ``A_DIN`` (+2.72 ns after the tree, +0.48 ns routed), where the decision assumed a joined path keeping over 1 ns. Two paths whose RTL did not change end under the 0.10 ns that sign-off needs in the flow's own timing after the ECO (``tag_state[42][2]`` +0.092 ns, ``mbist_en`` to bank 1 ``addr_q[0]`` +0.093 ns; sign-off read +0.136 and +0.135 ns), and global routing found 31% more gcells over capacity
+     - moderate
+     - Record the routed loss and the two paths in the subsection, and close the layout with the new nets placed and sized for it
+     - Recorded in the specification (Registers at the bank pins, Open in the layout). Left to closure; the frozen first pass gives the routed figures
+   * - C3
+     - Slew at the ``A_DIN`` pins against 0.60 ns: bank 3 ``A_DIN[23]`` at the limit at placement, 13 pins up to 0.537 ns against the flow's aim after the tree, bank 4 ``A_DIN[62]`` at 0.66 ns at global route before repair. Repair cleared them, with little margin, and the subsection did not say so
+     - moderate
+     - Record the slews by stage, and give the new drivers the same fix as C2
+     - Recorded in the specification. Sign-off's electrical check on the frozen first pass
+   * - C4
+     - Four passages still put the write data register at the pins: the Revision B pipeline table and its text, the XOR pipeline table (edges 0 and 6), SRAM read cycle and Early macro clock, whose hold table rests on that register
+     - minor
+     - Amend them to the new stage
+     - Fixed in the text; the data pins' hold is given as measured (+0.18 ns after the tree, +0.064 ns routed, fast corner)
+   * - C5
+     - Figures that disagree: synthesized cells (61,524 against 61,492), registers (12,184 against 12,505), 1.27 against 1.28 ns, 3.64 against 3.65 ns
+     - minor
+     - One source per figure, named
+     - Fixed: the subsection names the synthesis report, ``make area`` and sign-off's count for each
+   * - C6
+     - ``scripts/area/table.py`` no longer finds the bank pins' write data rows, and ``make area`` charges the logic that feeds only macro pins to the chip's top. The wrapper's ``DATA_REGISTER = 1`` branch is used nowhere, and the wrapper's unit bench tests only that branch
+     - minor
+     - Correct the area tables, drop the unused branch, test the wrapper as the chip uses it
+     - Fixed: the parameter and its branch are gone (synthesis byte-identical), the wrapper bench gives the word a cycle after the request and fails 17 of 17 reads on a copy with the old register, and ``make area`` charges macro-pin logic to its unit
+   * - C7
+     - The results give ``clk`` setup only. After the tree the moved build has ``lclk`` at -0.226 ns on 2 endpoints (``drive_tx_data[6]``) against -0.033 ns on 20 in run 20
+     - minor
+     - Add ``lclk`` setup by stage
+     - Fixed in the text (routed +0.111 ns against -0.114 ns on run 20)
+   * - C8
+     - Per-event next state says that the unchanged RTL gives the same netlist, so the differences come from the prototypes alone, and then that other units moved by up to 213 cells
+     - minor
+     - Each prototype causes its differences, which are not confined to its own logic
+     - Fixed in the text
+   * - C9
+     - The age prototype is said to stamp at its command's pick; the RTL clears an age at the command FIS pick, at the port's acceptance of the command frame and at the take, and the prototype is exact only because it stamps at all three
+     - minor
+     - Name all three
+     - Fixed in the text
+   * - C10
+     - Three dispatcher cell counts (30,640, 30,572 and 30,620) stand without their builds
+     - minor
+     - Name the build of each
+     - Fixed in the text
+   * - C11
+     - The ages decision cites only ``make area`` (-56 cells); synthesized alone, the prototype grows the dispatcher by 140 cells, and its worst slack moves from -0.32 ns to +0.13 ns
+     - minor
+     - Give both figures
+     - Fixed in the text; the decision stands
+
+The reviewer found these sound: the per-event claims about the dispatcher
+RTL (priorities of retry, DMA Setup, Data FIS pick and end in one cycle, the
+states that take and release check, ages counting only in the four states
+on the drive, every tag at age 5 leaving in the next cycle) and that the
+timed-out tag states are kept; the write data move cycle for cycle, with
+reset, the first grant after the datapath reset, read data three cycles
+after a wrapper's request, the combined XOR word five cycles after the grant
+and eight cycles from the read grant to the write; MBIST, which writes
+through its own pins; the joined-path estimates, the row stage's budget and
+the distance to the farthest bank pin; the receive FIFO's 489 ns (56 cycles)
+at 8 rows against a 32-cycle slot wait and 3-cycle grant; the transmit
+FIFO's 13 cycles at 4 rows and 100 MB/s each way with HOLD acting on the
+serial side only; the seven header DWORDs; the drive slot queues at 8 rows,
+their flushes on a port reset and their ready table.

@@ -527,7 +527,7 @@ was done.
      - A host read at four or five members whose row starts one sector into a chunk, with 16 or more sectors in the row. Its first Data FIS takes 7 slots of chunk A and 8 of chunk B in adjacent cycles, and its 16th slot is the first of chunk C, which waits at least 3 cycles behind the context read of the next member. The host transmit queue's ready register is loaded while two more slots fit, so after 15 slots and a pause it stays low, the 16th slot waits in the dispatcher's slot stage for good and the Data FIS never leaves ``T_SLOTS``. The model hangs at first sector 1 with 16, 17, 24 or 31 sectors. The locked design bench does not reach the case. The same rule governs the drive queues that the change cut to 8 rows
      - serious
      - The ready register follows the queue after the cycle's push, pop and flush, so that a queue takes a slot whenever one row is free (specification, section Slot queue ready), on all four queues
-     - Fixed. The link port bench hands the last slot of the longest Data FIS 1 and 5 cycles after the others, in both roles, and fails on the old rule ("the port took 15 of 16 transmit slots and the Data FIS did not start"). CHIPCASE
+     - Fixed. The link port bench hands the last slot of the longest Data FIS 1 and 5 cycles after the others, in both roles, and fails on the old rule ("the port took 15 of 16 transmit slots and the Data FIS did not start"). The extra bench's ``host_read_offset`` run (a 16-sector host read at sector 1 of a row at five members, and at sector 9 and at four members) hangs on the old rule ("not done after 400 us, 0 of its sectors sent") and passes on the new one. Its ``header_only_write`` run drives the stale slot that a header-only host Data FIS leaves in the receive queue and checks that the damage stays inside the bad tag
    * - C2
      - The routed build of the write data move loses 2.2 ns on the new paths into ``A_DIN`` (+2.72 ns after the tree, +0.48 ns routed), where the decision assumed a joined path keeping over 1 ns. Two paths whose RTL did not change end under the 0.10 ns that sign-off needs in the flow's own timing after the ECO (``tag_state[42][2]`` +0.092 ns, ``mbist_en`` to bank 1 ``addr_q[0]`` +0.093 ns; sign-off read +0.136 and +0.135 ns), and global routing found 31% more gcells over capacity
      - moderate

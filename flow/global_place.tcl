@@ -58,8 +58,10 @@ puts "Port registers: $fixed fixed in front of their pads"
 # tree on a net of its own.
 set test_mode_net [pad_core_net test_mode]
 set test_mode_loads [lmap pin [$test_mode_net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+# Nets take names of their own, because a netlist reader refuses a wire
+# and a cell of the same name.
 set test_mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_buffer_cell] test_mode_root]
-set test_mode_root [odb::dbNet_create $block test_mode_root]
+set test_mode_root [odb::dbNet_create $block test_mode_root_net]
 foreach pin $test_mode_loads {
   $pin disconnect
   $pin connect $test_mode_root
@@ -343,7 +345,7 @@ foreach group $test_mode_groups {
   set xs [lmap pin $members { lindex [[$pin getInst] getLocation] 0 }]
   set ys [lmap pin $members { lindex [[$pin getInst] getLocation] 1 }]
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_leaf_cell] test_mode_leaf_$index]
-  set leaf_net [odb::dbNet_create $block test_mode_leaf_$index]
+  set leaf_net [odb::dbNet_create $block test_mode_leaf_${index}_net]
   foreach pin $members {
     $pin disconnect
     $pin connect $leaf_net

@@ -3874,7 +3874,23 @@ data nets, which now run from four registers across the bank block. The
 flow change behind the clock tree clusters and tie cells was judged at
 placement and global route on run 20 before it was taken (tree at global
 route 1.472 mm2 of cells against 1.490, setup +0.72 ns against +0.41, no
-overflow; ties 218 for 1,619 with setup and hold unchanged).
+overflow; ties 218 for 1,619 with setup and hold unchanged). On run 20's
+placement, each change alone also made the router draw a clock trunk at
+minimum width for 13 to 20 um (beside bank 11, or beside clock wires in
+the host port's band), and closing such pieces by obstructions and routing
+again left 3 um narrow and cost 0.7 ns of setup. The frozen layout's trunks
+are at twice minimum width or more on every piece, but the router keeps
+them wide by the placement around them and not by a rule, so the trunk
+check must be read on every layout.
+
+Tried and not taken: leaf clusters of 150 um (0.048 mm2 of tree, but
+1,722 hold buffers and +0.06 ns of setup at global route in one trial),
+``buf_2`` leaves, smaller reset tree leaves (recovery fell to +0.31 ns at
+global route, and design repair put back most of the saving), power
+recovery after the tree's setup repair (0.010 mm2 for 0.4 ns of setup),
+and turning off the router's buffering against noise (0.015 mm2 at
+placement), which only the router's own option does. Of the fanout
+buffers, 1,067 build the ``scan_en`` tree and 373 lie on reset nets.
 
 Outline
 ~~~~~~~

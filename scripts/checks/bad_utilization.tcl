@@ -10,6 +10,14 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
     puts "removing [$inst getName]"
+    # Tie nets shared by neighbouring pins are kept from repair, and a
+    # kept net refuses to lose a pin.
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     break
   }

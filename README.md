@@ -9,49 +9,83 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 20](doc/layout_routed.png)
+![Floorplan view of run 21](doc/layout_routed.png)
 
-*Run 20 (clean `make signoff` of 535dfa4, revision B's first full pass on
-its 2,505 um core): the pad ring, the twelve banks in two columns about the
-spine, the two context SRAMs at the north edge and the placement density
-of the standard cells, with wires and the power mesh left out.*
+*Run 21 (clean `make signoff` of 67e2156, revision B's frozen first full
+pass on its 2,487 um core): the pad ring, the twelve banks in two columns
+about the spine, the two context SRAMs at the north edge, each port's
+`lclk` logic in its region beside its transmit pads, and the placement
+density of the standard cells, with wires and the power mesh left out.*
 
 ## Status
 
-**Revision B is in work and not signed off.** `HEAD` builds revision B,
+**Revision B is frozen and not signed off.** `HEAD` builds revision B,
 the coming release 2.0: release 1.1's function, register interface, pins,
 clocks, modes and macros with less logic, on a smaller die (design
 specification, section Revision B). Its configuration is
-`signoff/starling_b.toml`, and its open items stand in `tb/pending`. The
-dispatcher, the stripe buffer, the XOR engine, the link ports and the
-completion unit were rebuilt, each cycle-exact at its ports, and the locked
-design bench passes all twelve runs on them unchanged. Synthesis fell from
-78,897 to 61,524 cells and from 1.253 to 1.062 mm2. The first full pass,
-runs 19 and 20 (`make signoff` in clean clones of ec3ac50 and 535dfa4),
-reached GDS with seal ring and fill on a core of 2,505 um (die 3,227 um,
-10.41 mm2), with DRC, LVS, equivalence, the netlist simulations, the
-crossings and the drop and current checks passing. Open:
+`signoff/starling_b.toml`, and its open items stand in `tb/pending`.
 
-* The area goals are missed: 61,654 synthesized cells against 60,000,
-  1.485 mm2 of standard cells in the final layout against 1.30 mm2, and a
-  die of 10.41 mm2 against 10.30 mm2. Power (60.8 mW) and the workload's
-  energy (25.3 uJ) meet theirs. The rebuild keeps every register that holds
-  state, and registers are 0.61 mm2 of the 1.06 mm2 at synthesis.
-* Run 20's `lclk` tree put the port registers 0.905 ns apart (at most
-  0.6), so 17 transmit outputs miss setup by up to 0.123 ns. Run 19, with
-  the same flow and 528 fewer reset loads, met sign-off's output timing
-  (+0.089 ns) and missed the package-pin budget by 0.005 ns. Run 20 also misses shift-mode hold at one
-  synchronizer (-0.146 ns) and the slew of the `test_mode` pad's net.
-* Mutants: 25 of 30 of the whole draw (at least 85%) and 85.0% of the
-  control draw in run 20.
-* The twelve runs of the design bench take 85 s alone on the machine,
-  against sign-off's guide of 40 s (release 1.1's RTL: 80 s).
-* The RTL of revision B is not frozen, because the goals are not met.
+Revision B took three attempts at its area goals before its RTL was frozen:
 
-The run record is `runs/r19_revision_b_first_pass.rst`. Release 1.1
-(commit 4b85509) and release 1.0 (commit 3f90ad5) are built and signed off
-from their own commits with `make signoff`. The signed-off release is
-release 1.1, described below with the figures of its run 18.
+| Goal (revision B's limits) | Release 1.1 (run 18) | Attempt one: units rebuilt cycle-exact (run 20) | Attempt two: RTL (write data stage ahead of the crossbar, drive slot queues of 8 rows) | Attempt three: the flow's own area (shared SRAM ties, wider clock-tree leaf clusters) |
+|---|---|---|---|---|
+| Synthesized cells, at most 60,000 | 78,897 | 61,492 | 60,672 | 60,672 (the flow does not touch synthesis) |
+| Standard-cell area of the final layout, at most 1.30 mm2 | 1.696 mm2 | 1.492 mm2 | 1.439 mm2 (write data stage alone, run 20's flow) | 1.424 mm2 (run 21) |
+| Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
+
+Power and the workload's energy met their goals from the first attempt
+(run 21: 56.4 mW against 80.3, 23.4 uJ against 33.4). The
+die now meets its goal. Synthesized cells and the cell area stay missed:
+every register left holds state that the function needs, 0.168 mm2 is
+their scan conversion and about 0.22 mm2 is what the flow adds (design
+specification, section Second round of area work). Measured and not built:
+the dispatcher's next state computed once per event (no saving), the read
+registers at the readers (the SRAM read leaves no time for the return),
+smaller receive and transmit FIFOs, header store and host slot queues (each
+needed by the link).
+
+The frozen first full pass is run 21, `make signoff` in a clean clone of
+67e2156 (record `runs/r21_frozen_first_pass.rst`). It reached
+GDS with seal ring and fill on a core of 2,487 um, and sign-off ended
+SIGNOFF FAIL with 26 checks passed: DRC, LVS 25 of 25, the RTL comparison,
+equivalence, the bench on both netlists, the crossings, slack in every
+mode and corner (setup +0.161 ns, hold +0.024 ns), clocks (`lclk` port
+skew 0.205 ns), the grid and the drop. Every own check passed on its build,
+the transmit outputs with +0.119 ns at the package pins. Open:
+
+* The goals on synthesized cells (60,672) and on cell area (1.424 mm2).
+* One slew 10 ps over its limit, at a repair buffer's input at the slow
+  corner (electrical).
+* Mutants: 25 of 30 of the whole draw (at least 85%) and 18 of 20 of the
+  control draw. The five survivors change nothing at the chip's pins under
+  any traffic that the interface allows (extra bench README), and the
+  proof of mutant 2 gives no verdict within its limit, also in CI on cores
+  of its own.
+* The utilization check's bad input could not be built in the run (the
+  shared tie nets are kept from repair); its generator is mended in
+  531bf30, and the bad inputs then failed their checks as they must on run
+  21's build.
+* The design bench's twelve runs took 99 s in sign-off, against its guide
+  of 40 s.
+
+A clean clone of 531bf30 passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants alone) in 25 minutes on seven
+cores. Closure to SIGNOFF PASS and release 2.0 come next.
+
+A review of the second round's changes (design review, C1 to C11) found a
+stall that release 1.1 shares: a 16-sector host read that starts one sector
+into a chunk, at four or five members, waited for its last slot for good,
+because a slot queue took a slot only while two rows were free. The ready
+rule is fixed in the frozen RTL, and the extra bench's `host_read_offset`
+run hangs on the old rule and passes on the new.
+
+Release 1.1 (commit 4b85509) and release 1.0 (commit 3f90ad5) were built
+and signed off from their own commits, and their sign-off records
+(`runs/r18_release_1_1.rst`, `runs/r17_release.rst`) stand at those
+commits. `make signoff` at either commit fails today at its first check,
+the lock check, because the lock now holds revision B's limits and bench
+and compares the checkout with them. The signed-off release is release
+1.1, described below with the figures of its run 18.
 
 The design is **signed off: release 1.1**. Run 18, `make signoff` from a
 clean clone of d41d175 beside the locked limits, built release 1.0 and the
@@ -154,7 +188,9 @@ The test command, which `.ci/run` calls on a clean checkout, one target after an
   command with the release bars on the same build.
 - `make area` charges the synthesized cells to units and structures
   (`scripts/area/`), the tables of the design specification's section
-  Revision B.
+  Revision B. `make flow_area` charges the layout's cells at each stage to
+  the synthesized netlist or to the step of the flow that put them in, and
+  `make flow_area_bad` sees it fail on a cell that no class takes.
 - `make model` runs the two protocol models (outside CI; it needs Rumur,
   the Debian package `rumur`).
 - `make units` runs every unit bench of `tests/unit` on the RTL, each in its

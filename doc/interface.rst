@@ -93,8 +93,9 @@ frame flag, timed on ``lclk``.
 
 A receive frame that is not a transmit status frame is a FIS of ``2n`` words
 plus the status word. A frame with an odd FIS length, a length that is wrong
-for its FIS type, or a bad status word is a bad frame. A bad non-data FIS is
-dropped. The handling of a bad Data FIS is given below for each port.
+for its FIS type, or a bad status word is a bad frame. A Data FIS that
+carries no whole 512-byte sector, a header-only one included, counts as a
+wrong length. A bad non-data FIS is dropped. The handling of a bad Data FIS is given below for each port.
 
 Host port
 ---------
@@ -313,7 +314,7 @@ resource, the outcome is as follows.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
    * - Link ports, SPI window and XOR engine on one buffer bank
-     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 54 ``clk`` cycles of waiting, the transmit FIFO about 13).
+     - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 56 ``clk`` cycles of waiting, the transmit FIFO about 13).
    * - SPI window and row operations on one slot
      - Order free. Firmware uses only the five reserved slots.
    * - ``CONTROL`` write that sets both ``datapath_reset`` and ``mbist_start``

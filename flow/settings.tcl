@@ -196,5 +196,9 @@ set rc_cap_scale {slow 1.12 fast 0.88}          ;# capacitance against the extra
 # ECO
 set eco_setup_margin 0.1                         ;# the reroute of the repaired nets takes back up to 0.09 ns (run 16)
 set eco_hold_margin -0.001                     ;# just under 0, which leaves out the repair's own padding of ends that meet hold
-set eco_slew_margin 0                          ;# percent; the extraction is already scaled to the corner
+# The ECO's repairs price nets by the incremental global routes, which read
+# some long nets a little faster than the extraction: run 21 left
+# rebuffer35041/A at 2.517 ns against the slow corner's 2.507, which the
+# repair had read at 2.503. A tenth under the limit takes such nets in.
+set eco_slew_margin 10                         ;# percent
 set eco_cap_margin 0

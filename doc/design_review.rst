@@ -537,7 +537,7 @@ was done.
      - Slew at the ``A_DIN`` pins against 0.60 ns: bank 3 ``A_DIN[23]`` at the limit at placement, 13 pins up to 0.537 ns against the flow's aim after the tree, bank 4 ``A_DIN[62]`` at 0.66 ns at global route before repair. Repair cleared them, with little margin, and the subsection did not say so
      - moderate
      - Record the slews by stage, and give the new drivers the same fix as C2
-     - Recorded in the specification. Sign-off's electrical check on the frozen first pass
+     - Recorded in the specification. Sign-off's electrical check on the frozen first pass (run 21) found one slew over its limit on a path into ``A_DIN[46]`` of bank 9 (2.517 ns against 2.507 ns). The ECO's slew repair now aims a tenth under the limit, and run 22's electrical check passed
    * - C4
      - Four passages still put the write data register at the pins: the Revision B pipeline table and its text, the XOR pipeline table (edges 0 and 6), SRAM read cycle and Early macro clock, whose hold table rests on that register
      - minor

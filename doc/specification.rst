@@ -2572,6 +2572,14 @@ flow:
   aims at, the worst at 0.537 ns (bank 9, ``A_DIN[55]``). At global routing
   before repair bank 4's ``A_DIN[62]`` reaches 0.66 ns. Repair cleared all
   of them, and the routed layout has no slew fault at ``A_DIN``.
+* The frozen first full pass (run 21) left one slew over its limit on
+  these paths: the input of a setup repair buffer (``rebuffer35041``) at
+  the end of a net whose pins lie about 900 um apart, driven by a
+  ``nand2_2`` on the way to bank 9's ``A_DIN[46]``, at 2.517 ns against
+  the slow corner's 2.507 ns. The
+  ECO's repairs price nets by their incremental global routes, which read
+  that pin at 2.503 ns. The ECO's slew repair now aims a tenth under the
+  limit, and run 22 has no slew over its limit in any mode or corner.
 
 **Checks.** The new and the release RTL of the stripe buffer ran side by
 side in one simulation. Every output of the unit and every pin of the

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its runs on the
 layouts of run 17 (``starling``, release 1.0), run 18 (``starling_eco1``,
-release 1.1) and run 21 (``starling_b``, revision B's frozen first full pass; run 20's figures before it). Timing is at the slow corner
+release 1.1) and run 22 (``starling_b``, revision B frozen, with the ECO's slew margin; runs 20 and 21 before it). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -251,6 +251,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 28,845 tracks over adjusted capacity on 12,511 gcell edges, 762 edges short of tracks; routed clean
      - 0 router; deck clean; LVS 25 of 25
      - 60,672 / 84,258
+     - 53.8%
+   * - :doc:`r22_slew_margin` (run 22)
+     - d01ec98, clean clone
+     - frozen revision B to GDS with the ECO's slew margin, ``make signoff``; SIGNOFF OPEN
+     - +0.161 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - as run 21 (same global route)
+     - 0 router; deck clean; LVS 25 of 25
+     - 60,672 / 84,274
      - 53.8%
 
 RTL freeze

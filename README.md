@@ -9,10 +9,10 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 21](doc/layout_routed.png)
+![Floorplan view of run 22](doc/layout_routed.png)
 
-*Run 21 (clean `make signoff` of 67e2156, revision B's frozen first full
-pass on its 2,487 um core): the pad ring, the twelve banks in two columns
+*Run 22 (clean `make signoff` of d01ec98, revision B frozen, on its
+2,487 um core): the pad ring, the twelve banks in two columns
 about the spine, the two context SRAMs at the north edge, each port's
 `lclk` logic in its region beside its transmit pads, and the placement
 density of the standard cells, with wires and the power mesh left out.*
@@ -34,7 +34,7 @@ Revision B took three attempts at its area goals before its RTL was frozen:
 | Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
 
 Power and the workload's energy met their goals from the first attempt
-(run 21: 56.4 mW against 80.3, 23.4 uJ against 33.4). The
+(runs 21 and 22: 56.4 mW against 80.3, 23.4 uJ against 33.4). The
 die now meets its goal. Synthesized cells and the cell area stay missed:
 every register left holds state that the function needs, 0.168 mm2 is
 their scan conversion and about 0.22 mm2 is what the flow adds (design
@@ -45,31 +45,36 @@ smaller receive and transmit FIFOs, header store and host slot queues (each
 needed by the link).
 
 The frozen first full pass is run 21, `make signoff` in a clean clone of
-67e2156 (record `runs/r21_frozen_first_pass.rst`). It reached
-GDS with seal ring and fill on a core of 2,487 um, and sign-off ended
-SIGNOFF FAIL with 26 checks passed: DRC, LVS 25 of 25, the RTL comparison,
-equivalence, the bench on both netlists, the crossings, slack in every
-mode and corner (setup +0.161 ns, hold +0.024 ns), clocks (`lclk` port
-skew 0.205 ns), the grid and the drop. Every own check passed on its build,
-the transmit outputs with +0.119 ns at the package pins. Open:
+67e2156 (record `runs/r21_frozen_first_pass.rst`). It reached GDS with
+seal ring and fill on a core of 2,487 um, and sign-off ended SIGNOFF FAIL
+with 26 checks passed, on one slew 10 ps over its limit at a repair
+buffer's input at the slow corner, besides the open items below. The
+utilization check's bad input could not be built in that run (the shared
+tie nets are kept from repair); its generator is mended in 531bf30.
 
-* The goals on synthesized cells (60,672) and on cell area (1.424 mm2).
-* One slew 10 ps over its limit, at a repair buffer's input at the slow
-  corner (electrical).
+Run 22 is `make signoff` in a clean clone of d01ec98, the frozen RTL with
+one flow setting changed for run 21's slew: the ECO's slew repair aims a
+tenth under the limit (record `runs/r22_slew_margin.rst`). Sign-off ended
+**SIGNOFF OPEN** with 27 checks passed and nothing failed outside the open
+items: DRC, LVS 25 of 25, the RTL comparison, equivalence, the bench on
+both netlists, the crossings, slack in every mode and corner (setup
++0.161 ns, hold +0.024 ns), electrical (no slew over its limit), clocks
+(`lclk` port skew 0.203 ns), the grid and the drop. Every own step passed,
+the bad inputs included, with the transmit outputs at +0.119 ns at the
+package pins. Open in `tb/pending`:
+
+* The goals on synthesized cells (60,672) and on cell area (1.425 mm2).
 * Mutants: 25 of 30 of the whole draw (at least 85%) and 18 of 20 of the
   control draw. The five survivors change nothing at the chip's pins under
   any traffic that the interface allows (extra bench README), and the
   proof of mutant 2 gives no verdict within its limit, also in CI on cores
   of its own.
-* The utilization check's bad input could not be built in the run (the
-  shared tie nets are kept from repair); its generator is mended in
-  531bf30, and the bad inputs then failed their checks as they must on run
-  21's build.
-* The design bench's twelve runs took 99 s in sign-off, against its guide
-  of 40 s.
 
-A clean clone of 531bf30 passed CI (`make bench ci-flow units`, 3 of 3
-steps, the bench step open on the mutants alone) in 25 minutes on seven
+Also open, without a bar that fails: the design bench's twelve runs took
+84 s in run 22's sign-off, against its guide of 40 s.
+
+A clean clone of a26e5cf passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants alone) in 20 minutes on seven
 cores. Closure to SIGNOFF PASS and release 2.0 come next.
 
 A review of the second round's changes (design review, C1 to C11) found a

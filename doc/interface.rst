@@ -95,7 +95,13 @@ A receive frame that is not a transmit status frame is a FIS of ``2n`` words
 plus the status word. A frame with an odd FIS length, a length that is wrong
 for its FIS type, or a bad status word is a bad frame. A Data FIS that
 carries no whole 512-byte sector, a header-only one included, counts as a
-wrong length. A bad non-data FIS is dropped. The handling of a bad Data FIS is given below for each port.
+wrong length. A bad non-data FIS is dropped. The handling of a bad Data
+FIS is given below for each port. A bad frame never reaches a mailbox and
+sets no overflow bit.
+
+The chip sends its own non-data frames again when the companion reports
+them bad. A firmware frame is sent once, and its status shows in
+``HOST_TX`` or ``DRIVE_TX``.
 
 Host port
 ---------
@@ -115,7 +121,7 @@ tags.
      - Queued command: tag in count bits 7:3, sector count in features 15:0, 48-bit LBA
    * - Data
      - 46h
-     - Write data of the open write data phase
+     - Write data of the open write data phase. Dropped while no write phase is open and ``CONTROL.host_fw_data`` is clear.
    * - Any other FIS
      - 
      - To the host receive mailbox for firmware
@@ -123,7 +129,9 @@ tags.
 Queued commands run as follows.
 
 1. The chip answers each accepted command with a Register D2H FIS with
-   status 40h (BSY and DRQ clear, ERR clear).
+   status 40h (BSY and DRQ clear, ERR clear). The host sends its next
+   command FIS only after this Register D2H (the SATA BSY rule). It may send
+   a command FIS between the Data FISes of a write phase.
 2. Data moves in data phases, one for each stripe row that the command
    touches, in ascending LBA order. A read phase is a DMA Setup FIS (tag,
    direction device to host, DMA buffer offset and transfer count of that
@@ -153,10 +161,18 @@ A tag ends with ERR in these cases:
   either direction (SATA does not retransmit Data FISes), in which case the
   rows of that tag whose data was bad write nothing to the members,
 * the command is malformed: sector count 0 or over 256, a range beyond the
-  last row, or a tag that is still outstanding. The malformed command runs
-  no row operation, and the earlier command of that tag is not affected. A
-  second malformed command on a tag whose error is not yet reported shares
-  that one report.
+  last row, or a tag that is still outstanding. The malformed command moves
+  no data, and the earlier command of that tag is not affected. A second
+  malformed command on a tag whose error is not yet reported shares that
+  one report. An error counts as reported once the companion has returned
+  good status for its Set Device Bits FIS.
+
+A sector count of 0 or over 256, an outstanding tag and a range that
+reaches sector 2^37 (beyond the last row at five members) are reported at
+once. At three or four members a range beyond the last row below that is
+found only when its rows are mapped. Its rows take lock entries, move no
+data and end with ERR in their turn, so its report can wait until earlier
+commands' rows have been admitted.
 
 Non-queued commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT and the
 like) and control FISes go to the host receive mailbox and are answered by
@@ -200,7 +216,7 @@ A member command ends in one of three ways:
   firmware reads the drive's log and names each aborted tag), by a drive
   port reset (every outstanding member command), or by the member timeout.
   A member command times out between 1 and 1.25 times the ``CONFIG``
-  timeout after its command FIS was sent.
+  timeout after its command FIS started on the drive transmit lane.
 
 The timeout also runs while the chip holds a write Data FIS that the member
 has asked for, which can take as long as the bound given under Ordering.
@@ -236,13 +252,28 @@ end as aborted, so a rerun or reissue never takes the tag while the drive
 may still use it. If none of these comes before the member timeout, the
 command times out instead.
 
-After any reset the drive port refuses member frames (DMA Setup, Data and
-Set Device Bits frames of member commands are discarded) until firmware has
+After any reset the drive port refuses member frames until firmware has
 reset the members through the mailbox and set ``CONTROL.drive_enable``.
-Mailbox frames pass while the port is disabled, so firmware can reset and
-identify the members. A Set Device Bits or Register D2H FIS with ERR set is
-also copied to the drive receive mailbox, and ``MEMBER_EVENTS`` names the
-member.
+While the port is disabled, every Register D2H FIS goes to the drive
+receive mailbox, the one that accepts an aborted command included, a Set
+Device Bits FIS goes there only with ERR, and DMA Setup and Data frames of
+member commands are discarded. FISes of no member command (PIO Setup and
+the like) reach the mailbox in either state, and the Data FIS that follows
+a PIO Setup FIS is written to the firmware data slot (its first sector),
+so firmware can reset and identify the members. While ``drive_enable`` is
+set, only these and Set Device Bits and Register D2H FISes with ERR reach
+the mailbox. A member's signature after a reset in service does not, so
+firmware waits out the drive's reset time instead. ``MEMBER_EVENTS`` names
+the member of every Set Device Bits or Register D2H FIS with ERR.
+
+Besides a reissued write that fails again (above), the chip marks a member
+failed when, with ``drive_enable`` set, the member sends a Register D2H FIS
+with ERR, also when it is idle and answers a firmware command such as an
+unsupported SET FEATURES, or a Set Device Bits FIS with ERR for one of its
+member commands. The array then runs without redundancy until firmware
+has rebuilt the member and cleared its failed bit inside a datapath reset
+(see Resets), so firmware sends a member only commands that its IDENTIFY
+DEVICE data reports as supported.
 
 Data layout
 -----------
@@ -271,7 +302,8 @@ rotating left-symmetrically.
 
 Rows are numbered with 32 bits, so each member holds at most 2^35 sectors
 (16 TiB) and the host sees at most ``(N-1)`` times that. A command that
-reaches beyond the last row ends with ERR and runs no row operation.
+reaches beyond the last row ends with ERR and moves no data (see Host
+port).
 
 Parity is the XOR of the row's data chunks at each sector offset. A member
 that is marked failed is never read or written. A read of its data is
@@ -282,7 +314,9 @@ For each row a write picks its method per sector offset: a full-stripe
 write where every data chunk is written, a read-modify-write (old data, old
 parity, new data) where exactly one data chunk is written, and a
 reconstruct-write (every unwritten data chunk is read) where two or more
-are. No XOR job takes more than four sources.
+are. No XOR job takes more than four sources. A member command covers the
+span from the member's first needed sector offset in the row to its last,
+so offsets between them are read, or written with their present values.
 
 Ordering
 --------
@@ -302,7 +336,7 @@ resource, the outcome is as follows.
    * - Host data phases of different commands
      - Open in arrival order of their rows. Commands never overtake in data phases.
    * - Set Device Bits completions of different tags
-     - Order free; a tag is reported once, in the first Set Device Bits FIS after it completes.
+     - Order free; a tag is reported once, in the first Set Device Bits FIS prepared after it completes.
    * - A new command with a tag that is still outstanding
      - The new command ends with ERR; the outstanding one is not affected.
    * - Member completions of one row
@@ -310,7 +344,7 @@ resource, the outcome is as follows.
    * - ``MEMBER_ABORT`` and the completion of that member command in the same cycle
      - Order free; the command ends exactly once, either completed or aborted.
    * - Member command FISes and write Data FISes on the drive transmit lane
-     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 13,115 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
+     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 13,115 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
    * - Link ports, SPI window and XOR engine on one buffer bank
@@ -349,6 +383,12 @@ bits 31:0 of word 0. A receive mailbox stays full until firmware releases
 it. A FIS that arrives at a full mailbox is dropped and sets the overflow
 bit.
 
+A Data FIS written to slot 95 (a host Data FIS while ``host_fw_data`` is
+set, or a member's PIO data) also puts its header DWORD into the port's
+receive mailbox, as the notice that slot 95 is written. At a full mailbox
+it sets the overflow bit instead. On the drive port the member's PIO Setup
+usually still holds the mailbox at that time.
+
 A row operation takes at most 40 slots. Forty slots are kept for the
 oldest unfinished row operation, including its degraded rerun: any other
 row operation takes a slot only if at least 40 stay free after it, so the
@@ -374,12 +414,14 @@ transfer and rests low.
   bits.
 * ``spi_cs_n`` is low for the whole transfer and high for at least 100 ns
   between transfers. A transfer that does not end with its full bit count
-  has no effect.
+  has no effect. Bits after the full count are ignored.
 
 Registers
 ---------
 
-All registers are 32 bits. Unlisted bits read 0 and ignore writes.
+All registers are 32 bits. Unlisted bits, and addresses 11h to 7Fh, read 0
+and ignore writes. A write takes effect within 4 ``clk`` cycles of the last
+rising edge of ``spi_sck`` of its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +446,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware when a member read or write fails, or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware, while ``drive_enable`` is set, for a Register D2H FIS with ERR from the member or a Set Device Bits FIS with ERR for one of its commands, and when a reissued write fails again, as given under Drive port; or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -506,11 +548,11 @@ The clock-domain halves behave as follows.
   flag low.
 * The datapath reset and ``CONTROL.mbist_start`` are accepted only while
   both port resets are set and both ports show their lanes stopped.
-  Otherwise the write is refused and ``STATUS.refused`` is set. The write
-  that sets either keeps both port resets set, whatever its bits 0 and 1
-  say, and while the datapath reset or MBIST is active, writes that clear a
-  port reset are ignored, so no port accepts a transfer while the logic
-  behind it is in reset.
+  Otherwise the write is refused and ``STATUS.refused`` is set. A
+  ``CONTROL`` write that is not refused keeps both port resets set, whatever
+  its bits 0 and 1 say, when it sets either or comes while the datapath
+  reset or MBIST is active, and its other bits are taken. No port therefore
+  accepts a transfer while the logic behind it is in reset.
 * No port accepts a transfer while its own logic is in reset. Frames that
   arrive meanwhile are discarded, and the transmit lane stays idle.
 
@@ -583,7 +625,12 @@ needs. We define the forwarding latency as follows: once everything a
 frame needs is in the chip and it is that frame's turn (by the ordering
 rules above and the one-outstanding rule), the frame starts on its lane
 within 100 ``lclk`` cycles (2 us), plus 64 ``clk`` cycles for each sector
-that must first pass the XOR engine.
+that must first pass the XOR engine. A frame that waits for the
+dispatcher's sequencer (the end of a row operation, and with it a Set
+Device Bits FIS, a write DMA Setup and a member command FIS) also waits for
+the rest of an XOR job in progress, because the sequencer lends its planner
+to the XOR engine for the whole of a parity job. Its bound therefore adds
+64 ``clk`` cycles for each sector of that job.
 
 On the drive transmit lane the turn follows the Ordering row for that lane.
 A command FIS to a member with a write Data FIS due has its turn only once
@@ -594,7 +641,10 @@ Data FIS has its turn at a free lane when no command FIS may go ahead of it
 and no other member's Data FIS is ahead of it in the rotation. It is in
 any case due within the bound given in the Ordering row.
 
-* A host read phase needs the row's member data received with good status.
+* A host read phase needs every member read of the row ended with good
+  status, that is after the member's Set Device Bits FIS, because a member
+  can still report an error for a command after its data. A degraded row
+  also needs its rebuild.
 * A member write data FIS needs the member's DMA Setup and the row's host
   data received with good status, and for the parity member also the end of
   the row's parity computation.

@@ -496,8 +496,10 @@ A data phase is a DMA Setup FIS for one row operation, with the row's DMA
 buffer offset within the command, followed by its Data FISes. Phases open
 strictly in sequence number order, one at a time.
 
-* A read phase opens once the row's data is in its slots, rebuilt if the row
-  is degraded.
+* A read phase opens once every member read of the row has ended with good
+  status, that is after the member's Set Device Bits FIS, and a degraded
+  row's rebuild has ended. A member can still report an error for a command
+  after its data.
 * A write phase opens once every member read of the row, and the rebuild
   job of a two-pass write, has ended. A member therefore never holds a read
   and a write of one row at once. The phase receives the host's data into

@@ -330,7 +330,12 @@ Every ``CONTROL`` write below keeps the bits that earlier steps set.
 3. Run MBIST if wanted (see below).
 4. Clear ``drive_reset``. Reset each member through the drive transmit
    mailbox and read its IDENTIFY DEVICE data, which arrives in the firmware
-   data slot (slot 95), through the buffer window.
+   data slot (slot 95), through the buffer window. Before each command
+   firmware releases the drive receive mailbox and clears its overflow bit.
+   The member's PIO Setup FIS then lands in the mailbox, and firmware reads
+   it and releases the mailbox. The data is in slot 95 once ``DRIVE_MBOX``
+   shows the overflow bit (the Data FIS came while the PIO Setup still held
+   the mailbox, the usual case) or a one-DWORD FIS (the Data FIS header).
 5. Write the host's IDENTIFY DEVICE data into slot 95.
 6. Set ``drive_enable``. The drive port accepts member frames from now on.
 7. Clear ``host_reset``. The host can now issue commands.
@@ -405,19 +410,29 @@ Member errors
 A Register D2H FIS with ERR from a member also lands in the drive receive
 mailbox. Firmware then:
 
-1. Reads the member's NCQ error log (READ LOG EXT, page 10h) through the
-   drive mailboxes. The log data arrives in slot 95.
+1. Reads that FIS and releases the mailbox, then reads the member's NCQ
+   error log (READ LOG EXT, page 10h) through the drive mailboxes. The log
+   data arrives in slot 95, and firmware learns that it is in as in
+   Start-up step 4.
 2. Writes ``MEMBER_ABORT`` once for each drive tag that the member dropped.
    The member is already marked failed, so the chip plans those reads again
    around it and ends those writes as degraded writes.
-3. Releases the drive receive mailbox.
 
 A member command that times out keeps its drive tag reserved. Firmware
 resets that member through the drive mailbox and then writes its bit to
-``MEMBER_RESET_DONE``, which frees the tag. The timeout field of ``CONFIG``
-counts units of 1024 ``clk`` cycles (8.9 us), up to 583 ms. A member that
-reports an error is marked failed in ``CONFIG`` by the chip, and it is never
-read or written again until firmware clears its bit.
+``MEMBER_RESET_DONE``, which frees the tag. The member's signature does not
+reach the mailbox while ``drive_enable`` is set, so firmware waits out the
+drive's reset time before that write. The timeout field of ``CONFIG``
+counts units of 1024 ``clk`` cycles (8.9 us), up to 583 ms.
+
+The chip marks a member failed in ``CONFIG`` when, with ``drive_enable``
+set, the member sends a Register D2H FIS with ERR, also when it is idle and
+answers a firmware command such as an unsupported SET FEATURES, or a Set
+Device Bits FIS with ERR for one of its commands, and when a reissued write
+to it fails again. The member is then never read or written, and the array
+runs without redundancy, until firmware has rebuilt it and cleared its bit
+inside a datapath reset. Firmware therefore sends a member only commands
+that its IDENTIFY DEVICE data reports as supported.
 
 Slot 95 is shared by the members' data and the host's IDENTIFY DEVICE data.
 After any use on the drive side, firmware must write the host's data back

@@ -429,9 +429,9 @@ The chip marks a member failed in ``CONFIG`` when, with ``drive_enable``
 set, the member sends a Register D2H FIS with ERR, also when it is idle and
 answers a firmware command such as an unsupported SET FEATURES, or a Set
 Device Bits FIS with ERR for one of its commands, and when a reissued write
-to it fails again. The member is then never read or written, and the array
-runs without redundancy, until firmware has rebuilt it and cleared its bit
-inside a datapath reset. Firmware therefore sends a member only commands
+to it fails or is aborted again. The member is then never read or written,
+and the array runs without redundancy, until firmware has rebuilt it and
+cleared its bit inside a datapath reset. Firmware therefore sends a member only commands
 that its IDENTIFY DEVICE data reports as supported.
 
 Slot 95 is shared by the members' data and the host's IDENTIFY DEVICE data.

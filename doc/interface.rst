@@ -266,14 +266,14 @@ the mailbox. A member's signature after a reset in service does not, so
 firmware waits out the drive's reset time instead. ``MEMBER_EVENTS`` names
 the member of every Set Device Bits or Register D2H FIS with ERR.
 
-Besides a reissued write that fails again (above), the chip marks a member
-failed when, with ``drive_enable`` set, the member sends a Register D2H FIS
-with ERR, also when it is idle and answers a firmware command such as an
-unsupported SET FEATURES, or a Set Device Bits FIS with ERR for one of its
-member commands. The array then runs without redundancy until firmware
-has rebuilt the member and cleared its failed bit inside a datapath reset
-(see Resets), so firmware sends a member only commands that its IDENTIFY
-DEVICE data reports as supported.
+Besides a reissued write that fails or is aborted again (above), the chip
+marks a member failed when, with ``drive_enable`` set, the member sends a
+Register D2H FIS with ERR, also when it is idle and answers a firmware
+command such as an unsupported SET FEATURES, or a Set Device Bits FIS with
+ERR for one of its member commands. The array then runs without redundancy
+until firmware has rebuilt the member and cleared its failed bit inside a
+datapath reset (see Resets), so firmware sends a member only commands that
+its IDENTIFY DEVICE data reports as supported.
 
 Data layout
 -----------
@@ -446,7 +446,7 @@ rising edge of ``spi_sck`` of its transfer.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware, while ``drive_enable`` is set, for a Register D2H FIS with ERR from the member or a Set Device Bits FIS with ERR for one of its commands, and when a reissued write fails again, as given under Drive port; or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware, while ``drive_enable`` is set, for a Register D2H FIS with ERR from the member or a Set Device Bits FIS with ERR for one of its commands, and when a reissued write fails or is aborted again, as given under Drive port; or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -628,9 +628,10 @@ within 100 ``lclk`` cycles (2 us), plus 64 ``clk`` cycles for each sector
 that must first pass the XOR engine. A frame that waits for the
 dispatcher's sequencer (the end of a row operation, and with it a Set
 Device Bits FIS, a write DMA Setup and a member command FIS) also waits for
-the rest of an XOR job in progress, because the sequencer lends its planner
-to the XOR engine for the whole of a parity job. Its bound therefore adds
-64 ``clk`` cycles for each sector of that job.
+the rest of the XOR work in progress, because the sequencer lends its
+planner to the XOR engine for the whole of a row's parity jobs or rebuild.
+Its bound therefore adds 64 ``clk`` cycles for each sector of that row's
+XOR work, 8 sectors at most.
 
 On the drive transmit lane the turn follows the Ordering row for that lane.
 A command FIS to a member with a write Data FIS due has its turn only once

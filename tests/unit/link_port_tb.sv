@@ -533,6 +533,131 @@ module link_port_tb;
     end
   endtask
 
+  // PORT RESET AFTER A TAKEN FRAME
+  // A header frame is taken and a Data FIS request follows at once. The port reset is sampled
+  // first at the given clk edge after the one that took the frame, and the Data FIS request
+  // stays offered until it is taken or for hold_cycles edges after that one. No status comes
+  // back, so the lane may send the taken frame, whole and with its own words, or nothing.
+  logic        taken_watch = 1'b0;
+  word_queue_t taken_frames [$];
+
+  initial begin : taken_monitor
+    word_queue_t words;
+    forever begin
+      @(posedge lclk);
+      if (tx_frame) begin
+        words.push_back(tx_data);
+      end else if (words.size() != 0) begin
+        if (taken_watch) begin
+          taken_frames.push_back(words);
+        end
+        words.delete();
+      end
+    end
+  end
+
+  task automatic reset_after_taken(input int delay, input int hold_cycles);
+    logic [6:0][31:0] header;
+    logic [6:0][31:0] data_header;
+    word_queue_t      expected;
+    int               ndw;
+    int               waited;
+    int               data_taken;
+    string            name;
+    header = '0;
+    if (ROLE == 0) begin
+      header[0] = {8'h00, 8'h40, 8'h40, FIS_SET_DEVICE_BITS};
+      header[1] = 32'h1 << (delay + 4 * hold_cycles);
+      ndw = 2;
+      name = "Set Device Bits";
+    end else begin
+      header[0] = {8'h00, CMD_WRITE_FPDMA, 8'h82, FIS_REG_H2D};
+      header[1] = {8'h40, 24'(delay * 8 + hold_cycles)};
+      header[2] = 32'h0;
+      header[3] = 32'(delay) << 3;
+      header[4] = 32'h0;
+      ndw = 5;
+      name = "command FIS";
+    end
+    for (int i = 0; i < ndw; i++) begin
+      add_dword(expected, header[i]);
+    end
+    data_header = '0;
+    data_header[0] = {20'd0, 4'(ROLE * 2), FIS_DATA};
+    for (int s = 0; s < DATA_SECTORS; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        memory[48 + s][w] = {$urandom, $urandom};
+      end
+      tx_slot_queue.push_back(7'(48 + s));
+    end
+
+    // header taken, then the Data FIS offered at once
+    status_on_frame = 1'b0;
+    expect_tx.push_back(expected);
+    taken_frames.delete();
+    taken_watch = 1'b1;
+    @(posedge clk);
+    #1;
+    tx_req_valid = 1'b1;
+    tx_req_dw = header;
+    tx_req_ndw = 3'(ndw);
+    tx_req_sectors = '0;
+    do @(posedge clk); while (!tx_req_ready);
+    #1;
+    tx_req_dw = data_header;
+    tx_req_ndw = 3'd1;
+    tx_req_sectors = 5'(DATA_SECTORS);
+    data_taken = 0;
+    for (int edge_count = 1; edge_count <= delay + hold_cycles; edge_count++) begin
+      if (edge_count == delay) begin
+        port_reset = 1'b1;
+      end
+      @(posedge clk);
+      if (tx_req_ready) begin
+        data_taken = edge_count;
+        break;
+      end
+      #1;
+    end
+    #1;
+    tx_req_valid = 1'b0;
+
+    // lanes stopped, then every frame seen
+    waited = 0;
+    while (!lanes_stopped && waited < 4200) begin
+      wait_lclk(1);
+      waited++;
+    end
+    if (check_failed(!lanes_stopped)) begin
+      fail($sformatf("reset %0d cycles after a %s was taken: lanes not stopped after 4,200 lclk cycles", delay, name));
+    end
+    wait_lclk(10);
+    taken_watch = 1'b0;
+    $display("  %0d frames sent, Data FIS request %s", taken_frames.size(),
+             data_taken > 0 ? $sformatf("taken at edge %0d", data_taken) : "not taken");
+    if (check_failed(taken_frames.size() > 1)) begin
+      fail($sformatf("reset %0d cycles after a %s was taken (Data FIS offered for %0d cycles of the reset): %0d frames sent",
+                     delay, name, hold_cycles, taken_frames.size()));
+    end
+    foreach (taken_frames[f]) begin
+      if (check_failed(taken_frames[f].size() != expected.size() || taken_frames[f] != expected)) begin
+        fail($sformatf("reset %0d cycles after a %s of %0d words was taken (Data FIS offered for %0d cycles of the reset): the lane sent a frame of %0d words beginning %h %h",
+                       delay, name, expected.size(), hold_cycles, taken_frames[f].size(),
+                       taken_frames[f][0], taken_frames[f][1]));
+      end
+    end
+
+    // the port works again
+    expect_tx.delete();
+    tx_slot_queue.delete();
+    status_on_frame = 1'b1;
+    release_port();
+    wait_lclk(10);
+    send_tx_fis(header, ndw);
+    send_tx_data(2, 48);
+    wait_quiet(100);
+  endtask
+
   // MEMBER ERRORS
   logic [4:0] member_errors_seen = '0;
 
@@ -550,6 +675,7 @@ module link_port_tb;
   int     rx_slots_max = 0;
   int     tx_slots_max = 0;
   int     last_pauses [] = '{1, 5};
+  int     reset_holds [] = '{0, 3, 20};
   longint rx_fill_time = 0;
 
   always @(posedge clk) begin
@@ -866,7 +992,7 @@ module link_port_tb;
       fw_data = 1'b1;
     end else begin
       fis = '0;
-      fis[0] = {8'h00, 8'h58, 8'h00, FIS_PIO_SETUP};
+      fis[0] = {8'h00, 8'h58, 4'h0, 4'(ROLE * 3), FIS_PIO_SETUP};   // port of the Data FIS below
       queue_rx_fis(fis, 5, 1'b1, 1'b0);
       wait_quiet(50);
       @(posedge clk);
@@ -1113,6 +1239,17 @@ module link_port_tb;
       queue_rx_data(2, 1'b1, 1'b1);
       send_tx_data(2, 48);
       wait_quiet(100);
+    end
+
+    // Port reset 1 to 10 clk cycles after a header frame is taken, with a Data FIS offered
+    // behind it. The lclk half starts the taken frame about 4 to 8 cycles after it is taken,
+    // so the sweep puts the reset on both sides of that start.
+    for (int delay = 1; delay <= 10; delay++) begin
+      foreach (reset_holds[h]) begin
+        $display("%0t reset %0d cycles after a frame is taken, Data FIS offered %0d cycles more", $time, delay,
+                 reset_holds[h]);
+        reset_after_taken(delay, reset_holds[h]);
+      end
     end
 
     if (ROLE == 1) begin

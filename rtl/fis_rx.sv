@@ -80,7 +80,9 @@ module fis_rx
   logic [3:0]  dw_count;          // 8 means longer than seven DWORDs
   logic        status_ok;
   logic        frame_error;
-  logic        after_pio;
+  logic        after_pio;         // a PIO Setup waits for its Data FIS
+  logic [3:0]  pio_port;          // port-multiplier port of that PIO Setup
+  logic        pio_data;          // the arriving Data FIS is that member's
   logic        mailbox_after;     // message first, then the mailbox
 
   logic        is_end;
@@ -125,6 +127,7 @@ module fis_rx
   assign fis_type = dw[0][7:0];
   assign command = dw[0][23:16];
   assign is_data = entry_data[7:0] == FIS_DATA;
+  assign pio_data = after_pio && entry_data[11:8] == pio_port;
   assign write_free = !write_valid;
   assign request_free = !write_valid || write_grant;
 
@@ -289,6 +292,7 @@ module fis_rx
       status_ok <= 1'b0;
       frame_error <= 1'b0;
       after_pio <= 1'b0;
+      pio_port <= '0;
       mailbox_after <= 1'b0;
       mbox_word <= '0;
       mbox_loaded <= 1'b0;
@@ -311,13 +315,15 @@ module fis_rx
                 dw_count <= dw_count + 1'b1;
               end
               if (dw_count == 4'd0 && is_data) begin
-                after_pio <= 1'b0;
+                if (pio_data) begin
+                  after_pio <= 1'b0;
+                end
                 if (ROLE == 0) begin
                   data_route <= fw_data ? ROUTE_FIRMWARE : ROUTE_MESSAGE;
                 end else begin
-                  data_route <= after_pio ? ROUTE_FIRMWARE : (enable ? ROUTE_MESSAGE : ROUTE_DISCARD);
+                  data_route <= pio_data ? ROUTE_FIRMWARE : (enable ? ROUTE_MESSAGE : ROUTE_DISCARD);
                 end
-                if (ROLE == 0 ? !fw_data : (!after_pio && enable)) begin
+                if (ROLE == 0 ? !fw_data : (!pio_data && enable)) begin
                   state <= R_DATA_START;
                 end else begin
                   state <= R_DATA;
@@ -342,7 +348,12 @@ module fis_rx
           state <= R_HEADER;
           dw_count <= '0;
           if (!status_frame) begin
-            after_pio <= fis_type == FIS_PIO_SETUP;
+            // Frames of other members can come between a PIO Setup and its
+            // Data FIS, so only a good frame of the same member closes it.
+            if (frame_good && (fis_type == FIS_PIO_SETUP || dw[0][11:8] == pio_port)) begin
+              after_pio <= fis_type == FIS_PIO_SETUP;
+              pio_port <= dw[0][11:8];
+            end
             if (frame_good) begin
               mbox_word <= '0;
               mbox_loaded <= 1'b0;

@@ -310,6 +310,11 @@ module fis_rx
       case (state)
         R_HEADER: begin
           if (entry_valid) begin
+            // A Data FIS keeps the error flag until its end, so the flag is
+            // cleared at every frame start rather than at the end of a header.
+            if (dw_count == 4'd0) begin
+              frame_error <= 1'b0;
+            end
             if (entry_tag == TAG_HALF) begin
               if (dw_count != 4'd8) begin
                 dw_count <= dw_count + 1'b1;

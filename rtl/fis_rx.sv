@@ -165,6 +165,10 @@ module fis_rx
           route_message = enable;
           route_mailbox = 1'b0;
         end
+        FIS_DMA_ACTIVATE: begin
+          route_message = enable;
+          route_mailbox = !enable;
+        end
         FIS_SET_DEVICE_BITS: begin
           route_message = enable;
           route_mailbox = dw[0][16];

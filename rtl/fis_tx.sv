@@ -9,6 +9,7 @@ module fis_tx
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 ready,        // both halves of the port are out of reset
+  input  logic                 stop,         // port reset, no new frame is taken or started
   input  logic                 enable,       // drive port may send member frames
 
   // COMMAND PATH
@@ -42,6 +43,7 @@ module fis_tx
   output logic                 fifo_half,
   output logic [63:0]          fifo_data,
   output logic                 frame_go,
+  output logic                 frame_open,     // a started frame is still being fed
   output logic [4:0]           frame_sectors,  // frame length, held for the lclk half
   output logic [2:0]           frame_ndw,
 
@@ -82,6 +84,7 @@ module fis_tx
   logic        go_sent;
   logic        first_row;
 
+  logic        take;
   logic        command_ok;
   logic        choose_firmware;
   logic        data_fis;
@@ -96,6 +99,7 @@ module fis_tx
   logic        fetch_start;       // a firmware frame starts with its header
   logic        fetch_next;        // the next data sector starts
 
+  assign take = ready && !stop;
   assign command_ok = tx_req_valid && (ROLE == 0 || enable);
   assign choose_firmware = fw_pending && (!command_ok || prefer_firmware);
   assign data_fis = tx_req_sectors != '0;
@@ -103,7 +107,7 @@ module fis_tx
 
   // COMMAND HEADER
   assign header_last = data_fis || header_pair == 2'((tx_req_ndw - 3'd1) >> 1);
-  assign header_push = state == T_HEADER && fifo_free != '0;
+  assign header_push = state == T_HEADER && fifo_free != '0 && !stop;
   assign tx_req_ready = header_push && header_last;
 
   // FIFO WRITES
@@ -143,9 +147,13 @@ module fis_tx
 
   // The frame is announced once the FIFO is full or holds the whole frame, so
   // the lane never waits for a word it has started.
-  assign go_now = state == T_FETCH && !go_sent && (fifo_free == '0 || all_pushed);
+  assign go_now = state == T_FETCH && !go_sent && !stop && (fifo_free == '0 || all_pushed);
 
-  assign fetch_start = state == T_IDLE && ready && choose_firmware;
+  // Once its start toggle is sent the lane runs the frame to its announced
+  // length, so this half feeds it to the end before it takes a port reset.
+  assign frame_open = (state == T_FETCH && go_sent) || frame_go;
+
+  assign fetch_start = state == T_IDLE && take && choose_firmware;
   assign fetch_next = state == T_FETCH && !fetch_loaded && fetch_sectors != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,14 +261,14 @@ module fis_tx
           header_pair <= '0;
           go_sent <= 1'b0;
           first_row <= 1'b1;
-          if (ready && choose_firmware) begin
+          if (take && choose_firmware) begin
             from_firmware <= 1'b1;
             prefer_firmware <= 1'b0;
             fw_pending <= 1'b0;
             header_rsp_left <= header_words;
             fetch_sectors <= {4'd0, fw_with_data};
             state <= T_FETCH;
-          end else if (ready && command_ok) begin
+          end else if (take && command_ok) begin
             from_firmware <= 1'b0;
             prefer_firmware <= 1'b1;
             header_rsp_left <= '0;
@@ -316,9 +324,11 @@ module fis_tx
 
   // FRAME LENGTH
   // Loaded when a frame is chosen and read by the lclk half after the start
-  // toggle, so it has no reset and survives a reset of the clk half.
+  // toggle, so it has no reset and survives a reset of this half. No frame is
+  // taken during a port reset or before the lclk half has passed through it,
+  // so the length stays put while a start toggle crosses.
   always_ff @(posedge clk) begin
-    if (state == T_IDLE && ready) begin
+    if (state == T_IDLE && take) begin
       if (choose_firmware) begin
         frame_sectors <= {4'd0, fw_with_data};
         frame_ndw <= fw_ndw;

@@ -119,6 +119,10 @@ module link_port
 
   // CLK HALF
   logic        core_rst_n;
+  logic        tx_rst_n;
+  logic        tx_reset;           // transmit builder and its slot queue in reset
+  logic        tx_reset_wait;      // port reset waits for a started frame to be fed
+  logic        frame_open;
   logic        held_synced;
   logic        stopped_synced;
   logic        wait_lclk;
@@ -197,7 +201,10 @@ module link_port
   );
 
   // A port reset that arrives during a transmit frame is kept pending until the
-  // frame ends, so the lane never cuts a frame short.
+  // frame ends, so the lane never cuts a frame short. The hold comes one cycle
+  // after the request and never drops a start. The clk half can send a start
+  // toggle one clk cycle after the port reset, which may then arrive one lclk
+  // cycle after the request, and it feeds that frame to its end.
   always_ff @(posedge lclk or negedge lclk_rst_n) begin
     if (!lclk_rst_n) begin
       held <= 1'b1;
@@ -214,7 +221,7 @@ module link_port
       if (reset_lclk) begin
         pending <= 1'b1;
       end
-      if ((reset_lclk || pending) && !tx_busy) begin
+      if (pending && !tx_busy && !go_edge) begin
         held <= 1'b1;
         pending <= 1'b0;
       end
@@ -267,7 +274,7 @@ module link_port
   end
 
   assign go_edge = go_synced ^ go_seen;
-  assign tx_start = go_edge && !held && !pending && !reset_lclk && !tx_busy;
+  assign tx_start = go_edge && !held && !tx_busy;
 
   // LANES
   link_rx_lane #(.FREE_BITS(RX_ADDR_BITS + 1)) u_rx_lane (
@@ -340,6 +347,25 @@ module link_port
 
   // CLK HALF RESET
   assign core_rst_n = test_mode ? clk_rst_n : (clk_rst_n && !port_reset);
+  assign tx_rst_n = test_mode ? clk_rst_n : (clk_rst_n && !tx_reset);
+
+  // The transmit builder takes a port reset only between frames. A frame
+  // whose start toggle is sent is fed to its end first, since the lane sends
+  // it whole, and a short reset is remembered until then. A held lclk half
+  // has ended the frame already, after an underrun, so it is fed no further.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      tx_reset <= 1'b1;
+      tx_reset_wait <= 1'b0;
+    end else if (frame_open && !held_synced) begin
+      if (port_reset) begin
+        tx_reset_wait <= 1'b1;
+      end
+    end else begin
+      tx_reset <= port_reset || tx_reset_wait;
+      tx_reset_wait <= 1'b0;
+    end
+  end
 
   sync_2ff #(.RESET_VALUE(1'b1)) u_held_sync (
     .clk  (clk),
@@ -422,7 +448,7 @@ module link_port
 
   sync_fifo #(.WIDTH(7), .ADDR_BITS(SLOT_ADDR_BITS)) u_tx_slots (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (tx_rst_n),
     .scan_en  (scan_en),
     .flush    (1'b0),
     .push     (tx_slot_valid && tx_slot_ready),
@@ -473,9 +499,10 @@ module link_port
 
   fis_tx #(.ROLE(ROLE), .FREE_BITS(TX_ADDR_BITS + 1)) u_fis_tx (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (tx_rst_n),
     .scan_en        (scan_en),
     .ready          (port_ready),
+    .stop           (port_reset),
     .enable         (enable),
     .tx_req_valid   (tx_req_valid),
     .tx_req_ready   (tx_req_ready),
@@ -501,6 +528,7 @@ module link_port
     .fifo_half      (tx_push_half),
     .fifo_data      (tx_push_data),
     .frame_go       (frame_go),
+    .frame_open     (frame_open),
     .frame_sectors  (frame_sectors),
     .frame_ndw      (frame_ndw),
     .read_valid     (buf_read_valid),

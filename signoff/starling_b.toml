@@ -155,7 +155,7 @@ reason = "FIFO rows are read only behind the synchronized Gray write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_port.u_fis_tx.frame_ndw", "u_core.u_host_port.u_fis_tx.frame_sectors", "u_core.u_drive_port.u_fis_tx.frame_ndw", "u_core.u_drive_port.u_fis_tx.frame_sectors"]
-reason = "the frame length is held while the synchronized start toggle starts the transmit lane"
+reason = "the transmit builder loads the frame length only when it takes a frame, which is after the status of the last frame and never from the start of a port reset until the lclk half has been held and released, so the length is held from before the start toggle until the transmit lane has read it"
 
 [[crossing]]
 scheme = "qualified"

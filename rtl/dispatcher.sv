@@ -4,7 +4,7 @@ module dispatcher
   import starling_pkg::SLOT_DISCARD, starling_pkg::MSG_FIS, starling_pkg::MSG_DATA_START;
   import starling_pkg::MSG_DATA_END, starling_pkg::FIS_REG_H2D, starling_pkg::FIS_DMA_SETUP;
   import starling_pkg::FIS_DATA, starling_pkg::FIS_SET_DEVICE_BITS, starling_pkg::FIS_REG_D2H;
-  import starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA;
+  import starling_pkg::CMD_READ_FPDMA, starling_pkg::CMD_WRITE_FPDMA, starling_pkg::FIS_DMA_ACTIVATE;
 #(
   parameter int LOCK_ENTRIES = starling_pkg::LOCK_ENTRIES,
   parameter int INDEX_BITS = 6
@@ -99,6 +99,8 @@ module dispatcher
   output logic [6:0]              drive_tx_slot,
   input  logic                    drive_tx_done_valid,
   input  logic                    drive_tx_done_good,
+  input  logic                    drive_soft_reset_valid,   // firmware's SRST frame to a member
+  input  logic [2:0]              drive_soft_reset_member,
 
   // SLOT ALLOCATOR
   output logic                    alloc_valid,
@@ -164,7 +166,6 @@ module dispatcher
     T_DATA_SENT   = 4'b0110,
     T_ABORTED     = 4'b0111,  // aborted by firmware, its frames may still arrive
     T_END_OK      = 4'b1000,
-    T_END_FAIL    = 4'b1001,
     T_END_ABORT   = 4'b1010,
     T_END_PORT    = 4'b1011,  // ended by a drive port reset
     T_END_TIMEOUT = 4'b1100,
@@ -201,6 +202,8 @@ module dispatcher
   logic [TAGS-1:0] tag_new_list;     // write list
   logic [TAGS-1:0] tag_reissued;
   logic [TAGS-1:0] tag_data_bad;
+  logic [TAGS-1:0] tag_read_in;      // every sector of the read stored
+  logic [TAGS-1:0] tag_before_reset; // on the drive when firmware reset the member
   logic [2:0]      tag_age [TAGS];     // Johnson count of timeout ticks, 3'b100 is 5
 
   // TAG EVENTS, ONE BIT PER TAG
@@ -441,6 +444,7 @@ module dispatcher
   logic       ncq_error_valid;     // Register D2H with ERR, a cycle late
   logic [2:0] ncq_error_member;
   logic [4:0] ncq_open;            // failed by an NCQ error, open commands wait for firmware
+  logic       sdb_error_valid;     // Set Device Bits with ERR, a cycle late
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1593,10 +1597,6 @@ module dispatcher
             end_read_bad = 1'b1;
           end
         end
-        T_END_FAIL: begin
-          end_read_bad = 1'b1;
-          end_fail_member = 1'b1;
-        end
         T_END_TIMEOUT: begin
           end_read_bad = 1'b1;
           end_next = T_RESERVED;
@@ -1613,9 +1613,6 @@ module dispatcher
             end_fail_member = end_reissued;
           end
         end
-        T_END_FAIL: begin
-          end_fail_member = 1'b1;
-        end
         T_END_PORT: begin
           end_reissue = 1'b1;
         end
@@ -1623,9 +1620,14 @@ module dispatcher
           end_reissue = !end_reissued;
           end_fail_member = end_reissued;
         end
+        // a reissued write that times out again fails its member
         T_END_TIMEOUT: begin
-          end_next = T_WAIT_RESET;
-          end_done = 1'b0;
+          if (end_reissued) begin
+            end_fail_member = 1'b1;
+          end else begin
+            end_next = T_WAIT_RESET;
+            end_done = 1'b0;
+          end
         end
         default: begin
         end
@@ -1662,7 +1664,7 @@ module dispatcher
 
   assign fail_now = op_end_fail;
   assign fail_mask = (fail_now ? 5'(1 << op_end_member) : 5'd0)
-                   | (ncq_error_valid ? 5'(1 << ncq_error_member) : 5'd0);
+                   | ((ncq_error_valid || sdb_error_valid) ? 5'(1 << ncq_error_member) : 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1723,6 +1725,7 @@ module dispatcher
   logic [2:0]      tx_slots_high;
   logic [2:0]      tx_data_member;   // member of the last Data FIS picked
   logic [3:0]      tx_command_run;   // command FISes picked while a Data FIS was due
+  logic [MAX_MEMBERS-1:0] member_await;   // write DMA Setup without auto-activate, DMA Activate due
 
   localparam int COMMAND_RUN = 8;
 
@@ -1739,15 +1742,24 @@ module dispatcher
   logic [MAX_MEMBERS-1:0] data_member;
   logic [TAGS-1:0]        data_member_tags;
 
+  // A member that asked for write data without auto-activate takes it only after its DMA
+  // Activate, and gets no command FIS in between.
+  logic [TAGS-1:0]        tag_data_open;
+  logic [MAX_MEMBERS-1:0] member_waits;
+
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      tag_data_due[t] = (tag_state[t] == T_DATA_DUE);
+      tag_data_open[t] = (tag_state[t] == T_DATA_DUE);
+    end
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_data_due[m] = (tag_data_open[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
+      member_waits[m] = member_await[m] && member_data_due[m];
+      data_above[m] = member_data_due[m] && !member_waits[m] && (3'(m) > tx_data_member);
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      tag_data_due[t] = tag_data_open[t] && !member_waits[t / MEMBER_TAGS];
     end
     data_due = (tag_data_due != '0);
-    for (int m = 0; m < MAX_MEMBERS; m++) begin
-      member_data_due[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
-      data_above[m] = member_data_due[m] && (3'(m) > tx_data_member);
-    end
     for (int t = 0; t < TAGS; t++) begin
       tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
                  && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
@@ -1759,7 +1771,7 @@ module dispatcher
     command_hot = lowest_hot(tag_need);
     data_member = '0;
     for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
-      if (member_data_due[m]) begin
+      if (member_data_due[m] && !member_waits[m]) begin
         data_member = '0;
         data_member[m] = 1'b1;
       end
@@ -1994,7 +2006,6 @@ module dispatcher
   logic [5:0]       rx_dma_tag;
   logic [5:0]       rx_read_tag;
   logic [TAGS-1:0]  sdb_done;
-  logic [TAGS-1:0]  sdb_fail;
   logic             dma_setup_write;
   logic             dma_setup_read;
   logic             data_end_bad;
@@ -2009,6 +2020,7 @@ module dispatcher
   logic [7:0]       rxq_type;
   logic             rxq_error;        // ERR in a Set Device Bits or Register D2H
   logic             rxq_read;         // direction of a DMA Setup
+  logic             rxq_auto;         // auto-activate of a DMA Setup
   logic [11:0]      rxq_tags;
   logic             rxq_tag_ok;
   logic             rxq_good;
@@ -2038,6 +2050,7 @@ module dispatcher
       rxq_type <= '0;
       rxq_error <= 1'b0;
       rxq_read <= 1'b0;
+      rxq_auto <= 1'b0;
       rxq_tags <= '0;
       rxq_tag_ok <= 1'b0;
       rxq_good <= 1'b0;
@@ -2048,6 +2061,7 @@ module dispatcher
       rxq_type <= drive_rx_msg_dw[0][7:0];
       rxq_error <= drive_rx_msg_dw[0][16];
       rxq_read <= drive_rx_msg_dw[0][13];
+      rxq_auto <= drive_rx_msg_dw[0][15];
       rxq_tags <= drive_rx_msg_dw[1][11:0];
       rxq_tag_ok <= (drive_rx_msg_dw[1][4:0] < 5'(MEMBER_TAGS));
       rxq_good <= drive_rx_msg_good;
@@ -2088,25 +2102,31 @@ module dispatcher
   assign data_end_valid = rx_take && (rxq_kind == MSG_DATA_END) && rx_member_ok && read_tag_valid[rx_member[2:0]];
   assign data_end_bad = data_end_valid && !rxq_good;
 
-  // a read completed before all its sectors arrived
-  logic read_short;
-  logic read_bad_now;
+  // A read counts as stored once its last Data FIS has ended, so a Set Device Bits FIS
+  // that names a read without its data, such as one whose frames the disabled port
+  // discarded, ends it as a bad read.
+  logic read_in_now;
 
-  assign read_short = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && !rxq_error && read_tag_valid[rx_member[2:0]]
-                   && rxq_tags[read_tag[rx_member[2:0]]];
-  assign read_bad_now = data_end_bad || read_short;
   assign data_end_total = rx_received[rx_member[2:0]] + rxq_sectors[3:0];
+  assign read_in_now = data_end_valid && rx_pushed[rx_member[2:0]] && (data_end_total >= rx_expect[rx_member[2:0]]);
 
   // NCQ ERROR
-  // A Register D2H with ERR names no tag, but the drive has dropped its whole queue, so
-  // the member fails at once and none of its commands is issued to it again.
+  // A Register D2H or Set Device Bits FIS with ERR means that the drive has dropped its
+  // whole queue, so the member fails at once and none of its commands is issued to it
+  // again. The tags that an error SDB names completed good before the error.
+  logic sdb_error;
+
+  assign sdb_error = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && rxq_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ncq_error_valid <= 1'b0;
       ncq_error_member <= '0;
+      sdb_error_valid <= 1'b0;
     end else begin
       ncq_error_valid <= rx_fis && (rx_type == FIS_REG_D2H) && rxq_error;
       ncq_error_member <= rx_member[2:0];
+      sdb_error_valid <= sdb_error;
     end
   end
 
@@ -2125,8 +2145,7 @@ module dispatcher
       logic named;
       named = rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && (rx_member[2:0] == 3'(t / MEMBER_TAGS))
            && rxq_tags[t % MEMBER_TAGS];
-      sdb_fail[t] = named && rxq_error;
-      sdb_done[t] = named && !rxq_error;
+      sdb_done[t] = named;
     end
   end
 
@@ -2195,7 +2214,7 @@ module dispatcher
       end
       if (data_end_valid) begin
         rx_received[rx_member[2:0]] <= data_end_total;
-        if (rx_pushed[rx_member[2:0]] && (data_end_total >= rx_expect[rx_member[2:0]])) begin
+        if (read_in_now) begin
           read_tag_valid[rx_member[2:0]] <= 1'b0;
         end
       end
@@ -2276,6 +2295,46 @@ module dispatcher
     end
   end
 
+  // MEMBER SOFT RESETS
+  // MEMBER_RESET_DONE ends the commands that were on the drive when firmware's soft reset
+  // went out through the drive mailbox, and leaves those sent after it. Without such a
+  // frame since the last MEMBER_RESET_DONE, as after a reset by other means, it ends
+  // every command of the member.
+  logic [MAX_MEMBERS-1:0] member_soft_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_soft_reset <= '0;
+    end else begin
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        if (drive_soft_reset_valid && (drive_soft_reset_member == 3'(m))) begin
+          member_soft_reset[m] <= 1'b1;
+        end else if (reset_valid && reset_mask[m]) begin
+          member_soft_reset[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // WRITE DATA ACTIVATION
+  logic dma_activate;
+
+  assign dma_activate = rx_fis && (rx_type == FIS_DMA_ACTIVATE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_await <= '0;
+    end else begin
+      if (drive_reset) begin
+        member_await <= '0;
+      end else if (dma_setup_write) begin
+        member_await[rx_member[2:0]] <= !rxq_auto;
+      end else if (dma_activate) begin
+        member_await[rx_member[2:0]] <= 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // TAG STATE
   // ==========================================================================
@@ -2306,7 +2365,9 @@ module dispatcher
       // reaches the member after the reset, so it stays outstanding.
       tag_reset_done[t] = reset_valid && reset_mask[member]
                        && !((tx_state != TX_IDLE) && !tx_data && tx_tag_hot[t])
-                       && !(tx_taken && !tx_last_data && tx_last_hot[t]);
+                       && !(tx_taken && !tx_last_data && tx_last_hot[t])
+                       && (!member_soft_reset[member] || tag_before_reset[t]
+                           || (tag_state[t] == T_RESERVED) || (tag_state[t] == T_WAIT_RESET));
       tag_take[t] = seq_tag_take && seq_tag_hot[t];
 
       // ends of a command on the drive, in order of precedence
@@ -2315,8 +2376,6 @@ module dispatcher
         tag_end_state[t] = T_END_PORT;
       end else if (failed_live[member] && !ncq_open[member]) begin
         tag_end_state[t] = T_END_SKIP;
-      end else if (sdb_fail[t]) begin
-        tag_end_state[t] = T_END_FAIL;
       end else if (sdb_done[t] && (tag_state[t] != T_DATA_DUE)) begin
         tag_end_state[t] = T_END_OK;
       end else if (abort_valid && abort_hot[t]) begin
@@ -2353,7 +2412,7 @@ module dispatcher
 
       on_drive = (tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE) || (tag_state[t] == T_DATA_SENT);
       retry = drive_tx_done_valid && !drive_tx_done_good && !tx_last_data && tx_last_hot[t];
-      abort_end = drive_reset || tag_member_failed[t] || sdb_fail[t] || sdb_done[t] || tag_reset_done[t];
+      abort_end = drive_reset || tag_member_failed[t] || sdb_done[t] || tag_reset_done[t];
 
       go[0] = tag_take[t] && ((tag_state[t] == T_FREE) || (tag_state[t] == T_RESERVED));
       go[1] = start_reads[t] || start_writes[t];
@@ -2408,6 +2467,8 @@ module dispatcher
       tag_new_list <= '0;
       tag_reissued <= '0;
       tag_data_bad <= '0;
+      tag_read_in <= '0;
+      tag_before_reset <= '0;
       for (int t = 0; t < TAGS; t++) begin
         tag_owner[t] <= '0;
         tag_age[t] <= '0;
@@ -2430,8 +2491,27 @@ module dispatcher
         if (drive_tx_done_valid && !drive_tx_done_good && tx_last_data && tx_last_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
         end
-        if (read_bad_now && rx_read_hot[t]) begin
+        if (data_end_bad && rx_read_hot[t]) begin
           tag_data_bad[t] <= 1'b1;
+        end
+        if (sdb_done[t] && !tag_new_list[t] && !tag_read_in[t]) begin
+          tag_data_bad[t] <= 1'b1;
+        end
+        if (tx_take && !tx_pick_data && tx_pick_hot[t]) begin
+          tag_read_in[t] <= 1'b0;
+        end else if (read_in_now && rx_read_hot[t]) begin
+          tag_read_in[t] <= 1'b1;
+        end
+
+        // The port reports the soft reset once it has chosen that frame, so a command
+        // still on its way to the port goes after it.
+        if (tx_take && !tx_pick_data && tx_pick_hot[t]) begin
+          tag_before_reset[t] <= 1'b0;
+        end else if (drive_soft_reset_valid && (drive_soft_reset_member == 3'(t / MEMBER_TAGS))
+                     && ((tag_state[t] == T_SENT) || (tag_state[t] == T_DATA_DUE)
+                         || (tag_state[t] == T_DATA_SENT) || (tag_state[t] == T_ABORTED))
+                     && !((tx_state != TX_IDLE) && !tx_data && tx_tag_hot[t])) begin
+          tag_before_reset[t] <= 1'b1;
         end
         if (end_hot[t]) begin
           if (end_reissue) begin
@@ -2684,6 +2764,9 @@ module dispatcher
   logic [5:0]  host_limit;       // end of the slots pushed for it
   logic [5:0]  host_push_end;
   logic        host_is_data;
+  logic        host_is_activate;
+  logic        host_activate_due;   // the host waits for a DMA Activate
+  logic        host_activate_wait;  // DMA Activate on its way to the host
 
   assign host_entry = ring_entry[ring_phase[RB-1:0]];
   assign host_ready = (ring_phase != ring_tail) && ring_live[ring_phase[RB-1:0]]
@@ -2816,6 +2899,9 @@ module dispatcher
       host_burst <= 1'b0;
       host_limit <= '0;
       host_is_data <= 1'b0;
+      host_is_activate <= 1'b0;
+      host_activate_due <= 1'b0;
+      host_activate_wait <= 1'b0;
       phase_valid <= 1'b0;
       phase_sectors <= '0;
       phase_hold <= 1'b0;
@@ -2847,6 +2933,9 @@ module dispatcher
           host_burst <= 1'b0;
           host_received <= host_received + 6'(data_msg_sectors);
           host_sector <= host_received + 6'(data_msg_sectors);
+          if (host_received + 6'(data_msg_sectors) < host_count) begin
+            host_activate_due <= 1'b1;
+          end
           host_row_have <= 1'b0;
           if (!data_msg_good) begin
             host_err <= 1'b1;
@@ -2857,6 +2946,8 @@ module dispatcher
       case (host_state)
         H_WAIT: begin
           host_burst <= 1'b0;
+          host_activate_due <= 1'b0;
+          host_activate_wait <= 1'b0;
           host_sector <= '0;
           host_sent <= '0;
           host_received <= '0;
@@ -2869,6 +2960,7 @@ module dispatcher
             end else begin
               phase_valid <= 1'b1;
               host_is_data <= 1'b0;
+              host_is_activate <= 1'b0;
               phase_sectors <= '0;
               phase_hold <= !desc_write[host_entry];
               host_state <= H_SETUP;
@@ -2890,6 +2982,7 @@ module dispatcher
               phase_valid <= 1'b1;
               host_state <= H_SETUP;
             end else if (host_write) begin
+              host_activate_due <= 1'b1;
               host_state <= H_RECEIVE;
             end else begin
               host_state <= H_DATA;
@@ -2925,9 +3018,30 @@ module dispatcher
           end
         end
 
+        // The DMA Setup leaves auto-activate clear, so each Data FIS of the phase waits
+        // for a DMA Activate, the first one included.
         H_RECEIVE: begin
-          if (host_received >= host_count) begin
+          if (phase_valid) begin
+            if (phase_ready) begin
+              phase_valid <= 1'b0;
+              host_activate_wait <= 1'b1;
+            end
+          end else if (host_activate_wait) begin
+            if (phase_done_valid) begin
+              host_activate_wait <= 1'b0;
+              if (!phase_done_good) begin
+                host_activate_due <= 1'b1;
+              end
+            end
+          end else if (host_received >= host_count) begin
             host_state <= H_MARK;
+          end else if (host_activate_due) begin
+            phase_valid <= 1'b1;
+            host_is_data <= 1'b0;
+            host_is_activate <= 1'b1;
+            phase_sectors <= '0;
+            phase_hold <= 1'b0;
+            host_activate_due <= 1'b0;
           end
         end
 
@@ -2959,15 +3073,17 @@ module dispatcher
     phase_dw = '0;
     if (host_is_data) begin
       phase_dw[0] = {24'd0, FIS_DATA};
+    end else if (host_is_activate) begin
+      phase_dw[0] = {24'd0, FIS_DMA_ACTIVATE};
     end else begin
-      phase_dw[0] = {16'd0, host_write, 1'b0, !host_write, 5'd0, FIS_DMA_SETUP};
+      phase_dw[0] = {18'd0, !host_write, 5'd0, FIS_DMA_SETUP};
       phase_dw[1] = {27'd0, host_tag};
       phase_dw[4] = {15'd0, host_offset, 9'd0};
       phase_dw[5] = {17'd0, host_count, 9'd0};
     end
   end
 
-  assign phase_ndw = host_is_data ? 3'd1 : 3'd7;
+  assign phase_ndw = (host_is_data || host_is_activate) ? 3'd1 : 3'd7;
 
   // ==========================================================================
   // STATUS

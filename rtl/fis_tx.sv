@@ -1,6 +1,7 @@
 // Transmit FIS builder and buffer reader of one link port.
 module fis_tx
   import starling_pkg::slot_t, starling_pkg::SLOT_HOST_TX_MBOX, starling_pkg::SLOT_DRIVE_TX_MBOX, starling_pkg::SLOT_FW_DATA;
+  import starling_pkg::FIS_REG_H2D;
 #(
   parameter int ROLE = 0,          // 0 device role, 1 host role
   parameter int FREE_BITS = 3
@@ -31,6 +32,8 @@ module fis_tx
   output logic                 fw_tx_busy,
   output logic                 fw_tx_done,
   output logic                 fw_tx_good,
+  output logic                 soft_reset_valid,   // firmware's SRST frame to a member (host role)
+  output logic [2:0]           soft_reset_member,
 
   // TRANSMIT STATUS FRAME
   input  logic                 status_valid,
@@ -319,6 +322,37 @@ module fis_tx
           state <= T_IDLE;
         end
       endcase
+    end
+  end
+
+  // SOFT RESETS
+  // A firmware Register H2D with the C bit clear and SRST set resets its member. It is
+  // reported once its header is read, while no other frame can pass it.
+  logic       control_fis;
+  logic [3:0] control_port;
+  logic       header_first;
+  logic       header_second;
+
+  assign header_first = ROLE == 1 && from_firmware && response && header_rsp_left == header_words;
+  assign header_second = ROLE == 1 && from_firmware && response && header_rsp_left != '0
+                         && header_rsp_left + 3'd1 == header_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_fis <= 1'b0;
+      control_port <= '0;
+      soft_reset_valid <= 1'b0;
+      soft_reset_member <= '0;
+    end else begin
+      soft_reset_valid <= 1'b0;
+      if (header_first) begin
+        control_fis <= read_rsp_data[7:0] == FIS_REG_H2D && !read_rsp_data[15];
+        control_port <= read_rsp_data[11:8];
+      end
+      if (header_second) begin
+        soft_reset_valid <= control_fis && read_rsp_data[58] && fw_ndw == 3'd5 && control_port < 4'd5;
+        soft_reset_member <= control_port[2:0];
+      end
     end
   end
 

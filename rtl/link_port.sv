@@ -51,6 +51,8 @@ module link_port
   output logic               fw_tx_busy,
   output logic               fw_tx_done,
   output logic               fw_tx_good,
+  output logic               soft_reset_valid,  // firmware's SRST frame to a member (host role)
+  output logic [2:0]         soft_reset_member,
   input  logic               mbox_release,
   input  logic               mbox_overflow_clear,
   output logic               mbox_full,
@@ -520,6 +522,8 @@ module link_port
     .fw_tx_busy     (fw_tx_busy),
     .fw_tx_done     (fw_tx_done),
     .fw_tx_good     (fw_tx_good),
+    .soft_reset_valid  (soft_reset_valid),
+    .soft_reset_member (soft_reset_member),
     .status_valid   (status_valid),
     .status_good    (status_good),
     .fifo_free      (tx_free),

@@ -125,6 +125,8 @@ module dispatcher_tb;
   logic [6:0]       drive_tx_slot;
   logic             drive_tx_done_valid = 1'b0;
   logic             drive_tx_done_good = 1'b1;
+  logic             drive_soft_reset_valid = 1'b0;
+  logic [2:0]       drive_soft_reset_member = '0;
 
   logic             alloc_valid;
   logic [11:0]      alloc_exclude;
@@ -375,6 +377,8 @@ module dispatcher_tb;
   bit          host_frame_busy = 1'b0;
   int          host_frame_due;
   bit          host_frame_setup_write;
+  int          write_activates;          // DMA Activate FISes to the host
+  int          write_data_fises;         // host write Data FISes sent
   phase_t      host_frame_phase;
   int          read_phases = 0;
   int          write_phase_count = 0;
@@ -408,7 +412,8 @@ module dispatcher_tb;
             read_expect_offset.push_back(p.offset + i);
           end
         end else begin
-          check(host[p.tag].write && phase_dw[0][15], "write DMA Setup for a read");
+          check(host[p.tag].write, "write DMA Setup for a read");
+          check(!phase_dw[0][15], "write DMA Setup with auto-activate");
           host_frame_setup_write = 1'b1;
           host_frame_phase = p;
           write_phase_count++;
@@ -419,6 +424,10 @@ module dispatcher_tb;
         current_read.count = current_read.count - int'(phase_sectors);
         read_slots_needed = read_slots_needed + int'(phase_sectors);
         check(phase_hold == (current_read.count != 0), "hold flag of a Data FIS");
+      end else if (phase_dw[0][7:0] == FIS_DMA_ACTIVATE) begin
+        check(phase_ndw == 3'd1 && phase_sectors == '0 && !phase_hold, "DMA Activate frame");
+        check(write_data_fises + write_phase_count > write_activates, "DMA Activate for no Data FIS");
+        write_activates++;
       end else begin
         check(1'b0, "unknown data phase frame");
       end
@@ -499,6 +508,7 @@ module dispatcher_tb;
           @(negedge clk);
           data_msg_valid = 1'b0;
           done = done + n;
+          write_data_fises++;
         end
       end
     end
@@ -660,6 +670,7 @@ module dispatcher_tb;
                              input bit keep_tag = 1'b0);
     logic [6:0][31:0] dw;
     bit fail;
+    bit activate;
     if (stale(generation, member_gen, c.member)) begin
       return;
     end
@@ -667,13 +678,25 @@ module dispatcher_tb;
     message_member_generation = member_gen;
     message_member = c.member;
     fail = 1'b0;
+    // a write DMA Setup without auto-activate waits for the member's DMA Activate
+    activate = c.write && ($urandom_range(0, 1) == 0);
     dw = '0;
-    dw[0] = {16'd0, 1'b0, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
+    dw[0] = {16'd0, c.write && !activate, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
     dw[1] = 32'(c.tag);
     dw[5] = 32'(c.count * 512);
     send_message(MSG_FIS, dw, 1'b1, 5'd0);
     if (stale(generation, member_gen, c.member)) begin
       return;
+    end
+    // a Data FIS before the DMA Activate fails as write data that no member asked for
+    if (activate) begin
+      repeat ($urandom_range(20, 300)) @(negedge clk);
+      dw = '0;
+      dw[0] = {20'd0, 4'(c.member), FIS_DMA_ACTIVATE};
+      send_message(MSG_FIS, dw, 1'b1, 5'd0);
+      if (stale(generation, member_gen, c.member)) begin
+        return;
+      end
     end
     if (!c.write) begin
       int got;

@@ -407,8 +407,11 @@ forced into bank 5 (``MBIST_FAIL`` 0x20).
 Member errors
 ~~~~~~~~~~~~~
 
-A Register D2H FIS with ERR from a member also lands in the drive receive
-mailbox. Firmware then:
+A Register D2H or Set Device Bits FIS with ERR from a member is an NCQ
+error. The chip marks the member failed at once, and the FIS also lands in
+the drive receive mailbox. After an error Set Device Bits FIS the chip ends
+the member's other commands itself, so firmware only reads the FIS and
+releases the mailbox. After an error Register D2H firmware:
 
 1. Reads that FIS and releases the mailbox, then reads the member's NCQ
    error log (READ LOG EXT, page 10h) through the drive mailboxes. The log
@@ -419,17 +422,21 @@ mailbox. Firmware then:
    around it and ends those writes as degraded writes.
 
 A member command that times out keeps its drive tag reserved. Firmware
-resets that member through the drive mailbox and then writes its bit to
-``MEMBER_RESET_DONE``, which frees the tag. The member's signature does not
+resets that member through the drive mailbox (a Register H2D FIS with SRST
+set, then one with SRST clear) and then writes its bit to
+``MEMBER_RESET_DONE``, which frees the tag and ends the commands that were
+on the drive when the SRST FIS went out. The chip may send the member new
+commands meanwhile, and those run on. After a member reset by other means,
+``MEMBER_RESET_DONE`` ends every outstanding command of the member. The member's signature does not
 reach the mailbox while ``drive_enable`` is set, so firmware waits out the
 drive's reset time before that write. The timeout field of ``CONFIG``
 counts units of 1024 ``clk`` cycles (8.9 us), up to 583 ms.
 
 The chip marks a member failed in ``CONFIG`` when, with ``drive_enable``
-set, the member sends a Register D2H FIS with ERR, also when it is idle and
-answers a firmware command such as an unsupported SET FEATURES, or a Set
-Device Bits FIS with ERR for one of its commands, and when a reissued write
-to it fails or is aborted again. The member is then never read or written,
+set, the member sends a Register D2H or Set Device Bits FIS with ERR, also
+when it is idle and answers a firmware command such as an unsupported SET
+FEATURES, and when a reissued write to it fails, times out or is aborted
+again. The member is then never read or written,
 and the array runs without redundancy, until firmware has rebuilt it and
 cleared its bit inside a datapath reset. Firmware therefore sends a member only commands
 that its IDENTIFY DEVICE data reports as supported.

@@ -137,8 +137,10 @@ Queued commands run as follows.
    direction device to host, DMA buffer offset and transfer count of that
    row's part in bytes) followed by Data FISes of at most 16 sectors
    (8 KB) each. A write phase is a DMA Setup FIS with the auto-activate bit
-   set, after which the host sends the phase's data as Data FISes of at most
-   8 KB each. The host must support non-zero DMA buffer offsets.
+   clear. The chip then sends a DMA Activate FIS before each Data FIS of the
+   phase, the first one included, and the host answers each with one Data
+   FIS of at most 16 sectors. The host must support non-zero DMA buffer
+   offsets.
 3. Data phases of all commands open strictly in the order in which their
    rows entered the chip (see Ordering). Only one data phase is open at a
    time.
@@ -193,14 +195,16 @@ Member commands are READ and WRITE FPDMA QUEUED with the same field layout
 as host commands. Each member has at most 12 commands outstanding, on drive
 tags 0 to 11. A member command moves at most one chunk part (8 sectors) of
 one row. A member drive is expected to answer as a SATA NCQ device: Register
-D2H on acceptance, DMA Setup FIS (with auto-activate for writes) and Data
-FISes for the data, and Set Device Bits for completion, with completions in
-any order. Frames from different members may interleave at frame
+D2H on acceptance, DMA Setup FIS and Data FISes for the data, and Set
+Device Bits for completion, with completions in any order. A member whose
+write DMA Setup has auto-activate clear receives its Data FIS only after its
+DMA Activate FIS. Frames from different members may interleave at frame
 boundaries. The chip also sends frames to other members while one member
 waits for its write data, so the port multiplier must switch FIS by FIS.
 
 A member that has sent a DMA Setup for a write normally receives its Data
-FIS before any new command FIS. The chip may still start a command FIS to
+FIS before any new command FIS, also while the chip waits for its DMA
+Activate. The chip may still start a command FIS to
 that member up to 32 ``lclk`` cycles after the DMA Setup's frame has ended,
 counted from its status word to the command's first word, because it had
 already chosen that frame. A firmware frame sent in between extends this
@@ -210,11 +214,17 @@ queue it, and the testbench's drive model does the same.
 A member command ends in one of three ways:
 
 * completed, when a Set Device Bits FIS from that member names its tag,
-* failed, when the member reports an error for it (Set Device Bits or
-  Register D2H with ERR),
+  with or without ERR (the SActive bits of an error SDB name commands that
+  completed before the error). A read whose data has not all arrived by
+  then ends as a bad read,
+* failed, by an NCQ error of its member (a Set Device Bits or Register D2H
+  FIS with ERR). The member is marked failed at once. After an error Set
+  Device Bits FIS its other commands end at once. After an error Register
+  D2H they stay open until firmware aborts them,
 * aborted, by firmware through ``MEMBER_ABORT`` (after an NCQ error,
   firmware reads the drive's log and names each aborted tag), by a drive
-  port reset (every outstanding member command), or by the member timeout.
+  port reset (every outstanding member command), by ``MEMBER_RESET_DONE``,
+  or by the member timeout.
   A member command times out between 1 and 1.25 times the ``CONFIG``
   timeout after its command FIS started on the drive transmit lane.
 
@@ -225,12 +235,12 @@ time that a healthy member takes for a command, or healthy members can
 time out and be failed. At ``S`` = 20 the bound is 14,015 ``lclk`` cycles
 (280 us, 32 timeout units).
 
-A failed read marks the member failed and reruns its row as a degraded
-read. An aborted read reruns as a degraded read around that member, unless
+A read whose member failed reruns its row as a degraded read around that
+member. A bad read and an aborted read rerun in the same way, unless
 another member has already failed, in which case the read is issued to the
-same member again. A failed write marks the member failed, and its row
-completes without that member. An aborted write keeps its data and its row
-lock and is issued again once the drive port accepts member commands again.
+same member again. A write of a failed member ends, and its row completes
+without that member. An aborted write keeps its data and its row lock and
+is issued again once the drive port accepts member commands again.
 If the new attempt fails, or is aborted again by an NCQ error or a
 timeout, the member is marked failed. Aborts by a drive port reset are
 never counted against a member, and neither are aborts by
@@ -241,8 +251,17 @@ still arrive for that tag are discarded, until firmware writes that member
 to ``MEMBER_RESET_DONE`` after resetting it. A timed-out read goes on as
 an aborted read. A timed-out write is issued again only after that write
 to ``MEMBER_RESET_DONE``, so the drive can never execute a late copy over
-newer data. ``MEMBER_RESET_DONE`` also ends every other outstanding command
-of that member as aborted.
+newer data. A reissued write that times out again marks the member failed.
+``MEMBER_RESET_DONE`` also ends as aborted the member's other commands that
+were on the drive when firmware's soft reset (a Register H2D FIS with the C
+bit clear and SRST set) left the drive transmit mailbox. Commands sent
+after that FIS run on. Without such a FIS to the member since its last
+``MEMBER_RESET_DONE``, as after a reset by other means, it ends every
+outstanding command of the member.
+
+Firmware aborts through ``MEMBER_ABORT`` only commands that the drive has
+dropped after its NCQ error. A write whose member has already asked for
+its data otherwise waits for the member timeout.
 
 A command aborted through ``MEMBER_ABORT`` keeps its drive tag in the same
 way until the chip can receive no more frames for it: a Set Device Bits FIS
@@ -258,19 +277,27 @@ While the port is disabled, every Register D2H FIS goes to the drive
 receive mailbox, the one that accepts an aborted command included, a Set
 Device Bits FIS goes there only with ERR, and DMA Setup and Data frames of
 member commands are discarded. FISes of no member command (PIO Setup and
-the like) reach the mailbox in either state, and the Data FIS that follows
-a PIO Setup FIS is written to the firmware data slot (its first sector),
-so firmware can reset and identify the members. While ``drive_enable`` is
+the like) reach the mailbox in either state, and the next Data FIS of the
+member that sent a PIO Setup FIS is written to the firmware data slot (its
+first sector), so firmware can reset and identify the members. Other
+members' frames in between do not change where that Data FIS goes. While ``drive_enable`` is
 set, only these and Set Device Bits and Register D2H FISes with ERR reach
 the mailbox. A member's signature after a reset in service does not, so
 firmware waits out the drive's reset time instead. ``MEMBER_EVENTS`` names
 the member of every Set Device Bits or Register D2H FIS with ERR.
 
-Besides a reissued write that fails or is aborted again (above), the chip
-marks a member failed when, with ``drive_enable`` set, the member sends a
-Register D2H FIS with ERR, also when it is idle and answers a firmware
-command such as an unsupported SET FEATURES, or a Set Device Bits FIS with
-ERR for one of its member commands. The array then runs without redundancy
+Clearing ``drive_enable`` while member commands are outstanding stops the
+chip's command and Data FISes, and the frames of those commands are then
+handled as above. The commands stay outstanding. A read whose data was
+discarded ends as a bad read when its Set Device Bits FIS comes after
+``drive_enable`` is set again, and runs again around its member. A command
+whose Set Device Bits FIS was discarded ends by the member timeout.
+
+Besides a reissued write that fails, times out or is aborted again
+(above), the chip marks a member failed when, with ``drive_enable`` set,
+the member sends a Register D2H or Set Device Bits FIS with ERR, also when
+it is idle and answers a firmware command such as an unsupported SET
+FEATURES. The array then runs without redundancy
 until firmware has rebuilt the member and cleared its failed bit inside a
 datapath reset (see Resets), so firmware sends a member only commands that
 its IDENTIFY DEVICE data reports as supported.
@@ -446,7 +473,7 @@ rising edge of ``spi_sck`` of its transfer.
    * - 03h
      - ``CONFIG``
      - RW
-     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware, while ``drive_enable`` is set, for a Register D2H FIS with ERR from the member or a Set Device Bits FIS with ERR for one of its commands, and when a reissued write fails or is aborted again, as given under Drive port; or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
+     - [2:0] members, 3 to 5 (reset 3), [12:8] failed members (set by hardware, while ``drive_enable`` is set, for a Register D2H or Set Device Bits FIS with ERR from the member, and when a reissued write fails, times out or is aborted again, as given under Drive port; or by firmware), [31:16] member timeout in units of 1024 ``clk`` cycles (0 off). A new count is taken only while ``CONTROL[2:0]`` and ``STATUS[2:0]`` both read 111b, that is with the datapath reset active, both port resets set and both ports' lanes stopped. A write is refused when its members field lies outside 3 to 5, or differs from the current count while either reads other than 111b. A refused write sets ``STATUS.refused`` and changes no field, while hardware still sets failed-member bits. A write that keeps the count is served at any time. While either reads other than 111b a served write only adds failed members (the written bits are ORed into the present ones), so a failed bit is cleared only in that state. Failed-member bits that hardware sets in the cycle of a served write are kept.
    * - 04h
      - ``MBIST_FAIL``
      - RO
@@ -540,9 +567,11 @@ The clock-domain halves behave as follows.
   own two-stage synchronizers, so each domain leaves reset within 3 of its
   own cycles after ``rst_n`` rises. An SPI transfer may start 200 ns after
   ``rst_n`` rises.
-* A port reset takes effect in the port's ``clk`` half at once and in its
-  ``lclk`` half within 4 ``lclk`` cycles, or at the end of a transmit frame
-  in progress. Its release reaches the ``lclk`` half on the third or fourth
+* A port reset takes effect in the port's receive ``clk`` half at once. The
+  transmit builder takes it between frames, and finishes a frame that it
+  has announced to the ``lclk`` half with that frame's own length and data.
+  The ``lclk`` half takes it within 4 ``lclk`` cycles, or at the end of a
+  transmit frame in progress. Its release reaches the ``lclk`` half on the third or fourth
   ``lclk`` edge after the register bit clears. ``STATUS`` shows the lanes stopped once both halves are in
   reset, the transmit lane is idle and the receive lane has seen the frame
   flag low.

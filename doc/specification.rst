@@ -333,17 +333,28 @@ the parity. A started write is counted in its row once and ends once:
   at the latest until ``MEMBER_RESET_DONE`` for that member, because the
   drive log that firmware reads cannot name it.
 
-A member command ends as completed, failed or aborted. A failure is an
-error that the member reports (an NCQ error), and it marks the member
-failed at once. Aborts come from four places:
+A member command ends as completed, failed or aborted. A Set Device Bits
+FIS that names its tag completes it, with or without ERR, because the
+SActive bits of an error SDB name the commands that ended good before the
+error. A read is complete only once all its sectors are stored
+(``tag_read_in``), and one that is named without them ends as a bad read
+and runs again. A failure is an NCQ error of the member, a Set Device Bits
+or Register D2H FIS with ERR, and it marks the member failed at once. After
+an error SDB the member's other commands end as skipped, and after an error
+Register D2H they stay until firmware aborts them. Aborts come from four
+places:
 
 * firmware (``MEMBER_ABORT``, for the other commands that a member dropped
   after its NCQ error),
 * a drive port reset, which aborts every outstanding member command,
 * the member timeout, an age counter per command in units of 1024 ``clk``
   cycles,
-* the reset of one member (``MEMBER_RESET_DONE``), which aborts every
-  outstanding command of that member and frees its reserved tags.
+* the reset of one member (``MEMBER_RESET_DONE``), which frees its reserved
+  tags and aborts the commands that were on the drive when firmware's SRST
+  FIS went out through the drive mailbox. The drive port's transmit builder
+  reports that FIS when it reads the frame's header, and the dispatcher
+  marks those tags (``tag_before_reset``). Without such a FIS since the last
+  ``MEMBER_RESET_DONE`` every outstanding command of the member ends.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +388,9 @@ Reruns and reissues follow these rules:
   a write from an NCQ error or a timeout marks the member failed, and the
   row then ends as a degraded write.
 * A timed-out write is issued again only after firmware has reset that
-  member, because the drive can still execute the first copy.
+  member, because the drive can still execute the first copy. If the
+  reissue times out too, the member is marked failed at once and the row
+  ends as a degraded write.
 * A failed or aborted write to a member that is already failed is not
   issued again, and the row ends as a degraded write.
 
@@ -392,7 +405,9 @@ has come back. We call this choice the pick. It is the ``clk`` cycle in
 which one tag leaves ``T_NEED`` for a command FIS or ``T_DATA_DUE`` for a
 write Data FIS. A write Data FIS is due from the cycle in which its
 member's DMA Setup moves the tag to ``T_DATA_DUE`` until it is picked or its
-command ends. A pick follows these rules, in this order:
+command ends. After a DMA Setup with auto-activate clear it is due only
+once the member's DMA Activate has arrived (``member_await``), and the
+member gets no command FIS in between. A pick follows these rules, in this order:
 
 * A member with a write Data FIS due gets no command FIS. Command FISes to
   the other members can go ahead of that Data FIS.
@@ -447,7 +462,7 @@ again.
    * - Drive port reset
      - ``T_END_PORT``
      - Is issued again once the port accepts member commands
-   * - ``MEMBER_RESET_DONE`` for its member
+   * - ``MEMBER_RESET_DONE`` for its member, with the write on the drive at its SRST FIS
      - ``T_END_PORT``
      - Is issued again
    * - Member timeout
@@ -457,9 +472,9 @@ again.
      - ``T_ABORTED`` (``T_END_ABORT`` if the member has failed)
      - Ends as aborted once the drive can send no more frames for it, and
        is issued again unless its member has failed
-   * - Set Device Bits with ERR naming its tag
-     - ``T_END_FAIL``
-     - Fails the member, and the row ends as a degraded write
+   * - Set Device Bits with ERR from its member
+     - ``T_END_SKIP`` once the member is marked failed
+     - Ends, and the row ends as a degraded write
    * - Its member marked failed (``CONFIG`` or another command's failure)
      - ``T_END_SKIP``
      - Ends, and the row ends as a degraded write
@@ -502,8 +517,11 @@ strictly in sequence number order, one at a time.
   after its data.
 * A write phase opens once every member read of the row, and the rebuild
   job of a two-pass write, has ended. A member therefore never holds a read
-  and a write of one row at once. The phase receives the host's data into
-  the row's slots and ends with the status of its last Data FIS. After any
+  and a write of one row at once. Its DMA Setup has auto-activate clear,
+  and the phase sends a DMA Activate FIS before each Data FIS of at most 16
+  sectors, through the same transmit path as its DMA Setup. The phase
+  receives the host's data into the row's slots and ends with the status of
+  its last Data FIS. After any
   bad status the row writes nothing, and otherwise its member writes start.
   No later event on the host side (bad status on another row, the tag's ERR
   or a host port reset) stops them.

@@ -53,8 +53,8 @@ Plan review
    * - R7
      - A per-frame throughput figure always reads 100 MB/s
      - minor
-     - ``link_mbps`` counts lost data-phase cycles against the forwarding latency
-     - ``stream``
+     - ``link_mbps`` is the sustained rate of the busiest lane in the stream run: its words over the cycles in which it could move one, that is the window less the idle cycle after each frame and the wait for the companion's status. The share of data-phase cycles kept against the forwarding latency is printed beside it as a bench line
+     - ``stream``, ``stream_rows``
    * - R8
      - A failed or silent member holds its lock, slots and context for good, and the buffer runs dry
      - serious

@@ -501,6 +501,74 @@ no chain. A full load of the longest chain takes 1,664 cycles, 83.2 us at
 20 MHz. The flush of all eight chains through their pads passed in the
 gate-level check on run 18.
 
+Throughput
+----------
+
+Each lane moves one 16-bit word per ``lclk`` cycle, 100 MB/s, while a frame
+is on it. The sustained rate that traffic gets is lower, because row
+operations share the stripe buffer only while the oldest one and its
+degraded rerun keep their reserve of 40 slots. A stream of whole-row writes
+therefore runs one row after another, and a lane idles while the next
+row's member commands run. The requirement of 100 MB/s each way is not met
+(Open items below). The rates below are a lane's words over the cycles in
+which it could move one, from the testbench in sign-off's simulator on the
+RTL of run 23 (the stream run, and the extra bench's ``stream_rows`` run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Traffic
+     - Members
+     - Host receive (MB/s)
+     - Host transmit (MB/s)
+     - Drive receive (MB/s)
+     - Drive transmit (MB/s)
+     - Run
+   * - Full-stripe writes and one-chunk reads in rows of their own
+     - 3
+     - 35.9
+     - 56.5
+     - 37.0
+     - 73.8
+     - ``stream``
+   * - Whole-row writes
+     - 4
+     - 41.9
+     - 0.4
+     - 0.9
+     - 56.3
+     - ``stream_rows``
+   * - Whole-row writes
+     - 5
+     - 43.5
+     - 0.2
+     - 0.9
+     - 54.9
+     - ``stream_rows``
+   * - Whole-row reads
+     - 4
+     - 0.0
+     - 99.3
+     - 33.1
+     - 0.0
+     - ``stream_rows``
+   * - Whole-row reads
+     - 5
+     - 0.1
+     - 49.2
+     - 49.8
+     - 0.3
+     - ``stream_rows``
+
+A system designer can count on about 42 MB/s of host write data at four
+and five members, 49 MB/s of host read data at five members and close to
+100 MB/s of host read data at four members, where two rows of reads are in
+flight. The four-member read row understates the drive receive lane,
+because two of the second row's member reads arrive before the window
+opens, and the five-member read figure comes from one row, measured from
+its command to its end.
+
 Power
 -----
 
@@ -581,6 +649,11 @@ stay short of an aim.
        40 s guide, which is a note and not a bar. Most of the growth is
        the datapath reset that every clear of a failed bit now needs
      - 18, sign-off's bench check
+   * - Link throughput
+     - ``link_mbps`` 73.8 (the busiest lane's sustained rate in the stream
+       run) against the requirement's 100 MB/s each way, a missed goal of
+       revision B (section Throughput)
+     - 23, sign-off's bench check
    * - Control mutants
      - 14 of 20 caught, exactly the bar. Mutants 96 and 107 change nothing
        at the pins; 94, 100, 106 and 109 survive the design's bench

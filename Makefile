@@ -48,7 +48,7 @@ $(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_chains.tcl $(FL
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/scan_chains.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,detail_route,flow/detail_route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl flow/trunk_tapers.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,views,flow/views.tcl $(FLOW_COMMON)))

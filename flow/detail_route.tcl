@@ -76,6 +76,18 @@ foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+# TRUNK TAPERS
+# Tapers of the trunks away from their pins take the wide rule again, and
+# further calls mend any fault that a wider piece makes.
+source flow/trunk_tapers.tcl
+if {[widen_trunk_tapers]} {
+  for {set call 1} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $route_iterations \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+    if {[detailed_route_num_drvs] == 0} break
+  }
+}
+
 # ANTENNAS
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 

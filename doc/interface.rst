@@ -571,7 +571,9 @@ The clock-domain halves behave as follows.
   transmit builder takes it between frames, and finishes a frame that it
   has announced to the ``lclk`` half with that frame's own length and data.
   The ``lclk`` half takes it within 4 ``lclk`` cycles, or at the end of a
-  transmit frame in progress. Its release reaches the ``lclk`` half on the third or fourth
+  transmit frame in progress. A host read Data FIS finished so carries the
+  contents of its slots as they are read, and those slots can already hold
+  a later row's data, since the reset ends the command at once. Its release reaches the ``lclk`` half on the third or fourth
   ``lclk`` edge after the register bit clears. ``STATUS`` shows the lanes stopped once both halves are in
   reset, the transmit lane is idle and the receive lane has seen the frame
   flag low.

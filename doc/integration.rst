@@ -512,7 +512,7 @@ therefore runs one row after another, and a lane idles while the next
 row's member commands run. The requirement of 100 MB/s each way is not met
 (Open items below). The rates below are a lane's words over the cycles in
 which it could move one, from the testbench in sign-off's simulator on the
-RTL of run 23 (the stream run, and the extra bench's ``stream_rows`` run).
+RTL of run 24 (the stream run, and the extra bench's ``stream_rows`` run).
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +653,7 @@ stay short of an aim.
      - ``link_mbps`` 73.8 (the busiest lane's sustained rate in the stream
        run) against the requirement's 100 MB/s each way, a missed goal of
        revision B (section Throughput)
-     - 23, sign-off's bench check
+     - 24, sign-off's bench check
    * - Control mutants
      - 14 of 20 caught, exactly the bar. Mutants 96 and 107 change nothing
        at the pins; 94, 100, 106 and 109 survive the design's bench

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its runs on the
 layouts of run 17 (``starling``, release 1.0), run 18 (``starling_eco1``,
-release 1.1) and run 22 (``starling_b``, revision B frozen, with the ECO's slew margin; runs 20 and 21 before it). Timing is at the slow corner
+release 1.1) and run 24 (``starling_b``, revision B with the mends of the defects at the pins; runs 20 to 22 before it). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -262,6 +262,26 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean; LVS 25 of 25
      - 60,672 / 84,274
      - 53.8%
+   * - :doc:`r23_defect_mends` (run 23)
+     - 562415d, clean clone
+     - revision B with the mends of the defects at the pins to GDS, ``make signoff``; trunk check and RTL comparison failed, stopped after the comparison
+     - +0.283 (flow)
+     - 0
+     - +0.042 (flow)
+     - 37,712 tracks over capacity on 15,975 gcell edges, 1,651 edges short of tracks; routed clean
+     - 0 router; deck clean; LVS not run
+     - 61,577 / 85,133
+     - 54.0%
+   * - :doc:`r23_defect_mends` (run 24)
+     - f3af0ea, clean clone on run 23's build to global routing
+     - the same with the trunk step, ``make signoff``; SIGNOFF OPEN
+     - +0.175 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - as run 23 (same global route)
+     - 0 router; deck clean; LVS 25 of 25
+     - 61,577 / 85,133
+     - 54.0%
 
 RTL freeze
 ----------

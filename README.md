@@ -9,21 +9,115 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 22](doc/layout_routed.png)
+![Floorplan view of run 24](doc/layout_routed.png)
 
-*Run 22 (clean `make signoff` of d01ec98, revision B frozen, on its
-2,487 um core): the pad ring, the twelve banks in two columns
+*Run 24 (clean `make signoff` of f3af0ea, revision B with the mends of
+the defects at the pins, on its 2,487 um core): the pad ring, the twelve banks in two columns
 about the spine, the two context SRAMs at the north edge, each port's
 `lclk` logic in its region beside its transmit pads, and the placement
 density of the standard cells, with wires and the power mesh left out.*
 
 ## Status
 
-**Revision B is frozen and not signed off.** `HEAD` builds revision B,
-the coming release 2.0: release 1.1's function, register interface, pins,
-clocks, modes and macros with less logic, on a smaller die (design
-specification, section Revision B). Its configuration is
-`signoff/starling_b.toml`, and its open items stand in `tb/pending`.
+**Revision B is not signed off.** `HEAD` builds revision B, the coming
+release 2.0: release 1.1's function, register interface, pins, clocks,
+modes and macros with less logic, on a smaller die (design specification,
+section Revision B), with the mends of eight defects that were seen at its
+pins. Its configuration is `signoff/starling_b.toml`, and its open items
+stand in `tb/pending`.
+
+Revision B's RTL froze at b857d68. Eight defects seen at the chip's pins
+with legal input changed it afterwards, each mended at its cause and each
+with a run that fails on the frozen RTL and passes on the mended one (extra
+bench README, section Runs of the defects at the pins; the unit bench
+README for the link port's case):
+
+* A write phase now clears auto-activate in its DMA Setup and gets a DMA
+  Activate FIS before each Data FIS, and a member's write data waits for
+  its DMA Activate when its DMA Setup has auto-activate clear.
+* A Set Device Bits FIS with ERR is an NCQ error that fails its member.
+* `MEMBER_RESET_DONE` ends only the commands that were on the drive when
+  firmware's soft reset FIS went out.
+* A member's PIO data goes to slot 95 only from that member.
+* A read whose data did not all arrive runs again instead of completing
+  good.
+* A port reset no longer changes a transmit frame already announced to the
+  lane.
+* A Data FIS after a frame of odd length is judged on its own.
+* A reissued write that times out again fails its member.
+
+Run 24 is `make signoff` in a clean clone of f3af0ea, whose build took
+run 23's up to global routing, where the inputs are the same (record
+`runs/r23_defect_mends.rst`). It built the mended RTL to GDS with seal
+ring and fill on revision B's frozen core of 2,487 um, and sign-off ended
+**SIGNOFF OPEN** with 26 checks passed and nothing failed outside the open
+items: DRC, LVS 25 of 25, equivalence, the bench on both netlists, the
+crossings, slack in every mode and corner (setup +0.175 ns, hold
++0.017 ns), electrical, clocks (`lclk` port skew 0.353 ns), the grid and
+the drop. Every own step passed, the bad inputs included: the equivalence
+proof of the RTL, the clock trunks at twice the minimum width, the
+transmit outputs at +0.130 ns at the package pins, the drop at 1.34% and
+1.26% (1.81% and 1.70% with the wires at 125 C) and the current at 35.8%
+of its bar. Run 23, the same RTL before the detailed route's trunk step,
+failed the trunk check on 16.4 um of the `lclk` root net drawn at the
+minimum width, and its RTL comparison failed as in run 24.
+
+Open in `tb/pending`:
+
+* Link throughput: `link_mbps`, now the sustained rate of the busiest lane
+  in the stream run, reads 73.8 against at least 100. Row operations share
+  the stripe buffer only while the oldest keeps its reserve, so whole-row
+  writes run one row after another. The sustained rates that a system
+  designer can count on are in the integration notes, section Throughput.
+* The goals on synthesized cells (61,577) and on cell area (1.441 mm2),
+  against 60,000 and 1.30 mm2. The mends added about 900 cells.
+* Mutants: 25 of 30 of the whole draw (at least 85%), and 19 of 20 of the
+  control draw. The five survivors change nothing at the chip's pins under
+  any traffic that the interface allows (extra bench README), and the proof
+  of mutant 2 gives no verdict within its limit.
+* The RTL comparison (a `tool:` item): on the mended RTL it pairs none of
+  1,018 dispatcher registers with their namesakes in the final netlist and
+  then reports 683 next states as different, while the equivalence checker
+  proves the RTL equal to the stitched netlist and sign-off's equiv check
+  proves that netlist equal to the final one. `make signoff` runs that
+  proof (`make equiv`) as an own step in the comparison's place. The cause
+  inside the comparison was not found.
+
+Also open, without a bar that fails:
+
+* A host read Data FIS that a host port reset finds on the lane is finished
+  with its slots' contents as they are read, which can already belong to a
+  later row (interface specification, section Resets).
+* After a member reset by other means than a soft reset through the drive
+  mailbox, `MEMBER_RESET_DONE` still ends every command of the member,
+  also one sent after the reset.
+* A port reset now reaches the `lclk` half at the edge of the interface
+  specification's 4 `lclk` cycles, with only the synchronizer's margin.
+* The defect runs have known limits, listed in the extra bench README.
+
+Revision B in run 24, against the limits of revision B and the
+requirements (sign-off's figures unless the row names an own check):
+
+| Target | Specification | Measured (run 24) | State |
+|---|---|---|---|
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.175 ns, every mode and corner | met |
+| Hold | met in every mode and corner | +0.017 ns (shift mode, fast corner) | met, thin |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.130 ns (`host_tx_data[7]`) | met |
+| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.353 ns; own check from the pad cell 1.051 to 1.346 ns | met |
+| Link throughput | each port 100 MB/s each way (`link_mbps` at least 100, the busiest lane's sustained rate) | 73.8 in the stream run (drive transmit; host transmit 56.5, drive receive 37.0, host receive 35.9); whole-row writes 42 to 44 MB/s of host data | missed |
+| Synthesized cells | at most 60,000 | 61,577 | missed |
+| Standard-cell area | at most 1.30 mm2 | 1.441 mm2 | missed |
+| Die | at most 10.30 mm2 | 10.29 mm2 (core 2,487 um, die 3,208 um square) | met |
+| Power, workload energy | 80.3 mW, 33.4 uJ | 56.76 mW, 23.56 uJ | met |
+| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.34%, VSS 1.26%; wires at 125 C 1.81%, 1.70% | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 35.8% of that bar (TopMetal1) | met |
+| Trunk widths | clk and lclk trunks at twice minimum width (own check) | every piece at 0.40 um or more on the route and the final database | met |
+| Testbench | 12 runs pass, guide 40 s | 12 of 12, 33.3 s in sign-off; extra bench 26 of 26 | met |
+| Coverage | as the limits ask | lines 97.7%, branches 95.4% | met |
+| Mutants | 85% and 70% caught | 25 of 30 (83.3%), 19 of 20 | whole draw missed |
+| RTL to netlist | sign-off's rtl check | fails to pair 1,018 registers; the equivalence proof stands in (own step) | open, tool item |
+| DRC, LVS | clean | clean, LVS 25 of 25, router 0 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed | not signed off |
 
 Revision B took three attempts at its area goals before its RTL was frozen:
 
@@ -34,7 +128,7 @@ Revision B took three attempts at its area goals before its RTL was frozen:
 | Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
 
 Power and the workload's energy met their goals from the first attempt
-(runs 21 and 22: 56.4 mW against 80.3, 23.4 uJ against 33.4). The
+(run 24: 56.8 mW against 80.3, 23.6 uJ against 33.4). The
 die now meets its goal. Synthesized cells and the cell area stay missed:
 every register left holds state that the function needs, 0.168 mm2 is
 their scan conversion and about 0.22 mm2 is what the flow adds (design
@@ -44,45 +138,13 @@ registers at the readers (the SRAM read leaves no time for the return),
 smaller receive and transmit FIFOs, header store and host slot queues (each
 needed by the link).
 
-The frozen first full pass is run 21, `make signoff` in a clean clone of
-67e2156 (record `runs/r21_frozen_first_pass.rst`). It reached GDS with
-seal ring and fill on a core of 2,487 um, and sign-off ended SIGNOFF FAIL
-with 26 checks passed, on one slew 10 ps over its limit at a repair
-buffer's input at the slow corner, besides the open items below. The
-utilization check's bad input could not be built in that run (the shared
-tie nets are kept from repair); its generator is mended in 531bf30.
-
-Run 22 is `make signoff` in a clean clone of d01ec98, the frozen RTL with
-one flow setting changed for run 21's slew: the ECO's slew repair aims a
-tenth under the limit (record `runs/r22_slew_margin.rst`). Sign-off ended
-**SIGNOFF OPEN** with 27 checks passed and nothing failed outside the open
-items: DRC, LVS 25 of 25, the RTL comparison, equivalence, the bench on
-both netlists, the crossings, slack in every mode and corner (setup
-+0.161 ns, hold +0.024 ns), electrical (no slew over its limit), clocks
-(`lclk` port skew 0.203 ns), the grid and the drop. Every own step passed,
-the bad inputs included, with the transmit outputs at +0.119 ns at the
-package pins. Open in `tb/pending`:
-
-* The goals on synthesized cells (60,672) and on cell area (1.425 mm2).
-* Mutants: 25 of 30 of the whole draw (at least 85%) and 18 of 20 of the
-  control draw. The five survivors change nothing at the chip's pins under
-  any traffic that the interface allows (extra bench README), and the
-  proof of mutant 2 gives no verdict within its limit, also in CI on cores
-  of its own.
-
-Also open, without a bar that fails: the design bench's twelve runs took
-84 s in run 22's sign-off, against its guide of 40 s.
-
-A clean clone of a26e5cf passed CI (`make bench ci-flow units`, 3 of 3
-steps, the bench step open on the mutants alone) in 20 minutes on seven
-cores. Closure to SIGNOFF PASS and release 2.0 come next.
-
 A review of the second round's changes (design review, C1 to C11) found a
 stall that release 1.1 shares: a 16-sector host read that starts one sector
 into a chunk, at four or five members, waited for its last slot for good,
 because a slot queue took a slot only while two rows were free. The ready
 rule is fixed in the frozen RTL, and the extra bench's `host_read_offset`
 run hangs on the old rule and passes on the new.
+
 
 Release 1.1 (commit 4b85509) and release 1.0 (commit 3f90ad5) were built
 and signed off from their own commits, and their sign-off records
@@ -125,7 +187,7 @@ In revision B it sits in `rtl/` and `tb/`. The table gives release 1.1.
 | Outline | core fixed at RTL freeze for 52%, die area 11.05 to 11.18 mm2 | core 2,611.2 x 2,612.0 um, die 3,332 um square (11,102,224 um2), unchanged; 52.8% on the ECO layout | 18 | met |
 | Size | corrected plan: 103,558 placed instances within 10% | 105,818 placed, 78,897 synthesized (the requirements' estimate of about 32,000 is corrected in the specification, section Sizing) | 18 | met |
 | ECO change | goals from the patch's cones: no cell moved or resized, at most 134 added, 139 removed, 765 nets rerouted | sign-off's frozen check: 0 moved, 0 resized, 109 added, 65 removed (each listed with its reason), 427 nets rerouted | 18 | met |
-| Link throughput | `link_mbps` at least 100 | 100 in the stream run | 18 | met |
+| Link throughput | `link_mbps` at least 100, then the share of data-phase cycles kept | 100 in the stream run by that figure; the sustained rates were not measured | 18 | met by the figure of its time |
 | Testbench | 12 runs pass; sign-off's guide 40 s together | 12 of 12 pass on the release 1.1 bench; 1,417,034 clk cycles, about 45 s on an idle machine by scaling, 58 s in sign-off beside its other checks | 18 | runs met, time over the guide |
 | Coverage | as the limits ask | lines 97.1%, branches 94.8% by the design's bench alone | 18 | met |
 | Mutants | 85% and 70% caught | all draw 26 of 30 (86.7%), control draw 14 of 20 (70.0%), by the design's own bench alone. Mutants 96 and 107 change nothing at the pins; 94, 100, 106 and 109 survive | 18 | met, control at the bar |
@@ -187,7 +249,8 @@ The test command, which `.ci/run` calls on a clean checkout, one target after an
   `make netlist_bad_inputs` run each of them on its bad input.
 - `make handoff` writes the hand-off views and `make padlist` the pad list.
 - `make signoff` builds everything from the committed files to GDS, runs
-  the whole sign-off command with `--record` beside every own check, and
+  the whole sign-off command with `--record` beside every own check (the
+  equivalence proof of the RTL among them), and
   fails unless all of them pass. Its steps' verdicts go to
   `build/signoff-steps/summary.txt`. `make release` then runs the sign-off
   command with the release bars on the same build.

@@ -683,22 +683,22 @@ any case due within the bound given in the Ordering row.
 * A host write phase (its DMA Setup) needs buffer space for the row, which
   is there once the member writes of enough earlier rows have completed,
   and the end of every member read of the row.
+* A DMA Activate FIS of a write phase needs the phase's DMA Setup, or the
+  end of the phase's previous Data FIS.
 * A member read command FIS needs the row operation and a free drive tag. A
   member write command FIS needs as much as that member's write data FIS,
   less the DMA Setup.
 
 The figure ``link_mbps`` is measured in the stream run, in which all four
-lanes carry data phases at once. For each lane it is 100 MB/s times the
-share of data-phase cycles that the chip did not lose. A cycle is lost when
-the lane is idle although the interface allowed a word (the idle cycle
-between frames and the wait for the companion's status are allowed) and
-the data or buffer space that the word needed was already in the chip,
-judged from the far end's traffic and the forwarding latency above. A
-member sends data only when asked, so on the drive receive lane an idle
-cycle is lost when a member read command FIS is overdue on the drive
-transmit lane by the rules above. On a receive lane every dropped word
-counts as lost. The figure is the lowest of the four lanes, and the
-specification asks for 100.
+lanes carry data phases at once. It is the highest sustained rate of the
+four lanes: 100 MB/s times the lane's busy cycles over the cycles in which
+it could move a word, that is the window less the idle cycle after each
+frame and the wait for the companion's status. The specification asks for
+100. The chip reaches less, because row operations share the stripe buffer
+only while the oldest one and its degraded rerun keep their reserve, and
+the sustained rates are given in the integration notes, section
+Throughput. The stream run also prints the share of data-phase cycles that
+the chip did not lose against the forwarding latency above, for each lane.
 
 Scan test
 ---------

@@ -2735,7 +2735,8 @@ never falls, and the write slot behind its new gate keeps zero instead of
 its reset value until the first write. The write valid is low throughout,
 and a real reset acts on the level. The locked design bench passes all
 twelve runs with the same figures as release 1.1 (``bench_cycles`` 51,738,
-``link_mbps`` 100).
+``link_mbps`` 100 by the lock's definition of that time, the share of
+data-phase cycles kept).
 
 Synthesis of the whole chip with release 1.1's script gives the following.
 Registers include clock gates. Release 1.1's figures are those of the
@@ -3162,7 +3163,8 @@ compared as a handshake.
 
 The same comparison with 4-row drive queues reported a differing transmit
 slot handshake at the first hand-off. The locked design bench passes all
-twelve runs with ``bench_cycles`` at 51,738 and ``link_mbps`` at 100, as
+twelve runs with ``bench_cycles`` at 51,738 and ``link_mbps`` at 100 (the
+share of data-phase cycles kept, the lock's figure of that time), as
 before. The coverage check of sign-off, which runs the design bench and
 the extra bench, passes (lines 97.4% and branches 95.0% by the design bench
 alone), and ``make units`` passes all eleven runs. The link port bench adds
@@ -3488,8 +3490,8 @@ sign-off build of the design bench, and their runs take other cycle counts
 to, but not the same as, the twelve runs below.
 
 The locked design bench passes all twelve runs with every figure as before
-(``bench_cycles`` 51,738, ``link_mbps`` 100, the workload's four rates
-unchanged), and ``make units`` passes all eleven runs. The link port bench
+(``bench_cycles`` 51,738, ``link_mbps`` 100 by the lock's definition of
+that time, the workload's four rates unchanged), and ``make units`` passes all eleven runs. The link port bench
 passes in both roles with seeds 1 to 5. Its new case hands the last slot of
 the longest Data FIS 1 and 5 cycles after the others. On the port before
 this change it failed in both roles ("the port took 15 of 16 transmit

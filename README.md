@@ -95,6 +95,10 @@ Also open, without a bar that fails:
   specification's 4 `lclk` cycles, with only the synchronizer's margin.
 * The defect runs have known limits, listed in the extra bench README.
 
+A clean clone of 88a22ef passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants alone) in 16 minutes on seven
+cores with an empty `HOME`. Later commits change documents only.
+
 Revision B in run 24, against the limits of revision B and the
 requirements (sign-off's figures unless the row names an own check):
 

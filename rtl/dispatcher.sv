@@ -101,6 +101,8 @@ module dispatcher
   input  logic                    drive_tx_done_good,
   input  logic                    drive_reset_frame_valid,  // firmware's reset frame to a member
   input  logic [2:0]              drive_reset_frame_member,
+  input  logic                    drive_fw_busy,            // a firmware frame waits or is sent
+  output logic                    drive_tx_req_coming,      // a frame is picked, its request follows
 
   // SLOT ALLOCATOR
   output logic                    alloc_valid,
@@ -1726,8 +1728,17 @@ module dispatcher
   logic [2:0]      tx_data_member;   // member of the last Data FIS picked
   logic [3:0]      tx_command_run;   // command FISes picked while a Data FIS was due
   logic [MAX_MEMBERS-1:0] member_await;   // write DMA Setup without auto-activate, DMA Activate due
+  logic [MAX_MEMBERS-1:0] member_bsy;     // BSY of the member, command sent and not yet accepted
+  logic [MAX_MEMBERS-1:0] member_reset_seen;  // reset frame sent, MEMBER_RESET_DONE due
+  logic            tx_send;
+  logic            tx_revert;        // picked frame given back, the drive port was disabled
 
   localparam int COMMAND_RUN = 8;
+  localparam int BSY_WAIT = 1472;    // clk cycles between two Data FISes, 640 lclk
+
+  logic [TAGS-1:0] tag_bsy_wait;     // command held only by its member's BSY
+  logic            bsy_hold;
+  logic [10:0]     bsy_wait_count;
 
   assign drive_open = drive_enable && !drive_reset;
 
@@ -1739,6 +1750,7 @@ module dispatcher
   logic [TAGS-1:0]        data_hot;
   logic [TAGS-1:0]        command_hot;
   logic [MAX_MEMBERS-1:0] data_above;
+  logic [MAX_MEMBERS-1:0] member_data_ready;
   logic [MAX_MEMBERS-1:0] data_member;
   logic [TAGS-1:0]        data_member_tags;
 
@@ -1754,16 +1766,32 @@ module dispatcher
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_data_due[m] = (tag_data_open[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
       member_waits[m] = member_await[m] && member_data_due[m];
-      data_above[m] = member_data_due[m] && !member_waits[m] && (3'(m) > tx_data_member);
     end
+    // A transfer that the member opened before firmware's reset frame to it is over at the
+    // drive, so its Data FIS stays due until MEMBER_RESET_DONE ends the write.
     for (int t = 0; t < TAGS; t++) begin
-      tag_data_due[t] = tag_data_open[t] && !member_waits[t / MEMBER_TAGS];
+      tag_data_due[t] = tag_data_open[t] && !member_waits[t / MEMBER_TAGS] && !tag_before_reset[t];
+    end
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_data_ready[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
+      data_above[m] = member_data_ready[m] && (3'(m) > tx_data_member);
     end
     data_due = (tag_data_due != '0);
     for (int t = 0; t < TAGS; t++) begin
-      tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
-                 && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS];
+      logic waiting;
+      waiting = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
+             && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS]
+             && !member_reset_seen[t / MEMBER_TAGS];
+      tag_need[t] = waiting && !member_bsy[t / MEMBER_TAGS];
+      tag_bsy_wait[t] = waiting && member_bsy[t / MEMBER_TAGS];
     end
+
+    // Within a run of commands a due Data FIS waits for the Register D2H of a member that has
+    // a command waiting, because the Data FIS would hold that command for 41 us. The waits
+    // between two Data FISes add up to at most BSY_WAIT cycles, which bounds what they add
+    // to the wait of a due Data FIS.
+    bsy_hold = (tag_bsy_wait != '0) && (tx_command_run < 4'(COMMAND_RUN))
+            && (bsy_wait_count != 11'(BSY_WAIT));
 
     // The searches run side by side and meet in one select, which keeps the loop from
     // the tag states through the pick within the clock. Write data goes to the lowest
@@ -1771,7 +1799,7 @@ module dispatcher
     command_hot = lowest_hot(tag_need);
     data_member = '0;
     for (int m = MAX_MEMBERS - 1; m >= 0; m--) begin
-      if (member_data_due[m] && !member_waits[m]) begin
+      if (member_data_ready[m]) begin
         data_member = '0;
         data_member[m] = 1'b1;
       end
@@ -1794,7 +1822,7 @@ module dispatcher
     if ((tag_need != '0) && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
       tx_pick_hot = command_hot;
       tx_pick_valid = 1'b1;
-    end else if (data_due) begin
+    end else if (data_due && !bsy_hold) begin
       tx_pick_hot = data_hot;
       tx_pick_data = 1'b1;
       tx_pick_valid = 1'b1;
@@ -1803,7 +1831,9 @@ module dispatcher
     tx_pick_member = hot_member(tx_pick_hot);
   end
 
-  assign tx_take = (tx_state == TX_IDLE) && tx_pick_valid && drive_open && !tx_busy && !tx_slots_busy;
+  assign tx_take = (tx_state == TX_IDLE) && tx_pick_valid && drive_open && !tx_busy && !tx_slots_busy
+                && !drive_fw_busy;
+  assign drive_tx_req_coming = (tx_state != TX_IDLE);
   assign tx_accept = drive_tx_req_valid && drive_tx_req_ready;
   assign ctx_want[C_TX] = (tx_state == TX_FETCH);
   assign ctx_want_addr[C_TX] = tx_tag;
@@ -1813,15 +1843,16 @@ module dispatcher
   assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
   assign tx_still = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0) && !failed_live[tx_member_q];
 
-  logic tx_load;
-
-  assign tx_load = !drive_reset && (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still;
+  // A frame is requested only while the port is open, so the port never holds a request
+  // across a pause. A frame picked just before the pause goes back to its tag.
+  assign tx_send = (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still && drive_open;
+  assign tx_revert = (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still && !drive_open && !drive_reset;
 
   logic tx_frame_clk;
 
   clock_gate u_tx_frame_gate (
     .clk         (clk),
-    .enable      (tx_load),
+    .enable      (tx_send),
     .test_enable (scan_en),
     .gated_clk   (tx_frame_clk)
   );
@@ -1852,7 +1883,7 @@ module dispatcher
 
   clock_gate u_tx_slots_gate (
     .clk         (clk),
-    .enable      (tx_load && tx_data),
+    .enable      (tx_send && tx_data),
     .test_enable (scan_en),
     .gated_clk   (tx_slots_clk)
   );
@@ -1882,6 +1913,7 @@ module dispatcher
       tx_slots_col <= '0;
       tx_data_member <= '0;
       tx_command_run <= '0;
+      bsy_wait_count <= '0;
     end else if (drive_reset) begin
       tx_state <= TX_IDLE;
       tx_taken <= 1'b0;
@@ -1889,6 +1921,7 @@ module dispatcher
       tx_busy <= 1'b0;
       tx_slots_busy <= 1'b0;
       tx_command_run <= '0;
+      bsy_wait_count <= '0;
     end else begin
       tx_taken <= 1'b0;
       case (tx_state)
@@ -1914,7 +1947,7 @@ module dispatcher
 
         TX_WAIT: begin
           if (ctx_back[C_TX]) begin
-            if (tx_still) begin
+            if (tx_send) begin
               drive_tx_req_valid <= 1'b1;
               if (tx_data) begin
                 // write data slots follow the Data FIS in order
@@ -1943,6 +1976,14 @@ module dispatcher
       endcase
       if (drive_tx_done_valid) begin
         tx_busy <= 1'b0;
+      end
+
+      // BSY waits between two Data FISes
+      if ((tx_take && tx_pick_data) || !data_due) begin
+        bsy_wait_count <= '0;
+      end else if (bsy_hold && (tag_need == '0) && (tx_state == TX_IDLE) && !tx_busy && !tx_slots_busy
+                   && drive_open && !drive_fw_busy) begin
+        bsy_wait_count <= bsy_wait_count + 11'd1;
       end
 
       // commands between two Data FISes
@@ -2305,11 +2346,9 @@ module dispatcher
 
   // MEMBER RESETS
   // MEMBER_RESET_DONE ends the commands that were on the drive when firmware's reset frame
-  // (soft reset or port multiplier COMRESET) went out through the drive mailbox, and leaves
-  // those sent after it. Without such a frame since the last MEMBER_RESET_DONE the chip
-  // has not seen the reset, so it ends every command of the member.
-  logic [MAX_MEMBERS-1:0] member_reset_seen;
-
+  // (soft reset or port multiplier COMRESET) went out through the drive mailbox. No command
+  // goes to the member in between. Without such a frame since the last MEMBER_RESET_DONE the
+  // chip has not seen the reset, so it ends every command of the member.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       member_reset_seen <= '0;
@@ -2319,6 +2358,37 @@ module dispatcher
           member_reset_seen[m] <= 1'b1;
         end else if (reset_valid && reset_mask[m]) begin
           member_reset_seen[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MEMBER BSY
+  // A member takes its next command only after the Register D2H that accepted the last one,
+  // the SATA BSY rule. The D2H is seen while the port is disabled too. A command frame that
+  // the companion reports bad did not reach the member.
+  logic [MAX_MEMBERS-1:0] d2h_seen;
+
+  always_comb begin
+    for (int m = 0; m < MAX_MEMBERS; m++) begin
+      d2h_seen[m] = rx_take && (rxq_kind == MSG_FIS) && rxq_good && (rx_type == FIS_REG_D2H)
+                 && (rx_member == 4'(m));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_bsy <= '0;
+    end else if (drive_reset) begin
+      member_bsy <= '0;
+    end else begin
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        if (tx_accept && !tx_out_data && (tx_out_member == 3'(m))) begin
+          member_bsy[m] <= 1'b1;
+        end else if (d2h_seen[m] || (reset_valid && reset_mask[m])
+                     || (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data
+                         && (tx_out_member == 3'(m)))) begin
+          member_bsy[m] <= 1'b0;
         end
       end
     end
@@ -2428,7 +2498,7 @@ module dispatcher
       go[3] = (tag_state[t] == T_NEED) && tag_member_failed[t];
       go[4] = tx_take && !tx_pick_data && tx_pick_hot[t];
       go[5] = on_drive && tag_end_now[t];
-      go[6] = (tag_state[t] == T_SENT) && !tag_end_now[t] && retry;
+      go[6] = (tag_state[t] == T_SENT) && !tag_end_now[t] && (retry || (tx_revert && !tx_data && tx_tag_hot[t]));
       go[7] = dma_setup_write && rx_dma_hot[t] && !tag_end_now[t] && !retry;
       go[8] = tx_take && tx_pick_data && tx_pick_hot[t] && !tag_end_now[t];
       go[9] = (tag_state[t] == T_RESERVED) && !tag_take[t] && tag_reset_done[t];
@@ -2436,14 +2506,15 @@ module dispatcher
       go[11] = (tag_state[t] == T_ABORTED) && abort_end;
       go[12] = (tag_state[t] == T_ABORTED) && !abort_end && tag_age[t][2] && !tag_age[t][1];
       go[13] = end_hot[t];
-      go[15:14] = '0;
+      go[14] = (tag_state[t] == T_DATA_SENT) && !tag_end_now[t] && tx_revert && tx_data && tx_tag_hot[t];
+      go[15] = 1'b0;
 
       next = ({4{go[0]}} & take_state)
            | ({4{go[1] || go[6]}} & T_NEED)
            | ({4{go[3]}} & T_END_SKIP)
            | ({4{go[4]}} & T_SENT)
            | ({4{go[5]}} & tag_end_state[t])
-           | ({4{go[7]}} & T_DATA_DUE)
+           | ({4{go[7] || go[14]}} & T_DATA_DUE)
            | ({4{go[8]}} & T_DATA_SENT)
            | ({4{go[9]}} & (tag_owned[t] ? T_HELD : T_FREE))
            | ({4{go[10] || go[11]}} & T_END_ABORT)
@@ -3152,6 +3223,14 @@ module dispatcher
   assert property (@(posedge clk) disable iff (!rst_n)
     ((end_hot & ~tag_ended) == '0) && $onehot0(end_hot) && $onehot0(tx_pick_hot))
     else $error("pick not one-hot or end pick of a tag that has not ended");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_accept && !tx_out_data) |-> !member_bsy[tx_out_member] && !member_reset_seen[tx_out_member])
+    else $error("command to a member whose BSY is set");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (tx_accept && tx_out_data) |-> !tag_before_reset[tx_last_tag])
+    else $error("write data of a transfer that a member reset ended");
 
   assert property (@(posedge clk) disable iff (!rst_n)
     tag_take != '0 |-> ((tag_take & tag_owned) == '0))

@@ -173,8 +173,10 @@ module fis_rx
           route_message = enable;
           route_mailbox = dw[0][16];
         end
+        // The command path sees every Register D2H, because it clears the member's BSY
+        // also while the port is disabled.
         FIS_REG_D2H: begin
-          route_message = enable;
+          route_message = 1'b1;
           route_mailbox = !enable || dw[0][16];
         end
         default: begin

@@ -11,10 +11,10 @@ module fis_tx
   input  logic                 scan_en,
   input  logic                 ready,        // both halves of the port are out of reset
   input  logic                 stop,         // port reset, no new frame is taken or started
-  input  logic                 enable,       // drive port may send member frames
 
   // COMMAND PATH
   input  logic                 tx_req_valid,
+  input  logic                 tx_req_coming,  // a frame is chosen and will be requested (host role)
   output logic                 tx_req_ready,
   input  logic [6:0][31:0]     tx_req_dw,
   input  logic [2:0]           tx_req_ndw,
@@ -103,8 +103,13 @@ module fis_tx
   logic        fetch_next;        // the next data sector starts
 
   assign take = ready && !stop;
-  assign command_ok = tx_req_valid && (ROLE == 0 || enable);
-  assign choose_firmware = fw_pending && (!command_ok || prefer_firmware);
+  assign command_ok = tx_req_valid;
+
+  // In the host role a member frame that the command path has chosen goes ahead of a
+  // firmware frame, and the command path chooses nothing while a firmware frame waits. So
+  // no member frame chosen before a reset frame follows it on the lane.
+  assign choose_firmware = fw_pending && (ROLE == 0 ? !command_ok || prefer_firmware
+                                                    : !tx_req_valid && !tx_req_coming);
   assign data_fis = tx_req_sectors != '0;
   assign header_words = 3'(({1'b0, fw_ndw} + 4'd1) >> 1);
 

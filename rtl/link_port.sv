@@ -34,6 +34,7 @@ module link_port
 
   // TRANSMIT REQUESTS
   input  logic               tx_req_valid,
+  input  logic               tx_req_coming,     // a frame is chosen, its request follows (host role)
   output logic               tx_req_ready,
   input  logic [6:0][31:0]   tx_req_dw,
   input  logic [2:0]         tx_req_ndw,
@@ -505,8 +506,8 @@ module link_port
     .scan_en        (scan_en),
     .ready          (port_ready),
     .stop           (port_reset),
-    .enable         (enable),
     .tx_req_valid   (tx_req_valid),
+    .tx_req_coming  (tx_req_coming),
     .tx_req_ready   (tx_req_ready),
     .tx_req_dw      (tx_req_dw),
     .tx_req_ndw     (tx_req_ndw),

@@ -166,6 +166,7 @@ module starling_core
   logic             drive_fw_tx_done;
   logic             drive_fw_tx_good;
   logic             drive_reset_frame_valid;
+  logic             drive_tx_req_coming;
   logic [2:0]       drive_reset_frame_member;
   logic             drive_mbox_release;
   logic             drive_mbox_overflow_clear;
@@ -200,6 +201,7 @@ module starling_core
     .rx_slot_ready       (host_rx_slot_ready),
     .rx_slot             (host_rx_slot),
     .tx_req_valid        (host_tx_req_valid),
+    .tx_req_coming       (1'b0),
     .tx_req_ready        (host_tx_req_ready),
     .tx_req_dw           (host_tx_req_dw),
     .tx_req_ndw          (host_tx_req_ndw),
@@ -262,6 +264,7 @@ module starling_core
     .rx_slot_ready       (drive_rx_slot_ready),
     .rx_slot             (drive_rx_slot),
     .tx_req_valid        (drive_tx_req_valid),
+    .tx_req_coming       (drive_tx_req_coming),
     .tx_req_ready        (drive_tx_req_ready),
     .tx_req_dw           (drive_tx_req_dw),
     .tx_req_ndw          (drive_tx_req_ndw),
@@ -593,6 +596,8 @@ module starling_core
     .drive_tx_done_good      (drive_tx_done_good),
     .drive_reset_frame_valid  (drive_reset_frame_valid),
     .drive_reset_frame_member (drive_reset_frame_member),
+    .drive_fw_busy            (drive_fw_tx_busy),
+    .drive_tx_req_coming      (drive_tx_req_coming),
     .alloc_valid             (alloc_valid),
     .alloc_exclude           (alloc_exclude),
     .alloc_oldest            (alloc_oldest),

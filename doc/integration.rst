@@ -336,6 +336,9 @@ Every ``CONTROL`` write below keeps the bits that earlier steps set.
    it and releases the mailbox. The data is in slot 95 once ``DRIVE_MBOX``
    shows the overflow bit (the Data FIS came while the PIO Setup still held
    the mailbox, the usual case) or a one-DWORD FIS (the Data FIS header).
+   Once every member is reset, write their bits to ``MEMBER_RESET_DONE``,
+   because the chip sends a member no command after a reset frame until
+   then.
 5. Write the host's IDENTIFY DEVICE data into slot 95.
 6. Set ``drive_enable``. The drive port accepts member frames from now on.
 7. Clear ``host_reset``. The host can now issue commands.
@@ -428,8 +431,10 @@ bring the drive back, by a COMRESET through the port multiplier (WRITE PORT
 MULTIPLIER to the control port, the member's SControl with DET 1, then
 with DET 0). It then writes the member's bit to ``MEMBER_RESET_DONE``,
 which frees the tag and ends the commands that were on the drive when the
-SRST or DET 1 frame went out. The chip may send the member new commands
-meanwhile, and those run on. A reset outside the mailbox, such as switching
+SRST or DET 1 frame went out. From that frame until this write the chip
+sends the member no command and no write data, and the member's waiting
+commands go once it is written, so firmware writes ``MEMBER_RESET_DONE``
+after every reset frame, at start-up too. A reset outside the mailbox, such as switching
 the drive's power, is not seen by the chip, and ``MEMBER_RESET_DONE`` then
 ends every outstanding command of the member, so firmware resets members
 through the mailbox. Neither the member's signature nor the port

@@ -202,6 +202,18 @@ DMA Activate FIS. Frames from different members may interleave at frame
 boundaries. The chip also sends frames to other members while one member
 waits for its write data, so the port multiplier must switch FIS by FIS.
 
+The chip keeps each member's BSY as a SATA host does behind a port
+multiplier with FIS-based switching. It sends a member a command FIS only
+after the member's Register D2H for its previous command, and it takes that
+Register D2H also while ``drive_enable`` is clear. A command frame whose
+status from the companion is bad has not reached the member and goes again.
+From firmware's reset frame to a member (below) the chip sends that member
+no command FIS until firmware writes the member to ``MEMBER_RESET_DONE``,
+which firmware does after the member's signature, and no Data FIS of a write
+whose DMA Setup the member sent before the reset frame. A member that never
+sends its Register D2H gets no further command until it is reset, and its
+command times out. Other members' commands and data go on meanwhile.
+
 A member that has sent a DMA Setup for a write normally receives its Data
 FIS before any new command FIS, also while the chip waits for its DMA
 Activate. The chip may still start a command FIS to
@@ -232,8 +244,8 @@ The timeout also runs while the chip holds a write Data FIS that the member
 has asked for, which can take as long as the bound given under Ordering.
 Firmware must set the ``CONFIG`` timeout above that bound plus the longest
 time that a healthy member takes for a command, or healthy members can
-time out and be failed. At ``S`` = 20 the bound is 14,015 ``lclk`` cycles
-(280 us, 32 timeout units).
+time out and be failed. At ``S`` = 20 the bound is 17,215 ``lclk`` cycles
+(344 us, 39 timeout units).
 
 A read whose member failed reruns its row as a degraded read around that
 member. A bad read and an aborted read rerun in the same way, unless
@@ -254,17 +266,16 @@ to ``MEMBER_RESET_DONE``, so the drive can never execute a late copy over
 newer data. A reissued write that times out again marks the member failed.
 ``MEMBER_RESET_DONE`` also ends as aborted the member's other commands that
 were on the drive when firmware's last reset frame to that member left the
-drive transmit mailbox. Commands sent after that frame run on. A reset
-frame is either of these:
+drive transmit mailbox, the writes among them whose data the member had
+asked for included. The member's commands that waited in the chip are sent
+after it. A reset frame is either of these:
 
 * a soft reset, a Register H2D FIS with the C bit clear and SRST set,
 * a WRITE PORT MULTIPLIER (E8h) to the control port 15 that writes the
   member's SControl (register 2) with DET other than 0, a COMRESET (DET 1)
   or the port taken offline (DET 4).
 
-A command that the chip sends to the member between the reset frame and
-the end of the member's reset (its signature) can be lost by the drive,
-and it then ends by the member timeout. A reset that does not pass through
+A reset that does not pass through
 the mailbox (the drive's power switched, for instance) is not seen by the
 chip. Without a reset frame to the member since its last
 ``MEMBER_RESET_DONE``, that write ends every outstanding command of the
@@ -385,9 +396,9 @@ resource, the outcome is as follows.
    * - ``MEMBER_ABORT`` and the completion of that member command in the same cycle
      - Order free; the command ends exactly once, either completed or aborted.
    * - Member command FISes and write Data FISes on the drive transmit lane
-     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 13,115 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
+     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. While a Data FIS is due and a command waits only for its member's Register D2H, the Data FIS waits for that Register D2H, at most 1,472 ``clk`` cycles (640 ``lclk``) in all between two Data FISes. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 16,315 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
    * - Firmware transmit and chip transmit on one port
-     - They alternate at frame boundaries. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
+     - They alternate at frame boundaries. On the drive port a firmware frame goes after the frame that the chip has already chosen, and the chip chooses no frame while a firmware frame waits. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
    * - Link ports, SPI window and XOR engine on one buffer bank
      - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 56 ``clk`` cycles of waiting, the transmit FIFO about 13).
    * - SPI window and row operations on one slot

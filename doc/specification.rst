@@ -414,12 +414,27 @@ command ends. After a DMA Setup with auto-activate clear it is due only
 once the member's DMA Activate has arrived (``member_await``), and the
 member gets no command FIS in between. A pick follows these rules, in this order:
 
+* A member whose BSY is set gets no command FIS (``member_bsy``). The bit is
+  set when the port takes a command FIS to the member and cleared by the
+  member's Register D2H, which the receive router passes to the dispatcher
+  also while ``drive_enable`` is clear, by a bad status of that command
+  frame, by ``MEMBER_RESET_DONE`` for the member and by a drive port reset.
+* From firmware's reset frame to a member until ``MEMBER_RESET_DONE`` for it
+  (``member_reset_seen``) the member gets no command FIS, and a write Data
+  FIS of a tag that was on the drive at the reset frame is never picked.
+  ``MEMBER_RESET_DONE`` ends that write.
 * A member with a write Data FIS due gets no command FIS. Command FISes to
   the other members can go ahead of that Data FIS.
 * A command FIS goes ahead of a write Data FIS, because a chunk's Data FIS
   holds the lane for 41 us and a read command held behind it leaves the
   receive lane idle. After 8 command FISes picked while a Data FIS was due
   (``COMMAND_RUN``), the next pick is a Data FIS.
+* While the only commands that wait are held by their members' BSY, a due
+  Data FIS waits for a Register D2H, at most 1,472 ``clk`` cycles
+  (``BSY_WAIT``, 640 ``lclk``) in all between two Data FIS picks. A
+  member's Register D2H can queue on the receive lane behind another
+  member's read Data FIS, and without the wait a member with several
+  commands would end each run of commands after its first.
 * Among due Data FISes, the member next above the member of the last Data
   FIS picked goes first, wrapping from the highest member to member 0.
   Among command FISes the lowest tag index (member x 12 + drive tag) goes
@@ -427,7 +442,13 @@ member gets no command FIS in between. A pick follows these rules, in this order
 
 A frame is committed at its pick and is sent unless its command ends, or
 its member is marked failed, before the dispatcher hands it to the port. A
-command FIS picked before its member's DMA Setup moved a tag to
+frame that would be handed over while the drive port is disabled goes back
+to its tag (``T_NEED`` or ``T_DATA_DUE``), so the port never holds a
+request across a pause. The dispatcher picks nothing while a firmware frame
+waits on the drive port (``drive_fw_busy``), and the port's transmit
+builder starts a waiting firmware frame only once no picked frame is on
+its way (``drive_tx_req_coming``). A frame picked before firmware's reset
+frame therefore never follows it on the lane. A command FIS picked before its member's DMA Setup moved a tag to
 ``T_DATA_DUE`` therefore still follows that DMA Setup. In the testbench
 runs a DMA Setup reached the tags at most 5 ``lclk`` cycles after its status
 word, and a command FIS started on the lane 9 to 10 cycles after its pick
@@ -445,13 +466,18 @@ to the next frame. With 5 cycles for the DMA Setup to reach the tags, the
 Data FIS therefore starts within 8,615 + 45 (``S`` + ``T``) ``lclk`` cycles
 of the DMA Setup's status word. The forwarding latency bounds ``T`` at 100
 cycles, which gives 13,115 + 45 ``S`` cycles. ``T`` was 13 to 21 cycles in
-the testbench runs. Firmware frames add their own length, because they
+the testbench runs. The BSY waits add at most 640 cycles between two Data
+FIS picks, and the Data FIS waits across at most five such stretches (its
+own and those of the 4 Data FISes ahead of it), so the bound is
+16,315 + 45 ``S`` cycles. Firmware frames add their own length, because they
 alternate with the chip's frames. The member timeout runs during this
 wait, and its smallest safe setting is given in the interface
 specification, section Drive port.
 
 A held write Data FIS never reaches a member that was reset or failed after
-its DMA Setup. Every such event moves the tag out of ``T_DATA_DUE``, and a
+its DMA Setup. After firmware's reset frame to the member the tag is not
+picked until ``MEMBER_RESET_DONE`` ends it. Every other such event moves the
+tag out of ``T_DATA_DUE``, and a
 Data FIS already picked is dropped when its tag has left ``T_DATA_SENT`` or
 its member has failed by the time the dispatcher would hand it to the port.
 Either way the member has no Data FIS due any more and takes commands

@@ -45,6 +45,21 @@ task automatic bsy_prepare_fis(input bit [31:0] fis[$]);
   u_fw.sent_valid[1] = words.size() == 3;
 endtask
 
+// Until the chip has sent no frame to the drives for the given number of lclk cycles
+task automatic bsy_lane_quiet(input int cycles, input int limit_us, input string what);
+  longint busy_at;
+  realtime start;
+  start = $realtime;
+  busy_at = u_board.cycle;
+  while (u_board.cycle - busy_at < cycles) begin
+    @(posedge lclk);
+    if (drive_tx_frame === 1'b1)
+      busy_at = u_board.cycle;
+    if ($realtime - start > limit_us * 1us)
+      member_case_stop($sformatf("%s: the drive transmit lane still busy after %0d us", what, limit_us));
+  end
+endtask
+
 // Drive tag of the member's command of a member LBA, or -1
 function automatic int bsy_tag_of(int member, longint member_lba);
   for (int t = 0; t < MEMBER_TAGS; t++)
@@ -315,8 +330,16 @@ task automatic test_member_reset_write_data();
   u_fw.control_fis(3, 1'b0, fis);
   u_fw.send_fis(1'b1, fis, 1'b0);
 
-  // signature, then MEMBER_RESET_DONE
+  // MEMBER_RESET_DONE after the signature, once the row's other members have their data and
+  // member 3's turn in the rotation of Data FISes has passed
   bsy_wait_signature(3, 100, what);
+  start = $realtime;
+  while (next_frame(LANE_DATA, 1, issued) < 0 || next_frame(LANE_DATA, 2, issued) < 0) begin
+    @(posedge lclk);
+    if ($realtime - start > 400us)
+      member_case_stop($sformatf("%s: members 1 and 2 got no Data FIS for the write of row %0d", what, row));
+  end
+  bsy_lane_quiet(1000, 200, what);
   u_fw.write(REG_MEMBER_RESET, 32'h8);
   done_cycle = u_board.cycle;
   u_drives.reserved[3] = '0;

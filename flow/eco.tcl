@@ -56,6 +56,64 @@ global_route -start_incremental
 if {"design" in $eco_repairs} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
+
+# RAMPS INTO THE MACRO PIN DRIVERS
+# A macro input's slew also follows the ramp into the cell that drives it,
+# which the repair of the pin's net leaves alone. In run 27 a NAND2 at its
+# largest size took a 1.21 ns ramp and left A_DIN[3] of bank 1 at 0.611 ns
+# against sign-off's 0.595. Where a macro input is still within the slew
+# margin of its limit, the cells that feed its driver are sized up until the
+# ramp into the driver is no slower than the macro inputs' limit.
+proc stronger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} $master - family size]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    set candidate $family[expr {$size * $step}]
+    set usable [llength [get_lib_cells -quiet */$candidate]]
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $candidate]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+set macro_input_slew 0.6
+if {"design" in $eco_repairs} {
+  set ramp_limit $macro_input_slew
+  set near_limit [expr {$macro_input_slew * (1.0 - $eco_slew_margin / 100.0)}]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $bank_master $context_master]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin] || [get_property $pin slew_max] <= $near_limit} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      foreach input [[$driver getInst] getITerms] {
+        set feed [$input getNet]
+        if {![$input isInputSignal] || $feed eq "NULL" || [$feed getSigType] ne "SIGNAL"} continue
+        set feeder [net_driver $feed]
+        if {$feeder eq "NULL" || [[$feeder getInst] isDoNotTouch]} continue
+        set ramp_pin [get_pins "[[$driver getInst] getName]/[[$input getMTerm] getName]"]
+        while {[get_property $ramp_pin slew_max] > $ramp_limit} {
+          set master [stronger_master [[[$feeder getInst] getMaster] getName]]
+          if {$master eq ""} break
+          replace_cell [get_cells [[$feeder getInst] getName]] $master
+          incr sized
+        }
+      }
+    }
+  }
+  puts "ECO: $sized cells ahead of macro pin drivers sized up"
+}
 if {"setup" in $eco_repairs} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -46,6 +46,7 @@ module link_port_tb;
   logic             rx_slot_ready;
   logic [6:0]       rx_slot;
   logic             tx_req_valid = 1'b0;
+  logic             tx_req_coming = 1'b0;   // stays low in the device role
   logic             tx_req_ready;
   logic [6:0][31:0] tx_req_dw = '0;
   logic [2:0]       tx_req_ndw = '0;
@@ -87,7 +88,8 @@ module link_port_tb;
     .rx_msg_valid(rx_msg_valid), .rx_msg_ready(rx_msg_ready), .rx_msg_kind(rx_msg_kind),
     .rx_msg_dw(rx_msg_dw), .rx_msg_ndw(rx_msg_ndw), .rx_msg_good(rx_msg_good), .rx_msg_sectors(rx_msg_sectors),
     .rx_slot_valid(rx_slot_valid), .rx_slot_ready(rx_slot_ready), .rx_slot(rx_slot),
-    .tx_req_valid(tx_req_valid), .tx_req_ready(tx_req_ready), .tx_req_dw(tx_req_dw), .tx_req_ndw(tx_req_ndw),
+    .tx_req_valid(tx_req_valid), .tx_req_coming(tx_req_coming), .tx_req_ready(tx_req_ready),
+    .tx_req_dw(tx_req_dw), .tx_req_ndw(tx_req_ndw),
     .tx_req_sectors(tx_req_sectors), .tx_slot_valid(tx_slot_valid), .tx_slot_ready(tx_slot_ready), .tx_slot(tx_slot),
     .tx_done_valid(tx_done_valid), .tx_done_good(tx_done_good),
     .fw_tx_go(fw_tx_go), .fw_tx_ndw(fw_tx_ndw), .fw_tx_with_data(fw_tx_with_data),

@@ -496,6 +496,55 @@ module link_port_tb;
     repeat (cycles) @(posedge lclk);
   endtask
 
+  // A header frame offered for at most limit clk edges, its words expected by the
+  // caller. It gives the edge that took it, or 0, and drops tx_req_coming with the
+  // request, as the dispatcher does.
+  task automatic offer_tx_fis(input logic [6:0][31:0] dw, input int ndw, input int limit, output int taken);
+    @(posedge clk);
+    #1;
+    tx_req_valid = 1'b1;
+    tx_req_dw = dw;
+    tx_req_ndw = 3'(ndw);
+    tx_req_sectors = '0;
+    taken = 0;
+    for (int edge_count = 1; edge_count <= limit && taken == 0; edge_count++) begin
+      @(posedge clk);
+      if (tx_req_ready) begin
+        taken = edge_count;
+      end
+    end
+    #1;
+    tx_req_valid = 1'b0;
+    tx_req_coming = 1'b0;
+  endtask
+
+  // A firmware READ PORT MULTIPLIER in the drive transmit mailbox, which resets no member
+  function automatic word_queue_t load_fw_frame();
+    word_queue_t words;
+    logic [4:0][31:0] dw;
+    dw = '0;
+    dw[0] = {8'h00, 8'hE4, 8'h8F, FIS_REG_H2D};
+    dw[1] = 32'h0000_0002;
+    memory[SLOT_DRIVE_TX_MBOX][0] = {dw[1], dw[0]};
+    memory[SLOT_DRIVE_TX_MBOX][1] = {dw[3], dw[2]};
+    memory[SLOT_DRIVE_TX_MBOX][2] = {32'h0, dw[4]};
+    for (int i = 0; i < 5; i++) begin
+      add_dword(words, dw[i]);
+    end
+    return words;
+  endfunction
+
+  task automatic fw_go(input int ndw);
+    @(posedge clk);
+    #1;
+    fw_tx_go = 1'b1;
+    fw_tx_ndw = 3'(ndw);
+    fw_tx_with_data = 1'b0;
+    @(posedge clk);
+    #1;
+    fw_tx_go = 1'b0;
+  endtask
+
   task automatic wait_quiet(input int limit_us);
     longint start;
     start = $time;
@@ -1282,6 +1331,146 @@ module link_port_tb;
         fail($sformatf("member errors %b after a Set Device Bits with ERR from port 4", member_errors_seen));
       end
       enable = 1'b1;
+
+      // Register D2H with the port disabled: the command path clears the member's BSY
+      // with it, and firmware reads it from the mailbox
+      $display("%0t Register D2H on the disabled drive port", $time);
+      @(posedge clk);
+      #1;
+      mbox_release = 1'b1;
+      @(posedge clk);
+      #1;
+      mbox_release = 1'b0;
+      enable = 1'b0;
+      begin
+        int seen;
+        seen = messages_seen;
+        fis = '0;
+        fis[0] = {8'h00, 8'h50, 8'h01, FIS_REG_D2H};
+        queue_rx_fis(fis, 5, 1'b1, 1'b1);
+        wait_quiet(50);
+        if (check_failed(messages_seen != seen + 1)) begin
+          fail("a Register D2H on the disabled port did not reach the command path");
+        end
+        if (check_failed(!mbox_full || mbox_ndw != 3'd5 || memory[SLOT_DRIVE_RX_MBOX][0][31:0] !== fis[0])) begin
+          fail("a Register D2H on the disabled port did not reach the mailbox");
+        end
+        expect_messages.delete();
+        @(posedge clk);
+        #1;
+        mbox_release = 1'b1;
+        @(posedge clk);
+        #1;
+        mbox_release = 1'b0;
+
+        // with the port enabled, a D2H without ERR goes to the command path alone
+        enable = 1'b1;
+        seen = messages_seen;
+        fis[0] = {8'h00, 8'h50, 8'h03, FIS_REG_D2H};
+        queue_rx_fis(fis, 5, 1'b1, 1'b1);
+        wait_quiet(50);
+        if (check_failed(messages_seen != seen + 1 || mbox_full)) begin
+          fail("a Register D2H without ERR on the enabled port went elsewhere than to the command path");
+        end
+        expect_messages.delete();
+      end
+
+      // The dispatcher requests frames only while the port is enabled, so the port
+      // takes a request whatever enable says
+      $display("%0t command request with the port disabled", $time);
+      begin
+        word_queue_t words;
+        int taken;
+        enable = 1'b0;
+        fis = '0;
+        fis[0] = {8'h00, CMD_READ_FPDMA, 8'h81, FIS_REG_H2D};
+        fis[1] = 32'h4000_0010;
+        fis[3] = 32'h0000_0018;
+        for (int i = 0; i < 5; i++) begin
+          add_dword(words, fis[i]);
+        end
+        expect_tx.push_back(words);
+        offer_tx_fis(fis, 5, 100, taken);
+        if (check_failed(taken == 0)) begin
+          fail("a command request with enable clear was not taken in 100 clk cycles");
+          expect_tx.delete();
+        end
+        wait_quiet(50);
+        enable = 1'b1;
+      end
+
+      // A firmware frame waits while the dispatcher has a frame coming, and follows it
+      $display("%0t firmware frame behind a frame coming", $time);
+      begin
+        word_queue_t words;
+        int frames;
+        int taken;
+        bit started;
+        fis = '0;
+        fis[0] = {8'h00, CMD_WRITE_FPDMA, 8'h82, FIS_REG_H2D};
+        fis[1] = 32'h4000_0020;
+        fis[3] = 32'h0000_0028;
+        for (int i = 0; i < 5; i++) begin
+          add_dword(words, fis[i]);
+        end
+        expect_tx.push_back(words);
+        expect_tx.push_back(load_fw_frame());
+        frames = tx_frames_seen;
+        @(posedge clk);
+        #1;
+        tx_req_coming = 1'b1;
+        fw_go(5);
+        started = 1'b0;
+        for (int i = 0; i < 100; i++) begin
+          wait_lclk(1);
+          started = started || tx_frame;
+        end
+        if (check_failed(started || tx_frames_seen != frames || !fw_tx_busy)) begin
+          fail("firmware frame sent while the command path had a frame coming");
+        end
+        offer_tx_fis(fis, 5, 100, taken);
+        if (check_failed(taken == 0)) begin
+          fail("the frame coming was not taken ahead of the waiting firmware frame");
+        end
+        wait_quiet(50);
+        if (check_failed(!fw_tx_done || !fw_tx_good || fw_tx_busy)) begin
+          fail("firmware frame not sent once the command path was clear");
+        end
+      end
+
+      // A firmware frame that waits behind a Data FIS on the lane also lets a command
+      // request that came after it go first
+      $display("%0t firmware frame behind a waiting request", $time);
+      begin
+        word_queue_t words;
+        int frames;
+        int taken;
+        frames = tx_frames_seen;
+        fork
+          send_tx_data(DATA_SECTORS, 48);
+        join_none
+        wait (tx_frame);
+        fis = '0;
+        fis[0] = {8'h00, CMD_READ_FPDMA, 8'h84, FIS_REG_H2D};
+        fis[1] = 32'h4000_0030;
+        fis[3] = 32'h0000_0010;
+        for (int i = 0; i < 5; i++) begin
+          add_dword(words, fis[i]);
+        end
+        expect_tx.push_back(words);
+        expect_tx.push_back(load_fw_frame());
+        fw_go(5);
+        offer_tx_fis(fis, 5, DATA_WORDS * 5, taken);
+        if (check_failed(taken == 0)) begin
+          fail("command request not taken after the Data FIS");
+        end else if (check_failed(tx_frames_seen != frames + 1 || !fw_tx_busy)) begin
+          fail("firmware frame sent ahead of a command request that was waiting");
+        end
+        wait_quiet(100);
+        if (check_failed(!fw_tx_done || !fw_tx_good || fw_tx_busy)) begin
+          fail("firmware frame not sent once the command path was clear");
+        end
+      end
     end else if (check_failed(member_errors_seen != '0)) begin
       fail("member error from the host port");
     end

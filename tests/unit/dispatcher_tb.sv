@@ -127,6 +127,8 @@ module dispatcher_tb;
   logic             drive_tx_done_good = 1'b1;
   logic             drive_reset_frame_valid = 1'b0;
   logic [2:0]       drive_reset_frame_member = '0;
+  logic             drive_fw_busy = 1'b0;
+  logic             drive_tx_req_coming;
 
   logic             alloc_valid;
   logic [11:0]      alloc_exclude;
@@ -525,12 +527,38 @@ module dispatcher_tb;
     int     count;
   } member_cmd_t;
 
+  // Every drive port reset and member reset bumps a generation, and a command of an
+  // older generation stops where it is, as the drive and the port would drop it.
+  int  drive_generation = 0;
+  int  member_generation [5] = '{0, 0, 0, 0, 0};
+
+  function automatic bit stale(input int generation, input int member_gen, input int member);
+    return (generation != drive_generation) || (member_gen != member_generation[member]);
+  endfunction
+
+  typedef struct {
+    member_cmd_t cmd;
+    int          due;
+    int          generation;
+    int          member_gen;
+  } acceptance_t;
+
   member_cmd_t drive_queue [$];
+  acceptance_t accept_queue [$];        // taken by the drive, Register D2H not yet sent
   bit          drive_tag_busy [5][12];
   int          member_commands = 0;
+  int          member_command_count [5] = '{0, 0, 0, 0, 0};
   int          early_writes = 0;        // data writes sent while their row's parity jobs ran
   bit          traffic_done = 1'b0;
   bit          lane_busy = 1'b0;
+  bit          lane_bad = 1'b0;
+  bit          fw_on_lane = 1'b0;       // a firmware frame holds the lane
+  int          bad_command_frames = 0;  // command frames still to be reported bad
+  member_cmd_t bad_frames [$];
+  int          resent_commands = 0;
+  int          reissue_member = -1;     // a write of this member and LBA is watched for
+  longint      reissue_lba;
+  bit          reissue_seen = 1'b0;
   int          lane_due;
   bit          lane_is_data;
   int          lane_data_member;
@@ -541,14 +569,15 @@ module dispatcher_tb;
   bit          data_arrived = 1'b0;
 
   always @(posedge clk) begin
-    drive_tx_req_ready <= !lane_busy && ($urandom_range(0, 2) != 0) && !(drive_tx_req_valid && drive_tx_req_ready)
-                        && !drive_reset;
+    drive_tx_req_ready <= !lane_busy && !fw_on_lane && ($urandom_range(0, 2) != 0)
+                        && !(drive_tx_req_valid && drive_tx_req_ready) && !drive_reset;
     drive_tx_done_valid <= 1'b0;
     if (drive_reset) begin
       lane_busy = 1'b0;
       data_slots_left = 0;
     end else if (rst_n && drive_tx_req_valid && drive_tx_req_ready && !lane_busy) begin
       lane_busy = 1'b1;
+      lane_bad = 1'b0;
       lane_due = cycle + $urandom_range(3, 30);
       lane_is_data = 1'b0;
       if (drive_tx_req_dw[0][7:0] == FIS_REG_H2D) begin
@@ -565,9 +594,32 @@ module dispatcher_tb;
         check(c.count >= 1 && c.count <= 8, "member command size");
         check(!drive_tag_busy[c.member][c.tag], $sformatf("member %0d tag %0d reused while busy", c.member, c.tag));
         check(c.lba % 8 + c.count <= 8, "member command crosses a chunk");
-        drive_tag_busy[c.member][c.tag] = 1'b1;
-        drive_queue.push_back(c);
         member_commands++;
+        member_command_count[c.member]++;
+        for (int i = 0; i < bad_frames.size(); i++) begin
+          if (bad_frames[i].member == c.member && bad_frames[i].tag == c.tag && bad_frames[i].lba == c.lba
+              && bad_frames[i].write == c.write) begin
+            resent_commands++;
+            bad_frames.delete(i);
+            break;
+          end
+        end
+        if (c.member == reissue_member && c.write && c.lba == reissue_lba) begin
+          reissue_seen = 1'b1;
+        end
+
+        // A frame with bad status never reached the drive. A good one is accepted with a
+        // Register D2H after a short delay, now and then a longer one.
+        if (bad_command_frames > 0) begin
+          bad_command_frames--;
+          lane_bad = 1'b1;
+          bad_frames.push_back(c);
+        end else begin
+          drive_tag_busy[c.member][c.tag] = 1'b1;
+          accept_queue.push_back('{c, lane_due + (($urandom_range(0, 7) == 0) ? $urandom_range(60, 400)
+                                                                           : $urandom_range(4, 60)),
+                                   drive_generation, member_generation[c.member]});
+        end
 
         // data writes may go out while their row's parity jobs run, the parity write not
         if (c.write) begin
@@ -593,7 +645,7 @@ module dispatcher_tb;
     end else if (lane_busy && cycle >= lane_due && data_slots_left == 0) begin
       lane_busy = 1'b0;
       drive_tx_done_valid <= 1'b1;
-      drive_tx_done_good <= 1'b1;
+      drive_tx_done_good <= !lane_bad;
       if (lane_is_data) begin
         data_arrived = 1'b1;
       end
@@ -621,10 +673,6 @@ module dispatcher_tb;
     end
   end
 
-  // Every drive port reset and member reset bumps a generation, and a command of an
-  // older generation stops where it is, as the drive and the port would drop it.
-  int  drive_generation = 0;
-  int  member_generation [5] = '{0, 0, 0, 0, 0};
   int  error_budget = 0;        // member reads answered with ERR
   int  lose_budget = 0;         // member commands never answered before a member reset
   int  late_budget = 0;         // lost commands answered late, before the reset
@@ -636,21 +684,28 @@ module dispatcher_tb;
   int  late_answers = 0;
   member_cmd_t lost [$];
   member_cmd_t aborted_cmds [$];   // aborted by firmware, still answered by the drive
+  bit  drive_paused = 1'b0;     // queued commands are not started
+  bit  drive_working = 1'b0;    // a queued command is being answered
+  bit  d2h_hold [5] = '{0, 0, 0, 0, 0};   // Register D2Hs of these members are held back
 
-  function automatic bit stale(input int generation, input int member_gen, input int member);
-    return (generation != drive_generation) || (member_gen != member_generation[member]);
-  endfunction
-
-  // A message of a command that a reset has dropped is never delivered, as the port's
+  // RECEIVE LANE
+  // One frame at a time, and a read Data FIS holds the lane from its start to its end. A
+  // message of a command that a reset has dropped is never delivered, as the port's
   // receive lane is reset with it.
-  int message_generation = 0;
-  int message_member_generation = 0;
-  int message_member = 0;
+  bit message_lane_busy = 1'b0;
+
+  task automatic lock_messages();
+    while (message_lane_busy) begin
+      @(negedge clk);
+    end
+    message_lane_busy = 1'b1;
+  endtask
 
   task automatic send_message(input logic [1:0] kind, input logic [6:0][31:0] dw, input logic good,
-                              input logic [4:0] sectors);
+                              input logic [4:0] sectors, input int generation, input int member_gen,
+                              input int member);
     @(negedge clk);
-    if (stale(message_generation, message_member_generation, message_member) || drive_reset) begin
+    if (stale(generation, member_gen, member) || drive_reset) begin
       return;
     end
     drive_rx_msg_valid = 1'b1;
@@ -666,6 +721,42 @@ module dispatcher_tb;
     drive_rx_msg_valid = 1'b0;
   endtask
 
+  task automatic post_message(input logic [1:0] kind, input logic [6:0][31:0] dw, input logic good,
+                              input logic [4:0] sectors, input int generation, input int member_gen,
+                              input int member);
+    lock_messages();
+    send_message(kind, dw, good, sectors, generation, member_gen, member);
+    message_lane_busy = 1'b0;
+  endtask
+
+  // REGISTER D2H
+  // The drive accepts each command with a Register D2H once its delay has passed, and only
+  // then answers it.
+  initial begin
+    forever begin
+      int pick;
+      @(negedge clk);
+      pick = -1;
+      for (int i = 0; i < accept_queue.size() && pick < 0; i++) begin
+        if (accept_queue[i].due <= cycle && !d2h_hold[accept_queue[i].cmd.member]) begin
+          pick = i;
+        end
+      end
+      if (pick >= 0 && !drive_reset) begin
+        acceptance_t      a;
+        logic [6:0][31:0] dw;
+        a = accept_queue[pick];
+        accept_queue.delete(pick);
+        dw = '0;
+        dw[0] = {8'h00, 8'h40, 4'h0, 4'(a.cmd.member), FIS_REG_D2H};
+        post_message(MSG_FIS, dw, 1'b1, 5'd0, a.generation, a.member_gen, a.cmd.member);
+        if (!stale(a.generation, a.member_gen, a.cmd.member)) begin
+          drive_queue.push_back(a.cmd);
+        end
+      end
+    end
+  end
+
   task automatic run_command(input member_cmd_t c, input bit late, input int generation, input int member_gen,
                              input bit keep_tag = 1'b0);
     logic [6:0][31:0] dw;
@@ -674,9 +765,6 @@ module dispatcher_tb;
     if (stale(generation, member_gen, c.member)) begin
       return;
     end
-    message_generation = generation;
-    message_member_generation = member_gen;
-    message_member = c.member;
     fail = 1'b0;
     // a write DMA Setup without auto-activate waits for the member's DMA Activate
     activate = c.write && ($urandom_range(0, 1) == 0);
@@ -684,7 +772,7 @@ module dispatcher_tb;
     dw[0] = {16'd0, c.write && !activate, 1'b0, !c.write, 1'b0, 4'(c.member), FIS_DMA_SETUP};
     dw[1] = 32'(c.tag);
     dw[5] = 32'(c.count * 512);
-    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+    post_message(MSG_FIS, dw, 1'b1, 5'd0, generation, member_gen, c.member);
     if (stale(generation, member_gen, c.member)) begin
       return;
     end
@@ -693,18 +781,21 @@ module dispatcher_tb;
       repeat ($urandom_range(20, 300)) @(negedge clk);
       dw = '0;
       dw[0] = {20'd0, 4'(c.member), FIS_DMA_ACTIVATE};
-      send_message(MSG_FIS, dw, 1'b1, 5'd0);
+      post_message(MSG_FIS, dw, 1'b1, 5'd0, generation, member_gen, c.member);
       if (stale(generation, member_gen, c.member)) begin
         return;
       end
     end
     if (!c.write) begin
       int got;
+      bit dropped;
       dw = '0;
       dw[0] = {20'd0, 4'(c.member), FIS_DATA};
-      send_message(MSG_DATA_START, dw, 1'b1, 5'd0);
+      lock_messages();
+      send_message(MSG_DATA_START, dw, 1'b1, 5'd0, generation, member_gen, c.member);
       got = 0;
-      for (int i = 0; i < c.count; i++) begin
+      dropped = 1'b0;
+      for (int i = 0; i < c.count && !dropped; i++) begin
         int waited;
         waited = 0;
         drive_rx_slot_ready = 1'b0;
@@ -712,11 +803,9 @@ module dispatcher_tb;
           @(negedge clk);
           waited++;
         end
-        if (stale(generation, member_gen, c.member)) begin
-          return;
-        end
+        dropped = stale(generation, member_gen, c.member);
         // a sector that finds no slot is dropped by the port
-        if (drive_rx_slot_valid) begin
+        if (!dropped && drive_rx_slot_valid) begin
           drive_rx_slot_ready = 1'b1;
           check(!late, "slot given for a late frame of a timed-out command");
           if (drive_rx_slot != SLOT_DISCARD) begin
@@ -728,7 +817,13 @@ module dispatcher_tb;
           drive_rx_slot_ready = 1'b0;
         end
       end
-      send_message(MSG_DATA_END, dw, got == c.count, 5'(got));
+      if (!dropped) begin
+        send_message(MSG_DATA_END, dw, got == c.count, 5'(got), generation, member_gen, c.member);
+      end
+      message_lane_busy = 1'b0;
+      if (dropped) begin
+        return;
+      end
       if (error_budget > 0 && $urandom_range(0, 30) == 0 && !late) begin
         error_budget--;
         member_errors++;
@@ -764,11 +859,12 @@ module dispatcher_tb;
     if (!keep_tag) begin
       drive_tag_busy[c.member][c.tag] = 1'b0;
     end
-    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+    post_message(MSG_FIS, dw, 1'b1, 5'd0, generation, member_gen, c.member);
   endtask
 
   // NCQ ERROR
-  // The drive drops its whole queue and reports the error in a Register D2H.
+  // The drive drops its whole queue, the commands that it has not yet accepted included,
+  // and reports the error in a Register D2H.
   task automatic ncq_error(input int m);
     logic [6:0][31:0] dw;
     for (int i = drive_queue.size() - 1; i >= 0; i--) begin
@@ -778,18 +874,22 @@ module dispatcher_tb;
         drive_queue.delete(i);
       end
     end
+    for (int i = accept_queue.size() - 1; i >= 0; i--) begin
+      if (accept_queue[i].cmd.member == m) begin
+        ncq_dropped.push_back(accept_queue[i].cmd);
+        drive_tag_busy[m][accept_queue[i].cmd.tag] = 1'b0;
+        accept_queue.delete(i);
+      end
+    end
     for (int i = aborted_cmds.size() - 1; i >= 0; i--) begin
       if (aborted_cmds[i].member == m) begin
         drive_tag_busy[m][aborted_cmds[i].tag] = 1'b0;
         aborted_cmds.delete(i);
       end
     end
-    message_generation = drive_generation;
-    message_member_generation = member_generation[m];
-    message_member = m;
     dw = '0;
     dw[0] = {8'h04, 8'h51, 4'h4, 4'(m), FIS_REG_D2H};
-    send_message(MSG_FIS, dw, 1'b1, 5'd0);
+    post_message(MSG_FIS, dw, 1'b1, 5'd0, drive_generation, member_generation[m], m);
   endtask
 
   initial begin
@@ -811,7 +911,7 @@ module dispatcher_tb;
         member_cmd_t c;
         c = aborted_cmds.pop_front();
         run_command(c, 1'b1, drive_generation, member_generation[c.member]);
-      end else if (drive_queue.size() != 0 && !drive_reset && $urandom_range(0, 3) == 0) begin
+      end else if (drive_queue.size() != 0 && !drive_reset && !drive_paused && $urandom_range(0, 3) == 0) begin
         member_cmd_t c;
         int pick;
         pick = $urandom_range(0, drive_queue.size() - 1);
@@ -830,8 +930,10 @@ module dispatcher_tb;
           drive_queue.delete(pick);
           generation = drive_generation;
           member_gen = member_generation[c.member];
+          drive_working = 1'b1;
           repeat ($urandom_range(0, 30)) @(negedge clk);
           run_command(c, 1'b0, generation, member_gen);
+          drive_working = 1'b0;
         end
       end
     end
@@ -855,6 +957,7 @@ module dispatcher_tb;
     drive_reset = 1'b1;
     drive_generation++;
     drive_queue.delete();
+    accept_queue.delete();
     lost.delete();
     aborted_cmds.delete();
     for (int m = 0; m < 5; m++) begin
@@ -866,9 +969,14 @@ module dispatcher_tb;
     drive_reset = 1'b0;
   endtask
 
-  task automatic member_reset(input int m);
-    @(negedge clk);
+  // the drive's side of a member reset
+  task automatic drive_member_reset(input int m);
     member_generation[m]++;
+    for (int i = accept_queue.size() - 1; i >= 0; i--) begin
+      if (accept_queue[i].cmd.member == m) begin
+        accept_queue.delete(i);
+      end
+    end
     for (int i = drive_queue.size() - 1; i >= 0; i--) begin
       if (drive_queue[i].member == m) begin
         drive_queue.delete(i);
@@ -887,10 +995,20 @@ module dispatcher_tb;
     for (int t = 0; t < 12; t++) begin
       drive_tag_busy[m][t] = 1'b0;
     end
+  endtask
+
+  task automatic reset_done(input int m);
     member_reset_done_valid = 1'b1;
     member_reset_done_mask = 5'(1 << m);
     @(negedge clk);
     member_reset_done_valid = 1'b0;
+  endtask
+
+  // a member reset that the chip does not see, then MEMBER_RESET_DONE
+  task automatic member_reset(input int m);
+    @(negedge clk);
+    drive_member_reset(m);
+    reset_done(m);
   endtask
 
   task automatic abort_one();

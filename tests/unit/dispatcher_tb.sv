@@ -1029,6 +1029,156 @@ module dispatcher_tb;
   endtask
 
   // ==========================================================================
+  // FIRMWARE FRAMES
+  // ==========================================================================
+  // A firmware frame waits as the port's transmit builder makes it wait, for a frame that
+  // the dispatcher has requested or picked and for the lane. A reset frame is reported
+  // once the frame has the lane, and the member's drive resets with it.
+  bit fw_traffic = 1'b0;
+  int fw_frames = 0;
+  int fw_frames_behind = 0;      // found a frame picked or requested
+
+  task automatic fw_request();
+    @(negedge clk);
+    drive_fw_busy = 1'b1;
+  endtask
+
+  task automatic fw_send(input int reset_member, input int length);
+    bit behind;
+    behind = 1'b0;
+    while (drive_tx_req_valid || drive_tx_req_coming || lane_busy || drive_reset) begin
+      behind = behind || drive_tx_req_valid || drive_tx_req_coming;
+      @(negedge clk);
+    end
+    fw_on_lane = 1'b1;
+    fw_frames++;
+    fw_frames_behind += int'(behind);
+    if (reset_member >= 0) begin
+      drive_reset_frame_valid = 1'b1;
+      drive_reset_frame_member = 3'(reset_member);
+      drive_member_reset(reset_member);
+      @(negedge clk);
+      drive_reset_frame_valid = 1'b0;
+    end
+    repeat (length) @(negedge clk);
+    fw_on_lane = 1'b0;
+    drive_fw_busy = 1'b0;
+  endtask
+
+  // Now and then a frame to the port multiplier, a few of them as long as a firmware
+  // Data FIS
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (fw_traffic && $urandom_range(0, 1499) == 0) begin
+        fw_request();
+        fw_send(-1, ($urandom_range(0, 3) == 0) ? $urandom_range(500, 2000) : $urandom_range(10, 200));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DRIVE PORT RULES
+  // ==========================================================================
+  // A member is busy from the port taking its command FIS until the bench hands over a
+  // Register D2H from it, a bad status of that frame, MEMBER_RESET_DONE or a drive port
+  // reset. From firmware's reset frame to a member until MEMBER_RESET_DONE it takes no
+  // command FIS and no write Data FIS. The dispatcher sees each of these a cycle or more
+  // after the bench, so the model is never stricter than the rule.
+  bit     member_busy [5] = '{0, 0, 0, 0, 0};
+  bit     member_in_reset [5] = '{0, 0, 0, 0, 0};
+  int     last_frame_member = 0;
+  bit     last_frame_command = 1'b0;
+  bit     request_q = 1'b0;
+  bit     coming_q = 1'b0;
+  bit     enable_q = 1'b0;
+  bit     port_reset_q = 1'b0;
+  bit     fw_busy_q = 1'b0;
+  int     d2h_disabled = 0;             // D2Hs handed over with the port disabled
+
+  // Wait of a due write Data FIS, from the member's DMA Setup with auto-activate or its
+  // DMA Activate to the port taking the Data FIS. The dispatcher may wait 1,472 clk
+  // cycles for BSY between two Data FISes, and the limit leaves room for the bench's
+  // command frames around those waits.
+  localparam int DATA_WAIT_LIMIT = 2200;
+  int     data_due_since [5] = '{-1, -1, -1, -1, -1};
+  bit     data_wait_watch = 1'b0;
+  int     data_wait_max = 0;
+
+  always @(posedge clk) begin
+    logic [7:0] fis_type;
+    int         m;
+    if (!rst_n || drive_reset) begin
+      for (int i = 0; i < 5; i++) begin
+        member_busy[i] = 1'b0;
+        data_due_since[i] = -1;
+      end
+    end else begin
+      fis_type = drive_rx_msg_dw[0][7:0];
+      m = int'(drive_rx_msg_dw[0][11:8]);
+      if (drive_rx_msg_valid && drive_rx_msg_ready && drive_rx_msg_kind == MSG_FIS && drive_rx_msg_good
+          && m < 5) begin
+        if (fis_type == FIS_REG_D2H) begin
+          member_busy[m] = 1'b0;
+          d2h_disabled += int'(!drive_enable);
+        end
+        if ((fis_type == FIS_DMA_SETUP && !drive_rx_msg_dw[0][13] && drive_rx_msg_dw[0][15])
+            || fis_type == FIS_DMA_ACTIVATE) begin
+          data_due_since[m] = cycle;
+        end
+      end
+      if (drive_tx_done_valid && !drive_tx_done_good && last_frame_command) begin
+        member_busy[last_frame_member] = 1'b0;
+      end
+      for (int i = 0; i < 5; i++) begin
+        if (member_reset_done_valid && member_reset_done_mask[i]) begin
+          member_busy[i] = 1'b0;
+          member_in_reset[i] = 1'b0;
+        end
+      end
+      if (drive_reset_frame_valid) begin
+        member_in_reset[drive_reset_frame_member] = 1'b1;
+      end
+
+      if (drive_tx_req_valid && drive_tx_req_ready) begin
+        m = int'(drive_tx_req_dw[0][11:8]);
+        last_frame_member = m;
+        last_frame_command = (drive_tx_req_dw[0][7:0] == FIS_REG_H2D);
+        if (last_frame_command) begin
+          check(!member_busy[m], $sformatf("command FIS to member %0d before the Register D2H of its last one", m));
+          check(!member_in_reset[m],
+                $sformatf("command FIS to member %0d between its reset frame and MEMBER_RESET_DONE", m));
+          member_busy[m] = 1'b1;
+        end else begin
+          check(!member_in_reset[m], $sformatf("write Data FIS to member %0d after its reset frame", m));
+          if (data_due_since[m] >= 0 && data_wait_watch) begin
+            int waited;
+            waited = cycle - data_due_since[m];
+            data_wait_max = (waited > data_wait_max) ? waited : data_wait_max;
+            check(waited <= DATA_WAIT_LIMIT,
+                  $sformatf("write Data FIS to member %0d waited %0d clk cycles", m, waited));
+          end
+          data_due_since[m] = -1;
+        end
+      end
+
+      // A request rises only in a cycle after one with the port open, and a frame is
+      // picked only in a cycle after one without a firmware frame.
+      if (drive_tx_req_valid && !request_q) begin
+        check(enable_q && !port_reset_q, "frame requested while the drive port was disabled");
+      end
+      if (drive_tx_req_coming && !coming_q) begin
+        check(!fw_busy_q, "frame picked while a firmware frame waited");
+      end
+    end
+    request_q <= drive_tx_req_valid;
+    coming_q <= drive_tx_req_coming;
+    enable_q <= drive_enable;
+    port_reset_q <= drive_reset;
+    fw_busy_q <= drive_fw_busy;
+  end
+
+  // ==========================================================================
   // CHECKS ON THE ARRAY
   // ==========================================================================
   task automatic check_rows(input int members, input longint first_lba, input longint last_lba);
@@ -1174,7 +1324,8 @@ module dispatcher_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // healthy arrays of three, four and five members
+    // healthy arrays of three, four and five members, with firmware frames between
+    fw_traffic = 1'b1;
     for (int members = 3; members <= 5; members++) begin
       cfg_member_count = 3'(members);
       golden.delete();
@@ -1188,6 +1339,8 @@ module dispatcher_tb;
       read_back(0, 2300);
       wait_idle();
     end
+    fw_traffic = 1'b0;
+    check(fw_frames_behind > 0, "no firmware frame waited for a frame of the dispatcher");
 
     // one failed member: degraded reads and writes
     cfg_member_count = 3'd4;
@@ -1393,10 +1546,12 @@ module dispatcher_tb;
       check(member_commands == issued_before && read_phases + write_phase_count == phases_before,
             "a command beyond the last row runs no row operation");
     end
+
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);
     $display("data writes during parity jobs %0d", early_writes);
+    $display("firmware frames %0d, %0d behind a frame of the dispatcher", fw_frames, fw_frames_behind);
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -1229,7 +1229,9 @@ module dispatcher_tb;
   // ==========================================================================
   // TEST SEQUENCE
   // ==========================================================================
-  task automatic wait_idle();
+  localparam int DIRECTED_LIMIT = 50000;
+
+  task automatic wait_idle(input int limit = 400000, input string what = "commands did not finish");
     int waited;
     waited = 0;
     forever begin
@@ -1238,15 +1240,37 @@ module dispatcher_tb;
       for (int t = 0; t < 32; t++) begin
         busy = busy || host[t].busy;
       end
-      if (!busy || waited > 400000) begin
+      if (!busy || waited > limit) begin
         break;
       end
       @(negedge clk);
       waited++;
     end
-    check(waited <= 400000, "commands did not finish");
+    check(waited <= limit, what);
     repeat (50) @(negedge clk);
   endtask
+
+  // first LBA of the chunk that a member holds in a row, -1 where it holds the parity
+  function automatic longint chunk_on(input int member, input int members, input longint row);
+    int p;
+    p = (members - 1) - int'(row % members);
+    for (int d = 0; d < members - 1; d++) begin
+      if ((p + 1 + d) % members == member) begin
+        return (row * (members - 1) + d) * 8;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a row from the given one on in which the member holds data
+  function automatic longint data_row(input int member, input int members, input longint from);
+    longint row;
+    row = from;
+    while (chunk_on(member, members, row) < 0) begin
+      row++;
+    end
+    return row;
+  endfunction
 
   function automatic int free_tag();
     int start;
@@ -1547,11 +1571,286 @@ module dispatcher_tb;
             "a command beyond the last row runs no row operation");
     end
 
+    // A member whose Register D2H is held back gets no further command, while reads of
+    // the other members go on and so does a write that was issued before. That write's
+    // Data FIS waits for the busy member's D2H, which would let the member's next command
+    // go first, but only so long.
+    reset_array(4);
+    begin
+      int m;
+      int k;
+      int first;
+      int others;
+      int waited;
+      int write_tag;
+      longint row;
+      m = 1;
+      d2h_hold[m] = 1'b1;
+      data_wait_watch = 1'b1;
+      data_wait_max = 0;
+      first = member_command_count[m];
+      others = member_command_count.sum() - first;
+
+      // a write whose data and parity lie on other members, then two reads of the member
+      row = 20;
+      while (3 - int'(row % 4) == m) begin
+        row++;
+      end
+      k = 0;
+      while (k == m || k == 3 - int'(row % 4)) begin
+        k++;
+      end
+      write_tag = free_tag();
+      issue(write_tag, chunk_on(k, 4, row), 8, 1'b1);
+      row = data_row(m, 4, 0);
+      issue(free_tag(), chunk_on(m, 4, row), 8, 1'b0);
+      waited = 0;
+      while (member_command_count[m] == first && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, row + 1)), 8, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        if (i != m) begin
+          issue(free_tag(), chunk_on(i, 4, data_row(i, 4, 10 + i)), 8, 1'b0);
+        end
+      end
+
+      // three reads and the write's two reads and two writes
+      waited = 0;
+      while ((host[write_tag].busy || member_command_count.sum() - first - 1 < others + 7) && waited < 6000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(!host[write_tag].busy, $sformatf("write beside busy member %0d did not finish", m));
+      check(member_command_count[m] == first + 1, $sformatf("member %0d got a command while busy", m));
+      check(member_command_count.sum() - first - 1 >= others + 7,
+            $sformatf("other members' commands did not go while member %0d was busy", m));
+      $display("Data FIS beside a busy member waited %0d clk cycles", data_wait_max);
+      if (!host[write_tag].busy) begin
+        check(data_wait_max >= 1472, "Data FIS did not wait for the D2H of a busy member with a command due");
+      end
+      d2h_hold[m] = 1'b0;
+      wait_idle(DIRECTED_LIMIT);
+      data_wait_watch = 1'b0;
+      check_rows(4, 0, 32 * 20);
+    end
+
+    // A D2H that comes while the drive port is disabled clears the member's BSY, so its
+    // next command goes as soon as the port is enabled again.
+    begin
+      int m;
+      int first;
+      int d2h_before;
+      int waited;
+      longint row;
+      m = 2;
+      drive_paused = 1'b1;
+      d2h_hold[m] = 1'b1;
+      first = member_command_count[m];
+      row = data_row(m, 4, 20);
+      issue(free_tag(), chunk_on(m, 4, row), 8, 1'b0);
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, row + 1)), 8, 1'b0);
+      waited = 0;
+      while (member_command_count[m] == first && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      repeat (300) @(negedge clk);
+      drive_enable = 1'b0;
+      d2h_before = d2h_disabled;
+      d2h_hold[m] = 1'b0;
+      waited = 0;
+      while (d2h_disabled == d2h_before && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(d2h_disabled > d2h_before, "no Register D2H handed over with the drive port disabled");
+      repeat (50) @(negedge clk);
+      drive_enable = 1'b1;
+      waited = 0;
+      while (member_command_count[m] < first + 2 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(member_command_count[m] == first + 2,
+            $sformatf("member %0d got no command after its Register D2H came with the drive port disabled", m));
+      drive_paused = 1'b0;
+      wait_idle(DIRECTED_LIMIT);
+    end
+
+    // A command frame with bad status never reached the drive, so the command goes again
+    // without a D2H, here twice.
+    begin
+      int resent;
+      int waited;
+      resent = resent_commands;
+      bad_command_frames = 2;
+      issue(free_tag(), chunk_on(0, 4, data_row(0, 4, 30)), 8, 1'b0);
+      waited = 0;
+      while (resent_commands < resent + 2 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(resent_commands == resent + 2, "command not sent again after bad status of its frame");
+      wait_idle(DIRECTED_LIMIT);
+    end
+
+    // After firmware's reset frame to a member with a read on the drive, the member gets
+    // no command until MEMBER_RESET_DONE, its signature notwithstanding. Then the held
+    // read goes and the one that the reset ended runs again.
+    reset_array(4);
+    begin
+      int m;
+      int first;
+      int waited;
+      int errors_before;
+      logic [6:0][31:0] dw;
+      m = 3;
+      errors_before = commands_err;
+      hold_member = m;
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, 4)), 8, 1'b0);
+      waited = 0;
+      while (drive_queue.size() == 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(drive_queue.size() != 0, $sformatf("read not accepted by member %0d", m));
+      fw_request();
+      fw_send(m, 40);
+      first = member_command_count[m];
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, 8)), 8, 1'b0);
+      repeat (1500) @(negedge clk);
+      dw = '0;
+      dw[0] = {8'h01, 8'h50, 4'h0, 4'(m), FIS_REG_D2H};
+      dw[1] = 32'h0000_0001;
+      dw[3] = 32'h0000_0001;
+      post_message(MSG_FIS, dw, 1'b1, 5'd0, drive_generation, member_generation[m], m);
+      repeat (1000) @(negedge clk);
+      check(member_command_count[m] == first, $sformatf("member %0d got a command before MEMBER_RESET_DONE", m));
+      hold_member = -1;
+      reset_done(m);
+      waited = 0;
+      while (member_command_count[m] == first && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(member_command_count[m] > first,
+            $sformatf("read held by the reset frame to member %0d did not go after MEMBER_RESET_DONE", m));
+      wait_idle(DIRECTED_LIMIT);
+      check(commands_err == errors_before, "read ended in error around a member reset frame");
+    end
+
+    // The same with a write whose data the member asked for just before the reset frame:
+    // its Data FIS is never sent, and the write is issued again after MEMBER_RESET_DONE.
+    begin
+      int m;
+      int first;
+      int waited;
+      int errors_before;
+      bit found;
+      member_cmd_t w;
+      logic [6:0][31:0] dw;
+      m = 3;
+      errors_before = commands_err;
+      hold_member = m;
+      issue(free_tag(), 192, 24, 1'b1);
+      found = 1'b0;
+      for (waited = 0; waited < 20000 && !found; waited++) begin
+        @(negedge clk);
+        foreach (drive_queue[i]) begin
+          if (!found && drive_queue[i].member == m && drive_queue[i].write) begin
+            w = drive_queue[i];
+            found = 1'b1;
+          end
+        end
+      end
+      check(found, "full-stripe write reached the member to be reset");
+
+      // the member asks for the write data while the reset frame waits for the lane
+      fw_request();
+      dw = '0;
+      dw[0] = {16'd0, 1'b1, 1'b0, 1'b0, 1'b0, 4'(m), FIS_DMA_SETUP};
+      dw[1] = 32'(w.tag);
+      dw[5] = 32'(w.count * 512);
+      post_message(MSG_FIS, dw, 1'b1, 5'd0, drive_generation, member_generation[m], m);
+      repeat (20) @(negedge clk);
+      fw_send(m, 40);
+      first = member_command_count[m];
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, 12)), 8, 1'b0);
+      repeat (1500) @(negedge clk);
+
+      // the signature clears BSY, and the member still waits for MEMBER_RESET_DONE
+      dw = '0;
+      dw[0] = {8'h01, 8'h50, 4'h0, 4'(m), FIS_REG_D2H};
+      dw[1] = 32'h0000_0001;
+      dw[3] = 32'h0000_0001;
+      post_message(MSG_FIS, dw, 1'b1, 5'd0, drive_generation, member_generation[m], m);
+      repeat (1000) @(negedge clk);
+      check(member_command_count[m] == first, $sformatf("member %0d got a command before MEMBER_RESET_DONE", m));
+      hold_member = -1;
+      reissue_member = m;
+      reissue_lba = w.lba;
+      reissue_seen = 1'b0;
+      @(negedge clk);
+      reset_done(m);
+      waited = 0;
+      while (!(reissue_seen && member_command_count[m] >= first + 2) && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(reissue_seen, $sformatf("write to member %0d not issued again after MEMBER_RESET_DONE", m));
+      check(member_command_count[m] >= first + 2,
+            $sformatf("commands held by the reset frame to member %0d did not go after MEMBER_RESET_DONE", m));
+      reissue_member = -1;
+      wait_idle(DIRECTED_LIMIT);
+      check(commands_err == errors_before, "command ended in error around a member reset frame");
+      read_back(0, 320);
+      wait_idle(DIRECTED_LIMIT);
+      check_rows(4, 0, 320);
+    end
+
+    // A frame picked just as the drive port is disabled goes back to its tag and is sent
+    // once the port is enabled again. The port closes 0 to 3 cycles after the pick, with
+    // the drive idle or waiting for write data, so that no answer is lost meanwhile.
+    reset_array(4);
+    begin
+      int caught;
+      int caught_data;
+      for (int round = 0; round < 10; round++) begin
+        bit write;
+        bit picked;
+        write = round[0];
+        issue(free_tag(), chunk_on(round % 4, 4, data_row(round % 4, 4, 40 + round)), 8, write);
+        picked = 1'b0;
+        for (int waited = 0; waited < 20000 && !picked; waited++) begin
+          @(negedge clk);
+          picked = drive_tx_req_coming && !drive_tx_req_valid
+                && (write ? data_waiting_member >= 0 : !drive_working);
+        end
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+        if (picked && !drive_tx_req_valid) begin
+          caught++;
+          caught_data += int'(write);
+        end
+        drive_enable = 1'b0;
+        repeat (300) @(negedge clk);
+        drive_enable = 1'b1;
+        wait_idle(30000, "a frame picked as the drive port was disabled was not sent after it was enabled");
+      end
+      $display("pauses that caught a picked frame before its request %0d, %0d of them in writes", caught, caught_data);
+      check(caught_data > 0 && caught > caught_data, "the pauses missed the picks of a read or of a write");
+      read_back(0, 640);
+      wait_idle(DIRECTED_LIMIT);
+      check_rows(4, 0, 640);
+    end
+
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);
     $display("data writes during parity jobs %0d", early_writes);
-    $display("firmware frames %0d, %0d behind a frame of the dispatcher", fw_frames, fw_frames_behind);
+    $display("firmware frames %0d, %0d behind a frame of the dispatcher; longest watched Data FIS wait %0d clk cycles",
+             fw_frames, fw_frames_behind, data_wait_max);
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

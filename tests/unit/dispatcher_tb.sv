@@ -1845,6 +1845,35 @@ module dispatcher_tb;
       check_rows(4, 0, 640);
     end
 
+    // MEMBER_RESET_DONE without a reset frame, written in the cycle in which the port takes
+    // a command to the member. The dispatcher keeps that command, as it reaches the drive
+    // after the reset, so the member's next command must wait for its D2H. The case fails
+    // on the present RTL and runs only with +member_reset_race.
+    if ($test$plusargs("member_reset_race")) begin
+      int m;
+      int first;
+      bit taken;
+      m = 0;
+      first = member_command_count[m];
+      d2h_hold[m] = 1'b1;
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, 60)), 8, 1'b0);
+      issue(free_tag(), chunk_on(m, 4, data_row(m, 4, 61)), 8, 1'b0);
+      taken = 1'b0;
+      for (int waited = 0; waited < 2000 && !taken; waited++) begin
+        @(negedge clk);
+        taken = drive_tx_req_valid && drive_tx_req_ready && drive_tx_req_dw[0][7:0] == FIS_REG_H2D
+             && int'(drive_tx_req_dw[0][11:8]) == m;
+      end
+      check(taken, $sformatf("no command to member %0d", m));
+      drive_member_reset(m);
+      reset_done(m);
+      repeat (1000) @(negedge clk);
+      $display("member reset in the cycle of a command: %0d commands to member %0d before its D2H",
+               member_command_count[m] - first, m);
+      d2h_hold[m] = 1'b0;
+      wait_idle(DIRECTED_LIMIT);
+    end
+
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);

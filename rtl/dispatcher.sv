@@ -1931,9 +1931,6 @@ module dispatcher
             tx_data <= tx_pick_data;
             tx_member_q <= tx_pick_member;
             tx_state <= TX_FETCH;
-            if (tx_pick_data) begin
-              tx_data_member <= tx_pick_member;
-            end
           end
         end
 
@@ -1950,6 +1947,7 @@ module dispatcher
             if (tx_send) begin
               drive_tx_req_valid <= 1'b1;
               if (tx_data) begin
+                tx_data_member <= tx_member_q;
                 // write data slots follow the Data FIS in order
                 tx_slots_busy <= 1'b1;
                 tx_slots_col <= tx_low;
@@ -1978,8 +1976,11 @@ module dispatcher
         tx_busy <= 1'b0;
       end
 
+      // The turn and the counts move when a frame is handed to the port, so a frame
+      // that goes back to its tag at a pause changes none of them.
+
       // BSY waits between two Data FISes
-      if ((tx_take && tx_pick_data) || !data_due) begin
+      if ((tx_send && tx_data) || !data_due) begin
         bsy_wait_count <= '0;
       end else if (bsy_hold && (tag_need == '0) && (tx_state == TX_IDLE) && !tx_busy && !tx_slots_busy
                    && drive_open && !drive_fw_busy) begin
@@ -1989,8 +1990,8 @@ module dispatcher
       // commands between two Data FISes
       if (!data_due) begin
         tx_command_run <= '0;
-      end else if (tx_take) begin
-        tx_command_run <= tx_pick_data ? 4'd0 : tx_command_run + 4'd1;
+      end else if (tx_send) begin
+        tx_command_run <= tx_data ? 4'd0 : tx_command_run + 4'd1;
       end
 
       if (tx_slots_busy && dtx_ready) begin
@@ -2368,9 +2369,13 @@ module dispatcher
   // the SATA BSY rule. The D2H is seen while the port is disabled too. A command frame that
   // the companion reports bad did not reach the member.
   logic [MAX_MEMBERS-1:0] d2h_seen;
+  logic [MAX_MEMBERS-1:0] member_taken;   // command taken by the port in the last cycle
 
+  // A command that the port took in the last cycle reaches the member after a reset that
+  // MEMBER_RESET_DONE reports now, so it stays outstanding and the member stays busy.
   always_comb begin
     for (int m = 0; m < MAX_MEMBERS; m++) begin
+      member_taken[m] = tx_taken && !tx_last_data && (tx_out_member == 3'(m));
       d2h_seen[m] = rx_take && (rxq_kind == MSG_FIS) && rxq_good && (rx_type == FIS_REG_D2H)
                  && (rx_member == 4'(m));
     end
@@ -2385,7 +2390,7 @@ module dispatcher
       for (int m = 0; m < MAX_MEMBERS; m++) begin
         if (tx_accept && !tx_out_data && (tx_out_member == 3'(m))) begin
           member_bsy[m] <= 1'b1;
-        end else if (d2h_seen[m] || (reset_valid && reset_mask[m])
+        end else if (d2h_seen[m] || (reset_valid && reset_mask[m] && !member_taken[m])
                      || (drive_tx_done_valid && !drive_tx_done_good && !tx_last_data
                          && (tx_out_member == 3'(m)))) begin
           member_bsy[m] <= 1'b0;

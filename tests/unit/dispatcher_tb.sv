@@ -1847,9 +1847,8 @@ module dispatcher_tb;
 
     // MEMBER_RESET_DONE without a reset frame, written in the cycle in which the port takes
     // a command to the member. The dispatcher keeps that command, as it reaches the drive
-    // after the reset, so the member's next command must wait for its D2H. The case fails
-    // on the present RTL and runs only with +member_reset_race.
-    if ($test$plusargs("member_reset_race")) begin
+    // after the reset, so the member's next command must wait for its D2H.
+    begin
       int m;
       int first;
       bit taken;

@@ -444,7 +444,10 @@ A frame is committed at its pick and is sent unless its command ends, or
 its member is marked failed, before the dispatcher hands it to the port. A
 frame that would be handed over while the drive port is disabled goes back
 to its tag (``T_NEED`` or ``T_DATA_DUE``), so the port never holds a
-request across a pause. The dispatcher picks nothing while a firmware frame
+request across a pause. A frame already handed over goes out even when
+``drive_enable`` clears in that cycle. The Data FIS turn, the run of
+commands and the BSY wait count move at the hand-over, so a frame that
+goes back changes none of them. The dispatcher picks nothing while a firmware frame
 waits on the drive port (``drive_fw_busy``), and the port's transmit
 builder starts a waiting firmware frame only once no picked frame is on
 its way (``drive_tx_req_coming``). A frame picked before firmware's reset

@@ -168,7 +168,12 @@ set lclk_feeds {
 set lclk_wide_feeders {south_1 south_2 south_3 north_1 north_2 north_3 north_4}
 set lclk_port_group 6                         ;# port registers on one branch buffer
 set lclk_branch_reach_um 120.0                ;# half-perimeter of a lane branch buffer's sinks
-set lclk_port_lead_ns 0.30                    ;# a port lane may lead or lag the mean of all lclk registers by this much
+# A delay buffer ahead of a transmit lane costs its outputs the same time at
+# the package pins. In run 28 the drive lanes' delay raised the mean, both
+# transmit lanes then led it by just over 0.30 ns and took 0.144 ns each,
+# which left host_tx_data[6] at -0.011 ns. Sign-off's aim for the port
+# registers is 0.5 ns from that mean.
+set lclk_port_lead_ns 0.40                    ;# a port lane may lead or lag the mean of all lclk registers by this much
 set lclk_lanes_match_ns 0.08                  ;# the two ports' lane logic may differ by this much in mean arrival
 set lclk_balance_most 12                      ;# delay buffers ahead of one feeder
 set lclk_delay_buffer sg13g2_buf_2

@@ -57,13 +57,17 @@ if {"design" in $eco_repairs} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
-# RAMPS INTO THE MACRO PIN DRIVERS
+# MACRO INPUT SLEWS
 # A macro input's slew also follows the ramp into the cell that drives it,
 # which the repair of the pin's net leaves alone. In run 27 a NAND2 at its
-# largest size took a 1.21 ns ramp and left A_DIN[3] of bank 1 at 0.611 ns
-# against sign-off's 0.595. Where a macro input is still within the slew
-# margin of its limit, the cells that feed its driver are sized up until the
-# ramp into the driver is no slower than the macro inputs' limit.
+# largest size took a 1.21 ns ramp from a buf_1 and left A_DIN[3] of bank 1
+# at 0.611 ns against sign-off's 0.595. In run 29 the ramps came from
+# AOI22 cells, which have no larger size, over 0.15 pF (A_DIN[35] of bank 6
+# at 0.774 ns). Where a macro input is still within the slew margin of its
+# limit, the cells that feed its driver are sized up until the ramp into the
+# driver is no slower than the macro inputs' limit. A ramp that no size
+# cures gets a buffer beside the driver, and a pin still near its limit
+# gets one beside the pin.
 proc stronger_master {master} {
   if {![regexp {^(.*_)(\d+)$} $master - family size]} {
     return ""
@@ -83,11 +87,19 @@ proc stronger_master {master} {
   return ""
 }
 
+proc buffer_before {pin x y name} {
+  global macro_slew_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $macro_slew_buffer -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+}
+
 set macro_input_slew 0.6
+set macro_slew_buffer sg13g2_buf_4
 if {"design" in $eco_repairs} {
-  set ramp_limit $macro_input_slew
   set near_limit [expr {$macro_input_slew * (1.0 - $eco_slew_margin / 100.0)}]
   set sized 0
+  set buffered 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [list $bank_master $context_master]} continue
     foreach iterm [$inst getITerms] {
@@ -97,22 +109,31 @@ if {"design" in $eco_repairs} {
       if {![llength $pin] || [get_property $pin slew_max] <= $near_limit} continue
       set driver [net_driver $net]
       if {$driver eq "NULL"} continue
-      foreach input [[$driver getInst] getITerms] {
+      set driver_inst [$driver getInst]
+      foreach input [$driver_inst getITerms] {
         set feed [$input getNet]
         if {![$input isInputSignal] || $feed eq "NULL" || [$feed getSigType] ne "SIGNAL"} continue
         set feeder [net_driver $feed]
-        if {$feeder eq "NULL" || [[$feeder getInst] isDoNotTouch]} continue
-        set ramp_pin [get_pins "[[$driver getInst] getName]/[[$input getMTerm] getName]"]
-        while {[get_property $ramp_pin slew_max] > $ramp_limit} {
+        if {$feeder eq "NULL"} continue
+        set ramp_pin [get_pins "[$driver_inst getName]/[[$input getMTerm] getName]"]
+        while {[get_property $ramp_pin slew_max] > $macro_input_slew && ![[$feeder getInst] isDoNotTouch]} {
           set master [stronger_master [[[$feeder getInst] getMaster] getName]]
           if {$master eq ""} break
           replace_cell [get_cells [[$feeder getInst] getName]] $master
           incr sized
         }
+        if {[get_property $ramp_pin slew_max] > $macro_input_slew} {
+          buffer_before $ramp_pin {*}[$driver_inst getLocation] macro_ramp
+          incr buffered
+        }
+      }
+      if {[get_property $pin slew_max] > $near_limit} {
+        buffer_before $pin {*}[lrange [$iterm getAvgXY] 1 2] macro_pin
+        incr buffered
       }
     }
   }
-  puts "ECO: $sized cells ahead of macro pin drivers sized up"
+  puts "ECO: $sized cells ahead of macro pin drivers sized up, $buffered buffers added"
 }
 if {"setup" in $eco_repairs} {
   repair_timing -setup -setup_margin $eco_setup_margin

@@ -2366,9 +2366,13 @@ module dispatcher
 
   // MEMBER BSY
   // A member takes its next command only after the Register D2H that accepted the last one,
-  // the SATA BSY rule. The D2H is seen while the port is disabled too. A command frame that
-  // the companion reports bad did not reach the member.
+  // the SATA BSY rule. The D2H is seen while the port is disabled too. A DMA Setup or Set
+  // Device Bits FIS that names that command shows that the member took it, so it clears BSY
+  // as well, which keeps a D2H that arrived bad from holding the member for good. Frames
+  // about other commands can have left the member before the command reached it. A command
+  // frame that the companion reports bad did not reach the member.
   logic [MAX_MEMBERS-1:0] d2h_seen;
+  logic [3:0]             bsy_tag [MAX_MEMBERS];   // drive tag of the command that set BSY
   logic [MAX_MEMBERS-1:0] member_taken;   // command taken by the port in the last cycle
 
   // A command that the port took in the last cycle reaches the member after a reset that
@@ -2376,8 +2380,24 @@ module dispatcher
   always_comb begin
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_taken[m] = tx_taken && !tx_last_data && (tx_out_member == 3'(m));
-      d2h_seen[m] = rx_take && (rxq_kind == MSG_FIS) && rxq_good && (rx_type == FIS_REG_D2H)
-                 && (rx_member == 4'(m));
+      d2h_seen[m] = rx_take && (rxq_kind == MSG_FIS) && rxq_good && (rx_member == 4'(m))
+                 && ((rx_type == FIS_REG_D2H)
+                     || (rx_fis && (rx_type == FIS_DMA_SETUP) && (rxq_tags[3:0] == bsy_tag[m]))
+                     || (rx_fis && (rx_type == FIS_SET_DEVICE_BITS) && rxq_tags[bsy_tag[m]]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        bsy_tag[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < MAX_MEMBERS; m++) begin
+        if (tx_accept && !tx_out_data && (tx_out_member == 3'(m))) begin
+          bsy_tag[m] <= tx_out_tag;
+        end
+      end
     end
   end
 

@@ -373,3 +373,75 @@ task automatic test_member_reset_write_data();
   u_host.issue(3, 1'b0, read_lba, 2);
   wait_idle(300, "member reset write data read back");
 endtask
+
+// A REGISTER D2H LOST ON THE LANE
+// Four members, timeout off. The host reads member 2's chunks of four rows and writes two
+// sectors of its chunk in a fifth, all at once. Member 2's second Register D2H goes out with a
+// bad status word, so the chip drops it, and the member goes on with its DMA Setup, data and
+// Set Device Bits as usual. Its DMA Setup must clear BSY in the chip, and no command may reach
+// member 2 before that frame's status word. Every host tag must end within 600 us.
+task automatic test_member_bsy_lost_d2h();
+  string what;
+  longint rows[$];
+  longint write_lba;
+  longint errors_before;
+  longint start;
+  longint setup_done;
+  longint next_start;
+  int lost;
+  int next_tag;
+  bit ended;
+  what = "member bsy lost d2h";
+  power_on(4, '0, 0);
+  u_board.clear_log();
+  errors_before = bsy_errors(2);
+
+  // member 2 holds data in rows 200, 202, 203 and 204, parity in 201 and 205
+  for (longint row = 200; rows.size() < 5; row++)
+    if (index_on(4, row, 2) >= 0)
+      rows.push_back(row);
+  write_lba = host_lba(4, rows[4], index_on(4, rows[4], 2), 3);
+
+  u_drives.lost_accept[2] = 2;
+  start = u_board.cycle;
+  for (int i = 0; i < 4; i++)
+    u_host.issue(i, 1'b0, host_lba(4, rows[i], index_on(4, rows[i], 2), 0), 8);
+  u_host.issue(4, 1'b1, write_lba, 2);
+
+  member_case_tags(32'h1F, 600, ended);
+  lost = u_drives.lost_tag[2];
+  if (!ended)
+    member_case_stop($sformatf("%s: host tags %05h still open 600 us after they were issued, member 2's Register D2H for drive tag %0d went out bad",
+                               what, member_case_open(32'h1F), lost));
+  if (lost < 0)
+    member_case_stop($sformatf("%s: member 2 sent no Register D2H with bad status", what));
+  $display("bench: %s: host tags ended %0d lclk cycles after they were issued", what, u_board.cycle - start);
+
+  // the first command to member 2 after the lost one
+  next_tag = -1;
+  for (int t = 0; t < MEMBER_TAGS; t++)
+    if (u_drives.command_start[2][t] > u_drives.command_start[2][lost]
+        && (next_tag < 0 || u_drives.command_start[2][t] < u_drives.command_start[2][next_tag]))
+      next_tag = t;
+  setup_done = u_drives.u_lane.finished(u_drives.setup_frame[2][lost]);
+  if (next_tag < 0)
+    fail($sformatf("%s: no command reached member 2 after drive tag %0d", what, lost));
+  else begin
+    next_start = u_drives.command_start[2][next_tag];
+    $display("bench: %s: drive tag %0d at lclk cycle %0d, its DMA Setup ended at %0d, drive tag %0d at %0d",
+             what, lost, u_drives.command_start[2][lost], setup_done, next_tag, next_start);
+    if (setup_done < 0 || next_start <= setup_done)
+      fail($sformatf("%s: command on drive tag %0d reached member 2 at lclk cycle %0d, before the DMA Setup for drive tag %0d, whose Register D2H was lost, had arrived (at %0d)",
+                     what, next_tag, next_start, lost, setup_done));
+  end
+  if (bsy_errors(2) != errors_before)
+    fail($sformatf("%s: %0d command FISes reached member 2 while its BSY was set", what,
+                   bsy_errors(2) - errors_before));
+
+  // read back
+  u_host.issue(5, 1'b0, write_lba, 2);
+  wait_idle(300, what);
+  check_failed(what);
+  check_quiet_queue(what);
+  u_board.check_rows();
+endtask

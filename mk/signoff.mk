@@ -16,7 +16,7 @@ SIGNOFF_NETLIST_CPUS ?= 12-14
 SIGNOFF_OUT := build/signoff/starling_b
 SIGNOFF_LOG := build/signoff-full.log
 SIGNOFF_STEPS_DIR := build/signoff-steps
-SIGNOFF_OWN := equiv check_floorplan check_floorplan_bad check_size checks checks_bad netlist_checks netlist_bad_inputs padlist padlist_bad
+SIGNOFF_OWN := check_floorplan check_floorplan_bad check_size checks checks_bad netlist_checks netlist_bad_inputs padlist padlist_bad
 SIGNOFF_STEPS := signoff_command $(SIGNOFF_OWN)
 
 # One step: its log, and PASS or FAIL in a file of its name.

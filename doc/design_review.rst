@@ -593,3 +593,63 @@ at 8 rows against a 32-cycle slot wait and 3-cycle grant; the transmit
 FIFO's 13 cycles at 4 rows and 100 MB/s each way with HOLD acting on the
 serial side only; the seven header DWORDs; the drive slot queues at 8 rows,
 their flushes on a port reset and their ready table.
+
+Members' BSY review
+-------------------
+
+The members' BSY changed the drive port's pick rules, the order of
+firmware and chip frames and the Data FIS bound. A reviewer who had no
+part in the change read the requirements, the interface specification
+(Drive port, Ordering, Throughput and forwarding latency), the design
+specification's pick rules, the integration notes (Start-up, Member
+errors) and the RTL behind them at 11c1f23, and worked through lost and
+late Register D2H FISes, same-cycle events, firmware frames that are not
+reset frames, pauses with a frame picked, requested or on the lane, two
+members resetting at once, a member failing while busy, and the Data FIS
+bound. The reviewer ran no simulation or flow. The last column gives what
+was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A member's Register D2H that arrives with bad status is not passed on, so the member stays busy. Its command completes by its Set Device Bits FIS, the member's next commands stay in ``T_NEED``, which has no age, and their rows never end, with nothing in ``MEMBER_EVENTS``. While that command waits, every due Data FIS waits 640 ``lclk`` between two Data FISes
+     - serious
+     - BSY also clears at the member's DMA Setup or Set Device Bits FIS that names the command which set it (6b51642). Frames about other commands do not clear it, because they can have left the member before the command reached it
+     - Extra bench run ``member_bsy_lost_d2h``
+   * - M2
+     - Firmware's own command to a member (an unsupported SET FEATURES while ``drive_enable`` is set) does not set BSY, so the chip can send a queued command during it, and its Register D2H clears BSY for the chip's own command
+     - moderate
+     - The interface specification now lets firmware send such commands only while ``drive_enable`` is clear or the member is failed
+     - Fixed in the text
+   * - M3
+     - ``MEMBER_RESET_DONE`` is to be written after the member's signature, which does not reach the mailbox while ``drive_enable`` is set, so firmware waits out a reset time that is not given. A drive slower than that loses the reissued write, which then times out again and fails the member
+     - moderate
+     - None in this layout: passing the signature to the mailbox while the reset frame is open is an RTL change. Listed as open in the README
+     - Open, no run
+   * - M4
+     - The forwarding latency rule gives a due write Data FIS its turn at a free lane, and the BSY wait idles the lane with a Data FIS ready
+     - moderate
+     - The turn rule names the BSY wait
+     - Fixed in the text
+   * - M5
+     - The integration notes' four-member read row and its note predate the change, the pick rules speak of picks where the turn now moves at the hand-over, and a firmware frame can no longer lengthen the window after a DMA Setup
+     - minor
+     - Row and note from run 30, wording and window fixed
+     - Fixed in the text
+
+The reviewer found these sound: the Data FIS bound (8,615 + 45 (``S`` +
+``T``) with ``T`` at most 100, plus five stretches of 640, 16,315 + 45
+``S``, 39 timeout units at ``S`` = 20), the BSY wait count and its reset at
+a Data FIS hand-over, the same-cycle events of a Register D2H with a drive
+port reset, ``MEMBER_RESET_DONE``, a bad command status or a pause, the
+reset frame detection, the order of firmware and chip frames with no
+starvation or deadlock, a pause with a frame picked or handed over, write
+data after a reset frame, two members resetting at once, a failed member's
+BSY through the datapath reset, and the integration notes' rates.

@@ -523,7 +523,8 @@ therefore runs one row after another, and a lane idles while the next
 row's member commands run. The requirement of 100 MB/s each way is not met
 (Open items below). The rates below are a lane's words over the cycles in
 which it could move one, from the testbench in sign-off's simulator on the
-RTL of run 24 (the stream run, and the extra bench's ``stream_rows`` run).
+RTL of run 30 (the stream run, and the extra bench's ``stream_rows`` run in
+sign-off's mutants check).
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +562,7 @@ RTL of run 24 (the stream run, and the extra bench's ``stream_rows`` run).
      - 4
      - 0.0
      - 99.3
-     - 33.1
+     - 66.5
      - 0.0
      - ``stream_rows``
    * - Whole-row reads
@@ -575,10 +576,10 @@ RTL of run 24 (the stream run, and the extra bench's ``stream_rows`` run).
 A system designer can count on about 42 MB/s of host write data at four
 and five members, 49 MB/s of host read data at five members and close to
 100 MB/s of host read data at four members, where two rows of reads are in
-flight. The four-member read row understates the drive receive lane,
-because two of the second row's member reads arrive before the window
-opens, and the five-member read figure comes from one row, measured from
-its command to its end.
+flight. The five-member read figure comes from one row, measured from its
+command to its end. The members' BSY moved the four-member row's second
+reads inside the window, so its drive receive figure reads 66.5 where run
+24 read 33.1, and the other figures are those of run 24.
 
 Power
 -----

@@ -205,22 +205,24 @@ waits for its write data, so the port multiplier must switch FIS by FIS.
 The chip keeps each member's BSY as a SATA host does behind a port
 multiplier with FIS-based switching. It sends a member a command FIS only
 after the member's Register D2H for its previous command, and it takes that
-Register D2H also while ``drive_enable`` is clear. A command frame whose
-status from the companion is bad has not reached the member and goes again.
+Register D2H also while ``drive_enable`` is clear. A DMA Setup or Set
+Device Bits FIS from the member that names that command also shows that
+the member took it, so a Register D2H that arrives bad does not hold the
+member. A command frame whose status from the companion is bad has not
+reached the member and goes again.
 From firmware's reset frame to a member (below) the chip sends that member
 no command FIS until firmware writes the member to ``MEMBER_RESET_DONE``,
 which firmware does after the member's signature, and no Data FIS of a write
 whose DMA Setup the member sent before the reset frame. A member that never
-sends its Register D2H gets no further command until it is reset, and its
-command times out. Other members' commands and data go on meanwhile.
+sends its Register D2H, nor names that command otherwise, gets no further
+command until it is reset, and its command times out. Other members' commands and data go on meanwhile.
 
 A member that has sent a DMA Setup for a write normally receives its Data
 FIS before any new command FIS, also while the chip waits for its DMA
 Activate. The chip may still start a command FIS to
 that member up to 32 ``lclk`` cycles after the DMA Setup's frame has ended,
 counted from its status word to the command's first word, because it had
-already chosen that frame. A firmware frame sent in between extends this
-by its own length and status. A member must accept such a command FIS and
+already chosen that frame. A member must accept such a command FIS and
 queue it, and the testbench's drive model does the same.
 
 A member command ends in one of three ways:
@@ -398,7 +400,7 @@ resource, the outcome is as follows.
    * - Member command FISes and write Data FISes on the drive transmit lane
      - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. While a Data FIS is due and a command waits only for its member's Register D2H, the Data FIS waits for that Register D2H, at most 1,472 ``clk`` cycles (640 ``lclk``) in all between two Data FISes. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 16,315 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
    * - Firmware transmit and chip transmit on one port
-     - They alternate at frame boundaries. On the drive port a firmware frame goes after the frame that the chip has already chosen, and the chip chooses no frame while a firmware frame waits. A firmware frame can go between a member's DMA Setup and its Data FIS, so firmware sends to a member only while it has no command outstanding, or after a timeout or an NCQ error of that member.
+     - They alternate at frame boundaries. On the drive port a firmware frame goes after the frame that the chip has already chosen, and the chip chooses no frame while a firmware frame waits. A firmware frame can go between a member's DMA Setup and its Data FIS. The chip does not count firmware's own commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT) in the member's BSY, so firmware sends a member such a command only while ``drive_enable`` is clear or the member is failed. Reset frames need no such care.
    * - Link ports, SPI window and XOR engine on one buffer bank
      - Host port writes, drive port writes, host port reads, drive port reads, SPI window, XOR engine, in that order. Link accesses wait only for other link accesses, a few cycles at most, which the port FIFOs cover (the receive FIFO about 56 ``clk`` cycles of waiting, the transmit FIFO about 13).
    * - SPI window and row operations on one slot
@@ -692,11 +694,13 @@ XOR work, 8 sectors at most.
 
 On the drive transmit lane the turn follows the Ordering row for that lane.
 A command FIS to a member with a write Data FIS due has its turn only once
-that Data FIS has started. Any other command FIS has its turn at a free
+that Data FIS has started, and a command FIS to a member whose BSY is set
+only once that BSY is clear. Any other command FIS has its turn at a free
 lane, unless a Data FIS is due and 8 command FISes have gone since the
 last Data FIS, counting only those sent while a Data FIS was due. A write
-Data FIS has its turn at a free lane when no command FIS may go ahead of it
-and no other member's Data FIS is ahead of it in the rotation. It is in
+Data FIS has its turn at a free lane when no command FIS may go ahead of it,
+no other member's Data FIS is ahead of it in the rotation and the BSY wait
+of the Ordering row is over. The lane idles during that wait by design. It is in
 any case due within the bound given in the Ordering row.
 
 * A host read phase needs every member read of the row ended with good

@@ -417,8 +417,11 @@ member gets no command FIS in between. A pick follows these rules, in this order
 * A member whose BSY is set gets no command FIS (``member_bsy``). The bit is
   set when the port takes a command FIS to the member and cleared by the
   member's Register D2H, which the receive router passes to the dispatcher
-  also while ``drive_enable`` is clear, by a bad status of that command
-  frame, by ``MEMBER_RESET_DONE`` for the member and by a drive port reset.
+  also while ``drive_enable`` is clear, by the member's DMA Setup or Set
+  Device Bits FIS that names the command (``bsy_tag``), by a bad status of
+  that command frame, by ``MEMBER_RESET_DONE`` for the member and by a
+  drive port reset. Frames about the member's other commands leave it set,
+  because they can have left the member before the command reached it.
 * From firmware's reset frame to a member until ``MEMBER_RESET_DONE`` for it
   (``member_reset_seen``) the member gets no command FIS, and a write Data
   FIS of a tag that was on the drive at the reset frame is never picked.
@@ -431,12 +434,14 @@ member gets no command FIS in between. A pick follows these rules, in this order
   (``COMMAND_RUN``), the next pick is a Data FIS.
 * While the only commands that wait are held by their members' BSY, a due
   Data FIS waits for a Register D2H, at most 1,472 ``clk`` cycles
-  (``BSY_WAIT``, 640 ``lclk``) in all between two Data FIS picks. A
+  (``BSY_WAIT``, 640 ``lclk``) in all between two Data FISes handed to the
+  port. A
   member's Register D2H can queue on the receive lane behind another
   member's read Data FIS, and without the wait a member with several
   commands would end each run of commands after its first.
 * Among due Data FISes, the member next above the member of the last Data
-  FIS picked goes first, wrapping from the highest member to member 0.
+  FIS handed to the port goes first, wrapping from the highest member to
+  member 0.
   Among command FISes the lowest tag index (member x 12 + drive tag) goes
   first.
 
@@ -456,8 +461,9 @@ frame therefore never follows it on the lane. A command FIS picked before its me
 runs a DMA Setup reached the tags at most 5 ``lclk`` cycles after its status
 word, and a command FIS started on the lane 9 to 10 cycles after its pick
 (a Data FIS 13 to 17), so such a command FIS started at most 15 cycles
-after the DMA Setup. The interface specification allows 32 cycles, plus any
-firmware frame sent in between.
+after the DMA Setup. The interface specification allows 32 cycles. No
+firmware frame can go between the pick and the command, because a waiting
+firmware frame lets a picked frame go first.
 
 A due Data FIS waits at most for the frame on the lane, for one Data FIS of
 each other member and for 8 command FISes ahead of each of these and of its

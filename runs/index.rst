@@ -302,6 +302,66 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean; LVS 25 of 25
      - 61,638 / 83,853
      - 53.9%
+   * - :doc:`r27_member_bsy` (run 27)
+     - ba9472d, clean clone on a flow-only build
+     - members' BSY, ``make signoff`` stopped after DRC; electrical failed (A_DIN[3] of bank 1 0.6114 ns against 0.5952)
+     - +0.156 (flow, ``lclk``)
+     - 0
+     - +0.088 (flow)
+     - 34,643 tracks over capacity on 14,928 gcell edges; routed clean
+     - 0 router; deck clean; LVS not run
+     - 61,836 / not counted
+     - 53.7% (placement)
+   * - :doc:`r27_member_bsy` (run 28)
+     - ab16cb5, clean clone
+     - the RTL of 74d8e4e and the ECO's ramp step, ``make signoff`` stopped; own link timing failed (host_tx_data[6] -0.011 ns at the package pins)
+     - +0.004 (flow, ``lclk``); sign-off slack passed
+     - 0
+     - +0.085 (flow)
+     - 41,722 tracks over capacity on 16,458 gcell edges; routed clean
+     - 0 router; DRC and LVS not run
+     - 61,972 / 85,581
+     - 54.2%
+   * - :doc:`r27_member_bsy` (run 29)
+     - c4d6f21, clean clone
+     - port lanes may lead the ``lclk`` mean by 0.40 ns, ``make signoff`` stopped; electrical failed (A_DIN[35] of bank 6 0.7741 ns)
+     - +0.159 (flow, ``lclk``)
+     - 0
+     - +0.085 (flow)
+     - 43,617 tracks over capacity on 17,866 gcell edges; routed clean
+     - 0 router; DRC and LVS not run
+     - 61,972 / not counted
+     - 53.7% (placement)
+   * - :doc:`r27_member_bsy` (run 30)
+     - ffe8810, clean clone on the ECO rounds of ffe8810 over run 29's routed database
+     - buffers for macro input ramps, ``make signoff``; SIGNOFF FAIL on the RTL comparison alone (12 unpaired ``used_banks`` registers each side)
+     - +0.191 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - as run 29 (same global route)
+     - 0 router; deck clean; LVS 25 of 25
+     - 61,940 / 85,974
+     - 54.2%
+   * - :doc:`r27_member_bsy` (run 31)
+     - 11c1f23, clean clone on run 30's build
+     - the RTL comparison as a tool item, ``make signoff``; stopped, the disk filled, then the review's M1 changed the RTL
+     - as run 30
+     - 0
+     - as run 30
+     - as run 29
+     - not run
+     - 61,940 / 85,974
+     - 54.2%
+   * - :doc:`r27_member_bsy` (run 32)
+     - 6b51642, clean clone
+     - BSY also cleared by a DMA Setup or SDB naming the command, ``make signoff`` from synthesis; SIGNOFF OPEN
+     - +0.176 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 35,643 tracks over capacity on 16,003 gcell edges; routed clean
+     - 0 router; deck clean; LVS 25 of 25
+     - 62,560 / 85,423
+     - 54.2%
 
 RTL freeze
 ----------

@@ -9,11 +9,11 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 26](doc/layout_routed.png)
+![Floorplan view of run 32](doc/layout_routed.png)
 
-*Run 26 (clean `make signoff` of c2f1178, revision B with the mends of
-the defects at the pins, on its 2,487 um core): the pad ring, the twelve
-banks in two columns about the spine, the two context SRAMs at the north
+*Run 32 (clean `make signoff` of 6b51642, revision B with the mends of
+the defects at the pins and the members' BSY, on its 2,487 um core): the
+pad ring, the twelve banks in two columns about the spine, the two context SRAMs at the north
 edge, each port's `lclk` logic in its region beside its transmit pads, and
 the placement density of the standard cells, with wires and the power mesh
 left out.*
@@ -23,15 +23,23 @@ left out.*
 **Revision B is not signed off.** `HEAD` builds revision B, the coming
 release 2.0: release 1.1's function, register interface, pins, clocks,
 modes and macros with less logic, on a smaller die (design specification,
-section Revision B), with the mends of ten defects that were seen at its
-pins. Its configuration is `signoff/starling_b.toml`, and its open items
+section Revision B), with the mends of eleven defects that were seen at
+its pins. Its configuration is `signoff/starling_b.toml`, and its open items
 stand in `tb/pending`.
 
-Revision B's RTL froze at b857d68. Ten defects seen at the chip's pins
+Revision B's RTL froze at b857d68. Eleven defects seen at the chip's pins
 with legal input changed it afterwards, each mended at its cause and each
 with a run that fails on the RTL before its mend and passes on the mended
-one (extra bench README, section Runs of the defects at the pins; the unit
-bench README for the link port's case):
+one (extra bench README, sections Runs of the defects at the pins and BSY
+of the members; the unit bench README for the link port's case):
+
+* The drive port keeps each member's BSY. A member gets its next command
+  FIS only after the Register D2H that accepted its last one, and from
+  firmware's reset frame to it until `MEMBER_RESET_DONE` it gets no
+  command FIS and no Data FIS of a write that it asked for before that
+  frame. A DMA Setup or Set Device Bits FIS that names the command also
+  clears the member's BSY, so a Register D2H that arrives bad does not
+  hold it.
 
 * A write phase now clears auto-activate in its DMA Setup and gets a DMA
   Activate FIS before each Data FIS, and a member's write data waits for
@@ -51,19 +59,21 @@ bench README for the link port's case):
 * A Data FIS after a frame of odd length is judged on its own.
 * A reissued write that times out again fails its member.
 
-Run 26 is `make signoff` in a clean clone of c2f1178, whose build took run
-25's up to the routed database, where the inputs are the same (record
-`runs/r25_reset_frames_and_pause.rst`). It built the mended RTL to GDS with
-seal ring and fill on revision B's frozen core of 2,487 um, and sign-off
-ended **SIGNOFF OPEN** with 26 checks passed and nothing
-failed outside the open items: DRC, LVS 25 of 25, the RTL comparison,
-equivalence, the bench on both netlists, the crossings, slack in every
-mode and corner (setup +0.159 ns, hold +0.071 ns), electrical, clocks
-(`lclk` port skew 0.304 ns), the grid and the drop. Every own step
-passed, the bad inputs included. Run 25, the same layout before the ECO's
-shift-mode round repaired hold to 0.03 ns, failed hold in shift mode at the
-fast corner by 0.019 ns on five endpoints of the SPI slave, and passed
-everything else but the open items, the RTL comparison included.
+Run 32 is `make signoff` in a clean clone of 6b51642, from synthesis
+(record `runs/r27_member_bsy.rst`). It built the RTL with the members' BSY
+to GDS with seal ring and fill on revision B's frozen core of 2,487 um, and
+sign-off ended **SIGNOFF OPEN** with 26 checks passed and nothing failed
+outside the open items: DRC, LVS 25 of 25, the RTL comparison,
+equivalence, the bench on both netlists, the crossings, slack in every mode
+and corner (setup +0.176 ns, hold +0.084 ns), electrical, clocks (`lclk`
+port skew 0.306 ns), the grid and the drop. Every own step passed, the bad
+inputs included. Runs 27 to 31 led there. Runs 27 and 29 failed sign-off's
+electrical check on the slew of bank inputs, and run 28 the own link timing
+check at the package pins after the clock tree delayed the transmit lanes;
+each was mended in the flow. Run 30 failed only the RTL comparison, which
+left 12 registers of each side without a partner on that RTL and passes on
+run 32's, and run 31 was stopped when the disk filled. The extra bench run
+`member_bsy_lost_d2h` was added after run 32 and changes the bench only.
 
 Open in `tb/pending`:
 
@@ -73,20 +83,36 @@ Open in `tb/pending`:
   whole-row writes run one row after another. The sustained rates that a
   system designer can count on are in the integration notes, section
   Throughput.
-* The goals on synthesized cells (61,638) and on cell area
-  (1.430 mm2), against 60,000 and 1.30 mm2.
-* Mutants: 25 of 30 of the whole draw (at least 85%). The
-  control draw passes at 18 of 20 in run 26, and at 19 of 20 in `make bench`
-  with the extra bench run `split_read_frames`, which catches the one new
-  survivor. The whole draw's survivors change nothing at the
+* The goals on synthesized cells (62,560) and on cell area
+  (1.451 mm2), against 60,000 and 1.30 mm2.
+* Mutants: 25 of 30 of the whole draw (at least 85%). The control draw
+  passes at 19 of 20. The whole draw's survivors change nothing at the
   chip's pins under any traffic that the interface allows (extra bench
   README), and the proof of mutant 2 gives no verdict within its limit.
 
 Also open, without a bar that fails:
 
-* A command that the chip sends to a member between firmware's reset frame
-  and the end of the member's reset can be lost by the drive, and it then
-  ends by the member timeout (interface specification, section Drive port).
+* After firmware's reset frame to a member the chip sends it nothing until
+  `MEMBER_RESET_DONE`, so firmware writes that register after every member
+  reset, at start-up too (integration notes, sections Start-up and Member
+  errors).
+* A due write Data FIS waits up to 640 `lclk` cycles between two Data FISes
+  for a busy member's Register D2H, so the Data FIS bound is 16,315 + 45 `S`
+  `lclk` cycles and the smallest safe member timeout at `S` = 20 is 39
+  units, where it was 32 (interface specification, section Drive port).
+  A member's commands wait for its Register D2H. The design bench's
+  workload run takes 6% more cycles in the team simulator (54,986 against
+  51,788) and 4% fewer in sign-off's (49,707 against 51,738).
+* A member whose Register D2H arrives bad and that then sends nothing
+  naming that command gets no further command until it is reset, and that
+  command times out.
+* While `drive_enable` is set a member's signature does not reach the
+  mailbox, so firmware writes `MEMBER_RESET_DONE` after the drive's reset
+  time. A drive slower than that loses the command that follows, and a
+  reissued write then fails the member (design review, members' BSY review, M3).
+* The chip does not count firmware's own commands to a member in its BSY,
+  so firmware sends them only while `drive_enable` is clear or the member
+  is failed (interface specification, section Ordering).
 * The chip sees a member's reset only in the frames of the drive mailbox.
   After a reset outside it, such as switching the drive's power,
   `MEMBER_RESET_DONE` ends every command of the member, so firmware resets
@@ -101,33 +127,34 @@ Also open, without a bar that fails:
   specification's 4 `lclk` cycles, with only the synchronizer's margin.
 * The defect runs have known limits, listed in the extra bench README.
 
-A clean clone of 85e1252 passed CI (`make bench ci-flow units`, 3 of 3
-steps, the bench step open on the mutants' whole draw alone, the control
-draw at 19 of 20) in 17 minutes on seven cores with an empty `HOME`. It
-adds to run 26's commit the extra bench run `split_read_frames` and
-documents only.
+A clean clone of 5fd6a4a passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants' whole draw alone) in 20 minutes
+on seven cores with an empty `HOME`, beside the last checks of run 32 on
+cores of their own. It adds to run 32's commit the extra bench run
+`member_bsy_lost_d2h`, and the commits after it change only documents,
+the run record, the open items and the own steps of `make signoff`.
 
-Revision B in run 26, against the limits of revision B and the
+Revision B in run 32, against the limits of revision B and the
 requirements (sign-off's figures unless the row names an own check):
 
-| Target | Specification | Measured (run 26) | State |
+| Target | Specification | Measured (run 32) | State |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.159 ns, every mode and corner | met |
-| Hold | met in every mode and corner | +0.071 ns (shift mode, fast corner) | met |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.150 ns (`host_tx_data[8]`) | met |
-| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.304 ns; own check from the pad cell 1.048 to 1.335 ns | met |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.176 ns, every mode and corner | met |
+| Hold | met in every mode and corner | +0.084 ns (shift mode, fast corner) | met |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.129 ns (`host_tx_data[6]`) | met |
+| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.306 ns; own check from the pad cell 1.058 to 1.358 ns | met |
 | Link throughput | each port 100 MB/s each way (`link_mbps` at least 100, the busiest lane's sustained rate) | 73.8 in the stream run (drive transmit; host transmit 56.5, drive receive 37.0, host receive 35.9); whole-row writes 42 to 44 MB/s of host data | missed |
-| Synthesized cells | at most 60,000 | 61,638 | missed |
-| Standard-cell area | at most 1.30 mm2 | 1.430 mm2 | missed |
+| Synthesized cells | at most 60,000 | 62,560 | missed |
+| Standard-cell area | at most 1.30 mm2 | 1.451 mm2 | missed |
 | Die | at most 10.30 mm2 | 10.29 mm2 (core 2,487 um, die 3,208 um square) | met |
-| Power, workload energy | 80.3 mW, 33.4 uJ | 56.96 mW, 23.64 uJ | met |
-| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.38%, VSS 1.44%; wires at 125 C 1.86%, 1.94% | met |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 35.9% of that bar (TopMetal1) | met |
+| Power, workload energy | 80.3 mW, 33.4 uJ | 58.24 mW, 23.14 uJ | met |
+| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.32%, VSS 1.30%; wires at 125 C 1.79%, 1.75% | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 36.2% of that bar (TopMetal1) | met |
 | Trunk widths | clk and lclk trunks at twice minimum width (own check) | every piece at 0.40 um or more on the route and the final database | met |
-| Testbench | 12 runs pass, guide 40 s | 12 of 12, 44.5 s in sign-off with other runs on the machine (run 24: 33.3 s); extra bench 28 of 28 | runs met, time over the guide in this run |
-| Coverage | as the limits ask | lines 97.7%, branches 95.4% | met |
-| Mutants | 85% and 70% caught | 25 of 30 (83.3%), 18 of 20 (19 of 20 with `split_read_frames`, added after the run) | whole draw missed |
-| RTL to netlist | sign-off's rtl check | PASS, 10 of 39,285 compare points by 20,000 random cycles | met |
+| Testbench | 12 runs pass, guide 40 s | 12 of 12, 47.9 s in sign-off (run 30: 39.5 s); extra bench 32 of 32, 33 of 33 with `member_bsy_lost_d2h` in CI | runs met, time over the guide in this run |
+| Coverage | as the limits ask | lines 97.9%, branches 95.6% (design bench alone 97.2%, 94.7%) | met |
+| Mutants | 85% and 70% caught | 25 of 30 (83.3%), 19 of 20 (95.0%) | whole draw missed |
+| RTL to netlist | sign-off's rtl check | PASS, 9 of 39,390 compare points by 20,000 random cycles (run 30 failed it, see the record) | met |
 | DRC, LVS | clean | clean, LVS 25 of 25, router 0 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed | not signed off |
 
@@ -140,7 +167,7 @@ Revision B took three attempts at its area goals before its RTL was frozen:
 | Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
 
 Power and the workload's energy met their goals from the first attempt
-(run 26: 57.0 mW against 80.3, 23.6 uJ against 33.4). The
+(run 32: 58.2 mW against 80.3, 23.1 uJ against 33.4). The
 die now meets its goal. Synthesized cells and the cell area stay missed:
 every register left holds state that the function needs, 0.168 mm2 is
 their scan conversion and about 0.22 mm2 is what the flow adds (design

@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring on the two top metals takes its supply from the pad ring's rails,
-# which the five VDD and five VSS pads feed. The mesh crosses the core on the
+# which the five VDD and five VSS pads feed. Its two 10 um rings run side by
+# side all round the core, so they stand 5 um apart, the least that the
+# kit's recommended rule TM2.bR allows beside a line over 5 um wide. The mesh crosses the core on the
 # same metals, and Metal1 rails along the rows drop to the cells.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $core_ring_width_um \

@@ -61,7 +61,7 @@ set mouth_depth_um 80.0                        ;# into a street from the spine, 
 
 # POWER GRID
 set core_ring_width_um 10.0
-set core_ring_spacing_um 2.0
+set core_ring_spacing_um 5.0                   ;# the kit's TM2.bR: 5 um beside a TopMetal2 line over 5 um wide, run over 50 um
 set core_ring_offset_um 4.0
 set mesh_width_um 6.0
 set mesh_pitch_um 100.0

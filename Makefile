@@ -154,17 +154,20 @@ check_floorplan: $(BUILD)/5_1_global_place.odb $(STAMPS)/check
 
 # Each bad input must fail the item that it breaks: a bank turned away from
 # its street, two pads swapped, settings with a core short of the outline,
-# and settings with a wider ring than the die was drawn with.
+# settings with a wider ring than the die was drawn with, and a TopMetal2
+# line of the ring's width 2 um beside a ring segment.
 FLOORPLAN_BAD := build/floorplan_bad
 check_floorplan_bad: $(BUILD)/5_1_global_place.odb
 	@mkdir -p $(FLOORPLAN_BAD)
 	sed -f tests/cases/floorplan_flipped_bank.sed $(BUILD)/5_1_global_place.def > $(FLOORPLAN_BAD)/flipped_bank.def
 	awk -f tests/cases/floorplan_small_outline.awk flow/settings.tcl > $(FLOORPLAN_BAD)/small_outline.tcl
 	awk -f tests/cases/floorplan_wide_ring.awk flow/settings.tcl > $(FLOORPLAN_BAD)/wide_ring.tcl
+	awk -f tests/cases/floorplan_close_ring.awk $(BUILD)/5_1_global_place.def > $(FLOORPLAN_BAD)/close_ring.def
 	@for case in "flipped_bank orientation --def $(FLOORPLAN_BAD)/flipped_bank.def --settings flow/settings.tcl --pads flow/pads.csv" \
 	  "swapped_pads pads --def $(BUILD)/5_1_global_place.def --settings flow/settings.tcl --pads tests/cases/floorplan_swapped_pads.csv" \
 	  "small_outline outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/small_outline.tcl --pads flow/pads.csv" \
-	  "wide_ring outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/wide_ring.tcl --pads flow/pads.csv"; do \
+	  "wide_ring outline --def $(BUILD)/5_1_global_place.def --settings $(FLOORPLAN_BAD)/wide_ring.tcl --pads flow/pads.csv" \
+	  "close_ring wide_space --def $(FLOORPLAN_BAD)/close_ring.def --settings flow/settings.tcl --pads flow/pads.csv"; do \
 	  set -- $$case; name=$$1; item=$$2; shift 2; \
 	  if python3 scripts/check_floorplan.py "$$@" --limits $(LIMITS) > $(FLOORPLAN_BAD)/$$name.log 2>&1; then \
 	    echo "FAIL  floorplan check passed the bad input $$name"; exit 1; fi; \

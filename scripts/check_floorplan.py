@@ -12,6 +12,9 @@ import sys
 import tomllib
 
 DEF_ORIENT = {"R0": "N", "MX": "FS"}
+# The kit's TM2.bR in um: space beside a line over this width, where the
+# two run side by side for more than this length.
+TM2_WIDE_RULE = (5.0, 5.0, 50.0)
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -75,7 +78,8 @@ def unescape(name):
 
 def read_def(path):
     tokens = open(path).read().split()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "tracks": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "tracks": set(),
+              "special": {}, "unread_wires": []}
     at = 0
     section = None
     while at < len(tokens):
@@ -126,6 +130,8 @@ def read_def(path):
                         pins.append((unescape(record[index + 1]), unescape(record[index + 2])))
                     index += 4
                 design["nets"].setdefault(unescape(record[0]), []).extend(pins)
+                if section == "SPECIALNETS":
+                    special_wires(design, unescape(record[0]), record[index:])
             elif section == "BLOCKAGES" and record[0] == "PLACEMENT" and not {"PARTIAL", "SOFT"} & set(record):
                 # Partial and soft blockages steer global placement only.
                 rect = record[record.index("RECT") + 1:]
@@ -134,6 +140,89 @@ def read_def(path):
         else:
             at += 1
     return design
+
+
+def special_wires(design, net, record):
+    """The rectangles of a special net's paths, in DEF units, by layer. A
+    path in a form that this reader does not take is kept as unread."""
+    at = 0
+    while at < len(record):
+        if record[at] not in ("ROUTED", "FIXED", "COVER", "NEW"):
+            at += 1
+            continue
+        layer, width = record[at + 1], record[at + 2]
+        at += 3
+        if record[at:at + 2] == ["+", "SHAPE"]:
+            at += 3
+        points = []
+        unread = not width.isdigit()
+        while at < len(record) and record[at] not in ("ROUTED", "FIXED", "COVER", "NEW", "+"):
+            if record[at] == "(":
+                close = record.index(")", at)
+                coords = record[at + 1:close]
+                if len(coords) != 2:
+                    unread = True
+                else:
+                    previous = points[-1] if points else (None, None)
+                    point = [previous[axis] if value == "*" else float(value) for axis, value in enumerate(coords)]
+                    unread |= None in point
+                    points.append(tuple(point))
+                at = close + 1
+            elif record[at] in ("RECT", "POLYGON", "MASK", "VIRTUAL"):
+                unread = True
+                at += 1
+            else:
+                at += 1  # a via at the last point
+        if unread:
+            design["unread_wires"].append(f"{net} on {layer}")
+            continue
+        half = int(width) / 2
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            if x0 == x1:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            elif y0 == y1:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                design["unread_wires"].append(f"{net} on {layer} (a slanted path)")
+                continue
+            design["special"].setdefault(layer, []).append((net, rect))
+
+
+def close_beside_wide(rects, dbu, space, wide, run):
+    """Pairs of separate shapes on one layer closer than space where one is
+    wider than wide and they run side by side for more than run (all in um):
+    the kit's wide-metal spacing rule. Shapes that touch count as one."""
+    boxes = [[value / dbu for value in rect] for _, rect in rects]
+    group = list(range(len(boxes)))
+
+    def root(index):
+        while group[index] != index:
+            group[index] = group[group[index]]
+            index = group[index]
+        return index
+
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                group[root(first)] = root(second)
+    found = []
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            if root(first) == root(second):
+                continue
+            a, b = boxes[first], boxes[second]
+            if max(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1])) <= wide:
+                continue
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            # the middle of the gap between the two
+            middle = ((max(a[0], b[0]) + min(a[2], b[2])) / 2, (max(a[1], b[1]) + min(a[3], b[3])) / 2)
+            if overlap_y > run and overlap_x < 0 and -overlap_x < space:
+                found.append((rects[first][0], rects[second][0], -overlap_x, overlap_y, middle))
+            elif overlap_x > run and overlap_y < 0 and -overlap_y < space:
+                found.append((rects[first][0], rects[second][0], -overlap_y, overlap_x, middle))
+    return found
 
 
 # SIZES
@@ -526,6 +615,20 @@ def main():
         if missing:
             faults.append(f"no tracks on {', '.join(missing)}")
     checks.item(not faults, "layers", "; ".join(faults) or f"signals on {settings['signal_layers']}, within Metal2 to {top_layer}, with tracks")
+
+    # SUPPLY WIRES ON TOPMETAL2
+    # The kit's recommended rule TM2.bR: 5 um beside a TopMetal2 line wider
+    # than 5 um where the two run side by side for more than 50 um. The core
+    # ring's two rings and the pad joins are such lines.
+    wires = design["special"].get("TopMetal2", [])
+    close = close_beside_wide(wires, dbu, *TM2_WIDE_RULE)
+    faults = [f"{first} and {second} {gap:.2f} um apart over {length:.1f} um at ({x:.2f}, {y:.2f})"
+              for first, second, gap, length, (x, y) in close]
+    faults += [f"unread path of {wire}" for wire in design["unread_wires"]]
+    if not wires:
+        faults.append("no supply wire on TopMetal2")
+    checks.item(not faults, "wide_space", "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+                or f"{len(wires)} supply wires on TopMetal2 keep {TM2_WIDE_RULE[0]} um beside those over {TM2_WIDE_RULE[1]} um wide")
 
     print(f"{checks.failed} of the floorplan checks failed" if checks.failed else "floorplan checks passed")
     return 1 if checks.failed else 0

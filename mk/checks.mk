@@ -21,7 +21,7 @@ CHECK_TECH_LEF := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CHECK_CELL_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_KIT)/sg13g2_io/lef/sg13g2_io.lef
 CHECK_TRUNK_ARGS = --tech-lef $(CHECK_TECH_LEF) $(addprefix --cell-lef ,$(CHECK_CELL_LEFS)) --clock clk:spacing --clock lclk
 
-CHECK_NAMES := lclk trunks em ir em_hot ir_hot utilization link_timing
+CHECK_NAMES := lclk trunks em ir em_hot ir_hot utilization link_timing top_metal_space
 .PHONY: checks checks_bad check_trunks_route $(addprefix check_,$(CHECK_NAMES)) $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
 checks: $(addprefix check_,$(CHECK_NAMES)) check_trunks_route
 checks_bad: $(addsuffix _bad,$(addprefix check_,$(CHECK_NAMES)))
@@ -167,6 +167,21 @@ $(CHECK_DIR)/bad/utilization.odb: $(CHECK_DB) scripts/checks/bad_utilization.tcl
 
 check_utilization_bad: $(CHECK_DIR)/bad/utilization.odb
 	$(call check_expect_failure,utilization,CHECK_DB=$< $(CHECK_PNR) scripts/checks/utilization.tcl,$(CHECK_DIR)/bad/utilization.log)
+
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# On the merged GDS, whose pad cells and macros bring TopMetal2 of their own.
+CHECK_GDS ?= build/flow/final/starling.gds
+CHECK_KLAYOUT_PY = $(CHECK_PIN) $(PYTHON_EXE)
+check_top_metal_space:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_KLAYOUT_PY) scripts/checks/top_metal_space.py --gds $(CHECK_GDS) --top $(TOP) 2>&1 | tee $(CHECK_DIR)/top_metal_space.log
+
+$(CHECK_DIR)/bad/top_metal.gds: $(CHECK_GDS) scripts/checks/bad_top_metal.py
+	@mkdir -p $(@D)
+	$(CHECK_KLAYOUT_PY) scripts/checks/bad_top_metal.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --top $(TOP) --out $@
+
+check_top_metal_space_bad: $(CHECK_DIR)/bad/top_metal.gds
+	$(call check_expect_failure,top_metal_space,$(CHECK_KLAYOUT_PY) scripts/checks/top_metal_space.py --gds $< --top $(TOP),$(CHECK_DIR)/bad/top_metal_space.log)
 
 # LINK-PORT TIMING
 # The data sheet's figures at the package pins, written to CHECK_LINK_TABLE

@@ -1299,7 +1299,12 @@ Power
 -----
 
 Five VDD and five VSS pads feed a core ring on TopMetal1 and TopMetal2 in
-the 80 um between the I/O cells and the core. A mesh of TopMetal1 (vertical)
+the 40 um between the I/O cells and the core. Its VSS ring stands 4 um from
+the core and its VDD ring outside it, both 10 um wide and 5 um apart: the
+kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line wider than
+5 um where the two run side by side for more than 50 um, as the two rings
+do all round the core. The floorplan check holds every supply wire on
+TopMetal2 to that rule (item ``wide_space``). A mesh of TopMetal1 (vertical)
 and TopMetal2 (horizontal) stripes covers the core. Over every SRAM,
 horizontal Metal5 stripes cross the macro's Metal4 supply stripes
 (``VDD``, ``VDDARRAY``, ``VSS``) and join the mesh above. The standard-cell

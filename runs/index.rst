@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its runs on the
 layouts of run 17 (``starling``, release 1.0), run 18 (``starling_eco1``,
-release 1.1) and run 26 (``starling_b``, revision B with the mends of the defects at the pins). Timing is at the slow corner
+release 1.1) and run 33 (``starling_b``, revision B with the mends of the defects at the pins). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -362,6 +362,16 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 0 router; deck clean; LVS 25 of 25
      - 62,560 / 85,423
      - 54.2%
+   * - :doc:`r33_ring_spacing` (run 33)
+     - 48ad6d2, clean clone on a flow-only build
+     - core rings 5 um apart for the kit's TM2.bR, ``make signoff`` from synthesis; SIGNOFF OPEN
+     - +0.062 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 37,580 tracks over capacity on 16,179 gcell edges; routed clean
+     - 0 router; deck clean; TopMetal2 beside wide lines clean (own checks); LVS 25 of 25
+     - 62,560 / 85,325
+     - 54.1%
 
 RTL freeze
 ----------

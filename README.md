@@ -9,9 +9,9 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 32](doc/layout_routed.png)
+![Floorplan view of run 33](doc/layout_routed.png)
 
-*Run 32 (clean `make signoff` of 6b51642, revision B with the mends of
+*Run 33 (clean `make signoff` of 48ad6d2, revision B with the mends of
 the defects at the pins and the members' BSY, on its 2,487 um core): the
 pad ring, the twelve banks in two columns about the spine, the two context SRAMs at the north
 edge, each port's `lclk` logic in its region beside its transmit pads, and
@@ -59,15 +59,28 @@ of the members; the unit bench README for the link port's case):
 * A Data FIS after a frame of odd length is judged on its own.
 * A reissued write that times out again fails its member.
 
-Run 32 is `make signoff` in a clean clone of 6b51642, from synthesis
-(record `runs/r27_member_bsy.rst`). It built the RTL with the members' BSY
-to GDS with seal ring and fill on revision B's frozen core of 2,487 um, and
-sign-off ended **SIGNOFF OPEN** with 26 checks passed and nothing failed
-outside the open items: DRC, LVS 25 of 25, the RTL comparison,
-equivalence, the bench on both netlists, the crossings, slack in every mode
-and corner (setup +0.176 ns, hold +0.084 ns), electrical, clocks (`lclk`
-port skew 0.306 ns), the grid and the drop. Every own step passed, the bad
-inputs included. Runs 27 to 31 led there. Runs 27 and 29 failed sign-off's
+The core's VDD and VSS rings on TopMetal2 stand 5 um apart, the space
+that the kit's recommended rule TM2.bR asks beside a line over 5 um wide
+over a run of more than 50 um. Up to b545f0b (run 32) they stood 2 um
+apart, which broke the rule at the middle of the south and north sides
+although sign-off's DRC passed the layout. The floorplan check (item
+`wide_space`, in CI) and the layout check `check_top_metal_space` (on the
+merged GDS) now hold the rule, and both failed at those two places on the
+layout built again from b545f0b (record `runs/r33_ring_spacing.rst`).
+
+Run 33 is `make signoff` in a clean clone of 48ad6d2, from synthesis
+(record `runs/r33_ring_spacing.rst`). It built the RTL with the members'
+BSY to GDS with seal ring and fill on revision B's frozen core of 2,487 um,
+and sign-off ended **SIGNOFF OPEN** with 27 checks passed and nothing
+failed outside the open items: the lock, DRC, LVS 25 of 25, the RTL
+comparison, equivalence, the bench on both netlists, the crossings, slack in
+every mode and corner (setup +0.062 ns, hold +0.081 ns), electrical, clocks
+(`lclk` port skew 0.192 ns), the grid and the drop. Every own step passed,
+the bad inputs included, at 48ad6d2 and again on the same build at
+7c1a7c2 with `check_top_metal_space`. The ring moved every stage, and setup
+came out 0.114 ns thinner than in run 32 on a stripe-buffer path whose last
+XOR drives a long wire; it meets the bar. Runs 27 to 32 led there (record
+`runs/r27_member_bsy.rst`). Runs 27 and 29 failed sign-off's
 electrical check on the slew of bank inputs, and run 28 the own link timing
 check at the package pins after the clock tree delayed the transmit lanes;
 each was mended in the flow. Run 30 failed only the RTL comparison, which
@@ -84,7 +97,7 @@ Open in `tb/pending`:
   system designer can count on are in the integration notes, section
   Throughput.
 * The goals on synthesized cells (62,560) and on cell area
-  (1.451 mm2), against 60,000 and 1.30 mm2.
+  (1.447 mm2), against 60,000 and 1.30 mm2.
 * Mutants: 25 of 30 of the whole draw (at least 85%). The control draw
   passes at 19 of 20. The whole draw's survivors change nothing at the
   chip's pins under any traffic that the interface allows (extra bench
@@ -127,36 +140,37 @@ Also open, without a bar that fails:
   specification's 4 `lclk` cycles, with only the synchronizer's margin.
 * The defect runs have known limits, listed in the extra bench README.
 
-A clean clone of 5fd6a4a passed CI (`make bench ci-flow units`, 3 of 3
-steps, the bench step open on the mutants' whole draw alone) in 20 minutes
-on seven cores with an empty `HOME`, beside the last checks of run 32 on
-cores of their own. It adds to run 32's commit the extra bench run
-`member_bsy_lost_d2h`, and the commits after it change only documents,
-the run record, the open items and the own steps of `make signoff`.
+A clean clone of 7c1a7c2 passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants' whole draw alone) in 31 minutes
+on seven cores with an empty `HOME`, beside the last checks of run 33 on
+cores of their own (20 minutes for 5fd6a4a on an idle machine). The
+commits after it change only documents, the run record and the open
+items.
 
-Revision B in run 32, against the limits of revision B and the
+Revision B in run 33, against the limits of revision B and the
 requirements (sign-off's figures unless the row names an own check):
 
-| Target | Specification | Measured (run 32) | State |
+| Target | Specification | Measured (run 33) | State |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.176 ns, every mode and corner | met |
-| Hold | met in every mode and corner | +0.084 ns (shift mode, fast corner) | met |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.129 ns (`host_tx_data[6]`) | met |
-| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.306 ns; own check from the pad cell 1.058 to 1.358 ns | met |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.062 ns, every mode and corner | met |
+| Hold | met in every mode and corner | +0.081 ns (functional and BIST modes, fast corner) | met |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.134 ns (`host_tx_data[6]`) | met |
+| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.192 ns; own check from the pad cell 1.059 to 1.343 ns | met |
 | Link throughput | each port 100 MB/s each way (`link_mbps` at least 100, the busiest lane's sustained rate) | 73.8 in the stream run (drive transmit; host transmit 56.5, drive receive 37.0, host receive 35.9); whole-row writes 42 to 44 MB/s of host data | missed |
 | Synthesized cells | at most 60,000 | 62,560 | missed |
-| Standard-cell area | at most 1.30 mm2 | 1.451 mm2 | missed |
+| Standard-cell area | at most 1.30 mm2 | 1.447 mm2 | missed |
 | Die | at most 10.30 mm2 | 10.29 mm2 (core 2,487 um, die 3,208 um square) | met |
-| Power, workload energy | 80.3 mW, 33.4 uJ | 58.24 mW, 23.14 uJ | met |
-| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.32%, VSS 1.30%; wires at 125 C 1.79%, 1.75% | met |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 36.2% of that bar (TopMetal1) | met |
+| Power, workload energy | 80.3 mW, 33.4 uJ | 58.56 mW, 23.27 uJ | met |
+| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.37%, VSS 1.27%; wires at 125 C 1.85%, 1.70% | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 36.1% of that bar (TopMetal1) | met |
 | Trunk widths | clk and lclk trunks at twice minimum width (own check) | every piece at 0.40 um or more on the route and the final database | met |
-| Testbench | 12 runs pass, guide 40 s | 12 of 12, 47.9 s in sign-off (run 30: 39.5 s); extra bench 32 of 32, 33 of 33 with `member_bsy_lost_d2h` in CI | runs met, time over the guide in this run |
+| Testbench | 12 runs pass, guide 40 s | 12 of 12, 75 s in sign-off with other jobs on the machine (run 32: 47.9 s, run 30: 39.5 s); extra bench 33 of 33 at 5fd6a4a (RTL and bench unchanged since) | runs met, time over the guide in this run |
 | Coverage | as the limits ask | lines 97.9%, branches 95.6% (design bench alone 97.2%, 94.7%) | met |
 | Mutants | 85% and 70% caught | 25 of 30 (83.3%), 19 of 20 (95.0%) | whole draw missed |
 | RTL to netlist | sign-off's rtl check | PASS, 9 of 39,390 compare points by 20,000 random cycles (run 30 failed it, see the record) | met |
 | DRC, LVS | clean | clean, LVS 25 of 25, router 0 | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed | not signed off |
+| TopMetal2 beside wide lines | the kit's TM2.bR: 5 um beside a line over 5 um wide over a run of more than 50 um (own checks; sign-off's DRC does not report it on this die) | no place in the placed DEF's supply wires (`wide_space`) or the merged GDS (`check_top_metal_space`); run 32 had two | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed | not signed off |
 
 Revision B took three attempts at its area goals before its RTL was frozen:
 
@@ -167,7 +181,7 @@ Revision B took three attempts at its area goals before its RTL was frozen:
 | Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
 
 Power and the workload's energy met their goals from the first attempt
-(run 32: 58.2 mW against 80.3, 23.1 uJ against 33.4). The
+(run 33: 58.6 mW against 80.3, 23.3 uJ against 33.4). The
 die now meets its goal. Synthesized cells and the cell area stay missed:
 every register left holds state that the function needs, 0.168 mm2 is
 their scan conversion and about 0.22 mm2 is what the flow adds (design
@@ -280,12 +294,14 @@ The test command, which `.ci/run` calls on a clean checkout, one target after an
 - `make ci-flow` runs synthesis, floorplan, power grid, scan, global
   placement, the equivalence proof of that netlist against the RTL, the
   sign-off command's early run on the placed DEF, and the floorplan check
-  with its bad inputs.
+  with its bad inputs. The floorplan check also holds every supply wire on
+  TopMetal2 to the kit's recommended rule TM2.bR (item `wide_space`).
 - `make` runs the whole layout to the final database and views, and
   `make gds` merges the GDS with seal ring and fill.
 - `make checks` and `make netlist_checks` run the project's own layout and
   netlist checks on the final layout, and `make checks_bad` and
-  `make netlist_bad_inputs` run each of them on its bad input.
+  `make netlist_bad_inputs` run each of them on its bad input. Among the
+  layout checks, `check_top_metal_space` holds the merged GDS to TM2.bR.
 - `make handoff` writes the hand-off views and `make padlist` the pad list.
 - `make signoff` builds everything from the committed files to GDS, runs
   the whole sign-off command with `--record` beside every own check, and

@@ -1708,6 +1708,7 @@ module dispatcher
   logic            tx_accept;
   logic            tx_taken;         // the port took a frame in the last cycle
   logic            drive_open;
+  logic            tx_held;          // picked tag still in the state that its pick gave it
   logic            tx_still;
   logic [2:0]      tx_low;
   logic [2:0]      tx_high;
@@ -1731,14 +1732,9 @@ module dispatcher
   logic [MAX_MEMBERS-1:0] member_bsy;     // BSY of the member, command sent and not yet accepted
   logic [MAX_MEMBERS-1:0] member_reset_seen;  // reset frame sent, MEMBER_RESET_DONE due
   logic            tx_send;
-  logic            tx_revert;        // picked frame given back, the drive port was disabled
+  logic            tx_revert;        // picked frame given back: port disabled or member failed
 
   localparam int COMMAND_RUN = 8;
-  localparam int BSY_WAIT = 1472;    // clk cycles between two Data FISes, 640 lclk
-
-  logic [TAGS-1:0] tag_bsy_wait;     // command held only by its member's BSY
-  logic            bsy_hold;
-  logic [10:0]     bsy_wait_count;
 
   assign drive_open = drive_enable && !drive_reset;
 
@@ -1768,30 +1764,23 @@ module dispatcher
       member_waits[m] = member_await[m] && member_data_due[m];
     end
     // A transfer that the member opened before firmware's reset frame to it is over at the
-    // drive, so its Data FIS stays due until MEMBER_RESET_DONE ends the write.
+    // drive, so its Data FIS stays due until MEMBER_RESET_DONE ends the write. A failed
+    // member is never written.
     for (int t = 0; t < TAGS; t++) begin
-      tag_data_due[t] = tag_data_open[t] && !member_waits[t / MEMBER_TAGS] && !tag_before_reset[t];
+      tag_data_due[t] = tag_data_open[t] && !member_waits[t / MEMBER_TAGS] && !tag_before_reset[t]
+                     && !failed_live[t / MEMBER_TAGS];
     end
     for (int m = 0; m < MAX_MEMBERS; m++) begin
       member_data_ready[m] = (tag_data_due[m*MEMBER_TAGS +: MEMBER_TAGS] != '0);
       data_above[m] = member_data_ready[m] && (3'(m) > tx_data_member);
     end
     data_due = (tag_data_due != '0);
+    // A command whose member's BSY is set cannot go, so it does not hold a due Data FIS.
     for (int t = 0; t < TAGS; t++) begin
-      logic waiting;
-      waiting = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
-             && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS]
-             && !member_reset_seen[t / MEMBER_TAGS];
-      tag_need[t] = waiting && !member_bsy[t / MEMBER_TAGS];
-      tag_bsy_wait[t] = waiting && member_bsy[t / MEMBER_TAGS];
+      tag_need[t] = (tag_state[t] == T_NEED) && !failed_live[t / MEMBER_TAGS]
+                 && (3'(t / MEMBER_TAGS) < members) && !member_data_due[t / MEMBER_TAGS]
+                 && !member_reset_seen[t / MEMBER_TAGS] && !member_bsy[t / MEMBER_TAGS];
     end
-
-    // Within a run of commands a due Data FIS waits for the Register D2H of a member that has
-    // a command waiting, because the Data FIS would hold that command for 41 us. The waits
-    // between two Data FISes add up to at most BSY_WAIT cycles, which bounds what they add
-    // to the wait of a due Data FIS.
-    bsy_hold = (tag_bsy_wait != '0) && (tx_command_run < 4'(COMMAND_RUN))
-            && (bsy_wait_count != 11'(BSY_WAIT));
 
     // The searches run side by side and meet in one select, which keeps the loop from
     // the tag states through the pick within the clock. Write data goes to the lowest
@@ -1822,7 +1811,7 @@ module dispatcher
     if ((tag_need != '0) && (!data_due || (tx_command_run < 4'(COMMAND_RUN)))) begin
       tx_pick_hot = command_hot;
       tx_pick_valid = 1'b1;
-    end else if (data_due && !bsy_hold) begin
+    end else if (data_due) begin
       tx_pick_hot = data_hot;
       tx_pick_data = 1'b1;
       tx_pick_valid = 1'b1;
@@ -1841,12 +1830,17 @@ module dispatcher
   assign tx_low = ctx_rdata[58:56];
   assign tx_high = ctx_rdata[61:59];
   assign tx_count = 4'(tx_high) - 4'(tx_low) + 4'd1;
-  assign tx_still = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0) && !failed_live[tx_member_q];
+  assign tx_held = (((tx_data ? tag_data_sent : tag_sent) & tx_tag_hot) != '0);
+  assign tx_still = tx_held && !failed_live[tx_member_q];
 
   // A frame is requested only while the port is open, so the port never holds a request
-  // across a pause. A frame picked just before the pause goes back to its tag.
+  // across a pause. A frame picked just before the pause, or before its member was marked
+  // failed, is not sent and goes back to its tag: a command to T_NEED, which ends it at
+  // once if the member has failed, and write data to T_DATA_DUE. So no tag counts a
+  // frame as sent that did not go out.
   assign tx_send = (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still && drive_open;
-  assign tx_revert = (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_still && !drive_open && !drive_reset;
+  assign tx_revert = (tx_state == TX_WAIT) && ctx_back[C_TX] && tx_held && !drive_reset
+                  && (!drive_open || failed_live[tx_member_q]);
 
   logic tx_frame_clk;
 
@@ -1913,7 +1907,6 @@ module dispatcher
       tx_slots_col <= '0;
       tx_data_member <= '0;
       tx_command_run <= '0;
-      bsy_wait_count <= '0;
     end else if (drive_reset) begin
       tx_state <= TX_IDLE;
       tx_taken <= 1'b0;
@@ -1921,7 +1914,6 @@ module dispatcher
       tx_busy <= 1'b0;
       tx_slots_busy <= 1'b0;
       tx_command_run <= '0;
-      bsy_wait_count <= '0;
     end else begin
       tx_taken <= 1'b0;
       case (tx_state)
@@ -1978,14 +1970,6 @@ module dispatcher
 
       // The turn and the counts move when a frame is handed to the port, so a frame
       // that goes back to its tag at a pause changes none of them.
-
-      // BSY waits between two Data FISes
-      if ((tx_send && tx_data) || !data_due) begin
-        bsy_wait_count <= '0;
-      end else if (bsy_hold && (tag_need == '0) && (tx_state == TX_IDLE) && !tx_busy && !tx_slots_busy
-                   && drive_open && !drive_fw_busy) begin
-        bsy_wait_count <= bsy_wait_count + 11'd1;
-      end
 
       // commands between two Data FISes
       if (!data_due) begin
@@ -3252,6 +3236,10 @@ module dispatcher
   assert property (@(posedge clk) disable iff (!rst_n)
     (tx_accept && !tx_out_data) |-> !member_bsy[tx_out_member] && !member_reset_seen[tx_out_member])
     else $error("command to a member whose BSY is set");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((tx_state == TX_WAIT) && ctx_back[C_TX] && tx_held && !drive_reset) |-> (tx_send || tx_revert))
+    else $error("picked frame neither sent nor given back to its tag");
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (tx_accept && tx_out_data) |-> !tag_before_reset[tx_last_tag])

@@ -422,7 +422,9 @@ releases the mailbox. After an error Register D2H firmware:
    Start-up step 4.
 2. Writes ``MEMBER_ABORT`` once for each drive tag that the member dropped.
    The member is already marked failed, so the chip plans those reads again
-   around it and ends those writes as degraded writes.
+   around it and ends those writes as degraded writes. The member's
+   commands that the chip had not yet sent it end at once in the same way
+   and need no abort.
 
 A member command that times out keeps its drive tag reserved. Firmware
 resets that member through the drive mailbox, by a soft reset (a Register

@@ -234,7 +234,8 @@ A member command ends in one of three ways:
 * failed, by an NCQ error of its member (a Set Device Bits or Register D2H
   FIS with ERR). The member is marked failed at once. After an error Set
   Device Bits FIS its other commands end at once. After an error Register
-  D2H they stay open until firmware aborts them,
+  D2H the member's commands that it has taken stay open until firmware
+  aborts them, and those not yet sent end at once,
 * aborted, by firmware through ``MEMBER_ABORT`` (after an NCQ error,
   firmware reads the drive's log and names each aborted tag), by a drive
   port reset (every outstanding member command), by ``MEMBER_RESET_DONE``,
@@ -246,8 +247,8 @@ The timeout also runs while the chip holds a write Data FIS that the member
 has asked for, which can take as long as the bound given under Ordering.
 Firmware must set the ``CONFIG`` timeout above that bound plus the longest
 time that a healthy member takes for a command, or healthy members can
-time out and be failed. At ``S`` = 20 the bound is 17,215 ``lclk`` cycles
-(344 us, 39 timeout units).
+time out and be failed. At ``S`` = 20 the bound is 14,015 ``lclk`` cycles
+(280 us, 32 timeout units).
 
 A read whose member failed reruns its row as a degraded read around that
 member. A bad read and an aborted read rerun in the same way, unless
@@ -398,7 +399,7 @@ resource, the outcome is as follows.
    * - ``MEMBER_ABORT`` and the completion of that member command in the same cycle
      - Order free; the command ends exactly once, either completed or aborted.
    * - Member command FISes and write Data FISes on the drive transmit lane
-     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. While a Data FIS is due and a command waits only for its member's Register D2H, the Data FIS waits for that Register D2H, at most 1,472 ``clk`` cycles (640 ``lclk``) in all between two Data FISes. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 16,315 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
+     - A member that has asked for write data gets no command FIS until its Data FIS has started, except within the window given under Drive port. Command FISes to other members go ahead of that Data FIS, at most 8 between two Data FISes while one is due. Due Data FISes take the members in turn, starting with the member above that of the last Data FIS and wrapping to member 0. After ``rst_n`` or a datapath reset the turn starts as if the last Data FIS had gone to member 0, and a drive port reset keeps the turn. A command to a member whose BSY is set does not go ahead of a due Data FIS. A Data FIS therefore starts after at most 4 other Data FISes and 41 command FISes, within 13,115 + 45 ``S`` ``lclk`` cycles of its DMA Setup's status word, where ``S`` is the companion's delay from a transmit frame's last word to the end of its status frame. Firmware frames come on top.
    * - Firmware transmit and chip transmit on one port
      - They alternate at frame boundaries. On the drive port a firmware frame goes after the frame that the chip has already chosen, and the chip chooses no frame while a firmware frame waits. A firmware frame can go between a member's DMA Setup and its Data FIS. The chip does not count firmware's own commands (IDENTIFY DEVICE, SET FEATURES, READ LOG EXT) in the member's BSY, so firmware sends a member such a command only while ``drive_enable`` is clear or the member is failed. Reset frames need no such care.
    * - Link ports, SPI window and XOR engine on one buffer bank
@@ -698,10 +699,10 @@ that Data FIS has started, and a command FIS to a member whose BSY is set
 only once that BSY is clear. Any other command FIS has its turn at a free
 lane, unless a Data FIS is due and 8 command FISes have gone since the
 last Data FIS, counting only those sent while a Data FIS was due. A write
-Data FIS has its turn at a free lane when no command FIS may go ahead of it,
-no other member's Data FIS is ahead of it in the rotation and the BSY wait
-of the Ordering row is over. The lane idles during that wait by design. It is in
-any case due within the bound given in the Ordering row.
+Data FIS has its turn at a free lane when no command FIS may go ahead of it
+and no other member's Data FIS is ahead of it in the rotation, also while
+another member's command waits for that member's BSY. It is in any case
+due within the bound given in the Ordering row.
 
 * A host read phase needs every member read of the row ended with good
   status, that is after the member's Set Device Bits FIS, because a member

@@ -431,14 +431,9 @@ member gets no command FIS in between. A pick follows these rules, in this order
 * A command FIS goes ahead of a write Data FIS, because a chunk's Data FIS
   holds the lane for 41 us and a read command held behind it leaves the
   receive lane idle. After 8 command FISes picked while a Data FIS was due
-  (``COMMAND_RUN``), the next pick is a Data FIS.
-* While the only commands that wait are held by their members' BSY, a due
-  Data FIS waits for a Register D2H, at most 1,472 ``clk`` cycles
-  (``BSY_WAIT``, 640 ``lclk``) in all between two Data FISes handed to the
-  port. A
-  member's Register D2H can queue on the receive lane behind another
-  member's read Data FIS, and without the wait a member with several
-  commands would end each run of commands after its first.
+  (``COMMAND_RUN``), the next pick is a Data FIS. A command held by its
+  member's BSY cannot be picked, so it does not hold a due Data FIS: at a
+  free lane with no other command to pick, the Data FIS goes.
 * Among due Data FISes, the member next above the member of the last Data
   FIS handed to the port goes first, wrapping from the highest member to
   member 0.
@@ -447,11 +442,17 @@ member gets no command FIS in between. A pick follows these rules, in this order
 
 A frame is committed at its pick and is sent unless its command ends, or
 its member is marked failed, before the dispatcher hands it to the port. A
-frame that would be handed over while the drive port is disabled goes back
-to its tag (``T_NEED`` or ``T_DATA_DUE``), so the port never holds a
-request across a pause. A frame already handed over goes out even when
-``drive_enable`` clears in that cycle. The Data FIS turn, the run of
-commands and the BSY wait count move at the hand-over, so a frame that
+frame that would be handed over while the drive port is disabled, or whose
+member has been marked failed since the pick, goes back to its tag
+(``T_NEED`` or ``T_DATA_DUE``), so the port never holds a request across a
+pause and no tag counts a frame as sent that did not go out. A command
+that goes back to a failed member ends at once as ``T_END_SKIP``, as a
+waiting command of a failed member does, and its row runs again around the
+member. A member's error Register D2H clears its BSY a cycle before the
+member counts as failed, so a command that waited for that BSY can be
+picked in between; it goes back in this way and is never sent. A frame already handed over goes out even when
+``drive_enable`` clears in that cycle. The Data FIS turn and the run of
+commands move at the hand-over, so a frame that
 goes back changes none of them. The dispatcher picks nothing while a firmware frame
 waits on the drive port (``drive_fw_busy``), and the port's transmit
 builder starts a waiting firmware frame only once no picked frame is on
@@ -475,10 +476,7 @@ to the next frame. With 5 cycles for the DMA Setup to reach the tags, the
 Data FIS therefore starts within 8,615 + 45 (``S`` + ``T``) ``lclk`` cycles
 of the DMA Setup's status word. The forwarding latency bounds ``T`` at 100
 cycles, which gives 13,115 + 45 ``S`` cycles. ``T`` was 13 to 21 cycles in
-the testbench runs. The BSY waits add at most 640 cycles between two Data
-FIS picks, and the Data FIS waits across at most five such stretches (its
-own and those of the 4 Data FISes ahead of it), so the bound is
-16,315 + 45 ``S`` cycles. Firmware frames add their own length, because they
+the testbench runs. Firmware frames add their own length, because they
 alternate with the chip's frames. The member timeout runs during this
 wait, and its smallest safe setting is given in the interface
 specification, section Drive port.
@@ -487,10 +485,11 @@ A held write Data FIS never reaches a member that was reset or failed after
 its DMA Setup. After firmware's reset frame to the member the tag is not
 picked until ``MEMBER_RESET_DONE`` ends it. Every other such event moves the
 tag out of ``T_DATA_DUE``, and a
-Data FIS already picked is dropped when its tag has left ``T_DATA_SENT`` or
-its member has failed by the time the dispatcher would hand it to the port.
-Either way the member has no Data FIS due any more and takes commands
-again.
+Data FIS already picked is dropped when its tag has left ``T_DATA_SENT`` by
+the time the dispatcher would hand it to the port, and goes back to
+``T_DATA_DUE`` when its member has failed; a failed member's write Data FIS
+is never due, so it is not picked again. Either way the member takes no
+write data any more.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +520,7 @@ again.
    * - NCQ error in a Register D2H from its member
      - Stays until ``MEMBER_ABORT``, ``MEMBER_RESET_DONE``, its timeout or
        a port reset
-     - Is picked but never sent, since its member has failed
+     - Is never picked, since its member has failed
 
 Tag indexes are six bits wide, so synthesis warns that 21 reads of the
 60-entry tag arrays (``tag_state``, ``tag_owner``, ``tag_new_list``,

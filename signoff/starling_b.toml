@@ -181,5 +181,5 @@ to_ns = "workload_end_ns"
 top = "starling_tb"
 files = ["build/xbench/src/tb/starling_tb_pkg.sv", "build/xbench/src/tb/drive_model.sv", "build/xbench/src/tb/firmware.sv", "build/xbench/src/tb/host_model.sv", "build/xbench/src/tb/lane_companion.sv", "build/xbench/src/tb/link_meter.sv", "build/xbench/src/tb/scoreboard.sv", "build/xbench/src/tb/spi_master.sv", "build/xbench/src/tb/starling_tb.sv", "tb/extra/xor_latency_check.sv", "tb/extra/tag_index_check.sv"]
 inc = ["build/xbench/src/tb", "tb/extra"]
-plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1", "+test=abort_held +seed=1", "+test=parity_latency +seed=1", "+test=host_read_offset +seed=1", "+test=header_only_write +seed=1", "+test=dma_activate_host +seed=1", "+test=dma_activate_drive +seed=1", "+test=odd_frame_data +seed=1", "+test=pio_data_member +seed=1", "+test=port_reset_tx_data +seed=1", "+test=member_ncq_error +seed=1", "+test=reset_done_after_reset +seed=1", "+test=read_no_data +seed=1", "+test=reissue_timeout +seed=1", "+test=stream_rows +seed=1", "+test=reset_done_after_comreset +seed=1", "+test=pause_read_context +seed=1", "+test=split_read_frames +seed=1", "+test=member_bsy_command +seed=1", "+test=member_bsy_reset +seed=1", "+test=member_reset_write_data +seed=1", "+test=member_bsy_lost_d2h +seed=1", "+test=error_d2h_bsy_wait +seed=1"]
+plusargs = ["+test=basic +seed=1", "+test=degraded +seed=1", "+test=order +seed=1", "+test=slots +seed=1", "+test=errors +seed=1", "+test=timeouts +seed=1", "+test=resets +seed=1", "+test=release +seed=1", "+test=minreset +seed=1", "+test=mbist +seed=1", "+test=stream +seed=1", "+test=workload +seed=1", "+test=abort_held +seed=1", "+test=parity_latency +seed=1", "+test=host_read_offset +seed=1", "+test=header_only_write +seed=1", "+test=dma_activate_host +seed=1", "+test=dma_activate_drive +seed=1", "+test=odd_frame_data +seed=1", "+test=pio_data_member +seed=1", "+test=port_reset_tx_data +seed=1", "+test=member_ncq_error +seed=1", "+test=reset_done_after_reset +seed=1", "+test=read_no_data +seed=1", "+test=reissue_timeout +seed=1", "+test=stream_rows +seed=1", "+test=reset_done_after_comreset +seed=1", "+test=pause_read_context +seed=1", "+test=split_read_frames +seed=1", "+test=member_bsy_command +seed=1", "+test=member_bsy_reset +seed=1", "+test=member_reset_write_data +seed=1", "+test=member_bsy_lost_d2h +seed=1", "+test=error_d2h_bsy_wait +seed=1", "+test=data_turn_bsy +seed=1"]
 timescale = "1ns/1ps"

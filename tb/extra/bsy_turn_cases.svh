@@ -262,3 +262,152 @@ task automatic error_d2h_traffic();
   for (int m = 0; m < 4; m++)
     u_drives.accept_delay[m] = 0;
 endtask
+
+// DATA FIS TURN WHILE A COMMAND WAITS FOR BSY
+// Longest run of lane cycles in the record that lie after the status word of the last chip
+// frame, while some member's write Data FIS is due from its DMA Setup's status word on. In
+// such a cycle either the Data FIS or a command that may go ahead of it must start within
+// 100 lclk cycles, so no run may be longer. Gives the run and the cycle in which it ended.
+function automatic longint turn_longest_idle(output longint ended);
+  longint longest;
+  longest = 0;
+  ended = -1;
+  foreach (lane_start[i]) begin
+    longint free_to;
+    longint run;
+    if (lane_status[i] < 0)
+      continue;
+    free_to = i + 1 < lane_start.size() ? lane_start[i + 1] : u_board.cycle;
+    run = 0;
+    for (longint c = lane_status[i] + 1; c < free_to; c++) begin
+      bit due;
+      due = 1'b0;
+      foreach (setup_done[s])
+        due |= setup_done[s] < c && c < data_after(s);
+      run = due ? run + 1 : 0;
+      if (run > longest) begin
+        longest = run;
+        ended = c;
+      end
+    end
+  end
+  return longest;
+endfunction
+
+function automatic void check_turn_idle(string what, int limit);
+  longint longest;
+  longint ended;
+  longest = turn_longest_idle(ended);
+  $display("bench: %s: the drive transmit lane idled at most %0d lclk cycles while a Data FIS was due",
+           what, longest);
+  if (longest > limit)
+    fail($sformatf("%s: the drive transmit lane idled %0d lclk cycles up to cycle %0d with a write Data FIS due (limit %0d)",
+                   what, longest, ended, limit));
+endfunction
+
+// Three members, timeout off, members that send their Register D2H 300 lclk cycles after a
+// command. The host writes a whole row and reads member 0's chunks in the six rows after it.
+// Member 0's Register D2H for its parity write queues behind its read data, and members 1
+// and 2 ask for their write data meanwhile, with auto-activate set. Member 0's next read must
+// wait for that Register D2H, so the Data FISes have their turn at the free lane.
+task automatic test_data_turn_bsy();
+  power_on(3, '0, 0);
+  data_turn_row();
+  data_turn_traffic();
+endtask
+
+task automatic data_turn_row();
+  string what;
+  longint write_lba;
+  longint row;
+  longint setup;
+  longint accepted;
+  longint read_after;
+  longint accept_number;
+  int write_tag;
+  int run;
+  realtime start;
+  what = "data turn bsy";
+  write_lba = 64'h13C_72A0;
+  row = row_of(3, write_lba);
+  u_board.clear_log();
+  lane_watch_start();
+  for (int m = 0; m < 3; m++)
+    u_drives.accept_delay[m] = 290;
+
+  // The write DMA Setups of members 1 and 2 wait until member 0 has its parity write, so that
+  // they queue on the drive receive lane behind member 0's read data, as member 0's Register
+  // D2H for that write does.
+  u_drives.hold_writes[1] = 1'b1;
+  u_drives.hold_writes[2] = 1'b1;
+  u_host.issue(0, 1'b1, write_lba, 16);
+  for (int n = 0; n < 6; n++)
+    u_host.issue(1 + n, 1'b0, write_lba + 16 + 24 * n, 8);
+  write_tag = -1;
+  start = $realtime;
+  while (write_tag < 0) begin
+    @(posedge lclk);
+    for (int t = 0; t < MEMBER_TAGS; t++)
+      if (u_drives.busy[0][t] && u_drives.is_write[0][t])
+        write_tag = t;
+    if ($realtime - start > 200us)
+      member_case_stop($sformatf("%s: member 0 got no parity write within 200 us", what));
+  end
+  u_drives.release_writes(5'b00110);
+  while (u_drives.accept_frame[0][write_tag] == 0)
+    @(posedge lclk);
+  accept_number = u_drives.accept_frame[0][write_tag];
+  wait_idle(800, what);
+  lane_watch_stop(what);
+
+  // member 0 busy with its parity write when member 1 asked for its data
+  setup = -1;
+  foreach (setup_done[i])
+    if (setup_member[i] == 1 && setup < 0)
+      setup = setup_done[i];
+  accepted = u_drives.u_lane.finished(accept_number);
+  read_after = -1;
+  foreach (lane_start[i])
+    if (read_after < 0 && lane_kind[i] == LANE_COMMAND && lane_member[i] == 0 && lane_start[i] > accepted)
+      read_after = lane_start[i];
+  $display("bench: %s: member 1's DMA Setup at lclk cycle %0d, member 0's Register D2H for its write at %0d, its next read at %0d, member 1's Data FIS at %0d",
+           what, setup, accepted, read_after,
+           next_frame(LANE_DATA, 1, setup) < 0 ? -1 : lane_start[next_frame(LANE_DATA, 1, setup)]);
+  if (setup < 0 || accepted < setup + 100 || read_after < 0)
+    fail($sformatf("%s: the case missed its point, member 1's DMA Setup at %0d, member 0's Register D2H for its write at %0d and its next read at %0d",
+                   what, setup, accepted, read_after));
+
+  check_turn_idle(what, 100);
+  run = check_command_run(what);
+  void'(check_turns(what));
+  void'(check_data_bound(what));
+  $display("bench: %s: at most %0d command FISes between two Data FISes while one was due", what, run);
+  check_failed(what);
+  check_quiet_queue(what);
+  u_board.check_rows();
+  for (int m = 0; m < 3; m++)
+    u_drives.accept_delay[m] = 0;
+endtask
+
+// Random mixed traffic at three members that answer within 1 to 20 cycles. A Register D2H
+// often queues behind a read Data FIS here, which holds the member's next command.
+task automatic data_turn_traffic();
+  string what;
+  int run;
+  what = "data turn bsy, random traffic";
+  u_drives.latency_min = 1;
+  u_drives.latency_max = 20;
+  u_board.clear_log();
+  lane_watch_start();
+  random_traffic(20, 12, 400, 6, 40, 8);
+  wait_idle(800, what);
+  lane_watch_stop(what);
+  check_turn_idle(what, 100);
+  run = check_command_run(what);
+  void'(check_turns(what));
+  void'(check_data_bound(what));
+  $display("bench: %s: at most %0d command FISes between two Data FISes while one was due", what, run);
+  check_failed(what);
+  check_quiet_queue(what);
+  u_board.check_rows();
+endtask

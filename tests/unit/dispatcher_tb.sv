@@ -1096,14 +1096,18 @@ module dispatcher_tb;
   bit     fw_busy_q = 1'b0;
   int     d2h_disabled = 0;             // D2Hs handed over with the port disabled
 
-  // Wait of a due write Data FIS, from the member's DMA Setup with auto-activate or its
-  // DMA Activate to the port taking the Data FIS. The dispatcher may wait 1,472 clk
-  // cycles for BSY between two Data FISes, and the limit leaves room for the bench's
-  // command frames around those waits.
-  localparam int DATA_WAIT_LIMIT = 2200;
+  // Idle cycles of a due write Data FIS, from the member's DMA Setup with auto-activate or
+  // its DMA Activate to the port taking the Data FIS. In an idle cycle no frame is on the
+  // lane, requested or picked, and the port is open with no firmware frame, so the Data FIS
+  // or a command that may go ahead of it has lost the cycle. The limit is the forwarding
+  // latency, 100 lclk cycles of 20 ns, that is 230 clk cycles of 8.695 ns.
+  localparam int DATA_IDLE_LIMIT = 230;
   int     data_due_since [5] = '{-1, -1, -1, -1, -1};
+  int     data_idle [5] = '{0, 0, 0, 0, 0};
+  int     data_idle_max = 0;
   bit     data_wait_watch = 1'b0;
-  int     data_wait_max = 0;
+  int     data_watched = 0;           // Data FISes taken while a case watches
+  int     data_watched_max = 0;
 
   always @(posedge clk) begin
     logic [7:0] fis_type;
@@ -1125,6 +1129,7 @@ module dispatcher_tb;
         if ((fis_type == FIS_DMA_SETUP && !drive_rx_msg_dw[0][13] && drive_rx_msg_dw[0][15])
             || fis_type == FIS_DMA_ACTIVATE) begin
           data_due_since[m] = cycle;
+          data_idle[m] = 0;
         end
       end
       if (drive_tx_done_valid && !drive_tx_done_good && last_frame_command) begin
@@ -1151,14 +1156,27 @@ module dispatcher_tb;
           member_busy[m] = 1'b1;
         end else begin
           check(!member_in_reset[m], $sformatf("write Data FIS to member %0d after its reset frame", m));
-          if (data_due_since[m] >= 0 && data_wait_watch) begin
-            int waited;
-            waited = cycle - data_due_since[m];
-            data_wait_max = (waited > data_wait_max) ? waited : data_wait_max;
-            check(waited <= DATA_WAIT_LIMIT,
-                  $sformatf("write Data FIS to member %0d waited %0d clk cycles", m, waited));
+          if (data_due_since[m] >= 0) begin
+            data_idle_max = (data_idle[m] > data_idle_max) ? data_idle[m] : data_idle_max;
+            check(data_idle[m] <= DATA_IDLE_LIMIT,
+                  $sformatf("write Data FIS to member %0d started %0d clk cycles after it was due, %0d of them with the lane idle",
+                            m, cycle - data_due_since[m], data_idle[m]));
+            if (data_wait_watch) begin
+              data_watched++;
+              data_watched_max = (data_idle[m] > data_watched_max) ? data_idle[m] : data_watched_max;
+            end
           end
           data_due_since[m] = -1;
+        end
+      end
+
+      // idle cycles of the due Data FISes
+      if (!lane_busy && !fw_on_lane && !drive_fw_busy && !drive_tx_req_valid && !drive_tx_req_coming
+          && drive_enable) begin
+        for (int i = 0; i < 5; i++) begin
+          if (data_due_since[i] >= 0) begin
+            data_idle[i]++;
+          end
         end
       end
 
@@ -1572,9 +1590,8 @@ module dispatcher_tb;
     end
 
     // A member whose Register D2H is held back gets no further command, while reads of
-    // the other members go on and so does a write that was issued before. That write's
-    // Data FIS waits for the busy member's D2H, which would let the member's next command
-    // go first, but only so long.
+    // the other members go on and so does a write that was issued before. The member's
+    // next command may not go ahead of that write's Data FISes, so each starts promptly.
     reset_array(4);
     begin
       int m;
@@ -1587,7 +1604,8 @@ module dispatcher_tb;
       m = 1;
       d2h_hold[m] = 1'b1;
       data_wait_watch = 1'b1;
-      data_wait_max = 0;
+      data_watched = 0;
+      data_watched_max = 0;
       first = member_command_count[m];
       others = member_command_count.sum() - first;
 
@@ -1626,10 +1644,8 @@ module dispatcher_tb;
       check(member_command_count[m] == first + 1, $sformatf("member %0d got a command while busy", m));
       check(member_command_count.sum() - first - 1 >= others + 7,
             $sformatf("other members' commands did not go while member %0d was busy", m));
-      $display("Data FIS beside a busy member waited %0d clk cycles", data_wait_max);
-      if (!host[write_tag].busy) begin
-        check(data_wait_max >= 1472, "Data FIS did not wait for the D2H of a busy member with a command due");
-      end
+      check(data_watched >= 2, $sformatf("%0d write Data FISes went while member %0d was busy", data_watched, m));
+      $display("Data FIS beside a busy member idled at most %0d clk cycles", data_watched_max);
       d2h_hold[m] = 1'b0;
       wait_idle(DIRECTED_LIMIT);
       data_wait_watch = 1'b0;
@@ -1877,8 +1893,8 @@ module dispatcher_tb;
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);
     $display("data writes during parity jobs %0d", early_writes);
-    $display("firmware frames %0d, %0d behind a frame of the dispatcher; longest watched Data FIS wait %0d clk cycles",
-             fw_frames, fw_frames_behind, data_wait_max);
+    $display("firmware frames %0d, %0d behind a frame of the dispatcher; longest idle of a due Data FIS %0d clk cycles",
+             fw_frames, fw_frames_behind, data_idle_max);
     $display("dispatcher_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -1889,6 +1889,60 @@ module dispatcher_tb;
       wait_idle(DIRECTED_LIMIT);
     end
 
+    // A member answers a read with an NCQ error in a Register D2H, in place of the one that
+    // would accept it, while its next read waits for its BSY. That read must end as a read of a
+    // failed member and never reach the member, and the first ends once firmware aborts it.
+    reset_array(4);
+    begin
+      int m;
+      int first;
+      int waited;
+      int first_tag;
+      int second_tag;
+      longint row;
+      m = 2;
+      first = member_command_count[m];
+      d2h_hold[m] = 1'b1;
+      row = data_row(m, 4, 70);
+      first_tag = free_tag();
+      issue(first_tag, chunk_on(m, 4, row), 8, 1'b0);
+      waited = 0;
+      while (member_command_count[m] == first && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      second_tag = free_tag();
+      issue(second_tag, chunk_on(m, 4, data_row(m, 4, row + 1)), 8, 1'b0);
+      repeat (300) @(negedge clk);
+      check(member_command_count[m] == first + 1, $sformatf("member %0d got %0d commands before its error",
+                                                           m, member_command_count[m] - first));
+
+      ncq_dropped.delete();
+      ncq_member = m;
+      while (ncq_member >= 0) begin
+        @(negedge clk);
+      end
+      d2h_hold[m] = 1'b0;
+      repeat (4) @(negedge clk);
+      check(cfg_failed_members[m], "error Register D2H marks the member failed");
+      foreach (ncq_dropped[i]) begin
+        @(negedge clk);
+        member_abort_valid = 1'b1;
+        member_abort_member = 3'(m);
+        member_abort_tag = 4'(ncq_dropped[i].tag);
+        @(negedge clk);
+        member_abort_valid = 1'b0;
+      end
+      wait_idle(20000, $sformatf("read that waited for the BSY of member %0d did not end after its error Register D2H", m));
+      check(member_command_count[m] == first + 1,
+            $sformatf("member %0d got a command after its error Register D2H", m));
+      if (host[second_tag].busy) begin
+        member_reset(m);
+        wait_idle(DIRECTED_LIMIT);
+      end
+      cfg_failed_members = '0;
+    end
+
     $display("member commands %0d, XOR jobs %0d, read phases %0d, write phases %0d, commands %0d, in error %0d",
              member_commands, xor_jobs, read_phases, write_phase_count, commands_done, commands_err);
     $display("member errors %0d, lost commands %0d, late answers %0d", member_errors, lost_commands, late_answers);

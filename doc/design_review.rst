@@ -636,8 +636,8 @@ was done.
    * - M4
      - The forwarding latency rule gives a due write Data FIS its turn at a free lane, and the BSY wait idles the lane with a Data FIS ready
      - moderate
-     - The turn rule names the BSY wait
-     - Fixed in the text
+     - The BSY wait is gone (4821f7c): a command held by its member's BSY cannot be picked and no longer holds a due Data FIS at a free lane, and the Data FIS bound is 13,115 + 45 ``S`` again
+     - Extra bench run ``data_turn_bsy``
    * - M5
      - The integration notes' four-member read row and its note predate the change, the pick rules speak of picks where the turn now moves at the hand-over, and a firmware frame can no longer lengthen the window after a DMA Setup
      - minor
@@ -652,4 +652,6 @@ port reset, ``MEMBER_RESET_DONE``, a bad command status or a pause, the
 reset frame detection, the order of firmware and chip frames with no
 starvation or deadlock, a pause with a frame picked or handed over, write
 data after a reset frame, two members resetting at once, a failed member's
-BSY through the datapath reset, and the integration notes' rates.
+BSY through the datapath reset, and the integration notes' rates. The BSY
+wait, its count and the five stretches of 640 in the bound went with the
+fix of M4.

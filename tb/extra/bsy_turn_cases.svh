@@ -210,12 +210,13 @@ endtask
 // Random mixed traffic at four members whose Register D2H FISes come 150 lclk cycles after
 // a command, so that commands queue for BSY. Member 2's fourth command is answered with an
 // error Register D2H. Every host tag must end.
+// Not a task local, since a fork that writes one keeps sign-off's Verilator from merging the bench top and slows its C++ compile many times over
+bit traffic_done_flag;
 task automatic error_d2h_traffic();
   string what;
   longint error_cycle;
   longint error_frame;
   longint commands_before;
-  bit traffic_done;
   bit ended;
   int tag;
   realtime start;
@@ -225,11 +226,11 @@ task automatic error_d2h_traffic();
     u_drives.accept_delay[m] = 150;
   commands_before = u_host.commands;
 
-  traffic_done = 1'b0;
+  traffic_done_flag = 1'b0;
   fork
     begin
       random_traffic(24, 8, 300, 10, 50, 4);
-      traffic_done = 1'b1;
+      traffic_done_flag = 1'b1;
     end
   join_none
   while (turn_member_commands(2, 0) < 3)
@@ -242,7 +243,7 @@ task automatic error_d2h_traffic();
   // Every tag must end, and a lost command holds its row and so the tags behind it. The
   // traffic issues its last command about 500 us after the error when nothing hangs.
   start = $realtime;
-  while (!traffic_done) begin
+  while (!traffic_done_flag) begin
     @(posedge lclk);
     if ($realtime - start > 1000us)
       member_case_stop($sformatf("%s: %0d of 24 commands issued 1000 us after member 2's error Register D2H at lclk cycle %0d, host tags %08h open",

@@ -525,8 +525,8 @@ therefore runs one row after another, and a lane idles while the next
 row's member commands run. The requirement of 100 MB/s each way is not met
 (Open items below). The rates below are a lane's words over the cycles in
 which it could move one, from the testbench in sign-off's simulator on the
-RTL of run 30 (the stream run, and the extra bench's ``stream_rows`` run in
-sign-off's mutants check).
+RTL of run 35 (the stream run in its bench check, and the extra bench's
+``stream_rows`` run in its coverage check), the same as on that of run 30.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. The figures in ``signoff.csv`` are
 written by the sign-off command's ``--record`` option, from its runs on the
 layouts of run 17 (``starling``, release 1.0), run 18 (``starling_eco1``,
-release 1.1) and run 33 (``starling_b``, revision B with the mends of the defects at the pins). Timing is at the slow corner
+release 1.1) and run 35 (``starling_b``, revision B with the mends of the defects at the pins). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, with
 ideal clocks before the clock tree. Cells are the synthesized count; placed
 instances are core cells and macros without the pad ring, fill or decap.
@@ -371,6 +371,26 @@ instances are core cells and macros without the pad ring, fill or decap.
      - 37,580 tracks over capacity on 16,179 gcell edges; routed clean
      - 0 router; deck clean; TopMetal2 beside wide lines clean (own checks); LVS 25 of 25
      - 62,560 / 85,325
+     - 54.1%
+   * - :doc:`r34_bsy_turn` (run 34)
+     - 4821f7c, clean clone
+     - a frame picked before its member fails goes back to its tag, no BSY wait of a due Data FIS; ``make signoff`` from synthesis; SIGNOFF OPEN
+     - +0.187 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 36,713 tracks over capacity on 15,094 gcell edges; routed clean
+     - 0 router; deck clean; TopMetal2 beside wide lines clean (own checks); LVS 25 of 25
+     - 62,214 / 85,131
+     - 54.1%
+   * - :doc:`r34_bsy_turn` (run 35)
+     - d472b3c, on run 34's build
+     - the tests of the two defects in the bench; ``make signoff``, no stage of the flow rebuilt; SIGNOFF OPEN
+     - +0.187 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - as run 34
+     - as run 34
+     - 62,214 / 85,131
      - 54.1%
 
 RTL freeze

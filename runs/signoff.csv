@@ -28,20 +28,20 @@ starling_b,bench_host_tx_mbps,13.1
 starling_b,bench_link_mbps,73.8
 starling_b,bench_workload_end_ns,432201
 starling_b,bench_workload_start_ns,34861
-starling_b,cell_area_um2,1.44691e+06
+starling_b,cell_area_um2,1.44414e+06
 starling_b,core_area_um2,6.18666e+06
 starling_b,die_area_um2,1.02913e+07
-starling_b,excepted_endpoints,21496
+starling_b,excepted_endpoints,21458
 starling_b,exceptions,20
-starling_b,hold_slack_ns,0.0809
+starling_b,hold_slack_ns,0.082683
 starling_b,max_delays_ns,78.695
 starling_b,period_ns,8.695
-starling_b,power_mw,58.5619
-starling_b,setup_slack_ns,0.061824
-starling_b,synth_cells,62560
-starling_b,timed_endpoints,102544
-starling_b,wire_length_um,9.02326e+06
-starling_b,workload_energy_pj,2.3269e+07
+starling_b,power_mw,58.3611
+starling_b,setup_slack_ns,0.186663
+starling_b,synth_cells,62214
+starling_b,timed_endpoints,102445
+starling_b,wire_length_um,8.82174e+06
+starling_b,workload_energy_pj,2.31892e+07
 starling_eco1,bench_cycles,51738
 starling_eco1,bench_drive_rx_mbps,62.4
 starling_eco1,bench_drive_tx_mbps,19.8

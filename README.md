@@ -9,10 +9,11 @@ firmware reaches the registers, the mailboxes and MBIST over SPI. The chip is
 one flat level, `starling`, with 95 pads and 14 SRAM macros (twelve 512x64
 stripe-buffer banks and two 64x64 context memories).
 
-![Floorplan view of run 33](doc/layout_routed.png)
+![Floorplan view of run 35](doc/layout_routed.png)
 
-*Run 33 (clean `make signoff` of 48ad6d2, revision B with the mends of
-the defects at the pins and the members' BSY, on its 2,487 um core): the
+*Runs 34 and 35 (`make signoff` of 4821f7c from synthesis in a clean
+clone, then of d472b3c on that build, revision B with the mends of the
+defects at the pins and the members' BSY, on its 2,487 um core): the
 pad ring, the twelve banks in two columns about the spine, the two context SRAMs at the north
 edge, each port's `lclk` logic in its region beside its transmit pads, and
 the placement density of the standard cells, with wires and the power mesh
@@ -23,15 +24,16 @@ left out.*
 **Revision B is not signed off.** `HEAD` builds revision B, the coming
 release 2.0: release 1.1's function, register interface, pins, clocks,
 modes and macros with less logic, on a smaller die (design specification,
-section Revision B), with the mends of eleven defects that were seen at
+section Revision B), with the mends of thirteen defects that were seen at
 its pins. Its configuration is `signoff/starling_b.toml`, and its open items
 stand in `tb/pending`.
 
-Revision B's RTL froze at b857d68. Eleven defects seen at the chip's pins
+Revision B's RTL froze at b857d68. Thirteen defects seen at the chip's pins
 with legal input changed it afterwards, each mended at its cause and each
 with a run that fails on the RTL before its mend and passes on the mended
-one (extra bench README, sections Runs of the defects at the pins and BSY
-of the members; the unit bench README for the link port's case):
+one (extra bench README, sections Runs of the defects at the pins, BSY
+of the members and BSY waits of the dispatcher; the unit bench README for
+the link port's and the dispatcher's cases):
 
 * The drive port keeps each member's BSY. A member gets its next command
   FIS only after the Register D2H that accepted its last one, and from
@@ -40,6 +42,15 @@ of the members; the unit bench README for the link port's case):
   frame. A DMA Setup or Set Device Bits FIS that names the command also
   clears the member's BSY, so a Register D2H that arrives bad does not
   hold it.
+* A frame picked for a member just before the member is marked failed
+  goes back to its tag and is never sent, so a command that waited for the
+  BSY of a member whose Register D2H carries ERR ends at once and its row
+  runs again around the member (it stayed open with no end).
+* A command held by its member's BSY no longer holds a due write Data FIS:
+  at a free lane the Data FIS goes within the forwarding latency, the Data
+  FIS bound is 13,115 + 45 `S` `lclk` cycles and the smallest safe member
+  timeout at `S` = 20 is 32 units (interface specification, sections
+  Ordering and Drive port).
 
 * A write phase now clears auto-activate in its DMA Setup and gets a DMA
   Activate FIS before each Data FIS, and a member's write data waits for
@@ -68,25 +79,21 @@ although sign-off's DRC passed the layout. The floorplan check (item
 merged GDS) now hold the rule, and both failed at those two places on the
 layout built again from b545f0b (record `runs/r33_ring_spacing.rst`).
 
-Run 33 is `make signoff` in a clean clone of 48ad6d2, from synthesis
-(record `runs/r33_ring_spacing.rst`). It built the RTL with the members'
-BSY to GDS with seal ring and fill on revision B's frozen core of 2,487 um,
-and sign-off ended **SIGNOFF OPEN** with 27 checks passed and nothing
-failed outside the open items: the lock, DRC, LVS 25 of 25, the RTL
-comparison, equivalence, the bench on both netlists, the crossings, slack in
-every mode and corner (setup +0.062 ns, hold +0.081 ns), electrical, clocks
-(`lclk` port skew 0.192 ns), the grid and the drop. Every own step passed,
-the bad inputs included, at 48ad6d2 and again on the same build at
-7c1a7c2 with `check_top_metal_space`. The ring moved every stage, and setup
-came out 0.114 ns thinner than in run 32 on a stripe-buffer path whose last
-XOR drives a long wire; it meets the bar. Runs 27 to 32 led there (record
-`runs/r27_member_bsy.rst`). Runs 27 and 29 failed sign-off's
-electrical check on the slew of bank inputs, and run 28 the own link timing
-check at the package pins after the clock tree delayed the transmit lanes;
-each was mended in the flow. Run 30 failed only the RTL comparison, which
-left 12 registers of each side without a partner on that RTL and passes on
-run 32's, and run 31 was stopped when the disk filled. The extra bench run
-`member_bsy_lost_d2h` was added after run 32 and changes the bench only.
+Run 34 is `make signoff` in a clean clone of 4821f7c, the RTL with the
+mends of the dispatcher's two BSY defects, from synthesis to GDS with seal
+ring and fill, and run 35 is `make signoff` of d472b3c, which adds their
+tests to the extra bench and the unit bench, on the same build (record
+`runs/r34_bsy_turn.rst`). No stage of the flow changed between them. Both
+ended **SIGNOFF OPEN** with 27 checks passed and nothing failed outside the
+open items: the lock, DRC, LVS 25 of 25, the RTL comparison, equivalence,
+the bench on both netlists, the crossings, slack in every mode and corner
+(setup +0.187 ns, hold +0.083 ns), electrical, clocks (`lclk` port skew
+0.335 ns), the grid and the drop. Every own step passed in both, the bad
+inputs included. The layout is a whole new run from synthesis, so no ECO
+or metal-change script of an earlier layout stands in the tree. The core
+rings on TopMetal2 came from run 33, which moved them 5 um apart for the
+kit's TM2.bR (record `runs/r33_ring_spacing.rst`), and runs 27 to 32 led
+to the members' BSY (record `runs/r27_member_bsy.rst`).
 
 Open in `tb/pending`:
 
@@ -96,8 +103,8 @@ Open in `tb/pending`:
   whole-row writes run one row after another. The sustained rates that a
   system designer can count on are in the integration notes, section
   Throughput.
-* The goals on synthesized cells (62,560) and on cell area
-  (1.447 mm2), against 60,000 and 1.30 mm2.
+* The goals on synthesized cells (62,214) and on cell area
+  (1.444 mm2), against 60,000 and 1.30 mm2.
 * Mutants: 25 of 30 of the whole draw (at least 85%). The control draw
   passes at 19 of 20. The whole draw's survivors change nothing at the
   chip's pins under any traffic that the interface allows (extra bench
@@ -109,13 +116,16 @@ Also open, without a bar that fails:
   `MEMBER_RESET_DONE`, so firmware writes that register after every member
   reset, at start-up too (integration notes, sections Start-up and Member
   errors).
-* A due write Data FIS waits up to 640 `lclk` cycles between two Data FISes
-  for a busy member's Register D2H, so the Data FIS bound is 16,315 + 45 `S`
-  `lclk` cycles and the smallest safe member timeout at `S` = 20 is 39
-  units, where it was 32 (interface specification, section Drive port).
-  A member's commands wait for its Register D2H. The design bench's
+* A member's commands wait for its Register D2H. The design bench's
   workload run takes 6% more cycles in the team simulator (54,986 against
-  51,788) and 4% fewer in sign-off's (49,707 against 51,738).
+  51,788 before the BSY rule) and 4% fewer in sign-off's (49,707 against
+  51,738, run 34's bench check).
+* In the team simulator the design bench's degraded run fails at five of
+  six seeds on review 24, whose burst of command FISes to member 2 comes
+  out at 3 to 7 instead of 8: there the companion's status for a command
+  frame returns before member 2's Register D2H, so the lane is free with
+  no command to pick and the due Data FIS goes, as the turn rule asks.
+  Sign-off's simulator reports 8 (`tools/README.rst`).
 * A member whose Register D2H arrives bad and that then sends nothing
   naming that command gets no further command until it is reset, and that
   command times out.
@@ -140,36 +150,36 @@ Also open, without a bar that fails:
   specification's 4 `lclk` cycles, with only the synchronizer's margin.
 * The defect runs have known limits, listed in the extra bench README.
 
-A clean clone of 7c1a7c2 passed CI (`make bench ci-flow units`, 3 of 3
-steps, the bench step open on the mutants' whole draw alone) in 31 minutes
-on seven cores with an empty `HOME`, beside the last checks of run 33 on
+A clean clone of d472b3c passed CI (`make bench ci-flow units`, 3 of 3
+steps, the bench step open on the mutants' whole draw alone) in 26 minutes
+on seven cores with an empty `HOME`, beside the last checks of run 35 on
 cores of their own (20 minutes for 5fd6a4a on an idle machine). The
-commits after it change only documents, the run record and the open
-items.
+commits after it change only documents, the run record, the open items'
+reasons and the layout picture.
 
-Revision B in run 33, against the limits of revision B and the
+Revision B in run 35, against the limits of revision B and the
 requirements (sign-off's figures unless the row names an own check):
 
-| Target | Specification | Measured (run 33) | State |
+| Target | Specification | Measured (run 35) | State |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.062 ns, every mode and corner | met |
-| Hold | met in every mode and corner | +0.081 ns (functional and BIST modes, fast corner) | met |
-| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.134 ns (`host_tx_data[6]`) | met |
-| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.192 ns; own check from the pad cell 1.059 to 1.343 ns | met |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.187 ns, every mode and corner | met |
+| Hold | met in every mode and corner | +0.083 ns (every mode, fast corner) | met |
+| Link ports | 13 ns outside, 6.4 ns inside at the slow corner | sign-off met; own check at the package pins: worst output +0.148 ns (`host_tx_data[7]`) | met |
+| `lclk` port skew | at most 0.6 ns, aim 0.5 ns | 0.335 ns; own check from the pad cell 1.052 to 1.336 ns | met |
 | Link throughput | each port 100 MB/s each way (`link_mbps` at least 100, the busiest lane's sustained rate) | 73.8 in the stream run (drive transmit; host transmit 56.5, drive receive 37.0, host receive 35.9); whole-row writes 42 to 44 MB/s of host data | missed |
-| Synthesized cells | at most 60,000 | 62,560 | missed |
-| Standard-cell area | at most 1.30 mm2 | 1.447 mm2 | missed |
+| Synthesized cells | at most 60,000 | 62,214 | missed |
+| Standard-cell area | at most 1.30 mm2 | 1.444 mm2 | missed |
 | Die | at most 10.30 mm2 | 10.29 mm2 (core 2,487 um, die 3,208 um square) | met |
-| Power, workload energy | 80.3 mW, 33.4 uJ | 58.56 mW, 23.27 uJ | met |
-| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.37%, VSS 1.27%; wires at 125 C 1.85%, 1.70% | met |
-| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 36.1% of that bar (TopMetal1) | met |
+| Power, workload energy | 80.3 mW, 33.4 uJ | 58.36 mW, 23.19 uJ | met |
+| Static IR drop | 2% at 1.25 times peak power (own check) | VDD 1.35%, VSS 1.33%; wires at 125 C 1.82%, 1.79% | met |
+| Current density | 50% of the LEF DC limit at 1.25 times peak current (own check) | 36.0% of that bar (TopMetal1) | met |
 | Trunk widths | clk and lclk trunks at twice minimum width (own check) | every piece at 0.40 um or more on the route and the final database | met |
-| Testbench | 12 runs pass, guide 40 s | 12 of 12, 75 s in sign-off with other jobs on the machine (run 32: 47.9 s, run 30: 39.5 s); extra bench 33 of 33 at 5fd6a4a (RTL and bench unchanged since) | runs met, time over the guide in this run |
-| Coverage | as the limits ask | lines 97.9%, branches 95.6% (design bench alone 97.2%, 94.7%) | met |
+| Testbench | 12 runs pass, guide 40 s | 12 of 12, 72 s in sign-off with the own checks on other cores (run 34: 62 s); extra bench 35 of 35 in sign-off's simulator (its coverage check); in the team simulator the degraded run fails on review 24 (above) | runs met in sign-off, time over the guide |
+| Coverage | as the limits ask | lines 97.9%, branches 95.6% (design bench alone 97.1%, 94.7%) | met |
 | Mutants | 85% and 70% caught | 25 of 30 (83.3%), 19 of 20 (95.0%) | whole draw missed |
-| RTL to netlist | sign-off's rtl check | PASS, 9 of 39,390 compare points by 20,000 random cycles (run 30 failed it, see the record) | met |
+| RTL to netlist | sign-off's rtl check | PASS: outputs, clocks, resets and macro inputs proved, 11,807 of 11,816 register next states proved and the other 9 by 64 random runs of 20,000 cycles | met |
 | DRC, LVS | clean | clean, LVS 25 of 25, router 0 | met |
-| TopMetal2 beside wide lines | the kit's TM2.bR: 5 um beside a line over 5 um wide over a run of more than 50 um (own checks; sign-off's DRC does not report it on this die) | no place in the placed DEF's supply wires (`wide_space`) or the merged GDS (`check_top_metal_space`); run 32 had two | met |
+| TopMetal2 beside wide lines | the kit's TM2.bR: 5 um beside a line over 5 um wide over a run of more than 50 um (own checks; sign-off's DRC does not report it on this die) | no place in the placed DEF's supply wires (`wide_space`) or the merged GDS (`check_top_metal_space`) | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed | not signed off |
 
 Revision B took three attempts at its area goals before its RTL was frozen:
@@ -181,7 +191,7 @@ Revision B took three attempts at its area goals before its RTL was frozen:
 | Die, at most 10.30 mm2 | 11.10 mm2 | 10.41 mm2 | not sized | 10.29 mm2 (core 2,487 um, die 3,208 um square) |
 
 Power and the workload's energy met their goals from the first attempt
-(run 33: 58.6 mW against 80.3, 23.3 uJ against 33.4). The
+(run 35: 58.4 mW against 80.3, 23.2 uJ against 33.4). The
 die now meets its goal. Synthesized cells and the cell area stay missed:
 every register left holds state that the function needs, 0.168 mm2 is
 their scan conversion and about 0.22 mm2 is what the flow adds (design
